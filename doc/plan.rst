@@ -1,0 +1,534 @@
+Mwanza-CPR specification
+========================
+
+Mwanza-CPR is the joint polarization and carrier-phase tracker of a coherent
+receiver DSP. It takes one dual-polarization symbol per cycle at 1.0 GHz,
+scores every 64-symbol block against a grid of 16 carrier phases times
+``LANES`` residual polarization rotations, picks the best hypothesis, refines
+its phase with a first-order loop filter, and derotates the block's own
+symbols with the refined estimate. The design is one top level (``cpr_top``)
+and sixteen copies of one hardened tile (``cpr_tile``), built in ASAP7.
+
+The DSP carries 64 such macros, each taking every 64th block of a 64 GBd
+carrier, so each macro sees a stream of whole blocks with gaps between them.
+
+This document is the specification. It gives the arithmetic, the pipeline,
+the control rules, resets, clocks, the floorplan and the budgets. The ports,
+the register map and the order of requests that can meet on one resource are
+in the interface document (*Mwanza-CPR interface*).
+
+
+Parameters
+----------
+
+=====================  ======  ==================================================
+name                   value   note
+=====================  ======  ==================================================
+``cpr_pkg::LANES``     4       lanes per tile, 3 or 4 (the metric word is 64 bits)
+tiles                  16      one grid phase each
+block length           64      symbols
+window ``W``           1..16   blocks, from the ``WINDOW`` register
+in-to-out latency      96      cycles, for every symbol
+decision latency       21      cycles, requirement 26
+=====================  ======  ==================================================
+
+``LANES`` is a package constant, so the top instantiates the tile with no
+parameter override. Five lanes would need an 80-bit metric word, which the
+256x64 history memory cannot hold.
+
+
+Arithmetic
+----------
+
+All values are two's complement unless marked unsigned.
+
+Formats
+~~~~~~~
+
+* A symbol is ``{y_q, y_i, x_q, x_i}`` from bit 31 down. Each component is
+  8 bits with six fraction bits, so 1.0 is 64.
+* A rotation coefficient (``cos``, ``sin``) is 8 bits with six fraction bits.
+* The slicer level ``A`` is an 8-bit unsigned number in the same scale.
+* The estimate is a 12-bit unsigned phase in units of 2*pi/4096. The loop
+  filter keeps it as a 16-bit accumulator with four fraction bits.
+
+Rounding and saturation
+~~~~~~~~~~~~~~~~~~~~~~~
+
+Every rotation output is the sum of two 16-bit products, then
+
+.. code-block:: text
+
+   r = sat8((p0 + p1 + 32) >>> 6)        sat8(v) = min(127, max(-128, v))
+
+``>>>`` is an arithmetic shift, so the rounding is half up (towards plus
+infinity). The sum needs 17 bits and the shift result 11 bits before
+saturation.
+
+Phase rotation
+~~~~~~~~~~~~~~
+
+A tile rotates both polarizations by its phase ``(c, s)``:
+
+.. code-block:: text
+
+   xi1 = R(xi*c - xq*s)     xq1 = R(xi*s + xq*c)
+   yi1 = R(yi*c - yq*s)     yq1 = R(yi*s + yq*c)
+
+where ``R`` is the rounding and saturation above. These are 8 products.
+
+Jones rotation
+~~~~~~~~~~~~~~
+
+Each lane then applies its real Jones rotation ``(a, b)`` across the two
+polarizations:
+
+.. code-block:: text
+
+   xi2 = R(xi1*a - yi1*b)   xq2 = R(xq1*a - yq1*b)
+   yi2 = R(xi1*b + yi1*a)   yq2 = R(xq1*b + yq1*a)
+
+These are another 8 products per lane.
+
+Slicer and distance
+~~~~~~~~~~~~~~~~~~~
+
+Each of the four components ``v`` of the lane's output is sliced:
+
+==========  ======================================
+modulation  decision ``d``
+==========  ======================================
+QPSK        ``A`` if ``v >= 0``, else ``-A``
+16QAM       ``3A`` if ``v >= 2A``, ``A`` if ``0 <= v < 2A``,
+            ``-A`` if ``-2A <= v < 0``, ``-3A`` if ``v < -2A``
+==========  ======================================
+
+The error ``e = v - d`` always fits 9 bits for every ``A`` from 0 to 255,
+because ``v`` lies in [-128, 127] and each decision region bounds ``e`` to
+[-255, 255]. The squared distance of a symbol is
+
+.. code-block:: text
+
+   dist = (e0^2 + e1^2 + e2^2 + e3^2) >> 6          (unsigned, at most 4064)
+
+Block metric and window sum
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A lane's block metric is the sum of the 64 distances of a block, saturated at
+65,535 after every addition. Its window sum is the exact sum of the metrics of
+the last ``W`` whole blocks that the tile scored. The largest window sum is
+16 x 65,535 = 1,048,560, which is below 2^20, so the 20-bit window sum can
+never saturate and carries no saturation logic.
+
+The window sum is kept recursively. With ``fill`` the number of blocks in the
+window (0 to ``W``) and ``old`` the metric of the block ``W`` blocks back,
+read from the metric history:
+
+.. code-block:: text
+
+   if fill < W:   sum = sum + m;        fill = fill + 1
+   else:          sum = sum - old + m
+
+A tile's result for the block is valid only when ``fill`` equals ``W`` after
+the update. The lane result is the smallest window sum over the enabled
+lanes, and the lowest lane index wins a tie. A tile with no enabled lane has
+no result.
+
+Selection and loop filter
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Among the tiles that gave a valid result for the block, the smallest window
+sum wins, and the lowest tile index wins a tie. The winner's grid angle
+``phi`` (12 bits, from its ``GRID`` register) drives the filter:
+
+.. code-block:: text
+
+   est = acc[15:4]
+   err = ((phi - est + 512) mod 1024) - 512         (in [-512, 511])
+   acc = (acc + ((err * 16) >>> g)) mod 65536       (g = FILTER.shift, 0..7)
+
+The error is unwrapped to the quarter turn because QPSK and 16QAM are
+unchanged by a quarter-turn rotation. With no valid result the accumulator
+holds. Each update also latches the winner's lane index, whose Jones
+coefficients the derotator uses.
+
+Derotator
+~~~~~~~~~
+
+The derotator applies the phase rotation with the coefficients of the
+estimate, then the Jones rotation of the winner's lane, with the same
+arithmetic as a tile. The coefficients of the estimate come from a quarter-wave
+table of 65 entries:
+
+.. code-block:: text
+
+   a = ((est + 8) >> 4) mod 256        q = a[7:6]      p = a[5:0]
+   S[p] = floor(64 * sin(2*pi*p/256) + 0.5)      for p = 0..64
+
+   q   sin        cos
+   0   S[p]       S[64-p]
+   1   S[64-p]    -S[p]
+   2   -S[p]      -S[64-p]
+   3   -S[64-p]   S[p]
+
+The table lives in its own module, generated by a script beside the
+reference model. At reset the derotator holds estimate 0 and the Jones pair
+``(64, 0)``, which passes symbols unchanged.
+
+
+Block framing
+-------------
+
+A block is 64 consecutive cycles with ``in_valid`` high, the first of them
+with ``in_start`` high. ``in_start`` is ignored while ``in_valid`` is low.
+
+* A block is whole when its 64th symbol arrives.
+* A drop of ``in_valid``, or a new ``in_start``, before the 64th symbol ends
+  the block as broken. A new ``in_start`` also begins the next block.
+* A valid symbol that is not inside a block (after a whole or broken block and
+  before the next ``in_start``) is passed to the output but never scored.
+* Blocks are numbered by a 4-bit count of whole blocks. A broken block takes
+  no number, writes no metric history and leaves every window sum and fill
+  count unchanged. The next whole block therefore subtracts the same old
+  metric exactly once.
+* A broken block sets the sticky ``STATUS.broken`` bit and counts in
+  ``COUNT.broken``. Its symbols leave with the held estimate.
+
+The tiles frame blocks by the same rule from ``sym_valid`` and ``sym_start``,
+so a tile and the top always agree on which blocks are whole.
+
+
+Control
+-------
+
+Scoring
+~~~~~~~
+
+The core samples ``CTRL.run`` and ``CTRL.track`` at each block start (the
+cycle in which the input register holds a symbol with ``in_start``). The
+block is scored if ``run`` was 1 then. Clearing ``run`` therefore stops
+scoring at the end of the block in progress, and setting it starts scoring at
+the next block start.
+
+At that block start the core also chooses the block's tile set:
+
+* acquisition (``track`` = 0): every tile in ``TILE_EN``;
+* tracking (``track`` = 1): the tiles ``k-1``, ``k``, ``k+1`` and ``k+2``
+  (mod 16) that are also in ``TILE_EN``, where ``k`` comes from the pending
+  estimate described below;
+* an unscored block: no tile.
+
+A tile that is in the set of a block but was not in the set of the previous
+block start (whole, broken or unscored) restarts its window. When ``run``
+rises every tile in the set is new, so every window restarts.
+
+Tracking set
+~~~~~~~~~~~~
+
+At the end of every whole block ``n`` the core computes
+``k = est[9:6]`` from the estimate in force at that moment, which is always
+the estimate after block ``n-1``, because block ``n``'s own decision is made
+21 cycles later. The set for the next block start uses this ``k``. A gap or a
+broken block between blocks changes nothing, so the set does not depend on
+the timing of the stream. After reset ``k`` is 0.
+
+Busy and register locks
+~~~~~~~~~~~~~~~~~~~~~~~
+
+``STATUS.busy`` is 1 while ``run`` is 1, while a scored block is in
+progress, and until the last scored block has left the decision pipeline,
+whether it produced a new estimate, held the old one or was broken. The grid,
+rotation, slice, window, filter, tile-enable, lane-enable and estimate
+registers can be written only while ``busy`` is 0. A write to any of them
+while busy returns PSLVERR and changes nothing. ``CTRL`` and ``STATUS`` can
+be written at any time.
+
+Enables and clock gating
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+* ``tile_en`` gates only the tile's input register, and each lane's enable
+  gates that lane's own copy of the rotated symbol. A disabled lane or tile
+  therefore holds every multiplier operand.
+* Later stages are gated by their stage valids and drain the block in flight.
+  A tile's root gate closes only when every stage valid is 0, so a tile that
+  leaves the set still reports the last block it scored.
+* ``restart`` clears a tile's window sums, fill count and stage valids.
+* Every enable is registered inside the level that owns its gate, on the
+  ungated clock, one cycle ahead of the data it gates. The top decides a
+  block's enables from the block start in its input register. The symbol then
+  passes two alignment registers in the strip, so that the enables reach each
+  tile's ports one cycle ahead of the block's first symbol.
+
+Broken blocks and decisions
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A decision is made for every whole scored block. With no valid tile result
+the estimate and Jones pair hold and ``DECISION`` is unchanged. A broken block
+makes no decision.
+
+
+Pipeline and latency
+--------------------
+
+Edges are counted after the last symbol of a block is on the input pins, so
+the input register captures it at edge 1.
+
+=====  ==============================================================
+edge   stage
+=====  ==============================================================
+1      input register and framing (strip)
+2-3    broadcast alignment, two stages (strip)
+4      spine register (channel)
+5      tile input register
+6-7    phase rotation products, then sum, round and saturate
+8-9    Jones products, then sum, round and saturate
+10-11  slice and error, then squares
+12-13  distance sum, then block accumulator
+14     window sum
+15     lane minimum, tile result register
+16-17  spine minimum, two stages (channel)
+18     strip minimum and winner
+19-20  filter error, then accumulator
+21     estimate and Jones pair at the derotator
+=====  ==============================================================
+
+The estimate of a block is therefore visible 21 cycles after its last symbol
+was on the pins, five under the requirement of 26.
+
+Every symbol leaves exactly 96 cycles after it entered: a symbol on
+``in_data`` in cycle ``c`` is on ``out_data`` in cycle ``c + 96``, with
+``out_valid`` high, whatever the control state. The symbol buffer makes the
+delay up. The derotator loads its estimate and Jones pair together with a
+symbol that carried ``in_start``, at the end of cycle ``c + 84`` for a symbol
+on the pins in cycle ``c``. That is the first cycle in which the decision of
+its own block can be visible (63 + 21). The decision of any later block is
+visible at the earliest in cycle ``c + 85``, since that block's last symbol
+comes at least 64 cycles after ``c``. So every symbol of a block leaves
+with the estimate and Jones pair after its own block's decision, or the held
+pair when there was none. A valid symbol outside a block leaves with the pair
+that was loaded at the last block start.
+
+``out_phase`` is the estimate used for the symbol. ``out_data`` and
+``out_phase`` keep their last values while ``out_valid`` is 0, and are 0
+after reset.
+
+
+Memories
+--------
+
+Symbol buffer
+~~~~~~~~~~~~~
+
+Two ``fakeram7_128x64`` banks hold two symbols per word, and bit 0 of the
+word address picks the bank. The buffer is a circular delay of fixed length
+in cycles. A word is written every second cycle and read every second cycle,
+and each bank is written and read in alternate cycles, never both in one
+cycle. The valid and start flags travel beside it in flip-flops. A bank is
+enabled only for pairs that hold a valid symbol, so an idle stream leaves
+both banks idle.
+
+Metric history
+~~~~~~~~~~~~~~
+
+One ``fakeram_256x64`` holds ``LANES`` 16-bit metrics per word at address
+``{block mod 16, tile}``. After each whole block the top writes the metric of
+each tile that reported one, then reads, for each tile, the metric of
+``W`` blocks before the next block and loads it into that tile by
+``hist_load``. Writes come before reads, so with ``W`` = 1 the next block
+subtracts the metric just written. At most 32 accesses fall into one
+64-cycle block.
+
+Memory models
+~~~~~~~~~~~~~
+
+The kit has no model of ``fakeram7_128x64``, and its ``fakeram_256x64`` model
+ORs each write into the old word. Both wrappers are simulated with our own
+replace-on-write models in RTL and netlist simulation. Both SRAMs have only a
+typical timing view, so their timing is derated by 10% and figures that rest
+on them are estimates. Power assumes 3 mW per SRAM.
+
+
+Resets
+------
+
+``rst_n`` (core) and ``presetn`` (APB) are active low and asynchronous at the
+pins. Each is synchronized in its own domain by two scan flip-flops, and all
+logic uses the synchronized reset synchronously, because no ASAP7 scan
+flip-flop has an asynchronous reset. Each reset pin is also synchronized into
+the other domain. A reset needs both clocks running.
+
+Each reset must be held for at least 50 ns, with both clocks running. That is
+10 ``pclk`` cycles, which covers the synchronizers of both domains and the
+clearing of the handshake on both sides, and 50 ``clk`` cycles, which is
+longer than the core's deepest pipeline that a reset must clear.
+
+=====================  ===============================================================
+event                  effect
+=====================  ===============================================================
+``rst_n`` alone        The core, the tiles and every core register return to their
+                       reset values. Symbols in flight are lost, and ``out_valid`` is
+                       0 until symbols entered after the reset leave. Symbols on the
+                       input during reset and in the first 3 cycles after
+                       ``rst_n`` rises are dropped. APB accesses complete with
+                       PSLVERR and no effect until the APB side sees the core
+                       released, at most 4 ``pclk`` cycles after ``rst_n`` rises.
+``presetn`` alone      The APB slave is reset and ``apb_ready`` stays 0, so no
+                       access is accepted. The core keeps its registers and keeps
+                       processing symbols. An access held by the master across the
+                       end of the reset is taken as soon as the slave is released.
+both                   Both sides are reset. The handshake toggles are 0 on both
+                       sides when both are released, from any start state.
+=====================  ===============================================================
+
+APB crossing
+~~~~~~~~~~~~
+
+An access crosses by a request toggle and an acknowledge toggle, each through
+a ``cpr_sync``. Address, write flag and write data are held stable while the
+request crosses, and read data and the error flag while the acknowledge
+crosses. Both toggles are held at 0 while either reset is asserted, on both
+sides, using each domain's own copy of both resets, and no access starts
+until both sides are released. This aligns the toggles after any combination
+of resets, from any start state, so no access is replayed or completed early.
+
+While the APB side sees the core in reset, an access completes at once with
+PSLVERR and no effect.
+
+Clock gates
+~~~~~~~~~~~
+
+``cpr_clock_gate`` ORs the synchronized reset into its enable, so every gated
+flip-flop is clocked while its reset is asserted and takes its reset value.
+Its test enable comes from ``scan_en``.
+
+
+Clocks, modes and test
+----------------------
+
+=========  ========  =========  =====================================
+clock      func      shift      note
+=========  ========  =========  =====================================
+``clk``    1.0 ns    10 ns      core, from the southwest corner
+``pclk``   5.0 ns    10 ns      APB, asynchronous to ``clk``
+=========  ========  =========  =====================================
+
+Setup uncertainty is 30 ps and hold 10 ps. Timing is signed off at SS 0.63 V
+100 C for setup and at FF for hold, with 5% OCV derates on cells and nets and
+10% on the SRAMs. Capture uses the functional paths with ``scan_en`` at 0,
+so ``func`` covers it.
+
+Every crossing between the clocks, and every asynchronous input, is bounded
+by ``set_max_delay -ignore_clock_latency`` of at most 1.0 ns, with its hold
+check cut.
+
+Full scan: every flip-flop is a scan flip-flop. Each tile has two chains. The
+top has nine, chains 0 to 7 on ``clk``, each through its own top flip-flops
+and the chains of four tiles, and chain 8 for the ``pclk`` flip-flops. No
+chain crosses a clock domain or ends on the first stage of a synchronizer.
+The scan ports are declared in the RTL with the outputs tied low, and the
+chains are stitched after placement.
+
+Clock gates: one at each tile's root (tile enable or any stage valid), one per
+pipeline stage group (stage valid), and one per lane stage (lane enable and
+valid). The APB registers are gated by their write strobes. At least 92% of
+flip-flops sit behind a gate.
+
+
+Floorplan
+---------
+
+.. code-block:: text
+
+    +------+---+------+----+------+---+------+----+------+--+
+    |SRAM  |   |t3 FN |c01 | t7 N |c12|t11 FN|c23 |t15 N |  |
+    |256x64|log|t2 FN | s  | t6 N |   |t10 FN| s  |t14 N |  |
+    |SRAM  |ic |------+-p--+------+---+------+-p--+------+--+-> out_* (h12)
+    |128x64|   |t1 FN | i  | t5 N |   |t9 FN | i  |t13 N |  |
+    |SRAM  |   |t0 FN | ne | t4 N |   |t8 FN | ne |t12 N |  |
+    +------+---+------+----+------+---+------+----+------+--+
+    clk, rst_n, pclk, presetn, apb_*, scan_* at the southwest corner
+    in_* at mid-west
+
+* The tile is square and starts at 58% utilization. Its signal and clock pins
+  are on its west edge on M4, with the clock pin at mid-edge. It routes on M1
+  to M5 and its supply pins are M5 stripes.
+* Columns 0 and 2 are mirrored (FN), so each pair of columns faces one spine
+  channel (c01, c23). The spines carry the tile interfaces, the spine
+  registers and the spine minimum. Tiles 0 to 7 use the west spine and 8 to
+  15 the east one.
+* Every channel between tiles is 12 um or less. The backs of the tiles face
+  c12 and the strip.
+* The SRAMs stand against the west edge with their M4 pins facing the strip.
+  The symbol banks sit at mid-height beside ``in_*``.
+* ``out_*`` leave the east edge at the middle channel h12, which carries the
+  egress pipeline.
+* The top routes to M7 over the tiles. Its grid uses M6 and M7 over the whole
+  die and M8 and M9 above, and joins the tiles' M5 stripes.
+
+The tile outline, die size and channel widths are derived from the first
+synthesis in the flow's notes (*Mwanza-CPR implementation notes*).
+
+
+Budgets
+-------
+
+Clock
+~~~~~
+
+The root buffer at the southwest corner drives a trunk to the crossing of c12
+and h12, an H bar along h12 to both spines, and a bar in each spine to the
+eight tile clock pins. Horizontal legs run on M6 and vertical ones on M7 at
+double width and spacing, with LVT buffers. The strip's own flip-flops hang on
+a branch balanced against the tiles' internal latency. Insertion must stay
+within 595 ps and skew within 100 ps, measured flat across both levels at SS
+with the 5% late derate. The shortest route to the far tiles is about 630 um,
+so we plan at most 330 ps in the top and 200 ps in the tile, which leaves
+about 30 ps after the derate.
+
+Tile ports
+~~~~~~~~~~
+
+Tile inputs and outputs go straight to or from flip-flops. The tile's
+constraints put 700 ps outside the tile on every port, against the mean clock
+arrival, which leaves the tile about 240 ps after uncertainty and setup. The
+top's side (its flip-flop, the channel wire and the tile pin) then has about
+600 ps after skew and derate, which flat timing across both levels checks. A
+third spine stage for the minimum is allowed if the boundary needs it.
+
+Top ports
+~~~~~~~~~
+
+The top's port budgets (400 ps input and 450 ps output on ``clk``, 2.5 ns on
+APB) count from the mean clock arrival at the port registers. The equalizer
+and the demapper must clock their registers with the same insertion delay as
+this block, which is the integration requirement that makes these budgets
+hold. The clock arrival at the port registers is given for each corner in the
+integration notes.
+
+IR drop
+~~~~~~~
+
+The 3% static drop budget is shared between the levels, because their drops
+add: 0.75% in the tile and 2.25% in the top. The top is fed at points that
+stand for the DSP's bumps, not along every strap.
+
+Size
+~~~~
+
+==============  =========  =======================================
+level           planned    sign-off ceiling
+==============  =========  =======================================
+tile            28,000     56,000 cells
+top (own)       17,000     34,000 cells
+==============  =========  =======================================
+
+Each level is held to 35% SLVT cells of its own.
+
+Power
+~~~~~
+
+Power is measured on three workloads of the testbench: acquisition (every
+hypothesis), tracking (the four tiles nearest the estimate) and idle (valid
+low). Standard-cell power at idle must be at most 15% of acquisition, and in
+tracking at most 40%. Disabled tiles' multiplier inputs must not toggle in
+tracking.
