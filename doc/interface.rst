@@ -151,8 +151,10 @@ Tile timing
 * The top gives ``hist_load`` for a block between 12 and 60 cycles after the
   last symbol of the previous whole block was on ``sym_*``. The metric loaded
   is the tile's own metric of ``W`` blocks before the block that uses it.
-* ``restart`` comes with the rise of ``tile_en`` and never while a block is
-  in flight in the tile.
+* ``restart`` comes with the rise of ``tile_en``. It may come while the last
+  block of an earlier stint still drains. The tile clears its window sums and
+  fill count 12 cycles after the pulse, once that block has updated its
+  window and reported, and before any later block can update.
 * ``lane_en``, ``qam16``, ``level``, ``window``, ``phase_*`` and ``rot_*``
   change only while ``STATUS.busy`` is 0.
 

@@ -252,7 +252,9 @@ Enables and clock gating
 * Later stages are gated by their stage valids and drain the block in flight.
   A tile's root gate closes only when every stage valid is 0, so a tile that
   leaves the set still reports the last block it scored.
-* ``restart`` clears a tile's window sums, fill count and stage valids.
+* ``restart`` clears a tile's window sums and fill count, after any block
+  still in flight in the tile has updated its window. A block that a tile
+  scored whole before it left the set therefore always reports.
 * Every enable is registered inside the level that owns its gate, on the
   ungated clock, one cycle ahead of the data it gates. The top decides a
   block's enables from the block start in its input register. The symbol then
