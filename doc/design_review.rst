@@ -1,0 +1,149 @@
+Design review
+=============
+
+The plan was reviewed against the requirements alone by working concrete
+cases through it. Each row gives the failing case, its severity, the fix now
+in the specification (or the reason for none) and the test or run that
+covers it. Bench runs are named by their ``+test`` argument.
+
+First review
+------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - DR-1
+     - With ``rst_n`` low and the clock running, no write strobe or enable
+       rises, so gated registers keep their power-up value and ``CTRL.run``
+       can leave reset at 1 or X.
+     - high
+     - The clock gate ORs the synchronized reset into its enable.
+     - four-state reset simulation; bench run ``resets``
+   * - DR-2
+     - A tile that leaves the tracking set one cycle before the next block
+       freezes symbols 56 to 63 in its pipeline and later reports a stale
+       metric.
+     - high
+     - ``tile_en`` gates only the input register, later stages drain under
+       their valids, the root gate closes when all valids are 0, and only
+       blocks scored whole count.
+     - bench run ``tracking``; toggle check on disabled tiles
+   * - DR-3
+     - After a write both toggles are 1; ``rst_n`` alone clears the core's
+       toggles and the held request is executed again.
+     - high
+     - Both toggles are held at 0 while either reset is asserted, on both
+       sides (second review, case 1, replaced the first fix).
+     - bench run ``resets``
+   * - DR-4
+     - ``run`` cleared mid-block and a rotation written 20 cycles later gives
+       a block scored with two rotations.
+     - medium
+     - ``busy`` stays set until the last scored block has drained, locked
+       writes while busy fail, and the derotator latches the winner's
+       coefficients with the estimate.
+     - bench run ``apb``
+   * - DR-5
+     - Sixteen tiles of two chains fill eight ``clk`` chains, leaving the
+       ``pclk`` flip-flops no chain.
+     - low
+     - A ninth chain holds the ``pclk`` flip-flops.
+     - scan shift simulation (not built yet)
+   * - DR-6
+     - The kit's ``fakeram_256x64`` model ORs writes, so a rewritten history
+       slot reads wrong and the window sum drops.
+     - medium
+     - Both SRAM wrappers are simulated with replace-on-write models.
+     - bench run ``windows`` on RTL; gate-level runs of sign-off
+   * - DR-7
+     - A shared rotated-symbol register changes under a disabled lane, so
+       its multipliers toggle.
+     - medium
+     - Each lane has its own copy behind its own gate.
+     - bench run ``qam16`` (disabled lane); activity check (not built yet)
+   * - DR-8
+     - The tile port budget left nothing for uncertainty, setup, skew and
+       derate at the boundary.
+     - high
+     - The tile's constraints put 700 ps outside every port.
+     - tile constraints at sign-off; flat timing (not built yet)
+   * - DR-9
+     - An SLVT share taken over both levels hides a failing tile.
+     - medium
+     - Each level is held to 35% of its own cells.
+     - SLVT count per level (not built yet)
+   * - DR-10
+     - M7 is vertical in this kit and the insertion plan had no margin at SS.
+     - medium
+     - LVT clock buffers, horizontal legs on M6, vertical on M7, at double
+       width and spacing, 330 ps top and 200 ps tile.
+     - flat insertion and skew measurement (not built yet)
+
+Second review
+-------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - case
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - 1
+     - Both resets end together with unequal toggles, and loading each side
+       from the other only exchanges them, so the core runs a request that
+       nobody made.
+     - high
+     - Both toggles are held at 0 while either reset is asserted, each reset
+       pin is synchronized into the other domain, and no access starts until
+       both sides are released.
+     - bench run ``resets`` from a random start state
+   * - 2
+     - A broken block inside a window takes a history slot, so a later block
+       subtracts a metric that was never added and the error stays.
+     - high
+     - A broken block takes no block number, writes no history and leaves
+       sums and fill counts unchanged.
+     - bench run ``broken``
+   * - 3
+     - The top's port budgets named no clock reference, while the block's
+       clock arrives about 530 ps after its pin.
+     - medium
+     - Budgets count from the mean arrival at the port registers, and
+       integration must clock the equalizer and demapper with the same
+       insertion, given per corner in the integration notes.
+     - sign-off ``sdc`` and ``clocks`` checks; integration notes (after the
+       clock tree)
+   * - 4
+     - ``run`` cleared and the last block broken leaves ``busy`` set forever.
+     - medium
+     - ``busy`` clears once ``run`` is 0 and the last scored block has left
+       the decision pipeline, whatever its outcome.
+     - bench run ``apb``
+   * - 5
+     - The estimate that picks the tracking set depends on the gap between
+       blocks, and an enable one cycle ahead must leave the strip before the
+       block start is registered.
+     - medium
+     - The set is taken at the end of each whole block from the estimate in
+       force then, which is always the estimate of the block before. The
+       block start picks enables from the input register, and two strip
+       alignment stages keep them one cycle ahead of the symbol.
+     - bench run ``windows`` (varying gaps)
+
+Changes after the reviews
+-------------------------
+
+The two strip alignment stages move the decision from edge 19 to edge 21
+and the decision margin from seven cycles to five. We checked that the
+derotator's load of the estimate at ``c + 84`` still sees its own block's
+decision and never a later one, and that the 96-cycle latency covers the
+longer path.
