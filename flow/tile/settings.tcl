@@ -1,0 +1,50 @@
+source flow/common/kit.tcl
+
+set design cpr_tile
+set build_dir build/cpr_tile
+set netlist $build_dir/synth/cpr_tile.v
+set sdc_file constraints/cpr_tile_func.sdc
+
+# FLOORPLAN
+
+set utilization 0.58
+set core_margin 1.08                    ;# 4 rows, 20 sites: the die stays square and on grid
+set pin_layer M4
+set pin_length 0.24
+set pin_min_tracks 2
+
+# West edge, south to north. The clock pin sits at mid-edge.
+set pin_order {
+  sym_valid sym_start sym_data
+  rst scan_en scan_in scan_out tile_en lane_en restart qam16 level window
+  phase_cos phase_sin rot_cos rot_sin
+  clk
+  hist_load hist_metric
+  blk_valid blk_metric res_valid res_lane res_sum
+}
+set clock_port clk
+
+set tap_distance 25
+
+# SCAN
+
+set scan_enable_port scan_en
+
+# POWER GRID
+
+set supply_layer M5
+set stripe_width 0.12
+set stripe_spacing 0.072
+set stripe_pitch 5.4
+set stripe_offset 0.3
+
+# ROUTING
+
+# M1 carries the cell pins and rails. Global routing starts on M2, as the
+# platform does, and nothing of the tile goes above M5.
+set signal_layers M2-M5
+set clock_layers M4-M5
+
+# PLACEMENT
+
+set place_density 0.70
