@@ -191,6 +191,7 @@ Access in flight when ``rst_n`` falls  Completes either normally or with PSLVERR
 Access in flight when ``presetn``      Abandoned. A write may or may not have taken
 falls                                  effect in the core. Nothing is replayed after
                                        the reset.
-Symbols during ``rst_n``               Dropped, and so are symbols in the first 3
-                                       cycles after ``rst_n`` rises.
+Symbols during ``rst_n``               Dropped, and so are symbols in the first 2
+                                       cycles with ``rst_n`` high. From the third
+                                       cycle on, every symbol is accepted.
 =====================================  ==================================================

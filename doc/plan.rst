@@ -370,8 +370,11 @@ event                  effect
 ``rst_n`` alone        The core, the tiles and every core register return to their
                        reset values. Symbols in flight are lost, and ``out_valid`` is
                        0 until symbols entered after the reset leave. Symbols on the
-                       input during reset and in the first 3 cycles after
-                       ``rst_n`` rises are dropped. APB accesses complete with
+                       input during reset and in the first 2 cycles with
+                       ``rst_n`` high are dropped, and from the third cycle on
+                       every symbol is accepted. A rise of ``rst_n`` inside the
+                       setup window of a clock edge can add one cycle, because
+                       the pin is asynchronous. APB accesses complete with
                        PSLVERR and no effect until the APB side sees the core
                        released, at most 4 ``pclk`` cycles after ``rst_n`` rises.
 ``presetn`` alone      The APB slave is reset and ``apb_ready`` stays 0, so no

@@ -1,0 +1,235 @@
+Mwanza-CPR verification
+=======================
+
+The top level is verified by one self-checking testbench, ``cpr_top_tb``
+(``tb/cpr_top_tb.sv``). It drives ``cpr_top`` from stimulus that the
+reference model writes, compares every output in every cycle, and ends each
+run with ``BENCH PASS`` or ``BENCH FAIL``. The design is instantiated once as
+``dut`` and the bench never looks inside it.
+
+Testbench
+---------
+
+``model/gen_cases.py`` runs the reference model over each run's stimulus and
+writes three files into ``tests/cases/``:
+
+* ``NAME.ops``, the command list (symbol stretches, idle stretches, APB
+  accesses, resets and markers),
+* ``NAME.sym``, the input symbols with their start flags,
+* ``NAME.exp``, the expected ``out_phase`` and ``out_data`` in output order.
+
+The files are generated and must not be edited. After a change to the model
+or to a run we regenerate all of them with ``python3 model/gen_cases.py``.
+
+The bench has a symbol side on ``clk`` and an APB master on ``pclk``. The
+command list posts APB accesses to a queue that the master serves in order,
+so an access can run while symbols stream. Both resets are held for 50 ns at
+the start of every run. ``+test=NAME`` picks the run and ``+seed=N`` sets the
+phase of ``pclk`` against ``clk`` (0.1 to 0.4 ns, so no edges coincide) and
+the junk driven on inputs that must be ignored. ``+period_ns`` sets the
+``clk`` period, and ``pclk`` is always 5 ns.
+
+Checks
+~~~~~~
+
+* ``out_valid`` in every cycle equals ``in_valid`` 96 cycles earlier, for the
+  symbols that the core accepted.
+* ``out_data`` and ``out_phase`` equal the model's outputs in order while
+  ``out_valid`` is high, hold their values while it is low, and are 0 after
+  reset.
+* ``apb_slverr`` is 0 unless ``apb_ready`` is 1, and ``apb_rdata`` is 0 unless
+  ``apb_ready`` is 1 on a read. ``apb_ready`` stays 0 from the fourth
+  ``pclk`` cycle of ``presetn`` on.
+* Every access ends within 64 ``pclk`` cycles, with PSLVERR exactly where the
+  interface requires it, and read data equal to the model's register.
+* At the end of a run every expected output has been seen and every symbol
+  driven.
+* A watchdog stops a run at 1.5 times the cycle count that the generator
+  estimates, plus 5,000 cycles.
+
+While ``in_valid`` is low, ``in_start`` and ``in_data`` carry random values,
+except in the long stretch of the ``idle`` run.
+During ``rst_n`` and in the first three cycles after it rises the bench
+drives valid junk symbols, which must never reach the output. Outputs already
+in flight may still leave in the first five cycles of ``rst_n`` and are then
+dropped from the expected list.
+
+The APB master drives on the falling ``pclk`` edge and samples a quarter
+period later. There the slave's outputs already hold what the next rising
+edge sees, whether they come from flip-flops or from logic on the master's
+signals.
+
+Keeping the model exact
+~~~~~~~~~~~~~~~~~~~~~~~
+
+The model works on whole blocks and counts no cycles, so the generator keeps
+every run to a few rules.
+
+* Locked registers are written only when ``STATUS.busy`` is certainly 0
+  (``run`` is 0 and no symbol has been driven for 100 cycles), where they
+  must succeed, or while ``run`` is 1, where they must fail.
+* A ``CTRL`` write in mid-stream takes effect in the model at the next block
+  start. The command list checks that the write has completed at least 20
+  cycles before that start.
+* ``EST``, ``DECISION``, ``COUNT`` and ``STATUS`` are read at least 40 cycles
+  after the last symbol. ``STATUS.busy`` is compared only where it is
+  certain.
+* Where the interface allows either outcome (an access in the first cycles
+  after a reset, or one cut by a reset), the bench records the outcome and a
+  later read expects the value that matches it, or the register is written
+  again before it matters.
+* At ``rst_n`` the model is reset, and the bench drops the outputs in flight.
+
+Runs
+----
+
+Each run is one ``+test`` argument. Cycles are those of the run at 1.0 ns and
+times are for the Verilator build on one core.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 52 14 9 9
+
+   * - plusargs
+     - covers
+     - review case
+     - cycles
+     - time (s)
+   * - ``+test=workload``
+     - Reset values of every register. Acquisition with every tile and lane,
+       QPSK, 40 blocks back to back, with the throughput and power window.
+       A locked write while running.
+     -
+     - 5,178
+     - 0.32
+   * - ``+test=tracking``
+     - Tracking with ``W`` = 1 and a filter shift of 0, where each block's
+       data is chosen so that the estimate crosses a grid boundary and the
+       tracking set changes at 25 of 25 block starts (power window). Then
+       tracking across tiles 15 and 0 with ``W`` = 2, and with two tiles
+       disabled.
+     - DR-2
+     - 6,063
+     - 0.28
+   * - ``+test=idle``
+     - Four scored blocks, then 3,000 cycles with ``in_valid`` low and
+       ``in_data`` held (power window), then every register.
+     -
+     - 5,123
+     - 0.22
+   * - ``+test=qam16``
+     - 16QAM at a random level with lane 3 disabled, a random grid with
+       extreme coefficients and junk in unused register bits. Level 255 with
+       saturated block metrics and ties, levels 0 and 200, no lane enabled
+       and no tile enabled.
+     - DR-7
+     - 7,508
+     - 0.34
+   * - ``+test=windows``
+     - ``W`` = 1 for 20 blocks and ``W`` = 16 for 40 blocks, all tiles, so
+       every history slot is rewritten at least twice. The last 16 blocks
+       saturate, so the window sum reaches 16 x 65,535. Then tracking with
+       gaps of 0 to 100 cycles between blocks; the generator checks that a
+       tracking set taken from the newest estimate would give other
+       decisions.
+     - DR-6, second review case 5
+     - 8,353
+     - 0.45
+   * - ``+test=broken``
+     - Symbols before any block, ``in_valid`` drops and early ``in_start``
+       inside blocks, blocks of 63 and 1 symbols, symbols after a block and
+       ``in_start`` high with ``in_valid`` low, all with full windows of
+       ``W`` = 4. ``STATUS.broken`` sticky and cleared by writing 1,
+       ``COUNT``, and broken blocks while not scoring.
+     - second review case 2
+     - 2,758
+     - 0.15
+   * - ``+test=apb``
+     - Unmapped addresses, read-only registers, ignored address bits and
+       register aliases. Locked writes while running. ``run`` cleared at
+       symbol 2 and a rotation written from the end of that block until
+       accepted (the first attempt lands before its decision and must fail),
+       then scoring with the new grid. ``run`` cleared with the last scored
+       block broken. ``EST`` writes, the filter error at -512, 511 and -511,
+       and an estimate sweep through every entry of the sine table.
+     - DR-4, second review case 4
+     - 14,458
+     - 0.67
+   * - ``+test=resets +seed=2``
+     - ``rst_n`` alone in mid-block, with an access while the core is in
+       reset, one in the first ``pclk`` cycle after it and one from the
+       sixth cycle on, which must succeed. Symbols outside a block first
+       after the reset, registers at reset values, a run without new
+       settings, and a run with ``WINDOW`` and ``FILTER`` left at reset.
+       ``presetn`` alone in mid-traffic with an access in the first cycle
+       after it, one held across its end and one cut by it. Both resets with
+       an access in the first cycle after. All resets at 50 ns.
+     - DR-1, DR-3
+     - 7,193
+     - 0.32
+   * - ``+test=handshake +seed=3``
+     - A write with ``rst_n``, ``presetn`` or both asserted 0 to 34 ``clk``
+       cycles after its setup phase began, which covers every cycle of the
+       transfer in both domains and the cycles right after it. After
+       ``rst_n`` the written register must read 0; after ``presetn`` a
+       ``STATUS.broken`` set during the reset must survive the cut write to
+       clear it. The number of accesses before each reset alternates, so the
+       toggles are at 0 and at 1.
+     - DR-3, second review case 1
+     - 28,068
+     - 1.31
+
+All runs together take about 4 s.
+
+Decision latency
+----------------
+
+``tb/cpr_latency_tb.sv`` is a separate testbench of its own. It sets every
+tile on its grid angle with ``W`` = 1 and a filter shift of 0, then streams
+four blocks back to back whose data makes tiles 15, 3, 12 and 0 win. For each
+block it counts the cycles from the one in which the last symbol is on the
+pins to the first in which ``dut.u_derotator.pending_estimate`` holds the new
+estimate. ``scripts/decision_latency.sh [LIMIT]`` builds it with Verilator and
+fails when the largest count is over ``LIMIT`` (26 by default).
+
+Results
+-------
+
+Against the RTL of this commit, in Verilator and in the four-state simulator
+(the latter also from random start states of ``cpr_top``):
+
+=========================  ==========================================
+run                        result
+=========================  ==========================================
+workload                   pass, throughput 1.0000 symbols per cycle
+tracking                   pass
+idle                       pass
+qam16                      pass
+windows                    pass
+broken                     pass
+apb                        pass
+resets                     fails: a junk symbol in the third cycle
+                           after ``rst_n`` rises is accepted
+handshake                  pass
+decision latency           21 cycles, limit 26
+=========================  ==========================================
+
+The ``resets`` failure is a disagreement between the RTL and the
+specification, which drops symbols in the first three cycles after ``rst_n``
+rises. The RTL drops two. Until one of them changes, the run stops there.
+
+Not covered
+-----------
+
+* Gate-level runs, coverage and mutants. The sign-off command runs these
+  with the same runs.
+* Scan shift, and the activity checks on disabled tiles and lanes. The
+  ``tracking`` and ``qam16`` runs only give the activity for them.
+* A ``CTRL`` write that reaches the core in the cycle a block starts, whose
+  outcome the interface leaves free.
+* ``COUNT`` wrapping, resets shorter than 50 ns, other clock periods than
+  1.0 ns and 5 ns, and ``LANES`` = 3.
+* The number of APB wait states, which is bounded but not compared with
+  the typical 3 to 4.
+* The kit's OR-on-write model of ``fakeram_256x64``. The ``windows`` run
+  rewrites every slot, but on our replace-on-write models.

@@ -1,0 +1,24 @@
+#!/bin/bash
+set -euo pipefail
+
+limit=${1:-26}
+root=$(cd "$(dirname "$0")/.." && pwd)
+work=$root/build/latency
+cells=${FLOW_HOME:?FLOW_HOME must point at the flow scripts}/platforms/asap7/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v
+
+cd "$root"
+mkdir -p "$work"
+
+# BUILD
+sources=(rtl/cpr_pkg.sv $(ls rtl/*.sv | grep -v '/cpr_pkg.sv$') sim/fakeram7_128x64.sv sim/fakeram_256x64.sv
+  tb/cpr_latency_tb.sv)
+if ! verilator --binary --timing -j "${JOBS:-2}" --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style \
+    --top-module cpr_latency_tb -Mdir "$work/obj" -v "$cells" "${sources[@]}" > "$work/build.log" 2>&1; then
+  tail -n 20 "$work/build.log"
+  echo "decision latency: build failed"
+  exit 1
+fi
+
+# RUN
+"$work/obj/Vcpr_latency_tb" +period_ns=1 +max_latency="$limit" 2>&1 | tee "$work/run.log"
+grep -q "^LATENCY PASS" "$work/run.log"
