@@ -1,0 +1,39 @@
+include = "signoff/cpr_tile.limits.toml"
+design = "designs/cpr_tile.json"
+
+[files]
+synth = "build/cpr_tile/synth/cpr_tile.v"
+def = "build/cpr_tile/final/cpr_tile.def"
+gds = "build/cpr_tile/final/cpr_tile.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/cpr_tile_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/cpr_tile_shift.sdc"]
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan chains are stitched after placement and compared in functional mode"
+
+# The tile's own port budget: 700 ps of every cycle lies outside the tile,
+# in the top's flip-flop, the channel wire and the spine registers.
+[[timing.port]]
+name = "*"
+modes = ["func"]
+input_ns = [0.0, 0.7]
+output_ns = [0.0, 0.7]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 4.0
+
+[[timing.port]]
+name = "*"
+modes = ["shift"]
+input_pct = [0.0, 40.0]
+output_pct = [0.0, 40.0]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 4.0
