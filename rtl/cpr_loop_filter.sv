@@ -1,26 +1,26 @@
 // Phase error unwrapping, first-order loop filter and tracking centre.
 module cpr_loop_filter (
-  input  logic             clk,
-  input  logic             rst,
-  input  logic             scan_en,
-  input  logic             winner_valid,
-  input  logic [3:0]       winner_tile,
-  input  logic [1:0]       winner_lane,
-  input  logic [19:0]      winner_sum,
+  input  logic              clk,
+  input  logic              rst,
+  input  logic              scan_en,
+  input  logic              winner_valid,
+  input  logic [3:0]        winner_tile,
+  input  logic [1:0]        winner_lane,
+  input  logic [19:0]       winner_sum,
   input  logic [15:0][11:0] grid_phi,
-  input  logic [2:0]       filter_shift,
-  input  logic             estimate_write,
-  input  logic [11:0]      estimate_value,
-  input  logic             block_whole,
-  output logic [11:0]      estimate,
-  output logic [3:0]       track_center,
-  output logic             decision_valid,
-  output logic [3:0]       decision_tile,
-  output logic [1:0]       decision_lane,
-  output logic [19:0]      decision_sum,
-  output logic             estimate_update,  // the estimate changed at the last edge
-  output logic             decision_done,    // a decision was made at the last edge
-  output logic [1:0]       jones_lane        // lane of the last winner
+  input  logic [2:0]        filter_shift,
+  input  logic              estimate_write,
+  input  logic [11:0]       estimate_value,
+  input  logic              block_whole,
+  output logic [11:0]       estimate,
+  output logic [3:0]        track_center,
+  output logic              decision_valid,
+  output logic [3:0]        decision_tile,
+  output logic [1:0]        decision_lane,
+  output logic [19:0]       decision_sum,
+  output logic              estimate_update,  // the estimate changed at the last edge
+  output logic              decision_done,    // a decision was made at the last edge
+  output logic [1:0]        jones_lane        // lane of the last winner
 );
 
   logic [15:0] accumulator;

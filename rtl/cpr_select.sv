@@ -1,16 +1,16 @@
 // Strip minimum of the two spine results and the winner register.
 module cpr_select (
-  input  logic            clk,
-  input  logic            rst,
-  input  logic            scan_en,
-  input  logic [1:0]      spine_valid,
+  input  logic             clk,
+  input  logic             rst,
+  input  logic             scan_en,
+  input  logic [1:0]       spine_valid,
   input  logic [1:0][19:0] spine_sum,
-  input  logic [1:0][1:0] spine_lane,
-  input  logic [1:0][2:0] spine_tile,
-  output logic            winner_valid,
-  output logic [3:0]      winner_tile,
-  output logic [1:0]      winner_lane,
-  output logic [19:0]     winner_sum
+  input  logic [1:0][1:0]  spine_lane,
+  input  logic [1:0][2:0]  spine_tile,
+  output logic             winner_valid,
+  output logic [3:0]       winner_tile,
+  output logic [1:0]       winner_lane,
+  output logic [19:0]      winner_sum
 );
 
   // The west spine holds the lower tile indices, so it wins a tie.
