@@ -219,8 +219,10 @@ At that block start the core also chooses the block's tile set:
 * an unscored block: no tile.
 
 A tile that is in the set of a block but was not in the set of the previous
-block start (whole, broken or unscored) restarts its window. When ``run``
-rises every tile in the set is new, so every window restarts.
+block start (whole, broken or unscored) restarts its window. Every window
+also restarts at the first block start after the core has seen ``run`` at 0,
+because the locked registers can change only while ``run`` is 0, and a
+window must never hold blocks scored with two settings.
 
 Tracking set
 ~~~~~~~~~~~~

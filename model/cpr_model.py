@@ -183,6 +183,8 @@ class Model:
         if address == CTRL:
             self.run = data & 1
             self.track = (data >> 1) & 1
+            if not self.run:
+                self.previous_set = set()
         elif address == STATUS:
             if data & 2:
                 self.broken_flag = 0

@@ -65,10 +65,17 @@ module cpr_broadcast (
 
   // A breaking drop still goes to the tiles of the block, so that they see
   // the block end broken by the same rule as the top.
+  // Every window restarts at the first block start after run was seen at 0,
+  // because locked registers can only have changed while run was 0.
+  logic        run_dropped;
+  logic [15:0] continuing_set;
+
+  assign continuing_set = run_dropped ? '0 : block_set;
+
   always_comb begin
     if (symbol_start) begin
       enable_next = chosen_set;
-      restart_next = chosen_set & ~block_set;
+      restart_next = chosen_set & ~continuing_set;
     end else if (block_member | block_broken) begin
       enable_next = block_set;
       restart_next = '0;
@@ -82,7 +89,7 @@ module cpr_broadcast (
 
   cpr_clock_gate u_set_gate (
     .clk     (clk),
-    .enable  (symbol_start),
+    .enable  (symbol_start | ~run),
     .rst     (rst),
     .scan_en (scan_en),
     .gclk    (set_clock)
@@ -91,8 +98,18 @@ module cpr_broadcast (
   always_ff @(posedge set_clock) begin
     if (rst) begin
       block_set <= '0;
-    end else begin
+    end else if (symbol_start) begin
       block_set <= chosen_set;
+    end
+  end
+
+  always_ff @(posedge set_clock) begin
+    if (rst) begin
+      run_dropped <= 1'b0;
+    end else if (symbol_start) begin
+      run_dropped <= 1'b0;
+    end else begin
+      run_dropped <= 1'b1;
     end
   end
 
