@@ -40,7 +40,7 @@ First review
      - high
      - Both toggles are held at 0 while either reset is asserted, on both
        sides (second review, case 1, replaced the first fix).
-     - bench run ``resets``
+     - bench runs ``resets`` and ``handshake``
    * - DR-4
      - ``run`` cleared mid-block and a rotation written 20 cycles later gives
        a block scored with two rotations.
@@ -105,7 +105,9 @@ Second review
      - Both toggles are held at 0 while either reset is asserted, each reset
        pin is synchronized into the other domain, and no access starts until
        both sides are released.
-     - bench run ``resets`` from a random start state
+     - bench run ``handshake`` (a reset in each cycle of a transfer) and
+       ``resets``, both also from random start states in the four-state
+       simulator
    * - 2
      - A broken block inside a window takes a history slot, so a later block
        subtracts a metric that was never added and the error stays.
@@ -147,3 +149,34 @@ and the decision margin from seven cycles to five. We checked that the
 derotator's load of the estimate at ``c + 84`` still sees its own block's
 decision and never a later one, and that the 96-cycle latency covers the
 longer path.
+
+Two more cases came up while the RTL was written. Both were worked through
+the plan in the same way.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - R-1
+     - A tile leaves the set, a one-symbol broken block follows, and the
+       tile re-enters at the next start. Its restart arrives while its last
+       whole block is still in the pipeline, so that block never reports.
+     - medium
+     - The tile clears its windows 12 cycles after the restart pulse, after
+       the draining block has updated and reported, and no longer clears
+       stage valids.
+     - tile unit runs during development; bench runs ``tracking`` and
+       ``broken`` (the one-symbol case is not in the bench)
+   * - R-2
+     - ``run`` is cleared, the grid is rewritten, and ``run`` is set again
+       before the next block start. No tile is new to the set, so the windows
+       mix blocks scored with the old and the new grid.
+     - medium
+     - Every window restarts at the first block start after the core has
+       seen ``run`` at 0.
+     - bench run ``apb``
