@@ -1,0 +1,105 @@
+# CLOCKS
+
+create_clock -name clk -period 1000 [get_ports clk]
+create_clock -name pclk -period 5000 [get_ports pclk]
+set_clock_uncertainty -setup 30 [get_clocks {clk pclk}]
+set_clock_uncertainty -hold 10 [get_clocks {clk pclk}]
+
+# MODE
+
+# Scan shift is off in functional mode, and capture is timed here as well.
+set_case_analysis 0 [get_ports scan_en]
+
+# ON-CHIP VARIATION
+
+set_timing_derate -early 0.95 -cell_delay
+set_timing_derate -late 1.05 -cell_delay
+set_timing_derate -early 0.95 -net_delay
+set_timing_derate -late 1.05 -net_delay
+
+# The SRAMs have a typical view only, so they get 10% instead of 5%.
+set_timing_derate -early 0.90 -cell_delay [get_lib_cells {*/fakeram7_128x64 */fakeram_256x64}]
+set_timing_derate -late 1.10 -cell_delay [get_lib_cells {*/fakeram7_128x64 */fakeram_256x64}]
+
+# PORT LOADS
+
+set_load 4 [all_outputs]
+
+# PORT DRIVERS
+
+set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
+
+# EQUALIZER AND DEMAPPER
+
+# Budgets count from the mean clock arrival at the port registers.
+source /opt/signoff/sdc.tcl
+set core_outside [at_mean_arrival clk]
+set core_inputs [get_ports {in_valid in_start in_data[*] scan_en
+  scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6] scan_in[7]}]
+set core_outputs [get_ports {out_valid out_data[*] out_phase[*]
+  scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6] scan_out[7]}]
+
+set_input_delay {*}$core_outside -max 400 $core_inputs
+set_input_delay {*}$core_outside -min 0 $core_inputs
+set_output_delay {*}$core_outside -max 450 $core_outputs
+set_output_delay {*}$core_outside -min 0 $core_outputs
+
+# APB
+
+# Chain 8 holds the pclk flops, so its scan ports go with the APB.
+set apb_outside [at_mean_arrival pclk]
+set apb_inputs [get_ports {apb_sel apb_enable apb_write apb_addr[*] apb_wdata[*]}]
+set apb_outputs [get_ports {apb_rdata[*] apb_ready apb_slverr}]
+set apb_scan_input [get_ports {scan_in[8]}]
+set apb_scan_output [get_ports {scan_out[8]}]
+
+set_input_delay {*}$apb_outside -max 2500 $apb_inputs
+set_input_delay {*}$apb_outside -min 0 $apb_inputs
+set_output_delay {*}$apb_outside -max 2500 $apb_outputs
+set_output_delay {*}$apb_outside -min 0 $apb_outputs
+set_input_delay {*}$apb_outside -max 400 $apb_scan_input
+set_input_delay {*}$apb_outside -min 0 $apb_scan_input
+set_output_delay {*}$apb_outside -max 450 $apb_scan_output
+set_output_delay {*}$apb_outside -min 0 $apb_scan_output
+
+# RESETS
+
+# The zero input delays only give the reset paths a start, and the bounds
+# below time them.
+set_input_delay 0 -clock clk [get_ports rst_n]
+set_input_delay 0 -clock pclk [get_ports presetn]
+
+set core_reset_stages [get_cells {u_core_reset_sync.stage1* u_core_reset_pclk_sync.stage1*}]
+set apb_reset_stages [get_cells {u_apb_reset_sync.stage1* u_apb_reset_clk_sync.stage1*}]
+
+# rst_n is asynchronous and reaches only the first stages of its
+# synchronizers, one in each domain, so it is bounded instead of timed.
+set_max_delay 1000 -ignore_clock_latency -from [get_ports rst_n] -to $core_reset_stages
+# The synchronizers settle any arrival, so no hold check applies.
+set_false_path -hold -from [get_ports rst_n] -to $core_reset_stages
+# presetn likewise reaches only the first stages of its synchronizers.
+set_max_delay 1000 -ignore_clock_latency -from [get_ports presetn] -to $apb_reset_stages
+# The synchronizers settle any arrival, so no hold check applies.
+set_false_path -hold -from [get_ports presetn] -to $apb_reset_stages
+
+# APB TO CORE
+
+set request_registers [get_cells {u_apb_slave.request_*}]
+
+# The request toggle crosses through u_request_sync. Address, write flag
+# and write data are held while it crosses, and the core reads them only
+# after the synchronized toggle has changed, so the paths are bounded.
+set_max_delay 1000 -ignore_clock_latency -from $request_registers -to [get_clocks clk]
+# Held and synchronized data has no hold relation to clk.
+set_false_path -hold -from $request_registers -to [get_clocks clk]
+
+# CORE TO APB
+
+set response_registers [get_cells {u_regs.acknowledge_toggle* u_regs.response_*}]
+
+# The acknowledge toggle crosses through u_acknowledge_sync. Read data and
+# the error flag are held while it crosses, and the APB side loads them
+# only after the synchronized toggle has changed, so the paths are bounded.
+set_max_delay 1000 -ignore_clock_latency -from $response_registers -to [get_clocks pclk]
+# Held and synchronized data has no hold relation to pclk.
+set_false_path -hold -from $response_registers -to [get_clocks pclk]

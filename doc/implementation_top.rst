@@ -1,0 +1,336 @@
+Mwanza-CPR top level implementation notes
+=========================================
+
+The top level places sixteen copies of the hardened tile in a 4x4 array,
+with the strip of top logic and the three SRAMs along the west edge, the
+spine logic in the two spine channels and the egress pipeline in the middle
+channel. These notes derive its floorplan from the tile outline and the
+first synthesis of the top, and record its constraints, power grid and
+placement. The arrangement itself is fixed in the *Mwanza-CPR
+specification*, section Floorplan.
+
+.. code-block:: text
+
+    +--------+-------+-------+-----+-------+-----+--------+-----+-------+
+    |        |       | t3 FN |     | t7 N  |     | t11 FN |     | t15 N |
+    | 256x64 |       | t2 FN |     | t6 N  |     | t10 FN |     | t14 N |
+    | 128x64 | strip |-------| c01 |-------| c12 |--------| c23 |-------|-> out_* (h12)
+    | 128x64 | logic | t1 FN |     | t5 N  |     | t9 FN  |     | t13 N |
+    |        |       | t0 FN |     | t4 N  |     | t8 FN  |     | t12 N |
+    +--------+-------+-------+-----+-------+-----+--------+-----+-------+
+    clk, rst_n, pclk, presetn, apb_*, scan_* on the south edge of the strip
+    in_* on the west edge, between the two symbol banks
+
+
+Floorplan
+---------
+
+Sizes
+~~~~~
+
+Every size is computed by the floorplan stage from the tile and SRAM views
+and from the settings below, so a new tile outline moves the whole plan.
+
+=========================  ==================  ===========================================
+quantity                   value               source
+=========================  ==================  ===========================================
+tile                       57.24 x 57.24 um    tile view, from its first synthesis at 58%
+symbol bank (128x64)       16.72 x 21.60 um    SRAM view
+history memory (256x64)    16.72 x 42.00 um    SRAM view
+core margin                2.16 um             8 rows
+spine channels c01, c23    11.88 um            routing, see below
+back channel c12           2.376 um            2.16 um, snapped up
+middle channel h12         11.88 um            egress and routing, see below
+gap between stacked tiles  1.08 um             M4 track alignment, see below
+strip                      50.544 um           SRAMs, halo and logic, see below
+die                        309.96 x 247.32 um  the sum below
+=========================  ==================  ===========================================
+
+The die follows from these:
+
+.. code-block:: text
+
+   width  = 2 x 2.16 + 50.544 + 4 x 57.24 + 2 x 11.88 + 2.376  = 309.96 um
+   height = 2 x 2.16 + 4 x 57.24 + 11.88 + 2 x 1.08             = 247.32 um
+
+Tile grid
+~~~~~~~~~
+
+The tile's pins are on M4, so every copy must sit on the top's M4 tracks
+(0.048 um pitch) in y, and we also keep it on the row grid (0.27 um) so that
+rows are cut cleanly around it. Both hold on a 2.16 um grid. In x we use
+0.432 um, which is common to the site (0.054 um), M3 (0.036 um) and M5
+(0.048 um). The tile is 57.24 um high, which is not a multiple of the M4
+pitch, so stacked tiles cannot abut on track. The rows above tiles 0, 4, 8
+and 12 and above tiles 2, 6, 10 and 14 therefore start on the next grid
+line, 1.08 um higher. The macro halo of 1.08 um leaves no cell rows in these
+gaps.
+
+Columns 0 and 2 are mirrored (FN), so the pins of each column pair face its
+spine channel, and the backs of columns 1 and 2 face c12. Where a channel
+width is not on the grid, its far column is snapped down, so a channel never
+grows past its setting. c12 is snapped up instead, since it only keeps the
+tile backs apart.
+
+Spine channels
+~~~~~~~~~~~~~~
+
+A spine channel is sized by its wires, not its cells. Each spine connects
+eight tiles. Per tile it carries 107 nets of its own (the phase coefficients,
+enables, history load, block metrics and results), and 180 nets go to all
+eight tiles (symbol, settings, Jones coefficients and old metrics). At the
+middle of the channel the nets of the four tiles on one side of h12 meet the
+common ones:
+
+.. code-block:: text
+
+   demand   = 4 x 107 + 180                                   = 608 nets
+   capacity = 11.88 um / (0.036, 0.048, 0.064 um) on M3, M5, M7 = 330 + 247 + 185
+              less the supply stripes (about 32 tracks)       = about 730 tracks
+
+The tiles route only up to M5, so M6 and M7 over them take the long runs as
+well. The spine cells take about 300 um2 each before repair, against
+3,200 um2 of rows in a channel, so the channel is far from full of cells.
+
+Middle channel
+~~~~~~~~~~~~~~
+
+h12 carries the egress (44 bits through seven stages, 134 um2 of cells) and
+the buses from the strip to the east spine. It is 11.88 um (44 rows), the
+largest width on the 2.16 um grid under 12 um.
+
+Strip
+~~~~~
+
+The strip holds the SRAM column against the west edge, a halo of 1.08 um at
+the SRAM pins and the rows of the strip logic. After the scan swap the
+strip's cells take 1,320 um2 (the top's own 2,066 um2 less 612 um2 in the
+spines and 134 um2 in the egress). We allow 25% for repair and the clock
+tree, place at a density of 0.55, and want the strip logic to span no more
+height than the SRAM stack (96 um from the bottom of bank 0 to the top of
+the history memory), so that every SRAM pin and the in_* pins are close:
+
+.. code-block:: text
+
+   logic width = 1,320 x 1.25 / (0.55 x 96)                    = 31.3 um
+              -> 32.4 um (600 sites)
+   strip       = 16.72 + 1.08 + 32.4 = 50.20 um -> 50.544 um on the 0.432 um grid
+
+SRAMs and pins
+~~~~~~~~~~~~~~
+
+The SRAMs are mirrored so that their pins, all on one edge on M4, face the
+strip logic. The symbol banks sit either side of the middle of h12, 6.48 um
+apart, and the in_* pins enter between them. The history memory sits 2.16 um
+above bank 1.
+
+====================================  =====  =====  ====================================
+pins                                  edge   layer  place
+====================================  =====  =====  ====================================
+``clk``                               south  M5     first M5 track of the core, x = 2.17
+``rst_n``, ``pclk``, ``presetn``      south  M5     x = 2.7 to 52.7 (the strip)
+``apb_*``, ``scan_*``                 south  M5     x = 2.7 to 52.7 (the strip)
+``in_*``                              west   M4     y = 120.9 to 126.3 (between banks)
+``out_*``                             east   M4     y = 122.7 to 127.0 (inside h12)
+====================================  =====  =====  ====================================
+
+Pins are 0.24 um long and at least two tracks apart.
+
+Clock distance
+~~~~~~~~~~~~~~
+
+With this outline, the route from the clock pin to the crossing of c12 and
+h12 is 302 um (Manhattan), the H bar along h12 to either spine 64 um, and
+the spine bar to the farthest tile clock pin 99 um, 465 um in all. The
+clock budget of the specification was planned for about 630 um, with a
+larger tile.
+
+
+Power grid
+----------
+
+=====  =====================  ========  ===========  ========  ======================
+layer  use                    width um  spacing um   pitch um  where
+=====  =====================  ========  ===========  ========  ======================
+M1/M2  rails                  0.018                  0.54      every row
+M5     stripes                0.12      0.072        5.4       strip and channels
+M6     straps                 0.288     0.096        8.64      whole core
+M7     straps                 0.544     0.128        10.8      whole core
+M8     straps                 1.6       1.0          21.6      whole core
+M9     straps, supply pins    1.6       1.0          21.6      whole core
+=====  =====================  ========  ===========  ========  ======================
+
+* The rails reach M5 through stacked vias, and M5 reaches M6. Over the tiles
+  the M5 stripes are cut by the tile's obstructions.
+* M6 lands on the tile's own M5 stripes (its supply pins) wherever they
+  cross.
+* The SRAM supply pins are M4 bars across the macro, so a grid of M5
+  stripes over each SRAM joins them to M6. Its halo (0.54 um) stays inside
+  the rows' halo (1.08 um), or the rails next to the SRAMs lose their
+  stripes.
+* Vias from M6 to M7 and M7 to M8 are spread to a cut pitch of 0.078 um,
+  and from M8 to M9 to 0.114 um, because the default arrays break the cut
+  spacing there.
+* The kit gives M8 and M9 no resistance, which stops the drop analysis.
+  The floorplan stage sets them to 8.4e-3 and 8.9e-3, the extraction rules'
+  values.
+* M8 and M9 need 1.0 um of spacing at this length.
+
+The M9 straps are the top's supply pins, since the DSP's bumps land on
+them. No strap runs to the die edge, where its end would become a pin of
+its own. Sign-off feeds the grid at points that stand for the bumps, not
+along every strap.
+
+
+Constraints
+-----------
+
+Both modes are timed with 30 ps of setup and 10 ps of hold uncertainty, 5%
+derates on cells and nets, and 10% on the two SRAMs, which have a typical
+view only. Every input is driven by BUFx4_ASAP7_75t_R and every output
+loads 4 fF. The ``set_driving_cell`` lines stand alone under their own
+heading, so that a copy without them can be made for views.
+
+=====  ========  ==========  =========  =====================================
+mode   ``clk``   ``pclk``    scan_en    port delays
+=====  ========  ==========  =========  =====================================
+func   1000 ps   5000 ps     0          see below
+shift  10000 ps  10000 ps    1          4000 ps (40%) on every port
+=====  ========  ==========  =========  =====================================
+
+In func, ``in_*`` take 400 ps and ``out_*`` 450 ps on ``clk``, the APB ports
+2500 ps on ``pclk``, and the scan ports the core budget on their chain's
+clock (chain 8 on ``pclk``). Minimum delays are 0.
+
+The port budgets count from the mean clock arrival at the port registers,
+once the clock tree is built. This is the integration requirement: the
+equalizer and the demapper must clock their registers with the same
+insertion delay as this block, or the budgets do not hold.
+
+The two clocks are asynchronous, but there are no clock groups and no full
+false paths between them. Each crossing is bounded by ``set_max_delay 1000
+-ignore_clock_latency`` on its own paths, and only its hold check is cut:
+
+====================================================  ============================================
+from                                                  to
+====================================================  ============================================
+``rst_n``                                             first stages of ``u_core_reset_sync`` and
+                                                      ``u_core_reset_pclk_sync``
+``presetn``                                           first stages of ``u_apb_reset_sync`` and
+                                                      ``u_apb_reset_clk_sync``
+``u_apb_slave.request_*``                             ``clk`` (the toggle into ``u_request_sync``,
+                                                      and the held address, write flag and data)
+``u_regs.acknowledge_toggle``, ``u_regs.response_*``  ``pclk`` (the toggle into
+                                                      ``u_acknowledge_sync``, and the held read
+                                                      data and error flag)
+====================================================  ============================================
+
+The reset ports carry an input delay of 0 only so that their paths have a
+start. They are bounded, not budgeted.
+
+
+Placement
+---------
+
+The scan swap follows the floorplan and replaces every flop by its scan
+twin, which adds 13% of cell area. Global placement is timing driven at a
+target density of 0.55.
+
+During global placement, regions hold each spine's cells in its channel and
+the egress cells in h12, so the rest of the logic stays in the strip.
+Synthesis names only registers and clock gates after their module, so each
+group also takes the logic cells that feed them, traced back to registers,
+macros and ports. The regions are removed after global placement, because a
+buffer that is not a member is fenced out of a region, and the buffers on
+the spine nets belong in the channels. Global placement therefore keeps no
+buffers of its own.
+
+Port buffers, design repair, legalization, setup repair, legalization and
+mirroring follow. Repair can leave a buffer over a tile, up to half a tile
+from the nearest row, so legalization may move a cell by up to 60 um. The
+timing report is taken at SS on estimated wires and an ideal clock, with
+the functional constraints.
+
+
+Flow
+----
+
+The make targets keep a hash of their inputs and rerun a stage only when it
+changes. Stage databases and DEF files, logs and reports go to
+``build/cpr_top/``.
+
+=================  ====================================================  ========
+target             stages and outputs                                    run time
+=================  ====================================================  ========
+``synth-top``      ``synth/cpr_top.v``, reports in ``synth/``            1.9 s
+``floorplan-top``  ``2_1_floorplan`` (die, macros, taps, pins, grid),    1.5 s
+                   ``2_2_scan`` (scan flops swapped in)
+``place-top``      ``3_1_global_place``, ``3_2_place`` (repair,          10 s
+                   legalization, timing at SS)
+=================  ====================================================  ========
+
+Synthesis and the floorplan read the tile as one macro, from the LEF and SS
+Liberty view of the tile flow (``TOP_TILE_LEF`` and ``TOP_TILE_LIB``).
+
+The stage scripts use OpenROAD's commands only. As a check of that, we ran
+the floorplan, scan and place stages once under OpenROAD 26Q2 itself, in a
+copy under ``build/``. It needed the larger legalization search (see
+Placement) and placed the earlier netlist at -49.5 ps, on a crossing path
+from the held APB address to the enable of the settings clock gate, with
+14,688 own cells. Its placement took about 8 minutes, against 10 s in the
+usual run.
+
+
+Results
+-------
+
+These figures come from stand-in tile views, written from the tile flow's
+placed database with an ideal clock, so they are estimates until the tile's
+own views replace them. The SRAM figures rest on typical-only views.
+
+=============================  ==============================================
+figure                         value
+=============================  ==============================================
+cells after synthesis          11,795 (3,433 flops)
+own cells after placement      18,475 (taps and end caps aside)
+  of which buffers             about 6,700 (port, slew and length)
+SLVT share of own cells        5.0%
+setup WNS / TNS, placed, SS    +80.0 ps / 0 ps
+hold WNS, placed, SS           +19.5 ps (ideal clock)
+global route (trial)           no overflow, +71.6 ps at SS on its wires
+=============================  ==============================================
+
+Most buffers sit on the tile outputs to the spine minimum and the history
+mux, since each tile output comes straight from a small flop, and about 190
+form the tree of ``scan_en``. The trial global route found its tightest spot
+over the top edge of tile 11, at 119% of what detailed routing can fill,
+with 3.1% of the die above 100%.
+
+The worst placed paths are in the derotator's products, then in the second
+spine minimum stage and in the loop filter:
+
+=====================================  ====================================  ======
+start                                  end                                   slack
+=====================================  ====================================  ======
+``u_derotator.rotated_jones_cos[1]``   ``u_derotator.x_q_a[14]``             +80.0
+``u_derotator.rotated_jones_sin[7]``   ``u_derotator.x_q_b[14]``             +85.1
+``u_derotator.work_phase_sin[1]``      ``u_derotator.y_q_sin[14]``           +89.6
+``u_spine_0.pair_sum[26]``             ``u_spine_0.minimum_tile[0]``         +92.1
+``u_spine_1.pair_sum[22]``             ``u_spine_1.minimum_tile[0]``         +105.7
+``u_regs.filter_shift[0]``             ``u_loop_filter.accumulator[15]``     +107.0
+=====================================  ====================================  ======
+
+Paths from the tile outputs keep 154 ps and paths into the tile inputs
+383 ps, and the port paths 235 ps (``out_*``) and 304 ps (``in_*``), all on
+the stand-in views. The result moves with the RTL: an earlier netlist of the
+same design placed at +54.1 ps, with the same paths first. No path needs a
+change of the RTL at this stage.
+
+
+Not done yet
+------------
+
+* The tile's own views. The floorplan and placement ran on the stand-in only.
+* Clock tree synthesis with the planned trunk, hold repair and routing.
+* Scan stitching. The scan inputs of the flops are unconnected.
+* An IR drop analysis of the grid with the bump feed points.

@@ -1,0 +1,98 @@
+source flow/common/kit.tcl
+source flow/common/stage.tcl
+
+set design cpr_top
+set build_dir build/cpr_top
+set netlist $build_dir/synth/cpr_top.v
+set sdc_file constraints/cpr_top_func.sdc
+
+# The tile comes from its own flow's views, and make passes their paths.
+set tile_lef $::env(TOP_TILE_LEF)
+set tile_lib $::env(TOP_TILE_LIB)
+set tile_master cpr_tile
+
+set sram_masters {fakeram7_128x64 fakeram_256x64}
+set sram_lefs [lmap name $sram_masters { file join $lef_dir $name.lef }]
+set sram_libs [lmap name $sram_masters { file join $lib_dir $name.lib }]
+
+# The kit's cells come first, since the first Liberty sets the units.
+proc read_top_libraries {} {
+  read_libraries SS
+  foreach lib [concat $::sram_libs [list $::tile_lib]] {
+    read_liberty $lib
+  }
+}
+
+proc open_top_stage {db} {
+  read_top_libraries
+  read_db $db
+  set_dont_use $::dont_use
+  read_sdc $::sdc_file
+  source $::rc_script
+}
+
+# FLOORPLAN
+
+set core_margin 2.16                    ;# 8 rows, 40 sites
+set spine_channel 11.88                 ;# c01 and c23, 220 sites
+set back_channel 2.16                   ;# c12, between tile backs
+set middle_channel 11.88                ;# h12, 44 rows
+set strip_logic_width 32.4              ;# strip rows east of the SRAMs, 600 sites
+set macro_halo 1.08                     ;# rows kept off every macro edge
+set sram_gap 2.16                       ;# between stacked SRAMs
+set input_gap 6.48                      ;# between the symbol banks, for in_*
+
+# Tiles land on a grid common to the site (0.054), M3 (0.036) and M5
+# (0.048) in x, and to the row (0.27) and M4 (0.048) in y, so every copy
+# and its mirror sees the same tracks at its pins.
+set tile_grid_x 0.432
+set tile_grid_y 2.16
+
+set tap_distance 25
+
+# PINS
+
+set pin_length 0.24
+set pin_min_tracks 2
+set input_pins {in_valid in_start in_data}
+set output_pins {out_valid out_data out_phase}
+set corner_pins {clk rst_n pclk presetn apb_sel apb_enable apb_write apb_addr apb_wdata
+  apb_rdata apb_ready apb_slverr scan_en scan_in scan_out}
+
+# POWER GRID
+
+set rail_width 0.018
+set row_height 0.27
+# M5 stripes feed the rails of the strip and the channels. Over the tiles
+# the tile obstructions cut them.
+set m5_width 0.12
+set m5_spacing 0.072
+set m5_pitch 5.4
+set m5_offset 1.2
+set m6_width 0.288
+set m6_spacing 0.096
+set m6_pitch 8.64
+set m6_offset 2.16
+set m7_width 0.544
+set m7_spacing 0.128
+set m7_pitch 10.8
+set m7_offset 4.32
+set m8_width 1.6
+set m8_spacing 1.0                      ;# wires this long need 1.0 um
+set m8_pitch 21.6
+set m8_offset 8.64
+set m9_width 1.6
+set m9_spacing 1.0
+set m9_pitch 21.6
+set m9_offset 8.64
+
+# ROUTING
+
+set signal_layers M2-M7
+set clock_layers M4-M7
+
+# PLACEMENT
+
+set place_density 0.55
+set legalize_displacement 60            ;# um, over half a tile
+set spine_prefixes {u_spine_0 u_spine_1}
