@@ -27,3 +27,34 @@ synthesize = mkdir -p $(4) && $(SYNTHESIS) $(SYNTHESIS_SCRIPT) $(1) $(2) $(3) $(
 
 # $(call pnr_stage,SCRIPT,LOG)
 pnr_stage = mkdir -p $(dir $(2)) && $(PNR) $(1) > $(2) 2>&1 || { tail -n 20 $(2); false; }
+
+# SIMULATION
+
+# A gate-level run without delays: the cells' specify blocks are left out.
+# $(call simulate_netlist,FILE_LIST,TOP,LOG)
+simulate_netlist = $(SIMULATOR) sim -f $(1) --top $(2) -nospecify --threads $(THREADS) --seed 1 > $(3) 2>&1 \
+  || { grep -v "warning" $(3) | tail -n 20; false; }
+
+# EQUIVALENCE
+
+comma := ,
+space := $(subst ,, )
+
+# $(call equivalence_reference,TOP,SOURCES,REMOVED_PORTS,LIBERTY,OUT_FILE)
+equivalence_reference = mkdir -p $(dir $(5)) && $(PIN_CPUS) gatesyn ref --top $(1) --lib $(4) \
+  $(foreach port,$(3),--remove-port $(port)) --findings $(5).findings -o $(5) $(2) > $(5).log 2>&1 \
+  || { tail -n 20 $(5).log; false; }
+
+# The checker refuses symbolic links and inputs in its working folder, so it
+# runs in the real folder with its inputs in in/. Only exit 0 is a pass: 2
+# means no answer, which can hide a real difference.
+# $(call equivalence_check,DESIGN,WORK_DIR,LIBERTY_FILES), with the job
+# template tools/eqcheck/DESIGN.yaml
+equivalence_check = mkdir -p $(2)/out && \
+  sed -e "s|@LIBERTY@|$(subst $(space),$(comma)$(space),$(foreach lib,$(3),'$(lib)'))|" \
+    -e 's|@THREADS@|$(THREADS)|' tools/eqcheck/$(1).yaml > $(2)/job.yaml && \
+  cd $$(realpath $(2)) && { $(EQUIVALENCE) --config job.yaml > out/run.log 2>&1; status=$$?; \
+    grep -h "Verdict" out/run.log; exit $$status; }
+
+.PHONY: eqcheck-tile
+eqcheck-tile: equivalence-tile
