@@ -11,6 +11,11 @@ ASAP7 := $(FLOW_HOME)/platforms/asap7
 
 PYTHON ?= python3
 
+# Liberty of one corner (SS, TT or FF), as flow/common/kit.tcl reads it.
+kit_liberty = $(foreach vt,RVT LVT SLVT,$(ASAP7)/lib/NLDM/asap7sc7p5t_SEQ_$(vt)_$(1)_nldm_220123.lib \
+  $(ASAP7)/lib/NLDM/asap7sc7p5t_INVBUF_$(vt)_$(1)_nldm_220122.lib.gz \
+  $(foreach group,SIMPLE AO OA,$(ASAP7)/lib/NLDM/asap7sc7p5t_$(group)_$(vt)_$(1)_nldm_211120.lib.gz))
+
 # STAMPS
 
 # A stage reruns when the content of its inputs changes, not their dates.
@@ -71,11 +76,105 @@ $(TILE)/3_2_place.odb: $(TILE)/place.stamp
 	$(call pnr_stage,flow/tile/place.tcl,$(TILE)/logs/3_place.log)
 	@sed -n '/^timing of 3_2_place/,/^cells /p' $(TILE)/logs/3_place.log
 
-.PHONY: synth-tile floorplan-tile place-tile check-floorplan-tile clean-tile
+$(TILE)/stitch.stamp: $(TILE)/3_2_place.odb FORCE
+	@$(call hash_inputs,$(TILE)/3_2_place.odb $(TILE_SDC) $(TILE_SETTINGS) \
+	  flow/tile/stitch.tcl flow/common/scan_stitch.tcl,$(TOOL_VERSIONS))
+
+$(TILE)/3_3_stitch.odb: $(TILE)/stitch.stamp
+	$(call pnr_stage,flow/tile/stitch.tcl,$(TILE)/logs/3_3_stitch.log)
+	@grep -h "^scan chain" $(TILE)/logs/3_3_stitch.log
+
+$(TILE)/3_3_stitch.v $(TILE)/reports/scan_chains.txt: $(TILE)/3_3_stitch.odb ;
+
+TILE_CORNER_SETTINGS := $(TILE_SETTINGS) flow/common/corners.tcl constraints/cpr_tile_shift.sdc
+
+$(TILE)/cts.stamp: $(TILE)/3_3_stitch.odb FORCE
+	@$(call hash_inputs,$(TILE)/3_3_stitch.odb $(TILE_SDC) $(TILE_CORNER_SETTINGS) \
+	  flow/tile/cts.tcl,$(TOOL_VERSIONS))
+
+$(TILE)/4_1_cts.odb: $(TILE)/cts.stamp
+	$(call pnr_stage,flow/tile/cts.tcl,$(TILE)/logs/4_1_cts.log)
+	@grep -h "^4_1_\|CTS-0901" $(TILE)/logs/4_1_cts.log
+
+$(TILE)/global_route.stamp: $(TILE)/4_1_cts.odb FORCE
+	@$(call hash_inputs,$(TILE)/4_1_cts.odb $(TILE_SDC) $(TILE_CORNER_SETTINGS) \
+	  flow/tile/global_route.tcl,$(TOOL_VERSIONS))
+
+$(TILE)/5_1_grt.odb: $(TILE)/global_route.stamp
+	$(call pnr_stage,flow/tile/global_route.tcl,$(TILE)/logs/5_1_grt.log)
+	@grep -h "^5_1_\|GRT-9010\|overflow" $(TILE)/logs/5_1_grt.log
+
+$(TILE)/route.stamp: $(TILE)/5_1_grt.odb FORCE
+	@$(call hash_inputs,$(TILE)/5_1_grt.odb $(TILE_SDC) $(TILE_SETTINGS) \
+	  flow/tile/route.tcl,$(TOOL_VERSIONS))
+
+$(TILE)/5_2_route.odb: $(TILE)/route.stamp
+	$(call pnr_stage,flow/tile/route.tcl,$(TILE)/logs/5_2_route.log)
+	@grep -h "DRT-0199\|^route:" $(TILE)/logs/5_2_route.log | tail -n 2
+
+$(TILE)/final.stamp: $(TILE)/5_2_route.odb FORCE
+	@$(call hash_inputs,$(TILE)/5_2_route.odb $(TILE_SDC) $(TILE_SETTINGS) \
+	  flow/tile/final.tcl,$(TOOL_VERSIONS))
+
+$(TILE)/final/cpr_tile.odb: $(TILE)/final.stamp
+	$(call pnr_stage,flow/tile/final.tcl,$(TILE)/logs/6_final.log)
+	@grep -h "^Design area\|^cells " $(TILE)/logs/6_final.log
+
+$(TILE)/final/cpr_tile.def $(TILE)/final/cpr_tile.v $(TILE)/views/cpr_tile.lef: $(TILE)/final/cpr_tile.odb ;
+
+# VIEWS
+
+$(TILE)/views/%.stamp: $(TILE)/final/cpr_tile.odb FORCE
+	@$(call hash_inputs,$(TILE)/final/cpr_tile.odb $(TILE_SDC) $(TILE_CORNER_SETTINGS) \
+	  flow/common/views.tcl flow/tile/views.tcl,$(TOOL_VERSIONS))
+
+$(TILE)/views/cpr_tile_%.lib: export VIEW_CORNER = $*
+$(TILE)/views/cpr_tile_%.lib: $(TILE)/views/%.stamp
+	$(call pnr_stage,flow/tile/views.tcl,$(TILE)/logs/6_views_$*.log)
+	@grep -h "^final " $(TILE)/logs/6_views_$*.log
+
+$(TILE)/views/cpr_tile_%.spef: $(TILE)/views/cpr_tile_%.lib ;
+
+.PRECIOUS: $(TILE)/views/%.stamp
+
+# GDS
+
+# The cells' GDS is merged into the routed DEF. KLayout finds the LEF files
+# from the DEF's folder, so its technology file is written for that folder.
+$(TILE)/final/klayout.lyt: $(ASAP7)/KLayout/asap7.lyt
+	$(PYTHON) $(FLOW_HOME)/util/generate_klayout_tech.py --template $< --output $@ \
+	  --lef-files $(ASAP7)/lef/asap7_tech_1x_201209.lef $(foreach vt,R L SL,$(ASAP7)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
+	  --reference-dir $(TILE)/final
+
+$(TILE)/final/cpr_tile.gds: $(TILE)/final/cpr_tile.def $(TILE)/final/klayout.lyt
+	$(PIN_CPUS) klayout -zz -rd design_name=cpr_tile -rd in_def=$(TILE)/final/cpr_tile.def \
+	  -rd in_files="$(foreach vt,R L SL,$(ASAP7)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)" \
+	  -rd seal_file= -rd out_file=$@ -rd tech_file=$(TILE)/final/klayout.lyt -rd layer_map= \
+	  -r $(FLOW_HOME)/util/def2stream.py > $(TILE)/logs/6_gds.log 2>&1 || { tail -n 20 $(TILE)/logs/6_gds.log; false; }
+	@grep -h "ERROR\|Error" $(TILE)/logs/6_gds.log || true
+
+# PICTURE
+
+$(TILE)/cpr_tile.png: export PICTURE_DEF = $(TILE)/final/cpr_tile.def
+$(TILE)/cpr_tile.png: export PICTURE_FILE = $@
+$(TILE)/cpr_tile.png: export QT_QPA_PLATFORM = offscreen
+$(TILE)/cpr_tile.png: $(TILE)/final/cpr_tile.def flow/common/picture.tcl
+	$(PIN_CPUS) openroad -threads $(THREADS) -no_init -no_splash -exit flow/common/picture.tcl \
+	  > $(TILE)/logs/6_picture.log 2>&1 || { tail -n 20 $(TILE)/logs/6_picture.log; false; }
+
+.PHONY: synth-tile floorplan-tile place-tile stitch-tile cts-tile global-route-tile route-tile views-tile \
+  gds-tile picture-tile check-floorplan-tile clean-tile
 
 synth-tile: $(TILE)/synth/cpr_tile.v
 floorplan-tile: $(TILE)/2_2_scan.odb
 place-tile: $(TILE)/3_2_place.odb
+stitch-tile: $(TILE)/3_3_stitch.odb
+cts-tile: $(TILE)/4_1_cts.odb
+global-route-tile: $(TILE)/5_1_grt.odb
+route-tile: $(TILE)/final/cpr_tile.odb
+views-tile: $(foreach corner,SS TT FF,$(TILE)/views/cpr_tile_$(corner).lib)
+gds-tile: $(TILE)/final/cpr_tile.gds
+picture-tile: $(TILE)/cpr_tile.png
 
 check-floorplan-tile: $(TILE)/2_1_floorplan.odb $(TILE)/3_2_place.odb
 	$(PYTHON) scripts/check_floorplan.py --settings flow/tile/settings.tcl \
@@ -88,9 +187,90 @@ check-floorplan-tile: $(TILE)/2_1_floorplan.odb $(TILE)/3_2_place.odb
 clean-tile:
 	rm -rf $(TILE)
 
+# TILE SCAN SHIFT
+
+# Random bits shifted through both chains of the stitched netlist.
+# TILE_SHIFT_NETLIST takes another netlist with the same chains.
+TILE_SHIFT_NETLIST ?= $(TILE)/3_3_stitch.v
+
+.PHONY: shift-tile
+shift-tile: $(TILE)/reports/scan_chains.txt $(TILE_SHIFT_NETLIST)
+	$(PYTHON) scripts/scan_shift.py --chains $(TILE)/reports/scan_chains.txt --netlist $(TILE_SHIFT_NETLIST) \
+	  --cell-models $(ASAP7)/verilog/stdcell --out $(TILE)/shift
+	$(call simulate_netlist,$(TILE)/shift/files.f,scan_shift_tb,$(TILE)/shift/simulation.log)
+	@grep -h "^scan shift" $(TILE)/shift/simulation.log
+
+# TILE EQUIVALENCE
+
+# A netlist of the layout against the RTL, with scan_en held at 0 and the
+# scan outputs left out of both. The default is the stitched placement;
+# TILE_EQUIVALENCE_DB=$(TILE)/final/cpr_tile.odb checks the routed tile, and
+# TILE_EQUIVALENCE_NETLIST takes a netlist written the same way.
+TILE_EQUIVALENCE := $(TILE)/equivalence
+TILE_EQUIVALENCE_DB ?= $(TILE)/3_3_stitch.odb
+TILE_EQUIVALENCE_OWN := $(TILE_EQUIVALENCE)/$(notdir $(TILE_EQUIVALENCE_DB:.odb=.v))
+TILE_EQUIVALENCE_NETLIST ?= $(TILE_EQUIVALENCE_OWN)
+
+$(TILE_EQUIVALENCE)/in/reference.v: $(TILE_RTL)
+	$(call equivalence_reference,cpr_tile,$(TILE_RTL),scan_out,$(ASAP7)/lib/NLDM/asap7sc7p5t_SEQ_RVT_SS_nldm_220123.lib,$@)
+
+$(TILE_EQUIVALENCE_OWN): export NETLIST_DB = $(TILE_EQUIVALENCE_DB)
+$(TILE_EQUIVALENCE_OWN): export NETLIST_DROP_PORTS = scan_out*
+$(TILE_EQUIVALENCE_OWN): export NETLIST_OUT = $@
+$(TILE_EQUIVALENCE_OWN): $(TILE_EQUIVALENCE_DB) flow/common/netlist_without_ports.tcl
+	$(call pnr_stage,flow/common/netlist_without_ports.tcl,$(TILE_EQUIVALENCE)/netlist.log)
+
+.PHONY: equivalence-tile
+equivalence-tile: $(TILE_EQUIVALENCE)/in/reference.v $(TILE_EQUIVALENCE_NETLIST) $(TILE)/synth/cpr_tile.v
+	rm -rf $(TILE_EQUIVALENCE)/in/stages $(TILE_EQUIVALENCE)/out
+	cp -r $(TILE)/synth/stages $(TILE_EQUIVALENCE)/in/stages
+	cp $(TILE_EQUIVALENCE_NETLIST) $(TILE_EQUIVALENCE)/in/candidate.v
+	@echo "equivalence: $(TILE_EQUIVALENCE_NETLIST) against the RTL"
+	@$(call equivalence_check,cpr_tile,$(TILE_EQUIVALENCE),$(call kit_liberty,SS))
+
 # ALL
 
 .PHONY: all
-all: place-tile check-floorplan-tile
+all: place-tile check-floorplan-tile views-tile gds-tile picture-tile
 
 -include flow/top/top.mk
+
+# FLOW RULES
+
+# The placed tile must have no unconstrained endpoint and no constraint that
+# matches nothing in either mode, legal placement and every supply pin on a net.
+TILE_RULES_STAGE ?= 3_3_stitch
+RULES_FAIL := unconstrained endpoints|STA-[0-9]+\] .* not found
+
+.PHONY: check-flow-tile
+check-flow-tile: $(TILE)/$(TILE_RULES_STAGE).odb
+	@for mode in func shift; do \
+	  log=$(TILE)/logs/rules_$$mode.log; \
+	  RULES_STAGE=$(TILE_RULES_STAGE) RULES_SDC=constraints/cpr_tile_$$mode.sdc \
+	    $(PNR) flow/tile/rules.tcl > $$log 2>&1 || { tail -n 20 $$log; exit 1; }; \
+	  if grep -E '$(RULES_FAIL)' $$log | head -5 | grep .; then \
+	    echo "flow rules fail in $$mode: see $$log"; exit 1; \
+	  fi; \
+	  echo "flow rules pass in $$mode"; \
+	done
+
+# CONTINUOUS INTEGRATION
+
+# The top's early check takes the tile as a black box without views, so it
+# needs no tile layout and runs on every landing.
+$(TOP)/early/files.f: FORCE
+	@$(call write_if_changed,$(TOP_RTL) rtl/cpr_tile.sv)
+
+$(TOP)/early.stamp: $(TOP)/early/files.f FORCE
+	@$(call hash_inputs,$(TOP_RTL) rtl/cpr_tile.sv $(TOP)/early/files.f $(TOP_SDC) \
+	  $(SYNTHESIS_SCRIPT) $(TOP_SRAM_LIBS) flow/common/kit.tcl tools/tools.mk,$(TOOL_VERSIONS))
+
+$(TOP)/early/cpr_top.v: $(TOP)/early.stamp $(TOP)/early/files.f
+	$(call synthesize,cpr_top,$(TOP)/early/files.f,$(TOP_SDC),$(TOP)/early,\
+	  -blackbox cpr_tile $(foreach lib,$(TOP_SRAM_LIBS),-lib $(lib)))
+
+.PHONY: synth-top-early ci
+synth-top-early: $(TOP)/early/cpr_top.v
+
+ci:
+	bash scripts/ci.sh

@@ -137,10 +137,9 @@ the tile at -10.0 ps, and its design repair left ``scan_en`` unbuffered with
 1,939 loads, because the port is held by case analysis. The usual run builds
 a tree of 78 buffers there (5 levels, at most 47 loads each).
 
-After clock tree synthesis (not yet in the flow) the constraints must be read
-again with ``clock_tree_built`` set, so that the port budgets count from the
-mean clock arrival. ``constrain_built_tree`` in ``flow/common/stage.tcl``
-does that, and was tried once on the placed tile with a trial tree.
+After clock tree synthesis the constraints are read again with
+``clock_tree_built`` set, so that the port budgets count from the mean clock
+arrival. ``constrain_built_tree`` in ``flow/common/stage.tcl`` does that.
 
 
 Results
@@ -229,10 +228,249 @@ We ran it on bad inputs to see it fail:
 * A placed DEF that does not exist gave exit code 2.
 
 
+Back end
+--------
+
+After placement the tile is stitched, given its clock tree, repaired at SS
+and FF together, routed on M1 to M5 and written out as hand-off views. Each
+stage after placement loads the SS and FF Liberty as two corners, so setup
+and hold are repaired against both at once.
+
+===========================  ===================================================  ========
+target                       stages and outputs                                   run time
+===========================  ===================================================  ========
+``stitch-tile``              ``3_3_stitch`` (port buffers, scan chains),          1.3 s
+                             ``3_3_stitch.v``, ``reports/scan_chains.txt``
+``cts-tile``                 ``4_1_cts`` (tree, repair in both modes)             14 s
+``global-route-tile``        ``5_1_grt`` (repair on routed wires, fill)           7 s
+``route-tile``               ``5_2_route``, ``final/cpr_tile.odb``, ``.def``,     5 s
+                             ``.v``, ``views/cpr_tile.lef``
+``views-tile``               SPEF and Liberty at SS, TT and FF                    7 s
+``gds-tile``                 ``final/cpr_tile.gds``                               4 s
+``picture-tile``             ``cpr_tile.png``                                     3 s
+``shift-tile``               shift test of both chains                            1 s
+``equivalence-tile``         stitched netlist against the RTL                     6 s
+===========================  ===================================================  ========
+
+Run times are for four threads, with the earlier stages already built. The
+shift test takes 9 s when the simulator builds the netlist afresh.
+
+Port buffers
+~~~~~~~~~~~~
+
+Sign-off's electrical check wants a buffer on every port that switches, so
+the stitch stage puts one on each of the 199 inputs and 88 outputs before
+the chains are made. The scan outputs are still tied low at that point and
+get a buffer of their own from the stitching. ``scan_en`` is held by case
+analysis and keeps its buffer tree from placement (83 buffers, 5 levels, at
+most 50 loads).
+
+Scan chains
+~~~~~~~~~~~
+
+The chains are stitched by location on the placed tile. The flops are sorted
+into horizontal bands of eight rows (2.16 um), west to east in even bands
+and back in odd ones, from south to north, and the run is cut in two. Chain 0
+starts in the southwest corner next to the scan ports. Bands of four, six,
+ten, twelve and sixteen rows all gave longer chains.
+
+=========  ==============  ===============  ======  ==============  ===========
+chain      from            to               flops   polarity        wire
+=========  ==============  ===============  ======  ==============  ===========
+0          ``scan_in[0]``  ``scan_out[0]``  947     inverting       1,470 um
+1          ``scan_in[1]``  ``scan_out[1]``  946     non-inverting   1,314 um
+=========  ==============  ===============  ======  ==============  ===========
+
+ASAP7's SDFH has QN only and its scan input stores the true value, so every
+flop inverts what it passes on. A chain of odd length therefore returns the
+complement of what was shifted in. We keep that inversion rather than add
+inverters, and the shift test expects it. The tile has no synchronizer, so
+no chain end had to be moved. ``keep_off_chain_end`` in
+``flow/common/scan_stitch.tcl`` does that for the top.
+
+``make shift-tile`` runs ``scripts/scan_shift.py``, which reads the chain
+report and writes a bench that holds ``scan_en`` at 1 and shifts random bits
+into both chains for 1,958 cycles. From cycle L on, every bit at a scan
+output must equal the bit shifted in L cycles before (complemented for an
+odd L), so 1,012 and 1,013 bits are compared. The netlist runs with the
+kit's RVT cell models and no delays. The kit has no LVT or SLVT models, so
+the script writes renamed copies of the RVT ones under
+``build/cpr_tile/shift/``. A mismatch ends the run with an error (exit 1),
+and an unreadable report or netlist exits with 2.
+
+To see it fail we gave it a copy of the stitched netlist
+(``build/cpr_tile/bad/3_3_stitch_skip.v``) in which
+``g_lane[0].u_lane.x_q_square[8]`` takes its scan input from the flop before
+its neighbour, so chain 1 loses one flop. Chain 0 passed and chain 1 failed
+with 516 of 1,013 bits wrong. The same test passes on the routed netlist.
+
+Equivalence check
+~~~~~~~~~~~~~~~~~
+
+``make equivalence-tile`` proves the stitched netlist equal to the RTL. The
+RTL is written as the checker's reference without ``scan_out``, and the
+netlist is written from ``3_3_stitch.odb`` with the ``scan_out`` ports
+removed. ``scan_en`` is held at 0, registers are free to be merged or
+copied, and the synthesis stages serve as hints. The checker refuses a
+netlist with open scan inputs, which is why the check runs on the stitched
+netlist rather than on ``3_2_place``. ``TILE_EQUIVALENCE_DB`` picks another
+database, and ``TILE_EQUIVALENCE_NETLIST`` another netlist.
+
+==========================================  =======================  =======
+netlist                                     result                   time
+==========================================  =======================  =======
+``3_3_stitch`` (13,010 cells)               equivalent               5 s
+routed tile (13,535 cells, fill left out)   equivalent               6 s
+``3_3_stitch`` with one gate changed        not equivalent, exit 1   59 s
+==========================================  =======================  =======
+
+For the failing run, instance ``_15265_`` was changed from NAND2x1 to AND2x2
+in a copy under ``build/cpr_tile/bad/``. The checker named ``blk_metric[13]``
+as the first output that differs.
+
+Clock tree
+~~~~~~~~~~
+
+The tree is built from LVT buffers (BUFx12f at the root, BUFx4 to BUFx12f
+below), and the 45 clock gates stay RVT. It has 108 buffers in 6 levels for
+1,893 sinks. The constraints are then read again with the tree built, so
+the port budgets count from the mean clock arrival, and setup and hold are
+repaired with 10 ps of margin each.
+
+Before repair, hold missed by 47.6 ps at SS on 199 input registers. Their
+minimum input delay is 0 at the mean arrival, and these registers are
+clocked later than the mean, with the late derate on top. About 450 hold
+buffers mend them, and 39 more follow after global routing. They take setup
+slack from the same inputs, so setup is repaired a second time after hold.
+The shift constraints are then loaded for a hold repair of the scan paths,
+which found nothing left to do, because the functional mode already times
+the scan inputs.
+
+Clock latency of the routed tile at SS, from the extracted wires with the
+5% derates:
+
+============  ===========  ===========  =======
+edge          earliest     latest       spread
+============  ===========  ===========  =======
+rising        144.2 ps     190.4 ps     46.2 ps
+falling       147.4 ps     204.6 ps     57.2 ps
+============  ===========  ===========  =======
+
+The rising edge, which clocks every flop, stays within the tile's 200 ps.
+Without the derates the tree builder gives 175.6 to 188.5 ps and 12.9 ps of
+skew. At FF the rising edge arrives between 83.1 and 108.1 ps.
+
+Routing
+~~~~~~~
+
+Global routing uses M2 to M5 with a capacity adjustment of 0.25 and the
+clock on M4 and M5. One gcell edge was over by one track before repair and
+none after. Repair on the global-route parasitics took SS setup from +4.4 to
++20.8 ps. Filler and decap cells of all three flavours go in before detailed
+routing, because the decaps carry M1 obstructions that the router must see.
+
+Detailed routing finished with no violations, 53,661 um of wire and 128,584
+vias, none of the wire on M1. ASAP7's LEF has no antenna rules, and the
+antenna check found nothing.
+
+Hand-off views
+~~~~~~~~~~~~~~
+
+==================================  ==================================================
+file (under ``build/cpr_tile/``)    content
+==================================  ==================================================
+``final/cpr_tile.odb``, ``.def``    routed tile, written before any extraction
+``final/cpr_tile.v``                routed netlist, fill and taps included
+``final/cpr_tile.gds``              DEF merged with the kit's cell GDS
+``views/cpr_tile.lef``              abstract: M4 pins on the west edge, M5 supply
+                                    stripes, obstructions over the layers in use
+``views/cpr_tile_SS.lib``           timing model at SS (also TT and FF)
+``views/cpr_tile_SS.spef``          extracted parasitics (also TT and FF)
+``cpr_tile.png``                    picture of the routed tile
+==================================  ==================================================
+
+Each corner's model is written in a session of its own, with only that
+corner's Liberty loaded, from a copy of the functional constraints without
+``set_driving_cell``. With several corners loaded a model takes the slow
+corner's clock-to-output, and a driving cell on ``clk`` would be counted
+into every arc. The kit has one set of extraction rules, so the three SPEF
+files hold the same values. The GDS is merged by KLayout with the flow's
+``def2stream.py``, using a technology file written for the DEF's own folder,
+since KLayout finds the LEF files from there.
+
+Back-end results
+~~~~~~~~~~~~~~~~
+
+Slack in ps. Up to global routing the wires are estimated, and the final
+row is timed on the extracted SPEF, one corner a session.
+
+======================  =========  =========  =========  =========  ======
+stage                   SS setup   SS hold    FF setup   FF hold    cells
+======================  =========  =========  =========  =========  ======
+``3_3_stitch`` (ideal)  +43.4      -4.4                             13,010
+tree, before repair     +16.0      -47.6      +157.0     -29.6
+``4_1_cts``             +6.5       +22.4      +135.7     +10.1      13,495
+global route, before    +4.4       +20.9      +129.9     +8.6
+``5_1_grt``             +20.8      +26.8      +136.2     +10.3      13,535
+routed, extracted       +27.3      +31.9      +141.9     +10.4      13,535
+======================  =========  =========  =========  =========  ======
+
+Total negative slack is 0 at both corners in every row after repair, and in
+the shift mode too (worst hold +31.9 ps at SS and +10.4 ps at FF). The
+routed tile holds 13,535 cells besides 614 taps and 12,381 fill cells
+(9,086 RVT, 3,310 LVT and 1,139 SLVT, so 8.4% SLVT), with 2,019 um2 of cell
+area, 66.6% of the core.
+
+Sign-off of the routed tile
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+We ran the logic, timing, layout and deck checks on the routed tile, with a
+copy of the tile's configuration under ``build/cpr_tile/signoff_try/`` that
+points at the design file of the early run. Placement, grid, routing,
+parasitics, slack, clocks, electrical, sdc, constrained, exceptions,
+corners, size, structure, crossings, equiv, rtl, drc and lvs passed, in
+about 8 minutes. The rtl check rests 656 of its 5,767 compare points on
+random cycles, all of them in the lanes' distance sums.
+
+=============================  ==========
+figure                         value
+=============================  ==========
+setup slack, SS                +28.7 ps
+hold slack, FF                 +10.3 ps
+hold slack, SS                 +31.1 ps
+clock latency (mean), SS       166.0 ps
+clock skew                     11.5 ps
+port skew                      5.8 ps
+clock slew                     24.3 ps
+router violations              0
+utilization                    67.2%
+=============================  ==========
+
+Power and IR drop could not run, because the design file names no bench for
+the tile. The first run also failed the grid check on the two scan output
+buffers, which had no supply connection. The stitch stage now runs
+``global_connect`` after the chains, and the grid check passed.
+
+The new stage scripts were also run once under OpenROAD 26Q2, in a copy
+under ``build/cpr_tile/or_back/``, from the tile that OpenROAD itself had
+placed. Stitching, the tree and global routing ran unchanged and gave
+-4.1 ps of setup at SS and -33.6 ps of hold at FF after global routing.
+Detailed routing still had 9,885 violations after its first pass and was
+stopped at 20 minutes, so the usual run's router is the one that closes the
+tile.
+
 Not done yet
 ------------
 
-* Clock tree synthesis, routing and the tile's timing views.
-* Scan stitching. The scan inputs of the flops are unconnected.
-* Hold repair, which waits for the tree.
-* An equivalence check of the placed netlist.
+* Power and IR drop of the routed tile, which need a workload bench at the
+  tile's level.
+* Flat timing of the tile's views inside the top.
+
+Flow rules
+----------
+
+``make check-flow-tile`` reads the stitched tile once per mode and fails on
+an unconstrained endpoint, a constraint that matches nothing, illegal
+placement or a supply pin with no net. On the placed tile before stitching
+it failed on the 1,893 open scan inputs, which the timer reports as
+unconstrained endpoints. On the stitched tile it passes in both modes.

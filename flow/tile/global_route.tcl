@@ -1,0 +1,44 @@
+source flow/tile/settings.tcl
+source flow/common/stage.tcl
+source flow/common/corners.tcl
+
+set corners {SS FF}
+set setup_margin 10                     ;# ps, for the detailed wires
+set hold_margin 10                      ;# ps, for flat timing at the top
+open_stage_corners $build_dir/4_1_cts.odb $sdc_file $corners
+constrain_built_tree $sdc_file
+set_routing_layers -signal $signal_layers -clock $clock_layers
+run_hook global_route
+
+# GLOBAL ROUTE
+
+file mkdir $build_dir/reports
+set_global_routing_layer_adjustment $signal_layers 0.25
+global_route -congestion_report_file $build_dir/reports/5_1_congestion.rpt
+estimate_parasitics -global_routing
+report_corner_slack 5_1_routed $corners
+
+# REPAIR
+
+global_route -start_incremental
+repair_design
+repair_timing -setup -setup_margin $setup_margin
+repair_timing -hold -hold_margin $hold_margin
+detailed_placement
+global_route -end_incremental -congestion_report_file $build_dir/reports/5_1_congestion_repaired.rpt
+
+# FILL
+
+# Filler and decap cells go in ahead of detailed routing, so the router sees
+# the decaps' M1. Each gap takes the flavour of its neighbours' implant.
+set fill_cells {FILLER*_ASAP7_75t_* DECAP*_ASAP7_75t_*}
+filler_placement $fill_cells
+check_placement -verbose
+
+# TIMING
+
+estimate_parasitics -global_routing
+report_corner_slack 5_1_grt $corners
+report_stage_timing 5_1_grt
+
+save_stage 5_1_grt

@@ -1,0 +1,41 @@
+source flow/tile/settings.tcl
+source flow/common/stage.tcl
+source flow/common/scan_stitch.tcl
+
+open_stage $build_dir/3_2_place.odb $sdc_file
+set_routing_layers -signal $signal_layers -clock $clock_layers
+run_hook stitch
+
+# PORT BUFFERS
+
+# Every switching port gets a buffer of its own. The scan outputs are still
+# tied low here and get theirs with the chains.
+buffer_ports
+
+# CHAINS
+
+# Bands of eight rows gave the shortest chains on the placed tile.
+set band_height 2.16
+set scan_ports {scan_in[0] scan_out[0] scan_in[1] scan_out[1]}
+set synchronizer_stages {}              ;# the tile has no synchronizer
+
+set block [ord::get_db_block]
+set chains [order_scan_chains [scan_flops $block] $band_height [expr {[llength $scan_ports] / 2}]]
+set chains [lmap chain $chains { keep_off_chain_end $chain $synchronizer_stages }]
+set lengths {}
+foreach {scan_in scan_out} $scan_ports chain $chains {
+  lappend lengths [stitch_scan_chain $block $chain $scan_in $scan_out BUFx2_ASAP7_75t_R]
+}
+global_connect
+write_scan_report $build_dir/reports/scan_chains.txt $scan_ports $chains $lengths
+
+# LEGALIZATION
+
+detailed_placement
+check_placement -verbose
+
+estimate_parasitics -placement
+report_stage_timing 3_3_stitch
+
+save_stage 3_3_stitch
+write_verilog $build_dir/3_3_stitch.v

@@ -1,0 +1,46 @@
+#!/usr/bin/env bash
+set -u
+cd "$(dirname "$0")/.."
+
+passed=0
+failed=0
+failures=()
+
+step() {
+  local name=$1
+  shift
+  local log=build/ci/$name.log
+  local start=$SECONDS
+  echo "== $name"
+  if "$@" > "$log" 2>&1; then
+    passed=$((passed + 1))
+    echo "   pass ($((SECONDS - start)) s)"
+  else
+    failed=$((failed + 1))
+    failures+=("$name")
+    echo "   FAIL ($((SECONDS - start)) s), last lines of $log:"
+    tail -n 25 "$log" | sed 's/^/   | /'
+  fi
+}
+
+
+mkdir -p build/ci
+
+step top-function signoff run signoff/cpr_top.toml --only lock,design,bench,mutants -j 8 \
+  --out build/signoff/ci-top-function
+step tile-function signoff run signoff/cpr_tile.toml --only lock,design -j 4 \
+  --out build/signoff/ci-tile-function
+step tile-place make place-tile stitch-tile
+step tile-shift make shift-tile
+step tile-rules make check-flow-tile
+step tile-floorplan make check-floorplan-tile
+step tile-equivalence make eqcheck-tile
+step tile-early signoff run signoff/cpr_tile.toml --early build/cpr_tile/3_3_stitch.def -j 4
+step top-synthesis make synth-top-early
+step top-early signoff run signoff/cpr_top.toml --early build/cpr_top/early/cpr_top.v -j 4
+
+echo "ci: $passed passed, $failed failed"
+if [ "$failed" -gt 0 ]; then
+  echo "failed: ${failures[*]}"
+  exit 1
+fi
