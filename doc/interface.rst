@@ -105,8 +105,8 @@ used from the next block start that reaches the derotator.
 Tile ports
 ----------
 
-All inputs are registered at the tile's pins and all outputs come from
-flip-flops. Cycle numbers below are at the tile's ports.
+Every input goes to its first flip-flop, and every output comes from a
+flip-flop, through one port buffer and no logic. Cycle numbers below are at the tile's ports.
 
 ==================  ===  ============  ===================================================
 port                dir  width         function

@@ -495,7 +495,8 @@ about 30 ps after the derate.
 Tile ports
 ~~~~~~~~~~
 
-Tile inputs and outputs go straight to or from flip-flops. The tile's
+Tile inputs and outputs go straight to or from flip-flops, through one port
+buffer each. The tile's
 constraints put 700 ps outside the tile on every port, against the mean clock
 arrival, which leaves the tile about 240 ps after uncertainty and setup. The
 top's side (its flip-flop, the channel wire and the tile pin) then has about
