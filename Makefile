@@ -234,6 +234,8 @@ equivalence-tile: $(TILE_EQUIVALENCE)/in/reference.v $(TILE_EQUIVALENCE_NETLIST)
 all: place-tile check-floorplan-tile views-tile gds-tile picture-tile
 
 -include flow/top/top.mk
+-include flow/figures.mk
+-include flow/power.mk
 
 # FLOW RULES
 

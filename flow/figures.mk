@@ -1,0 +1,81 @@
+# FIGURES
+
+# Figures of both levels that sign-off does not measure. Each target reads the
+# latest layout files and reruns every time.
+FIGURES := build/figures
+
+FIGURES_TILE_NETLIST ?= $(TILE)/final/cpr_tile.v
+FIGURES_TOP_NETLIST ?= $(TOP)/final/cpr_top.v
+FIGURES_TILE_FLOORPLAN ?= $(TILE)/2_1_floorplan.def
+FIGURES_TOP_FLOORPLAN ?= $(TOP)/2_1_floorplan.def
+FIGURES_TOP_PLACED ?= $(TOP)/3_2_place.def
+FIGURES_TILE_REPORT ?= build/signoff/cpr_tile/report.json
+FIGURES_TOP_REPORT ?= build/signoff/cpr_top/report.json
+
+SLVT_LIMIT := 35
+GATED_LIMIT := 92
+TILE_UTILIZATION := 58
+CHANNEL_LIMIT := 12
+IR_TILE_SHARE := 0.75
+IR_TOP_SHARE := 2.25
+IR_TOTAL := 3
+
+FIGURES_CELL_LEFS := $(foreach vt,R L SL,$(ASAP7)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef)
+
+.PHONY: figures figure-vt figure-gating figure-floorplan figure-ir
+figures: figure-vt figure-gating figure-floorplan figure-ir
+
+figure-vt:
+	@mkdir -p $(FIGURES)
+	@set -o pipefail; $(PIN_CPUS) $(PYTHON) scripts/vt_share.py --tile $(FIGURES_TILE_NETLIST) \
+	  --top $(FIGURES_TOP_NETLIST) --limit $(SLVT_LIMIT) | tee $(FIGURES)/vt_share.txt
+
+figure-gating:
+	@mkdir -p $(FIGURES)
+	@set -o pipefail; $(PIN_CPUS) $(PYTHON) scripts/gated_flops.py --tile $(FIGURES_TILE_NETLIST) \
+	  --top $(FIGURES_TOP_NETLIST) --limit $(GATED_LIMIT) \
+	  $(foreach lib,$(call kit_liberty,SS) $(TOP_SRAM_LIBS) $(TOP_TILE_LIB),--liberty $(lib)) \
+	  | tee $(FIGURES)/gated_flops.txt
+
+figure-floorplan:
+	@mkdir -p $(FIGURES)
+	@set -o pipefail; $(PIN_CPUS) $(PYTHON) scripts/floorplan_figures.py \
+	  --tile-floorplan $(FIGURES_TILE_FLOORPLAN) --top-floorplan $(FIGURES_TOP_FLOORPLAN) \
+	  --top-placed $(FIGURES_TOP_PLACED) --utilization $(TILE_UTILIZATION) --channel $(CHANNEL_LIMIT) \
+	  $(foreach lef,$(FIGURES_CELL_LEFS) $(TOP_SRAM_LEFS) $(TOP_TILE_LEF),--lef $(lef)) \
+	  | tee $(FIGURES)/floorplan.txt
+
+figure-ir:
+	@mkdir -p $(FIGURES)
+	@set -o pipefail; $(PYTHON) scripts/ir_drop_levels.py --tile-report $(FIGURES_TILE_REPORT) \
+	  --top-report $(FIGURES_TOP_REPORT) --tile-share $(IR_TILE_SHARE) --top-share $(IR_TOP_SHARE) \
+	  --total $(IR_TOTAL) | tee $(FIGURES)/ir_drop.txt
+
+# FLAT TIMING
+
+# Both routed netlists, the top's parasitics and the tile's on each copy, one
+# mode and corner a session: setup at SS, hold at FF, and the clock at SS.
+FLAT_TOP_SPEF ?= $(TOP)/final/cpr_top.spef
+FLAT_SESSIONS := func_SS shift_SS func_FF shift_FF
+INSERTION_LIMIT := 595
+SKEW_LIMIT := 100
+
+flat_mode = $(word 1,$(subst _, ,$(1)))
+flat_corner = $(word 2,$(subst _, ,$(1)))
+
+.PHONY: flat-timing $(FLAT_SESSIONS:%=flat-timing-%)
+flat-timing: $(FLAT_SESSIONS:%=flat-timing-%)
+
+$(FLAT_SESSIONS:%=flat-timing-%): flat-timing-%:
+	@mkdir -p $(FIGURES) && rm -f $(FIGURES)/flat_$*.txt
+	@FLAT_MODE=$(call flat_mode,$*) FLAT_CORNER=$(call flat_corner,$*) \
+	  FLAT_CHECK=$(if $(filter SS,$(call flat_corner,$*)),setup,hold) FLAT_CLOCK=$(if $(filter func_SS,$*),1,0) \
+	  FLAT_TOP_NETLIST=$(FIGURES_TOP_NETLIST) FLAT_TOP_SPEF=$(FLAT_TOP_SPEF) \
+	  FLAT_TILE_NETLIST=$(FIGURES_TILE_NETLIST) FLAT_TILE_SPEF=$(TOP_TILE_SPEF_$(call flat_corner,$*)) \
+	  FLAT_SDC=constraints/cpr_top_$(call flat_mode,$*).sdc \
+	  FLAT_INSERTION_LIMIT=$(INSERTION_LIMIT) FLAT_SKEW_LIMIT=$(SKEW_LIMIT) \
+	  FLAT_REPORT=$(FIGURES)/flat_$*.rpt FLAT_SUMMARY=$(FIGURES)/flat_$*.txt \
+	  $(PNR) scripts/flat_timing.tcl > $(FIGURES)/flat_$*.log 2>&1; status=$$?; \
+	  if [ -s $(FIGURES)/flat_$*.txt ]; then cat $(FIGURES)/flat_$*.txt; else tail -n 10 $(FIGURES)/flat_$*.log; fi; \
+	  if [ $$status -ne 0 ]; then echo "flat timing $*: exit $$status, see $(FIGURES)/flat_$*.log"; fi; \
+	  exit $$status
