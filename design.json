@@ -69,7 +69,9 @@
       "+test=broken",
       "+test=apb",
       "+test=resets +seed=2",
-      "+test=handshake +seed=3"
+      "+test=handshake +seed=3",
+      "+test=winners",
+      "+test=ties"
     ]
   },
   "spec": "doc/plan.rst",

@@ -41,7 +41,9 @@ Checks
   ``apb_ready`` is 1 on a read. ``apb_ready`` stays 0 from the fourth
   ``pclk`` cycle of ``presetn`` on.
 * Every access ends within 64 ``pclk`` cycles, with PSLVERR exactly where the
-  interface requires it, and read data equal to the model's register.
+  interface requires it, and read data equal to the model's register. An
+  access that ends OKAY must have taken at least two wait states, because its
+  acknowledge crosses back through a two-stage synchronizer.
 * At the end of a run every expected output has been seen and every symbol
   driven.
 * A watchdog stops a run at 1.5 times the cycle count that the generator
@@ -66,14 +68,18 @@ The model works on whole blocks and counts no cycles, so the generator keeps
 every run to a few rules.
 
 * Locked registers are written only when ``STATUS.busy`` is certainly 0
-  (``run`` is 0 and no symbol has been driven for 100 cycles), where they
-  must succeed, or while ``run`` is 1, where they must fail.
+  (``run`` is 0 and no symbol of a scored block has been driven for 100
+  cycles), where they must succeed, or while ``run`` is 1, where they must
+  fail.
 * A ``CTRL`` write in mid-stream takes effect in the model at the next block
   start. The command list checks that the write has completed at least 20
   cycles before that start.
 * ``EST``, ``DECISION``, ``COUNT`` and ``STATUS`` are read at least 40 cycles
   after the last symbol. ``STATUS.busy`` is compared only where it is
   certain.
+* A read posted in the gap after a block may still run while the next block
+  streams. The command list checks that it has completed by the last symbol
+  of that block, 21 cycles before the next decision.
 * Where the interface allows either outcome (an access in the first cycles
   after a reset, or one cut by a reset), the bench records the outcome and a
   later read expects the value that matches it, or the register is written
@@ -139,11 +145,14 @@ times are for the Verilator build on one core.
      - Symbols before any block, ``in_valid`` drops and early ``in_start``
        inside blocks, blocks of 63 and 1 symbols, symbols after a block and
        ``in_start`` high with ``in_valid`` low, all with full windows of
-       ``W`` = 4. ``STATUS.broken`` sticky and cleared by writing 1,
-       ``COUNT``, and broken blocks while not scoring.
+       ``W`` = 4. A one-cycle drop with ``in_start`` low after symbol 30,
+       followed by 40 symbols outside a block that would complete it if the
+       drop were counted, then 64 more after a quiet gap. ``STATUS.broken``
+       sticky and cleared by writing 1, ``COUNT``, and broken blocks while
+       not scoring.
      - second review case 2
-     - 2,758
-     - 0.15
+     - 2,963
+     - 0.12
    * - ``+test=apb``
      - Unmapped addresses, read-only registers, ignored address bits and
        register aliases. Locked writes while running. ``run`` cleared at
@@ -151,10 +160,13 @@ times are for the Verilator build on one core.
        accepted (the first attempt lands before its decision and must fail),
        then scoring with the new grid. ``run`` cleared with the last scored
        block broken. ``EST`` writes, the filter error at -512, 511 and -511,
-       and an estimate sweep through every entry of the sine table.
+       and an estimate sweep through every entry of the sine table. An
+       ``EST`` write that lands while an unscored block and the 160 symbols
+       outside a block behind it are still in the symbol buffer, which must
+       all leave with the estimate loaded at that block's start.
      - DR-4, second review case 4
-     - 14,458
-     - 0.67
+     - 14,808
+     - 0.75
    * - ``+test=resets +seed=2``
      - ``rst_n`` alone in mid-block, with an access while the core is in
        reset, one in the first ``pclk`` cycle after it and one from the
@@ -178,8 +190,29 @@ times are for the Verilator build on one core.
      - DR-3, second review case 1
      - 28,068
      - 1.31
+   * - ``+test=winners``
+     - Acquisition with ``W`` = 1 and a filter shift of 0, where the
+       generator picks each block so that one tile and lane pair wins, until
+       all 64 pairs have won once. The noise (10 in symbol units) gives
+       several units of distance per symbol, so the low bits of every
+       product and square reach the metric. ``DECISION`` is read after every
+       block while the next one streams, so each pair's window sum is
+       compared. Then three blocks with no lane enabled, after which the
+       estimate and ``DECISION`` must still hold.
+     -
+     - 8,938
+     - 0.62
+   * - ``+test=ties``
+     - Acquisition with ``W`` = 1, 128 blocks back to back. For every tile
+       and every pair of neighbouring lanes, in both orders, the generator
+       picks a block that the tile wins with one lane while the other lane
+       is at most 32 behind. A wrong lane choice near a tie changes the
+       Jones pair of the output.
+     -
+     - 9,233
+     - 0.57
 
-All runs together take about 4 s.
+All runs together take about 5 s.
 
 Decision latency
 ----------------
@@ -196,7 +229,7 @@ Results
 -------
 
 Against the RTL of this commit, in Verilator and in the four-state simulator
-(the latter also from random start states of ``cpr_top``):
+(the latter also from random start states):
 
 =========================  ==========================================
 run                        result
@@ -208,28 +241,76 @@ qam16                      pass
 windows                    pass
 broken                     pass
 apb                        pass
-resets                     fails: a junk symbol in the third cycle
-                           after ``rst_n`` rises is accepted
+resets                     pass
 handshake                  pass
+winners                    pass
+ties                       pass
 decision latency           21 cycles, limit 26
 =========================  ==========================================
 
-The ``resets`` failure is a disagreement between the RTL and the
-specification, which drops symbols in the first three cycles after ``rst_n``
-rises. The RTL drops two. Until one of them changes, the run stops there.
+Coverage and mutants
+--------------------
+
+The sign-off command measures coverage and draws mutants over the same
+runs.
+
+=====================================  ==========================
+measure                                result
+=====================================  ==========================
+lines                                  99.9 % (863 of 864)
+branches                               99.4 % (313 of 315)
+mutants, all modules, first draw       28 of 30 caught
+mutants, control logic, first draw     14 of 20 caught
+mutants, all modules, seed 2           28 of 30 caught
+mutants, control logic, seed 2         16 of 20 caught
+=====================================  ==========================
+
+The line and the two branches that were not reached cannot be reached from
+the ports. The default arm of the sine table's case is never taken, because
+the table index is at most 64. A tile never takes a valid symbol that is
+neither a block start nor inside its open block, because the top enables a
+tile only for the symbols of its own blocks.
+
+The surviving mutants of the first draw change nothing that the ports can
+show:
+
+* A lane's distance gate held open. The block accumulator takes the
+  distance only with its own stage valid, so the extra loads are never used.
+* The reset value of a spine's ``qam16`` register inverted. The slicer mode
+  matters only once a lane is enabled, and the ``LANE_EN`` write that
+  enables one also loads every tile setting.
+* The reset value of the history write flag stuck at 1. The SRAM stays
+  disabled until the first round, which reloads the flag.
+* The spine's report gate without its hold term. The report pattern then
+  persists, and the history writes stale metrics only for tiles outside the
+  block's set, whose windows restart before they read that slot.
+* The APB state gate without its ``complete`` term. ``complete`` clears at
+  the edge that ends the transfer, where ``apb_sel`` still holds the gate
+  open.
+* A lane's prepared-sum gate or a tile's root gate held open. Each register
+  behind them either has its own enable or reloads the same value.
+* The reset value of a tile's ``history_loaded`` inverted. It lasts one
+  cycle after reset, while every lane enable is still 0.
+
+Of the second draw, a lane's copy gate held open is of the same kind. The
+other survivor is bit 5 of lane 0's window sum stuck at 0 in its comparison
+with lane 3. It shows only in a block that the tile wins with lane 3 while
+lane 0 is at most 32 behind and has bit 5 of its sum set. The ``ties`` run
+has one near tie for each tile and ordered pair of neighbouring lanes, but
+none of them met that condition. The four control survivors of the second
+draw have not been analysed.
 
 Not covered
 -----------
 
-* Gate-level runs, coverage and mutants. The sign-off command runs these
-  with the same runs.
+* Gate-level runs. The sign-off command runs these with the same runs.
 * Scan shift, and the activity checks on disabled tiles and lanes. The
   ``tracking`` and ``qam16`` runs only give the activity for them.
 * A ``CTRL`` write that reaches the core in the cycle a block starts, whose
   outcome the interface leaves free.
 * ``COUNT`` wrapping, resets shorter than 50 ns, other clock periods than
   1.0 ns and 5 ns, and ``LANES`` = 3.
-* The number of APB wait states, which is bounded but not compared with
-  the typical 3 to 4.
+* The number of APB wait states beyond the two that the crossing needs,
+  which is bounded but not compared with the typical 3 to 4.
 * The kit's OR-on-write model of ``fakeram_256x64``. The ``windows`` run
   rewrites every slot, but on our replace-on-write models.

@@ -170,6 +170,7 @@ class Case:
         self.taken = 0
         self.cycles = 0
         self.quiet = 10 ** 6
+        self.scored_quiet = 10 ** 6
         self.ctrl = 0
         self.deferred = []
         self.unknown = set()
@@ -201,7 +202,7 @@ class Case:
         """True or False where STATUS.busy is certain, None where it is not."""
         if self.ctrl & 1:
             return True
-        if self.quiet >= SETTLED:
+        if self.quiet >= SETTLED or self.scored_quiet >= SETTLED:
             return False
         return None
 
@@ -213,6 +214,10 @@ class Case:
         for word, start in zip(words, starts):
             if start:
                 self.apply_deferred()
+                scored = bool(self.model.run)
+            else:
+                scored = self.model.block is not None and self.model.block_scored
+            self.scored_quiet = 0 if scored else self.scored_quiet + 1
             self.model.symbol(word, start=bool(start))
             self.symbols.append((int(bool(start)), word))
         self.collect()
@@ -236,6 +241,7 @@ class Case:
             self.collect()
             self.cycles += chunk
             self.quiet += chunk
+            self.scored_quiet += chunk
             cycles -= chunk
 
     def settle(self):
@@ -414,6 +420,7 @@ class Case:
         self.ctrl = 0
         self.deferred = []
         self.quiet = SETTLED - 40
+        self.scored_quiet = SETTLED - 40
         self.unknown.discard("broken")
 
     def xfer_reset(self, which, offset, addr, data):
@@ -525,6 +532,41 @@ def tracking_block(case, rng, level, candidates, prefer_leaving=True, noise=2.0,
             best = (score, words)
     case.block(best[1])
     case.set_history.append(frozenset(block_set))
+
+
+def winning_block(case, rng, target, theta, psi, noise, attempts=40):
+    """A block whose decision goes to the given (tile, lane) pair."""
+    for _ in range(attempts):
+        words = channel_symbols(rng, cpr.BLOCK_LEN, LEVEL, theta=theta + rng.randint(-12, 12),
+                                psi=psi + rng.randint(-40, 40), noise=noise)
+        trial = detached(case.model)
+        for index, word in enumerate(words):
+            trial.symbol(word, start=index == 0)
+        decision = trial.decisions[-1] if trial.decisions else None
+        if decision is not None and decision[:2] == target:
+            case.block(words)
+            return
+    raise RuntimeError(f"{case.name}: no block found that tile {target[0]} lane {target[1]} wins")
+
+
+def near_tie_block(case, rng, tile, lanes, theta, psi, noise, margin, attempts=400):
+    """A block that tile wins with the first of lanes, the second lane at most margin behind."""
+    winner, runner = lanes
+    for _ in range(attempts):
+        words = channel_symbols(rng, cpr.BLOCK_LEN, LEVEL, theta=theta + rng.randint(-12, 12),
+                                psi=psi + rng.randint(-24, 24), noise=noise)
+        trial = detached(case.model)
+        for index, word in enumerate(words):
+            trial.symbol(word, start=index == 0)
+        decision = trial.decisions[-1] if trial.decisions else None
+        if decision is None or decision[:2] != (tile, winner):
+            continue
+        sums = trial.tiles[tile].sums
+        others = [sums[lane] for lane in range(cpr.LANES) if lane != winner]
+        if min(others) == sums[runner] and sums[runner] - sums[winner] <= margin:
+            case.block(words)
+            return
+    raise RuntimeError(f"{case.name}: no near tie found for tile {tile}, lanes {winner} and {runner}")
 
 
 def set_changes(history):
@@ -797,6 +839,12 @@ def case_broken():
     case.block(words(64))
     case.stream(words(65), starts=[1, 1] + [0] * 63)
     case.block(words(64))
+    case.stream(words(30))
+    case.idle(1, IDLE_QUIET)
+    case.stream(words(40), starts=[0] * 40)
+    case.idle(3, IDLE_QUIET)
+    case.stream(words(64), starts=[0] * 64)
+    case.block(words(64))
     case.idle(SETTLED)
     case.reads([cpr.STATUS, cpr.COUNT, cpr.DECISION, cpr.EST])
 
@@ -903,6 +951,14 @@ def case_apb():
     case.write(cpr.EST, 0x123)
     case.read(cpr.EST)
     case.write(cpr.CTRL, 0)
+
+    case.phase("EST written while an unscored block and the symbols after it still leave")
+    case.settle()
+    case.stream(random_symbols(rng, 104), starts=[1] + [0] * 103)
+    case.post_write(cpr.EST, 0x9D7)
+    case.stream(random_symbols(rng, 120), starts=[0] * 120)
+    case.settle()
+    case.read(cpr.EST)
 
     case.phase("unwrap limits of the filter error")
     for angle, start in ((512, 0), (511, 0), (513, 0), (3000, 3700), (1000, 4000)):
@@ -1067,6 +1123,62 @@ def case_handshake():
     return case
 
 
+def case_winners():
+    case = Case("winners", 110)
+    rng = case.rng
+    grid = center_grid(32)
+    lanes = [0, 256, 512, 768]
+    rot = lane_rotations(lanes)
+
+    case.phase("every tile and lane wins once, W = 1, DECISION read after each block")
+    case.configure(level=LEVEL, qam16=0, window=1, shift=0, tile_en=0xFFFF, lane_en=0xF, grid=grid, rot=rot)
+    case.write(cpr.CTRL, 1)
+    targets = [(tile, lane) for tile in range(cpr.TILES) for lane in range(cpr.LANES)]
+    rng.shuffle(targets)
+    posted = None
+    for tile, lane in targets:
+        winning_block(case, rng, (tile, lane), grid[tile][0], lanes[lane], noise=10.0)
+        if posted is not None:
+            case.check_done(posted)
+        case.idle(40)
+        case.post_read(cpr.DECISION)
+        posted = case.posts
+    case.wait()
+
+    case.phase("no lane enabled for three blocks, the estimate and DECISION hold")
+    restart_run(case, 1, level=LEVEL, qam16=0, window=1, shift=0, tile_en=0xFFFF, lane_en=0x0, grid=grid, rot=rot)
+    for _ in range(3):
+        case.block(channel_symbols(rng, cpr.BLOCK_LEN, LEVEL, theta=rng.randrange(4096), noise=3.0))
+        case.idle(40)
+        case.reads([cpr.DECISION, cpr.EST])
+    case.write(cpr.CTRL, 0)
+    case.settle()
+    case.reads([cpr.STATUS, cpr.COUNT])
+    return case
+
+
+def case_ties():
+    case = Case("ties", 111)
+    rng = case.rng
+    grid = center_grid(32)
+    lanes = [0, 256, 512, 768]
+    rot = lane_rotations(lanes)
+
+    case.phase("near ties between neighbouring lanes in every tile, W = 1, back to back")
+    case.configure(level=LEVEL, qam16=0, window=1, shift=0, tile_en=0xFFFF, lane_en=0xF, grid=grid, rot=rot)
+    case.write(cpr.CTRL, 1)
+    for tile in range(cpr.TILES):
+        for lane in range(cpr.LANES):
+            neighbour = (lane + 1) % cpr.LANES
+            middle = (lanes[lane] + lanes[neighbour] + (1024 if neighbour == 0 else 0)) // 2
+            for pair in ((lane, neighbour), (neighbour, lane)):
+                near_tie_block(case, rng, tile, pair, grid[tile][0], middle, noise=10.0, margin=32)
+    case.write(cpr.CTRL, 0)
+    case.settle()
+    case.reads([cpr.DECISION, cpr.EST, cpr.COUNT])
+    return case
+
+
 CASES = {
     "workload": case_workload,
     "tracking": case_tracking,
@@ -1077,6 +1189,8 @@ CASES = {
     "apb": case_apb,
     "resets": case_resets,
     "handshake": case_handshake,
+    "winners": case_winners,
+    "ties": case_ties,
 }
 
 

@@ -33,7 +33,7 @@ module cpr_top_tb;
   localparam logic [3:0] IDLE_QUIET = 4'd2;
 
   localparam int OPS_DEPTH = 4096;
-  localparam int SYMBOLS_DEPTH = 8192;
+  localparam int SYMBOLS_DEPTH = 16384;
   localparam int LATENCY = 96;
   localparam int DROPPED_AFTER_RESET = 2;    // cycles after rst_n rises
   localparam int GRACE = 5;                  // cycles for rst_n to reach the outputs
@@ -161,13 +161,20 @@ module cpr_top_tb;
   int    phase = 0;
   int    cycle = 0;
 
+  // Code after $finish still runs until the process waits, and gate-level
+  // runs reach it, so nothing is judged once the run has ended.
+  bit    finished = 0;
+
   function automatic void fail(input string message);
+    if (finished) return;
     errors++;
     if (errors == 1) first_error_cycle = cycle;
     if (errors <= 10) $display("BENCH FAIL %s (cycle %0d, %0.3f ns, phase %0d)", message, cycle, $realtime, phase);
   endfunction
 
   function automatic void finish_run();
+    if (finished) return;
+    finished = 1;
     if (errors == 0) begin
       $display("BENCH PASS");
       $finish;
@@ -559,6 +566,9 @@ module cpr_top_tb;
         error = apb_slverr;
         rdata = apb_rdata;
         if (error !== 1'b0 && error !== 1'b1) fail("apb_slverr unknown at the end of an access");
+        if (waits < 2 && error === 1'b0)
+          fail($sformatf("access to 0x%03x ended OKAY after %0d wait states, before its acknowledge could cross",
+                         addr, waits));
         return;
       end
       @(negedge pclk);
