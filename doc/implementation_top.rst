@@ -252,6 +252,151 @@ timing report is taken at SS on estimated wires and an ideal clock, with
 the functional constraints.
 
 
+Scan chains
+-----------
+
+The chains are stitched by location on the placed database. The top has
+nine of them. Chains 0 to 7 run on ``clk``: each first takes its share of
+the top's own ``clk`` flops and then one chain of each of the four tiles in
+a column, from north to south. Column k serves chains 2k and 2k + 1, with
+the tiles' chains 0 and 1. Chain 8 holds the 85 ``pclk`` flops.
+
+* The own flops are ordered as in the tile, along bands of 2.16 um that run
+  west to east and back, and the run is cut into eight equal parts.
+* Flops are sorted by the clock that the timer traces to them. The stage
+  stops if a scan flop is on neither clock.
+* Every ``clk`` chain ends on a tile in row 0, so its ``scan_out`` buffer
+  sits at the south of the array. The last flop of chain 8 is kept off the
+  first stage of a synchronizer.
+* The RTL ties the tiles' scan inputs low, and stitching takes the tie cell
+  off. Each ``scan_in`` port gets a buffer next to its pin, because the ports
+  had no loads when the other ports were buffered.
+
+=====  ===================  =========  ==========  =====
+chain  tiles (tile chain)   own flops  tile flops  total
+=====  ===================  =========  ==========  =====
+0      3, 2, 1, 0 (0)       419        3,788       4,207
+1      3, 2, 1, 0 (1)       419        3,784       4,203
+2      7, 6, 5, 4 (0)       419        3,788       4,207
+3      7, 6, 5, 4 (1)       419        3,784       4,203
+4      11, 10, 9, 8 (0)     418        3,788       4,206
+5      11, 10, 9, 8 (1)     418        3,784       4,202
+6      15, 14, 13, 12 (0)   418        3,788       4,206
+7      15, 14, 13, 12 (1)   418        3,784       4,202
+8      none                 85         0           85
+=====  ===================  =========  ==========  =====
+
+``make shift-top`` traces every chain through the top netlist and the
+tile's routed netlist, counting flops and inversions, and then shifts random
+bits through all nine chains in the simulator, with both clocks at the shift
+rate. At least 256 bits are compared at each ``scan_out``. It passes on the
+stitched and on the routed netlist. As a check of the bench itself, a copy
+that expects chain 1 one flop longer fails.
+
+
+Clock tree
+----------
+
+The tiles get the planned trunk, built by hand, and the top's registers get
+a tree from the tree builder, delayed to meet the tiles' flops.
+
+1. The tile and SRAM clock pins are taken off ``clk``, and the tree builder
+   makes the register trees of ``clk`` and ``pclk`` from LVT buffers. The
+   ``clk`` tree has 3,348 sinks, 388 buffers and nine levels, with 297 to
+   319 ps from its own root. The ``pclk`` tree has 85 sinks and 15 buffers.
+2. A root buffer sits at the ``clk`` pin in the southwest corner. The trunk
+   climbs the strip between the SRAM column and the tiles (x = 35.8 um),
+   then runs east along h12 to the crossing of c12 and h12 (180.3, 123.7),
+   with a buffer every 60 um, 299 um in all. The H bar's driver at the
+   crossing feeds one bar driver for each half of each spine, at the
+   spine's crossing with h12 (x = 115.9 and 244.6 um). On each bar, a row
+   buffer level with the tile clock pins drives the two pins across the
+   channel. The farthest tile pin is 462 um from the root, through eight
+   buffers.
+3. The register tree hangs on a tap of the root. Delay buffers go in ahead
+   of it until the mean arrival at the registers meets that of the tiles'
+   flops at SS within half a buffer. The tiles' flops count as the arrival
+   at the tile pin plus the mean of the shortest and longest clock tree
+   path of the tile's view, at the slew on the pin. Two buffers of 33 ps
+   were needed.
+4. Each SRAM hangs on the net of the register tree whose sinks are nearest,
+   through a buffer of its own. Those sinks are mostly clock gates, and
+   without the buffer the SRAMs were clocked 40 to 50 ps ahead of the
+   flops. A leaf that drives flops only lies 33 to 91 um from the SRAMs,
+   and clocked them 200 ps late in a trial.
+5. The constraints are read again with the tree built, and setup and hold
+   are repaired at SS and FF, with a second hold repair in shift mode.
+
+Root, trunk, H bar and spine bars are BUFx16f_ASAP7_75t_L, the row
+buffers BUFx12f_ASAP7_75t_L. These nets have a rule of double width and
+spacing on M4 to M7 and are kept from repair. Routing puts every clock net
+that does not reach a register or a tile on M6 and M7, so the trunk, the H
+bar and the spine bars run there. A first version drove four tile pins
+from each bar directly. Its pins saw 190 ps of slew on the global route,
+against 17 ps with the row buffers.
+
+The tree is measured on the extracted layout at SS in two ways. The
+final stage counts the tiles' flops by the tile's view: the arrival at the
+tile pin plus the view's shortest and longest clock tree path.
+``flat-top`` reads the tile's routed netlist and its parasitics into each
+copy and times everything flat, one corner a session.
+
+===================================  ==============  ==============  ========
+figure at SS                         tile's view     flat            budget
+===================================  ==============  ==============  ========
+top insertion to the tile pins       222 to 266 ps                   330 ps
+slew at the tile pins                15.6 ps
+top registers and SRAMs              346 to 438 ps
+insertion                            439 ps          448 ps          595 ps
+skew on late arrivals                37 ps           65 ps           100 ps
+earliest early to latest late        93 ps           102 ps
+mean arrival at the registers                        401 ps
+===================================  ==============  ==============  ========
+
+At FF the flat insertion is 278 ps and the skew on late arrivals 55 ps. The
+latest flops are inside tile 11, the farthest from the root, and the
+earliest are the top's own registers in the strip.
+
+
+Routing
+-------
+
+Global routing takes a layer adjustment of 0.25 on M2 to M7. The first
+route overflows the adjusted capacity on 58 gcell edges, each with free
+tracks left, and the tightest spot is the crossing of c01 and h12, where the
+west spine's buses meet the egress.
+
+The repair after global routing has two points that need care:
+
+* The repair buffers about 7,000 nets that run into or over the tiles, to
+  sharpen their edges against switching neighbours. No limit of ours asks
+  for this. It takes the top from 19,500 to 27,800 own cells and the
+  repaired route to 238 overflowing edges. With those cures turned off,
+  the same flow ends at 21,200 own cells, 74 edges and +63.3 ps at SS.
+  The setting that does this belongs to the tool layer and is not in the
+  flow yet.
+* ``scan_en`` is a constant in both modes, so repair sees no slew on its
+  tree, while sign-off limits it all the same. The stage lifts the case
+  analysis for one more repair. Before that, 78 scan enable pins in the
+  derotator saw 353 ps against a limit of 320 ps.
+
+Filler and decap cells go in before detailed routing, which then runs on
+M1 to M7 and ends with no violations. The kit has no antenna rules, so the
+antenna repair after global routing and the check after detailed routing
+find nothing.
+
+
+Final layout
+------------
+
+The final stage writes ``final/cpr_top.odb``, ``.def``, ``.v`` and an
+extracted ``.spef``, and times the layout with each corner reading the SPEF
+on its own. The GDS merges the routed DEF with the kit's cells and the
+tile's GDS, both as instances. The kit has no layout of either SRAM, so both
+stay empty cells with their LEF pins and are black boxes at sign-off.
+``picture-top`` draws the routed layout 800 pixels wide.
+
+
 Flow
 ----
 
@@ -259,18 +404,37 @@ The make targets keep a hash of their inputs and rerun a stage only when it
 changes. Stage databases and DEF files, logs and reports go to
 ``build/cpr_top/``.
 
-=================  ====================================================  ========
-target             stages and outputs                                    run time
-=================  ====================================================  ========
-``synth-top``      ``synth/cpr_top.v``, reports in ``synth/``            1.9 s
-``floorplan-top``  ``2_1_floorplan`` (die, macros, taps, pins, grid),    1.5 s
-                   ``2_2_scan`` (scan flops swapped in)
-``place-top``      ``3_1_global_place``, ``3_2_place`` (repair,          10 s
-                   legalization, timing at SS)
-=================  ====================================================  ========
+====================  ====================================================  ========
+target                stages and outputs                                    run time
+====================  ====================================================  ========
+``synth-top``         ``synth/cpr_top.v``, reports in ``synth/``            1.9 s
+``floorplan-top``     ``2_1_floorplan`` (die, macros, taps, pins, grid),    1.7 s
+                      ``2_2_scan`` (scan flops swapped in)
+``place-top``         ``3_1_global_place``, ``3_2_place`` (repair,          11 s
+                      legalization, timing at SS)
+``stitch-top``        ``3_3_stitch`` (nine chains), ``3_3_stitch.v``,       1.8 s
+                      ``reports/scan_chains.txt``
+``cts-top``           ``4_1_cts`` (trunk, register trees, balance, repair   17 s
+                      at SS and FF)
+``global-route-top``  ``5_1_grt`` (global route, repair, fill)              13 s
+``route-top``         ``5_2_route`` (detailed route, antenna check)         12 s
+``final-top``         ``final/cpr_top.odb``, ``.def``, ``.v``, ``.spef``,   6.7 s
+                      timing on extracted wires
+``gds-top``           ``final/cpr_top.gds``                                 8.0 s
+``picture-top``       ``cpr_top.png``                                       3.1 s
+``shift-top``         shift test of the nine chains                         7.1 s
+``flat-top``          ``logs/7_flat_SS.log``, ``logs/7_flat_FF.log``        25 s
+====================  ====================================================  ========
 
 Synthesis and the floorplan read the tile as one macro, from the LEF and SS
-Liberty view of the tile flow (``TOP_TILE_LEF`` and ``TOP_TILE_LIB``).
+Liberty view of the tile flow (``TOP_TILE_LEF`` and ``TOP_TILE_LIB``). The
+clock tree and the later stages also read its FF view (``TOP_TILE_LIB_FF``),
+the GDS takes the tile's GDS (``TOP_TILE_GDS``), and the shift test and flat
+timing its routed netlist and parasitics (``TOP_TILE_NETLIST``,
+``TOP_TILE_SPEF_SS``, ``TOP_TILE_SPEF_FF``). Each may point at a copy of
+the tile's files, and a top run on copies never starts the tile's flow.
+``shift-top`` checks the stitched netlist by default, and the routed one
+with ``TOP_SHIFT_NETLIST=build/cpr_top/final/cpr_top.v``.
 
 The stage scripts use OpenROAD's commands only. As a check of that, we ran
 the floorplan, scan and place stages once under OpenROAD 26Q2 itself, in a
@@ -327,10 +491,46 @@ same design placed at +54.1 ps, with the same paths first. No path needs a
 change of the RTL at this stage.
 
 
+Routed layout
+~~~~~~~~~~~~~
+
+These figures come from the tile's own routed views and the extracted top.
+Sign-off's timing checks (parasitics, slack, clocks, electrical, corners,
+constraints, exceptions), its layout checks (placement, macros, grid,
+routing), its DRC of the GDS, on 155 of the die's 775 windows, and its
+trace of the GDS to every pin pass on this layout. The kit has no antenna
+rules.
+
+=============================  ==============================================
+figure                         value
+=============================  ==============================================
+own cells, routed              27,815 (taps, fill and macros aside)
+  of which buffers             16,085
+own cell area                  3,706 um2 (sign-off's count)
+area with macros and fill      57,726 um2, 78% of the core
+global route                   no overflow, 238 gcell edges over the
+                               adjusted capacity after repair
+router violations              0
+setup WNS / TNS, SS            +24.4 ps / 0 ps (sign-off: +36.4 ps)
+hold WNS, SS / FF              +46.2 ps / +13.7 ps (sign-off FF: +14.4 ps)
+shift hold WNS, SS / FF        +46.8 ps / +14.6 ps
+flat setup WNS, SS             +24.9 ps, tile 11 result to the east spine
+flat hold WNS, FF              +10.4 ps, inside tile 6
+sign-off clock figures         latency 391 ps, skew 27 ps, port skew 16 ps,
+                               slew 26.7 ps (own registers)
+=============================  ==============================================
+
+The SRAM figures rest on typical-only views. On the tile's own views,
+placement ends at +51.3 ps with 18,100 own cells. The top's cells grew from
+18,300 at the stitch to 19,500 with the tree and hold buffers, and to
+27,800 by the cures over the tiles described under Routing.
+
+
 Not done yet
 ------------
 
-* The tile's own views. The floorplan and placement ran on the stand-in only.
-* Clock tree synthesis with the planned trunk, hold repair and routing.
-* Scan stitching. The scan inputs of the flops are unconnected.
+* The repair's cures for wires over the tiles are still on. Turning them
+  off is a setting of the tool layer.
 * An IR drop analysis of the grid with the bump feed points.
+* A whole sign-off run. Only its timing, layout, DRC and LVS checks have
+  been run on the routed top.

@@ -96,3 +96,55 @@ set clock_layers M4-M7
 set place_density 0.55
 set legalize_displacement 60            ;# um, over half a tile
 set spine_prefixes {u_spine_0 u_spine_1}
+
+# CORNERS
+
+# The SRAMs have one typical view, read at every corner. Make passes the
+# tile's view of each corner as TOP_TILE_LIB_<corner>, SS as TOP_TILE_LIB.
+proc tile_liberty {corner} {
+  if {[info exists ::env(TOP_TILE_LIB_$corner)]} {
+    return $::env(TOP_TILE_LIB_$corner)
+  }
+  if {$corner eq "SS"} {
+    return $::tile_lib
+  }
+  error "no tile view for corner $corner: set TOP_TILE_LIB_$corner"
+}
+
+proc open_top_corners {db corners} {
+  define_corners {*}$corners
+  foreach corner $corners {
+    foreach lib [concat [kit_liberty $corner] $::sram_libs [list [tile_liberty $corner]]] {
+      read_liberty -corner $corner $lib
+    }
+  }
+  read_db $db
+  set_dont_use $::dont_use
+  read_sdc $::sdc_file
+  source $::rc_script
+}
+
+# CLOCK TREE
+
+set clock_buffer BUFx16f_ASAP7_75t_L    ;# root, trunk, H bar and spine bars
+set row_buffer BUFx12f_ASAP7_75t_L      ;# the two tile pins of a row
+set clock_delay_buffer BUFx4_ASAP7_75t_R ;# balances the register tree
+set trunk_step 60                       ;# um between trunk buffers
+set trunk_layers M6-M7
+set register_tree_args {
+  -root_buf BUFx12f_ASAP7_75t_L
+  -buf_list {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
+}
+set shift_sdc_file constraints/cpr_top_shift.sdc
+set setup_margin 10                     ;# ps, for the routed wires
+set hold_margin 20                      ;# ps, for flat timing and sign-off's extraction
+
+# ROUTING
+
+set routing_adjustment 0.25
+set top_routing_layer M7
+set fill_cells {FILLER*_ASAP7_75t_* DECAP*_ASAP7_75t_*}
+
+# PICTURE
+
+set picture_width 800                   ;# px, for the README

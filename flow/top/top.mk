@@ -5,10 +5,17 @@ TOP_SDC := constraints/cpr_top_func.sdc
 TOP_SETTINGS := flow/top/settings.tcl flow/common/kit.tcl flow/common/stage.tcl tools/tools.mk \
   $(wildcard $(FLOW_HOOKS)/*.tcl)
 
-# The tile is one hardened view, from its own flow.
+# The tile is one hardened view, from its own flow. The shift test and
+# flat timing read its routed netlist and parasitics too. Each can point at
+# a copy, so that a top run leaves the tile's flow alone.
 TOP_TILE_LEF ?= $(TILE)/views/cpr_tile.lef
 TOP_TILE_LIB ?= $(TILE)/views/cpr_tile_SS.lib
-export TOP_TILE_LEF TOP_TILE_LIB
+TOP_TILE_LIB_FF ?= $(TILE)/views/cpr_tile_FF.lib
+TOP_TILE_GDS ?= $(TILE)/final/cpr_tile.gds
+TOP_TILE_NETLIST ?= $(TILE)/final/cpr_tile.v
+TOP_TILE_SPEF_SS ?= $(TILE)/views/cpr_tile_SS.spef
+TOP_TILE_SPEF_FF ?= $(TILE)/views/cpr_tile_FF.spef
+export TOP_TILE_LEF TOP_TILE_LIB TOP_TILE_LIB_FF TOP_TILE_NETLIST TOP_TILE_SPEF_SS TOP_TILE_SPEF_FF
 
 TOP_SRAM_LIBS := $(ASAP7)/lib/NLDM/fakeram7_128x64.lib $(ASAP7)/lib/NLDM/fakeram_256x64.lib
 TOP_SRAM_LEFS := $(ASAP7)/lef/fakeram7_128x64.lef $(ASAP7)/lef/fakeram_256x64.lef
@@ -62,11 +69,127 @@ $(TOP)/3_2_place.odb: $(TOP)/place.stamp
 	@sed -n '/^timing of 3_2_place/,/^cells /p' $(TOP)/logs/3_place.log
 	@grep -h "^own cells" $(TOP)/logs/3_place.log
 
-.PHONY: synth-top floorplan-top place-top clean-top
+# SCAN STITCHING
+
+$(TOP)/stitch.stamp: $(TOP)/3_2_place.odb FORCE
+	@$(call hash_inputs,$(TOP)/3_2_place.odb $(TOP_SDC) $(TOP_SETTINGS) $(TOP_TILE_LIB) \
+	  $(TOP_SRAM_LIBS) flow/top/stitch.tcl flow/common/scan_stitch.tcl,$(TOOL_VERSIONS))
+
+$(TOP)/3_3_stitch.odb: $(TOP)/stitch.stamp
+	$(call pnr_stage,flow/top/stitch.tcl,$(TOP)/logs/3_3_stitch.log)
+	@grep -h "^scan chain" $(TOP)/logs/3_3_stitch.log
+	@sed -n '/^timing of 3_3_stitch/,/^cells /p' $(TOP)/logs/3_3_stitch.log
+
+$(TOP)/3_3_stitch.v $(TOP)/reports/scan_chains.txt: $(TOP)/3_3_stitch.odb ;
+
+# CLOCK TREE
+
+TOP_CORNER_SETTINGS := $(TOP_SETTINGS) flow/common/corners.tcl $(TOP_TILE_LIB_FF) constraints/cpr_top_shift.sdc
+
+$(TOP)/cts.stamp: $(TOP)/3_3_stitch.odb FORCE
+	@$(call hash_inputs,$(TOP)/3_3_stitch.odb $(TOP_SDC) $(TOP_CORNER_SETTINGS) $(TOP_TILE_LIB) \
+	  $(TOP_SRAM_LIBS) flow/top/cts.tcl,$(TOOL_VERSIONS))
+
+$(TOP)/4_1_cts.odb: $(TOP)/cts.stamp
+	$(call pnr_stage,flow/top/cts.tcl,$(TOP)/logs/4_1_cts.log)
+	@grep -h "^clock \|^4_1_" $(TOP)/logs/4_1_cts.log
+
+# ROUTING
+
+$(TOP)/global_route.stamp: $(TOP)/4_1_cts.odb FORCE
+	@$(call hash_inputs,$(TOP)/4_1_cts.odb $(TOP_SDC) $(TOP_CORNER_SETTINGS) $(TOP_TILE_LIB) \
+	  $(TOP_SRAM_LIBS) flow/top/timing.tcl flow/top/global_route.tcl,$(TOOL_VERSIONS))
+
+$(TOP)/5_1_grt.odb: $(TOP)/global_route.stamp
+	$(call pnr_stage,flow/top/global_route.tcl,$(TOP)/logs/5_1_grt.log)
+	@grep -h "^5_1_\|GRT-9010\|overflow" $(TOP)/logs/5_1_grt.log
+
+$(TOP)/route.stamp: $(TOP)/5_1_grt.odb FORCE
+	@$(call hash_inputs,$(TOP)/5_1_grt.odb $(TOP_SDC) $(TOP_SETTINGS) $(TOP_TILE_LIB) \
+	  $(TOP_SRAM_LIBS) flow/top/route.tcl,$(TOOL_VERSIONS))
+
+$(TOP)/5_2_route.odb: $(TOP)/route.stamp
+	$(call pnr_stage,flow/top/route.tcl,$(TOP)/logs/5_2_route.log)
+	@grep -h "DRT-0199\|^route:" $(TOP)/logs/5_2_route.log | tail -n 2
+
+# FINAL
+
+$(TOP)/final.stamp: $(TOP)/5_2_route.odb FORCE
+	@$(call hash_inputs,$(TOP)/5_2_route.odb $(TOP_SDC) $(TOP_CORNER_SETTINGS) $(TOP_TILE_LIB) \
+	  $(TOP_SRAM_LIBS) flow/top/timing.tcl flow/top/final.tcl,$(TOOL_VERSIONS))
+
+$(TOP)/final/cpr_top.odb: $(TOP)/final.stamp
+	$(call pnr_stage,flow/top/final.tcl,$(TOP)/logs/6_final.log)
+	@grep -h "^final \|^Design area\|^cells " $(TOP)/logs/6_final.log
+
+$(TOP)/final/cpr_top.def $(TOP)/final/cpr_top.v: $(TOP)/final/cpr_top.odb ;
+
+# GDS
+
+# The cells', the tile's and the SRAMs' layouts are merged into the routed
+# DEF. The kit ships no layout of either SRAM, so both stay empty cells
+# with their LEF pins.
+$(TOP)/final/klayout.lyt: $(ASAP7)/KLayout/asap7.lyt $(TOP_TILE_LEF)
+	@mkdir -p $(dir $@)
+	$(PYTHON) $(FLOW_HOME)/util/generate_klayout_tech.py --template $< --output $@ \
+	  --lef-files $(ASAP7)/lef/asap7_tech_1x_201209.lef $(foreach vt,R L SL,$(ASAP7)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
+	  $(TOP_SRAM_LEFS) $(TOP_TILE_LEF) --reference-dir $(TOP)/final
+
+$(TOP)/final/cpr_top.gds: export GDS_ALLOW_EMPTY = fakeram.*
+$(TOP)/final/cpr_top.gds: $(TOP)/final/cpr_top.def $(TOP)/final/klayout.lyt $(TOP_TILE_GDS)
+	$(PIN_CPUS) klayout -zz -rd design_name=cpr_top -rd in_def=$(TOP)/final/cpr_top.def \
+	  -rd in_files="$(foreach vt,R L SL,$(ASAP7)/gds/asap7sc7p5t_28_$(vt)_220121a.gds) $(TOP_TILE_GDS)" \
+	  -rd seal_file= -rd out_file=$@ -rd tech_file=$(TOP)/final/klayout.lyt -rd layer_map= \
+	  -r $(FLOW_HOME)/util/def2stream.py > $(TOP)/logs/6_gds.log 2>&1 || { tail -n 20 $(TOP)/logs/6_gds.log; false; }
+	@grep -h "ERROR\|Error\|WARNING" $(TOP)/logs/6_gds.log || true
+
+# PICTURE
+
+$(TOP)/cpr_top.png: export PICTURE_DEF = $(TOP)/final/cpr_top.def
+$(TOP)/cpr_top.png: export PICTURE_FILE = $@
+$(TOP)/cpr_top.png: export QT_QPA_PLATFORM = offscreen
+$(TOP)/cpr_top.png: $(TOP)/final/cpr_top.def flow/top/picture.tcl
+	$(PIN_CPUS) openroad -threads $(THREADS) -no_init -no_splash -exit flow/top/picture.tcl \
+	  > $(TOP)/logs/6_picture.log 2>&1 || { tail -n 20 $(TOP)/logs/6_picture.log; false; }
+
+# FLAT TIMING
+
+# The routed top with the tile's routed netlist and parasitics in each
+# copy, one corner a session.
+$(TOP)/logs/7_flat_%.log: export FLAT_CORNER = $*
+$(TOP)/logs/7_flat_%.log: $(TOP)/final/cpr_top.odb $(TOP_TILE_NETLIST) flow/top/flat.tcl
+	$(call pnr_stage,flow/top/flat.tcl,$@.new)
+	@mv $@.new $@
+	@grep -h "^flat " $@
+
+.PHONY: synth-top floorplan-top place-top stitch-top cts-top global-route-top route-top final-top \
+  gds-top picture-top flat-top clean-top
 
 synth-top: $(TOP)/synth/cpr_top.v
 floorplan-top: $(TOP)/2_2_scan.odb
 place-top: $(TOP)/3_2_place.odb
+stitch-top: $(TOP)/3_3_stitch.odb
+cts-top: $(TOP)/4_1_cts.odb
+global-route-top: $(TOP)/5_1_grt.odb
+route-top: $(TOP)/5_2_route.odb
+final-top: $(TOP)/final/cpr_top.odb
+gds-top: $(TOP)/final/cpr_top.gds
+picture-top: $(TOP)/cpr_top.png
+flat-top: $(TOP)/logs/7_flat_SS.log $(TOP)/logs/7_flat_FF.log
 
 clean-top:
 	rm -rf $(TOP)
+
+# TOP SCAN SHIFT
+
+# Random bits shifted through all nine chains of the stitched netlist, with
+# the tile as its routed netlist and the SRAMs as their simulation models.
+TOP_SHIFT_NETLIST ?= $(TOP)/3_3_stitch.v
+
+.PHONY: shift-top
+shift-top: $(TOP)/reports/scan_chains.txt $(TOP_SHIFT_NETLIST) $(TOP_TILE_NETLIST)
+	$(PYTHON) scripts/scan_shift_top.py --chains $(TOP)/reports/scan_chains.txt --netlist $(TOP_SHIFT_NETLIST) \
+	  --tile-netlist $(TOP_TILE_NETLIST) --memory-models sim/fakeram7_128x64.sv sim/fakeram_256x64.sv \
+	  --cell-models $(ASAP7)/verilog/stdcell --out $(TOP)/shift
+	$(call simulate_netlist,$(TOP)/shift/files.f,scan_shift_tb,$(TOP)/shift/simulation.log)
+	@grep -h "^scan shift" $(TOP)/shift/simulation.log

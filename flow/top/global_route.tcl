@@ -1,0 +1,54 @@
+source flow/top/settings.tcl
+source flow/common/corners.tcl
+source flow/top/timing.tcl
+
+set corners {SS FF}
+open_top_corners $build_dir/4_1_cts.odb $corners
+constrain_built_tree $sdc_file
+set_routing_layers -signal $signal_layers -clock $trunk_layers
+run_hook global_route
+
+# GLOBAL ROUTE
+
+file mkdir $build_dir/reports
+set_global_routing_layer_adjustment $signal_layers $routing_adjustment
+global_route -congestion_report_file $build_dir/reports/5_1_congestion.rpt
+estimate_parasitics -global_routing
+report_top_slack 5_1_routed $corners
+
+# REPAIR
+
+global_route -start_incremental
+repair_design
+
+# scan_en is a constant in both modes, so repair sees no slew on its tree,
+# while sign-off limits it all the same. Its nets are repaired once with
+# the case analysis lifted.
+unset_case_analysis [get_ports scan_en]
+repair_design
+constrain_built_tree $sdc_file
+repair_timing -setup -setup_margin $setup_margin
+repair_timing -hold -hold_margin $hold_margin
+detailed_placement -max_displacement $legalize_displacement
+global_route -end_incremental -congestion_report_file $build_dir/reports/5_1_congestion_repaired.rpt
+
+# The kit has no antenna rules, so this finds nothing today. It stays for
+# a kit or a LEF that has them.
+repair_antennas
+
+# FILL
+
+# Filler and decap cells go in ahead of detailed routing, so the router sees
+# the decaps' M1.
+filler_placement $fill_cells
+check_placement -verbose
+
+# TIMING
+
+estimate_parasitics -global_routing
+report_flat_clock 5_1_grt SS
+report_flat_clock 5_1_grt FF
+report_top_slack 5_1_grt $corners
+report_stage_timing 5_1_grt
+
+save_stage 5_1_grt
