@@ -372,6 +372,22 @@ module cpr_top
     .tile_res_sum       (tile_res_sum[15:8])
   );
 
+  // TILE SCAN CHAINS
+
+  // Column k carries chains 2k and 2k + 1 through its four tiles, north to
+  // south. The tiles' links are wired here so that the layout adds only the
+  // top's own flops, after the last tile of each chain.
+  logic [15:0][1:0] tile_scan_in;
+  logic [15:0][1:0] tile_scan_out;
+
+  for (genvar t = 0; t < 16; t++) begin : g_tile_scan
+    if (t % 4 == 3) begin : g_first
+      assign tile_scan_in[t] = scan_in[2 * (t / 4) + 1 : 2 * (t / 4)];
+    end else begin : g_next
+      assign tile_scan_in[t] = tile_scan_out[t + 1];
+    end
+  end
+
   // TILES
 
   for (genvar t = 0; t < 16; t++) begin : g_tile
@@ -381,8 +397,8 @@ module cpr_top
       .clk         (clk),
       .rst         (spine_rst[SPINE]),
       .scan_en     (scan_en),
-      .scan_in     (2'b00),
-      .scan_out    (),
+      .scan_in     (tile_scan_in[t]),
+      .scan_out    (tile_scan_out[t]),
       .sym_valid   (spine_sym_valid[SPINE]),
       .sym_start   (spine_sym_start[SPINE]),
       .sym_data    (spine_sym_data[SPINE]),

@@ -33,7 +33,28 @@ lib = { slow = "build/cpr_tile/views/cpr_tile_SS.lib", typical = "build/cpr_tile
 hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
-reason = "scan chains are stitched after placement and compared in functional mode"
+reason = "scan chains are stitched after placement, through the tiles' own chains, and compared in functional mode"
 
 [power]
 workload = "test=workload"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_n", "presetn"]
+modes = ["func"]
+reason = "asynchronous reset pins, each synchronized in both domains"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_apb_slave.request_toggle", "u_regs.acknowledge_toggle"]
+reason = "request and acknowledge toggles of the APB handshake"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_apb_slave.request_address", "u_apb_slave.request_write", "u_apb_slave.request_wdata", "u_regs.response_rdata", "u_regs.response_error"]
+reason = "held while the toggle that qualifies them crosses"
+
+[[allow]]
+what = "unread_input"
+names = ["apb_addr[0]", "apb_addr[1]"]
+reason = "registers are word aligned, so the two byte-address bits are ignored"

@@ -90,8 +90,9 @@ proc port_net {block name} {
 # measured flop to flop.
 #
 # An entry of the chain is a flop, or {instance scan_input scan_output} for
-# a hardened block whose own chain runs between those pins. The RTL ties a
-# block's scan inputs low, and the tie is taken off the pin.
+# a hardened block whose own chain runs between those pins. A block's scan
+# input that the RTL ties low is taken off its tie, and one that the RTL
+# wires to the chain is kept.
 proc stitch_scan_chain {block chain scan_in scan_out buffer_master} {
   set net [port_net $block $scan_in]
   set length 0.0
@@ -100,10 +101,13 @@ proc stitch_scan_chain {block chain scan_in scan_out buffer_master} {
     lassign [scan_entry_pins $entry] flop input_name output_name
     set scan_input [$flop findITerm $input_name]
     release_tied_input $scan_input
-    if {[$scan_input getNet] ne "NULL"} {
+    if {[llength $entry] == 3 && [$scan_input getNet] ne "NULL"} {
+      # A link between blocks that the RTL wired is kept as it is.
+    } elseif {[$scan_input getNet] ne "NULL"} {
       error "scan stitch: [$flop getName]/$input_name is already connected"
+    } else {
+      $scan_input connect $net
     }
-    $scan_input connect $net
     set output [$flop findITerm $output_name]
     set net [$output getNet]
     if {$net eq "NULL"} {

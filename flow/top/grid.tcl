@@ -45,12 +45,14 @@ add_pdn_connect -grid tiles -layers {M5 M6}
 # SRAMS
 
 # The SRAM supply pins are M4 bars across the whole macro, so M5 stripes
-# over it take them up to M6. Its halo stays inside the rows' halo, or the
-# rails next to the macro lose their M5 stripes.
+# over it take them up to M6. Each SRAM draws its 3 mW through these bars,
+# so the stripes are five times denser than elsewhere to keep the bars
+# short. Its halo stays inside the rows' halo, or the rails next to the
+# macro lose their M5 stripes.
 set sram_grid_halo [expr {$macro_halo / 2}]
 define_pdn_grid -name srams -macro -cells $sram_masters -voltage_domains CORE \
   -halo [list $sram_grid_halo $sram_grid_halo $sram_grid_halo $sram_grid_halo]
-add_pdn_stripe -grid srams -layer M5 -width $m5_width -spacing $m5_spacing -pitch $m5_pitch \
+add_pdn_stripe -grid srams -layer M5 -width $m5_width -spacing $m5_spacing -pitch $sram_m5_pitch \
   -offset $m5_offset
 add_pdn_connect -grid srams -layers {M4 M5}
 add_pdn_connect -grid srams -layers {M5 M6}

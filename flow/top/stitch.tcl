@@ -32,10 +32,10 @@ if {[llength $core_flops] + [llength $apb_flops] != [dict size $flops]} {
 
 # CHAINS
 
-# Chains 0 to 7 take the clk flops, cut from one run in bands, and then one
-# chain of each of the four tiles in a column, north to south. Column k
-# serves chains 2k and 2k + 1 with the tiles' chains 0 and 1, so every chain
-# ends on a tile and its scan_out buffer sits at the south of the array.
+# Chains 0 to 7 take one chain of each of the four tiles in a column, north
+# to south, and then the clk flops, cut from one run in bands. Column k
+# serves chains 2k and 2k + 1 with the tiles' chains 0 and 1. The RTL wires
+# the tiles' links, so only the top's own flops are added after them.
 # Chain 8 holds the pclk flops.
 set band_height 2.16
 set synchronizer_stages {*_sync.stage1*}
@@ -56,12 +56,12 @@ set scan_ports {}
 for {set chain 0} {$chain < 8} {incr chain} {
   set column [expr {$chain / 2}]
   set tile_chain [expr {$chain % 2}]
-  set entries [lindex $core_chains $chain]
+  set entries {}
   for {set row 3} {$row >= 0} {incr row -1} {
     lappend entries [list [dict get $tiles [expr {4 * $column + $row}]] \
       "scan_in\[$tile_chain\]" "scan_out\[$tile_chain\]"]
   }
-  lappend chains $entries
+  lappend chains [concat $entries [lindex $core_chains $chain]]
   lappend scan_ports "scan_in\[$chain\]" "scan_out\[$chain\]"
 }
 lappend chains $apb_chain
