@@ -276,3 +276,14 @@ synth-top-early: $(TOP)/early/cpr_top.v
 
 ci:
 	bash scripts/ci.sh
+
+# SIGN-OFF
+
+# Every level from RTL to GDS, the sign-off command on the tile and then on
+# the top, which needs the tile's passing run, and the project's own checks.
+.PHONY: signoff
+signoff: all gds-top picture-top
+	signoff run signoff/cpr_tile.toml -j 4
+	signoff run signoff/cpr_top.toml -j 6
+	$(MAKE) shift-tile shift-top figures flat-timing power-workloads toggle-check latency-netlist
+	bash scripts/decision_latency.sh

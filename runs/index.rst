@@ -1,0 +1,81 @@
+Runs
+====
+
+One row per run that decided something. Slack is in ps at SS for setup and
+at FF for hold (SS where FF was not run), overflow is global-route overflow,
+DRC is the router's count, and area is standard-cell area in um2. Each row
+names its record.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - level
+     - stage reached
+     - WNS
+     - TNS
+     - hold
+     - overflow
+     - DRC
+     - area
+     - record
+   * - tile first synthesis and placement
+     - tile
+     - global placement
+     - +45.7
+     - 0
+     - -8.5 (ideal clock)
+     - not run
+     - not run
+     - 1,755 (synthesis)
+     - *Tile first pass*
+   * - tile back end
+     - tile
+     - routed, views, GDS
+     - +27.3
+     - 0
+     - +10.4
+     - 0
+     - 0
+     - 2,019
+     - *Tile back end*
+   * - tile sign-off, first full run
+     - tile
+     - sign-off
+     - +28.7
+     - 0
+     - +10.3
+     - 0
+     - 0
+     - 2,019
+     - *Tile first sign-off*
+   * - tile sign-off, second full run (PASS)
+     - tile
+     - sign-off
+     - +28.7
+     - 0
+     - +10.3
+     - 0
+     - 0
+     - 2,019
+     - *Tile sign-off pass*
+   * - top placement on stand-in tile views
+     - top
+     - global placement
+     - +80.0
+     - 0
+     - +19.5 (ideal clock)
+     - 0 (trial route)
+     - not run
+     - see record
+     - *Top first placement*
+   * - mutants, first draw
+     - top
+     - RTL
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - *Mutants first draw*

@@ -1,0 +1,17 @@
+name,figure,value
+cpr_tile,bench_cycles,5178
+cpr_tile,bench_power_from_ns,2132
+cpr_tile,bench_power_to_ns,4692
+cpr_tile,bench_throughput_symbols_per_cycle,1
+cpr_tile,cell_area_um2,2019.39
+cpr_tile,core_area_um2,3033.81
+cpr_tile,die_area_um2,3276.42
+cpr_tile,excepted_endpoints,0
+cpr_tile,exceptions,2
+cpr_tile,hold_slack_ns,0.010255
+cpr_tile,period_ns,1
+cpr_tile,power_mw,3.72257
+cpr_tile,setup_slack_ns,0.028736
+cpr_tile,synth_cells,12326
+cpr_tile,timed_endpoints,7810
+cpr_tile,wire_length_um,53661.6
