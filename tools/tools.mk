@@ -58,3 +58,11 @@ equivalence_check = mkdir -p $(2)/out && \
 
 .PHONY: eqcheck-tile
 eqcheck-tile: equivalence-tile
+
+# A run of the RTL bench in four states, with plusargs.
+# $(call simulate_rtl,FILE_LIST,TOP,PLUSARGS,LOG)
+simulate_rtl = $(SIMULATOR) sim -f $(1) --top $(2) $(3) > $(4) 2>&1 \
+  || { grep -v "warning" $(4) | tail -n 20; false; }
+
+# The kit's model of the clock gate and scan flops, read in place.
+KIT_SEQUENTIAL_MODEL = -v $(FLOW_HOME)/platforms/asap7/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v
