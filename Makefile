@@ -287,3 +287,25 @@ signoff: all gds-top picture-top
 	signoff run signoff/cpr_top.toml -j 6
 	$(MAKE) shift-tile shift-top figures flat-timing power-workloads toggle-check latency-netlist
 	bash scripts/decision_latency.sh
+
+# FOUR-STATE RESET CHECK
+
+# The bench's reset and idle runs in a four-state simulation from unknown
+# flops: an output that stays unknown after reset fails the bench's checks.
+FOUR_STATE := build/four_state
+FOUR_STATE_RUNS := resets idle
+
+$(FOUR_STATE)/files.f: FORCE
+	@$(call write_if_changed,$(shell $(PYTHON) -c "import json; print(' '.join(json.load(open('design.json'))['files']))") \
+	  sim/fakeram7_128x64.sv sim/fakeram_256x64.sv tb/cpr_top_tb.sv $(KIT_SEQUENTIAL_MODEL))
+
+.PHONY: four-state
+four-state: $(FOUR_STATE)/files.f
+	@for run in $(FOUR_STATE_RUNS); do \
+	  log=$(FOUR_STATE)/$$run.log; \
+	  $(call simulate_rtl,$(FOUR_STATE)/files.f,cpr_top_tb,+test=$$run +seed=2 +period_ns=1,$$log); \
+	  if grep -q "BENCH FAIL" $$log || ! grep -q "BENCH PASS" $$log; then \
+	    echo "four-state $$run: fail, see $$log"; exit 1; \
+	  fi; \
+	  echo "four-state $$run: pass"; \
+	done

@@ -314,3 +314,13 @@ Not covered
   which is bounded but not compared with the typical 3 to 4.
 * The kit's OR-on-write model of ``fakeram_256x64``. The ``windows`` run
   rewrites every slot, but on our replace-on-write models.
+
+Four-state reset check
+----------------------
+
+``make four-state`` runs the bench's ``resets`` and ``idle`` runs in the
+four-state simulator, with every flip-flop unknown at the start and the kit's
+own clock gate model. An output that stays unknown after reset fails the
+bench's every-cycle checks. Both runs pass. A copy of the RTL with the reset
+of the egress valids removed failed the ``resets`` run at its first output
+after the core reset, which shows that the check can fail.

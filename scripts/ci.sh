@@ -26,7 +26,7 @@ step() {
 
 mkdir -p build/ci
 
-step top-function signoff run signoff/cpr_top.toml --only lock,design,bench,mutants -j 8 \
+step top-function signoff run signoff/cpr_top.toml --only lock,design,bench,coverage,mutants -j 8 \
   --out build/signoff/ci-top-function
 step tile-function signoff run signoff/cpr_tile.toml --only lock,design -j 4 \
   --out build/signoff/ci-tile-function
