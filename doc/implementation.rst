@@ -2,8 +2,9 @@ Mwanza-CPR implementation notes
 ===============================
 
 These notes derive the tile's outline from its first synthesis and record
-how the tile was taken through synthesis, floorplan and placement. The
-tools behind each step and their versions are listed in ``tools/README.rst``.
+how the tile was taken from synthesis to its hand-off views. The tools
+behind each step and their versions are listed in the tools notes (*Tools*,
+sections Versions and Steps).
 
 
 Tile outline

@@ -15,3 +15,20 @@ cpr_tile,setup_slack_ns,0.028736
 cpr_tile,synth_cells,12326
 cpr_tile,timed_endpoints,7810
 cpr_tile,wire_length_um,53661.6
+cpr_top,bench_cycles,5178
+cpr_top,bench_power_from_ns,2132
+cpr_top,bench_power_to_ns,4692
+cpr_top,bench_throughput_symbols_per_cycle,1
+cpr_top,cell_area_um2,3784.18
+cpr_top,core_area_um2,74270.5
+cpr_top,die_area_um2,76659.3
+cpr_top,excepted_endpoints,2692
+cpr_top,exceptions,18
+cpr_top,hold_slack_ns,0.015074
+cpr_top,max_delays_ns,1
+cpr_top,period_ns,1
+cpr_top,power_mw,82.0821
+cpr_top,setup_slack_ns,0.053519
+cpr_top,synth_cells,11698
+cpr_top,timed_endpoints,20966
+cpr_top,wire_length_um,489910

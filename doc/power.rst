@@ -1,0 +1,221 @@
+Mwanza-CPR power and netlist activity notes
+===========================================
+
+We measure power on the routed netlists, not on the RTL, so that the clock
+tree, the port buffers, the repair buffers and the scan flops all carry the
+activity of the real workloads. The same netlist runs give the toggle check on
+disabled tiles and the decision latency of the layout. The limits are those of
+the *Mwanza-CPR specification*, sections Budgets (Power) and Pipeline and
+latency.
+
+
+Method
+------
+
+Netlist simulation
+~~~~~~~~~~~~~~~~~~
+
+The routed top netlist is simulated with the routed tile netlist under each of
+its sixteen tile instances, in Verilator, with no delays.
+
+* Combinational cells come from the ASAP7 platform's Verilog models, copied
+  for the LVT and SLVT names. ``scripts/gate_models.py`` writes them into the
+  build folder.
+* The kit's models of the scan flops and clock gates rest on UDP tables,
+  which Verilator does not accept. We model ``SDFH*`` as a rising-edge flop
+  with its scan mux and ``ICG*`` as a latch that is open while the clock is
+  low, followed by an AND.
+* Fill, decap and tap cells are empty modules.
+* Both SRAMs use our replace-on-write models in ``sim/``.
+* Every flop starts from a random value (``+verilator+rand+reset+2``), so
+  the resets must clear the design before the bench checks any output.
+
+The self-checking bench ``tb/cpr_top_tb.sv`` is instantiated unchanged inside
+``scripts/netlist_activity_tb.sv``, which adds the activity dump. Each of the
+three runs must end with ``BENCH PASS`` on the netlist before its activity is
+used.
+
+Activity window
+~~~~~~~~~~~~~~~
+
+Each run prints the start and end of its power window (``FIGURE
+power_from_ns`` and ``FIGURE power_to_ns``). The simulator writes SAIF only
+when a run ends, so ``scripts/workload_activity.sh`` runs the workload three
+times: once to the end to check it, once stopped at the window start and
+once stopped at the window end. ``scripts/saif_window.py`` subtracts the two
+stopped runs net by net, which gives the toggle counts and high times of the
+window alone.
+
+The simulator records nets, while the power analysis reads pin activity and
+ignores net names inside the hierarchy. ``scripts/saif_pins.py`` therefore
+writes every pin of every cell and macro with the activity of its net, taken
+from the netlists' connections, one scope for each tile copy.
+
+Power analysis
+~~~~~~~~~~~~~~
+
+``scripts/workload_power.tcl`` reads the kit's TT Liberty, the SRAM views,
+both routed netlists, the functional SDC, the top's SPEF and the tile's TT
+SPEF on each of the sixteen copies, then one workload's pin activity, and
+reports power. Each workload has a session of its own. Standard-cell power is the total less the SRAM
+macros, which the specification takes as 3 mW each. The tile cells are part
+of the standard-cell figure, because the tiles are read as netlists and not
+as their timing views.
+
+``scripts/power_ratios.py`` fails when a workload gives activity to fewer
+than 95% of the pins, and when a ratio to acquisition is over its limit.
+
+
+Results
+-------
+
+Power
+~~~~~
+
+The figures below come from ``make power-workloads`` on the routed top
+(``build/cpr_top/final/cpr_top.v``, 96,422 instances with fill) and the routed
+tile with its TT SPEF. They are in ``build/power/power.txt``, with the group
+reports in ``build/power/WORKLOAD.power.rpt``. Every run passed the bench on the netlist
+from a random start, and every pin read its activity from the simulation
+(1,004,077 pins, none left over).
+
+============  ==================  ==========  ========  =========  =======  ======  =====  =====
+workload      window (ns)         cells (mW)  internal  switching  leakage  clock   ratio  limit
+============  ==================  ==========  ========  =========  =======  ======  =====  =====
+acquisition   2132 to 4692        126.89      74.41     52.19      0.29     20.36
+tracking      732 to 2396         39.51       23.57     15.60      0.35     7.42    31.1%  40%
+idle          1162 to 4162        3.81        2.39      1.02       0.40     1.88    3.0%   15%
+============  ==================  ==========  ========  =========  =======  ======  =====  =====
+
+The clock column is the clock group (tree buffers and clock gates) and is
+part of the cell figure. The SRAMs' own Liberty gives 8.5 mW for the three
+together in every workload, which is left out as the specification asks.
+Both ratios are within their limits.
+
+Toggle check
+~~~~~~~~~~~~
+
+The check reads the tracking window's net activity
+(``build/power/tracking.saif``) and counts toggles on the outputs of the
+registers that feed the multipliers, 240 per tile: the input symbol
+register (32), the phase coefficients (16), the Jones coefficients of the
+four lanes (64) and the four lanes' copies of the rotated symbol (128). A tile
+counts as disabled when its ``tile_en`` pin is low for the whole window.
+The counts are in ``build/power/toggles.txt``.
+
+====  ==================  ======  =====  =====  =======  ========
+tile  tile_en high (ns)   symbol  phase  jones  copies   state
+====  ==================  ======  =====  =====  =======  ========
+0     64                  1,050   3      23     4,140    enabled
+1     832                 13,586  8      23     53,988   enabled
+2     832                 13,586  6      23     53,792   enabled
+3     832                 13,614  7      23     54,468   enabled
+4     1,596.5             25,801  8      23     102,776  enabled
+5     828.5               13,283  7      23     52,972   enabled
+6     828.5               13,283  7      23     53,188   enabled
+7     764.5               12,201  9      23     48,548   enabled
+8     0                   0       9      23     0        disabled
+9     0                   0       7      23     0        disabled
+10    0                   0       7      23     0        disabled
+11    0                   0       8      23     0        disabled
+12    0                   0       7      23     0        disabled
+13    0                   0       6      23     0        disabled
+14    0                   0       8      23     0        disabled
+15    64                  1,050   3      23     4,180    enabled
+====  ==================  ======  =====  =====  =======  ========
+
+**The check fails.** In the seven disabled tiles the symbol register and the
+rotated copies hold, but every coefficient bit that differs from its value
+at reset toggles exactly once, about 110 ns into the window (109.5 ns in
+tile 8, 113.5 ns in tile 12). The coefficient registers refresh whenever the
+tile's root clock runs with its pipeline empty. A tile that is never in the
+set has its root clock stopped while ``GRID`` and ``ROT`` are written, so it
+still holds the reset values when the window starts. The top then pulses
+``hist_load`` into every tile after every block, 25 times in the window for
+tile 8, which opens the root gate and loads the written values. After that
+first load the registers hold, because their inputs are static.
+
+The power cost is negligible, but the specification's rule is broken. Either
+of these would mend it in the RTL:
+
+* refresh the coefficient registers while ``run`` is 0, when the locked
+  registers can change, instead of only when the root clock runs,
+* send ``hist_load`` only to the tiles of the next block's set.
+
+Decision latency
+~~~~~~~~~~~~~~~~
+
+``make latency-netlist`` builds ``tb/cpr_latency_tb.sv`` on the routed
+netlists with the probe moved onto the netlist's estimate register. The
+register is the row of scan flops ``\u_derotator.pending_estimate[N]$_SDFF_PP0_``
+in ``cpr_top.v``, read as the complement of each flop's ``QN``.
+``scripts/netlist_latency.sh`` finds the twelve flops by name and fails if
+any is missing.
+
+=====  =================  =======
+block  winning tile       latency
+=====  =================  =======
+0      15                 21
+1      3                  21
+2      12                 21
+3      0                  21
+=====  =================  =======
+
+The decision latency on the netlist is 21 cycles, limit 26, the same as in
+RTL. The log is ``build/power/latency/run.log``.
+
+Checks seen to fail
+~~~~~~~~~~~~~~~~~~~
+
+Each check was run once on a bad input, in scratch folders under
+``build/power/``.
+
+==============================================  ==============================================================
+input                                           result
+==============================================  ==============================================================
+idle activity replaced by tracking's            ``idle/acquisition: 31.2%, limit 15%, FAIL``, exit 1
+idle activity left as nets, not pins            ``power: FAIL, idle gives activity to 0.1% of the pins only``
+tracking dump, 4 toggles on tile 9's symbol[5]  tile 9 counts 4 symbol toggles, check fails
+acquisition dump, no tile disabled              ``FAIL, no tile is disabled for the whole window``
+latency limit 20                                ``LATENCY FAIL: 21 cycles, limit 20``, exit 1
+==============================================  ==============================================================
+
+The second row guards a real hazard. The power analysis keeps an earlier
+activity file's values on every pin that a later file does not name, so each
+workload runs in a session of its own, and a file whose names do not match
+fails on its pin count instead of reporting the previous workload's power.
+
+
+Make targets
+------------
+
+=====================  ==========================================================  ==============
+target                 what it does                                                output
+=====================  ==========================================================  ==============
+``power-workloads``    netlist model, three workloads, power analysis and ratios   ``build/power/power.txt``
+``toggle-check``       operand toggles of disabled tiles in the tracking window    ``build/power/toggles.txt``
+``latency-netlist``    decision latency bench on the netlist, limit 26             ``build/power/latency/run.log``
+=====================  ==========================================================  ==============
+
+The netlists, SPEFs and corner can be changed with ``POWER_TILE_NETLIST``,
+``POWER_TOP_NETLIST``, ``POWER_TILE_SPEF``, ``POWER_TOP_SPEF`` and
+``POWER_CORNER``.
+
+
+Not covered
+-----------
+
+* Glitches. The netlist runs have no delays, so each net toggles at most
+  once per edge, and the figures hold no glitch power.
+* Corners. Power is reported at TT only. The SRAMs have a typical view alone.
+* The scan shift mode, and the ``qam16`` run, which disables lane 3.
+* The bench reads on past its last command in the time step of its
+  ``$finish``, where a random start leaves junk. The wrapper clears that
+  list before the bench loads it. On the bench's own, a random start from
+  the sign-off's gate-level runs can hit the same junk.
+* The four-state simulator was not used for these runs, because its SAIF
+  output was not tried.
+* Runtimes on two cores: the netlist model builds in 8 to 10 minutes
+  (compiled without optimization), each workload's three runs take about
+  1.5 minutes, the power analysis about 10 s per workload and the latency
+  bench about 5 minutes with its build.

@@ -1,0 +1,61 @@
+# POWER
+
+# The routed netlists run the bench's power workloads in the simulator, and
+# the router's power analysis reads their activity with the parasitics of
+# both levels at the typical corner.
+POWER := build/power
+POWER_CORNER ?= TT
+export POWER_CORNER
+POWER_TILE_NETLIST ?= $(TILE)/final/cpr_tile.v
+POWER_TILE_SPEF ?= $(TILE)/views/cpr_tile_$(POWER_CORNER).spef
+POWER_TOP_NETLIST ?= $(TOP)/final/cpr_top.v
+POWER_TOP_SPEF ?= $(TOP)/final/cpr_top.spef
+POWER_WORKLOADS := acquisition tracking idle
+POWER_SIM := TILE_NETLIST=$(POWER_TILE_NETLIST) TOP_NETLIST=$(POWER_TOP_NETLIST) JOBS=$(THREADS) $(PIN_CPUS)
+
+power_plusargs_acquisition := +test=workload
+power_plusargs_tracking := +test=tracking
+power_plusargs_idle := +test=idle
+
+$(POWER)/activity.stamp: FORCE
+	@$(call hash_inputs,$(POWER_TILE_NETLIST) $(POWER_TOP_NETLIST) sim/fakeram7_128x64.sv \
+	  sim/fakeram_256x64.sv tb/cpr_top_tb.sv scripts/netlist_activity_tb.sv scripts/gate_models.py \
+	  scripts/netlist_build.sh,$(shell verilator --version))
+
+$(POWER)/activity/obj/Vcpr_activity_tb: $(POWER)/activity.stamp
+	$(POWER_SIM) scripts/netlist_build.sh cpr_activity_tb $(POWER)/activity tb/cpr_top_tb.sv \
+	  scripts/netlist_activity_tb.sv
+
+# The bench reads its cases from tests/cases, so a new case reruns the workload.
+$(POWER)/%.saif: $(POWER)/activity/obj/Vcpr_activity_tb scripts/workload_activity.sh scripts/saif_window.py \
+    scripts/saif_pins.py $(wildcard tests/cases/*)
+	$(POWER_SIM) scripts/workload_activity.sh $* $(power_plusargs_$*)
+
+# The layouts are read, never made, from here: their own flows build them.
+$(POWER)/analysis.stamp: FORCE
+	@$(call hash_inputs,$(POWER_TILE_SPEF) $(POWER_TOP_SPEF) scripts/workload_power.tcl \
+	  scripts/power_ratios.py,$(POWER_CORNER) $(TOOL_VERSIONS))
+
+# Each check writes its table whatever the outcome, and its stamp only on a pass.
+$(POWER)/power.pass: export POWER_DIR = $(POWER)
+$(POWER)/power.pass: export TILE_NETLIST = $(POWER_TILE_NETLIST)
+$(POWER)/power.pass: export TILE_SPEF = $(POWER_TILE_SPEF)
+$(POWER)/power.pass: export TOP_NETLIST = $(POWER_TOP_NETLIST)
+$(POWER)/power.pass: export TOP_SPEF = $(POWER_TOP_SPEF)
+$(POWER)/power.pass: $(foreach workload,$(POWER_WORKLOADS),$(POWER)/$(workload).saif) $(POWER)/analysis.stamp
+	for workload in $(POWER_WORKLOADS); do export WORKLOAD=$$workload; \
+	  $(call pnr_stage,scripts/workload_power.tcl,$(POWER)/$$workload.power.log) || exit 1; done
+	$(PYTHON) scripts/power_ratios.py $(POWER) --report $(POWER)/power.txt
+	@touch $@
+
+$(POWER)/toggles.pass: $(POWER)/tracking.saif scripts/toggle_check.py
+	$(PYTHON) scripts/toggle_check.py $(POWER)/tracking.saif $(POWER_TILE_NETLIST) --report $(POWER)/toggles.txt
+	@touch $@
+
+.PHONY: power-workloads toggle-check latency-netlist
+power-workloads: $(POWER)/power.pass
+toggle-check: $(POWER)/toggles.pass
+
+latency-netlist:
+	TOP_NETLIST=$(POWER_TOP_NETLIST) TILE_NETLIST=$(POWER_TILE_NETLIST) JOBS=$(THREADS) \
+	  $(PIN_CPUS) scripts/netlist_latency.sh 26
