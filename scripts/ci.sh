@@ -32,6 +32,7 @@ step tile-function signoff run signoff/cpr_tile.toml --only lock,design -j 4 \
   --out build/signoff/ci-tile-function
 step tile-place make place-tile stitch-tile
 step tile-shift make shift-tile
+step four-state make four-state
 step tile-rules make check-flow-tile
 step tile-floorplan make check-floorplan-tile
 step tile-equivalence make eqcheck-tile
