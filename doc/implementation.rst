@@ -463,9 +463,8 @@ tile.
 Not done yet
 ------------
 
-* Power and IR drop of the routed tile, which need a workload bench at the
-  tile's level.
-* Flat timing of the tile's views inside the top.
+* Nothing on the tile's own flow. Its power and drop come from the top's
+  bench, and flat timing inside the top is in the figure scripts' notes.
 
 Flow rules
 ----------

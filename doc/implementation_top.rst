@@ -526,11 +526,19 @@ placement ends at +51.3 ps with 18,100 own cells. The top's cells grew from
 27,800 by the cures over the tiles described under Routing.
 
 
+IR drop and the SRAM grid
+-------------------------
+
+The first whole sign-off run of the top read a static drop of 3.06% on both
+rails, at the west symbol bank, against the top's 2.25% share. Each SRAM
+draws its 3 mW through its M4 supply bars, and with M5 stripes 5.4 um apart
+the current ran far along those bars. M5 over the SRAMs now has a 1.08 um
+pitch, and the drop fell to 1.84% (1.98% with the tile's 0.14%). The grid
+is fed over every M9 strap, since those straps are the top's supply pins.
+
 Not done yet
 ------------
 
 * The repair's cures for wires over the tiles are still on. Turning them
   off is a setting of the tool layer.
-* An IR drop analysis of the grid with the bump feed points.
-* A whole sign-off run. Only its timing, layout, DRC and LVS checks have
-  been run on the routed top.
+* An IR drop analysis with the feed at points that stand for the bumps.
