@@ -71,30 +71,30 @@ Registers
 Addresses are byte addresses. Bits not listed read 0 and are ignored on
 write. Every register is 0 after ``rst_n`` unless stated.
 
-============  ===========  ======  ======  ============================================
-address       name         access  locked  fields
-============  ===========  ======  ======  ============================================
-0x000         ``ID``       RO              [31:8] 0x435052, [7:0] ``LANES``
-0x004         ``CTRL``     RW              [0] ``run``, [1] ``track``
-0x008         ``STATUS``   RO/W1C          [0] ``busy`` (RO), [1] ``broken`` (sticky,
-                                           write 1 to clear)
-0x00C         ``SLICE``    RW      yes     [7:0] level ``A``, [8] ``qam16``
-0x010         ``WINDOW``   RW      yes     [3:0] ``W`` - 1
-0x014         ``FILTER``   RW      yes     [2:0] ``shift`` (``g``)
-0x018         ``TILE_EN``  RW      yes     [15:0] one bit per tile
-0x01C         ``LANE_EN``  RW      yes     [LANES-1:0] one bit per lane
-0x020         ``EST``      RW      yes     [11:0] estimate; a write sets the filter
-                                           accumulator to ``{value, 4'b0}``
-0x024         ``DECISION`` RO              [31] set after the first decision with a
-                                           winner, [27:24] tile, [21:20] lane,
-                                           [19:0] window sum of the last winner
-0x028         ``COUNT``    RO              [15:0] whole blocks, [31:16] broken blocks,
-                                           both wrapping
-0x040 + 4t    ``GRID[t]``  RW      yes     tile ``t`` = 0..15: [11:0] angle ``phi``,
-                                           [23:16] ``cos``, [31:24] ``sin``
-0x080 + 4l    ``ROT[l]``   RW      yes     lane ``l`` < ``LANES``: [7:0] ``cos`` (``a``),
-                                           [15:8] ``sin`` (``b``)
-============  ===========  ======  ======  ============================================
+============  ============  ======  ======  ============================================
+address       name          access  locked  fields
+============  ============  ======  ======  ============================================
+0x000         ``ID``        RO              [31:8] 0x435052, [7:0] ``LANES``
+0x004         ``CTRL``      RW              [0] ``run``, [1] ``track``
+0x008         ``STATUS``    RO/W1C          [0] ``busy`` (RO), [1] ``broken`` (sticky,
+                                            write 1 to clear)
+0x00C         ``SLICE``     RW      yes     [7:0] level ``A``, [8] ``qam16``
+0x010         ``WINDOW``    RW      yes     [3:0] ``W`` - 1
+0x014         ``FILTER``    RW      yes     [2:0] ``shift`` (``g``)
+0x018         ``TILE_EN``   RW      yes     [15:0] one bit per tile
+0x01C         ``LANE_EN``   RW      yes     [LANES-1:0] one bit per lane
+0x020         ``EST``       RW      yes     [11:0] estimate; a write sets the filter
+                                            accumulator to ``{value, 4'b0}``
+0x024         ``DECISION``  RO              [31] set after the first decision with a
+                                            winner, [27:24] tile, [21:20] lane,
+                                            [19:0] window sum of the last winner
+0x028         ``COUNT``     RO              [15:0] whole blocks, [31:16] broken blocks,
+                                            both wrapping
+0x040 + 4t    ``GRID[t]``   RW      yes     tile ``t`` = 0..15: [11:0] angle ``phi``,
+                                            [23:16] ``cos``, [31:24] ``sin``
+0x080 + 4l    ``ROT[l]``    RW      yes     lane ``l`` < ``LANES``: [7:0] ``cos`` (``a``),
+                                            [15:8] ``sin`` (``b``)
+============  ============  ======  ======  ============================================
 
 ``EST`` reads the estimate in force (``acc[15:4]``). ``COUNT`` and ``STATUS``
 count and flag every block, scored or not. A write to ``EST`` changes the

@@ -69,6 +69,26 @@ names its record.
      - not run
      - see record
      - *Top first placement*
+   * - top sign-off, first full run
+     - top
+     - sign-off
+     - +36.4
+     - 0
+     - +14.4
+     - 0
+     - 0
+     - 3,706
+     - *Top sign-off*
+   * - top laid out again, second full run (PASS)
+     - top
+     - sign-off
+     - +53.5
+     - 0
+     - +15.1
+     - 0
+     - 0
+     - 3,784
+     - *Top sign-off*
    * - mutants, first draw
      - top
      - RTL

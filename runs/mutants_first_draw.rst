@@ -19,3 +19,18 @@ whole window, a framing term, a symbol buffer flag and the APB acknowledge
 synchronizer. The bench gained runs in which every tile and lane wins with
 ``DECISION`` read after each block, and the other cases got directed
 stimulus. The design and the draw were not changed.
+
+After the new runs, on the RTL that restarts every window after a stop:
+
+======================  ===================  ===================
+draw                    all modules          control
+======================  ===================  ===================
+first, before           22 of 30             15 of 20
+first, after            28 of 30             14 of 20
+second (another seed)   28 of 30             16 of 20
+======================  ===================  ===================
+
+The remaining survivors change only power (a clock gate held open) or a
+state that is reloaded before it is used, or, in the second draw, one bit
+of a lane's window sum that shows only when that lane loses by at most 32
+in tile 8. The whole sign-off run of the top afterwards drew 93.3% and 70%.
