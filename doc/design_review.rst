@@ -54,7 +54,7 @@ First review
        ``pclk`` flip-flops no chain.
      - low
      - A ninth chain holds the ``pclk`` flip-flops.
-     - scan shift simulation (not built yet)
+     - scan shift simulation of all nine chains (``make shift-top``)
    * - DR-6
      - The kit's ``fakeram_256x64`` model ORs writes, so a rewritten history
        slot reads wrong and the window sum drops.
@@ -66,24 +66,26 @@ First review
        its multipliers toggle.
      - medium
      - Each lane has its own copy behind its own gate.
-     - bench run ``qam16`` (disabled lane); activity check (not built yet)
+     - bench run ``qam16`` (disabled lane); netlist toggle check in
+       tracking, where the lane copies hold but the coefficient registers
+       do not (case R-3)
    * - DR-8
      - The tile port budget left nothing for uncertainty, setup, skew and
        derate at the boundary.
      - high
      - The tile's constraints put 700 ps outside every port.
-     - tile constraints at sign-off; flat timing (not built yet)
+     - tile constraints at sign-off; flat timing of both levels
    * - DR-9
      - An SLVT share taken over both levels hides a failing tile.
      - medium
      - Each level is held to 35% of its own cells.
-     - SLVT count per level (not built yet)
+     - SLVT share of each level on the routed netlists
    * - DR-10
      - M7 is vertical in this kit and the insertion plan had no margin at SS.
      - medium
      - LVT clock buffers, horizontal legs on M6, vertical on M7, at double
        width and spacing, 330 ps top and 200 ps tile.
-     - flat insertion and skew measurement (not built yet)
+     - flat insertion and skew at SS (448 ps, 73 ps)
 
 Second review
 -------------
@@ -122,8 +124,8 @@ Second review
      - Budgets count from the mean arrival at the port registers, and
        integration must clock the equalizer and demapper with the same
        insertion, given per corner in the integration notes.
-     - sign-off ``sdc`` and ``clocks`` checks; integration notes (after the
-       clock tree)
+     - sign-off ``sdc`` and ``clocks`` checks; the arrival per corner in the
+       integration notes
    * - 4
      - ``run`` cleared and the last block broken leaves ``busy`` set forever.
      - medium
@@ -180,3 +182,12 @@ the plan in the same way.
      - Every window restarts at the first block start after the core has
        seen ``run`` at 0.
      - bench run ``apb``
+   * - R-3
+     - In tracking, a tile that is never enabled still gets a history load
+       after every block. The load wakes its clock with an empty pipeline,
+       and its coefficient registers, which feed the multipliers, load the
+       grid written since reset.
+     - low
+     - Not fixed yet: the coefficient registers should load only while the
+       tile is enabled. Listed as pending.
+     - netlist toggle check in tracking (fails)
