@@ -130,13 +130,15 @@ module cpr_tile_ctrl (
   // COEFFICIENTS AND SLICER SETTINGS
 
   // These ports are static while a block is in flight, so the registers
-  // refresh only while the pipeline is empty.
+  // refresh only while the pipeline is empty. They feed the multipliers, so
+  // they load only while the tile is enabled, or a history load that wakes
+  // a disabled tile would change its operands.
   logic       settings_clock;
   logic [3:0] window_setting;
 
   cpr_clock_gate u_settings_gate (
     .clk     (root_clock),
-    .enable  (~pipeline_busy),
+    .enable  (tile_enable & ~pipeline_busy),
     .rst     (reset),
     .scan_en (scan_en),
     .gclk    (settings_clock)

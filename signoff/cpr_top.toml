@@ -28,6 +28,7 @@ name = "cpr_tile"
 lef = "build/cpr_tile/views/cpr_tile.lef"
 gds = "build/cpr_tile/final/cpr_tile.gds"
 lib = { slow = "build/cpr_tile/views/cpr_tile_SS.lib", typical = "build/cpr_tile/views/cpr_tile_TT.lib", fast = "build/cpr_tile/views/cpr_tile_FF.lib" }
+report = "build/signoff/cpr_tile/report.json"
 
 [[inserted]]
 hold = { scan_en = 0 }
