@@ -67,8 +67,7 @@ First review
      - medium
      - Each lane has its own copy behind its own gate.
      - bench run ``qam16`` (disabled lane); netlist toggle check in
-       tracking, where the lane copies hold but the coefficient registers
-       do not (case R-3)
+       tracking
    * - DR-8
      - The tile port budget left nothing for uncertainty, setup, skew and
        derate at the boundary.
@@ -188,6 +187,6 @@ the plan in the same way.
        and its coefficient registers, which feed the multipliers, load the
        grid written since reset.
      - low
-     - Not fixed yet: the coefficient registers should load only while the
-       tile is enabled. Listed as pending.
-     - netlist toggle check in tracking (fails)
+     - The coefficient registers load only while the tile is enabled and its
+       pipeline is empty.
+     - netlist toggle check in tracking

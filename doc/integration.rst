@@ -31,9 +31,9 @@ top.
 ========  =========================  =========================
 corner    ``clk`` at port registers  ``pclk`` at port registers
 ========  =========================  =========================
-SS        391 ps                     105 ps
-TT        291 ps                     74 ps
-FF        234 ps                     58 ps
+SS        380 ps                     102 ps
+TT        280 ps                     72 ps
+FF        224 ps                     56 ps
 ========  =========================  =========================
 
 The registers on port paths lie within 10 ps of the mean arrival at SS.
@@ -53,7 +53,7 @@ Power
 -----
 
 The top's supply pins are its M9 straps, on a 21.6 um pitch over the whole
-die. The static drop of 1.98% (tile and top added, against 3%) was taken
+die. The static drop of 1.96% (tile and top added, against 3%) was taken
 with the grid fed over every M9 strap. The DSP's bumps must land on those
 straps, and the drop with the real bump pattern has not been analysed.
 Each SRAM is taken as 3 mW.

@@ -89,6 +89,16 @@ names its record.
      - 0
      - 3,784
      - *Top sign-off*
+   * - both levels after the coefficient fix
+     - tile, top
+     - sign-off
+     - +36.9, +64.9
+     - 0
+     - +10.9, +12.5
+     - 0
+     - 0
+     - 2,015, 3,691
+     - *Disabled tile coefficients*
    * - mutants, first draw
      - top
      - RTL
