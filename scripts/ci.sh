@@ -35,7 +35,7 @@ step tile-shift make shift-tile
 step four-state make four-state
 step tile-rules make check-flow-tile
 step tile-floorplan make check-floorplan-tile
-step tile-equivalence make eqcheck-tile
+step tile-equivalence make equivalence-tile
 step tile-early signoff run signoff/cpr_tile.toml --early build/cpr_tile/3_3_stitch.def -j 4
 step top-synthesis make synth-top-early
 step top-early signoff run signoff/cpr_top.toml --early build/cpr_top/early/cpr_top.v -j 4
