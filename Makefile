@@ -11,6 +11,11 @@ ASAP7 := $(FLOW_HOME)/platforms/asap7
 
 PYTHON ?= python3
 
+# The core clock period in ns, as the constraints and design.json give it:
+# the benches and the scripts that run them take it from here.
+PERIOD_NS := 0.8
+export PERIOD_NS
+
 # Liberty of one corner (SS, TT or FF), as flow/common/kit.tcl reads it.
 kit_liberty = $(foreach vt,RVT LVT SLVT,$(ASAP7)/lib/NLDM/asap7sc7p5t_SEQ_$(vt)_$(1)_nldm_220123.lib \
   $(ASAP7)/lib/NLDM/asap7sc7p5t_INVBUF_$(vt)_$(1)_nldm_220122.lib.gz \
@@ -366,6 +371,31 @@ early-top-ci: stitch-top-ci
 ci:
 	bash scripts/ci.sh
 
+# RELEASES
+
+# A release rebuilds from its own commit: make rebuild-release COMMIT=...
+# checks it out into a worktree under build/rebuild, where no locked limits
+# stand beside it, and runs that release's own make signoff there from an
+# empty build folder. Nothing of this checkout's make reaches it: the
+# release reads its own tools include, constraints and limits.
+REBUILD := build/rebuild
+COMMIT ?=
+REBUILD_CPUS ?= 8-14
+
+.PHONY: rebuild-release
+rebuild-release:
+	@test -n "$(COMMIT)" || { echo "COMMIT must name the release's commit"; false; }
+	@commit=$$(git rev-parse --short=7 "$(COMMIT)^{commit}") && work=$(REBUILD)/$$commit && \
+	  mkdir -p $(REBUILD) && { git worktree remove --force $$work 2> /dev/null || rm -rf $$work; } && \
+	  git worktree prune && git worktree add --detach $$work $$commit && \
+	  test ! -e $$work/../shared && \
+	  echo "rebuild of $$commit in $$work, make signoff on cores $(REBUILD_CPUS)" && \
+	  env -u MAKEFLAGS -u MFLAGS -u MAKELEVEL -u PERIOD_NS -u THREADS CPUS=$(REBUILD_CPUS) \
+	    taskset -c $(REBUILD_CPUS) $(MAKE) -C $$work signoff > $(REBUILD)/$$commit.log 2>&1; \
+	  status=$$?; \
+	  grep -h "^SIGNOFF \|^signoff run" $(REBUILD)/$$commit.log; \
+	  echo "rebuild of $$commit: make signoff ended with $$status"; exit $$status
+
 # SIGN-OFF
 
 # Every level from RTL to GDS, the sign-off command on the tile and then on
@@ -378,12 +408,9 @@ SIGNOFF_LOG := build/signoff/make
 
 .PHONY: signoff signoff-tile signoff-top project-checks
 # The figures read the sign-off reports, so each level's own checks follow
-# its sign-off. The ECO on the 1.0 top comes last, since its start is the
-# routed top that the 1.0 run signs off.
+# its sign-off.
 signoff: signoff-top
 	$(MAKE) project-checks
-	$(MAKE) signoff-eco
-	$(MAKE) project-checks-eco
 
 signoff-tile: all
 	@mkdir -p $(SIGNOFF_LOG)
@@ -475,7 +502,7 @@ $(FOUR_STATE)/files.f: FORCE
 four-state: $(FOUR_STATE)/files.f
 	@for run in $(FOUR_STATE_RUNS); do \
 	  log=$(FOUR_STATE)/$$run.log; \
-	  $(call simulate_rtl,$(FOUR_STATE)/files.f,cpr_top_tb,+test=$$run +seed=2 $(FOUR_STATE_PLUSARGS) +period_ns=1,$$log); \
+	  $(call simulate_rtl,$(FOUR_STATE)/files.f,cpr_top_tb,+test=$$run +seed=2 $(FOUR_STATE_PLUSARGS) +period_ns=$(PERIOD_NS),$$log); \
 	  if grep -q "BENCH FAIL" $$log || ! grep -q "BENCH PASS" $$log; then \
 	    echo "four-state $$run: fail, see $$log"; exit 1; \
 	  fi; \

@@ -29,8 +29,8 @@
   "clocks": [
     {
       "port": "clk",
-      "period_ns": 1.0,
-      "target_ns": 1.0
+      "period_ns": 0.8,
+      "target_ns": 0.8
     },
     {
       "port": "pclk",
@@ -71,7 +71,8 @@
       "+test=resets +seed=2",
       "+test=handshake +seed=3",
       "+test=winners",
-      "+test=ties"
+      "+test=ties",
+      "+test=holdover +seed=2"
     ]
   },
   "spec": "doc/plan.rst",

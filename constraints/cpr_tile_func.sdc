@@ -1,6 +1,6 @@
 # CLOCK
 
-create_clock -name clk -period 1000 [get_ports clk]
+create_clock -name clk -period 800 [get_ports clk]
 set_clock_uncertainty -setup 30 [get_clocks clk]
 set_clock_uncertainty -hold 10 [get_clocks clk]
 
@@ -27,7 +27,10 @@ source /opt/signoff/sdc.tcl
 set outside [at_mean_arrival clk]
 set inputs [all_inputs -no_clocks]
 
-set_input_delay {*}$outside -max 700 $inputs
+# 600 ps of every 800 ps cycle lies outside the tile, in the spine's
+# register, the channel wire and the spine's input stage; the tile keeps
+# 200 ps for its flop-to-pin and pin-to-flop paths.
+set_input_delay {*}$outside -max 600 $inputs
 set_input_delay {*}$outside -min 0 $inputs
-set_output_delay {*}$outside -max 700 [all_outputs]
+set_output_delay {*}$outside -max 600 [all_outputs]
 set_output_delay {*}$outside -min 0 [all_outputs]

@@ -1,6 +1,6 @@
 # CLOCKS
 
-create_clock -name clk -period 1000 [get_ports clk]
+create_clock -name clk -period 800 [get_ports clk]
 create_clock -name pclk -period 5000 [get_ports pclk]
 set_clock_uncertainty -setup 30 [get_clocks {clk pclk}]
 set_clock_uncertainty -hold 10 [get_clocks {clk pclk}]
@@ -39,9 +39,9 @@ set core_inputs [get_ports {in_valid in_start in_data[*] scan_en
 set core_outputs [get_ports {out_valid out_data[*] out_phase[*]
   scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6] scan_out[7]}]
 
-set_input_delay {*}$core_outside -max 400 $core_inputs
+set_input_delay {*}$core_outside -max 320 $core_inputs
 set_input_delay {*}$core_outside -min 0 $core_inputs
-set_output_delay {*}$core_outside -max 450 $core_outputs
+set_output_delay {*}$core_outside -max 360 $core_outputs
 set_output_delay {*}$core_outside -min 0 $core_outputs
 
 # APB
@@ -57,9 +57,9 @@ set_input_delay {*}$apb_outside -max 2500 $apb_inputs
 set_input_delay {*}$apb_outside -min 0 $apb_inputs
 set_output_delay {*}$apb_outside -max 2500 $apb_outputs
 set_output_delay {*}$apb_outside -min 0 $apb_outputs
-set_input_delay {*}$apb_outside -max 400 $apb_scan_input
+set_input_delay {*}$apb_outside -max 320 $apb_scan_input
 set_input_delay {*}$apb_outside -min 0 $apb_scan_input
-set_output_delay {*}$apb_outside -max 450 $apb_scan_output
+set_output_delay {*}$apb_outside -max 360 $apb_scan_output
 set_output_delay {*}$apb_outside -min 0 $apb_scan_output
 
 # RESETS
@@ -73,33 +73,44 @@ set core_reset_stages [get_cells {u_core_reset_sync.stage1* u_core_reset_pclk_sy
 set apb_reset_stages [get_cells {u_apb_reset_sync.stage1* u_apb_reset_clk_sync.stage1*}]
 
 # rst_n is asynchronous and reaches only the first stages of its
-# synchronizers, one in each domain, so it is bounded instead of timed.
-set_max_delay 1000 -ignore_clock_latency -from [get_ports rst_n] -to $core_reset_stages
+# synchronizers, one in each domain, so it is bounded instead of timed, at
+# one core period.
+set_max_delay 800 -ignore_clock_latency -from [get_ports rst_n] -to $core_reset_stages
 # The synchronizers settle any arrival, so no hold check applies.
 set_false_path -hold -from [get_ports rst_n] -to $core_reset_stages
 # presetn likewise reaches only the first stages of its synchronizers.
-set_max_delay 1000 -ignore_clock_latency -from [get_ports presetn] -to $apb_reset_stages
+set_max_delay 800 -ignore_clock_latency -from [get_ports presetn] -to $apb_reset_stages
 # The synchronizers settle any arrival, so no hold check applies.
 set_false_path -hold -from [get_ports presetn] -to $apb_reset_stages
 
 # APB TO CORE
 
-set request_registers [get_cells {u_apb_slave.request_*}]
+set request_toggle [get_cells {u_apb_slave.request_toggle*}]
+set request_held [get_cells {u_apb_slave.request_address* u_apb_slave.request_write*
+  u_apb_slave.request_wdata*}]
 
-# The request toggle crosses through u_request_sync. Address, write flag
-# and write data are held while it crosses, and the core reads them only
-# after the synchronized toggle has changed, so the paths are bounded.
-set_max_delay 1000 -ignore_clock_latency -from $request_registers -to [get_clocks clk]
+# The request toggle crosses through u_request_sync, bounded at one core
+# period. Address, write flag and write data are held while it crosses, and
+# the core reads them two clk edges after the first synchronizer stage can
+# see the toggle, so these buses keep a bound of 1.0 ns: the read mux that
+# takes them needs more than one core period.
+set_max_delay 800 -ignore_clock_latency -from $request_toggle -to [get_clocks clk]
+set_max_delay 1000 -ignore_clock_latency -from $request_held -to [get_clocks clk]
 # Held and synchronized data has no hold relation to clk.
-set_false_path -hold -from $request_registers -to [get_clocks clk]
+set_false_path -hold -from $request_toggle -to [get_clocks clk]
+set_false_path -hold -from $request_held -to [get_clocks clk]
 
 # CORE TO APB
 
-set response_registers [get_cells {u_regs.acknowledge_toggle* u_regs.response_*}]
+set acknowledge_toggle [get_cells {u_regs.acknowledge_toggle*}]
+set response_held [get_cells {u_regs.response_*}]
 
-# The acknowledge toggle crosses through u_acknowledge_sync. Read data and
-# the error flag are held while it crosses, and the APB side loads them
-# only after the synchronized toggle has changed, so the paths are bounded.
-set_max_delay 1000 -ignore_clock_latency -from $response_registers -to [get_clocks pclk]
+# The acknowledge toggle crosses through u_acknowledge_sync, bounded at one
+# core period. Read data and the error flag are held while it crosses, and
+# the APB side loads them only after the synchronized toggle has changed,
+# so these keep the longest bound, 1.0 ns.
+set_max_delay 800 -ignore_clock_latency -from $acknowledge_toggle -to [get_clocks pclk]
+set_max_delay 1000 -ignore_clock_latency -from $response_held -to [get_clocks pclk]
 # Held and synchronized data has no hold relation to pclk.
-set_false_path -hold -from $response_registers -to [get_clocks pclk]
+set_false_path -hold -from $acknowledge_toggle -to [get_clocks pclk]
+set_false_path -hold -from $response_held -to [get_clocks pclk]

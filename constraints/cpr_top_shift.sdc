@@ -66,33 +66,44 @@ set core_reset_stages [get_cells {u_core_reset_sync.stage1* u_core_reset_pclk_sy
 set apb_reset_stages [get_cells {u_apb_reset_sync.stage1* u_apb_reset_clk_sync.stage1*}]
 
 # rst_n is asynchronous and reaches only the first stages of its
-# synchronizers, one in each domain, so it is bounded instead of timed.
-set_max_delay 1000 -ignore_clock_latency -from [get_ports rst_n] -to $core_reset_stages
+# synchronizers, one in each domain, so it is bounded instead of timed, at
+# one core period.
+set_max_delay 800 -ignore_clock_latency -from [get_ports rst_n] -to $core_reset_stages
 # The synchronizers settle any arrival, so no hold check applies.
 set_false_path -hold -from [get_ports rst_n] -to $core_reset_stages
 # presetn likewise reaches only the first stages of its synchronizers.
-set_max_delay 1000 -ignore_clock_latency -from [get_ports presetn] -to $apb_reset_stages
+set_max_delay 800 -ignore_clock_latency -from [get_ports presetn] -to $apb_reset_stages
 # The synchronizers settle any arrival, so no hold check applies.
 set_false_path -hold -from [get_ports presetn] -to $apb_reset_stages
 
 # APB TO CORE
 
-set request_registers [get_cells {u_apb_slave.request_*}]
+set request_toggle [get_cells {u_apb_slave.request_toggle*}]
+set request_held [get_cells {u_apb_slave.request_address* u_apb_slave.request_write*
+  u_apb_slave.request_wdata*}]
 
-# The request toggle crosses through u_request_sync. Address, write flag
-# and write data are held while it crosses, and the core reads them only
-# after the synchronized toggle has changed, so the paths are bounded.
-set_max_delay 1000 -ignore_clock_latency -from $request_registers -to [get_clocks clk]
+# The request toggle crosses through u_request_sync, bounded at one core
+# period. Address, write flag and write data are held while it crosses, and
+# the core reads them two clk edges after the first synchronizer stage can
+# see the toggle, so these buses keep a bound of 1.0 ns: the read mux that
+# takes them needs more than one core period.
+set_max_delay 800 -ignore_clock_latency -from $request_toggle -to [get_clocks clk]
+set_max_delay 1000 -ignore_clock_latency -from $request_held -to [get_clocks clk]
 # Held and synchronized data has no hold relation to clk.
-set_false_path -hold -from $request_registers -to [get_clocks clk]
+set_false_path -hold -from $request_toggle -to [get_clocks clk]
+set_false_path -hold -from $request_held -to [get_clocks clk]
 
 # CORE TO APB
 
-set response_registers [get_cells {u_regs.acknowledge_toggle* u_regs.response_*}]
+set acknowledge_toggle [get_cells {u_regs.acknowledge_toggle*}]
+set response_held [get_cells {u_regs.response_*}]
 
-# The acknowledge toggle crosses through u_acknowledge_sync. Read data and
-# the error flag are held while it crosses, and the APB side loads them
-# only after the synchronized toggle has changed, so the paths are bounded.
-set_max_delay 1000 -ignore_clock_latency -from $response_registers -to [get_clocks pclk]
+# The acknowledge toggle crosses through u_acknowledge_sync, bounded at one
+# core period. Read data and the error flag are held while it crosses, and
+# the APB side loads them only after the synchronized toggle has changed,
+# so these keep the longest bound, 1.0 ns.
+set_max_delay 800 -ignore_clock_latency -from $acknowledge_toggle -to [get_clocks pclk]
+set_max_delay 1000 -ignore_clock_latency -from $response_held -to [get_clocks pclk]
 # Held and synchronized data has no hold relation to pclk.
-set_false_path -hold -from $response_registers -to [get_clocks pclk]
+set_false_path -hold -from $acknowledge_toggle -to [get_clocks pclk]
+set_false_path -hold -from $response_held -to [get_clocks pclk]

@@ -190,3 +190,70 @@ the plan in the same way.
      - The coefficient registers load only while the tile is enabled and its
        pipeline is empty.
      - netlist toggle check in tracking
+
+Holdover review
+---------------
+
+The estimate holdover (``CTRL.hold``) was specified as a change to the
+signed-off design and reviewed in the same way.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - H-1
+     - Block ``n`` ends with ``hold`` at 0 and block ``n + 1`` starts right
+       after it with ``hold`` at 1. Block ``n``'s decision comes 21 cycles
+       after its end, so one flag sampled at each block start would freeze
+       the estimate for block ``n``, and the reverse case would update it
+       for a held block.
+     - high
+     - The flag sampled at a block start is passed to the decision stage at
+       the end of that block, and each decision reads its own block's flag.
+     - bench run ``holdover`` (``hold`` changed in the cycles around a block
+       start, back-to-back blocks)
+   * - H-2
+     - A held decision that still raises the derotator's update pulses loads
+       the winner's Jones pair, so the output rotation changes during
+       holdover although the estimate does not.
+     - high
+     - A held decision raises neither the estimate update nor the Jones
+       update, and the filter's lane register keeps its value.
+     - bench run ``holdover`` (``out_data`` and ``out_phase`` against the
+       model, with ``ROT`` rewritten during holdover so that a reloaded
+       pair differs from the held one)
+   * - H-3
+     - Gating the accumulator's clock with ``hold`` would also refuse the
+       host's ``EST`` write, which is the way to place the estimate during
+       holdover.
+     - medium
+     - ``hold`` masks only the filter's update. A write of ``EST`` while
+       ``busy`` is 0 takes effect whatever ``hold`` is.
+     - bench run ``holdover`` (``EST`` written with ``hold`` at 1)
+   * - H-4
+     - A broken block that starts with ``hold`` at 1 between block ``n``'s
+       end and its decision would change the flag of that pending decision
+       if the flag were passed on at every block end.
+     - medium
+     - The flag is passed on only at the end of a whole block.
+     - bench run ``holdover``
+   * - H-5
+     - Updating ``k`` at the end of a held block moves the tracking set to
+       the estimate of the block before it, so the set during holdover
+       would depend on where the holdover began.
+     - low
+     - ``k`` is not taken at the end of a held block, and every held block's
+       set is chosen from the held ``k``.
+     - bench run ``holdover`` (holdover in tracking)
+   * - H-6
+     - ``rst_n`` in mid-holdover with a decision pending could leave a block
+       flag set, so that the first block after the reset is held.
+     - medium
+     - ``hold`` and both block flags are reset with the core.
+     - bench run ``holdover`` (``rst_n`` in mid-holdover, an access in the
+       first cycle after it); four-state reset runs

@@ -75,7 +75,7 @@ write. Every register is 0 after ``rst_n`` unless stated.
 address       name          access  locked  fields
 ============  ============  ======  ======  ============================================
 0x000         ``ID``        RO              [31:8] 0x435052, [7:0] ``LANES``
-0x004         ``CTRL``      RW              [0] ``run``, [1] ``track``
+0x004         ``CTRL``      RW              [0] ``run``, [1] ``track``, [2] ``hold``
 0x008         ``STATUS``    RO/W1C          [0] ``busy`` (RO), [1] ``broken`` (sticky,
                                             write 1 to clear)
 0x00C         ``SLICE``     RW      yes     [7:0] level ``A``, [8] ``qam16``
@@ -95,6 +95,11 @@ address       name          access  locked  fields
 0x080 + 4l    ``ROT[l]``    RW      yes     lane ``l`` < ``LANES``: [7:0] ``cos`` (``a``),
                                             [15:8] ``sin`` (``b``)
 ============  ============  ======  ======  ============================================
+
+``CTRL.hold`` freezes the estimate. A whole scored block that started with
+``hold`` at 1 is decided, and ``DECISION``, ``COUNT`` and ``STATUS`` change as
+usual, but the estimate, the Jones pair at the derotator and the tracking
+centre keep their values.
 
 ``EST`` reads the estimate in force (``acc[15:4]``). ``COUNT`` and ``STATUS``
 count and flag every block, scored or not. A write to ``EST`` changes the
@@ -173,7 +178,26 @@ locked writes repeated                 stays 1 until its decision is made or the
 ``CTRL`` written while a block starts  The block uses the value that the core holds in
                                        the cycle its first symbol is in the input
                                        register. Which value that is depends on the
-                                       crossing and is free.
+                                       crossing and is free. A write that changes only
+                                       ``hold`` reaches the core in the same cycle as
+                                       one that changes ``run``.
+Block ``n`` ends with ``hold`` at 0,   Each decision follows the ``hold`` of its own
+block ``n + 1`` starts with ``hold``   block, whatever the next block start sampled.
+at 1 before that decision, or the      Block ``n``'s decision updates the estimate, and
+reverse                                in the reverse case leaves it.
+A broken block starts between block    Block ``n``'s decision follows the ``hold`` of
+``n``'s end and its decision, with     block ``n``. The broken block makes no decision
+another ``hold``                       and passes no flag on.
+``EST`` written while ``hold`` is 1    The write takes effect: the accumulator and the
+and ``busy`` is 0                      derotator's estimate take the value, the Jones pair
+                                       is unchanged. Later held blocks keep it.
+``ROT`` written while ``hold`` is 1    The tiles score later blocks with the new value.
+and ``busy`` is 0                      The derotator keeps its Jones pair through held
+                                       decisions and loads a pair of the new ``ROT``
+                                       with the first decision of a block not held.
+``rst_n`` during holdover              ``hold``, the flags of blocks in flight and the
+                                       estimate return to 0, so the first whole scored
+                                       block after the reset updates the estimate.
 History slot written and read in one   The write of block ``n``'s metric comes first, so
 round (``W`` = 1)                      block ``n + 1`` subtracts block ``n``'s metric.
 Symbol banks                           Each bank is written and read in alternate

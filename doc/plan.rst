@@ -204,7 +204,8 @@ Control
 Scoring
 ~~~~~~~
 
-The core samples ``CTRL.run`` and ``CTRL.track`` at each block start (the
+The core samples ``CTRL.run``, ``CTRL.track`` and ``CTRL.hold`` at each
+block start (the
 cycle in which the input register holds a symbol with ``in_start``). The
 block is scored if ``run`` was 1 then. Clearing ``run`` therefore stops
 scoring at the end of the block in progress, and setting it starts scoring at
@@ -269,6 +270,33 @@ Broken blocks and decisions
 A decision is made for every whole scored block. With no valid tile result
 the estimate and Jones pair hold and ``DECISION`` is unchanged. A broken block
 makes no decision.
+
+Holdover
+~~~~~~~~
+
+When the equalizer upstream loses the signal, the loop filter would follow
+noise. The host sets ``CTRL.hold`` to freeze the estimate, and clears it to
+resume tracking from the frozen value.
+
+A whole scored block that started with ``hold`` at 1 is scored and decided
+as usual, so ``DECISION``, ``COUNT``, ``STATUS`` and ``busy`` behave as
+without ``hold``. Its decision changes none of these:
+
+* the accumulator, and with it the estimate that ``EST`` reads;
+* the estimate and the Jones pair held by the derotator;
+* the tracking centre ``k``, which is not taken at the end of the block.
+
+The first whole scored block that starts with ``hold`` at 0 updates them
+again, exactly as without holdover. A block's decision is made 21 cycles
+after its last symbol, when the next block may already have started, so the
+``hold`` sampled at a block start travels with that block. It is passed to
+the decision stage at the end of the block, only when the block is whole. A
+broken block therefore never changes the flag of a decision still pending.
+
+``hold`` locks nothing. ``EST`` can be written only while ``busy`` is 0, and
+such a write sets the accumulator and the derotator's estimate whatever
+``hold`` is, so the host can place the estimate during holdover. In
+tracking, every held block's set is chosen from the held ``k``.
 
 
 Pipeline and latency

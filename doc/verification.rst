@@ -20,6 +20,7 @@ writes three files into ``tests/cases/``:
 
 The files are generated and must not be edited. After a change to the model
 or to a run we regenerate all of them with ``python3 model/gen_cases.py``.
+The generator is deterministic, so a second run gives identical files.
 
 The bench has a symbol side on ``clk`` and an APB master on ``pclk``. The
 command list posts APB accesses to a queue that the master serves in order,
@@ -27,7 +28,8 @@ so an access can run while symbols stream. Both resets are held for 50 ns at
 the start of every run. ``+test=NAME`` picks the run and ``+seed=N`` sets the
 phase of ``pclk`` against ``clk`` (0.1 to 0.4 ns, so no edges coincide) and
 the junk driven on inputs that must be ignored. ``+period_ns`` sets the
-``clk`` period, and ``pclk`` is always 5 ns.
+``clk`` period, and ``pclk`` is always 5 ns. ``+cases=DIR`` reads the files
+from another folder than ``tests/cases``, for a copy of the sources.
 
 Checks
 ~~~~~~
@@ -84,13 +86,21 @@ every run to a few rules.
   after a reset, or one cut by a reset), the bench records the outcome and a
   later read expects the value that matches it, or the register is written
   again before it matters.
+* A ``CTRL`` write that meets a block start is placed against the symbol
+  stream. The list first idles until just after a falling ``pclk`` edge, and
+  the block's outputs form a slot that may match either of two predictions,
+  one with the write taken before the start and one after it. The outputs
+  must match one of them, and later reads follow the outcome seen. A sweep
+  moves the block start by one cycle per slot, and its outcomes must switch
+  exactly once, with a slot on each side of the switch. A sweep can name
+  another as its reference, and must then switch at the same position.
 * At ``rst_n`` the model is reset, and the bench drops the outputs in flight.
 
 Runs
 ----
 
 Each run is one ``+test`` argument. Cycles are those of the run at 1.0 ns and
-times are for the Verilator build on one core.
+times are Verilator's wall time on one core of the development machine.
 
 .. list-table::
    :header-rows: 1
@@ -107,7 +117,7 @@ times are for the Verilator build on one core.
        A locked write while running.
      -
      - 5,178
-     - 0.32
+     - 0.71
    * - ``+test=tracking``
      - Tracking with ``W`` = 1 and a filter shift of 0, where each block's
        data is chosen so that the estimate crosses a grid boundary and the
@@ -116,13 +126,13 @@ times are for the Verilator build on one core.
        disabled.
      - DR-2
      - 6,063
-     - 0.28
+     - 0.78
    * - ``+test=idle``
      - Four scored blocks, then 3,000 cycles with ``in_valid`` low and
        ``in_data`` held (power window), then every register.
      -
      - 5,123
-     - 0.22
+     - 0.62
    * - ``+test=qam16``
      - 16QAM at a random level with lane 3 disabled, a random grid with
        extreme coefficients and junk in unused register bits. Level 255 with
@@ -130,7 +140,7 @@ times are for the Verilator build on one core.
        and no tile enabled.
      - DR-7
      - 7,508
-     - 0.34
+     - 0.96
    * - ``+test=windows``
      - ``W`` = 1 for 20 blocks and ``W`` = 16 for 40 blocks, all tiles, so
        every history slot is rewritten at least twice. The last 16 blocks
@@ -140,7 +150,7 @@ times are for the Verilator build on one core.
        decisions.
      - DR-6, second review case 5
      - 8,353
-     - 0.45
+     - 1.16
    * - ``+test=broken``
      - Symbols before any block, ``in_valid`` drops and early ``in_start``
        inside blocks, blocks of 63 and 1 symbols, symbols after a block and
@@ -152,7 +162,7 @@ times are for the Verilator build on one core.
        not scoring.
      - second review case 2
      - 2,963
-     - 0.12
+     - 0.47
    * - ``+test=apb``
      - Unmapped addresses, read-only registers, ignored address bits and
        register aliases. Locked writes while running. ``run`` cleared at
@@ -166,7 +176,7 @@ times are for the Verilator build on one core.
        all leave with the estimate loaded at that block's start.
      - DR-4, second review case 4
      - 14,808
-     - 0.75
+     - 1.77
    * - ``+test=resets +seed=2``
      - ``rst_n`` alone in mid-block, with an access while the core is in
        reset, one in the first ``pclk`` cycle after it and one from the
@@ -178,7 +188,7 @@ times are for the Verilator build on one core.
        an access in the first cycle after. All resets at 50 ns.
      - DR-1, DR-3
      - 7,193
-     - 0.32
+     - 0.91
    * - ``+test=handshake +seed=3``
      - A write with ``rst_n``, ``presetn`` or both asserted 0 to 34 ``clk``
        cycles after its setup phase began, which covers every cycle of the
@@ -189,7 +199,7 @@ times are for the Verilator build on one core.
        toggles are at 0 and at 1.
      - DR-3, second review case 1
      - 28,068
-     - 1.31
+     - 3.50
    * - ``+test=winners``
      - Acquisition with ``W`` = 1 and a filter shift of 0, where the
        generator picks each block so that one tile and lane pair wins, until
@@ -201,7 +211,7 @@ times are for the Verilator build on one core.
        estimate and ``DECISION`` must still hold.
      -
      - 8,938
-     - 0.62
+     - 1.11
    * - ``+test=ties``
      - Acquisition with ``W`` = 1, 128 blocks back to back. For every tile
        and every pair of neighbouring lanes, in both orders, the generator
@@ -210,9 +220,33 @@ times are for the Verilator build on one core.
        Jones pair of the output.
      -
      - 9,233
-     - 0.57
+     - 1.36
+   * - ``+test=holdover``
+     - ``CTRL.hold`` set and cleared inside blocks, so that it changes
+       between back-to-back blocks, in acquisition with ``W`` = 2 and in
+       tracking with ``W`` = 1, where the held set must come from the held
+       ``k``. A broken block that starts between a whole block's end and its
+       decision with the other ``hold``, both ways. ``EST`` written while
+       ``run`` and ``hold`` are 1 (refused) and while only ``hold`` is 1
+       (taken), and every ``ROT`` rewritten during holdover, so that a
+       reloaded Jones pair shows. Three sweeps of ten slots move a block
+       start across the cycle in which a write of ``run``, of ``hold`` set
+       and of ``hold`` cleared reaches the core, and the two ``hold`` sweeps
+       must switch where the ``run`` sweep does. ``rst_n`` with a held
+       decision pending, a ``CTRL`` read in the first ``pclk`` cycle after
+       it and a write while the core is in reset, then every register at
+       its reset value and a first block that moves the estimate.
+     - H-1 to H-6
+     - 21,633
+     - 2.78
 
-All runs together take about 5 s.
+All runs together take about 16 s.
+
+The generator replays the holdover run's model calls on six wrong models
+(the flag ignored, the pair taken from a held decision, the pair reloaded
+from the last lane by a held decision, ``k`` taken at a held block's end, an
+``EST`` write refused while held, ``hold`` kept through ``rst_n``) and stops
+unless each one changes an output or a read.
 
 Decision latency
 ----------------
@@ -246,6 +280,7 @@ resets                     pass
 handshake                  pass
 winners                    pass
 ties                       pass
+holdover                   pass, each sweep switches at position 4
 decision latency           21 cycles, limit 26
 =========================  ==========================================
 
@@ -253,11 +288,19 @@ The bench runs in Verilator are those of the sign-off command. The decision
 latency comes from the simulator's Verilator front end, and plain Verilator
 gave the same 21 cycles in every block.
 
+The ``holdover`` run went through the four-state simulator from unknown
+flops (``make four-state`` with every run in ``FOUR_STATE_RUNS``, all at
+``+seed=2``), and from random start states only in Verilator
+(``+verilator+rand+reset+2``, seeds 1 to 3). It also passes at ``+seed=1``
+to ``4``, with every sweep switching at position 4.
+
 Coverage and mutants
 --------------------
 
 The sign-off command measures coverage and draws mutants over the same
-runs.
+runs. The figures below are those of release 1.0 and were not measured
+again with the ``holdover`` run. Mutants of the hold logic, made by hand,
+are listed in the run record *Holdover mutants*.
 
 =====================================  ==========================
 measure                                result
@@ -311,8 +354,11 @@ Not covered
 * Gate-level runs. The sign-off command runs these with the same runs.
 * Scan shift, and the activity checks on disabled tiles and lanes. The
   ``tracking`` and ``qam16`` runs only give the activity for them.
-* A ``CTRL`` write that reaches the core in the cycle a block starts, whose
-  outcome the interface leaves free.
+* A ``CTRL`` write of ``track`` that reaches the core in the cycle a block
+  starts. The ``holdover`` run sweeps such writes of ``run`` and ``hold``
+  only.
+* ``hold`` at 1 with ``run`` at 0 at a block start, where the specification
+  leaves ``k`` open. The generator refuses such a block.
 * ``COUNT`` wrapping, resets shorter than 50 ns, other clock periods than
   1.0 ns and 5 ns, and ``LANES`` = 3.
 * The number of APB wait states beyond the two that the crossing needs,

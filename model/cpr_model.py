@@ -147,6 +147,7 @@ class Model:
         """Core reset: every core register and all state return to reset values."""
         self.run = 0
         self.track = 0
+        self.hold = 0
         self.broken_flag = 0
         self.level = 0
         self.qam16 = 0
@@ -168,6 +169,7 @@ class Model:
         self.block = None
         self.block_set = set()
         self.block_scored = False
+        self.block_hold = False
         self.outputs = []
         self.decisions = []
 
@@ -183,6 +185,7 @@ class Model:
         if address == CTRL:
             self.run = data & 1
             self.track = (data >> 1) & 1
+            self.hold = (data >> 2) & 1
             if not self.run:
                 self.previous_set = set()
         elif address == STATUS:
@@ -214,7 +217,7 @@ class Model:
         if address == ID:
             return 0x43505200 | LANES
         if address == CTRL:
-            return self.run | (self.track << 1)
+            return self.run | (self.track << 1) | (self.hold << 2)
         if address == STATUS:
             return self.broken_flag << 1
         if address == SLICE:
@@ -264,6 +267,7 @@ class Model:
     def _start_block(self):
         self.block = []
         self.block_scored = bool(self.run)
+        self.block_hold = self.block_scored and bool(self.hold)
         if not self.block_scored:
             chosen = set()
         elif self.track:
@@ -280,16 +284,17 @@ class Model:
         self.block = None
         if whole:
             self.whole_count += 1
-            self.pending_k = (self.estimate >> 6) & 0xF
+            if not self.block_hold:
+                self.pending_k = (self.estimate >> 6) & 0xF
             if self.block_scored:
-                self._score(symbols)
+                self._score(symbols, self.block_hold)
         else:
             self.broken_count += 1
             self.broken_flag = 1
         self.latched = (self.estimate, self.jones[0], self.jones[1])
         self._emit(symbols)
 
-    def _score(self, symbols):
+    def _score(self, symbols, held=False):
         window = self.window_code + 1
         lanes = [lane for lane in range(LANES) if self.lane_en >> lane & 1]
         results = []
@@ -322,9 +327,10 @@ class Model:
         total, tile, lane = min(results)
         angle = self.grid[tile][0]
         error = ((angle - self.estimate + 512) % 1024) - 512
-        self.acc = (self.acc + ((error * 16) >> self.shift)) % 65536
-        self.jones = self.rot[lane]
         self.decision = (1 << 31) | (tile << 24) | (lane << 20) | total
+        if not held:
+            self.acc = (self.acc + ((error * 16) >> self.shift)) % 65536
+            self.jones = self.rot[lane]
         self.decisions.append((tile, lane, total, self.estimate))
 
     def _emit(self, symbols):

@@ -24,6 +24,9 @@ OP_CORE_RESET = 7
 OP_WAIT_PRESET_LOW = 8
 OP_MARK = 9
 OP_PHASE = 10
+OP_ALIGN = 11
+OP_CHOICE = 12
+OP_SWEEP = 13
 
 # APB REQUESTS
 REQ_READ = 0
@@ -59,6 +62,19 @@ RESET_NS = 50
 APB_RESET_CYCLES = 10
 SETTLED = 100
 LEVEL = 64
+
+# Core clock and decision latency of the 2.0 grade, as the specification
+# gives them. The cases were first written for 1.0 ns and 21 cycles.
+CLOCK_PERIOD_NS = 0.8
+DECISION_LATENCY = 22
+
+# Alignment rounds that bring every falling pclk edge to one clk phase.
+ALIGN_ROUNDS = 3
+ALIGN_IDLE = 18
+
+# Two posted reads with their crossings took under 64 ns at 1.0 ns, where
+# they had a 64-symbol block to complete in, so 70 ns is allowed for them.
+TWO_READS_NS = 70
 
 READABLE = {cpr.ID, cpr.CTRL, cpr.STATUS, cpr.SLICE, cpr.WINDOW, cpr.FILTER, cpr.TILE_EN,
             cpr.LANE_EN, cpr.EST, cpr.DECISION, cpr.COUNT}
@@ -177,6 +193,13 @@ class Case:
         self.phase_names = []
         self.set_history = []
         self.posts = 0
+        self.branch = None
+        self.branch_taken = 0
+        self.segment = None
+        self.slot = None
+        self.slots = 0
+        self.alternatives = []
+        self.journal = []
 
     # BOOKKEEPING
 
@@ -186,8 +209,20 @@ class Case:
             self.posts += 1
 
     def collect(self):
-        self.expected.extend(self.model.outputs[self.taken:])
+        fresh = self.model.outputs[self.taken:]
+        if self.branch is not None:
+            other = self.branch.outputs[self.branch_taken:]
+            for index, (mine, theirs) in enumerate(zip(fresh, other)):
+                position = len(self.expected) + index
+                if self.segment[0] <= position < self.segment[1]:
+                    self.alternatives.append(theirs)
+                elif mine != theirs:
+                    raise RuntimeError(f"{self.name}: output {position} depends on slot {self.slot} "
+                                       "outside its segment")
+            self.branch_taken = len(self.branch.outputs)
+        self.expected.extend(fresh)
         self.taken = len(self.model.outputs)
+        self.try_join()
 
     def phase(self, name):
         self.phase_names.append(name)
@@ -195,8 +230,41 @@ class Case:
 
     def apply_deferred(self):
         for addr, data in self.deferred:
-            self.model.write(addr, data)
+            self.model_write(addr, data)
         self.deferred = []
+
+    # MODEL CALLS, mirrored to the branch and kept in the journal
+
+    def models(self):
+        return [self.model] if self.branch is None else [self.model, self.branch]
+
+    def model_symbol(self, word, start):
+        self.journal.append(("symbol", word, start))
+        for state in self.models():
+            state.symbol(word, start=start)
+
+    def model_gap(self, cycles):
+        self.journal.append(("gap", cycles))
+        for state in self.models():
+            state.gap(cycles)
+
+    def model_write(self, addr, data):
+        self.journal.append(("write", addr, data))
+        for state in self.models():
+            state.write(addr, data)
+
+    def model_reset(self):
+        self.journal.append(("reset",))
+        for state in self.models():
+            state.reset()
+
+    # BRANCHES, for an outcome that the interface leaves free
+
+    def try_join(self):
+        if self.branch is None or len(self.expected) < self.segment[1]:
+            return
+        if model_state(self.model) == model_state(self.branch):
+            self.branch = None
 
     def busy(self):
         """True or False where STATUS.busy is certain, None where it is not."""
@@ -214,11 +282,14 @@ class Case:
         for word, start in zip(words, starts):
             if start:
                 self.apply_deferred()
-                scored = bool(self.model.run)
+                if self.model.hold and not self.model.run:
+                    raise RuntimeError(f"{self.name}: unscored block with hold, whose k the specification "
+                                       "leaves open")
+                scored = any(state.run for state in self.models())
             else:
-                scored = self.model.block is not None and self.model.block_scored
+                scored = any(state.block is not None and state.block_scored for state in self.models())
             self.scored_quiet = 0 if scored else self.scored_quiet + 1
-            self.model.symbol(word, start=bool(start))
+            self.model_symbol(word, bool(start))
             self.symbols.append((int(bool(start)), word))
         self.collect()
         count = len(words)
@@ -237,7 +308,7 @@ class Case:
         while cycles > 0:
             chunk = min(cycles, 0xFFFF)
             self.op(encode(OP_IDLE, kind=mode, count=chunk), f"idle {chunk}")
-            self.model.gap(chunk)
+            self.model_gap(chunk)
             self.collect()
             self.cycles += chunk
             self.quiet += chunk
@@ -274,12 +345,12 @@ class Case:
         if expected == ERR_OK:
             base = addr & 0xFFC
             if base == cpr.CTRL:
-                self.ctrl = data & 3
+                self.ctrl = data & 7
             if deferred:
                 self.deferred.append((base, data))
             else:
                 self.apply_deferred()
-                self.model.write(base, data)
+                self.model_write(base, data)
             self.unknown.discard(base)
         self.cycles += 40
 
@@ -291,6 +362,9 @@ class Case:
             raise RuntimeError(f"{self.name}: {register_name(addr)} read before the pipeline settled")
         self.apply_deferred()
         value = self.model.read(base)
+        if self.branch is not None and self.branch.read(base) != value:
+            raise RuntimeError(f"{self.name}: {register_name(addr)} depends on slot {self.slot}; "
+                               "read it with choice_read")
         mask = FULL
         if base == cpr.STATUS:
             busy = self.busy()
@@ -306,6 +380,8 @@ class Case:
 
     def post_read(self, addr, mask=FULL):
         value, known, expected = self.expected_read(addr)
+        if known == FULL and mask == FULL:
+            self.journal.append(("read", addr & 0xFFC))
         self.op(encode(OP_POST, kind=REQ_READ, err=expected, addr=addr, expect=value, mask=mask & known),
                 f"read {register_name(addr)} 0x{value:08x}")
         self.cycles += 40
@@ -374,16 +450,24 @@ class Case:
 
     # RESETS
 
-    def core_reset(self, in_reset=None, after=None):
+    def core_reset(self, in_reset=None, after=None, after_read=None):
         """rst_n alone from the stream, at its minimum length, with junk symbols on the input."""
         if in_reset is not None:
             addr, data = in_reset
             self.op(encode(OP_POST, kind=REQ_WRITE, err=ERR_FAIL, start=START_IN_CORE_RESET, aux=4,
                            addr=addr, data=data),
                     f"write {register_name(addr)} 0x{data:08x} while the core is in reset")
+        if after_read is not None:
+            value = cpr.Model().read(after_read)
+            self.op(encode(OP_POST, kind=REQ_READ, err=ERR_EITHER, start=START_AFTER_CORE_RESET, addr=after_read,
+                           expect=value, mask=FULL),
+                    f"read {register_name(after_read)} in the first pclk cycle after rst_n rises, "
+                    f"0x{value:08x} unless it fails")
+            self.cycles += 40
         if after is not None:
             addr, data = after
             self.either_write(addr, data, start=START_AFTER_CORE_RESET)
+        if after is not None or after_read is not None:
             self.op(encode(OP_POST, kind=REQ_READ, err=ERR_OK, start=START_LATE_AFTER_CORE_RESET, aux=6,
                            addr=cpr.ID, expect=self.model.read(cpr.ID), mask=FULL),
                     "read ID from the sixth pclk cycle after rst_n rises, when the core must be seen released")
@@ -402,7 +486,7 @@ class Case:
         elif err == ERR_OK:
             if self.expected_error(addr, write=True) != ERR_OK:
                 raise RuntimeError(f"{self.name}: {register_name(addr)} write across a reset cannot succeed")
-            self.model.write(addr & 0xFFC, data)
+            self.model_write(addr & 0xFFC, data)
         self.op(encode(OP_POST, kind=REQ_RESET_ACCESS, err=err, record=int(record), reset=which,
                        count=offset, aux=APB_RESET_CYCLES, min_fail=int(kind == REQ_WRITE), addr=addr,
                        data=data, expect=expect, mask=mask),
@@ -413,10 +497,12 @@ class Case:
         self.cycles += 100
 
     def forget_core(self):
-        self.model.gap(1)
+        self.model_gap(1)
         self.collect()
-        self.model.reset()
+        self.model_reset()
         self.taken = 0
+        self.branch_taken = 0
+        self.try_join()
         self.ctrl = 0
         self.deferred = []
         self.quiet = SETTLED - 40
@@ -433,6 +519,74 @@ class Case:
             self.forget_core()
         self.cycles += 120
 
+    # FREE OUTCOMES
+
+    def align(self):
+        """Idle until the clk cycle after a falling pclk edge, so that later cycles have a known pclk phase."""
+        if self.ops and self.ops[-1][1] != "wait":
+            raise RuntimeError(f"{self.name}: align only with no access open")
+        self.op(encode(OP_ALIGN), "idle until just after a falling pclk edge")
+        self.cycles += 5
+        self.quiet += 1
+        self.scored_quiet += 1
+        # At 0.8 ns, 25 clk cycles span four pclk cycles, so a falling pclk
+        # edge meets clk in one of four phases. Three more rounds of 18 idle
+        # cycles and an alignment end in one phase from any of the four, as
+        # long as no pclk edge falls on a clk edge (pclk offsets of 0.1 and
+        # 0.3 ns, the bench's seeds 4 and 2).
+        for _ in range(ALIGN_ROUNDS):
+            self.idle(ALIGN_IDLE)
+            self.op(encode(OP_ALIGN), "idle until just after a falling pclk edge")
+            self.cycles += 5
+            self.quiet += 1
+            self.scored_quiet += 1
+
+    def free_ctrl_block(self, data, words):
+        """A block that starts while a posted CTRL write reaches the core, in either order.
+
+        The model takes the write after the start and a branch takes it before; the bench keeps
+        the outcome that the outputs show in a slot, for later reads and sweeps.
+        """
+        if self.branch is not None:
+            raise RuntimeError(f"{self.name}: slot {self.slot} is still open")
+        self.collect()
+        self.branch = detached(self.model)
+        self.branch_taken = 0
+        self.branch.write(cpr.CTRL, data)
+        self.slot = self.slots
+        self.slots += 1
+        first = len(self.expected)
+        self.segment = (first, first + len(words))
+        self.op(encode(OP_CHOICE, count=self.slot, data=first, expect=len(self.alternatives), mask=len(words)),
+                f"slot {self.slot}: outputs {first} to {first + len(words) - 1} as with CTRL 0x{data:x} "
+                "taken after the start or before it")
+        self.stream(words)
+        if self.alternatives[-len(words):] == self.expected[-len(words):]:
+            raise RuntimeError(f"{self.name}: slot {self.slot} cannot tell the outcomes apart")
+        self.model_write(cpr.CTRL, data)
+        self.ctrl = data & 7
+        self.try_join()
+        return self.slot
+
+    def choice_read(self, addr):
+        """A read whose value follows the outcome of the open slot."""
+        base = addr & 0xFFC
+        if self.quiet < 40:
+            raise RuntimeError(f"{self.name}: {register_name(addr)} read before the pipeline settled")
+        value, other = self.model.read(base), self.branch.read(base)
+        self.op(encode(OP_POST, kind=REQ_READ, err=ERR_OK, alternative=1, count=self.slot + 1, addr=addr,
+                       data=other, expect=value, mask=FULL),
+                f"read {register_name(addr)} 0x{value:08x}, or 0x{other:08x} if slot {self.slot} "
+                "took the write first")
+        self.cycles += 40
+
+    def sweep(self, slots, reference=None):
+        """The outcomes of consecutive slots switch once, at the same place as the reference sweep."""
+        self.op(encode(OP_SWEEP, count=slots[0], data=len(slots),
+                       expect=0 if reference is None else reference[0] + 1),
+                f"slots {slots[0]} to {slots[-1]} switch once"
+                + ("" if reference is None else f", where slots {reference[0]} to {reference[-1]} do"))
+
     def wait_preset_low(self):
         self.op(encode(OP_WAIT_PRESET_LOW), "wait for presetn low")
 
@@ -441,12 +595,15 @@ class Case:
     def write_files(self, directory):
         self.collect()
         self.op(encode(OP_END), "end")
-        header = encode(OP_HEADER, data=len(self.expected), expect=int(self.cycles * 1.5) + 5000,
-                        mask=len(self.symbols))
+        if self.branch is not None:
+            raise RuntimeError(f"{self.name}: slot {self.slot} never closed")
+        header = encode(OP_HEADER, count=len(self.alternatives), data=len(self.expected),
+                        expect=int(self.cycles * 1.5) + 5000, mask=len(self.symbols))
         directory.mkdir(parents=True, exist_ok=True)
         with open(directory / f"{self.name}.ops", "w") as handle:
             handle.write(FIRST_LINE + "\n")
-            handle.write(f"{header} // header: {len(self.expected)} outputs, {len(self.symbols)} symbols\n")
+            handle.write(f"{header} // header: {len(self.expected)} outputs, {len(self.symbols)} symbols"
+                         + (f", {len(self.alternatives)} alternatives" if self.alternatives else "") + "\n")
             for text, comment in self.ops:
                 handle.write(f"{text} // {comment}\n" if comment else f"{text}\n")
         with open(directory / f"{self.name}.sym", "w") as handle:
@@ -455,7 +612,7 @@ class Case:
                 handle.write(f"{start:01x}{word:08x}\n")
         with open(directory / f"{self.name}.exp", "w") as handle:
             handle.write(FIRST_LINE + "\n")
-            for phase, word in self.expected:
+            for phase, word in self.expected + self.alternatives:
                 handle.write(f"{phase:03x}{word:08x}\n")
         return len(self.symbols), len(self.expected), self.cycles
 
@@ -476,6 +633,13 @@ def detached(state):
     copied = copy.deepcopy(state)
     state.outputs = outputs
     return copied
+
+
+def model_state(state):
+    """Everything of a model but its outputs, for comparing two branches."""
+    fields = {name: value for name, value in vars(state).items() if name not in ("outputs", "decisions")}
+    fields["tiles"] = [vars(tile) for tile in state.tiles]
+    return fields
 
 
 def restart_run(case, ctrl, **settings):
@@ -792,7 +956,7 @@ def case_windows():
     alternative = snapshot
     alternative.__class__ = LatestEstimate
     for gap, words in plan:
-        alternative.use_latest = gap >= 22
+        alternative.use_latest = gap > DECISION_LATENCY
         alternative.gap(gap)
         for index, word in enumerate(words):
             alternative.symbol(word, start=index == 0)
@@ -1179,6 +1343,370 @@ def case_ties():
     return case
 
 
+# HOLDOVER
+
+class HoldIgnored(cpr.Model):
+    def _start_block(self):
+        super()._start_block()
+        self.block_hold = False
+
+
+class HeldJones(cpr.Model):
+    def _score(self, symbols, held=False):
+        super()._score(symbols, held)
+        if held and self.decisions[-1] is not None:
+            self.jones = self.rot[self.decisions[-1][1]]
+
+
+class HeldCentre(cpr.Model):
+    def _end_block(self, whole):
+        if whole and self.block_hold:
+            self.pending_k = (self.estimate >> 6) & 0xF
+        super()._end_block(whole)
+
+
+class HeldPairReloaded(cpr.Model):
+    def reset(self):
+        super().reset()
+        self.jones_lane = 0
+
+    def _score(self, symbols, held=False):
+        super()._score(symbols, held)
+        if self.decisions[-1] is None:
+            return
+        if held:
+            self.jones = self.rot[self.jones_lane]
+        else:
+            self.jones_lane = self.decisions[-1][1]
+
+
+class HeldEstimateWrite(cpr.Model):
+    def write(self, address, data):
+        if address == cpr.EST and self.hold:
+            return
+        super().write(address, data)
+
+
+class HoldKeptAtReset(cpr.Model):
+    def reset(self):
+        hold = getattr(self, "hold", 0)
+        super().reset()
+        self.hold = hold
+
+
+def replay(journal, variant):
+    """The outputs and read values of a case's model calls on another model."""
+    state = variant()
+    outputs = []
+    reads = []
+    for entry in journal:
+        if entry[0] == "symbol":
+            state.symbol(entry[1], start=entry[2])
+        elif entry[0] == "gap":
+            state.gap(entry[1])
+        elif entry[0] == "write":
+            state.write(entry[1], entry[2])
+        elif entry[0] == "reset":
+            outputs.extend(state.outputs)
+            state.reset()
+        else:
+            reads.append(state.read(entry[1]))
+    return outputs + state.outputs, reads
+
+
+def both_flags(case, words):
+    """The derotator's estimate and pair after the block, started with hold at 0 and at 1."""
+    outcomes = []
+    for hold in (0, 1):
+        trial = detached(case.model)
+        for addr, data in case.deferred:
+            trial.write(addr, data)
+        trial.hold = hold
+        for index, word in enumerate(words):
+            trial.symbol(word, start=index == 0)
+        outcomes.append((trial.estimate, trial.jones))
+    return outcomes
+
+
+def moving_block(case, rng, theta, psi, jones=False, attempts=60):
+    """Channel data near theta and psi whose decision would move the estimate (and the pair if asked)."""
+    for _ in range(attempts):
+        words = channel_symbols(rng, cpr.BLOCK_LEN, LEVEL, theta=theta + rng.randint(-150, 150),
+                                psi=psi + rng.randint(-300, 300), noise=2.0)
+        free, held = both_flags(case, words)
+        if free[0] != held[0] and (not jones or free[1] != held[1]):
+            return words
+    raise RuntimeError(f"{case.name}: no block found whose hold flag shows")
+
+
+def ctrl_in_block(case, words, data):
+    """A block with a CTRL write that lands well inside it, so the next block start takes it."""
+    # A read still queued from the gap would hold the write back past its check.
+    case.wait()
+    case.stream(words[:2])
+    case.post_write(cpr.CTRL, data, deferred=True)
+    posted = case.posts
+    case.stream(words[2:44], starts=[0] * 42)
+    case.check_done(posted)
+    case.stream(words[44:], starts=[0] * (len(words) - 44))
+
+
+def read_after(case, posted):
+    case.idle(40)
+    if posted is not None:
+        case.check_done(posted)
+    case.post_read(cpr.DECISION)
+    return case.posts
+
+
+# A CTRL write posted this many cycles after the alignment reaches the core
+# five to six cycles later at 0.8 ns, so block B's start, 64 cycles plus the
+# offset after the alignment, meets it at the sweep's third position. The
+# handshake moves in whole pclk cycles, so a post one cycle later can move
+# that position by six.
+SWEEP_POST = 60
+SWEEP_OFFSETS = range(10)
+
+
+def sweep_position(case, rng, kind, offset, estimate):
+    """Block A, then block B back to back, with a CTRL write that reaches the core around B's start."""
+    before, after = {"run": (0, 1), "set": (1, 5), "clear": (5, 1)}[kind]
+    case.write(cpr.EST, estimate)
+    if case.ctrl != before:
+        case.write(cpr.CTRL, before)
+    case.align()
+    case.idle(offset)
+    first = channel_symbols(rng, cpr.BLOCK_LEN, LEVEL, theta=estimate, noise=2.0)
+    case.stream(first[:SWEEP_POST - offset])
+    case.op(encode(OP_POST, kind=REQ_WRITE, err=ERR_OK, addr=cpr.CTRL, data=after),
+            f"write CTRL 0x{after:08x}, {SWEEP_POST} cycles after the alignment")
+    case.stream(first[SWEEP_POST - offset:], starts=[0] * (cpr.BLOCK_LEN - SWEEP_POST + offset))
+    if case.model.estimate != estimate:
+        raise RuntimeError(f"{case.name}: block A of a sweep moved the estimate")
+    slot = case.free_ctrl_block(after, channel_symbols(rng, cpr.BLOCK_LEN, LEVEL, theta=estimate + 192,
+                                                       noise=2.0))
+    if kind == "run":
+        case.idle(40)
+        case.choice_read(cpr.EST)
+        case.choice_read(cpr.DECISION)
+        posted = case.posts
+        case.block(channel_symbols(rng, cpr.BLOCK_LEN, LEVEL, theta=estimate + 64, noise=2.0))
+        case.idle(max(0, math.ceil(TWO_READS_NS / CLOCK_PERIOD_NS) - cpr.BLOCK_LEN))
+        case.check_done(posted)
+    else:
+        case.settle()
+        case.choice_read(cpr.EST)
+        case.wait()
+    case.write(cpr.CTRL, 0)
+    case.settle()
+    return slot
+
+
+def case_holdover():
+    case = Case("holdover", 112)
+    rng = case.rng
+    grid = center_grid(32)
+    rot = lane_rotations([0, 256, 512, 768])
+    settings = dict(level=LEVEL, qam16=0, window=2, shift=1, tile_en=0xFFFF, lane_en=0xF, grid=grid, rot=rot)
+
+    def flag_shows(words, what):
+        free, held = both_flags(case, words)
+        if free == held:
+            raise RuntimeError(f"holdover: the hold flag of {what} does not show")
+
+    case.phase("reset values of every register")
+    case.readback()
+
+    case.phase("hold set and cleared between back-to-back blocks, acquisition, W = 2")
+    case.configure(**settings)
+    case.write(cpr.CTRL, 1)
+    theta, psi = 1500, 100
+    case.block(channel_symbols(rng, cpr.BLOCK_LEN, LEVEL, theta=theta, psi=psi, noise=2.0))
+    for _ in range(2):
+        theta += rng.randint(-200, 200)
+        case.block(moving_block(case, rng, theta, psi))
+    words = moving_block(case, rng, theta, psi, jones=True)
+    flag_shows(words, "the block before the hold")
+    ctrl_in_block(case, words, 5)
+    posted = None
+    for index in range(5):
+        theta += rng.choice((-1, 1)) * rng.randint(100, 250)
+        psi += rng.randint(150, 350)
+        words = moving_block(case, rng, theta, psi, jones=index < 3)
+        if index == 4:
+            ctrl_in_block(case, words, 1)
+        else:
+            case.block(words)
+        if index == 0:
+            continue
+        posted = read_after(case, posted)
+    words = moving_block(case, rng, theta, psi, jones=True)
+    flag_shows(words, "the first block after the hold")
+    case.block(words)
+    for _ in range(2):
+        theta += rng.randint(-200, 200)
+        case.block(moving_block(case, rng, theta, psi))
+    case.idle(SETTLED)
+    case.reads([cpr.CTRL, cpr.STATUS, cpr.DECISION, cpr.EST, cpr.COUNT])
+
+    case.phase("a broken block between a whole block's end and its decision")
+    words = moving_block(case, rng, theta, psi, jones=True)
+    flag_shows(words, "the whole block before the broken one")
+    ctrl_in_block(case, words, 5)
+    case.idle(2)
+    case.stream(channel_symbols(rng, 6, LEVEL, theta=theta, psi=psi))
+    case.idle(3)
+    for _ in range(2):
+        theta += rng.randint(-200, 200)
+        case.block(moving_block(case, rng, theta, psi))
+    words = moving_block(case, rng, theta, psi, jones=True)
+    flag_shows(words, "the held block before the broken one")
+    ctrl_in_block(case, words, 1)
+    case.idle(2)
+    case.stream(channel_symbols(rng, 6, LEVEL, theta=theta, psi=psi))
+    case.idle(3)
+    for _ in range(2):
+        theta += rng.randint(-200, 200)
+        case.block(moving_block(case, rng, theta, psi))
+    case.idle(SETTLED)
+    case.reads([cpr.STATUS, cpr.COUNT, cpr.DECISION, cpr.EST])
+    case.write(cpr.STATUS, 2)
+
+    case.phase("EST and ROT written during holdover")
+    case.write(cpr.CTRL, 5)
+    for _ in range(2):
+        theta += rng.randint(-200, 200)
+        case.block(moving_block(case, rng, theta, psi))
+    case.idle(SETTLED)
+    case.write(cpr.EST, 0x5A5)
+    case.write(cpr.CTRL, 4)
+    case.settle()
+    case.reads([cpr.STATUS, cpr.CTRL])
+    placed = (case.model.estimate + 1400) % 4096
+    case.write(cpr.EST, placed)
+    case.reads([cpr.EST, cpr.STATUS])
+    held_pair = case.model.jones
+    case.writes([(cpr.ROT + 4 * lane, rot_word(a, b))
+                 for lane, (a, b) in enumerate(lane_rotations([128, 384, 640, 896]))])
+    if held_pair in case.model.rot:
+        raise RuntimeError("holdover: the new ROT still holds the derotator's pair")
+    case.write(cpr.CTRL, 5)
+    case.block(channel_symbols(rng, cpr.BLOCK_LEN, LEVEL, theta=theta, psi=psi, noise=2.0))
+    posted = None
+    for _ in range(3):
+        theta += rng.randint(-200, 200)
+        case.block(moving_block(case, rng, theta, psi))
+        posted = read_after(case, posted)
+    case.idle(SETTLED)
+    case.reads([cpr.EST, cpr.DECISION])
+    case.write(cpr.CTRL, 1)
+    for _ in range(3):
+        theta += rng.randint(-200, 200)
+        case.block(moving_block(case, rng, theta, psi))
+    case.idle(SETTLED)
+    case.reads([cpr.EST, cpr.DECISION, cpr.COUNT])
+
+    case.phase("holdover in tracking, W = 1, the set from the held k")
+    case.write(cpr.CTRL, 0)
+    case.settle()
+    case.configure(**dict(settings, window=1, shift=0))
+    case.write(cpr.EST, 5 * 64 + 32)
+    case.write(cpr.CTRL, 3)
+    for _ in range(4):
+        estimate = case.model.estimate
+        tracking_block(case, rng, LEVEL, [estimate + offset for offset in (-160, -96, -64, 64, 96, 160)])
+    for _ in range(40):
+        estimate = case.model.estimate
+        words = channel_symbols(rng, cpr.BLOCK_LEN, LEVEL, theta=estimate + rng.choice((-96, -64, 64, 96)),
+                                psi=rng.randrange(1024), noise=2.0)
+        trial = detached(case.model)
+        for index, word in enumerate(words):
+            trial.symbol(word, start=index == 0)
+        if (trial.estimate >> 6) & 0xF != (estimate >> 6) & 0xF:
+            break
+    else:
+        raise RuntimeError("holdover: no block found that moves k before the hold")
+    held_k = (estimate >> 6) & 0xF
+    ctrl_in_block(case, words, 7)
+    moved_k = (case.model.estimate >> 6) & 0xF
+    outside = (moved_k + 2) % 16 if (moved_k - held_k) % 16 < 8 else (moved_k - 1) % 16
+    posted = None
+    for index in range(5):
+        words = channel_symbols(rng, cpr.BLOCK_LEN, LEVEL, theta=grid[outside][0] + rng.randint(-10, 10),
+                                psi=rng.randrange(1024), noise=2.0)
+        if index == 4:
+            ctrl_in_block(case, words, 3)
+        else:
+            case.block(words)
+        posted = read_after(case, posted)
+    for _ in range(3):
+        words = channel_symbols(rng, cpr.BLOCK_LEN, LEVEL, theta=grid[outside][0] + rng.randint(-10, 10),
+                                psi=rng.randrange(1024), noise=2.0)
+        case.block(words)
+        posted = read_after(case, posted)
+    case.wait()
+    case.write(cpr.CTRL, 0)
+    case.settle()
+    case.reads([cpr.EST, cpr.DECISION, cpr.COUNT])
+
+    case.phase("CTRL written as a block starts, one lane, W = 1: run, then hold set, then hold cleared")
+    case.configure(**dict(settings, window=1, shift=0, lane_en=0x1))
+    estimate = 5 * 64 + 32
+    case.write(cpr.EST, estimate)
+    case.write(cpr.CTRL, 1)
+    case.block(channel_symbols(rng, cpr.BLOCK_LEN, LEVEL, theta=estimate, noise=2.0))
+    case.write(cpr.CTRL, 0)
+    case.settle()
+    sweeps = {}
+    for kind in ("run", "set", "clear"):
+        sweeps[kind] = [sweep_position(case, rng, kind, offset, estimate) for offset in SWEEP_OFFSETS]
+    case.write(cpr.EST, estimate)
+    case.block(channel_symbols(rng, cpr.BLOCK_LEN, LEVEL, theta=estimate, noise=2.0))
+    case.settle()
+    case.sweep(sweeps["run"])
+    case.sweep(sweeps["set"], sweeps["run"])
+    case.sweep(sweeps["clear"], sweeps["run"])
+
+    case.phase("rst_n in mid-holdover with a held decision pending, an access in the first cycle after")
+    case.configure(**dict(settings, window=1))
+    case.write(cpr.CTRL, 1)
+    theta = 2600
+    for _ in range(2):
+        theta += rng.randint(-200, 200)
+        case.block(moving_block(case, rng, theta, psi))
+    case.write(cpr.CTRL, 5)
+    for _ in range(2):
+        theta += rng.randint(-200, 200)
+        case.block(moving_block(case, rng, theta, psi))
+    case.idle(8)
+    case.core_reset(in_reset=(cpr.CTRL, 3), after_read=cpr.CTRL)
+    case.wait()
+    case.idle(SETTLED)
+    case.readback()
+    case.configure(**dict(settings, window=1))
+    case.write(cpr.CTRL, 1)
+    words = moving_block(case, rng, theta, psi)
+    flag_shows(words, "the first block after rst_n")
+    case.block(words)
+    for _ in range(2):
+        theta += rng.randint(-200, 200)
+        case.block(moving_block(case, rng, theta, psi))
+    case.write(cpr.CTRL, 0)
+    case.settle()
+    case.reads([cpr.EST, cpr.DECISION, cpr.CTRL, cpr.STATUS])
+
+    # Each wrong holdover that the model can express must change what the bench sees. The variants are
+    # compared with a replay of the model itself, because a STATUS read in the case adds busy to the
+    # model's value.
+    specified = replay(case.journal, cpr.Model)
+    if specified[0] != case.expected:
+        raise RuntimeError("holdover: the replay of the model calls does not give the case's outputs")
+    for variant in (HoldIgnored, HeldJones, HeldPairReloaded, HeldCentre, HeldEstimateWrite, HoldKeptAtReset):
+        if replay(case.journal, variant) == specified:
+            raise RuntimeError(f"holdover: the bench cannot tell {variant.__name__} from the specification")
+    return case
+
+
 CASES = {
     "workload": case_workload,
     "tracking": case_tracking,
@@ -1191,6 +1719,7 @@ CASES = {
     "handshake": case_handshake,
     "winners": case_winners,
     "ties": case_ties,
+    "holdover": case_holdover,
 }
 
 

@@ -11,6 +11,7 @@ module cpr_broadcast (
   input  logic        block_broken,
   input  logic        run,
   input  logic        track,
+  input  logic        estimate_hold,
   input  logic [15:0] tile_enable,
   input  logic [3:0]  track_center,    // k of the tracking set
   output logic        broadcast_reset,
@@ -20,6 +21,7 @@ module cpr_broadcast (
   output logic [15:0] broadcast_tile_enable,
   output logic [15:0] broadcast_restart,
   output logic        scored_whole,    // last symbol of a scored whole block is in the input register
+  output logic        held_open,       // the block in progress is scored and held
   output logic        scoring_busy
 );
 
@@ -208,12 +210,15 @@ module cpr_broadcast (
   always_ff @(posedge score_clock) begin
     if (rst) begin
       scored_open <= 1'b0;
+      held_open <= 1'b0;
       drain_count <= '0;
     end else begin
       if (symbol_start) begin
         scored_open <= run;
+        held_open <= run & estimate_hold;
       end else if (block_whole | block_broken) begin
         scored_open <= 1'b0;
+        held_open <= 1'b0;
       end
       if (scored_whole | scored_broken) begin
         drain_count <= DRAIN_CYCLES;

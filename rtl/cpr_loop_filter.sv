@@ -12,6 +12,7 @@ module cpr_loop_filter (
   input  logic              estimate_write,
   input  logic [11:0]       estimate_value,
   input  logic              block_whole,
+  input  logic              block_held,       // the block in progress is scored and held
   output logic [11:0]       estimate,
   output logic [3:0]        track_center,
   output logic              decision_valid,
@@ -61,13 +62,19 @@ module cpr_loop_filter (
   logic signed [13:0] scaled_error;
   logic signed [13:0] correction;
   logic               accumulator_clock;
+  logic               decision_held;
+  logic               filter_update;
 
   assign scaled_error = {error, 4'b0000};
   assign correction = scaled_error >>> filter_shift;
 
+  // A held block is decided, but its decision leaves the accumulator, the
+  // lane and the derotator's pair as they are.
+  assign filter_update = decision_valid & ~decision_held;
+
   cpr_clock_gate u_accumulator_gate (
     .clk     (clk),
-    .enable  (decision_valid | estimate_write),
+    .enable  (filter_update | estimate_write),
     .rst     (rst),
     .scan_en (scan_en),
     .gclk    (accumulator_clock)
@@ -110,15 +117,17 @@ module cpr_loop_filter (
       estimate_update <= 1'b0;
       decision_done <= 1'b0;
     end else begin
-      estimate_update <= decision_valid | estimate_write;
-      decision_done <= decision_valid & ~estimate_write;
+      estimate_update <= filter_update | estimate_write;
+      decision_done <= filter_update & ~estimate_write;
     end
   end
 
   // TRACKING CENTRE
 
   // k is taken from the estimate in force at the end of each whole block,
-  // which is still the estimate after the block before.
+  // which is still the estimate after the block before. The block's hold
+  // flag is passed on here to its decision, which comes 21 cycles later,
+  // when the next block may already have sampled its own.
   logic center_clock;
 
   cpr_clock_gate u_center_gate (
@@ -132,8 +141,12 @@ module cpr_loop_filter (
   always_ff @(posedge center_clock) begin
     if (rst) begin
       track_center <= '0;
+      decision_held <= 1'b0;
     end else begin
-      track_center <= estimate[9:6];
+      if (~block_held) begin
+        track_center <= estimate[9:6];
+      end
+      decision_held <= block_held;
     end
   end
 

@@ -29,6 +29,7 @@ module cpr_regs
   // settings
   output logic                  run,
   output logic                  track,
+  output logic                  estimate_hold,
   output logic                  qam16,
   output logic [7:0]            level,
   output logic [3:0]            window,
@@ -174,7 +175,7 @@ module cpr_regs
       read_data = {24'h435052, 8'(LANES)};
     end
     if (select_ctrl) begin
-      read_data = {30'd0, track, run};
+      read_data = {29'd0, estimate_hold, track, run};
     end
     if (select_status) begin
       read_data = {30'd0, status_field};
@@ -248,9 +249,11 @@ module cpr_regs
     if (rst) begin
       run <= 1'b0;
       track <= 1'b0;
+      estimate_hold <= 1'b0;
     end else begin
       run <= request_wdata[0];
       track <= request_wdata[1];
+      estimate_hold <= request_wdata[2];
     end
   end
 

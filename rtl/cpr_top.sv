@@ -103,6 +103,7 @@ module cpr_top
   logic [11:0]           estimate;
   logic                  run;
   logic                  track;
+  logic                  estimate_hold;
   logic                  qam16;
   logic [7:0]            level;
   logic [3:0]            window;
@@ -140,6 +141,7 @@ module cpr_top
     .estimate           (estimate),
     .run                (run),
     .track              (track),
+    .estimate_hold      (estimate_hold),
     .qam16              (qam16),
     .level              (level),
     .window             (window),
@@ -187,6 +189,7 @@ module cpr_top
   logic [15:0] broadcast_tile_enable;
   logic [15:0] broadcast_restart;
   logic        scored_whole;
+  logic        held_open;
   logic [3:0]  track_center;
 
   cpr_broadcast u_broadcast (
@@ -201,6 +204,7 @@ module cpr_top
     .block_broken          (block_broken),
     .run                   (run),
     .track                 (track),
+    .estimate_hold         (estimate_hold),
     .tile_enable           (tile_enable),
     .track_center          (track_center),
     .broadcast_reset       (broadcast_reset),
@@ -210,6 +214,7 @@ module cpr_top
     .broadcast_tile_enable (broadcast_tile_enable),
     .broadcast_restart     (broadcast_restart),
     .scored_whole          (scored_whole),
+    .held_open             (held_open),
     .scoring_busy          (scoring_busy)
   );
 
@@ -459,6 +464,7 @@ module cpr_top
     .estimate_write  (estimate_write),
     .estimate_value  (estimate_value),
     .block_whole     (block_whole),
+    .block_held      (held_open),
     .estimate        (estimate),
     .track_center    (track_center),
     .decision_valid  (decision_valid),

@@ -30,9 +30,6 @@ step top-function signoff run signoff/cpr_top.toml --only lock,design,bench,cove
   --out build/signoff/ci-top-function
 step tile-function signoff run signoff/cpr_tile.toml --only lock,design -j 4 \
   --out build/signoff/ci-tile-function
-step eco-source make eco-design
-step eco-function signoff run signoff/cpr_top_eco.toml --only lock,design,bench -j 4 \
-  --out build/signoff/ci-eco-function
 step tile-place make place-tile stitch-tile
 step tile-shift make shift-tile
 step four-state make four-state

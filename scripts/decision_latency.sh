@@ -22,5 +22,5 @@ if ! $verilate --binary --timing -j "${JOBS:-2}" --timescale 1ns/1ps -Wno-fatal 
 fi
 
 # RUN
-"$work/obj/Vcpr_latency_tb" +period_ns=1 +max_latency="$limit" 2>&1 | tee "$work/run.log"
+"$work/obj/Vcpr_latency_tb" +period_ns="${PERIOD_NS:?PERIOD_NS must hold the core clock period in ns, as make exports it}" +max_latency="$limit" 2>&1 | tee "$work/run.log"
 grep -q "^LATENCY PASS" "$work/run.log"

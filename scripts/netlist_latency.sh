@@ -32,5 +32,5 @@ fi
 TRACE=0 scripts/netlist_build.sh cpr_latency_tb "$work" "$work/cpr_latency_tb.sv"
 
 # RUN
-"$work/obj/Vcpr_latency_tb" +verilator+rand+reset+2 +period_ns=1 +max_latency="$limit" 2>&1 | tee "$work/run.log"
+"$work/obj/Vcpr_latency_tb" +verilator+rand+reset+2 +period_ns="${PERIOD_NS:?PERIOD_NS must hold the core clock period in ns, as make exports it}" +max_latency="$limit" 2>&1 | tee "$work/run.log"
 grep -q "^LATENCY PASS" "$work/run.log"

@@ -51,7 +51,7 @@ if {$side eq "flat"} {
 # Both sides get the same clocks, derates and case analysis as the
 # functional constraints, and every port is timed against the clock edge
 # at its pin, so that the numbers are the model's own arcs.
-set periods {clk 1000 pclk 5000}
+set periods [list clk [expr {$::env(PERIOD_NS) * 1000}] pclk 5000]
 dict for {clock period} $periods {
   create_clock -name $clock -period $period [get_ports $clock]
 }

@@ -7,7 +7,7 @@ root=$(cd "$(dirname "$0")/.." && pwd)
 work=${ACTIVITY_DIR:-build/power}
 model=$work/activity/obj/Vcpr_activity_tb
 # START picks the flops' start values: 2 random (default), 0 zeros, 1 ones.
-options=(+verilator+seed+1 +verilator+rand+reset+"${START:-2}" "$@" +period_ns=1)
+options=(+verilator+seed+1 +verilator+rand+reset+"${START:-2}" "$@" +period_ns="${PERIOD_NS:?PERIOD_NS must hold the core clock period in ns, as make exports it}")
 
 cd "$root"
 

@@ -1,10 +1,11 @@
-# Scoring tile: one hardened view, placed sixteen times in the top.
+# Scoring tile: one hardened view, placed sixteen times in the top. Speed grade 2.0, 1.25 GHz.
 kind = "block"
 kit = "asap7"
-cells = 25000                  # ceiling: twice the planned 12,500
+cells = 30000                  # ceiling: twice the planned 15,000 of the 1.25 GHz grade (size_ratio 1.0 below)
 
 [limits]
-ir_drop_pct = 0.75             # tile share of the 3% budget; the top holds 2.25%
+ir_drop_pct = 0.5              # tile share of the 3% budget; the top holds 2.5%
+size_ratio = 1.0               # the cells figure above is the ceiling itself
 
 [timing]
 max_delay_ns = 1.0             # longest bound on a crossing or an asynchronous input
@@ -12,7 +13,7 @@ max_delay_ns = 1.0             # longest bound on a crossing or an asynchronous 
 [[timing.clock]]
 name = "clk"
 modes = ["func"]
-period_ns = 1.0
+period_ns = 0.8
 uncertainty_ns = [0.010, 0.030]
 
 [[timing.clock]]
@@ -24,8 +25,3 @@ uncertainty_ns = [0.010, 0.030]
 [routing]
 top_layer = "M5"
 top_supply_layer = "M5"
-
-# Outline at 58% starting utilization, fixed at RTL freeze.
-[[goal]]
-figure = "die_area_um2"
-max = 3300

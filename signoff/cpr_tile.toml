@@ -20,13 +20,13 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan chains are stitched after placement and compared in functional mode"
 
-# The tile's own port budget: 700 ps of every cycle lies outside the tile,
+# The tile's own port budget: 600 ps of every 800 ps cycle lies outside the tile,
 # in the top's flip-flop, the channel wire and the spine registers.
 [[timing.port]]
 name = "*"
 modes = ["func"]
-input_ns = [0.0, 0.7]
-output_ns = [0.0, 0.7]
+input_ns = [0.0, 0.6]
+output_ns = [0.0, 0.6]
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 4.0
 

@@ -14,6 +14,9 @@ module cpr_top_tb;
   localparam logic [3:0] OP_WAIT_PRESET_LOW = 4'd8;
   localparam logic [3:0] OP_MARK = 4'd9;
   localparam logic [3:0] OP_PHASE = 4'd10;
+  localparam logic [3:0] OP_ALIGN = 4'd11;
+  localparam logic [3:0] OP_CHOICE = 4'd12;
+  localparam logic [3:0] OP_SWEEP = 4'd13;
 
   localparam logic [3:0] REQ_READ = 4'd0;
   localparam logic [3:0] REQ_WRITE = 4'd1;
@@ -34,6 +37,7 @@ module cpr_top_tb;
 
   localparam int OPS_DEPTH = 4096;
   localparam int SYMBOLS_DEPTH = 16384;
+  localparam int SLOTS = 64;
   localparam int LATENCY = 96;
   localparam int DROPPED_AFTER_RESET = 2;    // cycles after rst_n rises
   localparam int GRACE = 5;                  // cycles for rst_n to reach the outputs
@@ -115,6 +119,7 @@ module cpr_top_tb;
 
   // RUN SETTINGS
   string       test_name = "";
+  string       cases_dir = "tests/cases";
   int          seed = 1;
   real         clk_period = 1.0;
   real         pclk_phase = 0.1;
@@ -123,6 +128,7 @@ module cpr_top_tb;
   // Settings are read before the clocks start, because both clocks depend on them.
   initial begin
     void'($value$plusargs("test=%s", test_name));
+    void'($value$plusargs("cases=%s", cases_dir));
     void'($value$plusargs("seed=%d", seed));
     void'($value$plusargs("period_ns=%f", clk_period));
     junk_state = 32'h9E3779B9 ^ seed;
@@ -189,6 +195,7 @@ module cpr_top_tb;
   logic [43:0]  outputs [0:SYMBOLS_DEPTH-1];
   int           symbol_total = 0;
   int           output_total = 0;
+  int           alternative_total = 0;
   int           watchdog_cycles = 0;
 
   function automatic bit file_exists(input string path);
@@ -202,10 +209,10 @@ module cpr_top_tb;
   task automatic load_case();
     string   base;
     command_t header;
-    base = {"tests/cases/", test_name};
+    base = {cases_dir, "/", test_name};
     if (test_name == "" || !file_exists({base, ".ops"}) || !file_exists({base, ".sym"})
         || !file_exists({base, ".exp"})) begin
-      fail($sformatf("no stimulus for test '%s' under tests/cases", test_name));
+      fail($sformatf("no stimulus for test '%s' under %s", test_name, cases_dir));
       finish_run();
     end
     $readmemh({base, ".ops"}, ops);
@@ -219,7 +226,8 @@ module cpr_top_tb;
     output_total = header.data;
     watchdog_cycles = header.expected;
     symbol_total = header.mask;
-    if (symbol_total > SYMBOLS_DEPTH || output_total > SYMBOLS_DEPTH) begin
+    alternative_total = header.count;
+    if (symbol_total > SYMBOLS_DEPTH || output_total + alternative_total > SYMBOLS_DEPTH) begin
       fail("stimulus longer than the bench memories");
       finish_run();
     end
@@ -235,6 +243,59 @@ module cpr_top_tb;
   int       pclk_count = 0;
   int       core_rise_pclk = 0;
   bit       core_seen_low = 0;
+
+  // FREE OUTCOMES
+  // A slot holds a stretch of outputs that may instead match its alternatives, which follow the
+  // expected outputs in the file. Its outcome is 1 once the outputs match only the alternatives.
+  int choice_first [SLOTS];
+  int choice_length [SLOTS];
+  int choice_alternative [SLOTS];
+  int choice_outcome [SLOTS];    // -1 while no output has told the two apart
+  int slots_open = 0;
+  int pclk_falls = 0;
+
+  function automatic int slot_of(input int index);
+    for (int slot = 0; slot < slots_open; slot++)
+      if (index >= choice_first[slot] && index < choice_first[slot] + choice_length[slot]) return slot;
+    return -1;
+  endfunction
+
+  function automatic void check_sweep(input int first, input int length, input int reference);
+    int switched;
+    int reference_switched;
+    switched = -1;
+    for (int slot = first; slot < first + length; slot++) begin
+      if (choice_outcome[slot] < 0) begin
+        fail($sformatf("sweep: slot %0d has no outcome yet", slot));
+        return;
+      end
+      if (slot > first && choice_outcome[slot] < choice_outcome[slot - 1]) begin
+        fail($sformatf("sweep: slot %0d takes the write after the start, slot %0d before it", slot, slot - 1));
+        return;
+      end
+      if (switched < 0 && choice_outcome[slot] == 1) switched = slot - first;
+    end
+    $display("sweep of slots %0d to %0d: the write is taken first from position %0d", first, first + length - 1,
+             switched);
+    if (switched < 1 || switched > length - 2) begin
+      fail($sformatf("sweep of slots %0d to %0d does not surround the cycle that the write reaches the core",
+                     first, first + length - 1));
+      return;
+    end
+    if (reference > 0) begin
+      reference_switched = -1;
+      for (int slot = reference - 1; slot < reference - 1 + length; slot++)
+        if (reference_switched < 0 && choice_outcome[slot] == 1) reference_switched = slot - reference + 1;
+      if (switched != reference_switched)
+        fail($sformatf("sweep of slots %0d to %0d switches at position %0d, the one from slot %0d at %0d",
+                       first, first + length - 1, switched, reference - 1, reference_switched));
+    end
+  endfunction
+
+  initial forever begin
+    @(negedge pclk);
+    pclk_falls++;
+  end
 
   // OUTPUT CHECKS
   bit          accepted [0:127];
@@ -306,14 +367,33 @@ module cpr_top_tb;
 
   function automatic void check_symbol();
     logic [43:0] expected;
+    logic [43:0] alternative;
+    int          slot;
     if (next_output >= output_total) begin
       fail("more output symbols than the model gives");
       return;
     end
     expected = outputs[next_output];
+    slot = slot_of(next_output);
+    if (slot >= 0) begin
+      alternative = outputs[output_total + choice_alternative[slot] + next_output - choice_first[slot]];
+      if (choice_outcome[slot] < 0 && {out_phase, out_data} !== expected
+          && {out_phase, out_data} === alternative) begin
+        choice_outcome[slot] = 1;
+      end else if (choice_outcome[slot] < 0 && {out_phase, out_data} === expected
+                   && {out_phase, out_data} !== alternative) begin
+        choice_outcome[slot] = 0;
+      end
+      if (choice_outcome[slot] == 1 || (choice_outcome[slot] < 0 && {out_phase, out_data} === alternative))
+        expected = alternative;
+      if (choice_outcome[slot] < 0 && next_output == choice_first[slot] + choice_length[slot] - 1)
+        fail($sformatf("slot %0d: the outputs never told the two outcomes apart", slot));
+    end
     if ({out_phase, out_data} !== expected)
-      fail($sformatf("output %0d: out_data 0x%08x out_phase 0x%03x, expected 0x%08x 0x%03x",
-                     next_output, out_data, out_phase, expected[31:0], expected[43:32]));
+      fail($sformatf("output %0d: out_data 0x%08x out_phase 0x%03x, expected 0x%08x 0x%03x%s",
+                     next_output, out_data, out_phase, expected[31:0], expected[43:32],
+                     slot >= 0 && choice_outcome[slot] < 0
+                       ? $sformatf(" or 0x%08x 0x%03x", alternative[31:0], alternative[43:32]) : ""));
     next_output++;
     emitted++;
     held_data = out_data;
@@ -495,6 +575,26 @@ module cpr_top_tb;
           end
         end
         OP_PHASE: phase = int'(command.count);
+        OP_ALIGN: begin
+          waited = pclk_falls;
+          while (pclk_falls == waited) begin
+            tick();
+            drive_idle(IDLE_JUNK);
+          end
+        end
+        OP_CHOICE: begin
+          if (int'(command.count) != slots_open || slots_open >= SLOTS
+              || int'(command.expected) + int'(command.mask) > alternative_total) begin
+            fail($sformatf("slot %0d out of order or past the alternatives", command.count));
+            finish_run();
+          end
+          choice_first[slots_open] = int'(command.data);
+          choice_length[slots_open] = int'(command.mask);
+          choice_alternative[slots_open] = int'(command.expected);
+          choice_outcome[slots_open] = -1;
+          slots_open++;
+        end
+        OP_SWEEP: check_sweep(int'(command.count), int'(command.data), int'(command.expected));
         default: begin
           fail($sformatf("unknown stimulus opcode %0d at line %0d", command.opcode, op_index));
           finish_run();
@@ -590,6 +690,14 @@ module cpr_top_tb;
     if (command.record) either_ok = !error;
     if (!write && !error) begin
       expected = command.alternative && !either_ok ? command.data : command.expected;
+      if (command.alternative && command.count != 0) begin
+        if (int'(command.count) > slots_open || choice_outcome[command.count - 1] < 0) begin
+          fail($sformatf("read of 0x%03x needs the outcome of slot %0d, not yet seen", command.addr,
+                         command.count - 1));
+          return;
+        end
+        expected = choice_outcome[command.count - 1] == 1 ? command.data : command.expected;
+      end
       if ((rdata & command.mask) !== (expected & command.mask))
         fail($sformatf("read 0x%03x gave 0x%08x, expected 0x%08x (mask 0x%08x)",
                        command.addr, rdata, expected, command.mask));

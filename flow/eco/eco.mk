@@ -1,15 +1,21 @@
-# ECO: ESTIMATE HOLDOVER
+# ECO ON THE ROUTED TOP
 
-# The change is a patch to the 1.0 sources, applied to a copy here, and a
-# layout stage on the 1.0 routed top. The 1.0 sources and flow stay as
-# they are, so make still rebuilds the start database exactly.
+# A functional change as a patch to the committed sources, applied to a
+# copy here, and a layout stage on the routed top that make builds from the
+# committed sources, which stay as they are. Release 1.1 made its estimate
+# holdover so on the 1.0 top; that patch is now part of the sources, and
+# the stage waits for the next change: ECO_PATCH names its patch and
+# ECO_CONFIG its sign-off configuration, with the frozen items and goals of
+# that change.
 ECO := build/cpr_top_eco
 ECO_SOURCE := $(ECO)/source
-ECO_PATCH := eco/holdover.patch
+ECO_PATCH ?=
+ECO_CONFIG ?=
 ECO_COPIED := rtl tb model tests doc sim design.json
 ECO_TOP_RTL := $(addprefix $(ECO_SOURCE)/,$(TOP_RTL))
 
 $(ECO_SOURCE)/patch.stamp: FORCE
+	@test -n "$(ECO_PATCH)" || { echo "ECO_PATCH must name the patch of the change"; false; }
 	@$(call hash_inputs,$(ECO_PATCH) $(shell git ls-files $(ECO_COPIED)),)
 
 $(ECO_SOURCE)/applied: $(ECO_SOURCE)/patch.stamp
@@ -43,7 +49,7 @@ $(ECO)/synth/cpr_top.v: $(ECO)/synth.stamp
 
 # PLAN
 
-# The cones whose function changed, from the 1.0 and the patched synthesis.
+# The cones whose function changed, from the committed and the patched synthesis.
 ECO_LEFS := $(foreach vt,R L SL,$(ASAP7)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) $(TOP_SRAM_LEFS) $(TOP_TILE_LEF)
 ECO_FUNCTIONS := $(foreach group,SIMPLE AO OA,$(ASAP7)/lib/NLDM/asap7sc7p5t_$(group)_RVT_SS_nldm_211120.lib.gz) \
   $(ASAP7)/lib/NLDM/asap7sc7p5t_INVBUF_RVT_SS_nldm_220122.lib.gz $(ASAP7)/lib/NLDM/asap7sc7p5t_SEQ_RVT_SS_nldm_220123.lib
@@ -62,7 +68,7 @@ $(ECO)/plan.tcl: $(TOP)/synth/cpr_top.v $(ECO)/synth/cpr_top.v scripts/eco_cones
 ECO_SETTINGS := $(TOP_CORNER_SETTINGS) $(TOP_TILE_LIB) $(TOP_SRAM_LIBS) flow/top/timing.tcl \
   flow/common/scan_stitch.tcl flow/eco/eco.tcl
 # The top's scripts find their folder in TOP_BUILD_DIR. It is set in the
-# recipe, because a target's variable would reach the 1.0 stages that make
+# recipe, because a target's variable would reach the committed stages that make
 # may run first as its prerequisites.
 eco_stage = export TOP_BUILD_DIR=$(ECO) && $(call pnr_stage,$(1),$(2))
 
@@ -166,11 +172,11 @@ project-checks-eco: $(ECO)/final/cpr_top.gds $(ECO)/design.json
 # HAND-OFF
 
 # The hand-off's rules on the ECO's layout, in a folder of their own. The
-# tile and its views are the 1.0 tile's, and the power runs take the
+# tile and its views are the committed tile's, and the power runs take the
 # patched bench and cases, as the ECO's own checks do.
 HANDOFF_ECO := build/handoff_eco
-HANDOFF_ECO_NOTE = cpr_top is the estimate holdover ECO of release 1.1 on the 1.0 routed top, \
-  from $(ECO_PATCH) (sha256 $(shell sha256sum $(ECO_PATCH) | cut -c1-16)), and cpr_tile is the 1.0 tile.
+HANDOFF_ECO_NOTE = cpr_top is the ECO from $(ECO_PATCH) (sha256 $(shell sha256sum $(ECO_PATCH) | cut -c1-16)) \
+  on the routed top, and cpr_tile is the tile that make builds.
 
 $(eval $(call top_views,$(ECO)))
 
@@ -185,6 +191,7 @@ handoff-eco: $(ECO)/final/cpr_top.gds $(ECO_SOURCE)/applied
 
 .PHONY: signoff-eco
 signoff-eco: $(ECO)/final/cpr_top.gds $(ECO)/cpr_top.png $(ECO)/design.json
+	@test -n "$(ECO_CONFIG)" || { echo "ECO_CONFIG must name the sign-off configuration of the change"; false; }
 	@mkdir -p $(SIGNOFF_LOG)
-	signoff run signoff/cpr_top_eco.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) | tee $(SIGNOFF_LOG)/cpr_top_eco.log
+	signoff run $(ECO_CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) | tee $(SIGNOFF_LOG)/cpr_top_eco.log
 	@tail -n 1 $(SIGNOFF_LOG)/cpr_top_eco.log | grep -q "^SIGNOFF PASS"
