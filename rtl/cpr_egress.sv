@@ -11,9 +11,9 @@ module cpr_egress (
   output logic [11:0] out_phase
 );
 
-  // Seven stages bring the derotator's output, in cycle c+89 for a symbol on
+  // Six stages bring the derotator's output, in cycle c+90 for a symbol on
   // the pins in cycle c, to the output pins in cycle c+96.
-  localparam int STAGES = 7;
+  localparam int STAGES = 6;
 
   // STAGE VALIDS
 

@@ -229,6 +229,33 @@ module cpr_spine
     end
   end
 
+  // TILE RESULTS
+
+  // The results are registered beside the tiles, so that the channel wire
+  // and the pair compare take a cycle each.
+  logic             result_clock;
+  logic [7:0]       result_valid;
+  logic [7:0][1:0]  result_lane;
+  logic [7:0][19:0] result_sum;
+
+  cpr_clock_gate u_result_gate (
+    .clk     (clk),
+    .enable  ((|tile_res_valid) | (|result_valid)),
+    .rst     (rst),
+    .scan_en (scan_en),
+    .gclk    (result_clock)
+  );
+
+  always_ff @(posedge result_clock) begin
+    if (rst) begin
+      result_valid <= '0;
+    end else begin
+      result_valid <= tile_res_valid;
+    end
+    result_lane <= tile_res_lane;
+    result_sum <= tile_res_sum;
+  end
+
   // MINIMUM, FIRST STAGE
 
   // Neighbours 2i and 2i+1 share a column, and the lower index wins a tie.
@@ -241,13 +268,13 @@ module cpr_spine
 
   always_comb begin
     for (int pair = 0; pair < 4; pair++) begin
-      take_upper[pair] = tile_res_valid[2*pair+1] & (~tile_res_valid[2*pair] | (tile_res_sum[2*pair+1] < tile_res_sum[2*pair]));
+      take_upper[pair] = result_valid[2*pair+1] & (~result_valid[2*pair] | (result_sum[2*pair+1] < result_sum[2*pair]));
     end
   end
 
   cpr_clock_gate u_pair_gate (
     .clk     (clk),
-    .enable  ((|tile_res_valid) | (|pair_valid)),
+    .enable  ((|result_valid) | (|pair_valid)),
     .rst     (rst),
     .scan_en (scan_en),
     .gclk    (pair_clock)
@@ -258,11 +285,11 @@ module cpr_spine
       if (rst) begin
         pair_valid[pair] <= 1'b0;
       end else begin
-        pair_valid[pair] <= tile_res_valid[2*pair] | tile_res_valid[2*pair+1];
+        pair_valid[pair] <= result_valid[2*pair] | result_valid[2*pair+1];
       end
       pair_upper[pair] <= take_upper[pair];
-      pair_sum[pair] <= take_upper[pair] ? tile_res_sum[2*pair+1] : tile_res_sum[2*pair];
-      pair_lane[pair] <= take_upper[pair] ? tile_res_lane[2*pair+1] : tile_res_lane[2*pair];
+      pair_sum[pair] <= take_upper[pair] ? result_sum[2*pair+1] : result_sum[2*pair];
+      pair_lane[pair] <= take_upper[pair] ? result_lane[2*pair+1] : result_lane[2*pair];
     end
   end
 

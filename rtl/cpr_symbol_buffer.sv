@@ -17,7 +17,7 @@ module cpr_symbol_buffer (
   localparam int PAIR_DELAY = 39;
   localparam int FLAG_STAGES = PAIR_DELAY + 2;
   localparam logic [7:0] READ_OFFSET = 8'(PAIR_DELAY);
-  localparam logic [6:0] DRAIN_CYCLES = 7'(2 * PAIR_DELAY + 5);  // input register to read register
+  localparam logic [6:0] DRAIN_CYCLES = 7'(2 * PAIR_DELAY + 6);  // input register to output register
 
   // ACTIVITY
 
@@ -209,6 +209,9 @@ module cpr_symbol_buffer (
   logic        next_start;
   logic [31:0] next_data;
   logic        unpack_clock;
+  logic        read_valid;
+  logic        read_start;
+  logic [31:0] read_symbol;
 
   always_comb begin
     if (second) begin
@@ -226,13 +229,17 @@ module cpr_symbol_buffer (
     if (rst) begin
       unpack_valid <= 1'b0;
       unpack_start <= 1'b0;
+      read_valid <= 1'b0;
+      read_start <= 1'b0;
       delayed_valid <= 1'b0;
       delayed_start <= 1'b0;
     end else begin
       unpack_valid <= next_valid;
       unpack_start <= next_start;
-      delayed_valid <= unpack_valid;
-      delayed_start <= unpack_start;
+      read_valid <= unpack_valid;
+      read_start <= unpack_start;
+      delayed_valid <= read_valid;
+      delayed_start <= read_start;
     end
   end
 
@@ -250,18 +257,36 @@ module cpr_symbol_buffer (
 
   // READ REGISTER
 
+  logic read_clock;
+
+  cpr_clock_gate u_read_gate (
+    .clk     (clk),
+    .enable  (unpack_valid),
+    .rst     (rst),
+    .scan_en (scan_en),
+    .gclk    (read_clock)
+  );
+
+  always_ff @(posedge read_clock) begin
+    read_symbol <= unpack_data;
+  end
+
+  // OUTPUT REGISTER
+
+  // The extra stage brings a block start to the derotator in the cycle in
+  // which the block's decision can first be visible, 22 after its last symbol.
   logic output_clock;
 
   cpr_clock_gate u_output_gate (
     .clk     (clk),
-    .enable  (unpack_valid),
+    .enable  (read_valid),
     .rst     (rst),
     .scan_en (scan_en),
     .gclk    (output_clock)
   );
 
   always_ff @(posedge output_clock) begin
-    delayed_data <= unpack_data;
+    delayed_data <= read_symbol;
   end
 
 endmodule
