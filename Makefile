@@ -316,6 +316,12 @@ check-flow-top: $(TOP)/$(TOP_RULES_STAGE).odb
 CHECK_TOP_PLACED ?= $(TOP)/3_3_stitch.def
 CHECK_TOP_CHAINS ?= $(TOP)/reports/scan_chains.txt
 
+# The 2.0 outline from the grade's own synthesis at 58% starting
+# utilization: a tile die of 59.13 um square (3,496 um2) and a top of
+# 317.034 x 253.530 um (80,378 um2), rounded up.
+TOP_MAX_DIE_AREA := 80400
+TILE_MAX_DIE_AREA := 3500
+
 .PHONY: check-floorplan-top
 check-floorplan-top: $(CHECK_TOP_PLACED) $(CHECK_TOP_CHAINS)
 	$(PYTHON) scripts/check_floorplan_top.py --settings flow/top/settings.tcl \
@@ -324,7 +330,7 @@ check-floorplan-top: $(CHECK_TOP_PLACED) $(CHECK_TOP_CHAINS)
 	  $(foreach vt,R L SL,--lef $(ASAP7)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
 	  --tile-lef $(TOP_TILE_LEF) $(foreach lef,$(TOP_SRAM_LEFS),--sram-lef $(lef)) \
 	  $(foreach vt,RVT LVT SLVT,--liberty $(ASAP7)/lib/NLDM/asap7sc7p5t_SEQ_$(vt)_SS_nldm_220123.lib) \
-	  --max-channel 12 --top-layer M7 --tile-layer M5 --max-die-area 78000 --max-tile-area 3300 \
+	  --max-channel 12 --top-layer M7 --tile-layer M5 --max-die-area $(TOP_MAX_DIE_AREA) --max-tile-area $(TILE_MAX_DIE_AREA) \
 	  --tile-chains 2 --synchronizer-stage '*_sync.stage1*'
 
 # CONTINUOUS INTEGRATION

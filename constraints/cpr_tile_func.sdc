@@ -27,10 +27,12 @@ source /opt/signoff/sdc.tcl
 set outside [at_mean_arrival clk]
 set inputs [all_inputs -no_clocks]
 
-# 600 ps of every 800 ps cycle lies outside the tile, in the spine's
-# register, the channel wire and the spine's input stage; the tile keeps
-# 200 ps for its flop-to-pin and pin-to-flop paths.
-set_input_delay {*}$outside -max 600 $inputs
-set_input_delay {*}$outside -min 0 $inputs
+# Every input comes from a spine register, and 520 ps of the cycle lie
+# outside the tile, which keeps 280 ps for the pin-to-flop paths and their
+# hold buffers. The top's earliest data reached a tile pin 19.1 ps ahead of
+# the mean clock at the tile's flops (flat at FF), so hold counts from -20.
+set_input_delay {*}$outside -max 520 $inputs
+set_input_delay {*}$outside -min -20 $inputs
+# Outputs feed spine registers beside the tiles, 600 ps outside.
 set_output_delay {*}$outside -max 600 [all_outputs]
 set_output_delay {*}$outside -min 0 [all_outputs]

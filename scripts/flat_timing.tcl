@@ -147,6 +147,53 @@ foreach {direction label} {input "into the tiles" output "out of the tiles"} {
   file delete $report_file.$direction
 }
 
+# EARLIEST TILE INPUTS
+
+# The tile's minimum input delay counts from the mean clock arrival at its
+# flops, so the top's earliest data at the tile pins is measured the same
+# way, at the corner that judges hold.
+if {$check eq "hold"} {
+  set earliest_input {inf {}}
+  set arrivals [dict create]
+  foreach pin [all_registers -clock clk -edge_triggered -clock_pins] {
+    set name [get_full_name $pin]
+    set slash [string first / $name]
+    if {$slash > 0} {
+      dict lappend arrivals [string range $name 0 [expr {$slash - 1}]] [get_property $pin arrival_max_rise]
+    }
+  }
+  foreach tile $tiles {
+    set tile_name [get_full_name $tile]
+    if {![dict exists $arrivals $tile_name]} {
+      say "flat timing: no clk flops in $tile_name"
+      exit 2
+    }
+    set tile_arrivals [dict get $arrivals $tile_name]
+    set mean [expr {[tcl::mathop::+ {*}$tile_arrivals] / [llength $tile_arrivals]}]
+    foreach pin [get_pins -of_objects $tile -filter "direction == input"] {
+      set name [get_full_name $pin]
+      if {[string match */clk $name] || [string match */scan_* $name]} {
+        continue
+      }
+      foreach edge {rise fall} {
+        set arrival [get_property $pin arrival_min_$edge]
+        if {![string is double -strict $arrival] || abs($arrival) > 1e6} {
+          continue
+        }
+        if {$arrival - $mean < [lindex $earliest_input 0]} {
+          set earliest_input [list [expr {$arrival - $mean}] $name]
+        }
+      }
+    }
+  }
+  if {[lindex $earliest_input 1] eq ""} {
+    say "flat timing: no data arrival at any tile input"
+    exit 2
+  }
+  say [format "flat timing %s %s earliest tile input from the mean flop clock: %.1f ps at %s, for information" \
+    $mode $corner {*}$earliest_input]
+}
+
 # CLOCK INSERTION AND SKEW
 
 # Extreme rising arrivals over a set of clock pins, with the pin of each.

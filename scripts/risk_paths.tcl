@@ -52,8 +52,10 @@ proc group {risk label args} {
   lappend ::groups [list $risk $label $args]
 }
 
-group decision "tile result to the spine's pair stage" \
-  -through [tile_pins output {res_*}] -to [data_pins {u_spine_*.pair_*}]
+group decision "tile result to the spine's result register" \
+  -through [tile_pins output {res_*}] -to [data_pins {u_spine_*.result_*}]
+group decision "result register to the pair stage" \
+  -from [get_cells {u_spine_*.result_*}] -to [data_pins {u_spine_*.pair_*}]
 group decision "pair stage to the spine minimum" \
   -from [get_cells {u_spine_*.pair_*}] -to [data_pins {u_spine_*.minimum_* u_spine_*.u_minimum_gate.u_icg}]
 group decision "spine minimum to the winner" \
@@ -81,6 +83,31 @@ group enables "clock gate enables in the tiles" \
   -to [data_pins {g_tile*/*.u_icg}]
 group enables "clock gate enables in the spines" \
   -to [data_pins {u_spine_*.*.u_icg}]
+
+# Every stage of the tile's scoring pipeline, for the pipeline table.
+set lane g_tile*/g_lane*.u_lane
+group stage "phase rotation sums" \
+  -from [get_cells {g_tile*/u_phase_rotator.*}] -to [data_pins $lane.phase_rotated*]
+group stage "Jones products" \
+  -from [get_cells $lane.phase_rotated*] -to [data_pins [list $lane.?_?_cos* $lane.?_?_sin*]]
+group stage "Jones sums" \
+  -from [get_cells [list $lane.?_?_cos* $lane.?_?_sin*]] -to [data_pins $lane.?_?_out*]
+group stage "slice and error" \
+  -from [get_cells $lane.?_?_out*] -to [data_pins $lane.?_?_error*]
+group stage "squares" \
+  -from [get_cells $lane.?_?_error*] -to [data_pins $lane.?_?_square*]
+group stage "distance sum" \
+  -from [get_cells $lane.?_?_square*] -to [data_pins $lane.distance*]
+group stage "block and window sums" \
+  -to [data_pins [list $lane.metric* $lane.prepared* $lane.window_sum* $lane.block_metric*]]
+group stage "lane minimum" \
+  -from [get_cells $lane.*] -to [data_pins {g_tile*/u_lane_select.*}]
+group stage "within the derotator" \
+  -from [get_cells {u_derotator.*}] -to [data_pins {u_derotator.*}]
+group stage "derotator to the egress" \
+  -from [get_cells {u_derotator.*}] -to [data_pins {u_egress.*}]
+group stage "within the tiles" \
+  -from [get_cells {g_tile*/*}] -to [data_pins {g_tile*/*}]
 
 # PATH FIGURES
 

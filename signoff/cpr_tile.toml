@@ -20,12 +20,13 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan chains are stitched after placement and compared in functional mode"
 
-# The tile's own port budget: 600 ps of every 800 ps cycle lies outside the tile,
-# in the top's flip-flop, the channel wire and the spine registers.
+# The tile's own port budget at 0.8 ns: 520 ps outside on the inputs, with
+# hold from the top's earliest data (20 ps ahead of the tile's mean clock),
+# and 600 ps outside on the outputs.
 [[timing.port]]
 name = "*"
 modes = ["func"]
-input_ns = [0.0, 0.6]
+input_ns = [-0.02, 0.52]
 output_ns = [0.0, 0.6]
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 4.0

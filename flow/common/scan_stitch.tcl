@@ -19,8 +19,9 @@ proc scan_flops {block} {
 
 # Flops run along horizontal bands from south to north, west to east in even
 # bands and back in odd ones, and the run is cut into chains that differ by
-# one flop at most. The first chain starts in the southwest corner, next to
-# the scan ports.
+# one flop at most. The run starts in the southwest corner, next to the
+# tile's scan ports. In the top a chain reaches its part of the run only
+# after its column's four tiles.
 proc order_scan_chains {flops band_height chain_count} {
   set keyed {}
   foreach flop $flops {

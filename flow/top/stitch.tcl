@@ -75,8 +75,9 @@ write_scan_report $build_dir/reports/scan_chains.txt $scan_ports $chains $length
 
 # SCAN INPUT BUFFERS
 
-# The scan inputs had no loads when the other ports were buffered, so each
-# gets its buffer here, next to the pin.
+# scan_in[8] had no loads when the ports were buffered, while scan_in[0] to
+# scan_in[7] reached their column's first tile and got a port buffer then.
+# Each scan input gets one more buffer here, next to the pin.
 foreach {scan_in scan_out} $scan_ports {
   set port_net [[$block findBTerm $scan_in] getNet]
   set name [regsub -all {\W} $scan_in {}]
