@@ -2,12 +2,17 @@ Mwanza-CPR specification
 ========================
 
 Mwanza-CPR is the joint polarization and carrier-phase tracker of a coherent
-receiver DSP. It takes one dual-polarization symbol per cycle at 1.0 GHz,
+receiver DSP. It takes one dual-polarization symbol per cycle at 1.25 GHz,
 scores every 64-symbol block against a grid of 16 carrier phases times
 ``LANES`` residual polarization rotations, picks the best hypothesis, refines
 its phase with a first-order loop filter, and derotates the block's own
 symbols with the refined estimate. The design is one top level (``cpr_top``)
 and sixteen copies of one hardened tile (``cpr_tile``), built in ASAP7.
+
+This is speed grade 2.0, with a core clock of 0.8 ns. Releases 1.0 and 1.1
+ran at 1.0 ns. The function (estimate holdover included), the ports and their
+sides, the register map and the 96-cycle symbol latency are those of 1.1.
+Where a 1.x figure is kept, it is there for comparison and is marked 1.x.
 
 The DSP carries 64 such macros, each taking every 64th block of a 64 GBd
 carrier, so each macro sees a stream of whole blocks with gaps between them.
@@ -29,7 +34,7 @@ tiles                  16      one grid phase each
 block length           64      symbols
 window ``W``           1..16   blocks, from the ``WINDOW`` register
 in-to-out latency      96      cycles, for every symbol
-decision latency       21      cycles, requirement 26
+decision latency       22      cycles, requirement 26
 =====================  ======  ==================================================
 
 ``LANES`` is a package constant, so the top instantiates the tile with no
@@ -391,7 +396,7 @@ the other domain. A reset needs both clocks running.
 
 Each reset must be held for at least 50 ns, with both clocks running. That is
 10 ``pclk`` cycles, which covers the synchronizers of both domains and the
-clearing of the handshake on both sides, and 50 ``clk`` cycles, which is
+clearing of the handshake on both sides, and 62 ``clk`` cycles, which is
 longer than the core's deepest pipeline that a reset must clear.
 
 =====================  ===============================================================
@@ -440,21 +445,40 @@ Its test enable comes from ``scan_en``.
 Clocks, modes and test
 ----------------------
 
-=========  ========  =========  =====================================
-clock      func      shift      note
-=========  ========  =========  =====================================
-``clk``    1.0 ns    10 ns      core, from the southwest corner
-``pclk``   5.0 ns    10 ns      APB, asynchronous to ``clk``
-=========  ========  =========  =====================================
+=========  =====================  =========  ======  ==================================
+clock      func                   shift      1.x     note
+=========  =====================  =========  ======  ==================================
+``clk``    0.8 ns (1.25 GHz)      10 ns      1.0 ns  core, from the southwest corner
+``pclk``   5.0 ns (200 MHz)       10 ns      5.0 ns  APB, asynchronous to ``clk``
+=========  =====================  =========  ======  ==================================
 
 Setup uncertainty is 30 ps and hold 10 ps. Timing is signed off at SS 0.63 V
 100 C for setup and at FF for hold, with 5% OCV derates on cells and nets and
 10% on the SRAMs. Capture uses the functional paths with ``scan_en`` at 0,
 so ``func`` covers it.
 
+Crossings
+~~~~~~~~~
+
 Every crossing between the clocks, and every asynchronous input, is bounded
-by ``set_max_delay -ignore_clock_latency`` of at most 1.0 ns, with its hold
-check cut.
+by ``set_max_delay -ignore_clock_latency``, with its hold check cut.
+
+=======================================  =======  ==================================
+path                                     bound    note
+=======================================  =======  ==================================
+request and acknowledge toggles          0.8 ns   into the first synchronizer stage
+``rst_n`` and ``presetn``                0.8 ns   into the first synchronizer stages
+request address, write flag, write data  1.0 ns   held while the request crosses
+response data and error flag             1.0 ns   held while the acknowledge crosses
+=======================================  =======  ==================================
+
+The toggles and the reset pins are bounded at one core period. The held
+buses keep 1.0 ns, the longest bound of the design. The core reads the
+request buses two ``clk`` edges after the first synchronizer stage can see
+the toggle, so they have more than a core period to settle. The read mux that
+takes them had +92.2 ps against 1.0 ns in 1.1 and would miss a 0.8 ns bound
+by about 108 ps. The APB side loads the response only after the synchronized
+acknowledge has changed.
 
 Full scan: every flip-flop is a scan flip-flop. Each tile has two chains. The
 top has nine, chains 0 to 7 on ``clk``, each through its own top flip-flops
