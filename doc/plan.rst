@@ -236,7 +236,7 @@ Tracking set
 At the end of every whole block ``n`` the core computes
 ``k = est[9:6]`` from the estimate in force at that moment, which is always
 the estimate after block ``n-1``, because block ``n``'s own decision is made
-21 cycles later. The set for the next block start uses this ``k``. A gap or a
+22 cycles later. The set for the next block start uses this ``k``. A gap or a
 broken block between blocks changes nothing, so the set does not depend on
 the timing of the stream. After reset ``k`` is 0.
 
@@ -292,7 +292,7 @@ without ``hold``. Its decision changes none of these:
 * the tracking centre ``k``, which is not taken at the end of the block.
 
 The first whole scored block that starts with ``hold`` at 0 updates them
-again, exactly as without holdover. A block's decision is made 21 cycles
+again, exactly as without holdover. A block's decision is made 22 cycles
 after its last symbol, when the next block may already have started, so the
 ``hold`` sampled at a block start travels with that block. It is passed to
 the decision stage at the end of the block, only when the block is whole. A
@@ -310,44 +310,147 @@ Pipeline and latency
 Edges are counted after the last symbol of a block is on the input pins, so
 the input register captures it at edge 1.
 
-=====  ==============================================================
-edge   stage
-=====  ==============================================================
-1      input register and framing (strip)
-2-3    broadcast alignment, two stages (strip)
-4      spine register (channel)
-5      tile input register
-6-7    phase rotation products, then sum, round and saturate
-8-9    Jones products, then sum, round and saturate
-10-11  slice and error, then squares
-12-13  distance sum, then block accumulator
-14     window sum
-15     lane minimum, tile result register
-16-17  spine minimum, two stages (channel)
-18     strip minimum and winner
-19-20  filter error, then accumulator
-21     estimate and Jones pair at the derotator
-=====  ==============================================================
+=====  ==================================================================  =====
+edge   stage                                                               1.x
+=====  ==================================================================  =====
+1      input register and framing (strip)                                  1
+2-3    broadcast alignment, two stages (strip)                             2-3
+4      spine register (channel)                                            4
+5      tile input register                                                 5
+6-7    phase rotation products, then sum, round and saturate               6-7
+8-9    Jones products, then sum, round and saturate                        8-9
+10-11  slice and error, then squares                                       10-11
+12-13  distance sum, then block accumulator                                12-13
+14     window sum                                                          14
+15     lane minimum, tile result register                                  15
+16     spine result register (channel, beside the tiles)                   none
+17-18  spine minimum, two stages: pair, then minimum (channel)             16-17
+19     strip minimum and winner                                            18
+20-21  filter error, then accumulator                                      19-20
+22     estimate and Jones pair at the derotator                            21
+=====  ==================================================================  =====
 
-The estimate of a block is therefore visible 21 cycles after its last symbol
-was on the pins, five under the requirement of 26.
+The estimate of a block is therefore visible 22 cycles after its last symbol
+was on the pins, four under the requirement of 26.
 
 Every symbol leaves exactly 96 cycles after it entered: a symbol on
 ``in_data`` in cycle ``c`` is on ``out_data`` in cycle ``c + 96``, with
-``out_valid`` high, whatever the control state. The symbol buffer makes the
-delay up. The derotator loads its estimate and Jones pair together with a
-symbol that carried ``in_start``, at the end of cycle ``c + 84`` for a symbol
-on the pins in cycle ``c``. That is the first cycle in which the decision of
-its own block can be visible (63 + 21). The decision of any later block is
-visible at the earliest in cycle ``c + 85``, since that block's last symbol
-comes at least 64 cycles after ``c``. So every symbol of a block leaves
-with the estimate and Jones pair after its own block's decision, or the held
-pair when there was none. A valid symbol outside a block leaves with the pair
-that was loaded at the last block start.
+``out_valid`` high, whatever the control state. The decision, the derotator
+and the egress make up the part after a block's last symbol:
+
+==========================================  ======  ======
+part                                        2.0     1.x
+==========================================  ======  ======
+decision (last symbol to the derotator)     22      21
+derotator                                   5       5
+egress                                      6       7
+after the block's last symbol               33      33
+block's first symbol to its last symbol     63      63
+in to out                                   96      96
+==========================================  ======  ======
+
+The sum after the last symbol is fixed at 33. Every register added on the
+decision path or in the derotator therefore comes out of the egress, and the
+cycles between the decision latency and its requirement are not spare for
+the output path. The egress keeps six stages. Its wire from the strip to the
+east pins is about 260 um, which at 0.8 ns needs far fewer stages, and the
+rest make the latency up.
+
+The symbol buffer makes the delay up in front of the derotator. It has an
+output register in 2.0, so the derotator loads its estimate and Jones pair
+together with a symbol that carried ``in_start`` at the end of cycle
+``c + 85`` for a symbol on the pins in cycle ``c`` (``c + 84`` in 1.x). That
+is the first cycle in which the decision of its own block can be visible
+(63 + 22). The decision of any later block is visible at the earliest in
+cycle ``c + 86``, since that block's last symbol comes at least 64 cycles
+after ``c``. So every symbol of a block leaves with the estimate and Jones
+pair after its own block's decision, or the held pair when there was none.
+A valid symbol outside a block leaves with the pair that was loaded at the
+last block start. The derotator's output is registered in cycle ``c + 90``
+and the egress takes it to the pins in cycle ``c + 96``.
 
 ``out_phase`` is the estimate used for the symbol. ``out_data`` and
 ``out_phase`` keep their last values while ``out_valid`` is 0, and are 0
 after reset.
+
+Short hops at 0.8 ns
+~~~~~~~~~~~~~~~~~~~~
+
+We estimated each 1.x path at 0.8 ns by taking 200 ps off its 1.x slack.
+Every hop that this put below zero is listed below with its remedy. The
+remedies were taken in this order:
+
+* floorplan and drive, for the hops that are bound by their wire;
+* cell choice, meaning synthesis and repair at the 0.8 ns clock with LVT and
+  SLVT cells (SLVT was 7.9% of the tile and 5.4% of the top in 1.x, against
+  the 35% allowed);
+* a faster multiplier or square structure;
+* a register, only where nothing else closes the stage, counted in the
+  latency sum above.
+
+The 2.0 figures are flat setup slack at SS from the risk-path run on the
+first full 2.0 layout, at commit ``abb09aa``, with both netlists and the
+tile's parasitics on each copy. All figures are in ps.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 16 28 26
+
+   * - hop
+     - 1.x slack less 200 ps
+     - remedy
+     - 2.0 flat slack at SS
+   * - spine register to tile input
+     - -9
+     - floorplan and drive: spine registers in the channel beside the
+       tiles, repair buffers on the channel wire
+     - +101.4
+   * - phase rotation products (tile input register to products)
+     - -135
+     - cell choice
+     - +21.2 (sums +27.2)
+   * - Jones products
+     - -154
+     - cell choice
+     - +15.2 (sums +16.6)
+   * - squares
+     - -146
+     - cell choice
+     - +21.3 (slice and error +26.7)
+   * - distance sum
+     - -119
+     - cell choice
+     - +22.1 (block and window sums +16.2)
+   * - tile result to the spine's pair stage
+     - -56
+     - register: the spine result register, one cycle in the latency sum
+     - tile to result register +313.9, result register to pair stage +78.4
+   * - pair stage to spine minimum
+     - -118
+     - cell choice
+     - +51.4
+   * - spine minimum to winner
+     - -29
+     - drive and cell choice
+     - +83.4
+   * - inside the loop filter
+     - -33
+     - cell choice
+     - +53.8 (winner to filter error +42.2)
+   * - derotator products
+     - -120 and -115 (+80 and +85 at 1.0 ns)
+     - cell choice
+     - +33.3 within the derotator
+   * - flat worst inside a tile (tile 7, +29 at 1.0 ns)
+     - -171
+     - cell choice
+     - +15.2 within the tiles
+
+No faster multiplier or square structure was needed, and one register was
+added. The 2.0 layout before the spine result register missed on the hop
+from the tile result to the pair stage, by 2.7 ps at the top's final timing
+and by 1.3 ps flat. At the first 2.0 placement the tile's worst placed slack
+at 0.8 ns was +20.8 ps and the top's +45.8 ps.
 
 
 Memories
@@ -513,7 +616,7 @@ Floorplan
   to M5 and its supply pins are M5 stripes.
 * Columns 0 and 2 are mirrored (FN), so each pair of columns faces one spine
   channel (c01, c23). The spines carry the tile interfaces, the spine
-  registers and the spine minimum. Tiles 0 to 7 use the west spine and 8 to
+  registers, the result registers and the spine minimum. Tiles 0 to 7 use the west spine and 8 to
   15 the east one.
 * Every channel between tiles is 12 um or less. The backs of the tiles face
   c12 and the strip.
