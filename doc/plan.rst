@@ -485,7 +485,8 @@ The kit has no model of ``fakeram7_128x64``, and its ``fakeram_256x64`` model
 ORs each write into the old word. Both wrappers are simulated with our own
 replace-on-write models in RTL and netlist simulation. Both SRAMs have only a
 typical timing view, so their timing is derated by 10% and figures that rest
-on them are estimates. Power assumes 3 mW per SRAM.
+on them are estimates. Their power is taken as given under Budgets, IR
+drop.
 
 
 Resets
@@ -592,8 +593,7 @@ chains are stitched after placement.
 
 Clock gates: one at each tile's root (tile enable or any stage valid), one per
 pipeline stage group (stage valid), and one per lane stage (lane enable and
-valid). The APB registers are gated by their write strobes. At least 92% of
-flip-flops sit behind a gate.
+valid). The APB registers are gated by their write strobes.
 
 
 Floorplan
@@ -627,8 +627,8 @@ Floorplan
 * The top routes to M7 over the tiles. Its grid uses M6 and M7 over the whole
   die and M8 and M9 above, and joins the tiles' M5 stripes.
 
-The tile outline, die size and channel widths are derived from the first
-synthesis in the flow's notes (*Mwanza-CPR implementation notes*).
+The tile outline, die size and channel widths are derived from the grade's
+own first synthesis and given under Budgets, Size.
 
 
 Budgets
@@ -640,51 +640,122 @@ Clock
 The root buffer at the southwest corner drives a trunk to the crossing of c12
 and h12, an H bar along h12 to both spines, and a bar in each spine to the
 eight tile clock pins. Horizontal legs run on M6 and vertical ones on M7 at
-double width and spacing, with LVT buffers. The strip's own flip-flops hang on
-a branch balanced against the tiles' internal latency. Insertion must stay
-within 595 ps and skew within 100 ps, measured flat across both levels at SS
-and at FF, with the 5% late derate on every arrival.
+double width and spacing, with LVT buffers. The strip's own flip-flops and
+the SRAMs hang on a branch balanced against the tiles' internal latency.
+Insertion must stay within 595 ps and skew within 100 ps, measured flat
+across both levels at SS with the 5% late derate on every arrival, on the
+rising and on the falling edge.
 
-The split between the levels follows the route to the farthest tile clock pin,
-which is 465 um in the final floorplan rather than the 630 um first assumed.
-At the first plan's rate the shorter route would take 244 ps in the top, but
-the root, the H bar's driver, the spine bars and the row buffers cost the same
-at any length, and the top measures 288 ps at SS on its later (falling) edge.
-The tile alone measures 203 ps on its falling edge, which was over the first
-plan's 200 ps. We therefore plan at most 320 ps in the top and 230 ps in the
-tile, on either edge and with the derate counted. Each share is about 12% over
-what its level measures, and together they leave 45 ps of the 595 ps.
+The route to the farthest tile clock pin was 465 um in 1.x (462 um
+measured), not the 630 um first assumed. The 2.0 tile is 59.13 um square
+(core 56.97 um) against 57.24 um in 1.x (3,276.4 um2). The route crosses
+about 6.5 tile sides, so it grows by about 6.5 x 1.89 = 12 um to about
+477 um. We keep the 1.x split of at most 320 ps in the top and 230 ps in the
+tile, on either edge and with the derate counted, which leaves 45 ps of the
+595 ps.
+
+Skew, not insertion, is the tight figure. 1.x kept 105 ps of insertion
+margin but only 12.5 ps of skew (87.5 ps, on the falling edge). Skew is
+therefore budgeted on both edges from three parts:
+
+* the tile's own spread, from its clock pin to its flops;
+* the spread of the top's arrivals at the 16 tile clock pins;
+* the offset of the strip's flops and the SRAMs from the tiles' range. The
+  branch is balanced to the tiles' mean arrival on both edges, and this
+  share covers what is left.
+
+==========================  =======  ============  =======  ============
+share (ps)                  rising   first 2.0     falling  first 2.0
+                            budget   layout        budget   layout
+==========================  =======  ============  =======  ============
+tile spread                 35       29.0          40       38.3
+spread at the tile pins     20       18.8          20       19.7
+strip and SRAM offset       38       36.8          38       37.1
+margin                      7        15.5          2        4.9
+skew                        100      84.5          100      95.1
+==========================  =======  ============  =======  ============
+
+The tile's spread was 40 ps on its falling edge in 1.x. The measured parts
+are rounded separately, so they can miss the skew by 0.1 ps. The first 2.0
+layout used most of the budget on the falling edge, and the SRAMs arrived
+earliest. Its arrivals, flat at SS with the derate, in ps:
+
+======================  ================  ================
+group                   rising            falling
+======================  ================  ================
+top's own registers     387.3 to 444.8    406.4 to 471.4
+SRAMs                   377.8 to 433.8    397.8 to 456.3
+tile flops              414.6 to 462.3    434.9 to 492.8
+top to the tile pins    283.4             302.0
+tile in place           178.9             190.9
+insertion               462.3             492.8
+skew                    84.5              95.1
+======================  ================  ================
 
 Tile ports
 ~~~~~~~~~~
 
 Tile inputs and outputs go straight to or from flip-flops, through one port
-buffer each. The tile's
-constraints put 700 ps outside the tile on every port, against the mean clock
-arrival, which leaves the tile about 240 ps after uncertainty and setup. The
-top's side (its flip-flop, the channel wire and the tile pin) then has about
-600 ps after skew and derate, which flat timing across both levels checks. A
-third spine stage for the minimum is allowed if the boundary needs it.
+buffer each. Budgets count from the mean clock arrival at the tile's flops.
+The 1.x split of 700 ps outside the tile would leave the tile about 45 ps at
+0.8 ns, so the split was derived again:
+
+=======  ==============  ===========  ============================================
+ports    outside (max)   min          what lies outside
+=======  ==============  ===========  ============================================
+inputs   520 ps          -20 ps       spine register and channel wire
+outputs  600 ps          0            channel wire and the spine's result and
+                                      history registers beside the tiles
+=======  ==============  ===========  ============================================
+
+On the inputs the tile keeps 280 ps for its pin-to-flop paths, with their
+hold buffers and the early clock of its input registers. The minimum input
+delay is -20 ps, not 0, because on the first 2.0 layout the top's earliest
+data reached a tile pin 19.1 ps ahead of the mean clock arrival at that
+tile's flops (flat at FF). The first 2.0 layout itself was built with 600 ps
+outside on every port and a minimum of 0.
+
+Hold on the hops between the levels is judged flat at FF, because the
+enable hop kept only +20.3 ps in 1.x. The top's side of each hop is checked
+by flat timing at SS. On the first 2.0 layout the spine-to-tile hop had
++101.4 ps, and the tile results to the spine +313.9 ps.
 
 Top ports
 ~~~~~~~~~
 
-The top's port budgets (400 ps input and 450 ps output on ``clk``, 2.5 ns on
-APB) count from the mean clock arrival at the port registers. The equalizer
-and the demapper must clock their registers with the same insertion delay as
-this block, which is the integration requirement that makes these budgets
-hold. The clock arrival at the port registers is given for each corner in the
-integration notes.
+The top's port budgets count from the mean clock arrival at the port
+registers:
+
+==========================  ========  ========  ======  ===============
+ports                       clock     2.0       1.x     share of period
+==========================  ========  ========  ======  ===============
+``in_*``, input             ``clk``   320 ps    400 ps  40%
+``out_*``, output           ``clk``   360 ps    450 ps  45%
+``apb_*``, both ways        ``pclk``  2.5 ns    2.5 ns  50%
+==========================  ========  ========  ======  ===============
+
+Against 1.x, the input budget takes 80 ps from the equalizer and the output
+budget 90 ps from the demapper. The equalizer and the demapper must clock
+their registers with the same insertion delay as this block, which is the
+integration requirement that makes these budgets hold. The integration notes
+give both changes and the clock arrival at the port registers for each
+corner.
 
 IR drop
 ~~~~~~~
 
 The 3% static drop budget is shared between the levels, because their drops
-add: 0.75% in the tile and 2.25% in the top. Both shares hold at the slow
-corner (SS, 0.63 V, 100 C), where the current and the leakage are highest;
-TT is reported beside it. The tile is fed over its own supply pins, which
-the top's grid reaches from above. The top is fed at points that stand for
-the DSP's bumps, not along every strap.
+add: 0.5% in the tile and 2.5% in the top (1.x: 0.75% and 2.25%). Release
+1.0 measured 0.228% in the tile and 1.889% in the top at SS. The tile used
+under a third of its share, and the top's current grows with the clock, so
+the top gets the larger share. Both shares hold at the slow corner (SS,
+0.63 V, 100 C), where the current and the leakage are highest; TT is
+reported beside it. Where the drop map shows a shortfall, the grid is
+strengthened there. The power window is not moved to lower the drop.
+
+The tile is fed over its own supply pins, which the top's grid reaches from
+above. The top is fed at points that stand for the DSP's bumps, not along
+every strap.
 
 The DSP is a flip-chip die, and the kit ends at M9 without a bump or
 redistribution layer, so the bump array over this block is an assumption of
@@ -700,33 +771,54 @@ this specification:
   one point a bump would put the whole current into one strap's end.
 * The first VDD bump stands at (12.1, 15.66) um from the block's
   lower-left corner, and the array covers the block as far as whole pads
-  fit: 7 columns and 6 rows, 21 bumps of each net.
+  fit. The 2.0 outline still takes 7 columns and 6 rows, 21 bumps of each
+  net.
 
 The drop is judged at the power of the acquisition workload's window, the
-heaviest of the three, with the tiles' own power: about 116 mW at SS, or
-9 mA a VDD bump. The integration notes give the bump positions; the DSP's
-array must put at least these bumps over the block, or the top's share has
-to be analysed again with the real array.
+heaviest of the three, with the tiles' own power. Each SRAM is counted at
+3.75 mW, which is the 3 mW assumed at 1.0 GHz scaled with the clock (their
+Liberty gives about 3.5 mW at 1.25 GHz). In 1.x the block drew about 116 mW
+at SS, or 9 mA a VDD bump. The integration notes give the bump positions;
+the DSP's array must put at least these bumps over the block, or the top's
+share has to be analysed again with the real array.
 
 Size
 ~~~~
 
-The first estimate assumed a wider tile. With LANES at 4, the most lanes that
-the 64-bit metric word holds, the planned sizes were corrected at RTL freeze,
-and the sign-off ceilings are twice the corrected sizes.
+With ``LANES`` at 4, the most lanes that the 64-bit metric word holds, the
+first synthesis at 0.8 ns came out under the 2.0 estimate, so the planned
+sizes were corrected down to it. Nothing was padded or cut to meet them.
+Counts are in cells.
 
-==============  ==============  =========  ================
-level           first estimate  planned    sign-off ceiling
-==============  ==============  =========  ================
-tile            28,000          12,500     25,000 cells
-top (own)       17,000          12,000     24,000 cells
-==============  ==============  =========  ================
+==============  ==========  ============  ===============  =======  ========
+level           1.x         2.0 estimate  first synthesis  planned  ceiling
+                planned                   at 0.8 ns
+==============  ==========  ============  ===============  =======  ========
+tile            12,500      15,000        13,648           13,700   30,000
+top (own)       12,000      13,500        12,647           12,700   27,000
+==============  ==========  ============  ===============  =======  ========
 
-The outlines are fixed with the sizes: the tile at most 3,300 um2 (its
-square at 58% starting utilization), and the top at most 78,000 um2 (strip,
-the 4x4 array and its channels).
+The ceilings are those of the sign-off limits, with a size ratio of 1.0, so
+each is the limit itself.
 
-Each level is held to 35% SLVT cells of its own.
+The outlines come from the grade's own synthesis at 58% starting
+utilization:
+
+=============================  =============================================
+item                           2.0
+=============================  =============================================
+tile die                       59.13 um square, core 56.97 um square
+tile utilization at floorplan  58.09% with tap cells, 57.52% without
+top die                        317.034 x 253.530 um (80,380 um2)
+channels c01 and c23           11.718 um
+channel c12 (tile backs)       2.214 um
+channel h12                    9.990 um
+strip                          50.544 um wide
+=============================  =============================================
+
+Every channel between tiles is 12 um or less. No die-area goal is locked;
+the floorplan checks hold the layout to this outline. Each level is held to
+35% SLVT cells of its own.
 
 Power
 ~~~~~
@@ -734,5 +826,9 @@ Power
 Power is measured on three workloads of the testbench: acquisition (every
 hypothesis), tracking (the four tiles nearest the estimate) and idle (valid
 low). Standard-cell power at idle must be at most 15% of acquisition, and in
-tracking at most 40%. Disabled tiles' multiplier inputs must not toggle in
-tracking.
+tracking at most 40%, measured at SS on the routed netlists with TT
+reported beside. At least 92% of flip-flops sit behind a clock gate, and
+disabled tiles' multiplier inputs must not toggle in tracking.
+
+Dynamic power grows with the clock and with the added registers. The limits
+stay ratios of the same workloads, so they carry over from 1.x unchanged.
