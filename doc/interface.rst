@@ -12,7 +12,7 @@ Top ports
 =================  ===  =====  ======  ==============================================
 port               dir  width  clock   function
 =================  ===  =====  ======  ==============================================
-``clk``            in   1              core clock, 1.0 GHz
+``clk``            in   1              core clock, 1.25 GHz (0.8 ns)
 ``rst_n``          in   1              core reset, active low, asynchronous
 ``in_valid``       in   1      clk     a symbol is on ``in_data``
 ``in_start``       in   1      clk     the symbol is the first of a block
@@ -44,8 +44,27 @@ Symbol stream
   with ``out_valid`` high. There is no back-pressure.
 * ``out_data`` and ``out_phase`` hold their last values while ``out_valid``
   is 0, and are 0 after reset.
-* The estimate of a block is visible at the derotator 21 cycles after the
-  block's last symbol was on the input.
+* The estimate of a block is visible at the derotator 22 cycles after the
+  block's last symbol was on the input (requirement 26).
+
+Port timing
+~~~~~~~~~~~
+
+Speed grade 2.0 runs ``clk`` at 0.8 ns (1.0 ns in 1.x) and ``pclk`` at
+5.0 ns. In scan shift both clocks run at 10 ns. The time that the logic
+outside the block may take on each port counts from the mean clock arrival
+at the block's port registers:
+
+=======================  ========  ==============  ==========  ============
+ports                    clock     func, 2.0       func, 1.x   shift
+=======================  ========  ==============  ==========  ============
+``in_*``                 ``clk``   320 ps          400 ps      4.0 ns
+``out_*``                ``clk``   360 ps          450 ps      4.0 ns
+``apb_*``                ``pclk``  2.5 ns          2.5 ns      4.0 ns
+=======================  ========  ==============  ==========  ============
+
+``rst_n`` and ``presetn`` are asynchronous and have no budget. The
+integration notes give the clock arrival that the budgets count from.
 
 APB
 ~~~
