@@ -8,12 +8,21 @@ These notes give what integration needs to place, connect, power, clock,
 reset and test the block. The ports and registers are defined in the
 *Mwanza-CPR interface*.
 
-Every figure below comes from ``make handoff`` at commit ``646ba4b`` on the
-signed-off layouts, which ``make signoff`` built from an empty build folder
-at commit ``2b9f716`` (*Closing sign-off run*; nothing that builds the
-layouts changed in between, and the hand-off reused every stage), unless
-another run is named. Both levels give
-SIGNOFF PASS there (see Limitations for what that leaves open).
+These notes are for speed grade 2.0, with ``clk`` at 0.8 ns (1.25 GHz).
+Its function, ports, pin sides and register map are those of release 1.1.
+The clock, the port budgets, the reset bounds and the resets' length in
+cycles below are 2.0's. Nothing of 2.0 is signed off or handed off yet.
+
+The measured figures (outline, pin positions, straps, drop, power, clock
+arrivals, port slacks, scan chains and the hand-off's checks) are those of
+release 1.0 and are marked 1.x. They are to be replaced by the
+measurements of the 2.0 hand-off, and no 2.0 figure is estimated from
+them. They come from ``make handoff`` at commit ``646ba4b`` on the
+signed-off 1.0 layouts, which ``make signoff`` built from an empty build
+folder at commit ``2b9f716`` (*Closing sign-off run*; nothing that builds
+the layouts changed in between, and the hand-off reused every stage),
+unless another run is named. Both levels gave SIGNOFF PASS there (see
+Limitations for what that leaves open).
 
 
 Outline and orientation
@@ -23,7 +32,9 @@ Outline and orientation
 item                       value
 =========================  =============================================
 LEF macro                  ``cpr_top``, class BLOCK, origin (0, 0)
-size                       309.96 x 247.32 um (76,659.3 um2)
+size, 2.0                  317.034 x 253.530 um (80,380 um2), planned from
+                           the first synthesis at 0.8 ns
+size, 1.x                  309.96 x 247.32 um (76,659.3 um2)
 routing inside the block   M2 to M7 (M1 for cell pins only), supply grid
                            on M1, M2 and M5 to M9
 obstructions               M1 to M9 over the whole outline
@@ -48,7 +59,9 @@ Pins
 All signal pins are 0.24 um deep from the die edge, one track wide (0.024
 um) and at least two tracks (0.096 um) apart. Positions are pin centres,
 along the edge (y on the west and east edges, x on the south edge). The
-full list is ``cpr_top_pins.txt`` in the hand-off folder.
+full list is ``cpr_top_pins.txt`` in the hand-off folder. 2.0 keeps every
+pin's side and layer. The positions below are 1.x's, and the 2.0 outline
+is larger, so they are to be replaced by the 2.0 hand-off's list.
 
 =====  =====  ===================  ====  =========  =========  =========
 side   layer  port                 bits  direction  from (um)  to (um)
@@ -86,8 +99,9 @@ drives the two roots of its tree), and every output comes from a buffer.
 Supply
 ------
 
-The supply pins are the M9 straps of the top's grid, 41 for VDD and 42 for
-VSS, running from y = 2.151 to 245.169 um. VDD and VSS straps stand in
+The supply pins are the M9 straps of the top's grid. The figures of this
+section are 1.x's, to be replaced by the 2.0 hand-off's. In 1.x there were
+41 for VDD and 42 for VSS, running from y = 2.151 to 245.169 um. VDD and VSS straps stand in
 pairs, VSS to the west. Each 21.6 um of the core holds one pair of 1.6 um
 straps and, over the tile array, two more pairs of 2.0 um straps:
 
@@ -115,30 +129,36 @@ The drop figures assume the bump array of the *Mwanza-CPR specification*
 pitch, each with a 20 um square landing on M9, the first VDD bump at (12.1,
 15.66) um from the block's lower-left corner, 7 columns (x = 12.1 + 43.2 i)
 and 6 rows (y = 15.66 + 43.2 j), VDD where i + j is even. That is 21 bumps
-of each net. Sign-off feeds each net on its own straps under each of its
-landings, at points 2 um apart, 693 points a net
-(``signoff/cpr_top_bumps.toml``, written by ``scripts/bump_sources.py`` from
-the routed top). The DSP's array must put at least these bumps over the
+of each net, on the 1.x outline and on the planned 2.0 outline alike.
+Sign-off feeds each net on its own straps under each of its landings, at
+points 2 um apart (``signoff/cpr_top_bumps.toml``, written by
+``scripts/bump_sources.py`` from the routed top). The 1.x top had 693
+points a net. The DSP's array must put at least these bumps over the
 block; a coarser one needs the top's share analysed again.
 
 The static drop budget of 3% is shared between the levels, and both shares
 are judged at SS (0.63 V, 100 C), at the power of the acquisition
-workload's window. The closing sign-off run gives:
+workload's window. 2.0 moves the shares to 0.5% in the tile and 2.5% in
+the top. The drop measured by the 1.x closing sign-off run, against 1.x's
+shares, is to be replaced by the 2.0 sign-off run's:
 
-=====  ======  ===========  ===========  ==========================================
-level  share   SS (judged)  TT           feed
-=====  ======  ===========  ===========  ==========================================
-tile   0.75%   0.228%       0.235%       its M5 stripes, from the top's grid
-top    2.25%   1.889%       1.890%       the bump array above, 693 points a net
-sum    3%      2.117%       2.125%
-=====  ======  ===========  ===========  ==========================================
+=====  =====  =====  ==========  ==========  ======================================
+level  2.0    1.x    1.x SS      1.x TT      feed
+       share  share  (judged)
+=====  =====  =====  ==========  ==========  ======================================
+tile   0.5%   0.75%  0.228%      0.235%      its M5 stripes, from the top's grid
+top    2.5%   2.25%  1.889%      1.890%      the bump array above
+sum    3%     3%     2.117%      2.125%
+=====  =====  =====  ==========  ==========  ======================================
 
-The block draws 116.2 mW at SS in the acquisition window by sign-off's
-count (each tile copy at 5.80 mW by its own run, each SRAM at its
-typical Liberty power plus the 3 mW that the specification adds). The
-netlist power runs give 101.5 mW of standard cells at SS and 125.4 mW at
+In 1.x the block drew 116.2 mW at SS in the acquisition window by
+sign-off's count (each tile copy at 5.80 mW by its own run, each SRAM at
+its typical Liberty power plus the 3 mW that the specification added). The
+netlist power runs gave 101.5 mW of standard cells at SS and 125.4 mW at
 TT in the same window, and 8.5 mW of SRAMs by their typical view
-(*Mwanza-CPR power and netlist activity notes*).
+(*Mwanza-CPR power and netlist activity notes*). In 2.0 the specification
+adds 3.75 mW for each SRAM, and the current at each bump grows with the
+clock. These 1.x figures are to be replaced by the 2.0 runs'.
 
 Tile power
 ~~~~~~~~~~
@@ -151,8 +171,9 @@ in the window, so the tile's figure bounds every copy of that run. Each top
 session also gives the power of every copy, in ``tiles_SS.txt`` and
 ``tiles_TT.txt`` of ``cpr_top/power/``.
 
-The figures below come from ``make handoff`` at commit ``ca536d2`` on the
-signed-off layouts of release 1.0, in mW.
+The figures below are 1.x's, from ``make handoff`` at commit ``ca536d2``
+on the signed-off layouts of release 1.0, in mW. They are to be replaced by
+the 2.0 hand-off's.
 
 ============  =========  ========  ========  ==============  ==============
 workload      copy read  tile, SS  tile, TT  copies, SS      copies, TT
@@ -175,16 +196,18 @@ busiest copy here.
 Clocks
 ------
 
-``clk`` (1.0 GHz) and ``pclk`` (200 MHz) are asynchronous to each other and
-enter at the south edge. The port budgets count from the mean clock
-arrival at the block's own registers, so the equalizer's output registers
+``clk`` (1.25 GHz, 0.8 ns; 1.0 GHz in 1.x) and ``pclk`` (200 MHz) are
+asynchronous to each other and enter at the south edge. The port budgets
+count from the mean clock arrival at the block's own registers, so the equalizer's output registers
 and the demapper's input registers must be clocked with that insertion
 delay at every corner. A register of the DSP clocked at the ``clk`` pin
 sees hold trouble on ``in_*`` that no slower clock cures.
 
-The mean arrival is sign-off's own figure, from a run of its clock checks
-on this layout (``build/signoff/handoff-top-clocks``, all 16 items passed).
-The port registers are the block's flops behind ``in_*`` and ``out_*``
+The arrivals below are 1.x's and are to be replaced by the 2.0 hand-off's,
+which the equalizer and the demapper must then match. The mean arrival is
+sign-off's own figure, from a run of its clock checks on the 1.0 layout
+(``build/signoff/handoff-top-clocks``, all 16 items passed). The port
+registers are the block's flops behind ``in_*`` and ``out_*``
 (``apb_*`` for ``pclk``), from the hand-off's flat timing.
 
 ======  ===========  ===================  ===================  ===================
@@ -195,10 +218,9 @@ TT      284.1 ps      275.5 to 277.6 ps    280.0 to 284.0 ps    74.4 (70.6 to 73
 FF      227.0 ps      218.3 to 222.0 ps    223.2 to 226.7 ps    57.7 (54.2 to 57.7) ps
 ======  ===========  ===================  ===================  ===================
 
-These are the insertion delays that the equalizer and the demapper must
-match. Sign-off finds the registers on port paths within 10.2 ps of the
-mean. The mode constraints in the hand-off name the reference register
-that the budgets count from (``u_egress.g_stage[6].phase[11]`` for ``clk``,
+In 1.x sign-off found the registers on port paths within 10.2 ps of the
+mean. The mode constraints of the 1.x hand-off named the reference
+register that the budgets count from (``u_egress.g_stage[6].phase[11]`` for ``clk``,
 ``u_apb_slave.request_wdata[14]`` for ``pclk``).
 
 
@@ -207,27 +229,48 @@ Port budgets
 
 Each budget is the time that the DSP's side of a path may take, counted
 from the mean clock arrival above, with a BUFx4_ASAP7_75t_R driving each
-input and 4 fF on each output. The slack is what this block keeps at the
-worst port of the group under its functional constraints (setup at SS,
-hold at FF), from the port slack that the hand-off writes when it checks
-its copy of the constraints.
+input and 4 fF on each output.
 
-==================================  ======  ============  =========  ===========  ==========
-ports                               clock   max delay     min delay  setup slack  hold slack
-==================================  ======  ============  =========  ===========  ==========
-``in_*``                            clk     400 ps in     0          166.2 ps     18.9 ps
-``scan_en``, ``scan_in[7:0]``       clk     400 ps in     0          147.3 ps     54.6 ps
-``out_*``                           clk     450 ps out    0          196.5 ps     75.9 ps
-``scan_out[7:0]``                   clk     450 ps out    0          162.6 ps     51.3 ps
-``apb_*``                           pclk    2.5 ns        0          2,001.1 ps   13.5 ps
-``scan_in[8]``, ``scan_out[8]``     pclk    400, 450 ps   0          4,323.1 ps   15.6 ps
-every port, shift mode              both    4.0 ns        0
-==================================  ======  ============  =========  ===========  ==========
+==================================  ======  ============  ============  =========
+ports                               clock   2.0           1.x           min delay
+==================================  ======  ============  ============  =========
+``in_*``                            clk     320 ps in     400 ps in     0
+``scan_en``, ``scan_in[7:0]``       clk     320 ps in     400 ps in     0
+``out_*``                           clk     360 ps out    450 ps out    0
+``scan_out[7:0]``                   clk     360 ps out    450 ps out    0
+``apb_*``                           pclk    2.5 ns        2.5 ns        0
+``scan_in[8]``, ``scan_out[8]``     pclk    320, 360 ps   400, 450 ps   0
+every port, shift mode              both    4.0 ns        4.0 ns        0
+==================================  ======  ============  ============  =========
+
+The core budgets are 40% and 45% of the 0.8 ns period, as 400 and 450 ps
+were of 1.0 ns. Against 1.x, the equalizer therefore loses 80 ps of its
+side of the ``in_*`` paths and the demapper 90 ps of its side of the
+``out_*`` paths. The APB budget is unchanged. Scan shift runs both clocks
+at 10 ns, as in 1.x.
 
 Clock uncertainty is 30 ps for setup and 10 ps for hold, and the derates
-are 5% on cells and nets and 10% on the SRAMs. The same ports timed from
-the clock edge at the pin, as the Liberty model gives them, with the same
-driver and load:
+are 5% on cells and nets and 10% on the SRAMs.
+
+The slack that this block kept at the worst port of each group under its
+1.x functional constraints (setup at SS, hold at FF), from the port slack
+that the 1.x hand-off wrote, is given below for comparison. It was measured
+against the 1.x budgets at 1.0 ns and is to be replaced by the 2.0
+hand-off's.
+
+==================================  ================  ===============
+ports                               1.x setup slack   1.x hold slack
+==================================  ================  ===============
+``in_*``                            166.2 ps          18.9 ps
+``scan_en``, ``scan_in[7:0]``       147.3 ps          54.6 ps
+``out_*``                           196.5 ps          75.9 ps
+``scan_out[7:0]``                   162.6 ps          51.3 ps
+``apb_*``                           2,001.1 ps        13.5 ps
+``scan_in[8]``, ``scan_out[8]``     4,323.1 ps        15.6 ps
+==================================  ================  ===============
+
+The same ports timed from the clock edge at the pin, as the 1.x Liberty
+model gave them, with the same driver and load, are also 1.x figures:
 
 ======  ==================  ==================  ================  ================
 corner  ``in_*`` setup      ``in_*`` hold       ``out_*`` latest  ``out_*`` earliest
@@ -246,7 +289,8 @@ while their clock-to-output arcs are nominal, so the DSP's own derates
 apply to the outputs as to any cell. The models leave out the exceptions
 of the constraints, so ``rst_n`` and ``presetn`` show plain setup and hold
 arcs. The DSP must time them as asynchronous inputs instead, bounded to
-1.0 ns with no hold check, as the block's own constraints do.
+0.8 ns (1.0 ns in 1.x) with no hold check, as the block's own constraints
+do.
 
 
 Resets
@@ -259,7 +303,7 @@ specification*, section Resets, gives what each reset clears.
 
 * Both clocks must run while either reset is asserted.
 * Each reset must be held for at least 50 ns, which is 10 ``pclk`` cycles
-  and 50 ``clk`` cycles.
+  and 62 ``clk`` cycles.
 * Symbols are accepted from the third ``clk`` cycle after ``rst_n`` rises.
   Symbols before that are dropped.
 * APB accesses may end with PSLVERR and no effect for up to 4 ``pclk``
@@ -276,10 +320,13 @@ Scan
 
 Every flop is a scan flop. ``scan_en`` is 1 in shift mode and 0 in
 functional mode, which also covers capture. Both clocks run at 100 MHz
-while shifting (10 ns, the period of the shift constraints). The chains
-below are traced through the routed netlists by the hand-off
-(``cpr_top_scan.txt``). ``make shift-top`` on the routed netlist shifted
-random bits through all nine with no bit wrong.
+while shifting (10 ns, the period of the shift constraints), as in 1.x.
+The chains below are those of 1.x, traced through the routed 1.0 netlists
+by the hand-off (``cpr_top_scan.txt``), and ``make shift-top`` on that
+netlist shifted random bits through all nine with no bit wrong. The 2.0
+top has other flops (the spine result registers, the symbol buffer's
+output register, one egress stage fewer), so its lengths and polarities
+are to be replaced by the 2.0 hand-off's.
 
 =====  ==============  ===============  =====  =====  ==========  =============
 chain  scan in         scan out         clock  flops  own flops   polarity
@@ -317,8 +364,8 @@ Hand-off views
 
 ``make handoff`` builds every view from the repository into
 ``build/handoff/``, reusing the flow's stages whose inputs have not
-changed. On four cores, after the closing run had built the layouts and
-the power runs, it took about two minutes (the top's views and checks).
+changed. For 1.x, on four cores, after the closing run had built the
+layouts and the power runs, it took about two minutes (the top's views and checks).
 An earlier run from an empty build folder, before the power runs covered
 SS, took 9.5 minutes on three cores, most of it in the power runs.
 ``MANIFEST.txt`` lists each file with its size, hash, the make
@@ -360,7 +407,8 @@ Checks
 
 Sign-off judges the tile's LEF and Liberty where the top places them, so
 no check of ours repeats that. The top's own views are compared with the
-layout they came from.
+layout they came from. The results below are those of the 1.x hand-off, to
+be replaced by the 2.0 hand-off's.
 
 ==========================  ==========================================  =================
 check                       rule                                        result
@@ -420,8 +468,9 @@ power and netlist activity notes* list the rest of their failures.
 Estimate holdover ECO
 ~~~~~~~~~~~~~~~~~~~~~
 
-Release 1.1 adds estimate holdover (``CTRL[2]``) as an ECO on the 1.0
-routed top. ``make handoff-eco`` builds its views into
+Release 1.1 added estimate holdover (``CTRL[2]``) as an ECO on the 1.0
+routed top. In 2.0 holdover is part of the sources, and this section
+records the 1.1 hand-off only. ``make handoff-eco`` builds its views into
 ``build/handoff_eco/`` with the same rules and checks, so the folder holds
 the same files as 1.0's. The top's views come from the ECO's layout in
 ``build/cpr_top_eco/``, and its power runs read the ECO netlist with the
@@ -470,8 +519,8 @@ Limitations
 -----------
 
 * Both SRAMs have a typical view only. Timing through them is derated by
-  10%, their power is taken as their typical Liberty power plus 3 mW each,
-  and the figures that rest on them (timing at SS and FF, power and IR
+  10%, their power is taken as their typical Liberty power plus 3.75 mW
+  each (3 mW in 1.x), and the figures that rest on them (timing at SS and FF, power and IR
   drop) are estimates.
 * The drop figures assume the bump array under Feed points. Current
   density is not judged: the kit gives no limits.
@@ -482,3 +531,5 @@ Limitations
   of extraction rules.
 * The clock figures assume the block unrotated (N); a mirrored copy moves
   ``clk`` to another corner.
+* The measured figures of these notes are 1.x's until the 2.0 hand-off
+  replaces them.
