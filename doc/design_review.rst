@@ -209,7 +209,7 @@ signed-off design and reviewed in the same way.
    * - H-1
      - Block ``n`` ends with ``hold`` at 0 and block ``n + 1`` starts right
        after it with ``hold`` at 1. Block ``n``'s decision comes 21 cycles
-       after its end, so one flag sampled at each block start would freeze
+       after its end (22 in 2.0), so one flag sampled at each block start would freeze
        the estimate for block ``n``, and the reverse case would update it
        for a held block.
      - high
@@ -257,3 +257,78 @@ signed-off design and reviewed in the same way.
      - ``hold`` and both block flags are reset with the core.
      - bench run ``holdover`` (``rst_n`` in mid-holdover, an access in the
        first cycle after it); four-state reset runs
+
+Speed grade 2.0
+---------------
+
+Moving the plan to the 0.8 ns clock of grade 2.0 raised five findings. Each
+row gives the finding, the fix now in the specification and the run that
+covers it. Sections named in a fix are those of the *Mwanza-CPR
+specification*.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - DR-11
+     - The plan counted five spare decision cycles against the requirement
+       of 26 and left the derotator and the egress out of the 96-cycle
+       sum, so a register added on the decision path had nowhere to come
+       from.
+     - high
+     - Decision, derotator and egress add to 22 + 5 + 6 = 33 after a
+       block's last symbol, with the decision at 26 or less. Every short hop
+       at 0.8 ns is listed with its remedy, and a register is added only
+       where nothing else closes the stage. The egress keeps what its wire
+       needs plus the stages that make the latency up, and gives up one for
+       every register added before it (section Pipeline and latency).
+     - pipeline table with the latency sum; the locked bench (96 cycles);
+       decision latency run on RTL and netlist (26 or less)
+   * - DR-12
+     - At 0.8 ns the 700 ps outside the tile's ports left the tile about
+       45 ps, and the two worst hops between the levels (spine register to
+       tile input, tile result to the spine's pair stage) did not fit the
+       period.
+     - high
+     - The tile's split is derived again: 520 ps outside on inputs with a
+       minimum of -20 ps from the measured earliest arrival, 600 ps outside
+       on outputs. The tile results are registered in the spine beside the
+       tiles. Hold on the hops between the levels is judged flat at FF
+       (section Budgets, Tile ports).
+     - flat timing at SS and FF; the risk-path report
+   * - DR-13
+     - A bound of one 0.8 ns period on every crossing would fail the held
+       APB read bus, whose read mux had +92.2 ps against 1.0 ns in 1.1.
+     - medium
+     - Toggles and reset pins are bounded at 0.8 ns, and the held buses keep
+       1.0 ns with the reason stated (section Crossings).
+     - sign-off's crossings and timing checks in both modes; the bench's
+       APB runs at 1.25 GHz
+   * - DR-14
+     - The clock was derived again from the 630 um route first assumed,
+       and insertion was treated as the tight figure, while 1.x kept only
+       12.5 ps of skew margin against 105 ps of insertion margin.
+     - medium
+     - Insertion and skew are derived from the 465 um route of 1.x and the
+       2.0 tile side, and skew is budgeted on both edges (section Budgets,
+       Clock).
+     - clock budget run, both edges, flat at SS
+   * - DR-15
+     - The cell limit allowed three times the planned size, the SRAM power
+       for the drop was not scaled with the clock, and the removed outline
+       goals had nothing in their place.
+     - low
+     - Size ratio 1.0, so the ceiling is the limit itself; 3.75 mW per
+       SRAM; floorplan checks on the 2.0 outline from its synthesis at 58%
+       (sections Budgets, IR drop and Budgets, Size).
+     - sign-off's size and drop checks; the floorplan checks
+
+Review of the 2.0 plan
+----------------------
+
+The review of the 2.0 plan follows here, in the format of the tables above.
