@@ -816,9 +816,8 @@ channel h12                    9.990 um
 strip                          50.544 um wide
 =============================  =============================================
 
-Every channel between tiles is 12 um or less. No die-area goal is locked;
-the floorplan checks hold the layout to this outline. Each level is held to
-35% SLVT cells of its own.
+No die-area goal is locked, and the floorplan checks hold the layout to
+this outline. Each level is held to 35% SLVT cells of its own.
 
 Power
 ~~~~~
