@@ -584,6 +584,9 @@ takes them had +92.2 ps against 1.0 ns in 1.1 and would miss a 0.8 ns bound
 by about 108 ps. The APB side loads the response only after the synchronized
 acknowledge has changed.
 
+Scan and clock gates
+~~~~~~~~~~~~~~~~~~~~
+
 Full scan: every flip-flop is a scan flip-flop. Each tile has two chains. The
 top has nine, chains 0 to 7 on ``clk``, each through its own top flip-flops
 and the chains of four tiles, and chain 8 for the ``pclk`` flip-flops. No
