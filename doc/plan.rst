@@ -2,12 +2,17 @@ Mwanza-CPR specification
 ========================
 
 Mwanza-CPR is the joint polarization and carrier-phase tracker of a coherent
-receiver DSP. It takes one dual-polarization symbol per cycle at 1.0 GHz,
+receiver DSP. It takes one dual-polarization symbol per cycle at 1.25 GHz,
 scores every 64-symbol block against a grid of 16 carrier phases times
 ``LANES`` residual polarization rotations, picks the best hypothesis, refines
 its phase with a first-order loop filter, and derotates the block's own
 symbols with the refined estimate. The design is one top level (``cpr_top``)
 and sixteen copies of one hardened tile (``cpr_tile``), built in ASAP7.
+
+This is speed grade 2.0, with a core clock of 0.8 ns. Releases 1.0 and 1.1
+ran at 1.0 ns. The function (estimate holdover included), the ports and their
+sides, the register map and the 96-cycle symbol latency are those of 1.1.
+Where a 1.x figure is kept, it is there for comparison and is marked 1.x.
 
 The DSP carries 64 such macros, each taking every 64th block of a 64 GBd
 carrier, so each macro sees a stream of whole blocks with gaps between them.
@@ -29,7 +34,7 @@ tiles                  16      one grid phase each
 block length           64      symbols
 window ``W``           1..16   blocks, from the ``WINDOW`` register
 in-to-out latency      96      cycles, for every symbol
-decision latency       21      cycles, requirement 26
+decision latency       22      cycles, requirement 26
 =====================  ======  ==================================================
 
 ``LANES`` is a package constant, so the top instantiates the tile with no
@@ -231,7 +236,7 @@ Tracking set
 At the end of every whole block ``n`` the core computes
 ``k = est[9:6]`` from the estimate in force at that moment, which is always
 the estimate after block ``n-1``, because block ``n``'s own decision is made
-21 cycles later. The set for the next block start uses this ``k``. A gap or a
+22 cycles later. The set for the next block start uses this ``k``. A gap or a
 broken block between blocks changes nothing, so the set does not depend on
 the timing of the stream. After reset ``k`` is 0.
 
@@ -287,7 +292,7 @@ without ``hold``. Its decision changes none of these:
 * the tracking centre ``k``, which is not taken at the end of the block.
 
 The first whole scored block that starts with ``hold`` at 0 updates them
-again, exactly as without holdover. A block's decision is made 21 cycles
+again, exactly as without holdover. A block's decision is made 22 cycles
 after its last symbol, when the next block may already have started, so the
 ``hold`` sampled at a block start travels with that block. It is passed to
 the decision stage at the end of the block, only when the block is whole. A
@@ -305,44 +310,147 @@ Pipeline and latency
 Edges are counted after the last symbol of a block is on the input pins, so
 the input register captures it at edge 1.
 
-=====  ==============================================================
-edge   stage
-=====  ==============================================================
-1      input register and framing (strip)
-2-3    broadcast alignment, two stages (strip)
-4      spine register (channel)
-5      tile input register
-6-7    phase rotation products, then sum, round and saturate
-8-9    Jones products, then sum, round and saturate
-10-11  slice and error, then squares
-12-13  distance sum, then block accumulator
-14     window sum
-15     lane minimum, tile result register
-16-17  spine minimum, two stages (channel)
-18     strip minimum and winner
-19-20  filter error, then accumulator
-21     estimate and Jones pair at the derotator
-=====  ==============================================================
+=====  ==================================================================  =====
+edge   stage                                                               1.x
+=====  ==================================================================  =====
+1      input register and framing (strip)                                  1
+2-3    broadcast alignment, two stages (strip)                             2-3
+4      spine register (channel)                                            4
+5      tile input register                                                 5
+6-7    phase rotation products, then sum, round and saturate               6-7
+8-9    Jones products, then sum, round and saturate                        8-9
+10-11  slice and error, then squares                                       10-11
+12-13  distance sum, then block accumulator                                12-13
+14     window sum                                                          14
+15     lane minimum, tile result register                                  15
+16     spine result register (channel, beside the tiles)                   none
+17-18  spine minimum, two stages: pair, then minimum (channel)             16-17
+19     strip minimum and winner                                            18
+20-21  filter error, then accumulator                                      19-20
+22     estimate and Jones pair at the derotator                            21
+=====  ==================================================================  =====
 
-The estimate of a block is therefore visible 21 cycles after its last symbol
-was on the pins, five under the requirement of 26.
+The estimate of a block is therefore visible 22 cycles after its last symbol
+was on the pins, four under the requirement of 26.
 
 Every symbol leaves exactly 96 cycles after it entered: a symbol on
 ``in_data`` in cycle ``c`` is on ``out_data`` in cycle ``c + 96``, with
-``out_valid`` high, whatever the control state. The symbol buffer makes the
-delay up. The derotator loads its estimate and Jones pair together with a
-symbol that carried ``in_start``, at the end of cycle ``c + 84`` for a symbol
-on the pins in cycle ``c``. That is the first cycle in which the decision of
-its own block can be visible (63 + 21). The decision of any later block is
-visible at the earliest in cycle ``c + 85``, since that block's last symbol
-comes at least 64 cycles after ``c``. So every symbol of a block leaves
-with the estimate and Jones pair after its own block's decision, or the held
-pair when there was none. A valid symbol outside a block leaves with the pair
-that was loaded at the last block start.
+``out_valid`` high, whatever the control state. The decision, the derotator
+and the egress make up the part after a block's last symbol:
+
+==========================================  ======  ======
+part                                        2.0     1.x
+==========================================  ======  ======
+decision (last symbol to the derotator)     22      21
+derotator                                   5       5
+egress                                      6       7
+after the block's last symbol               33      33
+block's first symbol to its last symbol     63      63
+in to out                                   96      96
+==========================================  ======  ======
+
+The sum after the last symbol is fixed at 33. Every register added on the
+decision path or in the derotator therefore comes out of the egress, and the
+cycles between the decision latency and its requirement are not spare for
+the output path. The egress keeps six stages. Its wire from the strip to the
+east pins is about 260 um, which at 0.8 ns needs far fewer stages, and the
+rest make the latency up.
+
+The symbol buffer makes the delay up in front of the derotator. It has an
+output register in 2.0, so the derotator loads its estimate and Jones pair
+together with a symbol that carried ``in_start`` at the end of cycle
+``c + 85`` for a symbol on the pins in cycle ``c`` (``c + 84`` in 1.x). That
+is the first cycle in which the decision of its own block can be visible
+(63 + 22). The decision of any later block is visible at the earliest in
+cycle ``c + 86``, since that block's last symbol comes at least 64 cycles
+after ``c``. So every symbol of a block leaves with the estimate and Jones
+pair after its own block's decision, or the held pair when there was none.
+A valid symbol outside a block leaves with the pair that was loaded at the
+last block start. The derotator's output is registered in cycle ``c + 90``
+and the egress takes it to the pins in cycle ``c + 96``.
 
 ``out_phase`` is the estimate used for the symbol. ``out_data`` and
 ``out_phase`` keep their last values while ``out_valid`` is 0, and are 0
 after reset.
+
+Short hops at 0.8 ns
+~~~~~~~~~~~~~~~~~~~~
+
+We estimated each 1.x path at 0.8 ns by taking 200 ps off its 1.x slack.
+Every hop that this put below zero is listed below with its remedy. The
+remedies were taken in this order:
+
+* floorplan and drive, for the hops that are bound by their wire;
+* cell choice, meaning synthesis and repair at the 0.8 ns clock with LVT and
+  SLVT cells (SLVT was 7.9% of the tile and 5.4% of the top in 1.x, against
+  the 35% allowed);
+* a faster multiplier or square structure;
+* a register, only where nothing else closes the stage, counted in the
+  latency sum above.
+
+The 2.0 figures are flat setup slack at SS from the risk-path run on the
+first full 2.0 layout, at commit ``abb09aa``, with both netlists and the
+tile's parasitics on each copy. All figures are in ps.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 16 28 26
+
+   * - hop
+     - 1.x slack less 200 ps
+     - remedy
+     - 2.0 flat slack at SS
+   * - spine register to tile input
+     - -9
+     - floorplan and drive: spine registers in the channel beside the
+       tiles, repair buffers on the channel wire
+     - +101.4
+   * - phase rotation products (tile input register to products)
+     - -135
+     - cell choice
+     - +21.2 (sums +27.2)
+   * - Jones products
+     - -154
+     - cell choice
+     - +15.2 (sums +16.6)
+   * - squares
+     - -146
+     - cell choice
+     - +21.3 (slice and error +26.7)
+   * - distance sum
+     - -119
+     - cell choice
+     - +22.1 (block and window sums +16.2)
+   * - tile result to the spine's pair stage
+     - -56
+     - register: the spine result register, one cycle in the latency sum
+     - tile to result register +313.9, result register to pair stage +78.4
+   * - pair stage to spine minimum
+     - -118
+     - cell choice
+     - +51.4
+   * - spine minimum to winner
+     - -29
+     - drive and cell choice
+     - +83.4
+   * - inside the loop filter
+     - -33
+     - cell choice
+     - +53.8 (winner to filter error +42.2)
+   * - derotator products
+     - -120 and -115 (+80 and +85 at 1.0 ns)
+     - cell choice
+     - +33.3 within the derotator
+   * - flat worst inside a tile (tile 7, +29 at 1.0 ns)
+     - -171
+     - cell choice
+     - +15.2 within the tiles
+
+No faster multiplier or square structure was needed, and one register was
+added. The 2.0 layout before the spine result register missed on the hop
+from the tile result to the pair stage, by 2.7 ps at the top's final timing
+and by 1.3 ps flat. At the first 2.0 placement the tile's worst placed slack
+at 0.8 ns was +20.8 ps and the top's +45.8 ps.
 
 
 Memories
@@ -377,7 +485,8 @@ The kit has no model of ``fakeram7_128x64``, and its ``fakeram_256x64`` model
 ORs each write into the old word. Both wrappers are simulated with our own
 replace-on-write models in RTL and netlist simulation. Both SRAMs have only a
 typical timing view, so their timing is derated by 10% and figures that rest
-on them are estimates. Power assumes 3 mW per SRAM.
+on them are estimates. Their power is taken as given under Budgets, IR
+drop.
 
 
 Resets
@@ -391,7 +500,7 @@ the other domain. A reset needs both clocks running.
 
 Each reset must be held for at least 50 ns, with both clocks running. That is
 10 ``pclk`` cycles, which covers the synchronizers of both domains and the
-clearing of the handshake on both sides, and 50 ``clk`` cycles, which is
+clearing of the handshake on both sides, and 62 ``clk`` cycles, which is
 longer than the core's deepest pipeline that a reset must clear.
 
 =====================  ===============================================================
@@ -440,21 +549,43 @@ Its test enable comes from ``scan_en``.
 Clocks, modes and test
 ----------------------
 
-=========  ========  =========  =====================================
-clock      func      shift      note
-=========  ========  =========  =====================================
-``clk``    1.0 ns    10 ns      core, from the southwest corner
-``pclk``   5.0 ns    10 ns      APB, asynchronous to ``clk``
-=========  ========  =========  =====================================
+=========  =====================  =========  ======  ==================================
+clock      func                   shift      1.x     note
+=========  =====================  =========  ======  ==================================
+``clk``    0.8 ns (1.25 GHz)      10 ns      1.0 ns  core, from the southwest corner
+``pclk``   5.0 ns (200 MHz)       10 ns      5.0 ns  APB, asynchronous to ``clk``
+=========  =====================  =========  ======  ==================================
 
 Setup uncertainty is 30 ps and hold 10 ps. Timing is signed off at SS 0.63 V
 100 C for setup and at FF for hold, with 5% OCV derates on cells and nets and
 10% on the SRAMs. Capture uses the functional paths with ``scan_en`` at 0,
 so ``func`` covers it.
 
+Crossings
+~~~~~~~~~
+
 Every crossing between the clocks, and every asynchronous input, is bounded
-by ``set_max_delay -ignore_clock_latency`` of at most 1.0 ns, with its hold
-check cut.
+by ``set_max_delay -ignore_clock_latency``, with its hold check cut.
+
+=======================================  =======  ==================================
+path                                     bound    note
+=======================================  =======  ==================================
+request and acknowledge toggles          0.8 ns   into the first synchronizer stage
+``rst_n`` and ``presetn``                0.8 ns   into the first synchronizer stages
+request address, write flag, write data  1.0 ns   held while the request crosses
+response data and error flag             1.0 ns   held while the acknowledge crosses
+=======================================  =======  ==================================
+
+The toggles and the reset pins are bounded at one core period. The held
+buses keep 1.0 ns, the longest bound of the design. The core reads the
+request buses two ``clk`` edges after the first synchronizer stage can see
+the toggle, so they have more than a core period to settle. The read mux that
+takes them had +92.2 ps against 1.0 ns in 1.1 and would miss a 0.8 ns bound
+by about 108 ps. The APB side loads the response only after the synchronized
+acknowledge has changed.
+
+Scan and clock gates
+~~~~~~~~~~~~~~~~~~~~
 
 Full scan: every flip-flop is a scan flip-flop. Each tile has two chains. The
 top has nine, chains 0 to 7 on ``clk``, each through its own top flip-flops
@@ -465,8 +596,7 @@ chains are stitched after placement.
 
 Clock gates: one at each tile's root (tile enable or any stage valid), one per
 pipeline stage group (stage valid), and one per lane stage (lane enable and
-valid). The APB registers are gated by their write strobes. At least 92% of
-flip-flops sit behind a gate.
+valid). The APB registers are gated by their write strobes.
 
 
 Floorplan
@@ -489,7 +619,7 @@ Floorplan
   to M5 and its supply pins are M5 stripes.
 * Columns 0 and 2 are mirrored (FN), so each pair of columns faces one spine
   channel (c01, c23). The spines carry the tile interfaces, the spine
-  registers and the spine minimum. Tiles 0 to 7 use the west spine and 8 to
+  registers, the result registers and the spine minimum. Tiles 0 to 7 use the west spine and 8 to
   15 the east one.
 * Every channel between tiles is 12 um or less. The backs of the tiles face
   c12 and the strip.
@@ -500,8 +630,8 @@ Floorplan
 * The top routes to M7 over the tiles. Its grid uses M6 and M7 over the whole
   die and M8 and M9 above, and joins the tiles' M5 stripes.
 
-The tile outline, die size and channel widths are derived from the first
-synthesis in the flow's notes (*Mwanza-CPR implementation notes*).
+The tile outline, die size and channel widths are derived from the grade's
+own first synthesis and given under Budgets, Size.
 
 
 Budgets
@@ -513,51 +643,122 @@ Clock
 The root buffer at the southwest corner drives a trunk to the crossing of c12
 and h12, an H bar along h12 to both spines, and a bar in each spine to the
 eight tile clock pins. Horizontal legs run on M6 and vertical ones on M7 at
-double width and spacing, with LVT buffers. The strip's own flip-flops hang on
-a branch balanced against the tiles' internal latency. Insertion must stay
-within 595 ps and skew within 100 ps, measured flat across both levels at SS
-and at FF, with the 5% late derate on every arrival.
+double width and spacing, with LVT buffers. The strip's own flip-flops and
+the SRAMs hang on a branch balanced against the tiles' internal latency.
+Insertion must stay within 595 ps and skew within 100 ps, measured flat
+across both levels at SS with the 5% late derate on every arrival, on the
+rising and on the falling edge.
 
-The split between the levels follows the route to the farthest tile clock pin,
-which is 465 um in the final floorplan rather than the 630 um first assumed.
-At the first plan's rate the shorter route would take 244 ps in the top, but
-the root, the H bar's driver, the spine bars and the row buffers cost the same
-at any length, and the top measures 288 ps at SS on its later (falling) edge.
-The tile alone measures 203 ps on its falling edge, which was over the first
-plan's 200 ps. We therefore plan at most 320 ps in the top and 230 ps in the
-tile, on either edge and with the derate counted. Each share is about 12% over
-what its level measures, and together they leave 45 ps of the 595 ps.
+The route to the farthest tile clock pin was 465 um in 1.x (462 um
+measured), not the 630 um first assumed. The 2.0 tile is 59.13 um square
+(core 56.97 um) against 57.24 um in 1.x (3,276.4 um2). The route crosses
+about 6.5 tile sides, so it grows by about 6.5 x 1.89 = 12 um to about
+477 um. We keep the 1.x split of at most 320 ps in the top and 230 ps in the
+tile, on either edge and with the derate counted, which leaves 45 ps of the
+595 ps.
+
+Skew, not insertion, is the tight figure. 1.x kept 105 ps of insertion
+margin but only 12.5 ps of skew (87.5 ps, on the falling edge). Skew is
+therefore budgeted on both edges from three parts:
+
+* the tile's own spread, from its clock pin to its flops;
+* the spread of the top's arrivals at the 16 tile clock pins;
+* the offset of the strip's flops and the SRAMs from the tiles' range. The
+  branch is balanced to the tiles' mean arrival on both edges, and this
+  share covers what is left.
+
+==========================  =======  ============  =======  ============
+share (ps)                  rising   first 2.0     falling  first 2.0
+                            budget   layout        budget   layout
+==========================  =======  ============  =======  ============
+tile spread                 35       29.0          40       38.3
+spread at the tile pins     20       18.8          20       19.7
+strip and SRAM offset       38       36.8          38       37.1
+margin                      7        15.5          2        4.9
+skew                        100      84.5          100      95.1
+==========================  =======  ============  =======  ============
+
+The tile's spread was 40 ps on its falling edge in 1.x. The measured parts
+are rounded separately, so they can miss the skew by 0.1 ps. The first 2.0
+layout used most of the budget on the falling edge, and the SRAMs arrived
+earliest. Its arrivals, flat at SS with the derate, in ps:
+
+======================  ================  ================
+group                   rising            falling
+======================  ================  ================
+top's own registers     387.3 to 444.8    406.4 to 471.4
+SRAMs                   377.8 to 433.8    397.8 to 456.3
+tile flops              414.6 to 462.3    434.9 to 492.8
+top to the tile pins    283.4             302.0
+tile in place           178.9             190.9
+insertion               462.3             492.8
+skew                    84.5              95.1
+======================  ================  ================
 
 Tile ports
 ~~~~~~~~~~
 
 Tile inputs and outputs go straight to or from flip-flops, through one port
-buffer each. The tile's
-constraints put 700 ps outside the tile on every port, against the mean clock
-arrival, which leaves the tile about 240 ps after uncertainty and setup. The
-top's side (its flip-flop, the channel wire and the tile pin) then has about
-600 ps after skew and derate, which flat timing across both levels checks. A
-third spine stage for the minimum is allowed if the boundary needs it.
+buffer each. Budgets count from the mean clock arrival at the tile's flops.
+The 1.x split of 700 ps outside the tile would leave the tile about 45 ps at
+0.8 ns, so the split was derived again:
+
+=======  ==============  ===========  ============================================
+ports    outside (max)   min          what lies outside
+=======  ==============  ===========  ============================================
+inputs   520 ps          -20 ps       spine register and channel wire
+outputs  600 ps          0            channel wire and the spine's result and
+                                      history registers beside the tiles
+=======  ==============  ===========  ============================================
+
+On the inputs the tile keeps 280 ps for its pin-to-flop paths, with their
+hold buffers and the early clock of its input registers. The minimum input
+delay is -20 ps, not 0, because on the first 2.0 layout the top's earliest
+data reached a tile pin 19.1 ps ahead of the mean clock arrival at that
+tile's flops (flat at FF). The first 2.0 layout itself was built with 600 ps
+outside on every port and a minimum of 0.
+
+Hold on the hops between the levels is judged flat at FF, because the
+enable hop kept only +20.3 ps in 1.x. The top's side of each hop is checked
+by flat timing at SS. On the first 2.0 layout the spine-to-tile hop had
++101.4 ps, and the tile results to the spine +313.9 ps.
 
 Top ports
 ~~~~~~~~~
 
-The top's port budgets (400 ps input and 450 ps output on ``clk``, 2.5 ns on
-APB) count from the mean clock arrival at the port registers. The equalizer
-and the demapper must clock their registers with the same insertion delay as
-this block, which is the integration requirement that makes these budgets
-hold. The clock arrival at the port registers is given for each corner in the
-integration notes.
+The top's port budgets count from the mean clock arrival at the port
+registers:
+
+==========================  ========  ========  ======  ===============
+ports                       clock     2.0       1.x     share of period
+==========================  ========  ========  ======  ===============
+``in_*``, input             ``clk``   320 ps    400 ps  40%
+``out_*``, output           ``clk``   360 ps    450 ps  45%
+``apb_*``, both ways        ``pclk``  2.5 ns    2.5 ns  50%
+==========================  ========  ========  ======  ===============
+
+Against 1.x, the input budget takes 80 ps from the equalizer and the output
+budget 90 ps from the demapper. The equalizer and the demapper must clock
+their registers with the same insertion delay as this block, which is the
+integration requirement that makes these budgets hold. The integration notes
+give both changes and the clock arrival at the port registers for each
+corner.
 
 IR drop
 ~~~~~~~
 
 The 3% static drop budget is shared between the levels, because their drops
-add: 0.75% in the tile and 2.25% in the top. Both shares hold at the slow
-corner (SS, 0.63 V, 100 C), where the current and the leakage are highest;
-TT is reported beside it. The tile is fed over its own supply pins, which
-the top's grid reaches from above. The top is fed at points that stand for
-the DSP's bumps, not along every strap.
+add: 0.5% in the tile and 2.5% in the top (1.x: 0.75% and 2.25%). Release
+1.0 measured 0.228% in the tile and 1.889% in the top at SS. The tile used
+under a third of its share, and the top's current grows with the clock, so
+the top gets the larger share. Both shares hold at the slow corner (SS,
+0.63 V, 100 C), where the current and the leakage are highest; TT is
+reported beside it. Where the drop map shows a shortfall, the grid is
+strengthened there. The power window is not moved to lower the drop.
+
+The tile is fed over its own supply pins, which the top's grid reaches from
+above. The top is fed at points that stand for the DSP's bumps, not along
+every strap.
 
 The DSP is a flip-chip die, and the kit ends at M9 without a bump or
 redistribution layer, so the bump array over this block is an assumption of
@@ -573,33 +774,53 @@ this specification:
   one point a bump would put the whole current into one strap's end.
 * The first VDD bump stands at (12.1, 15.66) um from the block's
   lower-left corner, and the array covers the block as far as whole pads
-  fit: 7 columns and 6 rows, 21 bumps of each net.
+  fit. The 2.0 outline still takes 7 columns and 6 rows, 21 bumps of each
+  net.
 
 The drop is judged at the power of the acquisition workload's window, the
-heaviest of the three, with the tiles' own power: about 116 mW at SS, or
-9 mA a VDD bump. The integration notes give the bump positions; the DSP's
-array must put at least these bumps over the block, or the top's share has
-to be analysed again with the real array.
+heaviest of the three, with the tiles' own power. Each SRAM is counted at
+3.75 mW, which is the 3 mW assumed at 1.0 GHz scaled with the clock (their
+Liberty gives about 3.5 mW at 1.25 GHz). In 1.x the block drew about 116 mW
+at SS, or 9 mA a VDD bump. The integration notes give the bump positions;
+the DSP's array must put at least these bumps over the block, or the top's
+share has to be analysed again with the real array.
 
 Size
 ~~~~
 
-The first estimate assumed a wider tile. With LANES at 4, the most lanes that
-the 64-bit metric word holds, the planned sizes were corrected at RTL freeze,
-and the sign-off ceilings are twice the corrected sizes.
+With ``LANES`` at 4, the most lanes that the 64-bit metric word holds, the
+first synthesis at 0.8 ns came out under the 2.0 estimate, so the planned
+sizes were corrected down to it. Nothing was padded or cut to meet them.
+Counts are in cells.
 
-==============  ==============  =========  ================
-level           first estimate  planned    sign-off ceiling
-==============  ==============  =========  ================
-tile            28,000          12,500     25,000 cells
-top (own)       17,000          12,000     24,000 cells
-==============  ==============  =========  ================
+==============  ==========  ============  ===============  =======  ========
+level           1.x         2.0 estimate  first synthesis  planned  ceiling
+                planned                   at 0.8 ns
+==============  ==========  ============  ===============  =======  ========
+tile            12,500      15,000        13,648           13,700   30,000
+top (own)       12,000      13,500        12,647           12,700   27,000
+==============  ==========  ============  ===============  =======  ========
 
-The outlines are fixed with the sizes: the tile at most 3,300 um2 (its
-square at 58% starting utilization), and the top at most 78,000 um2 (strip,
-the 4x4 array and its channels).
+The ceilings are those of the sign-off limits, with a size ratio of 1.0, so
+each is the limit itself.
 
-Each level is held to 35% SLVT cells of its own.
+The outlines come from the grade's own synthesis at 58% starting
+utilization:
+
+=============================  =============================================
+item                           2.0
+=============================  =============================================
+tile die                       59.13 um square, core 56.97 um square
+tile utilization at floorplan  58.09% with tap cells, 57.52% without
+top die                        317.034 x 253.530 um (80,380 um2)
+channels c01 and c23           11.718 um
+channel c12 (tile backs)       2.214 um
+channel h12                    9.990 um
+strip                          50.544 um wide
+=============================  =============================================
+
+No die-area goal is locked, and the floorplan checks hold the layout to
+this outline. Each level is held to 35% SLVT cells of its own.
 
 Power
 ~~~~~
@@ -607,5 +828,9 @@ Power
 Power is measured on three workloads of the testbench: acquisition (every
 hypothesis), tracking (the four tiles nearest the estimate) and idle (valid
 low). Standard-cell power at idle must be at most 15% of acquisition, and in
-tracking at most 40%. Disabled tiles' multiplier inputs must not toggle in
-tracking.
+tracking at most 40%, measured at SS on the routed netlists with TT
+reported beside. At least 92% of flip-flops sit behind a clock gate, and
+disabled tiles' multiplier inputs must not toggle in tracking.
+
+Dynamic power grows with the clock and with the added registers. The limits
+stay ratios of the same workloads, so they carry over from 1.x unchanged.
