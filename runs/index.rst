@@ -199,3 +199,13 @@ names its record.
      - 0
      - tile 2,014.5, top 2,676.7, ECO 2,687.0
      - *Release 1.1 run*
+   * - release 1.1 rebuild (``34a74fc`` in a worktree, from main at ``cf84565``)
+     - tile, 1.0 top, ECO top
+     - sign-off PASS for all three, record within 2%
+     - tile +36.9, top +65.3, ECO +65.3
+     - 0
+     - tile +10.9, top +13.1, ECO +13.0
+     - not run
+     - 0
+     - tile 2,014.5, top 2,676.7, ECO 2,687.0
+     - *Release 1.1 rebuild*
