@@ -76,3 +76,9 @@ reason = "held while the toggle that qualifies them crosses"
 what = "unread_input"
 names = ["apb_addr[0]", "apb_addr[1]"]
 reason = "registers are word aligned, so the two byte-address bits are ignored"
+
+# Reset values, idle stages that must hold, and EST writes at the end of busy.
+[[extra_bench]]
+top = "cpr_gate_tb"
+files = ["tb/cpr_gate_tb.sv"]
+plusargs = ["+test=reset_values", "+test=estimate_write", "+test=idle_stages"]
