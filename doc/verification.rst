@@ -1,7 +1,7 @@
 Mwanza-CPR verification
 =======================
 
-The top level is verified by one self-checking testbench, ``cpr_top_tb``
+The top level is verified by a self-checking testbench, ``cpr_top_tb``
 (``tb/cpr_top_tb.sv``). It drives ``cpr_top`` from stimulus that the
 reference model writes, compares every output in every cycle, and ends each
 run with ``BENCH PASS`` or ``BENCH FAIL``. The design is instantiated once as
@@ -260,6 +260,65 @@ estimate. ``scripts/decision_latency.sh [LIMIT]`` builds it with the
 simulator's Verilator front end, whose command make passes in ``VERILATE``,
 and fails when the largest count is over ``LIMIT`` (26 by default).
 
+Reset and idle-stage testbench
+------------------------------
+
+``tb/cpr_gate_tb.sv`` is a second testbench of ``cpr_top``, registered in the
+sign-off configuration as an extra bench, so coverage and mutants run it
+beside ``cpr_top_tb``. It needs no stimulus files. It has its own APB master,
+which drives on the falling ``pclk`` edge and never overlaps an access with
+a block, and it checks ``out_valid`` 96 cycles after every accepted symbol
+and the hold of ``out_data`` and ``out_phase`` in every other cycle. Most of
+its checks compare the design with itself or with values that the
+specification fixes, so it does not use the reference model.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 62 10 10
+
+   * - plusargs
+     - checks
+     - cycles
+     - time (s)
+   * - ``+test=reset_values``
+     - After power-on, after ``rst_n`` alone and after both resets, every
+       register reads its reset value and ``out_data`` and ``out_phase``
+       read 0 until the first new output. Before each of the later resets
+       every register has been moved away from its reset value, with a held
+       and a broken block in flight. Symbols outside a block then leave
+       unchanged with phase 0, and the first scored block (one tile, ``W`` =
+       1, shift 0) sets ``EST`` to the tile's angle.
+     - 11,105
+     - 0.52
+   * - ``+test=idle_stages``
+     - One scored stream runs twice from reset: acquisition with one lane
+       disabled and ``W`` = 2, gaps, symbols outside a block, a broken block,
+       tracking sets that move from one spine into the other, held blocks,
+       unscored blocks and two single tiles. The second pass drives junk on
+       every input that must be ignored (``in_data`` and ``in_start`` while
+       ``in_valid`` is low, APB signals while ``apb_sel`` is low) and other
+       data in the symbols that no tile scores. Its outputs of scored
+       symbols, the phase of every output, and ``DECISION``, ``EST``,
+       ``COUNT`` and ``STATUS`` after each part must equal the first pass.
+     - 9,649
+     - 0.69
+   * - ``+test=estimate_write``
+     - A scored block ends with ``run`` cleared, and ``EST`` is written from
+       a set number of cycles after its last symbol until the write is
+       taken. Twelve leads move the block's end against ``pclk``, so the
+       first attempts reach the core on both sides of the cycle in which
+       ``busy`` falls. A write started with the last symbol must be refused,
+       ``EST`` must read the written value, and the next block must leave
+       with it as ``out_phase``.
+     - 7,489
+     - 0.40
+
+Times are Verilator's wall time at 0.8 ns on one core of the development
+machine. The ``idle_stages`` run can only find a stage that loads while it
+should hold, and only where the junk reaches a decision, a read or a scored
+output. A stage that never loads gives the same wrong result in both passes
+and is left to ``cpr_top_tb``.
+
 Results
 -------
 
@@ -299,7 +358,8 @@ Coverage and mutants
 
 The sign-off command measures coverage and draws mutants over the same
 runs. The figures below are those of release 1.0 and were not measured
-again with the ``holdover`` run. Mutants of the hold logic, made by hand,
+again with the ``holdover`` run. The draw on the 2.0 sources, before and
+after ``cpr_gate_tb``, is in the run record *Mutants of the 2.0 sources*. Mutants of the hold logic, made by hand,
 are listed in the run record *Holdover mutants*.
 
 =====================================  ==========================
