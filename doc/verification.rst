@@ -305,9 +305,9 @@ specification fixes, so it does not use the reference model.
    * - ``+test=estimate_write``
      - A scored block ends with ``run`` cleared, and ``EST`` is written from
        a set number of cycles after its last symbol until the write is
-       taken. Twelve leads move the block's end against ``pclk``, so the
-       first attempts reach the core on both sides of the cycle in which
-       ``busy`` falls. A write started with the last symbol must be refused,
+       taken. Twelve pauses of different length before the block move its
+       end against ``pclk``, so the first attempts reach the core on both
+       sides of the cycle in which ``busy`` falls. A write started with the last symbol must be refused,
        ``EST`` must read the written value, and the next block must leave
        with it as ``out_phase``.
      - 7,489

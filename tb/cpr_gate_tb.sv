@@ -536,7 +536,7 @@ module cpr_gate_tb;
   // number of cycles after its last symbol until the write is taken. The
   // decision must never overwrite the written estimate, which the next
   // block's outputs carry.
-  task automatic estimate_write_after(input int lead, input int delay, input logic [11:0] value);
+  task automatic estimate_write_after(input int pause, input int delay, input logic [11:0] value);
     logic [31:0] rdata;
     logic        error;
     int          refused;
@@ -544,7 +544,7 @@ module cpr_gate_tb;
     bit          done;
 
     bus_write(CTRL, CTRL_RUN);
-    idle(lead);
+    idle(pause);
     done = 0;
     fork
       begin
@@ -694,13 +694,13 @@ module cpr_gate_tb;
       "estimate_write": begin
         resets(1, 1);
         configure(16'hFFFF, 4'b1111, 4'd0, 3'd0);
-        // A request crosses on pclk edges, so the lead before the block
+        // A request crosses on pclk edges, so the pause before the block
         // moves the block's end against pclk, and the first attempts of
         // the later starts reach the core around the cycle that busy falls.
         step = "EST written with the last symbol";
         estimate_write_after(10, 0, 12'h0A5);
         for (int index = 0; index < 12; index++) begin
-          step = $sformatf("EST written 12 cycles after the block, lead %0d", 10 + index);
+          step = $sformatf("EST written 12 cycles after the block, pause %0d", 10 + index);
           estimate_write_after(10 + index, 12, 12'(12'h13B + 12'(91 * index)));
         end
       end
