@@ -199,3 +199,13 @@ names its record.
      - 0
      - tile 2,014.5, top 2,676.7, ECO 2,687.0
      - *Release 1.1 run*
+   * - mutants of the 2.0 sources, before and after ``cpr_gate_tb``
+     - top
+     - RTL
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - *Mutants of the 2.0 sources*
