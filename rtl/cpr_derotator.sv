@@ -33,7 +33,7 @@ module cpr_derotator
 
   // PENDING ESTIMATE AND JONES PAIR
 
-  // Loaded 21 cycles after a block's last symbol. Only a decision with a
+  // Loaded 22 cycles after a block's last symbol. Only a decision with a
   // winner changes the Jones pair, and a write of EST changes only the
   // estimate.
   logic [11:0]       pending_estimate;

@@ -126,7 +126,7 @@ module cpr_loop_filter (
 
   // k is taken from the estimate in force at the end of each whole block,
   // which is still the estimate after the block before. The block's hold
-  // flag is passed on here to its decision, which comes 21 cycles later,
+  // flag is passed on here to its decision, which comes 22 cycles later,
   // when the next block may already have sampled its own.
   logic center_clock;
 
