@@ -331,4 +331,72 @@ specification*.
 Review of the 2.0 plan
 ----------------------
 
-The review of the 2.0 plan follows here, in the format of the tables above.
+The 2.0 plan was reviewed by reading alone, apart from its writing: the
+specification, the interface document, the integration notes, the
+constraints, the limits and the RTL of the changed stages. No builds were
+run for it. The reading gave eleven findings.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - V-1
+     - The plan gave no 2.0 estimate of the drop. Scaling 1.0's top drop with the clock gives about 2.36% against the 2.5% share, before the added registers, and the text read as if 3.75 mW were an SRAM's whole power.
+     - high
+     - The drop is taken from sign-off's ir check on the 2.0 layouts, at SS with the acquisition window, and the specification (Budgets, IR drop) states that each SRAM enters it as its Liberty power and the 3.75 mW of the limits, as the sign-off command reads them. The grid is strengthened only where the drop map asks.
+     - sign-off's ir check and the drop figure of the project checks (0.5% + 2.5%)
+   * - V-2
+     - The skew shares sat about 1 ps above the first 2.0 layout, with 2 ps of margin on the falling edge, the strip's branch was 25 to 30 ps early against the tiles' mean, and the budget counted only one side of the strip's offset.
+     - medium
+     - The budget (Budgets, Clock) now has an early and a late share for the strip and SRAMs, and gives the layout at 520 ps tile inputs, where the branch is later and the skew is 65.9 and 67.2 ps. Margins are 10 and 6 ps in the budget.
+     - the clock budget run, both edges, flat at SS and at FF
+   * - V-3
+     - Insertion and skew were budgeted at SS only, yet hold between the levels is judged at FF.
+     - medium
+     - The FF figures of the same run are given beside the SS budget (Budgets, Clock).
+     - the clock budget run at FF
+   * - V-4
+     - The 520 ps tile input split had no derivation, the 280 ps ignored the setup uncertainty, and the -20 ps minimum had 0.9 ps of margin on a layout built with other constraints.
+     - medium
+     - Budgets, Tile ports derives the split from the layouts at 600, 550 and 520 ps and counts the uncertainty. On the layout at 520 ps the earliest tile input is -10.9 ps, so -20 ps has 9 ps of margin, and flat timing at FF prints the figure on every layout.
+     - tile sign-off timing; flat timing at FF (earliest tile input)
+   * - V-5
+     - The hold paragraph quoted setup slacks, and the plan gave no 2.0 hold figure for the hops.
+     - medium
+     - The hop table has a hold column at FF, and the hold repair targets (10 ps in the tile, 20 ps in the top) are stated.
+     - the risk-path run, hold at FF
+   * - V-6
+     - Hops that the estimate put between 0 and +50 ps (the estimate to the strip's gates, the clock gate enables in the tiles and the spines) had no 2.0 figure, nor did the SRAM pins.
+     - medium
+     - Those three hops are rows of the hop table. The SRAM pins are left to sign-off's timing check, which times them at every corner.
+     - the risk-path run; sign-off's slack and corners checks
+   * - V-7
+     - The verification notes still described 1.0 ns and 21 cycles.
+     - medium
+     - The *Mwanza-CPR verification* notes give the runs at 0.8 ns and the latency of 22 cycles.
+     - the bench at 0.8 ns; the decision latency run in RTL and netlist
+   * - V-8
+     - The hop figures came from a layout built with the 600 ps tile split, not the 520 ps one that the constraints hold.
+     - medium
+     - The hop table now gives the layout of commit 4a2d054, built with the constraints as they stand.
+     - the risk-path run on that layout
+   * - V-9
+     - The busy drain of the broadcast stays at 20 cycles, so busy now falls one cycle before the derotator would see a locked ROT write, where 1.x had two. The plan does not tie the drain to the decision latency, and no run writes ROT in the first cycle busy reads 0.
+     - low
+     - Not changed. The margin of one cycle is enough by the RTL, and the rule is stated in Control, Busy and register locks as a condition on any change to the decision latency. A directed run of a ROT write in the first non-busy cycle is open.
+     - open: no directed run
+   * - V-10
+     - The comments of the limits files call 15,000 and 13,500 planned, while the specification plans 13,700 and 12,700.
+     - low
+     - The limits files are the specification's own and are not edited; the specification (Budgets, Size) gives both figures.
+     - sign-off's size check
+   * - V-11
+     - Several places still described 1.x: the bump feed file, the clock arrivals in the integration notes, a tile port description, an RTL comment, and the pclk scan port budgets scaled with the core clock.
+     - low
+     - The bump feed file is checked against the routed 2.0 top by make check-bump-sources, which passed. The RTL comment and the tile port text are corrected. The integration notes mark their measured figures as 1.x until the 2.0 hand-off replaces them. scan_in[8] and scan_out[8] take the limits' budget for every other port in func (320 and 360 ps).
+     - check-bump-sources; the hand-off's checks

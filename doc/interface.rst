@@ -145,7 +145,7 @@ port                dir  width         function
 ``sym_data``        in   32            symbol
 ``tile_en``         in   1             the symbol in the next cycle may enter
 ``lane_en``         in   LANES         lane enables, constant while scoring
-``restart``         in   1             one-cycle pulse, clears windows and stage valids
+``restart``         in   1             one-cycle pulse, clears window sums and fill count
 ``qam16``           in   1             16QAM slicer
 ``level``           in   8             slicer level ``A``
 ``window``          in   4             ``W`` - 1

@@ -251,6 +251,12 @@ registers can be written only while ``busy`` is 0. A write to any of them
 while busy returns PSLVERR and changes nothing. ``CTRL`` and ``STATUS`` can
 be written at any time.
 
+The broadcast drains ``busy`` for 20 cycles after its own stage, so it
+falls after edge 22, the edge at which the derotator loads the last block's
+estimate and Jones pair, and a locked write reaches the core at edge 23 at
+the earliest. That is one cycle of margin (two in 1.x). A change of the
+decision latency must move the drain with it.
+
 Enables and clock gating
 ~~~~~~~~~~~~~~~~~~~~~~~~
 
@@ -388,63 +394,92 @@ remedies were taken in this order:
 * a register, only where nothing else closes the stage, counted in the
   latency sum above.
 
-The 2.0 figures are flat setup slack at SS from the risk-path run on the
-first full 2.0 layout, at commit ``abb09aa``, with both netlists and the
-tile's parasitics on each copy. All figures are in ps.
+The 2.0 figures come from the risk-path run on the layout of commit
+``4a2d054`` (tile ports at 520 ps in and 600 ps out, minimum -20 ps), with
+both netlists and the tile's parasitics on each copy: setup at SS and hold
+at FF, flat. The last three rows are hops that the estimate put between 0
+and +50 ps. All figures are in ps. The SRAM pins are not in the risk-path
+run; sign-off's timing check covers them at every corner.
 
 .. list-table::
    :header-rows: 1
-   :widths: 30 16 28 26
+   :widths: 26 14 26 22 12
 
    * - hop
      - 1.x slack less 200 ps
      - remedy
-     - 2.0 flat slack at SS
+     - 2.0 setup at SS
+     - 2.0 hold at FF
    * - spine register to tile input
      - -9
-     - floorplan and drive: spine registers in the channel beside the
-       tiles, repair buffers on the channel wire
-     - +101.4
+     - floorplan and drive: spine registers in the channel beside the tiles, repair buffers on the channel wire
+     - +115.2
+     - +59.9
    * - phase rotation products (tile input register to products)
      - -135
      - cell choice
-     - +21.2 (sums +27.2)
+     - +34.9 (sums +43.2)
+     - +47.8
    * - Jones products
      - -154
      - cell choice
-     - +15.2 (sums +16.6)
+     - +23.2 (sums +44.5)
+     - +42.7
    * - squares
      - -146
      - cell choice
-     - +21.3 (slice and error +26.7)
+     - +33.7 (slice and error +46.1)
+     - +36.1
    * - distance sum
      - -119
      - cell choice
-     - +22.1 (block and window sums +16.2)
+     - +21.4 (block and window sums +34.2)
+     - +49.5
    * - tile result to the spine's pair stage
      - -56
      - register: the spine result register, one cycle in the latency sum
-     - tile to result register +313.9, result register to pair stage +78.4
+     - tile to result register +352.8, result register to pair stage +76.7
+     - +46.7 and +25.6
    * - pair stage to spine minimum
      - -118
      - cell choice
-     - +51.4
+     - +66.0
+     - +30.9
    * - spine minimum to winner
      - -29
      - drive and cell choice
-     - +83.4
+     - +72.0
+     - +39.3
    * - inside the loop filter
      - -33
      - cell choice
-     - +53.8 (winner to filter error +42.2)
+     - +107.9 (winner to filter error +52.7)
+     - +34.5
    * - derotator products
      - -120 and -115 (+80 and +85 at 1.0 ns)
      - cell choice
-     - +33.3 within the derotator
+     - +22.3 within the derotator
+     - +17.1
    * - flat worst inside a tile (tile 7, +29 at 1.0 ns)
      - -171
      - cell choice
-     - +15.2 within the tiles
+     - +21.4 within the tiles
+     - +19.6
+   * - estimate to the derotator and the strip's gates
+     - +18
+     - cell choice
+     - +98.0
+     - +46.8
+   * - clock gate enables in the tiles
+     - +25
+     - none needed
+     - +74.7
+     - +88.4
+   * - clock gate enables in the spines (now the result gate's OR of eight valids)
+     - +43
+     - none needed
+     - +93.3
+     - +86.2
 
 No faster multiplier or square structure was needed, and one register was
 added. The 2.0 layout before the spine result register missed on the hop
@@ -658,42 +693,51 @@ tile, on either edge and with the derate counted, which leaves 45 ps of the
 595 ps.
 
 Skew, not insertion, is the tight figure. 1.x kept 105 ps of insertion
-margin but only 12.5 ps of skew (87.5 ps, on the falling edge). Skew is
-therefore budgeted on both edges from three parts:
+margin but only 12.5 ps of skew (87.5 ps, on the falling edge). Both edges
+are budgeted, because the trees' rise and fall delays differ and the clock
+gates' latches open on the falling edge. Skew splits into four parts:
 
 * the tile's own spread, from its clock pin to its flops;
 * the spread of the top's arrivals at the 16 tile clock pins;
-* the offset of the strip's flops and the SRAMs from the tiles' range. The
-  branch is balanced to the tiles' mean arrival on both edges, and this
-  share covers what is left.
+* how far the strip's flops and the SRAMs arrive before the earliest tile
+  flop;
+* how far they arrive after the latest tile flop.
 
-==========================  =======  ============  =======  ============
-share (ps)                  rising   first 2.0     falling  first 2.0
-                            budget   layout        budget   layout
-==========================  =======  ============  =======  ============
-tile spread                 35       29.0          40       38.3
-spread at the tile pins     20       18.8          20       19.7
-strip and SRAM offset       38       36.8          38       37.1
-margin                      7        15.5          2        4.9
-skew                        100      84.5          100      95.1
-==========================  =======  ============  =======  ============
+The strip's branch is balanced to the tiles' mean arrival on both edges, so
+the last two parts stay small. The first two bound the tiles' own range,
+and the skew is that range plus the two offsets.
 
-The tile's spread was 40 ps on its falling edge in 1.x. The measured parts
-are rounded separately, so they can miss the skew by 0.1 ps. The first 2.0
-layout used most of the budget on the falling edge, and the SRAMs arrived
-earliest. Its arrivals, flat at SS with the derate, in ps:
+==========================  =======  ===========  =======  ===========
+share (ps)                  rising   ``4a2d054``  falling  ``4a2d054``
+                            budget   layout       budget   layout
+==========================  =======  ===========  =======  ===========
+tile spread                 40       26.8         42       35.6
+spread at the tile pins     20       19.1         22       20.2
+strip and SRAMs, early      25       18.5         25       11.3
+strip and SRAMs, late       5        1.7          5        0
+margin                      10                    6
+skew                        100      65.9         100      67.2
+==========================  =======  ===========  =======  ===========
+
+The tile's spread was 40 ps on its falling edge in 1.x. The first 2.0
+layout, with the tile ports at 600 ps, had its SRAMs 37 ps ahead of the
+earliest tile flop and 95.1 ps of skew on the falling edge. The layout of
+commit ``4a2d054``, flat at SS with the derate, in ps:
 
 ======================  ================  ================
 group                   rising            falling
 ======================  ================  ================
-top's own registers     387.3 to 444.8    406.4 to 471.4
-SRAMs                   377.8 to 433.8    397.8 to 456.3
-tile flops              414.6 to 462.3    434.9 to 492.8
-top to the tile pins    283.4             302.0
-tile in place           178.9             190.9
-insertion               462.3             492.8
-skew                    84.5              95.1
+top's own registers     396.9 to 454.0    423.1 to 484.2
+SRAMs                   399.3 to 462.9    423.6 to 483.7
+tile flops              415.4 to 461.2    434.4 to 490.3
+top to the tile pins    281.9             300.4
+tile in place           179.4             189.8
+insertion               462.9             490.3
+skew                    65.9              67.2
 ======================  ================  ================
+
+At FF the same layout has 288.4 and 299.6 ps of insertion and 59.2 and
+62.3 ps of skew, rising and falling.
 
 Tile ports
 ~~~~~~~~~~
@@ -711,17 +755,27 @@ outputs  600 ps          0            channel wire and the spine's result and
                                       history registers beside the tiles
 =======  ==============  ===========  ============================================
 
-On the inputs the tile keeps 280 ps for its pin-to-flop paths, with their
-hold buffers and the early clock of its input registers. The minimum input
-delay is -20 ps, not 0, because on the first 2.0 layout the top's earliest
-data reached a tile pin 19.1 ps ahead of the mean clock arrival at that
-tile's flops (flat at FF). The first 2.0 layout itself was built with 600 ps
-outside on every port and a minimum of 0.
+We found the split on the layouts. The first 2.0 layout, built with 600 ps
+outside on every port and a minimum of 0, left the top's side of the
+spine-to-tile hop +101.4 ps, while the tile missed setup on its inputs
+(hist_load to the 64 enables of old_metric, with hold buffers in front).
+At 550 ps the tile still missed by 4.6 ps at sign-off's timing, and at 520
+ps it has +6.3 ps setup and +5.1 ps hold. The tile therefore keeps 280 ps
+of the cycle on its inputs, 250 ps after the setup uncertainty, for the
+pin-to-flop paths with their hold buffers and the early clock of its input
+registers (they sit about 35 ps ahead of the mean arrival). The top's side
+kept +115.2 ps at 520 ps.
+
+The minimum input delay is -20 ps, not 0, because the top's earliest data
+reached a tile pin 19.1 ps ahead of the mean clock arrival at that tile's
+flops on the first 2.0 layout (flat at FF). On the layout at 520 ps the
+same figure is -10.9 ps. Flat timing at FF prints it on every layout, so
+that the minimum can be compared with it.
 
 Hold on the hops between the levels is judged flat at FF, because the
-enable hop kept only +20.3 ps in 1.x. The top's side of each hop is checked
-by flat timing at SS. On the first 2.0 layout the spine-to-tile hop had
-+101.4 ps, and the tile results to the spine +313.9 ps.
+enable hop kept only +20.3 ps in 1.x. The hold column of the hop table
+above gives each hop's 2.0 figure. The flow repairs hold to 10 ps in the
+tile and 20 ps in the top.
 
 Top ports
 ~~~~~~~~~
@@ -778,10 +832,14 @@ this specification:
   net.
 
 The drop is judged at the power of the acquisition workload's window, the
-heaviest of the three, with the tiles' own power. Each SRAM is counted at
-3.75 mW, which is the 3 mW assumed at 1.0 GHz scaled with the clock (their
-Liberty gives about 3.5 mW at 1.25 GHz). In 1.x the block drew about 116 mW
-at SS, or 9 mA a VDD bump. The integration notes give the bump positions;
+heaviest of the three, with the tiles' own power. The SRAMs' power for the
+drop is their Liberty power and the 3.75 mW of the limits (``macro_mw``),
+as the sign-off command reads them: 3.75 mW is the 3 mW assumed at 1.0 GHz
+scaled with the clock, and their Liberty gives about 3.5 mW at 1.25 GHz. In
+1.x the block drew about 116 mW at SS, or 9 mA a VDD bump. Scaled with the
+clock alone, the top's 1.889% of 1.0 would be about 2.36%, close to its
+2.5% share, so the 2.0 figure is taken from sign-off's drop check on the
+2.0 layout, and the grid is strengthened only where its drop map asks. The integration notes give the bump positions;
 the DSP's array must put at least these bumps over the block, or the top's
 share has to be analysed again with the real array.
 

@@ -81,7 +81,7 @@ every run to a few rules.
   certain.
 * A read posted in the gap after a block may still run while the next block
   streams. The command list checks that it has completed by the last symbol
-  of that block, 21 cycles before the next decision.
+  of that block, 22 cycles before the next decision.
 * Where the interface allows either outcome (an access in the first cycles
   after a reset, or one cut by a reset), the bench records the outcome and a
   later read expects the value that matches it, or the register is written
@@ -99,8 +99,9 @@ every run to a few rules.
 Runs
 ----
 
-Each run is one ``+test`` argument. Cycles are those of the run at 1.0 ns and
-times are Verilator's wall time on one core of the development machine.
+Each run is one ``+test`` argument. Cycles are those of the run at 1.0 ns
+in 1.x and times are Verilator's wall time on one core of the development
+machine. At 0.8 ns the APB waits take more cycles.
 
 .. list-table::
    :header-rows: 1
@@ -242,6 +243,17 @@ times are Verilator's wall time on one core of the development machine.
 
 All runs together take about 16 s.
 
+At 0.8 ns, 25 clk cycles span four pclk cycles, so a falling pclk edge
+meets clk in one of four phases, and a CTRL write posted a fixed number of
+cycles after an alignment reached the core one cycle later in some phases
+than in others. The sweeps compare their switch positions, so every
+alignment of the case now takes three more rounds of 18 idle cycles and an
+alignment, which end in one phase from any of the four when no pclk edge
+falls on a clk edge. The write is posted 60 cycles after the alignment, and
+the two reads of a ``run`` sweep get 70 ns before they are checked. These
+changes are in the generator, with the 2.0 decision latency of 22 cycles
+for the gap case's wrong rule.
+
 The generator replays the holdover run's model calls on six wrong models
 (the flag ignored, the pair taken from a held decision, the pair reloaded
 from the last lane by a held decision, ``k`` taken at a held block's end, an
@@ -322,8 +334,9 @@ and is left to ``cpr_top_tb``.
 Results
 -------
 
-Against the RTL of this commit, in Verilator and in the four-state simulator
-(the latter also from random start states):
+Against the 2.0 RTL at 0.8 ns (1.25 GHz), in Verilator as the sign-off
+command builds it, and in the four-state simulator for the runs that make
+four-state takes (the latter also from random start states):
 
 =========================  ==========================================
 run                        result
@@ -339,13 +352,14 @@ resets                     pass
 handshake                  pass
 winners                    pass
 ties                       pass
-holdover                   pass, each sweep switches at position 4
-decision latency           21 cycles, limit 26
+holdover                   pass (seed 2), each sweep switches at position 2
+decision latency           22 cycles, limit 26
 =========================  ==========================================
 
 The bench runs in Verilator are those of the sign-off command. The decision
 latency comes from the simulator's Verilator front end, and plain Verilator
-gave the same 21 cycles in every block.
+gave the same 21 cycles in every block at 1.0 ns; at 0.8 ns the RTL gives
+22.
 
 The ``holdover`` run went through the four-state simulator from unknown
 flops (``make four-state`` with every run in ``FOUR_STATE_RUNS``, all at
@@ -420,7 +434,12 @@ Not covered
 * ``hold`` at 1 with ``run`` at 0 at a block start, where the specification
   leaves ``k`` open. The generator refuses such a block.
 * ``COUNT`` wrapping, resets shorter than 50 ns, other clock periods than
-  1.0 ns and 5 ns, and ``LANES`` = 3.
+  0.8 ns and 5 ns, and ``LANES`` = 3.
+* At 0.8 ns the bench's pclk offsets of seeds 1 and 3 (0.2 and 0.4 ns) put
+  falling pclk edges on clk edges every 20 ns, against the bench's own rule
+  that no edges of the two coincide. The design samples only rising pclk
+  edges and every run passes, but the runs that keep seed 1 or 3 order the
+  bench's own edge events by the simulator. ``holdover`` takes seed 2.
 * The number of APB wait states beyond the two that the crossing needs,
   which is bounded but not compared with the typical 3 to 4.
 * The kit's OR-on-write model of ``fakeram_256x64``. The ``windows`` run
