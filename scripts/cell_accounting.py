@@ -218,6 +218,7 @@ def main():
             added[stage][classes[name]] += 1
     missing = []
     folded = []
+    hold_notes = []
     for stage, kinds in sorted(added.items()):
         log_name, label, _ = STAGES[stage]
         found, seen, text = logs[log_name]
@@ -260,11 +261,24 @@ def main():
         log_name, label, _ = STAGES[stage]
         found = logs[log_name][0]
         parts = []
+        # The setup repair may leave a few buffers of its own under hold names
+        # without counting them as hold buffers, so hold cells beyond the
+        # hold count are taken from the timing buffers that it inserted and
+        # the layout does not keep under timing names.
+        timing_kept = kinds["timing"]
+        timing_spare = max(0, found["timing_buffers"] - timing_kept)
         for message, members in buffered_kinds:
             kept = sum(kinds[member] for member in members)
             if not kept:
                 continue
-            if kept > found[message]:
+            allowed = found[message]
+            if message == "hold_buffers" and kept > allowed and timing_spare:
+                borrowed = min(kept - allowed, timing_spare)
+                allowed += borrowed
+                hold_notes.append(f"{label}: {borrowed} of {kept:,} hold-named cells counted against the "
+                              f"{found['timing_buffers']:,} buffers of the setup repair, which kept "
+                              f"{timing_kept:,} under timing names")
+            if kept > allowed:
                 problems.append(f"{label}: {kept} cells of {message.replace('_', ' ')} in the layout, "
                                 f"the log inserted {found[message]}")
             parts.append(f"{message.replace('_', ' ')} {found[message]:,} inserted, {kept:,} kept")
@@ -330,6 +344,8 @@ def main():
         print(line)
     for line in folded:
         print(f"  buffers named load_slew, {line}")
+    for line in hold_notes:
+        print(f"  hold buffers, {line}")
 
     for line in unknown[:20]:
         print(f"cell accounting: cannot classify {line}")
