@@ -492,10 +492,10 @@ signoff-typical: $(SIGNOFF_TOP_TT)/report.json
 
 # FOUR-STATE RESET CHECK
 
-# The bench's reset and idle runs in a four-state simulation from unknown
+# The bench's reset, idle and holdover runs in a four-state simulation from unknown
 # flops: an output that stays unknown after reset fails the bench's checks.
 FOUR_STATE := build/four_state
-FOUR_STATE_RUNS := resets idle
+FOUR_STATE_RUNS := resets idle holdover
 FOUR_STATE_DESIGN ?= design.json
 FOUR_STATE_BENCH ?= tb/cpr_top_tb.sv
 FOUR_STATE_PLUSARGS ?=
