@@ -219,3 +219,13 @@ names its record.
      - 
      - 
      - *Mutants of the 2.0 sources*
+   * - 2.0 closing run (``8548f53``, ``make signoff SIGNOFF_FLAGS=--record``)
+     - tile, top
+     - sign-off PASS at both levels, recorded; cell accounting fixed at ``1cfb79e``
+     - tile +6.3, top +21.2, flat +21.4
+     - 0
+     - tile +5.1, top +15.5, flat +10.2
+     - top: 30 edges over the adjusted capacity, all with free tracks
+     - 0
+     - tile 2,178.5, top 3,010.3
+     - *Release 2.0 closing run*
