@@ -90,3 +90,23 @@ Release run
 
 ``signoff run --release`` on the tile and then the top, on the closing
 run's layouts, on cores 4 to 11.
+
+.. code-block:: text
+
+   SIGNOFF PASS cpr_tile: 27 passed; not applicable: frozen, macros, antenna, rebuilt, levels, goals, faults
+   PASS  record       19 of 19 items passed, 0 s
+   SIGNOFF PASS cpr_top: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+
+Both levels passed the release bars at ``754d681``, with nothing open and
+the recorded figures matched. The mutant check lists the same nine
+survivors as the closing run.
+
+Hand-off
+--------
+
+``make handoff`` at ``a45febb`` on the same layouts wrote 62 files and
+``MANIFEST.txt``, and its checks passed: LEF against DEF (0 faults),
+Liberty against flat timing at SS, TT and FF (2,136 values each, 0
+faults), port slack in both modes, and the tile alone against its copy in
+the top (within 1% at SS and TT). CI passed all 13 steps at ``a45febb`` in a
+clean clone (17 minutes 15 seconds).
