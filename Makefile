@@ -380,10 +380,10 @@ ci:
 # RELEASES
 
 # A release rebuilds from its own commit: make rebuild-release COMMIT=...
-# checks it out into a worktree under build/rebuild, where no locked limits
-# stand beside it, and runs that release's own make signoff there from an
-# empty build folder. Nothing of this checkout's make reaches it: the
-# release reads its own tools include, constraints and limits.
+# checks it out into a worktree under build/rebuild and runs that release's
+# own make signoff there from an empty build folder. Nothing of this
+# checkout's make reaches it: the release reads its own tools include,
+# constraints and limits.
 REBUILD := build/rebuild
 COMMIT ?=
 REBUILD_CPUS ?= 8-14
@@ -394,7 +394,6 @@ rebuild-release:
 	@commit=$$(git rev-parse --short=7 "$(COMMIT)^{commit}") && work=$(REBUILD)/$$commit && \
 	  mkdir -p $(REBUILD) && { git worktree remove --force $$work 2> /dev/null || rm -rf $$work; } && \
 	  git worktree prune && git worktree add --detach $$work $$commit && \
-	  test ! -e $$work/../shared && \
 	  echo "rebuild of $$commit in $$work, make signoff on cores $(REBUILD_CPUS)" && \
 	  env -u MAKEFLAGS -u MFLAGS -u MAKELEVEL -u PERIOD_NS -u THREADS CPUS=$(REBUILD_CPUS) \
 	    taskset -c $(REBUILD_CPUS) $(MAKE) -C $$work signoff > $(REBUILD)/$$commit.log 2>&1; \

@@ -1,7 +1,7 @@
-# Scoring tile: one hardened view, placed sixteen times in the top. Speed grade 2.0, 1.25 GHz.
+# Scoring tile: one hardened view, placed sixteen times in the top. Speed grade 2.x, 1.25 GHz.
 kind = "block"
 kit = "asap7"
-cells = 30000                  # ceiling: twice the planned 15,000 of the 1.25 GHz grade (size_ratio 1.0 below)
+cells = 27400                  # ceiling: twice the planned 13,700 of the 1.25 GHz grade (size_ratio 1.0 below)
 
 [limits]
 ir_drop_pct = 0.5              # tile share of the 3% budget; the top holds 2.5%
@@ -25,3 +25,8 @@ uncertainty_ns = [0.010, 0.030]
 [routing]
 top_layer = "M5"
 top_supply_layer = "M5"
+
+# Outline of the 1.25 GHz grade at 58% starting utilization: 59.13 um square (3,496.4 um2).
+[[goal]]
+figure = "die_area_um2"
+max = 3500.0

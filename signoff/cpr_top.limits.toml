@@ -1,8 +1,8 @@
 # Tracker top: APB registers, symbol buffer and broadcast, selection, loop filter, derotator, and sixteen tiles.
-# Speed grade 2.0, 1.25 GHz.
+# Speed grade 2.x, 1.25 GHz.
 kind = "block"
 kit = "asap7"
-cells = 27000                  # ceiling: twice the top's own planned 13,500 of the 1.25 GHz grade (size_ratio 1.0 below)
+cells = 25400                  # ceiling: twice the top's own planned 12,700 of the 1.25 GHz grade (size_ratio 1.0 below)
 
 [limits]
 ir_drop_pct = 2.5              # top share of the 3% budget; each tile holds 0.5%
@@ -77,3 +77,8 @@ top_layer = "M7"
 [[goal]]
 figure = "bench_throughput_symbols_per_cycle"
 min = 1.0
+
+# Outline of the 1.25 GHz grade: 317.034 x 253.530 um (80,377.6 um2), from the tile at 58% starting utilization.
+[[goal]]
+figure = "die_area_um2"
+max = 80400.0
