@@ -73,8 +73,26 @@ $(TILE)/2_2_scan.odb: $(TILE)/scan.stamp
 	$(call pnr_stage,flow/tile/scan.tcl,$(TILE)/logs/2_2_scan.log)
 	@grep -h "^scan swap" $(TILE)/logs/2_2_scan.log
 
-$(TILE)/place.stamp: $(TILE)/2_2_scan.odb FORCE
+$(TILE)/global_place.stamp: $(TILE)/2_2_scan.odb FORCE
 	@$(call hash_inputs,$(TILE)/2_2_scan.odb $(TILE_SDC) $(TILE_SETTINGS) \
+	  flow/tile/global_place.tcl,$(TOOL_VERSIONS))
+
+$(TILE)/3_1_global_place.odb: $(TILE)/global_place.stamp
+	$(call pnr_stage,flow/tile/global_place.tcl,$(TILE)/logs/3_1_global_place.log)
+
+# Spare islands by the control logic, and the list of spare instances.
+$(TILE)/spares.stamp: $(TILE)/3_1_global_place.odb FORCE
+	@$(call hash_inputs,$(TILE)/3_1_global_place.odb $(TILE_SDC) $(TILE_SETTINGS) \
+	  flow/tile/spares.tcl flow/common/spares.tcl,$(TOOL_VERSIONS))
+
+$(TILE)/3_1_spares.odb: $(TILE)/spares.stamp
+	$(call pnr_stage,flow/tile/spares.tcl,$(TILE)/logs/3_1_spares.log)
+	@grep -h "^spares" $(TILE)/logs/3_1_spares.log
+
+$(TILE)/reports/spares.tsv: $(TILE)/3_1_spares.odb ;
+
+$(TILE)/place.stamp: $(TILE)/3_1_spares.odb FORCE
+	@$(call hash_inputs,$(TILE)/3_1_spares.odb $(TILE_SDC) $(TILE_SETTINGS) \
 	  flow/tile/place.tcl,$(TOOL_VERSIONS))
 
 $(TILE)/3_2_place.odb: $(TILE)/place.stamp
@@ -82,7 +100,7 @@ $(TILE)/3_2_place.odb: $(TILE)/place.stamp
 	@sed -n '/^timing of 3_2_place/,/^cells /p' $(TILE)/logs/3_place.log
 
 $(TILE)/stitch.stamp: $(TILE)/3_2_place.odb FORCE
-	@$(call hash_inputs,$(TILE)/3_2_place.odb $(TILE_SDC) $(TILE_SETTINGS) \
+	@$(call hash_inputs,$(TILE)/3_2_place.odb $(TILE)/reports/spares.tsv $(TILE_SDC) $(TILE_SETTINGS) \
 	  flow/tile/stitch.tcl flow/common/scan_stitch.tcl,$(TOOL_VERSIONS))
 
 $(TILE)/3_3_stitch.odb: $(TILE)/stitch.stamp
@@ -95,7 +113,7 @@ TILE_CORNER_SETTINGS := $(TILE_SETTINGS) flow/common/corners.tcl constraints/cpr
 
 $(TILE)/cts.stamp: $(TILE)/3_3_stitch.odb FORCE
 	@$(call hash_inputs,$(TILE)/3_3_stitch.odb $(TILE_SDC) $(TILE_CORNER_SETTINGS) \
-	  flow/tile/cts.tcl,$(TOOL_VERSIONS))
+	  $(TILE)/reports/spares.tsv flow/tile/cts.tcl flow/common/spares.tcl,$(TOOL_VERSIONS))
 
 $(TILE)/4_1_cts.odb: $(TILE)/cts.stamp
 	$(call pnr_stage,flow/tile/cts.tcl,$(TILE)/logs/4_1_cts.log)

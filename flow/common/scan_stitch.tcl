@@ -1,12 +1,18 @@
 # SCAN FLOPS
 
 # Every instance with a scan input, as {instance x y} with x and y at its
-# centre in um.
-proc scan_flops {block} {
+# centre in um. Spare flops keep their tied scan inputs and stay off the
+# chains: the names in the spare list are skipped.
+proc scan_flops {block {spares {}}} {
   set dbu [$block getDbUnitsPerMicron]
+  set skipped [dict create]
+  foreach name $spares {
+    dict set skipped $name 1
+  }
   set flops {}
   foreach inst [$block getInsts] {
     if {[$inst findITerm SI] eq "NULL"} continue
+    if {[dict exists $skipped [$inst getName]]} continue
     set box [$inst getBBox]
     lappend flops [list $inst \
       [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}] \

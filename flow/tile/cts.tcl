@@ -1,6 +1,7 @@
 source flow/tile/settings.tcl
 source flow/common/stage.tcl
 source flow/common/corners.tcl
+source flow/common/spares.tcl
 
 set corners {SS FF}
 set shift_sdc_file constraints/cpr_tile_shift.sdc
@@ -19,6 +20,7 @@ set cts_args {
 }
 run_hook cts
 clock_tree_synthesis {*}$cts_args
+protect_spare_logic [ord::get_db_block] $build_dir/reports/spares.tsv
 constrain_built_tree $sdc_file
 estimate_parasitics -placement
 report_corner_slack 4_1_tree $corners

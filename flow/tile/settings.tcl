@@ -30,6 +30,21 @@ set tap_distance 25
 
 set scan_enable_port scan_en
 
+# SPARE CELLS
+
+# Every clock gate, enable driver and control register lies within 12 um of
+# an island, and every other flop within 25 um.
+set spare_near_um 12
+set spare_far_um 25
+set spare_drift_um 3                    ;# siting allowance for legalization
+set spare_site_margin 1.62              ;# an island's half height, off the core edge
+set spare_control_patterns {
+  u_ctrl.stage_* u_ctrl.position* u_ctrl.fill* u_ctrl.window_setting* u_ctrl.restart_*
+  u_ctrl.lane_enable* u_ctrl.tile_enable* u_ctrl.reset* u_ctrl.res_valid* u_ctrl.input_*
+  u_ctrl.in_block* u_ctrl.history_loaded* u_ctrl.blk_valid* u_ctrl.slice_level*
+  u_ctrl.modulation_* u_lane_select.res_lane*
+}
+
 # POWER GRID
 
 set supply_layer M5

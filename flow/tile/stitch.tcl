@@ -1,6 +1,7 @@
 source flow/tile/settings.tcl
 source flow/common/stage.tcl
 source flow/common/scan_stitch.tcl
+source flow/common/spares.tcl
 
 open_stage $build_dir/3_2_place.odb $sdc_file
 set_routing_layers -signal $signal_layers -clock $clock_layers
@@ -20,7 +21,8 @@ set scan_ports {scan_in[0] scan_out[0] scan_in[1] scan_out[1]}
 set synchronizer_stages {}              ;# the tile has no synchronizer
 
 set block [ord::get_db_block]
-set chains [order_scan_chains [scan_flops $block] $band_height [expr {[llength $scan_ports] / 2}]]
+set spares [read_spare_list $build_dir/reports/spares.tsv]
+set chains [order_scan_chains [scan_flops $block $spares] $band_height [expr {[llength $scan_ports] / 2}]]
 set chains [lmap chain $chains { keep_off_chain_end $chain $synchronizer_stages }]
 set lengths {}
 foreach {scan_in scan_out} $scan_ports chain $chains {

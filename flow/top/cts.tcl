@@ -1,6 +1,7 @@
 source flow/top/settings.tcl
 source flow/common/corners.tcl
 source flow/top/timing.tcl
+source flow/common/spares.tcl
 
 set corners {SS FF}
 open_top_corners $build_dir/3_3_stitch.odb $corners
@@ -72,6 +73,7 @@ puts "clock pins off clk: [dict size $tile_pins] tiles, [llength $sram_pins] SRA
 # REGISTER TREES
 
 clock_tree_synthesis {*}$register_tree_args
+protect_spare_logic $block $build_dir/reports/spares.tsv
 
 # PLAN
 

@@ -113,6 +113,42 @@ set place_density 0.55
 set legalize_displacement 60            ;# um, over half a tile
 set spine_prefixes {u_spine_0 u_spine_1}
 
+# SPARE CELLS
+
+# Every clock gate, enable driver and control register lies within 12 um of
+# an island, and every other flop within 25 um.
+set spare_near_um 12
+set spare_far_um 25
+set spare_drift_um 3                    ;# siting allowance for legalization
+set spare_site_margin 1.62              ;# an island's half height, off the core and the halos
+set spare_control_patterns {
+  u_apb_slave.complete* u_apb_slave.crossing* u_apb_slave.error* u_apb_slave.request_toggle*
+  u_apb_slave.request_write* u_apb_slave.request_address*
+  u_regs.acknowledge_toggle* u_regs.broken* u_regs.decided* u_regs.request_seen*
+  u_regs.response_error* u_regs.run* u_regs.settings_load* u_regs.track* u_regs.estimate_hold*
+  u_regs.filter_shift* u_regs.qam16* u_regs.window* u_regs.level* u_regs.lane_enable*
+  u_regs.tile_enable*
+  u_broadcast.align_start* u_broadcast.align_valid* u_broadcast.broadcast_reset*
+  u_broadcast.broadcast_restart* u_broadcast.broadcast_start* u_broadcast.broadcast_tile_enable*
+  u_broadcast.broadcast_valid* u_broadcast.drain_count* u_broadcast.held_open*
+  u_broadcast.reset_stage* u_broadcast.run_dropped* u_broadcast.scored_open* u_broadcast.block_set*
+  u_ingress.block_* u_ingress.symbol_valid* u_ingress.symbol_start*
+  u_symbol_buffer.bank_enable* u_symbol_buffer.bank_write* u_symbol_buffer.*_start*
+  u_symbol_buffer.*_valid* u_symbol_buffer.drain_count* u_symbol_buffer.second*
+  u_symbol_buffer.flag_chain*
+  u_select.winner_valid* u_loop_filter.* u_derotator.stage_valid* u_egress.stage_valid*
+  u_metric_history.memory_enable* u_metric_history.memory_write* u_metric_history.read_select_*
+  u_metric_history.read_slot* u_metric_history.round_active* u_metric_history.step*
+  u_metric_history.tile_reported* u_metric_history.write_select_* u_metric_history.write_slot*
+  u_metric_history.block_number*
+  u_spine_*.minimum_valid* u_spine_*.pair_valid* u_spine_*.result_valid* u_spine_*.reported*
+  u_spine_*.read_select_spine* u_spine_*.read_tile_spine* u_spine_*.write_select_spine*
+  u_spine_*.write_tile_spine* u_spine_*.settings_load_spine* u_spine_*.tile_en*
+  u_spine_*.tile_lane_en* u_spine_*.tile_restart* u_spine_*.tile_rst* u_spine_*.tile_sym_start*
+  u_spine_*.tile_sym_valid* u_spine_*.tile_hist_load* u_spine_*.tile_qam16* u_spine_*.tile_window*
+  u_spine_*.tile_level*
+}
+
 # CORNERS
 
 # The SRAMs have one typical view, read at every corner. Make passes the

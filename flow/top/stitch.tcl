@@ -1,5 +1,6 @@
 source flow/top/settings.tcl
 source flow/common/scan_stitch.tcl
+source flow/common/spares.tcl
 
 open_top_stage $build_dir/3_2_place.odb
 set_routing_layers -signal $signal_layers -clock $clock_layers
@@ -9,7 +10,7 @@ run_hook stitch
 
 set block [ord::get_db_block]
 set flops [dict create]
-foreach entry [scan_flops $block] {
+foreach entry [scan_flops $block [read_spare_list $build_dir/reports/spares.tsv]] {
   dict set flops [[lindex $entry 0] getName] $entry
 }
 proc clock_flops {clock} {

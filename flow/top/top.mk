@@ -62,9 +62,27 @@ $(TOP)/2_2_scan.odb: $(TOP)/scan.stamp
 
 # PLACEMENT
 
-$(TOP)/place.stamp: $(TOP)/2_2_scan.odb FORCE
+$(TOP)/global_place.stamp: $(TOP)/2_2_scan.odb FORCE
 	@$(call hash_inputs,$(TOP)/2_2_scan.odb $(TOP_SDC) $(TOP_SETTINGS) $(TOP_TILE_LIB) \
-	  $(TOP_SRAM_LIBS) flow/top/place.tcl flow/top/regions.tcl,$(TOOL_VERSIONS))
+	  $(TOP_SRAM_LIBS) flow/top/global_place.tcl flow/top/regions.tcl,$(TOOL_VERSIONS))
+
+$(TOP)/3_1_global_place.odb: $(TOP)/global_place.stamp
+	$(call pnr_stage,flow/top/global_place.tcl,$(TOP)/logs/3_1_global_place.log)
+
+# Spare islands by the control logic, and the list of spare instances.
+$(TOP)/spares.stamp: $(TOP)/3_1_global_place.odb FORCE
+	@$(call hash_inputs,$(TOP)/3_1_global_place.odb $(TOP_SDC) $(TOP_SETTINGS) $(TOP_TILE_LIB) \
+	  $(TOP_SRAM_LIBS) flow/top/spares.tcl flow/common/spares.tcl,$(TOOL_VERSIONS))
+
+$(TOP)/3_1_spares.odb: $(TOP)/spares.stamp
+	$(call pnr_stage,flow/top/spares.tcl,$(TOP)/logs/3_1_spares.log)
+	@grep -h "^spares" $(TOP)/logs/3_1_spares.log
+
+$(TOP)/reports/spares.tsv: $(TOP)/3_1_spares.odb ;
+
+$(TOP)/place.stamp: $(TOP)/3_1_spares.odb FORCE
+	@$(call hash_inputs,$(TOP)/3_1_spares.odb $(TOP_SDC) $(TOP_SETTINGS) $(TOP_TILE_LIB) \
+	  $(TOP_SRAM_LIBS) flow/top/place.tcl,$(TOOL_VERSIONS))
 
 $(TOP)/3_2_place.odb: $(TOP)/place.stamp
 	$(call pnr_stage,flow/top/place.tcl,$(TOP)/logs/3_place.log)
@@ -74,7 +92,7 @@ $(TOP)/3_2_place.odb: $(TOP)/place.stamp
 # SCAN STITCHING
 
 $(TOP)/stitch.stamp: $(TOP)/3_2_place.odb FORCE
-	@$(call hash_inputs,$(TOP)/3_2_place.odb $(TOP_SDC) $(TOP_SETTINGS) $(TOP_TILE_LIB) \
+	@$(call hash_inputs,$(TOP)/3_2_place.odb $(TOP)/reports/spares.tsv $(TOP_SDC) $(TOP_SETTINGS) $(TOP_TILE_LIB) \
 	  $(TOP_SRAM_LIBS) flow/top/stitch.tcl flow/common/scan_stitch.tcl,$(TOOL_VERSIONS))
 
 $(TOP)/3_3_stitch.odb: $(TOP)/stitch.stamp
@@ -90,7 +108,7 @@ TOP_CORNER_SETTINGS := $(TOP_SETTINGS) flow/common/corners.tcl $(TOP_TILE_LIB_FF
 
 $(TOP)/cts.stamp: $(TOP)/3_3_stitch.odb $(TOP_TILE_LIB_FF) FORCE
 	@$(call hash_inputs,$(TOP)/3_3_stitch.odb $(TOP_SDC) $(TOP_CORNER_SETTINGS) $(TOP_TILE_LIB) \
-	  $(TOP_SRAM_LIBS) flow/top/cts.tcl,$(TOOL_VERSIONS))
+	  $(TOP_SRAM_LIBS) $(TOP)/reports/spares.tsv flow/top/cts.tcl flow/common/spares.tcl,$(TOOL_VERSIONS))
 
 $(TOP)/4_1_cts.odb: $(TOP)/cts.stamp
 	$(call pnr_stage,flow/top/cts.tcl,$(TOP)/logs/4_1_cts.log)
