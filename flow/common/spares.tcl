@@ -64,6 +64,56 @@ proc spare_control_insts {block patterns} {
   return [dict values $found]
 }
 
+# The tree builder moves each clock gate to the middle of its sinks, so a
+# gate is covered where the tree will put it: the mean of its sinks, with a
+# gate among them taken at its own such place.
+proc tree_gate_site {inst sites} {
+  upvar 1 $sites memo
+  set name [$inst getName]
+  if {[dict exists $memo $name]} {
+    return [dict get $memo $name]
+  }
+  set net [[$inst findITerm GCLK] getNet]
+  set points {}
+  if {$net ne "NULL"} {
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} continue
+      set sink [$iterm getInst]
+      if {[string match ICG* [[$sink getMaster] getName]]} {
+        lappend points [tree_gate_site $sink memo]
+      } else {
+        lappend points [inst_centre $sink]
+      }
+    }
+  }
+  if {[llength $points] == 0} {
+    set site [inst_centre $inst]
+  } else {
+    set x 0.0
+    set y 0.0
+    foreach point $points {
+      set x [expr {$x + [lindex $point 0]}]
+      set y [expr {$y + [lindex $point 1]}]
+    }
+    set site [list [expr {$x / [llength $points]}] [expr {$y / [llength $points]}]]
+  }
+  dict set memo $name $site
+  return $site
+}
+
+proc spare_control_points {block patterns} {
+  set points {}
+  set memo [dict create]
+  foreach inst [spare_control_insts $block $patterns] {
+    if {[string match ICG* [[$inst getMaster] getName]]} {
+      lappend points [tree_gate_site $inst memo]
+    } else {
+      lappend points [inst_centre $inst]
+    }
+  }
+  return $points
+}
+
 proc spare_flop_insts {block} {
   set flops {}
   foreach inst [$block getInsts] {
@@ -127,52 +177,124 @@ proc covered {point sites radius} {
 
 # COVER
 
-# Sweeps the points west to east. The westmost point still uncovered gets an
-# island up to half a radius east of it, at the median height of the
-# uncovered points it can reach, so that each island takes in as many as it
-# can while that point stays inside its radius. Where that site is not free,
-# the island goes on the point itself, which placement already found free.
+proc clamp_to_core {x y margin} {
+  set block [ord::get_db_block]
+  set dbu [expr {double([$block getDbUnitsPerMicron])}]
+  set core [$block getCoreArea]
+  list [expr {max([$core xMin] / $dbu + $margin, min([$core xMax] / $dbu - $margin, $x))}] \
+    [expr {max([$core yMin] / $dbu + $margin, min([$core yMax] / $dbu - $margin, $y))}]
+}
+
+# A point on a macro's halo, in a channel without rows, or too near the
+# core's edge, moves to the nearest free place: rings of growing Manhattan
+# distance are searched in steps of a site pair.
+proc nearest_free_site {x y margin} {
+  lassign [clamp_to_core $x $y $margin] x y
+  if {[spare_site_free $x $y $margin]} {
+    return [list $x $y]
+  }
+  set step 0.54
+  for {set ring 1} {$ring <= 100} {incr ring} {
+    set reach [expr {$ring * $step}]
+    foreach sign {1 -1} {
+      for {set k -$ring} {$k <= $ring} {incr k} {
+        set dx [expr {$k * $step}]
+        set dy [expr {$sign * ($reach - abs($dx))}]
+        if {[spare_site_free [expr {$x + $dx}] [expr {$y + $dy}] $margin]} {
+          return [list [expr {$x + $dx}] [expr {$y + $dy}]]
+        }
+      }
+    }
+  }
+  return [list $x $y]
+}
+
+# Greedy cover: each new island goes on the point, kept off the core's
+# edge and the halos, that takes in the most points still uncovered, so it
+# lands where placement found room. Points that global placement left on a
+# halo or in a channel without rows are taken where legalization will put
+# them.
 proc cover_points {points sites radius} {
   set open {}
-  foreach point $points {
+  foreach point [lmap point $points { nearest_free_site {*}$point 0.27 }] {
     if {![covered $point $sites $radius]} {
       lappend open $point
     }
   }
-  set open [lsort -real -index 0 $open]
-  set added {}
-  while {[llength $open] > 0} {
-    lassign [lindex $open 0] x y
-    set reach {}
-    foreach point $open {
-      lassign $point px py
-      if {$px - $x > $radius} break
-      if {abs($py - $y) <= $radius} {
-        lappend reach $point
+  set count [llength $open]
+  array set bucket {}
+  array set reached_by {}
+  for {set i 0} {$i < $count} {incr i} {
+    set reached_by($i) {}
+  }
+  for {set i 0} {$i < $count} {incr i} {
+    lassign [lindex $open $i] x y
+    lappend bucket([expr {int(floor($x / $radius))}],[expr {int(floor($y / $radius))}]) $i
+  }
+  for {set i 0} {$i < $count} {incr i} {
+    set point [nearest_free_site {*}[lindex $open $i] $::spare_site_margin]
+    set site($i) $point
+    set bx [expr {int(floor([lindex $point 0] / $radius))}]
+    set by [expr {int(floor([lindex $point 1] / $radius))}]
+    set near($i) {}
+    foreach dx {-1 0 1} {
+      foreach dy {-1 0 1} {
+        set key [expr {$bx + $dx}],[expr {$by + $dy}]
+        if {![info exists bucket($key)]} continue
+        foreach j $bucket($key) {
+          if {[manhattan $point [lindex $open $j]] <= $radius} {
+            lappend near($i) $j
+            lappend reached_by($j) $i
+          }
+        }
       }
     }
-    set east [expr {min($radius / 2.0, ([lindex [lindex $reach end] 0] - $x) / 2.0)}]
-    set heights [lsort -real [lmap point $reach { lindex $point 1 }]]
-    set height [lindex $heights [expr {[llength $heights] / 2}]]
-    set swing [expr {$radius - $east}]
-    set site [list [expr {$x + $east}] [expr {max($y - $swing, min($y + $swing, $height))}]]
-    if {![spare_site_free {*}$site $::spare_site_margin]} {
-      set site [list $x $y]
+    set gain($i) [expr {[spare_site_free {*}$point $::spare_site_margin] ? [llength $near($i)] : 0}]
+    set done($i) 0
+  }
+
+  set added {}
+  set left $count
+  while {$left > 0} {
+    set best -1
+    set best_gain 0
+    for {set i 0} {$i < $count} {incr i} {
+      if {$gain($i) > $best_gain} {
+        set best $i
+        set best_gain $gain($i)
+      }
     }
-    lappend added $site
-    lappend sites $site
-    set open [lmap point $open {
-      if {[manhattan $point $site] <= $radius} continue
-      set point
-    }]
+    if {$best < 0} {
+      set stranded {}
+      for {set i 0} {$i < $count} {incr i} {
+        if {!$done($i)} {
+          lappend stranded [format "(%.2f %.2f)" {*}[lindex $open $i]]
+        }
+      }
+      error "spares: $left points have no free site within $radius um: [join $stranded]"
+    }
+    lappend added $site($best)
+    set gain($best) 0
+    foreach j $near($best) {
+      if {$done($j)} continue
+      set done($j) 1
+      incr left -1
+      foreach k $reached_by($j) {
+        if {$gain($k) > 0} {
+          incr gain($k) -1
+        }
+      }
+    }
   }
   return $added
 }
 
 # ISLANDS
 
-proc tie_net {block island kind} {
-  set name "spare_${island}_tie_$kind"
+# The nets need names of their own: a net named as a cell breaks netlist
+# readers.
+proc tie_net {block island level} {
+  set name "spare_${island}_$level"
   set net [$block findNet $name]
   if {$net eq "NULL"} {
     set net [odb::dbNet_create $block $name]
@@ -197,8 +319,9 @@ proc create_island {block island site clock_net} {
     dict set insts $role [odb::dbInst_create $block $master "spare_${island}_$role"]
   }
 
-  set low [tie_net $block $island lo]
-  set high [tie_net $block $island hi]
+  set low [tie_net $block $island low]
+  set high [tie_net $block $island high]
+
   [[dict get $insts tie_lo] findITerm L] connect $low
   [[dict get $insts tie_hi] findITerm H] connect $high
   foreach {role master_name ties} $::spare_cells {
@@ -211,6 +334,10 @@ proc create_island {block island site clock_net} {
       $clock connect $clock_net
     }
   }
+
+  # Repair would give each tied input a tie cell of its own.
+  $low setDoNotTouch 1
+  $high setDoNotTouch 1
 
   set heights [lsort -real -unique [lmap row [$block getRows] {
     expr {[lindex [$row getOrigin] 1] / double($dbu)}

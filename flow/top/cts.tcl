@@ -168,7 +168,9 @@ puts "clock trunk: [llength $trunk_nets] nets, $stage trunk buffers"
 
 # Each SRAM hangs on the ungated net of the register tree whose sinks lie
 # nearest its clock pin, through a buffer of its own. Those sinks are
-# mostly clock gates, whose flops are clocked about one buffer later.
+# mostly clock gates, whose flops are clocked about one buffer later. Spare
+# flops and clock gates are leaves of that tree and are passed over, since
+# an SRAM on their nets is clocked a buffer late.
 proc tree_nets {net} {
   set nets [list $net]
   foreach iterm [$net getITerms] {
@@ -183,6 +185,10 @@ proc tree_nets {net} {
   return $nets
 }
 set register_tree [tree_nets $register_net]
+set spares [dict create]
+foreach name [read_spare_list $build_dir/reports/spares.tsv] {
+  dict set spares $name 1
+}
 foreach sram $sram_pins {
   lassign [center [$sram getBBox]] x y
   set best {}
@@ -190,6 +196,7 @@ foreach sram $sram_pins {
   foreach net $register_tree {
     foreach iterm [$net getITerms] {
       if {[$iterm isOutputSignal] || [string match BUF* [[[$iterm getInst] getMaster] getName]]} continue
+      if {[dict exists $spares [[$iterm getInst] getName]]} continue
       lassign [center [[$iterm getInst] getBBox]] sink_x sink_y
       set distance [expr {abs($sink_x - $x) + abs($sink_y - $y)}]
       if {$distance < $best_distance} {

@@ -37,6 +37,12 @@ foreach inst [$block getInsts] {
   add_label -position [list $x $y] -color white -size 16 $index
 }
 
+# SPARE ISLANDS
+
+# The spare cells are highlighted, so that each island shows as a spot in
+# the strip and the channels.
+select -type Inst -name spare_* -highlight 3
+
 # IMAGE
 
 # Off screen the viewer has no size, so the image is given the die and a
