@@ -74,7 +74,9 @@ and has no access in progress, in the setup or in the access phase, and ends
 with ``apb_ready`` high for one cycle of the access phase. Every access takes
 wait states while it crosses into the core and back (typically 3 to 4
 ``pclk`` cycles). ``apb_slverr`` is high with ``apb_ready`` when the access
-fails, and a failed access has no effect.
+fails, and a failed access has no effect. A master that abandons an access
+breaks APB3, and the outcome is given under Requests that meet on one
+resource.
 
 An access fails when:
 
@@ -234,6 +236,16 @@ Access in flight when ``rst_n`` falls  Completes either normally or with PSLVERR
 Access in flight when ``presetn``      Abandoned. A write may or may not have taken
 falls                                  effect in the core. Nothing is replayed after
                                        the reset.
+Access abandoned by the master         The access still runs in the core, so a write
+(``apb_sel`` falls before              takes effect unless it fails. ``apb_ready`` then
+``apb_ready``)                         rises with the access's response and stays high
+                                       until a ``pclk`` edge with ``apb_enable`` high,
+                                       with or without ``apb_sel``. No access starts
+                                       before that edge, so a transfer begun in that
+                                       time ends with the abandoned access's response
+                                       and has no effect.
+``apb_enable`` high while ``apb_sel``  Ignored, except that it ends the ``apb_ready`` of
+is low                                 an abandoned access.
 Symbols during ``rst_n``               Dropped, and so are symbols in the first 2
                                        cycles with ``rst_n`` high. From the third
                                        cycle on, every symbol is accepted.
