@@ -82,3 +82,9 @@ reason = "registers are word aligned, so the two byte-address bits are ignored"
 top = "cpr_gate_tb"
 files = ["tb/cpr_gate_tb.sv"]
 plusargs = ["+test=reset_values", "+test=estimate_write", "+test=idle_stages"]
+
+# ROT writes at the end of busy, and accesses abandoned by the master.
+[[extra_bench]]
+top = "cpr_busy_tb"
+files = ["tb/cpr_busy_tb.sv"]
+plusargs = ["+test=rotation_write", "+test=abandoned_access"]
