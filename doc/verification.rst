@@ -331,6 +331,62 @@ should hold, and only where the junk reaches a decision, a read or a scored
 output. A stage that never loads gives the same wrong result in both passes
 and is left to ``cpr_top_tb``.
 
+Busy-end and abandoned-access testbench
+---------------------------------------
+
+``tb/cpr_busy_tb.sv`` is a third testbench of ``cpr_top``, registered as an
+extra bench beside ``cpr_gate_tb``. Its APB master can chain accesses, so
+that the setup phase of the next one is in the ``pclk`` cycle right after
+the one that ends, and it can also break APB3 on purpose. In the rotation
+run only tile 6 and lane 2 score, with ``W`` = 1, a filter shift of 0 and a
+grid angle of 0. The estimate therefore stays 0, and the bench computes
+every output as the input under the Jones rotation of the pair it expects,
+with the specification's rounding and saturation.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 62 10 10
+
+   * - plusargs
+     - checks
+     - cycles
+     - time (s)
+   * - ``+test=rotation_write``
+     - Each round reads ``STATUS.busy`` at 1 while ``run`` is 1 and writes
+       ``ROT[2]`` in the next cycle, which must fail and leave ``ROT[2]``.
+       A block is then scored with ``run`` cleared inside it, and a new
+       pair is written after it. In five rounds ``STATUS`` is read back to
+       back from 0 to 28 cycles after the last symbol, and ``ROT[2]`` is
+       written in the setup phase right after the read that saw ``busy`` at
+       0. In 22 rounds ``ROT[2]`` is written back to back from 0, 6, 12 or
+       18 cycles after the last symbol until the write is taken, with
+       pauses of 0 to 6 cycles before the block that move its end against
+       ``pclk``. An attempt started with the last symbol must fail. Each
+       block must leave with the pair written before it, the 20 symbols
+       outside a block that follow it with the same pair, and the next
+       scored block with the new one.
+     - 10,000
+     - 0.28
+   * - ``+test=abandoned_access``
+     - ``apb_enable`` alone with no access pending, a ``SLICE`` write
+       abandoned after its setup phase and ended by one cycle of
+       ``apb_enable`` alone, an ``ID`` read abandoned in its access phase
+       and followed by a write begun while ``apb_ready`` still holds, and
+       a locked write abandoned while ``busy`` is 1 with ``apb_enable``
+       kept high. ``apb_ready`` must rise with the abandoned access's
+       response and hold until an edge with ``apb_enable`` high, the first
+       write must take effect, the other two must not, and ordinary
+       accesses must then run.
+     - 807
+     - 0.07
+
+Times are Verilator's wall time in the coverage run of the run record *ROT
+writes at the end of busy and abandoned accesses*. A write that follows a
+``STATUS`` read reaches the core 31 or 32 cycles after the read, so the
+polled rounds cannot place a write in the first cycle with ``busy`` at 0.
+Two of the repeated rounds do. The ports cannot show where a write lands,
+so that was measured with a probe in a scratch build.
+
 Results
 -------
 
@@ -373,8 +429,11 @@ Coverage and mutants
 The sign-off command measures coverage and draws mutants over the same
 runs. The figures below are those of release 1.0 and were not measured
 again with the ``holdover`` run. The draw on the 2.0 sources, before and
-after ``cpr_gate_tb``, is in the run record *Mutants of the 2.0 sources*. Mutants of the hold logic, made by hand,
-are listed in the run record *Holdover mutants*.
+after ``cpr_gate_tb``, is in the run record *Mutants of the 2.0 sources*,
+and the same draw with ``cpr_busy_tb`` (control 15 of 20, survivor 96
+caught) in *ROT writes at the end of busy and abandoned accesses*. Mutants
+of the hold logic, made by hand, are listed in the run record *Holdover
+mutants*.
 
 =====================================  ==========================
 measure                                result
