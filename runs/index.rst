@@ -229,3 +229,13 @@ names its record.
      - 0
      - tile 2,178.5, top 3,010.3
      - *Release 2.0 closing run*
+   * - ``cpr_busy_tb``: ROT writes at the end of busy, abandoned APB accesses, mutants
+     - top
+     - RTL
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - *ROT writes at the end of busy and abandoned accesses*
