@@ -388,8 +388,8 @@ run for it. The reading gave eleven findings.
    * - V-9
      - The busy drain of the broadcast stays at 20 cycles, so busy now falls one cycle before the derotator would see a locked ROT write, where 1.x had two. The plan does not tie the drain to the decision latency, and no run writes ROT in the first cycle busy reads 0.
      - low
-     - Not changed. The margin of one cycle is enough by the RTL, and the rule is stated in Control, Busy and register locks as a condition on any change to the decision latency. A directed run of a ROT write in the first non-busy cycle is open.
-     - open: no directed run
+     - Not changed. The margin of one cycle is enough by the RTL, and the rule is stated in Control, Busy and register locks as a condition on any change to the decision latency. The ``rotation_write`` run of ``cpr_busy_tb`` writes ROT after polling STATUS and, in two rounds, in the first cycle with busy at 0, and the last block keeps the old pair. A copy with the drain at 18 cycles fails it, and one at 19 passes, which is the margin of one cycle.
+     - ``cpr_busy_tb`` run ``rotation_write``; closed
    * - V-10
      - The comments of the limits files call 15,000 and 13,500 planned, while the specification plans 13,700 and 12,700.
      - low

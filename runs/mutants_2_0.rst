@@ -124,6 +124,9 @@ reasons but is not a proof.
        RTL it needs a master that drops ``apb_sel`` before ``apb_ready`` and
        then raises ``apb_enable`` without ``apb_sel``. The interface gives
        no outcome for such a master, so we wrote no test for it.
+       The interface now states that outcome, and the ``abandoned_access``
+       run of ``cpr_busy_tb`` catches 96 (run record *ROT writes at the
+       end of busy and abandoned accesses*).
    * - 97
      - ``cpr_clock_gate.sv:13``, tile 8, lane 1, ``u_prepared_gate``
      - gate held open, so ``prepared`` loads at every edge of the root
