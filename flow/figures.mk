@@ -169,3 +169,12 @@ $(RISK_SESSIONS:%=risk-paths-%): risk-paths-%:
 	  RISK_TILE_NETLIST=$(FIGURES_TILE_NETLIST) RISK_TILE_SPEF=$(TOP_TILE_SPEF_$*) \
 	  RISK_SUMMARY=$(FIGURES)/risk_paths_$*.txt RISK_REPORT=$(FIGURES)/risk_paths_$*.rpt; \
 	  $(call figure_session,scripts/risk_paths.tcl,risk_paths_$*)
+
+# FIX BUDGET
+
+# The delay that a two-gate fix from a spare island adds to a control cone,
+# from the kit's Liberty and wire RC at SS. The summary is kept in runs/.
+.PHONY: fix-budget
+fix-budget:
+	@export BUDGET_DIR=$(FIGURES)/fix_budget BUDGET_SUMMARY=$(FIGURES)/fix_budget.txt; \
+	  $(call figure_session,scripts/fix_budget.tcl,fix_budget)
