@@ -157,11 +157,13 @@ $(CLOCK_SESSIONS:%=clock-budget-%): clock-budget-%:
 # RISK PATHS
 
 # The worst flat path of each group on the decision loop, the symbol
-# broadcast and the enables: setup at SS and hold at FF.
+# broadcast, the enables and the control cones: setup at SS and hold at FF.
+# The tile's control cones are timed on the tile alone too, as a fix inside
+# the tile is signed off.
 RISK_SESSIONS := SS FF
 
-.PHONY: risk-paths $(RISK_SESSIONS:%=risk-paths-%)
-risk-paths: $(RISK_SESSIONS:%=risk-paths-%)
+.PHONY: risk-paths $(RISK_SESSIONS:%=risk-paths-%) $(RISK_SESSIONS:%=risk-paths-tile-%)
+risk-paths: $(RISK_SESSIONS:%=risk-paths-%) $(RISK_SESSIONS:%=risk-paths-tile-%)
 
 $(RISK_SESSIONS:%=risk-paths-%): risk-paths-%:
 	@export RISK_CORNER=$* RISK_CHECK=$(if $(filter SS,$*),setup,hold) \
@@ -169,6 +171,12 @@ $(RISK_SESSIONS:%=risk-paths-%): risk-paths-%:
 	  RISK_TILE_NETLIST=$(FIGURES_TILE_NETLIST) RISK_TILE_SPEF=$(TOP_TILE_SPEF_$*) \
 	  RISK_SUMMARY=$(FIGURES)/risk_paths_$*.txt RISK_REPORT=$(FIGURES)/risk_paths_$*.rpt; \
 	  $(call figure_session,scripts/risk_paths.tcl,risk_paths_$*)
+
+$(RISK_SESSIONS:%=risk-paths-tile-%): risk-paths-tile-%:
+	@export RISK_LEVEL=tile RISK_CORNER=$* RISK_CHECK=$(if $(filter SS,$*),setup,hold) \
+	  RISK_TILE_NETLIST=$(FIGURES_TILE_NETLIST) RISK_TILE_SPEF=$(TOP_TILE_SPEF_$*) RISK_SDC=$(TILE_SDC) \
+	  RISK_SUMMARY=$(FIGURES)/risk_paths_tile_$*.txt RISK_REPORT=$(FIGURES)/risk_paths_tile_$*.rpt; \
+	  $(call figure_session,scripts/risk_paths.tcl,risk_paths_tile_$*)
 
 # FIX BUDGET
 

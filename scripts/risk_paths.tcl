@@ -6,6 +6,10 @@ set side [expr {$check eq "setup" ? "max" : "min"}]
 set summary [open $::env(RISK_SUMMARY) w]
 set report $::env(RISK_REPORT)
 set failed 0
+set level flat                                 ;# or tile: the tile alone, its control cones only
+if {[info exists ::env(RISK_LEVEL)]} {
+  set level $::env(RISK_LEVEL)
+}
 
 proc say {text} {
   puts $text
@@ -13,9 +17,26 @@ proc say {text} {
   flush $::summary
 }
 
-require_readable {RISK_TOP_NETLIST RISK_TOP_SPEF RISK_TILE_NETLIST RISK_TILE_SPEF RISK_SDC}
-set tiles [read_flat_design $corner $::env(RISK_TOP_NETLIST) $::env(RISK_TOP_SPEF) \
-  $::env(RISK_TILE_NETLIST) $::env(RISK_TILE_SPEF) $::env(RISK_SDC)]
+# A fix inside the tile is signed off on the tile alone, against the port
+# budgets of its constraints, so its control cones are also timed that way.
+if {$level eq "tile"} {
+  require_readable {RISK_TILE_NETLIST RISK_TILE_SPEF RISK_SDC}
+  foreach lib [kit_liberty $corner] {
+    read_liberty $lib
+  }
+  read_verilog $::env(RISK_TILE_NETLIST)
+  link_design $tile_master
+  read_spef $::env(RISK_TILE_SPEF)
+  set clock_tree_built 1
+  read_sdc $::env(RISK_SDC)
+  set_propagated_clock [all_clocks]
+  require_annotation
+  set tiles {}
+} else {
+  require_readable {RISK_TOP_NETLIST RISK_TOP_SPEF RISK_TILE_NETLIST RISK_TILE_SPEF RISK_SDC}
+  set tiles [read_flat_design $corner $::env(RISK_TOP_NETLIST) $::env(RISK_TOP_SPEF) \
+    $::env(RISK_TILE_NETLIST) $::env(RISK_TILE_SPEF) $::env(RISK_SDC)]
+}
 
 # PATH GROUPS
 
@@ -52,62 +73,171 @@ proc group {risk label args} {
   lappend ::groups [list $risk $label $args]
 }
 
-group decision "tile result to the spine's result register" \
-  -through [tile_pins output {res_*}] -to [data_pins {u_spine_*.result_*}]
-group decision "result register to the pair stage" \
-  -from [get_cells {u_spine_*.result_*}] -to [data_pins {u_spine_*.pair_*}]
-group decision "pair stage to the spine minimum" \
-  -from [get_cells {u_spine_*.pair_*}] -to [data_pins {u_spine_*.minimum_* u_spine_*.u_minimum_gate.u_icg}]
-group decision "spine minimum to the winner" \
-  -from [get_cells {u_spine_*.minimum_*}] -to [data_pins {u_select.*}]
-group decision "winner to the filter error" \
-  -from [get_cells {u_select.*}] -to [data_pins {u_loop_filter.*}]
-group decision "within the loop filter" \
-  -from [get_cells {u_loop_filter.*}] -to [data_pins {u_loop_filter.*}]
-group decision "estimate to the derotator and tile set" \
-  -from [get_cells {u_loop_filter.*}] -to [data_pins {u_derotator.* u_broadcast.*}]
+if {$level eq "flat"} {
+  group decision "tile result to the spine's result register" \
+    -through [tile_pins output {res_*}] -to [data_pins {u_spine_*.result_*}]
+  group decision "result register to the pair stage" \
+    -from [get_cells {u_spine_*.result_*}] -to [data_pins {u_spine_*.pair_*}]
+  group decision "pair stage to the spine minimum" \
+    -from [get_cells {u_spine_*.pair_*}] -to [data_pins {u_spine_*.minimum_* u_spine_*.u_minimum_gate.u_icg}]
+  group decision "spine minimum to the winner" \
+    -from [get_cells {u_spine_*.minimum_*}] -to [data_pins {u_select.*}]
+  group decision "winner to the filter error" \
+    -from [get_cells {u_select.*}] -to [data_pins {u_loop_filter.*}]
+  group decision "within the loop filter" \
+    -from [get_cells {u_loop_filter.*}] -to [data_pins {u_loop_filter.*}]
+  group decision "estimate to the derotator and tile set" \
+    -from [get_cells {u_loop_filter.*}] -to [data_pins {u_derotator.* u_broadcast.*}]
 
-group symbol "strip to the spine symbol registers" \
-  -from [get_cells {u_broadcast.broadcast_data* u_broadcast.broadcast_valid* u_broadcast.broadcast_start*}] \
-  -to [data_pins {u_spine_*.tile_sym_*}]
-group symbol "spine to the tile input registers" \
-  -from [get_cells {u_spine_*.tile_sym_*}] -through [tile_pins input {sym_*}] -to [data_pins {g_tile*/u_ctrl.*}]
-group symbol "tile input register to the products" \
-  -from [get_cells {g_tile*/u_ctrl.symbol*}] -to [data_pins {g_tile*/u_phase_rotator.*}]
+  group symbol "strip to the spine symbol registers" \
+    -from [get_cells {u_broadcast.broadcast_data* u_broadcast.broadcast_valid* u_broadcast.broadcast_start*}] \
+    -to [data_pins {u_spine_*.tile_sym_*}]
+  group symbol "spine to the tile input registers" \
+    -from [get_cells {u_spine_*.tile_sym_*}] -through [tile_pins input {sym_*}] -to [data_pins {g_tile*/u_ctrl.*}]
+  group symbol "tile input register to the products" \
+    -from [get_cells {g_tile*/u_ctrl.symbol*}] -to [data_pins {g_tile*/u_phase_rotator.*}]
 
-group enables "strip to the spine enable registers" \
-  -to [data_pins {u_spine_*.tile_en* u_spine_*.tile_restart* u_spine_*.*_spine*}]
-group enables "spine to the tile enable registers" \
-  -through [tile_pins input {tile_en restart lane_en* hist_load}] -to [data_pins {g_tile*/u_ctrl.*}]
-group enables "clock gate enables in the tiles" \
-  -to [data_pins {g_tile*/*.u_icg}]
-group enables "clock gate enables in the spines" \
-  -to [data_pins {u_spine_*.*.u_icg}]
+  group enables "strip to the spine enable registers" \
+    -to [data_pins {u_spine_*.tile_en* u_spine_*.tile_restart* u_spine_*.*_spine*}]
+  group enables "spine to the tile enable registers" \
+    -through [tile_pins input {tile_en restart lane_en* hist_load}] -to [data_pins {g_tile*/u_ctrl.*}]
+  group enables "clock gate enables in the tiles" \
+    -to [data_pins {g_tile*/*.u_icg}]
+  group enables "clock gate enables in the spines" \
+    -to [data_pins {u_spine_*.*.u_icg}]
 
-# Every stage of the tile's scoring pipeline, for the pipeline table.
-set lane g_tile*/g_lane*.u_lane
-group stage "phase rotation sums" \
-  -from [get_cells {g_tile*/u_phase_rotator.*}] -to [data_pins $lane.phase_rotated*]
-group stage "Jones products" \
-  -from [get_cells $lane.phase_rotated*] -to [data_pins [list $lane.?_?_cos* $lane.?_?_sin*]]
-group stage "Jones sums" \
-  -from [get_cells [list $lane.?_?_cos* $lane.?_?_sin*]] -to [data_pins $lane.?_?_out*]
-group stage "slice and error" \
-  -from [get_cells $lane.?_?_out*] -to [data_pins $lane.?_?_error*]
-group stage "squares" \
-  -from [get_cells $lane.?_?_error*] -to [data_pins $lane.?_?_square*]
-group stage "distance sum" \
-  -from [get_cells $lane.?_?_square*] -to [data_pins $lane.distance*]
-group stage "block and window sums" \
-  -to [data_pins [list $lane.metric* $lane.prepared* $lane.window_sum* $lane.block_metric*]]
-group stage "lane minimum" \
-  -from [get_cells $lane.*] -to [data_pins {g_tile*/u_lane_select.*}]
-group stage "within the derotator" \
-  -from [get_cells {u_derotator.*}] -to [data_pins {u_derotator.*}]
-group stage "derotator to the egress" \
-  -from [get_cells {u_derotator.*}] -to [data_pins {u_egress.*}]
-group stage "within the tiles" \
-  -from [get_cells {g_tile*/*}] -to [data_pins {g_tile*/*}]
+  # Every stage of the tile's scoring pipeline, for the pipeline table.
+  set lane g_tile*/g_lane*.u_lane
+  group stage "phase rotation sums" \
+    -from [get_cells {g_tile*/u_phase_rotator.*}] -to [data_pins $lane.phase_rotated*]
+  group stage "Jones products" \
+    -from [get_cells $lane.phase_rotated*] -to [data_pins [list $lane.?_?_cos* $lane.?_?_sin*]]
+  group stage "Jones sums" \
+    -from [get_cells [list $lane.?_?_cos* $lane.?_?_sin*]] -to [data_pins $lane.?_?_out*]
+  group stage "slice and error" \
+    -from [get_cells $lane.?_?_out*] -to [data_pins $lane.?_?_error*]
+  group stage "squares" \
+    -from [get_cells $lane.?_?_error*] -to [data_pins $lane.?_?_square*]
+  group stage "distance sum" \
+    -from [get_cells $lane.?_?_square*] -to [data_pins $lane.distance*]
+  group stage "block and window sums" \
+    -to [data_pins [list $lane.metric* $lane.prepared* $lane.window_sum* $lane.block_metric*]]
+  group stage "lane minimum" \
+    -from [get_cells $lane.*] -to [data_pins {g_tile*/u_lane_select.*}]
+  group stage "within the derotator" \
+    -from [get_cells {u_derotator.*}] -to [data_pins {u_derotator.*}]
+  group stage "derotator to the egress" \
+    -from [get_cells {u_derotator.*}] -to [data_pins {u_egress.*}]
+  group stage "within the tiles" \
+    -from [get_cells {g_tile*/*}] -to [data_pins {g_tile*/*}]
+}
+
+# CONTROL CONES
+
+# The enables, valids and decodes on which a metal-only fix would add its
+# gates. Each is its own group, so the margin against the fix budget can be
+# read cone by cone.
+set fix_budget 56.0                     ;# ps, make fix-budget: SLVT x2 NAND2 and inverter at 12 um
+
+# Load pins of flops only, for register groups that share a prefix with a
+# clock gate.
+proc flop_pins {patterns} {
+  set found {}
+  foreach pin [data_pins $patterns] {
+    if {[string match */D [get_full_name $pin]]} {
+      lappend found $pin
+    }
+  }
+  return $found
+}
+
+set tile [expr {$level eq "tile" ? "" : "g_tile*/"}]
+foreach gate {root input settings} {
+  group control "tile $gate gate enable" -to [data_pins ${tile}u_ctrl.u_${gate}_gate.u_icg]
+}
+group control "phase rotator gate enable" -to [data_pins ${tile}u_phase_rotator.u_product_gate.u_icg]
+foreach gate {copy product jones error square distance metric prepared window block} {
+  group control "lane $gate gate enable" -to [data_pins ${tile}g_lane*.u_lane.u_${gate}_gate.u_icg]
+}
+group control "lane select result gate enable" -to [data_pins ${tile}u_lane_select.u_result_gate.u_icg]
+group control "tile framing" -to [flop_pins [list ${tile}u_ctrl.in_block* ${tile}u_ctrl.position*]]
+group control "tile stage valids" \
+  -to [flop_pins [list ${tile}u_ctrl.stage_valid* ${tile}u_ctrl.stage_first* ${tile}u_ctrl.stage_last*]]
+group control "tile window fill and restart count" \
+  -to [flop_pins [list ${tile}u_ctrl.fill* ${tile}u_ctrl.restart_count*]]
+group control "tile result valids" -to [flop_pins [list ${tile}u_ctrl.blk_valid* ${tile}u_ctrl.res_valid*]]
+
+# Registers loaded from the tile pins
+group control "tile input valid and start" \
+  -to [flop_pins [list ${tile}u_ctrl.input_valid* ${tile}u_ctrl.input_start*]]
+group control "tile and lane enable registers" \
+  -to [flop_pins [list ${tile}u_ctrl.tile_enable* ${tile}u_ctrl.lane_enable*]]
+group control "tile restart request" -to [flop_pins ${tile}u_ctrl.restart_request*]
+group control "tile history loaded flag" -to [flop_pins ${tile}u_ctrl.history_loaded*]
+
+# The select of old_metric's hold mux
+if {$level eq "tile"} {
+  set history_load [get_ports hist_load]
+} else {
+  set history_load [tile_pins input {hist_load}]
+}
+group control "tile history load enable" -through $history_load -to [flop_pins ${tile}u_ctrl.old_metric*]
+
+if {$level eq "flat"} {
+  group control "APB register gate enables" -to [data_pins {u_regs.*u_icg}]
+  group control "APB register loads" -to [flop_pins {u_regs.*}]
+  # The slave's own state on pclk. Its crossings are bounded in the constraints
+  # and belong to no fix budget.
+  group control "APB slave state and gates" -from [all_registers -clock pclk] \
+    -to [data_pins {u_apb_slave.u_*_gate.u_icg u_apb_slave.complete* u_apb_slave.crossing* u_apb_slave.error*
+      u_apb_slave.request_toggle* u_apb_slave.request_write*}]
+  # The input pins are held to the port budgets, so the ingress cones are
+  # timed from its registers.
+  group control "ingress framing and gates" -from [all_registers] \
+    -to [data_pins {u_ingress.u_*_gate.u_icg u_ingress.block_* u_ingress.symbol_valid* u_ingress.symbol_start*}]
+  group control "broadcast gate enables" -to [data_pins {u_broadcast.u_*_gate.u_icg}]
+  group control "broadcast enables and valids" \
+    -to [flop_pins {u_broadcast.block_set* u_broadcast.broadcast_tile_enable* u_broadcast.broadcast_restart*
+      u_broadcast.broadcast_reset* u_broadcast.broadcast_valid* u_broadcast.broadcast_start* u_broadcast.align_valid*
+      u_broadcast.align_start* u_broadcast.drain_count* u_broadcast.held_open* u_broadcast.scored_open*
+      u_broadcast.run_dropped* u_broadcast.reset_stage*}]
+  group control "metric history gate enables" -to [data_pins {u_metric_history.u_*_gate.u_icg}]
+  group control "metric history control" \
+    -to [flop_pins {u_metric_history.step* u_metric_history.round_active* u_metric_history.*_select_*
+      u_metric_history.*_slot* u_metric_history.block_number* u_metric_history.tile_reported*
+      u_metric_history.memory_enable* u_metric_history.memory_write* u_metric_history.memory_address*}]
+  group control "symbol buffer gate enables" -to [data_pins {u_symbol_buffer.u_*_gate.u_icg}]
+  group control "symbol buffer control" \
+    -to [flop_pins {u_symbol_buffer.bank_* u_symbol_buffer.word* u_symbol_buffer.second*
+      u_symbol_buffer.drain_count* u_symbol_buffer.*_valid* u_symbol_buffer.*_start* u_symbol_buffer.flag_chain*}]
+  group control "selection gate enable and valid" \
+    -to [data_pins {u_select.u_winner_gate.u_icg u_select.winner_valid*}]
+  group control "loop filter accumulator gate enable" -to [data_pins {u_loop_filter.u_accumulator_gate.u_icg}]
+  group control "loop filter estimate update" \
+    -to [flop_pins {u_loop_filter.estimate_update* u_loop_filter.decision_done*}]
+  group control "loop filter other gate enables" \
+    -to [data_pins {u_loop_filter.u_error_gate.u_icg u_loop_filter.u_pulse_gate.u_icg u_loop_filter.u_center_gate.u_icg}]
+  group control "loop filter valids and centre" \
+    -to [flop_pins {u_loop_filter.decision_valid* u_loop_filter.decision_held* u_loop_filter.track_center*}]
+  group control "derotator gate enables" -to [data_pins {u_derotator.u_*_gate.u_icg}]
+  group control "derotator stage valids" -to [flop_pins {u_derotator.stage_valid*}]
+
+  group control "spine broadcast gate enables" \
+    -to [data_pins {u_spine_*.u_symbol_gate.u_icg u_spine_*.u_settings_gate.u_icg u_spine_*.u_load_gate.u_icg
+      u_spine_*.u_write_gate.u_icg u_spine_*.u_metric_gate.u_icg}]
+  group control "spine enable registers" \
+    -to [flop_pins {u_spine_*.tile_en* u_spine_*.tile_restart* u_spine_*.tile_hist_load* u_spine_*.tile_lane_en*
+      u_spine_*.tile_sym_valid* u_spine_*.tile_sym_start* u_spine_*.settings_load_spine* u_spine_*.*_select_spine*}]
+  group control "spine result gate enables" \
+    -to [data_pins {u_spine_*.u_result_gate.u_icg u_spine_*.u_report_gate.u_icg}]
+  group control "spine result valids" -to [flop_pins {u_spine_*.result_valid* u_spine_*.reported*}]
+  group control "spine minimum gate enables" \
+    -to [data_pins {u_spine_*.u_pair_gate.u_icg u_spine_*.u_minimum_gate.u_icg}]
+  group control "spine minimum valids" -to [flop_pins {u_spine_*.pair_valid* u_spine_*.minimum_valid*}]
+
+  group control "egress gate enables" -to [data_pins {u_egress.*u_icg}]
+  group control "egress valids" -to [flop_pins {u_egress.stage_valid*}]
+}
 
 # PATH FIGURES
 
@@ -133,7 +263,12 @@ proc start_clock_pin {path} {
 # wires, buffers and other cells.
 proc path_figures {path side} {
   set other [expr {$side eq "max" ? "min" : "max"}]
-  set launch [clock_arrival [start_clock_pin $path] $side]
+  set start [get_property $path startpoint]
+  if {[get_property $start is_port]} {
+    set launch [get_property [lindex [get_property $path points] 0] arrival]
+  } else {
+    set launch [clock_arrival [start_clock_pin $path] $side]
+  }
   set capture [clock_arrival [get_property $path endpoint_clock_pin] $other]
   set wires 0.0
   set buffers 0.0
@@ -175,7 +310,8 @@ proc worst_path {selection side} {
 # WORST PATH OF EACH GROUP
 
 close [open $report w]
-say "risk paths at $corner, $check, flat:"
+set below {}
+say "risk paths at $corner, $check, [expr {$level eq "tile" ? "tile alone" : "flat"}]:"
 say [format "%-8s %-40s %8s %7s %7s %7s %7s %7s %6s  %s" risk group slack launch capture wires buffers cells wire% \
   "start -> end"]
 foreach entry $groups {
@@ -194,15 +330,35 @@ foreach entry $groups {
   if {$slack < 0} {
     set failed 1
   }
+  if {$risk eq "control" && $check eq "setup"} {
+    set margin [expr {$slack - $fix_budget}]
+    set verdict [expr {$margin >= 0 ? "meets" : "below"}]
+    say [format "%-8s %-40s %8.1f  margin against the %.0f ps fix budget: %s" budget $label $margin \
+      $fix_budget $verdict]
+    if {$margin < 0} {
+      lappend below $label
+    }
+  }
   set channel [open $report a]
   puts $channel "$risk: $label"
   close $channel
-  report_checks -from [get_cells -of_objects $start] -to $end \
+  if {[get_property $start is_port]} {
+    set from $start
+  } else {
+    set from [get_cells -of_objects $start]
+  }
+  report_checks -from $from -to $end \
     -path_delay $side -format full_clock_expanded \
     -fields {slew cap fanout} -digits 1 >> $report
 }
 say "times in ps; launch and capture are the clock arrivals at the two registers, with the derates of the constraints"
 say "wire% is the share of the data path in wires and buffers"
+if {$level eq "tile"} {
+  say "a path from a tile input launches at its input delay"
+}
+if {$check eq "setup"} {
+  say "control cones below the fix budget: [llength $below]"
+}
 
 if {$failed} {
   say "risk paths $corner $check: FAIL"
