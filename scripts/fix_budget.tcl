@@ -69,6 +69,30 @@ foreach sink $sinks {
   }
 }
 
+# One island, for its clock and leakage power. Its flops and clock gate sit
+# on the clock, every other input is tied.
+set island {
+  {SDFHx1_ASAP7_75t_R flop_0 {.CLK(clk), .D(side), .SE(side), .SI(side), .QN()}}
+  {SDFHx1_ASAP7_75t_R flop_1 {.CLK(clk), .D(side), .SE(side), .SI(side), .QN()}}
+  {ICGx1_ASAP7_75t_R gate {.CLK(clk), .ENA(side), .SE(side), .GCLK()}}
+  {INVx2_ASAP7_75t_SL inverter_0 {.A(side), .Y()}}
+  {INVx2_ASAP7_75t_SL inverter_1 {.A(side), .Y()}}
+  {BUFx2_ASAP7_75t_SL buffer {.A(side), .Y()}}
+  {NAND2x2_ASAP7_75t_SL nand_0 {.A(side), .B(side), .Y()}}
+  {NAND2x2_ASAP7_75t_SL nand_1 {.A(side), .B(side), .Y()}}
+  {NOR2x2_ASAP7_75t_SL nor_0 {.A(side), .B(side), .Y()}}
+  {NOR2x2_ASAP7_75t_SL nor_1 {.A(side), .B(side), .Y()}}
+  {AOI21x1_ASAP7_75t_SL aoi {.A1(side), .A2(side), .B(side), .Y()}}
+  {OAI21x1_ASAP7_75t_SL oai {.A1(side), .A2(side), .B(side), .Y()}}
+  {XOR2x2_ASAP7_75t_SL xor {.A(side), .B(side), .Y()}}
+  {TIEHIx1_ASAP7_75t_R tie_high {.H()}}
+  {TIELOx1_ASAP7_75t_R tie_low {.L()}}
+}
+foreach spare $island {
+  lassign $spare master name pins
+  lappend cells "$master island_$name ($pins);"
+}
+
 set netlist $out_dir/fix_budget.v
 set channel [open $netlist w]
 puts $channel "module fix_budget (clk, side);"
@@ -107,6 +131,10 @@ foreach path $paths {
     place_inst -name ${case}_nand -location [list [expr {$x + $distance}] $y] -status PLACED
     place_inst -name ${case}_inverter -location [list [expr {$x + $distance + 0.432}] $y] -status PLACED
   }
+}
+
+foreach spare $island {
+  place_inst -name island_[lindex $spare 1] -location {30.0 1.08} -status PLACED
 }
 
 # TIMING
@@ -186,4 +214,19 @@ say "times in ps, wire lengths in um from pin to pin"
 foreach fix_name [dict keys $costs] {
   say [format "worst cost %-16s %5.1f ps" $fix_name [tcl::mathfunc::max {*}[dict get $costs $fix_name]]]
 }
+
+# ISLAND POWER
+
+set_power_activity -input_port side -activity 0
+set clocked [get_cells {island_flop_* island_gate}]
+set clock_power 0.0
+foreach cell $clocked {
+  set clock_power [expr {$clock_power + [lindex [sta::instance_power $cell [sta::cmd_scene]] 0]}]
+}
+set leakage 0.0
+foreach cell [get_cells island_*] {
+  set leakage [expr {$leakage + [lindex [sta::instance_power $cell [sta::cmd_scene]] 2]}]
+}
+say [format "island of %d cells at SS and 1.25 GHz: clock pins of two flops and the gate %.2f uW, leakage %.1f nW" \
+  [llength [get_cells island_*]] [expr {$clock_power * 1e6}] [expr {$leakage * 1e9}]]
 close $summary
