@@ -229,3 +229,13 @@ names its record.
      - 0
      - tile 2,178.5, top 3,010.3
      - *Release 2.0 closing run*
+   * - control cones of the 2.0 layouts (rebuild of ``ee0102b``, ``make fix-budget`` and ``make risk-paths`` at ``9062cbb``)
+     - tile, top
+     - routed (read only)
+     - risk paths flat +21.4; control cones flat +74.7, tile alone +8.1
+     - 
+     - risk paths flat +17.1, tile alone +4.9
+     - 
+     - 
+     - 
+     - *Control cones of the 2.0 layouts*
