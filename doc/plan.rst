@@ -13,6 +13,8 @@ This is speed grade 2.0, with a core clock of 0.8 ns. Releases 1.0 and 1.1
 ran at 1.0 ns. The function (estimate holdover included), the ports and their
 sides, the register map and the 96-cycle symbol latency are those of 1.1.
 Where a 1.x figure is kept, it is there for comparison and is marked 1.x.
+Release 2.1 adds spare cells for fixes in metal alone and changes nothing
+else (section Spare cells for metal-only changes).
 
 The DSP carries 64 such macros, each taking every 64th block of a 64 GBd
 carrier, so each macro sees a stream of whole blocks with gaps between them.
@@ -892,3 +894,224 @@ disabled tiles' multiplier inputs must not toggle in tracking.
 
 Dynamic power grows with the clock and with the added registers. The limits
 stay ratios of the same workloads, so they carry over from 1.x unchanged.
+
+
+Spare cells for metal-only changes
+----------------------------------
+
+Release 2.1 is release 2.0 with islands of spare cells in the base layers of
+both levels, so that a later fix of a few gates and flops can be made in
+metal alone. It is a drop-in for 2.0. The RTL, the synthesized netlists,
+the ports, the pin shapes and order, the outlines (tile 59.13 um square, top
+317.034 x 253.530 um), the constraints, the function and the latencies are
+those of 2.0. Only the layouts change.
+
+What a fix needs
+~~~~~~~~~~~~~~~~
+
+A fix that the spares must serve is a few gates on a control or enable cone
+(a clock gate enable, a valid, a register decode, a saturation or a
+compare) and at most a few flops (a delayed flag, a sticky bit), each under
+its own enable. The one real fix so far, the 1.1 holdover change, put gates
+on the loop filter's accumulator gate enable and on the estimate update,
+and added three registers under three different clock gates. It was placed
+with new cells in the base layers, which a metal-only change cannot do.
+
+A tile fix is made once in the tile's view and lands in all 16 copies. A
+top fix can fall in the strip (APB registers, symbol buffer control,
+selection, loop filter, derotator), in a spine channel (broadcast and
+result registers, spine minimum) or in h12 (egress).
+
+Fix budget
+~~~~~~~~~~
+
+In a metal-only change no base cell may be moved, resized or swapped in
+threshold, so the cone's own driver stays as it is and the spares must be
+fast. The kit's xp cells are barred, so the spare gates are SLVT x2. We
+budget for the usual fix, an AND term on a clock gate enable made of a
+NAND2 and an inverter from an island within 12 um (Manhattan) of the cone's
+driver, with the wire running out to the island and back.
+
+``make fix-budget`` times that fix from the kit's Liberty at SS, with the
+late derate of 1.05 on cells and nets and the kit's signal wire RC. The
+driver is ``AO21x1`` RVT, which drives 37 of the tile's 45 clock gate
+enables in 2.0, and the sinks are an ``ICGx1`` and an ``ICGx8DC`` enable
+and an ``SDFHx1`` data pin. The cost is the sink's slack lost to the fix, in
+ps (*Control cones of the 2.0 layouts*):
+
+=====================  ========  ============
+spare gates            distance  cost
+=====================  ========  ============
+NAND2x2, INVx2 SLVT    12 um     53.4 to 55.5
+NAND2x2, INVx2 SLVT    19 um     69.1 to 70.7
+NAND2x2, INVx2 SLVT    25 um     81.5 to 83.8
+NAND2x1, INVx1 RVT     19 um     101.8 to 105.3
+=====================  ========  ============
+
+The fix budget is therefore 56 ps at 12 um, not the 45 ps first estimated.
+About 20 ps of it is the driver, which now drives the wire to the island
+and cannot be upsized, and each wire takes under 2 ps.
+
+Control cones
+~~~~~~~~~~~~~
+
+Every control cone should keep the fix budget as setup slack at SS, so that
+a fix on it still closes. ``make risk-paths`` times each cone as a group of
+its own (clock gate enables, valids, register loads, the accumulator gate
+enable and the estimate update) and prints its margin against 56 ps, flat
+across both levels and on the tile alone. A tile fix is signed off on the
+tile alone against the port budgets, so the tile's cones are judged there.
+
+On the 2.0 layouts every flat cone keeps the budget. The tightest are the
+tiles' root gate enable (+74.7 ps), the spines' report gate enable
+(+93.3 ps) and the broadcast's alignment gate enable (+98.0 ps). The
+accumulator gate enable keeps +187.3 ps and the estimate update +254.5 ps.
+On the tile alone, the registers that load from the tile's pins fall below
+it:
+
+==========================  =====  ====================================  ========  ========  =======================
+cone                        level  endpoints                             2.0 at    meets     in 2.1
+                                                                         SS        56 ps
+==========================  =====  ====================================  ========  ========  =======================
+history load enable         tile   ``u_ctrl.old_metric*``, select of     +8.1      no        not fixable in metal
+                                   the hold mux from ``hist_load``                             alone
+history loaded flag         tile   ``u_ctrl.history_loaded``             +11.9     no        not fixable in metal
+                                                                                               alone
+input valid and start       tile   ``u_ctrl.input_valid``,               +14.4     no        not fixable in metal
+                                   ``u_ctrl.input_start``                                      alone
+tile and lane enables       tile   ``u_ctrl.tile_enable``,               +15.8     no        not fixable in metal
+                                   ``u_ctrl.lane_enable*``                                     alone
+restart request             tile   ``u_ctrl.restart_request``            +19.7     no        not fixable in metal
+                                                                                               alone
+==========================  =====  ====================================  ========  ========  =======================
+
+The tile's worst path at sign-off (+6.3 ps) ends on the same
+``old_metric`` registers, through the data leg of their hold mux. Each of
+these paths runs from a tile pin through the hold buffers that the -20 ps
+minimum input delay needs, and a hold buffer costs about twice at SS what
+it gives at FF. Taking out enough of them to reach 56 ps would leave hold
+at FF below the tile's 10 ps repair target on every one (they keep +4.9 to
++26.2 ps in 2.0), and moving the registers on the tree trades hold for
+setup in the same way. No cell choice or placement in the tile gives them
+the budget, so a fix on these conditions is made before the spine's
+registers in the top, which keep 118.8 ps of margin, or behind the tile's
+own registers. Every other control cone must keep the budget in 2.1.
+
+Island contents
+~~~~~~~~~~~~~~~
+
+An island is one row, 8.316 um long (2.25 um2), and holds 15 cells:
+
+============  =====  ================================  =============================================
+cell          count  type                              connection
+============  =====  ================================  =============================================
+scan flop     2      ``SDFHx1`` RVT                    clock pin on the tree and ungated, SE and SI
+                                                       tied, out of the chains
+clock gate    1      ``ICGx1`` RVT                     clock pin on the tree, enable tied low, output
+                                                       open
+inverter      2      ``INVx2`` SLVT                    input tied
+buffer        1      ``BUFx2`` SLVT                    input tied
+NAND2         2      ``NAND2x2`` SLVT                  inputs tied
+NOR2          2      ``NOR2x2`` SLVT                   inputs tied
+AOI21         1      ``AOI21x1`` SLVT                  inputs tied
+OAI21         1      ``OAI21x1`` SLVT                  inputs tied
+XOR2          1      ``XOR2x2`` SLVT                   inputs tied
+tie cells     2      ``TIEHIx1``, ``TIELOx1`` RVT      one high, one low
+============  =====  ================================  =============================================
+
+The flops are the design's own scan flop and the clock gate is the
+design's own type, as synthesis and the scan swap place them. The kit has
+no AOI21 or OAI21 in x2, so those two are x1. The gates cover an AND or OR
+term on an enable (NAND2, NOR2 and the inverters), a hold mux for a flop's
+own enable (AOI21 or OAI21), a compare bit (XOR2) and a repowered net
+(buffer). The tie cells hold the spares' inputs and give a fix a constant.
+
+The flops hang on the tree directly, so the tree builder balances and times
+them as it will a used flop. A fix gives one its own enable through spare
+gates, or stitches it into a chain in metal. They are not put under the
+spare clock gate. The tree builder stops at a dont_touch clock gate as at a
+sink, so flops behind it would not be balanced, and two flops under one
+gate tied low could not serve a delayed flag and a sticky bit with reset,
+which need an enable each and a clock while reset is asserted. The spare clock gate serves a flop that needs a
+gate of its own. A fix drives its enable from a design enable net that
+already carries the reset term, so the flop behind it still takes its
+reset value.
+
+Sites and distance rules
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+Islands stand by the control logic, not on a grid:
+
+* every clock gate, control register and enable driver lies within 12 um
+  (Manhattan) of an island, the distance of the fix budget;
+* every other flop lies within 25 um of an island.
+
+Channel c12 (2.214 um, less two macro halos of 1.08 um) and the 1.35 um
+gaps between stacked tiles have no free rows, and a tile's back is
+hardened area, so none of them can take a top island. In the top the rules
+put islands at 40 um pitch or less along the spines and h12, and more of
+them in the strip.
+
+Counts
+~~~~~~
+
+The rules are expected to give about 15 to 25 islands in the tile (2 to 3%
+of its 13,648 cells) and about 40 islands with about 600 cells in the top
+(4 to 5% of its 12,669). The count is what the rules give. The flow's spare
+stage places the islands after global placement, names each instance
+``spare_<island>_<role>`` and lists them in ``reports/spares.tsv`` of each
+level.
+
+Using a spare
+~~~~~~~~~~~~~
+
+A metal-only fix changes wires and vias only:
+
+* In the tile it may change M1 to M5 and the vias between them. In the top
+  it may change the top's routing layers, M1 to M7 and their vias. No base
+  cell changes, and neither does the grid on M8 and M9.
+* A used flop gets its enable through a spare gate from an existing enable
+  net (a hold mux), or from the spare clock gate, with the gate's enable
+  driven from a design enable net that carries the reset term.
+* Its clock is already on the tree, ungated, so the tree does not change.
+* It stays off the scan chains, or is stitched into a chain in metal. A
+  stitched flop needs the chain report and the shift run updated.
+
+The sign-off configuration of a fix freezes the released 2.1 layout. Its
+``[frozen]`` table takes that layout as ``start``, keeps ``base_layers``,
+``pins``, ``pin_order``, ``outline`` and ``ports``, and lists the metal and
+via layers above as ``layers``. The check then fails on any base cell that
+was added, moved, resized or swapped, fill included. An ``except`` entry
+needs its own reason.
+
+After the tree is built the spare gates and tie cells are dont_touch, so no
+repair uses, resizes or removes them. The spare flops and the clock gate
+stay free for the tree builder. Equivalence stays RTL against the routed
+netlist, with the spares' outputs unobserved. The cell accounting gives the
+spares a class of their own.
+
+Budgets
+~~~~~~~
+
+* Clock gating. In 2.0, 1,821 of the tile's 1,893 flops are gated (96.2%)
+  and 3,727 of the top's 3,793 (98.3%). About 40 ungated spare flops in
+  the tile give 94.2%, and the 92% limit would be reached at 86. The top's
+  80 or so give 96.2%. The spare clock gates gate no flop.
+* Power. One island's clock pins take 3.14 uW at SS and 1.25 GHz, and its
+  cells leak 514 nW. About 360 islands over the 16 tiles and the top add
+  about 1.1 mW of clock pins and 0.2 mW of leakage, and their leaf buffers
+  and wires add to that, a few mW in all. Idle was 9.13 of 140.75 mW in
+  2.0 (6.5%). With 3 mW more in both workloads it would be 8.4%, so idle
+  stays under about 10% of acquisition against the limit of 15%. The idle
+  ratio and the drop are run again, since leakage rises with the spares'
+  share.
+* Clock tree. The spare sinks load the tree, so the clock budget is run
+  again on both edges against 595 ps of insertion and 100 ps of skew.
+* Density. The spares take rows that the repair and hold buffers used in
+  2.0, where the tile closed at +6.3 ps setup and +5.1 ps hold. The density
+  near the critical stages is therefore read after the spares are placed and
+  before the trees are built.
+* Utilization. The starting utilization stays 58%, so the outlines do not
+  change. 15 to 25 islands add 34 to 56 um2 to the tile's 3,245.6 um2 of
+  rows, which raises its utilization by 1.0 to 1.7 points. The top's rows
+  are 11.4% filled at floorplan, and 40 islands add 0.5 point.

@@ -137,6 +137,18 @@ The island's power from the same session as the budget: the clock pins of
 its two flops and its clock gate take 3.14 uW at SS and 1.25 GHz, and its
 15 cells leak 514 nW.
 
+``make figure-gating`` and ``make figure-floorplan`` on the same files
+gave the figures that the spares' budgets start from:
+
+.. code-block:: text
+
+   tile: 1821 of 1893 flops behind one of 45 clock gates, 96.2% against 92%, pass
+   top (own): 3727 of 3793 flops behind one of 95 clock gates, 98.3% against 92%, pass
+   tile at floorplan: 1871.3 um2 of cells in 3245.6 um2 of rows, utilization 57.7% (58.2% with taps)
+   top at floorplan: 1975.0 um2 of cells in 17366.5 um2 of rows, utilization 11.4% (12.4% with taps)
+   columns 1-2: 4 gaps, 2.214 to 2.214 um
+   rows 0-1: 4 gaps, 1.350 to 1.350 um
+
 Not run or not checked
 ----------------------
 
