@@ -228,6 +228,20 @@ check-floorplan-tile: $(TILE)/2_1_floorplan.odb $(TILE)/3_2_place.odb
 	  $(foreach vt,R L SL,--lef $(ASAP7)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
 	  $(foreach vt,RVT LVT SLVT,--liberty $(ASAP7)/lib/NLDM/asap7sc7p5t_SEQ_$(vt)_SS_nldm_220123.lib)
 
+# SPARE CELL CHECKS
+
+# The islands of the spare list on the stitched tile: contents, ties, scan
+# chains, open outputs and the near and far rules. CHECK_TILE_SPARES takes
+# a later DEF of the tile.
+CHECK_TILE_SPARES ?= $(TILE)/3_3_stitch.def
+TILE_SPARE_INPUTS = --settings flow/tile/settings.tcl --chains $(TILE)/reports/scan_chains.txt \
+  --spares $(TILE)/reports/spares.tsv --clock-port clk \
+  $(foreach vt,R L SL,--lef $(ASAP7)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef)
+
+.PHONY: check-spares-tile
+check-spares-tile: $(TILE)/3_3_stitch.odb
+	$(PIN_CPUS) $(PYTHON) scripts/check_spares.py $(TILE_SPARE_INPUTS) --placed $(CHECK_TILE_SPARES)
+
 clean-tile:
 	rm -rf $(TILE)
 
@@ -351,6 +365,19 @@ check-floorplan-top: $(CHECK_TOP_PLACED) $(CHECK_TOP_CHAINS)
 	  --max-channel 12 --top-layer M7 --tile-layer M5 --max-die-area $(TOP_MAX_DIE_AREA) --max-tile-area $(TILE_MAX_DIE_AREA) \
 	  --tile-chains 2 --synchronizer-stage '*_sync.stage1*'
 
+# TOP SPARE CELL CHECK
+
+# The same checks of the top's islands, with the tile and SRAM views for
+# the macros' pins.
+CHECK_TOP_SPARES ?= $(TOP)/3_3_stitch.def
+
+.PHONY: check-spares-top
+check-spares-top: $(CHECK_TOP_SPARES) $(CHECK_TOP_CHAINS) $(TOP)/reports/spares.tsv
+	$(PIN_CPUS) $(PYTHON) scripts/check_spares.py --settings flow/top/settings.tcl \
+	  --placed $(CHECK_TOP_SPARES) --chains $(CHECK_TOP_CHAINS) --spares $(TOP)/reports/spares.tsv \
+	  --clock-port clk $(foreach vt,R L SL,--lef $(ASAP7)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
+	  --lef $(TOP_TILE_LEF) $(foreach lef,$(TOP_SRAM_LEFS),--lef $(lef))
+
 # CONTINUOUS INTEGRATION
 
 # The top synthesized with the tile as a black box without views, for an
@@ -376,12 +403,15 @@ CI_TOP := build/ci/cpr_top
 CI_TOP_VARIABLES := TOP=$(CI_TOP) TOP_TILE_LEF=$(TILE_PLACED_VIEWS)/cpr_tile.lef \
   TOP_TILE_LIB=$(TILE_PLACED_VIEWS)/cpr_tile_SS.lib TOP_TILE_LIB_FF=$(TILE_PLACED_VIEWS)/cpr_tile_FF.lib
 
-.PHONY: stitch-top-ci check-floorplan-top-ci check-flow-top-ci early-top-ci
+.PHONY: stitch-top-ci check-floorplan-top-ci check-spares-top-ci check-flow-top-ci early-top-ci
 stitch-top-ci: views-tile-placed
 	$(MAKE) $(CI_TOP_VARIABLES) stitch-top
 
 check-floorplan-top-ci: stitch-top-ci
 	$(MAKE) $(CI_TOP_VARIABLES) check-floorplan-top
+
+check-spares-top-ci: stitch-top-ci
+	$(MAKE) $(CI_TOP_VARIABLES) check-spares-top
 
 check-flow-top-ci: stitch-top-ci
 	$(MAKE) $(CI_TOP_VARIABLES) check-flow-top

@@ -35,10 +35,12 @@ step tile-shift make shift-tile
 step four-state make four-state
 step tile-rules make check-flow-tile
 step tile-floorplan make check-floorplan-tile
+step tile-spares make check-spares-tile
 step tile-equivalence make equivalence-tile
 step tile-early signoff run signoff/cpr_tile.toml --early build/cpr_tile/3_3_stitch.def -j 4
 step top-place make stitch-top-ci
 step top-floorplan make check-floorplan-top-ci
+step top-spares make check-spares-top-ci
 step top-rules make check-flow-top-ci
 step top-early make early-top-ci
 
