@@ -238,9 +238,17 @@ TILE_SPARE_INPUTS = --settings flow/tile/settings.tcl --chains $(TILE)/reports/s
   --spares $(TILE)/reports/spares.tsv --clock-port clk \
   $(foreach vt,R L SL,--lef $(ASAP7)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef)
 
-.PHONY: check-spares-tile
+.PHONY: check-spares-tile check-spares-faults
 check-spares-tile: $(TILE)/3_3_stitch.odb
 	$(PIN_CPUS) $(PYTHON) scripts/check_spares.py $(TILE_SPARE_INPUTS) --placed $(CHECK_TILE_SPARES)
+
+# Bad copies of the tile's inputs, each of which must fail its own check.
+# The copies start from the spare stage's own layout, because the check
+# must pass on the base and placement's tie repair still splits the
+# islands' tie nets in the stitched one.
+check-spares-faults: $(TILE)/3_3_stitch.odb
+	$(PIN_CPUS) $(PYTHON) scripts/check_spares_faults.py $(TILE_SPARE_INPUTS) \
+	  --placed $(TILE)/3_1_spares.def --out $(TILE)/spare_faults
 
 clean-tile:
 	rm -rf $(TILE)

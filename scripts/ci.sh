@@ -36,6 +36,7 @@ step four-state make four-state
 step tile-rules make check-flow-tile
 step tile-floorplan make check-floorplan-tile
 step tile-spares make check-spares-tile
+step spare-faults make check-spares-faults
 step tile-equivalence make equivalence-tile
 step tile-early signoff run signoff/cpr_tile.toml --early build/cpr_tile/3_3_stitch.def -j 4
 step top-place make stitch-top-ci
