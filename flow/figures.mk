@@ -114,14 +114,19 @@ $(FLAT_SESSIONS:%=flat-timing-%): flat-timing-%: $(FLAT_SDC_DIR)/cpr_top_func.sd
 # CELL ACCOUNTING
 
 # Every own cell of the routed top by the reason it is there, from the
-# stage layouts and logs of the top's flow.
+# stage layouts and logs of the top's flow, and the spare cells from the
+# spare list. CELL_ACCOUNTING_STAGE stops at an earlier stage (3_3_stitch,
+# say) in a build that has not reached the final layout; CELL_ACCOUNTING_DEF
+# is then that stage's DEF.
 CELL_ACCOUNTING_DEF ?= $(TOP)/final/cpr_top.def
+CELL_ACCOUNTING_STAGE ?= 6_final
 
 .PHONY: cell-accounting
 cell-accounting:
 	@mkdir -p $(FIGURES)
 	@set -o pipefail; $(PIN_CPUS) $(PYTHON) scripts/cell_accounting.py --build $(TOP) \
-	  --final $(CELL_ACCOUNTING_DEF) --messages $(REPAIR_MESSAGES) | tee $(FIGURES)/cell_accounting.txt
+	  --final $(CELL_ACCOUNTING_DEF) --stage $(CELL_ACCOUNTING_STAGE) --spares $(TOP)/reports/spares.tsv \
+	  --messages $(REPAIR_MESSAGES) | tee $(FIGURES)/cell_accounting.txt
 
 # ROUTER SESSIONS
 

@@ -5,6 +5,8 @@ import sys
 from collections import Counter, defaultdict
 from pathlib import Path
 
+from check_spares import read_spare_list
+
 # Stage logs in flow order, each with the layout that its stage saves.
 STAGES = (
     ("3_place", "placement", "3_2_place.def"),
@@ -20,6 +22,7 @@ KIT_CELL = re.compile(r"_ASAP7_75t_(R|L|SL)$")
 TAP_MASTER = re.compile(r"^TAPCELL_ASAP7_75t_")
 FILL_MASTER = re.compile(r"^(FILLER|DECAP)\w*_ASAP7_75t_")
 CLOCK_GATE_MASTER = re.compile(r"^ICG\w*_ASAP7_75t_")
+SPARE_NAME = re.compile(r"^spare_\d+_")
 
 # Names that the flow gives to the cells it adds, and the class of each.
 # A repair buffer named for slew stands for whatever its stage's log found,
@@ -72,6 +75,7 @@ ROWS = (
     ("resized", "synthesized, resized or another Vt", "logic"),
     ("rebuilt", "rebuilt by timing repair", "logic"),
     ("cloned", "cloned by timing repair", "logic"),
+    ("spares", "spare cells of the spare list", "spares"),
 )
 
 
@@ -151,10 +155,15 @@ def main():
     parser.add_argument("--final", help="final DEF (default BUILD/final/cpr_top.def)")
     parser.add_argument("--synthesis", help="synthesis results (default BUILD/synth/results.rpt)")
     parser.add_argument("--messages", required=True, help="table of the repair messages in the logs")
+    parser.add_argument("--spares", required=True, help="the spare list of the spare stage")
+    parser.add_argument("--stage", default=STAGES[-1][0], choices=[stage[0] for stage in STAGES],
+                        help="last stage to account for, in a build that stops before the final layout")
     args = parser.parse_args()
 
     build = Path(args.build)
-    final_def = Path(args.final or build / "final/cpr_top.def")
+    stages = STAGES[:[stage[0] for stage in STAGES].index(args.stage) + 1]
+    last_log, last_label, last_layout = stages[-1]
+    final_def = Path(args.final or build / (last_layout or "final/cpr_top.def"))
     problems = []
 
     try:
@@ -163,12 +172,18 @@ def main():
         before = read_components(build / BEFORE_PLACEMENT)
         stage_names = []
         logs = {}
-        for log_name, label, layout in STAGES:
-            names = set(final) if layout is None else set(read_components(build / layout))
+        for log_name, label, layout in stages:
+            names = set(final) if layout is None or log_name == last_log else set(read_components(build / layout))
             stage_names.append(names)
             logs[log_name] = read_log(build / "logs" / f"{log_name}.log", patterns)
         synthesis_found, synthesis_seen, _ = read_log(args.synthesis or build / "synth/results.rpt", patterns)
-    except InputError as error:
+        try:
+            spare_list = {row["instance"]: row["master"] for row in read_spare_list(args.spares)}
+        except ValueError as error:
+            raise InputError(str(error))
+        if not spare_list:
+            raise InputError(f"{args.spares}: no spare cells")
+    except (InputError, OSError) as error:
         print(f"cell accounting: {error}")
         return 2
 
@@ -187,6 +202,9 @@ def main():
     stage_of = {}
     unknown = []
     for name, master in own.items():
+        if name in spare_list:
+            classes[name] = "spares"
+            continue
         if TAP_MASTER.match(master):
             if name.startswith(("TAP_", "PHY_EDGE_")):
                 classes[name] = "taps"
@@ -208,7 +226,7 @@ def main():
                 classes[name] = kind
                 break
         else:
-            unknown.append(f"{name} ({master}), first seen after {STAGES[stage][1]}")
+            unknown.append(f"{name} ({master}), first seen after {stages[stage][1]}")
 
     # REASONS FROM THE STAGE LOGS
 
@@ -220,7 +238,7 @@ def main():
     folded = []
     hold_notes = []
     for stage, kinds in sorted(added.items()):
-        log_name, label, _ = STAGES[stage]
+        log_name, label, _ = stages[stage]
         found, seen, text = logs[log_name]
         for pattern, kind, needed in ADDED_NAMES:
             if not kinds[kind]:
@@ -258,7 +276,7 @@ def main():
     )
     log_lines = []
     for stage, kinds in sorted(added.items()):
-        log_name, label, _ = STAGES[stage]
+        log_name, label, _ = stages[stage]
         found = logs[log_name][0]
         parts = []
         # The setup repair may leave a few buffers of its own under hold names
@@ -305,15 +323,33 @@ def main():
     elif synthesis_found["synthesis_cells"] - len(macros) != synthesized_before:
         problems.append(f"synthesis gave {synthesis_found['synthesis_cells']} cells with {len(macros)} macros, "
                         f"but {synthesized_before} own cells stand before placement")
-    final_count = re.findall(r"^cells (\d+):", logs["6_final"][2], re.M)
+    final_count = re.findall(r"^cells (\d+):", logs[last_log][2], re.M)
     if not final_count:
-        missing.append("final: no cell count in 6_final.log")
+        missing.append(f"{last_label}: no cell count in {last_log}.log")
     elif int(final_count[-1]) != total + len(fill) + len(unknown):
-        problems.append(f"the final log counts {final_count[-1]} cells of the kit, the layout "
+        problems.append(f"the {last_label} log counts {final_count[-1]} cells of the kit, the layout "
                         f"{total + len(fill) + len(unknown)}")
     if total + len(unknown) != len(own):
         problems.append(f"classes add up to {total}, the layout has {len(own)} own cells")
     removed = synthesized_before - counts["synthesized"] - counts["resized"] - counts["clock_gates"]
+
+    # SPARES AGAINST THE LIST
+
+    lost = sorted(name for name in spare_list if name not in final)
+    remastered = sorted(name for name in spare_list if name in final and final[name] != spare_list[name])
+    off_list = sorted(name for name in final if SPARE_NAME.match(name) and name not in spare_list)
+    spare_line = (f"spare cells: {len(spare_list):,} on the list, {counts['spares']:,} of them in the layout, "
+                  f"{len(off_list):,} more cells with spare names")
+    if counts["spares"] != len(spare_list) or lost or remastered or off_list:
+        problems.append(spare_line)
+        if lost:
+            problems.append(f"spare cells missing from the layout: {', '.join(lost[:6])}")
+        if remastered:
+            problems.append(f"spare cells with another master than the list's: {', '.join(remastered[:6])}")
+        if off_list:
+            masters = Counter(final[name] for name in off_list)
+            problems.append(f"cells with spare names off the list ({', '.join(f'{n:,} {m}' for m, n in masters.items())})"
+                            f", such as {', '.join(off_list[:4])}")
 
     # TABLE
 
@@ -324,11 +360,13 @@ def main():
         if row_group != group and row_group != "taps":
             print(f"{row_group}")
         group = row_group
-        stages = Counter(STAGES[stage_of[name]][1] for name, value in classes.items()
-                         if value == kind and name in stage_of)
-        where = ", ".join(f"{stage} {count:,}" for stage, count in stages.items())
+        added_in = Counter(stages[stage_of[name]][1] for name, value in classes.items()
+                           if value == kind and name in stage_of)
+        where = ", ".join(f"{stage} {count:,}" for stage, count in added_in.items())
         if kind == "taps":
             where = "floorplan"
+        elif kind == "spares":
+            where = "spare stage"
         elif kind in ("synthesized", "resized", "clock_gates"):
             where = "synthesis"
         indent = "" if row_group == "taps" else "  "
@@ -339,6 +377,7 @@ def main():
     print(f"{'fill and decap':<44} {len(fill):>7,}")
     print(f"{'macros (tiles and SRAMs)':<44} {len(macros):>7,}")
     print(f"synthesized own cells {synthesized_before:,}, of which {removed} were taken out by later stages")
+    print(spare_line)
     print("stage logs:")
     for line in log_lines:
         print(line)
