@@ -229,3 +229,13 @@ names its record.
      - 0
      - tile 2,178.5, top 3,010.3
      - *Release 2.0 closing run*
+   * - spare cell checks on the main build's layouts (checks ``e162fb2``)
+     - tile, top
+     - scan stitching, tile also routed; three spare checks fail on split tie nets
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - *Spare cell checks*

@@ -1,0 +1,202 @@
+Spare cell checks
+=================
+
+Both levels carry islands of spare cells. The spare stage runs after global
+placement, sites the islands by the clock gates, their enable drivers, the
+control registers and the other flops, and writes every spare instance to
+the level's spare list. An island holds 15 cells: two scan flops, a clock
+gate, eight gates, a tie-high and a tie-low cell. The islands are only of
+use to an ECO if they reach the routed layout as the stage built them, so
+we added a check of a placed layout against its spare list, bad copies on
+which the check must fail, and a class of spare cells in the cell
+accounting.
+
+The check
+---------
+
+``scripts/check_spares.py`` reads a placed DEF (the stitched one or any
+later one), the spare list, the chain report, the level's settings and the
+LEF views. The expected contents of an island are a table in the script
+itself, not read from the flow. Its checks are:
+
+==========================  ===============================================================
+check                       passes when
+==========================  ===============================================================
+islands                     the list holds at least one island
+island contents             every island holds exactly the 15 roles, each with its master
+list against the layout     every listed cell is placed in the DEF with the list's master,
+                            and no other instance is named ``spare_*``
+ties                        every spare input is on its island's own tie-low or tie-high
+                            net as the table gives it, every flop and clock gate clock is
+                            on the clock, and each tie net holds only its island's pins
+scan chains                 every flop outside the islands is on a chain, no spare is, and
+                            every chain entry stands in the DEF once
+no spare on a used net      spare outputs are open, and no spare pin is on a net other
+                            than its island's tie nets and the clock
+control cells               clock gates and control registers are found, and the settings'
+                            patterns pick the same registers with and without escapes
+near rule                   every clock gate, enable driver and control register is within
+                            ``spare_near_um`` (12 um) of an island
+far rule                    every other flop is within ``spare_far_um`` (25 um)
+==========================  ===============================================================
+
+The clock is the net on ``clk`` together with every net behind a buffer or
+inverter of it, so the same check holds before and after the tree.
+Distances are Manhattan, from an instance's centre to the island's centre,
+which is the mean of its 15 cells' centres in the DEF. A failed check ends
+with exit 1. An input that cannot be read or parsed, a missing section or
+setting, or an empty list ends it with exit 2.
+
+``make check-spares-tile`` and ``make check-spares-top`` run it on the
+stitched levels, ``make check-spares-top-ci`` on the CI top. CI runs the
+tile's check and the fault copies after ``tile-floorplan``, and the CI top's
+check after ``top-floorplan``. The tile's check takes 1.0 s, the top's 1.6 s
+and the fault copies 7.3 s on two cores.
+
+Results on the main build
+-------------------------
+
+We ran the targets on copies of the main build's layouts, spare lists and
+chain reports, with make's ``-o`` on the stitched databases so that nothing
+was rebuilt. The tile's stitch stamp matches the flow files of commit
+``a7f4d82``. The checks are those of commit ``e162fb2``. The main build
+holds the top only up to stitching.
+
+==========================  ==============  ==============  ==============  ==============  ==============
+check                       tile spare      tile stitched   tile tree       tile routed     top stitched
+                            stage
+==========================  ==============  ==============  ==============  ==============  ==============
+islands, cells              12, 180         12, 180         12, 180         12, 180         60, 900
+island contents             pass            pass            pass            pass            pass
+list against the layout     pass            276 extra       276 extra       276 extra       1,380 extra
+ties                        pass            276 of 360      276 of 360      276 of 360      1,380 of 1,800
+scan chains                 pass            pass            pass            pass            pass
+no spare on a used net      pass            276 pins        276 pins        276 pins        1,380 pins
+control cells               152             152             152             152             815
+near rule, worst            8.44 um         8.41 um         16.33 um        16.33 um        10.92 um
+far rule, worst             22.23 um        22.51 um        22.58 um        22.58 um        19.66 um
+==========================  ==============  ==============  ==============  ==============  ==============
+
+The counts of control cells equal those that the spare stage printed for
+its siting (152 and 815). The stitched tile gives::
+
+  FAIL  list against the layout: 276 spare_* instances not on the list (204 TIELOx1_ASAP7_75t_R,
+        72 TIEHIx1_ASAP7_75t_R), such as spare_00_aoi21_459, spare_00_aoi21_461, ...
+  FAIL  ties: 276 faults in 360 spare inputs and 24 tie nets: spare_00_flop_0/D on net474 of
+        spare_00_flop_0_474 instead of spare_00_tie_lo, ...
+  PASS  scan chains: 2 chains, 1893 flops, every one of the 1893 flops outside the islands, no spare
+  FAIL  no spare on a used net: 276 spare pins on other nets that hold only spare_* instances: ...
+  PASS  near rule (12 um): 152 instances, worst 8.41 um (g_lane[1].u_lane.u_copy_gate.u_icg)
+  PASS  far rule (25 um): 1828 instances, worst 22.51 um (g_lane[3].u_lane.y_q_sin[1]$_DFF_P_)
+  3 failed
+
+and the stitched top the same three failures with 1,380 cells, with the
+near rule at 10.92 um (815 instances) and the far rule at 19.66 um (3,166
+instances).
+
+Split tie nets
+~~~~~~~~~~~~~~
+
+The three failures at stitching have one cause. Placement's repair gives a
+tie net with many pins a tie cell per load, and the spare stage leaves the
+islands' tie nets open to it. Of the 27 tied inputs of an island, 23 end on
+a tie cell of their own, named after the spare with a number
+(``spare_00_aoi21_459`` drives ``spare_00_aoi21/A1`` on ``net459``). Only
+``inv_0``, ``inv_1`` and ``buf`` stay on the island's tie-low net and
+``oai21/B`` on its tie-high net. The tile's placement log counts 291 tie
+cells added, 276 of them for spares, and the top's 1,380, all for spares.
+The spare inputs stay tied to the right level, but an island now takes 38
+cells instead of 15 and its ties no longer match the list. The stage marks
+the gates and ties dont_touch only after the tree, which is too late. The
+flow is not changed here. Marking the islands' tie cells and tie nets
+dont_touch in the spare stage would keep placement's repair away from them.
+Until then ``tile-spares`` and ``top-spares`` fail in CI.
+
+Clock gates after the tree
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+On the tile's layouts after the tree the near rule fails as well. The
+clock-tree stage upsizes 43 of the tile's 45 clock gates (to ICGx2 up to
+ICGx8DC) and moves them, as far as 41.2 um. Ten of them end beyond 12 um
+of an island, the worst ``g_lane[2].u_lane.u_product_gate.u_icg`` at
+16.33 um. The islands were sited for the gates at global placement, so the
+near rule holds up to stitching only. The spare flops and clock gates were
+left at their masters and moved 1.13 um at most.
+
+Failure demonstrations
+----------------------
+
+``scripts/check_spares_faults.py`` (``make check-spares-faults``) copies the
+inputs, requires the check to pass on the plain copy, and then makes one
+bad copy per fault. Each must fail with exit 1 on its own check. The base is
+the tile's spare-stage layout with the stitched chain report, because the
+stitched layout already fails three checks. The islands to move and to
+remove are those that alone cover some control cell or flop.
+
+=====================  ======================================================  ======================
+fault                  change                                                  fails
+=====================  ======================================================  ======================
+missing cell           ``spare_00_inv_1`` out of the layout and the list       island contents
+wrong master           ``spare_00_nand2_0`` made a NAND2x1 in both             island contents
+input off its tie      ``spare_00_nor2_0/A`` taken off ``spare_00_tie_lo``     ties
+output on a used net   ``spare_00_buf/Y`` put on the D net of a lane flop      no spare on a used net
+spare on a chain       ``spare_00_flop_0`` put into chain 0                    scan chains
+flop off the chains    ``u_phase_rotator.x_q_cos[4]$_DFF_P_`` out of chain 0   scan chains
+island moved away      island 04 moved 50 um east                              near rule
+island removed         island 08 out of the layout and the list                far rule
+=====================  ======================================================  ======================
+
+All eight were caught (``spare check faults: 8 of 8 caught``), and no copy
+failed any other check. In a scratch copy of the check without its test
+for spares on a chain, the script reported ``spare on a chain MISSED ...
+exit 0, failed nothing`` and ended with exit 1. Given the stitched tile as
+its base, it stopped with ``the good copy does not pass`` and exit 1.
+
+Spare cells in the cell accounting
+----------------------------------
+
+``scripts/cell_accounting.py`` now takes the spare list. Its cells form the
+class of spare cells, and the accounting fails unless every listed cell
+stands in the layout with the list's master and no other cell carries a
+spare name. The main build has no routed top, so we accounted for the top
+up to stitching with the new ``--stage`` option::
+
+  make cell-accounting CELL_ACCOUNTING_STAGE=3_3_stitch CELL_ACCOUNTING_DEF=build/cpr_top/3_3_stitch.def
+
+which gives::
+
+  spares
+    spare cells of the spare list                  900   3.7%  spare stage
+  spare cells: 900 on the list, 900 of them in the layout, 1,380 more cells with spare names
+  cell accounting: cells with spare names off the list (1,020 TIELOx1_ASAP7_75t_R,
+    360 TIEHIx1_ASAP7_75t_R), such as spare_00_aoi21_18573, ...
+  cell accounting: FAIL
+
+Every other cell of the stitched top found its class. With copies of the
+list that disagree with the layout it failed as well (exit 1):
+
+===================================  ==============================================================
+list copy                            accounting
+===================================  ==============================================================
+island 59 left out                   885 on the list, 1,395 more cells with spare names
+``spare_00_buf`` listed as BUFx3     ``spare cells with another master than the list's: spare_00_buf``
+===================================  ==============================================================
+
+Not checked
+-----------
+
+* The CI top and ``scripts/ci.sh`` as a whole were not run. The CI targets
+  were only expanded with ``make -n``.
+* The top after the tree and the routed top are not in the main build, so
+  neither the check nor the accounting has run on them. The accounting has
+  not run on a final DEF since the change.
+* The spare part of the accounting has not yet been seen to pass on a
+  layout of the flow, because every layout after placement holds the split
+  tie nets.
+* The check reads the DEF only. The Verilog netlists, the dont_touch marks
+  of the gates and ties, the spares' supply pins and the timing of the
+  spare flops are not checked.
+* The enable drivers are taken from the checked DEF. After placement's
+  repair some may be repair buffers rather than the logic that the islands
+  were sited for.
+* The fault copies run on the tile only.
