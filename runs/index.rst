@@ -249,3 +249,13 @@ names its record.
      - 
      - 
      - *Control cones of the 2.0 layouts*
+   * - spare cell checks on the main build's layouts (checks ``e162fb2``)
+     - tile, top
+     - scan stitching, tile also routed; three spare checks fail on split tie nets
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - *Spare cell checks*
