@@ -115,6 +115,8 @@ $(TILE)/cts.stamp: $(TILE)/3_3_stitch.odb FORCE
 	@$(call hash_inputs,$(TILE)/3_3_stitch.odb $(TILE_SDC) $(TILE_CORNER_SETTINGS) \
 	  $(TILE)/reports/spares.tsv flow/tile/cts.tcl flow/common/spares.tcl,$(TOOL_VERSIONS))
 
+$(TILE)/reports/spares_tree.tsv: $(TILE)/4_1_cts.odb ;
+
 $(TILE)/4_1_cts.odb: $(TILE)/cts.stamp
 	$(call pnr_stage,flow/tile/cts.tcl,$(TILE)/logs/4_1_cts.log)
 	@grep -h "^4_1_\|CTS-0901" $(TILE)/logs/4_1_cts.log
@@ -241,6 +243,13 @@ TILE_SPARE_INPUTS = --settings flow/tile/settings.tcl --chains $(TILE)/reports/s
 .PHONY: check-spares-tile check-spares-faults
 check-spares-tile: $(TILE)/3_3_stitch.odb
 	$(PIN_CPUS) $(PYTHON) scripts/check_spares.py $(TILE_SPARE_INPUTS) --placed $(CHECK_TILE_SPARES)
+
+# The same on the routed tile, with the islands that the tree stage added
+# for the clock gates it moved.
+.PHONY: check-spares-tile-final
+check-spares-tile-final: $(TILE)/final/cpr_tile.odb
+	$(PIN_CPUS) $(PYTHON) scripts/check_spares.py $(TILE_SPARE_INPUTS) --spares $(TILE)/reports/spares_tree.tsv \
+	  --placed $(TILE)/final/cpr_tile.def
 
 # Bad copies of the tile's inputs, each of which must fail its own check.
 # The copies start from the spare stage's own layout, because the check
@@ -379,12 +388,19 @@ check-floorplan-top: $(CHECK_TOP_PLACED) $(CHECK_TOP_CHAINS)
 # the macros' pins.
 CHECK_TOP_SPARES ?= $(TOP)/3_3_stitch.def
 
-.PHONY: check-spares-top
+TOP_SPARE_INPUTS = --settings flow/top/settings.tcl --chains $(CHECK_TOP_CHAINS) \
+  --spares $(TOP)/reports/spares.tsv --clock-port clk \
+  $(foreach vt,R L SL,--lef $(ASAP7)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
+  --lef $(TOP_TILE_LEF) $(foreach lef,$(TOP_SRAM_LEFS),--lef $(lef))
+
+.PHONY: check-spares-top check-spares-top-final
 check-spares-top: $(CHECK_TOP_SPARES) $(CHECK_TOP_CHAINS) $(TOP)/reports/spares.tsv
-	$(PIN_CPUS) $(PYTHON) scripts/check_spares.py --settings flow/top/settings.tcl \
-	  --placed $(CHECK_TOP_SPARES) --chains $(CHECK_TOP_CHAINS) --spares $(TOP)/reports/spares.tsv \
-	  --clock-port clk $(foreach vt,R L SL,--lef $(ASAP7)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
-	  --lef $(TOP_TILE_LEF) $(foreach lef,$(TOP_SRAM_LEFS),--lef $(lef))
+	$(PIN_CPUS) $(PYTHON) scripts/check_spares.py $(TOP_SPARE_INPUTS) --placed $(CHECK_TOP_SPARES)
+
+# The routed top, with the islands that the tree stage added.
+check-spares-top-final: $(TOP)/final/cpr_top.odb $(CHECK_TOP_CHAINS)
+	$(PIN_CPUS) $(PYTHON) scripts/check_spares.py $(TOP_SPARE_INPUTS) --spares $(TOP)/reports/spares_tree.tsv \
+	  --placed $(TOP)/final/cpr_top.def
 
 # CONTINUOUS INTEGRATION
 
@@ -487,7 +503,7 @@ signoff-top: signoff-tile gds-top picture-top
 # hold and repair buffers in them; CI shifts the stitched ones.
 project-checks: all gds-top
 	$(MAKE) shift-tile shift-top TILE_SHIFT_NETLIST=$(TILE)/final/cpr_tile.v TOP_SHIFT_NETLIST=$(TOP)/final/cpr_top.v
-	$(MAKE) four-state check-floorplan-tile check-floorplan-top figures flat-timing \
+	$(MAKE) four-state check-floorplan-tile check-floorplan-top check-spares-tile-final check-spares-top-final figures flat-timing \
 	  power-workloads toggle-check latency-netlist cell-accounting clock-budget risk-paths
 	bash scripts/decision_latency.sh
 

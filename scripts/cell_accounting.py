@@ -155,7 +155,8 @@ def main():
     parser.add_argument("--final", help="final DEF (default BUILD/final/cpr_top.def)")
     parser.add_argument("--synthesis", help="synthesis results (default BUILD/synth/results.rpt)")
     parser.add_argument("--messages", required=True, help="table of the repair messages in the logs")
-    parser.add_argument("--spares", required=True, help="the spare list of the spare stage")
+    parser.add_argument("--spares", action="append", required=True,
+                        help="a spare list, repeated: the spare stage's, then the tree's")
     parser.add_argument("--stage", default=STAGES[-1][0], choices=[stage[0] for stage in STAGES],
                         help="last stage to account for, in a build that stops before the final layout")
     args = parser.parse_args()
@@ -178,7 +179,7 @@ def main():
             logs[log_name] = read_log(build / "logs" / f"{log_name}.log", patterns)
         synthesis_found, synthesis_seen, _ = read_log(args.synthesis or build / "synth/results.rpt", patterns)
         try:
-            spare_list = {row["instance"]: row["master"] for row in read_spare_list(args.spares)}
+            spare_list = {row["instance"]: row["master"] for path in args.spares for row in read_spare_list(path)}
         except ValueError as error:
             raise InputError(str(error))
         if not spare_list:

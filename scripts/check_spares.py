@@ -332,11 +332,19 @@ def check_list_against_layout(report, rows, layout):
                  f"no other spare_* instance")
 
 
+def island_tie_nets(island, layout):
+    """The nets that the island's own tie cells drive, by level."""
+    nets = {}
+    for role, (pin, level) in TIE_OUTPUTS.items():
+        nets[level] = layout.net_of.get((f"spare_{island}_{role}", pin), f"(no net on spare_{island}_{role}/{pin})")
+    return nets
+
+
 def check_ties(report, islands, layout, cells, clocks, port):
     bad = []
     checked = 0
     for island, roles in sorted(islands.items()):
-        tie_nets = {level: f"spare_{island}_tie_{level}" for level in ("lo", "hi")}
+        tie_nets = island_tie_nets(island, layout)
         for role, row in roles.items():
             name = row["instance"]
             if name not in layout.masters or role not in ISLAND:
@@ -416,7 +424,7 @@ def check_used_nets(report, rows, islands, layout, cells, clocks):
     outputs = []
     stray = {}
     for island, roles in islands.items():
-        allowed = {f"spare_{island}_tie_lo", f"spare_{island}_tie_hi"} | clocks
+        allowed = set(island_tie_nets(island, layout).values()) | clocks
         for role, row in roles.items():
             name = row["instance"]
             if name not in layout.masters:
@@ -471,14 +479,29 @@ def check_distance(report, name, subjects, centres, layout, radius):
                  f"{name} ({radius:g} um)", detail)
 
 
+def logic_driver(layout, cells, net):
+    """The cell that drives the net, behind any buffers that repair put in."""
+    seen = set()
+    while net is not None:
+        pins = layout.driver_pins(net, cells)
+        if not pins:
+            return None
+        inst = pins[0][0]
+        if not layout.masters.get(inst, "").startswith("BUF") or inst in seen:
+            return inst
+        seen.add(inst)
+        net = layout.net_of.get((inst, "A"))
+    return None
+
+
 def control_instances(layout, cells, flops, spares, patterns):
     """Clock gates, their enable drivers and the control registers, outside the islands."""
     gates = {name for name, master in layout.masters.items() if master.startswith("ICG") and name not in spares}
     drivers = set()
     for gate in gates:
-        net = layout.net_of.get((gate, "ENA"))
-        if net is not None:
-            drivers.update(inst for inst, _ in layout.driver_pins(net, cells) if inst not in spares)
+        driver = logic_driver(layout, cells, layout.net_of.get((gate, "ENA")))
+        if driver is not None and driver not in spares:
+            drivers.add(driver)
     combined = re.compile("|".join(f"(?:{tcl_glob(p).pattern})" for p in patterns), re.S)
     registers = {name for name in flops if name not in spares and combined.match(name)}
     # The flow matches the names as it stores them, escaped; the escapes
@@ -494,7 +517,8 @@ def main():
     parser.add_argument("--settings", required=True, help="the level's flow settings, for the radii and patterns")
     parser.add_argument("--placed", required=True, help="DEF of the stitched level or of a later stage")
     parser.add_argument("--chains", required=True, help="the stitching's chain report")
-    parser.add_argument("--spares", required=True, help="the spare list")
+    parser.add_argument("--spares", action="append", required=True,
+                        help="a spare list, repeated: the spare stage's, then the tree's")
     parser.add_argument("--lef", action="append", required=True, help="cell, tile or SRAM LEF, repeated")
     parser.add_argument("--clock-port", required=True)
     args = parser.parse_args()
@@ -509,7 +533,7 @@ def main():
         if not patterns:
             raise ValueError(f"{args.settings}: spare_control_patterns is empty")
         cells = read_cells(args.lef)
-        rows = read_spare_list(args.spares)
+        rows = [row for path in args.spares for row in read_spare_list(path)]
         chains = read_scan_report(args.chains)
         layout = Layout(args.placed, cells)
         start, clocks = clock_nets(layout, cells, args.clock_port)

@@ -21,12 +21,8 @@ set spare_cells {
   tie_lo  TIELOx1_ASAP7_75t_R   {}
 }
 
-# Three rows of cells, centred on the island's site.
-set spare_rows {
-  {flop_0 gate tie_hi}
-  {flop_1 inv_0 inv_1 buf tie_lo}
-  {nand2_0 nand2_1 nor2_0 nor2_1 aoi21 oai21 xor2}
-}
+# The widest cells take the gaps nearest the site first.
+set spare_order {flop_0 flop_1 gate xor2 aoi21 oai21 nand2_0 nand2_1 nor2_0 nor2_1 buf inv_0 inv_1 tie_hi tie_lo}
 
 # TARGETS
 
@@ -37,20 +33,38 @@ proc inst_centre {inst} {
     [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]]
 }
 
+# The cell that drives a net, behind any buffers that repair put in.
+proc logic_driver {net} {
+  set seen [dict create]
+  while {$net ne "NULL"} {
+    set driver "NULL"
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      }
+    }
+    if {$driver eq "NULL" || ![string match BUF* [[$driver getMaster] getName]]
+        || [dict exists $seen [$driver getName]]} {
+      return $driver
+    }
+    dict set seen [$driver getName] 1
+    set net [[$driver findITerm A] getNet]
+  }
+  return "NULL"
+}
+
 # Clock gates, the cells that drive their enables, and the registers whose
 # names match the level's control patterns.
 proc spare_control_insts {block patterns} {
   set found [dict create]
   foreach inst [$block getInsts] {
     set master [[$inst getMaster] getName]
+    if {[string match spare_* [$inst getName]]} continue
     if {[string match ICG* $master]} {
       dict set found [$inst getName] $inst
-      set net [[$inst findITerm ENA] getNet]
-      if {$net eq "NULL"} continue
-      foreach iterm [$net getITerms] {
-        if {[$iterm isOutputSignal]} {
-          dict set found [[$iterm getInst] getName] [$iterm getInst]
-        }
+      set driver [logic_driver [[$inst findITerm ENA] getNet]]
+      if {$driver ne "NULL"} {
+        dict set found [$driver getName] $driver
       }
     } elseif {[$inst findITerm SI] ne "NULL"} {
       foreach pattern $patterns {
@@ -117,7 +131,7 @@ proc spare_control_points {block patterns} {
 proc spare_flop_insts {block} {
   set flops {}
   foreach inst [$block getInsts] {
-    if {[$inst findITerm SI] ne "NULL"} {
+    if {[$inst findITerm SI] ne "NULL" && ![string match spare_* [$inst getName]]} {
       lappend flops $inst
     }
   }
@@ -289,6 +303,42 @@ proc cover_points {points sites radius} {
   return $added
 }
 
+# SITES
+
+# Sites for new islands, so that with the standing ones every control point
+# lies within the near radius and every flop within the far one, less the
+# drift that legalization and repair still bring.
+proc spare_sites {block standing} {
+  set control [spare_control_points $block $::spare_control_patterns]
+  set flops [lmap inst [spare_flop_insts $block] { inst_centre $inst }]
+  set near [cover_points $control $standing [expr {$::spare_near_um - $::spare_drift_um}]]
+  set far [cover_points $flops [concat $standing $near] [expr {$::spare_far_um - $::spare_drift_um}]]
+  puts "spares: [llength $control] control sites, [llength $flops] flops,\
+    [llength $near] new islands for control, [llength $far] for flops"
+  return [concat $near $far]
+}
+
+proc island_centres {islands} {
+  lmap {island insts} $islands {
+    set x 0.0
+    set y 0.0
+    foreach inst $insts {
+      lassign [inst_centre $inst] cx cy
+      set x [expr {$x + $cx}]
+      set y [expr {$y + $cy}]
+    }
+    list [expr {$x / [llength $insts]}] [expr {$y / [llength $insts]}]
+  }
+}
+
+proc add_islands {block islands sites clock_net} {
+  foreach site $sites {
+    set island [format %02d [expr {[llength $islands] / 2}]]
+    lappend islands $island [create_island $block $island $site $clock_net]
+  }
+  return $islands
+}
+
 # ISLANDS
 
 # The nets need names of their own: a net named as a cell breaks netlist
@@ -305,9 +355,6 @@ proc tie_net {block island level} {
 # Creates one island around the site, row by row, and ties its inputs.
 proc create_island {block island site clock_net} {
   set db [ord::get_db]
-  set dbu [$block getDbUnitsPerMicron]
-  set row_height [expr {[[[lindex [$block getRows] 0] getSite] getHeight] / double($dbu)}]
-  set site_width [expr {[[[lindex [$block getRows] 0] getSite] getWidth] / double($dbu)}]
   lassign $site x y
 
   set insts [dict create]
@@ -339,30 +386,123 @@ proc create_island {block island site clock_net} {
   $low setDoNotTouch 1
   $high setDoNotTouch 1
 
-  set heights [lsort -real -unique [lmap row [$block getRows] {
-    expr {[lindex [$row getOrigin] 1] / double($dbu)}
-  }]]
-  set base 0
-  foreach height $heights {
-    if {$height > $y - 1.5 * $row_height} break
-    incr base
-  }
-  set base [expr {min($base, [llength $heights] - 3)}]
-  set origin [expr {[[$block getCoreArea] xMin] / double($dbu)}]
-  foreach row_roles $::spare_rows bottom [lrange $heights $base [expr {$base + 2}]] {
-    set width 0.0
-    foreach role $row_roles {
-      set width [expr {$width + [[[dict get $insts $role] getMaster] getWidth] / double($dbu)}]
-    }
-    set left [expr {$origin + round(($x - $width / 2.0 - $origin) / $site_width) * $site_width}]
-    foreach role $row_roles {
-      set inst [dict get $insts $role]
-      $inst setLocation [expr {int(round($left * $dbu))}] [expr {int(round($bottom * $dbu))}]
-      $inst setPlacementStatus PLACED
-      set left [expr {$left + [[$inst getMaster] getWidth] / double($dbu)}]
-    }
+  foreach role $::spare_order {
+    place_in_gap [dict get $insts $role] $x $y
   }
   return [dict values $insts]
+}
+
+# GAPS
+
+# The free stretches of every row on the legalized placement, so that each
+# spare cell goes legally into the gap nearest its island's site and no
+# placed cell has to move for it. Rows are keyed by the height of their
+# origin, in database units; macros with their halos and blockages count as
+# taken.
+proc read_row_gaps {block halo} {
+  global spare_gaps spare_row_height spare_site_width
+  set dbu [$block getDbUnitsPerMicron]
+  array unset spare_gaps
+  set taken [dict create]
+  set segments [dict create]
+  foreach row [$block getRows] {
+    lassign [$row getOrigin] x0 y0
+    set site [$row getSite]
+    set spare_row_height [$site getHeight]
+    set spare_site_width [$site getWidth]
+    set x1 [expr {$x0 + [$row getSiteCount] * $spare_site_width}]
+    dict lappend segments $y0 [list $x0 $x1 [$row getOrient]]
+  }
+  set boxes {}
+  foreach inst [$block getInsts] {
+    if {![$inst isPlaced]} continue
+    set box [$inst getBBox]
+    set margin [expr {[[$inst getMaster] isBlock] ? int(round($halo * $dbu)) : 0}]
+    lappend boxes [list [expr {[$box xMin] - $margin}] [expr {[$box yMin] - $margin}] \
+      [expr {[$box xMax] + $margin}] [expr {[$box yMax] + $margin}]]
+  }
+  foreach blockage [$block getBlockages] {
+    set box [$blockage getBBox]
+    lappend boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+  }
+  set heights [lsort -integer [dict keys $segments]]
+  foreach box $boxes {
+    lassign $box x0 y0 x1 y1
+    foreach height $heights {
+      if {$height + $spare_row_height <= $y0} continue
+      if {$height >= $y1} break
+      dict lappend taken $height [list $x0 $x1]
+    }
+  }
+  foreach height $heights {
+    set gaps {}
+    set spans [expr {[dict exists $taken $height] ? [lsort -integer -index 0 [dict get $taken $height]] : {}}]
+    foreach segment [dict get $segments $height] {
+      lassign $segment start end orient
+      set at $start
+      foreach span $spans {
+        lassign $span x0 x1
+        if {$x1 <= $at || $x0 >= $end} continue
+        if {$x0 > $at} {
+          lappend gaps [list $at [expr {min($x0, $end)}] $start $orient]
+        }
+        set at [expr {max($at, $x1)}]
+      }
+      if {$at < $end} {
+        lappend gaps [list $at $end $start $orient]
+      }
+    }
+    set spare_gaps($height) $gaps
+  }
+}
+
+# Puts the cell into the free gap nearest x, y (um), and takes that room
+# from the gap.
+proc place_in_gap {inst x y} {
+  global spare_gaps spare_row_height spare_site_width
+  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+  set width [[$inst getMaster] getWidth]
+  set x [expr {int(round($x * $dbu))}]
+  set y [expr {int(round($y * $dbu))}]
+  set best {}
+  set best_distance inf
+  set rows [lsort -real -index 0 [lmap height [array names spare_gaps] {
+    list [expr {abs($height + $spare_row_height / 2 - $y)}] $height
+  }]]
+  foreach row $rows {
+    lassign $row rise height
+    if {$rise >= $best_distance} break
+    set index 0
+    foreach gap $spare_gaps($height) {
+      lassign $gap start end origin orient
+      set left [expr {max($start, min($end - $width, $x - $width / 2))}]
+      set left [expr {$origin + (($left - $origin + $spare_site_width - 1) / $spare_site_width) * $spare_site_width}]
+      if {$left + $width <= $end} {
+        set distance [expr {$rise + abs($left + $width / 2 - $x)}]
+        if {$distance < $best_distance} {
+          set best [list $height $index $left]
+          set best_distance $distance
+        }
+      }
+      incr index
+    }
+  }
+  if {$best eq ""} {
+    error "spares: no room for [$inst getName]"
+  }
+  lassign $best height index left
+  lassign [lindex $spare_gaps($height) $index] start end origin orient
+  $inst setOrient $orient
+  $inst setLocation $left $height
+  $inst setPlacementStatus PLACED
+  set rest {}
+  if {$left > $start} {
+    lappend rest [list $start $left $origin $orient]
+  }
+  if {$left + $width < $end} {
+    lappend rest [list [expr {$left + $width}] $end $origin $orient]
+  }
+  set spare_gaps($height) [lreplace $spare_gaps($height) $index $index {*}$rest]
 }
 
 proc clock_port_net {block port} {
@@ -389,23 +529,60 @@ proc write_spare_list {file islands} {
   close $channel
 }
 
-proc read_spare_list {file} {
-  set channel [open $file r]
-  gets $channel
+# Instance names of one or more lists, or {island instance} pairs.
+proc read_spare_list {files {pairs 0}} {
   set names {}
-  while {[gets $channel line] >= 0} {
-    lappend names [lindex [split $line \t] 1]
+  foreach file $files {
+    set channel [open $file r]
+    gets $channel
+    while {[gets $channel line] >= 0} {
+      lassign [split $line \t] island name
+      if {$pairs} {
+        lappend names $island $name
+      } else {
+        lappend names $name
+      }
+    }
+    close $channel
   }
-  close $channel
   return $names
+}
+
+# TREE
+
+# The tree builder moves each clock gate, and the mean of its sinks that
+# sited the islands misses a few by far. Where a clock gate, an enable
+# driver or a control register now stands outside the near rule, islands
+# are added, next in number after the standing ones, in a list of their
+# own. Returns how many were added.
+proc add_tree_islands {block list_file tree_file clock_net halo} {
+  set ::spare_keep_out [spare_keep_out_boxes $block $halo]
+  read_row_gaps $block $halo
+  set members [dict create]
+  foreach {island name} [read_spare_list [list $list_file] 1] {
+    dict lappend members $island [$block findInst $name]
+  }
+  set standing [island_centres $members]
+  set control [lmap inst [spare_control_insts $block $::spare_control_patterns] { inst_centre $inst }]
+  set sites [cover_points $control $standing [expr {$::spare_near_um - $::spare_drift_um}]]
+  set islands {}
+  set next [expr {[lindex [lsort -integer [lmap island [dict keys $members] { scan $island %d }]] end] + 1}]
+  foreach site $sites {
+    set island [format %02d $next]
+    lappend islands $island [create_island $block $island $site $clock_net]
+    incr next
+  }
+  write_spare_list $tree_file $islands
+  puts "spares: [llength $sites] islands for control cells that the tree moved"
+  return [llength $sites]
 }
 
 # Gates and ties become dont_touch once the tree is built, so that no repair
 # uses, resizes or removes them. The flops and clock gates stay free, since
 # a dont_touch sink stops the tree builder.
-proc protect_spare_logic {block file} {
+proc protect_spare_logic {block files} {
   set count 0
-  foreach name [read_spare_list $file] {
+  foreach name [read_spare_list $files] {
     set inst [$block findInst $name]
     if {$inst eq "NULL"} {
       error "spares: $name is gone"

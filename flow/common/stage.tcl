@@ -43,6 +43,31 @@ proc run_hook {name} {
   }
 }
 
+# PORT PATHS
+
+# Nets from the input ports, clocks aside, through any buffers to the
+# first cell that is not one.
+proc input_port_nets {block clock_ports} {
+  set nets {}
+  foreach bterm [$block getBTerms] {
+    if {[$bterm getIoType] ne "INPUT" || [$bterm getName] in $clock_ports} continue
+    set work [list [$bterm getNet]]
+    while {[llength $work] > 0} {
+      set net [lindex $work end]
+      set work [lrange $work 0 end-1]
+      if {$net eq "NULL"} continue
+      lappend nets $net
+      foreach iterm [$net getITerms] {
+        set inst [$iterm getInst]
+        if {[$iterm isInputSignal] && [string match BUF* [[$inst getMaster] getName]]} {
+          lappend work [[$inst findITerm Y] getNet]
+        }
+      }
+    }
+  }
+  return $nets
+}
+
 # SAVING
 
 proc save_stage {name} {

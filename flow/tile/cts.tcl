@@ -20,7 +20,11 @@ set cts_args {
 }
 run_hook cts
 clock_tree_synthesis {*}$cts_args
-protect_spare_logic [ord::get_db_block] $build_dir/reports/spares.tsv
+set spare_lists [list $build_dir/reports/spares.tsv $build_dir/reports/spares_tree.tsv]
+if {[add_tree_islands [ord::get_db_block] {*}$spare_lists [clock_port_net [ord::get_db_block] $clock_port] 0]} {
+  clock_tree_synthesis {*}$cts_args
+}
+protect_spare_logic [ord::get_db_block] $spare_lists
 constrain_built_tree $sdc_file
 estimate_parasitics -placement
 report_corner_slack 4_1_tree $corners

@@ -23,7 +23,20 @@ report_corner_slack 5_1_routed $corners
 global_route -start_incremental
 repair_design
 repair_timing -setup -setup_margin $setup_margin
+
+# The tree stage padded the paths from the input ports to the margin, and
+# the routed tile keeps that within a ps. The routes' estimate reads their
+# hold about 5 ps shorter and would pad them again, which costs the far
+# tiles' setup at the top a buffer's delay on scan_in (28 ps). Their nets
+# are held while the rest is repaired.
+set port_nets [input_port_nets [ord::get_db_block] [list $clock_port]]
+foreach net $port_nets {
+  $net setDoNotTouch 1
+}
 repair_timing -hold -hold_margin $hold_margin
+foreach net $port_nets {
+  $net setDoNotTouch 0
+}
 detailed_placement
 global_route -end_incremental -congestion_report_file $build_dir/reports/5_1_congestion_repaired.rpt
 

@@ -73,7 +73,11 @@ puts "clock pins off clk: [dict size $tile_pins] tiles, [llength $sram_pins] SRA
 # REGISTER TREES
 
 clock_tree_synthesis {*}$register_tree_args
-protect_spare_logic $block $build_dir/reports/spares.tsv
+set spare_lists [list $build_dir/reports/spares.tsv $build_dir/reports/spares_tree.tsv]
+if {[add_tree_islands $block {*}$spare_lists $clock_net $macro_halo]} {
+  clock_tree_synthesis {*}$register_tree_args
+}
+protect_spare_logic $block $spare_lists
 
 # PLAN
 
@@ -186,7 +190,7 @@ proc tree_nets {net} {
 }
 set register_tree [tree_nets $register_net]
 set spares [dict create]
-foreach name [read_spare_list $build_dir/reports/spares.tsv] {
+foreach name [read_spare_list $spare_lists] {
   dict set spares $name 1
 }
 foreach sram $sram_pins {

@@ -3,7 +3,7 @@ source flow/common/corners.tcl
 source flow/top/timing.tcl
 
 set corners {SS FF}
-open_top_corners $build_dir/5_2_route.odb $corners
+open_top_corners $build_dir/5_3_repair.odb $corners
 constrain_built_tree $sdc_file
 run_hook final
 

@@ -110,6 +110,8 @@ $(TOP)/cts.stamp: $(TOP)/3_3_stitch.odb $(TOP_TILE_LIB_FF) FORCE
 	@$(call hash_inputs,$(TOP)/3_3_stitch.odb $(TOP_SDC) $(TOP_CORNER_SETTINGS) $(TOP_TILE_LIB) \
 	  $(TOP_SRAM_LIBS) $(TOP)/reports/spares.tsv flow/top/cts.tcl flow/common/spares.tcl,$(TOOL_VERSIONS))
 
+$(TOP)/reports/spares_tree.tsv: $(TOP)/4_1_cts.odb ;
+
 $(TOP)/4_1_cts.odb: $(TOP)/cts.stamp
 	$(call pnr_stage,flow/top/cts.tcl,$(TOP)/logs/4_1_cts.log)
 	@grep -h "^clock \|^4_1_" $(TOP)/logs/4_1_cts.log
@@ -132,10 +134,21 @@ $(TOP)/5_2_route.odb: $(TOP)/route.stamp
 	$(call pnr_stage,flow/top/route.tcl,$(TOP)/logs/5_2_route.log)
 	@grep -h "DRT-0199\|^route:" $(TOP)/logs/5_2_route.log | tail -n 2
 
+# REPAIR AFTER ROUTING
+
+# The last misses, on the extracted wires of the routed top.
+$(TOP)/repair_routed.stamp: $(TOP)/5_2_route.odb FORCE
+	@$(call hash_inputs,$(TOP)/5_2_route.odb $(TOP_SDC) $(TOP_CORNER_SETTINGS) $(TOP_TILE_LIB) \
+	  $(TOP_SRAM_LIBS) flow/top/timing.tcl flow/top/repair_routed.tcl,$(TOOL_VERSIONS))
+
+$(TOP)/5_3_repair.odb: $(TOP)/repair_routed.stamp
+	$(call pnr_stage,flow/top/repair_routed.tcl,$(TOP)/logs/5_3_repair.log)
+	@grep -h "^5_3_\|^repair after routing\|DRT-0199\|^route:" $(TOP)/logs/5_3_repair.log | tail -n 5
+
 # FINAL
 
-$(TOP)/final.stamp: $(TOP)/5_2_route.odb FORCE
-	@$(call hash_inputs,$(TOP)/5_2_route.odb $(TOP_SDC) $(TOP_CORNER_SETTINGS) $(TOP_TILE_LIB) \
+$(TOP)/final.stamp: $(TOP)/5_3_repair.odb FORCE
+	@$(call hash_inputs,$(TOP)/5_3_repair.odb $(TOP_SDC) $(TOP_CORNER_SETTINGS) $(TOP_TILE_LIB) \
 	  $(TOP_SRAM_LIBS) flow/top/timing.tcl flow/top/final.tcl,$(TOOL_VERSIONS))
 
 $(TOP)/final/cpr_top.odb: $(TOP)/final.stamp
