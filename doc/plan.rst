@@ -1000,7 +1000,9 @@ own registers. Every other control cone must keep the budget in 2.1.
 Island contents
 ~~~~~~~~~~~~~~~
 
-An island is one row, 8.316 um long (2.25 um2), and holds 15 cells:
+An island holds 15 cells with 2.25 um2 of cell area, placed into the free
+sites of the legalized placement nearest the island's site, so that no
+placed cell has to move for it:
 
 ============  =====  ================================  =============================================
 cell          count  type                              connection
@@ -1046,21 +1048,60 @@ Islands stand by the control logic, not on a grid:
   (Manhattan) of an island, the distance of the fix budget;
 * every other flop lies within 25 um of an island.
 
+The distance runs from the instance's centre to the island's centre, the
+mean of its cells' centres. A clock gate is any ``ICG`` cell, its enable
+driver the cell that drives its enable behind any repair buffers, and a
+control register a flop whose name matches the level's control patterns
+in the flow settings: the valids, starts, enables, counters, settings and
+state of ``u_ctrl`` in the tile, and in the top the APB slave's request
+and response state, the registers, the broadcast, ingress and symbol
+buffer control, the selection valid, the whole loop filter, the stage
+valids of the derotator and egress, the metric history's control and each
+spine's valids, selects and tile settings.
+
 Channel c12 (2.214 um, less two macro halos of 1.08 um) and the 1.35 um
 gaps between stacked tiles have no free rows, and a tile's back is
-hardened area, so none of them can take a top island. In the top the rules
-put islands at 40 um pitch or less along the spines and h12, and more of
-them in the strip.
+hardened area, so none of them can take a top island.
+
+The sites are found on the placement, in two steps:
+
+* After global placement the level is legalized, and a greedy cover puts
+  each new island on the point that takes in the most points still
+  uncovered, first the control points within 9 um and then the other
+  flops within 22 um. The 3 um kept in hand are for the cells that
+  repair and legalization still move.
+* The tree builder moves each clock gate to its sinks, so a gate is sited
+  at the mean of its sinks. That misses a few gates by tens of um, so
+  once the tree is built the control points are read again, and islands
+  are added wherever one lies outside 9 um. The tree is then built again
+  with their flops on it.
 
 Counts
 ~~~~~~
 
-The rules are expected to give about 15 to 25 islands in the tile (2 to 3%
-of its 13,648 cells) and about 40 islands with about 600 cells in the top
-(4 to 5% of its 12,669). The count is what the rules give. The flow's spare
-stage places the islands after global placement, names each instance
-``spare_<island>_<role>`` and lists them in ``reports/spares.tsv`` of each
-level.
+The rules give these counts on the 2.1 layouts:
+
+=====  ===============  ============  =====  ===============================
+level  after placement  after the     cells  share of the level's own cells
+                         tree                at synthesis
+=====  ===============  ============  =====  ===============================
+tile   20               2             330    2.4% of 13,648
+top    68               5             1,095  8.6% of 12,669
+=====  ===============  ============  =====  ===============================
+
+The top needs more than the 40 islands and 600 cells first expected,
+because its 815 control points (95 clock gates, 93 enable drivers and 627
+control registers) lie along both spines and h12 as well as in the strip,
+and a 9 um cover along a channel needs an island about every 18 um. The
+count is what the rules give. Each spare is named
+``spare_<island>_<role>``. The spare stage lists its islands in
+``reports/spares.tsv`` of each level and the tree stage its own in
+``reports/spares_tree.tsv``. The scan stitch skips the first list, and the
+second comes after it.
+
+The top's spare flops and clock gates hang on ``clk``. The APB slave's 85
+``pclk`` registers have no spare flop of their own clock, so a fix there
+can use only the islands' gates.
 
 Using a spare
 ~~~~~~~~~~~~~
@@ -1094,9 +1135,9 @@ Budgets
 ~~~~~~~
 
 * Clock gating. In 2.0, 1,821 of the tile's 1,893 flops are gated (96.2%)
-  and 3,727 of the top's 3,793 (98.3%). About 40 ungated spare flops in
-  the tile give 94.2%, and the 92% limit would be reached at 86. The top's
-  80 or so give 96.2%. The spare clock gates gate no flop.
+  and 3,727 of the top's 3,793 (98.3%). The tile's 44 ungated spare flops
+  give 94.0%, and the 92% limit would be reached at 86. The spare clock
+  gates gate no flop.
 * Power. One island's clock pins take 3.14 uW at SS and 1.25 GHz, and its
   cells leak 514 nW. About 360 islands over the 16 tiles and the top add
   about 1.1 mW of clock pins and 0.2 mW of leakage, and their leaf buffers

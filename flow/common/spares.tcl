@@ -572,6 +572,7 @@ proc add_tree_islands {block list_file tree_file clock_net halo} {
     lappend islands $island [create_island $block $island $site $clock_net]
     incr next
   }
+  global_connect
   write_spare_list $tree_file $islands
   puts "spares: [llength $sites] islands for control cells that the tree moved"
   return [llength $sites]
