@@ -473,6 +473,25 @@ rebuild-release:
 	  grep -h "^SIGNOFF \|^signoff run" $(REBUILD)/$$commit.log; \
 	  echo "rebuild of $$commit: make signoff ended with $$status"; exit $$status
 
+# DROP-IN
+
+# The tile's and the top's LEF against those of the release they replace,
+# rebuilt with make rebuild-release COMMIT=$(DROP_IN_RELEASE): outline, pin
+# names, order and shapes.
+DROP_IN_RELEASE ?= ee0102b
+DROP_IN_WORK = $(REBUILD)/$(shell git rev-parse --short=7 "$(DROP_IN_RELEASE)^{commit}")
+
+.PHONY: check-drop-in
+check-drop-in: views-tile views-top
+	@test -f $(DROP_IN_WORK)/build/cpr_top/final/cpr_top.odb || \
+	  { echo "no rebuild of $(DROP_IN_RELEASE): make rebuild-release COMMIT=$(DROP_IN_RELEASE)"; false; }
+	env -u MAKEFLAGS -u MFLAGS -u MAKELEVEL CPUS=$(CPUS) $(MAKE) -C $(DROP_IN_WORK) views-top > $(DROP_IN_WORK).views.log 2>&1
+	@mkdir -p build/figures
+	@set -o pipefail; { $(PYTHON) scripts/compare_lef.py --reference $(DROP_IN_WORK)/build/cpr_tile/views/cpr_tile.lef \
+	  --candidate $(TILE)/views/cpr_tile.lef && \
+	  $(PYTHON) scripts/compare_lef.py --reference $(DROP_IN_WORK)/build/cpr_top/views/cpr_top.lef \
+	  --candidate $(TOP)/views/cpr_top.lef; } | tee build/figures/drop_in.txt
+
 # SIGN-OFF
 
 # Every level from RTL to GDS, the sign-off command on the tile and then on
