@@ -91,16 +91,19 @@ $(TILE)/3_1_spares.odb: $(TILE)/spares.stamp
 
 $(TILE)/reports/spares.tsv: $(TILE)/3_1_spares.odb ;
 
+$(TILE)/reports/spares_place.tsv: $(TILE)/3_2_place.odb ;
+
 $(TILE)/place.stamp: $(TILE)/3_1_spares.odb FORCE
 	@$(call hash_inputs,$(TILE)/3_1_spares.odb $(TILE_SDC) $(TILE_SETTINGS) \
-	  flow/tile/place.tcl,$(TOOL_VERSIONS))
+	  flow/tile/place.tcl flow/common/spares.tcl,$(TOOL_VERSIONS))
 
 $(TILE)/3_2_place.odb: $(TILE)/place.stamp
 	$(call pnr_stage,flow/tile/place.tcl,$(TILE)/logs/3_place.log)
 	@sed -n '/^timing of 3_2_place/,/^cells /p' $(TILE)/logs/3_place.log
 
 $(TILE)/stitch.stamp: $(TILE)/3_2_place.odb FORCE
-	@$(call hash_inputs,$(TILE)/3_2_place.odb $(TILE)/reports/spares.tsv $(TILE_SDC) $(TILE_SETTINGS) \
+	@$(call hash_inputs,$(TILE)/3_2_place.odb $(TILE)/reports/spares.tsv $(TILE)/reports/spares_place.tsv \
+	  $(TILE_SDC) $(TILE_SETTINGS) \
 	  flow/tile/stitch.tcl flow/common/scan_stitch.tcl,$(TOOL_VERSIONS))
 
 $(TILE)/3_3_stitch.odb: $(TILE)/stitch.stamp
@@ -113,7 +116,7 @@ TILE_CORNER_SETTINGS := $(TILE_SETTINGS) flow/common/corners.tcl constraints/cpr
 
 $(TILE)/cts.stamp: $(TILE)/3_3_stitch.odb FORCE
 	@$(call hash_inputs,$(TILE)/3_3_stitch.odb $(TILE_SDC) $(TILE_CORNER_SETTINGS) \
-	  $(TILE)/reports/spares.tsv flow/tile/cts.tcl flow/common/spares.tcl,$(TOOL_VERSIONS))
+	  $(TILE)/reports/spares.tsv $(TILE)/reports/spares_place.tsv flow/tile/cts.tcl flow/common/spares.tcl,$(TOOL_VERSIONS))
 
 $(TILE)/reports/spares_tree.tsv: $(TILE)/4_1_cts.odb ;
 
@@ -236,9 +239,10 @@ check-floorplan-tile: $(TILE)/2_1_floorplan.odb $(TILE)/3_2_place.odb
 # chains, open outputs and the near and far rules. CHECK_TILE_SPARES takes
 # a later DEF of the tile.
 CHECK_TILE_SPARES ?= $(TILE)/3_3_stitch.def
-TILE_SPARE_INPUTS = --settings flow/tile/settings.tcl --chains $(TILE)/reports/scan_chains.txt \
+TILE_SPARE_CELLS = --settings flow/tile/settings.tcl --chains $(TILE)/reports/scan_chains.txt \
   --spares $(TILE)/reports/spares.tsv --clock-port clk \
   $(foreach vt,R L SL,--lef $(ASAP7)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef)
+TILE_SPARE_INPUTS = $(TILE_SPARE_CELLS) --spares $(TILE)/reports/spares_place.tsv
 
 .PHONY: check-spares-tile check-spares-faults
 check-spares-tile: $(TILE)/3_3_stitch.odb
@@ -256,7 +260,7 @@ check-spares-tile-final: $(TILE)/final/cpr_tile.odb
 # must pass on the base and placement's tie repair still splits the
 # islands' tie nets in the stitched one.
 check-spares-faults: $(TILE)/3_3_stitch.odb
-	$(PIN_CPUS) $(PYTHON) scripts/check_spares_faults.py $(TILE_SPARE_INPUTS) \
+	$(PIN_CPUS) $(PYTHON) scripts/check_spares_faults.py $(TILE_SPARE_CELLS) \
 	  --placed $(TILE)/3_1_spares.def --out $(TILE)/spare_faults
 
 clean-tile:
@@ -389,7 +393,7 @@ check-floorplan-top: $(CHECK_TOP_PLACED) $(CHECK_TOP_CHAINS)
 CHECK_TOP_SPARES ?= $(TOP)/3_3_stitch.def
 
 TOP_SPARE_INPUTS = --settings flow/top/settings.tcl --chains $(CHECK_TOP_CHAINS) \
-  --spares $(TOP)/reports/spares.tsv --clock-port clk \
+  --spares $(TOP)/reports/spares.tsv --spares $(TOP)/reports/spares_place.tsv --clock-port clk \
   $(foreach vt,R L SL,--lef $(ASAP7)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
   --lef $(TOP_TILE_LEF) $(foreach lef,$(TOP_SRAM_LEFS),--lef $(lef))
 

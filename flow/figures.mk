@@ -126,6 +126,7 @@ cell-accounting:
 	@mkdir -p $(FIGURES)
 	@set -o pipefail; $(PIN_CPUS) $(PYTHON) scripts/cell_accounting.py --build $(TOP) \
 	  --final $(CELL_ACCOUNTING_DEF) --stage $(CELL_ACCOUNTING_STAGE) --spares $(TOP)/reports/spares.tsv \
+	  $(if $(filter 3_1_%,$(CELL_ACCOUNTING_STAGE)),,--spares $(TOP)/reports/spares_place.tsv) \
 	  $(if $(filter 3_% 2_%,$(CELL_ACCOUNTING_STAGE)),,--spares $(TOP)/reports/spares_tree.tsv) \
 	  --messages $(REPAIR_MESSAGES) | tee $(FIGURES)/cell_accounting.txt
 

@@ -457,7 +457,8 @@ proc read_row_gaps {block halo} {
 }
 
 # Puts the cell into the free gap nearest x, y (um), and takes that room
-# from the gap.
+# from the gap. The cell is firm, so that no later legalization moves it
+# away from its island.
 proc place_in_gap {inst x y} {
   global spare_gaps spare_row_height spare_site_width
   set dbu [[ord::get_db_block] getDbUnitsPerMicron]
@@ -494,7 +495,7 @@ proc place_in_gap {inst x y} {
   lassign [lindex $spare_gaps($height) $index] start end origin orient
   $inst setOrient $orient
   $inst setLocation $left $height
-  $inst setPlacementStatus PLACED
+  $inst setPlacementStatus FIRM
   set rest {}
   if {$left > $start} {
     lappend rest [list $start $left $origin $orient]
@@ -548,34 +549,49 @@ proc read_spare_list {files {pairs 0}} {
   return $names
 }
 
-# TREE
+# TOP-UP
 
-# The tree builder moves each clock gate, and the mean of its sinks that
-# sited the islands misses a few by far. Where a clock gate, an enable
-# driver or a control register now stands outside the near rule, islands
-# are added, next in number after the standing ones, in a list of their
-# own. Returns how many were added.
-proc add_tree_islands {block list_file tree_file clock_net halo} {
+# Repair and legalization move some control cells after the islands are
+# sited, and the tree builder moves every clock gate, which the mean of its
+# sinks places only roughly. A later stage reads the rules again and adds
+# islands where they fail, next in number after the standing ones, in a
+# list of its own. Returns how many were added.
+proc top_up_islands {block standing_files new_file clock_net halo control flops} {
   set ::spare_keep_out [spare_keep_out_boxes $block $halo]
   read_row_gaps $block $halo
   set members [dict create]
-  foreach {island name} [read_spare_list [list $list_file] 1] {
+  foreach {island name} [read_spare_list $standing_files 1] {
     dict lappend members $island [$block findInst $name]
   }
   set standing [island_centres $members]
-  set control [lmap inst [spare_control_insts $block $::spare_control_patterns] { inst_centre $inst }]
-  set sites [cover_points $control $standing [expr {$::spare_near_um - $::spare_drift_um}]]
+  set near [cover_points $control $standing [expr {$::spare_near_um - $::spare_drift_um}]]
+  set far [cover_points $flops [concat $standing $near] [expr {$::spare_far_um - $::spare_drift_um}]]
   set islands {}
   set next [expr {[lindex [lsort -integer [lmap island [dict keys $members] { scan $island %d }]] end] + 1}]
-  foreach site $sites {
+  foreach site [concat $near $far] {
     set island [format %02d $next]
     lappend islands $island [create_island $block $island $site $clock_net]
     incr next
   }
   global_connect
-  write_spare_list $tree_file $islands
-  puts "spares: [llength $sites] islands for control cells that the tree moved"
-  return [llength $sites]
+  write_spare_list $new_file $islands
+  puts "spares: [llength $near] islands added for control cells, [llength $far] for flops"
+  return [expr {[llength $near] + [llength $far]}]
+}
+
+# After placement the clock gates are still taken where the tree will put
+# them.
+proc top_up_after_placement {block build_dir clock_net halo} {
+  top_up_islands $block [list $build_dir/reports/spares.tsv] $build_dir/reports/spares_place.tsv \
+    $clock_net $halo [spare_control_points $block $::spare_control_patterns] \
+    [lmap inst [spare_flop_insts $block] { inst_centre $inst }]
+}
+
+# Once the tree is built every control cell stands where it will stay.
+proc top_up_after_tree {block build_dir clock_net halo} {
+  top_up_islands $block [list $build_dir/reports/spares.tsv $build_dir/reports/spares_place.tsv] \
+    $build_dir/reports/spares_tree.tsv $clock_net $halo \
+    [lmap inst [spare_control_insts $block $::spare_control_patterns] { inst_centre $inst }] {}
 }
 
 # Gates and ties become dont_touch once the tree is built, so that no repair

@@ -20,8 +20,8 @@ set cts_args {
 }
 run_hook cts
 clock_tree_synthesis {*}$cts_args
-set spare_lists [list $build_dir/reports/spares.tsv $build_dir/reports/spares_tree.tsv]
-if {[add_tree_islands [ord::get_db_block] {*}$spare_lists [clock_port_net [ord::get_db_block] $clock_port] 0]} {
+set spare_lists [lmap name {spares spares_place spares_tree} { file join $build_dir reports $name.tsv }]
+if {[top_up_after_tree [ord::get_db_block] $build_dir [clock_port_net [ord::get_db_block] $clock_port] 0]} {
   clock_tree_synthesis {*}$cts_args
 }
 protect_spare_logic [ord::get_db_block] $spare_lists

@@ -21,7 +21,7 @@ set scan_ports {scan_in[0] scan_out[0] scan_in[1] scan_out[1]}
 set synchronizer_stages {}              ;# the tile has no synchronizer
 
 set block [ord::get_db_block]
-set spares [read_spare_list $build_dir/reports/spares.tsv]
+set spares [read_spare_list [list $build_dir/reports/spares.tsv $build_dir/reports/spares_place.tsv]]
 set chains [order_scan_chains [scan_flops $block $spares] $band_height [expr {[llength $scan_ports] / 2}]]
 set chains [lmap chain $chains { keep_off_chain_end $chain $synchronizer_stages }]
 set lengths {}

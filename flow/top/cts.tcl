@@ -73,8 +73,8 @@ puts "clock pins off clk: [dict size $tile_pins] tiles, [llength $sram_pins] SRA
 # REGISTER TREES
 
 clock_tree_synthesis {*}$register_tree_args
-set spare_lists [list $build_dir/reports/spares.tsv $build_dir/reports/spares_tree.tsv]
-if {[add_tree_islands $block {*}$spare_lists $clock_net $macro_halo]} {
+set spare_lists [lmap name {spares spares_place spares_tree} { file join $build_dir reports $name.tsv }]
+if {[top_up_after_tree $block $build_dir $clock_net $macro_halo]} {
   clock_tree_synthesis {*}$register_tree_args
 }
 protect_spare_logic $block $spare_lists

@@ -1,4 +1,5 @@
 source flow/top/settings.tcl
+source flow/common/spares.tcl
 
 open_top_stage $build_dir/3_1_spares.odb
 set_routing_layers -signal $signal_layers -clock $clock_layers
@@ -17,6 +18,10 @@ repair_timing -setup
 detailed_placement -max_displacement $legalize_displacement
 optimize_mirroring
 check_placement -verbose
+
+# SPARE TOP-UP
+
+top_up_after_placement $block $build_dir [clock_port_net $block clk] $macro_halo
 
 # TIMING AT SS
 

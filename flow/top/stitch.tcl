@@ -10,7 +10,7 @@ run_hook stitch
 
 set block [ord::get_db_block]
 set flops [dict create]
-foreach entry [scan_flops $block [read_spare_list $build_dir/reports/spares.tsv]] {
+foreach entry [scan_flops $block [read_spare_list [list $build_dir/reports/spares.tsv $build_dir/reports/spares_place.tsv]]] {
   dict set flops [[lindex $entry 0] getName] $entry
 }
 proc clock_flops {clock} {

@@ -80,9 +80,11 @@ $(TOP)/3_1_spares.odb: $(TOP)/spares.stamp
 
 $(TOP)/reports/spares.tsv: $(TOP)/3_1_spares.odb ;
 
+$(TOP)/reports/spares_place.tsv: $(TOP)/3_2_place.odb ;
+
 $(TOP)/place.stamp: $(TOP)/3_1_spares.odb FORCE
 	@$(call hash_inputs,$(TOP)/3_1_spares.odb $(TOP_SDC) $(TOP_SETTINGS) $(TOP_TILE_LIB) \
-	  $(TOP_SRAM_LIBS) flow/top/place.tcl,$(TOOL_VERSIONS))
+	  $(TOP_SRAM_LIBS) flow/top/place.tcl flow/common/spares.tcl,$(TOOL_VERSIONS))
 
 $(TOP)/3_2_place.odb: $(TOP)/place.stamp
 	$(call pnr_stage,flow/top/place.tcl,$(TOP)/logs/3_place.log)
@@ -92,7 +94,7 @@ $(TOP)/3_2_place.odb: $(TOP)/place.stamp
 # SCAN STITCHING
 
 $(TOP)/stitch.stamp: $(TOP)/3_2_place.odb FORCE
-	@$(call hash_inputs,$(TOP)/3_2_place.odb $(TOP)/reports/spares.tsv $(TOP_SDC) $(TOP_SETTINGS) $(TOP_TILE_LIB) \
+	@$(call hash_inputs,$(TOP)/3_2_place.odb $(TOP)/reports/spares.tsv $(TOP)/reports/spares_place.tsv $(TOP_SDC) $(TOP_SETTINGS) $(TOP_TILE_LIB) \
 	  $(TOP_SRAM_LIBS) flow/top/stitch.tcl flow/common/scan_stitch.tcl,$(TOOL_VERSIONS))
 
 $(TOP)/3_3_stitch.odb: $(TOP)/stitch.stamp
@@ -108,7 +110,8 @@ TOP_CORNER_SETTINGS := $(TOP_SETTINGS) flow/common/corners.tcl $(TOP_TILE_LIB_FF
 
 $(TOP)/cts.stamp: $(TOP)/3_3_stitch.odb $(TOP_TILE_LIB_FF) FORCE
 	@$(call hash_inputs,$(TOP)/3_3_stitch.odb $(TOP_SDC) $(TOP_CORNER_SETTINGS) $(TOP_TILE_LIB) \
-	  $(TOP_SRAM_LIBS) $(TOP)/reports/spares.tsv flow/top/cts.tcl flow/common/spares.tcl,$(TOOL_VERSIONS))
+	  $(TOP_SRAM_LIBS) $(TOP)/reports/spares.tsv $(TOP)/reports/spares_place.tsv flow/top/cts.tcl \
+	  flow/common/spares.tcl,$(TOOL_VERSIONS))
 
 $(TOP)/reports/spares_tree.tsv: $(TOP)/4_1_cts.odb ;
 
