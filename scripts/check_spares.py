@@ -562,7 +562,8 @@ def main():
             detail += f", of which {len(unmatched)} match none ({listed(unmatched, 4)})"
         if escaped != registers:
             detail += f"; escaped names pick {len(escaped)} registers"
-        report.check(bool(gates) and bool(registers) and escaped == registers, "control cells", detail)
+        report.check(bool(gates) and bool(registers) and escaped == registers and not unmatched,
+                     "control cells", detail)
         control = gates | drivers | registers
         check_distance(report, "near rule", control, centres, layout, near)
         check_distance(report, "far rule", flops - spares - control, centres, layout, far)

@@ -139,6 +139,14 @@ if {$level eq "flat"} {
 # read cone by cone.
 set fix_budget 56.0                     ;# ps, make fix-budget: SLVT x2 NAND2 and inverter at 12 um
 
+# The cones that the specification lists as not fixable in metal alone
+# (Spare cells for metal-only changes, Control cones). Any other cone below
+# the budget fails the run.
+set not_fixable_in_metal {
+  "tile history load enable" "tile history loaded flag" "tile input valid and start"
+  "tile and lane enable registers" "tile restart request"
+}
+
 # Load pins of flops only, for register groups that share a prefix with a
 # clock gate.
 proc flop_pins {patterns} {
@@ -333,6 +341,12 @@ foreach entry $groups {
   if {$risk eq "control" && $check eq "setup"} {
     set margin [expr {$slack - $fix_budget}]
     set verdict [expr {$margin >= 0 ? "meets" : "below"}]
+    if {$margin < 0 && $label in $not_fixable_in_metal} {
+      set verdict "below, listed as not fixable in metal alone"
+    } elseif {$margin < 0} {
+      set verdict "below: FAIL"
+      set failed 1
+    }
     say [format "%-8s %-40s %8.1f  margin against the %.0f ps fix budget: %s" budget $label $margin \
       $fix_budget $verdict]
     if {$margin < 0} {
