@@ -393,10 +393,90 @@ run for it. The reading gave eleven findings.
    * - V-10
      - The comments of the limits files call 15,000 and 13,500 planned, while the specification plans 13,700 and 12,700.
      - low
-     - The limits files are the specification's own and are not edited; the specification (Budgets, Size) gives both figures.
-     - sign-off's size check
+     - The limits files are the specification's own and are not edited; the specification (Budgets, Size) gives both figures. The limits of release 2.1 call 13,700 and 12,700 planned.
+     - sign-off's size check; closed in 2.1
    * - V-11
      - Several places still described 1.x: the bump feed file, the clock arrivals in the integration notes, a tile port description, an RTL comment, and the pclk scan port budgets scaled with the core clock.
      - low
      - The bump feed file is checked against the routed 2.0 top by make check-bump-sources, which passed. The RTL comment and the tile port text are corrected. The integration notes mark their measured figures as 1.x until the 2.0 hand-off replaces them. scan_in[8] and scan_out[8] take the limits' budget for every other port in func (320 and 360 ps).
      - check-bump-sources; the hand-off's checks
+
+Release 2.1
+-----------
+
+The plan for spare cells raised four findings. Each row gives the failing
+case, the fix now in the *Mwanza-CPR specification* (section Spare cells
+for metal-only changes) and the run that covers it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - DR-16
+     - A metal fix must close with the spares as placed. An AND term on a
+       tile lane gate enable from RVT x1 gates at 19 um costs about 88 ps
+       at SS, which turns the tile gate enables, the loop filter and the
+       tile's worst path negative.
+     - high
+     - Spare gates are SLVT x2 (x1 for AOI21 and OAI21, which the kit has
+       in no x2), and every clock gate, enable driver and control register
+       lies within 12 um of an island. Worked from the kit's Liberty, the
+       fix costs 56 ps at 12 um, not 45, and that is the budget. The
+       control cones are listed with their margin against it. Five tile
+       cones loaded from the tile's pins stay below it and are not
+       fixable in metal alone.
+     - ``make fix-budget``; the near rule of the spare checks on the
+       stitched and routed layouts; the control groups of the risk-path
+       run
+   * - DR-17
+     - The scan stitch takes every instance with an SI pin, so it would
+       chain the spare flops with their SE tied and their gate shut, and
+       every flop after them would shift a constant.
+     - high
+     - The stitch skips every instance on the spare list, and the islands
+       that the tree stage adds come after the stitch.
+     - the spare checks' chain item (every other flop on a chain, no spare
+       on one), which fails on a copy with a spare chained or a flop
+       dropped; the scan shift through every chain of the routed netlists
+   * - DR-18
+     - A dont_touch spare clock gate is a tree sink that the tree builder
+       cannot reconnect, and two flops under one gate tied low can serve
+       neither a delayed flag nor a sticky bit with reset.
+     - high
+     - The spare flops hang on the tree ungated, the spare clock gate is
+       separate with its output open, and only the gates and tie cells
+       turn dont_touch, once the tree is built. The tie nets are
+       dont_touch from the spare stage on, since placement's repair
+       otherwise gives every tied input a tie cell of its own (23 of 27
+       per island on the first try).
+     - the gated-flop figure; the clock budget on both edges; the
+       four-state runs on the routed netlists; the spare checks' contents
+       and ties items on the routed layouts
+   * - DR-19
+     - The first top plan put islands on a pitch that leaves flops 32 to
+       36 um from any island, and fell back on c12 and the tile backs,
+       which have no rows.
+     - medium
+     - Sites follow the control logic and the two distance rules, by a
+       greedy cover of the legalized placement, and never lie on a macro,
+       its halo or a blockage. The count is what the rules give: 73
+       islands and 1,095 cells in the top, more than the 40 and 600 first
+       expected, because its 815 control points run along both spines
+       and h12.
+     - the near and far rules of the spare checks on the stitched and
+       routed top
+
+Two more cases came up in the flow:
+
+* The tree builder moves each clock gate to its sinks, which a gate's
+  place at global placement does not show. The islands site a gate at the
+  mean of its sinks, and the tree stage adds islands wherever a control
+  cell then lies outside the near rule (2 in the tile, 5 in the top).
+* Islands put on top of placed cells made the legalizer push the cells
+  under them aside. The islands now go into the free sites of the
+  legalized placement, so no placed cell moves for them.
