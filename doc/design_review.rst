@@ -480,3 +480,151 @@ Two more cases came up in the flow:
 * Islands put on top of placed cells made the legalizer push the cells
   under them aside. The islands now go into the free sites of the
   legalized placement, so no placed cell moves for them.
+
+Review of the spare-cell plan
+-----------------------------
+
+The specification's section Spare cells for metal-only changes was
+reviewed by reading alone, apart from its writing, against the flow that
+builds the islands, the spare checks, the fix budget and the risk paths,
+and a build of the layouts before the top-up after placement. The reading
+gave nineteen findings.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - S-1
+     - Nothing made the control cones keep the fix budget: the risk paths
+       printed a cone below it and passed.
+     - high
+     - The risk-path run fails on any control cone below 56 ps that the
+       specification does not list as not fixable in metal alone. Repair
+       gives the control ends no margin of their own.
+     - the control groups of the risk-path run, which fail on a copy
+       with a listed cone taken off the list
+   * - S-2
+     - The APB slave's 85 ``pclk`` registers and its three clock gates have
+       no spare flop or clock gate of their clock.
+     - high
+     - Open. The specification states it. A fix in that domain can use the
+       islands' gates, and a spare flop there would need a crossing.
+     - not covered
+   * - S-3
+     - Placement's legalization moved control cells up to 15.6 um after the
+       islands were sited, so the stitched top broke its own near rule.
+     - medium
+     - Islands are added at the end of placement where the rules fail, as
+       after the tree.
+     - the near rule on the stitched and routed top
+   * - S-4
+     - The fix budget models one driver, AO21x1, which drives 37 of the
+       tile's 42 gate enables, while the top's enables come from NAND2x1,
+       AO21x1, AO32x1, inverters and OR gates.
+     - medium
+     - Open. The budget is the tile's case, and the top's cones keep
+       margins far above it.
+     - ``make fix-budget``; not covered for other drivers
+   * - S-5
+     - The hold side of a fix is not budgeted: a spare flop on the
+       ungated tree against a gated design flop, through one or two fast
+       spare gates.
+     - medium
+     - Open.
+     - not covered
+   * - S-6
+     - The five tile cones are judged not fixable from 2.0 and the tile's
+       10 ps hold repair target; two would keep a few ps of hold at the
+       budget.
+     - medium
+     - Open. The specification's table gives their 2.1 slack on the tile
+       alone. No closure was tried to raise them.
+     - the tile-alone risk-path run
+   * - S-7
+     - The near rule takes a register, not its cone's driver, and the
+       enable driver is traced through buffers but not inverter pairs.
+     - medium
+     - Open.
+     - not covered
+   * - S-8
+     - Spare cells moved up to 7.4 um from their listed places in later
+       legalization, and an island's spread is not checked.
+     - medium
+     - Spare cells are firm once placed. The spread stays unchecked.
+     - the contents and near rule of the spare checks on the routed
+       layouts
+   * - S-9
+     - No project check looks at the spares' supply pins, and the islands
+       added after the tree had none connected.
+     - medium
+     - The stage connects them. Sign-off's grid check failed on the 60
+       unconnected pins and passes since.
+     - sign-off's grid check
+   * - S-10
+     - The project's equivalence runs on the stitched tile only, before the
+       islands of the tree stage.
+     - medium
+     - Sign-off's equiv and rtl checks compare the routed netlists of both
+       levels, spares in them, and pass.
+     - sign-off's equiv and rtl checks
+   * - S-11
+     - The run records described an earlier flow.
+     - medium
+     - The records give the closing run's figures (*Release 2.1 closing
+       run*, *Spare cell checks*).
+     - the records
+   * - S-12
+     - The check passed with any island count and with control patterns
+       that match nothing.
+     - low
+     - A pattern that matches nothing fails. The count is not compared
+       with the stage logs.
+     - the spare checks' control item, which fails on a settings copy with
+       an unmatched pattern
+   * - S-13
+     - The text said an enable with the reset term gives a spare flop its
+       reset value, though SDFHx1 has no reset.
+     - medium
+     - The specification now puts the reset term on D. The mapping of the
+       1.1 fix onto islands is not written.
+     - not covered
+   * - S-14
+     - The reason given for keeping flops off the spare clock gate was the
+       dont_touch one, which the flow does not apply to it.
+     - low
+     - Reworded. The latency step of a flop behind the spare gate is not
+       measured.
+     - not covered
+   * - S-15
+     - The budgets used the first island counts.
+     - low
+     - The budgets give the closing run's counts and figures.
+     - the closing run
+   * - S-16
+     - No flow step reads the density near the critical stages.
+     - medium
+     - Open. The spares go into free sites, so no placed cell moves for
+       them.
+     - not covered
+   * - S-17
+     - No metal-only fix has been tried.
+     - medium
+     - Open.
+     - not covered
+   * - S-18
+     - The tree is rebuilt after the tree-stage islands with no check in
+       the stage.
+     - low
+     - Open in the stage. The near rule runs on the routed layouts.
+     - the spare checks on the routed layouts
+   * - S-19
+     - The implementation notes did not name the spare stage, and small
+       figures of the specification were loose.
+     - low
+     - The notes give the 2.1 stages.
+     - the notes

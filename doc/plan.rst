@@ -1030,14 +1030,23 @@ own enable (AOI21 or OAI21), a compare bit (XOR2) and a repowered net
 
 The flops hang on the tree directly, so the tree builder balances and times
 them as it will a used flop. A fix gives one its own enable through spare
-gates, or stitches it into a chain in metal. They are not put under the
-spare clock gate. The tree builder stops at a dont_touch clock gate as at a
-sink, so flops behind it would not be balanced, and two flops under one
-gate tied low could not serve a delayed flag and a sticky bit with reset,
-which need an enable each and a clock while reset is asserted. The spare clock gate serves a flop that needs a
-gate of its own. A fix drives its enable from a design enable net that
-already carries the reset term, so the flop behind it still takes its
-reset value.
+gates (a hold mux from an AOI21 or OAI21 and an inverter), or stitches it
+into a chain in metal. The flops are not put under the spare clock gate,
+because two flops under one gate tied low could not serve a delayed flag
+and a sticky bit, which need an enable each. The spare clock gate serves a
+flop that needs a gate of its own. A flop moved behind it is clocked one
+gate later than the islands' ungated flops, which the fix's own timing
+must take. We have not measured that step.
+
+SDFHx1 has no reset, and the design's flops take their synchronous reset
+through D. A used spare flop therefore needs the reset term on D as well
+(an AND of the data with the inverted reset, from a NOR2 or an AOI21), and
+the enable of its gate must be open while reset is asserted, as a design
+enable net that carries the reset term is.
+
+The spare gates and tie cells turn dont_touch once the tree is built. The
+islands' tie nets are dont_touch from the spare stage on, since placement's
+repair would otherwise give every tied input a tie cell of its own.
 
 Sites and distance rules
 ~~~~~~~~~~~~~~~~~~~~~~~~
@@ -1063,18 +1072,25 @@ Channel c12 (2.214 um, less two macro halos of 1.08 um) and the 1.35 um
 gaps between stacked tiles have no free rows, and a tile's back is
 hardened area, so none of them can take a top island.
 
-The sites are found on the placement, in two steps:
+The sites are found on the placement, in three steps:
 
 * After global placement the level is legalized, and a greedy cover puts
   each new island on the point that takes in the most points still
   uncovered, first the control points within 9 um and then the other
   flops within 22 um. The 3 um kept in hand are for the cells that
-  repair and legalization still move.
-* The tree builder moves each clock gate to its sinks, so a gate is sited
-  at the mean of its sinks. That misses a few gates by tens of um, so
-  once the tree is built the control points are read again, and islands
-  are added wherever one lies outside 9 um. The tree is then built again
-  with their flops on it.
+  repair and legalization still move. The tree builder moves each clock
+  gate to its sinks, so a gate is sited at the mean of its sinks.
+* Placement's repair and legalization move a few control cells farther
+  than that (up to 15.6 um in the top), so at the end of placement the
+  rules are read again and islands are added where they fail.
+* The mean of its sinks misses a few gates by tens of um, so once the tree
+  is built the control points are read again where they stand, islands are
+  added wherever one lies outside 9 um, and the tree is built again with
+  their flops on it.
+
+Each spare cell goes into the free sites of the legalized placement
+nearest its island's site, and is then firm, so that no later legalization
+moves it off its island.
 
 Counts
 ~~~~~~
