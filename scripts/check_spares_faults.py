@@ -164,7 +164,7 @@ def faults(args):
 
     def off_tie(copy):
         copy.disconnect(f"spare_{first}_nor2_0", "A")
-        return f"spare_{first}_nor2_0/A taken off spare_{first}_tie_lo"
+        return f"spare_{first}_nor2_0/A taken off its tie-low net"
 
     def output_used(copy):
         copy.connect(used_net, f"spare_{first}_buf", "Y")
@@ -196,8 +196,8 @@ def faults(args):
         for name, row in by_role.items():
             if row["island"] == removed:
                 copy.remove_component(name)
-        copy.remove_net(f"spare_{removed}_tie_lo")
-        copy.remove_net(f"spare_{removed}_tie_hi")
+        copy.remove_net(f"spare_{removed}_low")
+        copy.remove_net(f"spare_{removed}_high")
         copy.drop_list_rows(lambda fields: fields[0] != removed)
         return f"island {removed} taken out of the layout and the list"
 
