@@ -464,10 +464,10 @@ for metal-only changes) and the run that covers it.
      - medium
      - Sites follow the control logic and the two distance rules, by a
        greedy cover of the legalized placement, and never lie on a macro,
-       its halo or a blockage. The count is what the rules give: 73
-       islands and 1,095 cells in the top, more than the 40 and 600 first
-       expected, because its 815 control points run along both spines
-       and h12.
+       its halo or a blockage. The count is what the rules give: 76
+       islands and 1,140 cells in the top, about twice the 40 and 600
+       first expected, because its 815 control points run along both
+       spines and h12.
      - the near and far rules of the spare checks on the stitched and
        routed top
 
@@ -475,8 +475,9 @@ Two more cases came up in the flow:
 
 * The tree builder moves each clock gate to its sinks, which a gate's
   place at global placement does not show. The islands site a gate at the
-  mean of its sinks, and the tree stage adds islands wherever a control
-  cell then lies outside the near rule (2 in the tile, 5 in the top).
+  mean of its sinks, and the end of placement and the tree stage add
+  islands wherever a control cell then lies outside the near rule (1 and 1
+  in the tile, 7 and 4 in the top).
 * Islands put on top of placed cells made the legalizer push the cells
   under them aside. The islands now go into the free sites of the
   legalized placement, so no placed cell moves for them.

@@ -1095,25 +1095,27 @@ moves it off its island.
 Counts
 ~~~~~~
 
-The rules give these counts on the 2.1 layouts:
+The rules give these counts on the 2.1 layouts (closing run):
 
-=====  ===============  ============  =====  ===============================
-level  after placement  after the     cells  share of the level's own cells
-                         tree                at synthesis
-=====  ===============  ============  =====  ===============================
-tile   20               2             330    2.4% of 13,648
-top    68               5             1,095  8.6% of 12,669
-=====  ===============  ============  =====  ===============================
+=====  ============  ============  ==========  =======  =====  ==============
+level  spare stage   end of        after the   islands  cells  share of the
+                     placement     tree                        level's own
+                                                               cells
+=====  ============  ============  ==========  =======  =====  ==============
+tile   20            1             1           22       330    2.4% of 13,648
+top    65            7             4           76       1,140  9.0% of 12,669
+=====  ============  ============  ==========  =======  =====  ==============
 
-The top needs more than the 40 islands and 600 cells first expected,
+The top needs about twice the 40 islands and 600 cells first expected,
 because its 815 control points (95 clock gates, 93 enable drivers and 627
 control registers) lie along both spines and h12 as well as in the strip,
 and a 9 um cover along a channel needs an island about every 18 um. The
 count is what the rules give. Each spare is named
 ``spare_<island>_<role>``. The spare stage lists its islands in
-``reports/spares.tsv`` of each level and the tree stage its own in
-``reports/spares_tree.tsv``. The scan stitch skips the first list, and the
-second comes after it.
+``reports/spares.tsv`` of each level, the end of placement its own in
+``reports/spares_place.tsv`` and the tree stage in
+``reports/spares_tree.tsv``. The scan stitch skips the first two lists, and
+the third comes after it.
 
 The top's spare flops and clock gates hang on ``clk``. The APB slave's 85
 ``pclk`` registers have no spare flop of their own clock, so a fix there
