@@ -39,9 +39,25 @@ foreach inst [$block getInsts] {
 
 # SPARE ISLANDS
 
-# The spare cells are highlighted, so that each island shows as a spot in
-# the strip and the channels.
+# The spare cells are highlighted, and each island gets a cyan mark at the
+# mean of its cells, so that the islands show over the channels' wires.
 select -type Inst -name spare_* -highlight 3
+set islands [dict create]
+foreach inst [$block getInsts] {
+  if {![regexp {^spare_(\d+)_} [$inst getName] -> island]} continue
+  set box [$inst getBBox]
+  dict lappend islands $island [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+dict for {island points} $islands {
+  set x 0.0
+  set y 0.0
+  foreach point $points {
+    set x [expr {$x + [lindex $point 0]}]
+    set y [expr {$y + [lindex $point 1]}]
+  }
+  add_label -position [list [ord::dbu_to_microns [expr {round($x / [llength $points])}]] \
+    [ord::dbu_to_microns [expr {round($y / [llength $points])}]]] -color cyan -size 14 +
+}
 
 # IMAGE
 
