@@ -259,3 +259,13 @@ names its record.
      - 
      - 
      - *Spare cell checks*
+   * - release 2.0 rebuild (``ee0102b`` in a worktree, from main at ``0b0dc9f``)
+     - tile, top
+     - sign-off PASS at both levels, record and every project check passed
+     - tile +6.3, top +21.2, flat +21.4
+     - 0
+     - tile +5.1, top +15.5, flat +10.2
+     - top: 30 edges over the adjusted capacity, all with free tracks
+     - 0
+     - tile 2,178.5, top 3,010.3
+     - *Release 2.0 rebuild*
