@@ -269,3 +269,13 @@ names its record.
      - 0
      - tile 2,178.5, top 3,010.3
      - *Release 2.0 rebuild*
+   * - release 1.0 rebuild (``c380c38`` in a worktree, from main at ``34215c6``)
+     - tile, top
+     - sign-off PASS at both levels, record and every project check passed
+     - tile +36.9, top +65.3, flat +29.0
+     - 0
+     - tile +10.9, top +13.1, flat +11.0
+     - 7
+     - 0
+     - tile 2,014.5, top 2,676.7
+     - *Release 1.0 rebuild*
