@@ -14,6 +14,7 @@ STAGES = (
     ("4_1_cts", "clock tree", "4_1_cts.def"),
     ("5_1_grt", "global route", "5_1_grt.def"),
     ("5_2_route", "detailed route", "5_2_route.def"),
+    ("5_3_repair", "repair after routing", "5_3_repair.def"),
     ("6_final", "final", None),
 )
 BEFORE_PLACEMENT = "2_2_scan.def"
@@ -140,7 +141,39 @@ def read_log(path, patterns):
                 found[kind] += int(groups[0]) if groups else 0
                 if len(groups) > 1:
                     found[f"{kind}_nets"] += int(groups[1])
+    found.update(setup_repair_extra(text, patterns))
     return found, seen, text
+
+
+# The stage's own line after its setup repair, with the timing-named and
+# hold-named cells that the call added.
+SETUP_ADDED = re.compile(r"^setup repair new cells: timing (\d+), hold (\d+)$", re.M)
+SETUP_START = re.compile(r"^\[INFO RSZ-0099\] Repairing", re.M)
+
+
+def setup_repair_extra(text, patterns):
+    """Cells that a setup repair added beyond what its own messages count.
+
+    The setup repair's last step (a near miss worth more) inserts buffers
+    that no message counts, so the stage prints what the call added. The
+    difference to the call's own messages is added to the stage's counts."""
+    extra = Counter()
+    for added in SETUP_ADDED.finditer(text):
+        starts = [match.start() for match in SETUP_START.finditer(text, 0, added.start())]
+        if not starts:
+            raise InputError("a setup repair's line of new cells without the repair's start before it")
+        segment = text[starts[-1]:added.start()]
+        counted = Counter()
+        for line in segment.splitlines():
+            for kind in ("timing_buffers", "hold_buffers"):
+                match = patterns[kind].search(line)
+                if match:
+                    counted[kind] += int(match.group(1))
+        for kind, value in (("timing_buffers", int(added.group(1))), ("hold_buffers", int(added.group(2)))):
+            if value > counted[kind]:
+                extra[kind] += value - counted[kind]
+                extra[f"{kind}_unlogged"] += value - counted[kind]
+    return extra
 
 
 def repair_reason(found):
@@ -301,6 +334,10 @@ def main():
                 problems.append(f"{label}: {kept} cells of {message.replace('_', ' ')} in the layout, "
                                 f"the log inserted {found[message]}")
             parts.append(f"{message.replace('_', ' ')} {found[message]:,} inserted, {kept:,} kept")
+        if found["timing_buffers_unlogged"] or found["hold_buffers_unlogged"]:
+            hold_notes.append(f"{label}: the setup repair added {found['timing_buffers_unlogged']} timing and "
+                              f"{found['hold_buffers_unlogged']} hold-named buffers that its messages do not "
+                              f"count, by the stage's own count of the cells it added")
         reasons = [f"{found[kind]:,} {words}" for kind, words in FINDINGS if found[kind]]
         line = f"  {label:<15} " + "; ".join(parts)
         if reasons:

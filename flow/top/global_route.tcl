@@ -18,6 +18,32 @@ report_top_slack 5_1_routed $corners
 
 # REPAIR
 
+# Cells under the names that repair gives its timing and hold buffers. The
+# setup repair's last step adds some that its messages do not count, so the
+# stage prints what the call added, for the cell accounting.
+proc repair_named_cells {block} {
+  set names [dict create]
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[regexp {^(rebuffer|split)\d+$} $name]} {
+      dict set names $name timing
+    } elseif {[regexp {^hold\d+$} $name]} {
+      dict set names $name hold
+    }
+  }
+  return $names
+}
+
+proc new_repair_cells {block before} {
+  set counts [dict create timing 0 hold 0]
+  dict for {name kind} [repair_named_cells $block] {
+    if {![dict exists $before $name]} {
+      dict incr counts $kind
+    }
+  }
+  return $counts
+}
+
 global_route -start_incremental
 repair_design
 
@@ -27,7 +53,10 @@ repair_design
 unset_case_analysis [get_ports scan_en]
 repair_design
 constrain_built_tree $sdc_file
+set named_before [repair_named_cells [ord::get_db_block]]
 repair_timing -setup -setup_margin $setup_margin
+set added [new_repair_cells [ord::get_db_block] $named_before]
+puts "setup repair new cells: timing [dict get $added timing], hold [dict get $added hold]"
 repair_timing -hold -hold_margin $hold_margin
 detailed_placement -max_displacement $legalize_displacement
 global_route -end_incremental -congestion_report_file $build_dir/reports/5_1_congestion_repaired.rpt
