@@ -141,7 +141,9 @@ def read_log(path, patterns):
                 found[kind] += int(groups[0]) if groups else 0
                 if len(groups) > 1:
                     found[f"{kind}_nets"] += int(groups[1])
-    found.update(setup_repair_extra(text, patterns))
+    extra = setup_repair_extra(text, patterns)
+    found.update(extra)
+    seen.update(kind for kind in extra if not kind.endswith("_unlogged"))
     return found, seen, text
 
 
