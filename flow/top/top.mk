@@ -31,13 +31,18 @@ TOP_RTL := $(TOP_COMMON_RTL) $(filter-out $(TILE_RTL),$(sort $(wildcard rtl/*.sv
 $(TOP)/synth/files.f: FORCE
 	@$(call write_if_changed,$(TOP_RTL))
 
-$(TOP)/synth.stamp: $(TOP)/synth/files.f $(TOP_TILE_LIB) FORCE
+# The top is synthesized against the timing view of the release 2.0 tile,
+# so that a new tile layout leaves the top's netlist, and with it its pin
+# placement, as 2.0 had them. The layout stages read the tile's own views.
+TOP_SYNTHESIS_TILE_LIB := flow/top/cpr_tile_2_0_SS.lib
+
+$(TOP)/synth.stamp: $(TOP)/synth/files.f FORCE
 	@$(call hash_inputs,$(TOP_RTL) $(TOP)/synth/files.f $(TOP_SDC) $(SYNTHESIS_SCRIPT) \
-	  $(TOP_SRAM_LIBS) $(TOP_TILE_LIB) flow/common/kit.tcl tools/tools.mk,$(TOOL_VERSIONS))
+	  $(TOP_SRAM_LIBS) $(TOP_SYNTHESIS_TILE_LIB) flow/common/kit.tcl tools/tools.mk,$(TOOL_VERSIONS))
 
 $(TOP)/synth/cpr_top.v: $(TOP)/synth.stamp $(TOP)/synth/files.f
 	$(call synthesize,cpr_top,$(TOP)/synth/files.f,$(TOP_SDC),$(TOP)/synth,\
-	  $(foreach lib,$(TOP_SRAM_LIBS) $(TOP_TILE_LIB),-lib $(lib)))
+	  $(foreach lib,$(TOP_SRAM_LIBS) $(TOP_SYNTHESIS_TILE_LIB),-lib $(lib)))
 	@grep -h "FLOW-040\|FLOW-046" $(TOP)/synth/synth.log
 	@cat $(TOP)/synth/vt.rpt
 
