@@ -556,7 +556,10 @@ proc read_spare_list {files {pairs 0}} {
 # sinks places only roughly. A later stage reads the rules again and adds
 # islands where they fail, next in number after the standing ones, in a
 # list of its own. Returns how many were added.
-proc top_up_islands {block standing_files new_file clock_net halo control flops} {
+proc top_up_islands {block standing_files new_file clock_net halo control flops {drift {}}} {
+  if {$drift eq ""} {
+    set drift $::spare_drift_um
+  }
   set ::spare_keep_out [spare_keep_out_boxes $block $halo]
   read_row_gaps $block $halo
   set members [dict create]
@@ -564,8 +567,8 @@ proc top_up_islands {block standing_files new_file clock_net halo control flops}
     dict lappend members $island [$block findInst $name]
   }
   set standing [island_centres $members]
-  set near [cover_points $control $standing [expr {$::spare_near_um - $::spare_drift_um}]]
-  set far [cover_points $flops [concat $standing $near] [expr {$::spare_far_um - $::spare_drift_um}]]
+  set near [cover_points $control $standing [expr {$::spare_near_um - $drift}]]
+  set far [cover_points $flops [concat $standing $near] [expr {$::spare_far_um - $drift}]]
   set islands {}
   set next [expr {[lindex [lsort -integer [lmap island [dict keys $members] { scan $island %d }]] end] + 1}]
   foreach site [concat $near $far] {
@@ -574,9 +577,20 @@ proc top_up_islands {block standing_files new_file clock_net halo control flops}
     incr next
   }
   global_connect
+  if {$new_file in $standing_files} {
+    set islands [concat [read_islands $block $new_file] $islands]
+  }
   write_spare_list $new_file $islands
   puts "spares: [llength $near] islands added for control cells, [llength $far] for flops"
   return [expr {[llength $near] + [llength $far]}]
+}
+
+proc read_islands {block file} {
+  set islands [dict create]
+  foreach {island name} [read_spare_list [list $file] 1] {
+    dict lappend islands $island [$block findInst $name]
+  }
+  return $islands
 }
 
 # After placement the clock gates are still taken where the tree will put
@@ -592,6 +606,26 @@ proc top_up_after_tree {block build_dir clock_net halo} {
   top_up_islands $block [list $build_dir/reports/spares.tsv $build_dir/reports/spares_place.tsv] \
     $build_dir/reports/spares_tree.tsv $clock_net $halo \
     [lmap inst [spare_control_insts $block $::spare_control_patterns] { inst_centre $inst }] {}
+}
+
+# In the top, repair and legalization after the tree still move control
+# cells by several um, so its top-up keeps spare_tree_drift_um in hand. The
+# tree is built again with the new islands' flops on it, which moves gates
+# again, so the top-up is repeated until it adds nothing.
+proc top_up_after_tree_rounds {block build_dir clock_net halo cts_args} {
+  set tree_file $build_dir/reports/spares_tree.tsv
+  set standing [list $build_dir/reports/spares.tsv $build_dir/reports/spares_place.tsv]
+  write_spare_list $tree_file {}
+  for {set round 1} {$round <= 3} {incr round} {
+    set added [top_up_islands $block [concat $standing [list $tree_file]] $tree_file $clock_net $halo \
+      [lmap inst [spare_control_insts $block $::spare_control_patterns] { inst_centre $inst }] {} \
+      $::spare_tree_drift_um]
+    if {!$added} {
+      return
+    }
+    clock_tree_synthesis {*}$cts_args
+  }
+  error "spares: the tree stage still adds islands after three rounds"
 }
 
 # Gates and ties become dont_touch once the tree is built, so that no repair

@@ -74,9 +74,7 @@ puts "clock pins off clk: [dict size $tile_pins] tiles, [llength $sram_pins] SRA
 
 clock_tree_synthesis {*}$register_tree_args
 set spare_lists [lmap name {spares spares_place spares_tree} { file join $build_dir reports $name.tsv }]
-if {[top_up_after_tree $block $build_dir $clock_net $macro_halo]} {
-  clock_tree_synthesis {*}$register_tree_args
-}
+top_up_after_tree_rounds $block $build_dir $clock_net $macro_halo $register_tree_args
 protect_spare_logic $block $spare_lists
 
 # PLAN
