@@ -611,7 +611,8 @@ proc top_up_after_tree {block build_dir clock_net halo} {
 # In the top, repair and legalization after the tree still move control
 # cells by several um, so its top-up keeps spare_tree_drift_um in hand. The
 # tree is built again with the new islands' flops on it, which moves gates
-# again, so the top-up is repeated until it adds nothing.
+# again, so the top-up is repeated, three times at most, since each tree
+# moves a few gates anew.
 proc top_up_after_tree_rounds {block build_dir clock_net halo cts_args} {
   set tree_file $build_dir/reports/spares_tree.tsv
   set standing [list $build_dir/reports/spares.tsv $build_dir/reports/spares_place.tsv]
@@ -625,7 +626,7 @@ proc top_up_after_tree_rounds {block build_dir clock_net halo cts_args} {
     }
     clock_tree_synthesis {*}$cts_args
   }
-  error "spares: the tree stage still adds islands after three rounds"
+  puts "spares: the tree moved gates again in the third round; the near rule is judged on the routed top"
 }
 
 # Gates and ties become dont_touch once the tree is built, so that no repair

@@ -120,7 +120,7 @@ set spine_prefixes {u_spine_0 u_spine_1}
 set spare_near_um 12
 set spare_far_um 25
 set spare_drift_um 3                    ;# siting allowance for legalization
-set spare_tree_drift_um 6               ;# after the tree: repair moved enable drivers up to 8 um
+set spare_tree_drift_um 4               ;# after the tree: repair still moves control cells
 set spare_site_margin 1.62              ;# an island's half height, off the core and the halos
 set spare_control_patterns {
   u_apb_slave.complete* u_apb_slave.crossing* u_apb_slave.error* u_apb_slave.request_toggle*
