@@ -464,9 +464,9 @@ for metal-only changes) and the run that covers it.
      - medium
      - Sites follow the control logic and the two distance rules, by a
        greedy cover of the legalized placement, and never lie on a macro,
-       its halo or a blockage. The count is what the rules give: 76
-       islands and 1,140 cells in the top, about twice the 40 and 600
-       first expected, because its 815 control points run along both
+       its halo or a blockage. The count is what the rules give: 91
+       islands and 1,365 cells in the top, more than twice the 40 and
+       600 first expected, because its 815 control points run along both
        spines and h12.
      - the near and far rules of the spare checks on the stitched and
        routed top
@@ -477,7 +477,11 @@ Two more cases came up in the flow:
   place at global placement does not show. The islands site a gate at the
   mean of its sinks, and the end of placement and the tree stage add
   islands wherever a control cell then lies outside the near rule (1 and 1
-  in the tile, 7 and 4 in the top).
+  in the tile, 13 and 15 in the top).
+* Synthesis times the top against the tile's view, so the 2.1 tile's view
+  gave the top 36 more cells, and the pin placer then moved 144 of its
+  pins. The top is now synthesized against the 2.0 tile's view, kept in
+  the flow, and its netlist and pins are 2.0's (``make check-drop-in``).
 * Islands put on top of placed cells made the legalizer push the cells
   under them aside. The islands now go into the free sites of the
   legalized placement, so no placed cell moves for them.
@@ -621,8 +625,11 @@ gave nineteen findings.
      - The tree is rebuilt after the tree-stage islands with no check in
        the stage.
      - low
-     - Open in the stage. The near rule runs on the routed layouts.
-     - the spare checks on the routed layouts
+     - The top reads the rule again after each new tree, three times at
+       most. Each tree still moves a few gates, and repair after it moves
+       enable drivers, so two control cells of the routed top end 13.4 and
+       16.6 um from an island. Open.
+     - the spare checks on the routed top, which fail on those two
    * - S-19
      - The implementation notes did not name the spare stage, and small
        figures of the specification were loose.

@@ -1085,8 +1085,10 @@ The sites are found on the placement, in three steps:
   rules are read again and islands are added where they fail.
 * The mean of its sinks misses a few gates by tens of um, so once the tree
   is built the control points are read again where they stand, islands are
-  added wherever one lies outside 9 um, and the tree is built again with
-  their flops on it.
+  added wherever one lies outside 9 um (8 um in the top, where repair
+  after the tree moves enable drivers by several um), and the tree is
+  built again with their flops on it. Each new tree moves a few gates
+  anew, so the top repeats this three times at most (9, 4 and 2 islands).
 
 Each spare cell goes into the free sites of the legalized placement
 nearest its island's site, and is then firm, so that no later legalization
@@ -1097,16 +1099,16 @@ Counts
 
 The rules give these counts on the 2.1 layouts (closing run):
 
-=====  ============  ============  ==========  =======  =====  ==============
+=====  ============  ============  ==========  =======  =====  ===============
 level  spare stage   end of        after the   islands  cells  share of the
                      placement     tree                        level's own
                                                                cells
-=====  ============  ============  ==========  =======  =====  ==============
+=====  ============  ============  ==========  =======  =====  ===============
 tile   20            1             1           22       330    2.4% of 13,648
-top    65            7             4           76       1,140  9.0% of 12,669
-=====  ============  ============  ==========  =======  =====  ==============
+top    63            13            15          91       1,365  10.8% of 12,669
+=====  ============  ============  ==========  =======  =====  ===============
 
-The top needs about twice the 40 islands and 600 cells first expected,
+The top needs more than twice the 40 islands and 600 cells first expected,
 because its 815 control points (95 clock gates, 93 enable drivers and 627
 control registers) lie along both spines and h12 as well as in the strip,
 and a 9 um cover along a channel needs an island about every 18 um. The
