@@ -1,10 +1,22 @@
 Mwanza-CPR implementation notes
 ===============================
 
-These notes derive the tile's outline from its first synthesis and record
-how the tile was taken from synthesis to its hand-off views. The tools
+These notes derive the tile's outline from its synthesis and record how the
+tile is taken from synthesis to its hand-off views. Release 2.1 is release
+2.0 with islands of spare cells in the layout (*Mwanza-CPR specification*,
+section Spare cells for metal-only changes). Synthesis, outline, pins and
+constraints are those of 2.0, and only the layout differs. The tools
 behind each step and their versions are listed in the tools notes (*Tools*,
 sections Versions and Steps).
+
+Figures are those of the 2.1 closing run, ``make signoff
+SIGNOFF_FLAGS=--record`` from an empty build folder, started at commit
+``4185ca0``. Its project checks stopped at the top's cell accounting. The
+accounting was corrected at commit ``685606d``, and the checks that had not
+run (clock budget, risk paths, decision latency in RTL) then ran on the
+same layouts. Where the spares move a figure, the 2.0 figure stands beside
+it, from the rebuild of release 2.0 (commit ``ee0102b``) by its own ``make
+signoff``.
 
 
 Tile outline
@@ -19,26 +31,28 @@ keeps the starting utilization just under 58%. A margin of 1.08 um (4 rows,
 =============================  ===============================
 quantity                       value
 =============================  ===============================
-synthesized cell area          1,754.6 um2
-core side at 58%               54.99 um, rounded up to 204 rows
-core                           55.08 x 55.08 um (204 rows of 1,020 sites)
-die                            57.24 x 57.24 um
-utilization at floorplan       57.8% (58.4% with taps and endcaps)
+synthesized cell area          1,871.3 um2
+core side at 58%               56.80 um, rounded up to 211 rows
+core                           56.97 x 56.97 um (211 rows of 1,055 sites)
+die                            59.13 x 59.13 um
+utilization at floorplan       57.66% (58.23% with taps and endcaps)
 =============================  ===============================
 
 The flow recomputes this from every new netlist, so the numbers above move
-with the RTL. The scan swap adds 0.073 um2 a flop (SDFHx1 against DFFHQNx1),
-and placement repair adds buffers and larger cells, which takes the placed
-tile to about 64%.
+with the RTL. The spare cells go in after the floorplan and do not enter
+the outline. The scan swap adds 0.073 um2 a flop (SDFHx1 against
+DFFHQNx1), and the spare islands, placement repair and its larger cells
+take the placed tile to 65%.
 
 Pins
 ~~~~
 
 All 293 signal and clock pins are on the west edge on M4, each on an M4
-track, 0.24 um long. The clock pin is on the track nearest mid-edge, with 139
-pins below it and 153 above. Both halves use one pitch, the largest whole
-number of tracks that fits the fuller half between the margins, which is 3
-tracks (0.144 um) for this outline. The pins then span 8.6 um to 50.7 um.
+track, 0.24 um long. The clock pin is on the track nearest mid-edge
+(29.58 um), with 139 pins below it and 153 above. Both halves use one
+pitch, the largest whole number of tracks that fits the fuller half between
+the margins, which is 3 tracks (0.144 um) for this outline. The pins then
+span 9.6 um to 51.6 um.
 
 From south to north:
 
@@ -64,7 +78,7 @@ Power grid
 * M1 and M2 rails on every row, 0.018 um wide.
 * M5 stripes, 0.12 um wide, a VDD and VSS pair every 5.4 um with 0.072 um
   between them, starting 0.3 um into the core. These are the tile's supply
-  pins, and the top lands on them from M6.
+  pins (11 of each net), and the top lands on them from M6.
 * Vias from M2 straight up to M5. M3 and M4 carry no supply wires.
 
 Routing is held to M5 and below. Global routing uses M2 to M5 for signals and
@@ -79,15 +93,15 @@ so the array is two mirrored column pairs:
 
 .. code-block:: text
 
-   width  = 4 x 57.24 + 2 x spine + c12        <= 228.96 + 3 x 12 = 264.96 um
-   height = 4 x 57.24 + h12                    <= 228.96 + 12     = 240.96 um
+   width  = 4 x 59.13 + 2 x spine + c12        <= 236.52 + 3 x 12 = 272.52 um
+   height = 4 x 59.13 + h12                    <= 236.52 + 12     = 248.52 um
 
 These bounds take every channel at the plan's 12 um limit and let tiles in a
 column abut except at h12. A spine 12 um wide has 333 M3, 250 M5 and 187 M7
 vertical tracks, less the supply stripes. The tile itself asks nothing of
 the channel but a horizontal M4 stub to each pin, 0.144 um apart.
 
-The tile's clock pin is at most 57.24 + 28.62 = 85.9 um (Manhattan) from its
+The tile's clock pin is at most 59.13 + 29.57 = 88.7 um (Manhattan) from its
 farthest register, against the 230 ps that the clock budget leaves inside
 the tile.
 
@@ -102,16 +116,18 @@ stamp file, and reruns only when that hash changes, so edits to a later stage
 restart the flow there. Stage databases, DEF files, logs and reports go to
 ``build/cpr_tile/``.
 
-===========================  ===============================================  ========
-target                       stages and outputs                               run time
-===========================  ===============================================  ========
-``synth-tile``               ``synth/cpr_tile.v``, reports in ``synth/``      2.2 s
-``floorplan-tile``           ``2_1_floorplan`` (outline, pins, taps, grid),   1.1 s
+===========================  ======================================================
+target                       stages and outputs
+===========================  ======================================================
+``synth-tile``               ``synth/cpr_tile.v``, reports in ``synth/``
+``floorplan-tile``           ``2_1_floorplan`` (outline, pins, taps, grid),
                              ``2_2_scan`` (scan flops swapped in)
-``place-tile``               ``3_1_global_place``, ``3_2_place`` (repair,     4.1 s
-                             legalization, timing at SS)
-``check-floorplan-tile``     ``scripts/check_floorplan.py``                   0.5 s
-===========================  ===============================================  ========
+``place-tile``               ``3_1_global_place`` (global placement alone),
+                             ``3_1_spares`` (spare islands, ``reports/spares.tsv``),
+                             ``3_2_place`` (repair, legalization, island top-up,
+                             ``reports/spares_place.tsv``, timing at SS)
+``check-floorplan-tile``     ``scripts/check_floorplan.py``
+===========================  ======================================================
 
 Each stage writes its database and a DEF of the same name. The placed tile
 for the early sign-off run is ``build/cpr_tile/3_2_place.def``, and the
@@ -126,17 +142,55 @@ connection and adds the scan enable. The scan inputs stay open until the
 chains are stitched after placement. Registers keep their RTL names and
 polarity.
 
-Placement is timing driven and routability driven at a target density of
-0.70. Design repair, setup repair, legalization and mirroring follow, and the
-timing report is taken at SS with the 5% derates and 30 ps of setup
-uncertainty from the functional constraints, on estimated wires and an ideal
-clock.
+Global placement is timing driven and routability driven at a target
+density of 0.70. It is a stage of its own, so that the spare stage can site
+the islands on its result before any repair.
 
-The stage scripts use OpenROAD's commands only. As a check of that, we ran
-them once under OpenROAD 26Q2 itself, in a copy under ``build/``. It placed
-the tile at -10.0 ps, and its design repair left ``scan_en`` unbuffered with
-1,939 loads, because the port is held by case analysis. The usual run builds
-a tree of 78 buffers there (5 levels, at most 47 loads each).
+Spare islands
+~~~~~~~~~~~~~
+
+The spare stage legalizes the global placement and sites the islands by a
+greedy cover. Each new island goes on the point that takes in the most
+points still uncovered, first the control points (clock gates, their enable
+drivers and the registers that match the tile's control patterns) within
+9 um, then the other flops within 22 um. The rules are 12 and 25 um, and the
+3 um kept in hand are for the cells that repair and legalization still
+move. A clock gate is sited at the mean of its sinks, where the tree
+builder will put it.
+
+Each of an island's 15 cells goes into the free sites of the legalized
+placement nearest the island's site, so no placed cell moves for it, and is
+then firm. The inputs are tied to the island's own tie cells, and the tie
+nets are dont_touch from here on, since placement's repair would otherwise
+give every tied input a tie cell of its own. The stage writes the island
+list to ``reports/spares.tsv``.
+
+Placement then starts from the spare stage's database. Design repair, setup
+repair, legalization and mirroring follow. Repair and legalization move a
+few control cells after the islands are sited, so the end of the stage
+reads the rules again and adds islands where they fail, in
+``reports/spares_place.tsv``. The timing report is taken at SS with the 5%
+derates and 30 ps of setup uncertainty from the functional constraints, on
+estimated wires and an ideal clock.
+
+=================================  ======================================
+spare stage and top-ups            closing run
+=================================  ======================================
+control points, flops              152 sites of control cells, 1,893 flops
+``3_1_spares``                     20 islands, 300 cells
+top-up after placement             1 island
+top-up after the tree              1 island
+in the routed tile                 22 islands, 330 cells
+=================================  ======================================
+
+The stitch skips every instance on the spare lists, so the spare flops stay
+off the chains. Once the tree is built the 264 spare gates and tie cells
+(12 an island) turn dont_touch, so no repair uses, resizes or removes them.
+The spare flops and clock gates stay free, since a dont_touch sink stops
+the tree builder.
+
+The stage scripts use OpenROAD's commands only. In 1.0 we ran them once
+under OpenROAD 26Q2 itself as a check of that (history, not repeated since).
 
 After clock tree synthesis the constraints are read again with
 ``clock_tree_built`` set, so that the port budgets count from the mean clock
@@ -146,27 +200,30 @@ arrival. ``constrain_built_tree`` in ``flow/common/stage.tcl`` does that.
 Results
 -------
 
-=========================  ===========================================
-figure                     value
-=========================  ===========================================
-cells after synthesis      12,326 (1,893 flops, 45 clock gates)
-  RVT / LVT / SLVT         9,347 / 1,791 / 1,188 (75.8% / 14.5% / 9.6%)
-cells after placement      13,337, of which 614 taps and endcaps
-  RVT / LVT / SLVT         8,789 / 3,285 / 1,263 (65.9% / 24.6% / 9.5%)
-scan flops                 1,893 of 1,893
-utilization                57.8% at floorplan, 64.5% placed
-setup WNS / TNS, placed    +45.7 ps / 0 ps at SS
-=========================  ===========================================
+=========================  =======================================  =======================================
+figure                     2.1                                      2.0
+=========================  =======================================  =======================================
+cells after synthesis      13,648 (1,893 flops, 45 clock gates)     13,648 (1,893 flops, 45 clock gates)
+  RVT / LVT / SLVT         7,114 / 3,334 / 3,200                    7,114 / 3,334 / 3,200
+                           (52.1% / 24.4% / 23.4%)                  (52.1% / 24.4% / 23.4%)
+cells after placement      14,938, of which 635 taps and endcaps    14,597, of which 635 taps and endcaps
+                           and 315 spare cells
+  RVT / LVT / SLVT         7,698 / 4,512 / 2,728                    7,871 / 4,371 / 2,355
+                           (51.5% / 30.2% / 18.3%)                  (53.9% / 29.9% / 16.1%)
+scan flops                 1,893 of 1,893, and 42 spare flops       1,893 of 1,893
+utilization                57.7% at floorplan, 65% placed           57.7% at floorplan, 64% placed
+setup WNS / TNS, placed    +23.9 ps / 0 ps at SS                    +18.5 ps / 0 ps at SS
+=========================  =======================================  =======================================
 
-The plan expects about 28,000 cells for four lanes. Synthesis gives 12,326
-from the current RTL, and nothing was added or removed to approach the plan.
+The specification plans 13,700 cells for four lanes. Synthesis gives 13,648
+from the RTL, and nothing was added or removed to approach the plan.
 
-Synthesis reported its worst path at the ``blk_valid`` output, 28 ps short
+Synthesis reported its worst path at the ``blk_valid`` output, 57 ps short
 by its own layout estimate. That estimate charges the whole clock tree to a
 path from a register to a port on an ideal clock, and the constraints take
-it back once the port budget counts from the mean arrival. The worst path
-on ideal wires ran from ``hist_load`` through a fan-out of 64 to the
-``old_metric`` enables (-65 ps before any buffering). After placement that
+it back once the port budget counts from the mean arrival. Its path report
+puts the worst register path at -41.3 ps, from ``u_ctrl.lane_sin[9]`` into
+the Jones product ``g_lane[1].u_lane.x_i_sin[14]``. After placement that
 path meets.
 
 The worst placed paths all end in the lanes:
@@ -174,27 +231,24 @@ The worst placed paths all end in the lanes:
 ==========================================  =======================================  ================  ======
 start                                       end                                      stage             slack
 ==========================================  =======================================  ================  ======
-``u_ctrl.lane_cos[19]``                     ``g_lane[2].u_lane.x_i_cos[14]``         Jones products    +45.7
-``g_lane[2].u_lane.x_i_error[1]``           ``g_lane[2].u_lane.x_i_square[15]``      squares           +54.5
-``g_lane[0].u_lane.phase_rotated[27]``      ``g_lane[0].u_lane.y_q_cos[14]``         Jones products    +63.2
-``g_lane[2].u_lane.x_i_square[5]``          ``g_lane[2].u_lane.distance[10]``        distance sum      +80.7
+``u_ctrl.lane_cos[9]``                      ``g_lane[1].u_lane.x_i_cos[14]``         Jones products    +23.9
+``g_lane[2].u_lane.phase_rotated[8]``       ``g_lane[2].u_lane.x_q_cos[14]``         Jones products    +24.4
+``g_lane[3].u_lane.x_q_square[5]``          ``g_lane[3].u_lane.distance[10]``        distance sum      +27.6
+``u_ctrl.slice_level[1]``                   ``g_lane[1].u_lane.x_q_error[8]``        slice and error   +34.1
 ==========================================  =======================================  ================  ======
 
-Hold on the ideal clock misses by up to 8.5 ps at the input registers
+Hold on the ideal clock misses by up to 28.6 ps at the input registers
 (``sym_data`` to ``u_ctrl.symbol``), which is expected with a minimum input
-delay of 0. Hold is repaired after the tree.
+delay of -20 ps and 10 ps of hold uncertainty. Hold is repaired after the
+tree.
 
 Early sign-off
 ~~~~~~~~~~~~~~
 
-The early run on ``3_2_place.def`` passed lock, placement (taps), sdc,
-constrained and exceptions in both modes, once the tile's configuration had
-port entries for the budgets of the constraints. These give every port 0 to
-0.7 ns in ``func`` and 0 to 40% of the period in ``shift``, each with the
-BUFx4 driver and 4 fF of load. Without them the sdc check fails on every
-port. The run took about 50 s, with the configuration and design file copied
-under ``build/cpr_tile/early/``, since the project's design file for the
-tile did not exist yet.
+The sign-off command's early run takes ``3_2_place.def``. It needs port
+entries in the tile's configuration for the budgets of the constraints, or
+its sdc check fails on every port. This was found on the 1.0 tile, and the
+closing run did not repeat the early run.
 
 
 Floorplan check
@@ -216,13 +270,14 @@ tile's settings. It fails unless:
 
 The utilization, pin layer, clock port and top layer come from the make
 target, not from the settings under test. A check that cannot read its
-inputs exits with 2.
+inputs exits with 2. In the closing run every item passed, with 1,935 scan
+flops in the placed tile (the 1,893 of the design and 42 spare flops).
 
-We ran it on bad inputs to see it fail:
+We ran it on bad inputs of the 1.0 tile to see it fail:
 
-* A copy of the placed DEF under ``build/cpr_tile/bad/`` has ``res_sum[19]``
-  moved to the north edge on M5 and ``clk`` moved up by 1.008 um. The pin
-  and mid-edge checks failed, and the script exited with 1.
+* A copy of the placed DEF with ``res_sum[19]`` moved to the north edge on
+  M5 and ``clk`` moved up by 1.008 um failed the pin and mid-edge checks,
+  with exit code 1.
 * With the floorplan DEF given as the placed tile and a copy of the settings
   whose signal layers end at M7, the scan check failed on 1,893 plain flops
   and the layer check on M7, with exit code 1.
@@ -237,34 +292,37 @@ and FF together, routed on M1 to M5 and written out as hand-off views. Each
 stage after placement loads the SS and FF Liberty as two corners, so setup
 and hold are repaired against both at once.
 
-===========================  ===================================================  ========
-target                       stages and outputs                                   run time
-===========================  ===================================================  ========
-``stitch-tile``              ``3_3_stitch`` (port buffers, scan chains),          1.3 s
+===========================  ===================================================
+target                       stages and outputs
+===========================  ===================================================
+``stitch-tile``              ``3_3_stitch`` (port buffers, scan chains),
                              ``3_3_stitch.v``, ``reports/scan_chains.txt``
-``cts-tile``                 ``4_1_cts`` (tree, repair in both modes)             14 s
-``global-route-tile``        ``5_1_grt`` (repair on routed wires, fill)           7 s
-``route-tile``               ``5_2_route``, ``final/cpr_tile.odb``, ``.def``,     5 s
+``cts-tile``                 ``4_1_cts`` (tree, island top-up,
+                             ``reports/spares_tree.tsv``, tree again, repair in
+                             both modes)
+``global-route-tile``        ``5_1_grt`` (repair on routed wires, fill)
+``route-tile``               ``5_2_route``, ``final/cpr_tile.odb``, ``.def``,
                              ``.v``, ``views/cpr_tile.lef``
-``views-tile``               SPEF and Liberty at SS, TT and FF                    7 s
-``gds-tile``                 ``final/cpr_tile.gds``                               4 s
-``picture-tile``             ``cpr_tile.png``                                     3 s
-``shift-tile``               shift test of both chains                            1 s
-``equivalence-tile``         stitched netlist against the RTL                     6 s
-===========================  ===================================================  ========
+``views-tile``               SPEF and Liberty at SS, TT and FF
+``gds-tile``                 ``final/cpr_tile.gds``
+``picture-tile``             ``cpr_tile.png``
+``shift-tile``               shift test of both chains
+``equivalence-tile``         stitched netlist against the RTL
+``check-spares-tile``        spare checks on the stitched tile
+``check-spares-tile-final``  spare checks on the routed tile, all three lists
+===========================  ===================================================
 
-Run times are for four threads, with the earlier stages already built. The
-shift test takes 9 s when the simulator builds the netlist afresh.
+Run times per target were not measured in 2.1.
 
 Port buffers
 ~~~~~~~~~~~~
 
 Sign-off's electrical check wants a buffer on every port that switches, so
-the stitch stage puts one on each of the 199 inputs and 88 outputs before
+the stitch stage puts 194 input and 88 output buffers on the ports before
 the chains are made. The scan outputs are still tied low at that point and
 get a buffer of their own from the stitching. ``scan_en`` is held by case
-analysis and keeps its buffer tree from placement (83 buffers, 5 levels, at
-most 50 loads).
+analysis and keeps its tree from placement (102 buffers and inverters in 4
+levels, at most 47 loads a net, traced in the routed DEF).
 
 Scan chains
 ~~~~~~~~~~~
@@ -272,15 +330,16 @@ Scan chains
 The chains are stitched by location on the placed tile. The flops are sorted
 into horizontal bands of eight rows (2.16 um), west to east in even bands
 and back in odd ones, from south to north, and the run is cut in two. Chain 0
-starts in the southwest corner next to the scan ports. Bands of four, six,
-ten, twelve and sixteen rows all gave longer chains.
+starts in the southwest corner next to the scan ports. In 1.0, bands of
+four, six, ten, twelve and sixteen rows all gave longer chains. The spare
+flops are left out.
 
-=========  ==============  ===============  ======  ==============  ===========
-chain      from            to               flops   polarity        wire
-=========  ==============  ===============  ======  ==============  ===========
-0          ``scan_in[0]``  ``scan_out[0]``  947     inverting       1,470 um
-1          ``scan_in[1]``  ``scan_out[1]``  946     non-inverting   1,314 um
-=========  ==============  ===============  ======  ==============  ===========
+=========  ==============  ===============  ======  ==============  ===========  ===========
+chain      from            to               flops   polarity        wire         2.0 wire
+=========  ==============  ===============  ======  ==============  ===========  ===========
+0          ``scan_in[0]``  ``scan_out[0]``  947     inverting       1,519 um     1,504 um
+1          ``scan_in[1]``  ``scan_out[1]``  946     non-inverting   1,325 um     1,321 um
+=========  ==============  ===============  ======  ==============  ===========  ===========
 
 ASAP7's SDFH has QN only and its scan input stores the true value, so every
 flop inverts what it passes on. A chain of odd length therefore returns the
@@ -296,14 +355,15 @@ output must equal the bit shifted in L cycles before (complemented for an
 odd L), so 1,012 and 1,013 bits are compared. The netlist runs with the
 kit's RVT cell models and no delays. The kit has no LVT or SLVT models, so
 the script writes renamed copies of the RVT ones under
-``build/cpr_tile/shift/``. A mismatch ends the run with an error (exit 1),
-and an unreadable report or netlist exits with 2.
+``build/cpr_tile/shift/``. A mismatch ends the run with an
+error (exit 1), and an unreadable report or netlist exits with 2. In the
+closing run it passed on the routed netlist, with no bit wrong on either
+chain.
 
-To see it fail we gave it a copy of the stitched netlist
-(``build/cpr_tile/bad/3_3_stitch_skip.v``) in which
+To see it fail we gave it, in 1.0, a copy of the stitched netlist in which
 ``g_lane[0].u_lane.x_q_square[8]`` takes its scan input from the flop before
 its neighbour, so chain 1 loses one flop. Chain 0 passed and chain 1 failed
-with 516 of 1,013 bits wrong. The same test passes on the routed netlist.
+with 516 of 1,013 bits wrong.
 
 Equivalence check
 ~~~~~~~~~~~~~~~~~
@@ -317,69 +377,84 @@ netlist with open scan inputs, which is why the check runs on the stitched
 netlist rather than on ``3_2_place``. ``TILE_EQUIVALENCE_DB`` picks another
 database, and ``TILE_EQUIVALENCE_NETLIST`` another netlist.
 
+The closing run does not run this target. Its equivalence rests on
+sign-off's equiv and rtl checks, which compare the routed netlist, spares
+included, with the RTL and passed (5 and 6 items). The runs of the target
+below are those of 1.0:
+
 ==========================================  =======================  =======
-netlist                                     result                   time
+netlist (1.0)                               result                   time
 ==========================================  =======================  =======
 ``3_3_stitch`` (13,010 cells)               equivalent               5 s
 routed tile (13,535 cells, fill left out)   equivalent               6 s
 ``3_3_stitch`` with one gate changed        not equivalent, exit 1   59 s
 ==========================================  =======================  =======
 
-For the failing run, instance ``_15265_`` was changed from NAND2x1 to AND2x2
-in a copy under ``build/cpr_tile/bad/``. The checker named ``blk_metric[13]``
-as the first output that differs.
+For the failing run, one NAND2x1 was changed to an AND2x2 in a copy of the
+netlist, and the checker named ``blk_metric[13]`` as the first output that
+differs.
 
 Clock tree
 ~~~~~~~~~~
 
 The tree is built from LVT buffers (BUFx12f at the root, BUFx4 to BUFx12f
-below), and the 45 clock gates stay RVT. It has 108 buffers in 6 levels for
-1,893 sinks. The constraints are then read again with the tree built, so
-the port budgets count from the mean clock arrival, and setup and hold are
-repaired with 10 ps of margin each.
+below), and the 45 clock gates stay RVT. The spare flops and spare clock
+gates are sinks of the tree, ungated. The first tree had 120 buffers and 7
+levels for 1,956 sinks. The top-up after it added one island for a control
+cell that the tree builder had moved, and the tree built again has 111
+buffers (102 of them leaves) in 6 levels for 1,959 sinks, the 1,893 flops
+and 66 spare flops and gates. The constraints are then read again with the
+tree built, so the port budgets count from the mean clock arrival, and setup
+and hold are repaired with 10 ps of margin each.
 
-Before repair, hold missed by 47.6 ps at SS on 199 input registers. Their
-minimum input delay is 0 at the mean arrival, and these registers are
-clocked later than the mean, with the late derate on top. About 450 hold
-buffers mend them, and 39 more follow after global routing. They take setup
-slack from the same inputs, so setup is repaired a second time after hold.
-The shift constraints are then loaded for a hold repair of the scan paths,
-which found nothing left to do, because the functional mode already times
-the scan inputs.
+Before repair, hold missed by 64.8 ps at SS on 200 ends and by 50.8 ps at FF
+on 201. The tree stage leaves 599 hold buffers in the layout, and global
+routing 97 more (counted by name in each stage's DEF). Hold buffers on the
+inputs take setup slack from them, so setup is repaired a second time after
+hold. The shift constraints are then loaded for a hold repair of the scan
+paths, which found nothing left to do, because the functional mode already
+times the scan inputs.
 
 Clock arrival at the flops of the routed tile alone, from the extracted
 wires, with its own constraints and the late derate on every arrival, as the
-clock budget counts it (``make clock-budget``, layouts of commit
-``2b9f716``, the same tile layout as at commit ``0397917``):
+clock budget counts it (``make clock-budget``). The 1,937 sinks are the
+design's 1,893 flops and the 44 spare flops.
 
-=======  ===================  ==================
-edge     SS                   FF
-=======  ===================  ==================
-rising   160.1 to 189.1 ps    92.0 to 107.7 ps
-falling  162.8 to 202.9 ps    91.6 to 108.0 ps
-=======  ===================  ==================
+=======  ===================  ==================  ===================
+edge     SS                   FF                  2.0 at SS
+=======  ===================  ==================  ===================
+rising   158.1 to 187.7 ps    90.9 to 106.3 ps    165.4 to 193.5 ps
+falling  160.8 to 200.3 ps    90.0 to 107.5 ps    166.9 to 203.6 ps
+=======  ===================  ==================  ===================
 
-The latest falling arrival is at the ``old_metric`` flops of ``u_ctrl``,
-which run on the free clock. It was over the 200 ps that the first plan
-gave the tile, and the split was derived again from the top's measured
-route, which gives the tile 230 ps (*Mwanza-CPR specification*, section
-Budgets). In the top the tile's clock pin sees a sharper edge than the
-driver of its own constraints, and the same tree takes at most 180.6 ps
-(rising) and 194.5 ps (falling) from the pin to the flops. The tree builder
-reported 174.6 to 185.9 ps without derates when it built the tree.
+The latest falling arrival is at a spare flop (``spare_06_flop_0``), which
+hangs on the tree ungated, and it keeps 29.7 ps of the tile's share of
+230 ps (*Mwanza-CPR specification*, section Budgets). In the top the tile's
+clock pin sees a sharper edge than the driver of its own constraints, and
+the same tree takes at most 180.2 ps (rising) and 192.8 ps (falling) from
+the pin to the flops. The tree builder reported 173.1 to 187.6 ps without
+derates when it built the tree the second time.
 
 Routing
 ~~~~~~~
 
 Global routing uses M2 to M5 with a capacity adjustment of 0.25 and the
-clock on M4 and M5. One gcell edge was over by one track before repair and
-none after. Repair on the global-route parasitics took SS setup from +4.4 to
-+20.8 ps. Filler and decap cells of all three flavours go in before detailed
-routing, because the decaps carry M1 obstructions that the router must see.
+clock on M4 and M5. In the closing run it wrote no congestion report.
+Repair on the global-route parasitics took SS setup from -6.0 to +10.0 ps.
 
-Detailed routing finished with no violations, 53,661 um of wire and 128,584
-vias, none of the wire on M1. ASAP7's LEF has no antenna rules, and the
-antenna check found nothing.
+The hold repair of this stage holds the nets of the input ports. The tree
+stage padded the paths from those ports to the margin, and the routed tile
+keeps that within a ps, but the global route's estimate reads their hold
+about 5 ps shorter and would pad them again. That costs the far tiles'
+setup at the top a buffer's delay on ``scan_in`` (28 ps).
+
+Filler and decap cells of all three flavours go in before detailed routing
+(11,968 of them), because the decaps carry M1 obstructions that the router
+must see.
+
+Detailed routing finished with no violations, 57,810 um of wire and 138,435
+vias, none of the wire on M1 (2.0: 56,241 um and 136,591 vias). ASAP7's LEF
+has no antenna rules, and the antenna check found nothing.
 
 Hand-off views
 ~~~~~~~~~~~~~~
@@ -406,72 +481,124 @@ files hold the same values. The GDS is merged by KLayout with the flow's
 ``def2stream.py``, using a technology file written for the DEF's own folder,
 since KLayout finds the LEF files from there.
 
+The specification makes 2.1 a drop-in for 2.0. ``make check-drop-in``
+(``scripts/compare_lef.py``) holds the tile's LEF against that of the
+rebuilt 2.0 release. Run on the closing run's views after the run, it
+passed: the same outline (59.13 um square), the same 295 pin names in the
+same list order and order along the edges, and the same 315 pin shapes.
+The top's LEF failed the same check (*Mwanza-CPR top level implementation
+notes*, section Flow).
+
 Back-end results
 ~~~~~~~~~~~~~~~~
 
 Slack in ps. Up to global routing the wires are estimated, and the final
-row is timed on the extracted SPEF, one corner a session.
+row is timed on the extracted SPEF, one corner a session. Cells exclude the
+635 taps and endcaps and the fill.
 
 ======================  =========  =========  =========  =========  ======
 stage                   SS setup   SS hold    FF setup   FF hold    cells
 ======================  =========  =========  =========  =========  ======
-``3_3_stitch`` (ideal)  +43.4      -4.4                             13,010
-tree, before repair     +16.0      -47.6      +157.0     -29.6
-``4_1_cts``             +6.5       +22.4      +135.7     +10.1      13,495
-global route, before    +4.4       +20.9      +129.9     +8.6
-``5_1_grt``             +20.8      +26.8      +136.2     +10.3      13,535
-routed, extracted       +27.3      +31.9      +141.9     +10.4      13,535
+``3_3_stitch`` (ideal)  -67.9      -23.7                             14,585
+tree, before repair     -100.1     -64.8      +39.7      -50.8
+``4_1_cts``             +0.2       +35.2      +81.1      +10.0      15,355
+global route, before    -6.0       +34.6      +93.0      +8.1
+``5_1_grt``             +10.0      +33.8      +90.4      +10.5      15,475
+routed, extracted       +15.3      +31.4      +93.2      +8.8       15,475
 ======================  =========  =========  =========  =========  ======
 
-Total negative slack is 0 at both corners in every row after repair, and in
-the shift mode too (worst hold +31.9 ps at SS and +10.4 ps at FF). The
-routed tile holds 13,535 cells besides 614 taps and 12,381 fill cells
-(9,086 RVT, 3,310 LVT and 1,139 SLVT, so 8.4% SLVT), with 2,019 um2 of cell
-area, 66.6% of the core.
+The two misses at the stitch are the ``scan_out`` ports on an ideal clock
+(the worst register path keeps +11.8 ps there), and the tree stage's repair
+mends them. Total negative slack is 0 at both corners in every row after
+repair, and in the shift mode too (worst hold +40.5 ps at SS and +11.8 ps
+at FF). On 2.0 the routed tile had +3.6 ps of setup at SS and +4.9 ps of
+hold at FF by the same timing.
+
+The routed tile holds 15,475 cells, 330 of them spare cells, besides 635
+taps and 11,968 fill cells. Of the 15,475, 7,742 are RVT, 4,528 LVT and
+3,205 SLVT (20.7% SLVT, 18.9% in 2.0). By the final stage's count its cells
+take 2,253 um2, 69% of the core.
 
 Sign-off of the routed tile
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-We ran the logic, timing, layout and deck checks on the routed tile, with a
-copy of the tile's configuration under ``build/cpr_tile/signoff_try/`` that
-points at the design file of the early run. Placement, grid, routing,
-parasitics, slack, clocks, electrical, sdc, constrained, exceptions,
-corners, size, structure, crossings, equiv, rtl, drc and lvs passed, in
-about 8 minutes. The rtl check rests 656 of its 5,767 compare points on
-random cycles, all of them in the lanes' distance sums.
+The sign-off command passed on the routed tile in the closing run, with
+27 checks passed and frozen, macros, antenna, rebuilt, levels, faults and
+record not applicable (a recording run writes its figures and compares
+none). Power and drop are judged with the tile in the top's bench, at SS
+over the bench's power window. Its figures, against those of the 2.0
+rebuild:
 
-=============================  ==========
-figure                         value
-=============================  ==========
-setup slack, SS                +28.7 ps
-hold slack, FF                 +10.3 ps
-hold slack, SS                 +31.1 ps
-clock latency (mean), SS       166.0 ps
-clock skew                     11.5 ps
-port skew                      5.8 ps
-clock slew                     24.3 ps
-router violations              0
-utilization                    67.2%
-=============================  ==========
+=============================  ============  ============
+figure                         2.1           2.0
+=============================  ============  ============
+setup slack, SS                +15.8 ps      +6.3 ps
+hold slack, FF                 +9.6 ps       +5.1 ps
+hold slack, SS                 +37.0 ps      +37.7 ps
+clock latency (mean), SS       165.0 ps      171.1 ps
+clock skew                     14.4 ps       11.1 ps
+port skew                      5.6 ps        5.9 ps
+clock slew                     23.1 ps       23.0 ps
+router violations              0             0
+cell area                      2,234.4 um2   2,178.5 um2
+utilization                    69.4%         67.7%
+static IR drop, SS             0.300%        0.299%
+power, SS                      8.20 mW       8.06 mW
+  of which leakage             0.240 mW      0.209 mW
+=============================  ============  ============
 
-Power and IR drop could not run, because the design file names no bench for
-the tile. The first run also failed the grid check on the two scan output
-buffers, which had no supply connection. The stitch stage now runs
-``global_connect`` after the chains, and the grid check passed.
+Against 2.0 the utilization is 1.7 points and the leakage 31 uW higher,
+and the drop stays at 0.30% against the tile's share of 0.5%.
 
-The new stage scripts were also run once under OpenROAD 26Q2, in a copy
-under ``build/cpr_tile/or_back/``, from the tile that OpenROAD itself had
-placed. Stitching, the tree and global routing ran unchanged and gave
--4.1 ps of setup at SS and -33.6 ps of hold at FF after global routing.
-Detailed routing still had 9,885 violations after its first pass and was
-stopped at 20 minutes, so the usual run's router is the one that closes the
-tile.
+The stitch stage runs ``global_connect`` after the chains, because the two
+scan output buffers otherwise have no supply connection. Sign-off's grid
+check failed on them on the first 1.0 tile.
+
+Spare checks
+~~~~~~~~~~~~
+
+``scripts/check_spares.py`` reads a placed or routed DEF with the spare
+lists, the chain report and the tile's settings. It fails unless every
+island holds its 15 cells with their masters, every spare input is on its
+own island's tie nets or the clock, no spare is on a chain and every other
+flop is, the spare outputs are open, every control pattern of the settings
+matches a register, every control cell lies within 12 um of an island and
+every other flop within 25 um. ``make check-spares-tile`` runs it on the
+stitched tile with the first two lists, and ``make check-spares-tile-final``
+on the routed tile with all three. ``make check-spares-faults``
+(``scripts/check_spares_faults.py``) writes bad copies of the spare stage's
+layout and lists, each of which must fail its own check (*Spare cell
+checks*).
+
+The closing run ran ``check-spares-tile-final``, which passed:
+
+=======================  ====================================================
+item                     routed tile
+=======================  ====================================================
+islands                  22 islands, 330 cells, each of the 15 cells
+ties                     660 spare inputs on their island's tie nets or the
+                         clock, 44 tie nets with only their island's pins
+scan chains              1,893 flops on the two chains, no spare
+control cells            45 clock gates, 42 enable drivers, 65 registers
+                         (16 patterns)
+near rule (12 um)        152 cells, worst 8.95 um
+far rule (25 um)         1,828 flops, worst 18.34 um
+=======================  ====================================================
+
+The stitched-tile check and the fault copies run in CI, not in the closing
+run.
 
 Not done yet
 ------------
 
-* Nothing on the tile's own flow. Its power and drop come from the top's
-  bench, and flat timing inside the top is in the figure scripts' notes.
+* No metal-only fix has been made on the spares yet, and the hold side of a
+  fix is not budgeted (*Design review*, section Review of the spare-cell
+  plan).
+* The five tile control cones that load from the tile's pins keep less than
+  the fix budget on the tile alone and are not fixable in metal alone
+  (*Mwanza-CPR specification*, section Spare cells for metal-only changes).
+  Their 2.1 figures are in the top-level notes (*Mwanza-CPR top level
+  implementation notes*, section Risk paths).
 
 Flow rules
 ----------
@@ -479,6 +606,7 @@ Flow rules
 ``make check-flow-tile`` reads the stitched tile once per mode and fails on
 an unconstrained endpoint, a constraint that matches nothing or an
 exception that does nothing, illegal placement or a supply pin with no
-net. On the placed tile before stitching
-it failed on the 1,893 open scan inputs, which the timer reports as
-unconstrained endpoints. On the stitched tile it passes in both modes.
+net. On the 1.0 tile, placed but not yet stitched, it failed on the 1,893
+open scan inputs, which the timer reports as unconstrained endpoints. On
+the stitched 1.0 tile it passed in both modes. The closing run does not run
+it, and CI does.
