@@ -379,20 +379,10 @@ database, and ``TILE_EQUIVALENCE_NETLIST`` another netlist.
 
 The closing run does not run this target. Its equivalence rests on
 sign-off's equiv and rtl checks, which compare the routed netlist, spares
-included, with the RTL and passed (5 and 6 items). The runs of the target
-below are those of 1.0:
-
-==========================================  =======================  =======
-netlist (1.0)                               result                   time
-==========================================  =======================  =======
-``3_3_stitch`` (13,010 cells)               equivalent               5 s
-routed tile (13,535 cells, fill left out)   equivalent               6 s
-``3_3_stitch`` with one gate changed        not equivalent, exit 1   59 s
-==========================================  =======================  =======
-
-For the failing run, one NAND2x1 was changed to an AND2x2 in a copy of the
-netlist, and the checker named ``blk_metric[13]`` as the first output that
-differs.
+included, with the RTL and passed (5 and 6 items). In 1.0 the target proved
+the stitched and the routed netlist equivalent, and failed with exit 1 on a
+copy with one NAND2x1 changed to an AND2x2, naming ``blk_metric[13]`` as the
+first output that differs (history).
 
 Clock tree
 ~~~~~~~~~~
