@@ -8,6 +8,15 @@ disabled tiles and the decision latency of the layout. The limits are those of
 the *Mwanza-CPR specification*, sections Budgets (Power) and Pipeline and
 latency.
 
+Figures are those of the 2.1 closing run, ``make signoff
+SIGNOFF_FLAGS=--record`` from an empty build folder at commit ``4185ca0``,
+with 2.0's from the *Release 2.0 rebuild* beside them where the spares
+change them. Release 2.1 is 2.0 with islands of spare cells in both
+levels, so the netlists that we simulate hold 22 islands in the tile (330
+cells) and 76 in the top (1,140 cells). The spare flops and clock gates
+hang on the clock tree ungated and every spare input is tied, so the
+spares add clock pin power and leakage to every workload.
+
 
 Method
 ------
@@ -96,44 +105,55 @@ Results
 Power
 ~~~~~
 
-The figures below come from ``make power-workloads`` on the signed-off
-layouts of release 1.0 (built at commit ``2b9f716``): the routed top
-(``build/cpr_top/final/cpr_top.v``) and the routed tile with its SPEF of each
-corner. They are in ``build/power/SS/power.txt`` and
-``build/power/TT/power.txt``, with the group reports beside them. Every run
-passed the bench on the netlist from a random start, and every pin read its
-activity from the simulation (980,265 pins, none left over).
+The figures below come from ``make power-workloads`` in the project checks
+of the closing run, on the routed top (``build/cpr_top/final/cpr_top.v``)
+and the routed tile with its SPEF of each corner. They are in
+``build/power/SS/power.txt`` and ``build/power/TT/power.txt``, with the
+group reports beside them. Every run passed the bench on the netlist from a
+random start, and every pin read its activity from the simulation
+(1,052,734 pins in each workload, none unannotated).
 
 ============  ==================  =========  =========  =======  ======  ======  ======  =====
 workload      window (ns)         cells, SS  cells, TT  leakage  clock   ratio   ratio   limit
                                   (mW)       (mW)       SS       SS      SS      TT
 ============  ==================  =========  =========  =======  ======  ======  ======  =====
-acquisition   2132 to 4692        101.48     125.41     1.63     16.29
-tracking      732 to 2396         32.69      38.67      2.07     6.07    32.2%   30.8%   40%
-idle          1162 to 4162        5.28       3.89       2.45     1.75    5.2%    3.1%    15%
+acquisition   2132 to 4180        144.17     172.14     4.25     22.90
+tracking      732 to 2063.2       50.34      56.32      5.24     9.95    34.9%   32.7%   40%
+idle          1092 to 3492        13.19      9.76       6.18     4.40    9.1%    5.7%    15%
 ============  ==================  =========  =========  =======  ======  ======  ======  =====
 
 The clock column is the clock group (tree buffers and clock gates) and is
-part of the cell figure. The SRAMs' own Liberty gives 8.5 mW for the three
-together in every workload, which is left out as the specification asks.
-Both ratios are within their limits at SS, where they are judged. Dynamic
-power falls at SS with the lower supply (acquisition 99.8 mW of internal
-and switching power against 125.2 at TT), while leakage is about eight
-times that of TT, so the idle ratio rises from 3.1% to 5.2%.
+part of the cell figure. The SRAMs' own Liberty gives 10.47 to 10.59 mW for
+the three together, which is left out as the specification asks. Both
+ratios are within their limits at SS, where they are judged. Dynamic power
+falls at SS with the lower supply (acquisition 139.9 mW of internal and
+switching power against 171.5 at TT), while leakage is about seven times
+that of TT, so the idle ratio rises from 5.7% to 9.1%.
 
-Release 1.0 built the model with plain Verilator, which gave 101.47, 32.58
-and 5.28 mW at SS from the same layouts. The simulator draws other random
-start values, and a different one for each SRAM word, so words read before
-they are written toggle more. Tracking rose by 0.11 mW and acquisition by
-0.01 mW. With every flop and word started at 0 the two models gave the same
-power to 0.001 mW (*Tools*, section Verilator front end).
+Against 2.0, at SS and in the same windows, in mW:
+
+============  =======  =======  =============  =============  =============
+workload      cells    cells    leakage        clock          ratio
+              2.0      2.1      2.0, 2.1       2.0, 2.1       2.0, 2.1
+============  =======  =======  =============  =============  =============
+acquisition   140.75   144.17   3.57, 4.25     22.05, 22.90
+tracking      46.37    50.34    4.55, 5.24     8.23, 9.95     32.9%, 34.9%
+idle          9.13     13.19    5.39, 6.18     2.36, 4.40     6.5%, 9.1%
+============  =======  =======  =============  =============  =============
+
+2.1 draws 3.4 to 4.1 mW more in every workload. At idle, where the design's
+clock gates are shut, half of the rise is the clock group (2.03 of
+4.06 mW). The spare flops and clock gates hang on the tree behind no gate,
+so their branches run at idle as in every other workload. Of the 4.06 mW,
+3.11 mW is in the sixteen tile copies (0.666 to 0.669 mW each, against
+0.472 to 0.474 mW in 2.0). The idle ratio of 9.1% stays under the 10% that
+the *Mwanza-CPR specification* expected with the spares (section Spare
+cells for metal-only changes, Budgets) and under the 15% limit.
 
 Sign-off's own power check reads the acquisition workload over the same
-window since commit ``f461e32``: 5.80 mW for the tile and about 116 mW for
-the top with its sixteen tiles and the SRAMs at SS. Before, it averaged the
-window's toggles over the whole 5,178 ns run and gave half of that, which
-these runs showed instance by instance (*Power and drop at the slow corner,
-fed at the bumps*).
+window. In the closing run it gave 8.201 mW for the tile alone (8.063 mW in
+2.0) and 162.1 mW for the top with its sixteen tiles and the SRAMs at SS
+(158.8 mW in 2.0).
 
 Toggle check
 ~~~~~~~~~~~~
@@ -143,20 +163,20 @@ The check reads the tracking window's net activity
 registers that feed the multipliers, 240 per tile: the input symbol
 register (32), the phase coefficients (16), the Jones coefficients of the
 four lanes (64) and the four lanes' copies of the rotated symbol (128). A tile
-counts as disabled when its ``tile_en`` pin is low for the whole window.
-The counts are in ``build/power/toggles.txt``.
+counts as disabled when its ``tile_en`` pin is low for the whole window
+(1,331.2 ns). The counts are in ``build/power/toggles.txt``.
 
 ====  ==================  ======  =====  =====  =======  ================
 tile  tile_en high (ns)   symbol  phase  jones  copies   state
 ====  ==================  ======  =====  =====  =======  ================
-0     64                  1,050   3      23     4,140    enabled
-1     832                 13,586  8      23     53,988   enabled
-2     832                 13,586  6      23     53,792   enabled
-3     832                 13,620  7      23     54,468   enabled
-4     1,596.5             25,799  8      23     102,776  enabled
-5     828.5               13,281  7      23     52,972   enabled
-6     828.5               13,281  7      23     53,188   enabled
-7     764.5               12,199  9      23     48,548   enabled
+0     51.2                1,049   3      23     4,140    enabled
+1     665.6               13,585  8      23     53,988   enabled
+2     665.6               13,585  6      23     53,792   enabled
+3     665.6               13,617  7      23     54,468   enabled
+4     1,277.2             25,806  8      23     102,776  enabled
+5     662.8               13,288  7      23     52,972   enabled
+6     662.8               13,288  7      23     53,188   enabled
+7     611.6               12,206  9      23     48,548   enabled
 8     0                   0       0      0      0        disabled, quiet
 9     0                   0       0      0      0        disabled, quiet
 10    0                   0       0      0      0        disabled, quiet
@@ -164,21 +184,14 @@ tile  tile_en high (ns)   symbol  phase  jones  copies   state
 12    0                   0       0      0      0        disabled, quiet
 13    0                   0       0      0      0        disabled, quiet
 14    0                   0       0      0      0        disabled, quiet
-15    64                  1,050   3      23     4,180    enabled
+15    51.2                1,049   3      23     4,180    enabled
 ====  ==================  ======  =====  =====  =======  ================
 
 The check passes: the seven tiles that are disabled for the whole window
-toggle none of their 240 operand bits. On the layouts before the last RTL
-change it failed, because every coefficient bit that differed from its
-reset value toggled once in each disabled tile, about 110 ns into the
-window, when the top's ``hist_load`` opened the tile's root clock gate. The
-coefficient registers of a tile now load only while the tile is enabled
-(*Disabled tile coefficients*).
-
-The symbol counts of tiles 3 to 7 differ from those of release 1.0 by 2 to
-6, also with every flop started at 0. They follow the bench's junk data,
-which the simulator draws in another order (*Tools*, section Verilator
-front end).
+toggle none of their 240 operand bits. Every count equals 2.0's, as the RTL
+and the bench are 2.0's. In 1.0 the check failed until the coefficient
+registers of a tile loaded only while the tile is enabled (*Disabled tile
+coefficients*).
 
 Decision latency
 ~~~~~~~~~~~~~~~~
@@ -190,23 +203,27 @@ in ``cpr_top.v``, read as the complement of each flop's ``QN``.
 ``scripts/netlist_latency.sh`` finds the twelve flops by name and fails if
 any is missing.
 
-=====  =================  =======
-block  winning tile       latency
-=====  =================  =======
-0      15                 21
-1      3                  21
-2      12                 21
-3      0                  21
-=====  =================  =======
+=====  ========  =======
+block  estimate  latency
+=====  ========  =======
+0      0xfe0     22
+1      0x0e0     22
+2      0xf20     22
+3      0x020     22
+=====  ========  =======
 
-The decision latency on the netlist is 21 cycles, limit 26, the same as in
-RTL. The log is ``build/power/latency/run.log``.
+The decision latency on the netlist is 22 cycles, limit 26, as in 2.0. The
+log is ``build/power/latency/run.log``. The closing run's make call stopped
+at the cell accounting before its RTL latency run, so the RTL figure of
+2.1 was not measured there. The RTL is 2.0's, which gave 22 cycles in the
+*Release 2.0 rebuild*.
 
 Checks seen to fail
 ~~~~~~~~~~~~~~~~~~~
 
 Each check was run once on a bad input, in scratch folders under
-``build/power/``.
+``build/power/``. These runs were made on the release 1.0 build and were
+not repeated on the 2.1 layouts, so their figures are 1.0's.
 
 ==============================================  ==============================================================
 input                                           result
@@ -266,6 +283,5 @@ Not covered
   the sign-off's gate-level runs can hit the same junk.
 * Unknown values. The model is two-state, and the simulator's four-state
   mode was not tried for these runs.
-* Runtimes on three cores: the netlist model builds in about 10 s, the
-  three workloads with their power analysis and the toggle check take about
-  5 minutes, and the latency bench about 8 s with its build.
+* Runtimes. The closing run does not time the power runs, and no 2.1
+  runtime was measured.
