@@ -214,9 +214,9 @@ block  estimate  latency
 
 The decision latency on the netlist is 22 cycles, limit 26, as in 2.0. The
 log is ``build/power/latency/run.log``. The closing run's make call stopped
-at the cell accounting before its RTL latency run, so the RTL figure of
-2.1 was not measured there. The RTL is 2.0's, which gave 22 cycles in the
-*Release 2.0 rebuild*.
+at the cell accounting before its RTL latency run. That run was made
+afterwards in the same build folder (``scripts/decision_latency.sh``) and
+gave 22 cycles as well, as 2.0's RTL did.
 
 Checks seen to fail
 ~~~~~~~~~~~~~~~~~~~
