@@ -8,21 +8,26 @@ These notes give what integration needs to place, connect, power, clock,
 reset and test the block. The ports and registers are defined in the
 *Mwanza-CPR interface*.
 
-These notes are for speed grade 2.0, with ``clk`` at 0.8 ns (1.25 GHz).
-Its function, ports, pin sides and register map are those of release 1.1.
-The clock, the port budgets, the reset bounds and the resets' length in
-cycles below are 2.0's. Nothing of 2.0 is signed off or handed off yet.
+These notes are for release 2.1, which is release 2.0 with islands of
+spare cells in both levels for metal-only fixes (see Spare cells). The
+function, ports, pin sides and register map are those of release 1.1. The
+clock, the port budgets, the reset bounds and the resets' length in cycles
+are 2.0's, at ``clk`` 0.8 ns (1.25 GHz).
 
-The measured figures (outline, pin positions, straps, drop, power, clock
-arrivals, port slacks, scan chains and the hand-off's checks) are those of
-release 1.0 and are marked 1.x. They are to be replaced by the
-measurements of the 2.0 hand-off, and no 2.0 figure is estimated from
-them. They come from ``make handoff`` at commit ``646ba4b`` on the
-signed-off 1.0 layouts, which ``make signoff`` built from an empty build
-folder at commit ``2b9f716`` (*Closing sign-off run*; nothing that builds
-the layouts changed in between, and the hand-off reused every stage),
-unless another run is named. Both levels gave SIGNOFF PASS there (see
-Limitations for what that leaves open).
+Figures are those of the 2.1 closing run, ``make signoff
+SIGNOFF_FLAGS=--record`` from an empty build folder at commit ``4185ca0``,
+and of ``make handoff`` on its layouts at commit ``685606d``, which built no
+stage of the layouts again, unless another run is named. Both
+levels gave SIGNOFF PASS there. 2.0's figures, where they are given for
+comparison, come from the *Release 2.0 rebuild*. Two checks on the
+hand-off's views failed:
+
+* The top's Liberty model differs from flat timing by up to 3.33 ps on
+  four scan inputs, against a tolerance of 2 ps, so make wrote no
+  manifest (see Checks).
+* ``make check-drop-in`` finds 144 of the top's pins moved along their
+  edges against 2.0, so the 2.1 top is not a drop-in for 2.0 at its pins
+  (see Pins).
 
 
 Outline and orientation
@@ -32,9 +37,7 @@ Outline and orientation
 item                       value
 =========================  =============================================
 LEF macro                  ``cpr_top``, class BLOCK, origin (0, 0)
-size, 2.0                  317.034 x 253.530 um (80,380 um2), planned from
-                           the first synthesis at 0.8 ns
-size, 1.x                  309.96 x 247.32 um (76,659.3 um2)
+size                       317.034 x 253.530 um (80,377.6 um2), as in 2.0
 routing inside the block   M2 to M7 (M1 for cell pins only), supply grid
                            on M1, M2 and M5 to M9
 obstructions               M1 to M9 over the whole outline
@@ -59,63 +62,73 @@ Pins
 All signal pins are 0.24 um deep from the die edge, one track wide (0.024
 um) and at least two tracks (0.096 um) apart. Positions are pin centres,
 along the edge (y on the west and east edges, x on the south edge). The
-full list is ``cpr_top_pins.txt`` in the hand-off folder. 2.0 keeps every
-pin's side and layer. The positions below are 1.x's, and the 2.0 outline
-is larger, so they are to be replaced by the 2.0 hand-off's list.
+full list is ``cpr_top_pins.txt`` in the hand-off folder, and the 2.0
+columns come from the LEF of the 2.0 rebuild.
 
-=====  =====  ===================  ====  =========  =========  =========
-side   layer  port                 bits  direction  from (um)  to (um)
-=====  =====  ===================  ====  =========  =========  =========
-west   M4     ``in_valid``         1     in         123.132    123.132
-west   M4     ``in_data[31:0]``    32    in         123.228    126.300
-west   M4     ``in_start``         1     in         124.092    124.092
-east   M4     ``out_data[31:0]``   32    out        122.748    127.260
-east   M4     ``out_phase[11:0]``  12    out        123.228    126.588
-east   M4     ``out_valid``        1     out        127.644    127.644
-south  M5     ``clk``              1     in         2.172      2.172
-south  M5     ``apb_addr[11:0]``   12    in         2.748      50.172
-south  M5     ``scan_in[8:0]``     9     in         2.940      44.796
-south  M5     ``scan_en``          1     in         32.988     32.988
-south  M5     ``scan_out[8:0]``    9     out        43.260     44.028
-south  M5     ``rst_n``            1     in         44.892     44.892
-south  M5     ``presetn``          1     in         44.988     44.988
-south  M5     ``pclk``             1     in         45.084     45.084
-south  M5     ``apb_write``        1     in         45.180     45.180
-south  M5     ``apb_wdata[31:0]``  32    in         45.276     52.668
-south  M5     ``apb_slverr``       1     out        45.852     45.852
-south  M5     ``apb_sel``          1     in         45.948     45.948
-south  M5     ``apb_ready``        1     out        46.044     46.044
-south  M5     ``apb_rdata[31:0]``  32    out        46.140     49.788
-south  M5     ``apb_enable``       1     in         47.004     47.004
-=====  =====  ===================  ====  =========  =========  =========
+=====  =====  ===================  ====  =========  ==================  ==================
+side   layer  port                 bits  direction  2.1 (um)            2.0 (um)
+=====  =====  ===================  ====  =========  ==================  ==================
+west   M4     ``in_start``         1     in         124.284             124.860
+west   M4     ``in_valid``         1     in         124.380             125.340
+west   M4     ``in_data[31:0]``    32    in         125.436 to 130.236  125.724 to 130.236
+east   M4     ``out_phase[11:0]``  12    out        125.436 to 128.508  126.396 to 128.796
+east   M4     ``out_data[31:0]``   32    out        125.628 to 130.044  125.820 to 129.948
+east   M4     ``out_valid``        1     out        126.300             125.436
+south  M5     ``clk``              1     in         2.172               2.172
+south  M5     ``apb_addr[11:0]``   12    in         2.748 to 51.132     2.748 to 50.556
+south  M5     ``scan_in[8:0]``     9     in         2.940 to 52.668     2.940 to 52.668
+south  M5     ``scan_en``          1     in         29.916              32.988
+south  M5     ``scan_out[8:0]``    9     out        43.260 to 44.028    43.260 to 44.028
+south  M5     ``rst_n``            1     in         44.604              44.604
+south  M5     ``presetn``          1     in         44.700              44.700
+south  M5     ``pclk``             1     in         44.796              44.796
+south  M5     ``apb_write``        1     in         44.892              44.892
+south  M5     ``apb_wdata[31:0]``  32    in         44.988 to 52.380    44.988 to 52.380
+south  M5     ``apb_slverr``       1     out        46.140              46.140
+south  M5     ``apb_sel``          1     in         46.236              46.236
+south  M5     ``apb_ready``        1     out        46.332              46.332
+south  M5     ``apb_rdata[31:0]``  32    out        46.428 to 49.884    46.428 to 49.884
+south  M5     ``apb_enable``       1     in         46.620              46.620
+=====  =====  ===================  ====  =========  ==================  ==================
 
 The bits of the south buses are interleaved between 43 and 53 um, and
-``apb_addr[1:0]`` and ``scan_in[0]`` sit next to ``clk``. The north edge
+``apb_addr[1:0]`` and ``scan_in[8]`` sit next to ``clk``. The north edge
 has no pins. Every input drives one buffer next to its pin (``scan_en``
 drives the two roots of its tree), and every output comes from a buffer.
 ``apb_addr[1:0]`` are not connected inside the block.
+
+``make check-drop-in`` compares each level's LEF with that of the 2.0
+rebuild. The tile passes on every item. The top keeps 2.0's outline, pin
+names, pin list order, sides and layers, but fails on the order along the
+east, south and west edges and on the shapes of 144 pins: every ``in_*``
+and ``out_*`` pin but two bits of ``in_data``, ``scan_en``, 10 of the 12
+``apb_addr`` bits, 29 ``apb_wdata`` bits and 27 ``apb_rdata`` bits moved.
+The bus ranges above hide most of it, since the bits were shuffled within
+nearly the same span. A DSP floorplan routed to the 2.0 top must
+therefore be routed again to the 2.1 pin list, or the top's pins must be
+placed as 2.0's before the release.
 
 
 Supply
 ------
 
-The supply pins are the M9 straps of the top's grid. The figures of this
-section are 1.x's, to be replaced by the 2.0 hand-off's. In 1.x there were
-41 for VDD and 42 for VSS, running from y = 2.151 to 245.169 um. VDD and VSS straps stand in
-pairs, VSS to the west. Each 21.6 um of the core holds one pair of 1.6 um
-straps and, over the tile array, two more pairs of 2.0 um straps:
+The supply pins are the M9 straps of the top's grid, 42 for VDD and 43 for
+VSS, running from y = 2.151 to 251.379 um, the same as in 2.0. VDD and VSS
+straps stand in pairs, VSS to the west. Each 21.6 um of the core holds one
+pair of 1.6 um straps and, over the tile array, two more pairs of 2.0 um
+straps:
 
 =====  =====  =====  ================================================
 net    width  layer  strap centres (x, um)
 =====  =====  =====  ================================================
 VSS    1.6    M9     4.32, 17.28 (SRAM column) and 10.8 + 21.6 k,
-                     k = 0 to 13 (10.8 to 291.6)
+                     k = 0 to 14 (10.8 to 313.2)
 VDD    1.6    M9     6.92, 19.88 (SRAM column) and 13.4 + 21.6 k,
                      k = 0 to 13 (13.4 to 294.2)
 VSS    2.0    M9     39.6 + 21.6 k and 46.8 + 21.6 k, k = 0 to 12
                      (39.6 to 306.0)
-VDD    2.0    M9     42.6 + 21.6 k, k = 0 to 12, and 49.8 + 21.6 k,
-                     k = 0 to 11 (42.6 to 301.8)
+VDD    2.0    M9     42.6 + 21.6 k and 49.8 + 21.6 k, k = 0 to 12
+                     (42.6 to 309.0)
 =====  =====  =====  ================================================
 
 The full list is ``cpr_top_pins.txt`` in the hand-off folder, and the LEF
@@ -129,36 +142,39 @@ The drop figures assume the bump array of the *Mwanza-CPR specification*
 pitch, each with a 20 um square landing on M9, the first VDD bump at (12.1,
 15.66) um from the block's lower-left corner, 7 columns (x = 12.1 + 43.2 i)
 and 6 rows (y = 15.66 + 43.2 j), VDD where i + j is even. That is 21 bumps
-of each net, on the 1.x outline and on the planned 2.0 outline alike.
-Sign-off feeds each net on its own straps under each of its landings, at
-points 2 um apart (``signoff/cpr_top_bumps.toml``, written by
-``scripts/bump_sources.py`` from the routed top). The 1.x top had 693
-points a net. The DSP's array must put at least these bumps over the
-block; a coarser one needs the top's share analysed again.
+of each net. Sign-off feeds each net on its own straps under each of its
+landings, at points 2 um apart (``signoff/cpr_top_bumps.toml``, written by
+``scripts/bump_sources.py`` from the routed top). The 2.1 top has 693
+points a net, and the committed file matches the routed top. The DSP's
+array must put at least these bumps over the block; a coarser one needs
+the top's share analysed again.
 
-The static drop budget of 3% is shared between the levels, and both shares
-are judged at SS (0.63 V, 100 C), at the power of the acquisition
-workload's window. 2.0 moves the shares to 0.5% in the tile and 2.5% in
-the top. The drop measured by the 1.x closing sign-off run, against 1.x's
-shares, is to be replaced by the 2.0 sign-off run's:
+The static drop budget of 3% is shared between the levels, 0.5% in the
+tile and 2.5% in the top, and both shares are judged at SS (0.63 V,
+100 C), at the power of the acquisition workload's window. TT is reported
+beside it from sign-off runs of the power and drop checks alone:
 
-=====  =====  =====  ==========  ==========  ======================================
-level  2.0    1.x    1.x SS      1.x TT      feed
-       share  share  (judged)
-=====  =====  =====  ==========  ==========  ======================================
-tile   0.5%   0.75%  0.228%      0.235%      its M5 stripes, from the top's grid
-top    2.5%   2.25%  1.889%      1.890%      the bump array above
-sum    3%     3%     2.117%      2.125%
-=====  =====  =====  ==========  ==========  ======================================
+=====  =====  ==========  ==========  ==========  ======================================
+level  share  2.1 SS      2.1 TT      2.0 SS      feed
+              (judged)
+=====  =====  ==========  ==========  ==========  ======================================
+tile   0.5%   0.300%      0.308%      0.299%      its M5 stripes, from the top's grid
+top    2.5%   2.252%      2.177%      2.212%      the bump array above
+sum    3%     2.552%      2.485%      2.512%
+=====  =====  ==========  ==========  ==========  ======================================
 
-In 1.x the block drew 116.2 mW at SS in the acquisition window by
-sign-off's count (each tile copy at 5.80 mW by its own run, each SRAM at
-its typical Liberty power plus the 3 mW that the specification added). The
-netlist power runs gave 101.5 mW of standard cells at SS and 125.4 mW at
-TT in the same window, and 8.5 mW of SRAMs by their typical view
-(*Mwanza-CPR power and netlist activity notes*). In 2.0 the specification
-adds 3.75 mW for each SRAM, and the current at each bump grows with the
-clock. These 1.x figures are to be replaced by the 2.0 runs'.
+The top's worst drop at SS is on VSS, 2.252% (14.2 mV) at (284.124,
+31.718) um over tile 12. On VDD it is 2.109% (13.3 mV) at (284.316,
+221.812) um over tile 15.
+
+In the acquisition window the block drew 162.1 mW at SS by sign-off's
+count (158.8 mW in 2.0), with each tile copy at 8.201 mW by its own run and
+each SRAM at its typical Liberty power plus the 3.75 mW of the limits. At
+TT the same count gave 189.1 mW. The netlist power runs gave 144.2 mW of
+standard cells at SS and 172.1 mW at TT in the same window, and 10.6 mW of
+SRAMs by their typical view (*Mwanza-CPR power and netlist activity
+notes*).
+
 
 Tile power
 ~~~~~~~~~~
@@ -169,59 +185,63 @@ routed parasitics and the pin activity of one of its copies in the top's
 netlist run of the same workload. We take the copy with the most toggles
 in the window, so the tile's figure bounds every copy of that run. Each top
 session also gives the power of every copy, in ``tiles_SS.txt`` and
-``tiles_TT.txt`` of ``cpr_top/power/``.
+``tiles_TT.txt`` of ``cpr_top/power/``. In mW:
 
-The figures below are 1.x's, from ``make handoff`` at commit ``ca536d2``
-on the signed-off layouts of release 1.0, in mW. They are to be replaced by
-the 2.0 hand-off's.
+============  =========  ========  ========  ================  ================
+workload      copy read  tile, SS  tile, TT  copies, SS        copies, TT
+============  =========  ========  ========  ================  ================
+acquisition   tile 6     8.522     10.179    8.307 to 8.525    9.929 to 10.182
+tracking      tile 4     8.050     9.605     0.684 to 8.052    0.480 to 9.607
+idle          tile 0     0.668     0.453     0.666 to 0.669    0.453
+============  =========  ========  ========  ================  ================
 
-============  =========  ========  ========  ==============  ==============
-workload      copy read  tile, SS  tile, TT  copies, SS      copies, TT
-============  =========  ========  ========  ==============  ==============
-acquisition   tile 6     6.03      7.45      5.88 to 6.03    7.27 to 7.45
-tracking      tile 4     5.69      7.03      0.27 to 5.69    0.18 to 7.03
-idle          tile 0     0.27      0.17      0.27            0.17
-============  =========  ========  ========  ==============  ==============
-
-The sixteen copies draw 95.5 mW of the top's 101.5 mW of standard cells in
-the acquisition window at SS (94.1%), and 118.0 of 125.4 mW at TT. In the
-tracking window tiles 8 to 14 are disabled and draw 0.27 mW each at SS,
-half of it leakage, while tile 4 is enabled for 1,596.5 of the window's
-1,664 ns and draws 95% of its acquisition power. The tile alone comes within 0.04% of the
-same copy in the top in every workload and at both corners. Sign-off
-counts 5.80 mW a copy at SS from the tile's own run, 3.8% below the
-busiest copy here.
+The sixteen copies draw 134.9 mW of the top's 144.2 mW of standard cells
+in the acquisition window at SS (93.6%), and 161.2 of 172.1 mW at TT. In
+the tracking window tiles 8 to 14 are disabled and draw 0.684 or 0.685 mW
+each at SS, about as much as a tile at idle, whose 0.668 mW is about half
+leakage (0.351 mW). Tile 4 is enabled for 1,277.2 of the window's
+1,331.2 ns and draws 94.7% of its acquisition power. The tile alone comes
+within 0.04% of the same copy in the top in every workload and at both
+corners. Sign-off counts 8.201 mW a copy at SS from the tile's own run,
+3.8% below the busiest copy here.
 
 
 Clocks
 ------
 
-``clk`` (1.25 GHz, 0.8 ns; 1.0 GHz in 1.x) and ``pclk`` (200 MHz) are
-asynchronous to each other and enter at the south edge. The port budgets
-count from the mean clock arrival at the block's own registers, so the equalizer's output registers
-and the demapper's input registers must be clocked with that insertion
-delay at every corner. A register of the DSP clocked at the ``clk`` pin
-sees hold trouble on ``in_*`` that no slower clock cures.
+``clk`` (1.25 GHz, 0.8 ns) and ``pclk`` (200 MHz) are asynchronous to each
+other and enter at the south edge. The port budgets count from the mean
+clock arrival at the block's own registers, so the equalizer's output
+registers and the demapper's input registers must be clocked with that
+insertion delay at every corner. A register of the DSP clocked at the
+``clk`` pin sees hold trouble on ``in_*`` that no slower clock cures.
 
-The arrivals below are 1.x's and are to be replaced by the 2.0 hand-off's,
-which the equalizer and the demapper must then match. The mean arrival is
-sign-off's own figure, from a run of its clock checks on the 1.0 layout
-(``build/signoff/handoff-top-clocks``, all 16 items passed). The port
-registers are the block's flops behind ``in_*`` and ``out_*``
-(``apb_*`` for ``pclk``), from the hand-off's flat timing.
+The mean arrival is sign-off's own figure. The port registers are the
+block's flops behind ``in_*`` and ``out_*`` (``apb_*`` for ``pclk``), from
+the hand-off's flat timing. They are in ``clock_arrival_SS.txt`` (TT, FF)
+of the hand-off's work folder ``build/cpr_top/handoff/``, since the failed
+Liberty check stopped make before it copied them into ``checks/``.
 
-======  ===========  ===================  ===================  ===================
-corner  mean, clk    clk, ``in_*`` regs   clk, ``out_*`` regs  pclk mean (regs)
-======  ===========  ===================  ===================  ===================
-SS      386.4 ps      376.5 to 379.3 ps    381.4 to 386.3 ps    105.1 (101.1 to 102.7) ps
-TT      284.1 ps      275.5 to 277.6 ps    280.0 to 284.0 ps    74.4 (70.6 to 73.4) ps
-FF      227.0 ps      218.3 to 222.0 ps    223.2 to 226.7 ps    57.7 (54.2 to 57.7) ps
-======  ===========  ===================  ===================  ===================
+======  ===========  =================  =================  ==========  ================
+corner  mean, clk    clk, ``in_*``      clk, ``out_*``     mean, pclk  pclk, ``apb_*``
+                     regs               regs                           regs
+======  ===========  =================  =================  ==========  ================
+SS      405.2 ps     403.4 to 405.1 ps  408.6 to 411.5 ps  124.2 ps    121.5 to 124.7 ps
+TT      299.0 ps     295.8 to 297.6 ps  301.0 to 305.8 ps  88.6 ps     86.0 to 89.3 ps
+FF      239.8 ps     235.9 to 237.4 ps  240.7 to 246.7 ps  69.2 ps     66.6 to 70.0 ps
+======  ===========  =================  =================  ==========  ================
 
-In 1.x sign-off found the registers on port paths within 10.2 ps of the
-mean. The mode constraints of the 1.x hand-off named the reference
-register that the budgets count from (``u_egress.g_stage[6].phase[11]`` for ``clk``,
-``u_apb_slave.request_wdata[14]`` for ``pclk``).
+In 2.0 the means were 406.5, 299.8 and 240.1 ps for ``clk`` and 104.7,
+73.6 and 56.7 ps for ``pclk`` at SS, TT and FF. The ``clk`` mean is
+therefore within 1.4 ps of 2.0's at every corner, while the ``pclk`` mean
+is 12.5 to 19.5 ps later, and the equalizer and the demapper must match
+the new figures. Sign-off found every register on a ``clk`` port path
+within 17.0 ps of the mean at SS (limit 40 ps), the farthest being
+``u_spine_1.tile_rot_sin[28]``, which drives ``scan_out[7]``, and every
+``pclk`` port register within 2.7 ps. The mode constraints of the
+hand-off name the reference register that the budgets count from
+(``u_regs.window[2]`` for ``clk``, ``u_apb_slave.request_address[8]`` for
+``pclk``).
 
 
 Port budgets
@@ -232,7 +252,7 @@ from the mean clock arrival above, with a BUFx4_ASAP7_75t_R driving each
 input and 4 fF on each output.
 
 ==================================  ======  ============  ============  =========
-ports                               clock   2.0           1.x           min delay
+ports                               clock   2.0 and 2.1   1.x           min delay
 ==================================  ======  ============  ============  =========
 ``in_*``                            clk     320 ps in     400 ps in     0
 ``scan_en``, ``scan_in[7:0]``       clk     320 ps in     400 ps in     0
@@ -252,45 +272,44 @@ at 10 ns, as in 1.x.
 Clock uncertainty is 30 ps for setup and 10 ps for hold, and the derates
 are 5% on cells and nets and 10% on the SRAMs.
 
-The slack that this block kept at the worst port of each group under its
-1.x functional constraints (setup at SS, hold at FF), from the port slack
-that the 1.x hand-off wrote, is given below for comparison. It was measured
-against the 1.x budgets at 1.0 ns and is to be replaced by the 2.0
-hand-off's.
+The slack that this block keeps at the worst port of each group under its
+functional constraints (setup at SS, hold at FF), from the port slack that
+the hand-off wrote (``sdc_func_project.txt`` of its work folder), is:
 
-==================================  ================  ===============
-ports                               1.x setup slack   1.x hold slack
-==================================  ================  ===============
-``in_*``                            166.2 ps          18.9 ps
-``scan_en``, ``scan_in[7:0]``       147.3 ps          54.6 ps
-``out_*``                           196.5 ps          75.9 ps
-``scan_out[7:0]``                   162.6 ps          51.3 ps
-``apb_*``                           2,001.1 ps        13.5 ps
-``scan_in[8]``, ``scan_out[8]``     4,323.1 ps        15.6 ps
-==================================  ================  ===============
+==================================  ============  ============
+ports                               setup slack   hold slack
+==================================  ============  ============
+``in_*``                            86.9 ps       21.9 ps
+``scan_en``, ``scan_in[7:0]``       54.5 ps       71.4 ps
+``out_*``                           101.6 ps      72.4 ps
+``scan_out[7:0]``                   89.5 ps       45.4 ps
+``apb_*``                           2,065.0 ps    17.5 ps
+``scan_in[8]``, ``scan_out[8]``     4,382.6 ps    28.5 ps
+==================================  ============  ============
 
-The same ports timed from the clock edge at the pin, as the 1.x Liberty
-model gave them, with the same driver and load, are also 1.x figures:
+The same ports timed from the clock edge at the pin, as the top's Liberty
+model gives them, with the same driver and load:
 
 ======  ==================  ==================  ================  ================
 corner  ``in_*`` setup      ``in_*`` hold       ``out_*`` latest  ``out_*`` earliest
 ======  ==================  ==================  ================  ================
-SS      -11.5 ps            292.9 ps            735.1 ps          533.5 ps
-TT      -31.7 ps            220.2 ps            511.9 ps          382.8 ps
-FF      -39.1 ps            181.2 ps            398.4 ps          296.6 ps
+SS      -72.5 ps            310.7 ps            710.6 ps          558.8 ps
+TT      -68.0 ps            231.1 ps            506.7 ps          409.4 ps
+FF      -62.3 ps            188.8 ps            396.5 ps          322.0 ps
 ======  ==================  ==================  ================  ================
 
 A negative setup means that the data may arrive after the clock edge at the
 pin. Note that the data must then stay until well after that edge, which
-only a launching register with the same insertion delay gives.
+only a launching register with the same insertion delay gives. On these
+ports the model is within 0.83 ps of flat timing. On ``scan_in[1]``,
+``[3]``, ``[5]`` and ``[7]`` it is not (see Checks).
 
 The Liberty models keep the 5% derates inside their setup and hold arcs,
 while their clock-to-output arcs are nominal, so the DSP's own derates
 apply to the outputs as to any cell. The models leave out the exceptions
 of the constraints, so ``rst_n`` and ``presetn`` show plain setup and hold
 arcs. The DSP must time them as asynchronous inputs instead, bounded to
-0.8 ns (1.0 ns in 1.x) with no hold check, as the block's own constraints
-do.
+0.8 ns with no hold check, as the block's own constraints do.
 
 
 Resets
@@ -318,27 +337,24 @@ before the first APB access.
 Scan
 ----
 
-Every flop is a scan flop. ``scan_en`` is 1 in shift mode and 0 in
-functional mode, which also covers capture. Both clocks run at 100 MHz
-while shifting (10 ns, the period of the shift constraints), as in 1.x.
-The chains below are those of 1.x, traced through the routed 1.0 netlists
-by the hand-off (``cpr_top_scan.txt``), and ``make shift-top`` on that
-netlist shifted random bits through all nine with no bit wrong. The 2.0
-top has other flops (the spine result registers, the symbol buffer's
-output register, one egress stage fewer), so its lengths and polarities
-are to be replaced by the 2.0 hand-off's.
+Every flop is a scan flop, and the spare flops are on no chain.
+``scan_en`` is 1 in shift mode and 0 in functional mode, which also covers
+capture. Both clocks run at 100 MHz while shifting (10 ns, the period of
+the shift constraints). The chains below were traced through the routed
+netlists by the hand-off (``cpr_top_scan.txt``), and ``make shift-top`` in
+the closing run shifted random bits through all nine with no bit wrong.
 
 =====  ==============  ===============  =====  =====  ==========  =============
 chain  scan in         scan out         clock  flops  own flops   polarity
 =====  ==============  ===============  =====  =====  ==========  =============
-0      ``scan_in[0]``  ``scan_out[0]``  clk    4,207  419         inverting
-1      ``scan_in[1]``  ``scan_out[1]``  clk    4,203  419         inverting
-2      ``scan_in[2]``  ``scan_out[2]``  clk    4,207  419         inverting
-3      ``scan_in[3]``  ``scan_out[3]``  clk    4,203  419         inverting
-4      ``scan_in[4]``  ``scan_out[4]``  clk    4,206  418         non-inverting
-5      ``scan_in[5]``  ``scan_out[5]``  clk    4,202  418         non-inverting
-6      ``scan_in[6]``  ``scan_out[6]``  clk    4,206  418         non-inverting
-7      ``scan_in[7]``  ``scan_out[7]``  clk    4,202  418         non-inverting
+0      ``scan_in[0]``  ``scan_out[0]``  clk    4,252  464         non-inverting
+1      ``scan_in[1]``  ``scan_out[1]``  clk    4,248  464         non-inverting
+2      ``scan_in[2]``  ``scan_out[2]``  clk    4,252  464         non-inverting
+3      ``scan_in[3]``  ``scan_out[3]``  clk    4,248  464         non-inverting
+4      ``scan_in[4]``  ``scan_out[4]``  clk    4,251  463         inverting
+5      ``scan_in[5]``  ``scan_out[5]``  clk    4,247  463         inverting
+6      ``scan_in[6]``  ``scan_out[6]``  clk    4,251  463         inverting
+7      ``scan_in[7]``  ``scan_out[7]``  clk    4,247  463         inverting
 8      ``scan_in[8]``  ``scan_out[8]``  pclk   85     85          inverting
 =====  ==============  ===============  =====  =====  ==========  =============
 
@@ -359,18 +375,72 @@ states (*Mwanza-CPR interface*, section APB), and ``apb_addr[1:0]`` are
 ignored.
 
 
+Spare cells
+-----------
+
+Both levels hold islands of 15 spare cells (two scan flops, a clock gate,
+ten gates and a tie-high and tie-low cell), so that a later fix of a few
+gates and flops can be made in metal alone (*Mwanza-CPR specification*,
+section Spare cells for metal-only changes). The islands are sited and
+placed by the flow in three steps. The spare stage after global placement
+(``3_1_spares``) legalizes the level, sites islands by a greedy cover of
+the clock gates, enable drivers and control registers and of the other
+flops, and puts each spare cell into free sites. Placement
+(``3_2_place``) ends with a top-up of islands wherever its repair and
+legalization moved a control cell or a flop out of reach, and the tree
+stage adds islands for the control cells that the tree builder moved and
+builds the tree again. The closing run gave these island counts, from the
+stage logs and the spare lists of each level's ``reports/``:
+
+=====  ===============  ===============  ===============  ===============
+level  spare stage      end of           tree stage       total
+                        placement
+=====  ===============  ===============  ===============  ===============
+tile   20 (300 cells)   1 (15)           1 (15)           22 (330)
+top    65 (975)         7 (105)          4 (60)           76 (1,140)
+=====  ===============  ===============  ===============  ===============
+
+The top also has a repair stage on the extracted wires of the routed
+layout (``5_3_repair``) between routing and the final stage, which changed
+one cell and routed two nets anew in the closing run.
+
+What integration sees of them:
+
+* Each spare is an instance ``spare_<island>_<role>`` in the netlists,
+  GDS and parasitics of its level, 16 x 330 in the tiles and 1,140 in the
+  top. Their outputs are open and their inputs tied, so no port and no
+  function changes.
+* The spare flops and clock gates are ``clk`` sinks on the tree, with no
+  gate in front of them, so they draw clock power in every workload (see
+  Supply and the *Mwanza-CPR power and netlist activity notes*). No spare
+  is on a scan chain.
+* A metal-only fix changes the tile's M1 to M5 or the top's M1 to M7 and
+  their vias, never a base cell or the grid on M8 and M9. Its release
+  keeps the outline and the pins, so the LEF stays, while the netlists,
+  parasitics, Liberty models and GDS are written again.
+* The APB slave's ``pclk`` registers have no spare flop of their clock, so
+  a fix in that domain can use the islands' gates only.
+
+The spare checks on the routed layouts (``make check-spares-tile-final``
+and ``check-spares-top-final``) passed in the closing run. Every clock
+gate, enable driver and control register lies within 12 um of an island
+(worst 8.95 um in the tile, 9.52 um in the top), and every other flop
+within 25 um (worst 18.34 and 22.12 um).
+
+
 Hand-off views
 --------------
 
 ``make handoff`` builds every view from the repository into
 ``build/handoff/``, reusing the flow's stages whose inputs have not
-changed. For 1.x, on four cores, after the closing run had built the
-layouts and the power runs, it took about two minutes (the top's views and checks).
-An earlier run from an empty build folder, before the power runs covered
-SS, took 9.5 minutes on three cores, most of it in the power runs.
-``MANIFEST.txt`` lists each file with its size, hash, the make
-target and source it came from, and the commit (and whether the work tree
-was clean) at which it was written.
+changed. On the closing run's layouts it stopped at the Liberty check at
+SS. Run again with ``make -k``, it wrote the power views and failed the
+same check at TT and FF. It wrote 56 files where a complete hand-off holds
+62 (the three Liberty reports and the three clock arrival tables are
+missing), and no ``MANIFEST.txt``. Each of the 56 files has its record of
+the make target, source and commit under ``.made/``, from which the
+manifest is written once every file is there. The runtime was not
+measured.
 
 =====================================  =================================================
 file (under ``cpr_top/``)              content
@@ -407,35 +477,50 @@ Checks
 
 Sign-off judges the tile's LEF and Liberty where the top places them, so
 no check of ours repeats that. The top's own views are compared with the
-layout they came from. The results below are those of the 1.x hand-off, to
-be replaced by the 2.0 hand-off's.
+layout they came from, and both levels' LEF with 2.0's:
 
-==========================  ==========================================  =================
+==========================  ==========================================  ======================
 check                       rule                                        result
-==========================  ==========================================  =================
+==========================  ==========================================  ======================
 LEF against routed DEF      outline and all 185 pins equal to 1 nm,     pass
                             obstructions cover every shape on M1 to M9
-Liberty against flat        every port's setup, hold, latest and        pass, worst
-timing, each corner         earliest time within 2 ps, at three         1.47 ps (SS,
-                            driver and load points                      ``apb_rdata``)
+Liberty against flat        every port's setup, hold, latest and        fail, 40, 24 and 13
+timing, each corner         earliest time within 2 ps, at three         of 2,136 values at
+                            driver and load points                      SS, TT and FF, worst
+                                                                        3.33 ps (SS,
+                                                                        ``scan_in[3]``)
 mode constraints            each port's slack at each corner equal to   pass, both modes
-                            the project's constraints, to 0.01 ps       and levels
+                            the project's constraints, to 0.01 ps       and levels (534 of
+                                                                        555 ports and
+                                                                        corners timed)
 tile power against its      the tile alone within 1% of the same copy   pass, worst
 copy in the top             in the top, each workload and corner        -0.04%
-manifest                    every file that make expects is present     pass, 62 files,
-                            with a record of how it was made            54 named
-==========================  ==========================================  =================
+manifest                    every file that make expects is present     not run, 56 of 62
+                            with a record of how it was made            files made
+drop-in                     each level's LEF against 2.0's: outline,    tile pass; top fails
+(``make check-drop-in``)    pin names, list order, order along each     on the order along
+                            edge and shapes                             three edges and 144
+                                                                        pins' shapes
+==========================  ==========================================  ======================
 
 The pins and the outline are written from the same database as the DEF on
 its 1 nm grid, so any difference is a fault. Flat timing and the model see
 the same cells, wires and derates, so only the model's tables can part
 them. We allow 2 ps, a fifth of the 10 ps hold uncertainty, which is the
-smallest margin that the constraints keep for such differences. The worst
-differences were 1.47 ps at SS, 1.46 ps at TT and 1.03 ps at FF, all on a
-clock-to-output.
+smallest margin that the constraints keep for such differences.
+
+Every fault of the Liberty check is on ``scan_in[1]``, ``[3]``, ``[5]`` or
+``[7]``, as read from the hand-off's flat and model tables. At SS the model
+asks for 3.33 ps more setup time than flat timing on ``scan_in[3]``, which
+is safe, and 2.96 ps less hold time, which is not. The other ports stay
+within 1.28 ps (SS), 1.03 ps (TT) and 0.85 ps (FF), all on an
+``apb_rdata`` clock-to-output. Until the model is written again within the
+tolerance, the DSP must add the difference (up to 2.96 ps at SS) to the
+model's hold times on these four inputs.
 
 Each check was seen to fail once on a bad input, in copies under
-``build/cpr_top/handoff/bad/``:
+``build/cpr_top/handoff/bad/``. These runs were made on the release 1.0
+hand-off and were not repeated on 2.1's, so their figures are 1.0's:
 
 =============================================  =============================================
 input                                          result
@@ -469,50 +554,10 @@ Estimate holdover ECO
 ~~~~~~~~~~~~~~~~~~~~~
 
 Release 1.1 added estimate holdover (``CTRL[2]``) as an ECO on the 1.0
-routed top. In 2.0 holdover is part of the sources, and this section
-records the 1.1 hand-off only. ``make handoff-eco`` builds its views into
-``build/handoff_eco/`` with the same rules and checks, so the folder holds
-the same files as 1.0's. The top's views come from the ECO's layout in
-``build/cpr_top_eco/``, and its power runs read the ECO netlist with the
-patched testbench and cases. The tile is the 1.0 tile, and every file under
-``cpr_tile/`` is the same as in 1.0's hand-off. ``MANIFEST.txt`` names the
-ECO and the patch (``eco/holdover.patch``) with its hash. ``make handoff``
-still builds the 1.0 views into ``build/handoff/``.
-
-We ran both at commit ``03f8d51`` on three cores. The ECO's took 6.7
-minutes from an empty folder, most of it in the power runs. 1.0's gave the
-hand-off figures of these notes again (checks, reference registers and
-power tables). Every check passed on the ECO's views (185 pins, Liberty
-within 2 ps, mode constraints, tile power within 0.04%, 62 files with 54
-named). The LEF, the pin list and every tile copy's power are unchanged.
-These views differ:
-
-==============================  ===================================  ===================================
-view                            1.0                                  ECO
-==============================  ===================================  ===================================
-scan chains 4, 5 and 6          4,206, 4,202 and 4,206 flops, 418    4,207, 4,203 and 4,207 flops, 419
-                                own each, non-inverting              own each, inverting
-``clk`` reference register      ``u_egress.g_stage[6].phase[11]``    ``u_egress.g_stage[6].data[0]``
-``pclk`` reference register     ``u_apb_slave.request_wdata[14]``    ``u_apb_slave.request_toggle``
-Liberty against flat, worst     1.47, 1.46, 1.03 ps                  1.49, 1.48, 1.04 ps
-at SS, TT, FF
-==============================  ===================================  ===================================
-
-The reference registers are again the ones nearest the mean arrival at
-every corner, and the arrival at the port registers moved by 0.8 ps at
-most. The power of the top's standard cells, in mW:
-
-============  =========  =========  =========  =========
-workload      1.0, SS    ECO, SS    1.0, TT    ECO, TT
-============  =========  =========  =========  =========
-acquisition   101.478    101.478    125.408    125.418
-tracking      32.690     32.693     38.673     38.676
-idle          5.283      5.284      3.892      3.893
-============  =========  =========  =========  =========
-
-The ratios stay at 5.2% (idle) and 32.2% (tracking) at SS, and 3.1% and
-30.8% at TT. The figures under Clocks and Port budgets are 1.0's, since no
-sign-off run on the ECO's layout was read for these notes.
+routed top, and ``make handoff-eco`` still builds that ECO's views into
+``build/handoff_eco/`` with the same rules and checks. Holdover has been
+part of the sources since 2.0, so these views are history, and their
+figures are in *Estimate holdover ECO*.
 
 
 Limitations
@@ -520,16 +565,17 @@ Limitations
 
 * Both SRAMs have a typical view only. Timing through them is derated by
   10%, their power is taken as their typical Liberty power plus 3.75 mW
-  each (3 mW in 1.x), and the figures that rest on them (timing at SS and FF, power and IR
-  drop) are estimates.
+  each, and the figures that rest on them (timing at SS and FF, power and
+  IR drop) are estimates.
 * The drop figures assume the bump array under Feed points. Current
   density is not judged: the kit gives no limits.
 * The Liberty models leave out the reset bounds, as described under Port
-  budgets.
+  budgets, and the top's model is off by up to 3.33 ps on four scan inputs
+  (see Checks).
 * The power reports are at SS and TT; the fast corner is not reported.
 * The SPEF of each corner is the same extraction, since the kit has one set
   of extraction rules.
 * The clock figures assume the block unrotated (N); a mirrored copy moves
   ``clk`` to another corner.
-* The measured figures of these notes are 1.x's until the 2.0 hand-off
-  replaces them.
+* The 2.1 top is not a drop-in for 2.0 at its pins (see Pins).
+* No metal-only fix has been made on the spare islands yet.
