@@ -19,16 +19,16 @@ cpr_top,bench_cycles,5770
 cpr_top,bench_power_from_ns,2132
 cpr_top,bench_power_to_ns,4180
 cpr_top,bench_throughput_symbols_per_cycle,1
-cpr_top,cell_area_um2,3244.5
+cpr_top,cell_area_um2,3238.52
 cpr_top,core_area_um2,77931.5
 cpr_top,die_area_um2,80377.6
 cpr_top,excepted_endpoints,2696
 cpr_top,exceptions,26
-cpr_top,hold_slack_ns,0.013977
+cpr_top,hold_slack_ns,0.013985
 cpr_top,max_delays_ns,1.8
 cpr_top,period_ns,0.8
-cpr_top,power_mw,162.068
-cpr_top,setup_slack_ns,0.028719
-cpr_top,synth_cells,12705
+cpr_top,power_mw,161.83
+cpr_top,setup_slack_ns,0.024206
+cpr_top,synth_cells,12669
 cpr_top,timed_endpoints,22410
-cpr_top,wire_length_um,485759
+cpr_top,wire_length_um,485648
