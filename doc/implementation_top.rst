@@ -11,18 +11,19 @@ the *Mwanza-CPR specification*, section Floorplan.
 
 Release 2.1 is release 2.0 with islands of spare cells in both levels
 (*Mwanza-CPR specification*, section Spare cells for metal-only changes).
-The outline and constraints are those of 2.0. The specification keeps
-2.0's pins as well, but the closing run's top puts 144 of them on other
-tracks (see Flow).
+The outline, the pins and the constraints are those of 2.0, and the top's
+netlist from synthesis is 2.0's as well (see Flow).
 
-Figures are those of the 2.1 closing run, ``make signoff
-SIGNOFF_FLAGS=--record`` from an empty build folder, started at commit
-``4185ca0``. Its project checks stopped at the cell accounting (see Cell
-accounting). After the correction at commit ``685606d`` the checks that had
-not run (clock budget, risk paths, decision latency in RTL) ran on the same
-layouts. Where the comparison matters, the 2.0 figure stands beside it,
-from the rebuild of release 2.0 (commit ``ee0102b``) by its own ``make
-signoff``.
+Figures are those of the 2.1 closing run, ``make -k signoff
+SIGNOFF_FLAGS=--record`` from an empty build folder at commit ``8dd0d2f``.
+Sign-off passed on both levels. Of the project checks only the spare
+checks of the routed top failed, on the near rule (see Not done yet), and
+every other check ran and passed. The tile of this run is that of the
+first closing run at commit ``4185ca0``: its layout, netlist and views are
+byte-identical, and its GDS differs only in the time stamps of its records.
+The tile's figures therefore hold for both runs. Where the comparison
+matters, the 2.0 figure stands beside it, from the rebuild of release 2.0
+(commit ``ee0102b``) by its own ``make signoff``.
 
 .. code-block:: text
 
@@ -264,14 +265,14 @@ Placement
 
 The scan swap follows the floorplan and replaces every flop by its scan
 twin (3,793 flops), which takes the top's own cells from 1,975 to
-2,251 um2 (14%). Global placement (``3_1_global_place``) is timing driven
+2,252 um2 (14%). Global placement (``3_1_global_place``) is timing driven
 at a target density of 0.55.
 
 During global placement, regions hold each spine's cells in its channel and
 the egress cells in h12, so the rest of the logic stays in the strip.
 Synthesis names only registers and clock gates after their module, so each
 group also takes the logic cells that feed them, traced back to registers,
-macros and ports (2,004 and 2,015 cells in the spines, 560 in the egress).
+macros and ports (1,998 and 2,002 cells in the spines, 560 in the egress).
 The regions are removed after global placement, because a buffer that is
 not a member is fenced out of a region, and the buffers on the spine nets
 belong in the channels. Global placement therefore keeps no buffers of its
@@ -301,11 +302,13 @@ clock, with the functional constraints.
 spare stage and top-ups            closing run
 =================================  ==========================================
 control points, flops              815 sites of control cells, 3,793 flops
-``3_1_spares``                     65 islands (64 for control, 1 for flops),
-                                   975 cells
-top-up after placement             7 islands (5 for control, 2 for flops)
-top-up after the tree              4 islands
-in the routed top                  76 islands, 1,140 cells
+``3_1_spares``                     63 islands (62 for control, 1 for flops),
+                                   945 cells
+top-up after placement             13 islands (12 for control, 1 for flops)
+top-up after the tree              15 islands for control, in three rounds
+                                   (9, 4 and 2)
+in the routed top                  91 islands, 1,365 cells (10.8% of the
+                                   12,669 cells from synthesis)
 =================================  ==========================================
 
 The spare flops and clock gates hang on ``clk``. The APB slave's 85
@@ -333,17 +336,17 @@ Every instance on the spare lists is left out.
   south to north, west to east in even bands and back in odd ones. The run
   of 3,708 ``clk`` flops is cut into eight parts that differ by one flop at
   most, so chain 0 takes the southern band of the top's logic (y = 2.2 to
-  70.7 um) and chain 7 the northern one (181.4 to 251.1 um). Chain 0's own
-  flops start at the east edge (249.4, 3.8 um), in the east spine.
+  81.8 um) and chain 7 the northern one (185.8 to 251.1 um). Chain 0's own
+  flops start at the east edge (249.5, 4.1 um), in the east spine.
 * Flops are sorted by the clock that the timer traces to them. The stage
   stops if a scan flop is on neither clock.
 * Each ``scan_out`` buffer is placed beside the chain's last flop. The last
-  ``clk`` flops of chains 0 to 3 lie in the strip, those of chains 4 to 6
-  in h12 and the west spine, and chain 7 ends in the east spine at (252.1,
-  248.4 um), so these ``scan_out`` nets run back to the south edge.
+  ``clk`` flops of chains 0 to 3 and 5 lie in the strip and that of chain 4
+  in h12, and chains 6 and 7 end in the east spine, chain 7 at (247.5,
+  250.6 um), so these ``scan_out`` nets run back to the south edge.
 * The last flop of chain 8 is kept off the first stage of a synchronizer.
-  The chain starts on ``u_apb_reset_sync.stage1`` and ends on
-  ``u_apb_slave.request_wdata[21]``.
+  The chain starts on ``u_core_reset_pclk_sync.stage1`` and ends on
+  ``u_apb_slave.request_wdata[28]``.
 * Each ``scan_in`` port gets a buffer next to its pin at stitching.
   ``scan_in[0]`` to ``[7]`` drive the northern tiles and have their port
   buffers from placement already, so stitching puts a second one ahead of
@@ -355,15 +358,15 @@ that the shift test traced through the routed netlists:
 =====  ==============  ===============  =====  ===================  ==========  =========  =====  ==============  =======
 chain  scan in         scan out         clock  tiles (tile chain)   tile flops  own flops  total  polarity        wire um
 =====  ==============  ===============  =====  ===================  ==========  =========  =====  ==============  =======
-0      ``scan_in[0]``  ``scan_out[0]``  clk    3, 2, 1, 0 (0)       3,788       464        4,252  non-inverting   6,818
-1      ``scan_in[1]``  ``scan_out[1]``  clk    3, 2, 1, 0 (1)       3,784       464        4,248  non-inverting   3,633
-2      ``scan_in[2]``  ``scan_out[2]``  clk    7, 6, 5, 4 (0)       3,788       464        4,252  non-inverting   2,518
-3      ``scan_in[3]``  ``scan_out[3]``  clk    7, 6, 5, 4 (1)       3,784       464        4,248  non-inverting   1,737
-4      ``scan_in[4]``  ``scan_out[4]``  clk    11, 10, 9, 8 (0)     3,788       463        4,251  inverting       1,440
-5      ``scan_in[5]``  ``scan_out[5]``  clk    11, 10, 9, 8 (1)     3,784       463        4,247  inverting       2,744
-6      ``scan_in[6]``  ``scan_out[6]``  clk    15, 14, 13, 12 (0)   3,788       463        4,251  inverting       3,924
-7      ``scan_in[7]``  ``scan_out[7]``  clk    15, 14, 13, 12 (1)   3,784       463        4,247  inverting       4,625
-8      ``scan_in[8]``  ``scan_out[8]``  pclk   none                 0           85         85     inverting       209
+0      ``scan_in[0]``  ``scan_out[0]``  clk    3, 2, 1, 0 (0)       3,788       464        4,252  non-inverting   6,588
+1      ``scan_in[1]``  ``scan_out[1]``  clk    3, 2, 1, 0 (1)       3,784       464        4,248  non-inverting   2,921
+2      ``scan_in[2]``  ``scan_out[2]``  clk    7, 6, 5, 4 (0)       3,788       464        4,252  non-inverting   2,150
+3      ``scan_in[3]``  ``scan_out[3]``  clk    7, 6, 5, 4 (1)       3,784       464        4,248  non-inverting   1,694
+4      ``scan_in[4]``  ``scan_out[4]``  clk    11, 10, 9, 8 (0)     3,788       463        4,251  inverting       1,401
+5      ``scan_in[5]``  ``scan_out[5]``  clk    11, 10, 9, 8 (1)     3,784       463        4,247  inverting       2,488
+6      ``scan_in[6]``  ``scan_out[6]``  clk    15, 14, 13, 12 (0)   3,788       463        4,251  inverting       4,838
+7      ``scan_in[7]``  ``scan_out[7]``  clk    15, 14, 13, 12 (1)   3,784       463        4,247  inverting       5,422
+8      ``scan_in[8]``  ``scan_out[8]``  pclk   none                 0           85         85     inverting       230
 =====  ==============  ===============  =====  ===================  ==========  =========  =====  ==============  =======
 
 The tiles are listed in the order the chain passes them. A tile's chain 0
@@ -391,11 +394,18 @@ a tree from the tree builder, delayed to meet the tiles' flops.
 1. The tile and SRAM clock pins are taken off ``clk``, and the tree builder
    makes the register trees of ``clk`` and ``pclk`` from LVT buffers. The
    islands that the tree stage adds for control cells the tree builder
-   moved (4 in the closing run) come next, and the trees are built again.
-   The ``clk`` tree then has 3,936 sinks (the 3,708 own flops and 228 spare
-   flops and clock gates), 428 buffers and 10 levels, with 312 to 333 ps
-   from its own root. The ``pclk`` tree has 85 sinks and 14 buffers. The
-   spare gates and tie cells then turn dont_touch (912 cells).
+   moved come next, and the trees are built again with their flops on
+   them. This top-up keeps 4 um in hand (``spare_tree_drift_um``), so it
+   covers every control cell within 8 um, because repair after the tree
+   still moves enable drivers by a few um. Each new tree moves a few gates
+   anew, so the top-up and the tree are repeated, three times at most
+   (``top_up_after_tree_rounds``). In the closing run the three rounds
+   added 9, 4 and 2 islands. The stage stops after the third tree, so the
+   near rule is judged on the routed top only (see Not done yet). The
+   ``clk`` tree then has 3,981 sinks (the 3,708 own flops and 273 spare
+   flops and clock gates), 450 buffers and 10 levels, with 307 to 329 ps
+   from its own root. The ``pclk`` tree has 85 sinks and 20 buffers. The
+   spare gates and tie cells then turn dont_touch (1,092 cells).
 2. A root buffer sits at the ``clk`` pin in the southwest corner. The trunk
    climbs the strip between the SRAM column and the tiles (x = 35.8 um),
    then runs east along h12 to the crossing of c12 and h12 (183.8, 126.8),
@@ -411,7 +421,7 @@ a tree from the tree builder, delayed to meet the tiles' flops.
    at the tile pin plus the mean of the shortest and longest clock tree
    path of the tile's view, at the slew on the pin. The loop guesses
    25 ps a buffer at first, so it put in two. They took 33 ps each and left
-   the register tree's mean 25.1 ps after the tiles' (2.0: 14.6 ps), more
+   the register tree's mean 20.3 ps after the tiles' (2.0: 14.6 ps), more
    than half a buffer. The stage reports the gap only beyond a whole
    buffer, so it printed no warning.
 4. Each SRAM hangs on the net of the register tree whose sinks are nearest,
@@ -419,8 +429,8 @@ a tree from the tree builder, delayed to meet the tiles' flops.
    without the buffer the SRAMs were clocked 40 to 50 ps ahead of the
    flops in 1.0. Spare flops and clock gates are passed over, since an
    SRAM on their leaf is clocked a buffer late. In the closing run the
-   symbol banks found sinks 6.8 and 9.1 um away and the history memory
-   32.2 um away.
+   symbol banks found sinks 4.1 and 17.1 um away and the history memory
+   27.5 um away.
 5. The constraints are read again with the tree built, and setup and hold
    are repaired at SS and FF, with a second hold repair in shift mode.
 
@@ -435,7 +445,7 @@ route, against 17 ps with the row buffers.
 The tree is measured on the extracted layout in two ways. The final stage
 counts the tiles' flops by the tile's view: the arrival at the tile pin plus
 the view's shortest and longest clock tree path. By that count the
-insertion at SS is 458.8 ps and the skew on late arrivals 49.2 ps (2.0:
+insertion at SS is 455.3 ps and the skew on late arrivals 45.7 ps (2.0:
 462.9 and 48.8 ps). ``make clock-budget`` (``scripts/clock_budget.tcl``)
 reads the tile's routed netlist and parasitics into each copy and times
 everything flat, one corner a session, with the late derate on every
@@ -449,32 +459,34 @@ in ps:
 figure                             SS rise  SS fall  FF rise  FF fall  budget  2.0 SS
                                                                                rise / fall
 =================================  =======  =======  =======  =======  ======  ===============
-top, root to the tile pins         277.4    296.2    182.3    191.8    320     281.9 / 300.4
+top, root to the tile pins         276.7    295.6    181.9    191.3    320     281.9 / 300.4
 tile alone, pin to flops           187.7    200.3    106.3    107.5    230     193.5 / 203.6
-tile in place, pin to flops        180.2    192.8    102.9    104.3    230     179.4 / 189.8
-latest top register                458.0    488.1    272.6    285.8            454.0 / 484.2
-flat insertion                     458.8    489.0    285.1    296.1    595     462.9 / 490.3
-flat skew                          62.9     69.7     53.5     55.8     100     65.9 / 67.2
+tile in place, pin to flops        180.2    192.7    102.8    104.2    230     179.4 / 189.8
+latest top register                451.3    480.1    271.7    284.2            454.0 / 484.2
+flat insertion                     456.9    488.4    284.8    295.6    595     462.9 / 490.3
+flat skew                          60.2     67.1     58.9     62.8     100     65.9 / 67.2
 =================================  =======  =======  =======  =======  ======  ===============
 
 The shares are judged at SS and the flat limits at both corners, and all
-pass. The top's registers now include its 152 spare flops (3,860 pins),
+pass. The top's registers now include its 182 spare flops (3,890 pins),
 and the tiles' flops their 44 spare flops each (30,992 pins). The latest
 flops are inside tile 11, and on the falling edge the latest is its spare
 flop ``spare_06_flop_0``, which hangs on the tree ungated. The earliest are
-the top's own registers in the strip. The falling edge leaves 30.3 ps of
-the skew limit, against 37.1 ps on the rising edge: the register tree is
-balanced to the tiles on the rising edge, and the tiles' falling edge comes
-later. Against 2.0 the falling skew grew by 2.5 ps. The flat timing check
-judges the rising edge only, and the clock budget judges both.
+registers of the top in the strip, on the rising edge a spare flop
+(``spare_63_flop_0``). The falling edge leaves 32.9 ps of the skew limit,
+against 39.8 ps on the rising edge, because the register tree is balanced
+to the tiles on the rising edge and the tiles' falling edge comes later.
+Against 2.0 the rising skew is 5.7 ps and the falling skew 0.1 ps
+smaller. The flat timing check judges the rising edge only, and the clock
+budget judges both.
 
 
 Routing
 -------
 
 Global routing takes a layer adjustment of 0.25 on M2 to M7. In the closing
-run the first route exceeds the adjusted capacity on 40 gcell edges, by one
-track each and with free tracks left (2.0: 23).
+run the first route exceeds the adjusted capacity on 47 gcell edges, by 48
+tracks in all and with free tracks left (2.0: 23).
 
 The repair after global routing has two points that need care:
 
@@ -484,17 +496,17 @@ The repair after global routing has two points that need care:
   these cures are off. The setting is the tool layer's (its placement
   hook). In 1.0 they took the top from 18,575 to 28,313 own cells (history,
   *Top repair buffers and the M1 marker*). In the closing run the repaired
-  route exceeds the adjusted capacity on 53 gcell edges, by 54 tracks, all
+  route exceeds the adjusted capacity on 56 gcell edges, by 57 tracks, all
   with free tracks (2.0: 30).
 * ``scan_en`` is a constant in both modes, so repair sees no slew on its
   tree, while sign-off limits it all the same. The stage lifts the case
-  analysis for one more design repair, which resized one cell in the
-  closing run.
+  analysis for one more design repair, which buffered two nets (4 buffers)
+  and resized 4 cells in the closing run.
 
-Repair on the global-route parasitics took SS setup from -55.9 to -9.3 ps,
-with one end left. Filler and decap cells (61,974, and 61,973 after the
+Repair on the global-route parasitics took SS setup from -62.1 to -7.7 ps,
+with one end left. Filler and decap cells (62,435, and 62,429 after the
 repair below) go in before detailed routing, which then runs on M2 to M7 and
-ends with no violations, 485,758 um of wire and 248,437 vias. M1 carries
+ends with no violations, 485,610 um of wire and 250,501 vias. M1 carries
 only the cells' pins and the router's pin access: a router segment on M1
 beside a cell's own via broke V0.M1.AUX.3 once in 1.0 (*Top repair buffers
 and the M1 marker*). The kit has no antenna rules, so the antenna repair
@@ -511,10 +523,12 @@ taken out for the repair, a net on a new, resized or moved cell loses its
 wires and is routed again incrementally, and the fill and detailed route
 follow.
 
-In the closing run the extracted top already met setup at SS (+18.7 ps)
-and hold at FF (+15.0 ps), where the global route had left -9.3 ps. The
-repair changed one cell and routed two nets again, and detailed routing
-ended with no violations.
+In the closing run the extracted top already met setup at SS (+20.8 ps)
+and hold at FF (+10.3 ps), where the global route had left -7.7 ps. The
+repair padded the 38 ends that met hold too narrowly for coupling and
+variation, with 20 hold buffers and 17 resized cells, which took hold at FF
+to +12.9 ps. It changed 37 cells and routed 74 nets again, and detailed
+routing ended with no violations, 485,647 um of wire and 250,590 vias.
 
 
 Final layout
@@ -555,9 +569,9 @@ target                      stages and outputs
                             ``reports/spares_place.tsv``, timing at SS)
 ``stitch-top``              ``3_3_stitch`` (nine chains), ``3_3_stitch.v``,
                             ``reports/scan_chains.txt``
-``cts-top``                 ``4_1_cts`` (register trees, island top-up,
-                            ``reports/spares_tree.tsv``, trunk, balance, repair
-                            at SS and FF)
+``cts-top``                 ``4_1_cts`` (register trees, up to three island
+                            top-ups, ``reports/spares_tree.tsv``, trunk,
+                            balance, repair at SS and FF)
 ``global-route-top``        ``5_1_grt`` (global route, repair, fill)
 ``route-top``               ``5_2_route`` (detailed route, antenna check)
 ``final-top``               ``5_3_repair`` (repair on extracted wires,
@@ -576,9 +590,11 @@ target                      stages and outputs
 
 Run times per target were not measured in 2.1.
 
-Synthesis and the floorplan read the tile as one macro, from the LEF and SS
-Liberty view of the tile flow (``TOP_TILE_LEF`` and ``TOP_TILE_LIB``). The
-clock tree and the later stages also read its FF view (``TOP_TILE_LIB_FF``),
+Synthesis reads the tile as one macro, from the SS Liberty view of the
+release 2.0 tile that is kept in ``flow/top/cpr_tile_2_0_SS.lib``
+(``TOP_SYNTHESIS_TILE_LIB``). The floorplan reads the LEF and SS Liberty
+view of the tile flow (``TOP_TILE_LEF`` and ``TOP_TILE_LIB``). The clock
+tree and the later stages also read its FF view (``TOP_TILE_LIB_FF``),
 the GDS takes the tile's GDS (``TOP_TILE_GDS``), and the shift test and flat
 timing its routed netlist and parasitics (``TOP_TILE_NETLIST``,
 ``TOP_TILE_SPEF_SS``, ``TOP_TILE_SPEF_FF``). Each may point at a copy of
@@ -591,9 +607,14 @@ other tile views needs so that ``build/cpr_top/`` stays as it is.
 hand-off, which the integration notes describe (*Mwanza-CPR integration
 notes*, section Hand-off views).
 
-Because synthesis reads the tile's SS Liberty, the 2.1 tile view gives the
-top a netlist of its own: 12,705 cells, 3,793 of them registers, against
-12,669 in 2.0.
+Synthesis times the top's paths through the tile pins by the tile view
+that it reads. In the first 2.1 closing run it read the 2.1 tile's view,
+and the new tile layout gave the top 36 more cells (12,705 against 2.0's
+12,669), after which the pin placer moved 144 pins onto other tracks. The
+top is therefore synthesized against the 2.0 tile's view, and only the
+stages from the floorplan on read the 2.1 tile. Its netlist from synthesis
+is byte-identical to that of the 2.0 rebuild (12,669 cells, 3,793 of them
+registers), and the pin placer puts every pin where 2.0 had it.
 
 The stage scripts use OpenROAD's commands only. In 1.0 we ran the
 floorplan, scan and place stages once under OpenROAD 26Q2 itself as a check
@@ -603,21 +624,20 @@ of that (history, not repeated since).
 top's LEF against those of the rebuilt 2.0 release that 2.1 replaces:
 outline, pin names, list order, order along each edge and shapes. It fails
 on a copy with one pin moved and on one with two pins swapped. It is not
-part of ``make signoff``. Run on the closing run's views after the run, it
-passes for the tile and fails for the top:
+part of ``make signoff``, and the closing run writes no views. It was run
+on the views of another build from the same flow files, whose routed DEF
+is byte-identical to the closing run's, and it passes for the tile (295
+pins, 315 shapes) and for the top:
 
 .. code-block:: text
 
    PASS  outline: 317.034 x 253.53 um against 317.034 x 253.53 um
    PASS  pin names: 185 pins
    PASS  pin list order: the same order
-   FAIL  pin order along the edges: differs on east, south, west
-   FAIL  pin shapes: 144 pins differ: apb_addr[10], apb_addr[11], apb_addr[2], apb_addr[3], apb_addr[4]
+   PASS  pin order along the edges: east 45, south 106, west 34
+   PASS  pin shapes: 268 shapes, every pin's layer, rectangles, direction and use the same
 
-The 144 pins stay in their groups' stretches of edge (the APB ports under
-the strip, ``in_*`` between the symbol banks, ``out_*`` inside h12) but
-take other tracks there, so the 2.1 top is not a drop-in for the 2.0 top
-as it stands. The cause has not been traced here.
+Both abstracts of 2.1 are therefore drop-ins for those of 2.0.
 
 
 Checks in CI
@@ -693,30 +713,32 @@ placement on stand-in views (1.0, *Top first placement*) are history.
 =============================  ==================================  ==================================
 figure                         2.1                                 2.0
 =============================  ==================================  ==================================
-cells after synthesis          12,705 (3,793 flops)                12,669 (3,793 flops)
-own cells after placement      17,041, of which 1,080 spare        15,640
+cells after synthesis          12,669 (3,793 flops)                12,669 (3,793 flops)
+own cells after placement      17,091, of which 1,140 spare        15,640
                                cells (taps and end caps aside)
-SLVT share of own cells        12.6%                               6.6%
-setup WNS / TNS, placed, SS    +4.0 ps / 0 ps                      -12.7 ps / -45.6 ps
-hold WNS, placed, SS           +19.8 ps (ideal clock)              +19.4 ps (ideal clock)
+SLVT share of own cells        12.1%                               6.6%
+setup WNS / TNS, placed, SS    -3.9 ps / -3.9 ps                   -12.7 ps / -45.6 ps
+hold WNS, placed, SS           +19.2 ps (ideal clock)              +19.4 ps (ideal clock)
 =============================  ==================================  ==================================
 
 The SLVT share is counted from the placed DEF. The 2.0 flow placed
 without the placement hook's area per period (see Placement). The worst
-placed paths are in the derotator's products, the spine minimum and the
-scan inputs of the far tiles:
+placed paths are in the spine minimum, the scan inputs of the far tiles and
+the derotator's products:
 
 =====================================  ====================================  ======
 start                                  end                                   slack
 =====================================  ====================================  ======
-``u_derotator.y_i[0]``                 ``u_derotator.y_i_cos[15]``           +4.0
-``u_spine_1.pair_sum[25]``             ``u_spine_1.minimum_sum[3]``          +4.0
-``scan_in[6]``                         tile 15 ``scan_in[0]``                +4.4
-``u_derotator.y_q[2]``                 ``u_derotator.y_q_sin[14]``           +11.0
-``u_select.winner_tile[1]``            ``u_loop_filter.error[9]``            +12.4
+``u_spine_1.pair_sum[62]``             ``u_spine_1.minimum_sum[1]``          -3.9
+``scan_in[7]``                         tile 15 ``scan_in[1]``                +4.2
+``u_derotator.y_i_rotated[0]``         ``u_derotator.y_i_a[14]``             +4.5
+``u_derotator.y_i[4]``                 ``u_derotator.y_i_sin[15]``           +6.5
+``scan_in[6]``                         tile 15 ``scan_in[0]``                +7.6
 =====================================  ====================================  ======
 
-No path needs a change of the RTL at this stage.
+The one end that fails at placement, in the spine minimum, meets setup in
+the routed top (see Routed layout), so no path needs a change of the RTL
+at this stage.
 
 
 Routed layout
@@ -726,34 +748,34 @@ These figures come from the tile's routed views and the extracted top.
 The sign-off command passed on the top in the closing run, with 29 checks
 passed and frozen, antenna, rebuilt, faults and record not applicable. Its
 DRC of the GDS ran on 167 of the die's 832 windows and found no violation
-(155,625 markers in 15 rules that the kit's stock blocks break too are not
-judged), and its trace of the GDS found none of the 22,990 nets open. The
+(158,088 markers in 15 rules that the kit's stock blocks break too are not
+judged), and its trace of the GDS found none of the 22,587 nets open. The
 kit has no antenna rules.
 
 =============================  ====================================  ===========================
 figure                         2.1                                   2.0
 =============================  ====================================  ===========================
-own cells, routed              21,857, 1,140 of them spare cells     20,410
+own cells, routed              21,654, 1,365 of them spare cells     20,410
                                (taps, fill and macros aside)
-SLVT share of own cells        20.6%                                 13.1%
-own cell area (sign-off)       3,244.5 um2                           3,010.3 um2
+SLVT share of own cells        20.4%                                 13.1%
+own cell area (sign-off)       3,238.5 um2                           3,010.3 um2
 utilization with macros        78.0%                                 77.7%
-global route, repaired         53 gcell edges over the adjusted      30 edges
+global route, repaired         56 gcell edges over the adjusted      30 edges
                                capacity, all with free tracks
 router violations              0                                     0
-wire, vias                     485,759 um, 248,437                   485,047 um, 241,308
-setup WNS / TNS, SS, flow      +18.7 ps / 0 ps                       +22.3 ps / 0 ps
-setup WNS, SS, sign-off        +28.7 ps                              +21.2 ps
-hold WNS, FF, flow / sign-off  +15.4 ps / +14.0 ps                   +15.5 ps / +15.5 ps
-hold WNS, SS, sign-off         +41.5 ps                              +41.5 ps
-shift hold WNS, SS / FF, flow  +45.0 ps / +16.1 ps                   +43.2 ps / +15.6 ps
-flat setup WNS, SS             +18.6 ps, inside tile 10 (Jones       +21.4 ps, inside tile 12
+wire, vias                     485,648 um, 250,590                   485,047 um, 241,308
+setup WNS / TNS, SS, flow      +20.8 ps / 0 ps                       +22.3 ps / 0 ps
+setup WNS, SS, sign-off        +24.2 ps                              +21.2 ps
+hold WNS, FF, flow / sign-off  +12.9 ps / +14.0 ps                   +15.5 ps / +15.5 ps
+hold WNS, SS, sign-off         +36.5 ps                              +41.5 ps
+shift hold WNS, SS / FF, flow  +33.5 ps / +13.4 ps                   +43.2 ps / +15.6 ps
+flat setup WNS, SS             +18.6 ps, inside tile 11 (Jones       +21.4 ps, inside tile 12
                                product)                              (distance sum)
-flat hold WNS, FF              +11.8 ps, inside tile 7               +10.2 ps, inside tile 6
-earliest tile input, flat FF   -8.2 ps from the tile's mean clock    -10.9 ps
-sign-off clock figures         latency 405.2 ps, skew 42.3 ps,       406.5, 37.2, 15.4, 26.5 ps
-                               port skew 17.0 ps, slew 29.1 ps
-power at SS, bench window      162.1 mW, leakage 0.83 mW             158.8 mW, leakage 0.64 mW
+flat hold WNS, FF              +11.8 ps, inside tile 2               +10.2 ps, inside tile 6
+earliest tile input, flat FF   -7.9 ps from the tile's mean clock    -10.9 ps
+sign-off clock figures         latency 406.4 ps, skew 38.2 ps,       406.5, 37.2, 15.4, 26.5 ps
+                               port skew 23.9 ps, slew 25.6 ps
+power at SS, bench window      161.8 mW, leakage 0.82 mW             158.8 mW, leakage 0.64 mW
 =============================  ====================================  ===========================
 
 The SRAM figures rest on typical-only views. Flat timing passed at both
@@ -764,50 +786,49 @@ delay of -20 ps.
 Cell accounting
 ---------------
 
-Synthesis gives the top 12,705 cells of its own. The routed top of the
-closing run holds 27,917, or 21,857 without taps and end caps, besides
-61,973 fill and decap cells and the 19 macros. ``make cell-accounting``
+Synthesis gives the top 12,669 cells of its own. The routed top of the
+closing run holds 27,714, or 21,654 without taps and end caps, besides
+62,429 fill and decap cells and the 19 macros. ``make cell-accounting``
 (``scripts/cell_accounting.py``) puts every own cell of the final DEF in
 one class, so that each cell added after synthesis has a reason:
 
 ======================================  ======  =====  ===================================  ======
 class                                   cells   share  added in                             2.0
 ======================================  ======  =====  ===================================  ======
-taps and end caps                       6,060   21.7%  floorplan                            6,060
+taps and end caps                       6,060   21.9%  floorplan                            6,060
 clock gates (from the RTL)              95      0.3%   synthesis                            95
-register tree buffers                   442     1.6%   clock tree                           388
+register tree buffers                   470     1.7%   clock tree                           388
 planned trunk and spine bars            18      0.1%   clock tree                           18
 register tree delay                     3       0.0%   clock tree                           3
 SRAM clock buffers                      3       0.0%   clock tree                           3
-hold buffers                            3,889   13.9%  clock tree 2,409, global route       3,882
-                                                       1,480
-input port buffers                      81      0.3%   placement                            81
+hold buffers                            3,585   12.9%  clock tree 2,323, global route       3,882
+                                                       1,242, repair after routing 20
+input port buffers                      82      0.3%   placement                            81
 output port buffers                     79      0.3%   placement                            79
-scan port buffers                       17      0.1%   stitching                            15
-slew repair                             1,219   4.4%   placement 1,075, stitching 144       1,440
+scan port buffers                       16      0.1%   stitching                            15
+slew repair                             1,188   4.3%   placement 1,058, stitching 130       1,440
 capacitance repair                      0       0.0%                                        0
-routing margin of slew and capacitance  4       0.0%   global route                         21
+routing margin of slew and capacitance  6       0.0%   clock tree 2, global route 4         21
 long wires                              0       0.0%                                        0
 edges of nets into or over the tiles    0       0.0%                                        0
-timing repair rebuffering               2,257   8.1%   placement 1,670, clock tree 568,     1,844
-                                                       global route 19
-logic as synthesized                    8,049   28.8%  synthesis                            8,658
-logic resized or moved to another Vt    4,398   15.8%  synthesis                            3,790
-logic rebuilt by timing repair          163     0.6%   placement 145, clock tree 7,         93
-                                                       global route 11
+timing repair rebuffering               2,140   7.7%   placement 1,627, clock tree 487,     1,844
+                                                       global route 26
+logic as synthesized                    8,035   29.0%  synthesis                            8,658
+logic resized or moved to another Vt    4,335   15.6%  synthesis                            3,790
+logic rebuilt by timing repair          234     0.8%   placement 78, clock tree 156         93
 logic cloned by timing repair           0       0.0%                                        0
-spare cells of the spare lists          1,140   4.1%   spare stage and top-ups              none
-own cells                               27,917  100%                                        26,470
+spare cells of the spare lists          1,365   4.9%   spare stage and top-ups              none
+own cells                               27,714  100%                                        26,470
 ======================================  ======  =====  ===================================  ======
 
 A cell is classed as follows:
 
 * A cell that stands in the layout after the scan swap, before placement,
   comes from synthesis. It counts as resized when its master has changed
-  since. Of the 12,705, 163 were taken out by later stages.
+  since. Of the 12,669, 204 were taken out by later stages.
 * A cell on the spare lists is a spare cell, whichever stage added it. The
   script checks that every listed cell is in the layout and that no other
-  cell carries a spare name (1,140 of 1,140, none more).
+  cell carries a spare name (1,365 of 1,365, none more).
 * Any other cell was added by the first stage whose saved layout holds it,
   and its name gives its class: ``clkbuf`` (register trees), ``clock_*`` (our
   trunk, delay and SRAM buffers), ``hold``, ``input`` and ``output``,
@@ -816,8 +837,8 @@ A cell is classed as follows:
 * Repair names every buffer that it adds for slew, for capacitance, for the
   routing margin of either or for the edges of nets into or over the tiles
   ``load_slew``. Such a buffer takes the reason that its stage's log found
-  on the most nets. At placement that is slew (1,264 nets), and the 449
-  capacitance violations and 98 nets within the margin found there are
+  on the most nets. At placement that is slew (1,277 nets), and the 446
+  capacitance violations and 77 nets within the margin found there are
   counted with it, so the capacitance row stays empty.
 * The kept cells of each stage are checked against the number that its log
   says were inserted, and the nets that repair buffered against those for
@@ -825,40 +846,31 @@ A cell is classed as follows:
   a log line it cannot find, or totals that do not agree with the DEF, the
   final log and the synthesis report.
 
-In the closing run the script first failed on the global route stage,
+In the first closing run the script failed on the global route stage,
 whose setup repair logged no inserted buffers while its saved layout held
-19 new timing-named cells and four more hold-named cells than the hold
-repairs logged:
+new timing-named cells and more hold-named cells than the hold repairs
+logged. The global route stage now prints the timing and hold-named cells
+that its setup repair added, and the script counts those that the repair's
+messages leave out (commit ``685606d``), where it was seen to fail on a log
+with that count edited down. On the closing run's routed top it passes with
+the table above:
 
 .. code-block:: text
 
-   global route    repair buffers 4 inserted, 4 kept; timing buffers 0 inserted, 19 kept;
-                   hold buffers 1,476 inserted, 1,480 kept
-   cell accounting: global route: 19 cells of timing buffers in the layout, the log inserted 0
-   cell accounting: global route: 1480 cells of hold buffers in the layout, the log inserted 1476
-   cell accounting: FAIL
-
-The global route stage now prints the timing and hold-named cells that its
-setup repair added, and the script counts those that the repair's messages
-leave out (commit ``685606d``). The stage ran again for that line, no
-later stage ran again, and on the closing run's routed top the script
-passes with the table above:
-
-.. code-block:: text
-
-   global route    repair buffers 4 inserted, 4 kept; timing buffers 19 inserted, 19 kept;
-                   hold buffers 1,480 inserted, 1,480 kept
-   hold buffers, global route: the setup repair added 19 timing and 4 hold-named buffers
+   global route    repair buffers 4 inserted, 4 kept; timing buffers 26 inserted, 26 kept;
+                   hold buffers 1,242 inserted, 1,242 kept
+   repair after routing hold buffers 20 inserted, 20 kept
+   hold buffers, global route: the setup repair added 26 timing and 3 hold-named buffers
                    that its messages do not count, by the stage's own count of the cells it added
    cell accounting: pass
 
-Of the 9,315 cells added after synthesis, 42% are hold buffers, 37% repair
-buffers (slew, margin and timing), 12% spare cells, 5% the clock tree, 2%
-port buffers and 2% logic that timing repair rebuilt. With the cures over
+Of the 9,189 cells added after synthesis, 39% are hold buffers, 36% repair
+buffers (slew, margin and timing), 15% spare cells, 5% the clock tree, 2%
+port buffers and 3% logic that timing repair rebuilt. With the cures over
 the tiles off (see Routing), no class is there without a limit that asks
 for it: slew and capacitance at placement, hold, timing and the spares.
-Timing repair reports 1,075 buffers taken out at placement and 330 at the
-clock tree stage, and 8 of the 89 input buffers are gone after it.
+Timing repair reports 1,122 buffers taken out at placement and 444 at the
+clock tree stage, and 7 of the 89 input buffers are gone after it.
 
 
 Risk paths
@@ -886,27 +898,26 @@ Decision loop
 hop                                      setup SS  wire   hold FF  2.0       2.0
                                                                    setup     hold
 =======================================  ========  =====  =======  ========  =======
-tile result to the spine's result        +361.1    72%    +44.9    +352.8    +46.7
+tile result to the spine's result        +385.2    69%    +55.4    +352.8    +46.7
 register
-result register to the pair stage        +52.2     1%     +27.1    +76.7     +25.6
-pair stage to the spine minimum          +66.5     1%     +24.1    +66.0     +30.9
-spine minimum to the winner              +67.9     21%    +39.1    +72.0     +39.3
-winner to the filter error               +50.8     1%     +21.0    +52.7     +25.1
-within the loop filter                   +146.0    0%     +42.6    +107.9    +34.5
-estimate to the derotator and tile set   +113.0    1%     +51.2    +98.0     +46.8
+result register to the pair stage        +83.4     1%     +31.8    +76.7     +25.6
+pair stage to the spine minimum          +39.9     6%     +28.4    +66.0     +30.9
+spine minimum to the winner              +75.4     9%     +47.7    +72.0     +39.3
+winner to the filter error               +67.3     1%     +17.1    +52.7     +25.1
+within the loop filter                   +104.7    5%     +34.3    +107.9    +34.5
+estimate to the derotator and tile set   +175.9    1%     +37.0    +98.0     +46.8
 =======================================  ========  =====  =======  ========  =======
 
 The loop has one hop for each register stage of the specification's
 pipeline, from the tile result register (edge 15) to the estimate at the
 derotator (edge 22). A far tile reaches only the result register of its
 own spine, in the channel beside it, and that hop is mostly wire and keeps
-+361.1 ps. The two spine stages leave one result per spine for the strip,
-so no hop crosses the array. The tightest hops are the winner into the
-filter error (+50.8 ps) and the spine's result register into the pair
-stage (+52.2 ps), both nearly all cells, so the arithmetic sets the margin.
-The longest wires run from the east spine's minimum to the winner in the
-strip, 21% of that path, which keeps +67.9 ps. Hold is tightest from the
-winner into the loop filter, at +21.0 ps.
++385.2 ps. The two spine stages leave one result per spine for the strip,
+so no hop crosses the array. The tightest hop is the pair stage into the
+west spine's minimum (+39.9 ps), nearly all cells, so the arithmetic sets
+the margin. The path from the east spine's minimum to the winner in the
+strip is 9% wire and keeps +75.4 ps. Hold is tightest from the winner into
+the loop filter, at +17.1 ps.
 
 Symbol broadcast
 ~~~~~~~~~~~~~~~~
@@ -915,16 +926,16 @@ Symbol broadcast
 hop                                      setup SS  wire   hold FF  2.0       2.0
                                                                    setup     hold
 =======================================  ========  =====  =======  ========  =======
-strip to the spine symbol registers      +222.5    23%    +60.4    +210.0    +37.0
-spine to the tile input registers        +118.2    66%    +66.8    +115.2    +59.9
+strip to the spine symbol registers      +148.1    9%     +31.9    +210.0    +37.0
+spine to the tile input registers        +126.0    58%    +64.0    +115.2    +59.9
 tile input register to the products      +30.1     0%     +50.8    +34.9     +47.8
 =======================================  ========  =====  =======  ========  =======
 
 The symbol leaves the strip's second alignment register, is registered
 again in each spine, and reaches the input register of every tile one cycle
 later (edges 3 to 5). Each spine register drives the eight tiles along its
-channel, so the hop into the tiles is two thirds wire, nearly all of it in
-the buffers that repair put along it. It keeps +118.2 ps. The tightest hop
+channel, so more than half of the hop into the tiles is wire, most of it in
+the buffers that repair put along it. It keeps +126.0 ps. The tightest hop
 is inside the tile, from the input register to the phase rotation
 products, at +30.1 ps with no wire to speak of, so the arithmetic sets the
 margin, not the broadcast.
@@ -936,10 +947,10 @@ Enables
 hop                                      setup SS  wire   hold FF  2.0       2.0
                                                                    setup     hold
 =======================================  ========  =====  =======  ========  =======
-strip to the spine enable registers      +201.5    10%    +38.9    +177.7    +19.8
-spine to the tile enable registers       +136.9    51%    +59.1    +133.7    +48.9
+strip to the spine enable registers      +160.2    8%     +27.3    +177.7    +19.8
+spine to the tile enable registers       +128.6    39%    +51.6    +133.7    +48.9
 clock gate enables in the tiles          +129.1    1%     +82.6    +74.7     +88.4
-clock gate enables in the spines         +139.6    24%    +78.4    +93.3     +86.2
+clock gate enables in the spines         +156.5    27%    +80.8    +93.3     +86.2
 =======================================  ========  =====  =======  ========  =======
 
 Every enable is registered in the level that owns its gate, on the free
@@ -947,12 +958,12 @@ clock, one cycle ahead of the data that it gates (*Mwanza-CPR
 specification*, section Control). An enable from the strip therefore
 crosses one channel a cycle: to the spine's registers, through the tile
 pins to the tile's own enable register, and only then to a clock gate.
-Setup keeps at least 129.1 ps on each of these hops. Hold is tightest from
-the strip to the spine registers, at +38.9 ps.
+Setup keeps at least 128.6 ps on each of these hops. Hold is tightest from
+the strip to the spine registers, at +27.3 ps.
 
-In all, the three risks keep at least 30.1 ps of setup at SS and 21.0 ps of
+In all, the three risks keep at least 30.1 ps of setup at SS and 17.1 ps of
 hold at FF. The flat worst of the design is +18.6 ps of setup, inside
-tile 10 (Jones products), and +11.8 ps of hold at FF, inside tile 7. Hold
+tile 11 (Jones products), and +11.8 ps of hold at FF, inside tile 2. Hold
 repair aims for 20 ps in the top and 10 ps in the tile.
 
 Control cones
@@ -964,25 +975,29 @@ update) is timed as a group of its own, and its setup slack at SS is held
 to the fix budget of 56 ps (*Mwanza-CPR specification*, section Spare cells
 for metal-only changes). The run fails on a cone below the budget that the
 specification does not list as not fixable in metal alone. Flat, none of
-the 50 cones of the closing run's layouts is below the budget. The
-tightest, with their margin over it:
+the 49 cones of the closing run's layouts is below the budget. The
+tightest, and the cones that the specification names, with their margin
+over it:
 
 =======================================  ========  ======  ========
 cone (flat)                              setup SS  margin  2.0
 =======================================  ========  ======  ========
-APB register gate enables                +110.1    +54.1
-broadcast gate enables                   +113.0    +57.0   +98.0
-APB register loads                       +122.4    +66.4
-selection gate enable and valid          +124.7    +68.7
+APB register gate enables                +94.4     +38.4
+tile and lane enable registers           +128.6    +72.6
 lane select result gate enable           +129.1    +73.1
-tile input valid and start               +130.7    +74.7
+metric history control                   +130.7    +74.7
+metric history gate enables              +132.1    +76.1
+broadcast gate enables                   +140.0    +84.0
 tile root gate enable                    +145.8    +89.8   +74.7
-loop filter accumulator gate enable      +180.3    +124.3  +187.3
-loop filter estimate update              +191.6    +135.6  +254.5
+spine result gate enables                +156.5    +100.5  +93.3
+loop filter accumulator gate enable      +209.9    +153.9  +187.3
+loop filter estimate update              +299.8    +243.8  +254.5
 =======================================  ========  ======  ========
 
 The 2.0 column gives the cones that the specification names with their 2.0
-slack, where a 2.1 group takes the same gate. On the tile alone, against
+slack, where a 2.1 group takes the same gate. The broadcast group's worst
+path ends on its output gate, not on the alignment gate that the
+specification names (+98.0 ps in 2.0). On the tile alone, against
 the tile's port budgets, the five cones that load from the tile's pins stay
 below the budget, as the specification lists them, and every other tile
 cone keeps at least 73.1 ps of margin:
@@ -1019,8 +1034,8 @@ the bumps*). In the closing run:
 level          SS          TT          2.0 at SS   share
 =============  ==========  ==========  ==========  ======
 tile           0.300%      0.308%      0.299%      0.5%
-top            2.252%      2.177%      2.212%      2.5%
-both levels    2.552%      2.485%      2.512%      3%
+top            2.251%      2.176%      2.212%      2.5%
+both levels    2.551%      2.484%      2.512%      3%
 =============  ==========  ==========  ==========  ======
 
 The spares raise the top's drop by 0.04 point at SS. TT is reported and
@@ -1035,10 +1050,15 @@ Not done yet
 * The APB slave's ``pclk`` registers have no spare flop of their clock, and
   no metal-only fix has been made on the spares yet (*Design review*,
   section Review of the spare-cell plan).
-* The top's pins differ from 2.0's on 144 tracks (see Flow), so the drop-in
-  check fails for the top.
-* The hand-off run on the closing run's layouts failed its comparison of the
-  top's Liberty models with flat timing, on the setup and hold of the
-  ``scan_in`` ports: 40 of 2,136 values at SS, 24 at TT and 13 at FF lie
-  beyond the 2 ps tolerance, by up to 3.3 ps at SS (*Mwanza-CPR integration notes*,
-  section Hand-off views).
+* The near rule fails on the routed top. Two enable drivers end beyond
+  12 um of an island: ``rebuffer21637`` (the enable of
+  ``u_metric_history.u_select_gate``) at 16.6 um and ``_15804_`` (the enable
+  of ``u_egress.g_stage[1].u_stage_gate``) at 13.4 um. Both stand where
+  the clock tree stage's repair left them, after its third and last
+  top-up, and no later stage moved them. This is open (*Design review*,
+  section Review of the spare-cell plan, S-18).
+* The hand-off was not run on the closing run's layouts. On the layouts of
+  the first closing run its comparison of the top's Liberty models with
+  flat timing failed on the setup and hold of the ``scan_in`` ports, by up
+  to 3.3 ps at SS against a tolerance of 2 ps (*Mwanza-CPR integration
+  notes*, section Hand-off views).
