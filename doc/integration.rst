@@ -11,23 +11,23 @@ reset and test the block. The ports and registers are defined in the
 These notes are for release 2.1, which is release 2.0 with islands of
 spare cells in both levels for metal-only fixes (see Spare cells). The
 function, ports, pin sides and register map are those of release 1.1. The
-clock, the port budgets, the reset bounds and the resets' length in cycles
-are 2.0's, at ``clk`` 0.8 ns (1.25 GHz).
+pin positions, the clock, the port budgets, the reset bounds and the
+resets' length in cycles are 2.0's, at ``clk`` 0.8 ns (1.25 GHz).
 
-Figures are those of the 2.1 closing run, ``make signoff
-SIGNOFF_FLAGS=--record`` from an empty build folder at commit ``4185ca0``,
-and of ``make handoff`` on its layouts at commit ``685606d``, which built no
-stage of the layouts again, unless another run is named. Both
-levels gave SIGNOFF PASS there. 2.0's figures, where they are given for
-comparison, come from the *Release 2.0 rebuild*. Two checks on the
-hand-off's views failed:
+Figures are those of the 2.1 closing run, ``make -k signoff
+SIGNOFF_FLAGS=--record`` from an empty build folder at commit ``8dd0d2f``,
+and of its hand-off, ``make -k handoff`` on its layouts in the same build
+folder, unless another run is named. The hand-off ran at commit
+``dd3070a``, which adds only the closing run's sign-off record to
+``8dd0d2f``, and built no stage of the layouts again. Both levels gave
+SIGNOFF PASS. 2.0's figures, where they are given for comparison, come
+from the *Release 2.0 rebuild*. Two checks failed:
 
-* The top's Liberty model differs from flat timing by up to 3.33 ps on
-  four scan inputs, against a tolerance of 2 ps, so make wrote no
+* The top's Liberty model differs from flat timing by up to 2.94 ps on
+  three scan inputs, against a tolerance of 2 ps, so make wrote no
   manifest (see Checks).
-* ``make check-drop-in`` finds 144 of the top's pins moved along their
-  edges against 2.0, so the 2.1 top is not a drop-in for 2.0 at its pins
-  (see Pins).
+* The spare check on the routed top finds two control cells more than
+  12 um from an island (see Spare cells).
 
 
 Outline and orientation
@@ -68,16 +68,16 @@ columns come from the LEF of the 2.0 rebuild.
 =====  =====  ===================  ====  =========  ==================  ==================
 side   layer  port                 bits  direction  2.1 (um)            2.0 (um)
 =====  =====  ===================  ====  =========  ==================  ==================
-west   M4     ``in_start``         1     in         124.284             124.860
-west   M4     ``in_valid``         1     in         124.380             125.340
-west   M4     ``in_data[31:0]``    32    in         125.436 to 130.236  125.724 to 130.236
-east   M4     ``out_phase[11:0]``  12    out        125.436 to 128.508  126.396 to 128.796
-east   M4     ``out_data[31:0]``   32    out        125.628 to 130.044  125.820 to 129.948
-east   M4     ``out_valid``        1     out        126.300             125.436
+west   M4     ``in_start``         1     in         124.860             124.860
+west   M4     ``in_valid``         1     in         125.340             125.340
+west   M4     ``in_data[31:0]``    32    in         125.724 to 130.236  125.724 to 130.236
+east   M4     ``out_valid``        1     out        125.436             125.436
+east   M4     ``out_data[31:0]``   32    out        125.820 to 129.948  125.820 to 129.948
+east   M4     ``out_phase[11:0]``  12    out        126.396 to 128.796  126.396 to 128.796
 south  M5     ``clk``              1     in         2.172               2.172
-south  M5     ``apb_addr[11:0]``   12    in         2.748 to 51.132     2.748 to 50.556
+south  M5     ``apb_addr[11:0]``   12    in         2.748 to 50.556     2.748 to 50.556
 south  M5     ``scan_in[8:0]``     9     in         2.940 to 52.668     2.940 to 52.668
-south  M5     ``scan_en``          1     in         29.916              32.988
+south  M5     ``scan_en``          1     in         32.988              32.988
 south  M5     ``scan_out[8:0]``    9     out        43.260 to 44.028    43.260 to 44.028
 south  M5     ``rst_n``            1     in         44.604              44.604
 south  M5     ``presetn``          1     in         44.700              44.700
@@ -98,15 +98,13 @@ drives the two roots of its tree), and every output comes from a buffer.
 ``apb_addr[1:0]`` are not connected inside the block.
 
 ``make check-drop-in`` compares each level's LEF with that of the 2.0
-rebuild. The tile passes on every item. The top keeps 2.0's outline, pin
-names, pin list order, sides and layers, but fails on the order along the
-east, south and west edges and on the shapes of 144 pins: every ``in_*``
-and ``out_*`` pin but two bits of ``in_data``, ``scan_en``, 10 of the 12
-``apb_addr`` bits, 29 ``apb_wdata`` bits and 27 ``apb_rdata`` bits moved.
-The bus ranges above hide most of it, since the bits were shuffled within
-nearly the same span. A DSP floorplan routed to the 2.0 top must
-therefore be routed again to the 2.1 pin list, or the top's pins must be
-placed as 2.0's before the release.
+rebuild. Its comparison (``scripts/compare_lef.py``) was run on both LEFs
+of the hand-off, and both levels pass on every item: outline, pin names,
+pin list order, order along each edge (45 pins east, 106 south and 34 west
+in the top) and the shapes of every pin. The top is synthesized against
+the 2.0 tile's timing view, so its synthesized netlist (12,669 cells) and
+its pins are 2.0's, and a DSP floorplan routed to the 2.0 block takes the
+2.1 block unchanged.
 
 
 Supply
@@ -159,19 +157,19 @@ level  share  2.1 SS      2.1 TT      2.0 SS      feed
               (judged)
 =====  =====  ==========  ==========  ==========  ======================================
 tile   0.5%   0.300%      0.308%      0.299%      its M5 stripes, from the top's grid
-top    2.5%   2.252%      2.177%      2.212%      the bump array above
-sum    3%     2.552%      2.485%      2.512%
+top    2.5%   2.251%      2.176%      2.212%      the bump array above
+sum    3%     2.551%      2.484%      2.512%
 =====  =====  ==========  ==========  ==========  ======================================
 
-The top's worst drop at SS is on VSS, 2.252% (14.2 mV) at (284.124,
+The top's worst drop at SS is on VSS, 2.251% (14.2 mV) at (284.124,
 31.718) um over tile 12. On VDD it is 2.109% (13.3 mV) at (284.316,
 221.812) um over tile 15.
 
-In the acquisition window the block drew 162.1 mW at SS by sign-off's
+In the acquisition window the block drew 161.8 mW at SS by sign-off's
 count (158.8 mW in 2.0), with each tile copy at 8.201 mW by its own run and
 each SRAM at its typical Liberty power plus the 3.75 mW of the limits. At
-TT the same count gave 189.1 mW. The netlist power runs gave 144.2 mW of
-standard cells at SS and 172.1 mW at TT in the same window, and 10.6 mW of
+TT the same count gave 188.8 mW. The netlist power runs gave 144.0 mW of
+standard cells at SS and 171.9 mW at TT in the same window, and 10.6 mW of
 SRAMs by their typical view (*Mwanza-CPR power and netlist activity
 notes*).
 
@@ -190,18 +188,18 @@ session also gives the power of every copy, in ``tiles_SS.txt`` and
 ============  =========  ========  ========  ================  ================
 workload      copy read  tile, SS  tile, TT  copies, SS        copies, TT
 ============  =========  ========  ========  ================  ================
-acquisition   tile 6     8.522     10.179    8.307 to 8.525    9.929 to 10.182
+acquisition   tile 6     8.522     10.179    8.308 to 8.525    9.929 to 10.182
 tracking      tile 4     8.050     9.605     0.684 to 8.052    0.480 to 9.607
 idle          tile 0     0.668     0.453     0.666 to 0.669    0.453
 ============  =========  ========  ========  ================  ================
 
-The sixteen copies draw 134.9 mW of the top's 144.2 mW of standard cells
-in the acquisition window at SS (93.6%), and 161.2 of 172.1 mW at TT. In
+The sixteen copies draw 134.9 mW of the top's 144.0 mW of standard cells
+in the acquisition window at SS (93.7%), and 161.2 of 171.9 mW at TT. In
 the tracking window tiles 8 to 14 are disabled and draw 0.684 or 0.685 mW
 each at SS, about as much as a tile at idle, whose 0.668 mW is about half
 leakage (0.351 mW). Tile 4 is enabled for 1,277.2 of the window's
 1,331.2 ns and draws 94.7% of its acquisition power. The tile alone comes
-within 0.04% of the same copy in the top in every workload and at both
+within 0.03% of the same copy in the top in every workload and at both
 corners. Sign-off counts 8.201 mW a copy at SS from the tile's own run,
 3.8% below the busiest copy here.
 
@@ -226,22 +224,22 @@ Liberty check stopped make before it copied them into ``checks/``.
 corner  mean, clk    clk, ``in_*``      clk, ``out_*``     mean, pclk  pclk, ``apb_*``
                      regs               regs                           regs
 ======  ===========  =================  =================  ==========  ================
-SS      405.2 ps     403.4 to 405.1 ps  408.6 to 411.5 ps  124.2 ps    121.5 to 124.7 ps
-TT      299.0 ps     295.8 to 297.6 ps  301.0 to 305.8 ps  88.6 ps     86.0 to 89.3 ps
-FF      239.8 ps     235.9 to 237.4 ps  240.7 to 246.7 ps  69.2 ps     66.6 to 70.0 ps
+SS      406.4 ps     395.8 to 400.2 ps  388.6 to 405.0 ps  111.4 ps    109.2 to 114.3 ps
+TT      298.4 ps     289.2 to 291.5 ps  284.8 to 298.3 ps  79.3 ps     77.1 to 81.5 ps
+FF      237.7 ps     229.0 to 230.2 ps  226.2 to 238.2 ps  61.8 ps     59.6 to 63.8 ps
 ======  ===========  =================  =================  ==========  ================
 
 In 2.0 the means were 406.5, 299.8 and 240.1 ps for ``clk`` and 104.7,
 73.6 and 56.7 ps for ``pclk`` at SS, TT and FF. The ``clk`` mean is
-therefore within 1.4 ps of 2.0's at every corner, while the ``pclk`` mean
-is 12.5 to 19.5 ps later, and the equalizer and the demapper must match
-the new figures. Sign-off found every register on a ``clk`` port path
-within 17.0 ps of the mean at SS (limit 40 ps), the farthest being
-``u_spine_1.tile_rot_sin[28]``, which drives ``scan_out[7]``, and every
-``pclk`` port register within 2.7 ps. The mode constraints of the
-hand-off name the reference register that the budgets count from
-(``u_regs.window[2]`` for ``clk``, ``u_apb_slave.request_address[8]`` for
-``pclk``).
+therefore within 2.4 ps of 2.0's at every corner, while the ``pclk`` mean
+is 5.1 to 6.7 ps later, and the equalizer and the demapper must match the
+new figures. Sign-off found every register on a ``clk`` port path within
+20.4 ps of the mean at SS (limit 40 ps), the farthest being
+``u_spine_1.write_metric[5]``, which drives ``scan_out[7]``, and every
+``pclk`` port register within 4.2 ps (limit 250 ps). The mode constraints
+of the hand-off name the reference register that the budgets count from
+(``u_regs.g_grid[7].phi[1]`` for ``clk``, ``u_apb_slave.read_data[30]``
+for ``pclk``).
 
 
 Port budgets
@@ -279,12 +277,12 @@ the hand-off wrote (``sdc_func_project.txt`` of its work folder), is:
 ==================================  ============  ============
 ports                               setup slack   hold slack
 ==================================  ============  ============
-``in_*``                            86.9 ps       21.9 ps
-``scan_en``, ``scan_in[7:0]``       54.5 ps       71.4 ps
-``out_*``                           101.6 ps      72.4 ps
-``scan_out[7:0]``                   89.5 ps       45.4 ps
-``apb_*``                           2,065.0 ps    17.5 ps
-``scan_in[8]``, ``scan_out[8]``     4,382.6 ps    28.5 ps
+``in_*``                            113.0 ps      25.2 ps
+``scan_en``, ``scan_in[7:0]``       51.6 ps       68.4 ps
+``out_*``                           115.4 ps      59.9 ps
+``scan_out[7:0]``                   100.2 ps      46.9 ps
+``apb_*``                           1,959.7 ps    13.4 ps
+``scan_in[8]``, ``scan_out[8]``     4,362.0 ps    15.8 ps
 ==================================  ============  ============
 
 The same ports timed from the clock edge at the pin, as the top's Liberty
@@ -293,16 +291,16 @@ model gives them, with the same driver and load:
 ======  ==================  ==================  ================  ================
 corner  ``in_*`` setup      ``in_*`` hold       ``out_*`` latest  ``out_*`` earliest
 ======  ==================  ==================  ================  ================
-SS      -72.5 ps            310.7 ps            710.6 ps          558.8 ps
-TT      -68.0 ps            231.1 ps            506.7 ps          409.4 ps
-FF      -62.3 ps            188.8 ps            396.5 ps          322.0 ps
+SS      -96.8 ps            309.5 ps            696.4 ps          538.8 ps
+TT      -87.1 ps            229.7 ps            491.6 ps          393.3 ps
+FF      -74.1 ps            184.0 ps            376.7 ps          306.6 ps
 ======  ==================  ==================  ================  ================
 
 A negative setup means that the data may arrive after the clock edge at the
 pin. Note that the data must then stay until well after that edge, which
 only a launching register with the same insertion delay gives. On these
-ports the model is within 0.83 ps of flat timing. On ``scan_in[1]``,
-``[3]``, ``[5]`` and ``[7]`` it is not (see Checks).
+ports the model is within 0.84 ps of flat timing. On ``scan_in[1]``,
+``[5]`` and ``[7]`` it is not (see Checks).
 
 The Liberty models keep the 5% derates inside their setup and hold arcs,
 while their clock-to-output arcs are nominal, so the DSP's own derates
@@ -389,25 +387,28 @@ flops, and puts each spare cell into free sites. Placement
 (``3_2_place``) ends with a top-up of islands wherever its repair and
 legalization moved a control cell or a flop out of reach, and the tree
 stage adds islands for the control cells that the tree builder moved and
-builds the tree again. The closing run gave these island counts, from the
-stage logs and the spare lists of each level's ``reports/``:
+builds the tree again. Each new tree moves a few gates anew, so the top
+repeats this up to three times. The closing run gave these island counts,
+from the stage logs and the spare lists of each level's ``reports/``:
 
 =====  ===============  ===============  ===============  ===============
 level  spare stage      end of           tree stage       total
                         placement
 =====  ===============  ===============  ===============  ===============
 tile   20 (300 cells)   1 (15)           1 (15)           22 (330)
-top    65 (975)         7 (105)          4 (60)           76 (1,140)
+top    63 (945)         13 (195)         15 (225)         91 (1,365)
 =====  ===============  ===============  ===============  ===============
 
-The top also has a repair stage on the extracted wires of the routed
-layout (``5_3_repair``) between routing and the final stage, which changed
-one cell and routed two nets anew in the closing run.
+The top's tree stage added 9, 4 and 2 islands in its three rounds, and its
+log notes that the third tree moved gates again. The top also has a repair
+stage on the extracted wires of the routed layout (``5_3_repair``) between
+routing and the final stage, which changed 37 cells and routed 74 nets
+anew in the closing run.
 
 What integration sees of them:
 
 * Each spare is an instance ``spare_<island>_<role>`` in the netlists,
-  GDS and parasitics of its level, 16 x 330 in the tiles and 1,140 in the
+  GDS and parasitics of its level, 16 x 330 in the tiles and 1,365 in the
   top. Their outputs are open and their inputs tied, so no port and no
   function changes.
 * The spare flops and clock gates are ``clk`` sinks on the tree, with no
@@ -422,10 +423,22 @@ What integration sees of them:
   a fix in that domain can use the islands' gates only.
 
 The spare checks on the routed layouts (``make check-spares-tile-final``
-and ``check-spares-top-final``) passed in the closing run. Every clock
-gate, enable driver and control register lies within 12 um of an island
-(worst 8.95 um in the tile, 9.52 um in the top), and every other flop
-within 25 um (worst 18.34 and 22.12 um).
+and ``check-spares-top-final``) ran in the closing run. The tile passes.
+Every clock gate, enable driver and control register lies within 12 um of
+an island (worst 8.95 um), and every other flop within 25 um (worst
+18.34 um). The top passes every rule but the near one. Its other flops lie
+within 25 um (worst 21.27 um), but two of its 815 control cells lie beyond
+12 um:
+
+==================  ====================  ========
+instance            cell                  distance
+==================  ====================  ========
+``rebuffer21637``   INVx1_ASAP7_75t_L     16.57 um
+``_15804_``         NAND2x2_ASAP7_75t_R   13.40 um
+==================  ====================  ========
+
+Both are enable drivers, and ``rebuffer21637`` was inserted by timing
+repair. The case is open (*Design review*, section Release 2.1, S-18).
 
 
 Hand-off views
@@ -433,11 +446,10 @@ Hand-off views
 
 ``make handoff`` builds every view from the repository into
 ``build/handoff/``, reusing the flow's stages whose inputs have not
-changed. On the closing run's layouts it stopped at the Liberty check at
-SS. Run again with ``make -k``, it wrote the power views and failed the
-same check at TT and FF. It wrote 56 files where a complete hand-off holds
-62 (the three Liberty reports and the three clock arrival tables are
-missing), and no ``MANIFEST.txt``. Each of the 56 files has its record of
+changed. On the closing run's layouts, run with ``make -k``, it failed the
+Liberty check at SS, TT and FF and wrote the power views. It wrote 56
+files where a complete hand-off holds 62 (the three Liberty reports and
+the three clock arrival tables are missing), and no ``MANIFEST.txt``. Each of the 56 files has its record of
 the make target, source and commit under ``.made/``, from which the
 manifest is written once every file is there. The runtime was not
 measured.
@@ -484,23 +496,23 @@ check                       rule                                        result
 ==========================  ==========================================  ======================
 LEF against routed DEF      outline and all 185 pins equal to 1 nm,     pass
                             obstructions cover every shape on M1 to M9
-Liberty against flat        every port's setup, hold, latest and        fail, 40, 24 and 13
+Liberty against flat        every port's setup, hold, latest and        fail, 31, 15 and 3
 timing, each corner         earliest time within 2 ps, at three         of 2,136 values at
                             driver and load points                      SS, TT and FF, worst
-                                                                        3.33 ps (SS,
-                                                                        ``scan_in[3]``)
+                                                                        2.94 ps (SS,
+                                                                        ``scan_in[7]``)
 mode constraints            each port's slack at each corner equal to   pass, both modes
                             the project's constraints, to 0.01 ps       and levels (534 of
                                                                         555 ports and
                                                                         corners timed)
 tile power against its      the tile alone within 1% of the same copy   pass, worst
-copy in the top             in the top, each workload and corner        -0.04%
+copy in the top             in the top, each workload and corner        -0.03%
 manifest                    every file that make expects is present     not run, 56 of 62
                             with a record of how it was made            files made
-drop-in                     each level's LEF against 2.0's: outline,    tile pass; top fails
-(``make check-drop-in``)    pin names, list order, order along each     on the order along
-                            edge and shapes                             three edges and 144
-                                                                        pins' shapes
+drop-in                     each level's LEF against 2.0's: outline,    pass, both levels
+(``make check-drop-in``)    pin names, list order, order along each     (its comparison run
+                            edge and shapes                             on the hand-off's
+                                                                        LEFs, see Pins)
 ==========================  ==========================================  ======================
 
 The pins and the outline are written from the same database as the DEF on
@@ -509,14 +521,15 @@ the same cells, wires and derates, so only the model's tables can part
 them. We allow 2 ps, a fifth of the 10 ps hold uncertainty, which is the
 smallest margin that the constraints keep for such differences.
 
-Every fault of the Liberty check is on ``scan_in[1]``, ``[3]``, ``[5]`` or
-``[7]``, as read from the hand-off's flat and model tables. At SS the model
-asks for 3.33 ps more setup time than flat timing on ``scan_in[3]``, which
-is safe, and 2.96 ps less hold time, which is not. The other ports stay
-within 1.28 ps (SS), 1.03 ps (TT) and 0.85 ps (FF), all on an
-``apb_rdata`` clock-to-output. Until the model is written again within the
-tolerance, the DSP must add the difference (up to 2.96 ps at SS) to the
-model's hold times on these four inputs.
+Every fault of the Liberty check is on ``scan_in[1]``, ``[5]`` or ``[7]``,
+as read from the hand-off's flat and model tables (12, 7 and 12 values at
+SS, 3 and 12 on ``[1]`` and ``[7]`` at TT, 3 on ``[7]`` at FF). At SS the
+model asks for 2.94 ps more setup time than flat timing on ``scan_in[7]``,
+which is safe, and 2.60 ps less hold time, which is not. The other ports
+stay within 1.94 ps at SS (``scan_in[3]``), 1.30 ps at TT and 0.85 ps at
+FF (both on an ``apb_rdata`` clock-to-output). Until the model is written
+again within the tolerance, the DSP must add the difference (up to 2.60 ps
+at SS) to the model's hold times on these three inputs.
 
 Each check was seen to fail once on a bad input, in copies under
 ``build/cpr_top/handoff/bad/``. These runs were made on the release 1.0
@@ -570,12 +583,11 @@ Limitations
 * The drop figures assume the bump array under Feed points. Current
   density is not judged: the kit gives no limits.
 * The Liberty models leave out the reset bounds, as described under Port
-  budgets, and the top's model is off by up to 3.33 ps on four scan inputs
+  budgets, and the top's model is off by up to 2.94 ps on three scan inputs
   (see Checks).
 * The power reports are at SS and TT; the fast corner is not reported.
 * The SPEF of each corner is the same extraction, since the kit has one set
   of extraction rules.
 * The clock figures assume the block unrotated (N); a mirrored copy moves
   ``clk`` to another corner.
-* The 2.1 top is not a drop-in for 2.0 at its pins (see Pins).
 * No metal-only fix has been made on the spare islands yet.

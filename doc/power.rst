@@ -8,14 +8,15 @@ disabled tiles and the decision latency of the layout. The limits are those of
 the *Mwanza-CPR specification*, sections Budgets (Power) and Pipeline and
 latency.
 
-Figures are those of the 2.1 closing run, ``make signoff
-SIGNOFF_FLAGS=--record`` from an empty build folder at commit ``4185ca0``,
-with 2.0's from the *Release 2.0 rebuild* beside them where the spares
-change them. Release 2.1 is 2.0 with islands of spare cells in both
-levels, so the netlists that we simulate hold 22 islands in the tile (330
-cells) and 76 in the top (1,140 cells). The spare flops and clock gates
-hang on the clock tree ungated and every spare input is tied, so the
-spares add clock pin power and leakage to every workload.
+Figures are those of the 2.1 closing run, ``make -k signoff
+SIGNOFF_FLAGS=--record`` from an empty build folder at commit ``8dd0d2f``,
+whose power reports its hand-off carries, with 2.0's from the *Release 2.0
+rebuild* beside them where the spares change them. Release 2.1 is 2.0 with
+islands of spare cells in both levels, so the netlists that we simulate
+hold 22 islands in the tile (330 cells) and 91 in the top (1,365 cells).
+The spare flops and clock gates hang on the clock tree ungated and every
+spare input is tied, so the spares add clock pin power and leakage to
+every workload.
 
 
 Method
@@ -111,24 +112,24 @@ and the routed tile with its SPEF of each corner. They are in
 ``build/power/SS/power.txt`` and ``build/power/TT/power.txt``, with the
 group reports beside them. Every run passed the bench on the netlist from a
 random start, and every pin read its activity from the simulation
-(1,052,734 pins in each workload, none unannotated).
+(1,052,162 pins in each workload, none unannotated).
 
 ============  ==================  =========  =========  =======  ======  ======  ======  =====
 workload      window (ns)         cells, SS  cells, TT  leakage  clock   ratio   ratio   limit
                                   (mW)       (mW)       SS       SS      SS      TT
 ============  ==================  =========  =========  =======  ======  ======  ======  =====
-acquisition   2132 to 4180        144.17     172.14     4.25     22.90
-tracking      732 to 2063.2       50.34      56.32      5.24     9.95    34.9%   32.7%   40%
-idle          1092 to 3492        13.19      9.76       6.18     4.40    9.1%    5.7%    15%
+acquisition   2132 to 4180        143.95     171.89     4.23     22.82
+tracking      732 to 2063.2       50.14      56.09      5.22     9.83    34.8%   32.6%   40%
+idle          1092 to 3492        13.09      9.67       6.16     4.28    9.1%    5.6%    15%
 ============  ==================  =========  =========  =======  ======  ======  ======  =====
 
 The clock column is the clock group (tree buffers and clock gates) and is
 part of the cell figure. The SRAMs' own Liberty gives 10.47 to 10.59 mW for
 the three together, which is left out as the specification asks. Both
 ratios are within their limits at SS, where they are judged. Dynamic power
-falls at SS with the lower supply (acquisition 139.9 mW of internal and
-switching power against 171.5 at TT), while leakage is about seven times
-that of TT, so the idle ratio rises from 5.7% to 9.1%.
+falls at SS with the lower supply (acquisition 139.7 mW of internal and
+switching power against 171.3 at TT), while leakage is about seven times
+that of TT, so the idle ratio rises from 5.6% to 9.1%.
 
 Against 2.0, at SS and in the same windows, in mW:
 
@@ -136,15 +137,15 @@ Against 2.0, at SS and in the same windows, in mW:
 workload      cells    cells    leakage        clock          ratio
               2.0      2.1      2.0, 2.1       2.0, 2.1       2.0, 2.1
 ============  =======  =======  =============  =============  =============
-acquisition   140.75   144.17   3.57, 4.25     22.05, 22.90
-tracking      46.37    50.34    4.55, 5.24     8.23, 9.95     32.9%, 34.9%
-idle          9.13     13.19    5.39, 6.18     2.36, 4.40     6.5%, 9.1%
+acquisition   140.75   143.95   3.57, 4.23     22.05, 22.82
+tracking      46.37    50.14    4.55, 5.22     8.23, 9.83     32.9%, 34.8%
+idle          9.13     13.09    5.39, 6.16     2.36, 4.28     6.5%, 9.1%
 ============  =======  =======  =============  =============  =============
 
-2.1 draws 3.4 to 4.1 mW more in every workload. At idle, where the design's
-clock gates are shut, half of the rise is the clock group (2.03 of
-4.06 mW). The spare flops and clock gates hang on the tree behind no gate,
-so their branches run at idle as in every other workload. Of the 4.06 mW,
+2.1 draws 3.2 to 4.0 mW more in every workload. At idle, where the design's
+clock gates are shut, about half of the rise is the clock group (1.92 of
+3.96 mW). The spare flops and clock gates hang on the tree behind no gate,
+so their branches run at idle as in every other workload. Of the 3.96 mW,
 3.11 mW is in the sixteen tile copies (0.666 to 0.669 mW each, against
 0.472 to 0.474 mW in 2.0). The idle ratio of 9.1% stays under the 10% that
 the *Mwanza-CPR specification* expected with the spares (section Spare
@@ -152,7 +153,7 @@ cells for metal-only changes, Budgets) and under the 15% limit.
 
 Sign-off's own power check reads the acquisition workload over the same
 window. In the closing run it gave 8.201 mW for the tile alone (8.063 mW in
-2.0) and 162.1 mW for the top with its sixteen tiles and the SRAMs at SS
+2.0) and 161.8 mW for the top with its sixteen tiles and the SRAMs at SS
 (158.8 mW in 2.0).
 
 Toggle check
@@ -213,10 +214,11 @@ block  estimate  latency
 =====  ========  =======
 
 The decision latency on the netlist is 22 cycles, limit 26, as in 2.0. The
-log is ``build/power/latency/run.log``. The closing run's make call stopped
-at the cell accounting before its RTL latency run. That run was made
-afterwards in the same build folder (``scripts/decision_latency.sh``) and
-gave 22 cycles as well, as 2.0's RTL did.
+log is ``build/power/latency/run.log``. The closing run's make call ended
+its project checks on the failed spare check of the routed top, so it did
+not reach its RTL latency run. That run was made afterwards in the same
+build folder (``scripts/decision_latency.sh``) and gave 22 cycles as well,
+as 2.0's RTL did.
 
 Checks seen to fail
 ~~~~~~~~~~~~~~~~~~~
