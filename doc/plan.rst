@@ -1156,16 +1156,14 @@ Budgets
 
 * Clock gating. In 2.0, 1,821 of the tile's 1,893 flops are gated (96.2%)
   and 3,727 of the top's 3,793 (98.3%). The tile's 44 ungated spare flops
-  give 94.0%, and the 92% limit would be reached at 86. The spare clock
-  gates gate no flop.
+  give 94.0%, and the 92% limit would be reached at 86. The top's 182 give
+  93.8% (3,727 of 3,975). The spare clock gates gate no flop.
 * Power. One island's clock pins take 3.14 uW at SS and 1.25 GHz, and its
-  cells leak 514 nW. About 360 islands over the 16 tiles and the top add
-  about 1.1 mW of clock pins and 0.2 mW of leakage, and their leaf buffers
-  and wires add to that, a few mW in all. Idle was 9.13 of 140.75 mW in
-  2.0 (6.5%). With 3 mW more in both workloads it would be 8.4%, so idle
-  stays under about 10% of acquisition against the limit of 15%. The idle
-  ratio and the drop are run again, since leakage rises with the spares'
-  share.
+  cells leak 514 nW. The 443 islands over the 16 tiles and the top (16 x 22
+  + 91) add about 1.4 mW of clock pins and 0.2 mW of leakage, and their
+  leaf buffers and wires add to that. The closing run measured idle at
+  13.09 of 143.95 mW (9.1%), against 9.13 of 140.75 mW in 2.0 (6.5%), under
+  the limit of 15%.
 * Clock tree. The spare sinks load the tree, so the clock budget is run
   again on both edges against 595 ps of insertion and 100 ps of skew.
 * Density. The spares take rows that the repair and hold buffers used in
@@ -1173,6 +1171,6 @@ Budgets
   near the critical stages is therefore read after the spares are placed and
   before the trees are built.
 * Utilization. The starting utilization stays 58%, so the outlines do not
-  change. 15 to 25 islands add 34 to 56 um2 to the tile's 3,245.6 um2 of
-  rows, which raises its utilization by 1.0 to 1.7 points. The top's rows
-  are 11.4% filled at floorplan, and 40 islands add 0.5 point.
+  change. The tile's 22 islands add 49.5 um2 to its 3,245.6 um2 of rows
+  (1.5 points); after routing it is at 69%, against 68% in 2.0. The top is
+  at 78% after routing, as in 2.0.

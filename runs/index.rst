@@ -279,3 +279,13 @@ names its record.
      - 0
      - tile 2,014.5, top 2,676.7
      - *Release 1.0 rebuild*
+   * - release 2.1 closing run (``make -k signoff SIGNOFF_FLAGS=--record`` at ``8dd0d2f``, empty build folder)
+     - tile, top
+     - sign-off PASS at both levels; project checks passed but the near rule on the routed top
+     - tile +15.8, top +24.2, flat +18.6
+     - 0
+     - tile +9.6, top +14.0, flat +11.8
+     - not read
+     - 0
+     - tile 2,234.4, top 3,238.5
+     - *Release 2.1 closing run*

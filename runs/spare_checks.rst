@@ -200,3 +200,35 @@ Not checked
   repair some may be repair buffers rather than the logic that the islands
   were sited for.
 * The fault copies run on the tile only.
+
+On the closing run's layouts
+----------------------------
+
+The sections above are the checks' first run, on a build before the fixes
+that they led to. Since then the spare stage keeps the tie nets dont_touch,
+so an island keeps its one tie pair, and the islands are sited on the
+legalized logic, with each clock gate where the tree builder will put it,
+and topped up at the end of placement and after the tree. The fault copies
+now remove an island's tie nets by their names (``spare_NN_low`` and
+``_high``) and catch all eight faults on the tile's spare-stage layout.
+
+The project checks of the 2.1 closing run (``make -k signoff
+SIGNOFF_FLAGS=--record`` at ``8dd0d2f``) gave, on the routed layouts with
+all three lists:
+
+.. code-block:: text
+
+   tile: 22 islands, 330 cells; every check PASS
+     PASS  near rule (12 um): 152 instances, worst 8.95 um (_15269_)
+     PASS  far rule (25 um): 1828 instances, worst 18.34 um (g_lane[3].u_lane.x_i_sin[12]$_DFF_P_)
+   top: 91 islands, 1,365 cells
+     PASS  control cells: 95 clock gates, 93 enable drivers, 627 registers by 77 patterns
+     FAIL  near rule (12 um): 815 instances, worst 16.57 um (rebuffer21637); 2 beyond 12 um: rebuffer21637 16.57, _15804_ 13.40
+     PASS  far rule (25 um): 3166 instances, worst 21.27 um (u_spine_1.tile_phase_cos[45]$_SDFF_PP0_)
+
+Every other spare check passed on both routed layouts. The two cells
+beyond 12 um are enable drivers that repair placed or moved after the
+tree stage's last top-up. A control pattern that matches nothing now fails
+the control item (seen on a settings copy with one added pattern), and the
+cell accounting counts the 1,365 spare cells in their own class and
+passed.
