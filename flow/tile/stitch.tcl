@@ -28,8 +28,34 @@ set lengths {}
 foreach {scan_in scan_out} $scan_ports chain $chains {
   lappend lengths [stitch_scan_chain $block $chain $scan_in $scan_out BUFx2_ASAP7_75t_R]
 }
-global_connect
 write_scan_report $build_dir/reports/scan_chains.txt $scan_ports $chains $lengths
+
+# SCAN INPUT BUFFERS
+
+# The scan inputs had no loads when the ports were buffered, so each pin
+# drove its chain's first flop across the tile. The timing view can only
+# give such a net as a lumped pin load, which put the top's Liberty 3 ps
+# off flat timing. Each scan input gets its buffer here, next to the pin.
+set core [$block getCoreArea]
+foreach {scan_in scan_out} $scan_ports {
+  set port_net [[$block findBTerm $scan_in] getNet]
+  set name [regsub -all {\W} $scan_in {}]
+  set net [odb::dbNet_create $block "${name}_buffered"]
+  foreach iterm [$port_net getITerms] {
+    $iterm disconnect
+    $iterm connect $net
+  }
+  set master [[ord::get_db] findMaster BUFx2_ASAP7_75t_R]
+  set buffer [odb::dbInst_create $block $master "${name}_input_buffer"]
+  [$buffer findITerm A] connect $port_net
+  [$buffer findITerm Y] connect $net
+  set box [[$block findBTerm $scan_in] getBBox]
+  set x [expr {max([$core xMin], min([$core xMax] - [$master getWidth], [$box xMin]))}]
+  set y [expr {max([$core yMin], min([$core yMax] - [$master getHeight], [$box yMin]))}]
+  $buffer setLocation $x $y
+  $buffer setPlacementStatus PLACED
+}
+global_connect
 
 # LEGALIZATION
 
