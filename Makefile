@@ -261,7 +261,7 @@ check-spares-tile-final: $(TILE)/final/cpr_tile.odb
 # islands' tie nets in the stitched one.
 check-spares-faults: $(TILE)/3_3_stitch.odb
 	$(PIN_CPUS) $(PYTHON) scripts/check_spares_faults.py $(TILE_SPARE_CELLS) \
-	  --placed $(TILE)/3_1_spares.def --out $(TILE)/spare_faults
+	  --second-port rst --placed $(TILE)/3_1_spares.def --out $(TILE)/spare_faults
 
 clean-tile:
 	rm -rf $(TILE)
@@ -393,7 +393,7 @@ check-floorplan-top: $(CHECK_TOP_PLACED) $(CHECK_TOP_CHAINS)
 CHECK_TOP_SPARES ?= $(TOP)/3_3_stitch.def
 
 TOP_SPARE_INPUTS = --settings flow/top/settings.tcl --chains $(CHECK_TOP_CHAINS) \
-  --spares $(TOP)/reports/spares.tsv --spares $(TOP)/reports/spares_place.tsv --clock-port clk \
+  --spares $(TOP)/reports/spares.tsv --spares $(TOP)/reports/spares_place.tsv --clock-port clk --clock-port pclk \
   $(foreach vt,R L SL,--lef $(ASAP7)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
   --lef $(TOP_TILE_LEF) $(foreach lef,$(TOP_SRAM_LEFS),--lef $(lef))
 

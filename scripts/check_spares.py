@@ -340,7 +340,7 @@ def island_tie_nets(island, layout):
     return nets
 
 
-def check_ties(report, islands, layout, cells, clocks, port):
+def check_ties(report, islands, layout, cells, clocks, ports):
     bad = []
     checked = 0
     for island, roles in sorted(islands.items()):
@@ -383,12 +383,35 @@ def check_ties(report, islands, layout, cells, clocks, port):
                 elif cells[layout.masters[inst]]["pins"].get(pin) == "OUTPUT" \
                         and match.group(2) != f"tie_{level}":
                     bad.append(f"{net} driven by {inst}/{pin}")
-    clock_text = f"{port} alone" if len(clocks) == 1 else f"{len(clocks)} nets of the tree from {port}"
+    clock_text = (f"{ports[0]} alone" if len(clocks) == 1 else
+                  f"{len(clocks)} nets of the trees from {' and '.join(ports)}")
     report.check(checked > 0 and not bad, "ties",
                  f"{len(bad)} faults in {checked} spare inputs and {2 * len(islands)} tie nets: {listed(bad, 3)}"
                  if bad else
                  f"{checked} spare inputs on their island's tie nets or the clock ({clock_text}), "
                  f"{2 * len(islands)} tie nets with only their island's pins")
+
+
+def check_island_clocks(report, islands, layout, trees):
+    """Each island's flops and clock gate on the tree of one clock port, and
+    every clock port with an island of its own."""
+    clocked = [role for role, (_, pins) in ISLAND.items() if "clock" in pins.values()]
+    counts = Counter()
+    bad = []
+    for island, roles in sorted(islands.items()):
+        ports = set()
+        for role in clocked:
+            if role not in roles:
+                continue
+            net = layout.net_of.get((roles[role]["instance"], "CLK"))
+            ports |= {port for port, nets in trees.items() if net in nets}
+        if len(ports) == 1:
+            counts[ports.pop()] += 1
+        else:
+            bad.append(f"island {island} on {' and '.join(sorted(ports)) or 'no clock'}")
+    bad += [f"no island on {port}" for port in trees if counts[port] == 0]
+    report.check(bool(islands) and not bad, "islands by clock",
+                 listed(bad) if bad else ", ".join(f"{port} {counts[port]}" for port in trees))
 
 
 def check_chains(report, chains, layout, flops, spares):
@@ -520,7 +543,8 @@ def main():
     parser.add_argument("--spares", action="append", required=True,
                         help="a spare list, repeated: the spare stage's, then the tree's")
     parser.add_argument("--lef", action="append", required=True, help="cell, tile or SRAM LEF, repeated")
-    parser.add_argument("--clock-port", required=True)
+    parser.add_argument("--clock-port", action="append", required=True,
+                        help="a clock port whose tree the spare flops and gates may hang on, repeated")
     args = parser.parse_args()
 
     report = Report()
@@ -536,13 +560,15 @@ def main():
         rows = [row for path in args.spares for row in read_spare_list(path)]
         chains = read_scan_report(args.chains)
         layout = Layout(args.placed, cells)
-        start, clocks = clock_nets(layout, cells, args.clock_port)
+        trees = {port: clock_nets(layout, cells, port)[1] for port in args.clock_port}
+        clocks = set().union(*trees.values())
 
         # ISLANDS, TIES AND CHAINS
 
         islands = check_islands(report, rows)
         check_list_against_layout(report, rows, layout)
         check_ties(report, islands, layout, cells, clocks, args.clock_port)
+        check_island_clocks(report, islands, layout, trees)
         spares = {row["instance"] for row in rows}
         flops = {name for name, master in layout.masters.items() if "SI" in cells[master]["pins"]}
         check_chains(report, chains, layout, flops, spares)

@@ -201,6 +201,16 @@ def faults(args):
         copy.drop_list_rows(lambda fields: fields[0] != removed)
         return f"island {removed} taken out of the layout and the list"
 
+    # A second clock: the reset port's net, with no island of its own and
+    # one flop of the first island moved onto it.
+    second_clock = args.second_port
+    second_net = layout.net_of[("PIN", second_clock)]
+
+    def split_clocks(copy):
+        copy.disconnect(f"spare_{first}_flop_1", "CLK")
+        copy.connect(second_net, f"spare_{first}_flop_1", "CLK")
+        return f"spare_{first}_flop_1/CLK put on {second_net}, checked with {second_clock} as a clock"
+
     return (
         ("missing cell", "island contents", missing_cell),
         ("wrong master", "island contents", wrong_master),
@@ -210,13 +220,16 @@ def faults(args):
         ("flop off the chains", "scan chains", flop_dropped),
         ("island moved away", "near rule", island_moved),
         ("island removed", "far rule", island_removed),
+        ("clocks split", "islands by clock", split_clocks, [second_clock]),
     )
 
 
-def run_check(args, paths):
+def run_check(args, paths, ports=()):
     command = [sys.executable, str(Path(__file__).with_name("check_spares.py")), "--settings", args.settings,
                "--placed", str(paths["placed.def"]), "--chains", str(paths["scan_chains.txt"]),
                "--spares", str(paths["spares.tsv"]), "--clock-port", args.clock_port]
+    for port in ports:
+        command += ["--clock-port", port]
     for lef in args.lef:
         command += ["--lef", lef]
     result = subprocess.run(command, capture_output=True, text=True)
@@ -234,6 +247,7 @@ def main():
     parser.add_argument("--spares", required=True)
     parser.add_argument("--lef", action="append", required=True)
     parser.add_argument("--clock-port", required=True)
+    parser.add_argument("--second-port", required=True, help="an input port to name as a second clock")
     parser.add_argument("--out", required=True, help="folder for the copies")
     args = parser.parse_args()
     out = Path(args.out)
@@ -253,12 +267,12 @@ def main():
     print(f"{'good copy':<22} passes every check")
 
     caught = 0
-    for label, expected, make in cases:
+    for label, expected, make, *ports in cases:
         folder = out / label.replace(" ", "_")
         try:
             copy = Copy(args.placed, args.chains, args.spares)
             change = make(copy)
-            code, failed, output = run_check(args, copy.write(folder))
+            code, failed, output = run_check(args, copy.write(folder), *ports)
         except (OSError, ValueError, KeyError, IndexError, StopIteration) as error:
             print(f"{label:<22} FAIL  the copy could not be made: {type(error).__name__}: {error}")
             continue
