@@ -401,10 +401,11 @@ TOP_SPARE_INPUTS = --settings flow/top/settings.tcl --chains $(CHECK_TOP_CHAINS)
 check-spares-top: $(CHECK_TOP_SPARES) $(CHECK_TOP_CHAINS) $(TOP)/reports/spares.tsv
 	$(PIN_CPUS) $(PYTHON) scripts/check_spares.py $(TOP_SPARE_INPUTS) --placed $(CHECK_TOP_SPARES)
 
-# The routed top, with the islands that the tree stage added.
+# The routed top, with the islands that the tree stage and global routing
+# added.
 check-spares-top-final: $(TOP)/final/cpr_top.odb $(CHECK_TOP_CHAINS)
 	$(PIN_CPUS) $(PYTHON) scripts/check_spares.py $(TOP_SPARE_INPUTS) --spares $(TOP)/reports/spares_tree.tsv \
-	  --placed $(TOP)/final/cpr_top.def
+	  --spares $(TOP)/reports/spares_route.tsv --placed $(TOP)/final/cpr_top.def
 
 # CONTINUOUS INTEGRATION
 

@@ -128,6 +128,7 @@ cell-accounting:
 	  --final $(CELL_ACCOUNTING_DEF) --stage $(CELL_ACCOUNTING_STAGE) --spares $(TOP)/reports/spares.tsv \
 	  $(if $(filter 3_1_%,$(CELL_ACCOUNTING_STAGE)),,--spares $(TOP)/reports/spares_place.tsv) \
 	  $(if $(filter 3_% 2_%,$(CELL_ACCOUNTING_STAGE)),,--spares $(TOP)/reports/spares_tree.tsv) \
+	  $(if $(filter 4_% 3_% 2_%,$(CELL_ACCOUNTING_STAGE)),,--spares $(TOP)/reports/spares_route.tsv) \
 	  --messages $(REPAIR_MESSAGES) | tee $(FIGURES)/cell_accounting.txt
 
 # ROUTER SESSIONS

@@ -556,7 +556,7 @@ proc read_spare_list {files {pairs 0}} {
 # sinks places only roughly. A later stage reads the rules again and adds
 # islands where they fail, next in number after the standing ones, in a
 # list of its own. Returns how many were added.
-proc top_up_islands {block standing_files new_file clock_net halo control flops {drift {}}} {
+proc top_up_islands {block standing_files new_file clock_net halo control flops {drift {}} {leaf_nets {}}} {
   if {$drift eq ""} {
     set drift $::spare_drift_um
   }
@@ -571,9 +571,11 @@ proc top_up_islands {block standing_files new_file clock_net halo control flops 
   set far [cover_points $flops [concat $standing $near] [expr {$::spare_far_um - $drift}]]
   set islands {}
   set next [expr {[lindex [lsort -integer [lmap island [dict keys $members] { scan $island %d }]] end] + 1}]
+  set leaves [leaf_sinks $leaf_nets]
   foreach site [concat $near $far] {
     set island [format %02d $next]
-    lappend islands $island [create_island $block $island $site $clock_net]
+    set net [expr {[llength $leaves] ? [nearest_leaf $leaves $site] : $clock_net}]
+    lappend islands $island [create_island $block $island $site $net]
     incr next
   }
   global_connect
@@ -627,6 +629,69 @@ proc top_up_after_tree_rounds {block build_dir clock_net halo cts_args} {
     clock_tree_synthesis {*}$cts_args
   }
   puts "spares: the tree moved gates again in the third round; the near rule is judged on the routed top"
+}
+
+# Once the tree stands, a late island's flops and clock gate hang on the
+# ungated leaf net whose sinks lie nearest its site. Leaves are given as
+# pairs of net and sink centres; macros and buffers are not sinks here.
+proc leaf_sinks {nets} {
+  set leaves {}
+  foreach net $nets {
+    set points {}
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} continue
+      set master [[$iterm getInst] getMaster]
+      if {[$master isBlock] || [string match BUF* [$master getName]]} continue
+      lappend points [inst_centre [$iterm getInst]]
+    }
+    if {[llength $points]} {
+      lappend leaves $net $points
+    }
+  }
+  return $leaves
+}
+
+proc nearest_leaf {leaves site} {
+  set best {}
+  set best_distance inf
+  foreach {net points} $leaves {
+    foreach point $points {
+      set distance [manhattan $point $site]
+      if {$distance < $best_distance} {
+        set best $net
+        set best_distance $distance
+      }
+    }
+  }
+  return $best
+}
+
+# Nets of a clock tree from net down, through its buffers.
+proc clock_tree_nets {net} {
+  set nets [list $net]
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} continue
+    if {[string match BUF* [[[$iterm getInst] getMaster] getName]]} {
+      set out [[$iterm getInst] findITerm Y]
+      if {[$out getNet] ne "NULL"} {
+        lappend nets {*}[clock_tree_nets [$out getNet]]
+      }
+    }
+  }
+  return $nets
+}
+
+# Repair after the tree still moves control cells and adds drivers of
+# enables, by up to 17 um on the top. A last top-up after the last full
+# repair reads the near rule again with spare_tree_drift_um in hand, for
+# what repair on the routed wires still moves, and lists its islands in a
+# list of its own. Flops barely move after the tree, as in the tree's
+# top-up.
+proc top_up_after_repair {block build_dir halo leaf_nets} {
+  set standing [lmap name {spares spares_place spares_tree} { file join $build_dir reports $name.tsv }]
+  top_up_islands $block $standing $build_dir/reports/spares_route.tsv {} $halo \
+    [lmap inst [spare_control_insts $block $::spare_control_patterns] { inst_centre $inst }] {} \
+    $::spare_tree_drift_um $leaf_nets
 }
 
 # Gates and ties become dont_touch once the tree is built, so that no repair

@@ -1,6 +1,7 @@
 source flow/top/settings.tcl
 source flow/common/corners.tcl
 source flow/top/timing.tcl
+source flow/common/spares.tcl
 
 set corners {SS FF}
 open_top_corners $build_dir/4_1_cts.odb $corners
@@ -59,6 +60,17 @@ set added [new_repair_cells [ord::get_db_block] $named_before]
 puts "setup repair new cells: timing [dict get $added timing], hold [dict get $added hold]"
 repair_timing -hold -hold_margin $hold_margin
 detailed_placement -max_displacement $legalize_displacement
+
+# LAST TOP-UP
+
+# Islands where repair has moved a control cell or added an enable driver
+# out of reach, on the nearest leaf of the register tree.
+set block [ord::get_db_block]
+set register_tap [[[$block findInst clock_register_tap] findITerm Y] getNet]
+top_up_after_repair $block $build_dir $macro_halo [clock_tree_nets $register_tap]
+protect_spare_logic $block [lmap name {spares spares_place spares_tree spares_route} {
+  file join $build_dir reports $name.tsv
+}]
 global_route -end_incremental -congestion_report_file $build_dir/reports/5_1_congestion_repaired.rpt
 
 # The kit has no antenna rules, so this finds nothing today. It stays for
