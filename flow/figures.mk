@@ -189,8 +189,12 @@ $(RISK_SESSIONS:%=risk-paths-tile-%): risk-paths-tile-%:
 # FIX BUDGET
 
 # The delay that a two-gate fix from a spare island adds to a control cone,
-# from the kit's Liberty and wire RC at SS. The summary is kept in runs/.
+# from the kit's Liberty and wire RC at SS, and the hold of a spare flop at
+# FF against the levels' hold uncertainty. The summary is kept in runs/.
+BUDGET_SDCS ?= $(TOP_SDC) $(TILE_SDC)
+
 .PHONY: fix-budget
 fix-budget:
-	@export BUDGET_DIR=$(FIGURES)/fix_budget BUDGET_SUMMARY=$(FIGURES)/fix_budget.txt; \
+	@export BUDGET_DIR=$(FIGURES)/fix_budget BUDGET_SUMMARY=$(FIGURES)/fix_budget.txt \
+	  BUDGET_SDCS="$(BUDGET_SDCS)"; \
 	  $(call figure_session,scripts/fix_budget.tcl,fix_budget)

@@ -11,14 +11,52 @@ proc say {text} {
   flush $::summary
 }
 
-# CASES
+proc fail {text} {
+  puts "fix budget: $text"
+  exit 2
+}
 
-# Each case is one path: a launch flop, the cone's driver (AO21x1 RVT, the
-# cell that drives 37 of the tile's 45 clock gate enables in 2.0) and the
-# cone's sink one row above the driver. A fix case puts a NAND2 and an
-# inverter of an island between driver and sink, at the given Manhattan
-# distance from the driver, so the wire runs out to the island and back.
-set driver AO21x1_ASAP7_75t_R
+# HOLD UNCERTAINTY
+
+# The hold cases take the largest hold uncertainty of the levels'
+# constraints. The files cannot be read as SDC here, since they name the
+# levels' own ports and cells.
+set hold_uncertainty {}
+foreach sdc $::env(BUDGET_SDCS) {
+  if {[catch {open $sdc} channel]} {
+    fail "cannot read $sdc"
+  }
+  set text [read $channel]
+  close $channel
+  if {![regexp -line {^\s*set_clock_uncertainty\s+-hold\s+([0-9.]+)\s} $text -> value]} {
+    fail "no hold uncertainty in $sdc"
+  }
+  lappend hold_uncertainty $value
+}
+if {[llength $hold_uncertainty] == 0} {
+  fail "no constraints given in BUDGET_SDCS"
+}
+set hold_uncertainty [tcl::mathfunc::max {*}$hold_uncertainty]
+
+# SETUP CASES
+
+# Each case is one path: a launch flop, the cone's driver and the cone's sink
+# one row above the driver. A fix case puts a NAND2 and an inverter of an
+# island between driver and sink, at the given Manhattan distance from the
+# driver, so the wire runs out to the island and back. AO21x1 drives 37 of
+# the tile's 45 clock gate enables in 2.0. The others are the top's enable
+# drivers in RVT, the slowest flavour that synthesis gives them (every
+# NAND2x1 of the top is RVT).
+# The path enters each driver on the input that is slowest for the 12 um
+# fix, which is at most 1.5 ps slower than the others. AO21x1 keeps A1,
+# which ties with B.
+set drivers {
+  {AO21x1_ASAP7_75t_R A1 {A2 B}}
+  {NAND2x1_ASAP7_75t_R B {A}}
+  {AO32x1_ASAP7_75t_R A3 {A1 A2 B1 B2}}
+  {INVx1_ASAP7_75t_R A {}}
+  {OR2x2_ASAP7_75t_R A {B}}
+}
 set sinks {
   {ICGx1_ASAP7_75t_R ENA}
   {ICGx8DC_ASAP7_75t_R ENA}
@@ -32,40 +70,135 @@ set fixes {
   {slvt_x2_25um NAND2x2_ASAP7_75t_SL INVx2_ASAP7_75t_SL 25}
 }
 
-# NETLIST
+proc short_name {master} {
+  regsub {_ASAP7_75t} $master {}
+}
+
+# SETUP NETLIST
 
 # Every data input off the path comes from a port, so that only the path
 # under test is timed.
 set cells {}
 set nets {}
-set ports {clk side}
+set ports {clk side spare_clk}
 set paths {}
 set index 0
-foreach sink $sinks {
-  lassign $sink sink_master sink_pin
-  foreach fix $fixes {
-    lassign $fix fix_name nand inverter distance
-    set case "c$index"
-    set launch ${case}_launch
-    set drive ${case}_driver
-    set end ${case}_sink
-    lappend cells "SDFHx1_ASAP7_75t_R $launch (.CLK(clk), .D(side), .SE(side), .SI(side), .QN(${case}_q));"
-    lappend cells "$driver $drive (.A1(${case}_q), .A2(side), .B(side), .Y(${case}_enable));"
-    lappend nets ${case}_q ${case}_enable
-    set sink_net ${case}_enable
-    if {$nand ne ""} {
-      lappend cells "$nand ${case}_nand (.A(${case}_enable), .B(side), .Y(${case}_nand_out));"
-      lappend cells "$inverter ${case}_inverter (.A(${case}_nand_out), .Y(${case}_fixed));"
-      lappend nets ${case}_nand_out ${case}_fixed
-      set sink_net ${case}_fixed
+foreach driver $drivers {
+  lassign $driver driver_master driver_pin side_pins
+  foreach sink $sinks {
+    lassign $sink sink_master sink_pin
+    foreach fix $fixes {
+      lassign $fix fix_name nand inverter distance
+      set case "c$index"
+      set launch ${case}_launch
+      set drive ${case}_driver
+      set end ${case}_sink
+      lappend cells "SDFHx1_ASAP7_75t_R $launch (.CLK(clk), .D(side), .SE(side), .SI(side), .QN(${case}_q));"
+      set connections [list ".${driver_pin}(${case}_q)"]
+      foreach pin $side_pins {
+        lappend connections ".${pin}(side)"
+      }
+      lappend cells "$driver_master $drive ([join $connections {, }], .Y(${case}_enable));"
+      lappend nets ${case}_q ${case}_enable
+      set sink_net ${case}_enable
+      if {$nand ne ""} {
+        lappend cells "$nand ${case}_nand (.A(${case}_enable), .B(side), .Y(${case}_nand_out));"
+        lappend cells "$inverter ${case}_inverter (.A(${case}_nand_out), .Y(${case}_fixed));"
+        lappend nets ${case}_nand_out ${case}_fixed
+        set sink_net ${case}_fixed
+      }
+      if {[string match ICG* $sink_master]} {
+        lappend cells "$sink_master $end (.CLK(clk), .ENA($sink_net), .SE(side), .GCLK());"
+      } else {
+        lappend cells "$sink_master $end (.CLK(clk), .D($sink_net), .SE(side), .SI(side), .QN());"
+      }
+      lappend paths [list $case $driver_master $driver_pin $sink_master $sink_pin $fix_name $distance]
+      incr index
     }
-    if {[string match ICG* $sink_master]} {
-      lappend cells "$sink_master $end (.CLK(clk), .ENA($sink_net), .SE(side), .GCLK());"
-    } else {
-      lappend cells "$sink_master $end (.CLK(clk), .D($sink_net), .SE(side), .SI(side), .QN());"
+  }
+}
+
+# HOLD CASES
+
+# A spare flop launches through one or two spare gates of its island into a
+# design flop 12 um away whose clock passes a clock gate. The spare flop and
+# the gate's clock pin share one leaf buffer of the tree, so the capture
+# clock is later by the gate's delay, and by a leaf buffer below the gate
+# where the gate drives one. The tree builder balances the two, so this is
+# the bound for a spare flop next to the gate's clock pin. The gate's delay
+# grows with its load, so the capture clocks are the routed top's: ICGx1
+# with its largest direct load (3 flops), ICGx1 with a BUFx12f leaf of 32
+# flops, and ICGx8DC with the largest direct load of any gate (17 flops).
+# The launch leaf is a BUFx6f with 13 pins, the median leaf. The island's
+# BUFx2 is the only buffer that a metal-only fix can add.
+set hold_distance 12
+set shapes {
+  {inverter {INVx2_ASAP7_75t_SL}}
+  {nand_inverter {NAND2x2_ASAP7_75t_SL INVx2_ASAP7_75t_SL}}
+}
+set capture_clocks {
+  {x1_3 ICGx1_ASAP7_75t_R {} 3}
+  {x1_leaf_32 ICGx1_ASAP7_75t_R BUFx12f_ASAP7_75t_L 32}
+  {x8dc_17 ICGx8DC_ASAP7_75t_R {} 17}
+}
+set hold_buffers {none BUFx2_ASAP7_75t_SL}
+set leaf_buffer BUFx6f_ASAP7_75t_L
+set leaf_loads 13
+
+set hold_paths {}
+set hold_index 0
+foreach shape $shapes {
+  lassign $shape shape_name gates
+  foreach capture_clock $capture_clocks {
+    lassign $capture_clock clock_name gate_master gate_leaf_master capture_loads
+    foreach hold_buffer $hold_buffers {
+      set case "h$hold_index"
+      set loads {}
+
+      # Clock
+      lappend cells "$leaf_buffer ${case}_leaf (.A(spare_clk), .Y(${case}_leaf_clk));"
+      lappend cells "SDFHx1_ASAP7_75t_R ${case}_launch (.CLK(${case}_leaf_clk), .D(side), .SE(side), .SI(side), .QN(${case}_q));"
+      lappend cells "$gate_master ${case}_gate (.CLK(${case}_leaf_clk), .ENA(side), .SE(side), .GCLK(${case}_gated));"
+      lappend nets ${case}_leaf_clk ${case}_gated ${case}_q
+      for {set load 2} {$load < $leaf_loads} {incr load} {
+        lappend cells "SDFHx1_ASAP7_75t_R ${case}_leaf_load$load (.CLK(${case}_leaf_clk), .D(side), .SE(side), .SI(side), .QN());"
+        lappend loads ${case}_leaf_load$load
+      }
+      set capture_clk ${case}_gated
+      set gate_leaf [expr {$gate_leaf_master ne ""}]
+      if {$gate_leaf} {
+        lappend cells "$gate_leaf_master ${case}_gate_leaf (.A(${case}_gated), .Y(${case}_gated_leaf));"
+        lappend nets ${case}_gated_leaf
+        set capture_clk ${case}_gated_leaf
+      }
+      for {set load 1} {$load < $capture_loads} {incr load} {
+        lappend cells "SDFHx1_ASAP7_75t_R ${case}_capture_load$load (.CLK($capture_clk), .D(side), .SE(side), .SI(side), .QN());"
+        lappend loads ${case}_capture_load$load
+      }
+
+      # Data
+      set net ${case}_q
+      set gate_index 0
+      foreach gate $gates {
+        set out ${case}_gate${gate_index}_out
+        if {[string match NAND2* $gate]} {
+          lappend cells "$gate ${case}_spare$gate_index (.A($net), .B(side), .Y($out));"
+        } else {
+          lappend cells "$gate ${case}_spare$gate_index (.A($net), .Y($out));"
+        }
+        lappend nets $out
+        set net $out
+        incr gate_index
+      }
+      if {$hold_buffer ne "none"} {
+        lappend cells "$hold_buffer ${case}_hold_buffer (.A($net), .Y(${case}_buffered));"
+        lappend nets ${case}_buffered
+        set net ${case}_buffered
+      }
+      lappend cells "SDFHx1_ASAP7_75t_R ${case}_capture (.CLK($capture_clk), .D($net), .SE(side), .SI(side), .QN());"
+      lappend hold_paths [list $case $shape_name $clock_name $hold_buffer $gate_index $gate_leaf $net $loads]
+      incr hold_index
     }
-    lappend paths [list $case $sink_master $sink_pin $fix_name $distance]
-    incr index
   }
 }
 
@@ -95,8 +228,8 @@ foreach spare $island {
 
 set netlist $out_dir/fix_budget.v
 set channel [open $netlist w]
-puts $channel "module fix_budget (clk, side);"
-puts $channel "  input clk, side;"
+puts $channel "module fix_budget ([join $ports {, }]);"
+puts $channel "  input [join $ports {, }];"
 foreach net $nets {
   puts $channel "  wire $net;"
 }
@@ -108,20 +241,28 @@ close $channel
 
 # PLACEMENT
 
-read_libraries SS
+# SS for the setup cases and the buffer's cost, FF for hold.
+define_corners SS FF
+foreach corner {SS FF} {
+  foreach lib [kit_liberty $corner] {
+    read_liberty -corner $corner $lib
+  }
+}
 read_physical
 read_verilog $netlist
 link_design fix_budget
 
 set row 0.27
-set height [expr {2 * $row * [llength $paths] + 10}]
+set hold_rows 6
+set hold_base [expr {2.16 + 2 * $row * [llength $paths] + 2.0}]
+set height [expr {$hold_base + $hold_rows * $row * [llength $hold_paths] + 10}]
 initialize_floorplan -die_area [list 0 0 60 $height] -core_area [list 1.08 1.08 59 [expr {$height - 1}]] \
   -site $site
 
 # Launch flop, driver and sink stand together. The island lies east of the
 # driver, with the NAND2 and the inverter side by side.
 foreach path $paths {
-  lassign $path case sink_master sink_pin fix_name distance
+  lassign $path case driver_master driver_pin sink_master sink_pin fix_name distance
   set y [expr {2.16 + 2 * $row * [string range $case 1 end]}]
   set x 5.0
   place_inst -name ${case}_launch -location [list [expr {$x - 3.0}] $y] -status PLACED
@@ -130,6 +271,41 @@ foreach path $paths {
   if {$distance > 0} {
     place_inst -name ${case}_nand -location [list [expr {$x + $distance}] $y] -status PLACED
     place_inst -name ${case}_inverter -location [list [expr {$x + $distance + 0.432}] $y] -status PLACED
+  }
+}
+
+# The island's flop, gates and buffer stand in one row. The design flop is
+# 12 um east of the island's last cell, with its clock gate one row up and
+# the leaf buffer between them. The other loads of each clock net spread
+# over 8 um around its driver, in rows 1.08 um apart.
+foreach path $hold_paths {
+  lassign $path case shape_name clock_name hold_buffer gate_count gate_leaf net loads
+  set y [expr {$hold_base + $hold_rows * $row * [string range $case 1 end]}]
+  set x 5.0
+  place_inst -name ${case}_launch -location [list $x $y] -status PLACED
+  set x [expr {$x + 1.5}]
+  for {set gate 0} {$gate < $gate_count} {incr gate} {
+    place_inst -name ${case}_spare$gate -location [list $x $y] -status PLACED
+    set x [expr {$x + 0.432}]
+  }
+  if {$hold_buffer ne "none"} {
+    place_inst -name ${case}_hold_buffer -location [list $x $y] -status PLACED
+    set x [expr {$x + 0.432}]
+  }
+  set capture_x [expr {$x + $hold_distance}]
+  place_inst -name ${case}_capture -location [list $capture_x $y] -status PLACED
+  place_inst -name ${case}_gate -location [list [expr {$capture_x - 1.5}] [expr {$y + $row}]] -status PLACED
+  set leaf_x [expr {($capture_x + 5.0) / 2}]
+  place_inst -name ${case}_leaf -location [list $leaf_x [expr {$y + 2 * $row}]] -status PLACED
+  if {$gate_leaf} {
+    place_inst -name ${case}_gate_leaf -location [list $capture_x [expr {$y + 2 * $row}]] -status PLACED
+  }
+  foreach load $loads {
+    regexp {_(leaf|capture)_load([0-9]+)$} $load -> group number
+    set centre [expr {$group eq "leaf" ? $leaf_x : $capture_x}]
+    set load_x [expr {$centre + ($number % 8 - 3.5) * 1.0}]
+    set load_y [expr {$y + (3 + 4 * ($number / 8)) * $row}]
+    place_inst -name $load -location [list $load_x $load_y] -status PLACED
   }
 }
 
@@ -145,6 +321,9 @@ source $rc_script
 estimate_parasitics -placement
 
 create_clock -name clk -period 800 [get_ports clk]
+create_clock -name spare_clk -period 800 [get_ports spare_clk]
+set_propagated_clock [get_clocks spare_clk]
+set_clock_uncertainty -hold $hold_uncertainty [get_clocks spare_clk]
 set_input_delay 0 -clock clk [get_ports side]
 set_input_transition 20 [all_inputs]
 set_timing_derate -early 0.95 -cell_delay
@@ -166,37 +345,44 @@ proc manhattan {net} {
     ([tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys])) / double($units)}
 }
 
-# Slack at the sink, and the delay of each stage from the launch flop's
-# output on: driver, wire out, NAND2, inverter and wire back.
-proc path_figures {case sink_pin} {
-  set paths [find_timing_paths -from [get_pins ${case}_launch/CLK] -to [get_pins ${case}_sink/$sink_pin] \
-    -path_delay max -sort_by_slack]
-  set path [lindex $paths 0]
+# The worst path between two pins at one corner, as its slack and the
+# arrival at each of its pins.
+proc worst_path {from to corner side} {
+  set found [find_timing_paths -from [get_pins $from] -to [get_pins $to] -scenes $corner \
+    -path_delay $side -sort_by_slack]
+  if {[llength $found] == 0} {
+    fail "no $side path from $from to $to at $corner"
+  }
+  set path [lindex $found 0]
   set arrivals {}
   foreach point [get_property $path points] {
     dict set arrivals [get_full_name [get_property $point pin]] [get_property $point arrival]
   }
-  list [get_property $path slack] $arrivals
+  list $path [get_property $path slack] $arrivals
 }
+
+# SETUP SIDE
 
 set slack_base {}
 say "written by make fix-budget (scripts/fix_budget.tcl); not edited by hand"
 say "fix budget at SS, late derate 1.05 on cells and nets, wire RC of the kit's signal layers"
-say "driver $driver; cost = sink slack without the fix less sink slack with it"
-say [format "%-22s %-16s %6s %6s %8s %7s %7s %7s %7s %7s %7s" \
-  sink fix out_um back_um slack cost driver out nand inv back]
+say "cost = sink slack without the fix less sink slack with it; drv is the driver's delay"
+say [format "%-11s %-23s %-16s %6s %7s %8s %7s %7s %7s %7s %7s %7s" \
+  driver sink fix out_um back_um slack cost drv out nand inv back]
+set costs {}
 foreach path $paths {
-  lassign $path case sink_master sink_pin fix_name distance
-  lassign [path_figures $case $sink_pin] slack arrivals
-  set key "$sink_master/$sink_pin"
-  set start [dict get $arrivals ${case}_driver/A1]
+  lassign $path case driver_master driver_pin sink_master sink_pin fix_name distance
+  lassign [worst_path ${case}_launch/CLK ${case}_sink/$sink_pin SS max] - slack arrivals
+  set driver_name [short_name $driver_master]
+  set key "$driver_master $sink_master/$sink_pin"
+  set sink_name "$sink_master/$sink_pin"
+  set start [dict get $arrivals ${case}_driver/$driver_pin]
   set driver_delay [expr {[dict get $arrivals ${case}_driver/Y] - $start}]
   if {$distance == 0} {
     dict set slack_base $key $slack
-    set cost 0.0
     set wire [expr {[dict get $arrivals ${case}_sink/$sink_pin] - [dict get $arrivals ${case}_driver/Y]}]
-    say [format "%-22s %-16s %6.1f %6s %8.1f %7.1f %7.1f %7.1f %7s %7s %7s" $key $fix_name \
-      [manhattan ${case}_enable] - $slack $cost $driver_delay $wire - - -]
+    say [format "%-11s %-23s %-16s %6.1f %7s %8.1f %7.1f %7.1f %7.1f %7s %7s %7s" $driver_name $sink_name \
+      $fix_name [manhattan ${case}_enable] - $slack 0.0 $driver_delay $wire - - -]
     continue
   }
   set cost [expr {[dict get $slack_base $key] - $slack}]
@@ -204,29 +390,127 @@ foreach path $paths {
   set nand_delay [expr {[dict get $arrivals ${case}_nand/Y] - [dict get $arrivals ${case}_nand/A]}]
   set inverter_delay [expr {[dict get $arrivals ${case}_inverter/Y] - [dict get $arrivals ${case}_nand/Y]}]
   set wire_back [expr {[dict get $arrivals ${case}_sink/$sink_pin] - [dict get $arrivals ${case}_inverter/Y]}]
-  say [format "%-22s %-16s %6.1f %6.1f %8.1f %7.1f %7.1f %7.1f %7.1f %7.1f %7.1f" $key $fix_name \
-    [manhattan ${case}_enable] [manhattan ${case}_fixed] $slack $cost $driver_delay $wire_out \
+  say [format "%-11s %-23s %-16s %6.1f %7.1f %8.1f %7.1f %7.1f %7.1f %7.1f %7.1f %7.1f" $driver_name $sink_name \
+    $fix_name [manhattan ${case}_enable] [manhattan ${case}_fixed] $slack $cost $driver_delay $wire_out \
     $nand_delay $inverter_delay $wire_back]
-  dict lappend costs $fix_name $cost
+  dict lappend costs $fix_name [list $cost $driver_name $sink_name]
+}
+say "times in ps, wire lengths in um from pin to pin"
+
+# Worst cost by fix
+say ""
+say "worst cost of each fix over every driver and sink"
+say [format "%-16s %7s  %-11s %s" fix cost driver sink]
+foreach fix_name [dict keys $costs] {
+  lassign [lindex [lsort -real -decreasing -index 0 [dict get $costs $fix_name]] 0] cost driver_name sink_name
+  say [format "%-16s %7.1f  %-11s %s" $fix_name $cost $driver_name $sink_name]
 }
 
-say "times in ps, wire lengths in um from pin to pin"
-foreach fix_name [dict keys $costs] {
-  say [format "worst cost %-16s %5.1f ps" $fix_name [tcl::mathfunc::max {*}[dict get $costs $fix_name]]]
+# Worst cost by driver
+say ""
+say "worst cost of each fix by driver, over the three sinks"
+say [format "%-11s %s" driver [join [lmap fix_name [dict keys $costs] {format %16s $fix_name}] ""]]
+foreach driver $drivers {
+  set driver_name [short_name [lindex $driver 0]]
+  set line [format "%-11s" $driver_name]
+  foreach fix_name [dict keys $costs] {
+    set worst [tcl::mathfunc::max {*}[lmap entry [dict get $costs $fix_name] {
+      expr {[lindex $entry 1] eq $driver_name ? [lindex $entry 0] : "-inf"}
+    }]]
+    append line [format "%16.1f" $worst]
+  }
+  say $line
+}
+
+# HOLD SIDE
+
+# Clock arrival at each pin of the capture clock path of a hold check,
+# from the report, as the path object does not list its clock pins.
+proc capture_clock_arrivals {from to corner} {
+  with_output_to_variable report {
+    report_checks -from [get_pins $from] -to [get_pins $to] -scenes $corner -path_delay min \
+      -format full_clock_expanded -fields {input_pin} -digits 3
+  }
+  set capture [string range $report [string first "data arrival time" $report] end]
+  set arrivals {}
+  foreach {- time pin} [regexp -all -inline -line {(-?[0-9.]+)\s+[v^]\s+(\S+)\s+\(} $capture] {
+    dict set arrivals $pin $time
+  }
+  return $arrivals
+}
+
+say ""
+say [format "hold of a spare flop into a gated design flop %d um from the island, at FF" $hold_distance]
+say [format "early derate 0.95 on data and launch clock, late 1.05 on the capture clock, hold uncertainty %.1f ps" \
+  $hold_uncertainty]
+say "gate and leaf: delay of the clock gate and of the leaf buffer below it on the capture clock"
+say "step: capture clock less launch clock at the flops, less the common path's pessimism"
+say "data: launch clock pin to D; hold: the capture flop's hold time; setup_SS: the same path's setup slack at SS"
+say [format "%-14s %-14s %-8s %6s %6s %6s %6s %6s %6s %7s %8s" \
+  shape capture_clock buffer wire_um gate leaf step data hold slack setup_SS]
+set hold_results {}
+foreach path $hold_paths {
+  lassign $path case shape_name clock_name hold_buffer gate_count gate_leaf net loads
+  lassign [worst_path ${case}_launch/CLK ${case}_capture/D FF min] end slack arrivals
+  set clock_arrivals [capture_clock_arrivals ${case}_launch/CLK ${case}_capture/D FF]
+  set gate_delay [expr {[dict get $clock_arrivals ${case}_gate/GCLK] - [dict get $clock_arrivals ${case}_gate/CLK]}]
+  set leaf_delay -
+  if {$gate_leaf} {
+    set leaf_delay [format %.1f [expr {[dict get $clock_arrivals ${case}_gate_leaf/Y] -
+      [dict get $clock_arrivals ${case}_gate_leaf/A]}]]
+  }
+
+  # The launch clock pin's early arrival is the least over both corners,
+  # which is FF's.
+  set launch_clock [get_property [get_pins ${case}_launch/CLK] arrival_min_rise]
+  set capture_clock [sta::time_sta_ui [$end target_clk_delay]]
+  set pessimism [sta::time_sta_ui [$end crpr]]
+  set step [expr {$capture_clock - $launch_clock + $pessimism}]
+  set data [expr {[dict get $arrivals ${case}_capture/D] - $launch_clock}]
+  set hold_time [sta::time_sta_ui [$end margin]]
+  lassign [worst_path ${case}_launch/CLK ${case}_capture/D SS max] - setup_slack -
+  say [format "%-14s %-14s %-8s %6.1f %6.1f %6s %6.1f %6.1f %6.1f %7.1f %8.1f" $shape_name $clock_name \
+    [short_name $hold_buffer] [manhattan $net] $gate_delay $leaf_delay $step $data $hold_time $slack \
+    $setup_slack]
+  dict set hold_results $shape_name $clock_name $hold_buffer [list $slack $setup_slack]
+}
+say "times in ps, slack against the hold uncertainty"
+
+# Buffer's price
+say ""
+say "the island's BUFx2 as a hold buffer: hold gained at FF, setup lost at SS"
+say [format "%-14s %-14s %7s %7s %7s %7s  %s" shape capture_clock without gained lost with verdict]
+foreach shape_name [dict keys $hold_results] {
+  foreach clock_name [dict keys [dict get $hold_results $shape_name]] {
+    set results [dict get $hold_results $shape_name $clock_name]
+    lassign [dict get $results none] hold_without setup_without
+    lassign [dict get $results [lindex $hold_buffers 1]] hold_with setup_with
+    if {$hold_without >= 0} {
+      set verdict "no buffer needed"
+    } elseif {$hold_with >= 0} {
+      set verdict "needs the buffer"
+    } else {
+      set verdict [format "short by %.1f ps with the buffer" [expr {-$hold_with}]]
+    }
+    say [format "%-14s %-14s %7.1f %7.1f %7.1f %7.1f  %s" $shape_name $clock_name $hold_without \
+      [expr {$hold_with - $hold_without}] [expr {$setup_without - $setup_with}] $hold_with $verdict]
+  }
 }
 
 # ISLAND POWER
 
 set_power_activity -input_port side -activity 0
+set power_scene [sta::find_scene SS]
 set clocked [get_cells {island_flop_* island_gate}]
 set clock_power 0.0
 foreach cell $clocked {
-  set clock_power [expr {$clock_power + [lindex [sta::instance_power $cell [sta::cmd_scene]] 0]}]
+  set clock_power [expr {$clock_power + [lindex [sta::instance_power $cell $power_scene] 0]}]
 }
 set leakage 0.0
 foreach cell [get_cells island_*] {
-  set leakage [expr {$leakage + [lindex [sta::instance_power $cell [sta::cmd_scene]] 2]}]
+  set leakage [expr {$leakage + [lindex [sta::instance_power $cell $power_scene] 2]}]
 }
+say ""
 say [format "island of %d cells at SS and 1.25 GHz: clock pins of two flops and the gate %.2f uW, leakage %.1f nW" \
   [llength [get_cells island_*]] [expr {$clock_power * 1e6}] [expr {$leakage * 1e9}]]
 close $summary
