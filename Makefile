@@ -322,6 +322,7 @@ SIGNOFF_TOP_TT := build/signoff/cpr_top-tt
 -include flow/power.mk
 -include flow/handoff.mk
 -include flow/eco/eco.mk
+-include flow/eco/metal.mk
 
 # FLOW RULES
 
