@@ -517,9 +517,10 @@ gave nineteen findings.
      - The APB slave's 85 ``pclk`` registers and its three clock gates have
        no spare flop or clock gate of their clock.
      - high
-     - Open. The specification states it. A fix in that domain can use the
-       islands' gates, and a spare flop there would need a crossing.
-     - not covered
+     - The spare stage puts one island on ``pclk`` at the mean place of
+       those registers.
+     - the islands-by-clock item of the spare checks, which fails on a
+       tile copy with one spare flop moved onto another clock
    * - S-3
      - Placement's legalization moved control cells up to 15.6 um after the
        islands were sited, so the stitched top broke its own near rule.
@@ -532,16 +533,21 @@ gave nineteen findings.
        tile's 42 gate enables, while the top's enables come from NAND2x1,
        AO21x1, AO32x1, inverters and OR gates.
      - medium
-     - Open. The budget is the tile's case, and the top's cones keep
-       margins far above it.
-     - ``make fix-budget``; not covered for other drivers
+     - The budget run times NAND2x1, AO32x1, INVx1 and OR2x2 as well. The
+       worst, AO32x1, costs 57.8 ps at 12 um, 1.8 ps over the budget,
+       which the top's cones keep with far more margin. OR3x1 to OR5x1,
+       OAI21x1 and NOR2x1 (18 enables) are not timed.
+     - ``make fix-budget``
    * - S-5
      - The hold side of a fix is not budgeted: a spare flop on the
        ungated tree against a gated design flop, through one or two fast
        spare gates.
      - medium
-     - Open.
-     - not covered
+     - The budget run times it at FF against the 10 ps hold uncertainty.
+       Only a single inverter behind an ICGx1 with a buffered leaf misses
+       (-8.5 ps), and such a fix must take the NAND2 as well. The clock
+       offset is an upper bound, not read from the routed tree.
+     - ``make fix-budget``
    * - S-6
      - The five tile cones are judged not fixable from 2.0 and the tile's
        10 ps hold repair target; two would keep a few ps of hold at the
@@ -619,17 +625,23 @@ gave nineteen findings.
    * - S-17
      - No metal-only fix has been tried.
      - medium
-     - Open.
-     - not covered
+     - ``make metal-trial`` splices one top gate enable through two spare
+       gates, connections only. It showed that the frozen table's
+       ``layers`` holds the layers it names, so a fix lists the grid's
+       layers there, not the routing layers.
+     - the sign-off command's frozen, equiv, rtl and slack checks on the
+       patched top (*Metal-only fix trial on the top*)
    * - S-18
      - The tree is rebuilt after the tree-stage islands with no check in
        the stage.
      - low
      - The top reads the rule again after each new tree, three times at
-       most. Each tree still moves a few gates, and repair after it moves
-       enable drivers, so two control cells of the routed top end 13.4 and
-       16.6 um from an island. Open.
-     - the spare checks on the routed top, which fail on those two
+       most. Each tree still moves a few gates, and repair after it moved
+       enable drivers, so two control cells of the first routed 2.1 top
+       ended 13.4 and 16.6 um from an island. The top now reads the rule
+       once more after global routing's repair, and hangs any new island
+       on the nearest leaf of the register tree.
+     - the near rule of the spare checks on the routed top
    * - S-19
      - The implementation notes did not name the spare stage, and small
        figures of the specification were loose.

@@ -952,6 +952,35 @@ The fix budget is therefore 56 ps at 12 um, not the 45 ps first estimated.
 About 20 ps of it is the driver, which now drives the wire to the island
 and cannot be upsized, and each wire takes under 2 ps.
 
+The top's clock gate enables come from other drivers as well. The same run
+times the fix behind the five that drive 77 of its 95 enables, all in RVT:
+
+=========  =====================
+driver     worst cost at 12 um
+=========  =====================
+AO21x1     55.5 ps
+NAND2x1    46.2 ps
+AO32x1     57.8 ps
+INVx1      47.1 ps
+OR2x2      42.8 ps
+=========  =====================
+
+AO32x1 costs 1.8 ps more than the budget. The budget stays 56 ps, because
+every flat cone keeps far more margin than either figure. The other 18
+enables (OR3x1 to OR5x1, OAI21x1 and NOR2x1) are not timed.
+
+The hold side of a fix is timed at FF against the 10 ps hold uncertainty:
+a spare flop on an ungated leaf launches through the island's INVx2, or
+its NAND2x2 and INVx2, into a design flop 12 um away whose clock passes a
+clock gate. The spare flop and the gate are taken on one leaf, so the
+capture clock is later by the gate and any leaf buffer below it, which is
+an upper bound. Behind an ``ICGx1`` with three flops or an ``ICGx8DC``
+with 17, hold keeps +12.0 ps with the inverter alone. Behind an ``ICGx1``
+that drives a ``BUFx12f`` leaf of 32 flops (a clock 36.7 ps later) the
+inverter alone misses by 8.5 ps, and the island's BUFx2 (+8.0 ps at FF,
+14.3 ps at SS) still leaves it 0.5 ps short. Such a fix takes the NAND2 as
+well (+0.9 ps) or a buffer of a second island.
+
 Control cones
 ~~~~~~~~~~~~~
 
@@ -1088,7 +1117,15 @@ The sites are found on the placement, in three steps:
   added wherever one lies outside 9 um (8 um in the top, where repair
   after the tree moves enable drivers by several um), and the tree is
   built again with their flops on it. Each new tree moves a few gates
-  anew, so the top repeats this three times at most (9, 4 and 2 islands).
+  anew, so the top repeats this three times at most.
+* In the top, repair after the tree still moves enable drivers and adds
+  new ones (an inverter of the setup repair ended 16.6 um from an island
+  on the first 2.1 layout). After the repair of the global routing stage,
+  the last full repair, the control points are read once more, and an
+  island is added wherever one lies outside 8 um. New islands hang their
+  flops and clock gate on the nearest leaf of the register tree, so the
+  tree is not built again. After the tree, control cells moved by at most
+  2.9 um on the first 2.1 layout.
 
 Each spare cell goes into the free sites of the legalized placement
 nearest its island's site, and is then firm, so that no later legalization
@@ -1097,16 +1134,21 @@ moves it off its island.
 Counts
 ~~~~~~
 
-The rules give these counts on the 2.1 layouts (closing run):
+The rules give these counts on the 2.1 layouts (closing run at ``cdeb9ac``):
 
-=====  ============  ============  ==========  =======  =====  ===============
-level  spare stage   end of        after the   islands  cells  share of the
-                     placement     tree                        level's own
-                                                               cells
-=====  ============  ============  ==========  =======  =====  ===============
-tile   20            1             1           22       330    2.4% of 13,648
-top    63            13            15          91       1,365  10.8% of 12,669
-=====  ============  ============  ==========  =======  =====  ===============
+=====  ============  ============  ==========  ==========  =======  =====  ===============
+level  spare stage   end of        after the   after       islands  cells  share of the
+                     placement     tree        global                      level's own
+                                               routing                     cells
+=====  ============  ============  ==========  ==========  =======  =====  ===============
+tile   20            1             1           (none)      22       330    2.4% of 13,648
+top    68            7             19          1           95       1,425  11.2% of 12,669
+=====  ============  ============  ==========  ==========  =======  =====  ===============
+
+The top's spare stage gives 63 islands for control points, 4 for other
+flops and the ``pclk`` island. Its tree stage added 18, 1 and 0 islands in
+its three rounds. The routed top has every control cell within 8.0 um of
+an island and every other flop within 20.8 um.
 
 The top needs more than twice the 40 islands and 600 cells first expected,
 because its 815 control points (95 clock gates, 93 enable drivers and 627
@@ -1115,13 +1157,15 @@ and a 9 um cover along a channel needs an island about every 18 um. The
 count is what the rules give. Each spare is named
 ``spare_<island>_<role>``. The spare stage lists its islands in
 ``reports/spares.tsv`` of each level, the end of placement its own in
-``reports/spares_place.tsv`` and the tree stage in
-``reports/spares_tree.tsv``. The scan stitch skips the first two lists, and
-the third comes after it.
+``reports/spares_place.tsv``, the tree stage in ``reports/spares_tree.tsv``
+and the top's global routing stage in ``reports/spares_route.tsv``. The
+scan stitch skips the first two lists, and the others come after it.
 
-The top's spare flops and clock gates hang on ``clk``. The APB slave's 85
-``pclk`` registers have no spare flop of their own clock, so a fix there
-can use only the islands' gates.
+The top's spare flops and clock gates hang on ``clk``, except in one
+island that the spare stage puts at the mean place of the APB slave's 85
+``pclk`` registers, whose flops and clock gate hang on ``pclk``. A fix in
+the APB slave therefore has flops and a clock gate of its own clock, and
+needs no crossing.
 
 Using a spare
 ~~~~~~~~~~~~~
@@ -1139,11 +1183,29 @@ A metal-only fix changes wires and vias only:
   stitched flop needs the chain report and the shift run updated.
 
 The sign-off configuration of a fix freezes the released 2.1 layout. Its
-``[frozen]`` table takes that layout as ``start``, keeps ``base_layers``,
-``pins``, ``pin_order``, ``outline`` and ``ports``, and lists the metal and
-via layers above as ``layers``. The check then fails on any base cell that
-was added, moved, resized or swapped, fill included. An ``except`` entry
-needs its own reason.
+``[frozen]`` table takes that layout as ``start`` and keeps
+``base_layers``, ``pins``, ``pin_order``, ``outline`` and ``ports``. Its
+``layers`` are the layers that must stay as they are, which in the top are
+the grid's V7, M8, V8 and M9, not the routing layers that the fix may
+change. The check then fails on any base cell that was added, moved,
+resized or swapped, fill included. An ``except`` entry needs its own
+reason.
+
+The spare gates and their tie nets are dont_touch, which also refuses a
+new connection, so a fix lifts dont_touch for its edit and sets it again
+afterwards. The tie nets lose a pin, so their wires are routed again too.
+The spare checks expect every spare tied with its output open, so after a
+fix they need the list of the spares it used.
+
+``make metal-trial`` makes one such fix on the routed top as a trial
+(*Metal-only fix trial on the top*). It splices the report gate enable of
+the metric history through the NAND2 and inverter of the island 4.9 um
+from its driver. Only connections changed, and 5 nets were routed again.
+The sign-off command's frozen, equiv, rtl, slack, electrical, routing and
+lvs checks passed on the patched top. The cone lost 16.7 ps of setup at
+SS, less than the budget, because that enable runs 69 um to its gate and
+the spare inverter took over the long wire from the driver. A cone whose
+gate sits next to its driver has not been tried.
 
 After the tree is built the spare gates and tie cells are dont_touch, so no
 repair uses, resizes or removes them. The spare flops and the clock gate
@@ -1156,14 +1218,14 @@ Budgets
 
 * Clock gating. In 2.0, 1,821 of the tile's 1,893 flops are gated (96.2%)
   and 3,727 of the top's 3,793 (98.3%). The tile's 44 ungated spare flops
-  give 94.0%, and the 92% limit would be reached at 86. The top's 182 give
-  93.8% (3,727 of 3,975). The spare clock gates gate no flop.
+  give 94.0%, and the 92% limit would be reached at 86. The top's 190 give
+  93.6% (3,727 of 3,983). The spare clock gates gate no flop.
 * Power. One island's clock pins take 3.14 uW at SS and 1.25 GHz, and its
-  cells leak 514 nW. The 443 islands over the 16 tiles and the top (16 x 22
-  + 91) add about 1.4 mW of clock pins and 0.2 mW of leakage, and their
-  leaf buffers and wires add to that. The closing run measured idle at
-  13.09 of 143.95 mW (9.1%), against 9.13 of 140.75 mW in 2.0 (6.5%), under
-  the limit of 15%.
+  cells leak 514 nW. The 447 islands over the 16 tiles and the top (16 x 22
+  + 95) add about 1.4 mW of clock pins and 0.2 mW of leakage, and their
+  leaf buffers and wires add to that. The closing run at ``cdeb9ac``
+  measured idle at 12.07 of 141.36 mW (8.5%), against 9.13 of 140.75 mW in
+  2.0 (6.5%), under the limit of 15%.
 * Clock tree. The spare sinks load the tree, so the clock budget is run
   again on both edges against 595 ps of insertion and 100 ps of skew.
 * Density. The spares take rows that the repair and hold buffers used in
