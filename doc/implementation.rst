@@ -9,14 +9,11 @@ constraints are those of 2.0, and only the layout differs. The tools
 behind each step and their versions are listed in the tools notes (*Tools*,
 sections Versions and Steps).
 
-Figures are those of the 2.1 closing run, ``make signoff
-SIGNOFF_FLAGS=--record`` from an empty build folder, started at commit
-``4185ca0``. Its project checks stopped at the top's cell accounting. The
-accounting was corrected at commit ``685606d``, and the checks that had not
-run (clock budget, risk paths, decision latency in RTL) then ran on the
-same layouts. Where the spares move a figure, the 2.0 figure stands beside
-it, from the rebuild of release 2.0 (commit ``ee0102b``) by its own ``make
-signoff``.
+Figures are those of the 2.1 closing run, ``make -k signoff
+SIGNOFF_FLAGS=--record`` from an empty build folder at commit ``cdeb9ac``.
+Sign-off passed on both levels, and every project check ran and passed.
+Where the spares move a figure, the 2.0 figure stands beside it, from the
+rebuild of release 2.0 (commit ``ee0102b``) by its own ``make signoff``.
 
 
 Tile outline
@@ -295,7 +292,8 @@ and hold are repaired against both at once.
 ===========================  ===================================================
 target                       stages and outputs
 ===========================  ===================================================
-``stitch-tile``              ``3_3_stitch`` (port buffers, scan chains),
+``stitch-tile``              ``3_3_stitch`` (port buffers, scan chains,
+                             scan input buffers),
                              ``3_3_stitch.v``, ``reports/scan_chains.txt``
 ``cts-tile``                 ``4_1_cts`` (tree, island top-up,
                              ``reports/spares_tree.tsv``, tree again, repair in
@@ -319,8 +317,20 @@ Port buffers
 
 Sign-off's electrical check wants a buffer on every port that switches, so
 the stitch stage puts 194 input and 88 output buffers on the ports before
-the chains are made. The scan outputs are still tied low at that point and
-get a buffer of their own from the stitching. ``scan_en`` is held by case
+the chains are made. The scan ports have no loads yet at that point. The
+scan outputs get a buffer of their own from the stitching, and once the
+chains stand each scan input gets a BUFx2 next to its pin
+(``scan_in0_input_buffer``, ``scan_in1_input_buffer``).
+
+The input buffer is there for the timing view. Without it each scan input
+drove its chain's first flop across the tile, and the view can only give
+such a net as a lumped pin load. In the 2.1 closing run at commit
+``8dd0d2f`` ``scan_in[1]`` was a 62 um net to a hold buffer, and the top's
+Liberty model read three of the top's scan inputs up to 2.94 ps off flat
+timing. With the buffers that check passes (*Mwanza-CPR integration
+notes*, section Checks).
+
+``scan_en`` is held by case
 analysis and keeps its tree from placement (102 buffers and inverters in 4
 levels, at most 47 loads a net, traced in the routed DEF).
 
@@ -332,7 +342,8 @@ into horizontal bands of eight rows (2.16 um), west to east in even bands
 and back in odd ones, from south to north, and the run is cut in two. Chain 0
 starts in the southwest corner next to the scan ports. In 1.0, bands of
 four, six, ten, twelve and sixteen rows all gave longer chains. The spare
-flops are left out.
+flops are left out. The wire below is the stitch stage's own estimate and
+does not count the scan input buffers, which go in after it.
 
 =========  ==============  ===============  ======  ==============  ===========  ===========
 chain      from            to               flops   polarity        wire         2.0 wire
@@ -397,9 +408,9 @@ and 66 spare flops and gates. The constraints are then read again with the
 tree built, so the port budgets count from the mean clock arrival, and setup
 and hold are repaired with 10 ps of margin each.
 
-Before repair, hold missed by 64.8 ps at SS on 200 ends and by 50.8 ps at FF
-on 201. The tree stage leaves 599 hold buffers in the layout, and global
-routing 97 more (counted by name in each stage's DEF). Hold buffers on the
+Before repair, hold missed by 53.2 ps at SS on 199 ends and by 42.5 ps at FF
+on 201. The tree stage leaves 573 hold buffers in the layout, and global
+routing 54 more (counted by name in each stage's DEF). Hold buffers on the
 inputs take setup slack from them, so setup is repaired a second time after
 hold. The shift constraints are then loaded for a hold repair of the scan
 paths, which found nothing left to do, because the functional mode already
@@ -413,15 +424,15 @@ design's 1,893 flops and the 44 spare flops.
 =======  ===================  ==================  ===================
 edge     SS                   FF                  2.0 at SS
 =======  ===================  ==================  ===================
-rising   158.1 to 187.7 ps    90.9 to 106.3 ps    165.4 to 193.5 ps
-falling  160.8 to 200.3 ps    90.0 to 107.5 ps    166.9 to 203.6 ps
+rising   158.4 to 187.9 ps    90.8 to 106.3 ps    165.4 to 193.5 ps
+falling  161.0 to 199.4 ps    89.9 to 107.3 ps    166.9 to 203.6 ps
 =======  ===================  ==================  ===================
 
 The latest falling arrival is at a spare flop (``spare_06_flop_0``), which
-hangs on the tree ungated, and it keeps 29.7 ps of the tile's share of
+hangs on the tree ungated, and it keeps 30.6 ps of the tile's share of
 230 ps (*Mwanza-CPR specification*, section Budgets). In the top the tile's
 clock pin sees a sharper edge than the driver of its own constraints, and
-the same tree takes at most 180.2 ps (rising) and 192.8 ps (falling) from
+the same tree takes at most 180.3 ps (rising) and 191.9 ps (falling) from
 the pin to the flops. The tree builder reported 173.1 to 187.6 ps without
 derates when it built the tree the second time.
 
@@ -430,7 +441,10 @@ Routing
 
 Global routing uses M2 to M5 with a capacity adjustment of 0.25 and the
 clock on M4 and M5. In the closing run it wrote no congestion report.
-Repair on the global-route parasitics took SS setup from -6.0 to +10.0 ps.
+Repair on the global-route parasitics took SS setup only from -1.8 to
+-1.3 ps, with three ends left (TNS -2.7 ps). Its log shows the setup
+repair taken back, because timed in full it ended worse than it began.
+The extracted wires of the routed tile meet setup (see Back-end results).
 
 The hold repair of this stage holds the nets of the input ports. The tree
 stage padded the paths from those ports to the margin, and the routed tile
@@ -439,10 +453,10 @@ about 5 ps shorter and would pad them again. That costs the far tiles'
 setup at the top a buffer's delay on ``scan_in`` (28 ps).
 
 Filler and decap cells of all three flavours go in before detailed routing
-(11,968 of them), because the decaps carry M1 obstructions that the router
+(12,337 of them), because the decaps carry M1 obstructions that the router
 must see.
 
-Detailed routing finished with no violations, 57,810 um of wire and 138,435
+Detailed routing finished with no violations, 57,390 um of wire and 138,141
 vias, none of the wire on M1 (2.0: 56,241 um and 136,591 vias). ASAP7's LEF
 has no antenna rules, and the antenna check found nothing.
 
@@ -473,10 +487,10 @@ since KLayout finds the LEF files from there.
 
 The specification makes 2.1 a drop-in for 2.0. ``make check-drop-in``
 (``scripts/compare_lef.py``) holds the tile's LEF against that of the
-rebuilt 2.0 release. Run on the closing run's views after the run, it
-passed: the same outline (59.13 um square), the same 295 pin names in the
-same list order and order along the edges, and the same 315 pin shapes.
-The top's LEF failed the same check (*Mwanza-CPR top level implementation
+rebuilt 2.0 release. Run on the closing run's views after its hand-off,
+it passed: the same outline (59.13 um square), the same 295 pin names in
+the same list order and order along the edges, and the same 315 pin shapes.
+The top's LEF passed the same check (*Mwanza-CPR top level implementation
 notes*, section Flow).
 
 Back-end results
@@ -489,25 +503,27 @@ row is timed on the extracted SPEF, one corner a session. Cells exclude the
 ======================  =========  =========  =========  =========  ======
 stage                   SS setup   SS hold    FF setup   FF hold    cells
 ======================  =========  =========  =========  =========  ======
-``3_3_stitch`` (ideal)  -67.9      -23.7                             14,585
-tree, before repair     -100.1     -64.8      +39.7      -50.8
-``4_1_cts``             +0.2       +35.2      +81.1      +10.0      15,355
-global route, before    -6.0       +34.6      +93.0      +8.1
-``5_1_grt``             +10.0      +33.8      +90.4      +10.5      15,475
-routed, extracted       +15.3      +31.4      +93.2      +8.8       15,475
+``3_3_stitch`` (ideal)  -67.9      -14.6                             14,587
+tree, before repair     -100.1     -53.2      +39.7      -42.5
+``4_1_cts``             +4.1       +35.5      +80.0      +9.1       15,360
+global route, before    -1.8       +33.5      +90.9      +7.4
+``5_1_grt``             -1.3       +39.6      +86.2      +4.0       15,405
+routed, extracted       +6.0       +39.6      +88.9      +5.9       15,405
 ======================  =========  =========  =========  =========  ======
 
 The two misses at the stitch are the ``scan_out`` ports on an ideal clock
 (the worst register path keeps +11.8 ps there), and the tree stage's repair
-mends them. Total negative slack is 0 at both corners in every row after
-repair, and in the shift mode too (worst hold +40.5 ps at SS and +11.8 ps
-at FF). On 2.0 the routed tile had +3.6 ps of setup at SS and +4.9 ps of
-hold at FF by the same timing.
+mends them. Total negative slack is 0 at both corners after the tree stage
+and on the extracted routed tile, and in the shift mode too (worst hold
++39.6 ps at SS and +9.3 ps at FF). Only the estimate after global routing
+misses, at SS by up to 1.3 ps on three ends (see Routing). On 2.0 the
+routed tile had +3.6 ps of setup at SS and +4.9 ps of hold at FF by the
+same timing.
 
-The routed tile holds 15,475 cells, 330 of them spare cells, besides 635
-taps and 11,968 fill cells. Of the 15,475, 7,742 are RVT, 4,528 LVT and
-3,205 SLVT (20.7% SLVT, 18.9% in 2.0). By the final stage's count its cells
-take 2,253 um2, 69% of the core.
+The routed tile holds 15,405 cells, 330 of them spare cells, besides 635
+taps and 12,337 fill cells. Of the 15,405, 8,131 are RVT, 4,572 LVT and
+2,702 SLVT (17.5% SLVT, 18.9% in 2.0). By the final stage's count its cells
+take 2,232 um2, 69% of the core.
 
 Sign-off of the routed tile
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -522,26 +538,26 @@ rebuild:
 =============================  ============  ============
 figure                         2.1           2.0
 =============================  ============  ============
-setup slack, SS                +15.8 ps      +6.3 ps
-hold slack, FF                 +9.6 ps       +5.1 ps
-hold slack, SS                 +37.0 ps      +37.7 ps
-clock latency (mean), SS       165.0 ps      171.1 ps
-clock skew                     14.4 ps       11.1 ps
-port skew                      5.6 ps        5.9 ps
-clock slew                     23.1 ps       23.0 ps
+setup slack, SS                +8.0 ps       +6.3 ps
+hold slack, FF                 +5.6 ps       +5.1 ps
+hold slack, SS                 +39.8 ps      +37.7 ps
+clock latency (mean), SS       165.5 ps      171.1 ps
+clock skew                     13.2 ps       11.1 ps
+port skew                      6.0 ps        5.9 ps
+clock slew                     22.9 ps       23.0 ps
 router violations              0             0
-cell area                      2,234.4 um2   2,178.5 um2
-utilization                    69.4%         67.7%
-static IR drop, SS             0.300%        0.299%
-power, SS                      8.20 mW       8.06 mW
-  of which leakage             0.240 mW      0.209 mW
+cell area                      2,213.5 um2   2,178.5 um2
+utilization                    68.8%         67.7%
+static IR drop, SS             0.323%        0.299%
+power, SS                      8.05 mW       8.06 mW
+  of which leakage             0.207 mW      0.209 mW
 =============================  ============  ============
 
-Against 2.0 the utilization is 1.7 points and the leakage 31 uW higher,
-and the drop stays at 0.30% against the tile's share of 0.5%.
+Against 2.0 the utilization is 1.1 points higher and the leakage 2 uW
+lower, and the drop is 0.32% against the tile's share of 0.5%.
 
-The stitch stage runs ``global_connect`` after the chains, because the two
-scan output buffers otherwise have no supply connection. Sign-off's grid
+The stitch stage runs ``global_connect`` after the chains and the scan input
+buffers, because the buffers it adds otherwise have no supply connection. Sign-off's grid
 check failed on them on the first 1.0 tile.
 
 Spare checks
@@ -550,7 +566,9 @@ Spare checks
 ``scripts/check_spares.py`` reads a placed or routed DEF with the spare
 lists, the chain report and the tile's settings. It fails unless every
 island holds its 15 cells with their masters, every spare input is on its
-own island's tie nets or the clock, no spare is on a chain and every other
+own island's tie nets or the clock, each island's flops and clock gate
+hang on the tree of one clock port and every clock port has an island,
+no spare is on a chain and every other
 flop is, the spare outputs are open, every control pattern of the settings
 matches a register, every control cell lies within 12 um of an island and
 every other flop within 25 um. ``make check-spares-tile`` runs it on the
@@ -568,11 +586,12 @@ item                     routed tile
 islands                  22 islands, 330 cells, each of the 15 cells
 ties                     660 spare inputs on their island's tie nets or the
                          clock, 44 tie nets with only their island's pins
+islands by clock         ``clk`` 22
 scan chains              1,893 flops on the two chains, no spare
 control cells            45 clock gates, 42 enable drivers, 65 registers
                          (16 patterns)
-near rule (12 um)        152 cells, worst 8.95 um
-far rule (25 um)         1,828 flops, worst 18.34 um
+near rule (12 um)        152 cells, worst 8.86 um
+far rule (25 um)         1,828 flops, worst 18.24 um
 =======================  ====================================================
 
 The stitched-tile check and the fault copies run in CI, not in the closing

@@ -15,13 +15,9 @@ The outline, the pins and the constraints are those of 2.0, and the top's
 netlist from synthesis is 2.0's as well (see Flow).
 
 Figures are those of the 2.1 closing run, ``make -k signoff
-SIGNOFF_FLAGS=--record`` from an empty build folder at commit ``8dd0d2f``.
-Sign-off passed on both levels. Of the project checks only the spare
-checks of the routed top failed, on the near rule (see Not done yet), and
-every other check ran and passed. The tile of this run is that of the
-first closing run at commit ``4185ca0``: its layout, netlist and views are
-byte-identical, and its GDS differs only in the time stamps of its records.
-The tile's figures therefore hold for both runs. Where the comparison
+SIGNOFF_FLAGS=--record`` from an empty build folder at commit ``cdeb9ac``.
+Sign-off passed on both levels, and every project check ran and passed.
+The tile figures quoted here come from the same run. Where the comparison
 matters, the 2.0 figure stands beside it, from the rebuild of release 2.0
 (commit ``ee0102b``) by its own ``make signoff``.
 
@@ -287,6 +283,12 @@ drivers and the registers that match the top's control patterns. No
 island can stand in c12, in the gaps between stacked tiles or on a tile's
 back, which have no free rows.
 
+The spare flops and clock gates of the cover hang on ``clk``. A fix in the
+APB slave needs flops and a clock gate of ``pclk``, so the stage then adds
+one island on ``pclk`` at the free site nearest the mean place of the
+slave's 85 ``pclk`` registers. In the closing run that is island 67, at
+(48.16, 56.62) um.
+
 Placement (``3_2_place``) then starts from the spare stage's database. Port
 buffers, design repair, legalization, setup repair, legalization and
 mirroring follow. Repair can leave a buffer over a tile, up to half a tile
@@ -302,17 +304,18 @@ clock, with the functional constraints.
 spare stage and top-ups            closing run
 =================================  ==========================================
 control points, flops              815 sites of control cells, 3,793 flops
-``3_1_spares``                     63 islands (62 for control, 1 for flops),
-                                   945 cells
-top-up after placement             13 islands (12 for control, 1 for flops)
-top-up after the tree              15 islands for control, in three rounds
-                                   (9, 4 and 2)
-in the routed top                  91 islands, 1,365 cells (10.8% of the
+``3_1_spares``                     68 islands (63 for control, 4 for flops,
+                                   1 on ``pclk``), 1,020 cells
+top-up after placement             7 islands for control
+top-up after the tree              19 islands for control, in three rounds
+                                   (18, 1 and 0)
+top-up after global routing        1 island for control
+in the routed top                  95 islands, 1,425 cells (11.2% of the
                                    12,669 cells from synthesis)
 =================================  ==========================================
 
-The spare flops and clock gates hang on ``clk``. The APB slave's 85
-``pclk`` registers have no spare flop of their own clock.
+The top-ups hang their islands on ``clk``, so island 67 stays the only one
+on ``pclk``.
 
 
 Scan chains
@@ -336,17 +339,17 @@ Every instance on the spare lists is left out.
   south to north, west to east in even bands and back in odd ones. The run
   of 3,708 ``clk`` flops is cut into eight parts that differ by one flop at
   most, so chain 0 takes the southern band of the top's logic (y = 2.2 to
-  81.8 um) and chain 7 the northern one (185.8 to 251.1 um). Chain 0's own
-  flops start at the east edge (249.5, 4.1 um), in the east spine.
+  83.7 um) and chain 7 the northern one (187.4 to 251.1 um). Chain 0's own
+  flops start at the east edge (253.0, 2.4 um), in the east spine.
 * Flops are sorted by the clock that the timer traces to them. The stage
   stops if a scan flop is on neither clock.
 * Each ``scan_out`` buffer is placed beside the chain's last flop. The last
-  ``clk`` flops of chains 0 to 3 and 5 lie in the strip and that of chain 4
-  in h12, and chains 6 and 7 end in the east spine, chain 7 at (247.5,
-  250.6 um), so these ``scan_out`` nets run back to the south edge.
+  ``clk`` flops of chains 0, 2, 3 and 5 lie in the strip and that of chain
+  4 in h12, and chains 1, 6 and 7 end in the east spine, chain 7 at (250.2,
+  250.8 um), so these ``scan_out`` nets run back to the south edge.
 * The last flop of chain 8 is kept off the first stage of a synchronizer.
   The chain starts on ``u_core_reset_pclk_sync.stage1`` and ends on
-  ``u_apb_slave.request_wdata[28]``.
+  ``u_apb_slave.request_wdata[31]``.
 * Each ``scan_in`` port gets a buffer next to its pin at stitching.
   ``scan_in[0]`` to ``[7]`` drive the northern tiles and have their port
   buffers from placement already, so stitching puts a second one ahead of
@@ -358,15 +361,15 @@ that the shift test traced through the routed netlists:
 =====  ==============  ===============  =====  ===================  ==========  =========  =====  ==============  =======
 chain  scan in         scan out         clock  tiles (tile chain)   tile flops  own flops  total  polarity        wire um
 =====  ==============  ===============  =====  ===================  ==========  =========  =====  ==============  =======
-0      ``scan_in[0]``  ``scan_out[0]``  clk    3, 2, 1, 0 (0)       3,788       464        4,252  non-inverting   6,588
-1      ``scan_in[1]``  ``scan_out[1]``  clk    3, 2, 1, 0 (1)       3,784       464        4,248  non-inverting   2,921
-2      ``scan_in[2]``  ``scan_out[2]``  clk    7, 6, 5, 4 (0)       3,788       464        4,252  non-inverting   2,150
-3      ``scan_in[3]``  ``scan_out[3]``  clk    7, 6, 5, 4 (1)       3,784       464        4,248  non-inverting   1,694
-4      ``scan_in[4]``  ``scan_out[4]``  clk    11, 10, 9, 8 (0)     3,788       463        4,251  inverting       1,401
-5      ``scan_in[5]``  ``scan_out[5]``  clk    11, 10, 9, 8 (1)     3,784       463        4,247  inverting       2,488
-6      ``scan_in[6]``  ``scan_out[6]``  clk    15, 14, 13, 12 (0)   3,788       463        4,251  inverting       4,838
-7      ``scan_in[7]``  ``scan_out[7]``  clk    15, 14, 13, 12 (1)   3,784       463        4,247  inverting       5,422
-8      ``scan_in[8]``  ``scan_out[8]``  pclk   none                 0           85         85     inverting       230
+0      ``scan_in[0]``  ``scan_out[0]``  clk    3, 2, 1, 0 (0)       3,788       464        4,252  non-inverting   6,010
+1      ``scan_in[1]``  ``scan_out[1]``  clk    3, 2, 1, 0 (1)       3,784       464        4,248  non-inverting   2,709
+2      ``scan_in[2]``  ``scan_out[2]``  clk    7, 6, 5, 4 (0)       3,788       464        4,252  non-inverting   2,408
+3      ``scan_in[3]``  ``scan_out[3]``  clk    7, 6, 5, 4 (1)       3,784       464        4,248  non-inverting   1,680
+4      ``scan_in[4]``  ``scan_out[4]``  clk    11, 10, 9, 8 (0)     3,788       463        4,251  inverting       1,427
+5      ``scan_in[5]``  ``scan_out[5]``  clk    11, 10, 9, 8 (1)     3,784       463        4,247  inverting       2,470
+6      ``scan_in[6]``  ``scan_out[6]``  clk    15, 14, 13, 12 (0)   3,788       463        4,251  inverting       4,573
+7      ``scan_in[7]``  ``scan_out[7]``  clk    15, 14, 13, 12 (1)   3,784       463        4,247  inverting       5,974
+8      ``scan_in[8]``  ``scan_out[8]``  pclk   none                 0           85         85     inverting       240
 =====  ==============  ===============  =====  ===================  ==========  =========  =====  ==============  =======
 
 The tiles are listed in the order the chain passes them. A tile's chain 0
@@ -400,12 +403,12 @@ a tree from the tree builder, delayed to meet the tiles' flops.
    still moves enable drivers by a few um. Each new tree moves a few gates
    anew, so the top-up and the tree are repeated, three times at most
    (``top_up_after_tree_rounds``). In the closing run the three rounds
-   added 9, 4 and 2 islands. The stage stops after the third tree, so the
-   near rule is judged on the routed top only (see Not done yet). The
-   ``clk`` tree then has 3,981 sinks (the 3,708 own flops and 273 spare
-   flops and clock gates), 450 buffers and 10 levels, with 307 to 329 ps
-   from its own root. The ``pclk`` tree has 85 sinks and 20 buffers. The
-   spare gates and tie cells then turn dont_touch (1,092 cells).
+   added 18, 1 and 0 islands, so the third tree moved no control cell out
+   of reach. The ``clk`` tree then has 3,987 sinks (the 3,708 own flops and
+   279 spare flops and clock gates), 377 buffers and 9 levels, with 301 to
+   328 ps from its own root. The ``pclk`` tree has 88 sinks (the 85
+   registers and island 67's flops and clock gate) and 12 buffers. The
+   spare gates and tie cells then turn dont_touch (1,128 cells).
 2. A root buffer sits at the ``clk`` pin in the southwest corner. The trunk
    climbs the strip between the SRAM column and the tiles (x = 35.8 um),
    then runs east along h12 to the crossing of c12 and h12 (183.8, 126.8),
@@ -421,16 +424,16 @@ a tree from the tree builder, delayed to meet the tiles' flops.
    at the tile pin plus the mean of the shortest and longest clock tree
    path of the tile's view, at the slew on the pin. The loop guesses
    25 ps a buffer at first, so it put in two. They took 33 ps each and left
-   the register tree's mean 20.3 ps after the tiles' (2.0: 14.6 ps), more
-   than half a buffer. The stage reports the gap only beyond a whole
-   buffer, so it printed no warning.
+   the register tree's mean 15.6 ps after the tiles' (2.0: 14.6 ps), within
+   half a buffer. The stage reports the gap only beyond a whole buffer, and
+   it printed no warning.
 4. Each SRAM hangs on the net of the register tree whose sinks are nearest,
    through a buffer of its own. Those sinks are mostly clock gates, and
    without the buffer the SRAMs were clocked 40 to 50 ps ahead of the
    flops in 1.0. Spare flops and clock gates are passed over, since an
    SRAM on their leaf is clocked a buffer late. In the closing run the
-   symbol banks found sinks 4.1 and 17.1 um away and the history memory
-   27.5 um away.
+   symbol banks found sinks 4.6 and 15.5 um away and the history memory
+   30.8 um away.
 5. The constraints are read again with the tree built, and setup and hold
    are repaired at SS and FF, with a second hold repair in shift mode.
 
@@ -445,7 +448,7 @@ route, against 17 ps with the row buffers.
 The tree is measured on the extracted layout in two ways. The final stage
 counts the tiles' flops by the tile's view: the arrival at the tile pin plus
 the view's shortest and longest clock tree path. By that count the
-insertion at SS is 455.3 ps and the skew on late arrivals 45.7 ps (2.0:
+insertion at SS is 452.3 ps and the skew on late arrivals 43.6 ps (2.0:
 462.9 and 48.8 ps). ``make clock-budget`` (``scripts/clock_budget.tcl``)
 reads the tile's routed netlist and parasitics into each copy and times
 everything flat, one corner a session, with the late derate on every
@@ -459,33 +462,33 @@ in ps:
 figure                             SS rise  SS fall  FF rise  FF fall  budget  2.0 SS
                                                                                rise / fall
 =================================  =======  =======  =======  =======  ======  ===============
-top, root to the tile pins         276.7    295.6    181.9    191.3    320     281.9 / 300.4
-tile alone, pin to flops           187.7    200.3    106.3    107.5    230     193.5 / 203.6
-tile in place, pin to flops        180.2    192.7    102.8    104.2    230     179.4 / 189.8
-latest top register                451.3    480.1    271.7    284.2            454.0 / 484.2
-flat insertion                     456.9    488.4    284.8    295.6    595     462.9 / 490.3
-flat skew                          60.2     67.1     58.9     62.8     100     65.9 / 67.2
+top, root to the tile pins         277.4    296.5    181.9    191.3    320     281.9 / 300.4
+tile alone, pin to flops           187.9    199.4    106.3    107.3    230     193.5 / 203.6
+tile in place, pin to flops        180.3    191.9    102.9    104.0    230     179.4 / 189.8
+latest top register                452.3    479.7    275.7    291.9            454.0 / 484.2
+flat insertion                     457.7    488.3    284.8    295.3    595     462.9 / 490.3
+flat skew                          73.3     79.5     57.9     59.9     100     65.9 / 67.2
 =================================  =======  =======  =======  =======  ======  ===============
 
 The shares are judged at SS and the flat limits at both corners, and all
-pass. The top's registers now include its 182 spare flops (3,890 pins),
-and the tiles' flops their 44 spare flops each (30,992 pins). The latest
-flops are inside tile 11, and on the falling edge the latest is its spare
-flop ``spare_06_flop_0``, which hangs on the tree ungated. The earliest are
-registers of the top in the strip, on the rising edge a spare flop
-(``spare_63_flop_0``). The falling edge leaves 32.9 ps of the skew limit,
-against 39.8 ps on the rising edge, because the register tree is balanced
-to the tiles on the rising edge and the tiles' falling edge comes later.
-Against 2.0 the rising skew is 5.7 ps and the falling skew 0.1 ps
-smaller. The flat timing check judges the rising edge only, and the clock
-budget judges both.
+pass. The top's ``clk`` registers now include its 188 spare flops on
+``clk`` (3,896 pins), and the tiles' flops their 44 spare flops each
+(30,992 pins). The latest flops are inside tile 11, and on the falling edge
+the latest is its spare flop ``spare_06_flop_0``, which hangs on the tree
+ungated. The earliest are registers of the top in the strip, at SS
+``u_broadcast.block_set[5]`` on both edges (384.4 ps rising). The falling
+edge leaves 20.5 ps of the skew limit, against 26.7 ps on the rising edge,
+because the register tree is balanced to the tiles on the rising edge and
+the tiles' falling edge comes later. Against 2.0 the rising skew is 7.4 ps
+and the falling skew 12.3 ps larger. The flat timing check judges the
+rising edge only, and the clock budget judges both.
 
 
 Routing
 -------
 
 Global routing takes a layer adjustment of 0.25 on M2 to M7. In the closing
-run the first route exceeds the adjusted capacity on 47 gcell edges, by 48
+run the first route exceeds the adjusted capacity on 36 gcell edges, by 37
 tracks in all and with free tracks left (2.0: 23).
 
 The repair after global routing has two points that need care:
@@ -496,19 +499,33 @@ The repair after global routing has two points that need care:
   these cures are off. The setting is the tool layer's (its placement
   hook). In 1.0 they took the top from 18,575 to 28,313 own cells (history,
   *Top repair buffers and the M1 marker*). In the closing run the repaired
-  route exceeds the adjusted capacity on 56 gcell edges, by 57 tracks, all
+  route exceeds the adjusted capacity on 33 gcell edges, by 33 tracks, all
   with free tracks (2.0: 30).
 * ``scan_en`` is a constant in both modes, so repair sees no slew on its
   tree, while sign-off limits it all the same. The stage lifts the case
   analysis for one more design repair, which buffered two nets (4 buffers)
-  and resized 4 cells in the closing run.
+  and resized 2 cells in the closing run.
 
-Repair on the global-route parasitics took SS setup from -62.1 to -7.7 ps,
-with one end left. Filler and decap cells (62,435, and 62,429 after the
-repair below) go in before detailed routing, which then runs on M2 to M7 and
-ends with no violations, 485,610 um of wire and 250,501 vias. M1 carries
-only the cells' pins and the router's pin access: a router segment on M1
-beside a cell's own via broke V0.M1.AUX.3 once in 1.0 (*Top repair buffers
+Repair on the global-route parasitics took SS setup from -83.0 to -7.5 ps,
+with one end left.
+
+The stage ends with a last spare top-up after its repair
+(``top_up_after_repair`` in ``flow/common/spares.tcl``). Repair after the
+tree still moves control cells and adds enable drivers, and in the 2.1
+closing run at commit ``8dd0d2f`` it left two enable drivers of the routed
+top 13.4 and 16.6 um from an island. The top-up reads the near rule
+again with 4 um in hand (``spare_tree_drift_um``), so it covers every
+control cell within 8 um, and lists its islands in
+``reports/spares_route.tsv``. Their flops and clock gate hang on the leaf
+net of the register tree whose sinks lie nearest the island, since the
+tree stands by then. In the closing run it added one island, and the spare
+gates and tie cells are dont_touch again (1,140 cells).
+
+Filler and decap cells (61,689) go in before detailed routing, which then
+runs on M2 to M7 and ends with no violations, 487,037 um of wire and
+251,117 vias. M1 carries only the cells' pins and the router's pin access:
+a router segment on M1 beside a cell's own via broke V0.M1.AUX.3 once in
+1.0 (*Top repair buffers
 and the M1 marker*). The kit has no antenna rules, so the antenna repair
 after global routing and the check after detailed routing find nothing.
 
@@ -523,12 +540,10 @@ taken out for the repair, a net on a new, resized or moved cell loses its
 wires and is routed again incrementally, and the fill and detailed route
 follow.
 
-In the closing run the extracted top already met setup at SS (+20.8 ps)
-and hold at FF (+10.3 ps), where the global route had left -7.7 ps. The
-repair padded the 38 ends that met hold too narrowly for coupling and
-variation, with 20 hold buffers and 17 resized cells, which took hold at FF
-to +12.9 ps. It changed 37 cells and routed 74 nets again, and detailed
-routing ended with no violations, 485,647 um of wire and 250,590 vias.
+In the closing run the extracted top already met setup at SS (+20.6 ps)
+and hold at FF (+16.1 ps), where the global route had left -7.5 ps. The
+repair found no end to mend, changed no cell and routed no net again, and
+the layout kept its 487,037 um of wire and 251,117 vias.
 
 
 Final layout
@@ -572,7 +587,8 @@ target                      stages and outputs
 ``cts-top``                 ``4_1_cts`` (register trees, up to three island
                             top-ups, ``reports/spares_tree.tsv``, trunk,
                             balance, repair at SS and FF)
-``global-route-top``        ``5_1_grt`` (global route, repair, fill)
+``global-route-top``        ``5_1_grt`` (global route, repair, last island
+                            top-up, ``reports/spares_route.tsv``, fill)
 ``route-top``               ``5_2_route`` (detailed route, antenna check)
 ``final-top``               ``5_3_repair`` (repair on extracted wires,
                             incremental route), ``final/cpr_top.odb``, ``.def``,
@@ -584,7 +600,7 @@ target                      stages and outputs
 ``views-top``               ``views/cpr_top.lef``, Liberty at SS, TT and FF,
                             one corner a session
 ``check-spares-top``        spare checks on the stitched top
-``check-spares-top-final``  spare checks on the routed top, all three lists
+``check-spares-top-final``  spare checks on the routed top, all four lists
 ``check-drop-in``           both levels' LEF against those of the rebuilt 2.0
 ==========================  ====================================================
 
@@ -608,10 +624,10 @@ hand-off, which the integration notes describe (*Mwanza-CPR integration
 notes*, section Hand-off views).
 
 Synthesis times the top's paths through the tile pins by the tile view
-that it reads. In the first 2.1 closing run it read the 2.1 tile's view,
-and the new tile layout gave the top 36 more cells (12,705 against 2.0's
-12,669), after which the pin placer moved 144 pins onto other tracks. The
-top is therefore synthesized against the 2.0 tile's view, and only the
+that it reads. In the first 2.1 closing run (commit ``4185ca0``) it read
+the 2.1 tile's view, and the new tile layout gave the top 36 more cells
+(12,705 against 2.0's 12,669), after which the pin placer moved 144 pins
+onto other tracks. The top is therefore synthesized against the 2.0 tile's view, and only the
 stages from the floorplan on read the 2.1 tile. Its netlist from synthesis
 is byte-identical to that of the 2.0 rebuild (12,669 cells, 3,793 of them
 registers), and the pin placer puts every pin where 2.0 had it.
@@ -625,9 +641,8 @@ top's LEF against those of the rebuilt 2.0 release that 2.1 replaces:
 outline, pin names, list order, order along each edge and shapes. It fails
 on a copy with one pin moved and on one with two pins swapped. It is not
 part of ``make signoff``, and the closing run writes no views. It was run
-on the views of another build from the same flow files, whose routed DEF
-is byte-identical to the closing run's, and it passes for the tile (295
-pins, 315 shapes) and for the top:
+on the closing run's views after its hand-off, and it passes for the tile
+(295 pins, 315 shapes) and for the top:
 
 .. code-block:: text
 
@@ -656,8 +671,8 @@ to stitching on them in ``build/ci/cpr_top/``, with ``TOP`` and the three
   stitched DEF, the tile and SRAM views, the top's settings and the chain
   report to the floorplan and scan targets of the specification.
 * ``check-spares-top`` (``scripts/check_spares.py``) holds the stitched
-  DEF and the first two spare lists to the island contents, ties, chains
-  and distance rules.
+  DEF and the first two spare lists to the island contents, ties, islands
+  by clock, chains and distance rules.
 * ``check-flow-top`` (``flow/top/rules.tcl``) loads the stitched database
   with the func and then the shift constraints. It fails on an
   unconstrained endpoint, on a constraint that names nothing or an
@@ -714,31 +729,31 @@ placement on stand-in views (1.0, *Top first placement*) are history.
 figure                         2.1                                 2.0
 =============================  ==================================  ==================================
 cells after synthesis          12,669 (3,793 flops)                12,669 (3,793 flops)
-own cells after placement      17,091, of which 1,140 spare        15,640
+own cells after placement      17,030, of which 1,125 spare        15,640
                                cells (taps and end caps aside)
-SLVT share of own cells        12.1%                               6.6%
-setup WNS / TNS, placed, SS    -3.9 ps / -3.9 ps                   -12.7 ps / -45.6 ps
-hold WNS, placed, SS           +19.2 ps (ideal clock)              +19.4 ps (ideal clock)
+SLVT share of own cells        11.2%                               6.6%
+setup WNS / TNS, placed, SS    -10.1 ps / -43.3 ps                 -12.7 ps / -45.6 ps
+hold WNS, placed, SS           +19.3 ps (ideal clock)              +19.4 ps (ideal clock)
 =============================  ==================================  ==================================
 
 The SLVT share is counted from the placed DEF. The 2.0 flow placed
-without the placement hook's area per period (see Placement). The worst
-placed paths are in the spine minimum, the scan inputs of the far tiles and
-the derotator's products:
+without the placement hook's area per period (see Placement). Seven ends
+fail at placement, all in the derotator's products and the loop filter's
+accumulator. The worst path of each start:
 
 =====================================  ====================================  ======
 start                                  end                                   slack
 =====================================  ====================================  ======
-``u_spine_1.pair_sum[62]``             ``u_spine_1.minimum_sum[1]``          -3.9
-``scan_in[7]``                         tile 15 ``scan_in[1]``                +4.2
-``u_derotator.y_i_rotated[0]``         ``u_derotator.y_i_a[14]``             +4.5
-``u_derotator.y_i[4]``                 ``u_derotator.y_i_sin[15]``           +6.5
-``scan_in[6]``                         tile 15 ``scan_in[0]``                +7.6
+``u_derotator.work_phase_cos[2]``      ``u_derotator.x_q_cos[15]``           -10.1
+``u_regs.filter_shift[1]``             ``u_loop_filter.accumulator[14]``     -3.8
+``u_derotator.x_i_rotated[0]``         ``u_derotator.x_i_a[14]``             -1.7
+``u_derotator.x_i_rotated[1]``         ``u_derotator.x_i_b[14]``             +2.2
+``scan_in[6]``                         tile 15 ``scan_in[0]``                +12.4
 =====================================  ====================================  ======
 
-The one end that fails at placement, in the spine minimum, meets setup in
-the routed top (see Routed layout), so no path needs a change of the RTL
-at this stage.
+``u_derotator.work_phase_cos[2]`` starts five of the seven failing ends.
+Every end meets setup in the routed top (see Routed layout), so no path
+needs a change of the RTL at this stage.
 
 
 Routed layout
@@ -748,87 +763,123 @@ These figures come from the tile's routed views and the extracted top.
 The sign-off command passed on the top in the closing run, with 29 checks
 passed and frozen, antenna, rebuilt, faults and record not applicable. Its
 DRC of the GDS ran on 167 of the die's 832 windows and found no violation
-(158,088 markers in 15 rules that the kit's stock blocks break too are not
-judged), and its trace of the GDS found none of the 22,587 nets open. The
+(156,806 markers in 15 rules that the kit's stock blocks break too are not
+judged), and its trace of the GDS found none of the 22,680 nets open. The
 kit has no antenna rules.
 
 =============================  ====================================  ===========================
 figure                         2.1                                   2.0
 =============================  ====================================  ===========================
-own cells, routed              21,654, 1,365 of them spare cells     20,410
+own cells, routed              21,799, 1,425 of them spare cells     20,410
                                (taps, fill and macros aside)
-SLVT share of own cells        20.4%                                 13.1%
-own cell area (sign-off)       3,238.5 um2                           3,010.3 um2
+SLVT share of own cells        18.3%                                 13.1%
+own cell area (sign-off)       3,249.8 um2                           3,010.3 um2
 utilization with macros        78.0%                                 77.7%
-global route, repaired         56 gcell edges over the adjusted      30 edges
+global route, repaired         33 gcell edges over the adjusted      30 edges
                                capacity, all with free tracks
 router violations              0                                     0
-wire, vias                     485,648 um, 250,590                   485,047 um, 241,308
-setup WNS / TNS, SS, flow      +20.8 ps / 0 ps                       +22.3 ps / 0 ps
-setup WNS, SS, sign-off        +24.2 ps                              +21.2 ps
-hold WNS, FF, flow / sign-off  +12.9 ps / +14.0 ps                   +15.5 ps / +15.5 ps
-hold WNS, SS, sign-off         +36.5 ps                              +41.5 ps
-shift hold WNS, SS / FF, flow  +33.5 ps / +13.4 ps                   +43.2 ps / +15.6 ps
-flat setup WNS, SS             +18.6 ps, inside tile 11 (Jones       +21.4 ps, inside tile 12
+wire, vias                     487,038 um, 251,117                   485,047 um, 241,308
+setup WNS / TNS, SS, flow      +20.6 ps / 0 ps                       +22.3 ps / 0 ps
+setup WNS, SS, sign-off        +28.0 ps                              +21.2 ps
+hold WNS, FF, flow / sign-off  +16.1 ps / +13.9 ps                   +15.5 ps / +15.5 ps
+hold WNS, SS, sign-off         +35.8 ps                              +41.5 ps
+shift hold WNS, SS / FF, flow  +36.5 ps / +15.4 ps                   +43.2 ps / +15.6 ps
+flat setup WNS, SS             +16.0 ps, inside tile 15 (Jones       +21.4 ps, inside tile 12
                                product)                              (distance sum)
-flat hold WNS, FF              +11.8 ps, inside tile 2               +10.2 ps, inside tile 6
-earliest tile input, flat FF   -7.9 ps from the tile's mean clock    -10.9 ps
-sign-off clock figures         latency 406.4 ps, skew 38.2 ps,       406.5, 37.2, 15.4, 26.5 ps
-                               port skew 23.9 ps, slew 25.6 ps
-power at SS, bench window      161.8 mW, leakage 0.82 mW             158.8 mW, leakage 0.64 mW
+flat hold WNS, FF              +9.3 ps, inside tile 13 (a scan       +10.2 ps, inside tile 6
+                               input)
+earliest tile input, flat FF   -16.9 ps from the tile's mean clock   -10.9 ps
+sign-off clock figures         latency 395.8 ps, skew 48.2 ps,       406.5, 37.2, 15.4, 26.5 ps
+                               port skew 20.7 ps, slew 25.2 ps
+power at SS, bench window      159.3 mW, leakage 0.78 mW             158.8 mW, leakage 0.64 mW
 =============================  ====================================  ===========================
 
 The SRAM figures rest on typical-only views. Flat timing passed at both
-corners, and the earliest tile input stays inside the tile's minimum input
-delay of -20 ps.
+corners, and the earliest tile input (``phase_cos[1]`` of tile 1) stays
+inside the tile's minimum input delay of -20 ps.
+
+Spare checks
+~~~~~~~~~~~~
+
+``scripts/check_spares.py`` holds a layout to its spare lists as in the
+tile (*Spare cell checks*). On the top it takes ``--clock-port clk
+--clock-port pclk``, and its item "islands by clock" fails unless each
+island's flops and clock gate hang on the tree of one of them and each of
+them has an island. ``make check-spares-top-final`` ran in the closing run
+on the routed top with all four lists, and passed:
+
+=======================  ====================================================
+item                     routed top
+=======================  ====================================================
+islands                  95 islands, 1,425 cells, each of the 15 cells
+ties                     2,850 spare inputs on their island's tie nets or
+                         the clock, 190 tie nets with only their island's
+                         pins
+islands by clock         ``clk`` 94, ``pclk`` 1
+scan chains              3,793 flops and 32 tile chains, no spare
+control cells            95 clock gates, 94 enable drivers, 627 registers
+                         (77 patterns)
+near rule (12 um)        816 cells, worst 7.98 um
+far rule (25 um)         3,166 flops, worst 20.79 um
+=======================  ====================================================
+
+The check has one weakness on the stitched top. The spare stage sites a
+clock gate at the mean of its sinks, where the tree builder will put it,
+while the check measures the gate where placement left it. On the top's
+own stitched layout the near rule therefore fails on one clock gate,
+``u_metric_history.u_report_gate.u_icg`` at 17.18 um. This was seen on the
+equal stitched layout of a scratch build, since the closing run does not
+run ``check-spares-top``. CI's stitched top (placed on the tile's placed
+views) passes, and so does the routed top.
 
 
 Cell accounting
 ---------------
 
 Synthesis gives the top 12,669 cells of its own. The routed top of the
-closing run holds 27,714, or 21,654 without taps and end caps, besides
-62,429 fill and decap cells and the 19 macros. ``make cell-accounting``
+closing run holds 27,859, or 21,799 without taps and end caps, besides
+61,689 fill and decap cells and the 19 macros. ``make cell-accounting``
 (``scripts/cell_accounting.py``) puts every own cell of the final DEF in
 one class, so that each cell added after synthesis has a reason:
 
 ======================================  ======  =====  ===================================  ======
 class                                   cells   share  added in                             2.0
 ======================================  ======  =====  ===================================  ======
-taps and end caps                       6,060   21.9%  floorplan                            6,060
+taps and end caps                       6,060   21.8%  floorplan                            6,060
 clock gates (from the RTL)              95      0.3%   synthesis                            95
-register tree buffers                   470     1.7%   clock tree                           388
+register tree buffers                   389     1.4%   clock tree                           388
 planned trunk and spine bars            18      0.1%   clock tree                           18
 register tree delay                     3       0.0%   clock tree                           3
 SRAM clock buffers                      3       0.0%   clock tree                           3
-hold buffers                            3,585   12.9%  clock tree 2,323, global route       3,882
-                                                       1,242, repair after routing 20
+hold buffers                            3,697   13.3%  clock tree 2,247, global route       3,882
+                                                       1,450
 input port buffers                      82      0.3%   placement                            81
 output port buffers                     79      0.3%   placement                            79
-scan port buffers                       16      0.1%   stitching                            15
-slew repair                             1,188   4.3%   placement 1,058, stitching 130       1,440
+scan port buffers                       17      0.1%   stitching                            15
+slew repair                             1,161   4.2%   placement 1,019, stitching 142       1,440
 capacitance repair                      0       0.0%                                        0
-routing margin of slew and capacitance  6       0.0%   clock tree 2, global route 4         21
+routing margin of slew and capacitance  7       0.0%   clock tree 1, global route 6         21
 long wires                              0       0.0%                                        0
 edges of nets into or over the tiles    0       0.0%                                        0
-timing repair rebuffering               2,140   7.7%   placement 1,627, clock tree 487,     1,844
-                                                       global route 26
-logic as synthesized                    8,035   29.0%  synthesis                            8,658
-logic resized or moved to another Vt    4,335   15.6%  synthesis                            3,790
-logic rebuilt by timing repair          234     0.8%   placement 78, clock tree 156         93
+timing repair rebuffering               2,259   8.1%   placement 1,703, clock tree 543,     1,844
+                                                       global route 13
+logic as synthesized                    8,260   29.6%  synthesis                            8,658
+logic resized or moved to another Vt    4,199   15.1%  synthesis                            3,790
+logic rebuilt by timing repair          105     0.4%   placement 94, clock tree 3,          93
+                                                       global route 8
 logic cloned by timing repair           0       0.0%                                        0
-spare cells of the spare lists          1,365   4.9%   spare stage and top-ups              none
-own cells                               27,714  100%                                        26,470
+spare cells of the spare lists          1,425   5.1%   spare stage and top-ups              none
+own cells                               27,859  100%                                        26,470
 ======================================  ======  =====  ===================================  ======
 
 A cell is classed as follows:
 
 * A cell that stands in the layout after the scan swap, before placement,
   comes from synthesis. It counts as resized when its master has changed
-  since. Of the 12,669, 204 were taken out by later stages.
+  since. Of the 12,669, 115 were taken out by later stages.
 * A cell on the spare lists is a spare cell, whichever stage added it. The
   script checks that every listed cell is in the layout and that no other
-  cell carries a spare name (1,365 of 1,365, none more).
+  cell carries a spare name (1,425 of 1,425, none more).
 * Any other cell was added by the first stage whose saved layout holds it,
   and its name gives its class: ``clkbuf`` (register trees), ``clock_*`` (our
   trunk, delay and SRAM buffers), ``hold``, ``input`` and ``output``,
@@ -837,8 +888,8 @@ A cell is classed as follows:
 * Repair names every buffer that it adds for slew, for capacitance, for the
   routing margin of either or for the edges of nets into or over the tiles
   ``load_slew``. Such a buffer takes the reason that its stage's log found
-  on the most nets. At placement that is slew (1,277 nets), and the 446
-  capacitance violations and 77 nets within the margin found there are
+  on the most nets. At placement that is slew (1,266 nets), and the 442
+  capacitance violations and 78 nets within the margin found there are
   counted with it, so the capacitance row stays empty.
 * The kept cells of each stage are checked against the number that its log
   says were inserted, and the nets that repair buffered against those for
@@ -846,30 +897,32 @@ A cell is classed as follows:
   a log line it cannot find, or totals that do not agree with the DEF, the
   final log and the synthesis report.
 
-In the first closing run the script failed on the global route stage,
-whose setup repair logged no inserted buffers while its saved layout held
-new timing-named cells and more hold-named cells than the hold repairs
-logged. The global route stage now prints the timing and hold-named cells
-that its setup repair added, and the script counts those that the repair's
-messages leave out (commit ``685606d``), where it was seen to fail on a log
-with that count edited down. On the closing run's routed top it passes with
+In the first 2.1 closing run (commit ``4185ca0``) the script failed on the
+global route stage, whose setup repair logged no inserted buffers while its
+saved layout held new timing-named cells and more hold-named cells than the
+hold repairs logged. The global route stage now prints the timing and
+hold-named cells that its setup repair added, and the script counts those
+that the repair's messages leave out (commit ``685606d``), where it was
+seen to fail on a log with that count edited down. On the closing run's routed top it passes with
 the table above:
 
 .. code-block:: text
 
-   global route    repair buffers 4 inserted, 4 kept; timing buffers 26 inserted, 26 kept;
-                   hold buffers 1,242 inserted, 1,242 kept
-   repair after routing hold buffers 20 inserted, 20 kept
-   hold buffers, global route: the setup repair added 26 timing and 3 hold-named buffers
+   global route    repair buffers 6 inserted, 6 kept; timing buffers 13 inserted, 13 kept;
+                   hold buffers 1,450 inserted, 1,450 kept
+   hold buffers, global route: the setup repair added 13 timing and 4 hold-named buffers
                    that its messages do not count, by the stage's own count of the cells it added
    cell accounting: pass
 
-Of the 9,189 cells added after synthesis, 39% are hold buffers, 36% repair
-buffers (slew, margin and timing), 15% spare cells, 5% the clock tree, 2%
-port buffers and 3% logic that timing repair rebuilt. With the cures over
+The repair after routing changed no cell in the closing run, so it has no
+line of its own.
+
+Of the 9,245 cells added after synthesis, 40% are hold buffers, 37% repair
+buffers (slew, margin and timing), 15% spare cells, 4% the clock tree, 2%
+port buffers and 1% logic that timing repair rebuilt. With the cures over
 the tiles off (see Routing), no class is there without a limit that asks
 for it: slew and capacitance at placement, hold, timing and the spares.
-Timing repair reports 1,122 buffers taken out at placement and 444 at the
+Timing repair reports 1,116 buffers taken out at placement and 362 at the
 clock tree stage, and 7 of the 89 input buffers are gone after it.
 
 
@@ -898,26 +951,26 @@ Decision loop
 hop                                      setup SS  wire   hold FF  2.0       2.0
                                                                    setup     hold
 =======================================  ========  =====  =======  ========  =======
-tile result to the spine's result        +385.2    69%    +55.4    +352.8    +46.7
+tile result to the spine's result        +335.5    74%    +55.8    +352.8    +46.7
 register
-result register to the pair stage        +83.4     1%     +31.8    +76.7     +25.6
-pair stage to the spine minimum          +39.9     6%     +28.4    +66.0     +30.9
-spine minimum to the winner              +75.4     9%     +47.7    +72.0     +39.3
-winner to the filter error               +67.3     1%     +17.1    +52.7     +25.1
-within the loop filter                   +104.7    5%     +34.3    +107.9    +34.5
-estimate to the derotator and tile set   +175.9    1%     +37.0    +98.0     +46.8
+result register to the pair stage        +78.8     7%     +28.2    +76.7     +25.6
+pair stage to the spine minimum          +75.5     6%     +26.9    +66.0     +30.9
+spine minimum to the winner              +88.4     7%     +33.0    +72.0     +39.3
+winner to the filter error               +58.2     2%     +22.7    +52.7     +25.1
+within the loop filter                   +156.5    0%     +37.0    +107.9    +34.5
+estimate to the derotator and tile set   +127.8    2%     +35.7    +98.0     +46.8
 =======================================  ========  =====  =======  ========  =======
 
 The loop has one hop for each register stage of the specification's
 pipeline, from the tile result register (edge 15) to the estimate at the
 derotator (edge 22). A far tile reaches only the result register of its
 own spine, in the channel beside it, and that hop is mostly wire and keeps
-+385.2 ps. The two spine stages leave one result per spine for the strip,
-so no hop crosses the array. The tightest hop is the pair stage into the
-west spine's minimum (+39.9 ps), nearly all cells, so the arithmetic sets
-the margin. The path from the east spine's minimum to the winner in the
-strip is 9% wire and keeps +75.4 ps. Hold is tightest from the winner into
-the loop filter, at +17.1 ps.
++335.5 ps. The two spine stages leave one result per spine for the strip,
+so no hop crosses the array. The tightest hop is the winner into the loop
+filter's error (+58.2 ps), nearly all cells, so the arithmetic sets the
+margin. The path from the west spine's minimum to the winner in the strip
+is 7% wire and keeps +88.4 ps. Hold is tightest from the winner into the
+loop filter, at +22.7 ps.
 
 Symbol broadcast
 ~~~~~~~~~~~~~~~~
@@ -926,18 +979,18 @@ Symbol broadcast
 hop                                      setup SS  wire   hold FF  2.0       2.0
                                                                    setup     hold
 =======================================  ========  =====  =======  ========  =======
-strip to the spine symbol registers      +148.1    9%     +31.9    +210.0    +37.0
-spine to the tile input registers        +126.0    58%    +64.0    +115.2    +59.9
-tile input register to the products      +30.1     0%     +50.8    +34.9     +47.8
+strip to the spine symbol registers      +200.4    29%    +36.4    +210.0    +37.0
+spine to the tile input registers        +132.1    64%    +58.9    +115.2    +59.9
+tile input register to the products      +32.7     1%     +51.9    +34.9     +47.8
 =======================================  ========  =====  =======  ========  =======
 
 The symbol leaves the strip's second alignment register, is registered
 again in each spine, and reaches the input register of every tile one cycle
 later (edges 3 to 5). Each spine register drives the eight tiles along its
 channel, so more than half of the hop into the tiles is wire, most of it in
-the buffers that repair put along it. It keeps +126.0 ps. The tightest hop
+the buffers that repair put along it. It keeps +132.1 ps. The tightest hop
 is inside the tile, from the input register to the phase rotation
-products, at +30.1 ps with no wire to speak of, so the arithmetic sets the
+products, at +32.7 ps with no wire to speak of, so the arithmetic sets the
 margin, not the broadcast.
 
 Enables
@@ -947,10 +1000,10 @@ Enables
 hop                                      setup SS  wire   hold FF  2.0       2.0
                                                                    setup     hold
 =======================================  ========  =====  =======  ========  =======
-strip to the spine enable registers      +160.2    8%     +27.3    +177.7    +19.8
-spine to the tile enable registers       +128.6    39%    +51.6    +133.7    +48.9
-clock gate enables in the tiles          +129.1    1%     +82.6    +74.7     +88.4
-clock gate enables in the spines         +156.5    27%    +80.8    +93.3     +86.2
+strip to the spine enable registers      +89.8     6%     +23.8    +177.7    +19.8
+spine to the tile enable registers       +131.5    33%    +55.7    +133.7    +48.9
+clock gate enables in the tiles          +127.8    13%    +82.7    +74.7     +88.4
+clock gate enables in the spines         +127.2    4%     +87.8    +93.3     +86.2
 =======================================  ========  =====  =======  ========  =======
 
 Every enable is registered in the level that owns its gate, on the free
@@ -958,12 +1011,15 @@ clock, one cycle ahead of the data that it gates (*Mwanza-CPR
 specification*, section Control). An enable from the strip therefore
 crosses one channel a cycle: to the spine's registers, through the tile
 pins to the tile's own enable register, and only then to a clock gate.
-Setup keeps at least 128.6 ps on each of these hops. Hold is tightest from
-the strip to the spine registers, at +27.3 ps.
+Setup keeps at least 89.8 ps on each of these hops, the least from the
+strip to the spine's enable registers
+(``u_broadcast.broadcast_tile_enable[9]`` to ``u_spine_1.tile_en[1]``),
+which is nearly all cells. Hold is tightest
+on the same hop, at +23.8 ps.
 
-In all, the three risks keep at least 30.1 ps of setup at SS and 17.1 ps of
-hold at FF. The flat worst of the design is +18.6 ps of setup, inside
-tile 11 (Jones products), and +11.8 ps of hold at FF, inside tile 2. Hold
+In all, the three risks keep at least 32.7 ps of setup at SS and 22.7 ps of
+hold at FF. The flat worst of the design is +16.0 ps of setup, inside
+tile 15 (Jones products), and +9.3 ps of hold at FF, inside tile 13. Hold
 repair aims for 20 ps in the top and 10 ps in the tile.
 
 Control cones
@@ -975,23 +1031,22 @@ update) is timed as a group of its own, and its setup slack at SS is held
 to the fix budget of 56 ps (*Mwanza-CPR specification*, section Spare cells
 for metal-only changes). The run fails on a cone below the budget that the
 specification does not list as not fixable in metal alone. Flat, none of
-the 49 cones of the closing run's layouts is below the budget. The
+the 49 cones of the closing run's layouts is below the budget. The six
 tightest, and the cones that the specification names, with their margin
 over it:
 
 =======================================  ========  ======  ========
 cone (flat)                              setup SS  margin  2.0
 =======================================  ========  ======  ========
-APB register gate enables                +94.4     +38.4
-tile and lane enable registers           +128.6    +72.6
-lane select result gate enable           +129.1    +73.1
-metric history control                   +130.7    +74.7
-metric history gate enables              +132.1    +76.1
-broadcast gate enables                   +140.0    +84.0
-tile root gate enable                    +145.8    +89.8   +74.7
-spine result gate enables                +156.5    +100.5  +93.3
-loop filter accumulator gate enable      +209.9    +153.9  +187.3
-loop filter estimate update              +299.8    +243.8  +254.5
+spine enable registers                   +89.8     +33.8
+APB register loads                       +121.0    +65.0
+metric history gate enables              +123.7    +67.7
+spine result gate enables                +127.2    +71.2   +93.3
+broadcast gate enables                   +127.8    +71.8
+lane window gate enable                  +127.8    +71.8
+tile root gate enable                    +150.5    +94.5   +74.7
+loop filter accumulator gate enable      +209.7    +153.7  +187.3
+loop filter estimate update              +296.4    +240.4  +254.5
 =======================================  ========  ======  ========
 
 The 2.0 column gives the cones that the specification names with their 2.0
@@ -1000,22 +1055,23 @@ path ends on its output gate, not on the alignment gate that the
 specification names (+98.0 ps in 2.0). On the tile alone, against
 the tile's port budgets, the five cones that load from the tile's pins stay
 below the budget, as the specification lists them, and every other tile
-cone keeps at least 73.1 ps of margin:
+cone keeps at least 71.8 ps of margin:
 
 =======================================  ========  ======  =======  ========
 cone (tile alone)                        setup SS  margin  hold FF  2.0
                                                                     setup
 =======================================  ========  ======  =======  ========
-history load enable                      +15.8     -40.2   +8.8     +8.1
-history loaded flag                      +45.5     -10.5   +17.1    +11.9
-input valid and start                    +22.0     -34.0   +13.6    +14.4
-tile and lane enable registers           +31.2     -24.8   +14.3    +15.8
-restart request                          +34.2     -21.8   +18.1    +19.7
+history load enable                      +6.0      -50.0   +9.8     +8.1
+history loaded flag                      +44.7     -11.3   +12.1    +11.9
+input valid and start                    +13.8     -42.2   +10.9    +14.4
+tile and lane enable registers           +14.7     -41.3   +18.9    +15.8
+restart request                          +16.7     -39.3   +25.4    +19.7
 =======================================  ========  ======  =======  ========
 
-All five gained setup slack on the 2.1 tile and still miss the budget, so
-they stay not fixable in metal alone. The history load enable keeps
-+8.8 ps of hold at FF on the tile alone, under the tile's repair target of
+All five still miss the budget, so they stay not fixable in metal alone.
+Against 2.0 the history loaded flag gained setup slack on the 2.1 tile,
+and the other four lost 0.6 to 3.0 ps. The history load enable keeps
++9.8 ps of hold at FF on the tile alone, under the tile's repair target of
 10 ps.
 
 
@@ -1033,13 +1089,13 @@ the bumps*). In the closing run:
 =============  ==========  ==========  ==========  ======
 level          SS          TT          2.0 at SS   share
 =============  ==========  ==========  ==========  ======
-tile           0.300%      0.308%      0.299%      0.5%
-top            2.251%      2.176%      2.212%      2.5%
-both levels    2.551%      2.484%      2.512%      3%
+tile           0.323%      0.332%      0.299%      0.5%
+top            2.210%      2.157%      2.212%      2.5%
+both levels    2.533%      2.489%      2.512%      3%
 =============  ==========  ==========  ==========  ======
 
-The spares raise the top's drop by 0.04 point at SS. TT is reported and
-not judged.
+The top's drop at SS is that of 2.0 within 0.01 point, and the tile's is
+0.02 point higher. TT is reported and not judged.
 
 Not done yet
 ------------
@@ -1047,18 +1103,9 @@ Not done yet
 * The cell accounting cannot tell capacitance repairs from slew repairs,
   since repair gives both the same name and its log counts nets, not
   buffers, by reason.
-* The APB slave's ``pclk`` registers have no spare flop of their clock, and
-  no metal-only fix has been made on the spares yet (*Design review*,
-  section Review of the spare-cell plan).
-* The near rule fails on the routed top. Two enable drivers end beyond
-  12 um of an island: ``rebuffer21637`` (the enable of
-  ``u_metric_history.u_select_gate``) at 16.6 um and ``_15804_`` (the enable
-  of ``u_egress.g_stage[1].u_stage_gate``) at 13.4 um. Both stand where
-  the clock tree stage's repair left them, after its third and last
-  top-up, and no later stage moved them. This is open (*Design review*,
-  section Review of the spare-cell plan, S-18).
-* The hand-off was not run on the closing run's layouts. On the layouts of
-  the first closing run its comparison of the top's Liberty models with
-  flat timing failed on the setup and hold of the ``scan_in`` ports, by up
-  to 3.3 ps at SS against a tolerance of 2 ps (*Mwanza-CPR integration
-  notes*, section Hand-off views).
+* No metal-only fix has been released on the spares. A trial of one on the
+  routed top is recorded in *Metal-only fix trial on the top*.
+* The spare check measures a clock gate where placement left it, while the
+  spare stage sites it where the tree will put it, so the near rule can
+  fail on the stitched top although the routed top passes (see Spare
+  checks).
