@@ -15,19 +15,13 @@ pin positions, the clock, the port budgets, the reset bounds and the
 resets' length in cycles are 2.0's, at ``clk`` 0.8 ns (1.25 GHz).
 
 Figures are those of the 2.1 closing run, ``make -k signoff
-SIGNOFF_FLAGS=--record`` from an empty build folder at commit ``8dd0d2f``,
-and of its hand-off, ``make -k handoff`` on its layouts in the same build
-folder, unless another run is named. The hand-off ran at commit
-``dd3070a``, which adds only the closing run's sign-off record to
-``8dd0d2f``, and built no stage of the layouts again. Both levels gave
-SIGNOFF PASS. 2.0's figures, where they are given for comparison, come
-from the *Release 2.0 rebuild*. Two checks failed:
-
-* The top's Liberty model differs from flat timing by up to 2.94 ps on
-  three scan inputs, against a tolerance of 2 ps, so make wrote no
-  manifest (see Checks).
-* The spare check on the routed top finds two control cells more than
-  12 um from an island (see Spare cells).
+SIGNOFF_FLAGS=--record`` from an empty build folder at commit ``cdeb9ac``,
+and of its hand-off, ``make handoff`` on its layouts in the same build
+folder at the same commit, unless another run is named. The hand-off
+built no stage of the layouts again. Both levels gave SIGNOFF PASS, every
+project check passed, and the hand-off passed every check and wrote its
+manifest. 2.0's figures, where they are given for comparison, come from
+the *Release 2.0 rebuild*.
 
 
 Outline and orientation
@@ -156,20 +150,20 @@ beside it from sign-off runs of the power and drop checks alone:
 level  share  2.1 SS      2.1 TT      2.0 SS      feed
               (judged)
 =====  =====  ==========  ==========  ==========  ======================================
-tile   0.5%   0.300%      0.308%      0.299%      its M5 stripes, from the top's grid
-top    2.5%   2.251%      2.176%      2.212%      the bump array above
-sum    3%     2.551%      2.484%      2.512%
+tile   0.5%   0.323%      0.332%      0.299%      its M5 stripes, from the top's grid
+top    2.5%   2.210%      2.157%      2.212%      the bump array above
+sum    3%     2.533%      2.489%      2.512%
 =====  =====  ==========  ==========  ==========  ======================================
 
-The top's worst drop at SS is on VSS, 2.251% (14.2 mV) at (284.124,
-31.718) um over tile 12. On VDD it is 2.109% (13.3 mV) at (284.316,
+The top's worst drop at SS is on VSS, 2.210% (13.9 mV) at (284.124,
+31.718) um over tile 12. On VDD it is 2.070% (13.0 mV) at (284.316,
 221.812) um over tile 15.
 
-In the acquisition window the block drew 161.8 mW at SS by sign-off's
-count (158.8 mW in 2.0), with each tile copy at 8.201 mW by its own run and
+In the acquisition window the block drew 159.3 mW at SS by sign-off's
+count (158.8 mW in 2.0), with each tile copy at 8.050 mW by its own run and
 each SRAM at its typical Liberty power plus the 3.75 mW of the limits. At
-TT the same count gave 188.8 mW. The netlist power runs gave 144.0 mW of
-standard cells at SS and 171.9 mW at TT in the same window, and 10.6 mW of
+TT the same count gave 187.3 mW. The netlist power runs gave 141.4 mW of
+standard cells at SS and 170.3 mW at TT in the same window, and 10.6 mW of
 SRAMs by their typical view (*Mwanza-CPR power and netlist activity
 notes*).
 
@@ -188,20 +182,20 @@ session also gives the power of every copy, in ``tiles_SS.txt`` and
 ============  =========  ========  ========  ================  ================
 workload      copy read  tile, SS  tile, TT  copies, SS        copies, TT
 ============  =========  ========  ========  ================  ================
-acquisition   tile 6     8.522     10.179    8.308 to 8.525    9.929 to 10.182
-tracking      tile 4     8.050     9.605     0.684 to 8.052    0.480 to 9.607
-idle          tile 0     0.668     0.453     0.666 to 0.669    0.453
+acquisition   tile 6     8.368     10.088    8.156 to 8.370    9.838 to 10.090
+tracking      tile 4     7.898     9.515     0.627 to 7.901    0.466 to 9.519
+idle          tile 0     0.612     0.443     0.611 to 0.613    0.443 to 0.444
 ============  =========  ========  ========  ================  ================
 
-The sixteen copies draw 134.9 mW of the top's 144.0 mW of standard cells
-in the acquisition window at SS (93.7%), and 161.2 of 171.9 mW at TT. In
-the tracking window tiles 8 to 14 are disabled and draw 0.684 or 0.685 mW
-each at SS, about as much as a tile at idle, whose 0.668 mW is about half
-leakage (0.351 mW). Tile 4 is enabled for 1,277.2 of the window's
-1,331.2 ns and draws 94.7% of its acquisition power. The tile alone comes
-within 0.03% of the same copy in the top in every workload and at both
-corners. Sign-off counts 8.201 mW a copy at SS from the tile's own run,
-3.8% below the busiest copy here.
+The sixteen copies draw 132.5 mW of the top's 141.4 mW of standard cells
+in the acquisition window at SS (93.7%), and 159.8 of 170.3 mW at TT. In
+the tracking window tiles 8 to 14 are disabled and draw 0.627 mW each at
+SS, about as much as a tile at idle, whose 0.612 mW is about half leakage
+(0.295 mW). Tile 4 is enabled for 1,277.2 of the window's 1,331.2 ns and
+draws 94.7% of its acquisition power. The tile alone comes within 0.04% of
+the same copy in the top in every workload and at both corners. Sign-off
+counts 8.050 mW a copy at SS from the tile's own run, 3.8% below the
+busiest copy here.
 
 
 Clocks
@@ -217,29 +211,28 @@ insertion delay at every corner. A register of the DSP clocked at the
 The mean arrival is sign-off's own figure. The port registers are the
 block's flops behind ``in_*`` and ``out_*`` (``apb_*`` for ``pclk``), from
 the hand-off's flat timing. They are in ``clock_arrival_SS.txt`` (TT, FF)
-of the hand-off's work folder ``build/cpr_top/handoff/``, since the failed
-Liberty check stopped make before it copied them into ``checks/``.
+of the hand-off's ``checks/``.
 
 ======  ===========  =================  =================  ==========  ================
 corner  mean, clk    clk, ``in_*``      clk, ``out_*``     mean, pclk  pclk, ``apb_*``
                      regs               regs                           regs
 ======  ===========  =================  =================  ==========  ================
-SS      406.4 ps     395.8 to 400.2 ps  388.6 to 405.0 ps  111.4 ps    109.2 to 114.3 ps
-TT      298.4 ps     289.2 to 291.5 ps  284.8 to 298.3 ps  79.3 ps     77.1 to 81.5 ps
-FF      237.7 ps     229.0 to 230.2 ps  226.2 to 238.2 ps  61.8 ps     59.6 to 63.8 ps
+SS      395.8 ps     388.7 to 389.8 ps  401.2 to 403.5 ps  127.9 ps    124.7 to 129.2 ps
+TT      292.8 ps     284.6 to 285.7 ps  294.1 to 296.6 ps  91.3 ps     88.0 to 92.6 ps
+FF      235.3 ps     226.1 to 228.3 ps  233.9 to 236.9 ps  71.1 ps     67.8 to 72.5 ps
 ======  ===========  =================  =================  ==========  ================
 
 In 2.0 the means were 406.5, 299.8 and 240.1 ps for ``clk`` and 104.7,
 73.6 and 56.7 ps for ``pclk`` at SS, TT and FF. The ``clk`` mean is
-therefore within 2.4 ps of 2.0's at every corner, while the ``pclk`` mean
-is 5.1 to 6.7 ps later, and the equalizer and the demapper must match the
-new figures. Sign-off found every register on a ``clk`` port path within
-20.4 ps of the mean at SS (limit 40 ps), the farthest being
-``u_spine_1.write_metric[5]``, which drives ``scan_out[7]``, and every
-``pclk`` port register within 4.2 ps (limit 250 ps). The mode constraints
+therefore 4.8 to 10.7 ps earlier than 2.0's, and the ``pclk`` mean 14.4 to
+23.2 ps later, and the equalizer and the demapper must match the new
+figures. Sign-off found every register on a ``clk`` port path within
+20.7 ps of the mean at SS (limit 40 ps), the farthest being
+``u_spine_1.write_metric[24]``, which drives ``scan_out[7]``, and every
+``pclk`` port register within 3.3 ps (limit 250 ps). The mode constraints
 of the hand-off name the reference register that the budgets count from
-(``u_regs.g_grid[7].phi[1]`` for ``clk``, ``u_apb_slave.read_data[30]``
-for ``pclk``).
+(``u_spine_0.write_metric[60]`` for ``clk``,
+``u_apb_slave.request_address[5]`` for ``pclk``).
 
 
 Port budgets
@@ -277,12 +270,12 @@ the hand-off wrote (``sdc_func_project.txt`` of its work folder), is:
 ==================================  ============  ============
 ports                               setup slack   hold slack
 ==================================  ============  ============
-``in_*``                            113.0 ps      25.2 ps
-``scan_en``, ``scan_in[7:0]``       51.6 ps       68.4 ps
-``out_*``                           115.4 ps      59.9 ps
-``scan_out[7:0]``                   100.2 ps      46.9 ps
-``apb_*``                           1,959.7 ps    13.4 ps
-``scan_in[8]``, ``scan_out[8]``     4,362.0 ps    15.8 ps
+``in_*``                            123.9 ps      15.8 ps
+``scan_en``, ``scan_in[7:0]``       61.4 ps       59.0 ps
+``out_*``                           93.8 ps       58.6 ps
+``scan_out[7:0]``                   86.6 ps       48.0 ps
+``apb_*``                           2,008.7 ps    15.4 ps
+``scan_in[8]``, ``scan_out[8]``     4,368.5 ps    23.2 ps
 ==================================  ============  ============
 
 The same ports timed from the clock edge at the pin, as the top's Liberty
@@ -291,16 +284,15 @@ model gives them, with the same driver and load:
 ======  ==================  ==================  ================  ================
 corner  ``in_*`` setup      ``in_*`` hold       ``out_*`` latest  ``out_*`` earliest
 ======  ==================  ==================  ================  ================
-SS      -96.8 ps            309.5 ps            696.4 ps          538.8 ps
-TT      -87.1 ps            229.7 ps            491.6 ps          393.3 ps
-FF      -74.1 ps            184.0 ps            376.7 ps          306.6 ps
+SS      -97.7 ps            318.8 ps            711.4 ps          526.6 ps
+TT      -82.7 ps            236.4 ps            505.7 ps          383.3 ps
+FF      -71.1 ps            191.2 ps            391.4 ps          302.3 ps
 ======  ==================  ==================  ================  ================
 
 A negative setup means that the data may arrive after the clock edge at the
 pin. Note that the data must then stay until well after that edge, which
 only a launching register with the same insertion delay gives. On these
-ports the model is within 0.84 ps of flat timing. On ``scan_in[1]``,
-``[5]`` and ``[7]`` it is not (see Checks).
+ports the model is within 0.83 ps of flat timing (see Checks).
 
 The Liberty models keep the 5% derates inside their setup and hold arcs,
 while their clock-to-output arcs are nominal, so the DSP's own derates
@@ -388,57 +380,60 @@ flops, and puts each spare cell into free sites. Placement
 legalization moved a control cell or a flop out of reach, and the tree
 stage adds islands for the control cells that the tree builder moved and
 builds the tree again. Each new tree moves a few gates anew, so the top
-repeats this up to three times. The closing run gave these island counts,
-from the stage logs and the spare lists of each level's ``reports/``:
+repeats this up to three times. In the top the spare stage also puts one
+island on ``pclk`` among the APB slave's registers, and global routing ends
+with a last top-up after its repair, on the nearest leaf of the register
+tree. The closing run gave these island counts, from the stage logs and
+the spare lists of each level's ``reports/``:
 
-=====  ===============  ===============  ===============  ===============
-level  spare stage      end of           tree stage       total
+=====  ===============  ===============  ===============  ===============  ===============
+level  spare stage      end of           tree stage       global route     total
                         placement
-=====  ===============  ===============  ===============  ===============
-tile   20 (300 cells)   1 (15)           1 (15)           22 (330)
-top    63 (945)         13 (195)         15 (225)         91 (1,365)
-=====  ===============  ===============  ===============  ===============
+=====  ===============  ===============  ===============  ===============  ===============
+tile   20 (300 cells)   1 (15)           1 (15)           none             22 (330)
+top    68 (1,020)       7 (105)          19 (285)         1 (15)           95 (1,425)
+=====  ===============  ===============  ===============  ===============  ===============
 
-The top's tree stage added 9, 4 and 2 islands in its three rounds, and its
-log notes that the third tree moved gates again. The top also has a repair
-stage on the extracted wires of the routed layout (``5_3_repair``) between
-routing and the final stage, which changed 37 cells and routed 74 nets
-anew in the closing run.
+The top's spare stage gave 63 islands for control cells, 4 for flops and
+1 on ``pclk``, and its tree stage added 18, 1 and 0 islands in its three
+rounds. The top also has a repair stage on the extracted wires of the
+routed layout (``5_3_repair``) between routing and the final stage, which
+found nothing to change in the closing run.
 
 What integration sees of them:
 
 * Each spare is an instance ``spare_<island>_<role>`` in the netlists,
-  GDS and parasitics of its level, 16 x 330 in the tiles and 1,365 in the
+  GDS and parasitics of its level, 16 x 330 in the tiles and 1,425 in the
   top. Their outputs are open and their inputs tied, so no port and no
   function changes.
-* The spare flops and clock gates are ``clk`` sinks on the tree, with no
-  gate in front of them, so they draw clock power in every workload (see
-  Supply and the *Mwanza-CPR power and netlist activity notes*). No spare
-  is on a scan chain.
+* The spare flops and clock gates are sinks on the tree, with no gate in
+  front of them, so they draw clock power in every workload (see Supply
+  and the *Mwanza-CPR power and netlist activity notes*). Island 67 of the
+  top hangs on ``pclk`` and every other island on ``clk``. No spare is on
+  a scan chain.
 * A metal-only fix changes the tile's M1 to M5 or the top's M1 to M7 and
   their vias, never a base cell or the grid on M8 and M9. Its release
   keeps the outline and the pins, so the LEF stays, while the netlists,
   parasitics, Liberty models and GDS are written again.
-* The APB slave's ``pclk`` registers have no spare flop of their clock, so
-  a fix in that domain can use the islands' gates only.
+* A fix in the APB slave's ``pclk`` domain takes the flops and clock gate
+  of island 67.
 
 The spare checks on the routed layouts (``make check-spares-tile-final``
-and ``check-spares-top-final``) ran in the closing run. The tile passes.
-Every clock gate, enable driver and control register lies within 12 um of
-an island (worst 8.95 um), and every other flop within 25 um (worst
-18.34 um). The top passes every rule but the near one. Its other flops lie
-within 25 um (worst 21.27 um), but two of its 815 control cells lie beyond
-12 um:
+and ``check-spares-top-final``) ran in the closing run, and both levels
+pass:
 
-==================  ====================  ========
-instance            cell                  distance
-==================  ====================  ========
-``rebuffer21637``   INVx1_ASAP7_75t_L     16.57 um
-``_15804_``         NAND2x2_ASAP7_75t_R   13.40 um
-==================  ====================  ========
+=====================  ===============  ===============  ===============
+level                  islands by       near rule        far rule
+                       clock            (12 um), worst   (25 um), worst
+=====================  ===============  ===============  ===============
+tile                   ``clk`` 22       8.86 um          18.24 um
+top                    ``clk`` 94,      7.98 um          20.79 um
+                       ``pclk`` 1
+=====================  ===============  ===============  ===============
 
-Both are enable drivers, and ``rebuffer21637`` was inserted by timing
-repair. The case is open (*Design review*, section Release 2.1, S-18).
+Every clock gate, enable driver and control register lies within the near
+rule of an island (152 in the tile, 816 in the top), and every other flop
+within the far rule.
 
 
 Hand-off views
@@ -446,13 +441,11 @@ Hand-off views
 
 ``make handoff`` builds every view from the repository into
 ``build/handoff/``, reusing the flow's stages whose inputs have not
-changed. On the closing run's layouts, run with ``make -k``, it failed the
-Liberty check at SS, TT and FF and wrote the power views. It wrote 56
-files where a complete hand-off holds 62 (the three Liberty reports and
-the three clock arrival tables are missing), and no ``MANIFEST.txt``. Each of the 56 files has its record of
-the make target, source and commit under ``.made/``, from which the
-manifest is written once every file is there. The runtime was not
-measured.
+changed. On the closing run's layouts it passed every check and wrote all
+62 files and ``MANIFEST.txt``. Each file has its record of the make
+target, source and commit under ``.made/``, from which the manifest is
+written once every file is there. It took 1 min 9 s of wall time, with the
+layouts and the power runs already built.
 
 =====================================  =================================================
 file (under ``cpr_top/``)              content
@@ -496,19 +489,20 @@ check                       rule                                        result
 ==========================  ==========================================  ======================
 LEF against routed DEF      outline and all 185 pins equal to 1 nm,     pass
                             obstructions cover every shape on M1 to M9
-Liberty against flat        every port's setup, hold, latest and        fail, 31, 15 and 3
-timing, each corner         earliest time within 2 ps, at three         of 2,136 values at
-                            driver and load points                      SS, TT and FF, worst
-                                                                        2.94 ps (SS,
-                                                                        ``scan_in[7]``)
+Liberty against flat        every port's setup, hold, latest and        pass, 0 of 2,136
+timing, each corner         earliest time within 2 ps, at three         values off at each
+                            driver and load points                      corner, worst
+                                                                        1.88 ps (SS, an
+                                                                        ``apb_rdata``
+                                                                        output)
 mode constraints            each port's slack at each corner equal to   pass, both modes
                             the project's constraints, to 0.01 ps       and levels (534 of
                                                                         555 ports and
                                                                         corners timed)
 tile power against its      the tile alone within 1% of the same copy   pass, worst
-copy in the top             in the top, each workload and corner        -0.03%
-manifest                    every file that make expects is present     not run, 56 of 62
-                            with a record of how it was made            files made
+copy in the top             in the top, each workload and corner        -0.04%
+manifest                    every file that make expects is present     pass, 62 files
+                            with a record of how it was made
 drop-in                     each level's LEF against 2.0's: outline,    pass, both levels
 (``make check-drop-in``)    pin names, list order, order along each     (its comparison run
                             edge and shapes                             on the hand-off's
@@ -521,15 +515,15 @@ the same cells, wires and derates, so only the model's tables can part
 them. We allow 2 ps, a fifth of the 10 ps hold uncertainty, which is the
 smallest margin that the constraints keep for such differences.
 
-Every fault of the Liberty check is on ``scan_in[1]``, ``[5]`` or ``[7]``,
-as read from the hand-off's flat and model tables (12, 7 and 12 values at
-SS, 3 and 12 on ``[1]`` and ``[7]`` at TT, 3 on ``[7]`` at FF). At SS the
-model asks for 2.94 ps more setup time than flat timing on ``scan_in[7]``,
-which is safe, and 2.60 ps less hold time, which is not. The other ports
-stay within 1.94 ps at SS (``scan_in[3]``), 1.30 ps at TT and 0.85 ps at
-FF (both on an ``apb_rdata`` clock-to-output). Until the model is written
-again within the tolerance, the DSP must add the difference (up to 2.60 ps
-at SS) to the model's hold times on these three inputs.
+The worst differences are on ``apb_rdata`` clock-to-output arcs (1.88 ps at
+SS, 1.39 ps at TT and 1.35 ps at FF), and ``scan_in[0]`` to ``[7]`` stay
+within 0.30 ps. On the layouts of the closing run at commit ``8dd0d2f``
+the check failed on ``scan_in[1]``, ``[5]`` and ``[7]``, by up to 2.94 ps
+at SS. Each tile scan input then drove its chain's first flop across the
+tile, which the tile's Liberty view can only give as a lumped pin load.
+The tile's stitch stage now puts a buffer at each scan input pin
+(*Mwanza-CPR implementation notes*, section Port buffers), and the check
+passes at every corner.
 
 Each check was seen to fail once on a bad input, in copies under
 ``build/cpr_top/handoff/bad/``. These runs were made on the release 1.0
@@ -583,11 +577,10 @@ Limitations
 * The drop figures assume the bump array under Feed points. Current
   density is not judged: the kit gives no limits.
 * The Liberty models leave out the reset bounds, as described under Port
-  budgets, and the top's model is off by up to 2.94 ps on three scan inputs
-  (see Checks).
+  budgets.
 * The power reports are at SS and TT; the fast corner is not reported.
 * The SPEF of each corner is the same extraction, since the kit has one set
   of extraction rules.
 * The clock figures assume the block unrotated (N); a mirrored copy moves
   ``clk`` to another corner.
-* No metal-only fix has been made on the spare islands yet.
+* No metal-only fix has been released on the spare islands.

@@ -9,11 +9,11 @@ the *Mwanza-CPR specification*, sections Budgets (Power) and Pipeline and
 latency.
 
 Figures are those of the 2.1 closing run, ``make -k signoff
-SIGNOFF_FLAGS=--record`` from an empty build folder at commit ``8dd0d2f``,
+SIGNOFF_FLAGS=--record`` from an empty build folder at commit ``cdeb9ac``,
 whose power reports its hand-off carries, with 2.0's from the *Release 2.0
 rebuild* beside them where the spares change them. Release 2.1 is 2.0 with
 islands of spare cells in both levels, so the netlists that we simulate
-hold 22 islands in the tile (330 cells) and 91 in the top (1,365 cells).
+hold 22 islands in the tile (330 cells) and 95 in the top (1,425 cells).
 The spare flops and clock gates hang on the clock tree ungated and every
 spare input is tied, so the spares add clock pin power and leakage to
 every workload.
@@ -112,24 +112,24 @@ and the routed tile with its SPEF of each corner. They are in
 ``build/power/SS/power.txt`` and ``build/power/TT/power.txt``, with the
 group reports beside them. Every run passed the bench on the netlist from a
 random start, and every pin read its activity from the simulation
-(1,052,162 pins in each workload, none unannotated).
+(1,049,757 pins in each workload, none unannotated).
 
 ============  ==================  =========  =========  =======  ======  ======  ======  =====
 workload      window (ns)         cells, SS  cells, TT  leakage  clock   ratio   ratio   limit
                                   (mW)       (mW)       SS       SS      SS      TT
 ============  ==================  =========  =========  =======  ======  ======  ======  =====
-acquisition   2132 to 4180        143.95     171.89     4.23     22.82
-tracking      732 to 2063.2       50.14      56.09      5.22     9.83    34.8%   32.6%   40%
-idle          1092 to 3492        13.09      9.67       6.16     4.28    9.1%    5.6%    15%
+acquisition   2132 to 4180        141.36     170.35     3.67     22.77
+tracking      732 to 2063.2       48.73      55.44      4.48     9.76    34.5%   32.5%   40%
+idle          1092 to 3492        12.07      9.42       5.22     4.19    8.5%    5.5%    15%
 ============  ==================  =========  =========  =======  ======  ======  ======  =====
 
 The clock column is the clock group (tree buffers and clock gates) and is
 part of the cell figure. The SRAMs' own Liberty gives 10.47 to 10.59 mW for
 the three together, which is left out as the specification asks. Both
 ratios are within their limits at SS, where they are judged. Dynamic power
-falls at SS with the lower supply (acquisition 139.7 mW of internal and
-switching power against 171.3 at TT), while leakage is about seven times
-that of TT, so the idle ratio rises from 5.6% to 9.1%.
+falls at SS with the lower supply (acquisition 137.7 mW of internal and
+switching power against 169.8 at TT), while leakage is about seven times
+that of TT, so the idle ratio rises from 5.5% to 8.5%.
 
 Against 2.0, at SS and in the same windows, in mW:
 
@@ -137,23 +137,24 @@ Against 2.0, at SS and in the same windows, in mW:
 workload      cells    cells    leakage        clock          ratio
               2.0      2.1      2.0, 2.1       2.0, 2.1       2.0, 2.1
 ============  =======  =======  =============  =============  =============
-acquisition   140.75   143.95   3.57, 4.23     22.05, 22.82
-tracking      46.37    50.14    4.55, 5.22     8.23, 9.83     32.9%, 34.8%
-idle          9.13     13.09    5.39, 6.16     2.36, 4.28     6.5%, 9.1%
+acquisition   140.75   141.36   3.57, 3.67     22.05, 22.77
+tracking      46.37    48.73    4.55, 4.48     8.23, 9.76     32.9%, 34.5%
+idle          9.13     12.07    5.39, 5.22     2.36, 4.19     6.5%, 8.5%
 ============  =======  =======  =============  =============  =============
 
-2.1 draws 3.2 to 4.0 mW more in every workload. At idle, where the design's
-clock gates are shut, about half of the rise is the clock group (1.92 of
-3.96 mW). The spare flops and clock gates hang on the tree behind no gate,
-so their branches run at idle as in every other workload. Of the 3.96 mW,
-3.11 mW is in the sixteen tile copies (0.666 to 0.669 mW each, against
-0.472 to 0.474 mW in 2.0). The idle ratio of 9.1% stays under the 10% that
-the *Mwanza-CPR specification* expected with the spares (section Spare
-cells for metal-only changes, Budgets) and under the 15% limit.
+2.1 draws 0.6 to 2.9 mW more in every workload. At idle, where the
+design's clock gates are shut, most of the rise is the clock group (1.83
+of 2.94 mW). The spare flops and clock gates hang on the tree behind no
+gate, so their branches run at idle as in every other workload. Of the
+2.94 mW, 2.22 mW is in the sixteen tile copies (0.611 to 0.613 mW each,
+against 0.472 to 0.474 mW in 2.0). The idle ratio of 8.5% stays under the
+10% that the *Mwanza-CPR specification* expected with the spares
+(section Spare cells for metal-only changes, Budgets) and under the 15%
+limit.
 
 Sign-off's own power check reads the acquisition workload over the same
-window. In the closing run it gave 8.201 mW for the tile alone (8.063 mW in
-2.0) and 161.8 mW for the top with its sixteen tiles and the SRAMs at SS
+window. In the closing run it gave 8.050 mW for the tile alone (8.063 mW in
+2.0) and 159.3 mW for the top with its sixteen tiles and the SRAMs at SS
 (158.8 mW in 2.0).
 
 Toggle check
@@ -214,11 +215,9 @@ block  estimate  latency
 =====  ========  =======
 
 The decision latency on the netlist is 22 cycles, limit 26, as in 2.0. The
-log is ``build/power/latency/run.log``. The closing run's make call ended
-its project checks on the failed spare check of the routed top, so it did
-not reach its RTL latency run. That run was made afterwards in the same
-build folder (``scripts/decision_latency.sh``) and gave 22 cycles as well,
-as 2.0's RTL did.
+log is ``build/power/latency/run.log``. The closing run's make call also
+ran the RTL latency bench (``scripts/decision_latency.sh``), which gave
+22 cycles as well, as 2.0's RTL did.
 
 Checks seen to fail
 ~~~~~~~~~~~~~~~~~~~

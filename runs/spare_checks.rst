@@ -29,6 +29,9 @@ list against the layout     every listed cell is placed in the DEF with the list
 ties                        every spare input is on its island's own tie-low or tie-high
                             net as the table gives it, every flop and clock gate clock is
                             on the clock, and each tie net holds only its island's pins
+islands by clock            each island's flops and clock gate hang on the tree of one
+                            clock port, and every clock port has an island (added after
+                            the first run)
 scan chains                 every flop outside the islands is on a chain, no spare is, and
                             every chain entry stands in the DEF once
 no spare on a used net      spare outputs are open, and no spare pin is on a net other
@@ -41,7 +44,10 @@ far rule                    every other flop is within ``spare_far_um`` (25 um)
 ==========================  ===============================================================
 
 The clock is the net on ``clk`` together with every net behind a buffer or
-inverter of it, so the same check holds before and after the tree.
+inverter of it, so the same check holds before and after the tree. Since
+the ``pclk`` island the check takes ``--clock-port`` once for each port
+that spares may hang on, ``clk`` in the tile and ``clk`` and ``pclk`` in
+the top, and the clock is the union of their trees.
 Distances are Manhattan, from an instance's centre to the island's centre,
 which is the mean of its 15 cells' centres in the DEF. A failed check ends
 with exit 1. An input that cannot be read or parsed, a missing section or
@@ -208,27 +214,60 @@ The sections above are the checks' first run, on a build before the fixes
 that they led to. Since then the spare stage keeps the tie nets dont_touch,
 so an island keeps its one tie pair, and the islands are sited on the
 legalized logic, with each clock gate where the tree builder will put it,
-and topped up at the end of placement and after the tree. The fault copies
-now remove an island's tie nets by their names (``spare_NN_low`` and
-``_high``) and catch all eight faults on the tile's spare-stage layout.
+and topped up at the end of placement and after the tree. The top also
+has one island on ``pclk`` and a last top-up after global routing's repair,
+with its own list (``reports/spares_route.tsv``). The fault copies now
+remove an island's tie nets by their names (``spare_NN_low`` and
+``_high``).
+
+Clocks split
+~~~~~~~~~~~~
+
+The "islands by clock" item came with the ``pclk`` island, and the fault
+copies got a ninth case for it. ``--second-port rst`` names the tile's
+reset port as a second clock with no island of its own:
+
+==============  ====================================================  ================
+fault           change                                                fails
+==============  ====================================================  ================
+clocks split    ``spare_00_flop_1/CLK`` put on ``rst``, checked with  islands by clock
+                ``rst`` as a clock
+==============  ====================================================  ================
+
+In a CI run (``scripts/ci.sh``) with the check scripts of commit
+``f33046b``, the copy failed with ``FAIL  islands by clock: island 00 on
+clk and rst, no island on rst`` while every other item passed, and the run
+ended with ``spare check faults: 9 of 9 caught``.
+
+Routed layouts
+~~~~~~~~~~~~~~
 
 The project checks of the 2.1 closing run (``make -k signoff
-SIGNOFF_FLAGS=--record`` at ``8dd0d2f``) gave, on the routed layouts with
-all three lists:
+SIGNOFF_FLAGS=--record`` at ``cdeb9ac``) gave, on the routed tile with its
+three lists and the routed top with its four:
 
 .. code-block:: text
 
    tile: 22 islands, 330 cells; every check PASS
-     PASS  near rule (12 um): 152 instances, worst 8.95 um (_15269_)
-     PASS  far rule (25 um): 1828 instances, worst 18.34 um (g_lane[3].u_lane.x_i_sin[12]$_DFF_P_)
-   top: 91 islands, 1,365 cells
-     PASS  control cells: 95 clock gates, 93 enable drivers, 627 registers by 77 patterns
-     FAIL  near rule (12 um): 815 instances, worst 16.57 um (rebuffer21637); 2 beyond 12 um: rebuffer21637 16.57, _15804_ 13.40
-     PASS  far rule (25 um): 3166 instances, worst 21.27 um (u_spine_1.tile_phase_cos[45]$_SDFF_PP0_)
+     PASS  islands by clock: clk 22
+     PASS  near rule (12 um): 152 instances, worst 8.86 um (g_lane[0].u_lane.u_distance_gate.u_icg)
+     PASS  far rule (25 um): 1828 instances, worst 18.24 um (g_lane[3].u_lane.x_i_sin[11]$_DFF_P_)
+   top: 95 islands, 1,425 cells; every check PASS
+     PASS  islands by clock: clk 94, pclk 1
+     PASS  control cells: 95 clock gates, 94 enable drivers, 627 registers by 77 patterns
+     PASS  near rule (12 um): 816 instances, worst 7.98 um (u_spine_1.read_tile_spine[2]$_DFF_P_)
+     PASS  far rule (25 um): 3166 instances, worst 20.79 um (u_regs.g_rot[3].cosine[2]$_SDFF_PP0_)
 
-Every other spare check passed on both routed layouts. The two cells
-beyond 12 um are enable drivers that repair placed or moved after the
-tree stage's last top-up. A control pattern that matches nothing now fails
-the control item (seen on a settings copy with one added pattern), and the
-cell accounting counts the 1,365 spare cells in their own class and
-passed.
+Every other spare check passed on both routed layouts as well. In the
+closing run at ``8dd0d2f`` the near rule had failed on the routed top, on
+two enable drivers at 16.57 and 13.40 um that repair after the tree had
+placed or moved. With the top-up after global routing the near rule
+passes on the routed top of the new run. A control pattern that matches
+nothing fails the control item (seen on a settings copy with one added
+pattern), and the cell accounting counts the 1,425 spare cells in their
+own class and passed.
+
+The near rule has one weakness on the top's own stitched layout, where it
+measures clock gates before the tree has put them where the spare stage
+expects them (*Mwanza-CPR top level implementation notes*, section Spare
+checks).
