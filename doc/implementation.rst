@@ -600,9 +600,14 @@ run.
 Not done yet
 ------------
 
-* No metal-only fix has been made on the spares yet, and the hold side of a
-  fix is not budgeted (*Design review*, section Review of the spare-cell
-  plan).
+* No metal-only fix has been tried in the tile. The one trial is on the
+  top (*Metal-only fix trial on the top*). The fix budget's hold side takes
+  an upper bound of the clock offset, not the routed tree's (*Design
+  review*, section Review of the spare-cell plan).
+* The tile's global route setup repair was taken back in full in the
+  closing run, so the tile signs off at +8.0 ps setup and +5.6 ps hold,
+  against +15.8 and +9.6 ps in the first 2.1 run. No further closure was
+  tried.
 * The five tile control cones that load from the tile's pins keep less than
   the fix budget on the tile alone and are not fixable in metal alone
   (*Mwanza-CPR specification*, section Spare cells for metal-only changes).

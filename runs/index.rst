@@ -279,7 +279,7 @@ names its record.
      - 0
      - tile 2,014.5, top 2,676.7
      - *Release 1.0 rebuild*
-   * - release 2.1 closing run (``make -k signoff SIGNOFF_FLAGS=--record`` at ``8dd0d2f``, empty build folder)
+   * - first release 2.1 closing run (``make -k signoff SIGNOFF_FLAGS=--record`` at ``8dd0d2f``, empty build folder), superseded
      - tile, top
      - sign-off PASS at both levels; project checks passed but the near rule on the routed top
      - tile +15.8, top +24.2, flat +18.6
@@ -289,3 +289,23 @@ names its record.
      - 0
      - tile 2,234.4, top 3,238.5
      - *Release 2.1 closing run*
+   * - release 2.1 closing run (``make -k signoff SIGNOFF_FLAGS=--record`` at ``cdeb9ac``, empty build folder)
+     - tile, top
+     - sign-off PASS at both levels, every project check and the hand-off passed
+     - tile +8.0, top +28.0, flat +16.0
+     - 0
+     - tile +5.6, top +13.9, flat +9.3
+     - not read
+     - 0
+     - tile 2,213.5, top 3,249.8
+     - *Release 2.1 closing run*
+   * - metal-only trial fix on the routed top (``make metal-trial`` on the layout of ``cdeb9ac``)
+     - top
+     - frozen, equiv, rtl, structure, slack, electrical, routing, lvs, placement and drc passed (``--only``)
+     - top +28.0
+     - 0
+     - top +13.9
+     - not read
+     - 0
+     - unchanged
+     - *Metal-only fix trial on the top*
