@@ -464,8 +464,8 @@ for metal-only changes) and the run that covers it.
      - medium
      - Sites follow the control logic and the two distance rules, by a
        greedy cover of the legalized placement, and never lie on a macro,
-       its halo or a blockage. The count is what the rules give: 91
-       islands and 1,365 cells in the top, more than twice the 40 and
+       its halo or a blockage. The count is what the rules give: 95
+       islands and 1,425 cells in the top, more than twice the 40 and
        600 first expected, because its 815 control points run along both
        spines and h12.
      - the near and far rules of the spare checks on the stitched and
