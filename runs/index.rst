@@ -309,3 +309,13 @@ names its record.
      - 0
      - unchanged
      - *Metal-only fix trial on the top*
+   * - release 2.1 rebuild (``b8984eb`` in a worktree)
+     - tile, top
+     - sign-off PASS at both levels, record and every project check passed
+     - tile +8.0, top +28.0, flat +16.0
+     - 0
+     - tile +5.6, top +13.9, flat +9.3
+     - not read
+     - 0
+     - tile 2,213.5, top 3,249.8
+     - *Release 2.1 rebuild*
