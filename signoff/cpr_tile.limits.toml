@@ -1,4 +1,4 @@
-# Scoring tile: one hardened view, placed sixteen times in the top. Speed grade 2.x, 1.25 GHz.
+# Scoring tile: one hardened view, placed sixteen times in the top. Speed grade 2.x, 1.25 GHz; release 2.3 power.
 kind = "block"
 kit = "asap7"
 cells = 27400                  # ceiling: twice the planned 13,700 of the 1.25 GHz grade (size_ratio 1.0 below)
@@ -30,3 +30,8 @@ top_supply_layer = "M5"
 [[goal]]
 figure = "die_area_um2"
 max = 3500.0
+
+# Release 2.3 power: acquisition energy a symbol back to 1.x's, 5.798 mW at 1.0 GHz, so 7.25 mW at 1.25 GHz.
+[[goal]]
+figure = "power_mw"
+max = 7.25

@@ -1,5 +1,5 @@
 # Tracker top: APB registers, symbol buffer and broadcast, selection, loop filter, derotator, and sixteen tiles.
-# Speed grade 2.x, 1.25 GHz.
+# Speed grade 2.x, 1.25 GHz; release 2.3 power.
 kind = "block"
 kit = "asap7"
 cells = 25400                  # ceiling: twice the top's own planned 12,700 of the 1.25 GHz grade (size_ratio 1.0 below)
@@ -82,3 +82,9 @@ min = 1.0
 [[goal]]
 figure = "die_area_um2"
 max = 80400.0
+
+# Release 2.3 power, tiles and SRAMs included: 16 tiles at their 7.25 mW goal (116.0), the top's own cells
+# 10% below 2.2's 8.7 mW (7.8), and the SRAMs as in 2.2, 10.6 mW by their typical Liberty plus 3 x 3.75 mW.
+[[goal]]
+figure = "power_mw"
+max = 145.7
