@@ -530,7 +530,9 @@ ci:
 # checks it out into a worktree under build/rebuild and runs that release's
 # own make signoff there from an empty build folder. Nothing of this
 # checkout's make reaches it: the release reads its own tools include,
-# constraints and limits.
+# constraints and limits. The rebuilds already under build/rebuild are linked
+# into its build/rebuild, so that its drop-in check finds the release it
+# replaces; its own layouts still start from nothing.
 REBUILD := build/rebuild
 COMMIT ?=
 REBUILD_CPUS ?= 8-14
@@ -541,6 +543,9 @@ rebuild-release:
 	@commit=$$(git rev-parse --short=7 "$(COMMIT)^{commit}") && work=$(REBUILD)/$$commit && \
 	  mkdir -p $(REBUILD) && { git worktree remove --force $$work 2> /dev/null || rm -rf $$work; } && \
 	  git worktree prune && git worktree add --detach $$work $$commit && \
+	  mkdir -p $$work/build/rebuild && \
+	  for other in $(REBUILD)/*; do { test -d "$$other" && test "$$other" != "$$work" && \
+	    ln -sfn "$$(realpath $$other)" $$work/build/rebuild/; } || true; done && \
 	  echo "rebuild of $$commit in $$work, make signoff on cores $(REBUILD_CPUS)" && \
 	  env -u MAKEFLAGS -u MFLAGS -u MAKELEVEL -u PERIOD_NS -u THREADS CPUS=$(REBUILD_CPUS) \
 	    taskset -c $(REBUILD_CPUS) $(MAKE) -C $$work signoff > $(REBUILD)/$$commit.log 2>&1; \
