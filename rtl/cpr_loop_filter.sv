@@ -21,11 +21,8 @@ module cpr_loop_filter (
   output logic [19:0]       decision_sum,
   output logic              estimate_update,  // the estimate changed at the last edge
   output logic              decision_done,    // a decision was made at the last edge
-  output logic [1:0]        jones_lane        // lane of the last winner
-`ifndef CPR_BASE_2_1
-  ,
+  output logic [1:0]        jones_lane,       // lane of the last winner
   output logic              phase_jump        // the error in force lies outside -128 to +127
-`endif
 );
 
   logic [15:0] accumulator;
@@ -61,9 +58,7 @@ module cpr_loop_filter (
     decision_sum <= winner_sum;
   end
 
-`ifndef CPR_BASE_2_1
   assign phase_jump = (error[9:7] != 3'b000) & (error[9:7] != 3'b111);
-`endif
 
   // ACCUMULATOR
 

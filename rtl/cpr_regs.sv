@@ -25,9 +25,7 @@ module cpr_regs
   input  logic [1:0]            decision_lane,
   input  logic [19:0]           decision_sum,
   input  logic [11:0]           estimate,
-`ifndef CPR_BASE_2_1
   input  logic                  phase_jump,         // the decision's phase error lies outside -128 to +127
-`endif
 
   // settings
   output logic                  run,
@@ -157,12 +155,8 @@ module cpr_regs
   // READ DATA
 
   logic [31:0] read_data;
-`ifndef CPR_BASE_2_1
   logic [2:0]  status_field;
   logic        jump;
-`else
-  logic [1:0]  status_field;
-`endif
   logic [31:0] decision_field;
   logic [31:0] count_field;
   logic        broken;
@@ -173,11 +167,7 @@ module cpr_regs
   logic [15:0] whole_count;
   logic [15:0] broken_count;
 
-`ifndef CPR_BASE_2_1
   assign status_field = {jump, broken, busy};
-`else
-  assign status_field = {broken, busy};
-`endif
   assign decision_field = {decided, 3'b000, decided_tile, 2'b00, decided_lane, decided_sum};
   assign count_field = {broken_count, whole_count};
 
@@ -292,7 +282,6 @@ module cpr_regs
     end
   end
 
-`ifndef CPR_BASE_2_1
   // Built like broken, so a set wins over a clear in the same cycle.
   logic set_jump;
   logic clear_jump;
@@ -317,7 +306,6 @@ module cpr_regs
     end
   end
 
-`endif
   // SLICER, WINDOW, FILTER AND ENABLES
 
   logic slice_clock;

@@ -118,9 +118,7 @@ module cpr_top
   logic                  settings_load;
   logic                  estimate_write;
   logic [11:0]           estimate_value;
-`ifndef CPR_BASE_2_1
   logic                  phase_jump;
-`endif
 
   cpr_regs u_regs (
     .clk                (clk),
@@ -142,9 +140,7 @@ module cpr_top
     .decision_lane      (decision_lane),
     .decision_sum       (decision_sum),
     .estimate           (estimate),
-`ifndef CPR_BASE_2_1
     .phase_jump         (phase_jump),
-`endif
     .run                (run),
     .track              (track),
     .estimate_hold      (estimate_hold),
@@ -479,11 +475,8 @@ module cpr_top
     .decision_sum    (decision_sum),
     .estimate_update (estimate_update),
     .decision_done   (decision_done),
-    .jones_lane      (jones_lane)
-`ifndef CPR_BASE_2_1
-    ,
+    .jones_lane      (jones_lane),
     .phase_jump      (phase_jump)
-`endif
   );
 
   // SYMBOL BUFFER
