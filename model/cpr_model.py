@@ -140,8 +140,7 @@ class Tile:
 
 
 class Model:
-    def __init__(self, base=False):
-        self.base = base    # release 2.1, without STATUS.jump
+    def __init__(self):
         self.reset()
 
     def reset(self):
@@ -193,7 +192,7 @@ class Model:
         elif address == STATUS:
             if data & 2:
                 self.broken_flag = 0
-            if data & 4 and not self.base:
+            if data & 4:
                 self.jump_flag = 0
         elif address == SLICE:
             self.level = data & 0xFF
@@ -332,7 +331,7 @@ class Model:
         angle = self.grid[tile][0]
         error = ((angle - self.estimate + 512) % 1024) - 512
         self.decision = (1 << 31) | (tile << 24) | (lane << 20) | total
-        if not self.base and not -128 <= error <= 127:
+        if not -128 <= error <= 127:
             self.jump_flag = 1
         if not held:
             self.acc = (self.acc + ((error * 16) >> self.shift)) % 65536

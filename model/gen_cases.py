@@ -84,9 +84,6 @@ READ_ONLY = {cpr.ID, cpr.DECISION, cpr.COUNT}
 LIVE = {cpr.EST, cpr.DECISION, cpr.COUNT, cpr.STATUS}
 FULL = 0xFFFFFFFF
 
-# Release 2.1 has no STATUS.jump. main() sets this for the base's cases.
-BASE = False
-
 
 def encode(op, kind=0, err=0, record=0, alternative=0, start=0, count=0, reset=0,
            min_fail=0, addr=0, aux=0, data=0, expect=0, mask=0):
@@ -182,7 +179,7 @@ class Case:
     def __init__(self, name, seed):
         self.name = name
         self.rng = random.Random(seed)
-        self.model = cpr.Model(base=BASE)
+        self.model = cpr.Model()
         self.ops = []
         self.symbols = []
         self.expected = []
@@ -461,7 +458,7 @@ class Case:
                            addr=addr, data=data),
                     f"write {register_name(addr)} 0x{data:08x} while the core is in reset")
         if after_read is not None:
-            value = cpr.Model(base=BASE).read(after_read)
+            value = cpr.Model().read(after_read)
             self.op(encode(OP_POST, kind=REQ_READ, err=ERR_EITHER, start=START_AFTER_CORE_RESET, addr=after_read,
                            expect=value, mask=FULL),
                     f"read {register_name(after_read)} in the first pclk cycle after rst_n rises, "
@@ -1128,9 +1125,7 @@ def case_apb():
     case.read(cpr.EST)
 
     case.phase("unwrap limits of the filter error")
-    limits = [(512, 0), (511, 0), (513, 0), (3000, 3700), (1000, 4000)]
-    if not BASE:
-        limits += [(128, 0), (127, 0), (3968, 0), (3967, 0)]
+    limits = [(512, 0), (511, 0), (513, 0), (3000, 3700), (1000, 4000), (128, 0), (127, 0), (3968, 0), (3967, 0)]
     for angle, start in limits:
         restart_run(case, 0, level=LEVEL, qam16=0, window=1, shift=0, tile_en=0x0010, lane_en=0x4,
                     grid=[(angle, *coefficients(angle)) if t == 4 else grid[t] for t in range(16)], rot=rot)
@@ -1138,11 +1133,8 @@ def case_apb():
         case.write(cpr.CTRL, 1)
         case.block(channel_symbols(rng, 64, LEVEL, theta=angle, noise=2.0))
         case.idle(SETTLED)
-        if BASE:
-            case.reads([cpr.EST, cpr.DECISION])
-        else:
-            case.reads([cpr.EST, cpr.DECISION, cpr.STATUS])
-            case.write(cpr.STATUS, 0x4)
+        case.reads([cpr.EST, cpr.DECISION, cpr.STATUS])
+        case.write(cpr.STATUS, 0x4)
     restart_run(case, 0, level=LEVEL, qam16=0, window=1, shift=7, tile_en=0x0010, lane_en=0x4, grid=grid, rot=rot)
     case.write(cpr.EST, 4 * 64 + 45)
     case.write(cpr.CTRL, 1)
@@ -1164,14 +1156,13 @@ def case_apb():
     # The jump case's collision rows again, so that a clear winning over a
     # set in one cycle also fails a run of the bench that counts at a
     # release.
-    if not BASE:
-        case.phase("STATUS.jump: a write of 0x4 one cycle before the set, in its cycle and one cycle after it")
-        stopped(case)
-        case.configure(**jump_settings())
-        for offset, write_first in ((JUMP_OFFSET + 1, True), (JUMP_OFFSET, True), (JUMP_OFFSET - 1, False)):
-            collision_row(case, rng, 12, offset, write_first)
-            case.write(cpr.STATUS, 0x4)
-        case.read(cpr.STATUS)
+    case.phase("STATUS.jump: a write of 0x4 one cycle before the set, in its cycle and one cycle after it")
+    stopped(case)
+    case.configure(**jump_settings())
+    for offset, write_first in ((JUMP_OFFSET + 1, True), (JUMP_OFFSET, True), (JUMP_OFFSET - 1, False)):
+        collision_row(case, rng, 12, offset, write_first)
+        case.write(cpr.STATUS, 0x4)
+    case.read(cpr.STATUS)
     return case
 
 
@@ -1418,7 +1409,7 @@ class HoldKeptAtReset(cpr.Model):
 
 def replay(journal, variant):
     """The outputs and read values of a case's model calls on another model."""
-    state = variant(base=BASE)
+    state = variant()
     outputs = []
     reads = []
     for entry in journal:
@@ -1525,7 +1516,7 @@ def sweep_position(case, rng, kind, offset, estimate):
     # Block B is decided only where the write of run came first, and its
     # error of +192 sets STATUS.jump there alone. Clearing the flag lets the
     # two outcomes join again.
-    if not BASE and kind == "run":
+    if kind == "run":
         case.write(cpr.STATUS, 0x4)
     return slot
 
@@ -1900,38 +1891,19 @@ CASES = {
     "winners": case_winners,
     "ties": case_ties,
     "holdover": case_holdover,
-}
-
-# Cases of release 2.2 alone
-CASES_2_2 = {
     "jump": case_jump,
 }
 
-CASES_FOLDER = {"2.1": "cases_2_1", "2.2": "cases"}
-
 
 def main():
-    global BASE
     parser = argparse.ArgumentParser()
-    parser.add_argument("names", nargs="*")
-    parser.add_argument("--release", choices=sorted(CASES_FOLDER), action="append",
-                        help="2.2 writes tests/cases, 2.1 (no STATUS.jump) tests/cases_2_1; both by default")
-    parser.add_argument("--out", help="another folder, for a single release")
+    parser.add_argument("names", nargs="*", default=sorted(CASES))
+    parser.add_argument("--out", default=str(Path(__file__).resolve().parent.parent / "tests" / "cases"))
     arguments = parser.parse_args()
-    releases = arguments.release or sorted(CASES_FOLDER)
-    if arguments.out and len(releases) > 1:
-        parser.error("--out needs a single --release")
-    for release in releases:
-        BASE = release == "2.1"
-        cases = dict(CASES) if BASE else dict(CASES, **CASES_2_2)
-        out = Path(arguments.out) if arguments.out else Path(__file__).resolve().parent.parent / "tests" / \
-            CASES_FOLDER[release]
-        for name in arguments.names or sorted(cases):
-            if name not in cases:
-                parser.error(f"release {release} has no case {name}")
-            case = cases[name]()
-            symbols, outputs, cycles = case.write_files(out)
-            print(f"{release} {name}: {symbols} symbols, {outputs} outputs, about {cycles} cycles")
+    for name in arguments.names:
+        case = CASES[name]()
+        symbols, outputs, cycles = case.write_files(Path(arguments.out))
+        print(f"{name}: {symbols} symbols, {outputs} outputs, about {cycles} cycles")
 
 
 if __name__ == "__main__":
