@@ -1,5 +1,5 @@
 include = ["signoff/cpr_top.limits.toml", "signoff/cpr_top_bumps.toml"]
-design = "design_2_1.json"
+design = "design.json"
 patience = 4
 
 # The tile's views. CI points this at the stand-ins from the tile's
@@ -13,9 +13,6 @@ tile_views = "build/cpr_tile/views"
 corner = "SS"
 tile_signoff = "cpr_tile"
 
-# The base layers of release 2.1: the sources without the 2.2 function
-# (design_2_1.json). The 2.2 top is this layout changed in metal alone, and
-# has a configuration of its own.
 [files]
 synth = "build/cpr_top/synth/cpr_top.v"
 def = "build/cpr_top/final/cpr_top.def"
@@ -54,7 +51,7 @@ reason = "scan chains are stitched after placement, through the tiles' own chain
 # it the power is averaged over the whole run, reset and start-up included,
 # which gave half the window's power.
 [power]
-workload = "test=workload,cases=cases_2_1"
+workload = "test=workload"
 corner = "$corner"
 from_ns = "power_from_ns"
 to_ns = "power_to_ns"
@@ -80,15 +77,22 @@ what = "unread_input"
 names = ["apb_addr[0]", "apb_addr[1]"]
 reason = "registers are word aligned, so the two byte-address bits are ignored"
 
-# Reset values, idle stages that must hold, and EST writes at the end of busy,
-# with the STATUS values of 2.1 (+base_2_1).
+# Reset values, idle stages that must hold, and EST writes at the end of busy.
 [[extra_bench]]
 top = "cpr_gate_tb"
 files = ["tb/cpr_gate_tb.sv"]
-plusargs = ["+test=reset_values +base_2_1", "+test=estimate_write +base_2_1", "+test=idle_stages +base_2_1"]
+plusargs = ["+test=reset_values", "+test=estimate_write", "+test=idle_stages"]
 
 # ROT writes at the end of busy, and accesses abandoned by the master.
 [[extra_bench]]
 top = "cpr_busy_tb"
 files = ["tb/cpr_busy_tb.sv"]
 plusargs = ["+test=rotation_write", "+test=abandoned_access"]
+
+# STATUS.jump: decisions at the edges of its range in acquisition, holdover
+# and tracking, broken blocks, EST and STATUS writes, each reset alone, and a
+# clear in the cycle of a set. The bench has its maximum of twelve runs.
+[[extra_bench]]
+top = "cpr_top_tb"
+files = ["tb/cpr_top_tb.sv"]
+plusargs = ["+test=jump +seed=2"]

@@ -80,12 +80,10 @@ module cpr_gate_tb;
 
   string test_name = "";
   real   clk_period = 0.8;
-  bit    base_2_1 = 0;      // release 2.1, whose STATUS has no jump flag
 
   initial begin
     void'($value$plusargs("test=%s", test_name));
     void'($value$plusargs("period_ns=%f", clk_period));
-    base_2_1 = $test$plusargs("base_2_1");
   end
 
   // CLOCKS
@@ -628,14 +626,10 @@ module cpr_gate_tb;
     bus_read_expect(COUNT, 32'h0001_0002);
 
     // The first block decided at +291 codes against the reset estimate 0,
-    // which sets jump in 2.2, and a write of bit 2 clears it alone.
-    if (base_2_1) begin
-      bus_read_expect(STATUS, 32'h3);
-    end else begin
-      bus_read_expect(STATUS, 32'h7);
-      bus_write(STATUS, 32'h4);
-      bus_read_expect(STATUS, 32'h3);
-    end
+    // which sets jump, and a write of bit 2 clears it alone.
+    bus_read_expect(STATUS, 32'h7);
+    bus_write(STATUS, 32'h4);
+    bus_read_expect(STATUS, 32'h3);
     bus_write(CTRL, CTRL_HOLD | CTRL_TRACK);
     bus_read_expect(CTRL, 32'h7);
     block(300);
