@@ -314,43 +314,19 @@ all: place-tile check-floorplan-tile views-tile gds-tile picture-tile
 
 # TOP UNDER CHECK
 
-# The project's checks and the hand-off read the routed 2.1 top with the
-# 2.1 sources. CHECKED_RELEASE=2.2 points them at the 2.2 top, the routed
-# 2.1 top changed in metal alone, with the 2.2 sources, and writes their
-# results to folders of their own. The tile is the 2.1 tile in both.
-PATCHED_TOP := build/cpr_top_2_2
-CHECKED_RELEASE ?= 2.1
+# The project's checks and the hand-off read the routed top, its sign-off
+# run and the design description of its sources. A metal-only change on
+# that top is checked by pointing CHECKED_TOP at its build, with its list
+# of used spares in CHECKED_USED.
+CHECKED_TOP ?= $(TOP)
+CHECKED_SIGNOFF ?= build/signoff/cpr_top
+CHECKED_CONFIG ?= signoff/cpr_top.toml
+CHECKED_DESIGN ?= design.json
+CHECKED_USED ?=
 
-ifeq ($(CHECKED_RELEASE),2.1)
-  CHECKED_TOP ?= $(TOP)
-  CHECKED_SIGNOFF ?= build/signoff/cpr_top
-  CHECKED_CONFIG ?= signoff/cpr_top.toml
-  CHECKED_DESIGN ?= design_2_1.json
-  CHECKED_LAYOUT_GOAL ?= gds-top
-  CHECKED_VIEWS_GOAL ?= views-top
-  CHECKED_SUFFIX :=
-else ifeq ($(CHECKED_RELEASE),2.2)
-  CHECKED_TOP ?= $(PATCHED_TOP)
-  CHECKED_SIGNOFF ?= build/signoff/cpr_top_2_2
-  CHECKED_CONFIG ?= signoff/cpr_top_2_2.toml
-  CHECKED_DESIGN ?= design.json
-  CHECKED_LAYOUT_GOAL ?= $(CHECKED_TOP)/final/cpr_top.gds
-  CHECKED_VIEWS_GOAL ?= views-top-2-2
-  CHECKED_SUFFIX := _2_2
-  CHECKED_USED ?= $(CHECKED_TOP)/reports/spares_used.tsv
-  CHECK_TOP_PLACED ?= $(CHECKED_TOP)/final/cpr_top.def
-  CHECK_TOP_CHAINS ?= $(CHECKED_TOP)/reports/scan_chains.txt
-  DROP_IN_RELEASE ?= b8984eb
-  HANDOFF_FLOW ?= top-2-2
-  HANDOFF_NOTE ?= cpr_top is release 2.2, the routed 2.1 top changed in metal alone, and cpr_tile is the 2.1 tile.
-else
-  $(error CHECKED_RELEASE is 2.1 or 2.2, not $(CHECKED_RELEASE))
-endif
-
-# The bench's cases and the macros of a design description.
+# The bench's cases of a design description.
 design_value = $(shell $(PYTHON) -c "import json, sys; d = json.load(open(sys.argv[1])); print($(2))" $(1))
 design_cases = $(call design_value,$(1),d['bench']['data'][0])
-design_defines = $(call design_value,$(1),' '.join('%s=%s' % item for item in (d.get('defines') or {}).items()))
 CHECKED_CASES = $(call design_cases,$(CHECKED_DESIGN))
 
 # The typical-corner power and drop runs (see TYPICAL CORNER), which the
@@ -364,7 +340,6 @@ SIGNOFF_TOP_TT ?= $(CHECKED_SIGNOFF)-tt
 -include flow/handoff.mk
 -include flow/eco/eco.mk
 -include flow/eco/metal.mk
--include flow/eco/jump.mk
 
 # FLOW RULES
 
@@ -486,11 +461,11 @@ $(TOP)/early/files.f: FORCE
 
 $(TOP)/early.stamp: $(TOP)/early/files.f FORCE
 	@$(call hash_inputs,$(TOP_RTL) rtl/cpr_tile.sv $(TOP)/early/files.f $(TOP_SDC) \
-	  $(SYNTHESIS_SCRIPT) $(TOP_SRAM_LIBS) flow/common/kit.tcl tools/tools.mk,$(TOOL_VERSIONS) $(TOP_BASE_DEFINES))
+	  $(SYNTHESIS_SCRIPT) $(TOP_SRAM_LIBS) flow/common/kit.tcl tools/tools.mk,$(TOOL_VERSIONS))
 
 $(TOP)/early/cpr_top.v: $(TOP)/early.stamp $(TOP)/early/files.f
 	$(call synthesize,cpr_top,$(TOP)/early/files.f,$(TOP_SDC),$(TOP)/early,\
-	  -blackbox cpr_tile $(foreach lib,$(TOP_SRAM_LIBS),-lib $(lib)) $(foreach define,$(TOP_BASE_DEFINES),-define $(define)))
+	  -blackbox cpr_tile $(foreach lib,$(TOP_SRAM_LIBS),-lib $(lib)))
 
 .PHONY: synth-top-early ci
 synth-top-early: $(TOP)/early/cpr_top.v
@@ -557,19 +532,24 @@ rebuild-release:
 
 # The tile's and the top's LEF against those of the release they replace,
 # rebuilt with make rebuild-release COMMIT=$(DROP_IN_RELEASE): outline, pin
-# names, order and shapes.
-DROP_IN_RELEASE ?= ee0102b
+# names, order and shapes. Release 2.2 shipped the routed 2.1 top changed
+# in metal alone, so its top LEF is written in the rebuild from that
+# patched layout (views-top-2-2 there), and its tile is the 2.1 tile.
+DROP_IN_RELEASE ?= e866a6f
 DROP_IN_WORK = $(REBUILD)/$(shell git rev-parse --short=7 "$(DROP_IN_RELEASE)^{commit}")
+DROP_IN_TOP ?= build/cpr_top_2_2
+DROP_IN_VIEWS_GOAL ?= views-top-2-2
 
 .PHONY: check-drop-in
-check-drop-in: views-tile $(CHECKED_VIEWS_GOAL)
-	@test -f $(DROP_IN_WORK)/build/cpr_top/final/cpr_top.odb || \
+check-drop-in: views-tile views-top
+	@test -f $(DROP_IN_WORK)/$(DROP_IN_TOP)/final/cpr_top.odb || \
 	  { echo "no rebuild of $(DROP_IN_RELEASE): make rebuild-release COMMIT=$(DROP_IN_RELEASE)"; false; }
-	env -u MAKEFLAGS -u MFLAGS -u MAKELEVEL CPUS=$(CPUS) $(MAKE) -C $(DROP_IN_WORK) views-top > $(DROP_IN_WORK).views.log 2>&1
+	env -u MAKEFLAGS -u MFLAGS -u MAKELEVEL CPUS=$(CPUS) $(MAKE) -C $(DROP_IN_WORK) $(DROP_IN_VIEWS_GOAL) \
+	  > $(DROP_IN_WORK).views.log 2>&1
 	@mkdir -p $(FIGURES)
 	@set -o pipefail; { $(PYTHON) scripts/compare_lef.py --reference $(DROP_IN_WORK)/build/cpr_tile/views/cpr_tile.lef \
 	  --candidate $(TILE)/views/cpr_tile.lef && \
-	  $(PYTHON) scripts/compare_lef.py --reference $(DROP_IN_WORK)/build/cpr_top/views/cpr_top.lef \
+	  $(PYTHON) scripts/compare_lef.py --reference $(DROP_IN_WORK)/$(DROP_IN_TOP)/views/cpr_top.lef \
 	  --candidate $(CHECKED_TOP)/views/cpr_top.lef; } | tee $(FIGURES)/drop_in.txt
 
 # SIGN-OFF
@@ -582,12 +562,11 @@ SIGNOFF_FLAGS ?=
 SIGNOFF_JOBS ?= 8
 SIGNOFF_LOG := build/signoff/make
 
-.PHONY: signoff signoff-tile signoff-top signoff-top-2-2 project-checks
+.PHONY: signoff signoff-tile signoff-top project-checks
 # The figures read the sign-off reports, so each level's own checks follow
-# its sign-off. The 2.2 top is the routed 2.1 top changed in metal alone,
-# signed off after it.
-signoff: signoff-top-2-2
-	$(MAKE) project-checks-2-2
+# its sign-off.
+signoff: signoff-top
+	$(MAKE) project-checks check-drop-in
 
 signoff-tile: all
 	@mkdir -p $(SIGNOFF_LOG)
@@ -599,23 +578,14 @@ signoff-top: signoff-tile gds-top picture-top
 	signoff run signoff/cpr_top.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) | tee $(SIGNOFF_LOG)/cpr_top.log
 	@tail -n 1 $(SIGNOFF_LOG)/cpr_top.log | grep -q "^SIGNOFF PASS"
 
-signoff-top-2-2: signoff-top jump-top picture-top-2-2
-	signoff run signoff/cpr_top_2_2.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) | tee $(SIGNOFF_LOG)/cpr_top_2_2.log
-	@tail -n 1 $(SIGNOFF_LOG)/cpr_top_2_2.log | grep -q "^SIGNOFF PASS"
-
 # The chains are shifted through the routed netlists here, with the tree,
 # hold and repair buffers in them; CI shifts the stitched ones.
-project-checks: all $(CHECKED_LAYOUT_GOAL)
+project-checks: all gds-top
 	$(MAKE) shift-tile shift-top TILE_SHIFT_NETLIST=$(TILE)/final/cpr_tile.v TOP_SHIFT_NETLIST=$(CHECKED_TOP)/final/cpr_top.v \
 	  TOP_SHIFT_CHAINS=$(CHECKED_TOP)/reports/scan_chains.txt TOP_SHIFT_DIR=$(CHECKED_TOP)/shift
 	$(MAKE) four-state check-floorplan-tile check-floorplan-top check-spares-tile-final check-spares-top-final figures flat-timing \
 	  power-workloads toggle-check latency-netlist cell-accounting clock-budget risk-paths
-	LATENCY_DESIGN=$(CHECKED_DESIGN) LATENCY_RTL_DIR=build/latency$(CHECKED_SUFFIX) bash scripts/decision_latency.sh
-
-# The same checks on the 2.2 top, and both levels' LEF against release 2.1.
-.PHONY: project-checks-2-2
-project-checks-2-2:
-	$(MAKE) CHECKED_RELEASE=2.2 project-checks check-drop-in
+	LATENCY_DESIGN=$(CHECKED_DESIGN) bash scripts/decision_latency.sh
 
 # BUMPS
 
@@ -677,15 +647,14 @@ signoff-typical: $(SIGNOFF_TOP_TT)/report.json
 
 # The bench's reset, idle and holdover runs in a four-state simulation from unknown
 # flops: an output that stays unknown after reset fails the bench's checks.
-FOUR_STATE ?= build/four_state$(CHECKED_SUFFIX)
+FOUR_STATE ?= build/four_state
 FOUR_STATE_RUNS := resets idle holdover
 FOUR_STATE_DESIGN ?= $(CHECKED_DESIGN)
 FOUR_STATE_BENCH ?= tb/cpr_top_tb.sv
 FOUR_STATE_PLUSARGS ?= +cases=$(call design_cases,$(FOUR_STATE_DESIGN))
 
 $(FOUR_STATE)/files.f: FORCE
-	@$(call write_if_changed,$(addprefix +define+,$(call design_defines,$(FOUR_STATE_DESIGN))) \
-	  $(call design_value,$(FOUR_STATE_DESIGN),' '.join(d['files'])) \
+	@$(call write_if_changed,$(call design_value,$(FOUR_STATE_DESIGN),' '.join(d['files'])) \
 	  sim/fakeram7_128x64.sv sim/fakeram_256x64.sv $(FOUR_STATE_BENCH) $(KIT_SEQUENTIAL_MODEL))
 
 .PHONY: four-state

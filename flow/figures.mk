@@ -2,10 +2,10 @@
 
 # Figures of both levels that sign-off does not measure. Each target reads the
 # latest layout files and reruns every time.
-FIGURES ?= build/figures$(CHECKED_SUFFIX)
+FIGURES ?= build/figures
 
 # A metal-only change keeps the floorplan and placement of its base, so
-# those figures always read the 2.1 top's stages.
+# those figures always read the stages of the top's own build.
 FIGURES_TILE_NETLIST ?= $(TILE)/final/cpr_tile.v
 FIGURES_TOP_NETLIST ?= $(CHECKED_TOP)/final/cpr_top.v
 FIGURES_TILE_FLOORPLAN ?= $(TILE)/2_1_floorplan.def
@@ -126,7 +126,7 @@ CELL_ACCOUNTING_DEF ?= $(CHECKED_TOP)/final/cpr_top.def
 CELL_ACCOUNTING_STAGE ?= 6_final
 
 # A metal-only change adds no cell, so its layout is accounted against the
-# 2.1 top's stages, with its own final log. The spares it connected stay in
+# base top's stages, with its own final log. The spares it connected stay in
 # the spare row and are counted again as used, by their role.
 CELL_ACCOUNTING_CHANGE = $(if $(filter-out $(TOP),$(CHECKED_TOP)),--final-log $(CHECKED_TOP)/logs/6_final.log) \
   $(if $(CHECKED_USED),--used $(CHECKED_USED))
@@ -176,7 +176,8 @@ $(CLOCK_SESSIONS:%=clock-budget-%): clock-budget-%:
 # RISK PATHS
 
 # The worst flat path of each group on the decision loop, the symbol
-# broadcast, the enables and the control cones: setup at SS and hold at FF.
+# broadcast, the enables, the control cones and the STATUS.jump flag: setup
+# at SS and hold at FF.
 # The tile's control cones are timed on the tile alone too, as a fix inside
 # the tile is signed off.
 RISK_SESSIONS := SS FF
@@ -184,10 +185,8 @@ RISK_SESSIONS := SS FF
 .PHONY: risk-paths $(RISK_SESSIONS:%=risk-paths-%) $(RISK_SESSIONS:%=risk-paths-tile-%)
 risk-paths: $(RISK_SESSIONS:%=risk-paths-%) $(RISK_SESSIONS:%=risk-paths-tile-%)
 
-# The spares that a metal-only change used, by role, give the ends of its
-# new paths (see RISK_USED in the script).
 $(RISK_SESSIONS:%=risk-paths-%): risk-paths-%:
-	@export RISK_CORNER=$* RISK_CHECK=$(if $(filter SS,$*),setup,hold) RISK_USED=$(CHECKED_USED) \
+	@export RISK_CORNER=$* RISK_CHECK=$(if $(filter SS,$*),setup,hold) \
 	  RISK_TOP_NETLIST=$(FIGURES_TOP_NETLIST) RISK_TOP_SPEF=$(FLAT_TOP_SPEF) RISK_SDC=$(TOP_SDC) \
 	  RISK_TILE_NETLIST=$(FIGURES_TILE_NETLIST) RISK_TILE_SPEF=$(TOP_TILE_SPEF_$*) \
 	  RISK_SUMMARY=$(FIGURES)/risk_paths_$*.txt RISK_REPORT=$(FIGURES)/risk_paths_$*.rpt; \

@@ -3,7 +3,7 @@
 # The views that chip integration takes, for both levels, gathered in one
 # folder with a manifest. Each view comes from the flow's own targets, so
 # stages whose inputs have not changed are reused.
-HANDOFF ?= build/handoff$(CHECKED_SUFFIX)
+HANDOFF ?= build/handoff
 HANDOFF_CORNERS := SS TT FF
 HANDOFF_TILE := $(HANDOFF)/cpr_tile
 HANDOFF_TOP := $(HANDOFF)/cpr_top
@@ -13,7 +13,6 @@ HANDOFF_TOP := $(HANDOFF)/cpr_top
 # handed off into another folder by setting these, with the power runs
 # pointed at its netlist. The records name HANDOFF_GOAL as the target of
 # the files made here, and the manifest gives HANDOFF_NOTE below its title.
-# CHECKED_RELEASE=2.2 sets all of them for the 2.2 top.
 HANDOFF_LAYOUT ?= $(CHECKED_TOP)
 HANDOFF_FLOW ?= top
 HANDOFF_GOAL ?= handoff
@@ -72,11 +71,9 @@ $(1)/views/cpr_top.lef: $(1)/final/cpr_top.odb flow/top/abstract.tcl
 endef
 
 $(eval $(call top_views,$(TOP)))
-$(eval $(call top_views,$(PATCHED_TOP)))
 
-.PHONY: views-top views-top-2-2
+.PHONY: views-top
 views-top: $(TOP)/views/cpr_top.lef $(foreach corner,SS TT FF,$(TOP)/views/cpr_top_$(corner).lib)
-views-top-2-2: $(PATCHED_TOP)/views/cpr_top.lef $(foreach corner,SS TT FF,$(PATCHED_TOP)/views/cpr_top_$(corner).lib)
 
 # COPIES
 

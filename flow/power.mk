@@ -4,7 +4,7 @@
 # and the router's power analysis reads that activity with the parasitics of
 # both levels at each corner. The ratios are judged at SS, the
 # specification's corner, and TT is reported beside it.
-POWER ?= build/power$(CHECKED_SUFFIX)
+POWER ?= build/power
 POWER_CORNERS := SS TT
 POWER_JUDGED_CORNER := SS
 POWER_TILE_NETLIST ?= $(TILE)/final/cpr_tile.v

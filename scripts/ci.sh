@@ -26,10 +26,8 @@ step() {
 
 mkdir -p build/ci
 
-step top-function signoff run signoff/cpr_top_2_2.toml --only lock,design,bench,coverage,mutants -j 8 \
+step top-function signoff run signoff/cpr_top.toml --only lock,design,bench,coverage,mutants -j 8 \
   --out build/signoff/ci-top-function
-step top-base-bench signoff run signoff/cpr_top.toml --only design,bench -j 8 \
-  --out build/signoff/ci-top-base-bench
 step tile-function signoff run signoff/cpr_tile.toml --only lock,design -j 4 \
   --out build/signoff/ci-tile-function
 step tile-place make place-tile stitch-tile

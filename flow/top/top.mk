@@ -36,18 +36,13 @@ $(TOP)/synth/files.f: FORCE
 # placement, as 2.0 had them. The layout stages read the tile's own views.
 TOP_SYNTHESIS_TILE_LIB := flow/top/cpr_tile_2_0_SS.lib
 
-# The base layers are those of release 2.1, so the top's layout is built
-# from the sources without the 2.2 function. The metal-only change of
-# flow/eco/jump.mk adds it.
-TOP_BASE_DEFINES := CPR_BASE_2_1=1
-
 $(TOP)/synth.stamp: $(TOP)/synth/files.f FORCE
 	@$(call hash_inputs,$(TOP_RTL) $(TOP)/synth/files.f $(TOP_SDC) $(SYNTHESIS_SCRIPT) \
-	  $(TOP_SRAM_LIBS) $(TOP_SYNTHESIS_TILE_LIB) flow/common/kit.tcl tools/tools.mk,$(TOOL_VERSIONS) $(TOP_BASE_DEFINES))
+	  $(TOP_SRAM_LIBS) $(TOP_SYNTHESIS_TILE_LIB) flow/common/kit.tcl tools/tools.mk,$(TOOL_VERSIONS))
 
 $(TOP)/synth/cpr_top.v: $(TOP)/synth.stamp $(TOP)/synth/files.f
 	$(call synthesize,cpr_top,$(TOP)/synth/files.f,$(TOP_SDC),$(TOP)/synth,\
-	  $(foreach lib,$(TOP_SRAM_LIBS) $(TOP_SYNTHESIS_TILE_LIB),-lib $(lib)) $(foreach define,$(TOP_BASE_DEFINES),-define $(define)))
+	  $(foreach lib,$(TOP_SRAM_LIBS) $(TOP_SYNTHESIS_TILE_LIB),-lib $(lib)))
 	@grep -h "FLOW-040\|FLOW-046" $(TOP)/synth/synth.log
 	@cat $(TOP)/synth/vt.rpt
 
