@@ -247,52 +247,7 @@ if {$level eq "flat"} {
   group control "egress valids" -to [flop_pins {u_egress.stage_valid*}]
 }
 
-# SPARES USED BY A METAL-ONLY CHANGE
-
-# RISK_USED names the change's list of used spares (island, instance, cell,
-# use). The new set and read paths of the 2.2 flag start or end at the cells
-# of its roles, and are timed in a whole cycle, not against the fix budget.
-set used {}
-if {$level eq "flat" && [info exists ::env(RISK_USED)] && $::env(RISK_USED) ne ""} {
-  require_readable RISK_USED
-  set channel [open $::env(RISK_USED)]
-  set lines [split [string trimright [read $channel] "\n"] "\n"]
-  close $channel
-  if {[lindex $lines 0] ne "island\tinstance\tcell\tuse"} {
-    say "risk paths: $::env(RISK_USED) does not begin with the header island, instance, cell, use"
-    exit 2
-  }
-  foreach line [lrange $lines 1 end] {
-    lassign [split $line "\t"] island instance cell use
-    dict lappend used $use $instance
-  }
-  if {![dict size $used]} {
-    say "risk paths: $::env(RISK_USED) lists no used spare"
-    exit 2
-  }
-}
-
-proc used_cells {role} {
-  set cells {}
-  if {[dict exists $::used $role]} {
-    foreach name [dict get $::used $role] {
-      set cell [get_cells -quiet $name]
-      if {$cell eq ""} {
-        say "risk paths: the used spare $name ($role) is not in the netlist"
-        exit 2
-      }
-      lappend cells $cell
-    }
-  }
-  return $cells
-}
-
-proc output_pins {cells} {
-  if {![llength $cells]} {
-    return {}
-  }
-  get_pins -of_objects $cells -filter "direction == output"
-}
+# JUMP FLAG
 
 proc input_pin {cells name} {
   set found {}
@@ -315,31 +270,28 @@ proc named_registers {pattern expression} {
   return $found
 }
 
-if {[dict size $used]} {
-  set flag [used_cells flag]
-  set flag_gate [used_cells flag_gate]
+# The set and read paths of STATUS.jump are timed in a whole cycle, not
+# against the fix budget, as they were when 2.2 made them from spares.
+if {$level eq "flat"} {
+  set flag [named_registers u_regs.jump* {^u_regs\.jump\M}]
+  set flag_gate [get_cells -quiet u_regs.u_jump_gate.u_icg]
   if {[llength $flag] != 1 || [llength $flag_gate] != 1} {
-    say "risk paths: the used list must name one flag and one flag_gate, not [llength $flag] and [llength $flag_gate]"
+    say "risk paths: [llength $flag] registers u_regs.jump and [llength $flag_gate] gates u_regs.u_jump_gate, not 1 and 1"
     exit 2
   }
   set flag_data [input_pin $flag D]
   set error_bits [named_registers u_loop_filter.error* {^u_loop_filter\.error\[[7-9]\]}]
   set decision_pulse [named_registers u_loop_filter.decision_valid* {^u_loop_filter\.decision_valid\M}]
   set response_bit [input_pin [named_registers u_regs.response_rdata* {^u_regs\.response_rdata\[2\]}] D]
-  set set_outputs [output_pins [used_cells set]]
-  set read_outputs [output_pins [used_cells read]]
-  say "used spares: flag [get_full_name $flag] ([get_property $flag ref_name]),\
-    flag_gate [get_full_name $flag_gate] ([get_property $flag_gate ref_name]),\
-    [join [lmap role {set clear read test} {format "%s %d" $role [llength [used_cells $role]]}] ", "] cells"
   if {[llength $error_bits] != 3} {
     say "risk paths: [llength $error_bits] registers of u_loop_filter.error\[9:7\], not 3"
     set failed 1
   }
 
-  group jump "error bits 9 to 7 to the flag" -from $error_bits -through $set_outputs -to $flag_data
-  group jump "decision pulse to the flag" -from $decision_pulse -through $set_outputs -to $flag_data
+  group jump "error bits 9 to 7 to the flag" -from $error_bits -to $flag_data
+  group jump "decision pulse to the flag" -from $decision_pulse -to $flag_data
   group jump "flag gate enable" -to [input_pin $flag_gate ENA]
-  group jump "flag to response bit 2" -from $flag -through $read_outputs -to $response_bit
+  group jump "flag to response bit 2" -from $flag -to $response_bit
   group jump "response bit 2, every path" -to $response_bit
 }
 
