@@ -1144,6 +1144,10 @@ log ``5_3_jump_edit``) takes the place of the repair after routing:
 The final stage then reads the edited database unchanged and writes
 ``final/cpr_top.odb``, ``.def``, ``.v`` and ``.spef`` as for 2.1.
 
+The targets below and ``flow/eco/jump_edit.tcl`` are those of commit
+``e866a6f``, where ``make rebuild-release COMMIT=e866a6f`` runs them. Main
+no longer has them.
+
 ==========================  =================================================
 target                      stages and outputs
 ==========================  =================================================

@@ -560,7 +560,7 @@ from a session of its own, with the pin activity file that both read.
 Release 2.2
 ~~~~~~~~~~~
 
-``make handoff CHECKED_RELEASE=2.2`` writes the same files into
+At commit ``e866a6f``, ``make handoff CHECKED_RELEASE=2.2`` writes the same files into
 ``build/handoff_2_2/``. Every view of ``cpr_top`` then comes from the
 patched top (``build/cpr_top_2_2``): its GDS, netlists, parasitics, Liberty
 models, constraints, scan description and power reports. The manifest

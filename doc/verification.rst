@@ -22,15 +22,9 @@ The files are generated and must not be edited. After a change to the model
 or to a run we regenerate all of them with ``python3 model/gen_cases.py``.
 The generator is deterministic, so a second run gives identical files.
 
-The same command writes the cases of two releases. ``tests/cases`` holds
-those of release 2.2, whose ``STATUS[2]`` is the phase jump flag, and
-``tests/cases_2_1`` those of the 2.1 base, which the 2.1 top's sign-off
-reads with ``+cases=tests/cases_2_1``. ``--release 2.2`` or ``--release 2.1``
-writes one folder alone. For the base the model is built with
-``Model(base=True)``, which has no jump flag, and the generator takes every
-path that it took before the flag existed, so ``tests/cases_2_1`` comes out
-byte for byte as the 2.1 generator wrote it. The ``jump`` case exists in
-2.2 alone.
+The model has the phase jump flag in ``STATUS[2]``, and the ``jump`` case
+is one of the cases. The 2.1 cases in ``tests/cases_2_1`` and the
+generator's switch that wrote them remain in commit ``e866a6f``.
 
 The bench has a symbol side on ``clk`` and an APB master on ``pclk``. The
 command list posts APB accesses to a queue that the master serves in order,
@@ -408,8 +402,7 @@ specification fixes, so it does not use the reference model.
        1, shift 0) sets ``EST`` to the tile's angle. That block decides at
        +291 codes against the reset estimate 0, which sets ``STATUS.jump``
        in 2.2, so ``STATUS`` then reads 0x7, and after a write of 0x4 it
-       reads 0x3 (DR-21). With ``+base_2_1`` the bench expects 2.1's 0x3
-       alone.
+       reads 0x3 (DR-21).
      - 11,105
      - 0.52
    * - ``+test=idle_stages``
@@ -436,9 +429,8 @@ specification fixes, so it does not use the reference model.
      - 0.40
 
 Times are Verilator's wall time at 0.8 ns on one core of the development
-machine. The 2.1 top's sign-off configuration gives every run of this
-bench ``+base_2_1``, and the change's configuration gives none. Each
-expectation fails on the other release's RTL. The ``idle_stages`` run can only find a stage that loads while it
+machine. The ``reset_values`` run fails on the 2.1 sources, where ``STATUS``
+reads 0x3 in place of 0x7. The ``idle_stages`` run can only find a stage that loads while it
 should hold, and only where the junk reaches a decision, a read or a scored
 output. A stage that never loads gives the same wrong result in both passes
 and is left to ``cpr_top_tb``.
@@ -670,11 +662,12 @@ RTL in which the clear wins, the twelve runs then failed in ``apb``:
 With the RTL as it is, ``--only design,bench`` passed (16 of 16). Every
 other mutant is caught by the twelve runs alone.
 
-CI's function step now runs ``signoff/cpr_top_2_2.toml`` (``lock``,
-``design``, ``bench``, ``coverage``, ``mutants``), and a second step runs the
+In release 2.2, CI's function step ran ``signoff/cpr_top_2_2.toml`` (``lock``,
+``design``, ``bench``, ``coverage``, ``mutants``), and a second step ran the
 2.1 base's bench (``signoff/cpr_top.toml --only design,bench``). On cores 8
-and 9 at ``-j 2`` that step took 37 s. CI runs both at ``-j 8``, which we
-did not time.
+and 9 at ``-j 2`` that step took 37 s. CI ran both at ``-j 8``, which we
+did not time. Since the base left main, the function step runs
+``signoff/cpr_top.toml`` and the base's step is gone.
 
 Outside the sign-off command, on the 2.2 sources:
 
