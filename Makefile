@@ -361,6 +361,7 @@ SIGNOFF_TOP_TT ?= $(CHECKED_SIGNOFF)-tt
 -include flow/top/top.mk
 -include flow/figures.mk
 -include flow/power.mk
+-include flow/breakdown.mk
 -include flow/handoff.mk
 -include flow/eco/eco.mk
 -include flow/eco/metal.mk
