@@ -8,6 +8,8 @@ file mkdir $out_dir
 
 # LIBRARIES, NETLISTS AND PARASITICS
 
+# The constraints must be the layouts' own, because the clock period enters
+# the power of the clock network.
 read_libraries $corner
 if {$level eq "top"} {
   foreach name {fakeram7_128x64 fakeram_256x64} {
@@ -16,7 +18,7 @@ if {$level eq "top"} {
   read_verilog $::env(TILE_NETLIST)
   read_verilog $::env(TOP_NETLIST)
   link_design cpr_top
-  read_sdc constraints/cpr_top_func.sdc
+  read_sdc $::env(TOP_SDC)
   read_spef $::env(TOP_SPEF)
   foreach inst [get_cells -filter "ref_name == cpr_tile" *] {
     read_spef -path [get_full_name $inst] $::env(TILE_SPEF)
@@ -25,7 +27,7 @@ if {$level eq "top"} {
 } elseif {$level eq "tile"} {
   read_verilog $::env(TILE_NETLIST)
   link_design cpr_tile
-  read_sdc constraints/cpr_tile_func.sdc
+  read_sdc $::env(TILE_SDC)
   read_spef $::env(TILE_SPEF)
   set scope cpr_tile
 } else {
