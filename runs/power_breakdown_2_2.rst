@@ -51,6 +51,10 @@ The classes are the following:
   driving cell
 - leakage: all leakage
 
+The walk finds 111 tree cells in the 2.2 tile, all of them ``clkbuf*``, and
+413 in the 2.2 top, where the clock spines, trunks and SRAM clock buffers
+of the top's built tree are among them.
+
 A second pass gives the flop clock pins' share. Every pin of every flop
 other than ``CLK`` (``D``, ``SE``, ``SI``, ``QN``) is set to no toggles
 with ``set_power_activity``, each with the duty it had from the workload,
