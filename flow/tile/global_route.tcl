@@ -1,6 +1,7 @@
 source flow/tile/settings.tcl
 source flow/common/stage.tcl
 source flow/common/corners.tcl
+source flow/common/recover.tcl
 
 set corners {SS FF}
 set setup_margin 10                     ;# ps, for the detailed wires
@@ -37,6 +38,14 @@ repair_timing -hold -hold_margin $hold_margin
 foreach net $port_nets {
   $net setDoNotTouch 0
 }
+
+# POWER RECOVERY
+
+# On the routes' parasitics, after their repair: a recovery on placement
+# estimates left paths that the routes then read short, and their repair
+# took most cells back to SLVT.
+estimate_parasitics -global_routing
+recover_power $spare_control_patterns $recovery_margin $hold_margin
 detailed_placement
 global_route -end_incremental -congestion_report_file $build_dir/reports/5_1_congestion_repaired.rpt
 

@@ -45,6 +45,12 @@ set spare_control_patterns {
   u_ctrl.modulation_* u_lane_select.res_lane*
 }
 
+# POWER RECOVERY
+
+# Setup slack that a cell must keep, on the global routes, to take a higher
+# threshold or a smaller drive.
+set recovery_margin 10
+
 # POWER GRID
 
 set supply_layer M5

@@ -2,6 +2,7 @@ source flow/top/settings.tcl
 source flow/common/corners.tcl
 source flow/top/timing.tcl
 source flow/common/spares.tcl
+source flow/common/recover.tcl
 
 set corners {SS FF}
 open_top_corners $build_dir/4_1_cts.odb $corners
@@ -59,6 +60,11 @@ repair_timing -setup -setup_margin $setup_margin
 set added [new_repair_cells [ord::get_db_block] $named_before]
 puts "setup repair new cells: timing [dict get $added timing], hold [dict get $added hold]"
 repair_timing -hold -hold_margin $hold_margin
+
+# POWER RECOVERY
+
+estimate_parasitics -global_routing
+recover_power $spare_control_patterns $recovery_margin $recovery_hold_margin
 detailed_placement -max_displacement $legalize_displacement
 
 # LAST TOP-UP

@@ -192,6 +192,13 @@ set shift_sdc_file constraints/cpr_top_shift.sdc
 set setup_margin 10                     ;# ps, for the routed wires
 set hold_margin 20                      ;# ps, for flat timing and sign-off's extraction
 
+# POWER RECOVERY
+
+# Setup slack that a cell must keep, on the global routes, to take a higher
+# threshold or a smaller drive.
+set recovery_margin 10
+set recovery_hold_margin $hold_margin
+
 # ROUTING
 
 set routing_adjustment 0.25

@@ -130,13 +130,13 @@ $(TOP)/global_route.stamp: $(TOP)/4_1_cts.odb FORCE
 	@$(call hash_inputs,$(TOP)/4_1_cts.odb $(TOP_SDC) $(TOP_CORNER_SETTINGS) $(TOP_TILE_LIB) \
 	  $(TOP_SRAM_LIBS) $(TOP)/reports/spares.tsv $(TOP)/reports/spares_place.tsv \
 	  $(TOP)/reports/spares_tree.tsv flow/top/timing.tcl flow/top/global_route.tcl \
-	  flow/common/spares.tcl,$(TOOL_VERSIONS))
+	  flow/common/spares.tcl flow/common/recover.tcl,$(TOOL_VERSIONS))
 
 $(TOP)/reports/spares_route.tsv: $(TOP)/5_1_grt.odb ;
 
 $(TOP)/5_1_grt.odb: $(TOP)/global_route.stamp
 	$(call pnr_stage,flow/top/global_route.tcl,$(TOP)/logs/5_1_grt.log)
-	@grep -h "^5_1_\|GRT-9010\|overflow" $(TOP)/logs/5_1_grt.log
+	@grep -h "^5_1_\|^recover\|GRT-9010\|overflow" $(TOP)/logs/5_1_grt.log
 
 $(TOP)/route.stamp: $(TOP)/5_1_grt.odb FORCE
 	@$(call hash_inputs,$(TOP)/5_1_grt.odb $(TOP_SDC) $(TOP_SETTINGS) $(TOP_TILE_LIB) \

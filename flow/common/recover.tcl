@@ -1,0 +1,189 @@
+# POWER RECOVERY
+
+# Cells whose every output keeps this much setup slack after the change
+# take a higher threshold or a smaller drive. Each change is timed on its
+# own and taken back when a path through the cell would fall under the
+# margin, so the stage's worst slack stays where the repair left it.
+
+# Name of a cell as base, drive and flavour (NAND2, x1p5, L).
+proc recovery_cell_parts {cell} {
+  if {[regexp {^([A-Za-z0-9]+?)(x[0-9p]+f?|xp[0-9]+)_ASAP7_75t_(R|L|SL)$} $cell -> base drive flavour]} {
+    return [list $base $drive $flavour]
+  }
+  return {}
+}
+
+# Drive strength as a number (xp33 0.33, x1p5 1.5, x12f 12).
+proc recovery_drive_value {drive} {
+  set text [string map {xp 0. p . x "" f ""} $drive]
+  if {[string index $text 0] eq "."} {
+    set text 0$text
+  }
+  return $text
+}
+
+# Smaller drives of the same cell and flavour, largest first.
+proc recovery_smaller_cells {cell} {
+  lassign [recovery_cell_parts $cell] base drive flavour
+  set own [recovery_drive_value $drive]
+  set options {}
+  foreach lib_cell [get_lib_cells -quiet */${base}x*_ASAP7_75t_$flavour] {
+    set name [get_name $lib_cell]
+    set parts [recovery_cell_parts $name]
+    if {[llength $parts] == 0 || [lindex $parts 0] ne $base || [dict exists $::dont_use_names $name]} continue
+    set value [recovery_drive_value [lindex $parts 1]]
+    if {$value < $own} {
+      lappend options [list $value $name]
+    }
+  }
+  return [lmap option [lsort -real -decreasing -index 0 $options] { lindex $option 1 }]
+}
+
+# The same cell one threshold up: SLVT to LVT, LVT to RVT.
+proc recovery_higher_cell {cell} {
+  lassign [recovery_cell_parts $cell] base drive flavour
+  set next [dict get {SL L L R R {}} $flavour]
+  if {$next eq ""} {
+    return ""
+  }
+  set name ${base}${drive}_ASAP7_75t_$next
+  if {[dict exists $::dont_use_names $name] || [get_lib_cells -quiet */$name] eq ""} {
+    return ""
+  }
+  return $name
+}
+
+proc recovery_output_slack {inst {side max}} {
+  set worst 1e30
+  foreach pin [get_pins -quiet -of_objects $inst -filter "direction == output"] {
+    set slack [get_property $pin slack_$side]
+    if {$slack ne "" && $slack ne "INF" && $slack < $worst} {
+      set worst $slack
+    }
+  }
+  return $worst
+}
+
+# The cell and the cells that drive it: a smaller input changes its
+# drivers' delay and slew too.
+proc recovery_neighbourhood {inst} {
+  set cells [list $inst]
+  foreach pin [get_pins -quiet -of_objects $inst -filter "direction == input"] {
+    set net [get_nets -quiet -of_objects $pin]
+    if {$net eq ""} continue
+    foreach driver [get_pins -quiet -of_objects $net -filter "direction == output"] {
+      lappend cells [get_cells -of_objects $driver]
+    }
+  }
+  return $cells
+}
+
+proc recovery_slacks {cells} {
+  return [lmap cell $cells { list [recovery_output_slack $cell max] [recovery_output_slack $cell min] }]
+}
+
+# A change stands if no setup slack in the neighbourhood falls under the
+# margin and no hold slack under the hold margin, or below what it was.
+proc recovery_change_holds {before after margin hold_margin} {
+  foreach old $before new $after {
+    lassign $old old_setup old_hold
+    lassign $new new_setup new_hold
+    if {$new_setup < $margin && $new_setup < $old_setup} {
+      return 0
+    }
+    if {$new_hold < $hold_margin && $new_hold < $old_hold} {
+      return 0
+    }
+  }
+  return 1
+}
+
+# Drivers of the control cones, through buffers and inverters: the enable
+# of every clock gate and the data of every control register. They keep
+# their cells, since the fix budget of a metal-only change is timed on them.
+proc control_cone_drivers {control_patterns} {
+  set sinks [get_pins -quiet -of_objects [get_cells -quiet -filter "ref_name =~ ICG*" *] -filter "name == ENA"]
+  foreach pattern $control_patterns {
+    foreach register [get_cells -quiet $pattern] {
+      set sinks [concat $sinks [get_pins -quiet -of_objects $register -filter "name == D"]]
+    }
+  }
+  set drivers [dict create]
+  foreach sink $sinks {
+    set work [list $sink]
+    while {[llength $work] > 0} {
+      set pin [lindex $work end]
+      set work [lrange $work 0 end-1]
+      set net [get_nets -quiet -of_objects $pin]
+      if {$net eq ""} continue
+      foreach driver [get_pins -quiet -of_objects $net -filter "direction == output"] {
+        set cell [get_cells -of_objects $driver]
+        set name [get_full_name $cell]
+        if {[dict exists $drivers $name]} continue
+        dict set drivers $name 1
+        if {[regexp {^(BUF|INV|HB)} [get_property $cell ref_name]]} {
+          lappend work {*}[get_pins -quiet -of_objects $cell -filter "direction == input"]
+        }
+      }
+    }
+  }
+  return $drivers
+}
+
+# Combinational cells that may change: no flops, clock gates, tree cells,
+# ties, fill, spares or control cone drivers.
+proc recovery_candidates {excluded margin} {
+  set candidates {}
+  foreach inst [get_cells *] {
+    set name [get_full_name $inst]
+    set cell [get_property $inst ref_name]
+    if {[dict exists $excluded $name]} continue
+    if {[regexp {^(DFF|SDF|DHL|DLL|ICG|TAP|FILL|DECAP|TIE)} $cell]} continue
+    if {[regexp {^(clkbuf|clkload|spare_)} $name]} continue
+    if {[llength [recovery_cell_parts $cell]] == 0} continue
+    set db_inst [sta::sta_to_db_inst $inst]
+    if {[$db_inst isDoNotTouch]} continue
+    set slack [recovery_output_slack $inst]
+    if {$slack >= $margin} {
+      lappend candidates [list $slack $inst]
+    }
+  }
+  return [lmap candidate [lsort -real -decreasing -index 0 $candidates] { lindex $candidate 1 }]
+}
+
+# One pass of one kind of move (threshold or drive) over the candidates.
+proc recover_pass {kind excluded margin hold_margin} {
+  set changed 0
+  foreach inst [recovery_candidates $excluded $margin] {
+    set before [get_property $inst ref_name]
+    set cells [recovery_neighbourhood $inst]
+    set slacks [recovery_slacks $cells]
+    if {$kind eq "threshold"} {
+      set options [recovery_higher_cell $before]
+    } else {
+      set options [recovery_smaller_cells $before]
+    }
+    foreach option $options {
+      replace_cell $inst [lindex [get_lib_cells */$option] 0]
+      if {[recovery_change_holds $slacks [recovery_slacks $cells] $margin $hold_margin]} {
+        incr changed
+        break
+      }
+      replace_cell $inst [lindex [get_lib_cells */$before] 0]
+    }
+  }
+  return $changed
+}
+
+proc recover_power {control_patterns margin hold_margin} {
+  set ::dont_use_names [dict create]
+  foreach lib_cell [get_lib_cells -quiet $::dont_use] {
+    dict set ::dont_use_names [get_name $lib_cell] 1
+  }
+  set excluded [control_cone_drivers $control_patterns]
+  puts [format "recover: %d control cone drivers kept" [dict size $excluded]]
+  foreach kind {threshold threshold drive} {
+    set changed [recover_pass $kind $excluded $margin $hold_margin]
+    puts [format "recover: %s pass changed %d cells" $kind $changed]
+  }
+}
