@@ -1,15 +1,21 @@
 lassign $argv top file_list sdc out_dir
 if {$out_dir eq ""} {
-  error "usage: synth.tcl TOP FILE_LIST SDC OUT_DIR \[-lib LIBERTY\] \[-blackbox MODULE\] \[-define NAME=VALUE\] ..."
+  error "usage: synth.tcl TOP FILE_LIST SDC OUT_DIR \[-lib LIBERTY\] \[-blackbox MODULE\] \[-define NAME=VALUE\] \[-power WEIGHT -activity VCD -scope SCOPE\] ..."
 }
 set block_libs {}
 set blackboxes {}
 set defines {}
+set power_weight 0
+set activity ""
+set activity_scope ""
 foreach {flag value} [lrange $argv 4 end] {
   switch -- $flag {
     -lib { lappend block_libs $value }
     -blackbox { lappend blackboxes $value }
     -define { lappend defines $value }
+    -power { set power_weight $value }
+    -activity { set activity $value }
+    -scope { set activity_scope $value }
     default { error "synth.tcl: unknown option $flag" }
   }
 }
@@ -63,7 +69,20 @@ foreach define $defines {
 read_rtl -top $top {*}$box_options {*}$define_options {*}$sources
 read_sdc -read_dir /opt/signoff $sdc
 
-synthesize -stages $out_dir/stages
+# A weight on power prices switching by the workload's activity at the
+# ports. It would also turn on clock gating, which stays off: the clock
+# gates are the RTL's own, as the gated-flop figures and the control cones
+# count them.
+set power_options {}
+if {$power_weight > 0} {
+  if {$activity eq "" || $activity_scope eq ""} {
+    error "synth.tcl: -power needs -activity and -scope"
+  }
+  set_clock_gating -off
+  read_activity -scope $activity_scope -clock clk $activity
+  set power_options [list -power $power_weight]
+}
+synthesize {*}$power_options -stages $out_dir/stages
 
 # REPORTS
 
