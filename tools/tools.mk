@@ -77,5 +77,10 @@ eqcheck-tile: equivalence-tile
 simulate_rtl = $(SIMULATOR) sim -f $(1) --top $(2) $(3) > $(4) 2>&1 \
   || { grep -v "warning" $(4) | tail -n 20; false; }
 
+# A timed run of the bench with one SDF-annotated netlist scope beside RTL.
+# The script holds the simulator's options and reads its messages.
+TIMED_SIMULATE := $(PIN_CPUS) tools/timed_sim.sh
+TIMED_SIMULATOR_VERSION = $(shell poppy --version)
+
 # The kit's model of the clock gate and scan flops, read in place.
 KIT_SEQUENTIAL_MODEL = -v $(FLOW_HOME)/platforms/asap7/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v
