@@ -338,6 +338,7 @@ SIGNOFF_TOP_TT ?= $(CHECKED_SIGNOFF)-tt
 -include flow/figures.mk
 -include flow/power.mk
 -include flow/breakdown.mk
+-include flow/timed.mk
 -include flow/handoff.mk
 -include flow/eco/eco.mk
 -include flow/eco/metal.mk
