@@ -11,18 +11,21 @@ set -euo pipefail
 #   --sdf S=F      annotate scope S from F at its max values, with negative
 #                  limits acting; without it the cells run without delays
 #   --checks F     every timing check violation, one row each
+#   --checks-from PS
+#                  violations before PS are counted apart
 #   --activity F --scope S --from PS --to PS
 #                  net activity of scope S from PS, and the run ends at PS
 #   --threads N
 # and the bench's plusargs after --. It prints a summary in plain words:
 #   sdf cells MATCHED of TOTAL, NOT_FOUND not found, MISMATCHED of another
 #     type, ERRORS parse errors, SKIPPED skipped
-#   checks VIOLATIONS violations in SCOPE
+#   checks VIOLATIONS violations in SCOPE from PS ps, EARLIER before
 # and exits as the simulator does.
 
 options=()
 sdf=
 checks=
+checks_from=0
 scope=
 log=
 threads=2
@@ -35,6 +38,7 @@ while [ $# -gt 0 ]; do
     --log) log=$2; shift 2 ;;
     --sdf) sdf=$2; options+=(-sdf "max:$2" +neg_tchk); shift 2 ;;
     --checks) checks=$2; options+=(-tchk_report "$2"); shift 2 ;;
+    --checks-from) checks_from=$2; shift 2 ;;
     --activity) options+=(--activity "$2"); shift 2 ;;
     --scope) scope=$2; options+=(--activity-scope "$2"); shift 2 ;;
     --from) options+=(--activity-from "$2"); shift 2 ;;
@@ -68,10 +72,13 @@ fi
 if [ -n "$checks" ]; then
   target=${sdf%%=*}
   if [ -f "$checks" ]; then
-    count=$(awk -F '\t' -v scope="$target." 'NR > 1 && index($2, scope) == 1' "$checks" | wc -l)
+    read -r count earlier < <(awk -F '\t' -v scope="$target." -v from="$checks_from" \
+      'NR > 1 && index($2, scope) == 1 {if ($1 >= from) count++; else earlier++}
+       END {print count + 0, earlier + 0}' "$checks")
   else
     count=unknown
+    earlier=unknown
   fi
-  echo "checks $count violations in $target"
+  echo "checks $count violations in $target from $checks_from ps, $earlier before"
 fi
 exit $status
