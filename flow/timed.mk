@@ -21,6 +21,11 @@ TIMED_PLUSARGS ?= +test=workload +cases=$(TIMED_CASES)
 # that the constraints leave inside the tile.
 TIMED_INPUT_DELAY_NS ?= 0.25
 
+# The bench holds both resets for its first 50 ns. A timing check that
+# fails before then sees the start values arrive from time zero, which the
+# reset replaces, so it is listed but does not fail the run.
+TIMED_CHECKS_FROM_NS ?= 50
+
 TIMED_RTL = $(call design_value,$(CHECKED_DESIGN),' '.join(d['files'])) sim/fakeram7_128x64.sv \
   sim/fakeram_256x64.sv $(TIMED_BENCH)
 
@@ -35,7 +40,7 @@ $(TIMED)/cpr_tile_$(TIMED_CORNER).sdf: $(TIMED)/sdf.stamp
 
 TIMED_SCRIPTS := scripts/timed_activity.sh scripts/timed_models.py scripts/gate_models.py scripts/timed_pins.py \
   scripts/saif_pins.py tools/timed_sim.sh
-TIMED_SETTINGS = $(TIMED_COPY) $(TIMED_PLUSARGS) $(TIMED_INPUT_DELAY_NS) $(PERIOD_NS) $(TIMED_SIMULATOR_VERSION)
+TIMED_SETTINGS = $(TIMED_COPY) $(TIMED_PLUSARGS) $(TIMED_INPUT_DELAY_NS) $(TIMED_CHECKS_FROM_NS) $(PERIOD_NS) $(TIMED_SIMULATOR_VERSION)
 
 $(TIMED)/activity.stamp: FORCE
 	@$(call hash_inputs,$(TIMED_TILE_NETLIST) $(TIMED_RTL) $(wildcard $(TIMED_CASES)/*) $(TIMED_SCRIPTS),$(TIMED_SETTINGS))
@@ -43,7 +48,7 @@ $(TIMED)/activity.stamp: FORCE
 $(TIMED)/timed.pins.saif: $(TIMED)/activity.stamp $(TIMED)/cpr_tile_$(TIMED_CORNER).sdf
 	TIMED_DIR=$(TIMED) TIMED_TILE_NETLIST=$(TIMED_TILE_NETLIST) TIMED_SDF=$(TIMED)/cpr_tile_$(TIMED_CORNER).sdf \
 	  TIMED_COPY='$(TIMED_COPY)' TIMED_RTL='$(TIMED_RTL)' TIMED_PLUSARGS='$(TIMED_PLUSARGS)' \
-	  TIMED_INPUT_DELAY_NS=$(TIMED_INPUT_DELAY_NS) TIMED_SIMULATE='$(TIMED_SIMULATE)' scripts/timed_activity.sh
+	  TIMED_INPUT_DELAY_NS=$(TIMED_INPUT_DELAY_NS) TIMED_CHECKS_FROM_NS=$(TIMED_CHECKS_FROM_NS) TIMED_SIMULATE='$(TIMED_SIMULATE)' scripts/timed_activity.sh
 
 $(TIMED)/power.txt: $(TIMED)/timed.pins.saif scripts/tile_power.tcl scripts/timed_power.py
 	for run in timed zero_delay; do \

@@ -64,8 +64,10 @@ echo "timed activity: BENCH PASS without delays, power window $from to $to ns"
 # The checked run goes to the bench's end, and the activity run stops at
 # the window's end, so the two go side by side.
 start=$(date +%s)
+checks_from_ps=$(awk -v ns="${TIMED_CHECKS_FROM_NS:?TIMED_CHECKS_FROM_NS must hold the end of the reset in ns}" \
+  'BEGIN {printf "%d", ns * 1000 + 0.5}')
 $simulate "${files[@]}" --log "$work/timed.log" --sdf "$scope=$sdf" --checks "$work/timing_checks.tsv" \
-  --threads 2 -- "${plusargs[@]}" > "$work/timed.summary" &
+  --checks-from "$checks_from_ps" --threads 2 -- "${plusargs[@]}" > "$work/timed.summary" &
 checked=$!
 $simulate "${files[@]}" --log "$work/timed_window.log" --sdf "$scope=$sdf" \
   --activity "$work/timed.saif" --scope "$scope" --from "$from_ps" --to "$to_ps" \
@@ -110,7 +112,7 @@ for saif in timed zero_delay; do
   fi
 done
 [ "$failed" = 0 ] || exit 1
-echo "timed activity: BENCH PASS with the SDF, no timing check violations in $copy"
+echo "timed activity: BENCH PASS with the SDF, no timing check violations in $copy after the reset"
 
 # PINS
 for saif in timed zero_delay; do

@@ -39,6 +39,7 @@ def main():
     toggles = {run: int(record(folder / f"{run}.toggles")["toggles"]) for run in ("timed", "zero_delay")}
     window = (folder / "window").read_text().split()
     seconds = record(folder / "timed.time")["seconds"]
+    checks = next(line for line in (folder / "timed.summary").read_text().splitlines() if line.startswith("checks"))
 
     lines = [f"routed tile at {args.corner}, power window {window[0]}-{window[1]} ns, "
              f"one copy with the SDF beside RTL, simulation {seconds} s",
@@ -51,6 +52,7 @@ def main():
     share = (timed["Total"][3] - zero["Total"][3]) / zero["Total"][3] * 100
     more = (toggles["timed"] - toggles["zero_delay"]) / toggles["zero_delay"] * 100
     lines.append(f"glitch share {timed['Total'][3] - zero['Total'][3]:+.4f} mW, {share:+.2f}% of the zero-delay total")
+    lines.append(f"timing {checks}")
     lines.append(f"net toggles {toggles['zero_delay']} without delays, {toggles['timed']} timed ({more:+.2f}%)")
 
     text = "\n".join(lines) + "\n"
