@@ -17,8 +17,9 @@ TIMED_PLUSARGS ?= +test=workload +cases=$(TIMED_CASES)
 
 # The spine registers launch the tile's inputs after their own clock tree,
 # which the RTL top does not have. The inputs take 0.25 ns: later than the
-# tile's latest clock arrival at SS (179 ps), and well within the 280 ps
-# that the constraints leave inside the tile.
+# tile's latest clock arrival at SS (179 ps), so that hold is kept at every
+# input flop, and earlier than the latest arrival that the constraints
+# allow (520 ps after the tile's clock).
 TIMED_INPUT_DELAY_NS ?= 0.25
 
 # The bench holds both resets for its first 50 ns. A timing check that
@@ -54,7 +55,6 @@ $(TIMED)/power.txt: $(TIMED)/timed.pins.saif scripts/tile_power.tcl scripts/time
 	for run in timed zero_delay; do \
 	  export WORKLOAD=$$run POWER_CORNER=$(TIMED_CORNER) POWER_DIR=$(TIMED)/$(TIMED_CORNER) \
 	    TILE_NETLIST=$(TIMED_TILE_NETLIST) TILE_SPEF=$(TIMED_TILE_SPEF) TILE_ACTIVITY=$(TIMED)/$$run.pins.saif; \
-	  mkdir -p $(TIMED)/$(TIMED_CORNER); \
 	  $(call pnr_stage,scripts/tile_power.tcl,$(TIMED)/$(TIMED_CORNER)/$$run.power.log) || exit 1; done
 	$(PYTHON) scripts/timed_power.py $(TIMED) --corner $(TIMED_CORNER) --report $@
 

@@ -32,9 +32,9 @@ What the target does
 - The RTL top changes the tile's inputs at the clock edge, while the tile's
   flops see the clock 151 to 179 ps later through the tile's tree. The
   inputs therefore reach the routed tile 0.25 ns after the edge
-  (``TIMED_INPUT_DELAY_NS``), as they would from the spine registers, which
-  keeps hold at every input flop and leaves the 280 ps that the constraints
-  give the pin-to-flop paths.
+  (``TIMED_INPUT_DELAY_NS``), as they would from the spine registers. That
+  keeps hold at every input flop and is earlier than the latest arrival
+  that the constraints allow (520 ps after the tile's clock).
 - Every register and memory word starts at 0, because an X from an unwritten
   SRAM word would stop the toggle counts of the nets it reaches (from X,
   ``hist_metric`` was X for 131 ns of the window).
