@@ -48,12 +48,33 @@ TILE_SETTINGS := flow/tile/settings.tcl flow/common/kit.tcl flow/common/stage.tc
 $(TILE)/synth/files.f: FORCE
 	@$(call write_if_changed,$(TILE_RTL))
 
-$(TILE)/synth.stamp: $(TILE)/synth/files.f FORCE
+# The tile's ports through the bench's acquisition run, for synthesis to
+# price switching by. The copy is the one the tile's power session reads.
+TILE_ACTIVITY := $(TILE)/activity
+TILE_ACTIVITY_SCOPE := cpr_tile_ports_tb/bench/dut/g_tile[6]/u_tile
+TILE_POWER_WEIGHT := 0.6
+
+$(TILE_ACTIVITY)/files.f: FORCE
+	@$(call write_if_changed,$(call design_value,design.json,' '.join(d['files'])) \
+	  sim/fakeram7_128x64.sv sim/fakeram_256x64.sv tb/cpr_top_tb.sv scripts/tile_ports_tb.sv $(KIT_SEQUENTIAL_MODEL))
+
+$(TILE_ACTIVITY)/ports.stamp: $(TILE_ACTIVITY)/files.f FORCE
+	@$(call hash_inputs,$(call design_value,design.json,' '.join(d['files'])) sim/fakeram7_128x64.sv \
+	  sim/fakeram_256x64.sv tb/cpr_top_tb.sv scripts/tile_ports_tb.sv $(TILE_ACTIVITY)/files.f \
+	  $(wildcard tests/cases/*),$(PERIOD_NS) $(VERILATE_VERSION))
+
+$(TILE_ACTIVITY)/ports.vcd: $(TILE_ACTIVITY)/ports.stamp
+	$(call simulate_rtl,$(TILE_ACTIVITY)/files.f,cpr_tile_ports_tb,+test=workload +cases=tests/cases \
+	  +period_ns=$(PERIOD_NS) +vcd=$@,$(TILE_ACTIVITY)/ports.log)
+	@grep -q "^BENCH PASS" $(TILE_ACTIVITY)/ports.log || { echo "tile port activity: the bench did not pass"; false; }
+
+$(TILE)/synth.stamp: $(TILE)/synth/files.f $(TILE_ACTIVITY)/ports.vcd FORCE
 	@$(call hash_inputs,$(TILE_RTL) $(TILE)/synth/files.f $(TILE_SDC) $(SYNTHESIS_SCRIPT) \
-	  flow/common/kit.tcl tools/tools.mk,$(TOOL_VERSIONS))
+	  $(TILE_ACTIVITY)/ports.vcd flow/common/kit.tcl tools/tools.mk,$(TILE_POWER_WEIGHT) $(TOOL_VERSIONS))
 
 $(TILE)/synth/cpr_tile.v: $(TILE)/synth.stamp $(TILE)/synth/files.f
-	$(call synthesize,cpr_tile,$(TILE)/synth/files.f,$(TILE_SDC),$(TILE)/synth)
+	$(call synthesize,cpr_tile,$(TILE)/synth/files.f,$(TILE_SDC),$(TILE)/synth,\
+	  -power $(TILE_POWER_WEIGHT) -activity $(TILE_ACTIVITY)/ports.vcd -scope '$(TILE_ACTIVITY_SCOPE)')
 	@grep -h "FLOW-040\|FLOW-046" $(TILE)/synth/synth.log
 	@cat $(TILE)/synth/vt.rpt
 

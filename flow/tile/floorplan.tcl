@@ -28,7 +28,7 @@ foreach inst [$block getInsts] {
   set master [$inst getMaster]
   set cell_area [expr {$cell_area + double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
 }
-set rows [expr {int(ceil(sqrt($cell_area / $utilization) / $row_height))}]
+set rows $outline_rows
 set core_side [expr {$rows * $row_height}]
 set die_side [expr {$core_side + 2 * $core_margin}]
 puts [format "outline: cell area %.1f um2, %d rows, core %.3f um, die %.3f um, utilization %.1f%%" \

@@ -8,6 +8,10 @@ set sdc_file constraints/cpr_tile_func.sdc
 # FLOORPLAN
 
 set utilization 0.58
+
+# The drop-in outline of 2.x: 211 rows. The floorplan check holds the
+# synthesized tile to the utilization above within one point.
+set outline_rows 211
 set core_margin 1.08                    ;# 4 rows, 20 sites: the die stays square and on grid
 set pin_layer M4
 set pin_length 0.24
@@ -48,8 +52,9 @@ set spare_control_patterns {
 # POWER RECOVERY
 
 # Setup slack that a cell must keep, on the global routes, to take a higher
-# threshold or a smaller drive.
-set recovery_margin 10
+# threshold or a smaller drive. At 10 ps the routed tile lost 6 ps of
+# setup against 20 ps.
+set recovery_margin 20
 
 # POWER GRID
 

@@ -195,8 +195,9 @@ set hold_margin 20                      ;# ps, for flat timing and sign-off's ex
 # POWER RECOVERY
 
 # Setup slack that a cell must keep, on the global routes, to take a higher
-# threshold or a smaller drive.
-set recovery_margin 10
+# threshold or a smaller drive. The routed top kept 28 ps of setup in 2.2,
+# which the recovery must not spend.
+set recovery_margin 35
 set recovery_hold_margin $hold_margin
 
 # ROUTING
