@@ -265,6 +265,15 @@ TILE_SPARE_CELLS = --settings flow/tile/settings.tcl --chains $(TILE)/reports/sc
   $(foreach vt,R L SL,--lef $(ASAP7)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef)
 TILE_SPARE_INPUTS = $(TILE_SPARE_CELLS) --spares $(TILE)/reports/spares_place.tsv
 
+# Logic depth and no-wire slack of each data-path stage of the synthesized
+# tile, to compare a synthesis lever with the release before it.
+.PHONY: logic-depth-tile
+logic-depth-tile: $(TILE)/reports/logic_depth.txt
+
+$(TILE)/reports/logic_depth.txt: $(TILE)/synth/cpr_tile.v scripts/logic_depth.tcl
+	@mkdir -p $(@D)
+	export DEPTH_NETLIST=$< DEPTH_REPORT=$@; $(call pnr_stage,scripts/logic_depth.tcl,$(TILE)/logs/logic_depth.log)
+
 .PHONY: check-spares-tile check-spares-faults
 check-spares-tile: $(TILE)/3_3_stitch.odb
 	$(PIN_CPUS) $(PYTHON) scripts/check_spares.py $(TILE_SPARE_INPUTS) --placed $(CHECK_TILE_SPARES)

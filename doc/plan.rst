@@ -17,7 +17,9 @@ Release 2.1 adds spare cells for fixes in metal alone and changes nothing
 else (section Spare cells for metal-only changes). Release 2.2 adds one
 status flag, ``STATUS.jump`` (section Control, Phase jump flag), and makes
 it in metal alone on the routed 2.1 top (section Release 2.2 in metal
-alone).
+alone). Release 2.3 is a new base of both levels, closed from RTL with 2.2's
+function, that spends less energy a symbol at the same grade and drops in
+for 2.2 (section Release 2.3 power recovery).
 
 The DSP carries 64 such macros, each taking every 64th block of a 64 GBd
 carrier, so each macro sees a stream of whole blocks with gaps between them.
@@ -1326,15 +1328,12 @@ cell keeps its place and size, and the pins, outline, tile and budgets are
 those of 2.1. The tile's views and GDS stay 2.1's byte for byte, and the
 latencies stay 22 cycles for a decision and 96 for a symbol.
 
-The 2.2 function is the default of the RTL. The 2.1 base is the same
-sources with the macro ``CPR_BASE_2_1`` defined, which leaves the flag and
-its wiring out of the loop filter, the register file and the top.
-``design.json`` describes the 2.2 function and ``design_2_1.json`` the
-base, whose bench runs read the 2.1 cases in ``tests/cases_2_1``. The top's
-layout is still built from the base, so the routed 2.1 top is where the
-change starts. ``make synth-top-2-2`` synthesizes the 2.2 sources to find
-the cones that differ and to hold the patched top to them (12,673 cells
-against 12,669 at commit ``3849252``).
+In release 2.2 (commit ``e866a6f``) the 2.1 base was the same sources
+with a macro that left the flag and its wiring out, and the top's layout
+was built from that base. Since 2.3 the flag is plain RTL, and the 2.2
+recipes rebuild only from the release's own commit (``make rebuild-release
+COMMIT=e866a6f``). The 2.2 synthesis of the top had 12,673 cells against the
+base's 12,669.
 
 Logic
 ~~~~~
@@ -1622,3 +1621,148 @@ nets rerouted                                       37
 router and antenna faults                           0 and 0
 masks changed, and which                            7: M1, V1, M2, V2, M3, V3, M4
 ==================================================  ==================================
+
+
+Release 2.3 power recovery
+--------------------------
+
+Release 2.3 is a new base of the tile and the top, closed from RTL, with
+2.2's function (the jump flag is plain RTL), ports, register map, latencies,
+outlines, pins and spare rules. It drops in for 2.2. The goals are sign-off's
+``power_mw`` of 7.25 mW for the tile (1.0's energy a symbol at 1.25 GHz) and
+145.7 mW for the top, and 127.2 mW of cells in acquisition at SS on the
+project's workload (2.2's 141.36 mW less 10%). Setup and hold at sign-off
+stay no lower than 2.2's: tile +8.0 and +5.6 ps, top +28.0 and +10.1 ps,
+flat +16.0 and +9.3 ps.
+
+Where the energy went
+~~~~~~~~~~~~~~~~~~~~~
+
+The breakdown of the routed 2.2 levels (``make power-breakdown``, record
+*Power breakdown of the 2.2 tile and top*) puts the tile at 6.694 pJ a
+symbol against 1.0's 6.026 pJ, with the same registers. The combinational
+cells take 0.553 pJ of the 0.668 pJ rise: cells of drive x2 grew from 2,522
+to 4,156 and SLVT cells from 1,076 to 2,702. The Jones rotations take
+0.357 pJ of it, the phase rotator 0.080 pJ. The clock network rose only
+0.093 pJ, 0.044 pJ of which is the 44 spare flops, which DR-18 keeps on
+the tree ungated. The flop clock pins are the largest class after net
+switching (1.84 mW, 22% of the tile) and did not grow.
+
+Levers
+~~~~~~
+
+Each lever was tried on the tile flow with the routed 2.2 top around it, and
+judged by the project's tile power session (copy ``g_tile[6]``, acquisition
+at SS, no delays) and the flow's final setup at SS. The trials are in the
+record *Power levers of release 2.3*.
+
+===============================================  ==========  ==========  ========
+trial                                            tile mW     change      setup ps
+===============================================  ==========  ==========  ========
+2.2 tile as released                             8.368                   +6.0
+recovery on placement estimates                  9.082       +8.5%
+recovery after the routes' repair                8.099       -3.2%       +8.4
+the same, drive before threshold                 8.151       -2.6%
+recovery, tree clusters of 64                    8.001       -4.4%       +1.8
+recovery, synthesis weight 0.3                   8.063       -3.6%       +5.3
+recovery, synthesis weight 0.6                   7.908       -5.5%       +9.4
+products recoded on the coefficient by hand      8.463       +1.1%       +3.2
+chosen: weight 0.6, tree 64, recovery at 20 ps   7.739       -7.5%       +3.1
+===============================================  ==========  ==========  ========
+
+The levers taken are these:
+
+- Cells. A recovery step in each level's global-route stage, after the
+  routes' repair, moves a cell to a higher threshold and then to a smaller
+  drive where every setup slack around it stays above the margin (20 ps in
+  the tile, 35 ps in the top, whose 2.2 setup was +28.0 ps) and no hold
+  slack falls under the hold margin. Run on placement estimates instead,
+  the routes' repair took 3,200 cells back to SLVT. The drivers of the
+  control cones keep their cells (DR-26).
+- Synthesis. The tile is synthesized with a power weight of 0.6 on the
+  activity of its ports in the bench's acquisition run (the copy that the
+  tile's power session reads). Clock gating stays off, so the clock gates
+  remain the RTL's own. The weight selects cells and sizes by what moves,
+  and takes SLVT in the synthesized tile from 23.4% to 4.2%.
+- Clock. The tile's tree clusters up to 64 registers under a buffer, which
+  takes its buffers from 111 to about 77 and the tile's clock power from
+  1.25 to 1.05 mW, for a register slew near 60 ps at SS.
+
+Not taken:
+
+- Products recoded on the static coefficient. Synthesis already builds
+  every product as radix-4 digits of the coefficient, shared by its four
+  products, and the symbol drives only select gates. A hand-written form
+  cost 73 um2 and 0.36 mW (record *Data path lever*). Swapping the operands
+  gives the same netlist.
+- A synthesis weight of 1. With the ports' activity it gives 1,937.2 um2,
+  outside the drop-in window, and without it the routed tile missed setup
+  by 2 ps.
+- The top's synthesis with a weight. It adds 1,000 cells (8%) to the top's
+  own, which hold 8.7 of the top's 159 mW, and it was not laid out.
+
+What they add up to
+~~~~~~~~~~~~~~~~~~~
+
+They do not reach the goals. The chosen tile draws 7.597 mW in the copy
+that sign-off reads (``g_tile[0]``) against 8.208 mW in 2.2, so sign-off's
+8.050 mW scales to about 7.45 mW, 0.20 mW over the goal. The top's figure
+follows as 16 x 7.45 + 10.6 + 11.25 mW of SRAM and about 8.4 mW of its own
+cells, about 149.5 mW against 145.7 mW. The project's cells in acquisition
+come to 131.5 mW against 127.2 mW. The goals stay as locked; each miss goes
+on the pending list with the release's own figure and what limits it.
+
+What limits the recovery is the part that does not move with cell choice.
+The registers, and with them the flop clock pins, stay as they are, since
+no data path register is removed. The products are already recoded on the
+coefficient. The next step in synthesis weight leaves the drop-in area
+window, which would make 2.3 a new outline.
+
+Area and depth
+~~~~~~~~~~~~~~
+
+The synthesized tile grows from 1,871.3 to 1,902.5 um2, 58.6% of the 2.x
+core of 211 rows, inside the floorplan check's 57% to 59%. The outline is
+now fixed at those 211 rows. Recovery and the tree act after placement and
+leave the starting figure as it is (DR-24).
+
+Logic depth of each data path stage, in cells on the worst path into the
+stage and the most on any path, with slack without wires
+(``make logic-depth-tile``):
+
+================  =================  =================
+stage             2.2 (ps, cells)    2.3 (ps, cells)
+================  =================  =================
+phase products    +55.6, 21 / 25     +43.9, 20 / 23
+phase sums        +106.5, 23 / 23    +54.3, 21 / 21
+Jones products    +50.2, 23 / 27     +33.6, 18 / 23
+Jones sums        +74.5, 22 / 22     +58.1, 20 / 22
+slicer            +75.8, 28 / 28     +61.7, 25 / 28
+squares           +88.6, 19 / 20     +62.7, 17 / 20
+distance          +73.1, 20 / 24     +23.4, 18 / 20
+metric            +96.5, 20 / 21     +59.1, 19 / 20
+window            +67.9, 24 / 25     +64.1, 22 / 23
+block metric      +444.9, 3 / 3      +397.0, 5 / 5
+================  =================  =================
+
+No stage gets deeper. The cells are slower (RVT in place of SLVT), so the
+slack without wires falls, and the layout's repair takes part of it back.
+
+Glitches
+~~~~~~~~
+
+Neither the project's power runs nor sign-off count glitches (DR-25). The
+timed run (``make timed-power-tile``, record *Timed power of the 2.2 tile*)
+runs the workload with one routed tile and its SDF at SS. The chosen trial
+draws 8.982 mW there against 2.2's 9.628 mW, with a glitch share of
+1.245 mW against 1.263 mW, so the synthesis lever's saving holds with
+glitches counted. The release's own tile is run the same way at sign-off.
+
+Control cones
+~~~~~~~~~~~~~
+
+The recovery keeps the drivers of every clock gate's enable and every
+control register's data, through buffers and inverters, at their cells.
+The fix budget and the control cone table are run again on the 2.3
+netlist's own drivers, and every pair above 56 ps is listed with the
+cone's slack (DR-26).
