@@ -210,3 +210,25 @@ fix-budget:
 	@export BUDGET_DIR=$(FIGURES)/fix_budget BUDGET_SUMMARY=$(FIGURES)/fix_budget.txt \
 	  BUDGET_SDCS="$(BUDGET_SDCS)"; \
 	  $(call figure_session,scripts/fix_budget.tcl,fix_budget)
+
+# The control cones of each routed level, as the spare checks take them,
+# with each cone's driver and setup slack at SS.
+BUDGET_TILE_DB ?= $(TILE)/final/cpr_tile.odb
+BUDGET_TILE_SPEF ?= $(TOP_TILE_SPEF_SS)
+BUDGET_TILE_SETTINGS ?= flow/tile/settings.tcl
+BUDGET_TOP_DB ?= $(CHECKED_TOP)/final/cpr_top.odb
+BUDGET_TOP_SPEF ?= $(FLAT_TOP_SPEF)
+BUDGET_TOP_TILE_LIB ?= $(TOP_TILE_LIB)
+BUDGET_TOP_SETTINGS ?= flow/top/settings.tcl
+
+.PHONY: fix-budget-cones-tile fix-budget-cones-top
+fix-budget-cones-tile: CONES_LAYOUT = CONES_DB=$(BUDGET_TILE_DB) CONES_SPEF=$(BUDGET_TILE_SPEF) \
+  CONES_SETTINGS=$(BUDGET_TILE_SETTINGS)
+fix-budget-cones-top: CONES_LAYOUT = CONES_DB=$(BUDGET_TOP_DB) CONES_SPEF=$(BUDGET_TOP_SPEF) \
+  CONES_SETTINGS=$(BUDGET_TOP_SETTINGS) TOP_TILE_LIB=$(BUDGET_TOP_TILE_LIB)
+
+fix-budget-cones-tile fix-budget-cones-top: fix-budget-cones-%:
+	@rm -f $(FIGURES)/control_cones_$*.tsv; \
+	  export CONES_LEVEL=$* $(CONES_LAYOUT) CONES_OUT=$(FIGURES)/control_cones_$*.tsv \
+	  CONES_SUMMARY=$(FIGURES)/control_cones_$*.txt; \
+	  $(call figure_session,scripts/control_cones.tcl,control_cones_$*)
