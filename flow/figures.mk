@@ -202,17 +202,12 @@ $(RISK_SESSIONS:%=risk-paths-tile-%): risk-paths-tile-%:
 
 # The delay that a two-gate fix from a spare island adds to a control cone,
 # from the kit's Liberty and wire RC at SS, and the hold of a spare flop at
-# FF against the levels' hold uncertainty. The summary is kept in runs/.
+# FF against the levels' hold uncertainty. The drivers and sinks are those
+# of every control cone of the routed levels, each cone with its setup
+# slack at SS. With BUDGET_LEVELS empty the run times the script's own list
+# of drivers instead, whose summary is kept in runs/.
 BUDGET_SDCS ?= $(TOP_SDC) $(TILE_SDC)
-
-.PHONY: fix-budget
-fix-budget:
-	@export BUDGET_DIR=$(FIGURES)/fix_budget BUDGET_SUMMARY=$(FIGURES)/fix_budget.txt \
-	  BUDGET_SDCS="$(BUDGET_SDCS)"; \
-	  $(call figure_session,scripts/fix_budget.tcl,fix_budget)
-
-# The control cones of each routed level, as the spare checks take them,
-# with each cone's driver and setup slack at SS.
+BUDGET_LEVELS ?= tile top
 BUDGET_TILE_DB ?= $(TILE)/final/cpr_tile.odb
 BUDGET_TILE_SPEF ?= $(TOP_TILE_SPEF_SS)
 BUDGET_TILE_SETTINGS ?= flow/tile/settings.tcl
@@ -221,7 +216,12 @@ BUDGET_TOP_SPEF ?= $(FLAT_TOP_SPEF)
 BUDGET_TOP_TILE_LIB ?= $(TOP_TILE_LIB)
 BUDGET_TOP_SETTINGS ?= flow/top/settings.tcl
 
-.PHONY: fix-budget-cones-tile fix-budget-cones-top
+.PHONY: fix-budget fix-budget-cones-tile fix-budget-cones-top
+fix-budget: $(BUDGET_LEVELS:%=fix-budget-cones-%)
+	@export BUDGET_DIR=$(FIGURES)/fix_budget BUDGET_SUMMARY=$(FIGURES)/fix_budget.txt \
+	  BUDGET_SDCS="$(BUDGET_SDCS)" BUDGET_CONES="$(BUDGET_LEVELS:%=$(FIGURES)/control_cones_%.tsv)"; \
+	  $(call figure_session,scripts/fix_budget.tcl,fix_budget)
+
 fix-budget-cones-tile: CONES_LAYOUT = CONES_DB=$(BUDGET_TILE_DB) CONES_SPEF=$(BUDGET_TILE_SPEF) \
   CONES_SETTINGS=$(BUDGET_TILE_SETTINGS)
 fix-budget-cones-top: CONES_LAYOUT = CONES_DB=$(BUDGET_TOP_DB) CONES_SPEF=$(BUDGET_TOP_SPEF) \

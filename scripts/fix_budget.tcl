@@ -38,6 +38,17 @@ if {[llength $hold_uncertainty] == 0} {
 }
 set hold_uncertainty [tcl::mathfunc::max {*}$hold_uncertainty]
 
+# LIBERTY
+
+# SS for the setup cases and the buffer's cost, FF for hold. The cells'
+# pins are read from it when the drivers come from the cone lists.
+define_corners SS FF
+foreach corner {SS FF} {
+  foreach lib [kit_liberty $corner] {
+    read_liberty -corner $corner $lib
+  }
+}
+
 # SETUP CASES
 
 # Each case is one path: a launch flop, the cone's driver and the cone's sink
@@ -84,6 +95,88 @@ proc short_name {master} {
   regsub {_ASAP7_75t} $master {}
 }
 
+# CONE LISTS
+
+# With BUDGET_CONES, the lists that make fix-budget takes from the routed
+# levels, the cases are the pairs of driver and sink that the cones hold,
+# each entered on every input of the driver, in place of the lists above.
+set cone_files {}
+if {[info exists ::env(BUDGET_CONES)]} {
+  set cone_files $::env(BUDGET_CONES)
+}
+set cones {}
+foreach file $cone_files {
+  if {[catch {open $file} channel]} {
+    fail "cannot read $file"
+  }
+  set header [split [gets $channel] \t]
+  if {$header ne {level cone pin sink driver driver_cell driver_pin behind slack_ss}} {
+    fail "$file is not a control cone list"
+  }
+  set count 0
+  while {[gets $channel line] >= 0} {
+    lappend cones [split $line \t]
+    incr count
+  }
+  close $channel
+  if {$count == 0} {
+    fail "no cones in $file"
+  }
+}
+set cone_mode [expr {[llength $cone_files] > 0}]
+
+proc lib_cell {master} {
+  set found [get_lib_cells -quiet */$master]
+  if {[llength $found] == 0} {
+    fail "$master is not in the kit's Liberty"
+  }
+  lindex $found 0
+}
+
+proc lib_pin_names {master direction} {
+  lmap pin [get_lib_pins -of_objects [lib_cell $master]] {
+    if {[get_property $pin direction] ne $direction} continue
+    get_name $pin
+  }
+}
+
+# Every pair, as driver, path input, side inputs, driver output, sink and
+# sink pin.
+set pairs {}
+if {$cone_mode} {
+  set seen [dict create]
+  foreach cone $cones {
+    lassign $cone level name sink_pin sink_master driver driver_master driver_out
+    if {[dict exists $seen "$driver_master $driver_out $sink_master $sink_pin"]} continue
+    dict set seen "$driver_master $driver_out $sink_master $sink_pin" 1
+    if {[get_property [lib_cell $driver_master] is_sequential]} {
+      fail "cannot time $driver_master as the driver of $name: a register"
+    }
+    if {$driver_out ni [lib_pin_names $driver_master output]} {
+      fail "cannot time $driver_master as the driver of $name: no output $driver_out"
+    }
+    set inputs [lib_pin_names $driver_master input]
+    if {[llength $inputs] == 0} {
+      fail "cannot time $driver_master as the driver of $name: no input"
+    }
+    if {![regexp {^(ICG|SDF)} $sink_master] || $sink_pin ni [lib_pin_names $sink_master input]} {
+      fail "cannot time $sink_master/$sink_pin as the sink of $name"
+    }
+    foreach input $inputs {
+      lappend pairs [list $driver_master $input [lsearch -all -inline -not -exact $inputs $input] $driver_out \
+        $sink_master $sink_pin]
+    }
+  }
+} else {
+  foreach driver $drivers {
+    lassign $driver driver_master driver_pin side_pins
+    foreach sink $sinks {
+      lassign $sink sink_master sink_pin
+      lappend pairs [list $driver_master $driver_pin $side_pins Y $sink_master $sink_pin]
+    }
+  }
+}
+
 # SETUP NETLIST
 
 # Every data input off the path comes from a port, so that only the path
@@ -93,38 +186,35 @@ set nets {}
 set ports {clk side spare_clk}
 set paths {}
 set index 0
-foreach driver $drivers {
-  lassign $driver driver_master driver_pin side_pins
-  foreach sink $sinks {
-    lassign $sink sink_master sink_pin
-    foreach fix $fixes {
-      lassign $fix fix_name nand inverter distance
-      set case "c$index"
-      set launch ${case}_launch
-      set drive ${case}_driver
-      set end ${case}_sink
-      lappend cells "SDFHx1_ASAP7_75t_R $launch (.CLK(clk), .D(side), .SE(side), .SI(side), .QN(${case}_q));"
-      set connections [list ".${driver_pin}(${case}_q)"]
-      foreach pin $side_pins {
-        lappend connections ".${pin}(side)"
-      }
-      lappend cells "$driver_master $drive ([join $connections {, }], .Y(${case}_enable));"
-      lappend nets ${case}_q ${case}_enable
-      set sink_net ${case}_enable
-      if {$nand ne ""} {
-        lappend cells "$nand ${case}_nand (.A(${case}_enable), .B(side), .Y(${case}_nand_out));"
-        lappend cells "$inverter ${case}_inverter (.A(${case}_nand_out), .Y(${case}_fixed));"
-        lappend nets ${case}_nand_out ${case}_fixed
-        set sink_net ${case}_fixed
-      }
-      if {[string match ICG* $sink_master]} {
-        lappend cells "$sink_master $end (.CLK(clk), .ENA($sink_net), .SE(side), .GCLK());"
-      } else {
-        lappend cells "$sink_master $end (.CLK(clk), .D($sink_net), .SE(side), .SI(side), .QN());"
-      }
-      lappend paths [list $case $driver_master $driver_pin $sink_master $sink_pin $fix_name $distance]
-      incr index
+foreach pair $pairs {
+  lassign $pair driver_master driver_pin side_pins driver_out sink_master sink_pin
+  foreach fix $fixes {
+    lassign $fix fix_name nand inverter distance
+    set case "c$index"
+    set launch ${case}_launch
+    set drive ${case}_driver
+    set end ${case}_sink
+    lappend cells "SDFHx1_ASAP7_75t_R $launch (.CLK(clk), .D(side), .SE(side), .SI(side), .QN(${case}_q));"
+    set connections [list ".${driver_pin}(${case}_q)"]
+    foreach pin $side_pins {
+      lappend connections ".${pin}(side)"
     }
+    lappend cells "$driver_master $drive ([join $connections {, }], .${driver_out}(${case}_enable));"
+    lappend nets ${case}_q ${case}_enable
+    set sink_net ${case}_enable
+    if {$nand ne ""} {
+      lappend cells "$nand ${case}_nand (.A(${case}_enable), .B(side), .Y(${case}_nand_out));"
+      lappend cells "$inverter ${case}_inverter (.A(${case}_nand_out), .Y(${case}_fixed));"
+      lappend nets ${case}_nand_out ${case}_fixed
+      set sink_net ${case}_fixed
+    }
+    if {[string match ICG* $sink_master]} {
+      lappend cells "$sink_master $end (.CLK(clk), .ENA($sink_net), .SE(side), .GCLK());"
+    } else {
+      lappend cells "$sink_master $end (.CLK(clk), .D($sink_net), .SE(side), .SI(side), .QN());"
+    }
+    lappend paths [list $case $driver_master $driver_pin $driver_out $sink_master $sink_pin $fix_name $distance]
+    incr index
   }
 }
 
@@ -251,13 +341,6 @@ close $channel
 
 # PLACEMENT
 
-# SS for the setup cases and the buffer's cost, FF for hold.
-define_corners SS FF
-foreach corner {SS FF} {
-  foreach lib [kit_liberty $corner] {
-    read_liberty -corner $corner $lib
-  }
-}
 read_physical
 read_verilog $netlist
 link_design fix_budget
@@ -272,7 +355,7 @@ initialize_floorplan -die_area [list 0 0 60 $height] -core_area [list 1.08 1.08 
 # Launch flop, driver and sink stand together. The island lies east of the
 # driver, with the NAND2 and the inverter side by side.
 foreach path $paths {
-  lassign $path case driver_master driver_pin sink_master sink_pin fix_name distance
+  lassign $path case driver_master driver_pin driver_out sink_master sink_pin fix_name distance
   set y [expr {2.16 + 2 * $row * [string range $case 1 end]}]
   set x 5.0
   place_inst -name ${case}_launch -location [list [expr {$x - 3.0}] $y] -status PLACED
@@ -373,59 +456,114 @@ proc worst_path {from to corner side} {
 
 # SETUP SIDE
 
+# Every case is timed first. A pair is then shown on its driver's input that
+# is slowest for the budgeted fix.
+set budget_fix slvt_x2_12um
+set fix_budget 56.0                     ;# ps, the budgeted fix's worst cost in the specification
 set slack_base {}
-say "written by make fix-budget (scripts/fix_budget.tcl); not edited by hand"
-say "fix budget at SS, late derate 1.05 on cells and nets, wire RC of the kit's signal layers"
-say "cost = sink slack without the fix less sink slack with it; drv is the driver's delay"
-say [format "%-11s %-23s %-16s %6s %7s %8s %7s %7s %7s %7s %7s %7s" \
-  driver sink fix out_um back_um slack cost drv out nand inv back]
-set costs {}
+set results {}
+set input_cost {}
 foreach path $paths {
-  lassign $path case driver_master driver_pin sink_master sink_pin fix_name distance
+  lassign $path case driver_master driver_pin driver_out sink_master sink_pin fix_name distance
   lassign [worst_path ${case}_launch/CLK ${case}_sink/$sink_pin SS max] - slack arrivals
-  set driver_name [short_name $driver_master]
-  set key "$driver_master $sink_master/$sink_pin"
-  set sink_name "$sink_master/$sink_pin"
+  set pair "$driver_master/$driver_out $sink_master/$sink_pin"
   set start [dict get $arrivals ${case}_driver/$driver_pin]
-  set driver_delay [expr {[dict get $arrivals ${case}_driver/Y] - $start}]
+  set driver_delay [expr {[dict get $arrivals ${case}_driver/$driver_out] - $start}]
   if {$distance == 0} {
-    dict set slack_base $key $slack
-    set wire [expr {[dict get $arrivals ${case}_sink/$sink_pin] - [dict get $arrivals ${case}_driver/Y]}]
-    say [format "%-11s %-23s %-16s %6.1f %7s %8.1f %7.1f %7.1f %7.1f %7s %7s %7s" $driver_name $sink_name \
-      $fix_name [manhattan ${case}_enable] - $slack 0.0 $driver_delay $wire - - -]
+    dict set slack_base $pair $driver_pin $slack
+    set wire [expr {[dict get $arrivals ${case}_sink/$sink_pin] - [dict get $arrivals ${case}_driver/$driver_out]}]
+    dict set results $case [list 0.0 $fix_name [manhattan ${case}_enable] - $slack 0.0 $driver_delay $wire - - -]
     continue
   }
-  set cost [expr {[dict get $slack_base $key] - $slack}]
-  set wire_out [expr {[dict get $arrivals ${case}_nand/A] - [dict get $arrivals ${case}_driver/Y]}]
+  set cost [expr {[dict get $slack_base $pair $driver_pin] - $slack}]
+  set wire_out [expr {[dict get $arrivals ${case}_nand/A] - [dict get $arrivals ${case}_driver/$driver_out]}]
   set nand_delay [expr {[dict get $arrivals ${case}_nand/Y] - [dict get $arrivals ${case}_nand/A]}]
   set inverter_delay [expr {[dict get $arrivals ${case}_inverter/Y] - [dict get $arrivals ${case}_nand/Y]}]
   set wire_back [expr {[dict get $arrivals ${case}_sink/$sink_pin] - [dict get $arrivals ${case}_inverter/Y]}]
-  say [format "%-11s %-23s %-16s %6.1f %7.1f %8.1f %7.1f %7.1f %7.1f %7.1f %7.1f %7.1f" $driver_name $sink_name \
-    $fix_name [manhattan ${case}_enable] [manhattan ${case}_fixed] $slack $cost $driver_delay $wire_out \
-    $nand_delay $inverter_delay $wire_back]
-  dict lappend costs $fix_name [list $cost $driver_name $sink_name]
+  dict set results $case [list $cost $fix_name [manhattan ${case}_enable] [manhattan ${case}_fixed] $slack $cost \
+    $driver_delay $wire_out $nand_delay $inverter_delay $wire_back]
+  if {$fix_name eq $budget_fix} {
+    dict set input_cost $pair $driver_pin $cost
+  }
+}
+
+# Slowest input of each pair for the budgeted fix, and its cost
+set pair_input {}
+set pair_cost {}
+dict for {pair costs_by_input} $input_cost {
+  lassign [lsort -real -decreasing -stride 2 -index 1 $costs_by_input] input cost
+  dict set pair_input $pair $input
+  dict set pair_cost $pair $cost
+}
+
+# A driver is named with its path input when it has more than one.
+proc driver_label {master input} {
+  if {$::cone_mode} {
+    return [short_name $master]/$input
+  }
+  short_name $master
+}
+
+set shown {}
+foreach path $paths {
+  lassign $path case driver_master driver_pin driver_out sink_master sink_pin fix_name distance
+  set pair "$driver_master/$driver_out $sink_master/$sink_pin"
+  if {[dict get $pair_input $pair] eq $driver_pin} {
+    lappend shown [list $case [driver_label $driver_master $driver_pin] $driver_master "$sink_master/$sink_pin"]
+  }
+}
+set driver_width [tcl::mathfunc::max 11 {*}[lmap entry $shown { string length [lindex $entry 1] }]]
+set sink_width [tcl::mathfunc::max 23 {*}[lmap entry $shown { string length [lindex $entry 3] }]]
+
+say "written by make fix-budget (scripts/fix_budget.tcl); not edited by hand"
+say "fix budget at SS, late derate 1.05 on cells and nets, wire RC of the kit's signal layers"
+if {$cone_mode} {
+  say "drivers and sinks of the control cones in [join $cone_files {, }]"
+  say "each driver on the input that is slowest for the $budget_fix fix"
+}
+say "cost = sink slack without the fix less sink slack with it; drv is the driver's delay"
+say [format "%-*s %-*s %-16s %6s %7s %8s %7s %7s %7s %7s %7s %7s" $driver_width driver $sink_width sink \
+  fix out_um back_um slack cost drv out nand inv back]
+set costs {}
+foreach entry $shown {
+  lassign $entry case driver_name driver_master sink_name
+  lassign [dict get $results $case] cost fix_name out_um back_um slack - driver_delay wire_out nand_delay \
+    inverter_delay wire_back
+  if {$back_um eq "-"} {
+    say [format "%-*s %-*s %-16s %6.1f %7s %8.1f %7.1f %7.1f %7.1f %7s %7s %7s" $driver_width $driver_name \
+      $sink_width $sink_name $fix_name $out_um - $slack 0.0 $driver_delay $wire_out - - -]
+    continue
+  }
+  say [format "%-*s %-*s %-16s %6.1f %7.1f %8.1f %7.1f %7.1f %7.1f %7.1f %7.1f %7.1f" $driver_width $driver_name \
+    $sink_width $sink_name $fix_name $out_um $back_um $slack $cost $driver_delay $wire_out $nand_delay \
+    $inverter_delay $wire_back]
+  dict lappend costs $fix_name [list $cost $driver_name $sink_name $driver_master]
 }
 say "times in ps, wire lengths in um from pin to pin"
 
 # Worst cost by fix
 say ""
 say "worst cost of each fix over every driver and sink"
-say [format "%-16s %7s  %-11s %s" fix cost driver sink]
+say [format "%-16s %7s  %-*s %s" fix cost $driver_width driver sink]
 foreach fix_name [dict keys $costs] {
   lassign [lindex [lsort -real -decreasing -index 0 [dict get $costs $fix_name]] 0] cost driver_name sink_name
-  say [format "%-16s %7.1f  %-11s %s" $fix_name $cost $driver_name $sink_name]
+  say [format "%-16s %7.1f  %-*s %s" $fix_name $cost $driver_width $driver_name $sink_name]
 }
 
 # Worst cost by driver
+set driver_masters [lsort -unique [lmap pair $pairs { lindex $pair 0 }]]
+if {!$cone_mode} {
+  set driver_masters [lmap driver $drivers { lindex $driver 0 }]
+}
+set master_width [tcl::mathfunc::max 11 {*}[lmap master $driver_masters { string length [short_name $master] }]]
 say ""
-say "worst cost of each fix by driver, over the three sinks"
-say [format "%-11s %s" driver [join [lmap fix_name [dict keys $costs] {format %16s $fix_name}] ""]]
-foreach driver $drivers {
-  set driver_name [short_name [lindex $driver 0]]
-  set line [format "%-11s" $driver_name]
+say "worst cost of each fix by driver, over [expr {$cone_mode ? {its sinks} : {the three sinks}}]"
+say [format "%-*s %s" $master_width driver [join [lmap fix_name [dict keys $costs] {format %16s $fix_name}] ""]]
+foreach driver_master $driver_masters {
+  set line [format "%-*s" $master_width [short_name $driver_master]]
   foreach fix_name [dict keys $costs] {
     set worst [tcl::mathfunc::max {*}[lmap entry [dict get $costs $fix_name] {
-      expr {[lindex $entry 1] eq $driver_name ? [lindex $entry 0] : "-inf"}
+      expr {[lindex $entry 3] eq $driver_master ? [lindex $entry 0] : "-inf"}
     }]]
     append line [format "%16.1f" $worst]
   }
@@ -523,4 +661,85 @@ foreach cell [get_cells island_*] {
 say ""
 say [format "island of %d cells at SS and 1.25 GHz: clock pins of two flops and the gate %.2f uW, leakage %.1f nW" \
   [llength [get_cells island_*]] [expr {$clock_power * 1e6}] [expr {$leakage * 1e9}]]
+# CONES AGAINST THEIR FIX
+
+# Each cone's routed setup slack less the cost of the budgeted fix behind
+# its own driver and into its own sink.
+if {$cone_mode} {
+  set levels [lsort -unique [lmap cone $cones { lindex $cone 0 }]]
+  set pair_cones {}
+  foreach cone $cones {
+    lassign $cone level name sink_pin sink_master driver driver_master driver_out behind slack
+    set pair "$driver_master/$driver_out $sink_master/$sink_pin"
+    dict lappend pair_cones $pair $level
+  }
+
+  say ""
+  say [format "pairs whose %s fix costs more than the %.0f ps budget, with their cones by level" $budget_fix \
+    $fix_budget]
+  say [format "%-*s %-*s %7s  %s" $driver_width driver $sink_width sink cost [join $levels "  "]]
+  set above 0
+  foreach {pair cost} [lsort -real -decreasing -stride 2 -index 1 $pair_cost] {
+    if {$cost <= $fix_budget} continue
+    incr above
+    lassign [split $pair " "] driver sink
+    lassign [split $driver /] driver_master
+    set counts [lmap level $levels {
+      format %[string length $level]d [llength [lsearch -all -exact [dict get $pair_cones $pair] $level]]
+    }]
+    say [format "%-*s %-*s %7.1f  %s" $driver_width [driver_label $driver_master [dict get $pair_input $pair]] \
+      $sink_width $sink $cost [join $counts "  "]]
+  }
+  say "pairs above the budget: $above of [dict size $pair_cost]"
+
+  set rows {}
+  foreach cone $cones {
+    lassign $cone level name sink_pin sink_master driver driver_master driver_out behind slack
+    set cost [dict get $pair_cost "$driver_master/$driver_out $sink_master/$sink_pin"]
+    if {$behind eq $driver_master} {
+      set behind -
+    }
+    lappend rows [list $level $name [short_name $driver_master] [short_name $behind] \
+      [short_name $sink_master]/$sink_pin $slack $cost [expr {$slack - $cost}]]
+  }
+  set name_width [tcl::mathfunc::max 4 {*}[lmap row $rows { string length [lindex $row 1] }]]
+  set behind_width [tcl::mathfunc::max 6 {*}[lmap row $rows { string length [lindex $row 3] }]]
+  set row_format "%-*s %-11s %-*s %-18s %8.1f %7.1f %8.1f  %s"
+  set heading [format "%-*s %-11s %-*s %-18s %8s %7s %8s  %s" $name_width cone driver $behind_width behind sink \
+    slack cost margin verdict]
+  proc verdict {margin} {
+    expr {$margin >= 0 ? "closes" : "short"}
+  }
+
+  # Cones behind OR3 to OR5 drivers
+  say ""
+  say "cones behind OR3 to OR5 drivers: routed setup slack at SS against the cost of the $budget_fix fix"
+  say "[string repeat " " 5]$heading"
+  foreach row [lsort -real -index 7 $rows] {
+    if {![regexp {^OR[345]x} [lindex $row 2]]} continue
+    lassign $row level name driver behind sink slack cost margin
+    say [format "%-4s $row_format" $level $name_width $name $driver $behind_width $behind $sink $slack $cost \
+      $margin [verdict $margin]]
+  }
+
+  foreach level $levels {
+    set level_rows [lsearch -all -inline -exact -index 0 $rows $level]
+    set short 0
+    foreach row $level_rows {
+      if {[lindex $row 7] < 0} {
+        incr short
+      }
+    }
+    say ""
+    say "control cones of the $level, by margin: routed setup slack at SS less the cost of the $budget_fix fix"
+    say "behind: the cell before the driver's buffers and inverters, or the port"
+    say $heading
+    foreach row [lsort -real -index 7 $level_rows] {
+      lassign $row - name driver behind sink slack cost margin
+      say [format $row_format $name_width $name $driver $behind_width $behind $sink $slack $cost $margin \
+        [verdict $margin]]
+    }
+    say [format "%s: %d cones, %d whose slack is below the cost of their fix" $level [llength $level_rows] $short]
+  }
+}
 close $summary
