@@ -711,16 +711,30 @@ if {$cone_mode} {
     expr {$margin >= 0 ? "closes" : "short"}
   }
 
-  # Cones behind OR3 to OR5 drivers
-  say ""
-  say "cones behind OR3 to OR5 drivers: routed setup slack at SS against the cost of the $budget_fix fix"
-  say "[string repeat " " 5]$heading"
-  foreach row [lsort -real -index 7 $rows] {
-    if {![regexp {^OR[345]x} [lindex $row 2]]} continue
-    lassign $row level name driver behind sink slack cost margin
-    say [format "%-4s $row_format" $level $name_width $name $driver $behind_width $behind $sink $slack $cost \
-      $margin [verdict $margin]]
+  proc say_cones {title rows} {
+    say ""
+    say $title
+    say "[string repeat " " 5]$::heading"
+    foreach row [lsort -real -index 7 $rows] {
+      lassign $row level name driver behind sink slack cost margin
+      say [format "%-4s $::row_format" $level $::name_width $name $driver $::behind_width $behind $sink $slack \
+        $cost $margin [verdict $margin]]
+    }
   }
+  set above_rows {}
+  set or_rows {}
+  foreach row $rows {
+    if {[lindex $row 6] > $fix_budget} {
+      lappend above_rows $row
+    }
+    if {[regexp {^OR[345]x} [lindex $row 2]]} {
+      lappend or_rows $row
+    }
+  }
+  say_cones "cones whose $budget_fix fix costs more than the budget: routed setup slack at SS against that cost" \
+    $above_rows
+  say_cones "cones behind OR3 to OR5 drivers: routed setup slack at SS against the cost of the $budget_fix fix" \
+    $or_rows
 
   foreach level $levels {
     set level_rows [lsearch -all -inline -exact -index 0 $rows $level]
