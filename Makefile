@@ -52,7 +52,7 @@ $(TILE)/synth/files.f: FORCE
 # price switching by. The copy is the one the tile's power session reads.
 TILE_ACTIVITY := $(TILE)/activity
 TILE_ACTIVITY_SCOPE := cpr_tile_ports_tb/bench/dut/g_tile[6]/u_tile
-TILE_POWER_WEIGHT := 0.6
+TILE_POWER_WEIGHT := 0.5
 
 $(TILE_ACTIVITY)/files.f: FORCE
 	@$(call write_if_changed,$(call design_value,design.json,' '.join(d['files'])) \
@@ -587,9 +587,11 @@ check-drop-in: views-tile views-top
 # SIGN-OFF
 
 # Every level from RTL to GDS, the sign-off command on the tile and then on
-# the top, which needs the tile's passing run, and the project's own checks.
-# Only SIGNOFF PASS passes here: an open item fails the target although the
-# command itself ends with 0. SIGNOFF_FLAGS takes --record or --release.
+# the top, and the project's own checks. A level that is open, with every
+# item that failed on signoff/pending, lets the flow go on, so that the
+# rest is still built and judged; only SIGNOFF PASS at both levels signs
+# the release off, and the last step fails otherwise. SIGNOFF_FLAGS takes
+# --record or --release.
 SIGNOFF_FLAGS ?=
 SIGNOFF_JOBS ?= 8
 SIGNOFF_LOG := build/signoff/make
@@ -599,16 +601,19 @@ SIGNOFF_LOG := build/signoff/make
 # its sign-off.
 signoff: signoff-top
 	$(MAKE) project-checks check-drop-in
+	@for level in cpr_tile cpr_top; do tail -n 1 $(SIGNOFF_LOG)/$$level.log; done
+	@for level in cpr_tile cpr_top; do tail -n 1 $(SIGNOFF_LOG)/$$level.log | grep -q "^SIGNOFF PASS" || \
+	  { echo "not signed off: $$level is open"; exit 1; }; done
 
 signoff-tile: all
 	@mkdir -p $(SIGNOFF_LOG)
 	signoff run signoff/cpr_tile.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) | tee $(SIGNOFF_LOG)/cpr_tile.log
-	@tail -n 1 $(SIGNOFF_LOG)/cpr_tile.log | grep -q "^SIGNOFF PASS"
+	@tail -n 1 $(SIGNOFF_LOG)/cpr_tile.log | grep -q "^SIGNOFF PASS\|^SIGNOFF OPEN"
 
 signoff-top: signoff-tile gds-top picture-top
 	$(MAKE) check-bump-sources
 	signoff run signoff/cpr_top.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) | tee $(SIGNOFF_LOG)/cpr_top.log
-	@tail -n 1 $(SIGNOFF_LOG)/cpr_top.log | grep -q "^SIGNOFF PASS"
+	@tail -n 1 $(SIGNOFF_LOG)/cpr_top.log | grep -q "^SIGNOFF PASS\|^SIGNOFF OPEN"
 
 # The chains are shifted through the routed netlists here, with the tree,
 # hold and repair buffers in them; CI shifts the stitched ones.

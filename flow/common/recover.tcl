@@ -98,40 +98,69 @@ proc recovery_change_holds {before after margin hold_margin} {
   return 1
 }
 
-# Drivers of the control cones, through buffers and inverters: the enable
-# of every clock gate and the data of every control register. They keep
-# their cells, since the fix budget of a metal-only change is timed on them.
-proc control_cone_drivers {control_patterns} {
+# The control cones whole: every cell from a clock gate's enable or a
+# control register's data back to the registers, ports and macros that
+# feed it. A metal-only fix of such a cone needs its 56 ps of setup, so
+# none of its cells may give slack away.
+proc control_cone_cells {control_patterns} {
   set sinks [get_pins -quiet -of_objects [get_cells -quiet -filter "ref_name =~ ICG*" *] -filter "name == ENA"]
   foreach pattern $control_patterns {
     foreach register [get_cells -quiet $pattern] {
       set sinks [concat $sinks [get_pins -quiet -of_objects $register -filter "name == D"]]
     }
   }
-  set drivers [dict create]
-  foreach sink $sinks {
-    set work [list $sink]
-    while {[llength $work] > 0} {
-      set pin [lindex $work end]
-      set work [lrange $work 0 end-1]
-      set net [get_nets -quiet -of_objects $pin]
-      if {$net eq ""} continue
-      foreach driver [get_pins -quiet -of_objects $net -filter "direction == output"] {
-        set cell [get_cells -of_objects $driver]
-        set name [get_full_name $cell]
-        if {[dict exists $drivers $name]} continue
-        dict set drivers $name 1
-        if {[regexp {^(BUF|INV|HB)} [get_property $cell ref_name]]} {
-          lappend work {*}[get_pins -quiet -of_objects $cell -filter "direction == input"]
-        }
+  set cells [dict create]
+  set seen [dict create]
+  set work $sinks
+  while {[llength $work] > 0} {
+    set pin [lindex $work end]
+    set work [lrange $work 0 end-1]
+    set net [get_nets -quiet -of_objects $pin]
+    if {$net eq "" || [dict exists $seen $net]} continue
+    dict set seen $net 1
+    foreach driver [get_pins -quiet -of_objects $net -filter "direction == output"] {
+      set cell [get_cells -of_objects $driver]
+      set master [get_property $cell ref_name]
+      if {[regexp {^(DFF|SDF|DHL|DLL|ICG)} $master] || [llength [recovery_cell_parts $master]] == 0} continue
+      dict set cells [get_full_name $cell] 1
+      lappend work {*}[get_pins -quiet -of_objects $cell -filter "direction == input"]
+    }
+  }
+  return $cells
+}
+
+# Every cell on a clock's way to the registers and macros, whatever its
+# name: the trees, their clock gates and the balance and delay cells that
+# the flow adds beside them.
+proc clock_network_cells {} {
+  set cells [dict create]
+  set nets {}
+  foreach clock [all_clocks] {
+    foreach source [get_property $clock sources] {
+      lappend nets {*}[get_nets -quiet -of_objects $source]
+    }
+  }
+  set seen [dict create]
+  while {[llength $nets] > 0} {
+    set net [lindex $nets end]
+    set nets [lrange $nets 0 end-1]
+    if {$net eq "" || [dict exists $seen $net]} continue
+    dict set seen $net 1
+    foreach load [get_pins -quiet -of_objects $net -filter "direction == input"] {
+      set cell [get_cells -of_objects $load]
+      set master [get_property $cell ref_name]
+      if {[regexp {^(DFF|SDF|DHL|DLL)} $master] || [llength [recovery_cell_parts $master]] == 0 && ![string match ICG* $master]} continue
+      dict set cells [get_full_name $cell] 1
+      foreach output [get_pins -quiet -of_objects $cell -filter "direction == output"] {
+        lappend nets {*}[get_nets -quiet -of_objects $output]
       }
     }
   }
-  return $drivers
+  return $cells
 }
 
-# Combinational cells that may change: no flops, clock gates, tree cells,
-# ties, fill, spares or control cone drivers.
+# Combinational cells that may change: no flops, clock gates, clock
+# network cells, ties, fill, spares or control cone drivers.
 proc recovery_candidates {excluded margin} {
   set candidates {}
   foreach inst [get_cells *] {
@@ -143,8 +172,10 @@ proc recovery_candidates {excluded margin} {
     if {[llength [recovery_cell_parts $cell]] == 0} continue
     set db_inst [sta::sta_to_db_inst $inst]
     if {[$db_inst isDoNotTouch]} continue
+    # A cell with no timed path has no slack to give, and its nets may
+    # still carry slew limits, as the scan enable's tree does.
     set slack [recovery_output_slack $inst]
-    if {$slack >= $margin} {
+    if {$slack >= $margin && $slack < 1e29} {
       lappend candidates [list $slack $inst]
     }
   }
@@ -180,8 +211,11 @@ proc recover_power {control_patterns margin hold_margin} {
   foreach lib_cell [get_lib_cells -quiet $::dont_use] {
     dict set ::dont_use_names [get_name $lib_cell] 1
   }
-  set excluded [control_cone_drivers $control_patterns]
-  puts [format "recover: %d control cone drivers kept" [dict size $excluded]]
+  set excluded [control_cone_cells $control_patterns]
+  puts [format "recover: %d control cone cells kept" [dict size $excluded]]
+  set clock_cells [clock_network_cells]
+  puts [format "recover: %d clock network cells kept" [dict size $clock_cells]]
+  set excluded [dict merge $excluded $clock_cells]
   foreach kind {threshold threshold drive} {
     set changed [recover_pass $kind $excluded $margin $hold_margin]
     puts [format "recover: %s pass changed %d cells" $kind $changed]

@@ -4,7 +4,7 @@ source flow/common/corners.tcl
 source flow/common/recover.tcl
 
 set corners {SS FF}
-set setup_margin 10                     ;# ps, for the detailed wires
+set setup_margin 20                     ;# ps, for the detailed wires
 set hold_margin 10                      ;# ps, for flat timing at the top
 open_stage_corners $build_dir/4_1_cts.odb $sdc_file $corners
 constrain_built_tree $sdc_file
@@ -46,6 +46,10 @@ foreach net $port_nets {
 # took most cells back to SLVT.
 estimate_parasitics -global_routing
 recover_power $spare_control_patterns $recovery_margin $hold_margin
+
+# Smaller drives can break a slew or load limit that no timed path shows.
+report_check_types -max_slew -max_capacitance -max_fanout -violators
+repair_design
 detailed_placement
 global_route -end_incremental -congestion_report_file $build_dir/reports/5_1_congestion_repaired.rpt
 

@@ -65,6 +65,13 @@ repair_timing -hold -hold_margin $hold_margin
 
 estimate_parasitics -global_routing
 recover_power $spare_control_patterns $recovery_margin $recovery_hold_margin
+
+# Smaller drives can break a slew or load limit that no timed path shows,
+# so the design rules are repaired again, scan_en's tree with them.
+report_check_types -max_slew -max_capacitance -max_fanout -violators
+unset_case_analysis [get_ports scan_en]
+repair_design
+constrain_built_tree $sdc_file
 detailed_placement -max_displacement $legalize_displacement
 
 # LAST TOP-UP
