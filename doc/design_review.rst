@@ -827,3 +827,202 @@ findings.
      - low
      - Reworded in the interface and the function.
      - the directed case ``jump``
+
+Release 2.3
+-----------
+
+The plan for the power recovery raised five findings. Each row gives the
+failing case, the fix now in the *Mwanza-CPR specification* (section
+Release 2.3 power recovery) and the test or run that covers it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - DR-23
+     - The top's goal was scaled from 1.0's whole figure, but sign-off's top
+       figure counts each tile at the tile's own run, each SRAM at its
+       Liberty power plus the limits' figure, and the top's own cells. The
+       first goal left the top's own cells 15% below 2.2.
+     - medium
+     - The goal is built from its parts: 16 x 7.25 mW, the top's own cells
+       10% below 2.2 and the SRAMs as in 2.2, so 145.7 mW.
+     - sign-off's power figure at both levels; the breakdown's top rows
+   * - DR-24
+     - The drop-in keeps the tile outline, so a synthesis lever may move the
+       synthesized tile only within the floorplan check's 57% to 59%.
+     - medium
+     - The outline is fixed at 2.x's 211 rows, each lever's synthesized
+       area is read before layout, downsizing comes after placement, and
+       nothing is added to stay in the window. The check counts taps, so
+       the tile's weight is 0.5 (58.9% with taps, 58.4% without).
+     - the floorplan check on the 2.3 tile; the drop-in check against 2.2
+   * - DR-25
+     - No power figure of the project or of sign-off counts glitches, so a
+       lever that adds logic to a data path stage can move power into
+       them.
+     - medium
+     - A timed run of the tile's workload with its SDF at SS
+       (``make timed-power-tile``) compares a lever with 2.2 run the same
+       way. The products recoded by hand were not taken. No data path
+       register was removed.
+     - the timed runs of the trials and of the release's tile; glitch power
+       stays a listed limit
+   * - DR-26
+     - A recovery that downsizes a control cone's driver moves the cone over
+       the fix budget while its slack stays positive.
+     - medium
+     - The recovery keeps every cell of the control cones, and the fix
+       budget times the 2.3 netlists' own drivers, with every pair above
+       56 ps and its cone's slack listed.
+     - ``make fix-budget`` on the 2.3 layouts
+   * - DR-27
+     - The goals are locked before the breakdown that must show them
+       reachable.
+     - medium
+     - The breakdown came first, the specification says that the levers do
+       not add up to the goals, and each miss stands on the pending list
+       with its figure and what limits it.
+     - the breakdown's run record; the pending list at the release
+
+Review of the power recovery plan
+---------------------------------
+
+The section Release 2.3 power recovery was read by one reviewer, reading
+only, after the first trials. Eighteen findings came back (P-1 to P-18).
+Rows that name a release figure point at the 2.3 closing run.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - id
+     - finding
+     - severity
+     - what was done
+     - covered by
+   * - P-1
+     - The floorplan check counts taps, and the netlist at weight 0.6 read
+       59.19% with them, outside the window that the section claimed.
+     - high
+     - The weight is 0.5 (1,894.1 um2, 58.9% with taps). The window is
+       given as the check reads it. The margin is about 2 um2, so any
+       change of synthesis must read the check again.
+     - the floorplan check
+   * - P-2
+     - The chosen trial's setup at the flow's end was below 2.2's, which
+       the section did not say, and no trial recorded hold.
+     - high
+     - The tile's global-route repair keeps 20 ps for the wires. The
+       release's setup and hold at sign-off stand beside 2.2's in the
+       targets table, and a lower figure is listed with its path.
+     - sign-off's slack at both levels; the targets table
+   * - P-3
+     - The recovery kept only the first cell of each control cone, so the
+       rest of a cone could give up the 56 ps of a fix.
+     - high
+     - Every cell of each cone is kept.
+     - ``make fix-budget``; the stage log's count of cone cells
+   * - P-4
+     - The recovery ignored slew, load and fanout limits and could undo the
+       top's repair of the scan_en tree. The first tile sign-off failed 119
+       slew pins on that tree.
+     - high
+     - Cells without a timed path are skipped, and the design rules are
+       repaired after the recovery, the top's scan_en with its case
+       analysis lifted.
+     - sign-off's electrical check
+   * - P-5
+     - Clock cells that are not named as the tree names them, such as the
+       top's balance and SRAM buffers, were open to the recovery.
+     - medium
+     - Clock cells are found by a walk of the clocks.
+     - the stage log's count of clock cells; the clock budget
+   * - P-6
+     - The tree change's figures had no run behind them, and its clock
+       checks were not measured.
+     - medium
+     - The release's figures come from its own run: sign-off's clocks
+       check, the clock budget on both edges and the tile's insertion.
+     - sign-off's clocks check; ``make clock-budget``
+   * - P-7
+     - Top and flat timing with the new tile, and the top's recovery, had
+       not been run.
+     - medium
+     - They run in the release's flow and checks.
+     - flat timing at SS and FF; sign-off of the top
+   * - P-8
+     - No record showed registers, clock gates or equivalence for the
+       weighted netlist.
+     - medium
+     - Sign-off's equiv, rtl and structure checks and the gated-flop figure
+       run on the release's tile.
+     - sign-off of the tile; the gated-flop figure
+   * - P-9
+     - The weight reads one copy's ports, and the synthesis now reruns when
+       a test case or the simulator changes.
+     - medium
+     - The copy is the one the tile's power session reads; every copy's
+       power is listed by the top's power run. The dependence on the cases
+       is stated in the specification.
+     - the top's power run, each copy
+   * - P-10
+     - Tracking and idle were not watched at the trials.
+     - medium
+     - The trials' top runs give both ratios, and the release's run judges
+       them.
+     - the power workloads at SS
+   * - P-11
+     - Several figures had no run named.
+     - medium
+     - Each figure of the section now names its run or is marked as an
+       estimate with its derivation.
+     - the section and the trials' record
+   * - P-12
+     - The levers table mixed outlines and baselines.
+     - medium
+     - The trials' record gives each row's outline and baseline.
+     - the trials' record
+   * - P-13
+     - "No stage gets deeper" was false for the block metric (3 to 5
+       cells).
+     - medium
+     - Reworded, with the table from the weight 0.5 netlist.
+     - ``make logic-depth-tile``
+   * - P-14
+     - The section gave no expected saving a lever, named no untried
+       lever, and had no pending rows.
+     - medium
+     - A table of the specification's candidate levers gives each one's
+       outcome. The pending rows are written from the release's figures.
+     - the pending list
+   * - P-15
+     - The control cone subsection left out the cones out of reach and the
+       OR3 to OR5 comparison.
+     - medium
+     - Both are in ``make fix-budget`` and its record.
+     - ``make fix-budget``
+   * - P-16
+     - The glitch subsection stated no limits.
+     - low
+     - Its limits are stated, and glitch power stays a listed limit.
+     - the timed runs
+   * - P-17
+     - The flop clock pins are the third class, not the second, and they
+       grew 0.048 pJ.
+     - low
+     - Reworded.
+     - the breakdown's record
+   * - P-18
+     - Record titles were shortened, runs/index.rst had no 2.3 rows, and the
+       levers were judged at route, not at placement.
+     - low
+     - Titles are cited in full and the index has the 2.3 rows. The
+       project's power runs read routed netlists, and a tile runs from RTL
+       to route in three minutes, so levers were judged at route.
+     - the run index

@@ -172,7 +172,10 @@ puts "clock trunk: [llength $trunk_nets] nets, $stage trunk buffers"
 # nearest its clock pin, through a buffer of its own. Those sinks are
 # mostly clock gates, whose flops are clocked about one buffer later. Spare
 # flops and clock gates are leaves of that tree and are passed over, since
-# an SRAM on their nets is clocked a buffer late.
+# an SRAM on their nets is clocked a buffer late. The buffer stands by that
+# sink and drives the way to the SRAM itself: placed at the SRAM, it left
+# 55 um of wire on the tree's leaf, and the SRAM came 25 ps after the
+# latest tile flop.
 proc tree_nets {net} {
   set nets [list $net]
   foreach iterm [$net getITerms] {
@@ -204,11 +207,13 @@ foreach sram $sram_pins {
       if {$distance < $best_distance} {
         set best $net
         set best_distance $distance
+        set best_x $sink_x
+        set best_y $sink_y
       }
     }
   }
   set name clock_sram_[regsub -all {\W} [[$sram getInst] getName] _]
-  set sram_net [add_clock_buffer $best $clock_delay_buffer $name $x $y]
+  set sram_net [add_clock_buffer $best $clock_delay_buffer $name $best_x $best_y]
   $sram connect $sram_net
   puts [format "clock: %s on %s through %s, sinks %.1f um away" [[$sram getInst] getName] \
     [$best getName] $name $best_distance]

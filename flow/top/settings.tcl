@@ -184,9 +184,13 @@ set row_buffer BUFx12f_ASAP7_75t_L      ;# the two tile pins of a row
 set clock_delay_buffer BUFx4_ASAP7_75t_R ;# balances the register tree
 set trunk_step 60                       ;# um between trunk buffers
 set trunk_layers M6-M7
+# Left free, the tree builder spent skew on timing: a cluster of spare
+# flops near the root came 42 ps ahead of the other registers, and the flat
+# skew at SS read 148 ps against its 100 ps.
 set register_tree_args {
   -root_buf BUFx12f_ASAP7_75t_L
   -buf_list {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
+  -max_skew 40
 }
 set shift_sdc_file constraints/cpr_top_shift.sdc
 set setup_margin 10                     ;# ps, for the routed wires
