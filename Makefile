@@ -601,6 +601,7 @@ SIGNOFF_LOG := build/signoff/make
 # its sign-off.
 signoff: signoff-top
 	$(MAKE) project-checks check-drop-in
+	$(MAKE) fix-budget metal-trial-check handoff
 	@for level in cpr_tile cpr_top; do tail -n 1 $(SIGNOFF_LOG)/$$level.log; done
 	@for level in cpr_tile cpr_top; do tail -n 1 $(SIGNOFF_LOG)/$$level.log | grep -q "^SIGNOFF PASS" || \
 	  { echo "not signed off: $$level is open"; exit 1; }; done

@@ -59,3 +59,17 @@ $(METAL)/final/cpr_top.gds: $(METAL)/final/cpr_top.def $(METAL)/final/klayout.ly
 
 .PHONY: metal-trial
 metal-trial: $(METAL)/final/cpr_top.gds
+
+# The trial's own sign-off: the groups that a metal-only change must pass.
+# The trial carries the top's limits, whose power goal it cannot change, so
+# power and the goals are left to the top's own run.
+METAL_SIGNOFF_GROUPS := frozen,equiv,rtl,structure,slack,electrical,routing,lvs,placement,drc
+
+.PHONY: metal-trial-check
+metal-trial-check: metal-trial
+	@mkdir -p $(SIGNOFF_LOG)
+	signoff run signoff/cpr_top_metal_trial.toml --only $(METAL_SIGNOFF_GROUPS) --out build/signoff/cpr_top_metal_trial \
+	  -j $(SIGNOFF_JOBS) | tee $(SIGNOFF_LOG)/cpr_top_metal_trial.log
+	@! grep -q "^FAIL\|^ERROR" $(SIGNOFF_LOG)/cpr_top_metal_trial.log
+	@tail -n 1 $(SIGNOFF_LOG)/cpr_top_metal_trial.log | grep -q "^SIGNOFF PARTIAL"
+

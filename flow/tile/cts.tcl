@@ -14,8 +14,8 @@ estimate_parasitics -placement
 # CLOCK TREE
 
 # LVT buffers keep the insertion delay near the tile's share of 200 ps at SS.
-# Clusters of up to 64 registers take the tree from 111 buffers to about
-# 77 and its power by a tenth, for a register slew near 54 ps at SS.
+# Clusters of up to 64 registers: the tree of the 2.3 tile has 99 buffers
+# against 2.2's 111, for a register slew near 50 ps at SS.
 set cts_args {
   -root_buf BUFx12f_ASAP7_75t_L
   -buf_list {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}

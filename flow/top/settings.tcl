@@ -199,9 +199,11 @@ set hold_margin 20                      ;# ps, for flat timing and sign-off's ex
 # POWER RECOVERY
 
 # Setup slack that a cell must keep, on the global routes, to take a higher
-# threshold or a smaller drive. The routed top kept 28 ps of setup in 2.2,
-# which the recovery must not spend.
-set recovery_margin 35
+# threshold or a smaller drive. Every control group of the risk paths must
+# keep the 56 ps of a metal-only fix, and some of them, such as the
+# register file's loads, lie outside the cones that the recovery keeps
+# whole: at 35 ps the counter ``whole_count`` fell from 119.4 to 46.2 ps.
+set recovery_margin 70
 set recovery_hold_margin $hold_margin
 
 # ROUTING
