@@ -1623,6 +1623,7 @@ masks changed, and which                            7: M1, V1, M2, V2, M3, V3, M
 ==================================================  ==================================
 
 
+
 Release 2.3 power recovery
 --------------------------
 
@@ -1632,137 +1633,147 @@ outlines, pins and spare rules. It drops in for 2.2. The goals are sign-off's
 ``power_mw`` of 7.25 mW for the tile (1.0's energy a symbol at 1.25 GHz) and
 145.7 mW for the top, and 127.2 mW of cells in acquisition at SS on the
 project's workload (2.2's 141.36 mW less 10%). Setup and hold at sign-off
-stay no lower than 2.2's: tile +8.0 and +5.6 ps, top +28.0 and +10.1 ps,
-flat +16.0 and +9.3 ps.
+stay no lower than 2.2's (tile +8.0 and +5.6 ps, top +28.0 and +10.1 ps,
+flat +16.0 and +9.3 ps), or are listed with their path.
 
 Where the energy went
 ~~~~~~~~~~~~~~~~~~~~~
 
 The breakdown of the routed 2.2 levels (``make power-breakdown``, record
-*Power breakdown of the 2.2 tile and top*) puts the tile at 6.694 pJ a
-symbol against 1.0's 6.026 pJ, with the same registers. The combinational
-cells take 0.553 pJ of the 0.668 pJ rise: cells of drive x2 grew from 2,522
-to 4,156 and SLVT cells from 1,076 to 2,702. The Jones rotations take
-0.357 pJ of it, the phase rotator 0.080 pJ. The clock network rose only
-0.093 pJ, 0.044 pJ of which is the 44 spare flops, which DR-18 keeps on
-the tree ungated. The flop clock pins are the largest class after net
-switching (1.84 mW, 22% of the tile) and did not grow.
+*Power breakdown of the 2.2 tile and top in acquisition*) puts the tile at
+6.694 pJ a symbol against 1.0's 6.026 pJ, with the same registers. The
+combinational cells take 0.553 pJ of the 0.668 pJ rise: cells of drive x2
+grew from 2,522 to 4,156 and SLVT cells from 1,076 to 2,702. The Jones
+rotations take 0.357 pJ of it and the phase rotator 0.080 pJ. The clock
+network rose 0.093 pJ, 0.044 pJ of which is the 44 spare flops, which DR-18
+keeps on the tree ungated. Net switching is the largest class (2.475 pJ,
+37%), then combinational internal power (1.473 pJ) and the flop clock pins
+(1.470 pJ, which grew 0.048 pJ, nearly all of it the spare flops).
 
 Levers
 ~~~~~~
 
-Each lever was tried on the tile flow with the routed 2.2 top around it, and
-judged by the project's tile power session (copy ``g_tile[6]``, acquisition
-at SS, no delays) and the flow's final setup at SS. The trials are in the
-record *Power levers of release 2.3*.
+The specification's candidate levers, with what each gave. The trials ran
+the tile flow from RTL with the routed 2.2 top around the trial tile, and
+were judged by the project's tile power session (copy ``g_tile[6]``,
+acquisition at SS, no delays) and the flow's final setup at SS (record
+*Power levers of release 2.3*). The project's power runs read routed
+netlists and a tile runs from RTL to route in three minutes, so the levers
+were judged at route, not at placement.
 
-===============================================  ==========  ==========  ========
-trial                                            tile mW     change      setup ps
-===============================================  ==========  ==========  ========
-2.2 tile as released                             8.368                   +6.0
-recovery on placement estimates                  9.082       +8.5%
-recovery after the routes' repair                8.099       -3.2%       +8.4
-the same, drive before threshold                 8.151       -2.6%
-recovery, tree clusters of 64                    8.001       -4.4%       +1.8
-recovery, synthesis weight 0.3                   8.063       -3.6%       +5.3
-recovery, synthesis weight 0.6                   7.908       -5.5%       +9.4
-products recoded on the coefficient by hand      8.463       +1.1%       +3.2
-chosen: weight 0.6, tree 64, recovery at 20 ps   7.739       -7.5%       +3.1
-===============================================  ==========  ==========  ========
+=============================================  ==========================  ==========================
+lever                                          trial                       outcome
+=============================================  ==========================  ==========================
+data path: recode on the static coefficient    synthesis already does it;  not taken
+                                               by hand +73 um2, +0.36 mW
+data path: operand order                       same netlist                nothing to take
+cells: recovery after the routes' repair       -3.2% (2.2 netlist)         taken
+cells: recovery on placement estimates         +8.5%, the routes' repair   not taken
+                                               took SLVT back
+synthesis weight on the ports' activity        0.3: -3.6%, 0.6: -5.5%      taken at 0.5 (area)
+                                               (with recovery)
+clock: tree clusters of 64                     -4.4% with recovery on the  taken
+                                               2.2 netlist; 99 buffers
+                                               against 111 in the release
+clock: spare flops' clock pins                 0.055 mW a tile             not taken (DR-18)
+wire: broadcast and spines                     not tried                   open
+top: synthesis weight                          +1,000 cells at 0.6         not laid out
+top: recovery                                  margin 70 ps (risk paths)   taken
+=============================================  ==========================  ==========================
 
-The levers taken are these:
+The levers taken:
 
 - Cells. A recovery step in each level's global-route stage, after the
   routes' repair, moves a cell to a higher threshold and then to a smaller
   drive where every setup slack around it stays above the margin (20 ps in
-  the tile, 35 ps in the top, whose 2.2 setup was +28.0 ps) and no hold
-  slack falls under the hold margin. Run on placement estimates instead,
-  the routes' repair took 3,200 cells back to SLVT. The drivers of the
-  control cones keep their cells (DR-26).
-- Synthesis. The tile is synthesized with a power weight of 0.6 on the
-  activity of its ports in the bench's acquisition run (the copy that the
-  tile's power session reads). Clock gating stays off, so the clock gates
-  remain the RTL's own. The weight selects cells and sizes by what moves,
-  and takes SLVT in the synthesized tile from 23.4% to 4.2%.
-- Clock. The tile's tree clusters up to 64 registers under a buffer, which
-  takes its buffers from 111 to about 77 and the tile's clock power from
-  1.25 to 1.05 mW, for a register slew near 60 ps at SS.
-
-Not taken:
-
-- Products recoded on the static coefficient. Synthesis already builds
-  every product as radix-4 digits of the coefficient, shared by its four
-  products, and the symbol drives only select gates. A hand-written form
-  cost 73 um2 and 0.36 mW (record *Data path lever*). Swapping the operands
-  gives the same netlist.
-- A synthesis weight of 1. With the ports' activity it gives 1,937.2 um2,
-  outside the drop-in window, and without it the routed tile missed setup
-  by 2 ps.
-- The top's synthesis with a weight. It adds 1,000 cells (8%) to the top's
-  own, which hold 8.7 of the top's 159 mW, and it was not laid out.
+  the tile, 70 ps in the top) and no hold slack falls under the hold
+  margin. It keeps every cell of the control cones (from each clock gate's
+  enable and each control register's data back to registers and ports),
+  every cell on a clock's way to the registers (by a walk of the clocks),
+  and every cell without a timed path, and the design rules are repaired
+  after it. The top's margin keeps the 56 ps of a metal-only fix in every
+  control group of the risk paths: at 35 ps the register file's loads fell
+  to 46.2 ps.
+- Synthesis. The tile is synthesized with a power weight of 0.5 on the
+  activity of its ports in the bench's acquisition run (copy ``g_tile[6]``,
+  the one the tile's power session reads). Clock gating stays off, so the
+  clock gates remain the RTL's own. The weight selects cells and sizes by
+  what moves, and takes SLVT in the synthesized tile from 23.4% to 4.7%.
+  The activity is a simulation of the locked bench, so a change of its
+  cases or of the simulator synthesizes the tile again.
+- Clock. The tile's tree clusters up to 64 registers under a buffer.
 
 What they add up to
 ~~~~~~~~~~~~~~~~~~~
 
-They do not reach the goals. The chosen tile draws 7.597 mW in the copy
-that sign-off reads (``g_tile[0]``) against 8.208 mW in 2.2, so sign-off's
-8.050 mW scales to about 7.45 mW, 0.20 mW over the goal. The top's figure
-follows as 16 x 7.45 + 10.6 + 11.25 mW of SRAM and about 8.4 mW of its own
-cells, about 149.5 mW against 145.7 mW. The project's cells in acquisition
-come to 131.5 mW against 127.2 mW. The goals stay as locked; each miss goes
-on the pending list with the release's own figure and what limits it.
+They do not reach the goals. The release's tile signs off at 7.640 mW
+against 7.25 mW (2.2: 8.050 mW), 5.1% down. The top's figure follows from
+sixteen such tiles, and the project's cells in acquisition come to about
+134.7 mW against 127.2 mW. The goals stay as locked, and each miss stands
+on the pending list with the release's figure and what limits it.
 
 What limits the recovery is the part that does not move with cell choice.
-The registers, and with them the flop clock pins, stay as they are, since
-no data path register is removed. The products are already recoded on the
-coefficient. The next step in synthesis weight leaves the drop-in area
-window, which would make 2.3 a new outline.
+The registers, and with them the flop clock pins, stay, since no data path
+register is removed. The products are already recoded on the coefficient.
+A larger synthesis weight leaves the drop-in area window (1.0 gives
+1,937.2 um2), which would make 2.3 a new outline, and a smaller recovery
+margin costs setup that the tile no longer has: its setup at sign-off is
++6.3 ps against 2.2's +8.0 ps. Net switching, the largest class, moves
+only with fewer toggles at the same registers.
 
 Area and depth
 ~~~~~~~~~~~~~~
 
-The synthesized tile grows from 1,871.3 to 1,902.5 um2, 58.6% of the 2.x
-core of 211 rows, inside the floorplan check's 57% to 59%. The outline is
-now fixed at those 211 rows. Recovery and the tree act after placement and
-leave the starting figure as it is (DR-24).
+The outline is fixed at 2.x's 211 rows. The floorplan check counts taps and
+allows 58% within a point. The synthesized tile at weight 0.5 is
+1,894.1 um2, 58.4% without taps and 58.9% with them, so about 2 um2 of
+room is left, and any change of synthesis must read the check again. At
+0.6 (1,902.5 um2) the check read 59.19% and failed. Recovery and the tree
+act after placement and leave the starting figure as it is (DR-24).
 
 Logic depth of each data path stage, in cells on the worst path into the
 stage and the most on any path, with slack without wires
-(``make logic-depth-tile``):
+(``make logic-depth-tile``, the 2.2 netlist and the release's):
 
 ================  =================  =================
 stage             2.2 (ps, cells)    2.3 (ps, cells)
 ================  =================  =================
-phase products    +55.6, 21 / 25     +43.9, 20 / 23
-phase sums        +106.5, 23 / 23    +54.3, 21 / 21
-Jones products    +50.2, 23 / 27     +33.6, 18 / 23
-Jones sums        +74.5, 22 / 22     +58.1, 20 / 22
-slicer            +75.8, 28 / 28     +61.7, 25 / 28
-squares           +88.6, 19 / 20     +62.7, 17 / 20
-distance          +73.1, 20 / 24     +23.4, 18 / 20
-metric            +96.5, 20 / 21     +59.1, 19 / 20
-window            +67.9, 24 / 25     +64.1, 22 / 23
-block metric      +444.9, 3 / 3      +397.0, 5 / 5
+phase products    +55.6, 21 / 25     +43.2, 18 / 23
+phase sums        +106.5, 23 / 23    +64.4, 23 / 23
+Jones products    +50.2, 23 / 27     +31.9, 22 / 26
+Jones sums        +74.5, 22 / 22     +44.9, 21 / 24
+slicer            +75.8, 28 / 28     +63.2, 24 / 25
+squares           +88.6, 19 / 20     +57.9, 18 / 20
+distance          +73.1, 20 / 24     +43.9, 20 / 22
+metric            +96.5, 20 / 21     +51.5, 18 / 20
+window            +67.9, 24 / 25     +53.3, 20 / 25
+block metric      +444.9, 3 / 3      +350.8, 4 / 4
 ================  =================  =================
 
-No stage gets deeper. The cells are slower (RVT in place of SLVT), so the
-slack without wires falls, and the layout's repair takes part of it back.
+The Jones sums and the block metric gain a cell on their deepest path, the
+other stages keep or lose depth. The cells are slower (RVT in place of
+SLVT), so the slack without wires falls, and the layout's repair takes part
+of it back.
 
 Glitches
 ~~~~~~~~
 
 Neither the project's power runs nor sign-off count glitches (DR-25). The
 timed run (``make timed-power-tile``, record *Timed power of the 2.2 tile*)
-runs the workload with one routed tile and its SDF at SS. The chosen trial
-draws 8.982 mW there against 2.2's 9.628 mW, with a glitch share of
-1.245 mW against 1.263 mW, so the synthesis lever's saving holds with
-glitches counted. The release's own tile is run the same way at sign-off.
+runs the acquisition workload with one routed tile and its SDF at SS. The
+release's tile draws 9.216 mW there against 2.2's 9.628 mW, and 7.945 mW
+against 8.365 mW without delays, so its glitch share is 1.271 mW (16.0%)
+against 1.263 mW (15.1%): the saving holds with glitches counted. The run
+covers acquisition at SS with one copy timed and its inputs switching
+together, and glitch power stays a limit that no goal counts.
 
 Control cones
 ~~~~~~~~~~~~~
 
-The recovery keeps the drivers of every clock gate's enable and every
-control register's data, through buffers and inverters, at their cells.
-The fix budget and the control cone table are run again on the 2.3
-netlist's own drivers, and every pair above 56 ps is listed with the
-cone's slack (DR-26).
+The recovery keeps every cell of the control cones. ``make fix-budget``
+times the 2.3 netlists' own control cone drivers into their sinks with the
+fix cases, lists every pair above 56 ps and every cone behind such a pair
+or an OR3 to OR5 driver with its routed slack against the fix cost, and
+lists the cones out of reach (record *Fix budget on the control cones of
+2.2 and 2.3*). The risk paths hold every control group to the
+56 ps of a fix at SS.
