@@ -1759,8 +1759,8 @@ Glitches
 ~~~~~~~~
 
 Neither the project's power runs nor sign-off count glitches (DR-25). The
-timed run (``make timed-power-tile``, record *Timed power of the 2.2 tile*)
-runs the acquisition workload with one routed tile and its SDF at SS. The
+timed run (``make timed-power-tile``, record *Timed power of the 2.2 tile in
+acquisition*) runs the acquisition workload with one routed tile and its SDF at SS. The
 release's tile draws 9.216 mW there against 2.2's 9.628 mW, and 7.945 mW
 against 8.365 mW without delays, so its glitch share is 1.271 mW (16.0%)
 against 1.263 mW (15.1%): the saving holds with glitches counted. The run
