@@ -567,9 +567,10 @@ gave nineteen findings.
        island can be added to the 2.1 base. Their cones are not yet
        judged against the budget.
      - the near rule of the spare checks, which fails on a tile copy with
-       an inverter pair put at a gate's enable and its driver moved away,
-       and on one with a register's cone driver moved away, where the old
-       rule passed (``make check-spares-faults``)
+       an inverter pair put at a gate's enable, its driver moved and the
+       islands near its new place taken out, and on one with a register's
+       cone driver treated the same way, where the old rule passed
+       (``make check-spares-faults``)
    * - S-8
      - Spare cells moved up to 7.4 um from their listed places in later
        legalization, and an island's spread is not checked.

@@ -130,8 +130,7 @@ class NotShown(Exception):
 
 
 def island_covers(args):
-    """Islands that alone keep a near-rule instance within the near radius,
-    and islands that alone keep a far-rule flop within the far radius."""
+    """Islands that alone keep a near-rule instance within the near radius."""
     settings = read_settings(args.settings)
     near, far = float(settings["spare_near_um"]), float(settings["spare_far_um"])
     cells = read_cells(args.lef)
@@ -158,25 +157,14 @@ def island_covers(args):
 
     middle = sum(c[0] for c in centres.values()) / len(centres)
     context = {"cells": cells, "layout": layout, "rows": rows, "spares": spares, "flops": flops,
-               "patterns": patterns, "centres": centres, "near": near}
-    return sole(near_subjects, near), sole(far_subjects, far), middle, context
+               "patterns": patterns, "centres": centres, "near": near, "far": far,
+               "near_subjects": near_subjects, "far_subjects": far_subjects}
+    return sole(near_subjects, near), middle, context
 
 
 def plain(layout, name):
     """A name that the DEF holds without escapes, so that copies can edit it as text."""
     return layout.raw_names.get(name, name) == name and not re.search(r"[\[\]\\/]", name)
-
-
-def far_offset(layout, start, centres, radius, die):
-    """A shift in um that takes a point beyond the radius of every island and keeps it in the die."""
-    steps = sorted(((dx, dy) for dx in range(-100, 101, 5) for dy in range(-100, 101, 5)),
-                   key=lambda step: (abs(step[0]) + abs(step[1]), step))
-    for dx, dy in steps:
-        point = (start[0] + dx, start[1] + dy)
-        inside = die[0] + 2 <= point[0] <= die[2] - 2 and die[1] + 2 <= point[1] <= die[3] - 2
-        if inside and min(manhattan(point, centre) for centre in centres) > radius + 3:
-            return dx, dy
-    raise ValueError(f"no place in the die beyond {radius} um of every island")
 
 
 def die_area(path):
@@ -194,12 +182,12 @@ def die_area(path):
 
 
 def faults(args):
-    near_sole, far_sole, middle, context = island_covers(args)
+    near_sole, middle, context = island_covers(args)
     layout, cells, rows, centres = context["layout"], context["cells"], context["rows"], context["centres"]
+    near, far = context["near"], context["far"]
     first = sorted(centres)[0]
     by_role = {row["instance"]: row for row in rows}
     moved = sorted(near_sole)[0] if near_sole else None
-    removed = sorted(far_sole - near_sole or far_sole)[0] if far_sole else None
     dbu = layout.dbu
     die = tuple(value / dbu for value in die_area(args.placed))
 
@@ -249,16 +237,49 @@ def faults(args):
             for f in (line.split("\t") for line in copy.spares[1:])]
         return f"island {moved} moved {shift:+.0f} um in x"
 
-    def island_removed(copy):
-        if removed is None:
-            raise NotShown("no island alone keeps a flop within the far radius")
+    # ISLANDS TAKEN OUT
+
+    near_points = {name: layout.centres[name] for name in context["near_subjects"] if name in layout.centres}
+    far_points = {name: layout.centres[name] for name in context["far_subjects"] if name in layout.centres}
+
+    def islands_within(point, radius):
+        return frozenset(island for island, centre in centres.items() if manhattan(point, centre) <= radius)
+
+    def beyond(points, taken, radius):
+        """Names of the points that no island left after the removal keeps within the radius."""
+        kept = [centre for island, centre in centres.items() if island not in taken]
+        return [name for name, point in points.items()
+                if not any(manhattan(point, centre) <= radius for centre in kept)]
+
+    def take_out(copy, taken):
         for name, row in by_role.items():
-            if row["island"] == removed:
+            if row["island"] in taken:
                 copy.remove_component(name)
-        copy.remove_net(f"spare_{removed}_low")
-        copy.remove_net(f"spare_{removed}_high")
-        copy.drop_list_rows(lambda fields: fields[0] != removed)
-        return f"island {removed} taken out of the layout and the list"
+        for island in taken:
+            copy.remove_net(f"spare_{island}_low")
+            copy.remove_net(f"spare_{island}_high")
+        copy.drop_list_rows(lambda fields: fields[0] not in taken)
+
+    def islands_named(taken):
+        return f"island{'s' if len(taken) > 1 else ''} {', '.join(sorted(taken))}"
+
+    # The far-rule flop with the fewest islands within the far radius loses
+    # all of them. Among equals, a flop whose islands no near-rule instance
+    # needs is taken, so that the copy fails the far rule alone.
+    far_choices = sorted((len(found), flop, found) for flop, found in
+                         ((flop, islands_within(point, far)) for flop, point in far_points.items())
+                         if 0 < len(found) < len(centres))
+    fewest = [choice for choice in far_choices if choice[0] == far_choices[0][0]]
+    far_choice = next((choice for choice in fewest if not beyond(near_points, choice[2], near)),
+                      fewest[0] if fewest else None)
+
+    def island_removed(copy):
+        if far_choice is None:
+            raise NotShown("every far-rule flop has every island within the far radius")
+        _, far_flop, taken = far_choice
+        take_out(copy, taken)
+        return (f"{islands_named(taken)} taken out of the layout and the list, all within {far:g} um "
+                f"of {far_flop}")
 
     # A second clock: the reset port's net, with no island of its own and
     # one flop of the first island moved onto it.
@@ -372,10 +393,10 @@ def faults(args):
     # CONE DRIVERS
 
     # Drivers that only one cone reaches and that nothing else puts under
-    # the near rule, so that moving one fails the rule only if its cone is
-    # traced to it.
+    # the near rule, so that taking out their islands fails the rule only if
+    # the cone is traced to them.
     spares, flops = context["spares"], context["flops"]
-    gates, drivers, _, _, _, cones = control_instances(layout, cells, flops, spares, context["patterns"])
+    gates, drivers, registers, _, _, cones = control_instances(layout, cells, flops, spares, context["patterns"])
     enable_of = {}
     for gate in gates:
         enable_of.setdefault(cone_driver(layout, cells, layout.net_of.get((gate, "ENA"))), []).append(gate)
@@ -387,23 +408,82 @@ def faults(args):
         return (driver is not None and driver not in flops and driver not in gates and plain(layout, driver)
                 and len(enable_of.get(driver, [])) + len(cone_of.get(driver, [])) == 1)
 
-    island_points = list(centres.values())
     pair_gates = sorted(gate for driver, found in enable_of.items() if alone(driver) for gate in found
                         if plain(layout, gate) and plain(layout, layout.net_of.get((gate, "ENA"), "")))
     cone_registers = sorted(register for driver, found in cone_of.items() if alone(driver) for register in found)
 
-    def shift_away(driver):
-        try:
-            return far_offset(layout, layout.centres[driver], island_points, context["near"], die)
-        except ValueError as error:
-            raise NotShown(str(error))
+    # A driver fails the near rule once the islands within 3 um beyond the
+    # near radius of its place are taken out. Its gate or register stands a
+    # cell or two away and would lose the same islands, so the driver is
+    # moved by the shortest step at which every other near-rule instance and
+    # the witnesses, the places that a check without the tracing would
+    # measure, keep an island. Steps that also strand a flop come last.
+    span = int(max(die[2] - die[0], die[3] - die[1])) + 1
+    steps = sorted(((dx, dy) for dx in range(-span, span + 1) for dy in range(-span, span + 1)),
+                   key=lambda step: (abs(step[0]) + abs(step[1]), step))
+
+    def clearing(driver, witnesses):
+        """The step, the islands to take out and whether a flop loses its far islands, or None."""
+        others = {name: point for name, point in near_points.items() if name != driver}
+        others.update(witnesses)
+        judged = {}
+        fallback = None
+        for dx, dy in steps:
+            point = (layout.centres[driver][0] + dx, layout.centres[driver][1] + dy)
+            if not (die[0] + 2 <= point[0] <= die[2] - 2 and die[1] + 2 <= point[1] <= die[3] - 2):
+                continue
+            taken = islands_within(point, near + 3)
+            if taken not in judged:
+                usable = len(taken) < len(centres) and not beyond(others, taken, near)
+                judged[taken] = usable, usable and bool(beyond(far_points, taken, far))
+            usable, lone = judged[taken]
+            if usable and not lone:
+                return (dx, dy), taken, False
+            if usable and fallback is None:
+                fallback = (dx, dy), taken, True
+        return fallback
+
+    def first_clearing(candidates):
+        """The first candidate whose clearing keeps the far rule, else the first with any."""
+        fallback = None
+        for name, driver, witnesses in candidates:
+            found = clearing(driver, witnesses)
+            if found is not None and not found[2]:
+                return name, driver, found
+            if found is not None and fallback is None:
+                fallback = name, driver, found
+        return fallback
+
+    # Pair witness: the centre of the inverters put at the gate's origin
+    pair_size = cells["INVx1_ASAP7_75t_R"]["size"]
+
+    def pair_candidates():
+        for gate in pair_gates:
+            gate_size = cells[layout.masters[gate]]["size"]
+            witness = tuple(layout.centres[gate][axis] + (pair_size[axis] - gate_size[axis]) / 2 for axis in (0, 1))
+            yield gate, cone_driver(layout, cells, layout.net_of[(gate, "ENA")]), {"the pair": witness}
+
+    # Register witnesses: every control register, as the rule measured them
+    register_points = {name: layout.centres[name] for name in registers if name in layout.centres}
+
+    def moved_and_taken(driver, found):
+        (dx, dy), taken, _ = found
+        change = f"{driver} moved ({dx:+d}, {dy:+d}) um"
+        if taken:
+            change += f" and {islands_named(taken)} within {near + 3:g} um of its new place taken out"
+        return change
+
+    def no_clearing(witness):
+        return NotShown(f"no place in the die whose islands within {near + 3:g} um can go while every other "
+                        f"control cell and {witness} keep one within {near:g} um")
 
     def inverter_pair(copy):
         if not pair_gates:
             raise NotShown("no clock gate whose enable driver no other cone reaches")
-        pair_gate = pair_gates[0]
-        pair_driver = cone_driver(layout, cells, layout.net_of[(pair_gate, "ENA")])
-        pair_shift = shift_away(pair_driver)
+        choice = first_clearing(pair_candidates())
+        if choice is None:
+            raise no_clearing("the pair")
+        pair_gate, pair_driver, found = choice
         enable = layout.net_of[(pair_gate, "ENA")]
         origin = copy.origin(pair_gate)
         copy.add_component("fault_pair_0", "INVx1_ASAP7_75t_R", origin)
@@ -412,19 +492,20 @@ def faults(args):
         copy.connect(enable, "fault_pair_0", "A")
         copy.add_net("fault_pair_middle", [("fault_pair_0", "Y"), ("fault_pair_1", "A")])
         copy.add_net("fault_pair_enable", [("fault_pair_1", "Y"), (pair_gate, "ENA")])
-        copy.move(pair_driver, round(pair_shift[0] * dbu), round(pair_shift[1] * dbu))
-        return (f"an inverter pair put at {pair_gate}/ENA and its driver {pair_driver} moved "
-                f"({pair_shift[0]:+d}, {pair_shift[1]:+d}) um")
+        copy.move(pair_driver, round(found[0][0] * dbu), round(found[0][1] * dbu))
+        take_out(copy, found[1])
+        return f"an inverter pair put at {pair_gate}/ENA, its driver {moved_and_taken(pair_driver, found)}"
 
     def register_cone(copy):
         if not cone_registers:
             raise NotShown("no control register whose cone driver no other cone reaches")
-        cone_register = cone_registers[0]
-        register_driver = cones[cone_register]
-        register_shift = shift_away(register_driver)
-        copy.move(register_driver, round(register_shift[0] * dbu), round(register_shift[1] * dbu))
-        return (f"{register_driver}, the driver of the D cone of {cone_register}, moved "
-                f"({register_shift[0]:+d}, {register_shift[1]:+d}) um")
+        choice = first_clearing((register, cones[register], register_points) for register in cone_registers)
+        if choice is None:
+            raise no_clearing("the control registers")
+        cone_register, register_driver, found = choice
+        copy.move(register_driver, round(found[0][0] * dbu), round(found[0][1] * dbu))
+        take_out(copy, found[1])
+        return f"the driver of the D cone of {cone_register}, {moved_and_taken(register_driver, found)}"
 
     # Each case: label, items that must fail (none: must pass), change, extra clock ports.
     return (
