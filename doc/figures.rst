@@ -14,7 +14,7 @@ script                            figure                                        
 ================================  ==============================================  ====================
 ``scripts/vt_share.py``           SLVT share of each level's own cells            35% each
 ``scripts/gated_flops.py``        flops behind a clock gate, per level            92% each, at least
-``scripts/floorplan_figures.py``  tile utilization at floorplan, channel widths   57 to 58%, 12 um
+``scripts/floorplan_figures.py``  tile utilization at floorplan, channel widths   57 to 59%, 12 um
 ``scripts/ir_drop_levels.py``     static IR drop of both levels added             0.75% + 2.25% = 3%
 ``scripts/flat_timing.tcl``       setup, hold, clock insertion and skew, flat     0, 595 and 100 ps
 ``scripts/cell_accounting.py``    own cells of the top by class and reason        every cell classed

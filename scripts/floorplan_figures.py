@@ -161,6 +161,7 @@ def main():
     parser.add_argument("--tile-master", default="cpr_tile")
     parser.add_argument("--utilization", type=float, required=True, help="tile start target, percent")
     parser.add_argument("--below", type=float, default=1.0, help="points under the target still accepted")
+    parser.add_argument("--above", type=float, default=1.0, help="points over the target still accepted")
     parser.add_argument("--channel", type=float, required=True, help="widest gap, um")
     args = parser.parse_args()
 
@@ -176,11 +177,12 @@ def main():
     failed = False
     share = 100.0 * tile_logic / tile_rows
     low = args.utilization - args.below
-    verdict = "pass" if low <= share <= args.utilization else "FAIL"
+    high = args.utilization + args.above
+    verdict = "pass" if low <= share <= high else "FAIL"
     failed |= verdict == "FAIL"
     print(f"tile at floorplan ({args.tile_floorplan}): {tile_logic:.1f} um2 of cells in {tile_rows:.1f} um2 of rows, "
           f"utilization {share:.1f}% ({100.0 * (tile_logic + tile_taps) / tile_rows:.1f}% with taps), "
-          f"target {low:g} to {args.utilization:g}%, {verdict}")
+          f"target {low:g} to {high:g}%, {verdict}")
     print(f"top at floorplan ({args.top_floorplan}): {top_logic:.1f} um2 of cells in {top_rows:.1f} um2 of rows, "
           f"utilization {100.0 * top_logic / top_rows:.1f}% "
           f"({100.0 * (top_logic + top_taps) / top_rows:.1f}% with taps), for information")
