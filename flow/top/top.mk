@@ -51,11 +51,11 @@ $(TOP)/synth/cpr_top.v: $(TOP)/synth.stamp $(TOP)/synth/files.f
 $(TOP)/floorplan.stamp: $(TOP)/synth/cpr_top.v $(TOP_TILE_LEF) $(TOP_TILE_LIB) FORCE
 	@$(call hash_inputs,$(TOP)/synth/cpr_top.v $(TOP_SDC) $(TOP_SETTINGS) $(TOP_TILE_LEF) \
 	  $(TOP_TILE_LIB) $(TOP_SRAM_LEFS) $(TOP_SRAM_LIBS) flow/top/floorplan.tcl \
-	  flow/top/macros.tcl flow/top/pins.tcl flow/top/grid.tcl,$(TOOL_VERSIONS))
+	  flow/top/macros.tcl flow/top/pins.tcl flow/top/pins_2_x.tsv flow/top/grid.tcl,$(TOOL_VERSIONS))
 
 $(TOP)/2_1_floorplan.odb: $(TOP)/floorplan.stamp
 	$(call pnr_stage,flow/top/floorplan.tcl,$(TOP)/logs/2_1_floorplan.log)
-	@grep -h "^Die\|^Channel\|^Strip" $(TOP)/logs/2_1_floorplan.log
+	@grep -h "^Die\|^Channel\|^Strip\|^pins:" $(TOP)/logs/2_1_floorplan.log
 
 $(TOP)/scan.stamp: $(TOP)/2_1_floorplan.odb FORCE
 	@$(call hash_inputs,$(TOP)/2_1_floorplan.odb $(TOP_SDC) $(TOP_SETTINGS) $(TOP_TILE_LIB) \
@@ -241,3 +241,11 @@ shift-top: $(TOP_SHIFT_CHAINS) $(TOP_SHIFT_NETLIST) $(TOP_TILE_NETLIST)
 	  --cell-models $(ASAP7)/verilog/stdcell --out $(TOP_SHIFT_DIR)
 	$(call simulate_netlist,$(TOP_SHIFT_DIR)/files.f,scan_shift_tb,$(TOP_SHIFT_DIR)/simulation.log)
 	@grep -h "^scan shift" $(TOP_SHIFT_DIR)/simulation.log
+
+# The pin table of the drop-in outline, from the routed 2.2 top of its
+# rebuild. It is committed, and written again only by hand.
+PIN_TABLE_SOURCE ?= $(REBUILD)/e866a6f/build/cpr_top_2_2/final/cpr_top.def
+
+.PHONY: pin-table-top
+pin-table-top:
+	$(PYTHON) scripts/pin_table.py $(PIN_TABLE_SOURCE) --out flow/top/pins_2_x.tsv
