@@ -1,45 +1,58 @@
 Mwanza-CPR implementation notes
 ===============================
 
-These notes derive the tile's outline from its synthesis and record how the
-tile is taken from synthesis to its hand-off views. Release 2.1 is release
-2.0 with islands of spare cells in the layout (*Mwanza-CPR specification*,
-section Spare cells for metal-only changes). Synthesis, outline, pins and
-constraints are those of 2.0, and only the layout differs. The tools
-behind each step and their versions are listed in the tools notes (*Tools*,
+These notes record how the tile is taken from synthesis to its hand-off
+views. Release 2.3 is a new base of the tile, closed from RTL with 2.2's
+function, that spends less energy a symbol at 1.25 GHz and drops in for 2.2
+(*Mwanza-CPR specification*, section Release 2.3 power recovery). The
+outline, the pins, the constraints and the spare rules are those of 2.x.
+What changed is the flow: synthesis prices the switching of the tile's
+ports, the outline is fixed at 211 rows, the tree clusters up to 64
+registers, and a recovery step in the global-route stage moves cells to a
+higher threshold and a smaller drive where slack allows. The tools behind
+each step and their versions are listed in the tools notes (*Tools*,
 sections Versions and Steps).
 
-Figures are those of the 2.1 closing run, ``make -k signoff
-SIGNOFF_FLAGS=--record`` from an empty build folder at commit ``cdeb9ac``.
-Sign-off passed on both levels, and every project check ran and passed.
-Where the spares move a figure, the 2.0 figure stands beside it, from the
-rebuild of release 2.0 (commit ``ee0102b``) by its own ``make signoff``.
+Figures are those of the 2.3 closing run, ``make signoff
+SIGNOFF_FLAGS=--record`` from an empty build folder at commit ``9bb6da3``.
+The tile passed every sign-off check but its power goal, which stands on
+the pending list (see Sign-off of the routed tile). The 2.2 figures beside
+them come from the 2.2 closing run (commit ``48b59cc``), whose tile is the
+2.1 tile unchanged.
 
 
 Tile outline
 ------------
 
-The core is sized from the synthesized cell area at 58% utilization and made
-square on the site grid. An ASAP7 row is 0.27 um high and a site 0.054 um
-wide, so a core of N rows by 5N sites is exactly square. We round N up, which
-keeps the starting utilization just under 58%. A margin of 1.08 um (4 rows,
-20 sites) on every side keeps the die square and on grid.
+The outline is that of 2.x, so that the tile drops in for 2.2. It was sized
+for 2.0 from the synthesized cell area at 58% utilization and made square on
+the site grid. An ASAP7 row is 0.27 um high and a site 0.054 um wide, so a
+core of N rows by 5N sites is exactly square. 2.0's 1,871.3 um2 at 58% gave
+a core side of 56.80 um, rounded up to 211 rows. A margin of 1.08 um (4
+rows, 20 sites) on every side keeps the die square and on grid.
 
-=============================  ===============================
-quantity                       value
-=============================  ===============================
-synthesized cell area          1,871.3 um2
-core side at 58%               56.80 um, rounded up to 211 rows
-core                           56.97 x 56.97 um (211 rows of 1,055 sites)
-die                            59.13 x 59.13 um
-utilization at floorplan       57.66% (58.23% with taps and endcaps)
-=============================  ===============================
+Since 2.3 the floorplan stage no longer derives N from the netlist and
+takes the 211 rows from the settings (``outline_rows``). The floorplan check
+still holds the synthesized tile within a point of 58%, taps and endcaps
+included (18.5 um2), so the synthesized cells must stay below about
+1,896 um2. The 2.3 netlist leaves about 2 um2 of that, and any change of
+synthesis must read the check again.
 
-The flow recomputes this from every new netlist, so the numbers above move
-with the RTL. The spare cells go in after the floorplan and do not enter
-the outline. The scan swap adds 0.073 um2 a flop (SDFHx1 against
-DFFHQNx1), and the spare islands, placement repair and its larger cells
-take the placed tile to 65%.
+=============================  ===============================  ===============================
+quantity                       2.3                              2.2
+=============================  ===============================  ===============================
+synthesized cell area          1,894.1 um2                      1,871.3 um2
+core                           56.97 x 56.97 um (211 rows of    the same
+                               1,055 sites)
+die                            59.13 x 59.13 um                 the same
+utilization at floorplan       58.36% (58.93% with taps and     57.66% (58.23% with taps and
+                               endcaps)                         endcaps)
+=============================  ===============================  ===============================
+
+The spare cells go in after the floorplan and do not enter the outline.
+The scan swap adds 0.073 um2 a flop (SDFHx1 against DFFHQNx1), and the
+spare islands, placement repair and its larger cells take the placed tile
+to 66%.
 
 Pins
 ~~~~
@@ -116,7 +129,11 @@ restart the flow there. Stage databases, DEF files, logs and reports go to
 ===========================  ======================================================
 target                       stages and outputs
 ===========================  ======================================================
-``synth-tile``               ``synth/cpr_tile.v``, reports in ``synth/``
+``synth-tile``               ``activity/ports.vcd`` (the tile's ports in the
+                             bench's acquisition run), ``synth/cpr_tile.v``,
+                             reports in ``synth/``
+``logic-depth-tile``         ``reports/logic_depth.txt``, depth and slack
+                             without wires of each data path stage
 ``floorplan-tile``           ``2_1_floorplan`` (outline, pins, taps, grid),
                              ``2_2_scan`` (scan flops swapped in)
 ``place-tile``               ``3_1_global_place`` (global placement alone),
@@ -138,6 +155,17 @@ size. ASAP7's SDFH has only QN, as DFFHQN does, so the swap keeps every
 connection and adds the scan enable. The scan inputs stay open until the
 chains are stitched after placement. Registers keep their RTL names and
 polarity.
+
+Synthesis weighs power against area with a weight of 0.5
+(``TILE_POWER_WEIGHT``), on the activity of the tile's ports in the
+bench's acquisition run. The simulator runs the locked bench on the RTL
+with ``scripts/tile_ports_tb.sv`` and dumps the ports of copy
+``g_tile[6]``, the copy that the tile's power session reads. Clock gating
+is left off, so the clock gates stay the RTL's own. The weight takes SLVT
+in the synthesized tile from 23.4% to 4.7%. A change of the bench's cases
+or of the simulator changes the activity and synthesizes the tile again.
+A weight of 0.6 gave 1,902.5 um2, which the floorplan check failed at
+59.19% (*Power levers of release 2.3*).
 
 Global placement is timing driven and routability driven at a target
 density of 0.70. It is a stage of its own, so that the spare stage can site
@@ -174,14 +202,14 @@ estimated wires and an ideal clock.
 spare stage and top-ups            closing run
 =================================  ======================================
 control points, flops              152 sites of control cells, 1,893 flops
-``3_1_spares``                     20 islands, 300 cells
-top-up after placement             1 island
-top-up after the tree              1 island
-in the routed tile                 22 islands, 330 cells
+``3_1_spares``                     22 islands, 330 cells (2.2: 20)
+top-up after placement             2 islands (2.2: 1)
+top-up after the tree              1 island (2.2: 1)
+in the routed tile                 25 islands, 375 cells (2.2: 22, 330)
 =================================  ======================================
 
 The stitch skips every instance on the spare lists, so the spare flops stay
-off the chains. Once the tree is built the 264 spare gates and tie cells
+off the chains. Once the tree is built the 300 spare gates and tie cells
 (12 an island) turn dont_touch, so no repair uses, resizes or removes them.
 The spare flops and clock gates stay free, since a dont_touch sink stops
 the tree builder.
@@ -198,40 +226,43 @@ Results
 -------
 
 =========================  =======================================  =======================================
-figure                     2.1                                      2.0
+figure                     2.3                                      2.2
 =========================  =======================================  =======================================
-cells after synthesis      13,648 (1,893 flops, 45 clock gates)     13,648 (1,893 flops, 45 clock gates)
-  RVT / LVT / SLVT         7,114 / 3,334 / 3,200                    7,114 / 3,334 / 3,200
-                           (52.1% / 24.4% / 23.4%)                  (52.1% / 24.4% / 23.4%)
-cells after placement      14,938, of which 635 taps and endcaps    14,597, of which 635 taps and endcaps
-                           and 315 spare cells
-  RVT / LVT / SLVT         7,698 / 4,512 / 2,728                    7,871 / 4,371 / 2,355
-                           (51.5% / 30.2% / 18.3%)                  (53.9% / 29.9% / 16.1%)
-scan flops                 1,893 of 1,893, and 42 spare flops       1,893 of 1,893
-utilization                57.7% at floorplan, 65% placed           57.7% at floorplan, 64% placed
-setup WNS / TNS, placed    +23.9 ps / 0 ps at SS                    +18.5 ps / 0 ps at SS
+cells after synthesis      13,757 (1,893 flops, 45 clock gates)     13,648 (1,893 flops, 45 clock gates)
+  RVT / LVT / SLVT         9,391 / 3,714 / 652                      7,114 / 3,334 / 3,200
+                           (68.3% / 27.0% / 4.7%)                   (52.1% / 24.4% / 23.4%)
+cells after placement      15,215, of which 635 taps and endcaps    14,938, of which 635 taps and endcaps
+                           and 360 spare cells                      and 315 spare cells
+  RVT / LVT / SLVT         8,754 / 4,754 / 1,707                    7,698 / 4,512 / 2,728
+                           (57.5% / 31.2% / 11.2%)                  (51.5% / 30.2% / 18.3%)
+scan flops                 1,893 of 1,893, and 48 spare flops       1,893 of 1,893, and 42 spare flops
+utilization                58.4% at floorplan, 66% placed           57.7% at floorplan, 65% placed
+setup WNS / TNS, placed    +30.3 ps / 0 ps at SS                    +23.9 ps / 0 ps at SS
 =========================  =======================================  =======================================
 
-The specification plans 13,700 cells for four lanes. Synthesis gives 13,648
-from the RTL, and nothing was added or removed to approach the plan.
+The specification plans 13,700 cells for four lanes. Synthesis gives 13,757
+from the RTL, 109 more than 2.2 for the same registers, and nothing was
+added or removed to approach the plan.
 
-Synthesis reported its worst path at the ``blk_valid`` output, 57 ps short
+Synthesis reported its worst path at the ``blk_valid`` output, 56 ps short
 by its own layout estimate. That estimate charges the whole clock tree to a
 path from a register to a port on an ideal clock, and the constraints take
-it back once the port budget counts from the mean arrival. Its path report
-puts the worst register path at -41.3 ps, from ``u_ctrl.lane_sin[9]`` into
-the Jones product ``g_lane[1].u_lane.x_i_sin[14]``. After placement that
-path meets.
+it back once the port budget counts from the mean arrival. The ten paths of
+its path report all run from the ``hist_load`` port into
+``u_ctrl.old_metric`` (-84.9 ps), through one inverter with 64 loads.
+In 2.2 the report's worst
+path was a register path at -41.3 ps, into a Jones product. After placement
+every path meets.
 
-The worst placed paths all end in the lanes:
+The worst placed paths all end in the lanes' Jones rotation:
 
 ==========================================  =======================================  ================  ======
 start                                       end                                      stage             slack
 ==========================================  =======================================  ================  ======
-``u_ctrl.lane_cos[9]``                      ``g_lane[1].u_lane.x_i_cos[14]``         Jones products    +23.9
-``g_lane[2].u_lane.phase_rotated[8]``       ``g_lane[2].u_lane.x_q_cos[14]``         Jones products    +24.4
-``g_lane[3].u_lane.x_q_square[5]``          ``g_lane[3].u_lane.distance[10]``        distance sum      +27.6
-``u_ctrl.slice_level[1]``                   ``g_lane[1].u_lane.x_q_error[8]``        slice and error   +34.1
+``u_ctrl.lane_sin[24]``                     ``g_lane[3].u_lane.x_i_sin[14]``         Jones products    +30.3
+``g_lane[0].u_lane.x_q_cos[5]``             ``g_lane[0].u_lane.x_q_out[6]``          Jones sums        +31.2
+``u_ctrl.lane_cos[24]``                     ``g_lane[3].u_lane.y_i_cos[15]``         Jones products    +32.1
+``u_ctrl.lane_sin[16]``                     ``g_lane[2].u_lane.x_i_sin[14]``         Jones products    +32.4
 ==========================================  =======================================  ================  ======
 
 Hold on the ideal clock misses by up to 28.6 ps at the input registers
@@ -267,8 +298,10 @@ tile's settings. It fails unless:
 
 The utilization, pin layer, clock port and top layer come from the make
 target, not from the settings under test. A check that cannot read its
-inputs exits with 2. In the closing run every item passed, with 1,935 scan
-flops in the placed tile (the 1,893 of the design and 42 spare flops).
+inputs exits with 2. In the 2.2 closing run every item passed, with 1,935
+scan flops in the placed tile (the 1,893 of the design and 42 spare flops).
+The 2.3 closing run had not reached the check when these notes were
+written.
 
 We ran it on bad inputs of the 1.0 tile to see it fail:
 
@@ -298,7 +331,8 @@ target                       stages and outputs
 ``cts-tile``                 ``4_1_cts`` (tree, island top-up,
                              ``reports/spares_tree.tsv``, tree again, repair in
                              both modes)
-``global-route-tile``        ``5_1_grt`` (repair on routed wires, fill)
+``global-route-tile``        ``5_1_grt`` (repair on routed wires, power
+                             recovery, design repair, fill)
 ``route-tile``               ``5_2_route``, ``final/cpr_tile.odb``, ``.def``,
                              ``.v``, ``views/cpr_tile.lef``
 ``views-tile``               SPEF and Liberty at SS, TT and FF
@@ -310,13 +344,15 @@ target                       stages and outputs
 ``check-spares-tile-final``  spare checks on the routed tile, all three lists
 ===========================  ===================================================
 
-Run times per target were not measured in 2.1.
+Run times per target were not measured in 2.3. The trials of the
+release ran the tile from RTL to route in about three minutes on two
+cores (*Power levers of release 2.3*).
 
 Port buffers
 ~~~~~~~~~~~~
 
 Sign-off's electrical check wants a buffer on every port that switches, so
-the stitch stage puts 194 input and 88 output buffers on the ports before
+the stitch stage puts 189 input and 88 output buffers on the ports before
 the chains are made. The scan ports have no loads yet at that point. The
 scan outputs get a buffer of their own from the stitching, and once the
 chains stand each scan input gets a BUFx2 next to its pin
@@ -330,9 +366,12 @@ Liberty model read three of the top's scan inputs up to 2.94 ps off flat
 timing. With the buffers that check passes (*Mwanza-CPR integration
 notes*, section Checks).
 
-``scan_en`` is held by case
-analysis and keeps its tree from placement (102 buffers and inverters in 4
-levels, at most 47 loads a net, traced in the routed DEF).
+``scan_en`` is held by case analysis and keeps its tree from placement
+(in 2.2, 102 buffers and inverters in 4 levels, at most 47 loads a net,
+traced in the routed DEF). A first 2.3 run left 119 slew misses on
+that tree, after which the power recovery skips cells without a timed path
+and the design rules are repaired after it (see Routing and power
+recovery).
 
 Scan chains
 ~~~~~~~~~~~
@@ -368,8 +407,10 @@ kit's RVT cell models and no delays. The kit has no LVT or SLVT models, so
 the script writes renamed copies of the RVT ones under
 ``build/cpr_tile/shift/``. A mismatch ends the run with an
 error (exit 1), and an unreadable report or netlist exits with 2. In the
-closing run it passed on the routed netlist, with no bit wrong on either
-chain.
+2.2 closing run it passed on the routed netlist, with no bit wrong on
+either chain. The 2.3 chains have the same lengths and polarity, and the
+2.3 closing run had not reached its shift test when these notes were
+written.
 
 To see it fail we gave it, in 1.0, a copy of the stitched netlist in which
 ``g_lane[0].u_lane.x_q_square[8]`` takes its scan input from the flop before
@@ -399,52 +440,57 @@ Clock tree
 ~~~~~~~~~~
 
 The tree is built from LVT buffers (BUFx12f at the root, BUFx4 to BUFx12f
-below), and the 45 clock gates stay RVT. The spare flops and spare clock
-gates are sinks of the tree, ungated. The first tree had 120 buffers and 7
-levels for 1,956 sinks. The top-up after it added one island for a control
-cell that the tree builder had moved, and the tree built again has 111
-buffers (102 of them leaves) in 6 levels for 1,959 sinks, the 1,893 flops
-and 66 spare flops and gates. The constraints are then read again with the
-tree built, so the port budgets count from the mean clock arrival, and setup
-and hold are repaired with 10 ps of margin each.
+below), and the 45 clock gates stay RVT. A leaf buffer drives up to 64
+registers (``-sink_clustering_size``), which in the trials took the tile's
+clock power from 1.270 to 1.136 mW at a register slew near 50 ps (*Power
+levers of release 2.3*). The spare flops and spare clock gates are sinks of
+the tree, ungated. The first tree had 98 buffers and 6 levels for 1,965
+sinks. The top-up after it added one island for a control cell that the
+tree builder had moved, and the tree built again has 99 buffers (91 of them
+leaves) in 6 levels for 1,968 sinks, the 1,893 flops and 75 spare flops
+and gates (2.2: 111 buffers for 1,959 sinks). The tree builder reported
+186.1 to 198.9 ps without derates and 49.6 ps of slew at the worst
+register. The constraints are then read again with the tree built, so the
+port budgets count from the mean clock arrival, and setup and hold are
+repaired with 10 ps of margin each.
 
-Before repair, hold missed by 53.2 ps at SS on 199 ends and by 42.5 ps at FF
-on 201. The tree stage leaves 573 hold buffers in the layout, and global
-routing 54 more (counted by name in each stage's DEF). Hold buffers on the
-inputs take setup slack from them, so setup is repaired a second time after
-hold. The shift constraints are then loaded for a hold repair of the scan
-paths, which found nothing left to do, because the functional mode already
-times the scan inputs.
+Before repair, hold missed by 63.0 ps at SS on 200 ends and by 47.9 ps at
+FF on 201. The tree stage leaves 799 hold buffers in the layout, and global
+routing 52 more (counted by name in each stage's DEF, 578 and 54 in 2.2).
+Hold buffers on the inputs take setup slack from them, so setup is repaired
+a second time after hold. The shift constraints are then loaded for a hold
+repair of the scan paths.
 
-Clock arrival at the flops of the routed tile alone, from the extracted
-wires, with its own constraints and the late derate on every arrival, as the
-clock budget counts it (``make clock-budget``). The 1,937 sinks are the
-design's 1,893 flops and the 44 spare flops.
+Sign-off gives the routed tile a mean clock latency of 173.3 ps at SS
+(2.2: 165.5 ps), 13.5 ps of skew and 35.8 ps of slew (2.2: 22.9 ps), the
+larger clusters' price. The arrivals of the clock budget below are those
+of the 2.2 closing run, since the 2.3 closing run had not reached its
+project checks when these notes were written. Clock arrival at the flops
+of the routed tile alone, from the extracted wires, with its own
+constraints and the late derate on every arrival (``make clock-budget``),
+for the 1,937 sinks of 2.2 (1,893 flops and 44 spare flops):
 
 =======  ===================  ==================  ===================
-edge     SS                   FF                  2.0 at SS
+edge     2.2 at SS            2.2 at FF           2.0 at SS
 =======  ===================  ==================  ===================
 rising   158.4 to 187.9 ps    90.8 to 106.3 ps    165.4 to 193.5 ps
 falling  161.0 to 199.4 ps    89.9 to 107.3 ps    166.9 to 203.6 ps
 =======  ===================  ==================  ===================
 
-The latest falling arrival is at a spare flop (``spare_06_flop_0``), which
-hangs on the tree ungated, and it keeps 30.6 ps of the tile's share of
-230 ps (*Mwanza-CPR specification*, section Budgets). In the top the tile's
-clock pin sees a sharper edge than the driver of its own constraints, and
-the same tree takes at most 180.3 ps (rising) and 191.9 ps (falling) from
-the pin to the flops. The tree builder reported 173.1 to 187.6 ps without
-derates when it built the tree the second time.
+In 2.2 the latest falling arrival is at a spare flop
+(``spare_06_flop_0``), which hangs on the tree ungated, and it keeps
+30.6 ps of the tile's share of 230 ps (*Mwanza-CPR specification*, section
+Budgets).
 
-Routing
-~~~~~~~
+Routing and power recovery
+~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 Global routing uses M2 to M5 with a capacity adjustment of 0.25 and the
-clock on M4 and M5. In the closing run it wrote no congestion report.
-Repair on the global-route parasitics took SS setup only from -1.8 to
--1.3 ps, with three ends left (TNS -2.7 ps). Its log shows the setup
-repair taken back, because timed in full it ended worse than it began.
-The extracted wires of the routed tile meet setup (see Back-end results).
+clock on M4 and M5. Repair on the global-route parasitics keeps 20 ps of
+setup in hand for the detailed wires. At 2.2's 10 ps the 2.3 tile came
+out of routing at +1.9 ps of setup at SS, against +4.5 ps at 20 ps. In the
+closing run it took SS
+setup from -0.9 ps on three ends to +7.3 ps, by its own timing.
 
 The hold repair of this stage holds the nets of the input ports. The tree
 stage padded the paths from those ports to the margin, and the routed tile
@@ -452,12 +498,37 @@ keeps that within a ps, but the global route's estimate reads their hold
 about 5 ps shorter and would pad them again. That costs the far tiles'
 setup at the top a buffer's delay on ``scan_in`` (28 ps).
 
+The power recovery (``flow/common/recover.tcl``) runs next, on the same
+global-route parasitics at SS and FF. It tries each combinational cell at
+the next higher threshold (SLVT to LVT, LVT to RVT), then at a smaller
+drive of the same flavour. A change is timed on the cell and its drivers
+and taken back if a setup slack there falls under the recovery margin of
+20 ps (``recovery_margin``) or a hold slack under the hold margin of 10 ps.
+The recovery runs after the routes' repair, because run on placement
+estimates it left paths that the routes then read short, and their repair
+took most of the cells back to SLVT. It keeps these cells as they are:
+
+* every cell of the control cones, from each clock gate's enable and each
+  control register's data back to registers, ports and macros, so that a
+  metal-only fix keeps its 56 ps,
+* every cell on a clock's way to the registers, found by a walk of the
+  clock network, not by name,
+* cells without a timed path, flops, clock gates, ties, fill and spares.
+
+The design rules are repaired after it, since a smaller drive can break a
+slew or load limit that no timed path shows. In the closing run the
+recovery kept 519 control cone cells and 169 clock network cells, moved
+3,547 and then 175 cells to a higher threshold and 209 to a smaller drive,
+and the design repair found nothing to mend. The stage ended at +6.5 ps of
+setup at SS and +9.9 ps of hold at FF.
+
 Filler and decap cells of all three flavours go in before detailed routing
-(12,337 of them), because the decaps carry M1 obstructions that the router
+(12,139 of them), because the decaps carry M1 obstructions that the router
 must see.
 
-Detailed routing finished with no violations, 57,390 um of wire and 138,141
-vias, none of the wire on M1 (2.0: 56,241 um and 136,591 vias). ASAP7's LEF
+Detailed routing finished with no violations, 59,517 um of wire and 143,302
+vias by sign-off's count, none of the wire on M1 (2.2: 57,390 um and
+138,141 vias). ASAP7's LEF
 has no antenna rules, and the antenna check found nothing.
 
 Hand-off views
@@ -485,76 +556,87 @@ files hold the same values. The GDS is merged by KLayout with the flow's
 ``def2stream.py``, using a technology file written for the DEF's own folder,
 since KLayout finds the LEF files from there.
 
-The specification makes 2.1 a drop-in for 2.0. ``make check-drop-in``
+The specification makes 2.3 a drop-in for 2.2. ``make check-drop-in``
 (``scripts/compare_lef.py``) holds the tile's LEF against that of the
-rebuilt 2.0 release. Run on the closing run's views after its hand-off,
-it passed: the same outline (59.13 um square), the same 295 pin names in
-the same list order and order along the edges, and the same 315 pin shapes.
-The top's LEF passed the same check (*Mwanza-CPR top level implementation
-notes*, section Flow).
+rebuilt 2.2 release (outline, pin names, list order, order along the edges
+and shapes), and ``make signoff`` runs it after the project checks. The
+2.3 closing run had not reached it when these notes were written. We
+compared the two closing runs' tile LEF files with ``diff``, and they are
+the same byte for byte. In 2.2 the check passed on the 2.1 tile with the
+same outline (59.13 um square), the same 295 pin names in the same order
+and the same 315 pin shapes as 2.0.
 
 Back-end results
 ~~~~~~~~~~~~~~~~
 
-Slack in ps. Up to global routing the wires are estimated, and the final
-row is timed on the extracted SPEF, one corner a session. Cells exclude the
-635 taps and endcaps and the fill.
+Slack in ps. Up to global routing the wires are estimated, and the routed
+rows are timed on the extracted SPEF, one corner a session. Cells exclude
+the 635 taps and endcaps and the fill.
 
 ======================  =========  =========  =========  =========  ======
 stage                   SS setup   SS hold    FF setup   FF hold    cells
 ======================  =========  =========  =========  =========  ======
-``3_3_stitch`` (ideal)  -67.9      -14.6                             14,587
-tree, before repair     -100.1     -53.2      +39.7      -42.5
-``4_1_cts``             +4.1       +35.5      +80.0      +9.1       15,360
-global route, before    -1.8       +33.5      +90.9      +7.4
-``5_1_grt``             -1.3       +39.6      +86.2      +4.0       15,405
-routed, extracted       +6.0       +39.6      +88.9      +5.9       15,405
+``3_3_stitch`` (ideal)  -72.6      -14.4                             14,859
+tree, before repair     -100.5     -63.0      +36.6      -47.9
+``4_1_cts``             +2.5       +34.0      +81.3      +10.1      15,666
+global route, before    -0.9       +32.6      +91.2      +8.2
+``5_1_grt``             +6.5       +36.1      +91.4      +9.9       15,739
+routed, extracted       +4.5       +35.5      +93.9      +7.5       15,739
+routed, 2.2             +6.0       +39.6      +88.9      +5.9       15,405
 ======================  =========  =========  =========  =========  ======
 
 The two misses at the stitch are the ``scan_out`` ports on an ideal clock
-(the worst register path keeps +11.8 ps there), and the tree stage's repair
+(the worst register path keeps +12.2 ps there), and the tree stage's repair
 mends them. Total negative slack is 0 at both corners after the tree stage
 and on the extracted routed tile, and in the shift mode too (worst hold
-+39.6 ps at SS and +9.3 ps at FF). Only the estimate after global routing
-misses, at SS by up to 1.3 ps on three ends (see Routing). On 2.0 the
-routed tile had +3.6 ps of setup at SS and +4.9 ps of hold at FF by the
-same timing.
++35.5 ps at SS and +8.7 ps at FF). The worst routed setup path runs from
+the ``rot_sin[24]`` port through its input buffer and three hold buffers
+into ``u_ctrl.lane_sin[24]``.
 
-The routed tile holds 15,405 cells, 330 of them spare cells, besides 635
-taps and 12,337 fill cells. Of the 15,405, 8,131 are RVT, 4,572 LVT and
-2,702 SLVT (17.5% SLVT, 18.9% in 2.0). By the final stage's count its cells
-take 2,232 um2, 69% of the core.
+The routed tile holds 15,739 cells, 375 of them spare cells, besides 635
+taps and 12,139 fill cells. Of the 15,739, 11,159 are RVT, 2,838 LVT and
+1,742 SLVT (11.1% SLVT, 17.5% in 2.2). By the final stage's count its cells
+take 2,284 um2, 70% of the core (2.2: 2,232 um2, 69%).
 
 Sign-off of the routed tile
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The sign-off command passed on the routed tile in the closing run, with
-27 checks passed and frozen, macros, antenna, rebuilt, levels, faults and
-record not applicable (a recording run writes its figures and compares
-none). Power and drop are judged with the tile in the top's bench, at SS
-over the bench's power window. Its figures, against those of the 2.0
-rebuild:
+The sign-off command ran on the routed tile in the closing run and ended
+OPEN: 26 checks passed, and frozen, macros, antenna, rebuilt, levels,
+faults and record were not applicable (a recording run writes its figures
+and compares none). The goals check failed on ``power_mw``, 7.640 mW
+against the goal of 7.25 mW, which the pending list carries
+(``signoff/pending``, *Mwanza-CPR specification*, section Release 2.3
+power recovery). Power and drop are judged with the tile in the top's
+bench, at SS over the bench's power window. Its figures, against those of
+2.2:
 
 =============================  ============  ============
-figure                         2.1           2.0
+figure                         2.3           2.2
 =============================  ============  ============
-setup slack, SS                +8.0 ps       +6.3 ps
-hold slack, FF                 +5.6 ps       +5.1 ps
-hold slack, SS                 +39.8 ps      +37.7 ps
-clock latency (mean), SS       165.5 ps      171.1 ps
-clock skew                     13.2 ps       11.1 ps
-port skew                      6.0 ps        5.9 ps
-clock slew                     22.9 ps       23.0 ps
+setup slack, SS                +6.3 ps       +8.0 ps
+hold slack, FF                 +6.4 ps       +5.6 ps
+hold slack, SS                 +35.6 ps      +39.8 ps
+clock latency (mean), SS       173.3 ps      165.5 ps
+clock skew                     13.5 ps       13.2 ps
+port skew                      5.1 ps        6.0 ps
+clock slew                     35.8 ps       22.9 ps
 router violations              0             0
-cell area                      2,213.5 um2   2,178.5 um2
-utilization                    68.8%         67.7%
-static IR drop, SS             0.323%        0.299%
-power, SS                      8.05 mW       8.06 mW
-  of which leakage             0.207 mW      0.209 mW
+cell area                      2,265.0 um2   2,213.5 um2
+utilization                    70.4%         68.8%
+static IR drop, SS             0.254%        0.323%
+power, SS                      7.640 mW      8.050 mW
+  of which leakage             0.159 mW      0.207 mW
+  of which clock               1.226 mW      1.240 mW
 =============================  ============  ============
 
-Against 2.0 the utilization is 1.1 points higher and the leakage 2 uW
-lower, and the drop is 0.32% against the tile's share of 0.5%.
+The power is 5.1% below 2.2 and 5.4% above the goal. The setup slack at SS
+is 1.7 ps below 2.2's, which the specification allows only with the path
+listed. Sign-off's worst setup path at SS runs from the ``rot_cos[4]``
+port into the Jones coefficient register ``u_ctrl.lane_cos[4]``, and the
+next group's from ``lane_en[0]`` into ``u_ctrl.lane_enable[0]``
+(+7.3 ps), both timed against the tile's 520 ps input budget. The drop is 0.25% against the tile's share
+of 0.5%.
 
 The stitch stage runs ``global_connect`` after the chains and the scan input
 buffers, because the buffers it adds otherwise have no supply connection. Sign-off's grid
@@ -578,10 +660,12 @@ on the routed tile with all three. ``make check-spares-faults``
 layout and lists, each of which must fail its own check (*Spare cell
 checks*).
 
-The closing run ran ``check-spares-tile-final``, which passed:
+The 2.2 closing run ran ``check-spares-tile-final``, which passed on the
+2.2 tile as below. The 2.3 closing run had not reached the check when
+these notes were written, and its tile holds 25 islands (375 cells).
 
 =======================  ====================================================
-item                     routed tile
+item                     routed 2.2 tile
 =======================  ====================================================
 islands                  22 islands, 330 cells, each of the 15 cells
 ties                     660 spare inputs on their island's tie nets or the
@@ -604,15 +688,19 @@ Not done yet
   top (*Metal-only fix trial on the top*). The fix budget's hold side takes
   an upper bound of the clock offset, not the routed tree's (*Design
   review*, section Review of the spare-cell plan).
-* The tile's global route setup repair was taken back in full in the
-  closing run, so the tile signs off at +8.0 ps setup and +5.6 ps hold,
-  against +15.8 and +9.6 ps in the first 2.1 run. No further closure was
-  tried.
-* The five tile control cones that load from the tile's pins keep less than
-  the fix budget on the tile alone and are not fixable in metal alone
-  (*Mwanza-CPR specification*, section Spare cells for metal-only changes).
-  Their 2.1 figures are in the top-level notes (*Mwanza-CPR top level
-  implementation notes*, section Risk paths).
+* The tile misses its power goal, 7.640 mW against 7.25 mW, and the miss
+  stands on the pending list. The levers that are left either leave the
+  drop-in area window (a larger synthesis weight) or cost setup that the
+  tile no longer has (a smaller recovery margin), see the *Mwanza-CPR
+  specification*, section Release 2.3 power recovery.
+* The tile signs off at +6.3 ps of setup at SS, 1.7 ps under 2.2, on an
+  input path into a coefficient register (see Sign-off of the routed tile).
+  No further closure was tried.
+* The tile control cones that load from the tile's pins keep less than the
+  fix budget on the tile alone and are not fixable in metal alone. On a
+  2.3 build before the closing run the settings registers loaded from
+  ``window``, ``level``, ``qam16`` and ``rst`` joined them (*Fix budget on
+  the control cones of 2.2 and 2.3*).
 
 Flow rules
 ----------
