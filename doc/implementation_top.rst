@@ -9,21 +9,23 @@ synthesis of the top, and record its constraints, power grid, placement,
 spare islands, clock tree and routing. The arrangement itself is fixed in
 the *Mwanza-CPR specification*, section Floorplan.
 
-Release 2.1 is release 2.0 with islands of spare cells in both levels
-(*Mwanza-CPR specification*, section Spare cells for metal-only changes).
-The outline, the pins and the constraints are those of 2.0, and the top's
-netlist from synthesis is 2.0's as well (see Flow).
+Release 2.3 is a new base of the top, closed from RTL with 2.2's function,
+so the ``jump`` flag of ``STATUS[2]`` is plain RTL and no longer a change
+in metal (*Mwanza-CPR specification*, section Release 2.3 power recovery).
+The outline, the floorplan, the constraints and the spare rules are those
+of 2.x. What changed in the flow is the power recovery in the global-route
+stage, with a margin of 70 ps, the register tree's skew bound of 40 ps and
+the place of the SRAMs' clock buffers (see Clock tree and Routing). Release
+2.2's change in metal alone is history, and its section at the end says
+where it lives.
 
-Release 2.2 keeps the routed 2.1 top and adds the phase jump flag to it in
-metal alone, from the spare islands (see Release 2.2 in metal alone). The
-rest of these notes describes the 2.1 layout that 2.2 starts from.
-
-Figures are those of the 2.1 closing run, ``make -k signoff
-SIGNOFF_FLAGS=--record`` from an empty build folder at commit ``cdeb9ac``.
-Sign-off passed on both levels, and every project check ran and passed.
-The tile figures quoted here come from the same run. Where the comparison
-matters, the 2.0 figure stands beside it, from the rebuild of release 2.0
-(commit ``ee0102b``) by its own ``make signoff``.
+Figures are those of the 2.3 closing run, ``make signoff
+SIGNOFF_FLAGS=--record`` from an empty build folder at commit ``9bb6da3``,
+where it had produced them when these notes were written. That run had
+finished the top's layout but not yet its sign-off or project checks, so
+the sign-off and project-check figures below are still 2.2's and say so.
+The 2.2 figures come from the 2.2 closing run (commit ``48b59cc``), which
+signed off the 2.1 top and the patched 2.2 top.
 
 .. code-block:: text
 
@@ -264,9 +266,8 @@ Placement
 ---------
 
 The scan swap follows the floorplan and replaces every flop by its scan
-twin (3,793 flops), which takes the top's own cells from 1,975 to
-2,252 um2 (14%). Global placement (``3_1_global_place``) is timing driven
-at a target density of 0.55.
+twin (3,794 flops, 3,793 in 2.1). Global placement (``3_1_global_place``)
+is timing driven at a target density of 0.55.
 
 During global placement, regions hold each spine's cells in its channel and
 the egress cells in h12, so the rest of the logic stays in the strip.
@@ -282,16 +283,17 @@ The spare stage (``3_1_spares``) follows, as in the tile (*Mwanza-CPR
 implementation notes*, section Spare islands): legalization, a greedy cover
 of the control points within 9 um and of the other flops within 22 um, and
 each island's 15 cells put into the free sites nearest its site, tied and
-firm. The top's control points are its 95 clock gates, their enable
-drivers and the registers that match the top's control patterns. No
+firm. The top's control points are its 96 clock gates (95 before the
+``jump`` flag's own gate), their enable drivers and the registers that
+match the top's control patterns. No
 island can stand in c12, in the gaps between stacked tiles or on a tile's
 back, which have no free rows.
 
 The spare flops and clock gates of the cover hang on ``clk``. A fix in the
 APB slave needs flops and a clock gate of ``pclk``, so the stage then adds
 one island on ``pclk`` at the free site nearest the mean place of the
-slave's 85 ``pclk`` registers. In the closing run that is island 67, at
-(48.16, 56.62) um.
+slave's 85 ``pclk`` registers. In the closing run that is island 64, at
+(47.21, 65.79) um (island 67 in 2.2).
 
 Placement (``3_2_place``) then starts from the spare stage's database. Port
 buffers, design repair, legalization, setup repair, legalization and
@@ -304,22 +306,24 @@ the end of the stage the rules are read again and islands are added where
 they fail. The timing report is taken at SS on estimated wires and an ideal
 clock, with the functional constraints.
 
-=================================  ==========================================
-spare stage and top-ups            closing run
-=================================  ==========================================
-control points, flops              815 sites of control cells, 3,793 flops
-``3_1_spares``                     68 islands (63 for control, 4 for flops,
-                                   1 on ``pclk``), 1,020 cells
-top-up after placement             7 islands for control
-top-up after the tree              19 islands for control, in three rounds
-                                   (18, 1 and 0)
-top-up after global routing        1 island for control
-in the routed top                  95 islands, 1,425 cells (11.2% of the
-                                   12,669 cells from synthesis)
-=================================  ==========================================
+=================================  ==========================================  ===================
+spare stage and top-ups            closing run                                 2.2
+=================================  ==========================================  ===================
+control points, flops              817 sites of control cells, 3,794 flops     815, 3,793
+``3_1_spares``                     65 islands (57 for control, 7 for flops,    68 (63, 4, 1)
+                                   1 on ``pclk``), 975 cells
+top-up after placement             5 islands (3 for control, 2 for flops)      7
+top-up after the tree              16 islands for control, in three rounds     19 (18, 1, 0)
+                                   (10, 3 and 3)
+top-up after global routing        3 islands for control                       1
+in the routed top                  89 islands, 1,335 cells (10.5% of the       95, 1,425
+                                   12,673 cells from synthesis)
+=================================  ==========================================  ===================
 
-The top-ups hang their islands on ``clk``, so island 67 stays the only one
-on ``pclk``.
+The top-ups hang their islands on ``clk``, so island 64 stays the only one
+on ``pclk``. The tree still moved gates in its third round, which the
+stage reports, and the near rule is then judged on the routed top (see
+Spare checks).
 
 
 Scan chains
@@ -341,7 +345,7 @@ Every instance on the spare lists is left out.
   flop.
 * The own flops are ordered as in the tile, along bands of 2.16 um from
   south to north, west to east in even bands and back in odd ones. The run
-  of 3,708 ``clk`` flops is cut into eight parts that differ by one flop at
+  of 3,709 ``clk`` flops is cut into eight parts that differ by one flop at
   most, so chain 0 takes the southern band of the top's logic (y = 2.2 to
   83.7 um) and chain 7 the northern one (187.4 to 251.1 um). Chain 0's own
   flops start at the east edge (253.0, 2.4 um), in the east spine.
@@ -359,36 +363,44 @@ Every instance on the spare lists is left out.
   buffers from placement already, so stitching puts a second one ahead of
   them.
 
-The table is the stitching report of the closing run, with the polarity
-that the shift test traced through the routed netlists:
+The table is the stitching report of the closing run. The polarity is
+the parity of the chain's flop count, as the shift test traced it on every
+chain of 2.2. The 2.3 closing run had not reached its shift test when
+these notes were written.
 
 =====  ==============  ===============  =====  ===================  ==========  =========  =====  ==============  =======
 chain  scan in         scan out         clock  tiles (tile chain)   tile flops  own flops  total  polarity        wire um
 =====  ==============  ===============  =====  ===================  ==========  =========  =====  ==============  =======
-0      ``scan_in[0]``  ``scan_out[0]``  clk    3, 2, 1, 0 (0)       3,788       464        4,252  non-inverting   6,010
-1      ``scan_in[1]``  ``scan_out[1]``  clk    3, 2, 1, 0 (1)       3,784       464        4,248  non-inverting   2,709
-2      ``scan_in[2]``  ``scan_out[2]``  clk    7, 6, 5, 4 (0)       3,788       464        4,252  non-inverting   2,408
-3      ``scan_in[3]``  ``scan_out[3]``  clk    7, 6, 5, 4 (1)       3,784       464        4,248  non-inverting   1,680
-4      ``scan_in[4]``  ``scan_out[4]``  clk    11, 10, 9, 8 (0)     3,788       463        4,251  inverting       1,427
-5      ``scan_in[5]``  ``scan_out[5]``  clk    11, 10, 9, 8 (1)     3,784       463        4,247  inverting       2,470
-6      ``scan_in[6]``  ``scan_out[6]``  clk    15, 14, 13, 12 (0)   3,788       463        4,251  inverting       4,573
-7      ``scan_in[7]``  ``scan_out[7]``  clk    15, 14, 13, 12 (1)   3,784       463        4,247  inverting       5,974
-8      ``scan_in[8]``  ``scan_out[8]``  pclk   none                 0           85         85     inverting       240
+0      ``scan_in[0]``  ``scan_out[0]``  clk    3, 2, 1, 0 (0)       3,788       464        4,252  non-inverting   6,547
+1      ``scan_in[1]``  ``scan_out[1]``  clk    3, 2, 1, 0 (1)       3,784       464        4,248  non-inverting   2,600
+2      ``scan_in[2]``  ``scan_out[2]``  clk    7, 6, 5, 4 (0)       3,788       464        4,252  non-inverting   2,113
+3      ``scan_in[3]``  ``scan_out[3]``  clk    7, 6, 5, 4 (1)       3,784       464        4,248  non-inverting   1,454
+4      ``scan_in[4]``  ``scan_out[4]``  clk    11, 10, 9, 8 (0)     3,788       464        4,252  non-inverting   1,360
+5      ``scan_in[5]``  ``scan_out[5]``  clk    11, 10, 9, 8 (1)     3,784       463        4,247  inverting       2,644
+6      ``scan_in[6]``  ``scan_out[6]``  clk    15, 14, 13, 12 (0)   3,788       463        4,251  inverting       4,005
+7      ``scan_in[7]``  ``scan_out[7]``  clk    15, 14, 13, 12 (1)   3,784       463        4,247  inverting       4,878
+8      ``scan_in[8]``  ``scan_out[8]``  pclk   none                 0           85         85     inverting       214
 =====  ==============  ===============  =====  ===================  ==========  =========  =====  ==============  =======
 
 The tiles are listed in the order the chain passes them. A tile's chain 0
 holds 947 flops and its chain 1 946, as the tile's own stitching report
 gives. Every scan flop inverts what it passes on, so a chain of odd length
-returns the complement of what was shifted in. The traced polarity is the
-parity of every chain's flop count, so the inverters that repair put on
-the chains' nets come in even numbers on every chain.
+returns the complement of what was shifted in. The inverters that repair
+put on the chains' nets came in even numbers on every chain of 2.2.
+
+The ``jump`` flag is an own ``clk`` flop of the RTL now, so the run of
+3,709 own flops gives five chains 464 and three 463. Against 2.2, chain 1
+holds 464 own flops (465 with the flag stitched in metal) and chain 4 464
+(463), so both chains change length and polarity. The flag
+(``u_regs.jump``) is stitched by location like every other flop and lies
+on chain 3.
 
 ``make shift-top`` traces every chain through the top netlist and the
 tile's routed netlist, counting flops and inversions, and then shifts random
 bits through all nine chains in the simulator, with both clocks at the shift
 rate. At least 256 bits are compared at each ``scan_out``. In the closing
-run it passed on the routed netlist: 4,507 cycles, 256 to 261 bits compared
-on chains 0 to 7 and 4,423 on chain 8, none wrong. As a check of the bench
+run of 2.2 it passed on the routed 2.1 netlist: 4,507 cycles, 256 to 261
+bits compared on chains 0 to 7 and 4,423 on chain 8, none wrong. As a check of the bench
 itself, a copy that expects chain 1 one flop longer failed in 1.0.
 
 
@@ -400,19 +412,25 @@ a tree from the tree builder, delayed to meet the tiles' flops.
 
 1. The tile and SRAM clock pins are taken off ``clk``, and the tree builder
    makes the register trees of ``clk`` and ``pclk`` from LVT buffers. The
-   islands that the tree stage adds for control cells the tree builder
-   moved come next, and the trees are built again with their flops on
-   them. This top-up keeps 4 um in hand (``spare_tree_drift_um``), so it
-   covers every control cell within 8 um, because repair after the tree
-   still moves enable drivers by a few um. Each new tree moves a few gates
-   anew, so the top-up and the tree are repeated, three times at most
+   ``clk`` tree is bounded to 40 ps of skew (``-max_skew`` in
+   ``register_tree_args``). Left free, the tree builder spent skew on
+   timing, a cluster of spare flops near the root came 42 ps ahead of the
+   other registers, and the flat skew at SS read 148 ps against its limit
+   of 100 ps. The islands that the tree stage adds for control cells the
+   tree builder moved come next, and the trees are built again with their
+   flops on them. This top-up keeps 4 um in hand (``spare_tree_drift_um``),
+   so it covers every control cell within 8 um, because repair after the
+   tree still moves enable drivers by a few um. Each new tree moves a few
+   gates anew, so the top-up and the tree are repeated, three times at most
    (``top_up_after_tree_rounds``). In the closing run the three rounds
-   added 18, 1 and 0 islands, so the third tree moved no control cell out
-   of reach. The ``clk`` tree then has 3,987 sinks (the 3,708 own flops and
-   279 spare flops and clock gates), 377 buffers and 9 levels, with 301 to
-   328 ps from its own root. The ``pclk`` tree has 88 sinks (the 85
-   registers and island 67's flops and clock gate) and 12 buffers. The
-   spare gates and tie cells then turn dont_touch (1,128 cells).
+   added 10, 3 and 3 islands, and the stage reported that the third tree
+   still moved gates, so the near rule is judged on the routed top. The
+   ``clk`` tree then has 3,964 sinks (the 3,709 own flops and 255 spare
+   flops and clock gates), 407 buffers and 8 levels, with 304.4 to
+   327.9 ps from its own root (2.2: 3,987 sinks, 377 buffers, 9 levels).
+   The ``pclk`` tree has 88 sinks (the 85 registers and island 64's flops
+   and clock gate) and 14 buffers. The spare gates and tie cells then turn
+   dont_touch (1,032 cells).
 2. A root buffer sits at the ``clk`` pin in the southwest corner. The trunk
    climbs the strip between the SRAM column and the tiles (x = 35.8 um),
    then runs east along h12 to the crossing of c12 and h12 (183.8, 126.8),
@@ -426,18 +444,19 @@ a tree from the tree builder, delayed to meet the tiles' flops.
    of it until the mean arrival at the registers meets that of the tiles'
    flops at SS within half a buffer. The tiles' flops count as the arrival
    at the tile pin plus the mean of the shortest and longest clock tree
-   path of the tile's view, at the slew on the pin. The loop guesses
-   25 ps a buffer at first, so it put in two. They took 33 ps each and left
-   the register tree's mean 15.6 ps after the tiles' (2.0: 14.6 ps), within
-   half a buffer. The stage reports the gap only beyond a whole buffer, and
-   it printed no warning.
+   path of the tile's view, at the slew on the pin. In the closing run
+   two delay buffers left the register tree's mean 10.4 ps after the
+   tiles' (2.2: 15.6 ps), within half a buffer.
 4. Each SRAM hangs on the net of the register tree whose sinks are nearest,
    through a buffer of its own. Those sinks are mostly clock gates, and
    without the buffer the SRAMs were clocked 40 to 50 ps ahead of the
    flops in 1.0. Spare flops and clock gates are passed over, since an
-   SRAM on their leaf is clocked a buffer late. In the closing run the
-   symbol banks found sinks 4.6 and 15.5 um away and the history memory
-   30.8 um away.
+   SRAM on their leaf is clocked a buffer late. The buffer stands by that
+   sink and drives the way to the SRAM itself. Placed at the SRAM, as up
+   to 2.2, it left 55 um of wire on the tree's leaf, and the history
+   memory came 25 ps after the latest tile flop. In the closing run the
+   symbol banks found sinks 7.4 and 14.5 um away and the history memory
+   57.6 um away.
 5. The constraints are read again with the tree built, and setup and hold
    are repaired at SS and FF, with a second hold repair in shift mode.
 
@@ -452,15 +471,19 @@ route, against 17 ps with the row buffers.
 The tree is measured on the extracted layout in two ways. The final stage
 counts the tiles' flops by the tile's view: the arrival at the tile pin plus
 the view's shortest and longest clock tree path. By that count the
-insertion at SS is 452.3 ps and the skew on late arrivals 43.6 ps (2.0:
-462.9 and 48.8 ps). ``make clock-budget`` (``scripts/clock_budget.tcl``)
-reads the tile's routed netlist and parasitics into each copy and times
-everything flat, one corner a session, with the late derate on every
-arrival as the budget counts it. It also times the tile alone with its own
-constraints. The shares are the specification's, section Budgets.
+insertion at SS is 457.5 ps and the skew on late arrivals 45.4 ps (2.2:
+452.3 and 43.6 ps), and at FF 286.6 and 45.7 ps. The same count read
+77.1 ps of skew at SS after the tree stage and 60.7 ps after global
+routing, both on estimated wires.
+``make clock-budget`` (``scripts/clock_budget.tcl``) reads the tile's
+routed netlist and parasitics into each copy and times everything flat, one
+corner a session, with the late derate on every arrival as the budget
+counts it. It also times the tile alone with its own constraints. The
+shares are the specification's, section Budgets.
 
-These figures are from ``make clock-budget`` on the closing run's layouts,
-in ps:
+The 2.3 closing run had not reached ``make clock-budget`` when these notes
+were written. These figures are from the 2.2 closing run, on the 2.1 top's
+layouts, in ps:
 
 =================================  =======  =======  =======  =======  ======  ===============
 figure                             SS rise  SS fall  FF rise  FF fall  budget  2.0 SS
@@ -474,17 +497,13 @@ flat insertion                     457.7    488.3    284.8    295.3    595     4
 flat skew                          73.3     79.5     57.9     59.9     100     65.9 / 67.2
 =================================  =======  =======  =======  =======  ======  ===============
 
-The shares are judged at SS and the flat limits at both corners, and all
-pass. The top's ``clk`` registers now include its 188 spare flops on
-``clk`` (3,896 pins), and the tiles' flops their 44 spare flops each
-(30,992 pins). The latest flops are inside tile 11, and on the falling edge
-the latest is its spare flop ``spare_06_flop_0``, which hangs on the tree
-ungated. The earliest are registers of the top in the strip, at SS
-``u_broadcast.block_set[5]`` on both edges (384.4 ps rising). The falling
-edge leaves 20.5 ps of the skew limit, against 26.7 ps on the rising edge,
+In 2.2 the shares were judged at SS and the flat limits at both corners,
+and all passed. The latest flops were inside tile 11, on the falling edge
+its spare flop ``spare_06_flop_0``, which hangs on the tree ungated, and
+the earliest were registers of the top in the strip. The falling edge
+left 20.5 ps of the skew limit, against 26.7 ps on the rising edge,
 because the register tree is balanced to the tiles on the rising edge and
-the tiles' falling edge comes later. Against 2.0 the rising skew is 7.4 ps
-and the falling skew 12.3 ps larger. The flat timing check judges the
+the tiles' falling edge comes later. The flat timing check judges the
 rising edge only, and the clock budget judges both.
 
 
@@ -492,8 +511,8 @@ Routing
 -------
 
 Global routing takes a layer adjustment of 0.25 on M2 to M7. In the closing
-run the first route exceeds the adjusted capacity on 36 gcell edges, by 37
-tracks in all and with free tracks left (2.0: 23).
+run the first route exceeds the adjusted capacity on 28 gcell edges, by 28
+tracks in all and with free tracks left (2.2: 36).
 
 The repair after global routing has two points that need care:
 
@@ -503,15 +522,42 @@ The repair after global routing has two points that need care:
   these cures are off. The setting is the tool layer's (its placement
   hook). In 1.0 they took the top from 18,575 to 28,313 own cells (history,
   *Top repair buffers and the M1 marker*). In the closing run the repaired
-  route exceeds the adjusted capacity on 33 gcell edges, by 33 tracks, all
-  with free tracks (2.0: 30).
+  route exceeds the adjusted capacity on 23 gcell edges, by 23 tracks, all
+  with free tracks (2.2: 33).
 * ``scan_en`` is a constant in both modes, so repair sees no slew on its
   tree, while sign-off limits it all the same. The stage lifts the case
-  analysis for one more design repair, which buffered two nets (4 buffers)
-  and resized 2 cells in the closing run.
+  analysis for one design repair ahead of the timing repair and for the
+  one after the power recovery, and reads the constraints again after
+  each.
 
-Repair on the global-route parasitics took SS setup from -83.0 to -7.5 ps,
-with one end left.
+Repair on the global-route parasitics took SS setup from -98.7 ps on 114
+ends to -52.3 ps on 28 by its own count, and its hold repair added 1,225
+hold buffers. In 2.2 the stage ended at -7.5 ps, with no recovery after
+the repair.
+
+Power recovery
+~~~~~~~~~~~~~~
+
+The power recovery follows the routes' repair in the same stage, as in the
+tile (*Mwanza-CPR implementation notes*, section Routing and power
+recovery): each combinational cell is tried at a higher threshold and then
+at a smaller drive, and a change is taken back when a setup slack around
+the cell falls under the recovery margin or a hold slack under the hold
+margin of 20 ps. The control cones, the cells on a clock's way to the
+registers and the cells without a timed path are kept, and the design
+rules are repaired after it.
+
+The top's margin is 70 ps (``recovery_margin``). Every control group of
+the risk paths must keep the 56 ps of a metal-only fix, and some groups,
+such as the register file's loads, lie outside the cones that the recovery
+keeps whole. At 35 ps the register file's ``whole_count`` loads fell from
+119.4 to 46.2 ps.
+
+In the closing run the recovery kept 1,835 control cone cells and 627
+clock network cells, moved 3,633 and then 1,432 cells to a higher
+threshold and 3,064 to a smaller drive. The design repair after it resized
+91 cells and buffered 10 nets. The stage ended at -27.0 ps of setup at SS
+on 4 ends by the global route's estimate, and +16.5 ps of hold at FF.
 
 The stage ends with a last spare top-up after its repair
 (``top_up_after_repair`` in ``flow/common/spares.tcl``). Repair after the
@@ -522,16 +568,16 @@ again with 4 um in hand (``spare_tree_drift_um``), so it covers every
 control cell within 8 um, and lists its islands in
 ``reports/spares_route.tsv``. Their flops and clock gate hang on the leaf
 net of the register tree whose sinks lie nearest the island, since the
-tree stands by then. In the closing run it added one island, and the spare
-gates and tie cells are dont_touch again (1,140 cells).
+tree stands by then. In the closing run it added three islands, and the
+spare gates and tie cells are dont_touch again (1,068 cells).
 
-Filler and decap cells (61,689) go in before detailed routing, which then
-runs on M2 to M7 and ends with no violations, 487,037 um of wire and
-251,117 vias. M1 carries only the cells' pins and the router's pin access:
-a router segment on M1 beside a cell's own via broke V0.M1.AUX.3 once in
-1.0 (*Top repair buffers
-and the M1 marker*). The kit has no antenna rules, so the antenna repair
-after global routing and the check after detailed routing find nothing.
+Filler and decap cells (63,454) go in before detailed routing, which then
+runs on M2 to M7 and ends with no violations, 493,953 um of wire and
+263,126 vias (2.2: 487,037 um and 251,117 vias). M1 carries only the
+cells' pins and the router's pin access: a router segment on M1 beside a
+cell's own via broke V0.M1.AUX.3 once in 1.0 (*Top repair buffers and the
+M1 marker*). The kit has no antenna rules, so the antenna repair after
+global routing and the check after detailed routing find nothing.
 
 Repair after routing
 ~~~~~~~~~~~~~~~~~~~~
@@ -544,10 +590,12 @@ taken out for the repair, a net on a new, resized or moved cell loses its
 wires and is routed again incrementally, and the fill and detailed route
 follow.
 
-In the closing run the extracted top already met setup at SS (+20.6 ps)
-and hold at FF (+16.1 ps), where the global route had left -7.5 ps. The
-repair found no end to mend, changed no cell and routed no net again, and
-the layout kept its 487,037 um of wire and 251,117 vias.
+In the closing run the extracted top met setup at SS (+25.5 ps), where the
+global route had left -27.0 ps, and its hold at FF read +9.0 ps against
+the stage's margin of 20 ps. The repair resized 4 cells and added 2 hold
+buffers, routed 12 nets again, and the detailed route ended with no
+violations, 493,954 um of wire and 263,135 vias. In 2.2 the repair found
+nothing to mend.
 
 
 Final layout
@@ -591,8 +639,9 @@ target                      stages and outputs
 ``cts-top``                 ``4_1_cts`` (register trees, up to three island
                             top-ups, ``reports/spares_tree.tsv``, trunk,
                             balance, repair at SS and FF)
-``global-route-top``        ``5_1_grt`` (global route, repair, last island
-                            top-up, ``reports/spares_route.tsv``, fill)
+``global-route-top``        ``5_1_grt`` (global route, repair, power
+                            recovery, design repair, last island top-up,
+                            ``reports/spares_route.tsv``, fill)
 ``route-top``               ``5_2_route`` (detailed route, antenna check)
 ``final-top``               ``5_3_repair`` (repair on extracted wires,
                             incremental route), ``final/cpr_top.odb``, ``.def``,
@@ -605,10 +654,10 @@ target                      stages and outputs
                             one corner a session
 ``check-spares-top``        spare checks on the stitched top
 ``check-spares-top-final``  spare checks on the routed top, all four lists
-``check-drop-in``           both levels' LEF against those of the rebuilt 2.0
+``check-drop-in``           both levels' LEF against those of the rebuilt 2.2
 ==========================  ====================================================
 
-Run times per target were not measured in 2.1.
+Run times per target were not measured in 2.3.
 
 Synthesis reads the tile as one macro, from the SS Liberty view of the
 release 2.0 tile that is kept in ``flow/top/cpr_tile_2_0_SS.lib``
@@ -631,22 +680,35 @@ Synthesis times the top's paths through the tile pins by the tile view
 that it reads. In the first 2.1 closing run (commit ``4185ca0``) it read
 the 2.1 tile's view, and the new tile layout gave the top 36 more cells
 (12,705 against 2.0's 12,669), after which the pin placer moved 144 pins
-onto other tracks. The top is therefore synthesized against the 2.0 tile's view, and only the
-stages from the floorplan on read the 2.1 tile. Its netlist from synthesis
-is byte-identical to that of the 2.0 rebuild (12,669 cells, 3,793 of them
-registers), and the pin placer puts every pin where 2.0 had it.
+onto other tracks. The top is therefore synthesized against the 2.0 tile's
+view, and only the stages from the floorplan on read the tile of the
+build. In 2.3 the sources hold the ``jump`` flag, and synthesis gives
+12,673 cells, 3,794 of them registers, as the 2.2 synthesis of the same
+sources did.
+
+The pins are placed by the pin placer from the synthesized netlist, and
+the 2.3 netlist is not 2.0's. We compared the pins of the routed 2.3 top
+(the 2.3 closing run's final DEF) with those of the patched 2.2 top (the
+2.2 closing run's). The die, the 183 signal and clock pins with their
+layers and sides, and the span of the pins on each edge are the same, and
+``clk`` keeps its place. Of the other 182 pins, 156 sit on other tracks,
+79 of the 103 on the south edge, all 45 on the east edge and 32 of the 34
+on the west edge, so the order along every edge differs. The top therefore does not
+drop in for 2.2 pin for pin (see below).
 
 The stage scripts use OpenROAD's commands only. In 1.0 we ran the
 floorplan, scan and place stages once under OpenROAD 26Q2 itself as a check
 of that (history, not repeated since).
 
 ``make check-drop-in`` (``scripts/compare_lef.py``) holds the tile's and the
-top's LEF against those of the rebuilt 2.0 release that 2.1 replaces:
-outline, pin names, list order, order along each edge and shapes. It fails
-on a copy with one pin moved and on one with two pins swapped. It is not
-part of ``make signoff``, and the closing run writes no views. It was run
-on the closing run's views after its hand-off, and it passes for the tile
-(295 pins, 315 shapes) and for the top:
+top's LEF against those of the rebuilt release that this one replaces,
+2.2 (``DROP_IN_RELEASE``, commit ``e866a6f``): outline, pin names, list
+order, order along each edge and shapes. Release 2.2 shipped the routed
+2.1 top changed in metal alone, so the reference top LEF is written in the
+rebuild from that patched layout. The check fails on a copy with one pin
+moved and on one with two pins swapped. ``make signoff`` runs it after the
+project checks, which the 2.3 closing run had not reached when these notes
+were written. In the 2.2 closing run both levels passed against 2.1:
 
 .. code-block:: text
 
@@ -656,7 +718,11 @@ on the closing run's views after its hand-off, and it passes for the tile
    PASS  pin order along the edges: east 45, south 106, west 34
    PASS  pin shapes: 268 shapes, every pin's layer, rectangles, direction and use the same
 
-Both abstracts of 2.1 are therefore drop-ins for those of 2.0.
+The comparison of the DEF pins above leads us to expect the top's order
+along the edges and its shapes to fail against 2.2, while the tile's LEF
+is byte for byte that of 2.2 (*Mwanza-CPR implementation notes*, section
+Hand-off views). Keeping the top a drop-in needs the 2.2 pin places fixed
+in the floorplan stage, which is not done in 2.3.
 
 
 Checks in CI
@@ -730,32 +796,32 @@ The top is placed on the tile's routed views. The figures of the first
 placement on stand-in views (1.0, *Top first placement*) are history.
 
 =============================  ==================================  ==================================
-figure                         2.1                                 2.0
+figure                         2.3                                 2.2 (the 2.1 top)
 =============================  ==================================  ==================================
-cells after synthesis          12,669 (3,793 flops)                12,669 (3,793 flops)
-own cells after placement      17,030, of which 1,125 spare        15,640
-                               cells (taps and end caps aside)
-SLVT share of own cells        11.2%                               6.6%
-setup WNS / TNS, placed, SS    -10.1 ps / -43.3 ps                 -12.7 ps / -45.6 ps
-hold WNS, placed, SS           +19.3 ps (ideal clock)              +19.4 ps (ideal clock)
+cells after synthesis          12,673 (3,794 flops)                12,669 (3,793 flops)
+own cells after placement      17,190, of which 1,050 spare        17,030, of which 1,125 spare
+                               cells (taps and end caps aside)     cells
+SLVT share of own cells        11.3%                               11.2%
+setup WNS / TNS, placed, SS    -37.1 ps / -450.6 ps                -10.1 ps / -43.3 ps
+hold WNS, placed, SS           +19.8 ps (ideal clock)              +19.3 ps (ideal clock)
 =============================  ==================================  ==================================
 
-The SLVT share is counted from the placed DEF. The 2.0 flow placed
-without the placement hook's area per period (see Placement). Seven ends
-fail at placement, all in the derotator's products and the loop filter's
-accumulator. The worst path of each start:
+The SLVT share is counted from the placed DEF. 36 ends fail at placement,
+nearly all in the derotator's products, with the loop filter's accumulator
+and error and three tile scan inputs among them. The worst path of each
+of the first starts:
 
 =====================================  ====================================  ======
 start                                  end                                   slack
 =====================================  ====================================  ======
-``u_derotator.work_phase_cos[2]``      ``u_derotator.x_q_cos[15]``           -10.1
-``u_regs.filter_shift[1]``             ``u_loop_filter.accumulator[14]``     -3.8
-``u_derotator.x_i_rotated[0]``         ``u_derotator.x_i_a[14]``             -1.7
-``u_derotator.x_i_rotated[1]``         ``u_derotator.x_i_b[14]``             +2.2
-``scan_in[6]``                         tile 15 ``scan_in[0]``                +12.4
+``u_derotator.x_i_rotated[2]``         ``u_derotator.x_i_a[14]``             -37.1
+``u_derotator.x_i[1]``                 ``u_derotator.x_i_sin[14]``           -31.1
+``u_derotator.work_phase_sin[2]``      ``u_derotator.y_i_sin[14]``           -26.8
+``u_derotator.rotated_jones_cos[1]``   ``u_derotator.y_i_a[14]``             -24.7
+``scan_in[6]``                         tile 15 ``scan_in[0]``                -8.9
+``u_regs.filter_shift[0]``             ``u_loop_filter.accumulator[15]``     -7.6
 =====================================  ====================================  ======
 
-``u_derotator.work_phase_cos[2]`` starts five of the seven failing ends.
 Every end meets setup in the routed top (see Routed layout), so no path
 needs a change of the RTL at this stage.
 
@@ -809,11 +875,13 @@ Spare checks
 tile (*Spare cell checks*). On the top it takes ``--clock-port clk
 --clock-port pclk``, and its item "islands by clock" fails unless each
 island's flops and clock gate hang on the tree of one of them and each of
-them has an island. ``make check-spares-top-final`` ran in the closing run
-on the routed top with all four lists, and passed:
+them has an island. ``make check-spares-top-final`` runs on the routed top
+with all four lists. The 2.3 closing run had not reached it when these
+notes were written, and its top holds 89 islands (1,335 cells). In the 2.2
+closing run it passed on the 2.1 top:
 
 =======================  ====================================================
-item                     routed top
+item                     routed 2.1 top
 =======================  ====================================================
 islands                  95 islands, 1,425 cells, each of the 15 cells
 ties                     2,850 spare inputs on their island's tie nets or
@@ -830,7 +898,7 @@ far rule (25 um)         3,166 flops, worst 20.79 um
 The check has one weakness on the stitched top. The spare stage sites a
 clock gate at the mean of its sinks, where the tree builder will put it,
 while the check measures the gate where placement left it. On the top's
-own stitched layout the near rule therefore fails on one clock gate,
+own stitched 2.1 layout the near rule therefore fails on one clock gate,
 ``u_metric_history.u_report_gate.u_icg`` at 17.18 um. This was seen on the
 equal stitched layout of a scratch build, since the closing run does not
 run ``check-spares-top``. CI's stitched top (placed on the tile's placed
@@ -840,11 +908,14 @@ views) passes, and so does the routed top.
 Cell accounting
 ---------------
 
-Synthesis gives the top 12,669 cells of its own. The routed top of the
-closing run holds 27,859, or 21,799 without taps and end caps, besides
-61,689 fill and decap cells and the 19 macros. ``make cell-accounting``
-(``scripts/cell_accounting.py``) puts every own cell of the final DEF in
-one class, so that each cell added after synthesis has a reason:
+Synthesis gives the 2.3 top 12,673 cells of its own. The routed top of the
+2.3 closing run holds 28,555, or 22,495 without taps and end caps, besides
+63,455 fill and decap cells and the 19 macros (counted in its final DEF).
+``make cell-accounting`` (``scripts/cell_accounting.py``) puts every own
+cell of the final DEF in one class, so that each cell added after
+synthesis has a reason. The 2.3 closing run had not reached it when these
+notes were written, and the table is that of the 2.2 closing run on the
+2.1 top, with 2.0 beside it:
 
 ======================================  ======  =====  ===================================  ======
 class                                   cells   share  added in                             2.0
@@ -907,7 +978,7 @@ saved layout held new timing-named cells and more hold-named cells than the
 hold repairs logged. The global route stage now prints the timing and
 hold-named cells that its setup repair added, and the script counts those
 that the repair's messages leave out (commit ``685606d``), where it was
-seen to fail on a log with that count edited down. On the closing run's routed top it passes with
+seen to fail on a log with that count edited down. On the 2.2 closing run's routed 2.1 top it passes with
 the table above:
 
 .. code-block:: text
@@ -918,8 +989,8 @@ the table above:
                    that its messages do not count, by the stage's own count of the cells it added
    cell accounting: pass
 
-The repair after routing changed no cell in the closing run, so it has no
-line of its own.
+The repair after routing changed no cell in the 2.2 closing run, so it
+has no line of its own. In the 2.3 closing run it changed 6 cells.
 
 Of the 9,245 cells added after synthesis, 40% are hold buffers, 37% repair
 buffers (slew, margin and timing), 15% spare cells, 4% the clock tree, 2%
@@ -945,8 +1016,11 @@ group of its own (see Control cones below).
 
 In the tables the wire column gives the share of the setup path's data
 delay in wires and in the buffers along them, against the other cells,
-clock-to-output included. Every figure is from the closing run's layouts,
-in ps, with the 2.0 rebuild's beside it.
+clock-to-output included. The 2.3 closing run had not reached ``make
+risk-paths`` when these notes were written. Every figure is from the 2.2
+closing run's layouts of the 2.1 top, in ps, with the 2.0 rebuild's beside
+it. The top's recovery margin of 70 ps is set so that every control group
+keeps the 56 ps of a fix (see Power recovery).
 
 Decision loop
 ~~~~~~~~~~~~~
@@ -1104,282 +1178,23 @@ The top's drop at SS is that of 2.0 within 0.01 point, and the tile's is
 Release 2.2 in metal alone
 --------------------------
 
-Release 2.2 is the routed 2.1 top with the phase jump flag (``STATUS[2]``)
-added in its wiring, from the top's spare islands. The logic, its mapping
-onto the spares, the scan stitch and the rules on branches and layers are
-in the *Mwanza-CPR specification*, section Release 2.2 in metal alone, and
-the runs that led to the stage in *Metal-only change of release 2.2*. The
-tile, the outline, the pins and every base cell, with its place and size,
-stay as they are in 2.1.
+Release 2.2 was the routed 2.1 top with the phase jump flag
+(``STATUS[2]``) added in its wiring, from 15 spare cells of islands 00, 02,
+06, 33 and 93, and it changed M1 to M4 and V1 to V3 (7 masks). Its stage
+(``make jump-top``, ``flow/eco/jump_edit.tcl``), its sign-off configuration
+and its targets are those of commit ``e866a6f``, where ``make
+rebuild-release COMMIT=e866a6f`` runs them, and main no longer has them.
+The change and its figures are in *Release 2.2* and *Metal-only change of
+release 2.2*. In the 2.2 closing run the patched top signed off at +28.0 ps
+of setup at SS and +10.1 ps of hold at FF, flat timing gave +16.0 and
++9.3 ps, 1,410 spares were left, and chain 1 held 465 own flops and
+inverted.
 
-The figures of this section are those of the 2.2 closing run, ``make
-signoff`` from an empty build folder at commit ``48b59cc``. That run signs
-off the 2.1 top as above, makes the patched top, signs it off with
-``signoff/cpr_top_2_2.toml`` and runs the project checks on it
-(``CHECKED_RELEASE=2.2``). The 2.1 figures beside them are those of the
-2.1 closing run.
-
-Metal-only stage
-~~~~~~~~~~~~~~~~
-
-``make jump-top`` starts from ``build/cpr_top/final``, the routed 2.1 top,
-and writes ``build/cpr_top_2_2``. Its edit (``flow/eco/jump_edit.tcl``,
-log ``5_3_jump_edit``) takes the place of the repair after routing:
-
-1. It reads the cones that differ between the 2.1 and the 2.2 synthesis
-   (``reports/cones.tsv``) and stops on any point that its recipe does not
-   cover. The list holds the data of ``u_regs.response_rdata[2]``, the flag
-   register and its clock gate.
-2. It maps each cell of the recipe onto the nearest free spare of its type
-   and lists them (``reports/spares_used.tsv`` and
-   ``reports/jump_mapping.txt``).
-3. It lifts the spares' ties, connects their pins, moves the D of the
-   response bit from its old inverter to the read term and stitches the
-   flag flop into a chain.
-4. It routes the touched nets incrementally, the new connections on M2 to
-   M4, and stops on any antenna or rule fault that the router leaves.
-5. It extracts the patched top and times the new paths
-   (``reports/jump_*.rpt``).
-
-The final stage then reads the edited database unchanged and writes
-``final/cpr_top.odb``, ``.def``, ``.v`` and ``.spef`` as for 2.1.
-
-The targets below and ``flow/eco/jump_edit.tcl`` are those of commit
-``e866a6f``, where ``make rebuild-release COMMIT=e866a6f`` runs them. Main
-no longer has them.
-
-==========================  =================================================
-target                      stages and outputs
-==========================  =================================================
-``synth-top-2-2``           ``synth/cpr_top.v`` of the 2.2 sources
-``jump-cones``              ``reports/cones.tsv``
-``jump-dry-run``            the mapping alone, ``logs/jump_dry_run.log``
-``jump-top``                the edit, ``final/`` and the GDS
-``final-top-2-2``           the edit and ``final/cpr_top.odb``
-``gds-top-2-2``             ``final/cpr_top.gds``
-``picture-top-2-2``         ``cpr_top.png`` and ``cpr_top_strip.png``, with
-                            the used spares marked
-``check-spares-top-2-2``    spare checks on the patched top against its used
-                            list
-==========================  =================================================
-
-The 2.2 synthesis has 12,673 cells and 3,794 registers against 12,669 and
-3,793 for 2.1. It serves only to find the cones and to hold the patched
-netlist to the 2.2 RTL. In the closing run the edit's mapping is that of
-the specification's table, 15 cells over islands 00, 02, 06, 33 and 93.
-
-Timing
-~~~~~~
-
-The stage's own timing reads the extracted patched top at SS and FF, as
-the final stage does for 2.1. Sign-off times the top with the tile's
-views, and flat timing reads the tile's routed netlist into each copy. In
-ps:
-
-=====================================  ===================  ===================
-figure                                 2.2                  2.1
-=====================================  ===================  ===================
-setup WNS, SS, final stage             +20.6                +20.6
-hold WNS, SS / FF, final stage         +33.4 / +10.0        +33.5 / +16.1
-shift hold WNS, SS / FF, final stage   +36.4 / +10.0        +36.5 / +15.4
-setup WNS, SS, sign-off                +28.0                +28.0
-hold WNS, SS / FF, sign-off            +35.8 / +10.1        +35.8 / +13.9
-flat setup WNS, SS                     +16.0, inside        +16.0, inside
-                                       tile 15              tile 15
-flat hold WNS, FF                      +9.3, inside         +9.3, inside
-                                       tile 13              tile 13
-earliest tile input, flat FF           -16.9                -16.9
-=====================================  ===================  ===================
-
-The worst hold of the top's own paths at FF is now the flag's SI, from the
-chain's previous flop ``u_regs.decided_sum[9]``, at +10.0 ps in the stage's
-timing and +10.1 ps in sign-off. The spare clock gate puts the flag flop
-one gate later than its old leaf (24.9 ps at SS in the stage's report),
-and that delay comes off the hold of every path into the flop. No spare
-buffer was needed. Flat timing passes at both corners with the same worst
-paths as 2.1, inside the tiles.
-
-The risk path run times the new paths as a group of their own. Each has a
-whole cycle in the strip, so the run fails on a negative slack in the
-group, as for every risk path, and the fix budget does not apply:
-
-=====================================  =====================================  ========  =======
-path                                   worst start and end at SS              setup SS  hold FF
-=====================================  =====================================  ========  =======
-error bits 9 to 7 to the flag          ``u_loop_filter.error[9]`` to the      +466.2    +50.8
-                                       flag's D
-decision pulse to the flag             ``decision_valid`` to the flag's D     +536.1    +43.4
-flag gate enable                       ``u_broadcast.drain_count[0]`` to the  +321.4    +64.5
-                                       gate's enable
-flag to response bit 2                 the flag to ``response_rdata[2]``      +530.4    +51.6
-response bit 2, every path             ``u_core_reset_sync.stage2`` to        +147.9    +42.9
-                                       ``response_rdata[2]``
-flag's SI                              ``u_regs.decided_sum[9]`` to the       +605.2    +10.0
-                                       flag's SI (the stage's report)
-=====================================  =====================================  ========  =======
-
-The set and read paths keep more than 460 ps at SS, so the wire between
-the five islands is far from setting their margin. Bit 2 of the read mux,
-which the read term joins, keeps +147.9 ps, 91.9 ps over the fix budget
-of 56 ps. The crossings from the held APB request registers keep 165.5 ps into bit 2 and
-360.9 ps into the gate's enable, through the write decode, under their
-1.0 ns bound (``reports/jump_read.rpt`` and ``jump_enable.rpt``).
-
-Five control cones and one risk hop lost 1.6 to 6.9 ps of setup at SS
-against 2.1. No cone is below the fix budget:
-
-=======================================  ========  ========  ======
-group (flat, setup at SS)                2.2       2.1       margin
-=======================================  ========  ========  ======
-within the loop filter (risk hop)        +149.6    +156.5
-APB register loads                       +119.4    +121.0    +63.4
-APB register gate enables                +135.0    +140.8    +79.0
-loop filter accumulator gate enable      +203.6    +209.7    +147.6
-loop filter other gate enables           +260.2    +265.8    +204.2
-loop filter estimate update              +290.7    +296.4    +234.7
-=======================================  ========  ========  ======
-
-Every other group moved by less than 0.5 ps at SS. At FF only the
-selection's gate enable and valid moved by more, from +80.2 to +82.7 ps.
-
-Clock
-~~~~~
-
-The flag flop moves from its tree leaf to the spare gate's output, and the
-gate's clock pin stays on the leaf where the tree put it. The tree is
-otherwise that of 2.1, with 4,002 clock pins in sign-off. In ps:
-
-=================================  ===================  ===================
-figure                             2.2                  2.1
-=================================  ===================  ===================
-flat insertion, SS, final stage    452.3                452.3
-flat skew, SS, final stage         43.6                 43.6
-flat insertion, SS rise / fall     457.7 / 488.3        457.7 / 488.3
-flat skew, SS rise / fall          73.1 / 79.3          73.3 / 79.5
-flat insertion, FF rise / fall     284.8 / 295.3        284.8 / 295.3
-flat skew, FF rise / fall          57.9 / 59.9          57.9 / 59.9
-top, root to the tile pins, SS     277.4 / 296.5        277.4 / 296.5
-rise / fall
-sign-off latency, skew             395.8, 48.2          395.8, 48.2
-sign-off port skew, slew           20.7, 25.2           20.7, 25.2
-=================================  ===================  ===================
-
-The clock budget passes on both edges at both corners. The earliest
-register at SS, ``u_broadcast.block_set[5]``, is 0.2 ps later than in 2.1,
-which narrows the flat skew by as much.
-
-Layers and masks
-~~~~~~~~~~~~~~~~
-
-The edit touches 37 nets, and 12 of them only gain a pin and keep their
-wires. The router left 5 violations on M2 after its first pass and none
-after its third, and the stage's antenna check found none (the kit has no
-antenna rules). Sign-off's frozen check compares the patched top with
-2.1's routed top and passes on every item of its table:
-
-=====================================  ===========================================
-item                                   2.2 against 2.1
-=====================================  ===========================================
-base layers                            0 changes (0 cells added, removed, resized
-                                       or moved)
-pins, pin order, outline, ports        0 changes
-V4, M5, V5, M6, V6, M7, V7, M8,        0 changes on each
-V8, M9
-nets rerouted                          37, the nets that the edit touches
-=====================================  ===========================================
-
-The change therefore alters M1, V1, M2, V2, M3, V3 and M4, which is 7
-masks. The trial that also listed M1 failed on the ``VIA12`` landings of
-the new pins (*Metal-only change of release 2.2*), so M1 is among them.
-Sign-off counts 487,179 um of wire and 251,298 vias against 487,038 um and
-251,117 in 2.1. M2 lost 11.0 um, M3 gained 98.5 um and M4 54.0 um, and the
-wire on M5 to M7 is that of 2.1.
-
-Sign-off's DRC of the patched GDS ran on 167 of the die's 832 windows and
-found no violation (156,607 markers in the stock rules, not judged), and
-its trace found none of the 22,693 nets open. Equivalence, in functional
-mode, proved every output and all 3,794 registers of the routed netlist
-against the 2.2 synthesis. The RTL check proved 3,667 registers against
-the 2.2 RTL and compared the other 127 on random cycles, as for 2.1.
-
-Cells and spares
-~~~~~~~~~~~~~~~~
-
-No base cell changed, and only spares took the flag's logic. The cell
-accounting on the patched top passes with every class of 2.1 unchanged
-(27,859 own cells, 9,245 of them added after synthesis). Its spare row
-splits as follows:
-
-=======================================  ======  =====
-spare cells                              cells   share
-=======================================  ======  =====
-in use by the metal change               15      0.1%
-(flag 1, flag gate 1, set 7, clear 2,
-read 4)
-free                                     1,410   5.1%
-on the spare lists                       1,425   5.1%
-=======================================  ======  =====
-
-The SLVT share of the top's own cells stays 18.3%, since the spares were
-counted in 2.1 already. The gated-flop check counts 3,728 of the top's
-3,983 flops behind a clock gate, one more than in 2.1 (93.6% against a
-floor of 92%). The flag flop left the ungated spares for a gate of its
-own.
-
-The spare checks (``check-spares-top-final`` with the used list) pass on
-the patched top. They hold each used spare to its island and cell, with
-every input off the tie nets and every output loaded, and the unused ones
-to their ties. The spares left, by type:
-
-================  ==========  ====  ====
-cell              per island  used  left
-================  ==========  ====  ====
-``SDFHx1``        2           1     189
-``ICGx1``         1           1     94
-``INVx2``         2           2     188
-``BUFx2``         1           0     95
-``NAND2x2``       2           2     188
-``NOR2x2``        2           5     185
-``AOI21x1``       1           0     95
-``OAI21x1``       1           2     93
-``XOR2x2``        1           2     93
-tie cells         2           0     190
-================  ==========  ====  ====
-
-Island 00 gave 7 cells, its clock gate and one flop among them, island 33
-gave 4, island 93 gave 2 and islands 02 and 06 one each. Ninety of the 95
-islands are still whole, 89 of the 94 on ``clk`` and the one on ``pclk``.
-A later fix near the error register and the STATUS decode therefore finds
-no free clock gate in island 00. The near rule passes over 765 cells,
-worst 11.35 um, with the three drivers that the specification lists as
-out of reach reported apart, and the far rule over 3,781 flops, worst
-20.79 um. The two extra near-rule cells against the 2.1 top (763, *Spare
-cell checks*) are the used gate and its enable driver, and the extra flop
-is the flag.
-
-Scan
-~~~~
-
-The flag flop went into chain ``scan_in[1]`` ahead of
-``u_regs.whole_count[9]``, with 0.0 um more wire by the stage's estimate.
-The chain report of the patched top gives the chain 465 own flops (464 in
-2.1) and 4,249 flops in all, and every other chain is as in 2.1. Every scan
-flop passes on its QN, so chain 1 now has odd length and returns the
-complement of what was shifted in. The shift test on the routed 2.2
-netlist passed on all nine chains with no bit wrong, 259 bits compared on
-chain 1. The flag's chain link keeps +558.5 ps of setup at SS and +33.8 ps
-of hold at FF into ``u_regs.whole_count[9]`` (``reports/jump_scan.rpt``).
-
-Sign-off
-~~~~~~~~
-
-The change's sign-off reads the top's locked limits and holds the patched
-top to the 2.2 RTL and to 2.1's routed top. Frozen, equivalence, the RTL
-check, gate-level simulation of the bench's twelve runs on the synthesized
-and routed netlists, slack, clocks, DRC, the trace, power and drop passed,
-with the figures above. Power at SS in the acquisition window is 159.3 mW
-and the top's drop 2.21%, as in 2.1 (*Mwanza-CPR power and netlist
-activity notes*).
+Release 2.3 takes the flag into the RTL, so its top is built from the
+sources with the flag, and its spares are all free. The metal-only
+machinery (mapping by query, the frozen table, the spare checks) stays, and
+``make signoff`` tries it on the 2.3 base with the metal trial (``make
+metal-trial-check``, *Metal-only fix trial on the top*).
 
 
 Not done yet
@@ -1388,13 +1203,15 @@ Not done yet
 * The cell accounting cannot tell capacitance repairs from slew repairs,
   since repair gives both the same name and its log counts nets, not
   buffers, by reason.
-* Release 2.2 is the first change that the spares carry. Its sign-off
-  configuration has no row in ``runs/signoff.csv`` yet, and it has not been
-  run with ``--release``.
-* The ``jump`` case is not among the gate-level runs of the change's
-  sign-off, which are the bench's twelve.
-* The slack of bit 2 of the read mux on the 2.1 top, before the read term
-  went in, is not among the closing runs' figures.
+* The top's power goal of 145.7 mW follows from sixteen tiles at the
+  tile's goal, which the 2.3 tile misses (7.640 mW against 7.25 mW), and
+  the miss stands on the pending list with the top's levels check.
+* The pin placer places the 2.3 top's pins from its own netlist, and 156
+  of them are on other tracks than in 2.2 (see Flow). The 2.2 pin places
+  are not fixed in the floorplan stage.
+* The spare checks, the cell accounting, the risk paths, the clock budget
+  and the flat timing of the 2.3 top are not among these notes' figures,
+  since the closing run had not reached its project checks.
 * The spare check measures a clock gate where placement left it, while the
   spare stage sites it where the tree will put it, so the near rule can
   fail on the stitched top although the routed top passes (see Spare
