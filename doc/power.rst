@@ -8,19 +8,21 @@ disabled tiles and the decision latency of the layout. The limits are those of
 the *Mwanza-CPR specification*, sections Budgets (Power) and Pipeline and
 latency.
 
-Figures are those of the 2.1 closing run, ``make -k signoff
-SIGNOFF_FLAGS=--record`` from an empty build folder at commit ``cdeb9ac``,
-whose power reports its hand-off carries, with 2.0's from the *Release 2.0
-rebuild* beside them where the spares change them. Release 2.1 is 2.0 with
-islands of spare cells in both levels, so the netlists that we simulate
-hold 22 islands in the tile (330 cells) and 95 in the top (1,425 cells).
-The spare flops and clock gates hang on the clock tree ungated and every
-spare input is tied, so the spares add clock pin power and leakage to
+Release 2.3 is a new base of both levels that spends less energy a symbol
+than 2.2 at the same grade (*Mwanza-CPR specification*, section Release 2.3
+power recovery). The workloads, their windows, the bench, the corner and
+the SRAM figure are those of 2.x, so the figures compare directly. The
+netlists that we simulate hold 25 islands of spare cells in the tile (375
+cells) and 89 in the top (1,335 cells), whose flops and clock gates hang
+on the clock tree ungated, so the spares add clock pin power and leakage to
 every workload.
 
-Release 2.2 makes the phase jump flag from 15 of these spares in metal
-alone, so it adds no cell to the count. Its figures, with 2.1's beside
-them, are under Results, Release 2.2.
+Figures are those of the 2.3 closing run, ``make signoff
+SIGNOFF_FLAGS=--record`` from an empty build folder at commit ``9bb6da3``,
+where it had made them when these notes were written (see Results, Release
+2.3). The workload tables below are those of the 2.1 closing run (commit
+``cdeb9ac``) and of the 2.2 closing run (commit ``48b59cc``), since the 2.3
+run had not reached its power workloads.
 
 
 Method
@@ -107,11 +109,48 @@ activity on 95% of its pins as the top must. The figures are in the
 Results
 -------
 
+Release 2.3
+~~~~~~~~~~~
+
+Sign-off's own power check reads the acquisition workload over the bench's
+window (2132 to 4180 ns) at SS, with no delays. In the 2.3 closing run it
+gave the tile, in mW:
+
+==========================  ========  ========  ===========
+figure                      2.3       2.2       goal
+==========================  ========  ========  ===========
+tile, ``power_mw``          7.640     8.050     7.25
+  internal                  4.583     4.893
+  switching                 2.897     2.950
+  leakage                   0.159     0.207
+  clock network             1.226     1.240
+  sequential cells          3.127     3.165
+  combinational cells       3.287     3.645
+==========================  ========  ========  ===========
+
+The tile draws 5.1% less than 2.2 and 5.4% more than its goal, so the tile
+level ends OPEN with its goal on the pending list. The combinational cells
+give 0.358 mW of the 0.410 mW saved. Leakage, which runs through both
+classes, fell by 0.048 mW, with 1,742 SLVT cells in the routed tile
+against 2,702. The clock network and the
+sequential cells moved by less than 0.04 mW each. The energy a symbol is 6.11 pJ against 6.44 pJ in 2.2
+and 5.80 pJ in 1.0.
+
+The tile's synthesis reads the switching of its ports from the same
+bench's acquisition run on the RTL (copy ``g_tile[6]``), so the power
+figures and the synthesis see the same workload. A change of the bench's
+cases or windows therefore moves both.
+
+Neither sign-off nor the power workloads count glitches. The timed run of
+the release's tile (``make timed-power-tile``, SDF at SS) is recorded in
+the *Mwanza-CPR specification*, section Release 2.3 power recovery,
+Glitches.
+
 Power
 ~~~~~
 
 The figures below come from ``make power-workloads`` in the project checks
-of the closing run, on the routed top (``build/cpr_top/final/cpr_top.v``)
+of the 2.1 closing run, on the routed top (``build/cpr_top/final/cpr_top.v``)
 and the routed tile with its SPEF of each corner. They are in
 ``build/power/SS/power.txt`` and ``build/power/TT/power.txt``, with the
 group reports beside them. Every run passed the bench on the netlist from a
@@ -157,7 +196,7 @@ against 0.472 to 0.474 mW in 2.0). The idle ratio of 8.5% stays under the
 limit.
 
 Sign-off's own power check reads the acquisition workload over the same
-window. In the closing run it gave 8.050 mW for the tile alone (8.063 mW in
+window. In the 2.1 closing run it gave 8.050 mW for the tile alone (8.063 mW in
 2.0) and 159.3 mW for the top with its sixteen tiles and the SRAMs at SS
 (158.8 mW in 2.0).
 
@@ -193,8 +232,8 @@ tile  tile_en high (ns)   symbol  phase  jones  copies   state
 15    51.2                1,049   3      23     4,180    enabled
 ====  ==================  ======  =====  =====  =======  ================
 
-The check passes: the seven tiles that are disabled for the whole window
-toggle none of their 240 operand bits. Every count equals 2.0's, as the RTL
+In the 2.1 closing run the check passes: the seven tiles that are
+disabled for the whole window toggle none of their 240 operand bits. Every count equals 2.0's, as the RTL
 and the bench are 2.0's. In 1.0 the check failed until the coefficient
 registers of a tile loaded only while the tile is enabled (*Disabled tile
 coefficients*).
@@ -219,7 +258,7 @@ block  estimate  latency
 =====  ========  =======
 
 The decision latency on the netlist is 22 cycles, limit 26, as in 2.0. The
-log is ``build/power/latency/run.log``. The closing run's make call also
+log is ``build/power/latency/run.log``. The 2.1 closing run's make call also
 ran the RTL latency bench (``scripts/decision_latency.sh``), which gave
 22 cycles as well, as 2.0's RTL did.
 
@@ -308,6 +347,12 @@ target                 what it does                                             
                                                                                    ``tile/SS/power.txt``
 ``toggle-check``       operand toggles of disabled tiles in the tracking window    ``build/power/toggles.txt``
 ``latency-netlist``    decision latency bench on the netlist, limit 26             ``build/power/latency/run.log``
+``power-breakdown``    each level's power at SS in acquisition by class and by     ``build/power/breakdown/``
+                       unit (*Power breakdown of the 2.2 tile and top in
+                       acquisition*)
+``timed-power-tile``   one tile copy timed with its SDF at SS in acquisition,      ``build/timed/``
+                       against a run without delays (*Timed power of the 2.2
+                       tile in acquisition*)
 =====================  ==========================================================  ==========================
 
 The netlists and SPEFs can be changed with ``POWER_TILE_NETLIST``,
@@ -320,7 +365,9 @@ Not covered
 -----------
 
 * Glitches. The netlist runs have no delays, so each net toggles at most
-  once per edge, and the figures hold no glitch power.
+  once per edge, and the figures hold no glitch power. ``make
+  timed-power-tile`` gives one tile's glitch share in acquisition at SS,
+  and no goal counts it.
 * The fast corner. Power is reported at SS and TT. The SRAMs have a typical
   view alone, so their share is the same at both.
 * The scan shift mode, and the ``qam16`` run, which disables lane 3.
@@ -330,5 +377,5 @@ Not covered
   the sign-off's gate-level runs can hit the same junk.
 * Unknown values. The model is two-state, and the simulator's four-state
   mode was not tried for these runs.
-* Runtimes. The closing run does not time the power runs, and no 2.1
+* Runtimes. The closing run does not time the power runs, and no 2.3
   runtime was measured.
