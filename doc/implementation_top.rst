@@ -689,11 +689,13 @@ sources did.
 The pins are placed by the pin placer from the synthesized netlist, and
 the 2.3 netlist is not 2.0's. We compared the pins of the routed 2.3 top
 (the 2.3 closing run's final DEF) with those of the patched 2.2 top (the
-2.2 closing run's). The die, the 183 signal and clock pins with their
-layers and sides, and the span of the pins on each edge are the same, and
-``clk`` keeps its place. Of the other 182 pins, 156 sit on other tracks,
-79 of the 103 on the south edge, all 45 on the east edge and 32 of the 34
-on the west edge, so the order along every edge differs. The top therefore does not
+2.2 closing run's). The die and the 183 signal and clock pins with their
+layers and sides are the same, and ``clk`` keeps its place. Of the other
+182 pins, 156 sit on other tracks, 79 of the 103 on the south edge, all 45
+on the east edge and 32 of the 34 on the west edge, so the order along
+every edge differs. The south pins keep their span (2.748 to 52.668 um),
+while ``in_*`` now span 124.860 to 130.332 um (2.2: 124.860 to 130.236)
+and ``out_*`` 124.668 to 129.852 um (2.2: 125.436 to 129.948). The top therefore does not
 drop in for 2.2 pin for pin (see below).
 
 The stage scripts use OpenROAD's commands only. In 1.0 we ran the
