@@ -695,8 +695,8 @@ layers and sides are the same, and ``clk`` keeps its place. Of the other
 on the east edge and 32 of the 34 on the west edge, so the order along
 every edge differs. The south pins keep their span (2.748 to 52.668 um),
 while ``in_*`` now span 124.860 to 130.332 um (2.2: 124.860 to 130.236)
-and ``out_*`` 124.668 to 129.852 um (2.2: 125.436 to 129.948). The top therefore does not
-drop in for 2.2 pin for pin (see below).
+and ``out_*`` 124.668 to 129.852 um (2.2: 125.436 to 129.948). The top
+therefore does not drop in for 2.2 pin for pin (see below).
 
 The stage scripts use OpenROAD's commands only. In 1.0 we ran the
 floorplan, scan and place stages once under OpenROAD 26Q2 itself as a check
