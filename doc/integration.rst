@@ -8,32 +8,28 @@ These notes give what integration needs to place, connect, power, clock,
 reset and test the block. The ports and registers are defined in the
 *Mwanza-CPR interface*.
 
-These notes are for release 2.2, the routed 2.1 top with one status flag,
-``STATUS[2]`` (``jump``), added in metal alone from its spare islands.
-Release 2.1 is release 2.0 with islands of spare cells in both levels for
-metal-only fixes (see Spare cells). The ports and pin sides are those of
-release 1.1, and so is the register map but for ``STATUS[2]`` (see
-Registers). The pin positions, the clock, the port budgets, the reset
-bounds and the resets' length in cycles are 2.0's, at ``clk`` 0.8 ns
-(1.25 GHz). What 2.2 changes for integration is the register bit, the
-length and polarity of scan chain 1 (see Scan) and the views that carry
-them (see Hand-off views). The outline, the pins and the tile stay as
-they are in 2.1.
+These notes are for release 2.3, a new base of both levels closed from
+RTL with 2.2's function, that spends less energy a symbol at 1.25 GHz
+(*Mwanza-CPR specification*, section Release 2.3 power recovery). The
+ports, the register map with ``STATUS[2]`` (``jump``), the latencies, the
+clock, the port budgets, the reset bounds, the outline, the supply pins
+and the tile's LEF are those of 2.2. Release 2.3 is meant to drop in for
+2.2, and it does not yet do so pin for pin: the top's pins lie on other
+tracks along the same edges (see Pins). What else 2.3 changes for
+integration is the length and polarity of scan chains 1 and 4 (see Scan),
+the power (see Supply) and every view written from the layouts (see
+Hand-off views).
 
-Figures are those of the 2.1 closing run, ``make -k signoff
-SIGNOFF_FLAGS=--record`` from an empty build folder at commit ``cdeb9ac``,
-and of its hand-off, ``make handoff`` on its layouts in the same build
-folder at the same commit, unless another run is named. The hand-off
-built no stage of the layouts again. Both levels gave SIGNOFF PASS, every
-project check passed, and the hand-off passed every check and wrote its
-manifest. 2.0's figures, where they are given for comparison, come from
-the *Release 2.0 rebuild*.
-
-The figures of 2.2 come from the 2.2 closing run, ``make signoff``
-from an empty build folder at commit ``48b59cc``, which signs off the
-patched top and runs the project checks and the drop-in check on it. The
-2.2 hand-off has not been built, so the hand-off's own figures below are
-2.1's.
+Figures are those of the 2.3 closing run, ``make signoff
+SIGNOFF_FLAGS=--record`` from an empty build folder at commit ``9bb6da3``,
+where it had made them when these notes were written. That run had
+finished both layouts and the tile's sign-off, and not yet the top's
+sign-off, the project checks or the hand-off, which ``make signoff`` now
+builds after them. Where a figure below comes from another run, the run is
+named: the 2.1 closing run (commit ``cdeb9ac``) and its hand-off, whose
+top is the base of 2.2, and the 2.2 closing run (commit ``48b59cc``),
+which signed off the patched 2.2 top. 2.0's figures, where they are given
+for comparison, come from the *Release 2.0 rebuild*.
 
 
 Outline and orientation
@@ -68,32 +64,34 @@ Pins
 All signal pins are 0.24 um deep from the die edge, one track wide (0.024
 um) and at least two tracks (0.096 um) apart. Positions are pin centres,
 along the edge (y on the west and east edges, x on the south edge). The
-full list is ``cpr_top_pins.txt`` in the hand-off folder, and the 2.0
-columns come from the LEF of the 2.0 rebuild.
+hand-off's ``cpr_top_pins.txt`` gives the full list. The 2.3 columns are
+read from the routed top of the 2.3 closing run (its final DEF), and the
+2.2 columns from the patched top of the 2.2 closing run, whose pins are
+those of 2.0 and 2.1.
 
 =====  =====  ===================  ====  =========  ==================  ==================
-side   layer  port                 bits  direction  2.1 (um)            2.0 (um)
+side   layer  port                 bits  direction  2.3 (um)            2.2 (um)
 =====  =====  ===================  ====  =========  ==================  ==================
-west   M4     ``in_start``         1     in         124.860             124.860
-west   M4     ``in_valid``         1     in         125.340             125.340
-west   M4     ``in_data[31:0]``    32    in         125.724 to 130.236  125.724 to 130.236
-east   M4     ``out_valid``        1     out        125.436             125.436
-east   M4     ``out_data[31:0]``   32    out        125.820 to 129.948  125.820 to 129.948
-east   M4     ``out_phase[11:0]``  12    out        126.396 to 128.796  126.396 to 128.796
+west   M4     ``in_start``         1     in         126.588             124.860
+west   M4     ``in_valid``         1     in         126.876             125.340
+west   M4     ``in_data[31:0]``    32    in         124.860 to 130.332  125.724 to 130.236
+east   M4     ``out_valid``        1     out        124.668             125.436
+east   M4     ``out_data[31:0]``   32    out        125.628 to 129.756  125.820 to 129.948
+east   M4     ``out_phase[11:0]``  12    out        125.340 to 129.852  126.396 to 128.796
 south  M5     ``clk``              1     in         2.172               2.172
-south  M5     ``apb_addr[11:0]``   12    in         2.748 to 50.556     2.748 to 50.556
+south  M5     ``apb_addr[11:0]``   12    in         2.748 to 51.132     2.748 to 50.556
 south  M5     ``scan_in[8:0]``     9     in         2.940 to 52.668     2.940 to 52.668
 south  M5     ``scan_en``          1     in         32.988              32.988
 south  M5     ``scan_out[8:0]``    9     out        43.260 to 44.028    43.260 to 44.028
-south  M5     ``rst_n``            1     in         44.604              44.604
-south  M5     ``presetn``          1     in         44.700              44.700
-south  M5     ``pclk``             1     in         44.796              44.796
-south  M5     ``apb_write``        1     in         44.892              44.892
-south  M5     ``apb_wdata[31:0]``  32    in         44.988 to 52.380    44.988 to 52.380
-south  M5     ``apb_slverr``       1     out        46.140              46.140
-south  M5     ``apb_sel``          1     in         46.236              46.236
-south  M5     ``apb_ready``        1     out        46.332              46.332
-south  M5     ``apb_rdata[31:0]``  32    out        46.428 to 49.884    46.428 to 49.884
+south  M5     ``rst_n``            1     in         44.700              44.604
+south  M5     ``presetn``          1     in         44.796              44.700
+south  M5     ``pclk``             1     in         44.892              44.796
+south  M5     ``apb_write``        1     in         44.988              44.892
+south  M5     ``apb_wdata[31:0]``  32    in         45.084 to 52.476    44.988 to 52.380
+south  M5     ``apb_slverr``       1     out        46.236              46.140
+south  M5     ``apb_sel``          1     in         46.332              46.236
+south  M5     ``apb_ready``        1     out        46.428              46.332
+south  M5     ``apb_rdata[31:0]``  32    out        46.524 to 49.980    46.428 to 49.884
 south  M5     ``apb_enable``       1     in         46.620              46.620
 =====  =====  ===================  ====  =========  ==================  ==================
 
@@ -103,20 +101,24 @@ has no pins. Every input drives one buffer next to its pin (``scan_en``
 drives the two roots of its tree), and every output comes from a buffer.
 ``apb_addr[1:0]`` are not connected inside the block.
 
-``make check-drop-in`` compares each level's LEF with that of the 2.0
-rebuild. Its comparison (``scripts/compare_lef.py``) was run on both LEFs
-of the hand-off, and both levels pass on every item: outline, pin names,
-pin list order, order along each edge (45 pins east, 106 south and 34 west
-in the top) and the shapes of every pin. The top is synthesized against
-the 2.0 tile's timing view, so its synthesized netlist (12,669 cells) and
-its pins are 2.0's, and a DSP floorplan routed to the 2.0 block takes the
-2.1 block unchanged.
+The pin placer places the top's pins from its synthesized netlist, and the
+2.3 netlist holds the ``jump`` flag in the RTL, so it differs from the one
+2.0 to 2.2 were placed from. Of the 182 signal pins other than ``clk``,
+156 sit on other tracks than in 2.2: 79 of the 103 on the south edge, all
+45 on the east edge and 32 of the 34 on the west edge. Every pin keeps its
+layer, its shape and its edge, and the die and the supply pins are the
+same, so a DSP floorplan routed to the 2.2 block must move its wires to
+the 2.3 pins along each edge. The tile's LEF of the 2.3 closing run is
+byte for byte that of 2.2.
 
-The patched top keeps every pin, and its LEF is byte for byte that of 2.1.
-In the 2.2 closing run the drop-in check held both levels' LEF against
-those of the 2.1 release (a rebuild of commit ``b8984eb``), and both pass
-on every item, so a floorplan routed to the 2.1 block takes the 2.2 block
-unchanged.
+``make check-drop-in`` compares each level's LEF with that of the release
+that it replaces, rebuilt from its commit: outline, pin names, pin list
+order, order along each edge and the shapes of every pin
+(``scripts/compare_lef.py``). ``make signoff`` runs it after the project
+checks, which the 2.3 closing run had not reached when these notes were
+written. In the 2.2 closing run both levels passed against 2.1, and the
+2.2 LEF was byte for byte that of 2.1. From the pins above we expect the
+2.3 top to fail it on the order along the edges and on the shapes.
 
 
 Supply
@@ -154,34 +156,43 @@ pitch, each with a 20 um square landing on M9, the first VDD bump at (12.1,
 and 6 rows (y = 15.66 + 43.2 j), VDD where i + j is even. That is 21 bumps
 of each net. Sign-off feeds each net on its own straps under each of its
 landings, at points 2 um apart (``signoff/cpr_top_bumps.toml``, written by
-``scripts/bump_sources.py`` from the routed top). The 2.1 top has 693
-points a net, and the committed file matches the routed top. The DSP's
+``scripts/bump_sources.py`` from the routed top). The top has 693 points
+a net, and the file that the 2.3 closing run wrote from its routed top is
+the committed file byte for byte. The DSP's
 array must put at least these bumps over the block; a coarser one needs
 the top's share analysed again.
 
 The static drop budget of 3% is shared between the levels, 0.5% in the
 tile and 2.5% in the top, and both shares are judged at SS (0.63 V,
 100 C), at the power of the acquisition workload's window. TT is reported
-beside it from sign-off runs of the power and drop checks alone:
+beside it from sign-off runs of the power and drop checks alone. The 2.3
+closing run gave the tile's drop at SS, and had not reached the top's
+sign-off or the TT runs when these notes were written, so the other
+figures are 2.1's:
 
 =====  =====  ==========  ==========  ==========  ======================================
-level  share  2.1 SS      2.1 TT      2.0 SS      feed
-              (judged)
+level  share  2.3 SS      2.1 SS      2.1 TT      feed
+              (judged)    (judged)
 =====  =====  ==========  ==========  ==========  ======================================
-tile   0.5%   0.323%      0.332%      0.299%      its M5 stripes, from the top's grid
-top    2.5%   2.210%      2.157%      2.212%      the bump array above
-sum    3%     2.533%      2.489%      2.512%
+tile   0.5%   0.254%      0.323%      0.332%      its M5 stripes, from the top's grid
+top    2.5%               2.210%      2.157%      the bump array above
+sum    3%                 2.533%      2.489%
 =====  =====  ==========  ==========  ==========  ======================================
 
-The top's worst drop at SS is on VSS, 2.210% (13.9 mV) at (284.124,
+In 2.1 the top's worst drop at SS is on VSS, 2.210% (13.9 mV) at (284.124,
 31.718) um over tile 12. On VDD it is 2.070% (13.0 mV) at (284.316,
 221.812) um over tile 15. The 2.2 top drops by the same figures at the
 same points, 2.210% at SS and 2.157% at TT, since the flag adds one flop's
 share to a block of 3,794 registers and sixteen tiles.
 
-In the acquisition window the block drew 159.3 mW at SS by sign-off's
-count (158.8 mW in 2.0), with each tile copy at 8.050 mW by its own run and
-each SRAM at its typical Liberty power plus the 3.75 mW of the limits. At
+Sign-off counts the block's power as sixteen tiles at the tile's own run,
+each SRAM at its typical Liberty power plus the 3.75 mW of the limits, and
+the top's own cells. In the acquisition window at SS the 2.3 tile draws
+7.640 mW a copy by its own run (2.2: 8.050 mW), against its goal of
+7.25 mW, so sixteen copies take 122.2 mW (2.2: 128.8 mW). The top's goal
+of 145.7 mW follows from the tile's, and the tile's miss leaves the top's
+open too, as the pending list records. In 2.1 the block drew 159.3 mW at
+SS by sign-off's count (158.8 mW in 2.0). At
 TT the same count gave 187.3 mW. The netlist power runs gave 141.4 mW of
 standard cells at SS and 170.3 mW at TT in the same window, and 10.6 mW of
 SRAMs by their typical view (*Mwanza-CPR power and netlist activity
@@ -193,7 +204,9 @@ Tile power
 ~~~~~~~~~~
 
 The hand-off gives the tile's own power beside the top's, at SS and TT
-from one session per workload and corner. The tile is read alone with its
+from one session per workload and corner. The table is that of the 2.1
+hand-off, since the 2.3 closing run had not reached its power workloads
+when these notes were written. The tile is read alone with its
 routed parasitics and the pin activity of one of its copies in the top's
 netlist run of the same workload. We take the copy with the most toggles
 in the window, so the tile's figure bounds every copy of that run. Each top
@@ -215,8 +228,8 @@ SS, about as much as a tile at idle, whose 0.612 mW is about half leakage
 (0.295 mW). Tile 4 is enabled for 1,277.2 of the window's 1,331.2 ns and
 draws 94.7% of its acquisition power. The tile alone comes within 0.04% of
 the same copy in the top in every workload and at both corners. Sign-off
-counts 8.050 mW a copy at SS from the tile's own run, 3.8% below the
-busiest copy here.
+counted 8.050 mW a copy at SS from the 2.1 tile's own run, 3.8% below the
+busiest copy here, and counts 7.640 mW a copy for the 2.3 tile.
 
 
 Clocks
@@ -232,7 +245,10 @@ insertion delay at every corner. A register of the DSP clocked at the
 The mean arrival is sign-off's own figure. The port registers are the
 block's flops behind ``in_*`` and ``out_*`` (``apb_*`` for ``pclk``), from
 the hand-off's flat timing. They are in ``clock_arrival_SS.txt`` (TT, FF)
-of the hand-off's ``checks/``.
+of the hand-off's ``checks/``. The table is that of the 2.1 hand-off. The
+2.3 top has a new register tree, bounded to 40 ps of skew, so its means
+will differ, and the equalizer and the demapper must take them from the
+2.3 hand-off.
 
 ======  ===========  =================  =================  ==========  ================
 corner  mean, clk    clk, ``in_*``      clk, ``out_*``     mean, pclk  pclk, ``apb_*``
@@ -360,23 +376,21 @@ before the first APB access.
 Scan
 ----
 
-Every flop is a scan flop. The unused spare flops are on no chain, and the
-one spare flop that 2.2 uses, the ``jump`` flag, is on chain 1.
-``scan_en`` is 1 in shift mode and 0 in functional mode, which also covers
-capture. Both clocks run at 100 MHz while shifting (10 ns, the period of
-the shift constraints). The chains of 2.2 are those of the patched top's
-chain report, with the polarity that its shift test traced, and ``make
-shift-top`` in the 2.2 closing run shifted random bits through all nine on
-the routed netlist with no bit wrong:
+Every flop is a scan flop, and no spare flop is on a chain. ``scan_en`` is
+1 in shift mode and 0 in functional mode, which also covers capture. Both
+clocks run at 100 MHz while shifting (10 ns, the period of the shift
+constraints). The chains of 2.3 are those of the top's chain report in the
+2.3 closing run, and their polarity follows from their length, since every
+scan flop passes on the complement of what it stores:
 
 =====  ==============  ===============  =====  =====  ==========  =============
 chain  scan in         scan out         clock  flops  own flops   polarity
 =====  ==============  ===============  =====  =====  ==========  =============
 0      ``scan_in[0]``  ``scan_out[0]``  clk    4,252  464         non-inverting
-1      ``scan_in[1]``  ``scan_out[1]``  clk    4,249  465         inverting
+1      ``scan_in[1]``  ``scan_out[1]``  clk    4,248  464         non-inverting
 2      ``scan_in[2]``  ``scan_out[2]``  clk    4,252  464         non-inverting
 3      ``scan_in[3]``  ``scan_out[3]``  clk    4,248  464         non-inverting
-4      ``scan_in[4]``  ``scan_out[4]``  clk    4,251  463         inverting
+4      ``scan_in[4]``  ``scan_out[4]``  clk    4,252  464         non-inverting
 5      ``scan_in[5]``  ``scan_out[5]``  clk    4,247  463         inverting
 6      ``scan_in[6]``  ``scan_out[6]``  clk    4,251  463         inverting
 7      ``scan_in[7]``  ``scan_out[7]``  clk    4,247  463         inverting
@@ -386,17 +400,21 @@ chain  scan in         scan out         clock  flops  own flops   polarity
 Chain 2k passes through chain 0 of the four tiles of column k, and chain
 2k + 1 through their chain 1, from north to south (tile 4k + 3 down to
 4k), and each then through the top's own flops. A tile's chain 0 holds
-947 flops and its chain 1 holds 946. Every scan flop passes on the
-complement of what it stores, so a chain of odd length returns the
-complement of what was shifted in.
+947 flops and its chain 1 holds 946, as in 2.2. A chain of odd length
+returns the complement of what was shifted in. ``make shift-top`` traces
+the polarity through the routed netlists and shifts random bits through
+all nine chains; in the 2.2 closing run it passed with no bit wrong, and
+the 2.3 closing run had not reached it when these notes were written.
 
-Only chain 1 differs from 2.1, where it held 4,248 flops (464 of the top's
-own) and did not invert. The flag flop sits in it just ahead of
-``u_regs.whole_count[9]``. Test patterns and the scan description made
-for 2.1 must be regenerated for chain 1, since both its length and its
-polarity change. The hand-off's ``cpr_top_scan.txt`` is written from the
-patched top's chain report and routed netlist, so the 2.2 hand-off carries
-the new chain.
+Against 2.2, chains 1 and 4 change. Chain 1 holds 4,248 flops (464 of the
+top's own) and does not invert, where 2.2's held 4,249 (465) with the flag
+stitched in metal and inverted. Chain 4 holds 4,252 flops (464) and does
+not invert, where 2.2's held 4,251 (463) and inverted. The ``jump`` flag
+is now an ordinary flop of chain 3, and the order of the top's own flops
+within every chain follows the 2.3 placement. Test patterns and the scan
+description made for 2.2 must therefore be generated again for all chains.
+The hand-off's ``cpr_top_scan.txt`` is written from the top's chain report
+and routed netlist.
 
 
 Registers
@@ -407,8 +425,9 @@ The APB register map, with the locked registers and the errors, is in the
 states (*Mwanza-CPR interface*, section APB), and ``apb_addr[1:0]`` are
 ignored.
 
-Release 2.2 adds bit 2 of ``STATUS`` (0x008), and every other register and
-field is that of 2.1:
+Release 2.3 keeps the register map of 2.2. Release 2.2 added bit 2 of
+``STATUS`` (0x008) in metal, and 2.3 makes it in the RTL with the same
+behaviour. Every other register and field is that of 2.1:
 
 ===  ==========  ======  ==========================  =======================
 bit  name        access  behaviour                   reset
@@ -450,32 +469,31 @@ builds the tree again. Each new tree moves a few gates anew, so the top
 repeats this up to three times. In the top the spare stage also puts one
 island on ``pclk`` among the APB slave's registers, and global routing ends
 with a last top-up after its repair, on the nearest leaf of the register
-tree. The closing run gave these island counts, from the stage logs and
-the spare lists of each level's ``reports/``:
+tree. The 2.3 closing run gave these island counts, from the stage logs
+and the spare lists of each level's ``reports/``:
 
-=====  ===============  ===============  ===============  ===============  ===============
-level  spare stage      end of           tree stage       global route     total
+=====  ===============  ===============  ===============  ===============  ===============  ===========
+level  spare stage      end of           tree stage       global route     total            2.2
                         placement
-=====  ===============  ===============  ===============  ===============  ===============
-tile   20 (300 cells)   1 (15)           1 (15)           none             22 (330)
-top    68 (1,020)       7 (105)          19 (285)         1 (15)           95 (1,425)
-=====  ===============  ===============  ===============  ===============  ===============
+=====  ===============  ===============  ===============  ===============  ===============  ===========
+tile   22 (330 cells)   2 (30)           1 (15)           none             25 (375)         22 (330)
+top    65 (975)         5 (75)           16 (240)         3 (45)           89 (1,335)       95 (1,425)
+=====  ===============  ===============  ===============  ===============  ===============  ===========
 
-The top's spare stage gave 63 islands for control cells, 4 for flops and
-1 on ``pclk``, and its tree stage added 18, 1 and 0 islands in its three
-rounds. The top also has a repair stage on the extracted wires of the
-routed layout (``5_3_repair``) between routing and the final stage, which
-found nothing to change in the closing run.
+The top's spare stage gave 57 islands for control cells, 7 for flops and
+1 on ``pclk`` (island 64), and its tree stage added 10, 3 and 3 islands in
+its three rounds. Every island of 2.3 is whole, since the ``jump`` flag is
+made of ordinary cells of the RTL.
 
 What integration sees of them:
 
 * Each spare is an instance ``spare_<island>_<role>`` in the netlists,
-  GDS and parasitics of its level, 16 x 330 in the tiles and 1,425 in the
+  GDS and parasitics of its level, 16 x 375 in the tiles and 1,335 in the
   top. An unused spare has its output open and its inputs tied, so it
   changes no port and no function.
 * The unused spare flops and clock gates are sinks on the tree, with no
   gate in front of them, so they draw clock power in every workload (see
-  Supply and the *Mwanza-CPR power and netlist activity notes*). Island 67
+  Supply and the *Mwanza-CPR power and netlist activity notes*). Island 64
   of the top hangs on ``pclk`` and every other island on ``clk``. No
   unused spare is on a scan chain.
 * A metal-only fix changes the tile's M1 to M5 or the top's M1 to M7 and
@@ -483,37 +501,27 @@ What integration sees of them:
   keeps the outline and the pins, so the LEF stays, while the netlists,
   parasitics, Liberty models and GDS are written again.
 * A fix in the APB slave's ``pclk`` domain takes the flops and clock gate
-  of island 67.
+  of island 64.
 
 The spare checks on the routed layouts (``make check-spares-tile-final``
-and ``check-spares-top-final``) ran in the closing run, and both levels
-pass:
+and ``check-spares-top-final``) are project checks, which the 2.3 closing
+run had not reached when these notes were written. In the 2.2 closing run
+both levels passed on the 2.1 layouts:
 
 =====================  ===============  ===============  ===============
 level                  islands by       near rule        far rule
                        clock            (12 um), worst   (25 um), worst
 =====================  ===============  ===============  ===============
-tile                   ``clk`` 22       8.86 um          18.24 um
-top                    ``clk`` 94,      7.98 um          20.79 um
+2.1 tile               ``clk`` 22       8.86 um          18.24 um
+2.1 top                ``clk`` 94,      7.98 um          20.79 um
                        ``pclk`` 1
 =====================  ===============  ===============  ===============
 
-Every clock gate, enable driver and control register lies within the near
-rule of an island (152 in the tile, 816 in the top), and every other flop
-within the far rule.
-
-Release 2.2 is the first fix that the spares carry. The ``jump`` flag
-takes 15 spares of the top from islands 00, 02, 06, 33 and 93: a scan
-flop, the clock gate and five gates of island 00, and eight gates of the
-other four. The flag flop (``spare_00_flop_1``) is on chain 1 behind its
-own gate (``spare_00_gate``). The change alters only the top's M1 to M4
-and V1 to V3, 7 masks, which sign-off's frozen check proves by finding
-V4 to M9 unchanged. The tile takes no spare. In the 2.2 closing run the
-spare checks pass on the patched top against the list of used spares,
-and 1,410 spares are left, with 90 of the 95 islands still whole (89 on
-``clk`` and the one on ``pclk``). Island 00 has no clock gate left. The
-*Mwanza-CPR top level implementation notes*, section Release 2.2 in metal
-alone, give the spares left by type.
+Release 2.2 was the first fix that the spares carried: the ``jump`` flag
+took 15 spares of the top's islands 00, 02, 06, 33 and 93 and changed M1
+to M4 and V1 to V3 (*Mwanza-CPR top level implementation notes*, section
+Release 2.2 in metal alone). Release 2.3 makes the flag in the RTL and
+uses no spare.
 
 
 Hand-off views
@@ -521,8 +529,9 @@ Hand-off views
 
 ``make handoff`` builds every view from the repository into
 ``build/handoff/``, reusing the flow's stages whose inputs have not
-changed. On the closing run's layouts it passed every check and wrote all
-62 files and ``MANIFEST.txt``. Each file has its record of the make
+changed, and since 2.3 ``make signoff`` runs it last. On the 2.1 closing
+run's layouts it passed every check and wrote all 62 files and
+``MANIFEST.txt``. Each file has its record of the make
 target, source and commit under ``.made/``, from which the manifest is
 written once every file is there. It took 1 min 9 s of wall time, with the
 layouts and the power runs already built.
@@ -557,33 +566,34 @@ that both read, and ``power.txt`` names that copy.
 The top's power folder holds each workload's report at SS and at TT, each
 from a session of its own, with the pin activity file that both read.
 
-Release 2.2
-~~~~~~~~~~~
+Views of 2.3
+~~~~~~~~~~~~
 
-At commit ``e866a6f``, ``make handoff CHECKED_RELEASE=2.2`` writes the same files into
-``build/handoff_2_2/``. Every view of ``cpr_top`` then comes from the
-patched top (``build/cpr_top_2_2``): its GDS, netlists, parasitics, Liberty
-models, constraints, scan description and power reports. The manifest
-states that ``cpr_top`` is release 2.2 and ``cpr_tile`` the 2.1 tile. The
-2.2 hand-off has not been built yet. The 2.2 closing run wrote the
-patched top's LEF and its Liberty models at SS, TT and FF (``views/`` of
-``build/cpr_top_2_2``).
+Release 2.3 is a new layout of both levels, so every view that is written
+from a layout is new: the GDS, the netlists, the parasitics, the Liberty
+models, the mode constraints, the scan description and the power reports
+of both levels. The tile's LEF of the 2.3 closing run is byte for byte that
+of 2.2. The top's LEF keeps the outline, the supply pins and every pin's
+layer, shape and edge, but 156 pins sit on other tracks (see Pins), so the
+DSP's floorplan must take the new LEF. The manifest at 2.3 no longer names
+a patched top, and the views come from ``build/cpr_top`` and
+``build/cpr_tile`` alone.
 
-The tile is unchanged. Its LEF, Liberty models, parasitics, routed netlist
-and DEF are byte for byte those of the 2.1 release, as the 2.1 closing run
-and a rebuild of commit ``b8984eb`` give them. Its GDS holds the same
-layout, but a GDS written again carries the date of writing in its library
-and cell headers, and these records are the only ones in which the 2.1
-closing run's tile GDS and the rebuild's differ. A tile GDS made by the
-2.2 flow therefore matches 2.1's by layout, not by checksum, unless the
-2.1 file itself is handed off.
+The 2.3 closing run had not reached its hand-off when these notes were
+written, so the figures of the checks below are those of the 2.1 hand-off.
+Release 2.2's views were those of the patched top (``make handoff
+CHECKED_RELEASE=2.2`` at commit ``e866a6f``, into ``build/handoff_2_2/``)
+with the 2.1 tile, whose LEF, Liberty models, parasitics, routed netlist
+and DEF were byte for byte those of 2.1.
+
 
 Checks
 ~~~~~~
 
 Sign-off judges the tile's LEF and Liberty where the top places them, so
 no check of ours repeats that. The top's own views are compared with the
-layout they came from, and both levels' LEF with 2.0's:
+layout they came from, and both levels' LEF with those of the release they
+replace. The results are those of the 2.1 hand-off, against 2.0:
 
 ==========================  ==========================================  ======================
 check                       rule                                        result
@@ -684,10 +694,12 @@ Limitations
   of extraction rules.
 * The clock figures assume the block unrotated (N); a mirrored copy moves
   ``clk`` to another corner.
-* The 2.2 hand-off and its checks (the top's LEF and Liberty against the
-  layout, the mode constraints, the tile's power and the manifest) have not
-  been run. The hand-off's own figures in these notes are therefore 2.1's,
-  and the 2.2 figures beside them come from the sign-off and the project
-  checks of the 2.2 closing run.
-* The change's sign-off has no row in ``runs/signoff.csv`` yet and has not
-  been run with ``--release``.
+* The top's pins are not where 2.2 had them (see Pins), so 2.3 is not yet
+  a drop-in for 2.2 at the top.
+* The tile misses its power goal of 7.25 mW (7.640 mW), and the top's goal
+  follows from it. Both misses stand on the pending list.
+* The 2.3 closing run had not reached the top's sign-off, the project
+  checks or the hand-off when these notes were written. The clock, port,
+  drop and power figures of the block, the hand-off's checks and the
+  drop-in check in these notes are therefore those of earlier runs, each
+  named where it is given.
