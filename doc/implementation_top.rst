@@ -22,8 +22,8 @@ where it lives.
 Figures are those of the 2.3 closing run, ``make signoff
 SIGNOFF_FLAGS=--record`` from an empty build folder at commit ``9bb6da3``,
 where it had produced them when these notes were written. That run had
-finished the top's layout but not yet its sign-off or project checks, so
-the sign-off and project-check figures below are still 2.2's and say so.
+finished both levels' layouts and sign-off but not yet its project checks,
+so the project-check figures below are still 2.2's and say so.
 The 2.2 figures come from the 2.2 closing run (commit ``48b59cc``), which
 signed off the 2.1 top and the patched 2.2 top.
 
@@ -832,43 +832,59 @@ Routed layout
 ~~~~~~~~~~~~~
 
 These figures come from the tile's routed views and the extracted top.
-The sign-off command passed on the top in the closing run, with 29 checks
-passed and frozen, antenna, rebuilt, faults and record not applicable. Its
-DRC of the GDS ran on 167 of the die's 832 windows and found no violation
-(156,806 markers in 15 rules that the kit's stock blocks break too are not
-judged), and its trace of the GDS found none of the 22,680 nets open. The
-kit has no antenna rules.
+The sign-off command ran on the top in the closing run and ended OPEN: 27
+checks passed, frozen, antenna, rebuilt, faults and record were not
+applicable, and two were open. The goals check failed on ``power_mw``,
+152.67 mW against the goal of 145.7 mW, and the levels check on the
+tile's own run, which is OPEN on its power goal alone. Both stand on the
+pending list (``signoff/pending``). Its DRC of the GDS ran on 167 of the
+die's 832 windows and found no violation (160,471 markers in 14 rules that
+the kit's stock blocks break too are not judged), and its trace of the GDS
+found none of the 23,461 nets open. The kit has no antenna rules. The 2.2
+column is the patched 2.2 top of the 2.2 closing run, whose layout is the
+2.1 top's.
 
-=============================  ====================================  ===========================
-figure                         2.1                                   2.0
-=============================  ====================================  ===========================
-own cells, routed              21,799, 1,425 of them spare cells     20,410
+=============================  ====================================  ====================================
+figure                         2.3                                   2.2
+=============================  ====================================  ====================================
+own cells, routed              22,495, 1,335 of them spare cells     21,799, 1,425 of them spare cells
                                (taps, fill and macros aside)
-SLVT share of own cells        18.3%                                 13.1%
-own cell area (sign-off)       3,249.8 um2                           3,010.3 um2
-utilization with macros        78.0%                                 77.7%
-global route, repaired         33 gcell edges over the adjusted      30 edges
+SLVT share of own cells        10.6%                                 18.3%
+own cell area (sign-off)       3,246.4 um2                           3,249.8 um2
+utilization with macros        78.0%                                 78.0%
+global route, repaired         23 gcell edges over the adjusted      33 edges
                                capacity, all with free tracks
 router violations              0                                     0
-wire, vias                     487,038 um, 251,117                   485,047 um, 241,308
-setup WNS / TNS, SS, flow      +20.6 ps / 0 ps                       +22.3 ps / 0 ps
-setup WNS, SS, sign-off        +28.0 ps                              +21.2 ps
-hold WNS, FF, flow / sign-off  +16.1 ps / +13.9 ps                   +15.5 ps / +15.5 ps
-hold WNS, SS, sign-off         +35.8 ps                              +41.5 ps
-shift hold WNS, SS / FF, flow  +36.5 ps / +15.4 ps                   +43.2 ps / +15.6 ps
-flat setup WNS, SS             +16.0 ps, inside tile 15 (Jones       +21.4 ps, inside tile 12
-                               product)                              (distance sum)
-flat hold WNS, FF              +9.3 ps, inside tile 13 (a scan       +10.2 ps, inside tile 6
-                               input)
-earliest tile input, flat FF   -16.9 ps from the tile's mean clock   -10.9 ps
-sign-off clock figures         latency 395.8 ps, skew 48.2 ps,       406.5, 37.2, 15.4, 26.5 ps
-                               port skew 20.7 ps, slew 25.2 ps
-power at SS, bench window      159.3 mW, leakage 0.78 mW             158.8 mW, leakage 0.64 mW
-=============================  ====================================  ===========================
+wire, vias                     493,955 um, 263,135                   487,179 um, 251,298
+setup WNS / TNS, SS, flow      +25.5 ps / 0 ps                       +20.6 ps / 0 ps
+setup WNS, SS, sign-off        +33.0 ps                              +28.0 ps
+hold WNS, FF, flow / sign-off  +9.0 ps / +10.2 ps                    +10.0 ps / +10.1 ps
+hold WNS, SS, sign-off         +31.3 ps                              +35.8 ps
+shift hold WNS, SS / FF, flow  +27.6 ps / +7.4 ps                    +36.4 ps / +10.0 ps
+sign-off clock figures         latency 397.1 ps, skew 44.8 ps,       395.8, 48.2, 20.7, 25.2 ps
+                               port skew 27.6 ps, slew 29.3 ps
+power at SS, bench window      152.67 mW, leakage 0.65 mW            159.31 mW, leakage 0.78 mW
+static IR drop at SS, top      2.096%                                2.210%
+=============================  ====================================  ====================================
 
-The SRAM figures rest on typical-only views. Flat timing passed at both
-corners, and the earliest tile input (``phase_cos[1]`` of tile 1) stays
-inside the tile's minimum input delay of -20 ps.
+The SRAM figures rest on typical-only views. Sign-off's worst setup path
+at SS runs from ``scan_in[5]`` into tile 11, and its worst hold at FF from
+``apb_wdata[19]`` into ``u_apb_slave.request_wdata[19]``, both port paths.
+Setup at SS and hold at FF at sign-off stay above 2.2's +28.0 and
++10.1 ps, as the specification asks, while hold at SS fell by 4.5 ps.
+The flow's hold at FF on the top's own paths (+9.0 ps, and +7.4 ps in
+shift mode) is under the hold margin of 20 ps, and the repair after
+routing did not raise it. Sign-off times the same layout at +10.2 ps. The
+flat figures (setup and hold across both levels, the earliest tile input)
+come from the project checks, which the 2.3 closing run had not reached
+when these notes were written. In 2.2 flat timing gave +16.0 ps of setup
+at SS inside tile 15 and +9.3 ps of hold at FF inside tile 13.
+
+Of the top's 152.67 mW at SS, sixteen tiles at the tile's own run take
+122.24 mW (7.640 mW each), and the SRAMs, counted at their typical Liberty
+power plus 3.75 mW each, take 21.82 mW. The top's own cells take 8.61 mW
+against 8.68 mW in 2.2 and a goal of 7.8 mW, so the top's own part fell
+by 0.8% while the tiles fell by 5.1%.
 
 Spare checks
 ~~~~~~~~~~~~
@@ -1164,18 +1180,20 @@ added. The SRAM grid (M5 at a 1.08 um pitch over the SRAMs, M6 to M8 four
 times denser and two more M9 pairs over the SRAM column) and the wider M8
 and M9 sets date from 1.0, whose first whole sign-off run read 3.06% at
 the west symbol bank (history, *Power and drop at the slow corner, fed at
-the bumps*). In the closing run:
+the bumps*). In the 2.3 closing run, with 2.2's beside it:
 
 =============  ==========  ==========  ==========  ======
-level          SS          TT          2.0 at SS   share
+level          2.3 SS      2.2 SS      2.2 TT      share
 =============  ==========  ==========  ==========  ======
-tile           0.323%      0.332%      0.299%      0.5%
-top            2.210%      2.157%      2.212%      2.5%
-both levels    2.533%      2.489%      2.512%      3%
+tile           0.254%      0.323%      0.332%      0.5%
+top            2.096%      2.210%      2.157%      2.5%
+both levels    2.350%      2.533%      2.489%      3%
 =============  ==========  ==========  ==========  ======
 
-The top's drop at SS is that of 2.0 within 0.01 point, and the tile's is
-0.02 point higher. TT is reported and not judged.
+The top's worst drop at SS is 13.2 mV, on VSS (VDD 1.96%). Both levels
+drop less than in 2.2, with less power drawn. TT is reported and not
+judged, and the 2.3 closing run had not reached its TT runs when these
+notes were written.
 
 Release 2.2 in metal alone
 --------------------------
