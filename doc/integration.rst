@@ -23,9 +23,8 @@ Hand-off views).
 Figures are those of the 2.3 closing run, ``make signoff
 SIGNOFF_FLAGS=--record`` from an empty build folder at commit ``9bb6da3``,
 where it had made them when these notes were written. That run had
-finished both layouts and the tile's sign-off, and not yet the top's
-sign-off, the project checks or the hand-off, which ``make signoff`` now
-builds after them. Where a figure below comes from another run, the run is
+finished both layouts and both levels' sign-off, and not yet the project
+checks or the hand-off, which ``make signoff`` now builds after them. Where a figure below comes from another run, the run is
 named: the 2.1 closing run (commit ``cdeb9ac``) and its hand-off, whose
 top is the base of 2.2, and the 2.2 closing run (commit ``48b59cc``),
 which signed off the patched 2.2 top. 2.0's figures, where they are given
@@ -166,21 +165,21 @@ The static drop budget of 3% is shared between the levels, 0.5% in the
 tile and 2.5% in the top, and both shares are judged at SS (0.63 V,
 100 C), at the power of the acquisition workload's window. TT is reported
 beside it from sign-off runs of the power and drop checks alone. The 2.3
-closing run gave the tile's drop at SS, and had not reached the top's
-sign-off or the TT runs when these notes were written, so the other
-figures are 2.1's:
+closing run gave both levels' drop at SS, and had not reached the TT runs
+when these notes were written, so the TT figures are 2.1's:
 
 =====  =====  ==========  ==========  ==========  ======================================
 level  share  2.3 SS      2.1 SS      2.1 TT      feed
               (judged)    (judged)
 =====  =====  ==========  ==========  ==========  ======================================
 tile   0.5%   0.254%      0.323%      0.332%      its M5 stripes, from the top's grid
-top    2.5%               2.210%      2.157%      the bump array above
-sum    3%                 2.533%      2.489%
+top    2.5%   2.096%      2.210%      2.157%      the bump array above
+sum    3%     2.350%      2.533%      2.489%
 =====  =====  ==========  ==========  ==========  ======================================
 
-In 2.1 the top's worst drop at SS is on VSS, 2.210% (13.9 mV) at (284.124,
-31.718) um over tile 12. On VDD it is 2.070% (13.0 mV) at (284.316,
+The 2.3 top's worst drop at SS is on VSS, 2.096% (13.2 mV), and on VDD
+1.96%. In 2.1 the top's worst drop at SS is on VSS, 2.210% (13.9 mV) at
+(284.124, 31.718) um over tile 12. On VDD it is 2.070% (13.0 mV) at (284.316,
 221.812) um over tile 15. The 2.2 top drops by the same figures at the
 same points, 2.210% at SS and 2.157% at TT, since the flag adds one flop's
 share to a block of 3,794 registers and sixteen tiles.
@@ -189,10 +188,11 @@ Sign-off counts the block's power as sixteen tiles at the tile's own run,
 each SRAM at its typical Liberty power plus the 3.75 mW of the limits, and
 the top's own cells. In the acquisition window at SS the 2.3 tile draws
 7.640 mW a copy by its own run (2.2: 8.050 mW), against its goal of
-7.25 mW, so sixteen copies take 122.2 mW (2.2: 128.8 mW). The top's goal
-of 145.7 mW follows from the tile's, and the tile's miss leaves the top's
-open too, as the pending list records. In 2.1 the block drew 159.3 mW at
-SS by sign-off's count (158.8 mW in 2.0). At
+7.25 mW, so sixteen copies take 122.2 mW (2.2: 128.8 mW). The block
+draws 152.67 mW at SS by sign-off's count (2.2: 159.31 mW, 2.0:
+158.8 mW), against a goal of 145.7 mW that follows from the tile's, and
+the tile's miss leaves the top's open too, as the pending list records.
+The top's own cells take 8.61 mW of it and the SRAMs 21.82 mW. At
 TT the same count gave 187.3 mW. The netlist power runs gave 141.4 mW of
 standard cells at SS and 170.3 mW at TT in the same window, and 10.6 mW of
 SRAMs by their typical view (*Mwanza-CPR power and netlist activity
@@ -242,40 +242,38 @@ registers and the demapper's input registers must be clocked with that
 insertion delay at every corner. A register of the DSP clocked at the
 ``clk`` pin sees hold trouble on ``in_*`` that no slower clock cures.
 
-The mean arrival is sign-off's own figure. The port registers are the
-block's flops behind ``in_*`` and ``out_*`` (``apb_*`` for ``pclk``), from
-the hand-off's flat timing. They are in ``clock_arrival_SS.txt`` (TT, FF)
-of the hand-off's ``checks/``. The table is that of the 2.1 hand-off. The
-2.3 top has a new register tree, bounded to 40 ps of skew, so its means
-will differ, and the equalizer and the demapper must take them from the
-2.3 hand-off.
+The mean arrival is sign-off's own figure, over the block's registers on
+the port paths (``in_*`` and ``out_*`` for ``clk``, ``apb_*`` for
+``pclk``). The 2.3 top has a new register tree, bounded to 40 ps of skew,
+and its means at sign-off in the 2.3 closing run are, with 2.2's beside
+them:
 
-======  ===========  =================  =================  ==========  ================
-corner  mean, clk    clk, ``in_*``      clk, ``out_*``     mean, pclk  pclk, ``apb_*``
-                     regs               regs                           regs
-======  ===========  =================  =================  ==========  ================
-SS      395.8 ps     388.7 to 389.8 ps  401.2 to 403.5 ps  127.9 ps    124.7 to 129.2 ps
-TT      292.8 ps     284.6 to 285.7 ps  294.1 to 296.6 ps  91.3 ps     88.0 to 92.6 ps
-FF      235.3 ps     226.1 to 228.3 ps  233.9 to 236.9 ps  71.1 ps     67.8 to 72.5 ps
-======  ===========  =================  =================  ==========  ================
+======  ==========  ==========  ===========  ===========
+corner  clk, 2.3    clk, 2.2    pclk, 2.3    pclk, 2.2
+======  ==========  ==========  ===========  ===========
+SS      397.1 ps    395.8 ps    127.5 ps     127.9 ps
+TT      294.6 ps    292.8 ps    90.6 ps      91.3 ps
+FF      237.4 ps    235.3 ps    70.2 ps      71.1 ps
+======  ==========  ==========  ===========  ===========
 
-In 2.0 the means were 406.5, 299.8 and 240.1 ps for ``clk`` and 104.7,
-73.6 and 56.7 ps for ``pclk`` at SS, TT and FF. The ``clk`` mean is
-therefore 4.8 to 10.7 ps earlier than 2.0's, and the ``pclk`` mean 14.4 to
-23.2 ps later, and the equalizer and the demapper must match the new
-figures. Sign-off found every register on a ``clk`` port path within
-20.7 ps of the mean at SS (limit 40 ps), the farthest being
-``u_spine_1.write_metric[24]``, which drives ``scan_out[7]``, and every
-``pclk`` port register within 3.3 ps (limit 250 ps). The mode constraints
-of the hand-off name the reference register that the budgets count from
-(``u_spine_0.write_metric[60]`` for ``clk``,
-``u_apb_slave.request_address[5]`` for ``pclk``).
+The ``clk`` mean is 1.3 to 2.1 ps later than 2.2's and the ``pclk`` mean
+0.4 to 0.9 ps earlier, and the equalizer and the demapper must match the
+new figures. Sign-off found every register on a ``clk`` port path within
+27.6 ps of the mean at SS (limit 40 ps, 2.2: 20.7 ps), the farthest being
+``u_spine_1.tile_rot_cos[5]``, and every ``pclk`` port register within
+2.8 ps (limit 250 ps, 2.2: 3.3 ps). In 2.0 the means were 406.5, 299.8
+and 240.1 ps for ``clk`` and 104.7, 73.6 and 56.7 ps for ``pclk`` at SS,
+TT and FF.
 
-The 2.2 sign-off gives the same means to 0.1 ps at every corner and the
-same port skew at SS (20.7 ps for ``clk`` and 3.3 ps for ``pclk``), and the
-constraints written from the patched top count from the same two
-registers. The ranges per port group in the table are those of the 2.1
-hand-off.
+The hand-off's flat timing gives the arrival at the port registers of
+each group, in ``clock_arrival_SS.txt`` (TT, FF) of its ``checks/``, and
+its mode constraints name the reference register that the budgets count
+from. The 2.3 closing run had not reached its hand-off when these notes
+were written. In the 2.1 hand-off the ``clk`` port registers behind
+``in_*`` lay at 388.7 to 389.8 ps and those behind ``out_*`` at 401.2 to
+403.5 ps at SS, and the reference registers were
+``u_spine_0.write_metric[60]`` for ``clk`` and
+``u_apb_slave.request_address[5]`` for ``pclk``.
 
 
 Port budgets
@@ -308,7 +306,7 @@ are 5% on cells and nets and 10% on the SRAMs.
 
 The slack that this block keeps at the worst port of each group under its
 functional constraints (setup at SS, hold at FF), from the port slack that
-the hand-off wrote (``sdc_func_project.txt`` of its work folder), is:
+the 2.1 hand-off wrote (``sdc_func_project.txt`` of its work folder), is:
 
 ==================================  ============  ============
 ports                               setup slack   hold slack
@@ -325,7 +323,11 @@ On the 2.2 top the project checks write the same port slacks from the
 patched layout (``flat_sdc/sdc_func.txt`` of ``build/cpr_top_2_2``). The
 worst port of each group moves by 0.1 ps at most, and the largest change
 at any port and corner is 1.1 ps, on ``apb_wdata[31]`` (setup at SS,
-2,210.8 to 2,209.6 ps).
+2,210.8 to 2,209.6 ps). The 2.3 closing run had not written its port
+slacks when these notes were written. Its sign-off, which times the top
+with the tile's views, puts the worst setup path at SS on ``scan_in[5]``
+into tile 11 (+33.0 ps) and the worst hold path at FF on
+``apb_wdata[19]`` (+10.2 ps).
 
 The same ports timed from the clock edge at the pin, as the top's Liberty
 model gives them, with the same driver and load:
