@@ -114,7 +114,7 @@ Release 2.3
 
 Sign-off's own power check reads the acquisition workload over the bench's
 window (2132 to 4180 ns) at SS, with no delays. In the 2.3 closing run it
-gave the tile, in mW:
+gave, in mW:
 
 ==========================  ========  ========  ===========
 figure                      2.3       2.2       goal
@@ -126,6 +126,10 @@ tile, ``power_mw``          7.640     8.050     7.25
   clock network             1.226     1.240
   sequential cells          3.127     3.165
   combinational cells       3.287     3.645
+top, ``power_mw``           152.67    159.31    145.7
+  sixteen tiles             122.24    128.81    116.0
+  the top's own cells       8.61      8.68      7.8
+  SRAMs                     21.82     21.82     21.85
 ==========================  ========  ========  ===========
 
 The tile draws 5.1% less than 2.2 and 5.4% more than its goal, so the tile
@@ -135,6 +139,15 @@ classes, fell by 0.048 mW, with 1,742 SLVT cells in the routed tile
 against 2,702. The clock network and the
 sequential cells moved by less than 0.04 mW each. The energy a symbol is 6.11 pJ against 6.44 pJ in 2.2
 and 5.80 pJ in 1.0.
+
+Sign-off counts the top as sixteen tiles at the tile's own run, each SRAM
+at its typical Liberty power plus 3.75 mW, and the top's own cells. The
+top's goal therefore follows from the tile's, and its miss of 6.97 mW is
+mostly the tiles' (16 x 0.390 mW = 6.24 mW). The top's own cells fell by
+0.07 mW (0.8%), against the 10% that the specification planned. The top
+level ends OPEN on its goal and on the tile's open level, both on the
+pending list. The 2.2 column is the patched 2.2 top of the 2.2 closing
+run, the goal column the specification's parts.
 
 The tile's synthesis reads the switching of its ports from the same
 bench's acquisition run on the RTL (copy ``g_tile[6]``), so the power
