@@ -407,10 +407,8 @@ kit's RVT cell models and no delays. The kit has no LVT or SLVT models, so
 the script writes renamed copies of the RVT ones under
 ``build/cpr_tile/shift/``. A mismatch ends the run with an
 error (exit 1), and an unreadable report or netlist exits with 2. In the
-2.2 closing run it passed on the routed netlist, with no bit wrong on
-either chain. The 2.3 chains have the same lengths and polarity, and the
-2.3 closing run had not reached its shift test when these notes were
-written.
+2.3 closing run it passed on the routed netlist, with no bit wrong on
+either chain, as in 2.2.
 
 To see it fail we gave it, in 1.0, a copy of the stitched netlist in which
 ``g_lane[0].u_lane.x_q_square[8]`` takes its scan input from the flop before

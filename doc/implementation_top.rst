@@ -363,10 +363,8 @@ Every instance on the spare lists is left out.
   buffers from placement already, so stitching puts a second one ahead of
   them.
 
-The table is the stitching report of the closing run. The polarity is
-the parity of the chain's flop count, as the shift test traced it on every
-chain of 2.2. The 2.3 closing run had not reached its shift test when
-these notes were written.
+The table is the stitching report of the closing run, with the polarity
+that the shift test traced through the routed netlists:
 
 =====  ==============  ===============  =====  ===================  ==========  =========  =====  ==============  =======
 chain  scan in         scan out         clock  tiles (tile chain)   tile flops  own flops  total  polarity        wire um
@@ -385,8 +383,9 @@ chain  scan in         scan out         clock  tiles (tile chain)   tile flops  
 The tiles are listed in the order the chain passes them. A tile's chain 0
 holds 947 flops and its chain 1 946, as the tile's own stitching report
 gives. Every scan flop inverts what it passes on, so a chain of odd length
-returns the complement of what was shifted in. The inverters that repair
-put on the chains' nets came in even numbers on every chain of 2.2.
+returns the complement of what was shifted in. The traced polarity is the
+parity of every chain's flop count, so the inverters that repair put on
+the chains' nets come in even numbers on every chain.
 
 The ``jump`` flag is an own ``clk`` flop of the RTL now, so the run of
 3,709 own flops gives five chains 464 and three 463. Against 2.2, chain 1
@@ -399,8 +398,8 @@ on chain 3.
 tile's routed netlist, counting flops and inversions, and then shifts random
 bits through all nine chains in the simulator, with both clocks at the shift
 rate. At least 256 bits are compared at each ``scan_out``. In the closing
-run of 2.2 it passed on the routed 2.1 netlist: 4,507 cycles, 256 to 261
-bits compared on chains 0 to 7 and 4,423 on chain 8, none wrong. As a check of the bench
+run it passed on the routed netlist: 4,507 cycles, 256 to 261 bits
+compared on chains 0 to 7 and 4,423 on chain 8, none wrong. As a check of the bench
 itself, a copy that expects chain 1 one flop longer failed in 1.0.
 
 

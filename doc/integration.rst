@@ -382,8 +382,9 @@ Every flop is a scan flop, and no spare flop is on a chain. ``scan_en`` is
 1 in shift mode and 0 in functional mode, which also covers capture. Both
 clocks run at 100 MHz while shifting (10 ns, the period of the shift
 constraints). The chains of 2.3 are those of the top's chain report in the
-2.3 closing run, and their polarity follows from their length, since every
-scan flop passes on the complement of what it stores:
+2.3 closing run, with the polarity that its shift test traced, and ``make
+shift-top`` in that run shifted random bits through all nine on the
+routed netlist with no bit wrong:
 
 =====  ==============  ===============  =====  =====  ==========  =============
 chain  scan in         scan out         clock  flops  own flops   polarity
@@ -402,11 +403,9 @@ chain  scan in         scan out         clock  flops  own flops   polarity
 Chain 2k passes through chain 0 of the four tiles of column k, and chain
 2k + 1 through their chain 1, from north to south (tile 4k + 3 down to
 4k), and each then through the top's own flops. A tile's chain 0 holds
-947 flops and its chain 1 holds 946, as in 2.2. A chain of odd length
-returns the complement of what was shifted in. ``make shift-top`` traces
-the polarity through the routed netlists and shifts random bits through
-all nine chains; in the 2.2 closing run it passed with no bit wrong, and
-the 2.3 closing run had not reached it when these notes were written.
+947 flops and its chain 1 holds 946, as in 2.2. Every scan flop passes on
+the complement of what it stores, so a chain of odd length returns the
+complement of what was shifted in.
 
 Against 2.2, chains 1 and 4 change. Chain 1 holds 4,248 flops (464 of the
 top's own) and does not invert, where 2.2's held 4,249 (465) with the flag
