@@ -38,6 +38,14 @@ included (18.5 um2), so the synthesized cells must stay below about
 1,896 um2. The 2.3 netlist leaves about 2 um2 of that, and any change of
 synthesis must read the check again.
 
+The project's figures hold the tile to a tighter rule. ``make figures``
+(``scripts/floorplan_figures.py``, *Mwanza-CPR figures across both
+levels*) judges the utilization at floorplan without taps against 57 to
+58%, because the derived outline rounded the core up from 58%. With the
+outline fixed, the 2.3 tile reads 58.4% there (58.9% with taps) and fails
+that figure in the 2.3 closing run. The two rules must be brought
+together, in the script or in the specification, before 2.3 is released.
+
 =============================  ===============================  ===============================
 quantity                       2.3                              2.2
 =============================  ===============================  ===============================
