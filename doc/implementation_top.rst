@@ -866,6 +866,15 @@ power at SS, bench window      152.67 mW, leakage 0.65 mW            159.31 mW, 
 static IR drop at SS, top      2.096%                                2.210%
 =============================  ====================================  ====================================
 
+The project's figures of the 2.3 closing run (``make figures``) count
+10.6% SLVT among the top's own cells and 11.1% in the tile, against 35%
+each, and 3,728 of the top's 3,972 flops behind a clock gate (93.9%) and
+1,821 of the tile's 1,943 (93.7%), against a floor of 92%. The flops that
+no gate serves are the 50 spare flops of the tile and the top's 178, the
+tile's 72 port registers in ``u_ctrl``, and in the top the spines' 52,
+the synchronizers and a few registers of the strip, as in 2.2. Both levels'
+static drop passes there, 2.350% in all against 3%.
+
 The SRAM figures rest on typical-only views. Sign-off's worst setup path
 at SS runs from ``scan_in[5]`` into tile 11, and its worst hold at FF from
 ``apb_wdata[19]`` into ``u_apb_slave.request_wdata[19]``, both port paths.
