@@ -862,6 +862,12 @@ hold WNS, SS, sign-off         +31.3 ps                              +35.8 ps
 shift hold WNS, SS / FF, flow  +27.6 ps / +7.4 ps                    +36.4 ps / +10.0 ps
 sign-off clock figures         latency 397.1 ps, skew 44.8 ps,       395.8, 48.2, 20.7, 25.2 ps
                                port skew 27.6 ps, slew 29.3 ps
+flat setup WNS, SS             +17.3 ps, inside tile 7 (Jones        +16.0 ps, inside tile 15 (Jones
+                               product)                              product)
+flat hold WNS, FF              +7.4 ps, ``apb_wdata[19]`` into the   +9.3 ps, inside tile 13 (a scan
+                               APB slave                             input)
+earliest tile input, flat FF   -10.4 ps from the tile's mean clock   -16.9 ps
+flat clock, SS                 insertion 465.8 ps, skew 78.4 ps      457.7, 73.1 ps
 power at SS, bench window      152.67 mW, leakage 0.65 mW            159.31 mW, leakage 0.78 mW
 static IR drop at SS, top      2.096%                                2.210%
 =============================  ====================================  ====================================
@@ -882,11 +888,18 @@ Setup at SS and hold at FF at sign-off stay above 2.2's +28.0 and
 +10.1 ps, as the specification asks, while hold at SS fell by 4.5 ps.
 The flow's hold at FF on the top's own paths (+9.0 ps, and +7.4 ps in
 shift mode) is under the hold margin of 20 ps, and the repair after
-routing did not raise it. Sign-off times the same layout at +10.2 ps. The
-flat figures (setup and hold across both levels, the earliest tile input)
-come from the project checks, which the 2.3 closing run had not reached
-when these notes were written. In 2.2 flat timing gave +16.0 ps of setup
-at SS inside tile 15 and +9.3 ps of hold at FF inside tile 13.
+routing did not raise it. Sign-off times the same layout at +10.2 ps.
+
+Flat timing (``make flat-timing``) passed at both corners and in both
+modes. Its worst hold at FF, +7.4 ps, is 1.9 ps under 2.2's +9.3 ps, which
+the specification allows only with the path listed: it runs from the
+``apb_wdata[19]`` port, with its minimum input delay of 0, into
+``u_apb_slave.request_wdata[19]``, the same path as sign-off's worst hold.
+The worst setup is inside tile 7, from ``g_lane[3].u_lane.phase_rotated[1]``
+into the Jones product ``x_i_cos[14]``, and into the tiles the tightest
+paths are the ``scan_in`` ports of tiles 11 and 15 (+34.0 ps). The earliest
+tile input (``phase_cos[6]`` of tile 1) stays inside the tile's minimum
+input delay of -20 ps.
 
 Of the top's 152.67 mW at SS, sixteen tiles at the tile's own run take
 122.24 mW (7.640 mW each), and the SRAMs, counted at their typical Liberty
@@ -1190,18 +1203,17 @@ and M9 sets date from 1.0, whose first whole sign-off run read 3.06% at
 the west symbol bank (history, *Power and drop at the slow corner, fed at
 the bumps*). In the 2.3 closing run, with 2.2's beside it:
 
-=============  ==========  ==========  ==========  ======
-level          2.3 SS      2.2 SS      2.2 TT      share
-=============  ==========  ==========  ==========  ======
-tile           0.254%      0.323%      0.332%      0.5%
-top            2.096%      2.210%      2.157%      2.5%
-both levels    2.350%      2.533%      2.489%      3%
-=============  ==========  ==========  ==========  ======
+=============  ==========  ==========  ==========  ==========  ======
+level          2.3 SS      2.3 TT      2.2 SS      2.2 TT      share
+=============  ==========  ==========  ==========  ==========  ======
+tile           0.254%      0.264%      0.323%      0.332%      0.5%
+top            2.096%      2.087%      2.210%      2.157%      2.5%
+both levels    2.350%      2.351%      2.533%      2.489%      3%
+=============  ==========  ==========  ==========  ==========  ======
 
 The top's worst drop at SS is 13.2 mV, on VSS (VDD 1.96%). Both levels
 drop less than in 2.2, with less power drawn. TT is reported and not
-judged, and the 2.3 closing run had not reached its TT runs when these
-notes were written.
+judged.
 
 Release 2.2 in metal alone
 --------------------------
