@@ -20,9 +20,9 @@ every workload.
 Figures are those of the 2.3 closing run, ``make signoff
 SIGNOFF_FLAGS=--record`` from an empty build folder at commit ``9bb6da3``,
 where it had made them when these notes were written (see Results, Release
-2.3). The workload tables below are those of the 2.1 closing run (commit
-``cdeb9ac``) and of the 2.2 closing run (commit ``48b59cc``), since the 2.3
-run had not reached its power workloads.
+2.3). The sections after it keep the figures of the 2.1 closing run
+(commit ``cdeb9ac``) and of the 2.2 closing run (commit ``48b59cc``), for
+comparison and for the checks' history.
 
 
 Method
@@ -111,6 +111,52 @@ Results
 
 Release 2.3
 ~~~~~~~~~~~
+
+The project checks of the 2.3 closing run ran the three workloads at SS
+and TT on the routed 2.3 top (``build/cpr_top/final/cpr_top.v``) and tile,
+with results in ``build/power/``. Every run passed the bench on the
+netlist from a random start, and every pin read its activity (1,067,244
+pins in each workload, none unannotated). The windows are those of 2.x. At
+SS, in mW, with the 2.2 closing run's patched top beside it:
+
+============  ===================  ===============  ===============  =============
+workload      cells 2.3, 2.2       leakage          clock            ratio
+                                   2.3, 2.2         2.3, 2.2         2.3, 2.2
+============  ===================  ===============  ===============  =============
+acquisition   134.791, 141.359     2.783, 3.668     22.692, 22.768
+tracking      46.351, 48.732       3.270, 4.483     9.742, 9.762     34.4%, 34.5%
+idle          10.610, 12.072       3.780, 5.220     4.028, 4.191     7.9%, 8.5%
+============  ===================  ===============  ===============  =============
+
+Acquisition falls by 4.6%, to 107.8 pJ a symbol, against the
+specification's 127.2 mW (101.8 pJ), so that goal is missed by 6.0%.
+Tracking and idle fall with it, and both ratios stay under their limits
+at SS. Most of the saving is internal power (79.961 against 84.960 mW) and
+leakage (-0.885 mW), while switching fell by 0.691 mW and the clock group
+by 0.076 mW. At TT the cells draw 165.681, 54.455 and 9.139 mW (2.2:
+170.348, 55.436 and 9.414), with ratios of 32.9% and 5.5%.
+
+The tile alone, read with the activity of the busiest copy of each run, in
+mW:
+
+============  =========  =============  =============  =================
+workload      copy read  tile SS, 2.3   tile SS, 2.2   tile TT, 2.3
+============  =========  =============  =============  =================
+acquisition   tile 6     7.947          8.368          9.775
+tracking      tile 4     7.513          7.898          9.234
+idle          tile 0     0.531          0.612          0.429
+============  =========  =============  =============  =================
+
+The tile alone comes within 0.03% of the same copy in the top in every
+workload and at both corners. The sixteen copies draw 125.972 of the top's
+134.791 mW at SS in acquisition (93.5%), from 7.759 to 7.950 mW a copy. In
+idle a copy draws 0.531 mW against 0.612 mW, of which 0.215 mW is leakage
+(2.2: 0.295 mW).
+
+The toggle check passes with every count of 2.2, and the seven tiles that
+are disabled for the whole tracking window toggle none of their 240
+operand bits. The decision latency on the routed netlist is 22 cycles,
+limit 26 (``build/power/latency/run.log``).
 
 Sign-off's own power check reads the acquisition workload over the bench's
 window (2132 to 4180 ns) at SS, with no delays. In the 2.3 closing run it
