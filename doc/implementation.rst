@@ -308,8 +308,8 @@ The utilization, pin layer, clock port and top layer come from the make
 target, not from the settings under test. A check that cannot read its
 inputs exits with 2. In the 2.2 closing run every item passed, with 1,935
 scan flops in the placed tile (the 1,893 of the design and 42 spare flops).
-The 2.3 closing run had not reached the check when these notes were
-written.
+The check writes its result to the make log alone, and the 2.3 closing
+run's log was not among the files read for these notes.
 
 We ran it on bad inputs of the 1.0 tile to see it fail:
 
@@ -469,24 +469,25 @@ repair of the scan paths.
 
 Sign-off gives the routed tile a mean clock latency of 173.3 ps at SS
 (2.2: 165.5 ps), 13.5 ps of skew and 35.8 ps of slew (2.2: 22.9 ps), the
-larger clusters' price. The arrivals of the clock budget below are those
-of the 2.2 closing run, since the 2.3 closing run had not reached its
-project checks when these notes were written. Clock arrival at the flops
-of the routed tile alone, from the extracted wires, with its own
-constraints and the late derate on every arrival (``make clock-budget``),
-for the 1,937 sinks of 2.2 (1,893 flops and 44 spare flops):
+larger clusters' price. Clock arrival at the flops of the routed tile
+alone, from the extracted wires, with its own constraints and the late
+derate on every arrival, as the clock budget counts it (``make
+clock-budget``). The 1,943 sinks are the design's 1,893 flops and the 50
+spare flops.
 
 =======  ===================  ==================  ===================
-edge     2.2 at SS            2.2 at FF           2.0 at SS
+edge     SS                   FF                  2.2 at SS
 =======  ===================  ==================  ===================
-rising   158.4 to 187.9 ps    90.8 to 106.3 ps    165.4 to 193.5 ps
-falling  161.0 to 199.4 ps    89.9 to 107.3 ps    166.9 to 203.6 ps
+rising   167.2 to 198.1 ps    93.6 to 111.2 ps    158.4 to 187.9 ps
+falling  168.9 to 201.0 ps    92.8 to 112.0 ps    161.0 to 199.4 ps
 =======  ===================  ==================  ===================
 
-In 2.2 the latest falling arrival is at a spare flop
-(``spare_06_flop_0``), which hangs on the tree ungated, and it keeps
-30.6 ps of the tile's share of 230 ps (*Mwanza-CPR specification*, section
-Budgets).
+The latest falling arrival is at a spare flop (``spare_13_flop_0``), which
+hangs on the tree ungated, and it keeps 29.0 ps of the tile's share of
+230 ps (*Mwanza-CPR specification*, section Budgets). In the top the
+tile's clock pin sees a sharper edge than the driver of its own
+constraints, and the same tree takes at most 183.3 ps (rising) and
+186.7 ps (falling) from the pin to the flops.
 
 Routing and power recovery
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -565,12 +566,13 @@ since KLayout finds the LEF files from there.
 The specification makes 2.3 a drop-in for 2.2. ``make check-drop-in``
 (``scripts/compare_lef.py``) holds the tile's LEF against that of the
 rebuilt 2.2 release (outline, pin names, list order, order along the edges
-and shapes), and ``make signoff`` runs it after the project checks. The
-2.3 closing run had not reached it when these notes were written. We
-compared the two closing runs' tile LEF files with ``diff``, and they are
-the same byte for byte. In 2.2 the check passed on the 2.1 tile with the
-same outline (59.13 um square), the same 295 pin names in the same order
-and the same 315 pin shapes as 2.0.
+and shapes), and ``make signoff`` runs it after the project checks. In the
+2.3 closing run the tile passed it against 2.2: the same outline
+(59.13 um square), the same 295 pin names in the same list order and order
+along the edges, and the same 315 pin shapes. The two closing runs' tile
+LEF files are the same byte for byte, which we read with ``diff``. The
+top failed the same check (*Mwanza-CPR top level implementation notes*,
+section Flow).
 
 Back-end results
 ~~~~~~~~~~~~~~~~
@@ -667,8 +669,9 @@ layout and lists, each of which must fail its own check (*Spare cell
 checks*).
 
 The 2.2 closing run ran ``check-spares-tile-final``, which passed on the
-2.2 tile as below. The 2.3 closing run had not reached the check when
-these notes were written, and its tile holds 25 islands (375 cells).
+2.2 tile as below. The check writes its result to the make log alone, and
+the 2.3 closing run's log was not among the files read for these notes.
+The 2.3 tile holds 25 islands (375 cells).
 
 =======================  ====================================================
 item                     routed 2.2 tile
