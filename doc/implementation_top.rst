@@ -480,30 +480,31 @@ corner a session, with the late derate on every arrival as the budget
 counts it. It also times the tile alone with its own constraints. The
 shares are the specification's, section Budgets.
 
-The 2.3 closing run had not reached ``make clock-budget`` when these notes
-were written. These figures are from the 2.2 closing run, on the 2.1 top's
+These figures are from ``make clock-budget`` on the 2.3 closing run's
 layouts, in ps:
 
 =================================  =======  =======  =======  =======  ======  ===============
-figure                             SS rise  SS fall  FF rise  FF fall  budget  2.0 SS
+figure                             SS rise  SS fall  FF rise  FF fall  budget  2.2 SS
                                                                                rise / fall
 =================================  =======  =======  =======  =======  ======  ===============
-top, root to the tile pins         277.4    296.5    181.9    191.3    320     281.9 / 300.4
-tile alone, pin to flops           187.9    199.4    106.3    107.3    230     193.5 / 203.6
-tile in place, pin to flops        180.3    191.9    102.9    104.0    230     179.4 / 189.8
-latest top register                452.3    479.7    275.7    291.9            454.0 / 484.2
-flat insertion                     457.7    488.3    284.8    295.3    595     462.9 / 490.3
-flat skew                          73.3     79.5     57.9     59.9     100     65.9 / 67.2
+top, root to the tile pins         282.5    301.2    186.0    195.5    320     277.4 / 296.5
+tile alone, pin to flops           198.1    201.0    111.2    112.0    230     187.9 / 199.4
+tile in place, pin to flops        183.3    186.7    104.1    105.2    230     180.3 / 191.9
+latest top register                456.5    483.6    280.5    296.4            452.3 / 479.7
+flat insertion                     465.8    487.9    290.1    300.8    595     457.7 / 488.3
+flat skew                          78.4     76.5     57.5     57.9     100     73.3 / 79.5
 =================================  =======  =======  =======  =======  ======  ===============
 
-In 2.2 the shares were judged at SS and the flat limits at both corners,
-and all passed. The latest flops were inside tile 11, on the falling edge
-its spare flop ``spare_06_flop_0``, which hangs on the tree ungated, and
-the earliest were registers of the top in the strip. The falling edge
-left 20.5 ps of the skew limit, against 26.7 ps on the rising edge,
-because the register tree is balanced to the tiles on the rising edge and
-the tiles' falling edge comes later. The flat timing check judges the
-rising edge only, and the clock budget judges both.
+The shares are judged at SS and the flat limits at both corners, and all
+pass. The top's ``clk`` registers include its 178 spare flops (3,885
+pins), and the tiles' flops their 50 spare flops each (31,088 pins). The
+latest flops are inside tile 11, on the falling edge its spare flop
+``spare_13_flop_0``, which hangs on the tree ungated. The earliest
+register at SS is the ``jump`` flag (``u_regs.jump``, 387.3 ps rising),
+in the strip. The rising edge leaves 21.6 ps of the skew limit and the
+falling edge 23.5 ps. Against 2.2 the rising skew is 5.1 ps larger and the
+falling skew 3.0 ps smaller. The flat timing check judges the rising edge
+only, and the clock budget judges both.
 
 
 Routing
@@ -708,22 +709,22 @@ order, order along each edge and shapes. Release 2.2 shipped the routed
 2.1 top changed in metal alone, so the reference top LEF is written in the
 rebuild from that patched layout. The check fails on a copy with one pin
 moved and on one with two pins swapped. ``make signoff`` runs it after the
-project checks, which the 2.3 closing run had not reached when these notes
-were written. In the 2.2 closing run both levels passed against 2.1:
+project checks. In the 2.3 closing run the tile passed, and the top failed
+on two items:
 
 .. code-block:: text
 
    PASS  outline: 317.034 x 253.53 um against 317.034 x 253.53 um
    PASS  pin names: 185 pins
    PASS  pin list order: the same order
-   PASS  pin order along the edges: east 45, south 106, west 34
-   PASS  pin shapes: 268 shapes, every pin's layer, rectangles, direction and use the same
+   FAIL  pin order along the edges: differs on east, south, west
+   FAIL  pin shapes: 156 pins differ: apb_addr[10], apb_addr[11], apb_addr[2], apb_addr[3], apb_addr[4]
 
-The comparison of the DEF pins above leads us to expect the top's order
-along the edges and its shapes to fail against 2.2, while the tile's LEF
-is byte for byte that of 2.2 (*Mwanza-CPR implementation notes*, section
-Hand-off views). Keeping the top a drop-in needs the 2.2 pin places fixed
-in the floorplan stage, which is not done in 2.3.
+The 2.3 top is therefore not a drop-in for 2.2, as the comparison of the
+DEF pins above shows, while the tile's LEF is byte for byte that of 2.2
+(*Mwanza-CPR implementation notes*, section Hand-off views). Keeping the
+top a drop-in needs the 2.2 pin places fixed in the floorplan stage,
+which is not done in 2.3.
 
 
 Checks in CI
@@ -952,48 +953,46 @@ Synthesis gives the 2.3 top 12,673 cells of its own. The routed top of the
 63,455 fill and decap cells and the 19 macros (counted in its final DEF).
 ``make cell-accounting`` (``scripts/cell_accounting.py``) puts every own
 cell of the final DEF in one class, so that each cell added after
-synthesis has a reason. The 2.3 closing run had not reached it when these
-notes were written, and the table is that of the 2.2 closing run on the
-2.1 top, with 2.0 beside it:
+synthesis has a reason. The table is that of the 2.3 closing run, with
+the 2.2 closing run's on the 2.1 top beside it:
 
 ======================================  ======  =====  ===================================  ======
-class                                   cells   share  added in                             2.0
+class                                   cells   share  added in                             2.2
 ======================================  ======  =====  ===================================  ======
-taps and end caps                       6,060   21.8%  floorplan                            6,060
-clock gates (from the RTL)              95      0.3%   synthesis                            95
-register tree buffers                   389     1.4%   clock tree                           388
+taps and end caps                       6,060   21.2%  floorplan                            6,060
+clock gates (from the RTL)              96      0.3%   synthesis                            95
+register tree buffers                   421     1.5%   clock tree                           389
 planned trunk and spine bars            18      0.1%   clock tree                           18
 register tree delay                     3       0.0%   clock tree                           3
 SRAM clock buffers                      3       0.0%   clock tree                           3
-hold buffers                            3,697   13.3%  clock tree 2,247, global route       3,882
-                                                       1,450
-input port buffers                      82      0.3%   placement                            81
+hold buffers                            4,333   15.2%  clock tree 3,052, global route       3,697
+                                                       1,279, repair after routing 2
+input port buffers                      82      0.3%   placement                            82
 output port buffers                     79      0.3%   placement                            79
-scan port buffers                       17      0.1%   stitching                            15
-slew repair                             1,161   4.2%   placement 1,019, stitching 142       1,440
+scan port buffers                       16      0.1%   stitching                            17
+slew repair                             1,301   4.6%   placement 1,173, stitching 128       1,161
 capacitance repair                      0       0.0%                                        0
-routing margin of slew and capacitance  7       0.0%   clock tree 1, global route 6         21
+routing margin of slew and capacitance  12      0.0%   global route 12                      7
 long wires                              0       0.0%                                        0
 edges of nets into or over the tiles    0       0.0%                                        0
-timing repair rebuffering               2,259   8.1%   placement 1,703, clock tree 543,     1,844
-                                                       global route 13
-logic as synthesized                    8,260   29.6%  synthesis                            8,658
-logic resized or moved to another Vt    4,199   15.1%  synthesis                            3,790
-logic rebuilt by timing repair          105     0.4%   placement 94, clock tree 3,          93
-                                                       global route 8
+timing repair rebuffering               2,252   7.9%   placement 1,789, clock tree 440,     2,259
+                                                       global route 23
+logic as synthesized                    8,748   30.6%  synthesis                            8,260
+logic resized or moved to another Vt    3,714   13.0%  synthesis                            4,199
+logic rebuilt by timing repair          82      0.3%   placement 82                         105
 logic cloned by timing repair           0       0.0%                                        0
-spare cells of the spare lists          1,425   5.1%   spare stage and top-ups              none
-own cells                               27,859  100%                                        26,470
+spare cells of the spare lists          1,335   4.7%   spare stage and top-ups              1,425
+own cells                               28,555  100%                                        27,859
 ======================================  ======  =====  ===================================  ======
 
 A cell is classed as follows:
 
 * A cell that stands in the layout after the scan swap, before placement,
   comes from synthesis. It counts as resized when its master has changed
-  since. Of the 12,669, 115 were taken out by later stages.
+  since. Of the 12,673, 115 were taken out by later stages.
 * A cell on the spare lists is a spare cell, whichever stage added it. The
   script checks that every listed cell is in the layout and that no other
-  cell carries a spare name (1,425 of 1,425, none more).
+  cell carries a spare name (1,335 of 1,335, none more).
 * Any other cell was added by the first stage whose saved layout holds it,
   and its name gives its class: ``clkbuf`` (register trees), ``clock_*`` (our
   trunk, delay and SRAM buffers), ``hold``, ``input`` and ``output``,
@@ -1002,9 +1001,11 @@ A cell is classed as follows:
 * Repair names every buffer that it adds for slew, for capacitance, for the
   routing margin of either or for the edges of nets into or over the tiles
   ``load_slew``. Such a buffer takes the reason that its stage's log found
-  on the most nets. At placement that is slew (1,266 nets), and the 442
-  capacitance violations and 78 nets within the margin found there are
-  counted with it, so the capacitance row stays empty.
+  on the most nets. At placement that is slew (1,200 nets), and the 449
+  capacitance violations and 213 nets within the margin found there are
+  counted with it, so the capacitance row stays empty. After global
+  routing the most are the nets within the margin (105, against 2 slew
+  violations).
 * The kept cells of each stage are checked against the number that its log
   says were inserted, and the nets that repair buffered against those for
   which its log found a reason. The script fails on a cell it cannot class,
@@ -1017,27 +1018,31 @@ saved layout held new timing-named cells and more hold-named cells than the
 hold repairs logged. The global route stage now prints the timing and
 hold-named cells that its setup repair added, and the script counts those
 that the repair's messages leave out (commit ``685606d``), where it was
-seen to fail on a log with that count edited down. On the 2.2 closing run's routed 2.1 top it passes with
-the table above:
+seen to fail on a log with that count edited down. On the 2.3 closing
+run's routed top it passes with the table above:
 
 .. code-block:: text
 
-   global route    repair buffers 6 inserted, 6 kept; timing buffers 13 inserted, 13 kept;
-                   hold buffers 1,450 inserted, 1,450 kept
-   hold buffers, global route: the setup repair added 13 timing and 4 hold-named buffers
+   global route    repair buffers 12 inserted, 12 kept; timing buffers 23 inserted, 23 kept;
+                   hold buffers 1,279 inserted, 1,279 kept
+   repair after routing hold buffers 2 inserted, 2 kept
+   hold buffers, global route: the setup repair added 23 timing and 8 hold-named buffers
                    that its messages do not count, by the stage's own count of the cells it added
    cell accounting: pass
 
-The repair after routing changed no cell in the 2.2 closing run, so it
-has no line of its own. In the 2.3 closing run it changed 6 cells.
+The power recovery adds no cell and changes masters only, so a cell that
+it changed counts as resized unless it ended on its synthesized master.
 
-Of the 9,245 cells added after synthesis, 40% are hold buffers, 37% repair
-buffers (slew, margin and timing), 15% spare cells, 4% the clock tree, 2%
-port buffers and 1% logic that timing repair rebuilt. With the cures over
+Of the 9,937 cells added after synthesis (9,245 in 2.2), 44% are hold
+buffers, 36% repair buffers (slew, margin and timing), 13% spare cells,
+4% the clock tree, 2% port buffers and 1% logic that timing repair
+rebuilt. With the cures over
 the tiles off (see Routing), no class is there without a limit that asks
 for it: slew and capacitance at placement, hold, timing and the spares.
-Timing repair reports 1,116 buffers taken out at placement and 362 at the
-clock tree stage, and 7 of the 89 input buffers are gone after it.
+Timing repair reports 1,161 buffers taken out at placement and 357 at the
+clock tree stage, and 7 of the 89 input buffers are gone after it. The
+hold buffers grew by 636 against 2.2, 805 of them more in the tree stage
+and 171 fewer after global routing.
 
 
 Risk paths
