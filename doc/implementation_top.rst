@@ -1060,72 +1060,70 @@ group of its own (see Control cones below).
 
 In the tables the wire column gives the share of the setup path's data
 delay in wires and in the buffers along them, against the other cells,
-clock-to-output included. The 2.3 closing run had not reached ``make
-risk-paths`` when these notes were written. Every figure is from the 2.2
-closing run's layouts of the 2.1 top, in ps, with the 2.0 rebuild's beside
-it. The top's recovery margin of 70 ps is set so that every control group
-keeps the 56 ps of a fix (see Power recovery).
+clock-to-output included. Every figure is from the 2.3 closing run's
+layouts, in ps, with the 2.2 closing run's on the 2.1 top beside it. The
+top's recovery margin of 70 ps is set so that every control group keeps
+the 56 ps of a fix (see Power recovery).
 
 Decision loop
 ~~~~~~~~~~~~~
 
 =======================================  ========  =====  =======  ========  =======
-hop                                      setup SS  wire   hold FF  2.0       2.0
+hop                                      setup SS  wire   hold FF  2.2       2.2
                                                                    setup     hold
 =======================================  ========  =====  =======  ========  =======
-tile result to the spine's result        +335.5    74%    +55.8    +352.8    +46.7
+tile result to the spine's result        +335.8    13%    +46.5    +335.5    +55.8
 register
-result register to the pair stage        +78.8     7%     +28.2    +76.7     +25.6
-pair stage to the spine minimum          +75.5     6%     +26.9    +66.0     +30.9
-spine minimum to the winner              +88.4     7%     +33.0    +72.0     +39.3
-winner to the filter error               +58.2     2%     +22.7    +52.7     +25.1
-within the loop filter                   +156.5    0%     +37.0    +107.9    +34.5
-estimate to the derotator and tile set   +127.8    2%     +35.7    +98.0     +46.8
+result register to the pair stage        +72.5     1%     +21.8    +78.8     +28.2
+pair stage to the spine minimum          +64.0     6%     +31.8    +75.5     +26.9
+spine minimum to the winner              +71.3     9%     +49.9    +88.4     +33.0
+winner to the filter error               +60.4     8%     +22.3    +58.2     +22.7
+within the loop filter                   +112.7    0%     +33.6    +156.5    +37.0
+estimate to the derotator and tile set   +134.2    1%     +34.4    +127.8    +35.7
 =======================================  ========  =====  =======  ========  =======
 
 The loop has one hop for each register stage of the specification's
 pipeline, from the tile result register (edge 15) to the estimate at the
 derotator (edge 22). A far tile reaches only the result register of its
-own spine, in the channel beside it, and that hop is mostly wire and keeps
-+335.5 ps. The two spine stages leave one result per spine for the strip,
-so no hop crosses the array. The tightest hop is the winner into the loop
-filter's error (+58.2 ps), nearly all cells, so the arithmetic sets the
-margin. The path from the west spine's minimum to the winner in the strip
-is 7% wire and keeps +88.4 ps. Hold is tightest from the winner into the
-loop filter, at +22.7 ps.
+own spine, in the channel beside it, and that hop keeps +335.8 ps. The two
+spine stages leave one result per spine for the strip, so no hop crosses
+the array. The tightest hop is the winner into the loop filter's error
+(+60.4 ps), nearly all cells, so the arithmetic sets the margin. Against
+2.2 the hops through the spine stages and within the loop filter lost 6.3
+to 43.8 ps of setup, and the estimate hop gained 6.4 ps. Hold is tightest from the result register into the pair
+stage, at +21.8 ps.
 
 Symbol broadcast
 ~~~~~~~~~~~~~~~~
 
 =======================================  ========  =====  =======  ========  =======
-hop                                      setup SS  wire   hold FF  2.0       2.0
+hop                                      setup SS  wire   hold FF  2.2       2.2
                                                                    setup     hold
 =======================================  ========  =====  =======  ========  =======
-strip to the spine symbol registers      +200.4    29%    +36.4    +210.0    +37.0
-spine to the tile input registers        +132.1    64%    +58.9    +115.2    +59.9
-tile input register to the products      +32.7     1%     +51.9    +34.9     +47.8
+strip to the spine symbol registers      +167.2    57%    +43.9    +200.4    +36.4
+spine to the tile input registers        +73.4     36%    +61.4    +132.1    +58.9
+tile input register to the products      +22.4     1%     +41.1    +32.7     +51.9
 =======================================  ========  =====  =======  ========  =======
 
 The symbol leaves the strip's second alignment register, is registered
 again in each spine, and reaches the input register of every tile one cycle
 later (edges 3 to 5). Each spine register drives the eight tiles along its
-channel, so more than half of the hop into the tiles is wire, most of it in
-the buffers that repair put along it. It keeps +132.1 ps. The tightest hop
-is inside the tile, from the input register to the phase rotation
-products, at +32.7 ps with no wire to speak of, so the arithmetic sets the
-margin, not the broadcast.
+channel, and the hop into the tiles keeps +73.4 ps (tile 12, from
+``u_spine_1``). The tightest hop is inside the tile, from the input
+register to the phase rotation products, at +22.4 ps with no wire to
+speak of, so the arithmetic sets the margin, not the broadcast.
 
 Enables
 ~~~~~~~
 
 =======================================  ========  =====  =======  ========  =======
-hop                                      setup SS  wire   hold FF  2.0       2.0
+hop                                      setup SS  wire   hold FF  2.2       2.2
                                                                    setup     hold
 =======================================  ========  =====  =======  ========  =======
-strip to the spine enable registers      +89.8     6%     +23.8    +177.7    +19.8
-spine to the tile enable registers       +131.5    33%    +55.7    +133.7    +48.9
-clock gate enables in the tiles          +127.8    13%    +82.7    +74.7     +88.4
-clock gate enables in the spines         +127.2    4%     +87.8    +93.3     +86.2
+strip to the spine enable registers      +185.7    58%    +39.2    +89.8     +23.8
+spine to the tile enable registers       +107.0    38%    +55.9    +131.5    +55.7
+clock gate enables in the tiles          +118.6    4%     +81.8    +127.8    +82.7
+clock gate enables in the spines         +100.2    12%    +78.2    +127.2    +87.8
 =======================================  ========  =====  =======  ========  =======
 
 Every enable is registered in the level that owns its gate, on the free
@@ -1133,16 +1131,14 @@ clock, one cycle ahead of the data that it gates (*Mwanza-CPR
 specification*, section Control). An enable from the strip therefore
 crosses one channel a cycle: to the spine's registers, through the tile
 pins to the tile's own enable register, and only then to a clock gate.
-Setup keeps at least 89.8 ps on each of these hops, the least from the
-strip to the spine's enable registers
-(``u_broadcast.broadcast_tile_enable[9]`` to ``u_spine_1.tile_en[1]``),
-which is nearly all cells. Hold is tightest
-on the same hop, at +23.8 ps.
+Setup keeps at least 100.2 ps on each of these hops, the least into the
+spines' result gate from tile 7's result valid. Hold is tightest from the
+strip to the spine's enable registers, at +39.2 ps.
 
-In all, the three risks keep at least 32.7 ps of setup at SS and 22.7 ps of
-hold at FF. The flat worst of the design is +16.0 ps of setup, inside
-tile 15 (Jones products), and +9.3 ps of hold at FF, inside tile 13. Hold
-repair aims for 20 ps in the top and 10 ps in the tile.
+In all, the three risks keep at least 22.4 ps of setup at SS and 21.8 ps of
+hold at FF. The flat worst of the design is +17.3 ps of setup, inside
+tile 7 (Jones products), and +7.4 ps of hold at FF, on the ``apb_wdata[19]``
+port path. Hold repair aims for 20 ps in the top and 10 ps in the tile.
 
 Control cones
 ~~~~~~~~~~~~~
@@ -1153,48 +1149,46 @@ update) is timed as a group of its own, and its setup slack at SS is held
 to the fix budget of 56 ps (*Mwanza-CPR specification*, section Spare cells
 for metal-only changes). The run fails on a cone below the budget that the
 specification does not list as not fixable in metal alone. Flat, none of
-the 49 cones of the closing run's layouts is below the budget. The six
+the 49 cones of the 2.3 closing run's layouts is below the budget. The six
 tightest, and the cones that the specification names, with their margin
 over it:
 
 =======================================  ========  ======  ========
-cone (flat)                              setup SS  margin  2.0
+cone (flat)                              setup SS  margin  2.2
+                                                           margin
 =======================================  ========  ======  ========
-spine enable registers                   +89.8     +33.8
-APB register loads                       +121.0    +65.0
-metric history gate enables              +123.7    +67.7
-spine result gate enables                +127.2    +71.2   +93.3
-broadcast gate enables                   +127.8    +71.8
-lane window gate enable                  +127.8    +71.8
-tile root gate enable                    +150.5    +94.5   +74.7
-loop filter accumulator gate enable      +209.7    +153.7  +187.3
-loop filter estimate update              +296.4    +240.4  +254.5
+APB register loads                       +81.6     +25.6   +65.0
+spine result gate enables                +100.2    +44.2   +71.2
+tile and lane enable registers           +107.0    +51.0
+tile input valid and start               +110.6    +54.6
+broadcast gate enables                   +112.5    +56.5   +71.8
+tile root gate enable                    +118.6    +62.6   +94.5
+spine enable registers                   +185.7    +129.7  +33.8
+loop filter accumulator gate enable      +169.3    +113.3  +153.7
+loop filter estimate update              +194.4    +138.4  +240.4
 =======================================  ========  ======  ========
 
-The 2.0 column gives the cones that the specification names with their 2.0
-slack, where a 2.1 group takes the same gate. The broadcast group's worst
-path ends on its output gate, not on the alignment gate that the
-specification names (+98.0 ps in 2.0). On the tile alone, against
-the tile's port budgets, the five cones that load from the tile's pins stay
-below the budget, as the specification lists them, and every other tile
-cone keeps at least 71.8 ps of margin:
+The APB register loads lie outside the cones that the recovery keeps
+whole, and they are why the top's recovery margin is 70 ps: at 35 ps the
+loads of ``whole_count`` fell to 46.2 ps (see Power recovery). On the tile
+alone, against the tile's port budgets, the five cones that load from the
+tile's pins stay below the budget, as the specification lists them:
 
 =======================================  ========  ======  =======  ========
-cone (tile alone)                        setup SS  margin  hold FF  2.0
+cone (tile alone)                        setup SS  margin  hold FF  2.2
                                                                     setup
 =======================================  ========  ======  =======  ========
-history load enable                      +6.0      -50.0   +9.8     +8.1
-history loaded flag                      +44.7     -11.3   +12.1    +11.9
-input valid and start                    +13.8     -42.2   +10.9    +14.4
-tile and lane enable registers           +14.7     -41.3   +18.9    +15.8
-restart request                          +16.7     -39.3   +25.4    +19.7
+history load enable                      +12.6     -43.4   +12.8    +6.0
+history loaded flag                      +46.4     -9.6    +17.9    +44.7
+input valid and start                    +14.9     -41.1   +19.6    +13.8
+tile and lane enable registers           +6.0      -50.0   +20.1    +14.7
+restart request                          +10.4     -45.6   +22.9    +16.7
 =======================================  ========  ======  =======  ========
 
 All five still miss the budget, so they stay not fixable in metal alone.
-Against 2.0 the history loaded flag gained setup slack on the 2.1 tile,
-and the other four lost 0.6 to 3.0 ps. The history load enable keeps
-+9.8 ps of hold at FF on the tile alone, under the tile's repair target of
-10 ps.
+The tile and lane enable registers lost 8.7 ps of setup and the restart
+request 6.3 ps against 2.2, and the history load enable gained 6.6 ps.
+Every other tile cone meets the budget on the tile alone.
 
 
 IR drop and the SRAM grid
