@@ -21,9 +21,10 @@ where it lives.
 
 Figures are those of the 2.3 closing run, ``make signoff
 SIGNOFF_FLAGS=--record`` from an empty build folder at commit ``9bb6da3``,
-where it had produced them when these notes were written. That run had
-finished both levels' layouts and sign-off but not yet its project checks,
-so the project-check figures below are still 2.2's and say so.
+where it had produced them when these notes were written: both levels'
+layouts and sign-off and the project checks. The spare checks write their
+result to the make log alone, which was not among the files read for these
+notes, so their figures below are still 2.2's and say so.
 The 2.2 figures come from the 2.2 closing run (commit ``48b59cc``), which
 signed off the 2.1 top and the patched 2.2 top.
 
@@ -916,8 +917,9 @@ tile (*Spare cell checks*). On the top it takes ``--clock-port clk
 --clock-port pclk``, and its item "islands by clock" fails unless each
 island's flops and clock gate hang on the tree of one of them and each of
 them has an island. ``make check-spares-top-final`` runs on the routed top
-with all four lists. The 2.3 closing run had not reached it when these
-notes were written, and its top holds 89 islands (1,335 cells). In the 2.2
+with all four lists. It writes its result to the make log alone, and the
+2.3 closing run's log was not among the files read for these notes. The
+2.3 top holds 89 islands (1,335 cells). In the 2.2
 closing run it passed on the 2.1 top:
 
 =======================  ====================================================
@@ -1248,9 +1250,11 @@ Not done yet
 * The pin placer places the 2.3 top's pins from its own netlist, and 156
   of them are on other tracks than in 2.2 (see Flow). The 2.2 pin places
   are not fixed in the floorplan stage.
-* The spare checks, the cell accounting, the risk paths, the clock budget
-  and the flat timing of the 2.3 top are not among these notes' figures,
-  since the closing run had not reached its project checks.
+* The flat hold at FF of the 2.3 top, +7.4 ps on the ``apb_wdata[19]``
+  port path, is 1.9 ps under 2.2's +9.3 ps, and the flow's own hold at FF
+  (+9.0 ps) stays under the top's hold margin of 20 ps.
+* The spare checks of the 2.3 layouts are not among these notes' figures
+  (see Spare checks).
 * The spare check measures a clock gate where placement left it, while the
   spare stage sites it where the tree will put it, so the near rule can
   fail on the stitched top although the routed top passes (see Spare
