@@ -114,10 +114,10 @@ byte for byte that of 2.2.
 that it replaces, rebuilt from its commit: outline, pin names, pin list
 order, order along each edge and the shapes of every pin
 (``scripts/compare_lef.py``). ``make signoff`` runs it after the project
-checks, which the 2.3 closing run had not reached when these notes were
-written. In the 2.2 closing run both levels passed against 2.1, and the
-2.2 LEF was byte for byte that of 2.1. From the pins above we expect the
-2.3 top to fail it on the order along the edges and on the shapes.
+checks. In the 2.3 closing run the tile passed against 2.2 on every item,
+and the top passed on its outline, its 185 pin names and their list order
+and failed on the order along the east, south and west edges and on the
+shapes of 156 pins. In the 2.2 closing run both levels passed against 2.1.
 
 
 Supply
@@ -192,44 +192,41 @@ draws 152.67 mW at SS by sign-off's count (2.2: 159.31 mW, 2.0:
 the tile's miss leaves the top's open too, as the pending list records.
 The top's own cells take 8.61 mW of it and the SRAMs 21.82 mW. At TT the
 same count gives 182.55 mW (2.2: 187.34 mW), with the tile at 9.392 mW a
-copy (2.2: 9.699 mW). At
-TT the same count gave 187.3 mW. The netlist power runs gave 141.4 mW of
-standard cells at SS and 170.3 mW at TT in the same window, and 10.6 mW of
-SRAMs by their typical view (*Mwanza-CPR power and netlist activity
-notes*). The 2.2 top gave the same figures to 0.1 mW, and every tile copy
-and the tile alone the same figures to 0.001 mW.
+copy (2.2: 9.699 mW). The netlist power runs of the 2.3 closing run gave
+134.8 mW of standard cells at SS and 165.7 mW at TT in the same window
+(2.2: 141.4 and 170.3 mW), and 10.6 mW of SRAMs by their typical view
+(*Mwanza-CPR power and netlist activity notes*).
 
 
 Tile power
 ~~~~~~~~~~
 
 The hand-off gives the tile's own power beside the top's, at SS and TT
-from one session per workload and corner. The table is that of the 2.1
-hand-off, since the 2.3 closing run had not reached its power workloads
-when these notes were written. The tile is read alone with its
+from one session per workload and corner. The tile is read alone with its
 routed parasitics and the pin activity of one of its copies in the top's
 netlist run of the same workload. We take the copy with the most toggles
 in the window, so the tile's figure bounds every copy of that run. Each top
 session also gives the power of every copy, in ``tiles_SS.txt`` and
-``tiles_TT.txt`` of ``cpr_top/power/``. In mW:
+``tiles_TT.txt`` of ``cpr_top/power/``. The figures below are those of
+the power workloads of the 2.3 closing run, whose reports the hand-off
+copies, in mW:
 
 ============  =========  ========  ========  ================  ================
 workload      copy read  tile, SS  tile, TT  copies, SS        copies, TT
 ============  =========  ========  ========  ================  ================
-acquisition   tile 6     8.368     10.088    8.156 to 8.370    9.838 to 10.090
-tracking      tile 4     7.898     9.515     0.627 to 7.901    0.466 to 9.519
-idle          tile 0     0.612     0.443     0.611 to 0.613    0.443 to 0.444
+acquisition   tile 6     7.947     9.775     7.759 to 7.950    9.546 to 9.778
+tracking      tile 4     7.513     9.234     0.552 to 7.514    0.462 to 9.236
+idle          tile 0     0.531     0.429     0.531 to 0.533    0.429
 ============  =========  ========  ========  ================  ================
 
-The sixteen copies draw 132.5 mW of the top's 141.4 mW of standard cells
-in the acquisition window at SS (93.7%), and 159.8 of 170.3 mW at TT. In
-the tracking window tiles 8 to 14 are disabled and draw 0.627 mW each at
-SS, about as much as a tile at idle, whose 0.612 mW is about half leakage
-(0.295 mW). Tile 4 is enabled for 1,277.2 of the window's 1,331.2 ns and
-draws 94.7% of its acquisition power. The tile alone comes within 0.04% of
-the same copy in the top in every workload and at both corners. Sign-off
-counted 8.050 mW a copy at SS from the 2.1 tile's own run, 3.8% below the
-busiest copy here, and counts 7.640 mW a copy for the 2.3 tile.
+In 2.2 the tile read 8.368, 7.898 and 0.612 mW at SS. The sixteen copies
+draw 126.0 mW of the top's 134.8 mW of standard cells in the acquisition
+window at SS (93.5%), and 155.0 of 165.7 mW at TT. In the tracking window
+tiles 8 to 14 are disabled and draw 0.552 mW each at SS, about as much as
+a tile at idle, whose 0.531 mW is 0.215 mW leakage. The tile alone comes
+within 0.03% of the same copy in the top in every workload and at both
+corners. Sign-off counts 7.640 mW a copy at SS from the tile's own run,
+3.9% below the busiest copy here (2.2: 8.050 mW).
 
 
 Clocks
@@ -505,9 +502,9 @@ What integration sees of them:
   of island 64.
 
 The spare checks on the routed layouts (``make check-spares-tile-final``
-and ``check-spares-top-final``) are project checks, which the 2.3 closing
-run had not reached when these notes were written. In the 2.2 closing run
-both levels passed on the 2.1 layouts:
+and ``check-spares-top-final``) write their result to the make log alone,
+and the 2.3 closing run's log was not among the files read for these
+notes. In the 2.2 closing run both levels passed on the 2.1 layouts:
 
 =====================  ===============  ===============  ===============
 level                  islands by       near rule        far rule
@@ -695,12 +692,12 @@ Limitations
   of extraction rules.
 * The clock figures assume the block unrotated (N); a mirrored copy moves
   ``clk`` to another corner.
-* The top's pins are not where 2.2 had them (see Pins), so 2.3 is not yet
-  a drop-in for 2.2 at the top.
+* The top's pins are not where 2.2 had them (see Pins), and the drop-in
+  check fails on the top, so 2.3 is not yet a drop-in for 2.2 at the top.
 * The tile misses its power goal of 7.25 mW (7.640 mW), and the top's goal
   follows from it. Both misses stand on the pending list.
-* The 2.3 closing run had not reached the top's sign-off, the project
-  checks or the hand-off when these notes were written. The clock, port,
-  drop and power figures of the block, the hand-off's checks and the
-  drop-in check in these notes are therefore those of earlier runs, each
-  named where it is given.
+* The 2.3 closing run had not reached its hand-off when these notes were
+  written. The port registers' clock arrivals, the port slacks and the
+  hand-off's checks in these notes are therefore those of the 2.1
+  hand-off, and the spare checks those of the 2.2 closing run, each named
+  where it is given.
