@@ -150,8 +150,8 @@ pins                                  edge   layer  place
 ``clk``                               south  M5     first M5 track of the core, x = 2.17
 ``rst_n``, ``pclk``, ``presetn``      south  M5     x = 2.7 to 52.7 (the strip)
 ``apb_*``, ``scan_*``                 south  M5     x = 2.7 to 52.7 (the strip)
-``in_*``                              west   M4     y = 124.3 to 130.2 (between banks)
-``out_*``                             east   M4     y = 125.4 to 130.0 (inside h12)
+``in_*``                              west   M4     y = 124.9 to 130.3 (between banks)
+``out_*``                             east   M4     y = 124.7 to 129.9 (inside h12)
 ====================================  =====  =====  ====================================
 
 Pins are 0.24 um long and at least two tracks apart.
@@ -786,7 +786,7 @@ The floorplan check fails unless:
 The limits come from the make target, not from the settings under test. A
 check that cannot read its inputs exits with 2. Each rule was seen to fail
 on a broken input in 1.0 (*Top CI checks*). The closing run does not run
-CI, so CI's step times were not measured in 2.1.
+CI, so CI's step times were not measured in 2.3.
 
 
 Results
