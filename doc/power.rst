@@ -153,6 +153,30 @@ workload and at both corners. The sixteen copies draw 125.972 of the top's
 idle a copy draws 0.531 mW against 0.612 mW, of which 0.215 mW is leakage
 (2.2: 0.295 mW).
 
+The breakdown of the 2.3 closing run (``make power-breakdown``, the same
+method as the record *Power breakdown of the 2.2 tile and top in
+acquisition*) gives the tile's and the top's energy a symbol in
+acquisition at SS by class, in pJ, with 2.2's beside it:
+
+==========================  =========  =========  =========  =========
+class                       tile 2.3   tile 2.2   top 2.3    top 2.2
+==========================  =========  =========  =========  =========
+tree buffers                0.299      0.357      5.528      6.458
+clock gates                 0.107      0.073      1.820      1.267
+flop clock pins             1.474      1.470      25.015     24.958
+flop internal               0.679      0.683      11.385     11.444
+combinational internal      1.241      1.473      20.221     23.841
+net switching               2.433      2.475      41.634     42.187
+leakage                     0.126      0.163      2.227      2.935
+total                       6.358      6.694      107.830    113.090
+==========================  =========  =========  =========  =========
+
+The top's figure holds its sixteen tiles. The combinational internal power
+gives 0.232 pJ of the tile's 0.336 pJ saved, and the tree buffers
+0.059 pJ, from the tree's larger clusters, while the clock gates take
+0.034 pJ more. Net switching, the largest class, moved by 0.042 pJ, and
+the flop clock pins not at all, since the registers stay.
+
 The toggle check passes with every count of 2.2, and the seven tiles that
 are disabled for the whole tracking window toggle none of their 240
 operand bits. The decision latency on the routed netlist is 22 cycles,
