@@ -172,10 +172,10 @@ total                       6.358      6.694      107.830    113.090
 ==========================  =========  =========  =========  =========
 
 The top's figure holds its sixteen tiles. The combinational internal power
-gives 0.232 pJ of the tile's 0.336 pJ saved, and the tree buffers
-0.059 pJ, from the tree's larger clusters, while the clock gates take
-0.034 pJ more. Net switching, the largest class, moved by 0.042 pJ, and
-the flop clock pins not at all, since the registers stay.
+gives 0.232 pJ of the tile's 0.336 pJ saved, and the tree buffers,
+fewer with clusters of 64, 0.059 pJ, while the clock gates take 0.034 pJ
+more. Net switching, the largest class, moved by 0.042 pJ, and the flop
+clock pins by 0.004 pJ, since the registers stay.
 
 The toggle check passes with every count of 2.2, and the seven tiles that
 are disabled for the whole tracking window toggle none of their 240
