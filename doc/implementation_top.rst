@@ -9,21 +9,24 @@ synthesis of the top, and record its constraints, power grid, placement,
 spare islands, clock tree and routing. The arrangement itself is fixed in
 the *Mwanza-CPR specification*, section Floorplan.
 
-Release 2.1 is release 2.0 with islands of spare cells in both levels
-(*Mwanza-CPR specification*, section Spare cells for metal-only changes).
-The outline, the pins and the constraints are those of 2.0, and the top's
-netlist from synthesis is 2.0's as well (see Flow).
+Release 2.3 is a new base of the top, closed from RTL with 2.2's function,
+so the ``jump`` flag of ``STATUS[2]`` is plain RTL and no longer a change
+in metal (*Mwanza-CPR specification*, section Release 2.3 power recovery).
+The outline, the floorplan, the constraints and the spare rules are those
+of 2.x. What changed in the flow is the power recovery in the global-route
+stage, with a margin of 70 ps, the register tree's skew bound of 40 ps and
+the place of the SRAMs' clock buffers (see Clock tree and Routing). Release
+2.2's change in metal alone is history, and its section at the end says
+where it lives.
 
-Release 2.2 keeps the routed 2.1 top and adds the phase jump flag to it in
-metal alone, from the spare islands (see Release 2.2 in metal alone). The
-rest of these notes describes the 2.1 layout that 2.2 starts from.
-
-Figures are those of the 2.1 closing run, ``make -k signoff
-SIGNOFF_FLAGS=--record`` from an empty build folder at commit ``cdeb9ac``.
-Sign-off passed on both levels, and every project check ran and passed.
-The tile figures quoted here come from the same run. Where the comparison
-matters, the 2.0 figure stands beside it, from the rebuild of release 2.0
-(commit ``ee0102b``) by its own ``make signoff``.
+Figures are those of the 2.3 closing run, ``make signoff
+SIGNOFF_FLAGS=--record`` from an empty build folder at commit ``9bb6da3``,
+where it had produced them when these notes were written: both levels'
+layouts and sign-off and the project checks. The spare checks write their
+result to the make log alone, which was not among the files read for these
+notes, so their figures below are still 2.2's and say so.
+The 2.2 figures come from the 2.2 closing run (commit ``48b59cc``), which
+signed off the 2.1 top and the patched 2.2 top.
 
 .. code-block:: text
 
@@ -147,8 +150,8 @@ pins                                  edge   layer  place
 ``clk``                               south  M5     first M5 track of the core, x = 2.17
 ``rst_n``, ``pclk``, ``presetn``      south  M5     x = 2.7 to 52.7 (the strip)
 ``apb_*``, ``scan_*``                 south  M5     x = 2.7 to 52.7 (the strip)
-``in_*``                              west   M4     y = 124.3 to 130.2 (between banks)
-``out_*``                             east   M4     y = 125.4 to 130.0 (inside h12)
+``in_*``                              west   M4     y = 124.9 to 130.3 (between banks)
+``out_*``                             east   M4     y = 124.7 to 129.9 (inside h12)
 ====================================  =====  =====  ====================================
 
 Pins are 0.24 um long and at least two tracks apart.
@@ -264,9 +267,8 @@ Placement
 ---------
 
 The scan swap follows the floorplan and replaces every flop by its scan
-twin (3,793 flops), which takes the top's own cells from 1,975 to
-2,252 um2 (14%). Global placement (``3_1_global_place``) is timing driven
-at a target density of 0.55.
+twin (3,794 flops, 3,793 in 2.1). Global placement (``3_1_global_place``)
+is timing driven at a target density of 0.55.
 
 During global placement, regions hold each spine's cells in its channel and
 the egress cells in h12, so the rest of the logic stays in the strip.
@@ -282,16 +284,17 @@ The spare stage (``3_1_spares``) follows, as in the tile (*Mwanza-CPR
 implementation notes*, section Spare islands): legalization, a greedy cover
 of the control points within 9 um and of the other flops within 22 um, and
 each island's 15 cells put into the free sites nearest its site, tied and
-firm. The top's control points are its 95 clock gates, their enable
-drivers and the registers that match the top's control patterns. No
+firm. The top's control points are its 96 clock gates (95 before the
+``jump`` flag's own gate), their enable drivers and the registers that
+match the top's control patterns. No
 island can stand in c12, in the gaps between stacked tiles or on a tile's
 back, which have no free rows.
 
 The spare flops and clock gates of the cover hang on ``clk``. A fix in the
 APB slave needs flops and a clock gate of ``pclk``, so the stage then adds
 one island on ``pclk`` at the free site nearest the mean place of the
-slave's 85 ``pclk`` registers. In the closing run that is island 67, at
-(48.16, 56.62) um.
+slave's 85 ``pclk`` registers. In the closing run that is island 64, at
+(47.21, 65.79) um (island 67 in 2.2).
 
 Placement (``3_2_place``) then starts from the spare stage's database. Port
 buffers, design repair, legalization, setup repair, legalization and
@@ -304,22 +307,24 @@ the end of the stage the rules are read again and islands are added where
 they fail. The timing report is taken at SS on estimated wires and an ideal
 clock, with the functional constraints.
 
-=================================  ==========================================
-spare stage and top-ups            closing run
-=================================  ==========================================
-control points, flops              815 sites of control cells, 3,793 flops
-``3_1_spares``                     68 islands (63 for control, 4 for flops,
-                                   1 on ``pclk``), 1,020 cells
-top-up after placement             7 islands for control
-top-up after the tree              19 islands for control, in three rounds
-                                   (18, 1 and 0)
-top-up after global routing        1 island for control
-in the routed top                  95 islands, 1,425 cells (11.2% of the
-                                   12,669 cells from synthesis)
-=================================  ==========================================
+=================================  ==========================================  ===================
+spare stage and top-ups            closing run                                 2.2
+=================================  ==========================================  ===================
+control points, flops              817 sites of control cells, 3,794 flops     815, 3,793
+``3_1_spares``                     65 islands (57 for control, 7 for flops,    68 (63, 4, 1)
+                                   1 on ``pclk``), 975 cells
+top-up after placement             5 islands (3 for control, 2 for flops)      7
+top-up after the tree              16 islands for control, in three rounds     19 (18, 1, 0)
+                                   (10, 3 and 3)
+top-up after global routing        3 islands for control                       1
+in the routed top                  89 islands, 1,335 cells (10.5% of the       95, 1,425
+                                   12,673 cells from synthesis)
+=================================  ==========================================  ===================
 
-The top-ups hang their islands on ``clk``, so island 67 stays the only one
-on ``pclk``.
+The top-ups hang their islands on ``clk``, so island 64 stays the only one
+on ``pclk``. The tree still moved gates in its third round, which the
+stage reports, and the near rule is then judged on the routed top (see
+Spare checks).
 
 
 Scan chains
@@ -341,7 +346,7 @@ Every instance on the spare lists is left out.
   flop.
 * The own flops are ordered as in the tile, along bands of 2.16 um from
   south to north, west to east in even bands and back in odd ones. The run
-  of 3,708 ``clk`` flops is cut into eight parts that differ by one flop at
+  of 3,709 ``clk`` flops is cut into eight parts that differ by one flop at
   most, so chain 0 takes the southern band of the top's logic (y = 2.2 to
   83.7 um) and chain 7 the northern one (187.4 to 251.1 um). Chain 0's own
   flops start at the east edge (253.0, 2.4 um), in the east spine.
@@ -365,15 +370,15 @@ that the shift test traced through the routed netlists:
 =====  ==============  ===============  =====  ===================  ==========  =========  =====  ==============  =======
 chain  scan in         scan out         clock  tiles (tile chain)   tile flops  own flops  total  polarity        wire um
 =====  ==============  ===============  =====  ===================  ==========  =========  =====  ==============  =======
-0      ``scan_in[0]``  ``scan_out[0]``  clk    3, 2, 1, 0 (0)       3,788       464        4,252  non-inverting   6,010
-1      ``scan_in[1]``  ``scan_out[1]``  clk    3, 2, 1, 0 (1)       3,784       464        4,248  non-inverting   2,709
-2      ``scan_in[2]``  ``scan_out[2]``  clk    7, 6, 5, 4 (0)       3,788       464        4,252  non-inverting   2,408
-3      ``scan_in[3]``  ``scan_out[3]``  clk    7, 6, 5, 4 (1)       3,784       464        4,248  non-inverting   1,680
-4      ``scan_in[4]``  ``scan_out[4]``  clk    11, 10, 9, 8 (0)     3,788       463        4,251  inverting       1,427
-5      ``scan_in[5]``  ``scan_out[5]``  clk    11, 10, 9, 8 (1)     3,784       463        4,247  inverting       2,470
-6      ``scan_in[6]``  ``scan_out[6]``  clk    15, 14, 13, 12 (0)   3,788       463        4,251  inverting       4,573
-7      ``scan_in[7]``  ``scan_out[7]``  clk    15, 14, 13, 12 (1)   3,784       463        4,247  inverting       5,974
-8      ``scan_in[8]``  ``scan_out[8]``  pclk   none                 0           85         85     inverting       240
+0      ``scan_in[0]``  ``scan_out[0]``  clk    3, 2, 1, 0 (0)       3,788       464        4,252  non-inverting   6,547
+1      ``scan_in[1]``  ``scan_out[1]``  clk    3, 2, 1, 0 (1)       3,784       464        4,248  non-inverting   2,600
+2      ``scan_in[2]``  ``scan_out[2]``  clk    7, 6, 5, 4 (0)       3,788       464        4,252  non-inverting   2,113
+3      ``scan_in[3]``  ``scan_out[3]``  clk    7, 6, 5, 4 (1)       3,784       464        4,248  non-inverting   1,454
+4      ``scan_in[4]``  ``scan_out[4]``  clk    11, 10, 9, 8 (0)     3,788       464        4,252  non-inverting   1,360
+5      ``scan_in[5]``  ``scan_out[5]``  clk    11, 10, 9, 8 (1)     3,784       463        4,247  inverting       2,644
+6      ``scan_in[6]``  ``scan_out[6]``  clk    15, 14, 13, 12 (0)   3,788       463        4,251  inverting       4,005
+7      ``scan_in[7]``  ``scan_out[7]``  clk    15, 14, 13, 12 (1)   3,784       463        4,247  inverting       4,878
+8      ``scan_in[8]``  ``scan_out[8]``  pclk   none                 0           85         85     inverting       214
 =====  ==============  ===============  =====  ===================  ==========  =========  =====  ==============  =======
 
 The tiles are listed in the order the chain passes them. A tile's chain 0
@@ -383,12 +388,19 @@ returns the complement of what was shifted in. The traced polarity is the
 parity of every chain's flop count, so the inverters that repair put on
 the chains' nets come in even numbers on every chain.
 
+The ``jump`` flag is an own ``clk`` flop of the RTL now, so the run of
+3,709 own flops gives five chains 464 and three 463. Against 2.2, chain 1
+holds 464 own flops (465 with the flag stitched in metal) and chain 4 464
+(463), so both chains change length and polarity. The flag
+(``u_regs.jump``) is stitched by location like every other flop and lies
+on chain 3.
+
 ``make shift-top`` traces every chain through the top netlist and the
 tile's routed netlist, counting flops and inversions, and then shifts random
 bits through all nine chains in the simulator, with both clocks at the shift
 rate. At least 256 bits are compared at each ``scan_out``. In the closing
-run it passed on the routed netlist: 4,507 cycles, 256 to 261 bits compared
-on chains 0 to 7 and 4,423 on chain 8, none wrong. As a check of the bench
+run it passed on the routed netlist: 4,507 cycles, 256 to 261 bits
+compared on chains 0 to 7 and 4,423 on chain 8, none wrong. As a check of the bench
 itself, a copy that expects chain 1 one flop longer failed in 1.0.
 
 
@@ -400,19 +412,25 @@ a tree from the tree builder, delayed to meet the tiles' flops.
 
 1. The tile and SRAM clock pins are taken off ``clk``, and the tree builder
    makes the register trees of ``clk`` and ``pclk`` from LVT buffers. The
-   islands that the tree stage adds for control cells the tree builder
-   moved come next, and the trees are built again with their flops on
-   them. This top-up keeps 4 um in hand (``spare_tree_drift_um``), so it
-   covers every control cell within 8 um, because repair after the tree
-   still moves enable drivers by a few um. Each new tree moves a few gates
-   anew, so the top-up and the tree are repeated, three times at most
+   ``clk`` tree is bounded to 40 ps of skew (``-max_skew`` in
+   ``register_tree_args``). Left free, the tree builder spent skew on
+   timing, a cluster of spare flops near the root came 42 ps ahead of the
+   other registers, and the flat skew at SS read 148 ps against its limit
+   of 100 ps. The islands that the tree stage adds for control cells the
+   tree builder moved come next, and the trees are built again with their
+   flops on them. This top-up keeps 4 um in hand (``spare_tree_drift_um``),
+   so it covers every control cell within 8 um, because repair after the
+   tree still moves enable drivers by a few um. Each new tree moves a few
+   gates anew, so the top-up and the tree are repeated, three times at most
    (``top_up_after_tree_rounds``). In the closing run the three rounds
-   added 18, 1 and 0 islands, so the third tree moved no control cell out
-   of reach. The ``clk`` tree then has 3,987 sinks (the 3,708 own flops and
-   279 spare flops and clock gates), 377 buffers and 9 levels, with 301 to
-   328 ps from its own root. The ``pclk`` tree has 88 sinks (the 85
-   registers and island 67's flops and clock gate) and 12 buffers. The
-   spare gates and tie cells then turn dont_touch (1,128 cells).
+   added 10, 3 and 3 islands, and the stage reported that the third tree
+   still moved gates, so the near rule is judged on the routed top. The
+   ``clk`` tree then has 3,964 sinks (the 3,709 own flops and 255 spare
+   flops and clock gates), 407 buffers and 8 levels, with 304.4 to
+   327.9 ps from its own root (2.2: 3,987 sinks, 377 buffers, 9 levels).
+   The ``pclk`` tree has 88 sinks (the 85 registers and island 64's flops
+   and clock gate) and 14 buffers. The spare gates and tie cells then turn
+   dont_touch (1,032 cells).
 2. A root buffer sits at the ``clk`` pin in the southwest corner. The trunk
    climbs the strip between the SRAM column and the tiles (x = 35.8 um),
    then runs east along h12 to the crossing of c12 and h12 (183.8, 126.8),
@@ -426,18 +444,19 @@ a tree from the tree builder, delayed to meet the tiles' flops.
    of it until the mean arrival at the registers meets that of the tiles'
    flops at SS within half a buffer. The tiles' flops count as the arrival
    at the tile pin plus the mean of the shortest and longest clock tree
-   path of the tile's view, at the slew on the pin. The loop guesses
-   25 ps a buffer at first, so it put in two. They took 33 ps each and left
-   the register tree's mean 15.6 ps after the tiles' (2.0: 14.6 ps), within
-   half a buffer. The stage reports the gap only beyond a whole buffer, and
-   it printed no warning.
+   path of the tile's view, at the slew on the pin. In the closing run
+   two delay buffers left the register tree's mean 10.4 ps after the
+   tiles' (2.2: 15.6 ps), within half a buffer.
 4. Each SRAM hangs on the net of the register tree whose sinks are nearest,
    through a buffer of its own. Those sinks are mostly clock gates, and
    without the buffer the SRAMs were clocked 40 to 50 ps ahead of the
    flops in 1.0. Spare flops and clock gates are passed over, since an
-   SRAM on their leaf is clocked a buffer late. In the closing run the
-   symbol banks found sinks 4.6 and 15.5 um away and the history memory
-   30.8 um away.
+   SRAM on their leaf is clocked a buffer late. The buffer stands by that
+   sink and drives the way to the SRAM itself. Placed at the SRAM, as up
+   to 2.2, it left 55 um of wire on the tree's leaf, and the history
+   memory came 25 ps after the latest tile flop. In the closing run the
+   symbol banks found sinks 7.4 and 14.5 um away and the history memory
+   57.6 um away.
 5. The constraints are read again with the tree built, and setup and hold
    are repaired at SS and FF, with a second hold repair in shift mode.
 
@@ -452,48 +471,49 @@ route, against 17 ps with the row buffers.
 The tree is measured on the extracted layout in two ways. The final stage
 counts the tiles' flops by the tile's view: the arrival at the tile pin plus
 the view's shortest and longest clock tree path. By that count the
-insertion at SS is 452.3 ps and the skew on late arrivals 43.6 ps (2.0:
-462.9 and 48.8 ps). ``make clock-budget`` (``scripts/clock_budget.tcl``)
-reads the tile's routed netlist and parasitics into each copy and times
-everything flat, one corner a session, with the late derate on every
-arrival as the budget counts it. It also times the tile alone with its own
-constraints. The shares are the specification's, section Budgets.
+insertion at SS is 457.5 ps and the skew on late arrivals 45.4 ps (2.2:
+452.3 and 43.6 ps), and at FF 286.6 and 45.7 ps. The same count read
+77.1 ps of skew at SS after the tree stage and 60.7 ps after global
+routing, both on estimated wires.
+``make clock-budget`` (``scripts/clock_budget.tcl``) reads the tile's
+routed netlist and parasitics into each copy and times everything flat, one
+corner a session, with the late derate on every arrival as the budget
+counts it. It also times the tile alone with its own constraints. The
+shares are the specification's, section Budgets.
 
-These figures are from ``make clock-budget`` on the closing run's layouts,
-in ps:
+These figures are from ``make clock-budget`` on the 2.3 closing run's
+layouts, in ps:
 
 =================================  =======  =======  =======  =======  ======  ===============
-figure                             SS rise  SS fall  FF rise  FF fall  budget  2.0 SS
+figure                             SS rise  SS fall  FF rise  FF fall  budget  2.2 SS
                                                                                rise / fall
 =================================  =======  =======  =======  =======  ======  ===============
-top, root to the tile pins         277.4    296.5    181.9    191.3    320     281.9 / 300.4
-tile alone, pin to flops           187.9    199.4    106.3    107.3    230     193.5 / 203.6
-tile in place, pin to flops        180.3    191.9    102.9    104.0    230     179.4 / 189.8
-latest top register                452.3    479.7    275.7    291.9            454.0 / 484.2
-flat insertion                     457.7    488.3    284.8    295.3    595     462.9 / 490.3
-flat skew                          73.3     79.5     57.9     59.9     100     65.9 / 67.2
+top, root to the tile pins         282.5    301.2    186.0    195.5    320     277.4 / 296.5
+tile alone, pin to flops           198.1    201.0    111.2    112.0    230     187.9 / 199.4
+tile in place, pin to flops        183.3    186.7    104.1    105.2    230     180.3 / 191.9
+latest top register                456.5    483.6    280.5    296.4            452.3 / 479.7
+flat insertion                     465.8    487.9    290.1    300.8    595     457.7 / 488.3
+flat skew                          78.4     76.5     57.5     57.9     100     73.3 / 79.5
 =================================  =======  =======  =======  =======  ======  ===============
 
 The shares are judged at SS and the flat limits at both corners, and all
-pass. The top's ``clk`` registers now include its 188 spare flops on
-``clk`` (3,896 pins), and the tiles' flops their 44 spare flops each
-(30,992 pins). The latest flops are inside tile 11, and on the falling edge
-the latest is its spare flop ``spare_06_flop_0``, which hangs on the tree
-ungated. The earliest are registers of the top in the strip, at SS
-``u_broadcast.block_set[5]`` on both edges (384.4 ps rising). The falling
-edge leaves 20.5 ps of the skew limit, against 26.7 ps on the rising edge,
-because the register tree is balanced to the tiles on the rising edge and
-the tiles' falling edge comes later. Against 2.0 the rising skew is 7.4 ps
-and the falling skew 12.3 ps larger. The flat timing check judges the
-rising edge only, and the clock budget judges both.
+pass. The top's ``clk`` registers include its 178 spare flops (3,885
+pins), and the tiles' flops their 50 spare flops each (31,088 pins). The
+latest flops are inside tile 11, on the falling edge its spare flop
+``spare_13_flop_0``, which hangs on the tree ungated. The earliest
+register at SS is the ``jump`` flag (``u_regs.jump``, 387.3 ps rising),
+in the strip. The rising edge leaves 21.6 ps of the skew limit and the
+falling edge 23.5 ps. Against 2.2 the rising skew is 5.1 ps larger and the
+falling skew 3.0 ps smaller. The flat timing check judges the rising edge
+only, and the clock budget judges both.
 
 
 Routing
 -------
 
 Global routing takes a layer adjustment of 0.25 on M2 to M7. In the closing
-run the first route exceeds the adjusted capacity on 36 gcell edges, by 37
-tracks in all and with free tracks left (2.0: 23).
+run the first route exceeds the adjusted capacity on 28 gcell edges, by 28
+tracks in all and with free tracks left (2.2: 36).
 
 The repair after global routing has two points that need care:
 
@@ -503,15 +523,42 @@ The repair after global routing has two points that need care:
   these cures are off. The setting is the tool layer's (its placement
   hook). In 1.0 they took the top from 18,575 to 28,313 own cells (history,
   *Top repair buffers and the M1 marker*). In the closing run the repaired
-  route exceeds the adjusted capacity on 33 gcell edges, by 33 tracks, all
-  with free tracks (2.0: 30).
+  route exceeds the adjusted capacity on 23 gcell edges, by 23 tracks, all
+  with free tracks (2.2: 33).
 * ``scan_en`` is a constant in both modes, so repair sees no slew on its
   tree, while sign-off limits it all the same. The stage lifts the case
-  analysis for one more design repair, which buffered two nets (4 buffers)
-  and resized 2 cells in the closing run.
+  analysis for one design repair ahead of the timing repair and for the
+  one after the power recovery, and reads the constraints again after
+  each.
 
-Repair on the global-route parasitics took SS setup from -83.0 to -7.5 ps,
-with one end left.
+Repair on the global-route parasitics took SS setup from -98.7 ps on 114
+ends to -52.3 ps on 28 by its own count, and its hold repair added 1,225
+hold buffers. In 2.2 the stage ended at -7.5 ps, with no recovery after
+the repair.
+
+Power recovery
+~~~~~~~~~~~~~~
+
+The power recovery follows the routes' repair in the same stage, as in the
+tile (*Mwanza-CPR implementation notes*, section Routing and power
+recovery): each combinational cell is tried at a higher threshold and then
+at a smaller drive, and a change is taken back when a setup slack around
+the cell falls under the recovery margin or a hold slack under the hold
+margin of 20 ps. The control cones, the cells on a clock's way to the
+registers and the cells without a timed path are kept, and the design
+rules are repaired after it.
+
+The top's margin is 70 ps (``recovery_margin``). Every control group of
+the risk paths must keep the 56 ps of a metal-only fix, and some groups,
+such as the register file's loads, lie outside the cones that the recovery
+keeps whole. At 35 ps the register file's ``whole_count`` loads fell from
+119.4 to 46.2 ps.
+
+In the closing run the recovery kept 1,835 control cone cells and 627
+clock network cells, moved 3,633 and then 1,432 cells to a higher
+threshold and 3,064 to a smaller drive. The design repair after it resized
+91 cells and buffered 10 nets. The stage ended at -27.0 ps of setup at SS
+on 4 ends by the global route's estimate, and +16.5 ps of hold at FF.
 
 The stage ends with a last spare top-up after its repair
 (``top_up_after_repair`` in ``flow/common/spares.tcl``). Repair after the
@@ -522,16 +569,16 @@ again with 4 um in hand (``spare_tree_drift_um``), so it covers every
 control cell within 8 um, and lists its islands in
 ``reports/spares_route.tsv``. Their flops and clock gate hang on the leaf
 net of the register tree whose sinks lie nearest the island, since the
-tree stands by then. In the closing run it added one island, and the spare
-gates and tie cells are dont_touch again (1,140 cells).
+tree stands by then. In the closing run it added three islands, and the
+spare gates and tie cells are dont_touch again (1,068 cells).
 
-Filler and decap cells (61,689) go in before detailed routing, which then
-runs on M2 to M7 and ends with no violations, 487,037 um of wire and
-251,117 vias. M1 carries only the cells' pins and the router's pin access:
-a router segment on M1 beside a cell's own via broke V0.M1.AUX.3 once in
-1.0 (*Top repair buffers
-and the M1 marker*). The kit has no antenna rules, so the antenna repair
-after global routing and the check after detailed routing find nothing.
+Filler and decap cells (63,454) go in before detailed routing, which then
+runs on M2 to M7 and ends with no violations, 493,953 um of wire and
+263,126 vias (2.2: 487,037 um and 251,117 vias). M1 carries only the
+cells' pins and the router's pin access: a router segment on M1 beside a
+cell's own via broke V0.M1.AUX.3 once in 1.0 (*Top repair buffers and the
+M1 marker*). The kit has no antenna rules, so the antenna repair after
+global routing and the check after detailed routing find nothing.
 
 Repair after routing
 ~~~~~~~~~~~~~~~~~~~~
@@ -544,10 +591,12 @@ taken out for the repair, a net on a new, resized or moved cell loses its
 wires and is routed again incrementally, and the fill and detailed route
 follow.
 
-In the closing run the extracted top already met setup at SS (+20.6 ps)
-and hold at FF (+16.1 ps), where the global route had left -7.5 ps. The
-repair found no end to mend, changed no cell and routed no net again, and
-the layout kept its 487,037 um of wire and 251,117 vias.
+In the closing run the extracted top met setup at SS (+25.5 ps), where the
+global route had left -27.0 ps, and its hold at FF read +9.0 ps against
+the stage's margin of 20 ps. The repair resized 4 cells and added 2 hold
+buffers, routed 12 nets again, and the detailed route ended with no
+violations, 493,954 um of wire and 263,135 vias. In 2.2 the repair found
+nothing to mend.
 
 
 Final layout
@@ -591,8 +640,9 @@ target                      stages and outputs
 ``cts-top``                 ``4_1_cts`` (register trees, up to three island
                             top-ups, ``reports/spares_tree.tsv``, trunk,
                             balance, repair at SS and FF)
-``global-route-top``        ``5_1_grt`` (global route, repair, last island
-                            top-up, ``reports/spares_route.tsv``, fill)
+``global-route-top``        ``5_1_grt`` (global route, repair, power
+                            recovery, design repair, last island top-up,
+                            ``reports/spares_route.tsv``, fill)
 ``route-top``               ``5_2_route`` (detailed route, antenna check)
 ``final-top``               ``5_3_repair`` (repair on extracted wires,
                             incremental route), ``final/cpr_top.odb``, ``.def``,
@@ -605,10 +655,10 @@ target                      stages and outputs
                             one corner a session
 ``check-spares-top``        spare checks on the stitched top
 ``check-spares-top-final``  spare checks on the routed top, all four lists
-``check-drop-in``           both levels' LEF against those of the rebuilt 2.0
+``check-drop-in``           both levels' LEF against those of the rebuilt 2.2
 ==========================  ====================================================
 
-Run times per target were not measured in 2.1.
+Run times per target were not measured in 2.3.
 
 Synthesis reads the tile as one macro, from the SS Liberty view of the
 release 2.0 tile that is kept in ``flow/top/cpr_tile_2_0_SS.lib``
@@ -631,32 +681,51 @@ Synthesis times the top's paths through the tile pins by the tile view
 that it reads. In the first 2.1 closing run (commit ``4185ca0``) it read
 the 2.1 tile's view, and the new tile layout gave the top 36 more cells
 (12,705 against 2.0's 12,669), after which the pin placer moved 144 pins
-onto other tracks. The top is therefore synthesized against the 2.0 tile's view, and only the
-stages from the floorplan on read the 2.1 tile. Its netlist from synthesis
-is byte-identical to that of the 2.0 rebuild (12,669 cells, 3,793 of them
-registers), and the pin placer puts every pin where 2.0 had it.
+onto other tracks. The top is therefore synthesized against the 2.0 tile's
+view, and only the stages from the floorplan on read the tile of the
+build. In 2.3 the sources hold the ``jump`` flag, and synthesis gives
+12,673 cells, 3,794 of them registers, as the 2.2 synthesis of the same
+sources did.
+
+The pins are placed by the pin placer from the synthesized netlist, and
+the 2.3 netlist is not 2.0's. We compared the pins of the routed 2.3 top
+(the 2.3 closing run's final DEF) with those of the patched 2.2 top (the
+2.2 closing run's). The die and the 183 signal and clock pins with their
+layers and sides are the same, and ``clk`` keeps its place. Of the other
+182 pins, 156 sit on other tracks, 79 of the 103 on the south edge, all 45
+on the east edge and 32 of the 34 on the west edge, so the order along
+every edge differs. The south pins keep their span (2.748 to 52.668 um),
+while ``in_*`` now span 124.860 to 130.332 um (2.2: 124.860 to 130.236)
+and ``out_*`` 124.668 to 129.852 um (2.2: 125.436 to 129.948). The top
+therefore does not drop in for 2.2 pin for pin (see below).
 
 The stage scripts use OpenROAD's commands only. In 1.0 we ran the
 floorplan, scan and place stages once under OpenROAD 26Q2 itself as a check
 of that (history, not repeated since).
 
 ``make check-drop-in`` (``scripts/compare_lef.py``) holds the tile's and the
-top's LEF against those of the rebuilt 2.0 release that 2.1 replaces:
-outline, pin names, list order, order along each edge and shapes. It fails
-on a copy with one pin moved and on one with two pins swapped. It is not
-part of ``make signoff``, and the closing run writes no views. It was run
-on the closing run's views after its hand-off, and it passes for the tile
-(295 pins, 315 shapes) and for the top:
+top's LEF against those of the rebuilt release that this one replaces,
+2.2 (``DROP_IN_RELEASE``, commit ``e866a6f``): outline, pin names, list
+order, order along each edge and shapes. Release 2.2 shipped the routed
+2.1 top changed in metal alone, so the reference top LEF is written in the
+rebuild from that patched layout. The check fails on a copy with one pin
+moved and on one with two pins swapped. ``make signoff`` runs it after the
+project checks. In the 2.3 closing run the tile passed, and the top failed
+on two items:
 
 .. code-block:: text
 
    PASS  outline: 317.034 x 253.53 um against 317.034 x 253.53 um
    PASS  pin names: 185 pins
    PASS  pin list order: the same order
-   PASS  pin order along the edges: east 45, south 106, west 34
-   PASS  pin shapes: 268 shapes, every pin's layer, rectangles, direction and use the same
+   FAIL  pin order along the edges: differs on east, south, west
+   FAIL  pin shapes: 156 pins differ: apb_addr[10], apb_addr[11], apb_addr[2], apb_addr[3], apb_addr[4]
 
-Both abstracts of 2.1 are therefore drop-ins for those of 2.0.
+The 2.3 top is therefore not a drop-in for 2.2, as the comparison of the
+DEF pins above shows, while the tile's LEF is byte for byte that of 2.2
+(*Mwanza-CPR implementation notes*, section Hand-off views). Keeping the
+top a drop-in needs the 2.2 pin places fixed in the floorplan stage,
+which is not done in 2.3.
 
 
 Checks in CI
@@ -717,7 +786,7 @@ The floorplan check fails unless:
 The limits come from the make target, not from the settings under test. A
 check that cannot read its inputs exits with 2. Each rule was seen to fail
 on a broken input in 1.0 (*Top CI checks*). The closing run does not run
-CI, so CI's step times were not measured in 2.1.
+CI, so CI's step times were not measured in 2.3.
 
 
 Results
@@ -730,32 +799,32 @@ The top is placed on the tile's routed views. The figures of the first
 placement on stand-in views (1.0, *Top first placement*) are history.
 
 =============================  ==================================  ==================================
-figure                         2.1                                 2.0
+figure                         2.3                                 2.2 (the 2.1 top)
 =============================  ==================================  ==================================
-cells after synthesis          12,669 (3,793 flops)                12,669 (3,793 flops)
-own cells after placement      17,030, of which 1,125 spare        15,640
-                               cells (taps and end caps aside)
-SLVT share of own cells        11.2%                               6.6%
-setup WNS / TNS, placed, SS    -10.1 ps / -43.3 ps                 -12.7 ps / -45.6 ps
-hold WNS, placed, SS           +19.3 ps (ideal clock)              +19.4 ps (ideal clock)
+cells after synthesis          12,673 (3,794 flops)                12,669 (3,793 flops)
+own cells after placement      17,190, of which 1,050 spare        17,030, of which 1,125 spare
+                               cells (taps and end caps aside)     cells
+SLVT share of own cells        11.3%                               11.2%
+setup WNS / TNS, placed, SS    -37.1 ps / -450.6 ps                -10.1 ps / -43.3 ps
+hold WNS, placed, SS           +19.8 ps (ideal clock)              +19.3 ps (ideal clock)
 =============================  ==================================  ==================================
 
-The SLVT share is counted from the placed DEF. The 2.0 flow placed
-without the placement hook's area per period (see Placement). Seven ends
-fail at placement, all in the derotator's products and the loop filter's
-accumulator. The worst path of each start:
+The SLVT share is counted from the placed DEF. 36 ends fail at placement,
+nearly all in the derotator's products, with the loop filter's accumulator
+and error and three tile scan inputs among them. The worst path of each
+of the first starts:
 
 =====================================  ====================================  ======
 start                                  end                                   slack
 =====================================  ====================================  ======
-``u_derotator.work_phase_cos[2]``      ``u_derotator.x_q_cos[15]``           -10.1
-``u_regs.filter_shift[1]``             ``u_loop_filter.accumulator[14]``     -3.8
-``u_derotator.x_i_rotated[0]``         ``u_derotator.x_i_a[14]``             -1.7
-``u_derotator.x_i_rotated[1]``         ``u_derotator.x_i_b[14]``             +2.2
-``scan_in[6]``                         tile 15 ``scan_in[0]``                +12.4
+``u_derotator.x_i_rotated[2]``         ``u_derotator.x_i_a[14]``             -37.1
+``u_derotator.x_i[1]``                 ``u_derotator.x_i_sin[14]``           -31.1
+``u_derotator.work_phase_sin[2]``      ``u_derotator.y_i_sin[14]``           -26.8
+``u_derotator.rotated_jones_cos[1]``   ``u_derotator.y_i_a[14]``             -24.7
+``scan_in[6]``                         tile 15 ``scan_in[0]``                -8.9
+``u_regs.filter_shift[0]``             ``u_loop_filter.accumulator[15]``     -7.6
 =====================================  ====================================  ======
 
-``u_derotator.work_phase_cos[2]`` starts five of the seven failing ends.
 Every end meets setup in the routed top (see Routed layout), so no path
 needs a change of the RTL at this stage.
 
@@ -764,43 +833,81 @@ Routed layout
 ~~~~~~~~~~~~~
 
 These figures come from the tile's routed views and the extracted top.
-The sign-off command passed on the top in the closing run, with 29 checks
-passed and frozen, antenna, rebuilt, faults and record not applicable. Its
-DRC of the GDS ran on 167 of the die's 832 windows and found no violation
-(156,806 markers in 15 rules that the kit's stock blocks break too are not
-judged), and its trace of the GDS found none of the 22,680 nets open. The
-kit has no antenna rules.
+The sign-off command ran on the top in the closing run and ended OPEN: 27
+checks passed, frozen, antenna, rebuilt, faults and record were not
+applicable, and two were open. The goals check failed on ``power_mw``,
+152.67 mW against the goal of 145.7 mW, and the levels check on the
+tile's own run, which is OPEN on its power goal alone. Both stand on the
+pending list (``signoff/pending``). Its DRC of the GDS ran on 167 of the
+die's 832 windows and found no violation (160,471 markers in 14 rules that
+the kit's stock blocks break too are not judged), and its trace of the GDS
+found none of the 23,461 nets open. The kit has no antenna rules. The 2.2
+column is the patched 2.2 top of the 2.2 closing run, whose layout is the
+2.1 top's.
 
-=============================  ====================================  ===========================
-figure                         2.1                                   2.0
-=============================  ====================================  ===========================
-own cells, routed              21,799, 1,425 of them spare cells     20,410
+=============================  ====================================  ====================================
+figure                         2.3                                   2.2
+=============================  ====================================  ====================================
+own cells, routed              22,495, 1,335 of them spare cells     21,799, 1,425 of them spare cells
                                (taps, fill and macros aside)
-SLVT share of own cells        18.3%                                 13.1%
-own cell area (sign-off)       3,249.8 um2                           3,010.3 um2
-utilization with macros        78.0%                                 77.7%
-global route, repaired         33 gcell edges over the adjusted      30 edges
+SLVT share of own cells        10.6%                                 18.3%
+own cell area (sign-off)       3,246.4 um2                           3,249.8 um2
+utilization with macros        78.0%                                 78.0%
+global route, repaired         23 gcell edges over the adjusted      33 edges
                                capacity, all with free tracks
 router violations              0                                     0
-wire, vias                     487,038 um, 251,117                   485,047 um, 241,308
-setup WNS / TNS, SS, flow      +20.6 ps / 0 ps                       +22.3 ps / 0 ps
-setup WNS, SS, sign-off        +28.0 ps                              +21.2 ps
-hold WNS, FF, flow / sign-off  +16.1 ps / +13.9 ps                   +15.5 ps / +15.5 ps
-hold WNS, SS, sign-off         +35.8 ps                              +41.5 ps
-shift hold WNS, SS / FF, flow  +36.5 ps / +15.4 ps                   +43.2 ps / +15.6 ps
-flat setup WNS, SS             +16.0 ps, inside tile 15 (Jones       +21.4 ps, inside tile 12
-                               product)                              (distance sum)
-flat hold WNS, FF              +9.3 ps, inside tile 13 (a scan       +10.2 ps, inside tile 6
-                               input)
-earliest tile input, flat FF   -16.9 ps from the tile's mean clock   -10.9 ps
-sign-off clock figures         latency 395.8 ps, skew 48.2 ps,       406.5, 37.2, 15.4, 26.5 ps
-                               port skew 20.7 ps, slew 25.2 ps
-power at SS, bench window      159.3 mW, leakage 0.78 mW             158.8 mW, leakage 0.64 mW
-=============================  ====================================  ===========================
+wire, vias                     493,955 um, 263,135                   487,179 um, 251,298
+setup WNS / TNS, SS, flow      +25.5 ps / 0 ps                       +20.6 ps / 0 ps
+setup WNS, SS, sign-off        +33.0 ps                              +28.0 ps
+hold WNS, FF, flow / sign-off  +9.0 ps / +10.2 ps                    +10.0 ps / +10.1 ps
+hold WNS, SS, sign-off         +31.3 ps                              +35.8 ps
+shift hold WNS, SS / FF, flow  +27.6 ps / +7.4 ps                    +36.4 ps / +10.0 ps
+sign-off clock figures         latency 397.1 ps, skew 44.8 ps,       395.8, 48.2, 20.7, 25.2 ps
+                               port skew 27.6 ps, slew 29.3 ps
+flat setup WNS, SS             +17.3 ps, inside tile 7 (Jones        +16.0 ps, inside tile 15 (Jones
+                               product)                              product)
+flat hold WNS, FF              +7.4 ps, ``apb_wdata[19]`` into the   +9.3 ps, inside tile 13 (a scan
+                               APB slave                             input)
+earliest tile input, flat FF   -10.4 ps from the tile's mean clock   -16.9 ps
+flat clock, SS                 insertion 465.8 ps, skew 78.4 ps      457.7, 73.1 ps
+power at SS, bench window      152.67 mW, leakage 0.65 mW            159.31 mW, leakage 0.78 mW
+static IR drop at SS, top      2.096%                                2.210%
+=============================  ====================================  ====================================
 
-The SRAM figures rest on typical-only views. Flat timing passed at both
-corners, and the earliest tile input (``phase_cos[1]`` of tile 1) stays
-inside the tile's minimum input delay of -20 ps.
+The project's figures of the 2.3 closing run (``make figures``) count
+10.6% SLVT among the top's own cells and 11.1% in the tile, against 35%
+each, and 3,728 of the top's 3,972 flops behind a clock gate (93.9%) and
+1,821 of the tile's 1,943 (93.7%), against a floor of 92%. The flops that
+no gate serves are the 50 spare flops of the tile and the top's 178, the
+tile's 72 port registers in ``u_ctrl``, and in the top the spines' 52,
+the synchronizers and a few registers of the strip, as in 2.2. Both levels'
+static drop passes there, 2.350% in all against 3%.
+
+The SRAM figures rest on typical-only views. Sign-off's worst setup path
+at SS runs from ``scan_in[5]`` into tile 11, and its worst hold at FF from
+``apb_wdata[19]`` into ``u_apb_slave.request_wdata[19]``, both port paths.
+Setup at SS and hold at FF at sign-off stay above 2.2's +28.0 and
++10.1 ps, as the specification asks, while hold at SS fell by 4.5 ps.
+The flow's hold at FF on the top's own paths (+9.0 ps, and +7.4 ps in
+shift mode) is under the hold margin of 20 ps, and the repair after
+routing did not raise it. Sign-off times the same layout at +10.2 ps.
+
+Flat timing (``make flat-timing``) passed at both corners and in both
+modes. Its worst hold at FF, +7.4 ps, is 1.9 ps under 2.2's +9.3 ps, which
+the specification allows only with the path listed: it runs from the
+``apb_wdata[19]`` port, with its minimum input delay of 0, into
+``u_apb_slave.request_wdata[19]``, the same path as sign-off's worst hold.
+The worst setup is inside tile 7, from ``g_lane[3].u_lane.phase_rotated[1]``
+into the Jones product ``x_i_cos[14]``, and into the tiles the tightest
+paths are the ``scan_in`` ports of tiles 11 and 15 (+34.0 ps). The earliest
+tile input (``phase_cos[6]`` of tile 1) stays inside the tile's minimum
+input delay of -20 ps.
+
+Of the top's 152.67 mW at SS, sixteen tiles at the tile's own run take
+122.24 mW (7.640 mW each), and the SRAMs, counted at their typical Liberty
+power plus 3.75 mW each, take 21.82 mW. The top's own cells take 8.61 mW
+against 8.68 mW in 2.2 and a goal of 7.8 mW, so the top's own part fell
+by 0.8% while the tiles fell by 5.1%.
 
 Spare checks
 ~~~~~~~~~~~~
@@ -809,11 +916,14 @@ Spare checks
 tile (*Spare cell checks*). On the top it takes ``--clock-port clk
 --clock-port pclk``, and its item "islands by clock" fails unless each
 island's flops and clock gate hang on the tree of one of them and each of
-them has an island. ``make check-spares-top-final`` ran in the closing run
-on the routed top with all four lists, and passed:
+them has an island. ``make check-spares-top-final`` runs on the routed top
+with all four lists. It writes its result to the make log alone, and the
+2.3 closing run's log was not among the files read for these notes. The
+2.3 top holds 89 islands (1,335 cells). In the 2.2
+closing run it passed on the 2.1 top:
 
 =======================  ====================================================
-item                     routed top
+item                     routed 2.1 top
 =======================  ====================================================
 islands                  95 islands, 1,425 cells, each of the 15 cells
 ties                     2,850 spare inputs on their island's tie nets or
@@ -830,7 +940,7 @@ far rule (25 um)         3,166 flops, worst 20.79 um
 The check has one weakness on the stitched top. The spare stage sites a
 clock gate at the mean of its sinks, where the tree builder will put it,
 while the check measures the gate where placement left it. On the top's
-own stitched layout the near rule therefore fails on one clock gate,
+own stitched 2.1 layout the near rule therefore fails on one clock gate,
 ``u_metric_history.u_report_gate.u_icg`` at 17.18 um. This was seen on the
 equal stitched layout of a scratch build, since the closing run does not
 run ``check-spares-top``. CI's stitched top (placed on the tile's placed
@@ -840,50 +950,51 @@ views) passes, and so does the routed top.
 Cell accounting
 ---------------
 
-Synthesis gives the top 12,669 cells of its own. The routed top of the
-closing run holds 27,859, or 21,799 without taps and end caps, besides
-61,689 fill and decap cells and the 19 macros. ``make cell-accounting``
-(``scripts/cell_accounting.py``) puts every own cell of the final DEF in
-one class, so that each cell added after synthesis has a reason:
+Synthesis gives the 2.3 top 12,673 cells of its own. The routed top of the
+2.3 closing run holds 28,555, or 22,495 without taps and end caps, besides
+63,455 fill and decap cells and the 19 macros (counted in its final DEF).
+``make cell-accounting`` (``scripts/cell_accounting.py``) puts every own
+cell of the final DEF in one class, so that each cell added after
+synthesis has a reason. The table is that of the 2.3 closing run, with
+the 2.2 closing run's on the 2.1 top beside it:
 
 ======================================  ======  =====  ===================================  ======
-class                                   cells   share  added in                             2.0
+class                                   cells   share  added in                             2.2
 ======================================  ======  =====  ===================================  ======
-taps and end caps                       6,060   21.8%  floorplan                            6,060
-clock gates (from the RTL)              95      0.3%   synthesis                            95
-register tree buffers                   389     1.4%   clock tree                           388
+taps and end caps                       6,060   21.2%  floorplan                            6,060
+clock gates (from the RTL)              96      0.3%   synthesis                            95
+register tree buffers                   421     1.5%   clock tree                           389
 planned trunk and spine bars            18      0.1%   clock tree                           18
 register tree delay                     3       0.0%   clock tree                           3
 SRAM clock buffers                      3       0.0%   clock tree                           3
-hold buffers                            3,697   13.3%  clock tree 2,247, global route       3,882
-                                                       1,450
-input port buffers                      82      0.3%   placement                            81
+hold buffers                            4,333   15.2%  clock tree 3,052, global route       3,697
+                                                       1,279, repair after routing 2
+input port buffers                      82      0.3%   placement                            82
 output port buffers                     79      0.3%   placement                            79
-scan port buffers                       17      0.1%   stitching                            15
-slew repair                             1,161   4.2%   placement 1,019, stitching 142       1,440
+scan port buffers                       16      0.1%   stitching                            17
+slew repair                             1,301   4.6%   placement 1,173, stitching 128       1,161
 capacitance repair                      0       0.0%                                        0
-routing margin of slew and capacitance  7       0.0%   clock tree 1, global route 6         21
+routing margin of slew and capacitance  12      0.0%   global route 12                      7
 long wires                              0       0.0%                                        0
 edges of nets into or over the tiles    0       0.0%                                        0
-timing repair rebuffering               2,259   8.1%   placement 1,703, clock tree 543,     1,844
-                                                       global route 13
-logic as synthesized                    8,260   29.6%  synthesis                            8,658
-logic resized or moved to another Vt    4,199   15.1%  synthesis                            3,790
-logic rebuilt by timing repair          105     0.4%   placement 94, clock tree 3,          93
-                                                       global route 8
+timing repair rebuffering               2,252   7.9%   placement 1,789, clock tree 440,     2,259
+                                                       global route 23
+logic as synthesized                    8,748   30.6%  synthesis                            8,260
+logic resized or moved to another Vt    3,714   13.0%  synthesis                            4,199
+logic rebuilt by timing repair          82      0.3%   placement 82                         105
 logic cloned by timing repair           0       0.0%                                        0
-spare cells of the spare lists          1,425   5.1%   spare stage and top-ups              none
-own cells                               27,859  100%                                        26,470
+spare cells of the spare lists          1,335   4.7%   spare stage and top-ups              1,425
+own cells                               28,555  100%                                        27,859
 ======================================  ======  =====  ===================================  ======
 
 A cell is classed as follows:
 
 * A cell that stands in the layout after the scan swap, before placement,
   comes from synthesis. It counts as resized when its master has changed
-  since. Of the 12,669, 115 were taken out by later stages.
+  since. Of the 12,673, 115 were taken out by later stages.
 * A cell on the spare lists is a spare cell, whichever stage added it. The
   script checks that every listed cell is in the layout and that no other
-  cell carries a spare name (1,425 of 1,425, none more).
+  cell carries a spare name (1,335 of 1,335, none more).
 * Any other cell was added by the first stage whose saved layout holds it,
   and its name gives its class: ``clkbuf`` (register trees), ``clock_*`` (our
   trunk, delay and SRAM buffers), ``hold``, ``input`` and ``output``,
@@ -892,9 +1003,11 @@ A cell is classed as follows:
 * Repair names every buffer that it adds for slew, for capacitance, for the
   routing margin of either or for the edges of nets into or over the tiles
   ``load_slew``. Such a buffer takes the reason that its stage's log found
-  on the most nets. At placement that is slew (1,266 nets), and the 442
-  capacitance violations and 78 nets within the margin found there are
-  counted with it, so the capacitance row stays empty.
+  on the most nets. At placement that is slew (1,200 nets), and the 449
+  capacitance violations and 213 nets within the margin found there are
+  counted with it, so the capacitance row stays empty. After global
+  routing the most are the nets within the margin (105, against 2 slew
+  violations).
 * The kept cells of each stage are checked against the number that its log
   says were inserted, and the nets that repair buffered against those for
   which its log found a reason. The script fails on a cell it cannot class,
@@ -907,27 +1020,31 @@ saved layout held new timing-named cells and more hold-named cells than the
 hold repairs logged. The global route stage now prints the timing and
 hold-named cells that its setup repair added, and the script counts those
 that the repair's messages leave out (commit ``685606d``), where it was
-seen to fail on a log with that count edited down. On the closing run's routed top it passes with
-the table above:
+seen to fail on a log with that count edited down. On the 2.3 closing
+run's routed top it passes with the table above:
 
 .. code-block:: text
 
-   global route    repair buffers 6 inserted, 6 kept; timing buffers 13 inserted, 13 kept;
-                   hold buffers 1,450 inserted, 1,450 kept
-   hold buffers, global route: the setup repair added 13 timing and 4 hold-named buffers
+   global route    repair buffers 12 inserted, 12 kept; timing buffers 23 inserted, 23 kept;
+                   hold buffers 1,279 inserted, 1,279 kept
+   repair after routing hold buffers 2 inserted, 2 kept
+   hold buffers, global route: the setup repair added 23 timing and 8 hold-named buffers
                    that its messages do not count, by the stage's own count of the cells it added
    cell accounting: pass
 
-The repair after routing changed no cell in the closing run, so it has no
-line of its own.
+The power recovery adds no cell and changes masters only, so a cell that
+it changed counts as resized unless it ended on its synthesized master.
 
-Of the 9,245 cells added after synthesis, 40% are hold buffers, 37% repair
-buffers (slew, margin and timing), 15% spare cells, 4% the clock tree, 2%
-port buffers and 1% logic that timing repair rebuilt. With the cures over
+Of the 9,937 cells added after synthesis (9,245 in 2.2), 44% are hold
+buffers, 36% repair buffers (slew, margin and timing), 13% spare cells,
+4% the clock tree, 2% port buffers and 1% logic that timing repair
+rebuilt. With the cures over
 the tiles off (see Routing), no class is there without a limit that asks
 for it: slew and capacitance at placement, hold, timing and the spares.
-Timing repair reports 1,116 buffers taken out at placement and 362 at the
-clock tree stage, and 7 of the 89 input buffers are gone after it.
+Timing repair reports 1,161 buffers taken out at placement and 357 at the
+clock tree stage, and 7 of the 89 input buffers are gone after it. The
+hold buffers grew by 636 against 2.2, 805 of them more in the tree stage
+and 171 fewer after global routing.
 
 
 Risk paths
@@ -945,69 +1062,70 @@ group of its own (see Control cones below).
 
 In the tables the wire column gives the share of the setup path's data
 delay in wires and in the buffers along them, against the other cells,
-clock-to-output included. Every figure is from the closing run's layouts,
-in ps, with the 2.0 rebuild's beside it.
+clock-to-output included. Every figure is from the 2.3 closing run's
+layouts, in ps, with the 2.2 closing run's on the 2.1 top beside it. The
+top's recovery margin of 70 ps is set so that every control group keeps
+the 56 ps of a fix (see Power recovery).
 
 Decision loop
 ~~~~~~~~~~~~~
 
 =======================================  ========  =====  =======  ========  =======
-hop                                      setup SS  wire   hold FF  2.0       2.0
+hop                                      setup SS  wire   hold FF  2.2       2.2
                                                                    setup     hold
 =======================================  ========  =====  =======  ========  =======
-tile result to the spine's result        +335.5    74%    +55.8    +352.8    +46.7
+tile result to the spine's result        +335.8    13%    +46.5    +335.5    +55.8
 register
-result register to the pair stage        +78.8     7%     +28.2    +76.7     +25.6
-pair stage to the spine minimum          +75.5     6%     +26.9    +66.0     +30.9
-spine minimum to the winner              +88.4     7%     +33.0    +72.0     +39.3
-winner to the filter error               +58.2     2%     +22.7    +52.7     +25.1
-within the loop filter                   +156.5    0%     +37.0    +107.9    +34.5
-estimate to the derotator and tile set   +127.8    2%     +35.7    +98.0     +46.8
+result register to the pair stage        +72.5     1%     +21.8    +78.8     +28.2
+pair stage to the spine minimum          +64.0     6%     +31.8    +75.5     +26.9
+spine minimum to the winner              +71.3     9%     +49.9    +88.4     +33.0
+winner to the filter error               +60.4     8%     +22.3    +58.2     +22.7
+within the loop filter                   +112.7    0%     +33.6    +156.5    +37.0
+estimate to the derotator and tile set   +134.2    1%     +34.4    +127.8    +35.7
 =======================================  ========  =====  =======  ========  =======
 
 The loop has one hop for each register stage of the specification's
 pipeline, from the tile result register (edge 15) to the estimate at the
 derotator (edge 22). A far tile reaches only the result register of its
-own spine, in the channel beside it, and that hop is mostly wire and keeps
-+335.5 ps. The two spine stages leave one result per spine for the strip,
-so no hop crosses the array. The tightest hop is the winner into the loop
-filter's error (+58.2 ps), nearly all cells, so the arithmetic sets the
-margin. The path from the west spine's minimum to the winner in the strip
-is 7% wire and keeps +88.4 ps. Hold is tightest from the winner into the
-loop filter, at +22.7 ps.
+own spine, in the channel beside it, and that hop keeps +335.8 ps. The two
+spine stages leave one result per spine for the strip, so no hop crosses
+the array. The tightest hop is the winner into the loop filter's error
+(+60.4 ps), nearly all cells, so the arithmetic sets the margin. Against
+2.2 the hops through the spine stages and within the loop filter lost 6.3
+to 43.8 ps of setup, and the estimate hop gained 6.4 ps. Hold is tightest from the result register into the pair
+stage, at +21.8 ps.
 
 Symbol broadcast
 ~~~~~~~~~~~~~~~~
 
 =======================================  ========  =====  =======  ========  =======
-hop                                      setup SS  wire   hold FF  2.0       2.0
+hop                                      setup SS  wire   hold FF  2.2       2.2
                                                                    setup     hold
 =======================================  ========  =====  =======  ========  =======
-strip to the spine symbol registers      +200.4    29%    +36.4    +210.0    +37.0
-spine to the tile input registers        +132.1    64%    +58.9    +115.2    +59.9
-tile input register to the products      +32.7     1%     +51.9    +34.9     +47.8
+strip to the spine symbol registers      +167.2    57%    +43.9    +200.4    +36.4
+spine to the tile input registers        +73.4     36%    +61.4    +132.1    +58.9
+tile input register to the products      +22.4     1%     +41.1    +32.7     +51.9
 =======================================  ========  =====  =======  ========  =======
 
 The symbol leaves the strip's second alignment register, is registered
 again in each spine, and reaches the input register of every tile one cycle
 later (edges 3 to 5). Each spine register drives the eight tiles along its
-channel, so more than half of the hop into the tiles is wire, most of it in
-the buffers that repair put along it. It keeps +132.1 ps. The tightest hop
-is inside the tile, from the input register to the phase rotation
-products, at +32.7 ps with no wire to speak of, so the arithmetic sets the
-margin, not the broadcast.
+channel, and the hop into the tiles keeps +73.4 ps (tile 12, from
+``u_spine_1``). The tightest hop is inside the tile, from the input
+register to the phase rotation products, at +22.4 ps with no wire to
+speak of, so the arithmetic sets the margin, not the broadcast.
 
 Enables
 ~~~~~~~
 
 =======================================  ========  =====  =======  ========  =======
-hop                                      setup SS  wire   hold FF  2.0       2.0
+hop                                      setup SS  wire   hold FF  2.2       2.2
                                                                    setup     hold
 =======================================  ========  =====  =======  ========  =======
-strip to the spine enable registers      +89.8     6%     +23.8    +177.7    +19.8
-spine to the tile enable registers       +131.5    33%    +55.7    +133.7    +48.9
-clock gate enables in the tiles          +127.8    13%    +82.7    +74.7     +88.4
-clock gate enables in the spines         +127.2    4%     +87.8    +93.3     +86.2
+strip to the spine enable registers      +185.7    58%    +39.2    +89.8     +23.8
+spine to the tile enable registers       +107.0    38%    +55.9    +131.5    +55.7
+clock gate enables in the tiles          +118.6    4%     +81.8    +127.8    +82.7
+clock gate enables in the spines         +100.2    12%    +78.2    +127.2    +87.8
 =======================================  ========  =====  =======  ========  =======
 
 Every enable is registered in the level that owns its gate, on the free
@@ -1015,16 +1133,14 @@ clock, one cycle ahead of the data that it gates (*Mwanza-CPR
 specification*, section Control). An enable from the strip therefore
 crosses one channel a cycle: to the spine's registers, through the tile
 pins to the tile's own enable register, and only then to a clock gate.
-Setup keeps at least 89.8 ps on each of these hops, the least from the
-strip to the spine's enable registers
-(``u_broadcast.broadcast_tile_enable[9]`` to ``u_spine_1.tile_en[1]``),
-which is nearly all cells. Hold is tightest
-on the same hop, at +23.8 ps.
+Setup keeps at least 100.2 ps on each of these hops, the least into the
+spines' result gate from tile 7's result valid. Hold is tightest from the
+strip to the spine's enable registers, at +39.2 ps.
 
-In all, the three risks keep at least 32.7 ps of setup at SS and 22.7 ps of
-hold at FF. The flat worst of the design is +16.0 ps of setup, inside
-tile 15 (Jones products), and +9.3 ps of hold at FF, inside tile 13. Hold
-repair aims for 20 ps in the top and 10 ps in the tile.
+In all, the three risks keep at least 22.4 ps of setup at SS and 21.8 ps of
+hold at FF. The flat worst of the design is +17.3 ps of setup, inside
+tile 7 (Jones products), and +7.4 ps of hold at FF, on the ``apb_wdata[19]``
+port path. Hold repair aims for 20 ps in the top and 10 ps in the tile.
 
 Control cones
 ~~~~~~~~~~~~~
@@ -1035,48 +1151,46 @@ update) is timed as a group of its own, and its setup slack at SS is held
 to the fix budget of 56 ps (*Mwanza-CPR specification*, section Spare cells
 for metal-only changes). The run fails on a cone below the budget that the
 specification does not list as not fixable in metal alone. Flat, none of
-the 49 cones of the closing run's layouts is below the budget. The six
+the 49 cones of the 2.3 closing run's layouts is below the budget. The six
 tightest, and the cones that the specification names, with their margin
 over it:
 
 =======================================  ========  ======  ========
-cone (flat)                              setup SS  margin  2.0
+cone (flat)                              setup SS  margin  2.2
+                                                           margin
 =======================================  ========  ======  ========
-spine enable registers                   +89.8     +33.8
-APB register loads                       +121.0    +65.0
-metric history gate enables              +123.7    +67.7
-spine result gate enables                +127.2    +71.2   +93.3
-broadcast gate enables                   +127.8    +71.8
-lane window gate enable                  +127.8    +71.8
-tile root gate enable                    +150.5    +94.5   +74.7
-loop filter accumulator gate enable      +209.7    +153.7  +187.3
-loop filter estimate update              +296.4    +240.4  +254.5
+APB register loads                       +81.6     +25.6   +65.0
+spine result gate enables                +100.2    +44.2   +71.2
+tile and lane enable registers           +107.0    +51.0
+tile input valid and start               +110.6    +54.6
+broadcast gate enables                   +112.5    +56.5   +71.8
+tile root gate enable                    +118.6    +62.6   +94.5
+spine enable registers                   +185.7    +129.7  +33.8
+loop filter accumulator gate enable      +169.3    +113.3  +153.7
+loop filter estimate update              +194.4    +138.4  +240.4
 =======================================  ========  ======  ========
 
-The 2.0 column gives the cones that the specification names with their 2.0
-slack, where a 2.1 group takes the same gate. The broadcast group's worst
-path ends on its output gate, not on the alignment gate that the
-specification names (+98.0 ps in 2.0). On the tile alone, against
-the tile's port budgets, the five cones that load from the tile's pins stay
-below the budget, as the specification lists them, and every other tile
-cone keeps at least 71.8 ps of margin:
+The APB register loads lie outside the cones that the recovery keeps
+whole, and they are why the top's recovery margin is 70 ps: at 35 ps the
+loads of ``whole_count`` fell to 46.2 ps (see Power recovery). On the tile
+alone, against the tile's port budgets, the five cones that load from the
+tile's pins stay below the budget, as the specification lists them:
 
 =======================================  ========  ======  =======  ========
-cone (tile alone)                        setup SS  margin  hold FF  2.0
+cone (tile alone)                        setup SS  margin  hold FF  2.2
                                                                     setup
 =======================================  ========  ======  =======  ========
-history load enable                      +6.0      -50.0   +9.8     +8.1
-history loaded flag                      +44.7     -11.3   +12.1    +11.9
-input valid and start                    +13.8     -42.2   +10.9    +14.4
-tile and lane enable registers           +14.7     -41.3   +18.9    +15.8
-restart request                          +16.7     -39.3   +25.4    +19.7
+history load enable                      +12.6     -43.4   +12.8    +6.0
+history loaded flag                      +46.4     -9.6    +17.9    +44.7
+input valid and start                    +14.9     -41.1   +19.6    +13.8
+tile and lane enable registers           +6.0      -50.0   +20.1    +14.7
+restart request                          +10.4     -45.6   +22.9    +16.7
 =======================================  ========  ======  =======  ========
 
 All five still miss the budget, so they stay not fixable in metal alone.
-Against 2.0 the history loaded flag gained setup slack on the 2.1 tile,
-and the other four lost 0.6 to 3.0 ps. The history load enable keeps
-+9.8 ps of hold at FF on the tile alone, under the tile's repair target of
-10 ps.
+The tile and lane enable registers lost 8.7 ps of setup and the restart
+request 6.3 ps against 2.2, and the history load enable gained 6.6 ps.
+Every other tile cone meets the budget on the tile alone.
 
 
 IR drop and the SRAM grid
@@ -1088,298 +1202,40 @@ added. The SRAM grid (M5 at a 1.08 um pitch over the SRAMs, M6 to M8 four
 times denser and two more M9 pairs over the SRAM column) and the wider M8
 and M9 sets date from 1.0, whose first whole sign-off run read 3.06% at
 the west symbol bank (history, *Power and drop at the slow corner, fed at
-the bumps*). In the closing run:
+the bumps*). In the 2.3 closing run, with 2.2's beside it:
 
-=============  ==========  ==========  ==========  ======
-level          SS          TT          2.0 at SS   share
-=============  ==========  ==========  ==========  ======
-tile           0.323%      0.332%      0.299%      0.5%
-top            2.210%      2.157%      2.212%      2.5%
-both levels    2.533%      2.489%      2.512%      3%
-=============  ==========  ==========  ==========  ======
+=============  ==========  ==========  ==========  ==========  ======
+level          2.3 SS      2.3 TT      2.2 SS      2.2 TT      share
+=============  ==========  ==========  ==========  ==========  ======
+tile           0.254%      0.264%      0.323%      0.332%      0.5%
+top            2.096%      2.087%      2.210%      2.157%      2.5%
+both levels    2.350%      2.351%      2.533%      2.489%      3%
+=============  ==========  ==========  ==========  ==========  ======
 
-The top's drop at SS is that of 2.0 within 0.01 point, and the tile's is
-0.02 point higher. TT is reported and not judged.
+The top's worst drop at SS is 13.2 mV, on VSS (VDD 1.96%). Both levels
+drop less than in 2.2, with less power drawn. TT is reported and not
+judged.
 
 Release 2.2 in metal alone
 --------------------------
 
-Release 2.2 is the routed 2.1 top with the phase jump flag (``STATUS[2]``)
-added in its wiring, from the top's spare islands. The logic, its mapping
-onto the spares, the scan stitch and the rules on branches and layers are
-in the *Mwanza-CPR specification*, section Release 2.2 in metal alone, and
-the runs that led to the stage in *Metal-only change of release 2.2*. The
-tile, the outline, the pins and every base cell, with its place and size,
-stay as they are in 2.1.
+Release 2.2 was the routed 2.1 top with the phase jump flag
+(``STATUS[2]``) added in its wiring, from 15 spare cells of islands 00, 02,
+06, 33 and 93, and it changed M1 to M4 and V1 to V3 (7 masks). Its stage
+(``make jump-top``, ``flow/eco/jump_edit.tcl``), its sign-off configuration
+and its targets are those of commit ``e866a6f``, where ``make
+rebuild-release COMMIT=e866a6f`` runs them, and main no longer has them.
+The change and its figures are in *Release 2.2* and *Metal-only change of
+release 2.2*. In the 2.2 closing run the patched top signed off at +28.0 ps
+of setup at SS and +10.1 ps of hold at FF, flat timing gave +16.0 and
++9.3 ps, 1,410 spares were left, and chain 1 held 465 own flops and
+inverted.
 
-The figures of this section are those of the 2.2 closing run, ``make
-signoff`` from an empty build folder at commit ``48b59cc``. That run signs
-off the 2.1 top as above, makes the patched top, signs it off with
-``signoff/cpr_top_2_2.toml`` and runs the project checks on it
-(``CHECKED_RELEASE=2.2``). The 2.1 figures beside them are those of the
-2.1 closing run.
-
-Metal-only stage
-~~~~~~~~~~~~~~~~
-
-``make jump-top`` starts from ``build/cpr_top/final``, the routed 2.1 top,
-and writes ``build/cpr_top_2_2``. Its edit (``flow/eco/jump_edit.tcl``,
-log ``5_3_jump_edit``) takes the place of the repair after routing:
-
-1. It reads the cones that differ between the 2.1 and the 2.2 synthesis
-   (``reports/cones.tsv``) and stops on any point that its recipe does not
-   cover. The list holds the data of ``u_regs.response_rdata[2]``, the flag
-   register and its clock gate.
-2. It maps each cell of the recipe onto the nearest free spare of its type
-   and lists them (``reports/spares_used.tsv`` and
-   ``reports/jump_mapping.txt``).
-3. It lifts the spares' ties, connects their pins, moves the D of the
-   response bit from its old inverter to the read term and stitches the
-   flag flop into a chain.
-4. It routes the touched nets incrementally, the new connections on M2 to
-   M4, and stops on any antenna or rule fault that the router leaves.
-5. It extracts the patched top and times the new paths
-   (``reports/jump_*.rpt``).
-
-The final stage then reads the edited database unchanged and writes
-``final/cpr_top.odb``, ``.def``, ``.v`` and ``.spef`` as for 2.1.
-
-The targets below and ``flow/eco/jump_edit.tcl`` are those of commit
-``e866a6f``, where ``make rebuild-release COMMIT=e866a6f`` runs them. Main
-no longer has them.
-
-==========================  =================================================
-target                      stages and outputs
-==========================  =================================================
-``synth-top-2-2``           ``synth/cpr_top.v`` of the 2.2 sources
-``jump-cones``              ``reports/cones.tsv``
-``jump-dry-run``            the mapping alone, ``logs/jump_dry_run.log``
-``jump-top``                the edit, ``final/`` and the GDS
-``final-top-2-2``           the edit and ``final/cpr_top.odb``
-``gds-top-2-2``             ``final/cpr_top.gds``
-``picture-top-2-2``         ``cpr_top.png`` and ``cpr_top_strip.png``, with
-                            the used spares marked
-``check-spares-top-2-2``    spare checks on the patched top against its used
-                            list
-==========================  =================================================
-
-The 2.2 synthesis has 12,673 cells and 3,794 registers against 12,669 and
-3,793 for 2.1. It serves only to find the cones and to hold the patched
-netlist to the 2.2 RTL. In the closing run the edit's mapping is that of
-the specification's table, 15 cells over islands 00, 02, 06, 33 and 93.
-
-Timing
-~~~~~~
-
-The stage's own timing reads the extracted patched top at SS and FF, as
-the final stage does for 2.1. Sign-off times the top with the tile's
-views, and flat timing reads the tile's routed netlist into each copy. In
-ps:
-
-=====================================  ===================  ===================
-figure                                 2.2                  2.1
-=====================================  ===================  ===================
-setup WNS, SS, final stage             +20.6                +20.6
-hold WNS, SS / FF, final stage         +33.4 / +10.0        +33.5 / +16.1
-shift hold WNS, SS / FF, final stage   +36.4 / +10.0        +36.5 / +15.4
-setup WNS, SS, sign-off                +28.0                +28.0
-hold WNS, SS / FF, sign-off            +35.8 / +10.1        +35.8 / +13.9
-flat setup WNS, SS                     +16.0, inside        +16.0, inside
-                                       tile 15              tile 15
-flat hold WNS, FF                      +9.3, inside         +9.3, inside
-                                       tile 13              tile 13
-earliest tile input, flat FF           -16.9                -16.9
-=====================================  ===================  ===================
-
-The worst hold of the top's own paths at FF is now the flag's SI, from the
-chain's previous flop ``u_regs.decided_sum[9]``, at +10.0 ps in the stage's
-timing and +10.1 ps in sign-off. The spare clock gate puts the flag flop
-one gate later than its old leaf (24.9 ps at SS in the stage's report),
-and that delay comes off the hold of every path into the flop. No spare
-buffer was needed. Flat timing passes at both corners with the same worst
-paths as 2.1, inside the tiles.
-
-The risk path run times the new paths as a group of their own. Each has a
-whole cycle in the strip, so the run fails on a negative slack in the
-group, as for every risk path, and the fix budget does not apply:
-
-=====================================  =====================================  ========  =======
-path                                   worst start and end at SS              setup SS  hold FF
-=====================================  =====================================  ========  =======
-error bits 9 to 7 to the flag          ``u_loop_filter.error[9]`` to the      +466.2    +50.8
-                                       flag's D
-decision pulse to the flag             ``decision_valid`` to the flag's D     +536.1    +43.4
-flag gate enable                       ``u_broadcast.drain_count[0]`` to the  +321.4    +64.5
-                                       gate's enable
-flag to response bit 2                 the flag to ``response_rdata[2]``      +530.4    +51.6
-response bit 2, every path             ``u_core_reset_sync.stage2`` to        +147.9    +42.9
-                                       ``response_rdata[2]``
-flag's SI                              ``u_regs.decided_sum[9]`` to the       +605.2    +10.0
-                                       flag's SI (the stage's report)
-=====================================  =====================================  ========  =======
-
-The set and read paths keep more than 460 ps at SS, so the wire between
-the five islands is far from setting their margin. Bit 2 of the read mux,
-which the read term joins, keeps +147.9 ps, 91.9 ps over the fix budget
-of 56 ps. The crossings from the held APB request registers keep 165.5 ps into bit 2 and
-360.9 ps into the gate's enable, through the write decode, under their
-1.0 ns bound (``reports/jump_read.rpt`` and ``jump_enable.rpt``).
-
-Five control cones and one risk hop lost 1.6 to 6.9 ps of setup at SS
-against 2.1. No cone is below the fix budget:
-
-=======================================  ========  ========  ======
-group (flat, setup at SS)                2.2       2.1       margin
-=======================================  ========  ========  ======
-within the loop filter (risk hop)        +149.6    +156.5
-APB register loads                       +119.4    +121.0    +63.4
-APB register gate enables                +135.0    +140.8    +79.0
-loop filter accumulator gate enable      +203.6    +209.7    +147.6
-loop filter other gate enables           +260.2    +265.8    +204.2
-loop filter estimate update              +290.7    +296.4    +234.7
-=======================================  ========  ========  ======
-
-Every other group moved by less than 0.5 ps at SS. At FF only the
-selection's gate enable and valid moved by more, from +80.2 to +82.7 ps.
-
-Clock
-~~~~~
-
-The flag flop moves from its tree leaf to the spare gate's output, and the
-gate's clock pin stays on the leaf where the tree put it. The tree is
-otherwise that of 2.1, with 4,002 clock pins in sign-off. In ps:
-
-=================================  ===================  ===================
-figure                             2.2                  2.1
-=================================  ===================  ===================
-flat insertion, SS, final stage    452.3                452.3
-flat skew, SS, final stage         43.6                 43.6
-flat insertion, SS rise / fall     457.7 / 488.3        457.7 / 488.3
-flat skew, SS rise / fall          73.1 / 79.3          73.3 / 79.5
-flat insertion, FF rise / fall     284.8 / 295.3        284.8 / 295.3
-flat skew, FF rise / fall          57.9 / 59.9          57.9 / 59.9
-top, root to the tile pins, SS     277.4 / 296.5        277.4 / 296.5
-rise / fall
-sign-off latency, skew             395.8, 48.2          395.8, 48.2
-sign-off port skew, slew           20.7, 25.2           20.7, 25.2
-=================================  ===================  ===================
-
-The clock budget passes on both edges at both corners. The earliest
-register at SS, ``u_broadcast.block_set[5]``, is 0.2 ps later than in 2.1,
-which narrows the flat skew by as much.
-
-Layers and masks
-~~~~~~~~~~~~~~~~
-
-The edit touches 37 nets, and 12 of them only gain a pin and keep their
-wires. The router left 5 violations on M2 after its first pass and none
-after its third, and the stage's antenna check found none (the kit has no
-antenna rules). Sign-off's frozen check compares the patched top with
-2.1's routed top and passes on every item of its table:
-
-=====================================  ===========================================
-item                                   2.2 against 2.1
-=====================================  ===========================================
-base layers                            0 changes (0 cells added, removed, resized
-                                       or moved)
-pins, pin order, outline, ports        0 changes
-V4, M5, V5, M6, V6, M7, V7, M8,        0 changes on each
-V8, M9
-nets rerouted                          37, the nets that the edit touches
-=====================================  ===========================================
-
-The change therefore alters M1, V1, M2, V2, M3, V3 and M4, which is 7
-masks. The trial that also listed M1 failed on the ``VIA12`` landings of
-the new pins (*Metal-only change of release 2.2*), so M1 is among them.
-Sign-off counts 487,179 um of wire and 251,298 vias against 487,038 um and
-251,117 in 2.1. M2 lost 11.0 um, M3 gained 98.5 um and M4 54.0 um, and the
-wire on M5 to M7 is that of 2.1.
-
-Sign-off's DRC of the patched GDS ran on 167 of the die's 832 windows and
-found no violation (156,607 markers in the stock rules, not judged), and
-its trace found none of the 22,693 nets open. Equivalence, in functional
-mode, proved every output and all 3,794 registers of the routed netlist
-against the 2.2 synthesis. The RTL check proved 3,667 registers against
-the 2.2 RTL and compared the other 127 on random cycles, as for 2.1.
-
-Cells and spares
-~~~~~~~~~~~~~~~~
-
-No base cell changed, and only spares took the flag's logic. The cell
-accounting on the patched top passes with every class of 2.1 unchanged
-(27,859 own cells, 9,245 of them added after synthesis). Its spare row
-splits as follows:
-
-=======================================  ======  =====
-spare cells                              cells   share
-=======================================  ======  =====
-in use by the metal change               15      0.1%
-(flag 1, flag gate 1, set 7, clear 2,
-read 4)
-free                                     1,410   5.1%
-on the spare lists                       1,425   5.1%
-=======================================  ======  =====
-
-The SLVT share of the top's own cells stays 18.3%, since the spares were
-counted in 2.1 already. The gated-flop check counts 3,728 of the top's
-3,983 flops behind a clock gate, one more than in 2.1 (93.6% against a
-floor of 92%). The flag flop left the ungated spares for a gate of its
-own.
-
-The spare checks (``check-spares-top-final`` with the used list) pass on
-the patched top. They hold each used spare to its island and cell, with
-every input off the tie nets and every output loaded, and the unused ones
-to their ties. The spares left, by type:
-
-================  ==========  ====  ====
-cell              per island  used  left
-================  ==========  ====  ====
-``SDFHx1``        2           1     189
-``ICGx1``         1           1     94
-``INVx2``         2           2     188
-``BUFx2``         1           0     95
-``NAND2x2``       2           2     188
-``NOR2x2``        2           5     185
-``AOI21x1``       1           0     95
-``OAI21x1``       1           2     93
-``XOR2x2``        1           2     93
-tie cells         2           0     190
-================  ==========  ====  ====
-
-Island 00 gave 7 cells, its clock gate and one flop among them, island 33
-gave 4, island 93 gave 2 and islands 02 and 06 one each. Ninety of the 95
-islands are still whole, 89 of the 94 on ``clk`` and the one on ``pclk``.
-A later fix near the error register and the STATUS decode therefore finds
-no free clock gate in island 00. The near rule passes over 765 cells,
-worst 11.35 um, with the three drivers that the specification lists as
-out of reach reported apart, and the far rule over 3,781 flops, worst
-20.79 um. The two extra near-rule cells against the 2.1 top (763, *Spare
-cell checks*) are the used gate and its enable driver, and the extra flop
-is the flag.
-
-Scan
-~~~~
-
-The flag flop went into chain ``scan_in[1]`` ahead of
-``u_regs.whole_count[9]``, with 0.0 um more wire by the stage's estimate.
-The chain report of the patched top gives the chain 465 own flops (464 in
-2.1) and 4,249 flops in all, and every other chain is as in 2.1. Every scan
-flop passes on its QN, so chain 1 now has odd length and returns the
-complement of what was shifted in. The shift test on the routed 2.2
-netlist passed on all nine chains with no bit wrong, 259 bits compared on
-chain 1. The flag's chain link keeps +558.5 ps of setup at SS and +33.8 ps
-of hold at FF into ``u_regs.whole_count[9]`` (``reports/jump_scan.rpt``).
-
-Sign-off
-~~~~~~~~
-
-The change's sign-off reads the top's locked limits and holds the patched
-top to the 2.2 RTL and to 2.1's routed top. Frozen, equivalence, the RTL
-check, gate-level simulation of the bench's twelve runs on the synthesized
-and routed netlists, slack, clocks, DRC, the trace, power and drop passed,
-with the figures above. Power at SS in the acquisition window is 159.3 mW
-and the top's drop 2.21%, as in 2.1 (*Mwanza-CPR power and netlist
-activity notes*).
+Release 2.3 takes the flag into the RTL, so its top is built from the
+sources with the flag, and its spares are all free. The metal-only
+machinery (mapping by query, the frozen table, the spare checks) stays, and
+``make signoff`` tries it on the 2.3 base with the metal trial (``make
+metal-trial-check``, *Metal-only fix trial on the top*).
 
 
 Not done yet
@@ -1388,13 +1244,17 @@ Not done yet
 * The cell accounting cannot tell capacitance repairs from slew repairs,
   since repair gives both the same name and its log counts nets, not
   buffers, by reason.
-* Release 2.2 is the first change that the spares carry. Its sign-off
-  configuration has no row in ``runs/signoff.csv`` yet, and it has not been
-  run with ``--release``.
-* The ``jump`` case is not among the gate-level runs of the change's
-  sign-off, which are the bench's twelve.
-* The slack of bit 2 of the read mux on the 2.1 top, before the read term
-  went in, is not among the closing runs' figures.
+* The top's power goal of 145.7 mW follows from sixteen tiles at the
+  tile's goal, which the 2.3 tile misses (7.640 mW against 7.25 mW), and
+  the miss stands on the pending list with the top's levels check.
+* The pin placer places the 2.3 top's pins from its own netlist, and 156
+  of them are on other tracks than in 2.2 (see Flow). The 2.2 pin places
+  are not fixed in the floorplan stage.
+* The flat hold at FF of the 2.3 top, +7.4 ps on the ``apb_wdata[19]``
+  port path, is 1.9 ps under 2.2's +9.3 ps, and the flow's own hold at FF
+  (+9.0 ps) stays under the top's hold margin of 20 ps.
+* The spare checks of the 2.3 layouts are not among these notes' figures
+  (see Spare checks).
 * The spare check measures a clock gate where placement left it, while the
   spare stage sites it where the tree will put it, so the near rule can
   fail on the stitched top although the routed top passes (see Spare
