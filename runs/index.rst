@@ -349,7 +349,7 @@ names its record.
      - 0
      - tile 2,213.5, top 3,249.8
      - *Release 2.2*
-   * - release 2.2 release run (``signoff run --release`` on the closing run's layouts at ``74226f9``)
+   * - release 2.2 release run (``signoff run --release`` on the closing run's layouts at ``74226f9``, a commit that did not land on main; made again on the 2.2 rebuild's layouts)
      - tile, 2.1 top, change
      - sign-off PASS with the release bars: tile 28, 2.1 top 30, change 31, record matching
      - as the closing run

@@ -34,7 +34,7 @@ make ended with 0.
   for byte 2.1's. Its GDS and the 2.1 top's differ from 2.1's only in the
   write dates of the library and structure headers, which the GDS writer
   stamps.
-* The change's figures went into ``runs/signoff.csv`` (``74226f9``); the
+* The change's figures went into ``runs/signoff.csv`` (at ``74226f9``, a commit that did not land on main; they landed as ``ba3b890``); the
   tile's and the 2.1 top's rows came out unchanged.
 * ``make project-checks-2-2`` ran every project check on the 2.2 top with
   the 2.2 sources and passed: scan shift through the 2 tile and 9 top
@@ -169,3 +169,6 @@ What stays open
 * DR-20: the flag is specified for acquisition; its tracking bound stands.
 * The tile's and the 2.1 top's GDS differ from 2.1's in their header dates
   only.
+
+The release run at ``74226f9`` was made again on the layouts of the
+release's rebuild, at commits on main (*Release 2.2 rebuild*).
