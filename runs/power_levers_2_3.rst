@@ -71,11 +71,15 @@ tile            no delays    timed        glitches    checks after reset
 ==============  ===========  ===========  ==========  =====================
 2.2             8.365        9.628        +1.263      0
 V2              7.831        9.035        +1.204      0
-V1 (chosen)     7.737        8.982        +1.245      0
+V1              7.737        8.982        +1.245      0
+2.3 release     7.945        9.216        +1.271      0
 ==============  ===========  ===========  ==========  =====================
 
-The chosen set saves 0.646 mW with glitches counted against 0.628 mW
-without, so the synthesis weight moved no power into glitches.
+V1 was the set first chosen (weight 0.6). The release's tile (weight 0.5,
+the recovery with whole control cones, its tile byte for byte that of both
+2.3 closing runs, run from main's build at ``cea471a``) saves 0.412 mW with
+glitches counted against 0.420 mW without, so the synthesis weight moved no
+power into glitches.
 
 Not tried
 ---------
