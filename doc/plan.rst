@@ -1722,6 +1722,13 @@ margin costs setup that the tile no longer has: its setup at sign-off is
 +6.3 ps against 2.2's +8.0 ps. Net switching, the largest class, moves
 only with fewer toggles at the same registers.
 
+Setup at sign-off comes out below 2.2's at every level (tile +6.3, top
++0.9 and flat +10.2 ps, against +8.0, +28.0 and +16.0 ps), and flat hold
+at FF at +8.7 ps against +9.3 ps. The top's and the flat worst path is the
+scan input ``scan_in[5]`` to tile 11's chain in the functional mode, from
+a pin that stays at 2.2's place. Each is listed with its path in the
+release's notes rather than closed.
+
 Area and depth
 ~~~~~~~~~~~~~~
 
