@@ -1,0 +1,104 @@
+Release 2.3
+===========
+
+Release 2.3 recovers power at 1.25 GHz from RTL as a drop-in for 2.2
+(*Mwanza-CPR specification*, Release 2.3 power recovery). Its closing run
+was made twice from an empty build folder, each time with a link to the 2.2
+rebuild, which the drop-in check reads.
+
+First closing run
+-----------------
+
+``make signoff SIGNOFF_FLAGS=--record`` at ``9bb6da3``. Both levels came out
+SIGNOFF OPEN on their power goals alone (tile 26 passed, top 27), and the
+figures went into ``runs/signoff.csv`` (``de8cf09``). Three checks of the
+project's own then failed on the new base, one after the other, as the
+remaining steps were run on the same layouts:
+
+* The spare check of the routed top: the three cones listed out of reach
+  for the 2.1 base were within reach (8.3, 5.1 and 8.4 um), and eight other
+  drivers, shared by both spines' settings copies, lay 12.6 to 23.9 um from
+  an island. The list was regenerated for the 2.3 top (``9360cfa``).
+* The floorplan figure held the tile's starting utilization to 57 to 58%,
+  where the specification's outline allows 57 to 59%; the tile read 58.4%
+  (``56dd69d``).
+* The drop-in check against 2.2: outline, pin names and list order held,
+  but the pin placer had put 156 of the top's pins on other tracks, since
+  the netlist had changed. The top's pins are now placed from a table of
+  the routed 2.2 top (``f78eba2``).
+
+The fix budget, the metal trial with its sign-off groups and the hand-off
+ran on the first run's layouts too. The hand-off's comparison of the top's
+timing model with flat timing failed at SS on 41 of 2,136 values, the worst
+2.13 ps against the 2 ps tolerance, all on ``apb_rdata`` outputs.
+
+Second closing run
+------------------
+
+``make signoff SIGNOFF_FLAGS=--record`` at ``f78eba2``, on cores 8 to 14.
+
+It ran from 00:45 to 01:40 through both sign-offs on a loaded machine.
+
+.. code-block:: text
+
+   SIGNOFF OPEN cpr_tile (not signed off): 26 passed; open: goals; not applicable: frozen, macros, antenna, rebuilt, levels, faults, record
+   SIGNOFF OPEN cpr_top (not signed off): 27 passed; open: levels, goals; not applicable: frozen, antenna, rebuilt, faults, record
+   fail power_mw: 7.6399 (at most 7.25)
+   fail power_mw: 152.64 (at most 145.7)
+
+The tile is byte for byte that of the first run. The top, with its pins at
+2.2's places, was laid out again: setup at SS fell from +33.0 to +0.9 ps,
+on the scan input ``scan_in[5]`` to tile 11's chain in the functional mode,
+and hold at FF rose from +10.2 to +13.4 ps. The figures went into
+``runs/signoff.csv`` (``f0bd586``).
+
+The top's spare check then failed again on its list of cones out of reach,
+since the new placement put other drivers beyond 12 um: seven drivers 12.0
+to 19.4 um from an island. The list was written for this top, and the rest
+of ``make signoff``'s steps ran with ``make -k`` on the same layouts at
+``f0bd586``:
+
+* every project check passed: scan shift, four-state, the floorplan and
+  spare checks of both levels, the figures (SLVT 11.1% and 11.7%, gated
+  flops 93.7% at both levels, drop 0.254% + 2.095%), flat timing (setup
+  +10.2 ps, hold at FF +8.7 ps), the power workloads (134.761 mW in
+  acquisition, ratios 7.9% and 34.4%), the toggle check, decision latency
+  of 22 cycles in RTL and netlist, cell accounting, the clock budget (flat
+  skew 82.2 ps at SS) and the risk paths;
+* the drop-in check against the 2.2 rebuild passed at both levels (tile 295
+  pins and 315 shapes, top 185 pins and 268 shapes);
+* the fix budget: 16 of 153 pairs over 56 ps, every OR3 to OR5 cone with
+  slack for its fix (least margin +36.4 ps), 15 tile cones and one top cone
+  short of it;
+* the metal trial: its fix on the report gate's enable through island 77's
+  gates, and its sign-off groups all passed (10 passed);
+* the hand-off: port slack 0 differences, LEF against DEF 0 faults, the top's
+  Liberty against flat timing 0 of 2,136 values off at TT and FF, and 14 at
+  SS, up to 2.07 ps against 2 ps, all late falling arrivals at ``apb_rdata``
+  outputs, which the recovery slowed by 90 to 135 ps. That check fails and
+  stands as a listed miss.
+
+Figures, 2.2 against 2.3
+------------------------
+
+==========================================  ==============  ==============
+figure                                      2.2             2.3
+==========================================  ==============  ==============
+sign-off power, tile                        8.050 mW        7.640 mW
+sign-off power, top                         159.31 mW       152.64 mW
+cells in acquisition at SS                  141.359 mW      134.761 mW
+tracking, idle at SS                        48.732, 12.072  46.329, 10.607
+setup at SS: tile, top, flat                +8.0, +28.0,    +6.3, +0.9,
+                                            +16.0 ps        +10.2 ps
+hold at FF: tile, top, flat                 +5.6, +10.1,    +6.4, +13.4,
+                                            +9.3 ps         +8.7 ps
+synthesized tile                            13,648 cells,   13,757 cells,
+                                            1,871.3 um2     1,894.1 um2
+islands, tile and top                       22, 95          25, 93
+==========================================  ==============  ==============
+
+Release run and rebuild
+-----------------------
+
+@RELREB@
+
