@@ -70,7 +70,7 @@ of ``make signoff``'s steps ran with ``make -k`` on the same layouts at
 * the fix budget: 16 of 153 pairs over 56 ps, every OR3 to OR5 cone with
   slack for its fix (least margin +36.4 ps), 15 tile cones and one top cone
   short of it;
-* the metal trial: its fix on the report gate's enable through island 77's
+* the metal trial: its fix on the report gate's enable through island 04's
   gates, and its sign-off groups all passed (10 passed);
 * the hand-off: port slack 0 differences, LEF against DEF 0 faults, the top's
   Liberty against flat timing 0 of 2,136 values off at TT and FF, and 14 at
