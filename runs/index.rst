@@ -359,3 +359,73 @@ names its record.
      - 0
      - as the closing run
      - *Release 2.2*
+   * - release 2.2 rebuild (``make rebuild-release COMMIT=e866a6f``) and its release run
+     - tile, 2.1 top, change
+     - sign-off PASS for all three, records matching, every project check passed; release run PASS 27, 29 and 30
+     - tile +8.0, top +28.0, change +28.0, flat +16.0
+     - 0
+     - tile +5.6, top +13.9, change +10.1, flat +9.3
+     - not read
+     - 0
+     - tile 2,213.5, top 3,249.8
+     - *Release 2.2 rebuild*
+   * - power breakdown of 2.2 and 1.0 (``make power-breakdown``)
+     - tile, top
+     - routed layouts read, no layout made
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - as released
+     - *Power breakdown of the 2.2 tile and top in acquisition*
+   * - timed power of the 2.2 tile (``make timed-power-tile``)
+     - tile
+     - routed layout read, SDF at SS
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - as released
+     - *Timed power of the 2.2 tile in acquisition*
+   * - 2.3 lever trials, tile flow with the 2.2 top around it
+     - tile
+     - routed, views; final setup at SS from -2.0 to +9.4
+     - -2.0 to +9.4 (flow)
+     - 0 or less
+     - not read
+     - not read
+     - not read
+     - synthesized 1,871.3 to 1,902.5
+     - *Power levers of release 2.3*
+   * - products recoded on the static coefficient
+     - tile
+     - routed, views; not taken
+     - +3.2 (flow)
+     - 0
+     - +34.5 (flow)
+     - not read
+     - not read
+     - synthesized 1,944.1
+     - *Products recoded on the static coefficient*
+   * - first 2.3 closing run (``make signoff SIGNOFF_FLAGS=--record`` at ``9bb6da3``)
+     - tile, top
+     - sign-off OPEN on the power goals; project checks stopped on three checks of the project's own
+     - tile +6.3, top +33.0, flat +17.3
+     - 0
+     - tile +6.4, top +10.2, flat +7.4
+     - not read
+     - 0
+     - tile 2,265.0, top 3,246.4
+     - *Release 2.3*
+   * - second 2.3 closing run (``make signoff SIGNOFF_FLAGS=--record`` at ``f78eba2``)
+     - tile, top
+     - sign-off OPEN on the power goals; every project check passed but the hand-off's model check at SS
+     - tile +6.3, top +0.9, flat +10.2
+     - 0
+     - tile +6.4, top +13.4, flat +8.7
+     - not read
+     - 0
+     - tile 2,265.0, top 3,242.1
+     - *Release 2.3*
