@@ -13,12 +13,16 @@ higher threshold and a smaller drive where slack allows. The tools behind
 each step and their versions are listed in the tools notes (*Tools*,
 sections Versions and Steps).
 
-Figures are those of the 2.3 closing run, ``make signoff
-SIGNOFF_FLAGS=--record`` from an empty build folder at commit ``9bb6da3``.
-The tile passed every sign-off check but its power goal, which stands on
-the pending list (see Sign-off of the routed tile). The 2.2 figures beside
-them come from the 2.2 closing run (commit ``48b59cc``), whose tile is the
-2.1 tile unchanged.
+Figures are those of the 2.3 closing run at ``f78eba2``, ``make signoff
+SIGNOFF_FLAGS=--record`` from an empty build folder. A first closing run at
+``9bb6da3`` failed the drop-in check on the top's pins and the floorplan
+figure on the tile (see Tile outline), and after both were mended the
+closing run was made again. Its tile is byte for byte that of the first
+run, netlist, DEF, views and sign-off figures alike. The tile passed every
+sign-off check but its power goal, which stands on the pending list (see
+Sign-off of the routed tile). The 2.2 figures beside them come from the
+2.2 closing run (commit ``48b59cc``), whose tile is the 2.1 tile
+unchanged.
 
 
 Tile outline
@@ -38,13 +42,13 @@ included (18.5 um2), so the synthesized cells must stay below about
 1,896 um2. The 2.3 netlist leaves about 2 um2 of that, and any change of
 synthesis must read the check again.
 
-The project's figures hold the tile to a tighter rule. ``make figures``
-(``scripts/floorplan_figures.py``, *Mwanza-CPR figures across both
-levels*) judges the utilization at floorplan without taps against 57 to
-58%, because the derived outline rounded the core up from 58%. With the
-outline fixed, the 2.3 tile reads 58.4% there (58.9% with taps) and fails
-that figure in the 2.3 closing run. The two rules must be brought
-together, in the script or in the specification, before 2.3 is released.
+``make figures`` (``scripts/floorplan_figures.py``, *Mwanza-CPR figures
+across both levels*) also judges the utilization at floorplan, without
+taps, against the specification's window of 57 to 59% (section Release 2.3
+power recovery, Outline). Up to the first 2.3 closing run it took 57 to
+58%, since the derived outline rounded the core up from 58%, and it failed
+the 2.3 tile at 58.4%. In the 2.3 closing run at ``f78eba2`` the tile reads
+58.4% there (58.9% with taps) and passes.
 
 =============================  ===============================  ===============================
 quantity                       2.3                              2.2
@@ -306,10 +310,13 @@ tile's settings. It fails unless:
 
 The utilization, pin layer, clock port and top layer come from the make
 target, not from the settings under test. A check that cannot read its
-inputs exits with 2. In the 2.2 closing run every item passed, with 1,935
-scan flops in the placed tile (the 1,893 of the design and 42 spare flops).
-The check writes its result to the make log alone, and the 2.3 closing
-run's log was not among the files read for these notes.
+inputs exits with 2. In the 2.3 closing run every item passed, read from
+the run's make log: 58.36% at floorplan without taps and 58.93% with them,
+a core of 56.970 um square, 293 pins on the west edge on M4, ``clk`` at
+29.580 um against a mid-edge of 29.565 um, 11 stripes of each net on M5,
+and 1,941 scan flops in the placed tile (the 1,893 of the design and 48
+spare flops). In the 2.2 closing run it passed with 1,935 (42 spare
+flops).
 
 We ran it on bad inputs of the 1.0 tile to see it fail:
 
@@ -668,24 +675,25 @@ on the routed tile with all three. ``make check-spares-faults``
 layout and lists, each of which must fail its own check (*Spare cell
 checks*).
 
-The 2.2 closing run ran ``check-spares-tile-final``, which passed on the
-2.2 tile as below. The check writes its result to the make log alone, and
-the 2.3 closing run's log was not among the files read for these notes.
-The 2.3 tile holds 25 islands (375 cells).
+In the 2.3 closing run ``check-spares-tile-final`` passed on the routed
+tile, read from the run's make log, with 2.2's figures beside it:
 
-=======================  ====================================================
-item                     routed 2.2 tile
-=======================  ====================================================
-islands                  22 islands, 330 cells, each of the 15 cells
-ties                     660 spare inputs on their island's tie nets or the
-                         clock, 44 tie nets with only their island's pins
-islands by clock         ``clk`` 22
-scan chains              1,893 flops on the two chains, no spare
-control cells            45 clock gates, 42 enable drivers, 65 registers
-                         (16 patterns)
-near rule (12 um)        152 cells, worst 8.86 um
-far rule (25 um)         1,828 flops, worst 18.24 um
-=======================  ====================================================
+=======================  ===================================  ===================================
+item                     routed 2.3 tile                      routed 2.2 tile
+=======================  ===================================  ===================================
+islands                  25 islands, 375 cells, each of the   22 islands, 330 cells
+                         15 cells
+ties                     750 spare inputs on their island's   660 inputs, 44 tie nets
+                         tie nets or the clock, 50 tie nets
+                         with only their island's pins
+islands by clock         ``clk`` 25                           ``clk`` 22
+scan chains              1,893 flops on the two chains, no    the same
+                         spare
+control cells            45 clock gates, 42 enable drivers,   the same
+                         65 registers (16 patterns)
+near rule (12 um)        152 cells, worst 8.37 um             152 cells, worst 8.86 um
+far rule (25 um)         1,879 flops, worst 15.21 um          1,828 flops, worst 18.24 um
+=======================  ===================================  ===================================
 
 The stitched-tile check and the fault copies run in CI, not in the closing
 run.
