@@ -19,14 +19,16 @@ the place of the SRAMs' clock buffers (see Clock tree and Routing). Release
 2.2's change in metal alone is history, and its section at the end says
 where it lives.
 
-Figures are those of the 2.3 closing run, ``make signoff
-SIGNOFF_FLAGS=--record`` from an empty build folder at commit ``9bb6da3``,
-where it had produced them when these notes were written: both levels'
-layouts and sign-off and the project checks. The spare checks write their
-result to the make log alone, which was not among the files read for these
-notes, so their figures below are still 2.2's and say so.
-The 2.2 figures come from the 2.2 closing run (commit ``48b59cc``), which
-signed off the 2.1 top and the patched 2.2 top.
+Figures are those of the 2.3 closing run at ``f78eba2``, ``make signoff
+SIGNOFF_FLAGS=--record`` from an empty build folder: both levels' layouts
+and sign-off, the spare checks from the run's make log, and the project
+checks where the run had made them when these notes were written. A first
+closing run at ``9bb6da3`` failed the drop-in check against 2.2, because
+the pin placer had moved 156 of the top's pins, so the top's pins are now
+placed from a table of the routed 2.2 top (see Flow) and the closing run
+was made again. Its tile is that of the first run, byte for byte, and its
+top is a new layout. The 2.2 figures come from the 2.2 closing run (commit
+``48b59cc``), which signed off the 2.1 top and the patched 2.2 top.
 
 .. code-block:: text
 
@@ -293,8 +295,8 @@ back, which have no free rows.
 The spare flops and clock gates of the cover hang on ``clk``. A fix in the
 APB slave needs flops and a clock gate of ``pclk``, so the stage then adds
 one island on ``pclk`` at the free site nearest the mean place of the
-slave's 85 ``pclk`` registers. In the closing run that is island 64, at
-(47.21, 65.79) um (island 67 in 2.2).
+slave's 85 ``pclk`` registers. In the closing run that is island 67, at
+(47.58, 65.55) um, as in 2.2.
 
 Placement (``3_2_place``) then starts from the spare stage's database. Port
 buffers, design repair, legalization, setup repair, legalization and
@@ -311,20 +313,19 @@ clock, with the functional constraints.
 spare stage and top-ups            closing run                                 2.2
 =================================  ==========================================  ===================
 control points, flops              817 sites of control cells, 3,794 flops     815, 3,793
-``3_1_spares``                     65 islands (57 for control, 7 for flops,    68 (63, 4, 1)
-                                   1 on ``pclk``), 975 cells
-top-up after placement             5 islands (3 for control, 2 for flops)      7
-top-up after the tree              16 islands for control, in three rounds     19 (18, 1, 0)
-                                   (10, 3 and 3)
-top-up after global routing        3 islands for control                       1
-in the routed top                  89 islands, 1,335 cells (10.5% of the       95, 1,425
+``3_1_spares``                     68 islands (64 for control, 3 for flops,    68 (63, 4, 1)
+                                   1 on ``pclk``), 1,020 cells
+top-up after placement             3 islands (2 for control, 1 for flops)      7
+top-up after the tree              22 islands for control, in three rounds     19 (18, 1, 0)
+                                   (18, 4 and none)
+top-up after global routing        none                                        1
+in the routed top                  93 islands, 1,395 cells (11.0% of the       95, 1,425
                                    12,673 cells from synthesis)
 =================================  ==========================================  ===================
 
-The top-ups hang their islands on ``clk``, so island 64 stays the only one
-on ``pclk``. The tree still moved gates in its third round, which the
-stage reports, and the near rule is then judged on the routed top (see
-Spare checks).
+The top-ups hang their islands on ``clk``, so island 67 stays the only one
+on ``pclk``. The third round of the tree stage found no control cell out
+of reach, so the tree had stopped moving gates beyond the rules.
 
 
 Scan chains
@@ -348,17 +349,19 @@ Every instance on the spare lists is left out.
   south to north, west to east in even bands and back in odd ones. The run
   of 3,709 ``clk`` flops is cut into eight parts that differ by one flop at
   most, so chain 0 takes the southern band of the top's logic (y = 2.2 to
-  83.7 um) and chain 7 the northern one (187.4 to 251.1 um). Chain 0's own
-  flops start at the east edge (253.0, 2.4 um), in the east spine.
+  94.8 um) and chain 7 the northern one (190.1 to 251.1 um), by the cell
+  origins of the stitched DEF. Chain 0's own flops start in the east spine
+  at (249.8, 3.5 um).
 * Flops are sorted by the clock that the timer traces to them. The stage
   stops if a scan flop is on neither clock.
 * Each ``scan_out`` buffer is placed beside the chain's last flop. The last
-  ``clk`` flops of chains 0, 2, 3 and 5 lie in the strip and that of chain
-  4 in h12, and chains 1, 6 and 7 end in the east spine, chain 7 at (250.2,
-  250.8 um), so these ``scan_out`` nets run back to the south edge.
+  ``clk`` flops of chains 1, 2, 4 and 5 lie in the strip and that of chain
+  3 in h12 (the egress), chains 0 and 6 end in the west spine and chain 7
+  in the east spine at (253.2, 250.6 um), so these ``scan_out`` nets run
+  back to the south edge.
 * The last flop of chain 8 is kept off the first stage of a synchronizer.
-  The chain starts on ``u_core_reset_pclk_sync.stage1`` and ends on
-  ``u_apb_slave.request_wdata[31]``.
+  The chain starts on ``u_apb_slave.request_address[9]`` and ends on
+  ``u_apb_slave.request_wdata[18]``.
 * Each ``scan_in`` port gets a buffer next to its pin at stitching.
   ``scan_in[0]`` to ``[7]`` drive the northern tiles and have their port
   buffers from placement already, so stitching puts a second one ahead of
@@ -370,15 +373,15 @@ that the shift test traced through the routed netlists:
 =====  ==============  ===============  =====  ===================  ==========  =========  =====  ==============  =======
 chain  scan in         scan out         clock  tiles (tile chain)   tile flops  own flops  total  polarity        wire um
 =====  ==============  ===============  =====  ===================  ==========  =========  =====  ==============  =======
-0      ``scan_in[0]``  ``scan_out[0]``  clk    3, 2, 1, 0 (0)       3,788       464        4,252  non-inverting   6,547
-1      ``scan_in[1]``  ``scan_out[1]``  clk    3, 2, 1, 0 (1)       3,784       464        4,248  non-inverting   2,600
-2      ``scan_in[2]``  ``scan_out[2]``  clk    7, 6, 5, 4 (0)       3,788       464        4,252  non-inverting   2,113
-3      ``scan_in[3]``  ``scan_out[3]``  clk    7, 6, 5, 4 (1)       3,784       464        4,248  non-inverting   1,454
-4      ``scan_in[4]``  ``scan_out[4]``  clk    11, 10, 9, 8 (0)     3,788       464        4,252  non-inverting   1,360
-5      ``scan_in[5]``  ``scan_out[5]``  clk    11, 10, 9, 8 (1)     3,784       463        4,247  inverting       2,644
-6      ``scan_in[6]``  ``scan_out[6]``  clk    15, 14, 13, 12 (0)   3,788       463        4,251  inverting       4,005
-7      ``scan_in[7]``  ``scan_out[7]``  clk    15, 14, 13, 12 (1)   3,784       463        4,247  inverting       4,878
-8      ``scan_in[8]``  ``scan_out[8]``  pclk   none                 0           85         85     inverting       214
+0      ``scan_in[0]``  ``scan_out[0]``  clk    3, 2, 1, 0 (0)       3,788       464        4,252  non-inverting   6,186
+1      ``scan_in[1]``  ``scan_out[1]``  clk    3, 2, 1, 0 (1)       3,784       464        4,248  non-inverting   2,139
+2      ``scan_in[2]``  ``scan_out[2]``  clk    7, 6, 5, 4 (0)       3,788       464        4,252  non-inverting   2,152
+3      ``scan_in[3]``  ``scan_out[3]``  clk    7, 6, 5, 4 (1)       3,784       464        4,248  non-inverting   1,542
+4      ``scan_in[4]``  ``scan_out[4]``  clk    11, 10, 9, 8 (0)     3,788       464        4,252  non-inverting   1,852
+5      ``scan_in[5]``  ``scan_out[5]``  clk    11, 10, 9, 8 (1)     3,784       463        4,247  inverting       2,703
+6      ``scan_in[6]``  ``scan_out[6]``  clk    15, 14, 13, 12 (0)   3,788       463        4,251  inverting       4,250
+7      ``scan_in[7]``  ``scan_out[7]``  clk    15, 14, 13, 12 (1)   3,784       463        4,247  inverting       4,229
+8      ``scan_in[8]``  ``scan_out[8]``  pclk   none                 0           85         85     inverting       215
 =====  ==============  ===============  =====  ===================  ==========  =========  =====  ==============  =======
 
 The tiles are listed in the order the chain passes them. A tile's chain 0
@@ -393,14 +396,15 @@ The ``jump`` flag is an own ``clk`` flop of the RTL now, so the run of
 holds 464 own flops (465 with the flag stitched in metal) and chain 4 464
 (463), so both chains change length and polarity. The flag
 (``u_regs.jump``) is stitched by location like every other flop and lies
-on chain 3.
+on chain 2. The lengths and polarities are those of the first 2.3 closing
+run, and the wire and the order of the own flops follow this placement.
 
 ``make shift-top`` traces every chain through the top netlist and the
 tile's routed netlist, counting flops and inversions, and then shifts random
 bits through all nine chains in the simulator, with both clocks at the shift
 rate. At least 256 bits are compared at each ``scan_out``. In the closing
-run it passed on the routed netlist: 4,507 cycles, 256 to 261 bits
-compared on chains 0 to 7 and 4,423 on chain 8, none wrong. As a check of the bench
+run it passed on the routed netlist, with 256 to 261 bits compared on
+chains 0 to 7 and 4,423 on chain 8, none wrong. As a check of the bench
 itself, a copy that expects chain 1 one flop longer failed in 1.0.
 
 
@@ -423,14 +427,12 @@ a tree from the tree builder, delayed to meet the tiles' flops.
    tree still moves enable drivers by a few um. Each new tree moves a few
    gates anew, so the top-up and the tree are repeated, three times at most
    (``top_up_after_tree_rounds``). In the closing run the three rounds
-   added 10, 3 and 3 islands, and the stage reported that the third tree
-   still moved gates, so the near rule is judged on the routed top. The
-   ``clk`` tree then has 3,964 sinks (the 3,709 own flops and 255 spare
-   flops and clock gates), 407 buffers and 8 levels, with 304.4 to
-   327.9 ps from its own root (2.2: 3,987 sinks, 377 buffers, 9 levels).
-   The ``pclk`` tree has 88 sinks (the 85 registers and island 64's flops
-   and clock gate) and 14 buffers. The spare gates and tie cells then turn
-   dont_touch (1,032 cells).
+   added 18, 4 and no islands. The ``clk`` tree then has 3,985 sinks (the
+   3,709 own flops and 276 spare flops and clock gates), 405 buffers and
+   9 levels, with 302.0 to 333.3 ps from its own root (2.2: 3,987 sinks,
+   377 buffers, 9 levels). The ``pclk`` tree has 88 sinks (the 85
+   registers and island 67's flops and clock gate) and 11 buffers. The
+   spare gates and tie cells then turn dont_touch (1,116 cells).
 2. A root buffer sits at the ``clk`` pin in the southwest corner. The trunk
    climbs the strip between the SRAM column and the tiles (x = 35.8 um),
    then runs east along h12 to the crossing of c12 and h12 (183.8, 126.8),
@@ -445,7 +447,7 @@ a tree from the tree builder, delayed to meet the tiles' flops.
    flops at SS within half a buffer. The tiles' flops count as the arrival
    at the tile pin plus the mean of the shortest and longest clock tree
    path of the tile's view, at the slew on the pin. In the closing run
-   two delay buffers left the register tree's mean 10.4 ps after the
+   two delay buffers left the register tree's mean 8.5 ps after the
    tiles' (2.2: 15.6 ps), within half a buffer.
 4. Each SRAM hangs on the net of the register tree whose sinks are nearest,
    through a buffer of its own. Those sinks are mostly clock gates, and
@@ -455,8 +457,8 @@ a tree from the tree builder, delayed to meet the tiles' flops.
    sink and drives the way to the SRAM itself. Placed at the SRAM, as up
    to 2.2, it left 55 um of wire on the tree's leaf, and the history
    memory came 25 ps after the latest tile flop. In the closing run the
-   symbol banks found sinks 7.4 and 14.5 um away and the history memory
-   57.6 um away.
+   symbol banks found sinks 10.2 and 16.3 um away and the history memory
+   28.8 um away.
 5. The constraints are read again with the tree built, and setup and hold
    are repaired at SS and FF, with a second hold repair in shift mode.
 
@@ -471,9 +473,9 @@ route, against 17 ps with the row buffers.
 The tree is measured on the extracted layout in two ways. The final stage
 counts the tiles' flops by the tile's view: the arrival at the tile pin plus
 the view's shortest and longest clock tree path. By that count the
-insertion at SS is 457.5 ps and the skew on late arrivals 45.4 ps (2.2:
-452.3 and 43.6 ps), and at FF 286.6 and 45.7 ps. The same count read
-77.1 ps of skew at SS after the tree stage and 60.7 ps after global
+insertion at SS is 459.1 ps and the skew on late arrivals 50.7 ps (2.2:
+452.3 and 43.6 ps), and at FF 287.1 and 51.2 ps. The same count read
+65.7 ps of skew at SS after the tree stage and 70.5 ps after global
 routing, both on estimated wires.
 ``make clock-budget`` (``scripts/clock_budget.tcl``) reads the tile's
 routed netlist and parasitics into each copy and times everything flat, one
@@ -512,7 +514,7 @@ Routing
 -------
 
 Global routing takes a layer adjustment of 0.25 on M2 to M7. In the closing
-run the first route exceeds the adjusted capacity on 28 gcell edges, by 28
+run the first route exceeds the adjusted capacity on 48 gcell edges, by 48
 tracks in all and with free tracks left (2.2: 36).
 
 The repair after global routing has two points that need care:
@@ -523,7 +525,7 @@ The repair after global routing has two points that need care:
   these cures are off. The setting is the tool layer's (its placement
   hook). In 1.0 they took the top from 18,575 to 28,313 own cells (history,
   *Top repair buffers and the M1 marker*). In the closing run the repaired
-  route exceeds the adjusted capacity on 23 gcell edges, by 23 tracks, all
+  route exceeds the adjusted capacity on 40 gcell edges, by 40 tracks, all
   with free tracks (2.2: 33).
 * ``scan_en`` is a constant in both modes, so repair sees no slew on its
   tree, while sign-off limits it all the same. The stage lifts the case
@@ -531,10 +533,10 @@ The repair after global routing has two points that need care:
   one after the power recovery, and reads the constraints again after
   each.
 
-Repair on the global-route parasitics took SS setup from -98.7 ps on 114
-ends to -52.3 ps on 28 by its own count, and its hold repair added 1,225
-hold buffers. In 2.2 the stage ended at -7.5 ps, with no recovery after
-the repair.
+Repair on the global-route parasitics took SS setup from -62.5 ps on 124
+ends to -38.3 ps on 20 by its own count, and its hold repair after it
+added 1,509 hold buffers. In 2.2 the stage ended at -7.5 ps, with no
+recovery after the repair.
 
 Power recovery
 ~~~~~~~~~~~~~~
@@ -554,11 +556,11 @@ such as the register file's loads, lie outside the cones that the recovery
 keeps whole. At 35 ps the register file's ``whole_count`` loads fell from
 119.4 to 46.2 ps.
 
-In the closing run the recovery kept 1,835 control cone cells and 627
-clock network cells, moved 3,633 and then 1,432 cells to a higher
-threshold and 3,064 to a smaller drive. The design repair after it resized
-91 cells and buffered 10 nets. The stage ended at -27.0 ps of setup at SS
-on 4 ends by the global route's estimate, and +16.5 ps of hold at FF.
+In the closing run the recovery kept 1,810 control cone cells and 629
+clock network cells, moved 2,960 and then 1,098 cells to a higher
+threshold and 2,799 to a smaller drive. The design repair after it resized
+52 cells and buffered 10 nets. The stage ended at -41.0 ps of setup at SS
+on 4 ends by the global route's estimate, and +19.3 ps of hold at FF.
 
 The stage ends with a last spare top-up after its repair
 (``top_up_after_repair`` in ``flow/common/spares.tcl``). Repair after the
@@ -569,12 +571,12 @@ again with 4 um in hand (``spare_tree_drift_um``), so it covers every
 control cell within 8 um, and lists its islands in
 ``reports/spares_route.tsv``. Their flops and clock gate hang on the leaf
 net of the register tree whose sinks lie nearest the island, since the
-tree stands by then. In the closing run it added three islands, and the
-spare gates and tie cells are dont_touch again (1,068 cells).
+tree stands by then. In the closing run it added no island, and the
+spare gates and tie cells stay dont_touch (1,116 cells).
 
-Filler and decap cells (63,454) go in before detailed routing, which then
-runs on M2 to M7 and ends with no violations, 493,953 um of wire and
-263,126 vias (2.2: 487,037 um and 251,117 vias). M1 carries only the
+Filler and decap cells (63,345) go in before detailed routing, which then
+runs on M2 to M7 and ends with no violations, 494,353 um of wire and
+262,189 vias (2.2: 487,037 um and 251,117 vias). M1 carries only the
 cells' pins and the router's pin access: a router segment on M1 beside a
 cell's own via broke V0.M1.AUX.3 once in 1.0 (*Top repair buffers and the
 M1 marker*). The kit has no antenna rules, so the antenna repair after
@@ -591,12 +593,13 @@ taken out for the repair, a net on a new, resized or moved cell loses its
 wires and is routed again incrementally, and the fill and detailed route
 follow.
 
-In the closing run the extracted top met setup at SS (+25.5 ps), where the
-global route had left -27.0 ps, and its hold at FF read +9.0 ps against
-the stage's margin of 20 ps. The repair resized 4 cells and added 2 hold
-buffers, routed 12 nets again, and the detailed route ended with no
-violations, 493,954 um of wire and 263,135 vias. In 2.2 the repair found
-nothing to mend.
+In the closing run the extracted top met setup at SS (+13.3 ps), where the
+global route had left -41.0 ps, and its hold at FF read +5.6 ps against
+the stage's margin of 20 ps. The repair resized 57 cells and added 11 hold
+buffers, routed 118 nets again, and the detailed route ended with no
+violations, 494,363 um of wire and 262,221 vias. The final stage then
+reads +13.3 ps of setup at SS and +12.2 ps of hold at FF. In 2.2 the
+repair found nothing to mend.
 
 
 Final layout
@@ -687,17 +690,21 @@ build. In 2.3 the sources hold the ``jump`` flag, and synthesis gives
 12,673 cells, 3,794 of them registers, as the 2.2 synthesis of the same
 sources did.
 
-The pins are placed by the pin placer from the synthesized netlist, and
-the 2.3 netlist is not 2.0's. We compared the pins of the routed 2.3 top
-(the 2.3 closing run's final DEF) with those of the patched 2.2 top (the
-2.2 closing run's). The die and the 183 signal and clock pins with their
-layers and sides are the same, and ``clk`` keeps its place. Of the other
-182 pins, 156 sit on other tracks, 79 of the 103 on the south edge, all 45
-on the east edge and 32 of the 34 on the west edge, so the order along
-every edge differs. The south pins keep their span (2.748 to 52.668 um),
-while ``in_*`` now span 124.860 to 130.332 um (2.2: 124.860 to 130.236)
-and ``out_*`` 124.668 to 129.852 um (2.2: 125.436 to 129.948). The top
-therefore does not drop in for 2.2 pin for pin (see below).
+The top's signal and clock pins are placed from a table of the routed 2.2
+top, ``flow/top/pins_2_x.tsv``, which holds each pin's name, layer, centre
+and size. ``make pin-table-top`` (``scripts/pin_table.py``) writes it from
+the final DEF of the rebuilt 2.2 top, and it is committed and written again
+only by hand. The floorplan stage (``flow/top/pins.tcl``) places every pin
+of the table and stops on a pin that the top lacks or on a port that the
+table lacks. Up to the first 2.3 closing run the pin placer placed the pins
+from the synthesized netlist, and with the ``jump`` flag in the RTL it
+moved 156 of the 182 pins other than ``clk`` onto other tracks, 79 of the
+103 on the south edge, all 45 on the east edge and 32 of the 34 on the
+west edge. In the 2.3 closing run at ``f78eba2`` the floorplan log reads
+183 pins placed from the table, and all 185 pins of the routed top (the
+two supply pins among them) have the shapes and places of the patched 2.2
+top's, which we read by comparing the two final DEF files. The pins are
+FIXED in the 2.3 DEF, where 2.2's were PLACED.
 
 The stage scripts use OpenROAD's commands only. In 1.0 we ran the
 floorplan, scan and place stages once under OpenROAD 26Q2 itself as a check
@@ -802,27 +809,27 @@ placement on stand-in views (1.0, *Top first placement*) are history.
 figure                         2.3                                 2.2 (the 2.1 top)
 =============================  ==================================  ==================================
 cells after synthesis          12,673 (3,794 flops)                12,669 (3,793 flops)
-own cells after placement      17,190, of which 1,050 spare        17,030, of which 1,125 spare
+own cells after placement      17,123, of which 1,065 spare        17,030, of which 1,125 spare
                                cells (taps and end caps aside)     cells
-SLVT share of own cells        11.3%                               11.2%
-setup WNS / TNS, placed, SS    -37.1 ps / -450.6 ps                -10.1 ps / -43.3 ps
-hold WNS, placed, SS           +19.8 ps (ideal clock)              +19.3 ps (ideal clock)
+SLVT share of own cells        11.1%                               11.2%
+setup WNS / TNS, placed, SS    -26.5 ps / -430.1 ps                -10.1 ps / -43.3 ps
+hold WNS, placed, SS           +19.3 ps (ideal clock)              +19.3 ps (ideal clock)
 =============================  ==================================  ==================================
 
-The SLVT share is counted from the placed DEF. 36 ends fail at placement,
-nearly all in the derotator's products, with the loop filter's accumulator
-and error and three tile scan inputs among them. The worst path of each
-of the first starts:
+The SLVT share is counted from the placed DEF. 40 ends fail at placement,
+24 of them in the derotator's products, with the loop filter's
+accumulator, the minimum stage of spine 0 and four tile scan inputs among
+them. The worst path of each of the first starts:
 
 =====================================  ====================================  ======
 start                                  end                                   slack
 =====================================  ====================================  ======
-``u_derotator.x_i_rotated[2]``         ``u_derotator.x_i_a[14]``             -37.1
-``u_derotator.x_i[1]``                 ``u_derotator.x_i_sin[14]``           -31.1
-``u_derotator.work_phase_sin[2]``      ``u_derotator.y_i_sin[14]``           -26.8
-``u_derotator.rotated_jones_cos[1]``   ``u_derotator.y_i_a[14]``             -24.7
-``scan_in[6]``                         tile 15 ``scan_in[0]``                -8.9
-``u_regs.filter_shift[0]``             ``u_loop_filter.accumulator[15]``     -7.6
+``u_derotator.work_phase_sin[3]``      ``u_derotator.x_i_sin[14]``           -26.5
+``u_derotator.work_phase_cos[2]``      ``u_derotator.x_i_cos[15]``           -25.1
+``u_derotator.x_q_rotated[1]``         ``u_derotator.x_q_a[15]``             -22.7
+``u_regs.filter_shift[0]``             ``u_loop_filter.accumulator[15]``     -21.1
+``scan_in[4]``                         tile 11 ``scan_in[0]``                -7.5
+``u_spine_0.pair_sum[23]``             ``u_spine_0.minimum_sum[19]``         -5.6
 =====================================  ====================================  ======
 
 Every end meets setup in the routed top (see Routed layout), so no path
@@ -836,61 +843,70 @@ These figures come from the tile's routed views and the extracted top.
 The sign-off command ran on the top in the closing run and ended OPEN: 27
 checks passed, frozen, antenna, rebuilt, faults and record were not
 applicable, and two were open. The goals check failed on ``power_mw``,
-152.67 mW against the goal of 145.7 mW, and the levels check on the
+152.64 mW against the goal of 145.7 mW, and the levels check on the
 tile's own run, which is OPEN on its power goal alone. Both stand on the
 pending list (``signoff/pending``). Its DRC of the GDS ran on 167 of the
-die's 832 windows and found no violation (160,471 markers in 14 rules that
+die's 832 windows and found no violation (160,597 markers in 14 rules that
 the kit's stock blocks break too are not judged), and its trace of the GDS
-found none of the 23,461 nets open. The kit has no antenna rules. The 2.2
+found none of the 23,212 nets open. The kit has no antenna rules. The 2.2
 column is the patched 2.2 top of the 2.2 closing run, whose layout is the
 2.1 top's.
 
 =============================  ====================================  ====================================
 figure                         2.3                                   2.2
 =============================  ====================================  ====================================
-own cells, routed              22,495, 1,335 of them spare cells     21,799, 1,425 of them spare cells
+own cells, routed              22,298, 1,395 of them spare cells     21,799, 1,425 of them spare cells
                                (taps, fill and macros aside)
-SLVT share of own cells        10.6%                                 18.3%
-own cell area (sign-off)       3,246.4 um2                           3,249.8 um2
+SLVT share of own cells        11.7%                                 18.3%
+own cell area (sign-off)       3,242.1 um2                           3,249.8 um2
 utilization with macros        78.0%                                 78.0%
-global route, repaired         23 gcell edges over the adjusted      33 edges
+global route, repaired         40 gcell edges over the adjusted      33 edges
                                capacity, all with free tracks
 router violations              0                                     0
-wire, vias                     493,955 um, 263,135                   487,179 um, 251,298
-setup WNS / TNS, SS, flow      +25.5 ps / 0 ps                       +20.6 ps / 0 ps
-setup WNS, SS, sign-off        +33.0 ps                              +28.0 ps
-hold WNS, FF, flow / sign-off  +9.0 ps / +10.2 ps                    +10.0 ps / +10.1 ps
-hold WNS, SS, sign-off         +31.3 ps                              +35.8 ps
-shift hold WNS, SS / FF, flow  +27.6 ps / +7.4 ps                    +36.4 ps / +10.0 ps
-sign-off clock figures         latency 397.1 ps, skew 44.8 ps,       395.8, 48.2, 20.7, 25.2 ps
-                               port skew 27.6 ps, slew 29.3 ps
+wire, vias                     494,363 um, 262,221                   487,179 um, 251,298
+setup WNS / TNS, SS, flow      +13.3 ps / 0 ps                       +20.6 ps / 0 ps
+setup WNS, SS, sign-off        +0.9 ps                               +28.0 ps
+hold WNS, FF, flow / sign-off  +12.2 ps / +13.4 ps                   +10.0 ps / +10.1 ps
+hold WNS, SS, sign-off         +32.8 ps                              +35.8 ps
+shift hold WNS, SS / FF, flow  +34.5 ps / +11.9 ps                   +36.4 ps / +10.0 ps
+sign-off clock figures         latency 393.3 ps, skew 42.4 ps,       395.8, 48.2, 20.7, 25.2 ps
+                               port skew 12.4 ps, slew 24.3 ps
 flat setup WNS, SS             +17.3 ps, inside tile 7 (Jones        +16.0 ps, inside tile 15 (Jones
                                product)                              product)
 flat hold WNS, FF              +7.4 ps, ``apb_wdata[19]`` into the   +9.3 ps, inside tile 13 (a scan
                                APB slave                             input)
 earliest tile input, flat FF   -10.4 ps from the tile's mean clock   -16.9 ps
 flat clock, SS                 insertion 465.8 ps, skew 78.4 ps      457.7, 73.1 ps
-power at SS, bench window      152.67 mW, leakage 0.65 mW            159.31 mW, leakage 0.78 mW
-static IR drop at SS, top      2.096%                                2.210%
+power at SS, bench window      152.64 mW, leakage 0.67 mW            159.31 mW, leakage 0.78 mW
+static IR drop at SS, top      2.095%                                2.210%
 =============================  ====================================  ====================================
 
 The project's figures of the 2.3 closing run (``make figures``) count
-10.6% SLVT among the top's own cells and 11.1% in the tile, against 35%
-each, and 3,728 of the top's 3,972 flops behind a clock gate (93.9%) and
+11.7% SLVT among the top's own cells and 11.1% in the tile, against 35%
+each, and 3,728 of the top's 3,980 flops behind a clock gate (93.7%) and
 1,821 of the tile's 1,943 (93.7%), against a floor of 92%. The flops that
-no gate serves are the 50 spare flops of the tile and the top's 178, the
+no gate serves are the 50 spare flops of the tile and the top's 186, the
 tile's 72 port registers in ``u_ctrl``, and in the top the spines' 52,
 the synchronizers and a few registers of the strip, as in 2.2. Both levels'
 static drop passes there, 2.350% in all against 3%.
 
-The SRAM figures rest on typical-only views. Sign-off's worst setup path
-at SS runs from ``scan_in[5]`` into tile 11, and its worst hold at FF from
-``apb_wdata[19]`` into ``u_apb_slave.request_wdata[19]``, both port paths.
-Setup at SS and hold at FF at sign-off stay above 2.2's +28.0 and
-+10.1 ps, as the specification asks, while hold at SS fell by 4.5 ps.
-The flow's hold at FF on the top's own paths (+9.0 ps, and +7.4 ps in
-shift mode) is under the hold margin of 20 ps, and the repair after
-routing did not raise it. Sign-off times the same layout at +10.2 ps.
+The SRAM figures rest on typical-only views. Sign-off's worst hold at FF
+runs from ``apb_addr[4]`` into ``u_apb_slave.request_address[2]``
+(+13.4 ps, above 2.2's +10.1 ps) and its worst hold at SS from
+``apb_wdata[29]`` (+32.8 ps, 3.0 ps under 2.2's +35.8 ps), all port
+paths. Its worst setup at SS is +0.9 ps, 27.1 ps under 2.2's +28.0 ps,
+which the specification allows only with the path listed. It is a scan
+path of the functional mode: from the ``scan_in[5]`` port, with its input
+delay of 320 ps, through the port's two buffers, two BUFx12f rebuffers and
+six INVx8 and INVx11 rebuffers, all SLVT, to ``scan_in[1]`` of tile 11, the
+northern tile of column 2. The data take 227.4 ps from the pin across the
+array, against a tile clock pin reached through the trunk, the H bar and
+the spine at 1,050.5 ps. In 2.2 the worst setup path was inside the
+derotator (``u_derotator.y_q[0]`` into ``y_q_sin[15]``), and in the first
+2.3 closing run this same scan path kept +33.0 ps. The flow's hold at FF
+on the top's own paths (+12.2 ps, and +11.9 ps in shift mode) is under
+the hold margin of 20 ps, and the repair after routing did not raise it
+to the margin. Sign-off times the same layout at +13.4 ps.
 
 Flat timing (``make flat-timing``) passed at both corners and in both
 modes. Its worst hold at FF, +7.4 ps, is 1.9 ps under 2.2's +9.3 ps, which
@@ -903,11 +919,11 @@ paths are the ``scan_in`` ports of tiles 11 and 15 (+34.0 ps). The earliest
 tile input (``phase_cos[6]`` of tile 1) stays inside the tile's minimum
 input delay of -20 ps.
 
-Of the top's 152.67 mW at SS, sixteen tiles at the tile's own run take
+Of the top's 152.64 mW at SS, sixteen tiles at the tile's own run take
 122.24 mW (7.640 mW each), and the SRAMs, counted at their typical Liberty
-power plus 3.75 mW each, take 21.82 mW. The top's own cells take 8.61 mW
+power plus 3.75 mW each, take 21.82 mW. The top's own cells take 8.58 mW
 against 8.68 mW in 2.2 and a goal of 7.8 mW, so the top's own part fell
-by 0.8% while the tiles fell by 5.1%.
+by 1.2% while the tiles fell by 5.1%.
 
 Spare checks
 ~~~~~~~~~~~~
@@ -917,25 +933,38 @@ tile (*Spare cell checks*). On the top it takes ``--clock-port clk
 --clock-port pclk``, and its item "islands by clock" fails unless each
 island's flops and clock gate hang on the tree of one of them and each of
 them has an island. ``make check-spares-top-final`` runs on the routed top
-with all four lists. It writes its result to the make log alone, and the
-2.3 closing run's log was not among the files read for these notes. The
-2.3 top holds 89 islands (1,335 cells). In the 2.2
-closing run it passed on the 2.1 top:
+with all four lists and the cones out of reach
+(``flow/top/spares_out_of_reach.tsv``). In the 2.3 closing run it passed,
+read from the run's make log, with the 2.2 closing run's result on the
+2.1 top beside it:
 
-=======================  ====================================================
-item                     routed 2.1 top
-=======================  ====================================================
-islands                  95 islands, 1,425 cells, each of the 15 cells
-ties                     2,850 spare inputs on their island's tie nets or
-                         the clock, 190 tie nets with only their island's
-                         pins
-islands by clock         ``clk`` 94, ``pclk`` 1
-scan chains              3,793 flops and 32 tile chains, no spare
-control cells            95 clock gates, 94 enable drivers, 627 registers
-                         (77 patterns)
-near rule (12 um)        816 cells, worst 7.98 um
-far rule (25 um)         3,166 flops, worst 20.79 um
-=======================  ====================================================
+=======================  ===================================  ===================================
+item                     routed 2.3 top                       routed 2.1 top
+=======================  ===================================  ===================================
+islands                  93 islands, 1,395 cells, each of     95 islands, 1,425 cells
+                         the 15 cells
+ties                     2,790 spare inputs on their          2,850 inputs, 190 tie nets
+                         island's tie nets or the clock,
+                         186 tie nets with only their
+                         island's pins
+islands by clock         ``clk`` 92, ``pclk`` 1               ``clk`` 94, ``pclk`` 1
+scan chains              3,794 flops and 32 tile chains, no   3,793 flops, no spare
+                         spare
+control cells            96 clock gates, 94 enable drivers,   95 clock gates, 94 enable drivers,
+                         627 registers (77 patterns), 562     627 registers (77 patterns)
+                         drivers of their D cones
+cones out of reach       7 drivers of 11 listed registers,    3 cones, 13.1 to 20.3 um
+                         12.02 to 19.42 um, reported apart
+near rule (12 um)        756 cells, worst 10.89 um            816 cells, worst 7.98 um
+far rule (25 um)         3,781 flops, worst 21.65 um          3,166 flops, worst 20.79 um
+=======================  ===================================  ===================================
+
+The cones out of reach were listed again for this top, since the drivers
+that repair places lie elsewhere in each layout. Their drivers (the
+enables of both spines' tile lanes and of three tiles of spine 1, the read
+select and the settings load of both spines, and a window bit) are placed
+by repair after the islands, and the islands are sited from the registers
+by the 2.1 rules.
 
 The check has one weakness on the stitched top. The spare stage sites a
 clock gate at the mean of its sinks, where the tree builder will put it,
