@@ -152,11 +152,12 @@ pins                                  edge   layer  place
 ``clk``                               south  M5     first M5 track of the core, x = 2.17
 ``rst_n``, ``pclk``, ``presetn``      south  M5     x = 2.7 to 52.7 (the strip)
 ``apb_*``, ``scan_*``                 south  M5     x = 2.7 to 52.7 (the strip)
-``in_*``                              west   M4     y = 124.9 to 130.3 (between banks)
-``out_*``                             east   M4     y = 124.7 to 129.9 (inside h12)
+``in_*``                              west   M4     y = 124.9 to 130.2 (between banks)
+``out_*``                             east   M4     y = 125.4 to 129.9 (inside h12)
 ====================================  =====  =====  ====================================
 
-Pins are 0.24 um long and at least two tracks apart.
+Pins are 0.24 um long and at least two tracks apart. They stand where
+2.0 to 2.2 had them (see Flow).
 
 Clock distance
 ~~~~~~~~~~~~~~
@@ -1237,11 +1238,11 @@ the bumps*). In the 2.3 closing run, with 2.2's beside it:
 level          2.3 SS      2.3 TT      2.2 SS      2.2 TT      share
 =============  ==========  ==========  ==========  ==========  ======
 tile           0.254%      0.264%      0.323%      0.332%      0.5%
-top            2.096%      2.087%      2.210%      2.157%      2.5%
+top            2.095%      2.087%      2.210%      2.157%      2.5%
 both levels    2.350%      2.351%      2.533%      2.489%      3%
 =============  ==========  ==========  ==========  ==========  ======
 
-The top's worst drop at SS is 13.2 mV, on VSS (VDD 1.96%). Both levels
+The top's worst drop at SS is 13.2 mV, on VSS (VDD 1.97%). Both levels
 drop less than in 2.2, with less power drawn. TT is reported and not
 judged.
 

@@ -13,22 +13,24 @@ RTL with 2.2's function, that spends less energy a symbol at 1.25 GHz
 (*Mwanza-CPR specification*, section Release 2.3 power recovery). The
 ports, the register map with ``STATUS[2]`` (``jump``), the latencies, the
 clock, the port budgets, the reset bounds, the outline, the supply pins
-and the tile's LEF are those of 2.2. Release 2.3 is meant to drop in for
-2.2, and it does not yet do so pin for pin: the top's pins lie on other
-tracks along the same edges (see Pins). What else 2.3 changes for
-integration is the length and polarity of scan chains 1 and 4 (see Scan),
-the power (see Supply) and every view written from the layouts (see
+and the pins of both levels are those of 2.2, so 2.3 drops in for 2.2
+(see Pins). What 2.3 changes for integration is the length and polarity
+of scan chains 1 and 4 (see Scan), the power (see Supply), the mean clock
+arrivals (see Clocks) and every view written from the layouts (see
 Hand-off views).
 
-Figures are those of the 2.3 closing run, ``make signoff
-SIGNOFF_FLAGS=--record`` from an empty build folder at commit ``9bb6da3``,
-where it had made them when these notes were written. That run had
-finished both layouts and both levels' sign-off, and not yet the project
-checks or the hand-off, which ``make signoff`` now builds after them. Where a figure below comes from another run, the run is
-named: the 2.1 closing run (commit ``cdeb9ac``) and its hand-off, whose
-top is the base of 2.2, and the 2.2 closing run (commit ``48b59cc``),
-which signed off the patched 2.2 top. 2.0's figures, where they are given
-for comparison, come from the *Release 2.0 rebuild*.
+Figures are those of the 2.3 closing run at ``f78eba2``, ``make signoff
+SIGNOFF_FLAGS=--record`` from an empty build folder, where it had made
+them when these notes were written. A first closing run at ``9bb6da3``
+placed the top's pins by the pin placer, which moved 156 of them, and its
+top failed the drop-in check against 2.2. The top's pins are now placed
+from a table of the routed 2.2 top, and the closing run was made again.
+Its tile is that of the first run byte for byte, and its top is a new
+layout. Where a figure below comes from another run, the run is named:
+the 2.1 closing run (commit ``cdeb9ac``) and its hand-off, whose top is
+the base of 2.2, and the 2.2 closing run (commit ``48b59cc``), which
+signed off the patched 2.2 top. 2.0's figures, where they are given for
+comparison, come from the *Release 2.0 rebuild*.
 
 
 Outline and orientation
@@ -63,36 +65,36 @@ Pins
 All signal pins are 0.24 um deep from the die edge, one track wide (0.024
 um) and at least two tracks (0.096 um) apart. Positions are pin centres,
 along the edge (y on the west and east edges, x on the south edge). The
-hand-off's ``cpr_top_pins.txt`` gives the full list. The 2.3 columns are
-read from the routed top of the 2.3 closing run (its final DEF), and the
-2.2 columns from the patched top of the 2.2 closing run, whose pins are
-those of 2.0 and 2.1.
+hand-off's ``cpr_top_pins.txt`` gives the full list. The positions are
+read from the routed top of the 2.3 closing run (its final DEF), and every
+pin stands where the patched top of the 2.2 closing run has it, as in 2.0
+and 2.1.
 
-=====  =====  ===================  ====  =========  ==================  ==================
-side   layer  port                 bits  direction  2.3 (um)            2.2 (um)
-=====  =====  ===================  ====  =========  ==================  ==================
-west   M4     ``in_start``         1     in         126.588             124.860
-west   M4     ``in_valid``         1     in         126.876             125.340
-west   M4     ``in_data[31:0]``    32    in         124.860 to 130.332  125.724 to 130.236
-east   M4     ``out_valid``        1     out        124.668             125.436
-east   M4     ``out_data[31:0]``   32    out        125.628 to 129.756  125.820 to 129.948
-east   M4     ``out_phase[11:0]``  12    out        125.340 to 129.852  126.396 to 128.796
-south  M5     ``clk``              1     in         2.172               2.172
-south  M5     ``apb_addr[11:0]``   12    in         2.748 to 51.132     2.748 to 50.556
-south  M5     ``scan_in[8:0]``     9     in         2.940 to 52.668     2.940 to 52.668
-south  M5     ``scan_en``          1     in         32.988              32.988
-south  M5     ``scan_out[8:0]``    9     out        43.260 to 44.028    43.260 to 44.028
-south  M5     ``rst_n``            1     in         44.700              44.604
-south  M5     ``presetn``          1     in         44.796              44.700
-south  M5     ``pclk``             1     in         44.892              44.796
-south  M5     ``apb_write``        1     in         44.988              44.892
-south  M5     ``apb_wdata[31:0]``  32    in         45.084 to 52.476    44.988 to 52.380
-south  M5     ``apb_slverr``       1     out        46.236              46.140
-south  M5     ``apb_sel``          1     in         46.332              46.236
-south  M5     ``apb_ready``        1     out        46.428              46.332
-south  M5     ``apb_rdata[31:0]``  32    out        46.524 to 49.980    46.428 to 49.884
-south  M5     ``apb_enable``       1     in         46.620              46.620
-=====  =====  ===================  ====  =========  ==================  ==================
+=====  =====  ===================  ====  =========  ==================
+side   layer  port                 bits  direction  position (um)
+=====  =====  ===================  ====  =========  ==================
+west   M4     ``in_start``         1     in         124.860
+west   M4     ``in_valid``         1     in         125.340
+west   M4     ``in_data[31:0]``    32    in         125.724 to 130.236
+east   M4     ``out_valid``        1     out        125.436
+east   M4     ``out_data[31:0]``   32    out        125.820 to 129.948
+east   M4     ``out_phase[11:0]``  12    out        126.396 to 128.796
+south  M5     ``clk``              1     in         2.172
+south  M5     ``apb_addr[11:0]``   12    in         2.748 to 50.556
+south  M5     ``scan_in[8:0]``     9     in         2.940 to 52.668
+south  M5     ``scan_en``          1     in         32.988
+south  M5     ``scan_out[8:0]``    9     out        43.260 to 44.028
+south  M5     ``rst_n``            1     in         44.604
+south  M5     ``presetn``          1     in         44.700
+south  M5     ``pclk``             1     in         44.796
+south  M5     ``apb_write``        1     in         44.892
+south  M5     ``apb_wdata[31:0]``  32    in         44.988 to 52.380
+south  M5     ``apb_slverr``       1     out        46.140
+south  M5     ``apb_sel``          1     in         46.236
+south  M5     ``apb_ready``        1     out        46.332
+south  M5     ``apb_rdata[31:0]``  32    out        46.428 to 49.884
+south  M5     ``apb_enable``       1     in         46.620
+=====  =====  ===================  ====  =========  ==================
 
 The bits of the south buses are interleaved between 43 and 53 um, and
 ``apb_addr[1:0]`` and ``scan_in[8]`` sit next to ``clk``. The north edge
@@ -100,15 +102,13 @@ has no pins. Every input drives one buffer next to its pin (``scan_en``
 drives the two roots of its tree), and every output comes from a buffer.
 ``apb_addr[1:0]`` are not connected inside the block.
 
-The pin placer places the top's pins from its synthesized netlist, and the
-2.3 netlist holds the ``jump`` flag in the RTL, so it differs from the one
-2.0 to 2.2 were placed from. Of the 182 signal pins other than ``clk``,
-156 sit on other tracks than in 2.2: 79 of the 103 on the south edge, all
-45 on the east edge and 32 of the 34 on the west edge. Every pin keeps its
-layer, its shape and its edge, and the die and the supply pins are the
-same, so a DSP floorplan routed to the 2.2 block must move its wires to
-the 2.3 pins along each edge. The tile's LEF of the 2.3 closing run is
-byte for byte that of 2.2.
+The top's pins are placed from a table of the routed 2.2 top, since the
+pin placer, which places them from the synthesized netlist, moved 156 of
+the 182 pins other than ``clk`` in the first 2.3 closing run, once the
+``jump`` flag was in the RTL. In the 2.3 closing run every pin of the
+routed top has the layer, shape and place of 2.2's, so a DSP floorplan
+routed to the 2.2 block takes the 2.3 block unchanged. The tile's LEF of
+the 2.3 closing run is byte for byte that of 2.2.
 
 ``make check-drop-in`` compares each level's LEF with that of the release
 that it replaces, rebuilt from its commit: outline, pin names, pin list
@@ -171,12 +171,12 @@ level  share  2.3 SS      2.3 TT      2.2 SS      2.2 TT      feed
               (judged)                (judged)
 =====  =====  ==========  ==========  ==========  ==========  ======================================
 tile   0.5%   0.254%      0.264%      0.323%      0.332%      its M5 stripes, from the top's grid
-top    2.5%   2.096%      2.087%      2.210%      2.157%      the bump array above
+top    2.5%   2.095%      2.087%      2.210%      2.157%      the bump array above
 sum    3%     2.350%      2.351%      2.533%      2.489%
 =====  =====  ==========  ==========  ==========  ==========  ======================================
 
-The 2.3 top's worst drop at SS is on VSS, 2.096% (13.2 mV), and on VDD
-1.96%. In 2.1 the top's worst drop at SS is on VSS, 2.210% (13.9 mV) at
+The 2.3 top's worst drop at SS is on VSS, 2.095% (13.2 mV), and on VDD
+1.97%. In 2.1 the top's worst drop at SS is on VSS, 2.210% (13.9 mV) at
 (284.124, 31.718) um over tile 12. On VDD it is 2.070% (13.0 mV) at (284.316,
 221.812) um over tile 15. The 2.2 top drops by the same figures at the
 same points, 2.210% at SS and 2.157% at TT, since the flag adds one flop's
@@ -187,10 +187,10 @@ each SRAM at its typical Liberty power plus the 3.75 mW of the limits, and
 the top's own cells. In the acquisition window at SS the 2.3 tile draws
 7.640 mW a copy by its own run (2.2: 8.050 mW), against its goal of
 7.25 mW, so sixteen copies take 122.2 mW (2.2: 128.8 mW). The block
-draws 152.67 mW at SS by sign-off's count (2.2: 159.31 mW, 2.0:
+draws 152.64 mW at SS by sign-off's count (2.2: 159.31 mW, 2.0:
 158.8 mW), against a goal of 145.7 mW that follows from the tile's, and
 the tile's miss leaves the top's open too, as the pending list records.
-The top's own cells take 8.61 mW of it and the SRAMs 21.82 mW. At TT the
+The top's own cells take 8.58 mW of it and the SRAMs 21.82 mW. At TT the
 same count gives 182.55 mW (2.2: 187.34 mW), with the tile at 9.392 mW a
 copy (2.2: 9.699 mW). The netlist power runs of the 2.3 closing run gave
 134.8 mW of standard cells at SS and 165.7 mW at TT in the same window
@@ -248,17 +248,17 @@ them:
 ======  ==========  ==========  ===========  ===========
 corner  clk, 2.3    clk, 2.2    pclk, 2.3    pclk, 2.2
 ======  ==========  ==========  ===========  ===========
-SS      397.1 ps    395.8 ps    127.5 ps     127.9 ps
-TT      294.6 ps    292.8 ps    90.6 ps      91.3 ps
-FF      237.4 ps    235.3 ps    70.2 ps      71.1 ps
+SS      393.3 ps    395.8 ps    126.5 ps     127.9 ps
+TT      290.1 ps    292.8 ps    90.0 ps      91.3 ps
+FF      232.3 ps    235.3 ps    70.0 ps      71.1 ps
 ======  ==========  ==========  ===========  ===========
 
-The ``clk`` mean is 1.3 to 2.1 ps later than 2.2's and the ``pclk`` mean
-0.4 to 0.9 ps earlier, and the equalizer and the demapper must match the
+The ``clk`` mean is 2.5 to 3.0 ps earlier than 2.2's and the ``pclk`` mean
+1.0 to 1.4 ps earlier, and the equalizer and the demapper must match the
 new figures. Sign-off found every register on a ``clk`` port path within
-27.6 ps of the mean at SS (limit 40 ps, 2.2: 20.7 ps), the farthest being
-``u_spine_1.tile_rot_cos[5]``, and every ``pclk`` port register within
-2.8 ps (limit 250 ps, 2.2: 3.3 ps). In 2.0 the means were 406.5, 299.8
+12.4 ps of the mean at SS (limit 40 ps, 2.2: 20.7 ps), the farthest being
+``u_egress.g_stage[5].phase[2]``, and every ``pclk`` port register within
+1.6 ps (limit 250 ps, 2.2: 3.3 ps). In 2.0 the means were 406.5, 299.8
 and 240.1 ps for ``clk`` and 104.7, 73.6 and 56.7 ps for ``pclk`` at SS,
 TT and FF.
 
@@ -323,8 +323,8 @@ at any port and corner is 1.1 ps, on ``apb_wdata[31]`` (setup at SS,
 2,210.8 to 2,209.6 ps). The 2.3 closing run had not written its port
 slacks when these notes were written. Its sign-off, which times the top
 with the tile's views, puts the worst setup path at SS on ``scan_in[5]``
-into tile 11 (+33.0 ps) and the worst hold path at FF on
-``apb_wdata[19]`` (+10.2 ps).
+into tile 11 (+0.9 ps, a scan path of the functional mode across the
+array) and the worst hold path at FF on ``apb_addr[4]`` (+13.4 ps).
 
 The same ports timed from the clock edge at the pin, as the top's Liberty
 model gives them, with the same driver and load:
@@ -408,7 +408,7 @@ Against 2.2, chains 1 and 4 change. Chain 1 holds 4,248 flops (464 of the
 top's own) and does not invert, where 2.2's held 4,249 (465) with the flag
 stitched in metal and inverted. Chain 4 holds 4,252 flops (464) and does
 not invert, where 2.2's held 4,251 (463) and inverted. The ``jump`` flag
-is now an ordinary flop of chain 3, and the order of the top's own flops
+is now an ordinary flop of chain 2, and the order of the top's own flops
 within every chain follows the 2.3 placement. Test patterns and the scan
 description made for 2.2 must therefore be generated again for all chains.
 The hand-off's ``cpr_top_scan.txt`` is written from the top's chain report
@@ -475,23 +475,23 @@ level  spare stage      end of           tree stage       global route     total
                         placement
 =====  ===============  ===============  ===============  ===============  ===============  ===========
 tile   22 (330 cells)   2 (30)           1 (15)           none             25 (375)         22 (330)
-top    65 (975)         5 (75)           16 (240)         3 (45)           89 (1,335)       95 (1,425)
+top    68 (1,020)       3 (45)           22 (330)         none             93 (1,395)       95 (1,425)
 =====  ===============  ===============  ===============  ===============  ===============  ===========
 
-The top's spare stage gave 57 islands for control cells, 7 for flops and
-1 on ``pclk`` (island 64), and its tree stage added 10, 3 and 3 islands in
-its three rounds. Every island of 2.3 is whole, since the ``jump`` flag is
+The top's spare stage gave 64 islands for control cells, 3 for flops and
+1 on ``pclk`` (island 67), and its tree stage added 18, 4 and no islands
+in its three rounds. Every island of 2.3 is whole, since the ``jump`` flag is
 made of ordinary cells of the RTL.
 
 What integration sees of them:
 
 * Each spare is an instance ``spare_<island>_<role>`` in the netlists,
-  GDS and parasitics of its level, 16 x 375 in the tiles and 1,335 in the
+  GDS and parasitics of its level, 16 x 375 in the tiles and 1,395 in the
   top. An unused spare has its output open and its inputs tied, so it
   changes no port and no function.
 * The unused spare flops and clock gates are sinks on the tree, with no
   gate in front of them, so they draw clock power in every workload (see
-  Supply and the *Mwanza-CPR power and netlist activity notes*). Island 64
+  Supply and the *Mwanza-CPR power and netlist activity notes*). Island 67
   of the top hangs on ``pclk`` and every other island on ``clk``. No
   unused spare is on a scan chain.
 * A metal-only fix changes the tile's M1 to M5 or the top's M1 to M7 and
@@ -499,21 +499,29 @@ What integration sees of them:
   keeps the outline and the pins, so the LEF stays, while the netlists,
   parasitics, Liberty models and GDS are written again.
 * A fix in the APB slave's ``pclk`` domain takes the flops and clock gate
-  of island 64.
+  of island 67.
 
 The spare checks on the routed layouts (``make check-spares-tile-final``
-and ``check-spares-top-final``) write their result to the make log alone,
-and the 2.3 closing run's log was not among the files read for these
-notes. In the 2.2 closing run both levels passed on the 2.1 layouts:
+and ``check-spares-top-final``) passed on both levels in the 2.3 closing
+run, read from its make log, with the 2.2 closing run's on the 2.1 layouts
+beside them:
 
 =====================  ===============  ===============  ===============
 level                  islands by       near rule        far rule
                        clock            (12 um), worst   (25 um), worst
 =====================  ===============  ===============  ===============
+2.3 tile               ``clk`` 25       8.37 um          15.21 um
+2.3 top                ``clk`` 92,      10.89 um         21.65 um
+                       ``pclk`` 1
 2.1 tile               ``clk`` 22       8.86 um          18.24 um
 2.1 top                ``clk`` 94,      7.98 um          20.79 um
                        ``pclk`` 1
 =====================  ===============  ===============  ===============
+
+Seven drivers of control cones of the 2.3 top, placed by repair after the
+islands, lie 12.0 to 19.4 um from the nearest island. The check reports
+them apart from the near rule (*Mwanza-CPR top level implementation
+notes*, section Spare checks).
 
 Release 2.2 was the first fix that the spares carried: the ``jump`` flag
 took 15 spares of the top's islands 00, 02, 06, 33 and 93 and changed M1
