@@ -1277,14 +1277,12 @@ Not done yet
 * The top's power goal of 145.7 mW follows from sixteen tiles at the
   tile's goal, which the 2.3 tile misses (7.640 mW against 7.25 mW), and
   the miss stands on the pending list with the top's levels check.
-* The pin placer places the 2.3 top's pins from its own netlist, and 156
-  of them are on other tracks than in 2.2 (see Flow). The 2.2 pin places
-  are not fixed in the floorplan stage.
+* The top signs off at +0.9 ps of setup at SS, 27.1 ps under 2.2's, on
+  the functional timing of the ``scan_in[5]`` path into tile 11 (see
+  Routed layout). No further closure was tried.
 * The flat hold at FF of the 2.3 top, +7.4 ps on the ``apb_wdata[19]``
   port path, is 1.9 ps under 2.2's +9.3 ps, and the flow's own hold at FF
   (+9.0 ps) stays under the top's hold margin of 20 ps.
-* The spare checks of the 2.3 layouts are not among these notes' figures
-  (see Spare checks).
 * The spare check measures a clock gate where placement left it, while the
   spare stage sites it where the tree will put it, so the near rule can
   fail on the stitched top although the routed top passes (see Spare

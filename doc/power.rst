@@ -13,7 +13,7 @@ than 2.2 at the same grade (*Mwanza-CPR specification*, section Release 2.3
 power recovery). The workloads, their windows, the bench, the corner and
 the SRAM figure are those of 2.x, so the figures compare directly. The
 netlists that we simulate hold 25 islands of spare cells in the tile (375
-cells) and 89 in the top (1,335 cells), whose flops and clock gates hang
+cells) and 93 in the top (1,395 cells), whose flops and clock gates hang
 on the clock tree ungated, so the spares add clock pin power and leakage to
 every workload.
 
@@ -196,9 +196,9 @@ tile, ``power_mw``          7.640     8.050     7.25
   clock network             1.226     1.240
   sequential cells          3.127     3.165
   combinational cells       3.287     3.645
-top, ``power_mw``           152.67    159.31    145.7
+top, ``power_mw``           152.64    159.31    145.7
   sixteen tiles             122.24    128.81    116.0
-  the top's own cells       8.61      8.68      7.8
+  the top's own cells       8.58      8.68      7.8
   SRAMs                     21.82     21.82     21.85
 ==========================  ========  ========  ===========
 
@@ -212,9 +212,9 @@ and 5.80 pJ in 1.0.
 
 Sign-off counts the top as sixteen tiles at the tile's own run, each SRAM
 at its typical Liberty power plus 3.75 mW, and the top's own cells. The
-top's goal therefore follows from the tile's, and its miss of 6.97 mW is
+top's goal therefore follows from the tile's, and its miss of 6.94 mW is
 mostly the tiles' (16 x 0.390 mW = 6.24 mW). The top's own cells fell by
-0.07 mW (0.8%), against the 10% that the specification planned. The top
+0.10 mW (1.2%), against the 10% that the specification planned. The top
 level ends OPEN on its goal and on the tile's open level, both on the
 pending list. The 2.2 column is the patched 2.2 top of the 2.2 closing
 run, the goal column the specification's parts.
