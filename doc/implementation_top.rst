@@ -26,8 +26,8 @@ checks where the run had made them when these notes were written. A first
 closing run at ``9bb6da3`` failed the drop-in check against 2.2, because
 the pin placer had moved 156 of the top's pins, so the top's pins are now
 placed from a table of the routed 2.2 top (see Flow) and the closing run
-was made again. Its tile is that of the first run, byte for byte, and its
-top is a new layout. The 2.2 figures come from the 2.2 closing run (commit
+was made again. Its tile's netlists, DEF, LEF, Liberty and SPEF are
+byte for byte those of the first run, and its top is a new layout. The 2.2 figures come from the 2.2 closing run (commit
 ``48b59cc``), which signed off the 2.1 top and the patched 2.2 top.
 
 .. code-block:: text
