@@ -872,12 +872,12 @@ hold WNS, SS, sign-off         +32.8 ps                              +35.8 ps
 shift hold WNS, SS / FF, flow  +34.5 ps / +11.9 ps                   +36.4 ps / +10.0 ps
 sign-off clock figures         latency 393.3 ps, skew 42.4 ps,       395.8, 48.2, 20.7, 25.2 ps
                                port skew 12.4 ps, slew 24.3 ps
-flat setup WNS, SS             +17.3 ps, inside tile 7 (Jones        +16.0 ps, inside tile 15 (Jones
-                               product)                              product)
-flat hold WNS, FF              +7.4 ps, ``apb_wdata[19]`` into the   +9.3 ps, inside tile 13 (a scan
-                               APB slave                             input)
-earliest tile input, flat FF   -10.4 ps from the tile's mean clock   -16.9 ps
-flat clock, SS                 insertion 465.8 ps, skew 78.4 ps      457.7, 73.1 ps
+flat setup WNS, SS             +10.2 ps, ``scan_in[5]`` into tile    +16.0 ps, inside tile 15 (Jones
+                               11 (a scan input)                     product)
+flat hold WNS, FF              +8.7 ps, inside tile 1 (a scan        +9.3 ps, inside tile 13 (a scan
+                               input)                                input)
+earliest tile input, flat FF   -18.3 ps from the tile's mean clock   -16.9 ps
+flat clock, SS                 insertion 467.4 ps, skew 82.2 ps      457.7, 73.1 ps
 power at SS, bench window      152.64 mW, leakage 0.67 mW            159.31 mW, leakage 0.78 mW
 static IR drop at SS, top      2.095%                                2.210%
 =============================  ====================================  ====================================
@@ -910,15 +910,26 @@ the hold margin of 20 ps, and the repair after routing did not raise it
 to the margin. Sign-off times the same layout at +13.4 ps.
 
 Flat timing (``make flat-timing``) passed at both corners and in both
-modes. Its worst hold at FF, +7.4 ps, is 1.9 ps under 2.2's +9.3 ps, which
-the specification allows only with the path listed: it runs from the
-``apb_wdata[19]`` port, with its minimum input delay of 0, into
-``u_apb_slave.request_wdata[19]``, the same path as sign-off's worst hold.
-The worst setup is inside tile 7, from ``g_lane[3].u_lane.phase_rotated[1]``
-into the Jones product ``x_i_cos[14]``, and into the tiles the tightest
-paths are the ``scan_in`` ports of tiles 11 and 15 (+34.0 ps). The earliest
-tile input (``phase_cos[6]`` of tile 1) stays inside the tile's minimum
-input delay of -20 ps.
+modes. Its worst setup at SS, +10.2 ps, and its worst hold at FF,
++8.7 ps, are 5.8 and 0.6 ps under 2.2's +16.0 and +9.3 ps, which the
+specification allows only with the paths listed:
+
+* Setup runs from the ``scan_in[5]`` port into tile 11, through its
+  ``scan_in[1]`` pin to the first flop of the tile's chain 1
+  (``g_lane[2].u_lane.y_i_cos[13]``), the path of sign-off's worst setup
+  timed into the tile. The other ``scan_in`` ports into the northern tiles
+  follow at +20.8 ps (``scan_in[6]``, tile 15), +21.9 ps (``scan_in[4]``,
+  tile 11) and +30.5 ps (``scan_in[7]``, tile 15). Out of the tiles the
+  tightest path runs from a block metric of tile 7 into
+  ``u_spine_0.write_metric[48]`` (+14.4 ps).
+* Hold runs inside tile 1, from ``u_ctrl.lane_cos[4]`` into the scan input
+  of ``g_lane[0].u_lane.y_i_cos[4]``, a scan path of the tile that the top
+  does not touch. In the first 2.3 closing run the worst hold was the
+  ``apb_wdata[19]`` port path at +7.4 ps.
+
+The worst hold at SS is +34.5 ps, on the ``apb_addr[4]`` port path. The
+earliest tile input (``phase_sin[0]`` of tile 7, -18.3 ps) stays inside
+the tile's minimum input delay of -20 ps.
 
 Of the top's 152.64 mW at SS, sixteen tiles at the tile's own run take
 122.24 mW (7.640 mW each), and the SRAMs, counted at their typical Liberty
@@ -1280,9 +1291,10 @@ Not done yet
 * The top signs off at +0.9 ps of setup at SS, 27.1 ps under 2.2's, on
   the functional timing of the ``scan_in[5]`` path into tile 11 (see
   Routed layout). No further closure was tried.
-* The flat hold at FF of the 2.3 top, +7.4 ps on the ``apb_wdata[19]``
-  port path, is 1.9 ps under 2.2's +9.3 ps, and the flow's own hold at FF
-  (+9.0 ps) stays under the top's hold margin of 20 ps.
+* Flat timing of the 2.3 top keeps +10.2 ps of setup at SS on the same
+  ``scan_in[5]`` path and +8.7 ps of hold at FF inside tile 1, under 2.2's
+  +16.0 and +9.3 ps (see Routed layout), and the flow's own hold at FF
+  (+12.2 ps) stays under the top's hold margin of 20 ps.
 * The spare check measures a clock gate where placement left it, while the
   spare stage sites it where the tree will put it, so the near rule can
   fail on the stitched top although the routed top passes (see Spare
