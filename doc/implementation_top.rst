@@ -923,9 +923,10 @@ specification allows only with the paths listed:
   tightest path runs from a block metric of tile 7 into
   ``u_spine_0.write_metric[48]`` (+14.4 ps).
 * Hold runs inside tile 1, from ``u_ctrl.lane_cos[4]`` into the scan input
-  of ``g_lane[0].u_lane.y_i_cos[4]``, a scan path of the tile that the top
-  does not touch. In the first 2.3 closing run the worst hold was the
-  ``apb_wdata[19]`` port path at +7.4 ps.
+  of ``g_lane[0].u_lane.y_i_cos[4]``, a scan path inside the tile, timed
+  here with the clock that the top's tree brings to the tile pin. In the
+  first 2.3 closing run the worst hold was the ``apb_wdata[19]`` port path
+  at +7.4 ps.
 
 The worst hold at SS is +34.5 ps, on the ``apb_addr[4]`` port path. The
 earliest tile input (``phase_sin[0]`` of tile 7, -18.3 ps) stays inside
@@ -1249,8 +1250,8 @@ the bumps*). In the 2.3 closing run, with 2.2's beside it:
 level          2.3 SS      2.3 TT      2.2 SS      2.2 TT      share
 =============  ==========  ==========  ==========  ==========  ======
 tile           0.254%      0.264%      0.323%      0.332%      0.5%
-top            2.095%      2.087%      2.210%      2.157%      2.5%
-both levels    2.350%      2.351%      2.533%      2.489%      3%
+top            2.095%      2.086%      2.210%      2.157%      2.5%
+both levels    2.350%      2.350%      2.533%      2.489%      3%
 =============  ==========  ==========  ==========  ==========  ======
 
 The top's worst drop at SS is 13.2 mV, on VSS (VDD 1.97%). Both levels

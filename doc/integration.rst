@@ -171,8 +171,8 @@ level  share  2.3 SS      2.3 TT      2.2 SS      2.2 TT      feed
               (judged)                (judged)
 =====  =====  ==========  ==========  ==========  ==========  ======================================
 tile   0.5%   0.254%      0.264%      0.323%      0.332%      its M5 stripes, from the top's grid
-top    2.5%   2.095%      2.087%      2.210%      2.157%      the bump array above
-sum    3%     2.350%      2.351%      2.533%      2.489%
+top    2.5%   2.095%      2.086%      2.210%      2.157%      the bump array above
+sum    3%     2.350%      2.350%      2.533%      2.489%
 =====  =====  ==========  ==========  ==========  ==========  ======================================
 
 The 2.3 top's worst drop at SS is on VSS, 2.095% (13.2 mV), and on VDD
@@ -191,7 +191,7 @@ draws 152.64 mW at SS by sign-off's count (2.2: 159.31 mW, 2.0:
 158.8 mW), against a goal of 145.7 mW that follows from the tile's, and
 the tile's miss leaves the top's open too, as the pending list records.
 The top's own cells take 8.58 mW of it and the SRAMs 21.82 mW. At TT the
-same count gives 182.55 mW (2.2: 187.34 mW), with the tile at 9.392 mW a
+same count gives 182.49 mW (2.2: 187.34 mW), with the tile at 9.392 mW a
 copy (2.2: 9.699 mW). The netlist power runs of the 2.3 closing run gave
 134.8 mW of standard cells at SS and 165.7 mW at TT in the same window
 (2.2: 141.4 and 170.3 mW), and 10.6 mW of SRAMs by their typical view
