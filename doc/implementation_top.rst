@@ -491,23 +491,24 @@ layouts, in ps:
 figure                             SS rise  SS fall  FF rise  FF fall  budget  2.2 SS
                                                                                rise / fall
 =================================  =======  =======  =======  =======  ======  ===============
-top, root to the tile pins         282.5    301.2    186.0    195.5    320     277.4 / 296.5
+top, root to the tile pins         284.1    302.6    186.5    196.0    320     277.4 / 296.5
 tile alone, pin to flops           198.1    201.0    111.2    112.0    230     187.9 / 199.4
 tile in place, pin to flops        183.3    186.7    104.1    105.2    230     180.3 / 191.9
-latest top register                456.5    483.6    280.5    296.4            452.3 / 479.7
-flat insertion                     465.8    487.9    290.1    300.8    595     457.7 / 488.3
-flat skew                          78.4     76.5     57.5     57.9     100     73.3 / 79.5
+latest top register                455.0    485.2    280.2    296.8            452.3 / 479.7
+flat insertion                     467.4    489.3    290.6    301.3    595     457.7 / 488.3
+flat skew                          82.2     81.4     66.8     68.3     100     73.3 / 79.5
 =================================  =======  =======  =======  =======  ======  ===============
 
 The shares are judged at SS and the flat limits at both corners, and all
-pass. The top's ``clk`` registers include its 178 spare flops (3,885
+pass. The top's ``clk`` registers include its 186 spare flops (3,893
 pins), and the tiles' flops their 50 spare flops each (31,088 pins). The
 latest flops are inside tile 11, on the falling edge its spare flop
 ``spare_13_flop_0``, which hangs on the tree ungated. The earliest
-register at SS is the ``jump`` flag (``u_regs.jump``, 387.3 ps rising),
-in the strip. The rising edge leaves 21.6 ps of the skew limit and the
-falling edge 23.5 ps. Against 2.2 the rising skew is 5.1 ps larger and the
-falling skew 3.0 ps smaller. The flat timing check judges the rising edge
+register at SS is ``u_regs.broken`` (385.2 ps rising), in the strip. The
+rising edge leaves 17.8 ps of the skew limit and the falling edge
+18.6 ps. Against 2.2 the rising skew is 8.9 ps larger and the falling
+skew 1.9 ps larger. The tile's rows, alone and in place, read as in the
+first 2.3 closing run. The flat timing check judges the rising edge
 only, and the clock budget judges both.
 
 
