@@ -577,10 +577,11 @@ rebuilt 2.2 release (outline, pin names, list order, order along the edges
 and shapes), and ``make signoff`` runs it after the project checks. In the
 2.3 closing run the tile passed it against 2.2: the same outline
 (59.13 um square), the same 295 pin names in the same list order and order
-along the edges, and the same 315 pin shapes. The two closing runs' tile
-LEF files are the same byte for byte, which we read with ``diff``. The
-top failed the same check (*Mwanza-CPR top level implementation notes*,
-section Flow).
+along the edges, and the same 315 pin shapes. The tile LEF of the 2.3
+closing run and that of the rebuilt 2.2 are the same byte for byte, which
+we read with ``cmp``. The top passed the same check (*Mwanza-CPR top level
+implementation notes*, section Flow), which it had failed in the first
+2.3 closing run on its pins.
 
 Back-end results
 ~~~~~~~~~~~~~~~~

@@ -719,22 +719,23 @@ order, order along each edge and shapes. Release 2.2 shipped the routed
 2.1 top changed in metal alone, so the reference top LEF is written in the
 rebuild from that patched layout. The check fails on a copy with one pin
 moved and on one with two pins swapped. ``make signoff`` runs it after the
-project checks. In the 2.3 closing run the tile passed, and the top failed
-on two items:
+project checks. In the 2.3 closing run both levels passed, the top as
+follows:
 
 .. code-block:: text
 
+   PASS  macro: cpr_top BLOCK against cpr_top BLOCK
    PASS  outline: 317.034 x 253.53 um against 317.034 x 253.53 um
    PASS  pin names: 185 pins
    PASS  pin list order: the same order
-   FAIL  pin order along the edges: differs on east, south, west
-   FAIL  pin shapes: 156 pins differ: apb_addr[10], apb_addr[11], apb_addr[2], apb_addr[3], apb_addr[4]
+   PASS  pin order along the edges: east 45, south 106, west 34
+   PASS  pin shapes: 268 shapes, every pin's layer, rectangles, direction and use the same
 
-The 2.3 top is therefore not a drop-in for 2.2, as the comparison of the
-DEF pins above shows, while the tile's LEF is byte for byte that of 2.2
-(*Mwanza-CPR implementation notes*, section Hand-off views). Keeping the
-top a drop-in needs the 2.2 pin places fixed in the floorplan stage,
-which is not done in 2.3.
+The top's LEF of the 2.3 closing run is byte for byte that of the rebuilt
+2.2, as the tile's is (*Mwanza-CPR implementation notes*, section Hand-off
+views), which we read with ``cmp``. In the first 2.3 closing run, with the
+pins of the pin placer, the top failed on the order along the east, south
+and west edges and on the shapes of 156 pins.
 
 
 Checks in CI

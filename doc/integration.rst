@@ -114,10 +114,9 @@ the 2.3 closing run is byte for byte that of 2.2.
 that it replaces, rebuilt from its commit: outline, pin names, pin list
 order, order along each edge and the shapes of every pin
 (``scripts/compare_lef.py``). ``make signoff`` runs it after the project
-checks. In the 2.3 closing run the tile passed against 2.2 on every item,
-and the top passed on its outline, its 185 pin names and their list order
-and failed on the order along the east, south and west edges and on the
-shapes of 156 pins. In the 2.2 closing run both levels passed against 2.1.
+checks. In the 2.3 closing run both levels passed against 2.2 on every
+item, and each level's LEF is byte for byte that of the rebuilt 2.2. In
+the 2.2 closing run both levels passed against 2.1.
 
 
 Supply
@@ -700,8 +699,6 @@ Limitations
   of extraction rules.
 * The clock figures assume the block unrotated (N); a mirrored copy moves
   ``clk`` to another corner.
-* The top's pins are not where 2.2 had them (see Pins), and the drop-in
-  check fails on the top, so 2.3 is not yet a drop-in for 2.2 at the top.
 * The tile misses its power goal of 7.25 mW (7.640 mW), and the top's goal
   follows from it. Both misses stand on the pending list.
 * The 2.3 closing run had not reached its hand-off when these notes were
