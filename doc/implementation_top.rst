@@ -995,8 +995,8 @@ Cell accounting
 ---------------
 
 Synthesis gives the 2.3 top 12,673 cells of its own. The routed top of the
-2.3 closing run holds 28,555, or 22,495 without taps and end caps, besides
-63,455 fill and decap cells and the 19 macros (counted in its final DEF).
+2.3 closing run holds 28,358, or 22,298 without taps and end caps, besides
+63,310 fill and decap cells and the 19 macros (counted in its final DEF).
 ``make cell-accounting`` (``scripts/cell_accounting.py``) puts every own
 cell of the final DEF in one class, so that each cell added after
 synthesis has a reason. The table is that of the 2.3 closing run, with
@@ -1005,40 +1005,39 @@ the 2.2 closing run's on the 2.1 top beside it:
 ======================================  ======  =====  ===================================  ======
 class                                   cells   share  added in                             2.2
 ======================================  ======  =====  ===================================  ======
-taps and end caps                       6,060   21.2%  floorplan                            6,060
+taps and end caps                       6,060   21.4%  floorplan                            6,060
 clock gates (from the RTL)              96      0.3%   synthesis                            95
-register tree buffers                   421     1.5%   clock tree                           389
+register tree buffers                   416     1.5%   clock tree                           389
 planned trunk and spine bars            18      0.1%   clock tree                           18
 register tree delay                     3       0.0%   clock tree                           3
 SRAM clock buffers                      3       0.0%   clock tree                           3
-hold buffers                            4,333   15.2%  clock tree 3,052, global route       3,697
-                                                       1,279, repair after routing 2
-input port buffers                      82      0.3%   placement                            82
+hold buffers                            4,117   14.5%  clock tree 2,513, global route       3,697
+                                                       1,593, repair after routing 11
+input port buffers                      84      0.3%   placement                            82
 output port buffers                     79      0.3%   placement                            79
-scan port buffers                       16      0.1%   stitching                            17
-slew repair                             1,301   4.6%   placement 1,173, stitching 128       1,161
+scan port buffers                       18      0.1%   stitching                            17
+slew repair                             1,303   4.6%   placement 1,187, stitching 116       1,161
 capacitance repair                      0       0.0%                                        0
-routing margin of slew and capacitance  12      0.0%   global route 12                      7
+routing margin of slew and capacitance  13      0.0%   clock tree 1, global route 12        7
 long wires                              0       0.0%                                        0
 edges of nets into or over the tiles    0       0.0%                                        0
-timing repair rebuffering               2,252   7.9%   placement 1,789, clock tree 440,     2,259
-                                                       global route 23
-logic as synthesized                    8,748   30.6%  synthesis                            8,260
-logic resized or moved to another Vt    3,714   13.0%  synthesis                            4,199
-logic rebuilt by timing repair          82      0.3%   placement 82                         105
+timing repair rebuffering               2,179   7.7%   placement 1,698, clock tree 481      2,259
+logic as synthesized                    8,719   30.7%  synthesis                            8,260
+logic resized or moved to another Vt    3,725   13.1%  synthesis                            4,199
+logic rebuilt by timing repair          130     0.5%   placement 128, clock tree 2          105
 logic cloned by timing repair           0       0.0%                                        0
-spare cells of the spare lists          1,335   4.7%   spare stage and top-ups              1,425
-own cells                               28,555  100%                                        27,859
+spare cells of the spare lists          1,395   4.9%   spare stage and top-ups              1,425
+own cells                               28,358  100%                                        27,859
 ======================================  ======  =====  ===================================  ======
 
 A cell is classed as follows:
 
 * A cell that stands in the layout after the scan swap, before placement,
   comes from synthesis. It counts as resized when its master has changed
-  since. Of the 12,673, 115 were taken out by later stages.
+  since. Of the 12,673, 133 were taken out by later stages.
 * A cell on the spare lists is a spare cell, whichever stage added it. The
   script checks that every listed cell is in the layout and that no other
-  cell carries a spare name (1,335 of 1,335, none more).
+  cell carries a spare name (1,395 of 1,395, none more).
 * Any other cell was added by the first stage whose saved layout holds it,
   and its name gives its class: ``clkbuf`` (register trees), ``clock_*`` (our
   trunk, delay and SRAM buffers), ``hold``, ``input`` and ``output``,
@@ -1047,10 +1046,10 @@ A cell is classed as follows:
 * Repair names every buffer that it adds for slew, for capacitance, for the
   routing margin of either or for the edges of nets into or over the tiles
   ``load_slew``. Such a buffer takes the reason that its stage's log found
-  on the most nets. At placement that is slew (1,200 nets), and the 449
-  capacitance violations and 213 nets within the margin found there are
+  on the most nets. At placement that is slew (1,202 nets), and the 451
+  capacitance violations and 147 nets within the margin found there are
   counted with it, so the capacitance row stays empty. After global
-  routing the most are the nets within the margin (105, against 2 slew
+  routing the most are the nets within the margin (78, against 2 slew
   violations).
 * The kept cells of each stage are checked against the number that its log
   says were inserted, and the nets that repair buffered against those for
@@ -1069,26 +1068,25 @@ run's routed top it passes with the table above:
 
 .. code-block:: text
 
-   global route    repair buffers 12 inserted, 12 kept; timing buffers 23 inserted, 23 kept;
-                   hold buffers 1,279 inserted, 1,279 kept
-   repair after routing hold buffers 2 inserted, 2 kept
-   hold buffers, global route: the setup repair added 23 timing and 8 hold-named buffers
+   global route    repair buffers 12 inserted, 12 kept; hold buffers 1,593 inserted, 1,593 kept
+   repair after routing hold buffers 11 inserted, 11 kept
+   hold buffers, global route: the setup repair added 0 timing and 12 hold-named buffers
                    that its messages do not count, by the stage's own count of the cells it added
    cell accounting: pass
 
 The power recovery adds no cell and changes masters only, so a cell that
 it changed counts as resized unless it ended on its synthesized master.
 
-Of the 9,937 cells added after synthesis (9,245 in 2.2), 44% are hold
-buffers, 36% repair buffers (slew, margin and timing), 13% spare cells,
-4% the clock tree, 2% port buffers and 1% logic that timing repair
-rebuilt. With the cures over
-the tiles off (see Routing), no class is there without a limit that asks
-for it: slew and capacitance at placement, hold, timing and the spares.
-Timing repair reports 1,161 buffers taken out at placement and 357 at the
-clock tree stage, and 7 of the 89 input buffers are gone after it. The
-hold buffers grew by 636 against 2.2, 805 of them more in the tree stage
-and 171 fewer after global routing.
+Of the 9,758 cells added after synthesis (9,245 in 2.2), 42% are hold
+buffers, 36% repair buffers (slew, margin and timing), 14% spare cells,
+5% the clock tree, 2% port buffers and 1% logic that timing repair
+rebuilt. With the cures over the tiles off (see Routing), no class is
+there without a limit that asks for it: slew and capacitance at
+placement, hold, timing and the spares. Timing repair reports 1,086
+buffers taken out at placement and 341 at the clock tree stage, and 5 of
+the 89 input buffers are gone after it. The hold buffers grew by 420
+against 2.2, 266 more in the tree stage, 143 more after global routing
+and 11 in the repair after routing.
 
 
 Risk paths
