@@ -1116,26 +1116,27 @@ Decision loop
 hop                                      setup SS  wire   hold FF  2.2       2.2
                                                                    setup     hold
 =======================================  ========  =====  =======  ========  =======
-tile result to the spine's result        +335.8    13%    +46.5    +335.5    +55.8
+tile result to the spine's result        +358.2    70%    +53.7    +335.5    +55.8
 register
-result register to the pair stage        +72.5     1%     +21.8    +78.8     +28.2
-pair stage to the spine minimum          +64.0     6%     +31.8    +75.5     +26.9
-spine minimum to the winner              +71.3     9%     +49.9    +88.4     +33.0
-winner to the filter error               +60.4     8%     +22.3    +58.2     +22.7
-within the loop filter                   +112.7    0%     +33.6    +156.5    +37.0
-estimate to the derotator and tile set   +134.2    1%     +34.4    +127.8    +35.7
+result register to the pair stage        +79.4     2%     +23.5    +78.8     +28.2
+pair stage to the spine minimum          +36.9     15%    +34.1    +75.5     +26.9
+spine minimum to the winner              +70.6     13%    +36.6    +88.4     +33.0
+winner to the filter error               +56.1     9%     +18.8    +58.2     +22.7
+within the loop filter                   +113.8    0%     +32.3    +156.5    +37.0
+estimate to the derotator and tile set   +156.5    1%     +46.3    +127.8    +35.7
 =======================================  ========  =====  =======  ========  =======
 
 The loop has one hop for each register stage of the specification's
 pipeline, from the tile result register (edge 15) to the estimate at the
 derotator (edge 22). A far tile reaches only the result register of its
-own spine, in the channel beside it, and that hop keeps +335.8 ps. The two
+own spine, in the channel beside it, and that hop keeps +358.2 ps. The two
 spine stages leave one result per spine for the strip, so no hop crosses
-the array. The tightest hop is the winner into the loop filter's error
-(+60.4 ps), nearly all cells, so the arithmetic sets the margin. Against
-2.2 the hops through the spine stages and within the loop filter lost 6.3
-to 43.8 ps of setup, and the estimate hop gained 6.4 ps. Hold is tightest from the result register into the pair
-stage, at +21.8 ps.
+the array. The tightest hop is the pair stage into the spine minimum of
+spine 1 (+36.9 ps, from ``pair_sum[22]`` into ``minimum_sum[13]``), 85%
+cells, so the arithmetic sets the margin. Against 2.2 that hop lost
+38.6 ps of setup, the spine minimum into the winner 17.8 ps and the hop
+within the loop filter 42.7 ps, while the estimate hop gained 28.7 ps.
+Hold is tightest from the winner into the loop filter, at +18.8 ps.
 
 Symbol broadcast
 ~~~~~~~~~~~~~~~~
@@ -1144,15 +1145,15 @@ Symbol broadcast
 hop                                      setup SS  wire   hold FF  2.2       2.2
                                                                    setup     hold
 =======================================  ========  =====  =======  ========  =======
-strip to the spine symbol registers      +167.2    57%    +43.9    +200.4    +36.4
-spine to the tile input registers        +73.4     36%    +61.4    +132.1    +58.9
+strip to the spine symbol registers      +155.6    23%    +37.3    +200.4    +36.4
+spine to the tile input registers        +99.6     61%    +53.6    +132.1    +58.9
 tile input register to the products      +22.4     1%     +41.1    +32.7     +51.9
 =======================================  ========  =====  =======  ========  =======
 
 The symbol leaves the strip's second alignment register, is registered
 again in each spine, and reaches the input register of every tile one cycle
 later (edges 3 to 5). Each spine register drives the eight tiles along its
-channel, and the hop into the tiles keeps +73.4 ps (tile 12, from
+channel, and the hop into the tiles keeps +99.6 ps (tile 12, from
 ``u_spine_1``). The tightest hop is inside the tile, from the input
 register to the phase rotation products, at +22.4 ps with no wire to
 speak of, so the arithmetic sets the margin, not the broadcast.
@@ -1164,10 +1165,10 @@ Enables
 hop                                      setup SS  wire   hold FF  2.2       2.2
                                                                    setup     hold
 =======================================  ========  =====  =======  ========  =======
-strip to the spine enable registers      +185.7    58%    +39.2    +89.8     +23.8
-spine to the tile enable registers       +107.0    38%    +55.9    +131.5    +55.7
+strip to the spine enable registers      +192.0    39%    +38.3    +89.8     +23.8
+spine to the tile enable registers       +108.1    32%    +51.0    +131.5    +55.7
 clock gate enables in the tiles          +118.6    4%     +81.8    +127.8    +82.7
-clock gate enables in the spines         +100.2    12%    +78.2    +127.2    +87.8
+clock gate enables in the spines         +100.4    33%    +79.9    +127.2    +87.8
 =======================================  ========  =====  =======  ========  =======
 
 Every enable is registered in the level that owns its gate, on the free
@@ -1175,14 +1176,15 @@ clock, one cycle ahead of the data that it gates (*Mwanza-CPR
 specification*, section Control). An enable from the strip therefore
 crosses one channel a cycle: to the spine's registers, through the tile
 pins to the tile's own enable register, and only then to a clock gate.
-Setup keeps at least 100.2 ps on each of these hops, the least into the
-spines' result gate from tile 7's result valid. Hold is tightest from the
-strip to the spine's enable registers, at +39.2 ps.
+Setup keeps at least 100.4 ps on each of these hops, the least into the
+result gate of spine 1 from the block valid of tile 12. Hold is tightest
+from the strip to the spine's enable registers, at +38.3 ps.
 
-In all, the three risks keep at least 22.4 ps of setup at SS and 21.8 ps of
-hold at FF. The flat worst of the design is +17.3 ps of setup, inside
-tile 7 (Jones products), and +7.4 ps of hold at FF, on the ``apb_wdata[19]``
-port path. Hold repair aims for 20 ps in the top and 10 ps in the tile.
+In all, the three risks keep at least 22.4 ps of setup at SS and 18.8 ps of
+hold at FF. The flat worst of the design is +10.2 ps of setup, on the
+``scan_in[5]`` path into tile 11, and +8.7 ps of hold at FF, on a scan
+path inside tile 1 (see Routed layout). Hold repair aims for 20 ps in the
+top and 10 ps in the tile.
 
 Control cones
 ~~~~~~~~~~~~~
@@ -1201,15 +1203,15 @@ over it:
 cone (flat)                              setup SS  margin  2.2
                                                            margin
 =======================================  ========  ======  ========
-APB register loads                       +81.6     +25.6   +65.0
-spine result gate enables                +100.2    +44.2   +71.2
-tile and lane enable registers           +107.0    +51.0
-tile input valid and start               +110.6    +54.6
-broadcast gate enables                   +112.5    +56.5   +71.8
+APB register loads                       +78.4     +22.4   +65.0
+spine result gate enables                +100.4    +44.4   +71.2
+tile input valid and start               +107.7    +51.7
+tile and lane enable registers           +108.1    +52.1
 tile root gate enable                    +118.6    +62.6   +94.5
-spine enable registers                   +185.7    +129.7  +33.8
-loop filter accumulator gate enable      +169.3    +113.3  +153.7
-loop filter estimate update              +194.4    +138.4  +240.4
+broadcast gate enables                   +131.2    +75.2   +71.8
+spine enable registers                   +192.0    +136.0  +33.8
+loop filter accumulator gate enable      +191.3    +135.3  +153.7
+loop filter estimate update              +250.1    +194.1  +240.4
 =======================================  ========  ======  ========
 
 The APB register loads lie outside the cones that the recovery keeps
