@@ -192,7 +192,7 @@ the tile's miss leaves the top's open too, as the pending list records.
 The top's own cells take 8.58 mW of it and the SRAMs 21.82 mW. At TT the
 same count gives 182.49 mW (2.2: 187.34 mW), with the tile at 9.392 mW a
 copy (2.2: 9.699 mW). The netlist power runs of the 2.3 closing run gave
-134.8 mW of standard cells at SS and 165.7 mW at TT in the same window
+134.8 mW of standard cells at SS and 165.6 mW at TT in the same window
 (2.2: 141.4 and 170.3 mW), and 10.6 mW of SRAMs by their typical view
 (*Mwanza-CPR power and netlist activity notes*).
 
@@ -220,7 +220,7 @@ idle          tile 0     0.531     0.429     0.531 to 0.533    0.429
 
 In 2.2 the tile read 8.368, 7.898 and 0.612 mW at SS. The sixteen copies
 draw 126.0 mW of the top's 134.8 mW of standard cells in the acquisition
-window at SS (93.5%), and 155.0 of 165.7 mW at TT. In the tracking window
+window at SS (93.5%), and 155.0 of 165.6 mW at TT. In the tracking window
 tiles 8 to 14 are disabled and draw 0.552 mW each at SS, about as much as
 a tile at idle, whose 0.531 mW is 0.215 mW leakage. The tile alone comes
 within 0.03% of the same copy in the top in every workload and at both

@@ -17,10 +17,12 @@ cells) and 93 in the top (1,395 cells), whose flops and clock gates hang
 on the clock tree ungated, so the spares add clock pin power and leakage to
 every workload.
 
-Figures are those of the 2.3 closing run, ``make signoff
-SIGNOFF_FLAGS=--record`` from an empty build folder at commit ``9bb6da3``,
-where it had made them when these notes were written (see Results, Release
-2.3). The sections after it keep the figures of the 2.1 closing run
+Figures are those of the 2.3 closing run at ``f78eba2``, ``make signoff
+SIGNOFF_FLAGS=--record`` from an empty build folder, where it had made
+them when these notes were written (see Results, Release 2.3). A first
+closing run at ``9bb6da3`` made the same tile and a top whose pins failed
+the drop-in check against 2.2. The top was laid out again with 2.2's pins
+in this run, and its tile is the first run's. The sections after it keep the figures of the 2.1 closing run
 (commit ``cdeb9ac``) and of the 2.2 closing run (commit ``48b59cc``), for
 comparison and for the checks' history.
 
@@ -115,7 +117,7 @@ Release 2.3
 The project checks of the 2.3 closing run ran the three workloads at SS
 and TT on the routed 2.3 top (``build/cpr_top/final/cpr_top.v``) and tile,
 with results in ``build/power/``. Every run passed the bench on the
-netlist from a random start, and every pin read its activity (1,067,244
+netlist from a random start, and every pin read its activity (1,066,865
 pins in each workload, none unannotated). The windows are those of 2.x. At
 SS, in mW, with the 2.2 closing run's patched top beside it:
 
@@ -123,18 +125,20 @@ SS, in mW, with the 2.2 closing run's patched top beside it:
 workload      cells 2.3, 2.2       leakage          clock            ratio
                                    2.3, 2.2         2.3, 2.2         2.3, 2.2
 ============  ===================  ===============  ===============  =============
-acquisition   134.791, 141.359     2.783, 3.668     22.692, 22.768
-tracking      46.351, 48.732       3.270, 4.483     9.742, 9.762     34.4%, 34.5%
-idle          10.610, 12.072       3.780, 5.220     4.028, 4.191     7.9%, 8.5%
+acquisition   134.761, 141.359     2.802, 3.668     22.722, 22.768
+tracking      46.329, 48.732       3.292, 4.483     9.770, 9.762     34.4%, 34.5%
+idle          10.607, 12.072       3.800, 5.220     3.992, 4.191     7.9%, 8.5%
 ============  ===================  ===============  ===============  =============
 
-Acquisition falls by 4.6%, to 107.8 pJ a symbol, against the
-specification's 127.2 mW (101.8 pJ), so that goal is missed by 6.0%.
+Acquisition falls by 4.7%, to 107.8 pJ a symbol, against the
+specification's 127.2 mW (101.8 pJ), so that goal is missed by 5.9%.
 Tracking and idle fall with it, and both ratios stay under their limits
-at SS. Most of the saving is internal power (79.961 against 84.960 mW) and
-leakage (-0.885 mW), while switching fell by 0.691 mW and the clock group
-by 0.076 mW. At TT the cells draw 165.681, 54.455 and 9.139 mW (2.2:
-170.348, 55.436 and 9.414), with ratios of 32.9% and 5.5%.
+at SS. Most of the saving is internal power (79.889 against 84.960 mW) and
+leakage (-0.866 mW), while switching fell by 0.664 mW and the clock group
+by 0.046 mW. At TT the cells draw 165.631, 54.401 and 9.116 mW (2.2:
+170.348, 55.436 and 9.414), with ratios of 32.8% and 5.5%. Against the
+first 2.3 closing run, whose tile is the same, the top's new layout moves
+every workload by 0.03 mW or less at SS.
 
 The tile alone, read with the activity of the busiest copy of each run, in
 mW:
@@ -149,7 +153,7 @@ idle          tile 0     0.531          0.612          0.429
 
 The tile alone comes within 0.03% of the same copy in the top in every
 workload and at both corners. The sixteen copies draw 125.972 of the top's
-134.791 mW at SS in acquisition (93.5%), from 7.759 to 7.950 mW a copy. In
+134.761 mW at SS in acquisition (93.5%), from 7.759 to 7.950 mW a copy. In
 idle a copy draws 0.531 mW against 0.612 mW, of which 0.215 mW is leakage
 (2.2: 0.295 mW).
 
