@@ -214,7 +214,7 @@ copies, in mW:
 workload      copy read  tile, SS  tile, TT  copies, SS        copies, TT
 ============  =========  ========  ========  ================  ================
 acquisition   tile 6     7.947     9.775     7.759 to 7.950    9.546 to 9.778
-tracking      tile 4     7.513     9.234     0.552 to 7.514    0.462 to 9.236
+tracking      tile 4     7.513     9.234     0.552 to 7.515    0.462 to 9.236
 idle          tile 0     0.531     0.429     0.531 to 0.533    0.429
 ============  =========  ========  ========  ================  ================
 
