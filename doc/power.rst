@@ -165,21 +165,24 @@ acquisition at SS by class, in pJ, with 2.2's beside it:
 ==========================  =========  =========  =========  =========
 class                       tile 2.3   tile 2.2   top 2.3    top 2.2
 ==========================  =========  =========  =========  =========
-tree buffers                0.299      0.357      5.528      6.458
-clock gates                 0.107      0.073      1.820      1.267
-flop clock pins             1.474      1.470      25.015     24.958
-flop internal               0.679      0.683      11.385     11.444
-combinational internal      1.241      1.473      20.221     23.841
-net switching               2.433      2.475      41.634     42.187
-leakage                     0.126      0.163      2.227      2.935
-total                       6.358      6.694      107.830    113.090
+tree buffers                0.299      0.357      5.513      6.458
+clock gates                 0.107      0.073      1.827      1.267
+flop clock pins             1.474      1.470      25.023     24.958
+flop internal               0.679      0.683      11.387     11.444
+combinational internal      1.241      1.473      20.161     23.841
+net switching               2.433      2.475      41.655     42.187
+leakage                     0.126      0.163      2.242      2.935
+total                       6.358      6.694      107.808    113.090
 ==========================  =========  =========  =========  =========
 
 The top's figure holds its sixteen tiles. The combinational internal power
 gives 0.232 pJ of the tile's 0.336 pJ saved, and the tree buffers,
 fewer with clusters of 64, 0.059 pJ, while the clock gates take 0.034 pJ
 more. Net switching, the largest class, moved by 0.042 pJ, and the flop
-clock pins by 0.004 pJ, since the registers stay.
+clock pins by 0.004 pJ, since the registers stay. The top saves 5.281 pJ,
+5.202 pJ of it in the tile copies, and the top's own cells give the rest.
+The tile's breakdown is that of the first 2.3 closing run, and the top's
+moved by 0.022 pJ with its new layout.
 
 The toggle check passes with every count of 2.2, and the seven tiles that
 are disabled for the whole tracking window toggle none of their 240
