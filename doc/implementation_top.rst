@@ -12,10 +12,12 @@ the *Mwanza-CPR specification*, section Floorplan.
 Release 2.3 is a new base of the top, closed from RTL with 2.2's function,
 so the ``jump`` flag of ``STATUS[2]`` is plain RTL and no longer a change
 in metal (*Mwanza-CPR specification*, section Release 2.3 power recovery).
-The outline, the floorplan, the constraints and the spare rules are those
-of 2.x. What changed in the flow is the power recovery in the global-route
-stage, with a margin of 70 ps, the register tree's skew bound of 40 ps and
-the place of the SRAMs' clock buffers (see Clock tree and Routing). Release
+The outline, the floorplan, the pins, the constraints and the spare rules
+are those of 2.x. What changed in the flow is the power recovery in the
+global-route stage, with a margin of 70 ps, the register tree's skew bound
+of 40 ps, the place of the SRAMs' clock buffers and the pins, which are
+placed from a table of the routed 2.2 top (see Clock tree, Routing and
+Flow). Release
 2.2's change in metal alone is history, and its section at the end says
 where it lives.
 
