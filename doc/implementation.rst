@@ -19,11 +19,10 @@ SIGNOFF_FLAGS=--record`` from an empty build folder. A first closing run at
 figure on the tile (see Tile outline), and after both were mended the
 closing run was made again. Its tile's netlists, DEF, LEF, Liberty and
 SPEF are byte for byte those of the first run, and its sign-off figures
-are the same. The tile passed every
-sign-off check but its power goal, which stands on the pending list (see
-Sign-off of the routed tile). The 2.2 figures beside them come from the
-2.2 closing run (commit ``48b59cc``), whose tile is the 2.1 tile
-unchanged.
+are the same. The tile passed every sign-off check but its power goal,
+which stands on the pending list (see Sign-off of the routed tile). The
+2.2 figures beside them come from the 2.2 closing run (commit
+``48b59cc``), whose tile is the 2.1 tile unchanged.
 
 
 Tile outline

@@ -26,11 +26,12 @@ placed the top's pins by the pin placer, which moved 156 of them, and its
 top failed the drop-in check against 2.2. The top's pins are now placed
 from a table of the routed 2.2 top, and the closing run was made again.
 Its tile's netlists, DEF, LEF, Liberty and SPEF are byte for byte those
-of the first run, and its top is a new layout. Where a figure below comes from another run, the run is named:
-the 2.1 closing run (commit ``cdeb9ac``) and its hand-off, whose top is
-the base of 2.2, and the 2.2 closing run (commit ``48b59cc``), which
-signed off the patched 2.2 top. 2.0's figures, where they are given for
-comparison, come from the *Release 2.0 rebuild*.
+of the first run, and its top is a new layout. Where a figure below comes
+from another run, the run is named: the 2.1 closing run (commit
+``cdeb9ac``) and its hand-off, whose top is the base of 2.2, and the 2.2
+closing run (commit ``48b59cc``), which signed off the patched 2.2 top.
+2.0's figures, where they are given for comparison, come from the
+*Release 2.0 rebuild*.
 
 
 Outline and orientation
