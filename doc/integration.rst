@@ -578,15 +578,17 @@ Views of 2.3
 Release 2.3 is a new layout of both levels, so every view that is written
 from a layout is new: the GDS, the netlists, the parasitics, the Liberty
 models, the mode constraints, the scan description and the power reports
-of both levels. The tile's LEF of the 2.3 closing run is byte for byte that
-of 2.2. The top's LEF keeps the outline, the supply pins and every pin's
-layer, shape and edge, but 156 pins sit on other tracks (see Pins), so the
-DSP's floorplan must take the new LEF. The manifest at 2.3 no longer names
+of both levels. The tile's and the top's LEF of the 2.3 closing run are
+byte for byte those of 2.2 (see Pins), so the DSP's floorplan keeps the
+2.2 abstracts. The manifest at 2.3 no longer names
 a patched top, and the views come from ``build/cpr_top`` and
 ``build/cpr_tile`` alone.
 
 The 2.3 closing run had not reached its hand-off when these notes were
 written, so the figures of the checks below are those of the 2.1 hand-off.
+The first 2.3 closing run did reach its hand-off, and its Liberty check
+failed at SS on 41 of 2,136 values, all ``apb_rdata`` clock-to-output
+arcs, worst 2.13 ps against the 2 ps allowed (see Checks).
 Release 2.2's views were those of the patched top (``make handoff
 CHECKED_RELEASE=2.2`` at commit ``e866a6f``, into ``build/handoff_2_2/``)
 with the 2.1 tile, whose LEF, Liberty models, parasitics, routed netlist
@@ -640,7 +642,11 @@ at SS. Each tile scan input then drove its chain's first flop across the
 tile, which the tile's Liberty view can only give as a lumped pin load.
 The tile's stitch stage now puts a buffer at each scan input pin
 (*Mwanza-CPR implementation notes*, section Port buffers), and the check
-passes at every corner.
+passed at every corner in the 2.1 hand-off. In the hand-off of the first
+2.3 closing run it failed at SS on 41 of 2,136 values, all ``apb_rdata``
+outputs at the budget and heavy load points, worst ``apb_rdata[23]``
+(+2.13 ps, model later than flat). The top's power recovery had slowed
+these outputs, which run on the 5 ns ``pclk``.
 
 Each check was seen to fail once on a bad input, in copies under
 ``build/cpr_top/handoff/bad/``. These runs were made on the release 1.0
@@ -705,5 +711,8 @@ Limitations
 * The 2.3 closing run had not reached its hand-off when these notes were
   written. The port registers' clock arrivals, the port slacks and the
   hand-off's checks in these notes are therefore those of the 2.1
-  hand-off, and the spare checks those of the 2.2 closing run, each named
-  where it is given.
+  hand-off, each named where it is given.
+* In the hand-off of the first 2.3 closing run the top's Liberty model at
+  SS was up to 2.13 ps off flat timing on ``apb_rdata`` outputs, over the
+  2 ps allowed (see Checks). Whether the 2.3 closing run at ``f78eba2``
+  passes that check is not yet known.
