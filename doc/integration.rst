@@ -645,8 +645,7 @@ The tile's stitch stage now puts a buffer at each scan input pin
 passed at every corner in the 2.1 hand-off. In the hand-off of the first
 2.3 closing run it failed at SS on 41 of 2,136 values, all ``apb_rdata``
 outputs at the budget and heavy load points, worst ``apb_rdata[23]``
-(+2.13 ps, model later than flat). The top's power recovery had slowed
-these outputs, which run on the 5 ns ``pclk``.
+(+2.13 ps, model later than flat). The cause was not traced.
 
 Each check was seen to fail once on a bad input, in copies under
 ``build/cpr_top/handoff/bad/``. These runs were made on the release 1.0
