@@ -584,11 +584,9 @@ byte for byte those of 2.2 (see Pins), so the DSP's floorplan keeps the
 a patched top, and the views come from ``build/cpr_top`` and
 ``build/cpr_tile`` alone.
 
-The 2.3 closing run had not reached its hand-off when these notes were
-written, so the figures of the checks below are those of the 2.1 hand-off.
-The first 2.3 closing run did reach its hand-off, and its Liberty check
-failed at SS on 41 of 2,136 values, all ``apb_rdata`` clock-to-output
-arcs, worst 2.13 ps against the 2 ps allowed (see Checks).
+The hand-off of the 2.3 closing run stopped on its Liberty check at SS
+(see Checks), so it wrote no manifest, and the table below keeps the 2.1
+hand-off's figures where the 2.3 run has none.
 Release 2.2's views were those of the patched top (``make handoff
 CHECKED_RELEASE=2.2`` at commit ``e866a6f``, into ``build/handoff_2_2/``)
 with the 2.1 tile, whose LEF, Liberty models, parasitics, routed netlist
@@ -642,10 +640,18 @@ at SS. Each tile scan input then drove its chain's first flop across the
 tile, which the tile's Liberty view can only give as a lumped pin load.
 The tile's stitch stage now puts a buffer at each scan input pin
 (*Mwanza-CPR implementation notes*, section Port buffers), and the check
-passed at every corner in the 2.1 hand-off. In the hand-off of the first
-2.3 closing run it failed at SS on 41 of 2,136 values, all ``apb_rdata``
-outputs at the budget and heavy load points, worst ``apb_rdata[23]``
-(+2.13 ps, model later than flat). The cause was not traced.
+passed at every corner in the 2.1 hand-off.
+
+In the hand-off of the 2.3 closing run at ``f78eba2`` the check passed at
+TT and FF with no value off, and failed at SS on 14 of 2,136 values, all
+``apb_rdata`` latest falling outputs at the budget load point, worst
++2.07 ps (``apb_rdata[20]`` and ``[29]``, model later than flat). The
+first 2.3 closing run had failed the same way on 41 values, worst
+``apb_rdata[23]`` at +2.13 ps. The cause was not traced. In the same
+hand-off the LEF against the routed DEF passed with no fault, and the mode
+constraints gave the project's port slacks with no difference in both
+modes. The make stopped at the failed check, so the hand-off has no
+manifest and its other checks were not read for these notes.
 
 Each check was seen to fail once on a bad input, in copies under
 ``build/cpr_top/handoff/bad/``. These runs were made on the release 1.0
@@ -711,7 +717,6 @@ Limitations
   written. The port registers' clock arrivals, the port slacks and the
   hand-off's checks in these notes are therefore those of the 2.1
   hand-off, each named where it is given.
-* In the hand-off of the first 2.3 closing run the top's Liberty model at
-  SS was up to 2.13 ps off flat timing on ``apb_rdata`` outputs, over the
-  2 ps allowed (see Checks). Whether the 2.3 closing run at ``f78eba2``
-  passes that check is not yet known.
+* The top's Liberty model at SS is up to 2.07 ps off flat timing on 14
+  ``apb_rdata`` output values in the 2.3 closing run, over the 2 ps
+  allowed, so its hand-off fails and has no manifest (see Checks).
