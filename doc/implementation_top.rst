@@ -12,21 +12,25 @@ the *Mwanza-CPR specification*, section Floorplan.
 Release 2.3 is a new base of the top, closed from RTL with 2.2's function,
 so the ``jump`` flag of ``STATUS[2]`` is plain RTL and no longer a change
 in metal (*Mwanza-CPR specification*, section Release 2.3 power recovery).
-The outline, the floorplan, the constraints and the spare rules are those
-of 2.x. What changed in the flow is the power recovery in the global-route
-stage, with a margin of 70 ps, the register tree's skew bound of 40 ps and
-the place of the SRAMs' clock buffers (see Clock tree and Routing). Release
+The outline, the floorplan, the pins, the constraints and the spare rules
+are those of 2.x. What changed in the flow is the power recovery in the
+global-route stage, with a margin of 70 ps, the register tree's skew bound
+of 40 ps, the place of the SRAMs' clock buffers and the pins, which are
+placed from a table of the routed 2.2 top (see Clock tree, Routing and
+Flow). Release
 2.2's change in metal alone is history, and its section at the end says
 where it lives.
 
-Figures are those of the 2.3 closing run, ``make signoff
-SIGNOFF_FLAGS=--record`` from an empty build folder at commit ``9bb6da3``,
-where it had produced them when these notes were written: both levels'
-layouts and sign-off and the project checks. The spare checks write their
-result to the make log alone, which was not among the files read for these
-notes, so their figures below are still 2.2's and say so.
-The 2.2 figures come from the 2.2 closing run (commit ``48b59cc``), which
-signed off the 2.1 top and the patched 2.2 top.
+Figures are those of the 2.3 closing run at ``f78eba2``, ``make signoff
+SIGNOFF_FLAGS=--record`` from an empty build folder: both levels' layouts
+and sign-off, the spare checks from the run's make log, and the project
+checks where the run had made them when these notes were written. A first
+closing run at ``9bb6da3`` failed the drop-in check against 2.2, because
+the pin placer had moved 156 of the top's pins, so the top's pins are now
+placed from a table of the routed 2.2 top (see Flow) and the closing run
+was made again. Its tile's netlists, DEF, LEF, Liberty and SPEF are
+byte for byte those of the first run, and its top is a new layout. The 2.2 figures come from the 2.2 closing run (commit
+``48b59cc``), which signed off the 2.1 top and the patched 2.2 top.
 
 .. code-block:: text
 
@@ -150,11 +154,12 @@ pins                                  edge   layer  place
 ``clk``                               south  M5     first M5 track of the core, x = 2.17
 ``rst_n``, ``pclk``, ``presetn``      south  M5     x = 2.7 to 52.7 (the strip)
 ``apb_*``, ``scan_*``                 south  M5     x = 2.7 to 52.7 (the strip)
-``in_*``                              west   M4     y = 124.9 to 130.3 (between banks)
-``out_*``                             east   M4     y = 124.7 to 129.9 (inside h12)
+``in_*``                              west   M4     y = 124.9 to 130.2 (between banks)
+``out_*``                             east   M4     y = 125.4 to 129.9 (inside h12)
 ====================================  =====  =====  ====================================
 
-Pins are 0.24 um long and at least two tracks apart.
+Pins are 0.24 um long and at least two tracks apart. They stand where
+2.0 to 2.2 had them (see Flow).
 
 Clock distance
 ~~~~~~~~~~~~~~
@@ -293,8 +298,8 @@ back, which have no free rows.
 The spare flops and clock gates of the cover hang on ``clk``. A fix in the
 APB slave needs flops and a clock gate of ``pclk``, so the stage then adds
 one island on ``pclk`` at the free site nearest the mean place of the
-slave's 85 ``pclk`` registers. In the closing run that is island 64, at
-(47.21, 65.79) um (island 67 in 2.2).
+slave's 85 ``pclk`` registers. In the closing run that is island 67, at
+(47.58, 65.55) um, as in 2.2.
 
 Placement (``3_2_place``) then starts from the spare stage's database. Port
 buffers, design repair, legalization, setup repair, legalization and
@@ -311,20 +316,19 @@ clock, with the functional constraints.
 spare stage and top-ups            closing run                                 2.2
 =================================  ==========================================  ===================
 control points, flops              817 sites of control cells, 3,794 flops     815, 3,793
-``3_1_spares``                     65 islands (57 for control, 7 for flops,    68 (63, 4, 1)
-                                   1 on ``pclk``), 975 cells
-top-up after placement             5 islands (3 for control, 2 for flops)      7
-top-up after the tree              16 islands for control, in three rounds     19 (18, 1, 0)
-                                   (10, 3 and 3)
-top-up after global routing        3 islands for control                       1
-in the routed top                  89 islands, 1,335 cells (10.5% of the       95, 1,425
+``3_1_spares``                     68 islands (64 for control, 3 for flops,    68 (63, 4, 1)
+                                   1 on ``pclk``), 1,020 cells
+top-up after placement             3 islands (2 for control, 1 for flops)      7
+top-up after the tree              22 islands for control, in three rounds     19 (18, 1, 0)
+                                   (18, 4 and none)
+top-up after global routing        none                                        1
+in the routed top                  93 islands, 1,395 cells (11.0% of the       95, 1,425
                                    12,673 cells from synthesis)
 =================================  ==========================================  ===================
 
-The top-ups hang their islands on ``clk``, so island 64 stays the only one
-on ``pclk``. The tree still moved gates in its third round, which the
-stage reports, and the near rule is then judged on the routed top (see
-Spare checks).
+The top-ups hang their islands on ``clk``, so island 67 stays the only one
+on ``pclk``. The third round of the tree stage found no control cell out
+of reach, so the tree had stopped moving gates beyond the rules.
 
 
 Scan chains
@@ -348,17 +352,19 @@ Every instance on the spare lists is left out.
   south to north, west to east in even bands and back in odd ones. The run
   of 3,709 ``clk`` flops is cut into eight parts that differ by one flop at
   most, so chain 0 takes the southern band of the top's logic (y = 2.2 to
-  83.7 um) and chain 7 the northern one (187.4 to 251.1 um). Chain 0's own
-  flops start at the east edge (253.0, 2.4 um), in the east spine.
+  94.8 um) and chain 7 the northern one (190.1 to 251.1 um), by the cell
+  origins of the stitched DEF. Chain 0's own flops start in the east spine
+  at (249.8, 3.5 um).
 * Flops are sorted by the clock that the timer traces to them. The stage
   stops if a scan flop is on neither clock.
 * Each ``scan_out`` buffer is placed beside the chain's last flop. The last
-  ``clk`` flops of chains 0, 2, 3 and 5 lie in the strip and that of chain
-  4 in h12, and chains 1, 6 and 7 end in the east spine, chain 7 at (250.2,
-  250.8 um), so these ``scan_out`` nets run back to the south edge.
+  ``clk`` flops of chains 1, 2, 4 and 5 lie in the strip and that of chain
+  3 in h12 (the egress), chains 0 and 6 end in the west spine and chain 7
+  in the east spine at (253.2, 250.6 um), so these ``scan_out`` nets run
+  back to the south edge.
 * The last flop of chain 8 is kept off the first stage of a synchronizer.
-  The chain starts on ``u_core_reset_pclk_sync.stage1`` and ends on
-  ``u_apb_slave.request_wdata[31]``.
+  The chain starts on ``u_apb_slave.request_address[9]`` and ends on
+  ``u_apb_slave.request_wdata[18]``.
 * Each ``scan_in`` port gets a buffer next to its pin at stitching.
   ``scan_in[0]`` to ``[7]`` drive the northern tiles and have their port
   buffers from placement already, so stitching puts a second one ahead of
@@ -370,15 +376,15 @@ that the shift test traced through the routed netlists:
 =====  ==============  ===============  =====  ===================  ==========  =========  =====  ==============  =======
 chain  scan in         scan out         clock  tiles (tile chain)   tile flops  own flops  total  polarity        wire um
 =====  ==============  ===============  =====  ===================  ==========  =========  =====  ==============  =======
-0      ``scan_in[0]``  ``scan_out[0]``  clk    3, 2, 1, 0 (0)       3,788       464        4,252  non-inverting   6,547
-1      ``scan_in[1]``  ``scan_out[1]``  clk    3, 2, 1, 0 (1)       3,784       464        4,248  non-inverting   2,600
-2      ``scan_in[2]``  ``scan_out[2]``  clk    7, 6, 5, 4 (0)       3,788       464        4,252  non-inverting   2,113
-3      ``scan_in[3]``  ``scan_out[3]``  clk    7, 6, 5, 4 (1)       3,784       464        4,248  non-inverting   1,454
-4      ``scan_in[4]``  ``scan_out[4]``  clk    11, 10, 9, 8 (0)     3,788       464        4,252  non-inverting   1,360
-5      ``scan_in[5]``  ``scan_out[5]``  clk    11, 10, 9, 8 (1)     3,784       463        4,247  inverting       2,644
-6      ``scan_in[6]``  ``scan_out[6]``  clk    15, 14, 13, 12 (0)   3,788       463        4,251  inverting       4,005
-7      ``scan_in[7]``  ``scan_out[7]``  clk    15, 14, 13, 12 (1)   3,784       463        4,247  inverting       4,878
-8      ``scan_in[8]``  ``scan_out[8]``  pclk   none                 0           85         85     inverting       214
+0      ``scan_in[0]``  ``scan_out[0]``  clk    3, 2, 1, 0 (0)       3,788       464        4,252  non-inverting   6,186
+1      ``scan_in[1]``  ``scan_out[1]``  clk    3, 2, 1, 0 (1)       3,784       464        4,248  non-inverting   2,139
+2      ``scan_in[2]``  ``scan_out[2]``  clk    7, 6, 5, 4 (0)       3,788       464        4,252  non-inverting   2,152
+3      ``scan_in[3]``  ``scan_out[3]``  clk    7, 6, 5, 4 (1)       3,784       464        4,248  non-inverting   1,542
+4      ``scan_in[4]``  ``scan_out[4]``  clk    11, 10, 9, 8 (0)     3,788       464        4,252  non-inverting   1,852
+5      ``scan_in[5]``  ``scan_out[5]``  clk    11, 10, 9, 8 (1)     3,784       463        4,247  inverting       2,703
+6      ``scan_in[6]``  ``scan_out[6]``  clk    15, 14, 13, 12 (0)   3,788       463        4,251  inverting       4,250
+7      ``scan_in[7]``  ``scan_out[7]``  clk    15, 14, 13, 12 (1)   3,784       463        4,247  inverting       4,229
+8      ``scan_in[8]``  ``scan_out[8]``  pclk   none                 0           85         85     inverting       215
 =====  ==============  ===============  =====  ===================  ==========  =========  =====  ==============  =======
 
 The tiles are listed in the order the chain passes them. A tile's chain 0
@@ -393,14 +399,15 @@ The ``jump`` flag is an own ``clk`` flop of the RTL now, so the run of
 holds 464 own flops (465 with the flag stitched in metal) and chain 4 464
 (463), so both chains change length and polarity. The flag
 (``u_regs.jump``) is stitched by location like every other flop and lies
-on chain 3.
+on chain 2. The lengths and polarities are those of the first 2.3 closing
+run, and the wire and the order of the own flops follow this placement.
 
 ``make shift-top`` traces every chain through the top netlist and the
 tile's routed netlist, counting flops and inversions, and then shifts random
 bits through all nine chains in the simulator, with both clocks at the shift
 rate. At least 256 bits are compared at each ``scan_out``. In the closing
-run it passed on the routed netlist: 4,507 cycles, 256 to 261 bits
-compared on chains 0 to 7 and 4,423 on chain 8, none wrong. As a check of the bench
+run it passed on the routed netlist, with 256 to 261 bits compared on
+chains 0 to 7 and 4,423 on chain 8, none wrong. As a check of the bench
 itself, a copy that expects chain 1 one flop longer failed in 1.0.
 
 
@@ -423,14 +430,12 @@ a tree from the tree builder, delayed to meet the tiles' flops.
    tree still moves enable drivers by a few um. Each new tree moves a few
    gates anew, so the top-up and the tree are repeated, three times at most
    (``top_up_after_tree_rounds``). In the closing run the three rounds
-   added 10, 3 and 3 islands, and the stage reported that the third tree
-   still moved gates, so the near rule is judged on the routed top. The
-   ``clk`` tree then has 3,964 sinks (the 3,709 own flops and 255 spare
-   flops and clock gates), 407 buffers and 8 levels, with 304.4 to
-   327.9 ps from its own root (2.2: 3,987 sinks, 377 buffers, 9 levels).
-   The ``pclk`` tree has 88 sinks (the 85 registers and island 64's flops
-   and clock gate) and 14 buffers. The spare gates and tie cells then turn
-   dont_touch (1,032 cells).
+   added 18, 4 and no islands. The ``clk`` tree then has 3,985 sinks (the
+   3,709 own flops and 276 spare flops and clock gates), 405 buffers and
+   9 levels, with 302.0 to 333.3 ps from its own root (2.2: 3,987 sinks,
+   377 buffers, 9 levels). The ``pclk`` tree has 88 sinks (the 85
+   registers and island 67's flops and clock gate) and 11 buffers. The
+   spare gates and tie cells then turn dont_touch (1,116 cells).
 2. A root buffer sits at the ``clk`` pin in the southwest corner. The trunk
    climbs the strip between the SRAM column and the tiles (x = 35.8 um),
    then runs east along h12 to the crossing of c12 and h12 (183.8, 126.8),
@@ -445,7 +450,7 @@ a tree from the tree builder, delayed to meet the tiles' flops.
    flops at SS within half a buffer. The tiles' flops count as the arrival
    at the tile pin plus the mean of the shortest and longest clock tree
    path of the tile's view, at the slew on the pin. In the closing run
-   two delay buffers left the register tree's mean 10.4 ps after the
+   two delay buffers left the register tree's mean 8.5 ps after the
    tiles' (2.2: 15.6 ps), within half a buffer.
 4. Each SRAM hangs on the net of the register tree whose sinks are nearest,
    through a buffer of its own. Those sinks are mostly clock gates, and
@@ -455,8 +460,8 @@ a tree from the tree builder, delayed to meet the tiles' flops.
    sink and drives the way to the SRAM itself. Placed at the SRAM, as up
    to 2.2, it left 55 um of wire on the tree's leaf, and the history
    memory came 25 ps after the latest tile flop. In the closing run the
-   symbol banks found sinks 7.4 and 14.5 um away and the history memory
-   57.6 um away.
+   symbol banks found sinks 10.2 and 16.3 um away and the history memory
+   28.8 um away.
 5. The constraints are read again with the tree built, and setup and hold
    are repaired at SS and FF, with a second hold repair in shift mode.
 
@@ -471,9 +476,9 @@ route, against 17 ps with the row buffers.
 The tree is measured on the extracted layout in two ways. The final stage
 counts the tiles' flops by the tile's view: the arrival at the tile pin plus
 the view's shortest and longest clock tree path. By that count the
-insertion at SS is 457.5 ps and the skew on late arrivals 45.4 ps (2.2:
-452.3 and 43.6 ps), and at FF 286.6 and 45.7 ps. The same count read
-77.1 ps of skew at SS after the tree stage and 60.7 ps after global
+insertion at SS is 459.1 ps and the skew on late arrivals 50.7 ps (2.2:
+452.3 and 43.6 ps), and at FF 287.1 and 51.2 ps. The same count read
+65.7 ps of skew at SS after the tree stage and 70.5 ps after global
 routing, both on estimated wires.
 ``make clock-budget`` (``scripts/clock_budget.tcl``) reads the tile's
 routed netlist and parasitics into each copy and times everything flat, one
@@ -488,23 +493,24 @@ layouts, in ps:
 figure                             SS rise  SS fall  FF rise  FF fall  budget  2.2 SS
                                                                                rise / fall
 =================================  =======  =======  =======  =======  ======  ===============
-top, root to the tile pins         282.5    301.2    186.0    195.5    320     277.4 / 296.5
+top, root to the tile pins         284.1    302.6    186.5    196.0    320     277.4 / 296.5
 tile alone, pin to flops           198.1    201.0    111.2    112.0    230     187.9 / 199.4
 tile in place, pin to flops        183.3    186.7    104.1    105.2    230     180.3 / 191.9
-latest top register                456.5    483.6    280.5    296.4            452.3 / 479.7
-flat insertion                     465.8    487.9    290.1    300.8    595     457.7 / 488.3
-flat skew                          78.4     76.5     57.5     57.9     100     73.3 / 79.5
+latest top register                455.0    485.2    280.2    296.8            452.3 / 479.7
+flat insertion                     467.4    489.3    290.6    301.3    595     457.7 / 488.3
+flat skew                          82.2     81.4     66.8     68.3     100     73.3 / 79.5
 =================================  =======  =======  =======  =======  ======  ===============
 
 The shares are judged at SS and the flat limits at both corners, and all
-pass. The top's ``clk`` registers include its 178 spare flops (3,885
+pass. The top's ``clk`` registers include its 186 spare flops (3,893
 pins), and the tiles' flops their 50 spare flops each (31,088 pins). The
 latest flops are inside tile 11, on the falling edge its spare flop
 ``spare_13_flop_0``, which hangs on the tree ungated. The earliest
-register at SS is the ``jump`` flag (``u_regs.jump``, 387.3 ps rising),
-in the strip. The rising edge leaves 21.6 ps of the skew limit and the
-falling edge 23.5 ps. Against 2.2 the rising skew is 5.1 ps larger and the
-falling skew 3.0 ps smaller. The flat timing check judges the rising edge
+register at SS is ``u_regs.broken`` (385.2 ps rising), in the strip. The
+rising edge leaves 17.8 ps of the skew limit and the falling edge
+18.6 ps. Against 2.2 the rising skew is 8.9 ps larger and the falling
+skew 1.9 ps larger. The tile's rows, alone and in place, read as in the
+first 2.3 closing run. The flat timing check judges the rising edge
 only, and the clock budget judges both.
 
 
@@ -512,7 +518,7 @@ Routing
 -------
 
 Global routing takes a layer adjustment of 0.25 on M2 to M7. In the closing
-run the first route exceeds the adjusted capacity on 28 gcell edges, by 28
+run the first route exceeds the adjusted capacity on 48 gcell edges, by 48
 tracks in all and with free tracks left (2.2: 36).
 
 The repair after global routing has two points that need care:
@@ -523,7 +529,7 @@ The repair after global routing has two points that need care:
   these cures are off. The setting is the tool layer's (its placement
   hook). In 1.0 they took the top from 18,575 to 28,313 own cells (history,
   *Top repair buffers and the M1 marker*). In the closing run the repaired
-  route exceeds the adjusted capacity on 23 gcell edges, by 23 tracks, all
+  route exceeds the adjusted capacity on 40 gcell edges, by 40 tracks, all
   with free tracks (2.2: 33).
 * ``scan_en`` is a constant in both modes, so repair sees no slew on its
   tree, while sign-off limits it all the same. The stage lifts the case
@@ -531,10 +537,10 @@ The repair after global routing has two points that need care:
   one after the power recovery, and reads the constraints again after
   each.
 
-Repair on the global-route parasitics took SS setup from -98.7 ps on 114
-ends to -52.3 ps on 28 by its own count, and its hold repair added 1,225
-hold buffers. In 2.2 the stage ended at -7.5 ps, with no recovery after
-the repair.
+Repair on the global-route parasitics took SS setup from -62.5 ps on 124
+ends to -38.3 ps on 20 by its own count, and its hold repair after it
+added 1,509 hold buffers. In 2.2 the stage ended at -7.5 ps, with no
+recovery after the repair.
 
 Power recovery
 ~~~~~~~~~~~~~~
@@ -554,11 +560,11 @@ such as the register file's loads, lie outside the cones that the recovery
 keeps whole. At 35 ps the register file's ``whole_count`` loads fell from
 119.4 to 46.2 ps.
 
-In the closing run the recovery kept 1,835 control cone cells and 627
-clock network cells, moved 3,633 and then 1,432 cells to a higher
-threshold and 3,064 to a smaller drive. The design repair after it resized
-91 cells and buffered 10 nets. The stage ended at -27.0 ps of setup at SS
-on 4 ends by the global route's estimate, and +16.5 ps of hold at FF.
+In the closing run the recovery kept 1,810 control cone cells and 629
+clock network cells, moved 2,960 and then 1,098 cells to a higher
+threshold and 2,799 to a smaller drive. The design repair after it resized
+52 cells and buffered 10 nets. The stage ended at -41.0 ps of setup at SS
+on 4 ends by the global route's estimate, and +19.3 ps of hold at FF.
 
 The stage ends with a last spare top-up after its repair
 (``top_up_after_repair`` in ``flow/common/spares.tcl``). Repair after the
@@ -569,12 +575,12 @@ again with 4 um in hand (``spare_tree_drift_um``), so it covers every
 control cell within 8 um, and lists its islands in
 ``reports/spares_route.tsv``. Their flops and clock gate hang on the leaf
 net of the register tree whose sinks lie nearest the island, since the
-tree stands by then. In the closing run it added three islands, and the
-spare gates and tie cells are dont_touch again (1,068 cells).
+tree stands by then. In the closing run it added no island, and the
+spare gates and tie cells stay dont_touch (1,116 cells).
 
-Filler and decap cells (63,454) go in before detailed routing, which then
-runs on M2 to M7 and ends with no violations, 493,953 um of wire and
-263,126 vias (2.2: 487,037 um and 251,117 vias). M1 carries only the
+Filler and decap cells (63,345) go in before detailed routing, which then
+runs on M2 to M7 and ends with no violations, 494,353 um of wire and
+262,189 vias (2.2: 487,037 um and 251,117 vias). M1 carries only the
 cells' pins and the router's pin access: a router segment on M1 beside a
 cell's own via broke V0.M1.AUX.3 once in 1.0 (*Top repair buffers and the
 M1 marker*). The kit has no antenna rules, so the antenna repair after
@@ -591,12 +597,13 @@ taken out for the repair, a net on a new, resized or moved cell loses its
 wires and is routed again incrementally, and the fill and detailed route
 follow.
 
-In the closing run the extracted top met setup at SS (+25.5 ps), where the
-global route had left -27.0 ps, and its hold at FF read +9.0 ps against
-the stage's margin of 20 ps. The repair resized 4 cells and added 2 hold
-buffers, routed 12 nets again, and the detailed route ended with no
-violations, 493,954 um of wire and 263,135 vias. In 2.2 the repair found
-nothing to mend.
+In the closing run the extracted top met setup at SS (+13.3 ps), where the
+global route had left -41.0 ps, and its hold at FF read +5.6 ps against
+the stage's margin of 20 ps. The repair resized 57 cells and added 11 hold
+buffers, routed 118 nets again, and the detailed route ended with no
+violations, 494,363 um of wire and 262,221 vias. The final stage then
+reads +13.3 ps of setup at SS and +12.2 ps of hold at FF. In 2.2 the
+repair found nothing to mend.
 
 
 Final layout
@@ -687,17 +694,21 @@ build. In 2.3 the sources hold the ``jump`` flag, and synthesis gives
 12,673 cells, 3,794 of them registers, as the 2.2 synthesis of the same
 sources did.
 
-The pins are placed by the pin placer from the synthesized netlist, and
-the 2.3 netlist is not 2.0's. We compared the pins of the routed 2.3 top
-(the 2.3 closing run's final DEF) with those of the patched 2.2 top (the
-2.2 closing run's). The die and the 183 signal and clock pins with their
-layers and sides are the same, and ``clk`` keeps its place. Of the other
-182 pins, 156 sit on other tracks, 79 of the 103 on the south edge, all 45
-on the east edge and 32 of the 34 on the west edge, so the order along
-every edge differs. The south pins keep their span (2.748 to 52.668 um),
-while ``in_*`` now span 124.860 to 130.332 um (2.2: 124.860 to 130.236)
-and ``out_*`` 124.668 to 129.852 um (2.2: 125.436 to 129.948). The top
-therefore does not drop in for 2.2 pin for pin (see below).
+The top's signal and clock pins are placed from a table of the routed 2.2
+top, ``flow/top/pins_2_x.tsv``, which holds each pin's name, layer, centre
+and size. ``make pin-table-top`` (``scripts/pin_table.py``) writes it from
+the final DEF of the rebuilt 2.2 top, and it is committed and written again
+only by hand. The floorplan stage (``flow/top/pins.tcl``) places every pin
+of the table and stops on a pin that the top lacks or on a port that the
+table lacks. Up to the first 2.3 closing run the pin placer placed the pins
+from the synthesized netlist, and with the ``jump`` flag in the RTL it
+moved 156 of the 182 pins other than ``clk`` onto other tracks, 79 of the
+103 on the south edge, all 45 on the east edge and 32 of the 34 on the
+west edge. In the 2.3 closing run at ``f78eba2`` the floorplan log reads
+183 pins placed from the table, and all 185 pins of the routed top (the
+two supply pins among them) have the shapes and places of the patched 2.2
+top's, which we read by comparing the two final DEF files. The pins are
+FIXED in the 2.3 DEF, where 2.2's were PLACED.
 
 The stage scripts use OpenROAD's commands only. In 1.0 we ran the
 floorplan, scan and place stages once under OpenROAD 26Q2 itself as a check
@@ -710,22 +721,23 @@ order, order along each edge and shapes. Release 2.2 shipped the routed
 2.1 top changed in metal alone, so the reference top LEF is written in the
 rebuild from that patched layout. The check fails on a copy with one pin
 moved and on one with two pins swapped. ``make signoff`` runs it after the
-project checks. In the 2.3 closing run the tile passed, and the top failed
-on two items:
+project checks. In the 2.3 closing run both levels passed, the top as
+follows:
 
 .. code-block:: text
 
+   PASS  macro: cpr_top BLOCK against cpr_top BLOCK
    PASS  outline: 317.034 x 253.53 um against 317.034 x 253.53 um
    PASS  pin names: 185 pins
    PASS  pin list order: the same order
-   FAIL  pin order along the edges: differs on east, south, west
-   FAIL  pin shapes: 156 pins differ: apb_addr[10], apb_addr[11], apb_addr[2], apb_addr[3], apb_addr[4]
+   PASS  pin order along the edges: east 45, south 106, west 34
+   PASS  pin shapes: 268 shapes, every pin's layer, rectangles, direction and use the same
 
-The 2.3 top is therefore not a drop-in for 2.2, as the comparison of the
-DEF pins above shows, while the tile's LEF is byte for byte that of 2.2
-(*Mwanza-CPR implementation notes*, section Hand-off views). Keeping the
-top a drop-in needs the 2.2 pin places fixed in the floorplan stage,
-which is not done in 2.3.
+The top's LEF of the 2.3 closing run is byte for byte that of the rebuilt
+2.2, as the tile's is (*Mwanza-CPR implementation notes*, section Hand-off
+views), which we read with ``cmp``. In the first 2.3 closing run, with the
+pins of the pin placer, the top failed on the order along the east, south
+and west edges and on the shapes of 156 pins.
 
 
 Checks in CI
@@ -802,27 +814,27 @@ placement on stand-in views (1.0, *Top first placement*) are history.
 figure                         2.3                                 2.2 (the 2.1 top)
 =============================  ==================================  ==================================
 cells after synthesis          12,673 (3,794 flops)                12,669 (3,793 flops)
-own cells after placement      17,190, of which 1,050 spare        17,030, of which 1,125 spare
+own cells after placement      17,123, of which 1,065 spare        17,030, of which 1,125 spare
                                cells (taps and end caps aside)     cells
-SLVT share of own cells        11.3%                               11.2%
-setup WNS / TNS, placed, SS    -37.1 ps / -450.6 ps                -10.1 ps / -43.3 ps
-hold WNS, placed, SS           +19.8 ps (ideal clock)              +19.3 ps (ideal clock)
+SLVT share of own cells        11.1%                               11.2%
+setup WNS / TNS, placed, SS    -26.5 ps / -430.1 ps                -10.1 ps / -43.3 ps
+hold WNS, placed, SS           +19.3 ps (ideal clock)              +19.3 ps (ideal clock)
 =============================  ==================================  ==================================
 
-The SLVT share is counted from the placed DEF. 36 ends fail at placement,
-nearly all in the derotator's products, with the loop filter's accumulator
-and error and three tile scan inputs among them. The worst path of each
-of the first starts:
+The SLVT share is counted from the placed DEF. 40 ends fail at placement,
+24 of them in the derotator's products, with the loop filter's
+accumulator, the minimum stage of spine 0 and four tile scan inputs among
+them. The worst path of each of the first starts:
 
 =====================================  ====================================  ======
 start                                  end                                   slack
 =====================================  ====================================  ======
-``u_derotator.x_i_rotated[2]``         ``u_derotator.x_i_a[14]``             -37.1
-``u_derotator.x_i[1]``                 ``u_derotator.x_i_sin[14]``           -31.1
-``u_derotator.work_phase_sin[2]``      ``u_derotator.y_i_sin[14]``           -26.8
-``u_derotator.rotated_jones_cos[1]``   ``u_derotator.y_i_a[14]``             -24.7
-``scan_in[6]``                         tile 15 ``scan_in[0]``                -8.9
-``u_regs.filter_shift[0]``             ``u_loop_filter.accumulator[15]``     -7.6
+``u_derotator.work_phase_sin[3]``      ``u_derotator.x_i_sin[14]``           -26.5
+``u_derotator.work_phase_cos[2]``      ``u_derotator.x_i_cos[15]``           -25.1
+``u_derotator.x_q_rotated[1]``         ``u_derotator.x_q_a[15]``             -22.7
+``u_regs.filter_shift[0]``             ``u_loop_filter.accumulator[15]``     -21.1
+``scan_in[4]``                         tile 11 ``scan_in[0]``                -7.5
+``u_spine_0.pair_sum[23]``             ``u_spine_0.minimum_sum[19]``         -5.6
 =====================================  ====================================  ======
 
 Every end meets setup in the routed top (see Routed layout), so no path
@@ -836,78 +848,99 @@ These figures come from the tile's routed views and the extracted top.
 The sign-off command ran on the top in the closing run and ended OPEN: 27
 checks passed, frozen, antenna, rebuilt, faults and record were not
 applicable, and two were open. The goals check failed on ``power_mw``,
-152.67 mW against the goal of 145.7 mW, and the levels check on the
+152.64 mW against the goal of 145.7 mW, and the levels check on the
 tile's own run, which is OPEN on its power goal alone. Both stand on the
 pending list (``signoff/pending``). Its DRC of the GDS ran on 167 of the
-die's 832 windows and found no violation (160,471 markers in 14 rules that
+die's 832 windows and found no violation (160,597 markers in 14 rules that
 the kit's stock blocks break too are not judged), and its trace of the GDS
-found none of the 23,461 nets open. The kit has no antenna rules. The 2.2
+found none of the 23,212 nets open. The kit has no antenna rules. The 2.2
 column is the patched 2.2 top of the 2.2 closing run, whose layout is the
 2.1 top's.
 
 =============================  ====================================  ====================================
 figure                         2.3                                   2.2
 =============================  ====================================  ====================================
-own cells, routed              22,495, 1,335 of them spare cells     21,799, 1,425 of them spare cells
+own cells, routed              22,298, 1,395 of them spare cells     21,799, 1,425 of them spare cells
                                (taps, fill and macros aside)
-SLVT share of own cells        10.6%                                 18.3%
-own cell area (sign-off)       3,246.4 um2                           3,249.8 um2
+SLVT share of own cells        11.7%                                 18.3%
+own cell area (sign-off)       3,242.1 um2                           3,249.8 um2
 utilization with macros        78.0%                                 78.0%
-global route, repaired         23 gcell edges over the adjusted      33 edges
+global route, repaired         40 gcell edges over the adjusted      33 edges
                                capacity, all with free tracks
 router violations              0                                     0
-wire, vias                     493,955 um, 263,135                   487,179 um, 251,298
-setup WNS / TNS, SS, flow      +25.5 ps / 0 ps                       +20.6 ps / 0 ps
-setup WNS, SS, sign-off        +33.0 ps                              +28.0 ps
-hold WNS, FF, flow / sign-off  +9.0 ps / +10.2 ps                    +10.0 ps / +10.1 ps
-hold WNS, SS, sign-off         +31.3 ps                              +35.8 ps
-shift hold WNS, SS / FF, flow  +27.6 ps / +7.4 ps                    +36.4 ps / +10.0 ps
-sign-off clock figures         latency 397.1 ps, skew 44.8 ps,       395.8, 48.2, 20.7, 25.2 ps
-                               port skew 27.6 ps, slew 29.3 ps
-flat setup WNS, SS             +17.3 ps, inside tile 7 (Jones        +16.0 ps, inside tile 15 (Jones
-                               product)                              product)
-flat hold WNS, FF              +7.4 ps, ``apb_wdata[19]`` into the   +9.3 ps, inside tile 13 (a scan
-                               APB slave                             input)
-earliest tile input, flat FF   -10.4 ps from the tile's mean clock   -16.9 ps
-flat clock, SS                 insertion 465.8 ps, skew 78.4 ps      457.7, 73.1 ps
-power at SS, bench window      152.67 mW, leakage 0.65 mW            159.31 mW, leakage 0.78 mW
-static IR drop at SS, top      2.096%                                2.210%
+wire, vias                     494,363 um, 262,221                   487,179 um, 251,298
+setup WNS / TNS, SS, flow      +13.3 ps / 0 ps                       +20.6 ps / 0 ps
+setup WNS, SS, sign-off        +0.9 ps                               +28.0 ps
+hold WNS, FF, flow / sign-off  +12.2 ps / +13.4 ps                   +10.0 ps / +10.1 ps
+hold WNS, SS, sign-off         +32.8 ps                              +35.8 ps
+shift hold WNS, SS / FF, flow  +34.5 ps / +11.9 ps                   +36.4 ps / +10.0 ps
+sign-off clock figures         latency 393.3 ps, skew 42.4 ps,       395.8, 48.2, 20.7, 25.2 ps
+                               port skew 12.4 ps, slew 24.3 ps
+flat setup WNS, SS             +10.2 ps, ``scan_in[5]`` into tile    +16.0 ps, inside tile 15 (Jones
+                               11 (a scan input)                     product)
+flat hold WNS, FF              +8.7 ps, inside tile 1 (a scan        +9.3 ps, inside tile 13 (a scan
+                               input)                                input)
+earliest tile input, flat FF   -18.3 ps from the tile's mean clock   -16.9 ps
+flat clock, SS                 insertion 467.4 ps, skew 82.2 ps      457.7, 73.1 ps
+power at SS, bench window      152.64 mW, leakage 0.67 mW            159.31 mW, leakage 0.78 mW
+static IR drop at SS, top      2.095%                                2.210%
 =============================  ====================================  ====================================
 
 The project's figures of the 2.3 closing run (``make figures``) count
-10.6% SLVT among the top's own cells and 11.1% in the tile, against 35%
-each, and 3,728 of the top's 3,972 flops behind a clock gate (93.9%) and
+11.7% SLVT among the top's own cells and 11.1% in the tile, against 35%
+each, and 3,728 of the top's 3,980 flops behind a clock gate (93.7%) and
 1,821 of the tile's 1,943 (93.7%), against a floor of 92%. The flops that
-no gate serves are the 50 spare flops of the tile and the top's 178, the
+no gate serves are the 50 spare flops of the tile and the top's 186, the
 tile's 72 port registers in ``u_ctrl``, and in the top the spines' 52,
 the synchronizers and a few registers of the strip, as in 2.2. Both levels'
 static drop passes there, 2.350% in all against 3%.
 
-The SRAM figures rest on typical-only views. Sign-off's worst setup path
-at SS runs from ``scan_in[5]`` into tile 11, and its worst hold at FF from
-``apb_wdata[19]`` into ``u_apb_slave.request_wdata[19]``, both port paths.
-Setup at SS and hold at FF at sign-off stay above 2.2's +28.0 and
-+10.1 ps, as the specification asks, while hold at SS fell by 4.5 ps.
-The flow's hold at FF on the top's own paths (+9.0 ps, and +7.4 ps in
-shift mode) is under the hold margin of 20 ps, and the repair after
-routing did not raise it. Sign-off times the same layout at +10.2 ps.
+The SRAM figures rest on typical-only views. Sign-off's worst hold at FF
+runs from ``apb_addr[4]`` into ``u_apb_slave.request_address[2]``
+(+13.4 ps, above 2.2's +10.1 ps) and its worst hold at SS from
+``apb_wdata[29]`` (+32.8 ps, 3.0 ps under 2.2's +35.8 ps), all port
+paths. Its worst setup at SS is +0.9 ps, 27.1 ps under 2.2's +28.0 ps,
+which the specification allows only with the path listed. It is a scan
+path of the functional mode: from the ``scan_in[5]`` port, with its input
+delay of 320 ps, through the port's two buffers, two BUFx12f rebuffers and
+six INVx8 and INVx11 rebuffers, all SLVT, to ``scan_in[1]`` of tile 11, the
+northern tile of column 2. The data take 227.4 ps from the pin across the
+array, against a tile clock pin reached through the trunk, the H bar and
+the spine at 1,050.5 ps. In 2.2 the worst setup path was inside the
+derotator (``u_derotator.y_q[0]`` into ``y_q_sin[15]``), and in the first
+2.3 closing run this same scan path kept +33.0 ps. The flow's hold at FF
+on the top's own paths (+12.2 ps, and +11.9 ps in shift mode) is under
+the hold margin of 20 ps, and the repair after routing did not raise it
+to the margin. Sign-off times the same layout at +13.4 ps.
 
 Flat timing (``make flat-timing``) passed at both corners and in both
-modes. Its worst hold at FF, +7.4 ps, is 1.9 ps under 2.2's +9.3 ps, which
-the specification allows only with the path listed: it runs from the
-``apb_wdata[19]`` port, with its minimum input delay of 0, into
-``u_apb_slave.request_wdata[19]``, the same path as sign-off's worst hold.
-The worst setup is inside tile 7, from ``g_lane[3].u_lane.phase_rotated[1]``
-into the Jones product ``x_i_cos[14]``, and into the tiles the tightest
-paths are the ``scan_in`` ports of tiles 11 and 15 (+34.0 ps). The earliest
-tile input (``phase_cos[6]`` of tile 1) stays inside the tile's minimum
-input delay of -20 ps.
+modes. Its worst setup at SS, +10.2 ps, and its worst hold at FF,
++8.7 ps, are 5.8 and 0.6 ps under 2.2's +16.0 and +9.3 ps, which the
+specification allows only with the paths listed:
 
-Of the top's 152.67 mW at SS, sixteen tiles at the tile's own run take
+* Setup runs from the ``scan_in[5]`` port into tile 11, through its
+  ``scan_in[1]`` pin to the first flop of the tile's chain 1
+  (``g_lane[2].u_lane.y_i_cos[13]``), the path of sign-off's worst setup
+  timed into the tile. The other ``scan_in`` ports into the northern tiles
+  follow at +20.8 ps (``scan_in[6]``, tile 15), +21.9 ps (``scan_in[4]``,
+  tile 11) and +30.5 ps (``scan_in[7]``, tile 15). Out of the tiles the
+  tightest path runs from a block metric of tile 7 into
+  ``u_spine_0.write_metric[48]`` (+14.4 ps).
+* Hold runs inside tile 1, from ``u_ctrl.lane_cos[4]`` into the scan input
+  of ``g_lane[0].u_lane.y_i_cos[4]``, a scan path inside the tile, timed
+  here with the clock that the top's tree brings to the tile pin. In the
+  first 2.3 closing run the worst hold was the ``apb_wdata[19]`` port path
+  at +7.4 ps.
+
+The worst hold at SS is +34.5 ps, on the ``apb_addr[4]`` port path. The
+earliest tile input (``phase_sin[0]`` of tile 7, -18.3 ps) stays inside
+the tile's minimum input delay of -20 ps.
+
+Of the top's 152.64 mW at SS, sixteen tiles at the tile's own run take
 122.24 mW (7.640 mW each), and the SRAMs, counted at their typical Liberty
-power plus 3.75 mW each, take 21.82 mW. The top's own cells take 8.61 mW
+power plus 3.75 mW each, take 21.82 mW. The top's own cells take 8.58 mW
 against 8.68 mW in 2.2 and a goal of 7.8 mW, so the top's own part fell
-by 0.8% while the tiles fell by 5.1%.
+by 1.2% while the tiles fell by 5.1%.
 
 Spare checks
 ~~~~~~~~~~~~
@@ -917,25 +950,38 @@ tile (*Spare cell checks*). On the top it takes ``--clock-port clk
 --clock-port pclk``, and its item "islands by clock" fails unless each
 island's flops and clock gate hang on the tree of one of them and each of
 them has an island. ``make check-spares-top-final`` runs on the routed top
-with all four lists. It writes its result to the make log alone, and the
-2.3 closing run's log was not among the files read for these notes. The
-2.3 top holds 89 islands (1,335 cells). In the 2.2
-closing run it passed on the 2.1 top:
+with all four lists and the cones out of reach
+(``flow/top/spares_out_of_reach.tsv``). In the 2.3 closing run it passed,
+read from the run's make log, with the 2.2 closing run's result on the
+2.1 top beside it:
 
-=======================  ====================================================
-item                     routed 2.1 top
-=======================  ====================================================
-islands                  95 islands, 1,425 cells, each of the 15 cells
-ties                     2,850 spare inputs on their island's tie nets or
-                         the clock, 190 tie nets with only their island's
-                         pins
-islands by clock         ``clk`` 94, ``pclk`` 1
-scan chains              3,793 flops and 32 tile chains, no spare
-control cells            95 clock gates, 94 enable drivers, 627 registers
-                         (77 patterns)
-near rule (12 um)        816 cells, worst 7.98 um
-far rule (25 um)         3,166 flops, worst 20.79 um
-=======================  ====================================================
+=======================  ===================================  ===================================
+item                     routed 2.3 top                       routed 2.1 top
+=======================  ===================================  ===================================
+islands                  93 islands, 1,395 cells, each of     95 islands, 1,425 cells
+                         the 15 cells
+ties                     2,790 spare inputs on their          2,850 inputs, 190 tie nets
+                         island's tie nets or the clock,
+                         186 tie nets with only their
+                         island's pins
+islands by clock         ``clk`` 92, ``pclk`` 1               ``clk`` 94, ``pclk`` 1
+scan chains              3,794 flops and 32 tile chains, no   3,793 flops, no spare
+                         spare
+control cells            96 clock gates, 94 enable drivers,   95 clock gates, 94 enable drivers,
+                         627 registers (77 patterns), 562     627 registers (77 patterns)
+                         drivers of their D cones
+cones out of reach       7 drivers of 11 listed registers,    3 cones, 13.1 to 20.3 um
+                         12.02 to 19.42 um, reported apart
+near rule (12 um)        756 cells, worst 10.89 um            816 cells, worst 7.98 um
+far rule (25 um)         3,781 flops, worst 21.65 um          3,166 flops, worst 20.79 um
+=======================  ===================================  ===================================
+
+The cones out of reach were listed again for this top, since the drivers
+that repair places lie elsewhere in each layout. Their drivers (the
+enables of both spines' tile lanes and of three tiles of spine 1, the read
+select and the settings load of both spines, and a window bit) are placed
+by repair after the islands, and the islands are sited from the registers
+by the 2.1 rules.
 
 The check has one weakness on the stitched top. The spare stage sites a
 clock gate at the mean of its sinks, where the tree builder will put it,
@@ -951,8 +997,8 @@ Cell accounting
 ---------------
 
 Synthesis gives the 2.3 top 12,673 cells of its own. The routed top of the
-2.3 closing run holds 28,555, or 22,495 without taps and end caps, besides
-63,455 fill and decap cells and the 19 macros (counted in its final DEF).
+2.3 closing run holds 28,358, or 22,298 without taps and end caps, besides
+63,310 fill and decap cells and the 19 macros (counted in its final DEF).
 ``make cell-accounting`` (``scripts/cell_accounting.py``) puts every own
 cell of the final DEF in one class, so that each cell added after
 synthesis has a reason. The table is that of the 2.3 closing run, with
@@ -961,40 +1007,39 @@ the 2.2 closing run's on the 2.1 top beside it:
 ======================================  ======  =====  ===================================  ======
 class                                   cells   share  added in                             2.2
 ======================================  ======  =====  ===================================  ======
-taps and end caps                       6,060   21.2%  floorplan                            6,060
+taps and end caps                       6,060   21.4%  floorplan                            6,060
 clock gates (from the RTL)              96      0.3%   synthesis                            95
-register tree buffers                   421     1.5%   clock tree                           389
+register tree buffers                   416     1.5%   clock tree                           389
 planned trunk and spine bars            18      0.1%   clock tree                           18
 register tree delay                     3       0.0%   clock tree                           3
 SRAM clock buffers                      3       0.0%   clock tree                           3
-hold buffers                            4,333   15.2%  clock tree 3,052, global route       3,697
-                                                       1,279, repair after routing 2
-input port buffers                      82      0.3%   placement                            82
+hold buffers                            4,117   14.5%  clock tree 2,513, global route       3,697
+                                                       1,593, repair after routing 11
+input port buffers                      84      0.3%   placement                            82
 output port buffers                     79      0.3%   placement                            79
-scan port buffers                       16      0.1%   stitching                            17
-slew repair                             1,301   4.6%   placement 1,173, stitching 128       1,161
+scan port buffers                       18      0.1%   stitching                            17
+slew repair                             1,303   4.6%   placement 1,187, stitching 116       1,161
 capacitance repair                      0       0.0%                                        0
-routing margin of slew and capacitance  12      0.0%   global route 12                      7
+routing margin of slew and capacitance  13      0.0%   clock tree 1, global route 12        7
 long wires                              0       0.0%                                        0
 edges of nets into or over the tiles    0       0.0%                                        0
-timing repair rebuffering               2,252   7.9%   placement 1,789, clock tree 440,     2,259
-                                                       global route 23
-logic as synthesized                    8,748   30.6%  synthesis                            8,260
-logic resized or moved to another Vt    3,714   13.0%  synthesis                            4,199
-logic rebuilt by timing repair          82      0.3%   placement 82                         105
+timing repair rebuffering               2,179   7.7%   placement 1,698, clock tree 481      2,259
+logic as synthesized                    8,719   30.7%  synthesis                            8,260
+logic resized or moved to another Vt    3,725   13.1%  synthesis                            4,199
+logic rebuilt by timing repair          130     0.5%   placement 128, clock tree 2          105
 logic cloned by timing repair           0       0.0%                                        0
-spare cells of the spare lists          1,335   4.7%   spare stage and top-ups              1,425
-own cells                               28,555  100%                                        27,859
+spare cells of the spare lists          1,395   4.9%   spare stage and top-ups              1,425
+own cells                               28,358  100%                                        27,859
 ======================================  ======  =====  ===================================  ======
 
 A cell is classed as follows:
 
 * A cell that stands in the layout after the scan swap, before placement,
   comes from synthesis. It counts as resized when its master has changed
-  since. Of the 12,673, 115 were taken out by later stages.
+  since. Of the 12,673, 133 were taken out by later stages.
 * A cell on the spare lists is a spare cell, whichever stage added it. The
   script checks that every listed cell is in the layout and that no other
-  cell carries a spare name (1,335 of 1,335, none more).
+  cell carries a spare name (1,395 of 1,395, none more).
 * Any other cell was added by the first stage whose saved layout holds it,
   and its name gives its class: ``clkbuf`` (register trees), ``clock_*`` (our
   trunk, delay and SRAM buffers), ``hold``, ``input`` and ``output``,
@@ -1003,10 +1048,10 @@ A cell is classed as follows:
 * Repair names every buffer that it adds for slew, for capacitance, for the
   routing margin of either or for the edges of nets into or over the tiles
   ``load_slew``. Such a buffer takes the reason that its stage's log found
-  on the most nets. At placement that is slew (1,200 nets), and the 449
-  capacitance violations and 213 nets within the margin found there are
+  on the most nets. At placement that is slew (1,202 nets), and the 451
+  capacitance violations and 147 nets within the margin found there are
   counted with it, so the capacitance row stays empty. After global
-  routing the most are the nets within the margin (105, against 2 slew
+  routing the most are the nets within the margin (78, against 2 slew
   violations).
 * The kept cells of each stage are checked against the number that its log
   says were inserted, and the nets that repair buffered against those for
@@ -1025,26 +1070,25 @@ run's routed top it passes with the table above:
 
 .. code-block:: text
 
-   global route    repair buffers 12 inserted, 12 kept; timing buffers 23 inserted, 23 kept;
-                   hold buffers 1,279 inserted, 1,279 kept
-   repair after routing hold buffers 2 inserted, 2 kept
-   hold buffers, global route: the setup repair added 23 timing and 8 hold-named buffers
+   global route    repair buffers 12 inserted, 12 kept; hold buffers 1,593 inserted, 1,593 kept
+   repair after routing hold buffers 11 inserted, 11 kept
+   hold buffers, global route: the setup repair added 0 timing and 12 hold-named buffers
                    that its messages do not count, by the stage's own count of the cells it added
    cell accounting: pass
 
 The power recovery adds no cell and changes masters only, so a cell that
 it changed counts as resized unless it ended on its synthesized master.
 
-Of the 9,937 cells added after synthesis (9,245 in 2.2), 44% are hold
-buffers, 36% repair buffers (slew, margin and timing), 13% spare cells,
-4% the clock tree, 2% port buffers and 1% logic that timing repair
-rebuilt. With the cures over
-the tiles off (see Routing), no class is there without a limit that asks
-for it: slew and capacitance at placement, hold, timing and the spares.
-Timing repair reports 1,161 buffers taken out at placement and 357 at the
-clock tree stage, and 7 of the 89 input buffers are gone after it. The
-hold buffers grew by 636 against 2.2, 805 of them more in the tree stage
-and 171 fewer after global routing.
+Of the 9,758 cells added after synthesis (9,245 in 2.2), 42% are hold
+buffers, 36% repair buffers (slew, margin and timing), 14% spare cells,
+5% the clock tree, 2% port buffers and 1% logic that timing repair
+rebuilt. With the cures over the tiles off (see Routing), no class is
+there without a limit that asks for it: slew and capacitance at
+placement, hold, timing and the spares. Timing repair reports 1,086
+buffers taken out at placement and 341 at the clock tree stage, and 5 of
+the 89 input buffers are gone after it. The hold buffers grew by 420
+against 2.2, 266 more in the tree stage, 143 more after global routing
+and 11 in the repair after routing.
 
 
 Risk paths
@@ -1074,26 +1118,27 @@ Decision loop
 hop                                      setup SS  wire   hold FF  2.2       2.2
                                                                    setup     hold
 =======================================  ========  =====  =======  ========  =======
-tile result to the spine's result        +335.8    13%    +46.5    +335.5    +55.8
+tile result to the spine's result        +358.2    70%    +53.7    +335.5    +55.8
 register
-result register to the pair stage        +72.5     1%     +21.8    +78.8     +28.2
-pair stage to the spine minimum          +64.0     6%     +31.8    +75.5     +26.9
-spine minimum to the winner              +71.3     9%     +49.9    +88.4     +33.0
-winner to the filter error               +60.4     8%     +22.3    +58.2     +22.7
-within the loop filter                   +112.7    0%     +33.6    +156.5    +37.0
-estimate to the derotator and tile set   +134.2    1%     +34.4    +127.8    +35.7
+result register to the pair stage        +79.4     2%     +23.5    +78.8     +28.2
+pair stage to the spine minimum          +36.9     15%    +34.1    +75.5     +26.9
+spine minimum to the winner              +70.6     13%    +36.6    +88.4     +33.0
+winner to the filter error               +56.1     9%     +18.8    +58.2     +22.7
+within the loop filter                   +113.8    0%     +32.3    +156.5    +37.0
+estimate to the derotator and tile set   +156.5    1%     +46.3    +127.8    +35.7
 =======================================  ========  =====  =======  ========  =======
 
 The loop has one hop for each register stage of the specification's
 pipeline, from the tile result register (edge 15) to the estimate at the
 derotator (edge 22). A far tile reaches only the result register of its
-own spine, in the channel beside it, and that hop keeps +335.8 ps. The two
+own spine, in the channel beside it, and that hop keeps +358.2 ps. The two
 spine stages leave one result per spine for the strip, so no hop crosses
-the array. The tightest hop is the winner into the loop filter's error
-(+60.4 ps), nearly all cells, so the arithmetic sets the margin. Against
-2.2 the hops through the spine stages and within the loop filter lost 6.3
-to 43.8 ps of setup, and the estimate hop gained 6.4 ps. Hold is tightest from the result register into the pair
-stage, at +21.8 ps.
+the array. The tightest hop is the pair stage into the spine minimum of
+spine 1 (+36.9 ps, from ``pair_sum[22]`` into ``minimum_sum[13]``), 85%
+cells, so the arithmetic sets the margin. Against 2.2 that hop lost
+38.6 ps of setup, the spine minimum into the winner 17.8 ps and the hop
+within the loop filter 42.7 ps, while the estimate hop gained 28.7 ps.
+Hold is tightest from the winner into the loop filter, at +18.8 ps.
 
 Symbol broadcast
 ~~~~~~~~~~~~~~~~
@@ -1102,15 +1147,15 @@ Symbol broadcast
 hop                                      setup SS  wire   hold FF  2.2       2.2
                                                                    setup     hold
 =======================================  ========  =====  =======  ========  =======
-strip to the spine symbol registers      +167.2    57%    +43.9    +200.4    +36.4
-spine to the tile input registers        +73.4     36%    +61.4    +132.1    +58.9
+strip to the spine symbol registers      +155.6    23%    +37.3    +200.4    +36.4
+spine to the tile input registers        +99.6     61%    +53.6    +132.1    +58.9
 tile input register to the products      +22.4     1%     +41.1    +32.7     +51.9
 =======================================  ========  =====  =======  ========  =======
 
 The symbol leaves the strip's second alignment register, is registered
 again in each spine, and reaches the input register of every tile one cycle
 later (edges 3 to 5). Each spine register drives the eight tiles along its
-channel, and the hop into the tiles keeps +73.4 ps (tile 12, from
+channel, and the hop into the tiles keeps +99.6 ps (tile 12, from
 ``u_spine_1``). The tightest hop is inside the tile, from the input
 register to the phase rotation products, at +22.4 ps with no wire to
 speak of, so the arithmetic sets the margin, not the broadcast.
@@ -1122,10 +1167,10 @@ Enables
 hop                                      setup SS  wire   hold FF  2.2       2.2
                                                                    setup     hold
 =======================================  ========  =====  =======  ========  =======
-strip to the spine enable registers      +185.7    58%    +39.2    +89.8     +23.8
-spine to the tile enable registers       +107.0    38%    +55.9    +131.5    +55.7
+strip to the spine enable registers      +192.0    39%    +38.3    +89.8     +23.8
+spine to the tile enable registers       +108.1    32%    +51.0    +131.5    +55.7
 clock gate enables in the tiles          +118.6    4%     +81.8    +127.8    +82.7
-clock gate enables in the spines         +100.2    12%    +78.2    +127.2    +87.8
+clock gate enables in the spines         +100.4    33%    +79.9    +127.2    +87.8
 =======================================  ========  =====  =======  ========  =======
 
 Every enable is registered in the level that owns its gate, on the free
@@ -1133,14 +1178,15 @@ clock, one cycle ahead of the data that it gates (*Mwanza-CPR
 specification*, section Control). An enable from the strip therefore
 crosses one channel a cycle: to the spine's registers, through the tile
 pins to the tile's own enable register, and only then to a clock gate.
-Setup keeps at least 100.2 ps on each of these hops, the least into the
-spines' result gate from tile 7's result valid. Hold is tightest from the
-strip to the spine's enable registers, at +39.2 ps.
+Setup keeps at least 100.4 ps on each of these hops, the least into the
+result gate of spine 1 from the block valid of tile 12. Hold is tightest
+from the strip to the spine's enable registers, at +38.3 ps.
 
-In all, the three risks keep at least 22.4 ps of setup at SS and 21.8 ps of
-hold at FF. The flat worst of the design is +17.3 ps of setup, inside
-tile 7 (Jones products), and +7.4 ps of hold at FF, on the ``apb_wdata[19]``
-port path. Hold repair aims for 20 ps in the top and 10 ps in the tile.
+In all, the three risks keep at least 22.4 ps of setup at SS and 18.8 ps of
+hold at FF. The flat worst of the design is +10.2 ps of setup, on the
+``scan_in[5]`` path into tile 11, and +8.7 ps of hold at FF, on a scan
+path inside tile 1 (see Routed layout). Hold repair aims for 20 ps in the
+top and 10 ps in the tile.
 
 Control cones
 ~~~~~~~~~~~~~
@@ -1159,15 +1205,15 @@ over it:
 cone (flat)                              setup SS  margin  2.2
                                                            margin
 =======================================  ========  ======  ========
-APB register loads                       +81.6     +25.6   +65.0
-spine result gate enables                +100.2    +44.2   +71.2
-tile and lane enable registers           +107.0    +51.0
-tile input valid and start               +110.6    +54.6
-broadcast gate enables                   +112.5    +56.5   +71.8
+APB register loads                       +78.4     +22.4   +65.0
+spine result gate enables                +100.4    +44.4   +71.2
+tile input valid and start               +107.7    +51.7
+tile and lane enable registers           +108.1    +52.1
 tile root gate enable                    +118.6    +62.6   +94.5
-spine enable registers                   +185.7    +129.7  +33.8
-loop filter accumulator gate enable      +169.3    +113.3  +153.7
-loop filter estimate update              +194.4    +138.4  +240.4
+broadcast gate enables                   +131.2    +75.2   +71.8
+spine enable registers                   +192.0    +136.0  +33.8
+loop filter accumulator gate enable      +191.3    +135.3  +153.7
+loop filter estimate update              +250.1    +194.1  +240.4
 =======================================  ========  ======  ========
 
 The APB register loads lie outside the cones that the recovery keeps
@@ -1208,11 +1254,11 @@ the bumps*). In the 2.3 closing run, with 2.2's beside it:
 level          2.3 SS      2.3 TT      2.2 SS      2.2 TT      share
 =============  ==========  ==========  ==========  ==========  ======
 tile           0.254%      0.264%      0.323%      0.332%      0.5%
-top            2.096%      2.087%      2.210%      2.157%      2.5%
-both levels    2.350%      2.351%      2.533%      2.489%      3%
+top            2.095%      2.086%      2.210%      2.157%      2.5%
+both levels    2.350%      2.350%      2.533%      2.489%      3%
 =============  ==========  ==========  ==========  ==========  ======
 
-The top's worst drop at SS is 13.2 mV, on VSS (VDD 1.96%). Both levels
+The top's worst drop at SS is 13.2 mV, on VSS (VDD 1.97%). Both levels
 drop less than in 2.2, with less power drawn. TT is reported and not
 judged.
 
@@ -1247,14 +1293,13 @@ Not done yet
 * The top's power goal of 145.7 mW follows from sixteen tiles at the
   tile's goal, which the 2.3 tile misses (7.640 mW against 7.25 mW), and
   the miss stands on the pending list with the top's levels check.
-* The pin placer places the 2.3 top's pins from its own netlist, and 156
-  of them are on other tracks than in 2.2 (see Flow). The 2.2 pin places
-  are not fixed in the floorplan stage.
-* The flat hold at FF of the 2.3 top, +7.4 ps on the ``apb_wdata[19]``
-  port path, is 1.9 ps under 2.2's +9.3 ps, and the flow's own hold at FF
-  (+9.0 ps) stays under the top's hold margin of 20 ps.
-* The spare checks of the 2.3 layouts are not among these notes' figures
-  (see Spare checks).
+* The top signs off at +0.9 ps of setup at SS, 27.1 ps under 2.2's, on
+  the functional timing of the ``scan_in[5]`` path into tile 11 (see
+  Routed layout). No further closure was tried.
+* Flat timing of the 2.3 top keeps +10.2 ps of setup at SS on the same
+  ``scan_in[5]`` path and +8.7 ps of hold at FF inside tile 1, under 2.2's
+  +16.0 and +9.3 ps (see Routed layout), and the flow's own hold at FF
+  (+12.2 ps) stays under the top's hold margin of 20 ps.
 * The spare check measures a clock gate where placement left it, while the
   spare stage sites it where the tree will put it, so the near rule can
   fail on the stitched top although the routed top passes (see Spare
