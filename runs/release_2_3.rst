@@ -100,5 +100,23 @@ islands, tile and top                       22, 95          25, 93
 Release run and rebuild
 -----------------------
 
-@RELREB@
+``signoff run --release`` at ``f0bd586`` on the second closing run's
+layouts, each level with its own ``--out``:
+
+.. code-block:: text
+
+   PASS  record       18 of 18 items passed, 0 s
+   SIGNOFF FAIL cpr_tile (not signed off): 27 passed; failed: goals; not applicable: frozen, macros, antenna, rebuilt, levels, faults
+   PASS  record       19 of 19 items passed, 0 s
+   SIGNOFF FAIL cpr_top (not signed off): 28 passed; failed: levels, goals; not applicable: frozen, antenna, rebuilt, faults
+
+At a release nothing may stand open, so the power goals on the pending list
+fail, and with them the top's levels check. Every other check passed.
+
+``make rebuild-release COMMIT=f0bd586`` ran the release's own ``make
+signoff`` from an empty folder on cores 0 to 6. Both levels came out SIGNOFF
+OPEN as in the closing run (tile 26 passed, top 27), with the records
+matching (18 of 18 and 19 of 19), the DEF, netlists, Liberty and
+parasitics of both levels byte for byte those of the closing run, and
+every project check and the drop-in check passing.
 
