@@ -118,5 +118,7 @@ signoff`` from an empty folder on cores 0 to 6. Both levels came out SIGNOFF
 OPEN as in the closing run (tile 26 passed, top 27), with the records
 matching (18 of 18 and 19 of 19), the DEF, netlists, Liberty and
 parasitics of both levels byte for byte those of the closing run, and
-every project check and the drop-in check passing.
+every project check and the drop-in check passing. The fix budget and the
+metal trial (10 groups passed) ran as in the closing run, and make ended
+with 2 at the hand-off's model check at SS, with the same 14 values off.
 
