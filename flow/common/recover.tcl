@@ -159,6 +159,46 @@ proc clock_network_cells {} {
   return $cells
 }
 
+# The port paths whole: every cell from an input port forward to the first
+# register or macro, and from the last register or macro forward to an
+# output port. A block's timing model is these paths' arcs, and a path
+# slowed by a higher threshold leaves its model's tables further from
+# flat timing, so a level whose model is handed off keeps them as the
+# repair left them.
+proc port_path_cells {} {
+  set clock_sources {}
+  foreach clock [all_clocks] {
+    lappend clock_sources {*}[get_property $clock sources]
+  }
+  set cells [dict create]
+  foreach {direction ports} [list input [all_inputs] output [all_outputs]] {
+    set seen [dict create]
+    set work {}
+    foreach port $ports {
+      if {[lsearch -exact $clock_sources $port] >= 0} continue
+      lappend work {*}[get_nets -quiet -of_objects $port]
+    }
+    while {[llength $work] > 0} {
+      set net [lindex $work end]
+      set work [lrange $work 0 end-1]
+      if {$net eq "" || [dict exists $seen $net]} continue
+      dict set seen $net 1
+      set pin_direction [expr {$direction eq "input" ? "input" : "output"}]
+      foreach pin [get_pins -quiet -of_objects $net -filter "direction == $pin_direction"] {
+        set cell [get_cells -of_objects $pin]
+        set master [get_property $cell ref_name]
+        if {[regexp {^(DFF|SDF|DHL|DLL|ICG)} $master] || [llength [recovery_cell_parts $master]] == 0} continue
+        dict set cells [get_full_name $cell] 1
+        set other [expr {$direction eq "input" ? "output" : "input"}]
+        foreach next [get_pins -quiet -of_objects $cell -filter "direction == $other"] {
+          lappend work {*}[get_nets -quiet -of_objects $next]
+        }
+      }
+    }
+  }
+  return $cells
+}
+
 # Combinational cells that may change: no flops, clock gates, clock
 # network cells, ties, fill, spares or control cone drivers.
 proc recovery_candidates {excluded margin} {
@@ -206,7 +246,7 @@ proc recover_pass {kind excluded margin hold_margin} {
   return $changed
 }
 
-proc recover_power {control_patterns margin hold_margin} {
+proc recover_power {control_patterns margin hold_margin {keep_port_paths 0}} {
   set ::dont_use_names [dict create]
   foreach lib_cell [get_lib_cells -quiet $::dont_use] {
     dict set ::dont_use_names [get_name $lib_cell] 1
@@ -216,6 +256,11 @@ proc recover_power {control_patterns margin hold_margin} {
   set clock_cells [clock_network_cells]
   puts [format "recover: %d clock network cells kept" [dict size $clock_cells]]
   set excluded [dict merge $excluded $clock_cells]
+  if {$keep_port_paths} {
+    set port_cells [port_path_cells]
+    puts [format "recover: %d port path cells kept" [dict size $port_cells]]
+    set excluded [dict merge $excluded $port_cells]
+  }
   foreach kind {threshold threshold drive} {
     set changed [recover_pass $kind $excluded $margin $hold_margin]
     puts [format "recover: %s pass changed %d cells" $kind $changed]

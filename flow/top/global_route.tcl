@@ -64,7 +64,7 @@ repair_timing -hold -hold_margin $hold_margin
 # POWER RECOVERY
 
 estimate_parasitics -global_routing
-recover_power $spare_control_patterns $recovery_margin $recovery_hold_margin
+recover_power $spare_control_patterns $recovery_margin $recovery_hold_margin $recovery_keep_port_paths
 
 # Smaller drives can break a slew or load limit that no timed path shows,
 # so the design rules are repaired again, scan_en's tree with them.

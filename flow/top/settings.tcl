@@ -206,6 +206,13 @@ set hold_margin 20                      ;# ps, for flat timing and sign-off's ex
 set recovery_margin 70
 set recovery_hold_margin $hold_margin
 
+# The top's timing model is handed off and checked against flat timing
+# within 2 ps. A recovery on the paths from and to its ports slowed the
+# APB read data's late falls by 90 to 135 ps, and the model's tables then
+# read up to 2.07 ps later than flat timing at SS, so those paths keep the
+# repair's cells.
+set recovery_keep_port_paths 1
+
 # ROUTING
 
 set routing_adjustment 0.25
