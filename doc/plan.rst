@@ -1667,6 +1667,8 @@ lever                                          trial                       outco
 data path: recode on the static coefficient    synthesis already does it;  not taken
                                                by hand +73 um2, +0.36 mW
 data path: operand order                       same netlist                nothing to take
+data path: squares from the magnitude          +52.7 um2, +0.096 mW at     not taken
+                                               sign-off
 cells: recovery after the routes' repair       -3.2% (2.2 netlist)         taken
 cells: recovery on placement estimates         +8.5%, the routes' repair   not taken
                                                took SLVT back
@@ -1674,7 +1676,10 @@ synthesis weight on the ports' activity        0.3: -3.6%, 0.6: -5.5%      taken
                                                (with recovery)
 clock: tree clusters of 64                     -4.4% with recovery on the  taken
                                                2.2 netlist; 99 buffers
-                                               against 111 in the release
+                                               against 111 in the
+                                               release; -0.010 mW at
+                                               sign-off on the weighted
+                                               netlist
 clock: spare flops' clock pins                 0.055 mW a tile             not taken (DR-18)
 wire: broadcast and spines                     not tried                   open
 top: synthesis weight                          +1,000 cells at 0.6         not laid out
@@ -1712,6 +1717,13 @@ against 145.7 mW (2.2: 159.31 mW): sixteen tiles at 122.24 mW, the SRAMs
 at 21.82 mW and the top's own cells at 8.58 mW (2.2: 8.68 mW). The
 project's cells in acquisition come to about 134.8 mW against 127.2 mW. The goals stay as locked, and each miss stands
 on the pending list with the release's figure and what limits it.
+
+Four attempts were each laid out from RTL and judged by sign-off's own
+power and by the breakdown (record *Power levers of release 2.3*, section
+Attempts on the sign-off figure): the recovery alone gave 7.834 mW, with
+the synthesis weight 7.650 mW, with the tree's larger clusters 7.640 mW
+(the release), and squares taken from the error's magnitude 7.736 mW with
+52.7 um2 more at synthesis, so that one was not taken.
 
 What limits the recovery is the part that does not move with cell choice.
 The registers, and with them the flop clock pins, stay, since no data path

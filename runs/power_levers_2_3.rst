@@ -81,6 +81,110 @@ the recovery with whole control cones, its tile byte for byte that of both
 glitches counted against 0.420 mW without, so the synthesis weight moved no
 power into glitches.
 
+Attempts on the sign-off figure
+-------------------------------
+
+The specification keeps a missed power goal on the pending list after three
+different and well-founded attempts, each with its breakdown. The attempts
+below were each laid out from RTL on main's flow at ``b79a526`` (the
+release's tile flow, about three minutes on four threads), each with one
+more lever than the one before, and judged two ways:
+
+- sign-off's own power (``signoff run signoff/cpr_tile.toml --only power``
+  with an ``--out`` of its own), whose ``power_mw`` is the goal's figure, with
+  the classes that sign-off reports;
+- ``make power-breakdown BREAKDOWN_LEVELS=tile`` with the routed 2.3 top of
+  the second closing run around the attempt's tile (``POWER_TOP_NETLIST`` and
+  ``POWER_TOP_SPEF``), by class and by unit, copy ``g_tile[6]`` in
+  acquisition at SS, beside the release's own breakdown.
+
+The attempts:
+
+- 1, recovery: the 2.2 netlist (synthesis without a weight,
+  ``TILE_POWER_WEIGHT=0``, 13,648 cells, 1,871.3 um2), the 2.2 tree, and the
+  recovery after the routes' repair at a margin of 20 ps;
+- 2, synthesis weight: 1 with the tile synthesized at a power weight of 0.5
+  on its ports' activity (13,757 cells, 1,894.1 um2);
+- 3, tree clusters: 2 with clusters of up to 64 registers, which is the
+  release's tile;
+- 4, squares from the magnitude: 3 with each error squared from its one's
+  complement magnitude, ``m * m`` plus ``2m + 1`` for a negative error, so
+  that small errors of either sign leave the product's upper rows at zero
+  (exact on all 512 values of a 9-bit error, checked by a script that
+  enumerated them). Its registers are the release's.
+
+Sign-off's figures, mW (the 2.2 row is the rebuild of ``e866a6f``):
+
+===================  ========  =========  =========  =======  =====  ==========  =============
+tile                 power_mw  internal   switching  leakage  clock  sequential  combinational
+===================  ========  =========  =========  =======  =====  ==========  =============
+2.2                  8.050     4.893      2.950      0.207    1.240  3.165       3.645
+1, recovery          7.834     4.735      2.938      0.161    1.241  3.169       3.424
+2, weight            7.650     4.626      2.872      0.152    1.261  3.132       3.257
+3, clusters (2.3)    7.640     4.583      2.897      0.159    1.226  3.127       3.287
+4, squares           7.736     4.600      2.971      0.165    1.051  3.111       3.574
+goal                 7.25
+===================  ========  =========  =========  =======  =====  ==========  =============
+
+The breakdown, pJ a symbol (power-breakdown's ``total`` is the project's
+workload, which reads higher than sign-off's own bench):
+
+=========================  ======  ============  =========  ============  ==========
+class                      2.2     1, recovery   2, weight  3, clusters   4, squares
+=========================  ======  ============  =========  ============  ==========
+tree buffers               0.357   0.357         0.372      0.299         0.206
+clock gates                0.073   0.073         0.069      0.107         0.090
+flop clock pins            1.470   1.472         1.473      1.474         1.480
+flop internal              0.683   0.688         0.681      0.679         0.685
+combinational internal     1.473   1.330         1.229      1.241         1.347
+net switching              2.475   2.465         2.411      2.433         2.484
+leakage                    0.163   0.127         0.120      0.126         0.130
+total                      6.694   6.511         6.356      6.358         6.421
+=========================  ======  ============  =========  ============  ==========
+
+=========================  ======  ============  =========  ============  ==========
+unit                       2.2     1, recovery   2, weight  3, clusters   4, squares
+=========================  ======  ============  =========  ============  ==========
+phase rotator              0.645   0.618         0.590      0.600         0.574
+Jones rotation, lane 0     0.553   0.533         0.512      0.521         0.547
+Jones rotation, lane 1     0.822   0.796         0.765      0.790         0.792
+Jones rotation, lane 2     0.944   0.914         0.877      0.880         0.882
+Jones rotation, lane 3     0.836   0.798         0.769      0.797         0.790
+slicer                     0.450   0.440         0.415      0.450         0.449
+distance and block sums    1.175   1.146         1.121      1.133         1.330
+window                     0.065   0.063         0.065      0.066         0.071
+control                    0.267   0.266         0.266      0.288         0.292
+tree                       0.869   0.870         0.902      0.755         0.620
+spares                     0.068   0.068         0.074      0.077         0.074
+=========================  ======  ============  =========  ============  ==========
+
+What they show:
+
+- The recovery takes the combinational cells' internal power and the
+  leakage (-0.143 and -0.036 pJ), and leaves the registers, their clock pins
+  and the nets' switching as they were.
+- The synthesis weight takes another 0.10 pJ of combinational internal
+  power and 0.05 pJ of switching, spread over the rotators and the slicer;
+  it costs 22.8 um2, which leaves about 2 um2 of the drop-in window.
+- Larger tree clusters move power between the tree, the clock gates and
+  the control unit (tree -0.147 pJ, clock gates and control +0.060) and
+  change the sign-off figure by 0.010 mW. On the 2.2 netlist the same
+  lever had given 1.2% in the trials above; on the weighted netlist it
+  gives nothing that counts.
+- Squares from the magnitude raise the squares' unit by 0.197 pJ: the
+  magnitude's inverting row and the added row switch with the error's
+  sign, and by the unit's figure they cost more than the quiet upper rows
+  save (its cells were not traced one by one). It also
+  took 52.7 um2 more at synthesis (1,946.8 um2, out of the drop-in window)
+  and missed setup by 23.1 ps at the flow's end. It was not taken.
+- What stays is the part that no lever here moves: the flop clock pins and
+  flop internal power (2.15 pJ, a third of the tile, with the registers the
+  specification keeps) and the nets' switching (2.43 pJ), which follows the
+  data path's toggles at the same registers.
+
+Attempt 1 was laid out twice, and its sign-off figure came out the same
+both times (7.834 mW).
+
 Not tried
 ---------
 
