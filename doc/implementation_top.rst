@@ -21,15 +21,17 @@ Flow). Release
 2.2's change in metal alone is history, and its section at the end says
 where it lives.
 
-Figures are those of the 2.3 closing run at ``f78eba2``, ``make signoff
-SIGNOFF_FLAGS=--record`` from an empty build folder: both levels' layouts
-and sign-off, the spare checks from the run's make log, and the project
-checks where the run had made them when these notes were written. A first
-closing run at ``9bb6da3`` failed the drop-in check against 2.2, because
-the pin placer had moved 156 of the top's pins, so the top's pins are now
-placed from a table of the routed 2.2 top (see Flow) and the closing run
-was made again. Its tile's netlists, DEF, LEF, Liberty and SPEF are
-byte for byte those of the first run, and its top is a new layout. The 2.2 figures come from the 2.2 closing run (commit
+Figures are those of the third 2.3 closing run at ``9eb0011``, ``make
+signoff SIGNOFF_FLAGS=--record`` from an empty build folder: both levels'
+layouts and sign-off, the spare checks and the project checks from the
+run's make log and reports. A first closing run at ``9bb6da3`` failed the
+drop-in check against 2.2, because the pin placer had moved 156 of the
+top's pins, so the top's pins are now placed from a table of the routed
+2.2 top (see Flow). The second, at ``f78eba2``, failed the hand-off's
+check of the top's timing model at SS, and the top's power recovery now
+keeps its port paths (see Power recovery). The tile's netlists, DEF, LEF,
+Liberty and SPEF are byte for byte those of the first two runs, and the
+third run's top is the second's layout up to the global route's recovery. The 2.2 figures come from the 2.2 closing run (commit
 ``48b59cc``), which signed off the 2.1 top and the patched 2.2 top.
 
 .. code-block:: text
@@ -493,12 +495,12 @@ layouts, in ps:
 figure                             SS rise  SS fall  FF rise  FF fall  budget  2.2 SS
                                                                                rise / fall
 =================================  =======  =======  =======  =======  ======  ===============
-top, root to the tile pins         284.1    302.6    186.5    196.0    320     277.4 / 296.5
+top, root to the tile pins         283.0    301.7    186.1    195.6    320     277.4 / 296.5
 tile alone, pin to flops           198.1    201.0    111.2    112.0    230     187.9 / 199.4
-tile in place, pin to flops        183.3    186.7    104.1    105.2    230     180.3 / 191.9
-latest top register                455.0    485.2    280.2    296.8            452.3 / 479.7
-flat insertion                     467.4    489.3    290.6    301.3    595     457.7 / 488.3
-flat skew                          82.2     81.4     66.8     68.3     100     73.3 / 79.5
+tile in place, pin to flops        183.2    186.6    104.1    105.2    230     180.3 / 191.9
+latest top register                455.7    485.8    280.7    297.4            452.3 / 479.7
+flat insertion                     466.3    488.3    290.2    300.8    595     457.7 / 488.3
+flat skew                          81.1     80.4     66.4     67.9     100     73.3 / 79.5
 =================================  =======  =======  =======  =======  ======  ===============
 
 The shares are judged at SS and the flat limits at both corners, and all
@@ -552,7 +554,14 @@ at a smaller drive, and a change is taken back when a setup slack around
 the cell falls under the recovery margin or a hold slack under the hold
 margin of 20 ps. The control cones, the cells on a clock's way to the
 registers and the cells without a timed path are kept, and the design
-rules are repaired after it.
+rules are repaired after it. The top also keeps its port paths, every
+cell from an input port to the first register or macro and from the last
+register or macro to an output port (``recovery_keep_port_paths``): its
+timing model is handed off, and with those paths recovered the second
+closing run's model at SS read up to 2.07 ps later than flat timing on 14
+``apb_rdata`` values, over the hand-off check's 2 ps. With them kept, a
+trial on that run's tree and the third closing run read no value over it
+(worst 2.00 ps), and ``apb_rdata[29]``'s latest fall came 26.5 ps earlier.
 
 The top's margin is 70 ps (``recovery_margin``). Every control group of
 the risk paths must keep the 56 ps of a metal-only fix, and some groups,
@@ -560,11 +569,13 @@ such as the register file's loads, lie outside the cones that the recovery
 keeps whole. At 35 ps the register file's ``whole_count`` loads fell from
 119.4 to 46.2 ps.
 
-In the closing run the recovery kept 1,810 control cone cells and 629
-clock network cells, moved 2,960 and then 1,098 cells to a higher
-threshold and 2,799 to a smaller drive. The design repair after it resized
-52 cells and buffered 10 nets. The stage ended at -41.0 ps of setup at SS
-on 4 ends by the global route's estimate, and +19.3 ps of hold at FF.
+In the third closing run the recovery kept 1,810 control cone cells, 629
+clock network cells and 875 port path cells, moved 2,861 and then 1,078
+cells to a higher threshold and 2,699 to a smaller drive (second run,
+without the port paths: 2,960, 1,098 and 2,799). The design repair after
+it resized 51 cells and buffered 10 nets. The stage ended at -37.7 ps of
+setup at SS on 4 ends by the global route's estimate, and +18.9 ps of
+hold at FF.
 
 The stage ends with a last spare top-up after its repair
 (``top_up_after_repair`` in ``flow/common/spares.tcl``). Repair after the
@@ -578,9 +589,9 @@ net of the register tree whose sinks lie nearest the island, since the
 tree stands by then. In the closing run it added no island, and the
 spare gates and tie cells stay dont_touch (1,116 cells).
 
-Filler and decap cells (63,345) go in before detailed routing, which then
-runs on M2 to M7 and ends with no violations, 494,353 um of wire and
-262,189 vias (2.2: 487,037 um and 251,117 vias). M1 carries only the
+Filler and decap cells (63,275) go in before detailed routing, which then
+runs on M2 to M7 and ends with no violations, 494,999 um of wire and
+262,630 vias (2.2: 487,037 um and 251,117 vias). M1 carries only the
 cells' pins and the router's pin access: a router segment on M1 beside a
 cell's own via broke V0.M1.AUX.3 once in 1.0 (*Top repair buffers and the
 M1 marker*). The kit has no antenna rules, so the antenna repair after
@@ -597,13 +608,14 @@ taken out for the repair, a net on a new, resized or moved cell loses its
 wires and is routed again incrementally, and the fill and detailed route
 follow.
 
-In the closing run the extracted top met setup at SS (+13.3 ps), where the
-global route had left -41.0 ps, and its hold at FF read +5.6 ps against
-the stage's margin of 20 ps. The repair resized 57 cells and added 11 hold
-buffers, routed 118 nets again, and the detailed route ended with no
-violations, 494,363 um of wire and 262,221 vias. The final stage then
-reads +13.3 ps of setup at SS and +12.2 ps of hold at FF. In 2.2 the
-repair found nothing to mend.
+In the third closing run the extracted top met setup at SS (+11.1 ps),
+where the global route had left -37.7 ps, and its hold at FF read +5.7 ps
+against the stage's margin of 20 ps. The repair resized 24 cells and added
+11 hold buffers (35 cells changed), routed 70 nets again, and the
+detailed route ended with no violations, 495,009 um of wire and 262,665
+vias. The final stage then reads +11.1 ps of setup at SS and +13.2 ps of
+hold at FF. In the second run the repair changed 57 cells and 11 hold
+buffers on 118 nets; in 2.2 it found nothing to mend.
 
 
 Final layout
@@ -848,10 +860,10 @@ These figures come from the tile's routed views and the extracted top.
 The sign-off command ran on the top in the closing run and ended OPEN: 27
 checks passed, frozen, antenna, rebuilt, faults and record were not
 applicable, and two were open. The goals check failed on ``power_mw``,
-152.64 mW against the goal of 145.7 mW, and the levels check on the
+152.66 mW against the goal of 145.7 mW, and the levels check on the
 tile's own run, which is OPEN on its power goal alone. Both stand on the
 pending list (``signoff/pending``). Its DRC of the GDS ran on 167 of the
-die's 832 windows and found no violation (160,597 markers in 14 rules that
+die's 832 windows and found no violation (160,952 markers in 14 rules that
 the kit's stock blocks break too are not judged), and its trace of the GDS
 found none of the 23,212 nets open. The kit has no antenna rules. The 2.2
 column is the patched 2.2 top of the 2.2 closing run, whose layout is the
@@ -862,32 +874,32 @@ figure                         2.3                                   2.2
 =============================  ====================================  ====================================
 own cells, routed              22,298, 1,395 of them spare cells     21,799, 1,425 of them spare cells
                                (taps, fill and macros aside)
-SLVT share of own cells        11.7%                                 18.3%
-own cell area (sign-off)       3,242.1 um2                           3,249.8 um2
+SLVT share of own cells        11.9%                                 18.3%
+own cell area (sign-off)       3,244.6 um2                           3,249.8 um2
 utilization with macros        78.0%                                 78.0%
-global route, repaired         40 gcell edges over the adjusted      33 edges
+global route, repaired         50 gcells over the adjusted           33 edges
                                capacity, all with free tracks
 router violations              0                                     0
-wire, vias                     494,363 um, 262,221                   487,179 um, 251,298
-setup WNS / TNS, SS, flow      +13.3 ps / 0 ps                       +20.6 ps / 0 ps
-setup WNS, SS, sign-off        +0.9 ps                               +28.0 ps
-hold WNS, FF, flow / sign-off  +12.2 ps / +13.4 ps                   +10.0 ps / +10.1 ps
-hold WNS, SS, sign-off         +32.8 ps                              +35.8 ps
-shift hold WNS, SS / FF, flow  +34.5 ps / +11.9 ps                   +36.4 ps / +10.0 ps
-sign-off clock figures         latency 393.3 ps, skew 42.4 ps,       395.8, 48.2, 20.7, 25.2 ps
-                               port skew 12.4 ps, slew 24.3 ps
-flat setup WNS, SS             +10.2 ps, ``scan_in[5]`` into tile    +16.0 ps, inside tile 15 (Jones
+wire, vias                     495,009 um, 262,665                   487,179 um, 251,298
+setup WNS / TNS, SS, flow      +11.1 ps / 0 ps                       +20.6 ps / 0 ps
+setup WNS, SS, sign-off        +1.7 ps                               +28.0 ps
+hold WNS, FF, flow / sign-off  +13.2 ps / +12.9 ps                   +10.0 ps / +10.1 ps
+hold WNS, SS, sign-off         +38.8 ps                              +35.8 ps
+shift hold WNS, SS / FF, flow  +38.2 ps / +15.2 ps                   +36.4 ps / +10.0 ps
+sign-off clock figures         latency 393.4 ps, skew 43.1 ps,       395.8, 48.2, 20.7, 25.2 ps
+                               port skew 13.1 ps, slew 24.4 ps
+flat setup WNS, SS             +10.1 ps, ``scan_in[5]`` into tile    +16.0 ps, inside tile 15 (Jones
                                11 (a scan input)                     product)
-flat hold WNS, FF              +8.7 ps, inside tile 1 (a scan        +9.3 ps, inside tile 13 (a scan
+flat hold WNS, FF              +8.7 ps, inside tile 9 (a scan        +9.3 ps, inside tile 13 (a scan
                                input)                                input)
 earliest tile input, flat FF   -18.3 ps from the tile's mean clock   -16.9 ps
-flat clock, SS                 insertion 467.4 ps, skew 82.2 ps      457.7, 73.1 ps
-power at SS, bench window      152.64 mW, leakage 0.67 mW            159.31 mW, leakage 0.78 mW
+flat clock, SS                 insertion 466.3 ps, skew 81.1 ps      457.7, 73.1 ps
+power at SS, bench window      152.66 mW, leakage 0.67 mW            159.31 mW, leakage 0.78 mW
 static IR drop at SS, top      2.095%                                2.210%
 =============================  ====================================  ====================================
 
 The project's figures of the 2.3 closing run (``make figures``) count
-11.7% SLVT among the top's own cells and 11.1% in the tile, against 35%
+11.9% SLVT among the top's own cells and 11.1% in the tile, against 35%
 each, and 3,728 of the top's 3,980 flops behind a clock gate (93.7%) and
 1,821 of the tile's 1,943 (93.7%), against a floor of 92%. The flops that
 no gate serves are the 50 spare flops of the tile and the top's 186, the
@@ -896,51 +908,63 @@ the synchronizers and a few registers of the strip, as in 2.2. Both levels'
 static drop passes there, 2.350% in all against 3%.
 
 The SRAM figures rest on typical-only views. Sign-off's worst hold at FF
-runs from ``apb_addr[4]`` into ``u_apb_slave.request_address[2]``
-(+13.4 ps, above 2.2's +10.1 ps) and its worst hold at SS from
-``apb_wdata[29]`` (+32.8 ps, 3.0 ps under 2.2's +35.8 ps), all port
-paths. Its worst setup at SS is +0.9 ps, 27.1 ps under 2.2's +28.0 ps,
+runs from ``u_regs.level[0]`` into the scan input of
+``u_broadcast.broadcast_tile_enable[3]`` (+12.9 ps, above 2.2's
++10.1 ps), a scan path of the top's own chain timed in the functional
+mode, and its worst hold at SS from the ``apb_wdata[31]`` port (+38.8 ps,
+above 2.2's +35.8 ps). Its worst setup at SS is +1.7 ps, 26.3 ps under
+2.2's +28.0 ps,
 which the specification allows only with the path listed. It is a scan
 path of the functional mode: from the ``scan_in[5]`` port, with its input
 delay of 320 ps, through the port's two buffers, two BUFx12f rebuffers and
 six INVx8 and INVx11 rebuffers, all SLVT, to ``scan_in[1]`` of tile 11, the
-northern tile of column 2. The data take 227.4 ps from the pin across the
+northern tile of column 2. The data take 225.6 ps from the pin across the
 array, against a tile clock pin reached through the trunk, the H bar and
-the spine at 1,050.5 ps. In 2.2 the worst setup path was inside the
+the spine at 1,050.2 ps. These cells are the repair's: the recovery keeps
+the port paths. In 2.2 the worst setup path was inside the
 derotator (``u_derotator.y_q[0]`` into ``y_q_sin[15]``), and in the first
-2.3 closing run this same scan path kept +33.0 ps. The flow's hold at FF
-on the top's own paths (+12.2 ps, and +11.9 ps in shift mode) is under
-the hold margin of 20 ps, and the repair after routing did not raise it
-to the margin. Sign-off times the same layout at +13.4 ps.
+2.3 closing run this same scan path kept +33.0 ps, and in the second
++0.9 ps. The flow's hold at FF on the top's own paths (+13.2 ps, and
++15.2 ps in shift mode) is under the hold margin of 20 ps, and the repair
+after routing did not raise it to the margin. Sign-off times the same
+layout at +12.9 ps.
 
 Flat timing (``make flat-timing``) passed at both corners and in both
-modes. Its worst setup at SS, +10.2 ps, and its worst hold at FF,
-+8.7 ps, are 5.8 and 0.6 ps under 2.2's +16.0 and +9.3 ps, which the
+modes. Its worst setup at SS, +10.1 ps, and its worst hold at FF,
++8.7 ps, are 5.9 and 0.6 ps under 2.2's +16.0 and +9.3 ps, which the
 specification allows only with the paths listed:
 
 * Setup runs from the ``scan_in[5]`` port into tile 11, through its
   ``scan_in[1]`` pin to the first flop of the tile's chain 1
   (``g_lane[2].u_lane.y_i_cos[13]``), the path of sign-off's worst setup
   timed into the tile. The other ``scan_in`` ports into the northern tiles
-  follow at +20.8 ps (``scan_in[6]``, tile 15), +21.9 ps (``scan_in[4]``,
-  tile 11) and +30.5 ps (``scan_in[7]``, tile 15). Out of the tiles the
-  tightest path runs from a block metric of tile 7 into
-  ``u_spine_0.write_metric[48]`` (+14.4 ps).
-* Hold runs inside tile 1, from ``u_ctrl.lane_cos[4]`` into the scan input
+  follow at +17.2 ps (``scan_in[4]``, tile 11), +22.3 ps (``scan_in[6]``,
+  tile 15) and +33.2 ps (``scan_in[7]``, tile 15). Out of the tiles the
+  tightest path runs from a block metric of tile 15 into
+  ``u_spine_1.write_metric[5]`` (+12.8 ps).
+* Hold runs inside tile 9, from ``u_ctrl.lane_cos[4]`` into the scan input
   of ``g_lane[0].u_lane.y_i_cos[4]``, a scan path inside the tile, timed
   here with the clock that the top's tree brings to the tile pin. In the
   first 2.3 closing run the worst hold was the ``apb_wdata[19]`` port path
-  at +7.4 ps.
+  at +7.4 ps, and in the second the same path inside tile 1 at +8.7 ps.
 
-The worst hold at SS is +34.5 ps, on the ``apb_addr[4]`` port path. The
-earliest tile input (``phase_sin[0]`` of tile 7, -18.3 ps) stays inside
-the tile's minimum input delay of -20 ps.
+The worst hold at SS is +35.5 ps, on the same scan path inside tile 6.
+The earliest tile input at FF, ``phase_cos[6]`` of tile 7, arrives
+20.3 ps ahead of the tile's mean flop clock, 0.3 ps beyond the tile's
+minimum input delay of -20 ps, which the tile's own sign-off assumes (in
+the second closing run it was ``phase_sin[0]`` of tile 7 at -18.3 ps). Flat
+timing, which times those inputs into the tiles' own flops, keeps at least
++43.7 ps of hold there at FF, so the tile's hold is met in place; the
+budget is exceeded, and this stands as a listed miss of the budget, not
+of timing.
 
-Of the top's 152.64 mW at SS, sixteen tiles at the tile's own run take
+Of the top's 152.66 mW at SS, sixteen tiles at the tile's own run take
 122.24 mW (7.640 mW each), and the SRAMs, counted at their typical Liberty
-power plus 3.75 mW each, take 21.82 mW. The top's own cells take 8.58 mW
+power plus 3.75 mW each, take 21.82 mW. The top's own cells take 8.60 mW
 against 8.68 mW in 2.2 and a goal of 7.8 mW, so the top's own part fell
-by 1.2% while the tiles fell by 5.1%.
+by 0.9% while the tiles fell by 5.1%. Keeping the port paths out of the
+recovery (875 cells) cost 0.015 mW at sign-off against the second closing
+run.
 
 Spare checks
 ~~~~~~~~~~~~
@@ -997,8 +1021,8 @@ Cell accounting
 ---------------
 
 Synthesis gives the 2.3 top 12,673 cells of its own. The routed top of the
-2.3 closing run holds 28,358, or 22,298 without taps and end caps, besides
-63,310 fill and decap cells and the 19 macros (counted in its final DEF).
+third 2.3 closing run holds 28,358, or 22,298 without taps and end caps, besides
+63,266 fill and decap cells and the 19 macros (counted in its final DEF).
 ``make cell-accounting`` (``scripts/cell_accounting.py``) puts every own
 cell of the final DEF in one class, so that each cell added after
 synthesis has a reason. The table is that of the 2.3 closing run, with
@@ -1024,8 +1048,8 @@ routing margin of slew and capacitance  13      0.0%   clock tree 1, global rout
 long wires                              0       0.0%                                        0
 edges of nets into or over the tiles    0       0.0%                                        0
 timing repair rebuffering               2,179   7.7%   placement 1,698, clock tree 481      2,259
-logic as synthesized                    8,719   30.7%  synthesis                            8,260
-logic resized or moved to another Vt    3,725   13.1%  synthesis                            4,199
+logic as synthesized                    8,676   30.6%  synthesis                            8,260
+logic resized or moved to another Vt    3,768   13.3%  synthesis                            4,199
 logic rebuilt by timing repair          130     0.5%   placement 128, clock tree 2          105
 logic cloned by timing repair           0       0.0%                                        0
 spare cells of the spare lists          1,395   4.9%   spare stage and top-ups              1,425
@@ -1051,7 +1075,7 @@ A cell is classed as follows:
   on the most nets. At placement that is slew (1,202 nets), and the 451
   capacitance violations and 147 nets within the margin found there are
   counted with it, so the capacitance row stays empty. After global
-  routing the most are the nets within the margin (78, against 2 slew
+  routing the most are the nets within the margin (77, against 2 slew
   violations).
 * The kept cells of each stage are checked against the number that its log
   says were inserted, and the nets that repair buffered against those for
@@ -1106,8 +1130,15 @@ group of its own (see Control cones below).
 
 In the tables the wire column gives the share of the setup path's data
 delay in wires and in the buffers along them, against the other cells,
-clock-to-output included. Every figure is from the 2.3 closing run's
-layouts, in ps, with the 2.2 closing run's on the 2.1 top beside it. The
+clock-to-output included. The tables' figures are from the second 2.3
+closing run's layouts (``f78eba2``), in ps, with the 2.2 closing run's on
+the 2.1 top beside it. The third run's report (``9eb0011``) was read for
+its least figures only: the risks keep 22.4 ps of setup at SS (the same
+hop, tile input register to the products) and 18.7 ps of hold at FF
+(winner to the filter error, 18.8 ps in the second run), every row
+passes, and every control group keeps the 56 ps of the fix budget, the
+least with 23.0 ps to spare (the APB register loads, 22.4 ps in the second
+run); its rows move by a few picoseconds and were not copied here. The
 top's recovery margin of 70 ps is set so that every control group keeps
 the 56 ps of a fix (see Power recovery).
 
@@ -1183,7 +1214,8 @@ result gate of spine 1 from the block valid of tile 12. Hold is tightest
 from the strip to the spine's enable registers, at +38.3 ps.
 
 In all, the three risks keep at least 22.4 ps of setup at SS and 18.8 ps of
-hold at FF. The flat worst of the design is +10.2 ps of setup, on the
+hold at FF (18.7 ps in the third run). The flat worst of the design is
++10.1 ps of setup, on the
 ``scan_in[5]`` path into tile 11, and +8.7 ps of hold at FF, on a scan
 path inside tile 1 (see Routed layout). Hold repair aims for 20 ps in the
 top and 10 ps in the tile.
@@ -1197,23 +1229,24 @@ update) is timed as a group of its own, and its setup slack at SS is held
 to the fix budget of 56 ps (*Mwanza-CPR specification*, section Spare cells
 for metal-only changes). The run fails on a cone below the budget that the
 specification does not list as not fixable in metal alone. Flat, none of
-the 49 cones of the 2.3 closing run's layouts is below the budget. The six
-tightest, and the cones that the specification names, with their margin
-over it:
+the 49 cones of the third 2.3 closing run's layouts (``9eb0011``) is below
+the budget. The six tightest, and the cones that the specification names,
+with their margin over it:
 
 =======================================  ========  ======  ========
 cone (flat)                              setup SS  margin  2.2
                                                            margin
 =======================================  ========  ======  ========
-APB register loads                       +78.4     +22.4   +65.0
-spine result gate enables                +100.4    +44.4   +71.2
-tile input valid and start               +107.7    +51.7
-tile and lane enable registers           +108.1    +52.1
+APB register loads                       +79.0     +23.0   +65.0
+spine result gate enables                +103.6    +47.6   +71.2
+tile and lane enable registers           +109.7    +53.7
+tile input valid and start               +113.7    +57.7
 tile root gate enable                    +118.6    +62.6   +94.5
-broadcast gate enables                   +131.2    +75.2   +71.8
-spine enable registers                   +192.0    +136.0  +33.8
-loop filter accumulator gate enable      +191.3    +135.3  +153.7
-loop filter estimate update              +250.1    +194.1  +240.4
+spine broadcast gate enables             +129.2    +73.2
+broadcast gate enables                   +136.8    +80.8   +71.8
+spine enable registers                   +171.9    +115.9  +33.8
+loop filter accumulator gate enable      +193.4    +137.4  +153.7
+loop filter estimate update              +252.1    +196.1  +240.4
 =======================================  ========  ======  ========
 
 The APB register loads lie outside the cones that the recovery keeps
@@ -1293,13 +1326,16 @@ Not done yet
 * The top's power goal of 145.7 mW follows from sixteen tiles at the
   tile's goal, which the 2.3 tile misses (7.640 mW against 7.25 mW), and
   the miss stands on the pending list with the top's levels check.
-* The top signs off at +0.9 ps of setup at SS, 27.1 ps under 2.2's, on
+* The top signs off at +1.7 ps of setup at SS, 26.3 ps under 2.2's, on
   the functional timing of the ``scan_in[5]`` path into tile 11 (see
   Routed layout). No further closure was tried.
-* Flat timing of the 2.3 top keeps +10.2 ps of setup at SS on the same
-  ``scan_in[5]`` path and +8.7 ps of hold at FF inside tile 1, under 2.2's
+* Flat timing of the 2.3 top keeps +10.1 ps of setup at SS on the same
+  ``scan_in[5]`` path and +8.7 ps of hold at FF inside tile 9, under 2.2's
   +16.0 and +9.3 ps (see Routed layout), and the flow's own hold at FF
-  (+12.2 ps) stays under the top's hold margin of 20 ps.
+  (+13.2 ps) stays under the top's hold margin of 20 ps.
+* The earliest tile input at FF (``phase_cos[6]`` of tile 7) arrives
+  0.3 ps ahead of the tile's -20 ps input budget; flat hold into the tiles
+  keeps +43.7 ps (see Routed layout).
 * The spare check measures a clock gate where placement left it, while the
   spare stage sites it where the tree will put it, so the near rule can
   fail on the stitched top although the routed top passes (see Spare
