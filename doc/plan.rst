@@ -1712,9 +1712,9 @@ What they add up to
 ~~~~~~~~~~~~~~~~~~~
 
 They do not reach the goals. The release's tile signs off at 7.640 mW
-against 7.25 mW (2.2: 8.050 mW), 5.1% down, and the top at 152.64 mW
+against 7.25 mW (2.2: 8.050 mW), 5.1% down, and the top at 152.66 mW
 against 145.7 mW (2.2: 159.31 mW): sixteen tiles at 122.24 mW, the SRAMs
-at 21.82 mW and the top's own cells at 8.58 mW (2.2: 8.68 mW). The
+at 21.82 mW and the top's own cells at 8.60 mW (2.2: 8.68 mW). The
 project's cells in acquisition come to about 134.8 mW against 127.2 mW. The goals stay as locked, and each miss stands
 on the pending list with the release's figure and what limits it.
 
@@ -1735,7 +1735,7 @@ margin costs setup that the tile no longer has: its setup at sign-off is
 only with fewer toggles at the same registers.
 
 Setup at sign-off comes out below 2.2's at every level (tile +6.3, top
-+0.9 and flat +10.2 ps, against +8.0, +28.0 and +16.0 ps), and flat hold
++1.7 and flat +10.1 ps, against +8.0, +28.0 and +16.0 ps), and flat hold
 at FF at +8.7 ps against +9.3 ps. The top's and the flat worst path is the
 scan input ``scan_in[5]`` to tile 11's chain in the functional mode, from
 a pin that stays at 2.2's place. Each is listed with its path in the

@@ -17,12 +17,13 @@ cells) and 93 in the top (1,395 cells), whose flops and clock gates hang
 on the clock tree ungated, so the spares add clock pin power and leakage to
 every workload.
 
-Figures are those of the 2.3 closing run at ``f78eba2``, ``make signoff
-SIGNOFF_FLAGS=--record`` from an empty build folder, where it had made
-them when these notes were written (see Results, Release 2.3). A first
-closing run at ``9bb6da3`` made the same tile and a top whose pins failed
-the drop-in check against 2.2. The top was laid out again with 2.2's pins
-in this run, and its tile is the first run's. The sections after it keep the figures of the 2.1 closing run
+Figures are those of the third 2.3 closing run at ``9eb0011``, ``make
+signoff SIGNOFF_FLAGS=--record`` from an empty build folder (see Results,
+Release 2.3). All three 2.3 closing runs made the same tile. The first, at
+``9bb6da3``, made a top whose pins failed the drop-in check against 2.2,
+and the second, at ``f78eba2``, a top with 2.2's pins whose power recovery
+also took the port paths, which failed the hand-off's model check. The
+third run's top keeps its port paths as the repair left them. The sections after it keep the figures of the 2.1 closing run
 (commit ``cdeb9ac``) and of the 2.2 closing run (commit ``48b59cc``), for
 comparison and for the checks' history.
 
@@ -114,7 +115,7 @@ Results
 Release 2.3
 ~~~~~~~~~~~
 
-The project checks of the 2.3 closing run ran the three workloads at SS
+The project checks of the third 2.3 closing run ran the three workloads at SS
 and TT on the routed 2.3 top (``build/cpr_top/final/cpr_top.v``) and tile,
 with results in ``build/power/``. Every run passed the bench on the
 netlist from a random start, and every pin read its activity (1,066,865
@@ -125,20 +126,21 @@ SS, in mW, with the 2.2 closing run's patched top beside it:
 workload      cells 2.3, 2.2       leakage          clock            ratio
                                    2.3, 2.2         2.3, 2.2         2.3, 2.2
 ============  ===================  ===============  ===============  =============
-acquisition   134.761, 141.359     2.802, 3.668     22.722, 22.768
-tracking      46.329, 48.732       3.292, 4.483     9.770, 9.762     34.4%, 34.5%
-idle          10.607, 12.072       3.800, 5.220     3.992, 4.191     7.9%, 8.5%
+acquisition   134.771, 141.359     2.805, 3.668     22.721, 22.768
+tracking      46.344, 48.732       3.295, 4.483     9.770, 9.762     34.4%, 34.5%
+idle          10.611, 12.072       3.805, 5.220     3.992, 4.191     7.9%, 8.5%
 ============  ===================  ===============  ===============  =============
 
 Acquisition falls by 4.7%, to 107.8 pJ a symbol, against the
-specification's 127.2 mW (101.8 pJ), so that goal is missed by 5.9%.
+specification's 127.2 mW (101.8 pJ), so that goal is missed by 6.0%.
 Tracking and idle fall with it, and both ratios stay under their limits
-at SS. Most of the saving is internal power (79.889 against 84.960 mW) and
-leakage (-0.866 mW), while switching fell by 0.664 mW and the clock group
-by 0.046 mW. At TT the cells draw 165.631, 54.401 and 9.116 mW (2.2:
+at SS. Most of the saving is internal power (79.900 against 84.960 mW) and
+leakage (-0.863 mW), while switching fell by 0.664 mW and the clock group
+by 0.047 mW. At TT the cells draw 165.641, 54.412 and 9.116 mW (2.2:
 170.348, 55.436 and 9.414), with ratios of 32.8% and 5.5%. Against the
-first 2.3 closing run, whose tile is the same, the top's new layout moves
-every workload by 0.03 mW or less at SS.
+second 2.3 closing run, whose tile is the same, keeping the port paths
+out of the recovery adds 0.010 mW in acquisition, 0.015 mW in tracking
+and 0.004 mW in idle at SS.
 
 The tile alone, read with the activity of the busiest copy of each run, in
 mW:
@@ -152,12 +154,12 @@ idle          tile 0     0.531          0.612          0.429
 ============  =========  =============  =============  =================
 
 The tile alone comes within 0.03% of the same copy in the top in every
-workload and at both corners. The sixteen copies draw 125.972 of the top's
-134.761 mW at SS in acquisition (93.5%), from 7.759 to 7.950 mW a copy. In
+workload and at both corners. The sixteen copies draw 125.973 of the top's
+134.771 mW at SS in acquisition (93.5%), from 7.759 to 7.950 mW a copy. In
 idle a copy draws 0.531 mW against 0.612 mW, of which 0.215 mW is leakage
 (2.2: 0.295 mW).
 
-The breakdown of the 2.3 closing run (``make power-breakdown``, the same
+The breakdown of the third 2.3 closing run (``make power-breakdown``, the same
 method as the record *Power breakdown of the 2.2 tile and top in
 acquisition*) gives the tile's and the top's energy a symbol in
 acquisition at SS by class, in pJ, with 2.2's beside it:
@@ -169,20 +171,20 @@ tree buffers                0.299      0.357      5.513      6.458
 clock gates                 0.107      0.073      1.827      1.267
 flop clock pins             1.474      1.470      25.023     24.958
 flop internal               0.679      0.683      11.387     11.444
-combinational internal      1.241      1.473      20.161     23.841
-net switching               2.433      2.475      41.655     42.187
-leakage                     0.126      0.163      2.242      2.935
-total                       6.358      6.694      107.808    113.090
+combinational internal      1.241      1.473      20.170     23.841
+net switching               2.433      2.475      41.656     42.187
+leakage                     0.126      0.163      2.244      2.935
+total                       6.358      6.694      107.820    113.090
 ==========================  =========  =========  =========  =========
 
 The top's figure holds its sixteen tiles. The combinational internal power
 gives 0.232 pJ of the tile's 0.336 pJ saved, and the tree buffers,
 fewer with clusters of 64, 0.059 pJ, while the clock gates take 0.034 pJ
 more. Net switching, the largest class, moved by 0.042 pJ, and the flop
-clock pins by 0.004 pJ, since the registers stay. The top saves 5.281 pJ,
+clock pins by 0.004 pJ, since the registers stay. The top saves 5.270 pJ,
 5.202 pJ of it in the tile copies, and the top's own cells give the rest.
-The tile's breakdown is that of the first 2.3 closing run, and the top's
-moved by 0.022 pJ with its new layout.
+The tile's breakdown is that of the first 2.3 closing run, the same tile,
+and the top's moved by 0.012 pJ against the second run's.
 
 The toggle check passes with every count of 2.2, and the seven tiles that
 are disabled for the whole tracking window toggle none of their 240
@@ -190,8 +192,8 @@ operand bits. The decision latency on the routed netlist is 22 cycles,
 limit 26 (``build/power/latency/run.log``).
 
 Sign-off's own power check reads the acquisition workload over the bench's
-window (2132 to 4180 ns) at SS, with no delays. In the 2.3 closing run it
-gave, in mW:
+window (2132 to 4180 ns) at SS, with no delays. In the third 2.3 closing
+run it gave, in mW:
 
 ==========================  ========  ========  ===========
 figure                      2.3       2.2       goal
@@ -203,9 +205,9 @@ tile, ``power_mw``          7.640     8.050     7.25
   clock network             1.226     1.240
   sequential cells          3.127     3.165
   combinational cells       3.287     3.645
-top, ``power_mw``           152.64    159.31    145.7
+top, ``power_mw``           152.66    159.31    145.7
   sixteen tiles             122.24    128.81    116.0
-  the top's own cells       8.58      8.68      7.8
+  the top's own cells       8.60      8.68      7.8
   SRAMs                     21.82     21.82     21.85
 ==========================  ========  ========  ===========
 
@@ -219,9 +221,9 @@ and 5.80 pJ in 1.0.
 
 Sign-off counts the top as sixteen tiles at the tile's own run, each SRAM
 at its typical Liberty power plus 3.75 mW, and the top's own cells. The
-top's goal therefore follows from the tile's, and its miss of 6.94 mW is
+top's goal therefore follows from the tile's, and its miss of 6.96 mW is
 mostly the tiles' (16 x 0.390 mW = 6.24 mW). The top's own cells fell by
-0.10 mW (1.2%), against the 10% that the specification planned. The top
+0.08 mW (0.9%), against the 10% that the specification planned. The top
 level ends OPEN on its goal and on the tile's open level, both on the
 pending list. The 2.2 column is the patched 2.2 top of the 2.2 closing
 run, the goal column the specification's parts.
