@@ -888,8 +888,11 @@ Release 2.3 power recovery) and the test or run that covers it.
      - medium
      - The breakdown came first, the specification says that the levers do
        not add up to the goals, and each miss stands on the pending list
-       with its figure and what limits it.
-     - the breakdown's run record; the pending list at the release
+       with its figure and what limits it. Four attempts were each laid out
+       from RTL and broken down by class and unit before the miss was
+       left standing.
+     - the breakdown's run record; the attempts in the levers' record; the
+       pending list at the release
 
 Review of the power recovery plan
 ---------------------------------
@@ -1027,3 +1030,46 @@ Rows that name a release figure point at the 2.3 closing run.
        project's power runs read routed netlists, and a tile runs from RTL
        to route in three minutes, so levers were judged at route.
      - the run index
+
+Findings of the 2.3 closing runs
+--------------------------------
+
+The project's own checks found these in the 2.3 closing runs, after the
+review above.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - id
+     - finding
+     - severity
+     - what was done
+     - covered by
+   * - C-1
+     - With the top's port paths in the power recovery, the top's timing
+       model at SS read up to 2.07 ps later than flat timing on 14
+       ``apb_rdata`` values in the second closing run (41 values, 2.13 ps,
+       in the first), over the hand-off check's 2 ps.
+     - high
+     - The top's recovery keeps every cell from an input port to the first
+       register or macro and from the last register or macro to an output
+       port. The third closing run read no value over 2 ps, the worst at
+       2.00 ps, so the check passes without room.
+     - the hand-off's Liberty against flat check at SS, TT and FF
+   * - C-2
+     - In the third closing run the earliest tile input at FF in flat
+       timing arrives 20.3 ps ahead of the tile's mean flop clock, 0.3 ps
+       beyond the -20 ps minimum input delay of the tile's own sign-off.
+     - low
+     - Not changed. Flat timing times those inputs into the tiles' flops
+       and keeps at least +43.7 ps of hold there, and the figure is listed
+       in the release's open items.
+     - flat timing at FF (the earliest tile input, for information)
+   * - C-3
+     - The README counted 15 tile cones short of the fix budget, where the
+       fix budget's report gives 14 in both the second and the third
+       closing run.
+     - low
+     - Corrected from the report.
+     - ``make fix-budget``

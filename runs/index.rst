@@ -429,3 +429,23 @@ names its record.
      - 0
      - tile 2,265.0, top 3,242.1
      - *Release 2.3*
+   * - 2.3 power attempts on the sign-off figure (four tiles from RTL, sign-off's power and the breakdown)
+     - tile
+     - routed, views; sign-off's power alone
+     - -23.1 to +9.0 (flow)
+     - not read
+     - not read
+     - not read
+     - not read
+     - synthesized 1,871.3 to 1,946.8
+     - *Power levers of release 2.3*
+   * - third 2.3 closing run (``make signoff SIGNOFF_FLAGS=--record`` at ``9eb0011``)
+     - tile, top
+     - sign-off OPEN on the power goals; every project check, the drop-in check, the fix budget, the metal trial and the hand-off passed
+     - tile +6.3, top +1.7, flat +10.1
+     - 0
+     - tile +6.4, top +12.9, flat +8.7
+     - not read
+     - 0
+     - tile 2,265.0, top 3,244.6
+     - *Release 2.3*

@@ -3,8 +3,9 @@ Release 2.3
 
 Release 2.3 recovers power at 1.25 GHz from RTL as a drop-in for 2.2
 (*Mwanza-CPR specification*, Release 2.3 power recovery). Its closing run
-was made twice from an empty build folder, each time with a link to the 2.2
-rebuild, which the drop-in check reads.
+was made three times from an empty build folder, each time with a link to
+the 2.2 rebuild, which the drop-in check reads. The third, at ``9eb0011``,
+is the release's, and its records are commit ``fe23ba2``.
 
 First closing run
 -----------------
@@ -75,30 +76,96 @@ of ``make signoff``'s steps ran with ``make -k`` on the same layouts at
 * the hand-off: port slack 0 differences, LEF against DEF 0 faults, the top's
   Liberty against flat timing 0 of 2,136 values off at TT and FF, and 14 at
   SS, up to 2.07 ps against 2 ps, all late falling arrivals at ``apb_rdata``
-  outputs, which the recovery slowed by 90 to 135 ps. That check fails and
-  stands as a listed miss.
+  outputs. That check failed, and the hand-off wrote no manifest.
+
+``f0bd586`` was first named as the release. Its hand-off miss was then
+cured at its cause, and the closing run was made a third time.
+
+Third closing run
+-----------------
+
+The top's power recovery had taken cells on the paths from and to its
+ports, and the Liberty model that the hand-off writes from those paths
+read up to 2.07 ps later than flat timing at SS, over the check's 2 ps.
+``ed762e1`` keeps every cell from an input port to the first register or
+macro and from the last register or macro to an output port out of the
+top's recovery (875 cells). A trial on the second run's tree, with the
+top laid out again from its global route, read 0 of 2,136 values off at
+SS, TT and FF (worst 2.00 ps), and ``apb_rdata[29]``'s latest fall at the
+budget point came 26.5 ps earlier (662.4 to 635.9 ps). The tile's global
+route came out byte for byte the same.
+
+``make signoff SIGNOFF_FLAGS=--record`` at ``9eb0011`` from an empty build
+folder, on cores 7 to 14, from 03:50 to 05:15 (85 minutes):
+
+.. code-block:: text
+
+   SIGNOFF OPEN cpr_tile (not signed off): 26 passed; open: goals; not applicable: frozen, macros, antenna, rebuilt, levels, faults, record
+   SIGNOFF OPEN cpr_top (not signed off): 27 passed; open: levels, goals; not applicable: frozen, antenna, rebuilt, faults, record
+   fail power_mw: 7.6399 (at most 7.25)
+   fail power_mw: 152.65 (at most 145.7)
+   liberty against flat SS: 2136 values compared, 0 faults, pass
+   liberty against flat TT: 2136 values compared, 0 faults, pass
+   liberty against flat FF: 2136 values compared, 0 faults, pass
+   manifest: 62 files in build/handoff/MANIFEST.txt, 54 of them expected by name
+
+The tile is byte for byte that of both earlier runs, and the top's DEF is
+that of the trial. The top's sign-off power rose by 0.015 mW to
+152.655 mW, setup at SS from +0.9 to +1.7 ps on the same ``scan_in[5]``
+path, and hold at FF fell from +13.4 to +12.9 ps, now on a scan path of
+the top's own chain (``u_regs.level[0]`` into
+``u_broadcast.broadcast_tile_enable[3]``). The figures went into
+``runs/signoff.csv`` (``fe23ba2``). Every later step of the same make
+passed:
+
+* every project check: scan shift, four-state, the floorplan and spare
+  checks of both levels (the cones out of reach of the second run's list
+  stand, seven drivers), the figures (SLVT 11.1% and 11.9%, gated flops
+  93.7% at both levels, drop 0.254% + 2.095%), flat timing (setup
+  +10.1 ps, hold at FF +8.7 ps), the power workloads (134.771 mW in
+  acquisition, ratios 7.9% and 34.4%), the toggle check, decision latency
+  of 22 cycles in RTL and netlist, cell accounting, the clock budget (flat
+  skew 81.1 ps at SS) and the risk paths;
+* the drop-in check against the 2.2 rebuild at both levels (tile 295 pins
+  and 315 shapes, top 185 pins and 268 shapes);
+* the fix budget: 16 of 153 pairs over 56 ps, every OR3 to OR5 cone with
+  slack for its fix (least margin +39.7 ps), 14 tile cones and one top
+  cone (``u_loop_filter.error[7]``, 0.9 ps) short of it;
+* the metal trial: its fix on the report gate's enable through island
+  04's gates, and its sign-off groups (10 passed);
+* the hand-off: port slack 0 differences, LEF against DEF 0 faults, the
+  top's Liberty against flat timing 0 of 2,136 values off at every corner,
+  and the manifest.
+
+Make ended with 2 at its last step, which fails unless both levels pass.
+Flat timing at FF puts the earliest tile input (``phase_cos[6]`` of tile
+7) 20.3 ps ahead of the tile's mean flop clock, 0.3 ps beyond the tile's
+-20 ps input budget (second run: -18.3 ps), for information; flat hold
+into the tiles keeps +43.7 ps. It stands as a listed limit.
 
 Figures, 2.2 against 2.3
 ------------------------
+
+The third run's figures:
 
 ==========================================  ==============  ==============
 figure                                      2.2             2.3
 ==========================================  ==============  ==============
 sign-off power, tile                        8.050 mW        7.640 mW
-sign-off power, top                         159.31 mW       152.64 mW
-cells in acquisition at SS                  141.359 mW      134.761 mW
-tracking, idle at SS                        48.732, 12.072  46.329, 10.607
-setup at SS: tile, top, flat                +8.0, +28.0,    +6.3, +0.9,
-                                            +16.0 ps        +10.2 ps
-hold at FF: tile, top, flat                 +5.6, +10.1,    +6.4, +13.4,
+sign-off power, top                         159.31 mW       152.66 mW
+cells in acquisition at SS                  141.359 mW      134.771 mW
+tracking, idle at SS                        48.732, 12.072  46.344, 10.611
+setup at SS: tile, top, flat                +8.0, +28.0,    +6.3, +1.7,
+                                            +16.0 ps        +10.1 ps
+hold at FF: tile, top, flat                 +5.6, +10.1,    +6.4, +12.9,
                                             +9.3 ps         +8.7 ps
 synthesized tile                            13,648 cells,   13,757 cells,
                                             1,871.3 um2     1,894.1 um2
 islands, tile and top                       22, 95          25, 93
 ==========================================  ==============  ==============
 
-Release run and rebuild
------------------------
+Release run and rebuild of the second run
+-----------------------------------------
 
 ``signoff run --release`` at ``f0bd586`` on the second closing run's
 layouts, each level with its own ``--out``:
