@@ -19,17 +19,22 @@ of scan chains 1 and 4 (see Scan), the power (see Supply), the mean clock
 arrivals (see Clocks) and every view written from the layouts (see
 Hand-off views).
 
-Figures are those of the 2.3 closing run at ``f78eba2``, ``make signoff
-SIGNOFF_FLAGS=--record`` from an empty build folder, where it had made
-them when these notes were written. A first closing run at ``9bb6da3``
-placed the top's pins by the pin placer, which moved 156 of them, and its
-top failed the drop-in check against 2.2. The top's pins are now placed
-from a table of the routed 2.2 top, and the closing run was made again.
-Its tile's netlists, DEF, LEF, Liberty and SPEF are byte for byte those
-of the first run, and its top is a new layout. Where a figure below comes
-from another run, the run is named: the 2.1 closing run (commit
-``cdeb9ac``) and its hand-off, whose top is the base of 2.2, and the 2.2
-closing run (commit ``48b59cc``), which signed off the patched 2.2 top.
+Figures are those of the third 2.3 closing run at ``9eb0011``, ``make
+signoff SIGNOFF_FLAGS=--record`` from an empty build folder, whose records
+make up release 2.3 (commit ``fe23ba2``). Two closing runs came before it.
+The first, at ``9bb6da3``, placed the top's pins by the pin placer, which
+moved 156 of them, and its top failed the drop-in check against 2.2, so the
+top's pins are now placed from a table of the routed 2.2 top. The second,
+at ``f78eba2`` (records in ``f0bd586``), passed the drop-in check, but its
+hand-off failed the check of the top's Liberty model against flat timing
+at SS, so the top's power recovery now keeps the port paths (see Checks).
+The third run's tile netlists, DEF, LEF, Liberty and SPEF are byte for byte
+those of the earlier runs, and its top is the second run's layout up to
+the global route's power recovery. Below, "the 2.3 closing run" is the
+third. Where a figure comes from another run, the run is named: the
+earlier 2.3 closing runs, the 2.1 closing run (commit ``cdeb9ac``) and its
+hand-off, whose top is the base of 2.2, and the 2.2 closing run (commit
+``48b59cc``), which signed off the patched 2.2 top.
 2.0's figures, where they are given for comparison, come from the
 *Release 2.0 rebuild*.
 
@@ -164,7 +169,8 @@ the top's share analysed again.
 The static drop budget of 3% is shared between the levels, 0.5% in the
 tile and 2.5% in the top, and both shares are judged at SS (0.63 V,
 100 C), at the power of the acquisition workload's window. TT is reported
-beside it from sign-off runs of the power and drop checks alone:
+beside it from sign-off runs of the power and drop checks alone. The 2.3
+figures are those of the 2.3 closing run's sign-off at both corners:
 
 =====  =====  ==========  ==========  ==========  ==========  ======================================
 level  share  2.3 SS      2.3 TT      2.2 SS      2.2 TT      feed
@@ -175,27 +181,28 @@ top    2.5%   2.095%      2.086%      2.210%      2.157%      the bump array abo
 sum    3%     2.350%      2.350%      2.533%      2.489%
 =====  =====  ==========  ==========  ==========  ==========  ======================================
 
-The 2.3 top's worst drop at SS is on VSS, 2.095% (13.2 mV), and on VDD
-1.97%. In 2.1 the top's worst drop at SS is on VSS, 2.210% (13.9 mV) at
-(284.124, 31.718) um over tile 12. On VDD it is 2.070% (13.0 mV) at (284.316,
-221.812) um over tile 15. The 2.2 top drops by the same figures at the
-same points, 2.210% at SS and 2.157% at TT, since the flag adds one flop's
-share to a block of 3,794 registers and sixteen tiles.
+The 2.3 top's worst drop at SS is on VSS, 2.095% (13.2 mV) at (284.124,
+31.718) um over tile 12, and on VDD 1.965% (12.4 mV) at (284.316, 221.812)
+um over tile 15. In 2.1 the top's worst drop at SS is on VSS, 2.210%
+(13.9 mV), and on VDD 2.070% (13.0 mV), at the same two points. The 2.2
+top drops by the same figures at the same points, 2.210% at SS and 2.157%
+at TT, since the flag adds one flop's share to a block of 3,794 registers
+and sixteen tiles.
 
 Sign-off counts the block's power as sixteen tiles at the tile's own run,
 each SRAM at its typical Liberty power plus the 3.75 mW of the limits, and
 the top's own cells. In the acquisition window at SS the 2.3 tile draws
 7.640 mW a copy by its own run (2.2: 8.050 mW), against its goal of
 7.25 mW, so sixteen copies take 122.2 mW (2.2: 128.8 mW). The block
-draws 152.64 mW at SS by sign-off's count (2.2: 159.31 mW, 2.0:
-158.8 mW), against a goal of 145.7 mW that follows from the tile's, and
-the tile's miss leaves the top's open too, as the pending list records.
-The top's own cells take 8.58 mW of it and the SRAMs 21.82 mW. At TT the
-same count gives 182.49 mW (2.2: 187.34 mW), with the tile at 9.392 mW a
-copy (2.2: 9.699 mW). The netlist power runs of the 2.3 closing run gave
-134.8 mW of standard cells at SS and 165.6 mW at TT in the same window
-(2.2: 141.4 and 170.3 mW), and 10.6 mW of SRAMs by their typical view
-(*Mwanza-CPR power and netlist activity notes*).
+draws 152.655 mW at SS by sign-off's count in the 2.3 closing run (2.2:
+159.31 mW, 2.0: 158.8 mW), against a goal of 145.7 mW that follows from
+the tile's, and the tile's miss leaves the top's open too, as the pending
+list records. The top's own cells take 8.59 mW of it and the SRAMs
+21.82 mW. At TT the same count gives 182.50 mW (2.2: 187.34 mW), with the
+tile at 9.392 mW a copy (2.2: 9.699 mW). The netlist power runs of the 2.3
+closing run gave 134.8 mW of standard cells at SS and 165.6 mW at TT in
+the same window (2.2: 141.4 and 170.3 mW), and 10.6 mW of SRAMs by their
+typical view (*Mwanza-CPR power and netlist activity notes*).
 
 
 Tile power
@@ -215,7 +222,7 @@ copies, in mW:
 workload      copy read  tile, SS  tile, TT  copies, SS        copies, TT
 ============  =========  ========  ========  ================  ================
 acquisition   tile 6     7.947     9.775     7.759 to 7.950    9.546 to 9.778
-tracking      tile 4     7.513     9.234     0.552 to 7.515    0.462 to 9.236
+tracking      tile 4     7.513     9.234     0.552 to 7.515    0.461 to 9.236
 idle          tile 0     0.531     0.429     0.531 to 0.533    0.429
 ============  =========  ========  ========  ================  ================
 
@@ -248,29 +255,38 @@ them:
 ======  ==========  ==========  ===========  ===========
 corner  clk, 2.3    clk, 2.2    pclk, 2.3    pclk, 2.2
 ======  ==========  ==========  ===========  ===========
-SS      393.3 ps    395.8 ps    126.5 ps     127.9 ps
-TT      290.1 ps    292.8 ps    90.0 ps      91.3 ps
-FF      232.3 ps    235.3 ps    70.0 ps      71.1 ps
+SS      393.4 ps    395.8 ps    126.0 ps     127.9 ps
+TT      290.1 ps    292.8 ps    89.6 ps      91.3 ps
+FF      232.3 ps    235.3 ps    69.8 ps      71.1 ps
 ======  ==========  ==========  ===========  ===========
 
-The ``clk`` mean is 2.5 to 3.0 ps earlier than 2.2's and the ``pclk`` mean
-1.0 to 1.4 ps earlier, and the equalizer and the demapper must match the
+The ``clk`` mean is 2.4 to 3.0 ps earlier than 2.2's and the ``pclk`` mean
+1.3 to 1.9 ps earlier, and the equalizer and the demapper must match the
 new figures. Sign-off found every register on a ``clk`` port path within
-12.4 ps of the mean at SS (limit 40 ps, 2.2: 20.7 ps), the farthest being
+13.1 ps of the mean at SS (limit 40 ps, 2.2: 20.7 ps), the farthest being
 ``u_egress.g_stage[5].phase[2]``, and every ``pclk`` port register within
-1.6 ps (limit 250 ps, 2.2: 3.3 ps). In 2.0 the means were 406.5, 299.8
+1.3 ps (limit 250 ps, 2.2: 3.3 ps), the farthest being
+``u_apb_slave.request_address[9]``. In 2.0 the means were 406.5, 299.8
 and 240.1 ps for ``clk`` and 104.7, 73.6 and 56.7 ps for ``pclk`` at SS,
 TT and FF.
 
 The hand-off's flat timing gives the arrival at the port registers of
 each group, in ``clock_arrival_SS.txt`` (TT, FF) of its ``checks/``, and
 its mode constraints name the reference register that the budgets count
-from. The 2.3 closing run had not reached its hand-off when these notes
-were written. In the 2.1 hand-off the ``clk`` port registers behind
-``in_*`` lay at 388.7 to 389.8 ps and those behind ``out_*`` at 401.2 to
-403.5 ps at SS, and the reference registers were
-``u_spine_0.write_metric[60]`` for ``clk`` and
-``u_apb_slave.request_address[5]`` for ``pclk``.
+from. In the hand-off of the 2.3 closing run the port registers lie at
+these arrivals, earliest to latest:
+
+============  =========  =======  =================  =================  =================
+ports         registers  clock    SS                 TT                 FF
+============  =========  =======  =================  =================  =================
+``in_*``      44         clk      385.0 to 388.9 ps  281.0 to 283.8 ps  222.7 to 225.3 ps
+``out_*``     45         clk      379.5 to 398.7 ps  279.9 to 293.3 ps  224.1 to 234.4 ps
+``apb_*``     79         pclk     125.3 to 127.4 ps  88.5 to 91.0 ps    67.9 to 71.7 ps
+============  =========  =======  =================  =================  =================
+
+The reference registers are ``u_regs.g_grid[12].sine[1]`` for ``clk`` and
+``u_core_reset_pclk_sync.stage1`` for ``pclk``. In the 2.1 hand-off they
+were ``u_spine_0.write_metric[60]`` and ``u_apb_slave.request_address[5]``.
 
 
 Port budgets
@@ -302,39 +318,45 @@ Clock uncertainty is 30 ps for setup and 10 ps for hold, and the derates
 are 5% on cells and nets and 10% on the SRAMs.
 
 The slack that this block keeps at the worst port of each group under its
-functional constraints (setup at SS, hold at FF), from the port slack that
-the 2.1 hand-off wrote (``sdc_func_project.txt`` of its work folder), is:
+functional constraints (setup at SS, hold at FF) is given below from the
+port slack that the hand-off of the 2.3 closing run wrote
+(``sdc_func_project.txt`` of its work folder). The 2.2 columns come from
+the project checks on the patched 2.2 top (``flat_sdc/sdc_func.txt`` of
+``build/cpr_top_2_2``) in the 2.2 rebuild that the 2.3 closing run's
+drop-in check read.
 
-==================================  ============  ============
-ports                               setup slack   hold slack
-==================================  ============  ============
-``in_*``                            123.9 ps      15.8 ps
-``scan_en``, ``scan_in[7:0]``       61.4 ps       59.0 ps
-``out_*``                           93.8 ps       58.6 ps
-``scan_out[7:0]``                   86.6 ps       48.0 ps
-``apb_*``                           2,008.7 ps    15.4 ps
-``scan_in[8]``, ``scan_out[8]``     4,368.5 ps    23.2 ps
-==================================  ============  ============
+==================================  ============  ============  ============  ============
+ports                               setup, 2.3    hold, 2.3     setup, 2.2    hold, 2.2
+==================================  ============  ============  ============  ============
+``in_*``                            111.6 ps      21.7 ps       123.9 ps      15.8 ps
+``scan_en``, ``scan_in[7:0]``       10.4 ps       56.7 ps       61.4 ps       59.0 ps
+``out_*``                           116.1 ps      61.5 ps       93.8 ps       58.6 ps
+``scan_out[7:0]``                   93.1 ps       63.2 ps       86.6 ps       48.0 ps
+``apb_*``                           1,932.2 ps    15.5 ps       2,008.7 ps    15.4 ps
+``scan_in[8]``, ``scan_out[8]``     4,390.3 ps    19.3 ps       4,368.4 ps    23.2 ps
+==================================  ============  ============  ============  ============
 
-On the 2.2 top the project checks write the same port slacks from the
-patched layout (``flat_sdc/sdc_func.txt`` of ``build/cpr_top_2_2``). The
-worst port of each group moves by 0.1 ps at most, and the largest change
-at any port and corner is 1.1 ps, on ``apb_wdata[31]`` (setup at SS,
-2,210.8 to 2,209.6 ps). The 2.3 closing run had not written its port
-slacks when these notes were written. Its sign-off, which times the top
-with the tile's views, puts the worst setup path at SS on ``scan_in[5]``
-into tile 11 (+0.9 ps, a scan path of the functional mode across the
-array) and the worst hold path at FF on ``apb_addr[4]`` (+13.4 ps).
+The 2.2 figures are within 0.1 ps of the 2.1 hand-off's at the worst port
+of each group. In 2.3 the least setup slack of the core inputs is
+``scan_in[5]`` (+10.4 ps), a scan path of the functional mode into tile
+11, and the ``apb_rdata`` outputs have up to 162.6 ps less setup slack
+than in 2.2 (``apb_rdata[26]``), well inside their 2.5 ns budget.
+Sign-off, which times the top with the tile's views, puts the worst setup
+path at SS on the same ``scan_in[5]`` path into tile 11 (+1.7 ps). Its
+worst hold path at FF runs from ``u_regs.level[0]`` into the scan input of
+``u_broadcast.broadcast_tile_enable[3]`` (+12.9 ps), and at SS from
+``apb_wdata[31]`` into ``u_apb_slave.request_wdata[31]`` (+38.8 ps).
 
 The same ports timed from the clock edge at the pin, as the top's Liberty
-model gives them, with the same driver and load:
+model of the 2.3 closing run gives them (``model_SS.txt``, TT and FF, of
+the hand-off's work folder), with the same driver and load:
 
 ======  ==================  ==================  ================  ================
 corner  ``in_*`` setup      ``in_*`` hold       ``out_*`` latest  ``out_*`` earliest
 ======  ==================  ==================  ================  ================
-SS      -97.7 ps            318.8 ps            711.4 ps          526.6 ps
-TT      -82.7 ps            236.4 ps            505.7 ps          383.3 ps
-FF      -71.1 ps            191.2 ps            391.4 ps          302.3 ps
+SS      -87.0 ps            300.5 ps            690.8 ps          533.3 ps
+TT      -74.6 ps            225.3 ps            490.1 ps          387.0 ps
+FF      -66.3 ps            183.8 ps            378.1 ps          302.9 ps
 ======  ==================  ==================  ================  ================
 
 A negative setup means that the data may arrive after the clock edge at the
@@ -535,12 +557,12 @@ Hand-off views
 
 ``make handoff`` builds every view from the repository into
 ``build/handoff/``, reusing the flow's stages whose inputs have not
-changed, and since 2.3 ``make signoff`` runs it last. On the 2.1 closing
-run's layouts it passed every check and wrote all 62 files and
-``MANIFEST.txt``. Each file has its record of the make
-target, source and commit under ``.made/``, from which the manifest is
-written once every file is there. It took 1 min 9 s of wall time, with the
-layouts and the power runs already built.
+changed, and since 2.3 ``make signoff`` runs it last. In the 2.3 closing
+run it passed every check and wrote all 62 files, 54 of them expected by
+name, and ``MANIFEST.txt``. Each file has its record of the make target,
+source and commit under ``.made/``, from which the manifest is written
+once every file is there. On the 2.1 closing run's layouts it took 1 min
+9 s of wall time, with the layouts and the power runs already built.
 
 =====================================  =================================================
 file (under ``cpr_top/``)              content
@@ -580,17 +602,14 @@ from a layout is new: the GDS, the netlists, the parasitics, the Liberty
 models, the mode constraints, the scan description and the power reports
 of both levels. The tile's and the top's LEF of the 2.3 closing run are
 byte for byte those of 2.2 (see Pins), so the DSP's floorplan keeps the
-2.2 abstracts. The manifest at 2.3 no longer names
-a patched top, and the views come from ``build/cpr_top`` and
-``build/cpr_tile`` alone.
+2.2 abstracts. The manifest at 2.3 no longer names a patched top, and the
+views come from ``build/cpr_top`` and ``build/cpr_tile`` alone.
 
-The hand-off of the 2.3 closing run stopped on its Liberty check at SS
-(see Checks), so it wrote no manifest, and the table below keeps the 2.1
-hand-off's figures where the 2.3 run has none.
-Release 2.2's views were those of the patched top (``make handoff
-CHECKED_RELEASE=2.2`` at commit ``e866a6f``, into ``build/handoff_2_2/``)
-with the 2.1 tile, whose LEF, Liberty models, parasitics, routed netlist
-and DEF were byte for byte those of 2.1.
+The hand-off of the 2.3 closing run passed every check (see Checks) and
+its manifest lists every view. Release 2.2's views were those of the
+patched top (``make handoff CHECKED_RELEASE=2.2`` at commit ``e866a6f``,
+into ``build/handoff_2_2/``) with the 2.1 tile, whose LEF, Liberty models,
+parasitics, routed netlist and DEF were byte for byte those of 2.1.
 
 
 Checks
@@ -599,7 +618,8 @@ Checks
 Sign-off judges the tile's LEF and Liberty where the top places them, so
 no check of ours repeats that. The top's own views are compared with the
 layout they came from, and both levels' LEF with those of the release they
-replace. The results are those of the 2.1 hand-off, against 2.0:
+replace. The results are those of the hand-off of the 2.3 closing run,
+with the drop-in check against 2.2:
 
 ==========================  ==========================================  ======================
 check                       rule                                        result
@@ -609,18 +629,20 @@ LEF against routed DEF      outline and all 185 pins equal to 1 nm,     pass
 Liberty against flat        every port's setup, hold, latest and        pass, 0 of 2,136
 timing, each corner         earliest time within 2 ps, at three         values off at each
                             driver and load points                      corner, worst
-                                                                        1.88 ps (SS, an
-                                                                        ``apb_rdata``
-                                                                        output)
+                                                                        2.00 ps (SS,
+                                                                        ``apb_rdata[26]``)
 mode constraints            each port's slack at each corner equal to   pass, both modes
                             the project's constraints, to 0.01 ps       and levels (534 of
                                                                         555 ports and
-                                                                        corners timed)
+                                                                        corners timed in
+                                                                        the top, 873 of
+                                                                        885 in the tile)
 tile power against its      the tile alone within 1% of the same copy   pass, worst
-copy in the top             in the top, each workload and corner        -0.04%
-manifest                    every file that make expects is present     pass, 62 files
-                            with a record of how it was made
-drop-in                     each level's LEF against 2.0's: outline,    pass, both levels
+copy in the top             in the top, each workload and corner        -0.03%
+manifest                    every file that make expects is present     pass, 62 files,
+                            with a record of how it was made            54 expected by
+                                                                        name
+drop-in                     each level's LEF against 2.2's: outline,    pass, both levels
 (``make check-drop-in``)    pin names, list order, order along each     (its comparison run
                             edge and shapes                             on the hand-off's
                                                                         LEFs, see Pins)
@@ -632,26 +654,33 @@ the same cells, wires and derates, so only the model's tables can part
 them. We allow 2 ps, a fifth of the 10 ps hold uncertainty, which is the
 smallest margin that the constraints keep for such differences.
 
-The worst differences are on ``apb_rdata`` clock-to-output arcs (1.88 ps at
-SS, 1.39 ps at TT and 1.35 ps at FF), and ``scan_in[0]`` to ``[7]`` stay
-within 0.30 ps. On the layouts of the closing run at commit ``8dd0d2f``
-the check failed on ``scan_in[1]``, ``[5]`` and ``[7]``, by up to 2.94 ps
-at SS. Each tile scan input then drove its chain's first flop across the
-tile, which the tile's Liberty view can only give as a lumped pin load.
-The tile's stitch stage now puts a buffer at each scan input pin
-(*Mwanza-CPR implementation notes*, section Port buffers), and the check
-passed at every corner in the 2.1 hand-off.
+The worst differences are on the latest falling ``apb_rdata`` outputs at
+the budget load point, with the model later than flat timing: 2.00 ps at
+SS (``apb_rdata[26]``), 1.91 ps at TT and 1.77 ps at FF. At SS the check
+passes with no room, and 34 of the 2,136 values lie above 1.9 ps, by our
+count from the flat and model reports of the hand-off's work folder.
+``scan_in[0]`` to ``[7]`` stay within 0.75 ps. On the layouts of the 2.1
+closing run at commit ``8dd0d2f`` the check failed on ``scan_in[1]``,
+``[5]`` and ``[7]``, by up to 2.94 ps at SS. Each tile scan input then
+drove its chain's first flop across the tile, which the tile's Liberty
+view can only give as a lumped pin load. The tile's stitch stage now puts
+a buffer at each scan input pin (*Mwanza-CPR implementation notes*,
+section Port buffers), and the check passed at every corner in the 2.1
+hand-off, worst 1.88 ps at SS on an ``apb_rdata`` output.
 
-In the hand-off of the 2.3 closing run at ``f78eba2`` the check passed at
-TT and FF with no value off, and failed at SS on 14 of 2,136 values, all
-``apb_rdata`` latest falling outputs at the budget load point, worst
-+2.07 ps (``apb_rdata[20]`` and ``[29]``, model later than flat). The
-first 2.3 closing run had failed the same way on 41 values, worst
-``apb_rdata[23]`` at +2.13 ps. The cause was not traced. In the same
-hand-off the LEF against the routed DEF passed with no fault, and the mode
-constraints gave the project's port slacks with no difference in both
-modes. The make stopped at the failed check, so the hand-off has no
-manifest and its other checks were not read for these notes.
+The two earlier 2.3 closing runs failed this check at SS. In the second,
+at ``f78eba2``, it passed at TT and FF with no value off and failed at SS
+on 14 of 2,136 values, all ``apb_rdata`` latest falling outputs at the
+budget load point, worst +2.07 ps (``apb_rdata[20]`` and ``[29]``, model
+later than flat). The first had failed the same way on 41 values, worst
+``apb_rdata[23]`` at +2.13 ps. In the second run the cause was the top's
+power recovery, which had moved cells on the port paths to a higher
+threshold and a smaller drive. Since ``ed762e1`` the recovery keeps every
+cell from an input port to the first register or macro and from the last
+register or macro to an output port (875 cells in the 2.3 closing run),
+so those paths keep the cells that the repair gave them (*Mwanza-CPR top
+level implementation notes*, section Power recovery). The hand-off of the
+2.3 closing run then passed at every corner.
 
 Each check was seen to fail once on a bad input, in copies under
 ``build/cpr_top/handoff/bad/``. These runs were made on the release 1.0
@@ -713,10 +742,13 @@ Limitations
   ``clk`` to another corner.
 * The tile misses its power goal of 7.25 mW (7.640 mW), and the top's goal
   follows from it. Both misses stand on the pending list.
-* The 2.3 closing run had not reached its hand-off when these notes were
-  written. The port registers' clock arrivals, the port slacks and the
-  hand-off's checks in these notes are therefore those of the 2.1
-  hand-off, each named where it is given.
-* The top's Liberty model at SS is up to 2.07 ps off flat timing on 14
-  ``apb_rdata`` output values in the 2.3 closing run, over the 2 ps
-  allowed, so its hand-off fails and has no manifest (see Checks).
+* The top's Liberty model passes the 2 ps check against flat timing with
+  no room at SS: its worst value is 2.00 ps on ``apb_rdata[26]`` in the
+  2.3 closing run, and the second 2.3 closing run failed on 14 values, up
+  to 2.07 ps (see Checks).
+* In the flat timing of the 2.3 closing run at FF, the earliest tile
+  input (``phase_cos[6]`` of tile 7) arrives 20.3 ps ahead of the tile's
+  mean flop clock, 0.3 ps beyond the minimum input delay of -20 ps that
+  the tile's own sign-off assumes. The second 2.3 closing run had
+  -18.3 ps there. Flat hold into the tiles keeps at least +43.7 ps at FF,
+  so the tiles' hold is met in place and only the budget is exceeded.
