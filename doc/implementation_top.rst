@@ -860,7 +860,7 @@ These figures come from the tile's routed views and the extracted top.
 The sign-off command ran on the top in the closing run and ended OPEN: 27
 checks passed, frozen, antenna, rebuilt, faults and record were not
 applicable, and two were open. The goals check failed on ``power_mw``,
-152.66 mW against the goal of 145.7 mW, and the levels check on the
+152.65 mW against the goal of 145.7 mW, and the levels check on the
 tile's own run, which is OPEN on its power goal alone. Both stand on the
 pending list (``signoff/pending``). Its DRC of the GDS ran on 167 of the
 die's 832 windows and found no violation (160,952 markers in 14 rules that
@@ -892,9 +892,9 @@ flat setup WNS, SS             +10.1 ps, ``scan_in[5]`` into tile    +16.0 ps, i
                                11 (a scan input)                     product)
 flat hold WNS, FF              +8.7 ps, inside tile 9 (a scan        +9.3 ps, inside tile 13 (a scan
                                input)                                input)
-earliest tile input, flat FF   -18.3 ps from the tile's mean clock   -16.9 ps
+earliest tile input, flat FF   -20.3 ps from the tile's mean clock   -16.9 ps
 flat clock, SS                 insertion 466.3 ps, skew 81.1 ps      457.7, 73.1 ps
-power at SS, bench window      152.66 mW, leakage 0.67 mW            159.31 mW, leakage 0.78 mW
+power at SS, bench window      152.65 mW, leakage 0.67 mW            159.31 mW, leakage 0.78 mW
 static IR drop at SS, top      2.095%                                2.210%
 =============================  ====================================  ====================================
 
@@ -958,12 +958,12 @@ timing, which times those inputs into the tiles' own flops, keeps at least
 budget is exceeded, and this stands as a listed miss of the budget, not
 of timing.
 
-Of the top's 152.66 mW at SS, sixteen tiles at the tile's own run take
+Of the top's 152.65 mW at SS, sixteen tiles at the tile's own run take
 122.24 mW (7.640 mW each), and the SRAMs, counted at their typical Liberty
-power plus 3.75 mW each, take 21.82 mW. The top's own cells take 8.60 mW
+power plus 3.75 mW each, take 21.82 mW. The top's own cells take 8.59 mW
 against 8.68 mW in 2.2 and a goal of 7.8 mW, so the top's own part fell
-by 0.9% while the tiles fell by 5.1%. Keeping the port paths out of the
-recovery (875 cells) cost 0.015 mW at sign-off against the second closing
+by 1.0% while the tiles fell by 5.1%. Keeping the port paths out of the
+recovery (875 cells) cost 0.012 mW at sign-off against the second closing
 run.
 
 Spare checks

@@ -606,7 +606,10 @@ byte for byte those of 2.2 (see Pins), so the DSP's floorplan keeps the
 views come from ``build/cpr_top`` and ``build/cpr_tile`` alone.
 
 The hand-off of the 2.3 closing run passed every check (see Checks) and
-its manifest lists every view. Release 2.2's views were those of the
+its manifest lists every view. It names commit ``9eb0011`` with a modified
+tree, because the run's ``--record`` had rewritten ``runs/signoff.csv``
+before the hand-off; those records are the release commit ``fe23ba2``,
+whose rebuild writes the views again from a clean tree. Release 2.2's views were those of the
 patched top (``make handoff CHECKED_RELEASE=2.2`` at commit ``e866a6f``,
 into ``build/handoff_2_2/``) with the 2.1 tile, whose LEF, Liberty models,
 parasitics, routed netlist and DEF were byte for byte those of 2.1.

@@ -1712,9 +1712,9 @@ What they add up to
 ~~~~~~~~~~~~~~~~~~~
 
 They do not reach the goals. The release's tile signs off at 7.640 mW
-against 7.25 mW (2.2: 8.050 mW), 5.1% down, and the top at 152.66 mW
+against 7.25 mW (2.2: 8.050 mW), 5.1% down, and the top at 152.65 mW
 against 145.7 mW (2.2: 159.31 mW): sixteen tiles at 122.24 mW, the SRAMs
-at 21.82 mW and the top's own cells at 8.60 mW (2.2: 8.68 mW). The
+at 21.82 mW and the top's own cells at 8.59 mW (2.2: 8.68 mW). The
 project's cells in acquisition come to about 134.8 mW against 127.2 mW. The goals stay as locked, and each miss stands
 on the pending list with the release's figure and what limits it.
 

@@ -205,9 +205,9 @@ tile, ``power_mw``          7.640     8.050     7.25
   clock network             1.226     1.240
   sequential cells          3.127     3.165
   combinational cells       3.287     3.645
-top, ``power_mw``           152.66    159.31    145.7
+top, ``power_mw``           152.65    159.31    145.7
   sixteen tiles             122.24    128.81    116.0
-  the top's own cells       8.60      8.68      7.8
+  the top's own cells       8.59      8.68      7.8
   SRAMs                     21.82     21.82     21.85
 ==========================  ========  ========  ===========
 
@@ -221,9 +221,9 @@ and 5.80 pJ in 1.0.
 
 Sign-off counts the top as sixteen tiles at the tile's own run, each SRAM
 at its typical Liberty power plus 3.75 mW, and the top's own cells. The
-top's goal therefore follows from the tile's, and its miss of 6.96 mW is
+top's goal therefore follows from the tile's, and its miss of 6.95 mW is
 mostly the tiles' (16 x 0.390 mW = 6.24 mW). The top's own cells fell by
-0.08 mW (0.9%), against the 10% that the specification planned. The top
+0.09 mW (1.0%), against the 10% that the specification planned. The top
 level ends OPEN on its goal and on the tile's open level, both on the
 pending list. The 2.2 column is the patched 2.2 top of the 2.2 closing
 run, the goal column the specification's parts.

@@ -110,7 +110,7 @@ folder, on cores 7 to 14, from 03:50 to 05:15 (85 minutes):
    manifest: 62 files in build/handoff/MANIFEST.txt, 54 of them expected by name
 
 The tile is byte for byte that of both earlier runs, and the top's DEF is
-that of the trial. The top's sign-off power rose by 0.015 mW to
+that of the trial. The top's sign-off power rose by 0.012 mW to
 152.655 mW, setup at SS from +0.9 to +1.7 ps on the same ``scan_in[5]``
 path, and hold at FF fell from +13.4 to +12.9 ps, now on a scan path of
 the top's own chain (``u_regs.level[0]`` into
@@ -152,7 +152,7 @@ The third run's figures:
 figure                                      2.2             2.3
 ==========================================  ==============  ==============
 sign-off power, tile                        8.050 mW        7.640 mW
-sign-off power, top                         159.31 mW       152.66 mW
+sign-off power, top                         159.31 mW       152.65 mW
 cells in acquisition at SS                  141.359 mW      134.771 mW
 tracking, idle at SS                        48.732, 12.072  46.344, 10.611
 setup at SS: tile, top, flat                +8.0, +28.0,    +6.3, +1.7,
