@@ -189,3 +189,23 @@ every project check and the drop-in check passing. The fix budget and the
 metal trial (10 groups passed) ran as in the closing run, and make ended
 with 2 at the hand-off's model check at SS, with the same 14 values off.
 
+Release run and rebuild
+-----------------------
+
+``signoff run --release`` at ``fe23ba2`` on the third closing run's
+layouts, each level with its own ``--out``, the tile on cores 0 to 2 and
+the top on cores 3 to 6:
+
+.. code-block:: text
+
+   PASS  lock         3 of 3 items passed, 0 s
+   PASS  record       18 of 18 items passed, 0 s
+   SIGNOFF FAIL cpr_tile (not signed off): 27 passed; failed: goals; not applicable: frozen, macros, antenna, rebuilt, levels, faults
+   PASS  lock         3 of 3 items passed, 0 s
+   PASS  record       19 of 19 items passed, 0 s
+   SIGNOFF FAIL cpr_top (not signed off): 28 passed; failed: levels, goals; not applicable: frozen, antenna, rebuilt, faults
+
+At a release nothing may stand open, so the power goals on the pending list
+fail, and with them the top's levels check. Every other check passed.
+
+REBUILD_PENDING
