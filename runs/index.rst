@@ -449,3 +449,23 @@ names its record.
      - 0
      - tile 2,265.0, top 3,244.6
      - *Release 2.3*
+   * - 2.3 release run (``signoff run --release`` at ``fe23ba2`` on the third closing run's layouts)
+     - tile, top
+     - sign-off FAIL on the pending goals alone; records 18 of 18 and 19 of 19; lock passed
+     - tile +6.3, top +1.7
+     - 0
+     - tile +6.4, top +12.9
+     - not read
+     - 0
+     - as the closing run
+     - *Release 2.3*
+   * - 2.3 rebuild (``make rebuild-release COMMIT=fe23ba2``)
+     - tile, top
+     - sign-off OPEN as the closing run; DEF, netlists, Liberty and SPEF byte for byte the closing run's; every later step passed
+     - tile +6.3, top +1.7, flat +10.1
+     - 0
+     - tile +6.4, top +12.9, flat +8.7
+     - not read
+     - 0
+     - as the closing run
+     - *Release 2.3*

@@ -208,4 +208,28 @@ the top on cores 3 to 6:
 At a release nothing may stand open, so the power goals on the pending list
 fail, and with them the top's levels check. Every other check passed.
 
-REBUILD_PENDING
+``make rebuild-release COMMIT=fe23ba2`` ran the release's own ``make
+signoff`` from an empty folder on cores 8 to 14, from 05:16 to 06:44
+(88 minutes):
+
+.. code-block:: text
+
+   SIGNOFF OPEN cpr_tile (not signed off): 26 passed; open: goals; not applicable: lock, frozen, macros, antenna, rebuilt, levels, faults
+   SIGNOFF OPEN cpr_top (not signed off): 27 passed; open: levels, goals; not applicable: lock, frozen, antenna, rebuilt, faults
+   liberty against flat SS: 2136 values compared, 0 faults, pass
+   manifest: 62 files in build/handoff/MANIFEST.txt, 54 of them expected by name
+   rebuild of fe23ba2: make signoff ended with 2
+
+Both levels came out as in the closing run, with the records matching (18
+of 18 and 19 of 19). The tile's and the top's DEF, netlists, Liberty views
+and parasitics are byte for byte those of the closing run, read with
+``cmp``. The GDS files differ only in their library and structure dates:
+a script that compared them record by record with the dates left out
+found them equal, and found a copy with one flipped byte different. Every
+project check, the drop-in check, the fix budget (16 of 153 pairs), the
+metal trial (10 groups) and the hand-off passed, and the hand-off's
+manifest names ``fe23ba2`` with a clean tree. Make ended with 2 at its
+last step, which fails unless both levels pass.
+
+CI on a clean clone of ``98010ba`` with an empty HOME passed all 16 steps
+in 17 minutes 56 seconds on four cores.
