@@ -5,7 +5,7 @@ import sys
 import textwrap
 from pathlib import Path
 
-from handoff_record import git_state
+from handoff_record import changed_files, git_state
 
 
 def digest(path):
@@ -41,6 +41,7 @@ def main():
     missing = []
     try:
         commit, tree = git_state()
+        changes = changed_files() if tree != "clean" else []
         for path in sorted(root.rglob("*")):
             relative = path.relative_to(root)
             if not path.is_file() or relative.parts[0] == ".made" or path == manifest:
@@ -73,6 +74,10 @@ def main():
     lines += ["Each file names the make target and the source it came from, and the commit at which",
               "it was last written. Stages whose inputs had not changed were reused, as their stamps show.",
               "sha256 is cut to 16 digits.", ""]
+    if changes:
+        lines.append(f"The work tree differs from {commit} in these files (git status):")
+        lines += [f"  {line}" for line in changes]
+        lines.append("")
     width = max(len(row[0]) for row in rows)
     lines.append(f"{'file':{width}}  {'bytes':>10}  {'sha256':16}  {'commit':12}  {'tree':8}  {'target':22}  source")
     for name, size, sha, fields in rows:

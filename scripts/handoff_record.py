@@ -14,6 +14,13 @@ def git_state():
     return commit, "modified" if changes else "clean"
 
 
+def changed_files():
+    """Files of the work tree that differ from the checked-out commit, as git status gives them."""
+    changes = subprocess.run(["git", "status", "--porcelain", "--untracked-files=all"], capture_output=True,
+                             text=True, check=True).stdout
+    return [line for line in changes.splitlines() if line.strip()]
+
+
 def record(root, path, source, target, state=None):
     """Notes beside the hand-off folder how one of its files was made."""
     commit, tree = state or git_state()
