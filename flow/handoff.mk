@@ -41,7 +41,9 @@ handoff-begin:
 # TOP VIEWS
 
 # The top's LEF and its Liberty at each corner, one corner a session and
-# from constraints without a driving cell, as the tile's are written.
+# from constraints without a driving cell, as the tile's are written. The
+# session times the outputs again at the index points of the extracted
+# model, and scripts/model_tables.py writes those values into the Liberty.
 TOP_TILE_LIB_TT ?= $(TILE)/views/cpr_tile_TT.lib
 TOP_TILE_SPEF_TT ?= $(TILE)/views/cpr_tile_TT.spef
 export TOP_TILE_LIB_TT
@@ -57,9 +59,10 @@ $(1)/views/%.stamp: $(1)/final/cpr_top.odb $(1)/final/cpr_top.spef $$(TOP_TILE_L
     $$(TOP_TILE_LIB_FF) FORCE
 	@$$(call hash_inputs,$(1)/final/cpr_top.odb $(1)/final/cpr_top.spef $$(TOP_SDC) $$(TOP_SETTINGS) \
 	  $$(TOP_SRAM_LIBS) $$(TOP_TILE_LIB) $$(TOP_TILE_LIB_TT) $$(TOP_TILE_LIB_FF) flow/common/corners.tcl \
-	  flow/common/views.tcl flow/top/views.tcl,$$(TOOL_VERSIONS))
+	  flow/common/views.tcl flow/top/views.tcl scripts/model_tables.py,$$(TOOL_VERSIONS))
 
 $(1)/views/cpr_top_%.lib: export VIEW_CORNER = $$*
+$(1)/views/cpr_top_%.lib: export PYTHON := $(PYTHON)
 $(1)/views/cpr_top_%.lib: $(1)/views/%.stamp
 	export TOP_BUILD_DIR=$(1) && $$(call pnr_stage,flow/top/views.tcl,$(1)/logs/8_views_$$*.log)
 	@grep -h "^views " $(1)/logs/8_views_$$*.log
