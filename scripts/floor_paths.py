@@ -58,6 +58,8 @@ def main():
     parser.add_argument("--setup-floor", type=float)
     parser.add_argument("--hold-floor", type=float)
     parser.add_argument("--paths", help="tab-separated list of the paths under a floor")
+    parser.add_argument("--against", help="another sign-off run of the design, whose slack at each endpoint is shown")
+    parser.add_argument("--against-label", default="other")
     args = parser.parse_args()
 
     floors = dict(FLOORS[args.design])
@@ -73,6 +75,10 @@ def main():
             corner = CORNERS[check]
             path = Path(args.run) / "timing" / args.mode / corner / "sta.tsv"
             rows = read_rows(path, check)
+            other = {}
+            if args.against:
+                other_path = Path(args.against) / "timing" / args.mode / corner / "sta.tsv"
+                other = {endpoint: (slack, startpoint) for slack, endpoint, startpoint in read_rows(other_path, check)}
             under = sorted(row for row in rows if row[0] < floors[check])
             groups = defaultdict(list)
             for slack, endpoint, startpoint in under:
@@ -84,7 +90,15 @@ def main():
             for (start_bus, end_bus), paths in sorted(groups.items(), key=lambda item: item[1][0][0]):
                 lines.append(f"  {start_bus} -> {end_bus}: {plural(len(paths), 'path')}, worst {paths[0][0]:+.2f} ps")
                 for slack, startpoint, endpoint in paths:
-                    lines.append(f"    {slack:+8.2f} ps  {startpoint} -> {endpoint}")
+                    line = f"    {slack:+8.2f} ps  {startpoint} -> {endpoint}"
+                    if args.against:
+                        if endpoint not in other:
+                            line += f"  ({args.against_label}: no such endpoint)"
+                        else:
+                            other_slack, other_start = other[endpoint]
+                            line += f"  ({args.against_label}: {other_slack:+.2f} ps"
+                            line += ")" if other_start == startpoint else f" from {other_start})"
+                    lines.append(line)
                     table.append((check, corner, f"{slack:.3f}", startpoint, endpoint))
     except (OSError, ValueError) as error:
         print(f"floor paths: {error}", file=sys.stderr)
