@@ -147,22 +147,147 @@ foreach {direction label} {input "into the tiles" output "out of the tiles"} {
   file delete $report_file.$direction
 }
 
-# EARLIEST TILE INPUTS
+# PATHS UNDER THE FLOOR
 
-# The tile's minimum input delay counts from the mean clock arrival at its
-# flops, so the top's earliest data at the tile pins is measured the same
-# way, at the corner that judges hold.
-if {$check eq "hold"} {
-  set earliest_input {inf {}}
+# Release floors of the functional mode, listed and not judged
+set floors {setup 16.0 hold 9.3}
+if {$mode eq "func"} {
+  set floor [dict get $floors $check]
+  set under [find_timing_paths -path_delay $side -slack_max $floor -group_path_count 100000 \
+    -endpoint_path_count 10 -unique_paths_to_endpoint -sort_by_slack]
+  say [format "flat timing %s %s %s paths under the floor of %.1f ps: %d, for information" \
+    $mode $corner $check $floor [llength $under]]
+  foreach path $under {
+    say [format "  %8.2f ps  %s -> %s" [slack_of $path] \
+      [get_full_name [get_property $path startpoint]] [get_full_name [get_property $path endpoint]]]
+  }
+}
+
+# TILE BUDGETS
+
+# The tile is signed off with its port budgets counted from the clock at its
+# mean flop arrival, so the top's side of every tile pin is measured the same
+# way: inputs by their arrival, outputs by the outside delay the top asks
+# for, that is the output delay that would give the pin its flat required
+# time. SS judges the late side and FF the early side.
+set tile_sdc constraints/cpr_tile_func.sdc
+if {[info exists ::env(FLAT_TILE_SDC)]} {
+  set tile_sdc $::env(FLAT_TILE_SDC)
+}
+
+proc sdc_value {text pattern what} {
+  if {![regexp -line $pattern $text -> value]} {
+    say "flat timing: no $what in $::tile_sdc"
+    exit 2
+  }
+  return $value
+}
+
+if {$mode eq "func"} {
+  if {![file readable $tile_sdc]} {
+    say "flat timing: cannot read the tile's constraints $tile_sdc"
+    exit 2
+  }
+  set channel_sdc [open $tile_sdc]
+  set text [read $channel_sdc]
+  close $channel_sdc
+  set budget [dict create \
+    input_min [sdc_value $text {^set_input_delay .*-min\s+(-?[\d.]+)} "minimum input delay"] \
+    input_max [sdc_value $text {^set_input_delay .*-max\s+(-?[\d.]+)} "maximum input delay"] \
+    output_min [sdc_value $text {^set_output_delay .*-min\s+(-?[\d.]+)} "minimum output delay"] \
+    output_max [sdc_value $text {^set_output_delay .*-max\s+(-?[\d.]+)} "maximum output delay"] \
+    setup_uncertainty [sdc_value $text {^set_clock_uncertainty\s+-setup\s+([\d.]+)} "setup uncertainty"] \
+    hold_uncertainty [sdc_value $text {^set_clock_uncertainty\s+-hold\s+([\d.]+)} "hold uncertainty"]]
+
+  # A tighter budget for one run, to see the check fail
+  foreach {key name} {input_min FLAT_TILE_INPUT_MIN input_max FLAT_TILE_INPUT_MAX
+                      output_min FLAT_TILE_OUTPUT_MIN output_max FLAT_TILE_OUTPUT_MAX} {
+    if {[info exists ::env($name)]} {
+      dict set budget $key $::env($name)
+      say "flat timing: $name = $::env($name) ps for this run"
+    }
+  }
+  set period [get_property [get_clocks clk] period]
+
+  # The mean counts the late arrivals, as the earliest input figure of
+  # earlier releases did. The early mean is printed beside it.
   set arrivals [dict create]
+  set early_arrivals [dict create]
   foreach pin [all_registers -clock clk -edge_triggered -clock_pins] {
     set name [get_full_name $pin]
     set slash [string first / $name]
     if {$slash > 0} {
       dict lappend arrivals [string range $name 0 [expr {$slash - 1}]] [get_property $pin arrival_max_rise]
+      dict lappend early_arrivals [string range $name 0 [expr {$slash - 1}]] [get_property $pin arrival_min_rise]
     }
   }
+
+  # Per pin the measure, the bound it must keep and the side of the bound:
+  # the late side gives the latest input and largest outside delay, the
+  # early side the earliest input and smallest outside delay.
+  proc pin_measure {pin direction mean} {
+    set values {}
+    foreach edge {rise fall} {
+      if {$::check eq "setup"} {
+        set arrival [get_property $pin arrival_max_$edge]
+        set slack [get_property $pin slack_max_$edge]
+      } else {
+        set arrival [get_property $pin arrival_min_$edge]
+        set slack [get_property $pin slack_min_$edge]
+      }
+      if {![string is double -strict $arrival] || abs($arrival) > 1e6} {
+        continue
+      }
+      if {$direction eq "input"} {
+        lappend values [expr {$arrival - $mean}]
+      } elseif {[string is double -strict $slack] && abs($slack) < 1e6} {
+        if {$::check eq "setup"} {
+          set required [expr {$arrival + $slack}]
+          lappend values [expr {$mean + $::period - [dict get $::budget setup_uncertainty] - $required}]
+        } else {
+          set required [expr {$arrival - $slack}]
+          lappend values [expr {$mean + [dict get $::budget hold_uncertainty] - $required}]
+        }
+      }
+    }
+    if {![llength $values]} {
+      return {}
+    }
+    if {$::check eq "setup"} {
+      return [tcl::mathfunc::max {*}$values]
+    }
+    tcl::mathfunc::min {*}$values
+  }
+
+  if {$check eq "setup"} {
+    set input_bound [dict get $budget input_max]
+    set output_bound [dict get $budget output_max]
+    set labels {input "latest input" output "largest outside delay"}
+  } else {
+    set input_bound [dict get $budget input_min]
+    set output_bound [dict get $budget output_min]
+    set labels {input "earliest input" output "smallest outside delay"}
+  }
+  proc outside {value bound} {
+    expr {$::check eq "setup" ? $value > $bound : $value < $bound}
+  }
+  proc worse {value than} {
+    expr {$than eq "" || ($::check eq "setup" ? $value > $than : $value < $than)}
+  }
+
+  set outside_pins 0
+  set outside_list {}
+  set untimed 0
+  set worst [dict create]
+  say [format "flat timing %s %s tile budgets, inputs %s to %s ps, outputs %s to %s ps, from each copy's mean flop clock:" \
+    $mode $corner [dict get $budget input_min] [dict get $budget input_max] \
+    [dict get $budget output_min] [dict get $budget output_max]]
+  set named [dict create]
   foreach tile $tiles {
+    dict set named [get_full_name $tile] $tile
+  }
+  set tiles_by_name [lmap name [lsort -dictionary [dict keys $named]] {dict get $named $name}]
+  foreach tile $tiles_by_name {
     set tile_name [get_full_name $tile]
     if {![dict exists $arrivals $tile_name]} {
       say "flat timing: no clk flops in $tile_name"
@@ -170,28 +295,96 @@ if {$check eq "hold"} {
     }
     set tile_arrivals [dict get $arrivals $tile_name]
     set mean [expr {[tcl::mathop::+ {*}$tile_arrivals] / [llength $tile_arrivals]}]
-    foreach pin [get_pins -of_objects $tile -filter "direction == input"] {
-      set name [get_full_name $pin]
-      if {[string match */clk $name] || [string match */scan_* $name]} {
-        continue
-      }
-      foreach edge {rise fall} {
-        set arrival [get_property $pin arrival_min_$edge]
-        if {![string is double -strict $arrival] || abs($arrival) > 1e6} {
+
+    # Worst of each pin group, scan pins apart
+    set groups [dict create]
+    foreach direction {input output} {
+      set timed 0
+      foreach pin [get_pins -of_objects $tile -filter "direction == $direction"] {
+        set port [lindex [split [get_full_name $pin] /] end]
+        if {$port in {clk scan_en}} {
           continue
         }
-        if {$arrival - $mean < [lindex $earliest_input 0]} {
-          set earliest_input [list [expr {$arrival - $mean}] $name]
+        set value [pin_measure $pin $direction $mean]
+        if {$value eq ""} {
+          incr untimed
+          continue
+        }
+        incr timed
+        set bound [expr {$direction eq "input" ? $input_bound : $output_bound}]
+        if {[outside $value $bound]} {
+          incr outside_pins
+          lappend outside_list [format "  %8.1f ps at %s/%s" $value $tile_name $port]
+        }
+        regsub {\[\d+\]$} $port {} group
+        set kind [expr {[string match scan_* $port] ? "scan" : "data"}]
+        set key [list $kind $direction $group]
+        if {![dict exists $groups $key] || [worse $value [lindex [dict get $groups $key] 0]]} {
+          dict set groups $key [list $value $port]
+        }
+        set tile_key [list $tile_name $kind $direction]
+        if {![dict exists $worst $tile_key] || [worse $value [lindex [dict get $worst $tile_key] 0]]} {
+          dict set worst $tile_key [list $value $port]
+        }
+      }
+      if {!$timed} {
+        say "flat timing: no timed $direction pin on $tile_name"
+        exit 2
+      }
+    }
+    foreach key [lsort [dict keys $groups]] {
+      lassign $key kind direction group
+      lassign [dict get $groups $key] value port
+      set bound [expr {$direction eq "input" ? $input_bound : $output_bound}]
+      say [format "  %-16s %-4s %-6s %-14s %8.1f ps at %-16s %s" $tile_name $kind $direction $group \
+        $value $port [expr {[outside $value $bound] ? "OUTSIDE" : ""}]]
+    }
+  }
+
+  say "flat timing $mode $corner tile budgets, worst per copy:"
+  foreach tile $tiles_by_name {
+    set tile_name [get_full_name $tile]
+    set late [dict get $arrivals $tile_name]
+    set early [dict get $early_arrivals $tile_name]
+    set line [format "  %-16s  clock %.1f ps (early %.1f ps)" $tile_name \
+      [expr {[tcl::mathop::+ {*}$late] / [llength $late]}] [expr {[tcl::mathop::+ {*}$early] / [llength $early]}]]
+    foreach kind {data scan} {
+      foreach direction {input output} {
+        if {[dict exists $worst [list $tile_name $kind $direction]]} {
+          lassign [dict get $worst [list $tile_name $kind $direction]] value port
+          append line [format "  %s %s %.1f ps (%s)" $kind [dict get $labels $direction] $value $port]
         }
       }
     }
+    say $line
   }
-  if {[lindex $earliest_input 1] eq ""} {
-    say "flat timing: no data arrival at any tile input"
-    exit 2
+  foreach kind {data scan} {
+    foreach direction {input output} {
+      set extreme {}
+      foreach key [dict keys $worst [list * $kind $direction]] {
+        set entry [dict get $worst $key]
+        if {$extreme eq "" || [worse [lindex $entry 0] [lindex $extreme 0]]} {
+          set extreme [list [lindex $entry 0] "[lindex $key 0]/[lindex $entry 1]"]
+        }
+      }
+      if {$extreme ne ""} {
+        set bound [expr {$direction eq "input" ? $input_bound : $output_bound}]
+        say [format "flat timing %s %s %s %s: %.1f ps at %s against %s ps, %s" $mode $corner $kind \
+          [dict get $labels $direction] {*}$extreme $bound [expr {[outside [lindex $extreme 0] $bound] ? "FAIL" : "pass"}]]
+      }
+    }
   }
-  say [format "flat timing %s %s earliest tile input from the mean flop clock: %.1f ps at %s, for information" \
-    $mode $corner {*}$earliest_input]
+  if {$outside_pins} {
+    say "flat timing $mode $corner tile pins outside the budgets:"
+    foreach line $outside_list {
+      say $line
+    }
+  }
+  set verdict [expr {$outside_pins ? "FAIL" : "pass"}]
+  say "flat timing $mode $corner tile budgets: pins outside $outside_pins, pins without a timed path $untimed, $verdict"
+  if {$outside_pins} {
+    set tile_budget_failed 1
+  }
 }
 
 # CLOCK INSERTION AND SKEW
@@ -277,6 +470,10 @@ if {$measure_clock} {
 }
 
 close $channel
+if {[info exists tile_budget_failed]} {
+  say "flat timing $mode $corner: FAIL, a tile pin outside the tile's budgets"
+  exit 2
+}
 if {$failed} {
   say "flat timing $mode $corner: FAIL"
   exit 1
