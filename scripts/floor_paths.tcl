@@ -1,4 +1,4 @@
-source flow/common/kit.tcl
+source scripts/flat_design.tcl
 
 proc say {text} {
   puts $text
@@ -6,18 +6,32 @@ proc say {text} {
   flush $::summary
 }
 
-foreach name {PATHS_DESIGN PATHS_CORNER PATHS_NETLIST PATHS_SPEF PATHS_SDC PATHS_LIST PATHS_SUMMARY PATHS_REPORT} {
+set flat [info exists ::env(PATHS_TILE_NETLIST)]
+set names {PATHS_CORNER PATHS_NETLIST PATHS_SPEF PATHS_SDC PATHS_LIST PATHS_SUMMARY PATHS_REPORT}
+lappend names {*}[expr {$flat ? {PATHS_TILE_NETLIST PATHS_TILE_SPEF} : {PATHS_DESIGN}}]
+foreach name $names {
   if {![info exists ::env($name)]} {
     puts "floor paths: $name is not set"
     exit 2
   }
 }
 set summary [open $::env(PATHS_SUMMARY) w]
+set corner $::env(PATHS_CORNER)
+set check setup
+if {[info exists ::env(PATHS_CHECK)]} {
+  set check $::env(PATHS_CHECK)                ;# setup or hold
+}
+set side [expr {$check eq "setup" ? "max" : "min"}]
+set label [expr {$flat ? "flat" : $::env(PATHS_DESIGN)}]
 set extra_libs {}
 if {[info exists ::env(PATHS_LIBS)]} {
   set extra_libs $::env(PATHS_LIBS)
 }
-foreach file [concat $::env(PATHS_NETLIST) $::env(PATHS_SPEF) $::env(PATHS_SDC) $::env(PATHS_LIST) $extra_libs] {
+set files [concat $::env(PATHS_NETLIST) $::env(PATHS_SPEF) $::env(PATHS_SDC) $::env(PATHS_LIST) $extra_libs]
+if {$flat} {
+  lappend files $::env(PATHS_TILE_NETLIST) $::env(PATHS_TILE_SPEF)
+}
+foreach file $files {
   if {![file readable $file]} {
     say "floor paths: cannot read $file"
     exit 2
@@ -26,23 +40,28 @@ foreach file [concat $::env(PATHS_NETLIST) $::env(PATHS_SPEF) $::env(PATHS_SDC) 
 
 # LOADING
 
-foreach lib [concat [kit_liberty $::env(PATHS_CORNER)] $extra_libs] {
-  read_liberty $lib
-}
-read_verilog $::env(PATHS_NETLIST)
-link_design $::env(PATHS_DESIGN)
-read_spef $::env(PATHS_SPEF)
-set clock_tree_built 1
+if {$flat} {
+  read_flat_design $corner $::env(PATHS_NETLIST) $::env(PATHS_SPEF) \
+    $::env(PATHS_TILE_NETLIST) $::env(PATHS_TILE_SPEF) $::env(PATHS_SDC)
+} else {
+  foreach lib [concat [kit_liberty $corner] $extra_libs] {
+    read_liberty $lib
+  }
+  read_verilog $::env(PATHS_NETLIST)
+  link_design $::env(PATHS_DESIGN)
+  read_spef $::env(PATHS_SPEF)
+  set clock_tree_built 1
 
-# A constraint file written out by the timer is in ns, with each budget's
-# reference register named. Reading it keeps the reference of the run that
-# wrote it, which the mean arrival does not pick again reliably.
-if {[info exists ::env(PATHS_SDC_UNIT)]} {
-  set_cmd_units -time $::env(PATHS_SDC_UNIT)
+  # A constraint file written out by the timer is in ns, with each budget's
+  # reference register named. Reading it keeps the reference of the run
+  # that wrote it, which the mean arrival does not pick again reliably.
+  if {[info exists ::env(PATHS_SDC_UNIT)]} {
+    set_cmd_units -time $::env(PATHS_SDC_UNIT)
+  }
+  read_sdc $::env(PATHS_SDC)
+  set_cmd_units -time ps
+  set_propagated_clock [all_clocks]
 }
-read_sdc $::env(PATHS_SDC)
-set_cmd_units -time ps
-set_propagated_clock [all_clocks]
 
 # BUFFERS ON A PATH
 
@@ -108,8 +127,8 @@ foreach line [split [read $list_file] "\n"] {
   if {$line eq ""} {
     continue
   }
-  lassign [split $line "\t"] check corner signoff_slack startpoint endpoint
-  if {$check ne "setup"} {
+  lassign [split $line "\t"] row_check row_corner row_slack startpoint endpoint
+  if {$row_check ne $check} {
     continue
   }
   incr listed
@@ -125,7 +144,7 @@ foreach line [split [read $list_file] "\n"] {
   } else {
     set from [list -through $start]
   }
-  set paths [find_timing_paths {*}$from -to $end -path_delay max]
+  set paths [find_timing_paths {*}$from -to $end -path_delay $side]
   if {![llength $paths]} {
     say [format "  no path: %s -> %s" $startpoint $endpoint]
     incr missing
@@ -133,7 +152,7 @@ foreach line [split [read $list_file] "\n"] {
   }
   set path [lindex $paths 0]
   say "  [buffer_text $path]  $startpoint -> $endpoint  ([join [lindex [path_buffers $path] end] { }])"
-  report_checks {*}$from -to $end -path_delay max -fields {input_pin slew cap fanout} -digits 2 >> $report
+  report_checks {*}$from -to $end -path_delay $side -fields {input_pin slew cap fanout} -digits 2 >> $report
 }
 close $list_file
 
@@ -141,18 +160,18 @@ close $list_file
 
 # Sign-off keeps the worst path of an endpoint, so the other paths into the
 # same endpoints are listed here.
-if {[info exists ::env(PATHS_SETUP_FLOOR)]} {
-  set floor $::env(PATHS_SETUP_FLOOR)
-  set paths [find_timing_paths -path_delay max -slack_max $floor -group_path_count 100000 \
+if {[info exists ::env(PATHS_FLOOR)]} {
+  set floor $::env(PATHS_FLOOR)
+  set paths [find_timing_paths -path_delay $side -slack_max $floor -group_path_count 100000 \
     -endpoint_path_count 100 -unique_paths_to_endpoint -sort_by_slack]
-  say "floor paths $::env(PATHS_DESIGN) $::env(PATHS_CORNER): [llength $paths] setup paths under $floor ps in this session"
+  say "floor paths $label $corner: [llength $paths] $check paths under $floor ps in this session"
   foreach path $paths {
     say "  [buffer_text $path]  [get_full_name [get_property $path startpoint]] -> [get_full_name [get_property $path endpoint]]"
   }
 }
 
 if {$missing} {
-  say "floor paths: $missing of $listed listed setup paths not found"
+  say "floor paths: $missing of $listed listed $check paths not found"
   exit 2
 }
-say "floor paths $::env(PATHS_DESIGN) $::env(PATHS_CORNER): $listed listed setup paths timed"
+say "floor paths $label $corner: $listed listed $check paths timed"
