@@ -131,12 +131,26 @@ CELL_ACCOUNTING_STAGE ?= 6_final
 CELL_ACCOUNTING_CHANGE = $(if $(filter-out $(TOP),$(CHECKED_TOP)),--final-log $(CHECKED_TOP)/logs/6_final.log) \
   $(if $(CHECKED_USED),--used $(CHECKED_USED))
 
+# The hold buffers of a routed top are classed by the worst hold path
+# through each at FF, on the top's netlist and SPEF with the tile's view.
+HOLD_PATHS ?= $(FIGURES)/hold_paths_FF.tsv
+CELL_ACCOUNTING_HOLD = $(if $(filter 6_final,$(CELL_ACCOUNTING_STAGE)),--hold-paths $(HOLD_PATHS))
+
+.PHONY: hold-paths
+hold-paths:
+	@mkdir -p $(FIGURES)
+	@HOLD_CORNER=FF HOLD_OUT=$(HOLD_PATHS) HOLD_TILE_VIEWS=$(TILE)/views HOLD_SDC=$(TOP_SDC) \
+	  HOLD_TOP_NETLIST=$(FIGURES_TOP_NETLIST) HOLD_TOP_SPEF=$(FLAT_TOP_SPEF) \
+	  HOLD_REGISTERS=$(FIGURES)/hold_registers.tsv \
+	  $(PNR) scripts/hold_paths.tcl > $(FIGURES)/hold_paths_FF.log 2>&1 || { tail -n 10 $(FIGURES)/hold_paths_FF.log; false; }
+	@grep -h "hold paths" $(FIGURES)/hold_paths_FF.log
+
 .PHONY: cell-accounting
-cell-accounting:
+cell-accounting: $(if $(filter 6_final,$(CELL_ACCOUNTING_STAGE)),hold-paths)
 	@mkdir -p $(FIGURES)
 	@set -o pipefail; $(PIN_CPUS) $(PYTHON) scripts/cell_accounting.py --build $(TOP) \
 	  --final $(CELL_ACCOUNTING_DEF) --stage $(CELL_ACCOUNTING_STAGE) --spares $(TOP)/reports/spares.tsv \
-	  $(CELL_ACCOUNTING_CHANGE) \
+	  $(CELL_ACCOUNTING_CHANGE) $(CELL_ACCOUNTING_HOLD) \
 	  $(if $(filter 3_1_%,$(CELL_ACCOUNTING_STAGE)),,--spares $(TOP)/reports/spares_place.tsv) \
 	  $(if $(filter 3_% 2_%,$(CELL_ACCOUNTING_STAGE)),,--spares $(TOP)/reports/spares_tree.tsv) \
 	  $(if $(filter 4_% 3_% 2_%,$(CELL_ACCOUNTING_STAGE)),,--spares $(TOP)/reports/spares_route.tsv) \

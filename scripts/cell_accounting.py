@@ -86,8 +86,76 @@ ROWS = (
 )
 
 
+# HOLD BUFFER CLASSES
+
+# A hold buffer takes the class of the worst hold path through it at FF on
+# the routed layout, by the kinds of pin at the path's ends and the clock
+# arrivals at its launch and capture. The first rule that matches wins.
+HOLD_PATH_HEADER = ["buffer", "master", "area", "check", "slack", "chain_delay", "chain_length", "start",
+                    "start_kind", "end", "end_kind", "launch", "capture"]
+HOLD_SKEW_PS = 10.0                     # capture after launch by more than the hold uncertainty
+HOLD_CLASSES = (
+    ("tile_input", "into a tile input", "the tile's -20 ps input budget"),
+    ("tile_output", "from a tile output into the spine", "the tile's 0 ps output budget"),
+    ("sram", "into SRAM pins", "the SRAM's hold time under its 10% derate"),
+    ("input_port", "from input ports", "the port budgets, 0 ps after the mean arrival"),
+    ("output_port", "to output ports", "the port budgets, 0 ps after the mean arrival"),
+    ("clock_gate", "into clock gate enables", "the 20 ps repair margin"),
+    ("scan", "scan paths into SI", "the 20 ps repair margin, both modes"),
+    ("register_skew", "between top registers, capture late", "skew on the register tree"),
+    ("register_margin", "between top registers, no skew", "the 20 ps repair margin alone"),
+    ("untimed", "on no timed hold path", "nothing"),
+)
+
+
+def hold_class(row):
+    """Class of one hold buffer from its row of hold paths."""
+    if row["slack"] == "untimed":
+        return "untimed"
+    start, end = row["start_kind"], row["end_kind"]
+    if end == "tile":
+        return "tile_input"
+    if start == "tile":
+        return "tile_output"
+    if end == "sram":
+        return "sram"
+    if start == "port":
+        return "input_port"
+    if end == "port":
+        return "output_port"
+    if end == "clock_gate":
+        return "clock_gate"
+    if start != "register" or end != "register":
+        raise InputError(f"hold buffer {row['buffer']}: no class for a path from a {start} pin to a {end} pin")
+    if row["end"].endswith("/SI"):
+        return "scan"
+    if float(row["capture"]) - float(row["launch"]) > HOLD_SKEW_PS:
+        return "register_skew"
+    return "register_margin"
+
+
 class InputError(Exception):
     pass
+
+
+def read_hold_paths(path):
+    """Rows of the hold paths table by buffer name."""
+    try:
+        lines = Path(path).read_text().splitlines()
+    except OSError as error:
+        raise InputError(str(error))
+    if not lines or lines[0].split("\t") != HOLD_PATH_HEADER:
+        raise InputError(f"{path}: the header is not {' '.join(HOLD_PATH_HEADER)}")
+    rows = {}
+    for number, line in enumerate(lines[1:], 2):
+        fields = line.split("\t")
+        if len(fields) != len(HOLD_PATH_HEADER):
+            raise InputError(f"{path}:{number}: {len(fields)} fields, not {len(HOLD_PATH_HEADER)}")
+        row = dict(zip(HOLD_PATH_HEADER, fields))
+        if row["buffer"] in rows:
+            raise InputError(f"{path}:{number}: {row['buffer']} a second time")
+        rows[row["buffer"]] = row
+    return rows
 
 
 def read_components(path):
@@ -255,6 +323,8 @@ def main():
     parser.add_argument("--final-log", help="log of the last stage (default BUILD/logs/STAGE.log), for a layout "
                         "that a metal-only change wrote from the build's own")
     parser.add_argument("--used", help="list of the spares that a metal-only change connected, by role")
+    parser.add_argument("--hold-paths", help="worst hold path through each hold buffer at FF, from "
+                        "scripts/hold_paths.tcl, to class the hold buffers")
     args = parser.parse_args()
 
     build = Path(args.build)
@@ -285,6 +355,7 @@ def main():
         if not spare_list:
             raise InputError(f"{args.spares}: no spare cells")
         used = read_used_list(args.used) if args.used else []
+        hold_paths = read_hold_paths(args.hold_paths) if args.hold_paths else None
     except (InputError, OSError) as error:
         print(f"cell accounting: {error}")
         return 2
@@ -472,6 +543,40 @@ def main():
         if in_use + free != counts["spares"] or in_use != len(used):
             problems.append(used_line)
 
+    # HOLD BUFFERS BY CLASS
+
+    hold_lines = []
+    if hold_paths is not None:
+        hold_names = {name for name, kind in classes.items() if kind == "hold"}
+        hold_counts = Counter()
+        hold_area = Counter()
+        for name in sorted(hold_names & set(hold_paths)):
+            try:
+                kind = hold_class(hold_paths[name])
+            except InputError as error:
+                problems.append(str(error))
+                continue
+            hold_counts[kind] += 1
+            hold_area[kind] += float(hold_paths[name]["area"])
+        not_timed = sorted(hold_names - set(hold_paths))
+        not_placed = sorted(set(hold_paths) - hold_names)
+        if not_timed:
+            problems.append(f"{len(not_timed)} hold buffers of the layout have no hold path row, such as "
+                            f"{', '.join(not_timed[:4])}")
+        if not_placed:
+            problems.append(f"{len(not_placed)} hold path rows name no hold buffer of the layout, such as "
+                            f"{', '.join(not_placed[:4])}")
+        classed = sum(hold_counts.values())
+        if classed != counts["hold"]:
+            problems.append(f"hold classes add up to {classed:,}, the layout has {counts['hold']:,} hold buffers")
+        hold_lines.append(f"{'hold buffers by class':<44} {'cells':>7} {'share':>6} {'area um2':>9}  asked for by")
+        for kind, label, reason in HOLD_CLASSES:
+            share = 100.0 * hold_counts[kind] / max(counts["hold"], 1)
+            hold_lines.append(f"{'  ' + label:<44} {hold_counts[kind]:>7,} {share:>5.1f}% "
+                              f"{hold_area[kind]:>9.2f}  {reason}")
+        hold_lines.append(f"{'  all classes':<44} {classed:>7,} {100.0 * classed / max(counts['hold'], 1):>5.1f}% "
+                          f"{sum(hold_area.values()):>9.2f}")
+
     # TABLE
 
     print(f"cell accounting of {final_def}")
@@ -500,6 +605,8 @@ def main():
     print(f"{'  added after synthesis':<44} {total - counts['taps'] - synthesized_before + removed:>7,}")
     print(f"{'fill and decap':<44} {len(fill):>7,}")
     print(f"{'macros (tiles and SRAMs)':<44} {len(macros):>7,}")
+    for line in hold_lines:
+        print(line)
     print(f"synthesized own cells {synthesized_before:,}, of which {removed} were taken out by later stages")
     print(spare_line)
     if used_line:
