@@ -155,10 +155,14 @@ Causes
   or more (median 61.4 ps) against its 20 ps margin, and sign-off reads
   them about 23 ps longer still (median 84.8 ps). The paths run from the
   tile pins across the spine, and their chains give 54 ps at FF (median),
-  more than either floor needs. By the estimate 1,842 of them could go. The
-  overshoot at the repair was not traced to a cause, so a change to the
-  repair of these ends needs a trial first. All but 5 of their end
-  registers launch into no tile and lie on no port path.
+  more than either floor needs. By the estimate 1,842 of them could go.
+  The padding is not the margin's. Of these paths' 481 ends, 447 read
+  20 ps or more just before the global route stage's hold repair (median
+  26.8 ps, replay with ``RECOVERY_HOLD_ENDS``), and that stage still added
+  1,212 of the class's buffers. The router's reason for padding ends that
+  already met its margin was not traced, so a change to these ends needs a
+  trial first. All but 5 of their end registers launch into no tile and lie
+  on no port path.
 - Two tile-output paths sit under the top's setup floor of +28.0 ps. Tile
   15's ``blk_metric[5]`` into ``u_spine_1.write_metric[5]`` reads +11.8 ps
   at sign-off and carries 4 hold buffers that give 133.8 ps at SS but only
@@ -246,8 +250,8 @@ Not checked
 
 - The removable counts are estimates from the mean buffer delay of each
   chain. No buffer was removed and no layout was timed without them.
-- The cause of the tile-output overshoot at the repair was not found. The
-  replay's hold slack before the hold repair was not written.
+- Why the global route stage's repair padded tile-output ends that already
+  met its 20 ps margin was not traced in the router.
 - The 2.2 loss from repair to sign-off was not measured, because no replay
   of the 2.2 stage was run.
 - The loss at the clock tree stage (2,513 buffers of 2.3) is folded into

@@ -7,6 +7,24 @@ file mkdir $out_dir
 # flow/top/global_route.tcl run it. The cells are written before and after
 # the recovery, so each change can be priced and timed on the flow's own
 # estimate of the routes.
+# Hold slack at both corners of the named ends, one a line.
+proc write_hold_ends {names file} {
+  set source [open $names]
+  set channel [open $file w]
+  puts $channel [join {end hold_ss hold_ff} \t]
+  foreach name [split [string trim [read $source]] \n] {
+    set line [list $name]
+    foreach scene {SS FF} {
+      set path [lindex [find_timing_paths -scenes $scene -to [get_pins $name] -path_delay min \
+        -group_path_count 1 -sort_by_slack] 0]
+      lappend line [expr {$path eq "" ? "-" : [format %.2f [get_property $path slack]]}]
+    }
+    puts $channel [join $line \t]
+  }
+  close $source
+  close $channel
+}
+
 if {$level eq "top"} {
   source flow/top/settings.tcl
   source flow/common/corners.tcl
@@ -27,6 +45,9 @@ if {$level eq "top"} {
   repair_design
   constrain_built_tree $sdc_file
   repair_timing -setup -setup_margin $setup_margin
+  if {[info exists ::env(RECOVERY_HOLD_ENDS)]} {
+    write_hold_ends $::env(RECOVERY_HOLD_ENDS) $out_dir/hold_ends_before_repair.tsv
+  }
   repair_timing -hold -hold_margin $hold_margin
   set scope cpr_activity_tb/bench/dut
 } else {
