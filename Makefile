@@ -147,7 +147,7 @@ $(TILE)/4_1_cts.odb: $(TILE)/cts.stamp
 
 $(TILE)/global_route.stamp: $(TILE)/4_1_cts.odb FORCE
 	@$(call hash_inputs,$(TILE)/4_1_cts.odb $(TILE_SDC) $(TILE_CORNER_SETTINGS) \
-	  flow/tile/global_route.tcl flow/common/recover.tcl,$(TOOL_VERSIONS))
+	  flow/tile/global_route.tcl flow/common/recover.tcl flow/common/hold_trim.tcl,$(TOOL_VERSIONS))
 
 $(TILE)/5_1_grt.odb: $(TILE)/global_route.stamp
 	$(call pnr_stage,flow/tile/global_route.tcl,$(TILE)/logs/5_1_grt.log)

@@ -165,13 +165,14 @@ proc clock_network_cells {} {
 # slowed by a higher threshold leaves its model's tables further from
 # flat timing, so a level whose model is handed off keeps them as the
 # repair left them.
-proc port_path_cells {} {
+proc port_path_cells {{directions {input output}}} {
   set clock_sources {}
   foreach clock [all_clocks] {
     lappend clock_sources {*}[get_property $clock sources]
   }
   set cells [dict create]
   foreach {direction ports} [list input [all_inputs] output [all_outputs]] {
+    if {$direction ni $directions} continue
     set seen [dict create]
     set work {}
     foreach port $ports {

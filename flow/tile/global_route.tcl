@@ -2,10 +2,12 @@ source flow/tile/settings.tcl
 source flow/common/stage.tcl
 source flow/common/corners.tcl
 source flow/common/recover.tcl
+source flow/common/hold_trim.tcl
 
 set corners {SS FF}
 set setup_margin 20                     ;# ps, for the detailed wires
-set hold_margin 10                      ;# ps, for flat timing at the top
+set hold_margin 12                      ;# ps, for flat timing at the top
+set port_hold_margin 12                 ;# ps, sign-off reads up to 4 ps less
 open_stage_corners $build_dir/4_1_cts.odb $sdc_file $corners
 constrain_built_tree $sdc_file
 set_routing_layers -signal $signal_layers -clock $clock_layers
@@ -28,8 +30,9 @@ repair_timing -setup -setup_margin $setup_margin
 # The tree stage padded the paths from the input ports to the margin, and
 # the routed tile keeps that within a ps. The routes' estimate reads their
 # hold about 5 ps shorter and would pad them again, which costs the far
-# tiles' setup at the top a buffer's delay on scan_in (28 ps). Their nets
-# are held while the rest is repaired.
+# tiles' setup at the top a buffer's delay on scan_in (28 ps). Their padding
+# is trimmed to the tree stage's margin once the routes are repaired, and
+# their nets are held while the rest is repaired.
 set port_nets [input_port_nets [ord::get_db_block] [list $clock_port]]
 foreach net $port_nets {
   $net setDoNotTouch 1
@@ -45,13 +48,21 @@ foreach net $port_nets {
 # estimates left paths that the routes then read short, and their repair
 # took most cells back to SLVT.
 estimate_parasitics -global_routing
-recover_power $spare_control_patterns $recovery_margin $hold_margin
+recover_power $spare_control_patterns $recovery_margin $hold_margin $recovery_keep_port_paths
 
 # Smaller drives can break a slew or load limit that no timed path shows.
 report_check_types -max_slew -max_capacitance -max_fanout -violators
 repair_design
 detailed_placement
 global_route -end_incremental -congestion_report_file $build_dir/reports/5_1_congestion_repaired.rpt
+
+# PORT PATH HOLD TRIM
+
+estimate_parasitics -global_routing
+global_route -start_incremental
+trim_port_holds $port_hold_margin
+detailed_placement
+global_route -end_incremental -congestion_report_file $build_dir/reports/5_1_congestion_trimmed.rpt
 
 # FILL
 

@@ -56,6 +56,10 @@ set spare_control_patterns {
 # setup against 20 ps.
 set recovery_margin 20
 
+# The tile's timing model is these paths' arcs, and the top's worst paths
+# run through them, so they keep the repair's cells as the top's do.
+set recovery_keep_port_paths 1
+
 # POWER GRID
 
 set supply_layer M5
