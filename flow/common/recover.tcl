@@ -165,13 +165,30 @@ proc clock_network_cells {} {
 # slowed by a higher threshold leaves its model's tables further from
 # flat timing, so a level whose model is handed off keeps them as the
 # repair left them.
-proc port_path_cells {{directions {input output}}} {
+#
+# A hardened block inside the level (boundary_masters) has budgets at its
+# pins too, so its outputs start such paths and its inputs end them.
+proc port_path_cells {{directions {input output}} {boundary_masters {}}} {
   set clock_sources {}
   foreach clock [all_clocks] {
     lappend clock_sources {*}[get_property $clock sources]
   }
+  set boundary_inputs {}
+  set boundary_outputs {}
+  foreach master $boundary_masters {
+    foreach inst [get_cells -quiet -filter "ref_name == $master" *] {
+      foreach pin [get_pins -of_objects $inst] {
+        if {[get_property $pin direction] eq "output"} {
+          lappend boundary_outputs $pin
+        } elseif {![string match */clk [get_full_name $pin]]} {
+          lappend boundary_inputs $pin
+        }
+      }
+    }
+  }
   set cells [dict create]
-  foreach {direction ports} [list input [all_inputs] output [all_outputs]] {
+  foreach {direction ports} [list input [concat [all_inputs] $boundary_outputs] \
+      output [concat [all_outputs] $boundary_inputs]] {
     if {$direction ni $directions} continue
     set seen [dict create]
     set work {}
@@ -258,7 +275,11 @@ proc recover_power {control_patterns margin hold_margin {keep_port_paths 0}} {
   puts [format "recover: %d clock network cells kept" [dict size $clock_cells]]
   set excluded [dict merge $excluded $clock_cells]
   if {$keep_port_paths} {
-    set port_cells [port_path_cells]
+    set boundary {}
+    if {[info exists ::recovery_boundary_masters]} {
+      set boundary $::recovery_boundary_masters
+    }
+    set port_cells [port_path_cells {input output} $boundary]
     puts [format "recover: %d port path cells kept" [dict size $port_cells]]
     set excluded [dict merge $excluded $port_cells]
   }

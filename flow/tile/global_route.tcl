@@ -7,7 +7,7 @@ source flow/common/hold_trim.tcl
 set corners {SS FF}
 set setup_margin 20                     ;# ps, for the detailed wires
 set hold_margin 12                      ;# ps, for flat timing at the top
-set port_hold_margin 12                 ;# ps, sign-off reads up to 4 ps less
+set port_hold_margin 12                 ;# ps, sign-off read up to 5.1 ps less on 2.3
 open_stage_corners $build_dir/4_1_cts.odb $sdc_file $corners
 constrain_built_tree $sdc_file
 set_routing_layers -signal $signal_layers -clock $clock_layers
@@ -30,9 +30,9 @@ repair_timing -setup -setup_margin $setup_margin
 # The tree stage padded the paths from the input ports to the margin, and
 # the routed tile keeps that within a ps. The routes' estimate reads their
 # hold about 5 ps shorter and would pad them again, which costs the far
-# tiles' setup at the top a buffer's delay on scan_in (28 ps). Their padding
-# is trimmed to the tree stage's margin once the routes are repaired, and
-# their nets are held while the rest is repaired.
+# tiles' setup at the top a buffer's delay on scan_in (28 ps). Their nets
+# are held while the rest is repaired, and their padding is trimmed once
+# the routes are repaired.
 set port_nets [input_port_nets [ord::get_db_block] [list $clock_port]]
 foreach net $port_nets {
   $net setDoNotTouch 1

@@ -212,8 +212,25 @@ foreach sram $sram_pins {
       }
     }
   }
+  # The buffer stands at the SRAM's clock pin, just off its halo, and the
+  # leaf's driver takes the wire. A BUFx4 at the nearest sink drove up to
+  # 41 um and the pin's 25 fF, and the SRAM's clock came 106 ps after its
+  # leaf, the latest of the whole tree.
+  set box [[$sram getInst] getBBox]
+  set edges [list \
+    [expr {abs($x - [$box xMin] / double($dbu))}] [list [expr {[$box xMin] / double($dbu) - $macro_halo - 0.5}] $y] \
+    [expr {abs($x - [$box xMax] / double($dbu))}] [list [expr {[$box xMax] / double($dbu) + $macro_halo + 0.5}] $y] \
+    [expr {abs($y - [$box yMin] / double($dbu))}] [list $x [expr {[$box yMin] / double($dbu) - $macro_halo - 0.5}]] \
+    [expr {abs($y - [$box yMax] / double($dbu))}] [list $x [expr {[$box yMax] / double($dbu) + $macro_halo + 0.5}]]]
+  set nearest inf
+  foreach {distance point} $edges {
+    if {$distance < $nearest} {
+      set nearest $distance
+      lassign $point buffer_x buffer_y
+    }
+  }
   set name clock_sram_[regsub -all {\W} [[$sram getInst] getName] _]
-  set sram_net [add_clock_buffer $best $clock_delay_buffer $name $best_x $best_y]
+  set sram_net [add_clock_buffer $best $sram_clock_buffer $name $buffer_x $buffer_y]
   $sram connect $sram_net
   puts [format "clock: %s on %s through %s, sinks %.1f um away" [[$sram getInst] getName] \
     [$best getName] $name $best_distance]

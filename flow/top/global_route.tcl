@@ -59,7 +59,7 @@ set named_before [repair_named_cells [ord::get_db_block]]
 repair_timing -setup -setup_margin $setup_margin
 set added [new_repair_cells [ord::get_db_block] $named_before]
 puts "setup repair new cells: timing [dict get $added timing], hold [dict get $added hold]"
-repair_timing -hold -hold_margin $hold_margin
+repair_timing -hold -hold_margin $hold_margin {*}$hold_repair_options
 
 # POWER RECOVERY
 

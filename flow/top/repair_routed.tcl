@@ -1,6 +1,7 @@
 source flow/top/settings.tcl
 source flow/common/corners.tcl
 source flow/top/timing.tcl
+source flow/common/hold_trim.tcl
 
 set corners {SS FF}
 open_top_corners $build_dir/5_2_route.odb $corners
@@ -23,16 +24,21 @@ report_top_slack 5_3_routed $corners
 
 # REPAIR
 
-# Only the ends that miss are mended, by sizing and buffers. Every other
-# cell keeps its place and its wires.
+# Only the ends under the margins are mended, by sizing and buffers. Every
+# other cell keeps its place and its wires.
 set before [dict create]
 foreach inst [$block getInsts] {
   dict set before [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation]]
 }
 remove_fillers
 global_route -start_incremental
-repair_timing -setup -setup_margin 0
-repair_timing -hold -hold_margin 0
+delay_early_tile_inputs FF $tile_input_budget $tile_input_guard $early_input_buffer
+
+# Hold buffers that the estimates asked for and the extracted wires no
+# longer need come out of paths short of setup, before setup is repaired.
+trim_slow_holds $hold_trim_setup $hold_trim_margin
+repair_timing -setup -setup_margin $routed_setup_margin
+repair_timing -hold -hold_margin $routed_hold_margin
 detailed_placement -max_displacement $legalize_displacement
 
 # A net on a new, resized or moved cell loses its wires and is routed anew.

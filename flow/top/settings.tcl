@@ -182,6 +182,7 @@ proc open_top_corners {db corners} {
 set clock_buffer BUFx16f_ASAP7_75t_L    ;# root, trunk, H bar and spine bars
 set row_buffer BUFx12f_ASAP7_75t_L      ;# the two tile pins of a row
 set clock_delay_buffer BUFx4_ASAP7_75t_R ;# balances the register tree
+set sram_clock_buffer BUFx6f_ASAP7_75t_L ;# drives an SRAM's 25 fF clock pin
 set trunk_step 60                       ;# um between trunk buffers
 set trunk_layers M6-M7
 # Left free, the tree builder spent skew on timing: a cluster of spare
@@ -195,6 +196,21 @@ set register_tree_args {
 set shift_sdc_file constraints/cpr_top_shift.sdc
 set setup_margin 10                     ;# ps, for the routed wires
 set hold_margin 20                      ;# ps, for flat timing and sign-off's extraction
+set hold_repair_options {}              ;# the router's own, from its hook
+set routed_setup_margin 30              ;# ps, on the extracted wires, for the 28 ps floor
+set routed_hold_margin 13               ;# ps, sign-off's extraction reads up to 2.3 ps less at FF
+
+# EARLY TILE INPUTS
+
+set tile_input_budget -20               ;# ps, the tile's minimum input delay
+set tile_input_guard 10                 ;# ps, the tile view's mean reads about 5 ps late
+set early_input_buffer BUFx2_ASAP7_75t_R
+
+# HOLD TRIM
+
+# On the extracted wires, which sign-off reads within a ps at FF.
+set hold_trim_setup 150                 ;# ps, setup slack below which hold buffers are reviewed
+set hold_trim_margin 15                 ;# ps, hold slack they must leave
 
 # POWER RECOVERY
 
@@ -212,6 +228,12 @@ set recovery_hold_margin $hold_margin
 # read up to 2.07 ps later than flat timing at SS, so those paths keep the
 # repair's cells.
 set recovery_keep_port_paths 1
+
+# The paths between the spine and the tiles count against the tiles' own
+# budgets, which the recovery cannot see. Downsized to INVx1 and AO332x1 at
+# RVT, the path from tile 7's blk_metric[42] into the spine took 598.7 ps of
+# the tile's 600 ps output budget while its setup slack stayed at +61.7 ps.
+set recovery_boundary_masters {cpr_tile}
 
 # ROUTING
 

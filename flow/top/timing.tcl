@@ -130,3 +130,49 @@ proc report_top_slack {name corners} {
     puts $line
   }
 }
+
+# EARLY TILE INPUTS
+
+# The tile's own sign-off lets an input change no earlier than 20 ps ahead
+# of the mean clock at its flops, and the top must keep to that rather than
+# lean on the tile's hold padding. The mean is the late arrival at the tile
+# pin plus the tile's own tree, as its view gives it. An input that comes
+# earlier than the budget and a guard for that estimate gets a buffer at
+# the tile pin; the spine's hops into the tiles keep ample setup.
+proc tile_input_earliest {pin} {
+  set earliest 1e30
+  foreach edge {rise fall} {
+    set arrival [get_property $pin arrival_min_$edge]
+    if {[string is double -strict $arrival] && abs($arrival) < 1e6} {
+      set earliest [expr {min($earliest, $arrival)}]
+    }
+  }
+  return $earliest
+}
+
+proc delay_early_tile_inputs {corner budget guard buffer} {
+  set inside [tile_internal_latency $corner [tile_pin_slew $corner]]
+  set added 0
+  set pins 0
+  foreach clock_pin [get_pins -hierarchical g_tile*/clk] {
+    set tile [get_cells -of_objects $clock_pin]
+    lassign [pin_arrivals $clock_pin $corner] early late
+    set mean [expr {$late + $inside}]
+    foreach pin [get_pins -of_objects $tile -filter "direction == input"] {
+      set name [get_full_name $pin]
+      if {[string match */clk $name] || [string match */scan_en $name]} continue
+      set offset [expr {[tile_input_earliest $pin] - $mean}]
+      if {$offset >= $budget + $guard} continue
+      incr pins
+      set start $offset
+      for {set step 0} {$step < 3 && $offset < $budget + $guard} {incr step} {
+        insert_buffer -buffer_cell $buffer -load_pins $pin -buffer_name early_input -net_name early_input
+        incr added
+        set offset [expr {[tile_input_earliest $pin] - $mean}]
+      }
+      puts [format "early tile input %s: %.1f ps from the mean flop clock, %.1f ps after buffering, setup %.1f ps" \
+        $name $start $offset [get_property $pin slack_max]]
+    }
+  }
+  puts "early tile inputs: $pins pins, $added buffers"
+}

@@ -151,7 +151,7 @@ $(TOP)/5_2_route.odb: $(TOP)/route.stamp
 # The last misses, on the extracted wires of the routed top.
 $(TOP)/repair_routed.stamp: $(TOP)/5_2_route.odb FORCE
 	@$(call hash_inputs,$(TOP)/5_2_route.odb $(TOP_SDC) $(TOP_CORNER_SETTINGS) $(TOP_TILE_LIB) \
-	  $(TOP_SRAM_LIBS) flow/top/timing.tcl flow/top/repair_routed.tcl,$(TOOL_VERSIONS))
+	  $(TOP_SRAM_LIBS) flow/top/timing.tcl flow/common/hold_trim.tcl flow/top/repair_routed.tcl,$(TOOL_VERSIONS))
 
 $(TOP)/5_3_repair.odb: $(TOP)/repair_routed.stamp
 	$(call pnr_stage,flow/top/repair_routed.tcl,$(TOP)/logs/5_3_repair.log)
