@@ -564,13 +564,13 @@ rebuild-release:
 
 # The tile's and the top's LEF against those of the release they replace,
 # rebuilt with make rebuild-release COMMIT=$(DROP_IN_RELEASE): outline, pin
-# names, order and shapes. Release 2.2 shipped the routed 2.1 top changed
-# in metal alone, so its top LEF is written in the rebuild from that
-# patched layout (views-top-2-2 there), and its tile is the 2.1 tile.
-DROP_IN_RELEASE ?= e866a6f
+# names, order and shapes. Against 2.2, whose top was the routed 2.1 top
+# changed in metal alone, set DROP_IN_RELEASE=e866a6f,
+# DROP_IN_TOP=build/cpr_top_2_2 and DROP_IN_VIEWS_GOAL=views-top-2-2.
+DROP_IN_RELEASE ?= fe23ba2
 DROP_IN_WORK = $(REBUILD)/$(shell git rev-parse --short=7 "$(DROP_IN_RELEASE)^{commit}")
-DROP_IN_TOP ?= build/cpr_top_2_2
-DROP_IN_VIEWS_GOAL ?= views-top-2-2
+DROP_IN_TOP ?= build/cpr_top
+DROP_IN_VIEWS_GOAL ?= views-top
 
 .PHONY: check-drop-in
 check-drop-in: views-tile views-top
