@@ -1073,3 +1073,188 @@ review above.
      - low
      - Corrected from the report.
      - ``make fix-budget``
+
+Release 2.4
+-----------
+
+Findings of the specification's review of the 2.4 plan, with what the
+release did.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - id
+     - finding
+     - severity
+     - what was done
+     - covered by
+   * - DR-28
+     - A re-derived tile input budget or a re-stitch of the scan chains
+       would pad every tile input, on paths already short of their floors.
+     - high
+     - The -20 ps budget stays. The tile's input padding beyond its hold
+       margin is trimmed, and no buffer is added on a tile input. The top
+       buffers a tile input that its view reads earlier than -10 ps.
+     - flat timing's tile budget check at SS and FF; the tile's sign-off
+   * - DR-29
+     - No cure in the paths brings the model check to 1.5 ps, since only
+       the model's tables part it from flat timing.
+     - high
+     - Traced on the 2.2 and 2.3 layouts to the extracted late output
+       tables (0.25 to 1.03 ps above the layout's own timing at their index
+       points) and the model's lumped clock pin (1.1 to 1.2 ps). Every
+       output table is timed again at its own index points. The check and
+       its tolerance are unchanged.
+     - the hand-off's Liberty against flat check at SS, TT and FF; record
+       *Top model against flat timing for 2.4*
+   * - DR-30
+     - The tile's recovery never slowed the +6.3 ps path, so no recovery
+       margin restores +8.0 ps.
+     - high
+     - The worst tile paths were traced through the tree stage, the
+       global routes and the extracted layout. They are input paths padded
+       by the tree stage's hold repair, and the padding beyond the margin
+       is trimmed after the routes' repair. The clusters and the synthesis
+       weight stay.
+     - the tile's sign-off setup and power; record *Paths under the 2.4
+       floors and tile pins against the tile's budgets*
+   * - DR-31
+     - Hold-buffer classes sized against the old margin, clock moves that
+       shift the port registers' mean arrival, and a saving counted as an
+       attempt on the top's goal.
+     - medium
+     - Every top hold buffer is in one class, sized against the 2.4 floors
+       and the loss from repair to sign-off. No clock moved. The top's
+       routes leave ends that meet the hold margin alone, and the saving is
+       reported against the top's own cells.
+     - the cell accounting with hold buffers by class; the port slack
+       check; flat timing at FF
+   * - DR-32
+     - Fixes judged at placement or global route, one path a row.
+     - medium
+     - Every trial was judged on routed, extracted layouts at sign-off's
+       slack and power with flat timing beside it. The floor path lists
+       hold every path under each floor, on 2.2 and 2.3.
+     - the sign-off runs and flat timing of the closing run
+
+Review of the 2.4 plan
+----------------------
+
+The section Release 2.4 margins and budgets was read by one reviewer,
+reading only, after the trials and before the closing run. Fifteen findings
+came back (M-1 to M-15).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - id
+     - finding
+     - severity
+     - what was done
+     - covered by
+   * - M-1
+     - The trial figures that the fixes rest on are in no run record.
+     - high
+     - Record *Trials of release 2.4* gives each trial, its change and its
+       sign-off and flat figures.
+     - the record; the closing run
+   * - M-2
+     - The power caps of the top (153.41 mW) and of the cells in acquisition
+       (135.44 mW) are not measured on a trial.
+     - high
+     - Trial top5 read the top's own cells and SRAMs at 30.355 mW against
+       2.3's 30.41 mW. The closing run measures both figures.
+     - the top's sign-off power and the workload runs of the closing run
+   * - M-3
+     - Nothing checks that the mean clock arrival at the port registers
+       stays at 2.3's.
+     - high
+     - The hand-off's clock arrival tables of the closing run are compared
+       with 2.3's in the release's notes.
+     - the hand-off's clock arrival tables; the port slack check
+   * - M-4
+     - The SRAM clock buffer at the pin was not tried, and an earlier layout
+       had dropped that arrangement.
+     - high
+     - Tried as top4 to top6 on routed, extracted layouts: a BUFx4 at the pin
+       took 89 ps for the pin's 25 fF, a BUFx12f made a symbol bank's SRAM
+       the earliest sink, and a BUFx6f kept the three SRAMs inside the
+       registers' and tiles' range (flat skew 94.8 ps).
+     - flat timing's clock skew; the clock budget
+   * - M-5
+     - The cause of 2.3's extra input padding was not traced, and the plan
+       said the recovery never touched these paths.
+     - medium
+     - The stage trace of ``rot_cos[4]`` is in the trials' record. The text
+       now says where the padding was set, that one hold buffer was changed
+       by the recovery, and that why 2.3's flops stand by their pins was not
+       traced.
+     - the trials' record
+   * - M-6
+     - The direction of the routes' hold estimate against sign-off was
+       stated two ways.
+     - medium
+     - Measured on 201 port endpoints of 2.3: sign-off read from 5.1 ps less
+       to 3.8 ps more. The comment and the plan now say so.
+     - the trials' record; the tile's sign-off hold
+   * - M-7
+     - The ``scan_in[5]`` loss was credited mostly to the tile's padding,
+       and the repeater chain that the specification asks for was dropped.
+     - medium
+     - The text gives both halves. The chain is listed as not done, with
+       the route's sign-off slack of trial top4.
+     - the README's open items
+   * - M-8
+     - The flat hold hop of 2.2 is another hop, and raising the tile's
+       hold margin is not shown to reach it.
+     - medium
+     - Corrected. Trial top4 read +10.6 ps flat hold.
+     - flat timing at FF
+   * - M-9
+     - Other hold-buffer classes can lose buffers too, and only the tile
+       output class was acted on.
+     - medium
+     - The text gives the record's counts per class. The scan and SRAM
+       classes keep their margin, since their loss from repair to sign-off
+       reaches 14.7 and 11.1 ps.
+     - the cell accounting by class
+   * - M-10
+     - The 1,212-buffer figure overstated the record, and the tree stage's
+       hold buffers are untouched.
+     - medium
+     - Reworded to the record's counts. The tree stage keeps its repair.
+     - the cell accounting by class
+   * - M-11
+     - The recovery's saving was not checked against the flat floor nor
+       measured at sign-off.
+     - medium
+     - Listed in the plan as not checked.
+     - the closing run's flat timing
+   * - M-12
+     - The flat reference for the tile budgets is a choice, and 2.2 already
+       failed the output side under it.
+     - medium
+     - The plan states the choice, its effect and 2.2's outputs.
+     - flat timing's tile budget check
+   * - M-13
+     - The re-timed model reads early between index points by up to
+       0.84 ps, and the check has not run on a 2.4 layout.
+     - medium
+     - Listed as a limit of the model. The closing run's hand-off runs the
+       check on the 2.4 top.
+     - the hand-off's Liberty against flat check
+   * - M-14
+     - The early-input guard is argued from an unrecorded offset, and no
+       check follows the later repairs.
+     - low
+     - The guard is argued from how the view's mean is taken. Flat timing's
+       budget check reads every pin of the final layout.
+     - flat timing's tile budget check at FF
+   * - M-15
+     - The buffer cost ratio was stated as 2.5, and the trials ran only
+       sign-off's slack and power.
+     - low
+     - The ratio now reads 2.5 to 3.2. The closing run runs every check.
+     - the closing run

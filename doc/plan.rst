@@ -1797,3 +1797,152 @@ or an OR3 to OR5 driver with its routed slack against the fix cost, and
 lists the cones out of reach (record *Fix budget on the control cones of
 2.2 and 2.3*). The risk paths hold every control group to the
 56 ps of a fix at SS.
+
+
+
+Release 2.4 margins and budgets
+-------------------------------
+
+Release 2.4 is 2.3 closed again with the timing margins that 2.3 gave away
+restored and the tile's own budgets kept, at no more than 2.3's power. It
+drops in for 2.3, and so for 2.2: the RTL, function, ports, register map,
+latencies, outlines, pins and spare rules are 2.3's, and so is the mean
+clock arrival at the port registers that the port budgets and the top's
+timing model count from. No RTL changed.
+
+=====================================================  ================  ================  ==================
+figure                                                 2.2               2.3               2.4 target
+=====================================================  ================  ================  ==================
+setup at SS, sign-off, tile / top                      +8.0 / +28.0 ps   +6.3 / +1.7 ps    2.2's or more
+setup at SS, flat                                      +16.0 ps          +10.1 ps          +16.0 ps or more
+hold at FF, sign-off, tile / top                       +5.6 / +10.1 ps   +6.4 / +12.9 ps   2.2's or more
+hold at FF, flat                                       +9.3 ps           +8.7 ps           +9.3 ps or more
+tile inputs and outputs, flat SS and FF                earliest -16.9    earliest -20.3    inputs -20 to 520,
+                                                                                           outputs 0 to 600 ps
+top's timing model against flat, worst of SS, TT, FF   1.88 ps (2.1)     2.00 ps           1.5 ps or less
+sign-off ``power_mw``, tile / top                      8.050 / 159.31    7.640 / 152.65    7.678 / 153.41 mW
+cells in acquisition at SS                             141.36 mW         134.77 mW         135.44 mW
+=====================================================  ================  ================  ==================
+
+The tile's budgets count from the mean clock arrival at its flops. Flat
+timing takes that mean over each copy's late flop clock arrivals, as the
+2.3 figure of -20.3 ps did, on both sides of every pin. That is the stricter
+reading on every side but the earliest input, and on that side it is the
+figure the specification names. Taken from the early arrivals, the outputs'
+outside delays would read 66 to 68 ps lower at SS and the inputs 39 to 41 ps
+later at FF. Read this way, 2.2 already had two outputs of tile 15 past
+600 ps (up to 617.8 ps), and 2.3 twelve on tiles 7 and 15 (up to 627.9 ps).
+
+What the analysis found
+~~~~~~~~~~~~~~~~~~~~~~~
+
+The analysis read the 2.3 closing run's databases and the 2.2 rebuild's,
+before any layout of 2.4 (records *Paths under the 2.4 floors and tile pins
+against the tile's budgets*, *Hold buffers and power recovery of the 2.3 top* and *Top
+model against flat timing for 2.4*).
+
+* Every tile setup path under +8.0 ps starts at a tile input and is padded
+  for the -20 ps input budget. The tree stage pads on placement estimates,
+  a whole buffer at a time, and in 2.3 the flops stood by their pins, so
+  the padding was all buffers: ``rot_cos[4]`` carried five (181.3 ps at SS)
+  for +25.4 ps of hold at FF, where 2.2 had two and +11.9 ps. A hold buffer
+  of the tile gives about 11 to 17 ps at FF and costs 2.5 to 3.2 times that
+  at SS,
+  so the surplus cost about 40 ps of setup. The tree stage's repair had
+  already set the five buffers on placement estimates, and the global route
+  stage left ``rot_cos[4]`` at +7.8 ps before the recovery (record *Trials of
+  release 2.4*). The recovery did change one hold buffer on an
+  ``old_metric`` path. Why 2.3's flops stand by their pins was not traced,
+  so the clusters of 64 and the synthesis weight are not ruled out as its
+  cause.
+* The same padding sits on the tile's scan inputs. The tile model's setup on
+  ``scan_in[1]`` rose from about 17 ps in 2.2 to 48 ps in 2.3 (the tiles'
+  SS views), half the top's loss on ``scan_in[5]`` into tile 11 (+64.1 to
+  +1.7 ps). The top's repeaters on that route grew from 6 to 10 (107.1 to
+  155.0 ps), which is the other half.
+* The two spine paths under +28.0 ps (tile 15's ``blk_metric[5]`` into
+  ``u_spine_1.write_metric[5]`` at +11.8 ps, tile 7's ``blk_metric[48]`` at
+  +18.2 ps) carry hold buffers (132.5 and 88.5 ps at SS) at ends that read
+  about +100 ps of hold at FF. The router's hold repair keeps slack in hand
+  at ends that already meet its margin: the global route stage added 1,212
+  buffers to the paths from tile outputs into the spine, where 447 of the
+  481 ends read 20 ps or more before it ran. These paths also set the
+  tile's largest output outside delay, 627.9 ps against 600 ps in 2.3
+  (617.8 ps in 2.2).
+* The top's hold buffers by class, 2.3 (2.2): tile outputs into the spine
+  1,892 (1,994), scan inputs 1,487 (1,155), SRAM pins 351 (263), input ports
+  168 (203), registers without skew 198 (82), registers with a capture more
+  than 10 ps late 21 (0). No top hold buffer ends on a tile input. Sized
+  against the floors and each class's loss from repair to sign-off, about
+  3,050 could go without moving a clock (tile outputs 1,842, scan 851,
+  registers 192, SRAM pins 133, input ports 32), but only the tile output
+  class needs no margin beyond the floor, since its paths lost nothing
+  between repair and sign-off.
+* The recovery saved 465 uW of the top's own cells and 242 uW a tile
+  (replayed on the global routes, acquisition at SS). It left no changed cell
+  under 69 ps at the top's flow, and 3 top cells (0.3 uW) and 1 tile cell
+  (0.01 uW) lie on paths under the sign-off floors, so the recovery stays at
+  both levels. Its changes were not checked against the flat floor, and its
+  saving was not measured at sign-off, whose 2.3 figure for the top's
+  recovery was 0.09 mW.
+* Flat hold at FF is set inside the tiles by a scan hop without a hold
+  buffer, from ``u_ctrl.lane_cos[4]`` into a lane on 2.3 (+8.7 ps) and from
+  ``u_ctrl.lane_sin[19]`` on 2.2 (+9.27 ps). Why these hops are short was
+  not traced.
+* The model check departs on the latest falling ``apb_rdata`` at the budget
+  load. The extracted late output tables stand 0.25 to 1.03 ps above the
+  layout's own timing at their own index points, and the lumped clock pin
+  of the model adds 1.1 to 1.2 ps. At the budget point, interpolation
+  between the old tables' index points moved it by under 0.05 ps.
+
+Fixes
+~~~~~
+
+* Tile, global route stage. After the routes' repair and the recovery,
+  every hold buffer on a path from an input port is removed, or swapped for
+  a faster buffer (BUFx2 to BUFx4, RVT or LVT), where the paths through it
+  keep 12 ps of hold on the routes' estimate. On 2.3's port endpoints
+  sign-off read from 5.1 ps less to 3.8 ps more than that estimate, so the
+  margin leaves at least 6.9 ps against the 5.6 ps floor. No buffer is added
+  to a tile input. The tile's port paths keep the repair's cells through the
+  recovery, and the routes' hold margin of the other paths rises from 10 to
+  12 ps. The tree keeps 2.3's clusters of 64 and the synthesis weight stays,
+  since dropping the weight costs 0.184 mW (DR-30).
+* Top, global route stage. The hold repair leaves the ends that meet its
+  20 ps margin alone.
+* Top, routed stage, on the extracted wires. An early tile input, earlier
+  than 10 ps ahead of the copy's mean flop clock by the tile's view, gets a
+  buffer at the tile pin, up to three. The view's mean is the midpoint of
+  its shortest and longest tree path, not the mean of late arrivals that
+  flat timing takes, so the guard is wider than the budget needs, and flat
+  timing checks every pin afterwards. Hold buffers on paths under 150 ps of
+  setup come out, or get faster, where their paths keep 15 ps of hold. Setup is then repaired to 30 ps and hold
+  to 13 ps, where the routed stage of 2.3 took 0 and 0.
+* Top, clock tree. Each SRAM's clock buffer stands at its clock pin and is a
+  BUFx6f. A BUFx4 at the nearest register sink drove up to 41 um and the
+  pin's 25 fF, and the metric history's SRAM clock came 106 ps after its
+  leaf, which took flat skew to 109.3 ps against 100 ps in a trial.
+* Model. Each output table of the top's model is timed again at every one of
+  its own index points on the routed layout, without derates, and written
+  over the extracted one. Arcs, axes, transitions, pin loads and input checks
+  stay as extracted. The check, its points and its 2 ps tolerance stay.
+* Not done. No register clock moved. No planned repeater chain was drawn on
+  the upper layers, which the specification asks for: with the tile's
+  padding trimmed, the ``scan_in`` routes into the northern tiles read
+  +45.3 ps and more at the top's sign-off in trial top4, so the chain was
+  left out and stands as an open item of the release.
+
+Trials
+~~~~~~
+
+Each fix was judged on routed, extracted layouts, at sign-off's own slack
+and power, with flat timing beside them (record *Trials of release 2.4*).
+The tile of trial t5 signed off (``--only power,slack``) at +22.9 ps setup,
++7.9 ps hold and 7.662 mW. The top of trial top4 around it read +37.0 ps
+setup and +15.7 ps hold at sign-off's slack, and in flat timing +16.7 ps
+setup at SS (inside tile 6), +10.6 ps hold at FF, every tile pin inside its
+budgets and a skew of 98.0 ps. The model check on the 2.2 and 2.3 layouts
+read at most 1.21 ps. The trials ran no other sign-off check and none of
+the project's power workloads, and the mean clock arrival at the port
+registers is read from the closing run's hand-off against 2.3's. The
+release's figures are those of its closing run.

@@ -469,3 +469,43 @@ names its record.
      - 0
      - as the closing run
      - *Release 2.3*
+   * - 2.4 analysis of the 2.2 and 2.3 layouts (floor paths, tile budgets in flat timing)
+     - tile, top
+     - no layout
+     - tile +6.26, top +1.66, flat +10.05 (2.3)
+     - 0
+     - flat +8.70 (2.3); tile budgets fail on 2.2 (SS) and 2.3 (SS, FF)
+     - not run
+     - not run
+     - as 2.3
+     - *Paths under the 2.4 floors and tile pins against the tile's budgets*
+   * - 2.4 top hold buffers by class, recovery replays (2.2, 2.3)
+     - top
+     - no layout
+     - top +11.13 (2.3 flow)
+     - 0
+     - 4,117 hold buffers in 2.3, 3,697 in 2.2
+     - not run
+     - not run
+     - as 2.3
+     - *Hold buffers and power recovery of the 2.3 top*
+   * - 2.4 top model re-timed at its index points (2.2, 2.3 layouts)
+     - top
+     - views
+     - not read
+     - not read
+     - model check worst 1.21 ps (was 2.00)
+     - not run
+     - not run
+     - as 2.3
+     - *Top model against flat timing for 2.4*
+   * - 2.4 trials t1 to t5 (tile) and top2 to top6
+     - tile, top
+     - routed, extracted
+     - tile +22.9 (t5), top +37.0 (top4), flat +16.7
+     - 0
+     - tile +7.9, top +15.7, flat +10.6
+     - not read
+     - 0
+     - not read
+     - *Trials of release 2.4*
