@@ -1918,6 +1918,12 @@ Fixes
   timing checks every pin afterwards. Hold buffers on paths under 150 ps of
   setup come out, or get faster, where their paths keep 15 ps of hold. Setup is then repaired to 30 ps and hold
   to 13 ps, where the routed stage of 2.3 took 0 and 0.
+* Top, recovery. The recovery keeps the cells between the spine and the
+  tiles' pins as it keeps the port paths, since those paths count against
+  the tiles' budgets, which it cannot see. Downsized to INVx1 and AO332x1 at
+  RVT, the path from tile 7's ``blk_metric[42]`` took 598.7 ps of the tile's
+  600 ps output budget while its setup slack stayed at +61.7 ps (trial
+  top7).
 * Top, clock tree. Each SRAM's clock buffer stands at its clock pin and is a
   BUFx6f. A BUFx4 at the nearest register sink drove up to 41 um and the
   pin's 25 fF, and the metric history's SRAM clock came 106 ps after its
@@ -1938,10 +1944,11 @@ Trials
 Each fix was judged on routed, extracted layouts, at sign-off's own slack
 and power, with flat timing beside them (record *Trials of release 2.4*).
 The tile of trial t5 signed off (``--only power,slack``) at +22.9 ps setup,
-+7.9 ps hold and 7.662 mW. The top of trial top4 around it read +37.0 ps
-setup and +15.7 ps hold at sign-off's slack, and in flat timing +16.7 ps
-setup at SS (inside tile 6), +10.6 ps hold at FF, every tile pin inside its
-budgets and a skew of 98.0 ps. The model check on the 2.2 and 2.3 layouts
++7.9 ps hold and 7.662 mW. The top of trial top8, with every fix, read
++36.4 ps setup and +17.5 ps hold at sign-off's slack and 30.484 mW for its
+own cells and SRAMs, and in flat timing +16.7 ps setup at SS (inside tile
+6), +10.6 ps hold at FF, every tile pin inside its budgets (largest output
+outside delay 558.4 ps, earliest input -15.8 ps) and a skew of 91.1 ps. The model check on the 2.2 and 2.3 layouts
 read at most 1.21 ps. The trials ran no other sign-off check and none of
 the project's power workloads, and the mean clock arrival at the port
 registers is read from the closing run's hand-off against 2.3's. The

@@ -86,7 +86,22 @@ top5   BUFx12f for the SRAM clocks                                  sign-off +36
 top6   BUFx6f for the SRAM clocks                                   flat skew 94.8 ps, SRAMs 374.3 to
                                                                     432.2 ps; largest output outside delay
                                                                     598.7 ps
+top7   hold trim on paths under 150 ps of setup                     sign-off +36.8 / +16.8 ps, own cells and
+                                                                    SRAMs 30.325 mW; flat as top6, largest
+                                                                    output outside delay 598.7 ps
+                                                                    (``blk_metric[42]`` of tile 7)
+top8   recovery keeps the cells between the spine and the tiles'    sign-off +36.4 / +17.5 ps, own cells and
+       pins                                                         SRAMs 30.484 mW; flat +16.7 / +10.6 ps,
+                                                                    skew 91.1 ps, largest output outside
+                                                                    delay 558.4 ps, earliest input -15.8 ps;
+                                                                    2,821 hold buffers
 =====  ===========================================================  ==========================================
+
+In top7 the path from tile 7's ``blk_metric[42]`` into
+``u_spine_0.write_metric[42]`` ran through two INVx1 and an AO332x1 at RVT
+with 110 to 234 ps slews. The recovery had downsized them, since the path
+keeps +61.7 ps of setup, and the tile's output budget is not a constraint
+of the top.
 
 In top3 the metric history's SRAM clock buffer, a BUFx4 placed at the
 nearest register sink, drove 41.4 um and the SRAM's 25 fF clock pin, so
