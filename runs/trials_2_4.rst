@@ -108,9 +108,9 @@ nearest register sink, drove 41.4 um and the SRAM's 25 fF clock pin, so
 the SRAM's clock came 106 ps after its leaf. Placed at the pin, the same
 BUFx4 still took 89 ps for the pin's load (top4).
 
-In every top trial the early tile input step found 2 or 3 pins (for example
-``restart`` of tile 3 at -13.7 ps and ``rot_sin[29]`` of tile 7 at -13.2 ps
-by the tile's view) and gave each one buffer.
+The early tile input step found 2 to 12 pins in the top trials (6 in top8),
+for example ``restart`` of tile 3 at -13.7 ps and ``rot_sin[29]`` of tile 7
+at -13.2 ps by the tile's view in top3, and gave each one buffer.
 
 What was not tried
 ------------------
