@@ -172,10 +172,8 @@ puts "clock trunk: [llength $trunk_nets] nets, $stage trunk buffers"
 # nearest its clock pin, through a buffer of its own. Those sinks are
 # mostly clock gates, whose flops are clocked about one buffer later. Spare
 # flops and clock gates are leaves of that tree and are passed over, since
-# an SRAM on their nets is clocked a buffer late. The buffer stands by that
-# sink and drives the way to the SRAM itself: placed at the SRAM, it left
-# 55 um of wire on the tree's leaf, and the SRAM came 25 ps after the
-# latest tile flop.
+# an SRAM on their nets is clocked a buffer late. The buffer stands at the
+# SRAM's clock pin, below.
 proc tree_nets {net} {
   set nets [list $net]
   foreach iterm [$net getITerms] {
