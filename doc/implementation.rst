@@ -2,16 +2,21 @@ Mwanza-CPR implementation notes
 ===============================
 
 These notes record how the tile is taken from synthesis to its hand-off
-views. Release 2.3 is a new base of the tile, closed from RTL with 2.2's
-function, that spends less energy a symbol at 1.25 GHz and drops in for 2.2
-(*Mwanza-CPR specification*, section Release 2.3 power recovery). The
-outline, the pins, the constraints and the spare rules are those of 2.x.
-What changed is the flow: synthesis prices the switching of the tile's
-ports, the outline is fixed at 211 rows, the tree clusters up to 64
-registers, and a recovery step in the global-route stage moves cells to a
-higher threshold and a smaller drive where slack allows. The tools behind
-each step and their versions are listed in the tools notes (*Tools*,
-sections Versions and Steps).
+views. Release 2.4 is 2.3 closed again with the timing margins that 2.3
+gave away restored, at no more than 2.3's power, and it drops in for 2.3
+and so for 2.2 (*Mwanza-CPR specification*, section Release 2.4 margins
+and budgets). The RTL, the outline, the pins, the constraints and the
+spare rules are those of 2.3.
+
+The flow is 2.3's up to the global-route stage. Synthesis prices the
+switching of the tile's ports, the outline is fixed at 211 rows, the tree
+clusters up to 64 registers, and a recovery step in the global-route stage
+moves cells to a higher threshold and a smaller drive where slack allows.
+In 2.4 that stage also trims the hold padding of the input paths after the
+routes' repair, keeps the port paths out of the recovery and repairs hold
+to 12 ps instead of 10 ps (see Routing and power recovery). The tools
+behind each step and their versions are listed in the tools notes
+(*Tools*, sections Versions and Steps).
 
 Figures are those of the 2.3 closing run at ``f78eba2``, ``make signoff
 SIGNOFF_FLAGS=--record`` from an empty build folder. A first closing run at
@@ -347,7 +352,8 @@ target                       stages and outputs
                              ``reports/spares_tree.tsv``, tree again, repair in
                              both modes)
 ``global-route-tile``        ``5_1_grt`` (repair on routed wires, power
-                             recovery, design repair, fill)
+                             recovery, design repair, hold trim of the
+                             input paths, fill)
 ``route-tile``               ``5_2_route``, ``final/cpr_tile.odb``, ``.def``,
                              ``.v``, ``views/cpr_tile.lef``
 ``views-tile``               SPEF and Liberty at SS, TT and FF
@@ -506,18 +512,21 @@ out of routing at +1.9 ps of setup at SS, against +4.5 ps at 20 ps. In the
 closing run it took SS
 setup from -0.9 ps on three ends to +7.3 ps, by its own timing.
 
-The hold repair of this stage holds the nets of the input ports. The tree
+The hold repair of this stage keeps 12 ps of margin for flat timing at the
+top (10 ps up to 2.3), and it holds the nets of the input ports. The tree
 stage padded the paths from those ports to the margin, and the routed tile
 keeps that within a ps, but the global route's estimate reads their hold
 about 5 ps shorter and would pad them again. That costs the far tiles'
-setup at the top a buffer's delay on ``scan_in`` (28 ps).
+setup at the top a buffer's delay on ``scan_in`` (28 ps). The padding of
+these paths is trimmed instead, once the routes are repaired (see
+below).
 
 The power recovery (``flow/common/recover.tcl``) runs next, on the same
 global-route parasitics at SS and FF. It tries each combinational cell at
 the next higher threshold (SLVT to LVT, LVT to RVT), then at a smaller
 drive of the same flavour. A change is timed on the cell and its drivers
 and taken back if a setup slack there falls under the recovery margin of
-20 ps (``recovery_margin``) or a hold slack under the hold margin of 10 ps.
+20 ps (``recovery_margin``) or a hold slack under the hold margin of 12 ps.
 The recovery runs after the routes' repair, because run on placement
 estimates it left paths that the routes then read short, and their repair
 took most of the cells back to SLVT. It keeps these cells as they are:
@@ -525,6 +534,11 @@ took most of the cells back to SLVT. It keeps these cells as they are:
 * every cell of the control cones, from each clock gate's enable and each
   control register's data back to registers, ports and macros, so that a
   metal-only fix keeps its 56 ps,
+* every cell of the port paths, from an input port to the first register
+  and from the last register to an output port
+  (``recovery_keep_port_paths``, since 2.4), as in the top, because the
+  tile's timing model is made of these paths' arcs and the top's worst
+  paths run through them,
 * every cell on a clock's way to the registers, found by a walk of the
   clock network, not by name,
 * cells without a timed path, flops, clock gates, ties, fill and spares.
@@ -535,6 +549,35 @@ recovery kept 519 control cone cells and 169 clock network cells, moved
 3,547 and then 175 cells to a higher threshold and 209 to a smaller drive,
 and the design repair found nothing to mend. The stage ended at +6.5 ps of
 setup at SS and +9.9 ps of hold at FF.
+
+The hold trim comes last. The tree stage sets the padding of the input
+paths for the -20 ps input budget on placement estimates, a whole buffer
+at a time, and the routes leave some of those paths well past the margin.
+A hold buffer of the tile costs about two and a half times at SS what it
+gives at FF, and in 2.3 these paths set the tile's worst setup
+(*Mwanza-CPR specification*, section Release 2.4 margins and budgets).
+After the recovery and its design repair, the stage therefore estimates
+the routes again and trims that padding (``trim_port_holds`` in
+``flow/common/hold_trim.tcl``):
+
+* Every hold buffer on a path from an input port to its first register is
+  taken in turn. A dont_touch buffer is left alone, and so is a buffer
+  whose output keeps less than 1 ps of hold above the margin.
+* A buffer whose hold slack less its own delay still meets the margin is
+  removed. If a path through it then reads under the margin at SS or FF,
+  the buffer is put back where it stood, under its name with ``_kept``
+  added.
+* A buffer that stays, put back or not, is tried as BUFx2, BUFx3, BUFx4
+  and BUFx4f at RVT and LVT, the dont_use cells aside, and the one that
+  leaves the least hold above the margin is kept.
+
+The margin is 12 ps (``port_hold_margin``). On 2.3's port endpoints
+sign-off read hold up to 5.1 ps below the routes' estimate (*Trials of
+release 2.4*), so the margin leaves at least 6.9 ps against the tile's
+2.4 hold floor of +5.6 ps. No buffer is added to an input path. Legalization
+and the incremental route follow, and the congestion of the trimmed routes
+is reported in ``reports/5_1_congestion_trimmed.rpt``. The stage log's
+``hold trim:`` line counts the buffers removed, put back and made faster.
 
 Filler and decap cells of all three flavours go in before detailed routing
 (12,139 of them), because the decaps carry M1 obstructions that the router
@@ -570,11 +613,16 @@ files hold the same values. The GDS is merged by KLayout with the flow's
 ``def2stream.py``, using a technology file written for the DEF's own folder,
 since KLayout finds the LEF files from there.
 
-The specification makes 2.3 a drop-in for 2.2. ``make check-drop-in``
+The specification makes 2.4 a drop-in for 2.3. ``make check-drop-in``
 (``scripts/compare_lef.py``) holds the tile's LEF against that of the
-rebuilt 2.2 release (outline, pin names, list order, order along the edges
-and shapes), and ``make signoff`` runs it after the project checks. In the
-2.3 closing run the tile passed it against 2.2: the same outline
+release it replaces, rebuilt from its commit with ``make rebuild-release``
+(``DROP_IN_RELEASE``, 2.3's ``fe23ba2``): outline, pin names, list order,
+order along the edges and shapes. ``make signoff`` runs it after the
+project checks. Against 2.2 it takes ``DROP_IN_RELEASE=e866a6f`` and the
+top's variables given in the *Mwanza-CPR top level implementation notes*,
+section Flow.
+
+In the 2.3 closing run the tile passed it against 2.2: the same outline
 (59.13 um square), the same 295 pin names in the same list order and order
 along the edges, and the same 315 pin shapes. The tile LEF of the 2.3
 closing run and that of the rebuilt 2.2 are the same byte for byte, which
