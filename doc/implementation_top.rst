@@ -9,17 +9,31 @@ synthesis of the top, and record its constraints, power grid, placement,
 spare islands, clock tree and routing. The arrangement itself is fixed in
 the *Mwanza-CPR specification*, section Floorplan.
 
-Release 2.3 is a new base of the top, closed from RTL with 2.2's function,
-so the ``jump`` flag of ``STATUS[2]`` is plain RTL and no longer a change
-in metal (*Mwanza-CPR specification*, section Release 2.3 power recovery).
-The outline, the floorplan, the pins, the constraints and the spare rules
-are those of 2.x. What changed in the flow is the power recovery in the
-global-route stage, with a margin of 70 ps, the register tree's skew bound
-of 40 ps, the place of the SRAMs' clock buffers and the pins, which are
-placed from a table of the routed 2.2 top (see Clock tree, Routing and
-Flow). Release
-2.2's change in metal alone is history, and its section at the end says
-where it lives.
+Release 2.4 is 2.3 closed again with the timing margins that 2.3 gave away
+restored and the tile's own budgets kept, at no more than 2.3's power, and
+it drops in for 2.3 and so for 2.2 (*Mwanza-CPR specification*, section
+Release 2.4 margins and budgets). The RTL, the outline, the floorplan, the
+pins, the constraints and the spare rules are those of 2.3. Release 2.3
+had closed the top anew from RTL, with the ``jump`` flag of ``STATUS[2]``
+in plain RTL, a power recovery in the global-route stage with a margin of
+70 ps, a register tree bounded to 40 ps of skew and the pins placed from a
+table of the routed 2.2 top. Release 2.4 changes these steps:
+
+* Clock tree. Each SRAM's clock buffer is a BUFx6f at the SRAM's clock pin
+  (see Clock tree).
+* Global route. The hold repair leaves alone the ends that already meet
+  its margin, and the power recovery also keeps the paths between the
+  spine and the tiles' pins (see Routing and Power recovery).
+* Repair after routing. Tile inputs that come too early get a buffer at
+  the tile pin, hold buffers on paths short of setup are trimmed, and setup
+  and hold are repaired to 30 and 13 ps on the extracted wires (see Repair
+  after routing).
+* Checks. Flat timing holds every tile pin to the tile's budgets, the cell
+  accounting classes the hold buffers by their paths, and the drop-in check
+  compares with 2.3 (see Routed layout, Cell accounting and Flow).
+
+Release 2.2's change in metal alone is history, and its section at the end
+says where it lives.
 
 Figures are those of the third 2.3 closing run at ``9eb0011``, ``make
 signoff SIGNOFF_FLAGS=--record`` from an empty build folder: both levels'
@@ -454,16 +468,19 @@ a tree from the tree builder, delayed to meet the tiles' flops.
    path of the tile's view, at the slew on the pin. In the closing run
    two delay buffers left the register tree's mean 8.5 ps after the
    tiles' (2.2: 15.6 ps), within half a buffer.
-4. Each SRAM hangs on the net of the register tree whose sinks are nearest,
-   through a buffer of its own. Those sinks are mostly clock gates, and
-   without the buffer the SRAMs were clocked 40 to 50 ps ahead of the
-   flops in 1.0. Spare flops and clock gates are passed over, since an
-   SRAM on their leaf is clocked a buffer late. The buffer stands by that
-   sink and drives the way to the SRAM itself. Placed at the SRAM, as up
-   to 2.2, it left 55 um of wire on the tree's leaf, and the history
-   memory came 25 ps after the latest tile flop. In the closing run the
-   symbol banks found sinks 10.2 and 16.3 um away and the history memory
-   28.8 um away.
+4. Each SRAM hangs on the net of the register tree whose sinks are nearest
+   its clock pin, through a buffer of its own. Those sinks are mostly clock
+   gates, and without the buffer the SRAMs were clocked 40 to 50 ps ahead
+   of the flops in 1.0. Spare flops and clock gates are passed over, since
+   an SRAM on their leaf is clocked a buffer late. The buffer is a BUFx6f
+   (``sram_clock_buffer``) and stands at the SRAM's clock pin, just off the
+   halo on the SRAM's nearest edge, so the leaf's driver takes the wire and
+   the buffer drives the pin's 25 fF. In 2.3 a BUFx4 stood by the nearest
+   sink and drove both. In trial top3 it drove 41 um to the metric
+   history's SRAM, whose clock came 106 ps after its leaf, the latest of
+   the whole tree (*Trials of release 2.4*). In the closing run the symbol
+   banks found sinks 10.2 and 16.3 um away and the history memory 28.8 um
+   away.
 5. The constraints are read again with the tree built, and setup and hold
    are repaired at SS and FF, with a second hold repair in shift mode.
 
@@ -523,7 +540,7 @@ Global routing takes a layer adjustment of 0.25 on M2 to M7. In the closing
 run the first route exceeds the adjusted capacity on 48 gcell edges, by 48
 tracks in all and with free tracks left (2.2: 36).
 
-The repair after global routing has two points that need care:
+The repair after global routing has three points that need care:
 
 * The router's repair can buffer the nets that run into or over the tiles,
   to sharpen their edges against switching neighbours. No limit of ours
@@ -538,6 +555,14 @@ The repair after global routing has two points that need care:
   analysis for one design repair ahead of the timing repair and for the
   one after the power recovery, and reads the constraints again after
   each.
+* The router's hold repair also pads ends that already meet its 20 ps
+  margin, to keep slack in hand. On the 2.3 closing run it added 1,212
+  buffers to the paths from tile outputs into the spine, where 447 of the
+  481 ends read 20 ps or more before it ran (*Hold buffers and power
+  recovery of the 2.3 top*). Since 2.4 the tool layer's global-route hook
+  gives the top's hold repair the router's option to leave those ends
+  alone (``hold_repair_options``), and the routed stage mends what the
+  extracted wires show (see Repair after routing).
 
 Repair on the global-route parasitics took SS setup from -62.5 ps on 124
 ends to -38.3 ps on 20 by its own count, and its hold repair after it
@@ -562,6 +587,15 @@ closing run's model at SS read up to 2.07 ps later than flat timing on 14
 ``apb_rdata`` values, over the hand-off check's 2 ps. With them kept, a
 trial on that run's tree and the third closing run read no value over it
 (worst 2.00 ps), and ``apb_rdata[29]``'s latest fall came 26.5 ps earlier.
+
+Since 2.4 the recovery also keeps the cells between the spine and the
+tiles' pins (``recovery_boundary_masters``), from every tile output to the
+first register or macro and from the last register or macro to every
+tile input but ``clk``. These paths count against the tile's own budgets,
+which the recovery cannot see. In trial top7 it had downsized the path
+from tile 7's ``blk_metric[42]`` into the spine to INVx1 and AO332x1 at
+RVT, which then took 598.7 ps of the tile's 600 ps output budget while its
+setup slack stayed at +61.7 ps (*Trials of release 2.4*).
 
 The top's margin is 70 ps (``recovery_margin``). Every control group of
 the risk paths must keep the 56 ps of a metal-only fix, and some groups,
@@ -602,11 +636,42 @@ Repair after routing
 
 Global routing's estimate lets a few ends through that the extracted wires
 judge otherwise, so ``5_3_repair`` reads the routed top on extracted wires,
-as sign-off reads it, and repairs only the ends that miss, by sizing and
-buffers. Every other cell keeps its place and its wires. The fillers are
-taken out for the repair, a net on a new, resized or moved cell loses its
-wires and is routed again incrementally, and the fill and detailed route
-follow.
+as sign-off reads it. With the fillers taken out and the incremental route
+open, three steps follow:
+
+1. Early tile inputs (``delay_early_tile_inputs`` in
+   ``flow/top/timing.tcl``). The tile's own sign-off lets an input change
+   no earlier than 20 ps ahead of the mean clock at its flops, and the top
+   must keep to that rather than lean on the tile's hold padding. At FF
+   every tile input but ``clk`` and ``scan_en`` is measured from its copy's
+   mean flop clock, taken as the late arrival at the tile's clock pin plus
+   the midpoint of the shortest and longest clock tree path of the tile's
+   view. An input earlier than -10 ps, the budget (``tile_input_budget``,
+   -20 ps) plus a guard (``tile_input_guard``, 10 ps), gets a BUFx2
+   (``early_input_buffer``) at the tile pin, and up to two more while it
+   stays earlier than that. The view's midpoint is not the mean of late
+   flop arrivals that flat timing takes, so the guard is wider than the
+   budget needs, and flat timing checks every pin afterwards (see Routed
+   layout). The spine's hops into the tiles keep ample setup for these
+   buffers. The log gives each buffered pin with its offset before and
+   after and its setup slack.
+2. Hold trim (``trim_slow_holds`` in ``flow/common/hold_trim.tcl``). Every
+   hold buffer on a path with less than 150 ps of setup slack
+   (``hold_trim_setup``) is removed, or made faster, where the paths
+   through it keep 15 ps of hold (``hold_trim_margin``), by the rules of
+   the tile's trim (*Mwanza-CPR implementation notes*, section Routing and
+   power recovery). The estimates of the earlier stages asked for these
+   buffers, and the extracted wires, which sign-off reads within a ps at
+   FF, may no longer need them.
+3. Setup is repaired to 30 ps (``routed_setup_margin``), above the top's
+   2.4 setup floor of +28.0 ps, and hold to 13 ps (``routed_hold_margin``),
+   which leaves room for sign-off's own extraction above the +10.1 ps
+   floor. Up to 2.3 both margins were 0.
+
+The repairs mend only the ends under these margins, by sizing and
+buffers, and every cell that no step changes keeps its place and its
+wires. A net on a new, resized or moved cell loses its wires and is routed
+again incrementally, and the fill and detailed route follow.
 
 In the third closing run the extracted top met setup at SS (+11.1 ps),
 where the global route had left -37.7 ps, and its hold at FF read +5.7 ps
@@ -658,23 +723,25 @@ target                      stages and outputs
                             ``reports/scan_chains.txt``
 ``cts-top``                 ``4_1_cts`` (register trees, up to three island
                             top-ups, ``reports/spares_tree.tsv``, trunk,
-                            balance, repair at SS and FF)
+                            SRAM clock buffers, balance, repair at SS and FF)
 ``global-route-top``        ``5_1_grt`` (global route, repair, power
                             recovery, design repair, last island top-up,
                             ``reports/spares_route.tsv``, fill)
 ``route-top``               ``5_2_route`` (detailed route, antenna check)
-``final-top``               ``5_3_repair`` (repair on extracted wires,
-                            incremental route), ``final/cpr_top.odb``, ``.def``,
-                            ``.v``, ``.spef``, timing on extracted wires
+``final-top``               ``5_3_repair`` (early tile input buffers, hold
+                            trim and repair on extracted wires, incremental
+                            route), ``final/cpr_top.odb``, ``.def``, ``.v``,
+                            ``.spef``, timing on extracted wires
 ``gds-top``                 ``final/cpr_top.gds``
 ``picture-top``             ``cpr_top.png``
 ``shift-top``               shift test of the nine chains
 ``flat-top``                ``logs/7_flat_SS.log``, ``logs/7_flat_FF.log``
-``views-top``               ``views/cpr_top.lef``, Liberty at SS, TT and FF,
-                            one corner a session
+``views-top``               ``views/cpr_top.lef``, Liberty at SS, TT and FF
+                            with re-timed output tables, one corner a
+                            session
 ``check-spares-top``        spare checks on the stitched top
 ``check-spares-top-final``  spare checks on the routed top, all four lists
-``check-drop-in``           both levels' LEF against those of the rebuilt 2.2
+``check-drop-in``           both levels' LEF against those of the rebuilt 2.3
 ==========================  ====================================================
 
 Run times per target were not measured in 2.3.
@@ -728,13 +795,16 @@ of that (history, not repeated since).
 
 ``make check-drop-in`` (``scripts/compare_lef.py``) holds the tile's and the
 top's LEF against those of the rebuilt release that this one replaces,
-2.2 (``DROP_IN_RELEASE``, commit ``e866a6f``): outline, pin names, list
-order, order along each edge and shapes. Release 2.2 shipped the routed
-2.1 top changed in metal alone, so the reference top LEF is written in the
-rebuild from that patched layout. The check fails on a copy with one pin
-moved and on one with two pins swapped. ``make signoff`` runs it after the
-project checks. In the 2.3 closing run both levels passed, the top as
-follows:
+2.3 (``DROP_IN_RELEASE``, commit ``fe23ba2``), whose top LEF the rebuild
+writes from its own ``build/cpr_top`` (``DROP_IN_TOP``, with
+``DROP_IN_VIEWS_GOAL=views-top``): outline, pin names, list order, order
+along each edge and shapes. Release 2.2 shipped the routed 2.1 top changed
+in metal alone, so against 2.2 the check takes ``DROP_IN_RELEASE=e866a6f``,
+``DROP_IN_TOP=build/cpr_top_2_2`` and ``DROP_IN_VIEWS_GOAL=views-top-2-2``,
+and the reference top LEF is written in that rebuild from the patched
+layout. The check fails on a copy with one pin moved and on one with two
+pins swapped. ``make signoff`` runs it after the project checks. In the
+2.3 closing run both levels passed against 2.2, the top as follows:
 
 .. code-block:: text
 
@@ -929,10 +999,40 @@ derotator (``u_derotator.y_q[0]`` into ``y_q_sin[15]``), and in the first
 after routing did not raise it to the margin. Sign-off times the same
 layout at +12.9 ps.
 
-Flat timing (``make flat-timing``) passed at both corners and in both
-modes. Its worst setup at SS, +10.1 ps, and its worst hold at FF,
-+8.7 ps, are 5.9 and 0.6 ps under 2.2's +16.0 and +9.3 ps, which the
-specification allows only with the paths listed:
+Flat timing (``make flat-timing``, ``scripts/flat_timing.tcl``) reads the
+top's routed netlist and parasitics with the tile's in every copy, and
+times the design flat in four sessions, func and shift at SS for setup and
+at FF for hold. A session fails on a negative slack of its own check, and
+func at SS also on the flat clock insertion (595 ps) and skew (100 ps).
+The func sessions list every path under the release floors (+16.0 ps of
+setup at SS, +9.3 ps of hold at FF) for information. Since 2.4 they also
+hold every tile pin of the sixteen copies but ``clk`` and ``scan_en`` to
+the tile's own budgets, read from the tile's functional constraints and
+counted from each copy's mean flop clock, the mean of the late clock
+arrivals at its flops:
+
+=======  =================================  ==========================================
+session  tile inputs                        tile outputs
+=======  =================================  ==========================================
+func SS  latest arrival at most 520 ps      largest outside delay at most 600 ps
+func FF  earliest arrival at least -20 ps   smallest outside delay at least 0 ps
+=======  =================================  ==========================================
+
+The outside delay of an output is the output delay that would give the
+pin its flat required time. At SS that is the mean plus the period less
+the 30 ps setup uncertainty and the required time, and at FF the mean plus
+the 10 ps hold uncertainty less the hold required time. The worst pin of
+each group and copy is printed, scan pins apart, with every pin outside
+its budget, and a pin outside ends the session with exit 2. This replaces
+the earliest tile input that 2.3 gave for information.
+``FLAT_TILE_INPUT_MIN`` and the like tighten a budget for one run, and with
+``FLAT_TILE_INPUT_MIN=-15`` the func FF session of the 2.2 layouts, which
+passes at -20 ps, failed with exit 2.
+
+Flat timing passed at both corners and in both modes. Its worst setup at
+SS, +10.1 ps, and its worst hold at FF, +8.7 ps, are 5.9 and 0.6 ps under
+2.2's +16.0 and +9.3 ps, which the specification allows only with the
+paths listed:
 
 * Setup runs from the ``scan_in[5]`` port into tile 11, through its
   ``scan_in[1]`` pin to the first flop of the tile's chain 1
@@ -1066,9 +1166,12 @@ A cell is classed as follows:
   cell carries a spare name (1,395 of 1,395, none more).
 * Any other cell was added by the first stage whose saved layout holds it,
   and its name gives its class: ``clkbuf`` (register trees), ``clock_*`` (our
-  trunk, delay and SRAM buffers), ``hold``, ``input`` and ``output``,
-  ``scan_*`` (stitching), ``rebuffer`` (timing repair), ``max_length`` and
-  ``wire`` (long wires) and ``remap`` (rebuilt logic).
+  trunk, delay and SRAM buffers), ``hold``, ``hold*_kept*`` (hold buffers
+  that a hold trim put back), ``early_input`` (early tile input buffers),
+  ``input`` and ``output``, ``scan_*`` (stitching), ``rebuffer`` (timing
+  repair), ``max_length`` and ``wire`` (long wires) and ``remap`` (rebuilt
+  logic). Each class of a stage needs its line in that stage's log, such
+  as ``hold trim:`` or ``early tile input``.
 * Repair names every buffer that it adds for slew, for capacitance, for the
   routing margin of either or for the edges of nets into or over the tiles
   ``load_slew``. Such a buffer takes the reason that its stage's log found
@@ -1113,6 +1216,41 @@ buffers taken out at placement and 341 at the clock tree stage, and 5 of
 the 89 input buffers are gone after it. The hold buffers grew by 420
 against 2.2, 266 more in the tree stage, 143 more after global routing
 and 11 in the repair after routing.
+
+Hold buffers by class
+~~~~~~~~~~~~~~~~~~~~~
+
+On a final layout ``make cell-accounting`` first runs ``make hold-paths``
+(``scripts/hold_paths.tcl``). It times the routed top at FF from its
+netlist and SPEF with the tile's view, and writes the worst hold path
+through every hold buffer to ``hold_paths_FF.tsv``, with the kinds of pin
+at its ends, the clock arrivals at launch and capture and the delay of the
+hold chain on it. The accounting reads that table (``--hold-paths``) and
+puts each buffer of the ``hold`` class in one class by its path, the first
+rule that matches:
+
+======================================  ========================================  ==============================================
+class                                   path                                      asked for by
+======================================  ========================================  ==============================================
+into a tile input                       ends at a tile pin                        the tile's -20 ps input budget
+from a tile output into the spine       starts at a tile pin                      the tile's 0 ps output budget
+into SRAM pins                          ends at an SRAM                           the SRAM's hold time under its 10% derate
+from input ports                        starts at a port                          the port budgets, 0 ps after the mean arrival
+to output ports                         ends at a port                            the port budgets, 0 ps after the mean arrival
+into clock gate enables                 ends at a clock gate                      the 20 ps repair margin
+scan paths into SI                      register to a register's scan input       the 20 ps repair margin, both modes
+between top registers, capture late     capture more than 10 ps after launch      skew on the register tree
+between top registers, no skew          any other register to register path       the 20 ps repair margin alone
+on no timed hold path                   none                                      nothing
+======================================  ========================================  ==============================================
+
+The buffers that a hold trim put back and the early tile input buffers
+have rows of their own and are not classed by path. The script fails when
+the classes do not add up to the layout's hold buffers, when a buffer has
+no row or a row names no buffer of the layout, and when a path fits no
+class. With the row of one buffer deleted from the 2.3 closing run's
+table, it named the buffer, gave classes that add up to one buffer fewer
+than the layout holds, and failed with exit 1.
 
 
 Risk paths
@@ -1218,7 +1356,8 @@ hold at FF (18.7 ps in the third run). The flat worst of the design is
 +10.1 ps of setup, on the
 ``scan_in[5]`` path into tile 11, and +8.7 ps of hold at FF, on a scan
 path inside tile 1 (see Routed layout). Hold repair aims for 20 ps in the
-top and 10 ps in the tile.
+top up to global routing and 13 ps on its extracted wires, and for 10 ps
+in the tile's tree stage and 12 ps on its routes.
 
 Control cones
 ~~~~~~~~~~~~~
