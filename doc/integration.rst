@@ -8,16 +8,20 @@ These notes give what integration needs to place, connect, power, clock,
 reset and test the block. The ports and registers are defined in the
 *Mwanza-CPR interface*.
 
-These notes are for release 2.3, a new base of both levels closed from
-RTL with 2.2's function, that spends less energy a symbol at 1.25 GHz
-(*Mwanza-CPR specification*, section Release 2.3 power recovery). The
-ports, the register map with ``STATUS[2]`` (``jump``), the latencies, the
-clock, the port budgets, the reset bounds, the outline, the supply pins
-and the pins of both levels are those of 2.2, so 2.3 drops in for 2.2
-(see Pins). What 2.3 changes for integration is the length and polarity
-of scan chains 1 and 4 (see Scan), the power (see Supply), the mean clock
-arrivals (see Clocks) and every view written from the layouts (see
-Hand-off views).
+These notes are for release 2.4, which closes 2.3 again with the timing
+margins that 2.3 gave away restored, at no more than 2.3's power
+(*Mwanza-CPR specification*, section Release 2.4 margins and budgets).
+The specification holds 2.4 to the ports, the register map with
+``STATUS[2]`` (``jump``), the latencies, the clock, the port budgets, the
+reset bounds, the outline, the supply pins and the pins of both levels of
+2.3, and to its mean clock arrival at the port registers, which the port
+budgets and the top's timing model count from, so that 2.4 drops in for
+2.3 and so for 2.2 (see Pins). What 2.4 changes for integration is every
+view written from the layouts, the top's Liberty models among them, whose
+output tables are now timed on the layout itself (see Hand-off views).
+Against 2.2, release 2.3 changed the length and polarity of scan chains 1
+and 4 (see Scan), the power (see Supply) and the mean clock arrivals (see
+Clocks).
 
 Figures are those of the third 2.3 closing run at ``9eb0011``, ``make
 signoff SIGNOFF_FLAGS=--record`` from an empty build folder, whose records
@@ -117,12 +121,14 @@ routed to the 2.2 block takes the 2.3 block unchanged. The tile's LEF of
 the 2.3 closing run is byte for byte that of 2.2.
 
 ``make check-drop-in`` compares each level's LEF with that of the release
-that it replaces, rebuilt from its commit: outline, pin names, pin list
-order, order along each edge and the shapes of every pin
-(``scripts/compare_lef.py``). ``make signoff`` runs it after the project
-checks. In the 2.3 closing run both levels passed against 2.2 on every
-item, and each level's LEF is byte for byte that of the rebuilt 2.2. In
-the 2.2 closing run both levels passed against 2.1.
+that it replaces, rebuilt from its commit, which for 2.4 is 2.3 at
+``fe23ba2``: outline, pin names, pin list order, order along each edge and
+the shapes of every pin (``scripts/compare_lef.py``). ``make signoff`` runs
+it after the project checks.
+
+In the 2.3 closing run both levels passed against 2.2 on every item, and
+each level's LEF is byte for byte that of the rebuilt 2.2. In the 2.2
+closing run both levels passed against 2.1.
 
 
 Supply
@@ -366,10 +372,12 @@ ports the model is within 0.83 ps of flat timing (see Checks).
 
 The Liberty models keep the 5% derates inside their setup and hold arcs,
 while their clock-to-output arcs are nominal, so the DSP's own derates
-apply to the outputs as to any cell. The models leave out the exceptions
-of the constraints, so ``rst_n`` and ``presetn`` show plain setup and hold
-arcs. The DSP must time them as asynchronous inputs instead, bounded to
-0.8 ns with no hold check, as the block's own constraints do.
+apply to the outputs as to any cell. The top's output tables are timed on
+the layout without derates (see The top's Liberty model). The models leave
+out the exceptions of the constraints, so ``rst_n`` and ``presetn`` show
+plain setup and hold arcs. The DSP must time them as asynchronous inputs
+instead, bounded to 0.8 ns with no hold check, as the block's own
+constraints do.
 
 
 Resets
@@ -561,8 +569,10 @@ changed, and since 2.3 ``make signoff`` runs it last. In the 2.3 closing
 run it passed every check and wrote all 62 files, 54 of them expected by
 name, and ``MANIFEST.txt``. Each file has its record of the make target,
 source and commit under ``.made/``, from which the manifest is written
-once every file is there. On the 2.1 closing run's layouts it took 1 min
-9 s of wall time, with the layouts and the power runs already built.
+once every file is there. When the work tree differs from its commit, the
+manifest lists the files that differ below its title, as git's status
+lines give them. On the 2.1 closing run's layouts it took 1 min 9 s of
+wall time, with the layouts and the power runs already built.
 
 =====================================  =================================================
 file (under ``cpr_top/``)              content
@@ -571,7 +581,8 @@ file (under ``cpr_top/``)              content
                                        as their abstracts
 ``cpr_top.lef``                        abstract that integration places
 ``cpr_top_SS.lib`` (TT, FF)            Liberty model, one corner a session, written
-                                       from constraints without a driving cell
+                                       from constraints without a driving cell, its
+                                       output tables timed again on the layout
 ``cpr_top.v``                          routed netlist without fill, decap and tap cells
 ``cpr_top_physical.v``                 routed netlist with them
 ``cpr_top_SS.spef`` (TT, FF)           parasitics; one extraction, since the kit has
@@ -593,6 +604,46 @@ that both read, and ``power.txt`` names that copy.
 
 The top's power folder holds each workload's report at SS and at TT, each
 from a session of its own, with the pin activity file that both read.
+
+The top's Liberty model
+~~~~~~~~~~~~~~~~~~~~~~~
+
+The view session of each corner (``flow/top/views.tcl``) keeps the model
+that ``write_timing_model`` extracts as ``cpr_top_CORNER_extracted.lib``
+under the top's ``views/``, and the model handed off is that file with its
+output tables timed again. The extracted late tables stood above the
+layout's own timing at their own index points, while the early ones
+agreed (*Top model against flat timing for 2.4*). The session therefore
+works in three steps:
+
+1. ``scripts/model_tables.py`` lists every index point of the
+   ``cell_rise`` and ``cell_fall`` tables of the outputs, early and late,
+   with the clock transitions and the total loads of each.
+2. The session times every output at each point on the routed layout, from
+   the clock edge at its clock pin, with the point's transition on the
+   clock pin and its total load less the pin's own capacitance on the
+   output. Derates and uncertainty are left out, because a design that
+   reads the model derates its arcs, and so are the paths from data
+   inputs.
+3. The script writes those times over the output tables into
+   ``cpr_top_CORNER.lib``, with a comment below its first line that says
+   so. The arcs, axes, output transitions, pin capacitances and input
+   checks stay as extracted.
+
+The script exits 2 on an index point without an arrival, on a value more
+than 5 ps from the extracted one, which would mean that the two sessions
+did not time the same layout, and on a file without table templates. The
+view session exits 1 without writing the model when the script cannot
+run. Each case was seen to fail once, on a cut or edited copy of the 2.3
+SS arrivals, on the SS constraints given in place of a model and with
+``PYTHON=false`` (*Top model against flat timing for 2.4*).
+
+Views of 2.4
+~~~~~~~~~~~~
+
+Release 2.4 is a new layout of both levels, so every view that is written
+from a layout is new, and the top's Liberty models are made as above. The
+drop-in check holds both levels' LEF to 2.3's (see Pins).
 
 Views of 2.3
 ~~~~~~~~~~~~
@@ -645,16 +696,30 @@ copy in the top             in the top, each workload and corner        -0.03%
 manifest                    every file that make expects is present     pass, 62 files,
                             with a record of how it was made            54 expected by
                                                                         name
-drop-in                     each level's LEF against 2.2's: outline,    pass, both levels
-(``make check-drop-in``)    pin names, list order, order along each     (its comparison run
-                            edge and shapes                             on the hand-off's
-                                                                        LEFs, see Pins)
+drop-in                     each level's LEF against that of the        pass, both levels
+(``make check-drop-in``)    release it replaces (2.3 for 2.4):          (its comparison run
+                            outline, pin names, list order, order       on the hand-off's
+                            along each edge and shapes                  LEFs, see Pins)
 ==========================  ==========================================  ======================
 
 The pins and the outline are written from the same database as the DEF on
 its 1 nm grid, so any difference is a fault. Flat timing and the model see
-the same cells, wires and derates, so only the model's tables can part
-them. We allow 2 ps, a fifth of the 10 ps hold uncertainty, which is the
+the same cells, wires and derates, and two things part them:
+
+* The model's tables hold values at their index points alone and are
+  interpolated between them. Since 2.4 every output table holds the
+  layout's own timing at its index points (see The top's Liberty model),
+  so on the outputs only the interpolation is left. The input checks stay
+  as extracted.
+* The model's clock pin is a lumped capacitance, where flat timing gives
+  the check's driver the port's RC net. The lumped pin slows the driver,
+  and on the 2.2 and 2.3 layouts this made 1.1 to 1.2 ps of the worst
+  ``apb_rdata`` departures at the budget and heavy points, with the model
+  late (*Top model against flat timing for 2.4*). No table can carry it,
+  since the model's tables are indexed by the transition at its own clock
+  pin.
+
+We allow 2 ps, a fifth of the 10 ps hold uncertainty, which is the
 smallest margin that the constraints keep for such differences.
 
 The worst differences are on the latest falling ``apb_rdata`` outputs at
