@@ -3,35 +3,35 @@ cpr_tile,bench_cycles,5770
 cpr_tile,bench_power_from_ns,2132
 cpr_tile,bench_power_to_ns,4180
 cpr_tile,bench_throughput_symbols_per_cycle,1
-cpr_tile,cell_area_um2,2265.02
+cpr_tile,cell_area_um2,2268.6
 cpr_tile,core_area_um2,3245.58
 cpr_tile,die_area_um2,3496.36
 cpr_tile,excepted_endpoints,0
 cpr_tile,exceptions,2
-cpr_tile,hold_slack_ns,0.006391
+cpr_tile,hold_slack_ns,0.007948
 cpr_tile,period_ns,0.8
-cpr_tile,power_mw,7.63986
-cpr_tile,setup_slack_ns,0.006256
+cpr_tile,power_mw,7.66163
+cpr_tile,setup_slack_ns,0.022881
 cpr_tile,synth_cells,13757
 cpr_tile,timed_endpoints,7810
-cpr_tile,wire_length_um,59516.7
+cpr_tile,wire_length_um,59497.4
 cpr_top,bench_cycles,5770
 cpr_top,bench_power_from_ns,2132
 cpr_top,bench_power_to_ns,4180
 cpr_top,bench_throughput_symbols_per_cycle,1
-cpr_top,cell_area_um2,3244.63
+cpr_top,cell_area_um2,3145.98
 cpr_top,core_area_um2,77931.5
 cpr_top,die_area_um2,80377.6
 cpr_top,excepted_endpoints,2700
 cpr_top,exceptions,26
-cpr_top,hold_slack_ns,0.012853
+cpr_top,hold_slack_ns,0.017484
 cpr_top,max_delays_ns,1.8
 cpr_top,period_ns,0.8
-cpr_top,power_mw,152.655
-cpr_top,setup_slack_ns,0.001657
+cpr_top,power_mw,153.07
+cpr_top,setup_slack_ns,0.036422
 cpr_top,synth_cells,12673
 cpr_top,timed_endpoints,22416
-cpr_top,wire_length_um,495009
+cpr_top,wire_length_um,492820
 cpr_top_2_2,bench_cycles,5770
 cpr_top_2_2,bench_power_from_ns,2132
 cpr_top_2_2,bench_power_to_ns,4180
