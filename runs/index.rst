@@ -509,3 +509,13 @@ names its record.
      - 0
      - not read
      - *Trials of release 2.4*
+   * - 2.4 closing run (``make signoff SIGNOFF_FLAGS=--record`` at ``516694a``, rest at ``db4f8b6``)
+     - tile, top
+     - sign-off OPEN on the power goals alone (tile 26 passed, top 27); every later step passed after the top's cones out of reach were regenerated
+     - tile +22.9, top +36.4, flat +16.7
+     - 0
+     - tile +7.9, top +17.5, flat +10.6
+     - not read
+     - 0
+     - tile 2,268.6 (sign-off)
+     - *Release 2.4*
