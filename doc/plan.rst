@@ -1806,9 +1806,11 @@ Release 2.4 margins and budgets
 Release 2.4 is 2.3 closed again with the timing margins that 2.3 gave away
 restored and the tile's own budgets kept, at no more than 2.3's power. It
 drops in for 2.3, and so for 2.2: the RTL, function, ports, register map,
-latencies, outlines, pins and spare rules are 2.3's, and so is the mean
-clock arrival at the port registers that the port budgets and the top's
-timing model count from. No RTL changed.
+latencies, outlines, pins and spare rules are 2.3's. The mean clock
+arrival at the port registers, which the port budgets and the top's timing
+model count from, was to stay 2.3's too; the closing run moved sign-off's
+``clk`` mean 9.1 ps earlier at SS, which the release's notes list as open.
+No RTL changed.
 
 =====================================================  ================  ================  ==================
 figure                                                 2.2               2.3               2.4 target
