@@ -1258,3 +1258,43 @@ came back (M-1 to M-15).
      - low
      - The ratio now reads 2.5 to 3.2. The closing run runs every check.
      - the closing run
+
+Findings of the 2.4 closing run
+-------------------------------
+
+The project's own checks and the hand-off found these in the 2.4 closing
+run, after the review above.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - id
+     - finding
+     - severity
+     - what was done
+     - covered by
+   * - E-1
+     - The top's spare check failed on its list of cones out of reach: the
+       seven drivers listed for 2.3 lie within reach on 2.4, and four others
+       lie 12.6 to 17.6 um from an island.
+     - medium
+     - The list was regenerated for the 2.4 top, and the remaining steps
+       of ``make signoff`` ran on the same layouts and passed.
+     - the spare checks of the routed top
+   * - E-2
+     - Sign-off's ``clk`` mean at the registers moved from 393.4 to
+       384.3 ps at SS (the ``in_*`` and ``out_*`` registers by -4.4 and
+       +4.7 ps), against the drop-in's unchanged mean arrival.
+     - medium
+     - Not changed in 2.4, since a new layout would need a new closing run.
+       The hand-off counts from this layout's own reference registers, its
+       port slack check passes, and the move is listed in the README and
+       the release's notes.
+     - the hand-off's clock arrival tables; sign-off's reference registers
+   * - E-3
+     - Flat skew on falling edges reads 98.3 ps against 100 ps (2.3:
+       80.4 ps), and flat setup +16.7 ps against the +16.0 ps floor.
+     - low
+     - Listed as thin margins.
+     - flat timing and the clock budget
