@@ -18,16 +18,17 @@ to 12 ps instead of 10 ps (see Routing and power recovery). The tools
 behind each step and their versions are listed in the tools notes
 (*Tools*, sections Versions and Steps).
 
-Figures are those of the 2.3 closing run at ``f78eba2``, ``make signoff
-SIGNOFF_FLAGS=--record`` from an empty build folder. A first closing run at
-``9bb6da3`` failed the drop-in check on the top's pins and the floorplan
-figure on the tile (see Tile outline), and after both were mended the
-closing run was made again. Its tile's netlists, DEF, LEF, Liberty and
-SPEF are byte for byte those of the first run, and its sign-off figures
-are the same. The tile passed every sign-off check but its power goal,
-which stands on the pending list (see Sign-off of the routed tile). The
-2.2 figures beside them come from the 2.2 closing run (commit
-``48b59cc``), whose tile is the 2.1 tile unchanged.
+Figures are those of the 2.4 closing run at ``516694a``, ``make signoff
+SIGNOFF_FLAGS=--record`` from an empty build folder. The project checks,
+the drop-in check, the fix budget, the metal trial and the hand-off ran at
+``db4f8b6`` on the same layouts. The tile passed every sign-off check but
+its power goal, which stands on the pending list (see Sign-off of the
+routed tile). Up to the tree stage (``4_1_cts``) the tile's DEF files are
+byte for byte those of the 2.3 closing run at ``f78eba2``, which we read
+with ``cmp``, so the figures of those stages hold for both releases. The
+2.3 figures beside them come from that run, and the 2.2 figures from the
+2.2 closing run (commit ``48b59cc``), whose tile is the 2.1 tile
+unchanged.
 
 
 Tile outline
@@ -52,11 +53,11 @@ across both levels*) also judges the utilization at floorplan, without
 taps, against the specification's window of 57 to 59% (section Release 2.3
 power recovery, Outline). Up to the first 2.3 closing run it took 57 to
 58%, since the derived outline rounded the core up from 58%, and it failed
-the 2.3 tile at 58.4%. In the 2.3 closing run at ``f78eba2`` the tile reads
-58.4% there (58.9% with taps) and passes.
+the 2.3 tile at 58.4%. In the 2.3 closing run at ``f78eba2`` and in the
+2.4 closing run the tile reads 58.4% there (58.9% with taps) and passes.
 
 =============================  ===============================  ===============================
-quantity                       2.3                              2.2
+quantity                       2.4 and 2.3                      2.2
 =============================  ===============================  ===============================
 synthesized cell area          1,894.1 um2                      1,871.3 um2
 core                           56.97 x 56.97 um (211 rows of    the same
@@ -216,7 +217,7 @@ derates and 30 ps of setup uncertainty from the functional constraints, on
 estimated wires and an ideal clock.
 
 =================================  ======================================
-spare stage and top-ups            closing run
+spare stage and top-ups            2.4 and 2.3 closing runs
 =================================  ======================================
 control points, flops              152 sites of control cells, 1,893 flops
 ``3_1_spares``                     22 islands, 330 cells (2.2: 20)
@@ -243,7 +244,7 @@ Results
 -------
 
 =========================  =======================================  =======================================
-figure                     2.3                                      2.2
+figure                     2.4 and 2.3                              2.2
 =========================  =======================================  =======================================
 cells after synthesis      13,757 (1,893 flops, 45 clock gates)     13,648 (1,893 flops, 45 clock gates)
   RVT / LVT / SLVT         9,391 / 3,714 / 652                      7,114 / 3,334 / 3,200
@@ -315,8 +316,9 @@ tile's settings. It fails unless:
 
 The utilization, pin layer, clock port and top layer come from the make
 target, not from the settings under test. A check that cannot read its
-inputs exits with 2. In the 2.3 closing run every item passed, read from
-the run's make log: 58.36% at floorplan without taps and 58.93% with them,
+inputs exits with 2. In the 2.4 closing run at ``db4f8b6`` every item
+passed, as in 2.3, read from the run's make log: 58.36% at floorplan
+without taps and 58.93% with them,
 a core of 56.970 um square, 293 pins on the west edge on M4, ``clk`` at
 29.580 um against a mid-edge of 29.565 um, 11 stripes of each net on M5,
 and 1,941 scan flops in the placed tile (the 1,893 of the design and 48
@@ -365,9 +367,9 @@ target                       stages and outputs
 ``check-spares-tile-final``  spare checks on the routed tile, all three lists
 ===========================  ===================================================
 
-Run times per target were not measured in 2.3. The trials of the
-release ran the tile from RTL to route in about three minutes on two
-cores (*Power levers of release 2.3*).
+Run times per target were not measured in 2.3 or 2.4. The trials of
+2.3 ran the tile from RTL to route in about three minutes on two cores
+(*Power levers of release 2.3*).
 
 Port buffers
 ~~~~~~~~~~~~
@@ -428,8 +430,8 @@ kit's RVT cell models and no delays. The kit has no LVT or SLVT models, so
 the script writes renamed copies of the RVT ones under
 ``build/cpr_tile/shift/``. A mismatch ends the run with an
 error (exit 1), and an unreadable report or netlist exits with 2. In the
-2.3 closing run it passed on the routed netlist, with no bit wrong on
-either chain, as in 2.2.
+2.4 closing run at ``db4f8b6`` it passed on the routed netlist, with no bit
+wrong on either chain (1,012 and 1,013 bits compared), as in 2.3 and 2.2.
 
 To see it fail we gave it, in 1.0, a copy of the stitched netlist in which
 ``g_lane[0].u_lane.x_q_square[8]`` takes its scan input from the flop before
@@ -475,32 +477,33 @@ repaired with 10 ps of margin each.
 
 Before repair, hold missed by 63.0 ps at SS on 200 ends and by 47.9 ps at
 FF on 201. The tree stage leaves 799 hold buffers in the layout, and global
-routing 52 more (counted by name in each stage's DEF, 578 and 54 in 2.2).
+routing 46 more after its repair and the hold trim, 845 in the routed tile
+(counted by name in each stage's DEF; 2.3: 799 and 52, 2.2: 578 and 54).
 Hold buffers on the inputs take setup slack from them, so setup is repaired
 a second time after hold. The shift constraints are then loaded for a hold
 repair of the scan paths.
 
-Sign-off gives the routed tile a mean clock latency of 173.3 ps at SS
-(2.2: 165.5 ps), 13.5 ps of skew and 35.8 ps of slew (2.2: 22.9 ps), the
-larger clusters' price. Clock arrival at the flops of the routed tile
+Sign-off gives the routed 2.4 tile a mean clock latency of 173.3 ps at SS,
+as in 2.3 (2.2: 165.5 ps), 12.4 ps of skew (2.3: 13.5 ps) and 35.8 ps of
+slew (2.2: 22.9 ps), the larger clusters' price. Clock arrival at the flops of the routed tile
 alone, from the extracted wires, with its own constraints and the late
 derate on every arrival, as the clock budget counts it (``make
 clock-budget``). The 1,943 sinks are the design's 1,893 flops and the 50
 spare flops.
 
-=======  ===================  ==================  ===================
-edge     SS                   FF                  2.2 at SS
-=======  ===================  ==================  ===================
-rising   167.2 to 198.1 ps    93.6 to 111.2 ps    158.4 to 187.9 ps
-falling  168.9 to 201.0 ps    92.8 to 112.0 ps    161.0 to 199.4 ps
-=======  ===================  ==================  ===================
+=======  ===================  ==================  ===================  ===================
+edge     SS                   FF                  2.3 at SS            2.2 at SS
+=======  ===================  ==================  ===================  ===================
+rising   167.3 to 198.5 ps    93.6 to 111.3 ps    167.2 to 198.1 ps    158.4 to 187.9 ps
+falling  169.0 to 201.1 ps    92.8 to 112.0 ps    168.9 to 201.0 ps    161.0 to 199.4 ps
+=======  ===================  ==================  ===================  ===================
 
 The latest falling arrival is at a spare flop (``spare_13_flop_0``), which
-hangs on the tree ungated, and it keeps 29.0 ps of the tile's share of
+hangs on the tree ungated, and it keeps 28.9 ps of the tile's share of
 230 ps (*Mwanza-CPR specification*, section Budgets). In the top the
 tile's clock pin sees a sharper edge than the driver of its own
-constraints, and the same tree takes at most 183.3 ps (rising) and
-186.7 ps (falling) from the pin to the flops.
+constraints, and the same tree takes at most 183.5 ps (rising) and
+186.6 ps (falling) from the pin to the flops (2.3: 183.2 and 186.7 ps).
 
 Routing and power recovery
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -509,8 +512,8 @@ Global routing uses M2 to M5 with a capacity adjustment of 0.25 and the
 clock on M4 and M5. Repair on the global-route parasitics keeps 20 ps of
 setup in hand for the detailed wires. At 2.2's 10 ps the 2.3 tile came
 out of routing at +1.9 ps of setup at SS, against +4.5 ps at 20 ps. In the
-closing run it took SS
-setup from -0.9 ps on three ends to +7.3 ps, by its own timing.
+2.4 closing run, as in 2.3, it took SS setup from -0.9 ps on three ends to
++7.3 ps, by its own timing.
 
 The hold repair of this stage keeps 12 ps of margin for flat timing at the
 top (10 ps up to 2.3), and it holds the nets of the input ports. The tree
@@ -544,11 +547,11 @@ took most of the cells back to SLVT. It keeps these cells as they are:
 * cells without a timed path, flops, clock gates, ties, fill and spares.
 
 The design rules are repaired after it, since a smaller drive can break a
-slew or load limit that no timed path shows. In the closing run the
-recovery kept 519 control cone cells and 169 clock network cells, moved
-3,547 and then 175 cells to a higher threshold and 209 to a smaller drive,
-and the design repair found nothing to mend. The stage ended at +6.5 ps of
-setup at SS and +9.9 ps of hold at FF.
+slew or load limit that no timed path shows. In the 2.4 closing run the
+recovery kept 519 control cone cells, 169 clock network cells and 1,306
+port path cells, moved 3,475 and then 158 cells to a higher threshold and
+139 to a smaller drive (2.3, without the port paths kept: 3,547, 175 and
+209), and the design repair found nothing to mend.
 
 The hold trim comes last. The tree stage sets the padding of the input
 paths for the -20 ps input budget on placement estimates, a whole buffer
@@ -578,15 +581,18 @@ release 2.4*), so the margin leaves at least 6.9 ps against the tile's
 and the incremental route follow, and the congestion of the trimmed routes
 is reported in ``reports/5_1_congestion_trimmed.rpt``. The stage log's
 ``hold trim:`` line counts the buffers removed, put back and made faster.
+In the 2.4 closing run it read 739 hold buffers on the port paths, of which
+13 were removed, none put back and 409 made faster. The stage ended at
++8.1 ps of setup at SS and +10.1 ps of hold at FF (2.3: +6.5 and +9.9 ps).
 
 Filler and decap cells of all three flavours go in before detailed routing
-(12,139 of them), because the decaps carry M1 obstructions that the router
-must see.
+(12,095 of them, 12,139 in 2.3), because the decaps carry M1 obstructions
+that the router must see.
 
-Detailed routing finished with no violations, 59,517 um of wire and 143,302
-vias by sign-off's count, none of the wire on M1 (2.2: 57,390 um and
-138,141 vias). ASAP7's LEF
-has no antenna rules, and the antenna check found nothing.
+Detailed routing finished with no violations, 59,497 um of wire and 142,902
+vias by sign-off's count, none of the wire on M1 (2.3: 59,517 um and
+143,302 vias, 2.2: 57,390 um and 138,141 vias). ASAP7's LEF has no antenna
+rules, and the antenna check found nothing.
 
 Hand-off views
 ~~~~~~~~~~~~~~
@@ -622,13 +628,14 @@ project checks. Against 2.2 it takes ``DROP_IN_RELEASE=e866a6f`` and the
 top's variables given in the *Mwanza-CPR top level implementation notes*,
 section Flow.
 
-In the 2.3 closing run the tile passed it against 2.2: the same outline
-(59.13 um square), the same 295 pin names in the same list order and order
-along the edges, and the same 315 pin shapes. The tile LEF of the 2.3
-closing run and that of the rebuilt 2.2 are the same byte for byte, which
-we read with ``cmp``. The top passed the same check (*Mwanza-CPR top level
-implementation notes*, section Flow), which it had failed in the first
-2.3 closing run on its pins.
+In the 2.4 closing run at ``db4f8b6`` the tile passed it against the
+rebuilt 2.3: the same outline (59.13 um square), the same 295 pin names in
+the same list order and order along the edges, and the same 315 pin
+shapes. The tile LEF of the 2.4 closing run and that of the 2.3 closing run
+are the same byte for byte, which we read with ``cmp``, and in the 2.3
+closing run the tile's LEF was byte for byte that of the rebuilt 2.2. The
+top passed the same check against 2.3 (*Mwanza-CPR top level
+implementation notes*, section Flow).
 
 Back-end results
 ~~~~~~~~~~~~~~~~
@@ -644,63 +651,73 @@ stage                   SS setup   SS hold    FF setup   FF hold    cells
 tree, before repair     -100.5     -63.0      +36.6      -47.9
 ``4_1_cts``             +2.5       +34.0      +81.3      +10.1      15,666
 global route, before    -0.9       +32.6      +91.2      +8.2
-``5_1_grt``             +6.5       +36.1      +91.4      +9.9       15,739
-routed, extracted       +4.5       +35.5      +93.9      +7.5       15,739
+``5_1_grt``             +8.1       +32.7      +91.7      +10.1      15,733
+routed, extracted       +15.0      +34.7      +92.9      +7.1       15,733
+``5_1_grt``, 2.3        +6.5       +36.1      +91.4      +9.9       15,739
+routed, 2.3             +4.5       +35.5      +93.9      +7.5       15,739
 routed, 2.2             +6.0       +39.6      +88.9      +5.9       15,405
 ======================  =========  =========  =========  =========  ======
 
-The two misses at the stitch are the ``scan_out`` ports on an ideal clock
+The rows up to the global route's repair are the same in 2.3 and 2.4. The
+two misses at the stitch are the ``scan_out`` ports on an ideal clock
 (the worst register path keeps +12.2 ps there), and the tree stage's repair
 mends them. Total negative slack is 0 at both corners after the tree stage
 and on the extracted routed tile, and in the shift mode too (worst hold
-+35.5 ps at SS and +8.7 ps at FF). The worst routed setup path runs from
-the ``rot_sin[24]`` port through its input buffer and three hold buffers
-into ``u_ctrl.lane_sin[24]``.
++38.2 ps at SS and +10.6 ps at FF, 2.3: +35.5 and +8.7 ps). The worst
+routed setup path of the views' session is the ``blk_metric[19]`` output
+from ``g_lane[1].u_lane.block_metric[3]`` (+15.0 ps), against the 600 ps
+output budget. In 2.3 it ran from the ``rot_sin[24]`` port through its
+input buffer and three hold buffers into ``u_ctrl.lane_sin[24]``.
 
-The routed tile holds 15,739 cells, 375 of them spare cells, besides 635
-taps and 12,139 fill cells. Of the 15,739, 11,159 are RVT, 2,838 LVT and
-1,742 SLVT (11.1% SLVT, 17.5% in 2.2). By the final stage's count its cells
-take 2,284 um2, 70% of the core (2.2: 2,232 um2, 69%).
+The routed tile holds 15,733 cells, 375 of them spare cells, besides 635
+taps and 12,095 fill cells. Of the 15,733, 10,805 are RVT, 3,115 LVT and
+1,813 SLVT (11.5% SLVT, 11.1% in 2.3 and 17.5% in 2.2). By the final
+stage's count its cells take 2,287 um2, 70% of the core (2.3: 2,284 um2,
+2.2: 2,232 um2, 69%).
 
 Sign-off of the routed tile
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The sign-off command ran on the routed tile in the closing run and ended
-OPEN: 26 checks passed, and frozen, macros, antenna, rebuilt, levels,
-faults and record were not applicable (a recording run writes its figures
-and compares none). The goals check failed on ``power_mw``, 7.640 mW
-against the goal of 7.25 mW, which the pending list carries
-(``signoff/pending``, *Mwanza-CPR specification*, section Release 2.3
-power recovery). Power and drop are judged with the tile in the top's
+The sign-off command ran on the routed tile in the 2.4 closing run at
+``516694a`` and ended OPEN: 26 checks passed, and frozen, macros, antenna,
+rebuilt, levels, faults and record were not applicable (a recording run
+writes its figures and compares none). The goals check failed on
+``power_mw``, 7.662 mW against the goal of 7.25 mW, which the pending list
+carries (``signoff/pending``, *Mwanza-CPR specification*, section Release
+2.3 power recovery). Power and drop are judged with the tile in the top's
 bench, at SS over the bench's power window. Its figures, against those of
-2.2:
+2.3 and 2.2:
 
-=============================  ============  ============
-figure                         2.3           2.2
-=============================  ============  ============
-setup slack, SS                +6.3 ps       +8.0 ps
-hold slack, FF                 +6.4 ps       +5.6 ps
-hold slack, SS                 +35.6 ps      +39.8 ps
-clock latency (mean), SS       173.3 ps      165.5 ps
-clock skew                     13.5 ps       13.2 ps
-port skew                      5.1 ps        6.0 ps
-clock slew                     35.8 ps       22.9 ps
-router violations              0             0
-cell area                      2,265.0 um2   2,213.5 um2
-utilization                    70.4%         68.8%
-static IR drop, SS             0.254%        0.323%
-power, SS                      7.640 mW      8.050 mW
-  of which leakage             0.159 mW      0.207 mW
-  of which clock               1.226 mW      1.240 mW
-=============================  ============  ============
+=============================  ============  ============  ============
+figure                         2.4           2.3           2.2
+=============================  ============  ============  ============
+setup slack, SS                +22.9 ps      +6.3 ps       +8.0 ps
+hold slack, FF                 +7.9 ps       +6.4 ps       +5.6 ps
+hold slack, SS                 +38.2 ps      +35.6 ps      +39.8 ps
+clock latency (mean), SS       173.3 ps      173.3 ps      165.5 ps
+clock skew                     12.4 ps       13.5 ps       13.2 ps
+port skew                      5.2 ps        5.1 ps        6.0 ps
+clock slew                     35.8 ps       35.8 ps       22.9 ps
+router violations              0             0             0
+cell area                      2,268.6 um2   2,265.0 um2   2,213.5 um2
+utilization                    70.5%         70.4%         68.8%
+static IR drop, SS             0.256%        0.254%        0.323%
+power, SS                      7.662 mW      7.640 mW      8.050 mW
+  of which leakage             0.168 mW      0.159 mW      0.207 mW
+  of which clock               1.225 mW      1.226 mW      1.240 mW
+=============================  ============  ============  ============
 
-The power is 5.1% below 2.2 and 5.4% above the goal. The setup slack at SS
-is 1.7 ps below 2.2's, which the specification allows only with the path
-listed. Sign-off's worst setup path at SS runs from the ``rot_cos[4]``
-port into the Jones coefficient register ``u_ctrl.lane_cos[4]``, and the
-next group's from ``lane_en[0]`` into ``u_ctrl.lane_enable[0]``
-(+7.3 ps), both timed against the tile's 520 ps input budget. The drop is 0.25% against the tile's share
-of 0.5%.
+The power is 0.28% above 2.3's, inside the 0.5% that the specification
+allows (7.678 mW), 4.8% below 2.2 and 5.7% above the goal. The setup
+slack at SS is 14.9 ps above 2.2's +8.0 ps and the hold slack at FF 2.3 ps
+above 2.2's +5.6 ps, so both floors of the *Mwanza-CPR specification*,
+section Release 2.4 margins and budgets, are met. Sign-off's worst setup
+path at SS runs from the ``hist_load`` port into ``u_ctrl.old_metric[19]``,
+and the next from ``rot_sin[1]`` into ``u_ctrl.lane_sin[1]`` (+24.2 ps),
+both timed against the tile's 520 ps input budget. In 2.3 the worst ran
+from ``rot_cos[4]`` into ``u_ctrl.lane_cos[4]``. The worst hold path at FF
+is the scan path from ``scan_in[1]`` into ``g_lane[2].u_lane.y_i_cos[13]``.
+The drop is 0.26% against the tile's share of 0.5%.
 
 The stitch stage runs ``global_connect`` after the chains and the scan input
 buffers, because the buffers it adds otherwise have no supply connection. Sign-off's grid
@@ -724,11 +741,12 @@ on the routed tile with all three. ``make check-spares-faults``
 layout and lists, each of which must fail its own check (*Spare cell
 checks*).
 
-In the 2.3 closing run ``check-spares-tile-final`` passed on the routed
-tile, read from the run's make log, with 2.2's figures beside it:
+In the 2.4 closing run at ``db4f8b6`` ``check-spares-tile-final`` passed on
+the routed tile, read from the run's make log, with every figure as in
+2.3. 2.2's figures are beside them:
 
 =======================  ===================================  ===================================
-item                     routed 2.3 tile                      routed 2.2 tile
+item                     routed 2.4 and 2.3 tile              routed 2.2 tile
 =======================  ===================================  ===================================
 islands                  25 islands, 375 cells, each of the   22 islands, 330 cells
                          15 cells
@@ -754,19 +772,18 @@ Not done yet
   top (*Metal-only fix trial on the top*). The fix budget's hold side takes
   an upper bound of the clock offset, not the routed tree's (*Design
   review*, section Review of the spare-cell plan).
-* The tile misses its power goal, 7.640 mW against 7.25 mW, and the miss
-  stands on the pending list. The levers that are left either leave the
-  drop-in area window (a larger synthesis weight) or cost setup that the
-  tile no longer has (a smaller recovery margin), see the *Mwanza-CPR
-  specification*, section Release 2.3 power recovery.
-* The tile signs off at +6.3 ps of setup at SS, 1.7 ps under 2.2, on an
-  input path into a coefficient register (see Sign-off of the routed tile).
-  No further closure was tried.
-* The tile control cones that load from the tile's pins keep less than the
-  fix budget on the tile alone and are not fixable in metal alone. On a
-  2.3 build before the closing run the settings registers loaded from
-  ``window``, ``level``, ``qam16`` and ``rst`` joined them (*Fix budget on
-  the control cones of 2.2 and 2.3*).
+* The tile misses its power goal, 7.662 mW against 7.25 mW (2.3:
+  7.640 mW), and the miss stands on the pending list. The levers that are
+  left either leave the drop-in area window (a larger synthesis weight) or
+  cost setup that the tile needs for its 2.4 floors (a smaller recovery
+  margin), see the *Mwanza-CPR specification*, section Release 2.3 power
+  recovery.
+* Ten of the tile's 110 control cones keep less setup slack than their
+  metal-only fix costs on the tile alone (14 in 2.3), by the fix budget of
+  the 2.4 closing run at ``db4f8b6``. They are the settings registers
+  loaded from ``window`` and ``qam16``, the lane enables, the restart
+  request and the input start, short by 0.5 to 7.5 ps (*Fix budget on the
+  control cones of 2.2 and 2.3*).
 
 Flow rules
 ----------
