@@ -10,16 +10,21 @@ latency.
 
 Release 2.3 is a new base of both levels that spends less energy a symbol
 than 2.2 at the same grade (*Mwanza-CPR specification*, section Release 2.3
-power recovery). The workloads, their windows, the bench, the corner and
-the SRAM figure are those of 2.x, so the figures compare directly. The
-netlists that we simulate hold 25 islands of spare cells in the tile (375
-cells) and 93 in the top (1,395 cells), whose flops and clock gates hang
-on the clock tree ungated, so the spares add clock pin power and leakage to
-every workload.
+power recovery). Release 2.4 restores the timing margins that 2.3 gave away
+and may draw at most 0.5% more than 2.3 at sign-off and in acquisition
+(*Mwanza-CPR specification*, section Release 2.4 margins and budgets). The
+workloads, their windows, the bench, the corner and the SRAM figure are
+those of 2.x, so the figures compare directly. The 2.4 netlists that we
+simulate hold 25 islands of spare cells in the tile (375 cells) and 88 in
+the top (1,320 cells, 93 and 1,395 in 2.3), whose flops and clock gates
+hang on the clock tree ungated, so the spares add clock pin power and
+leakage to every workload.
 
-Figures are those of the third 2.3 closing run at ``9eb0011``, ``make
-signoff SIGNOFF_FLAGS=--record`` from an empty build folder (see Results,
-Release 2.3). All three 2.3 closing runs made the same tile. The first, at
+The 2.4 figures are those of the 2.4 closing run at ``516694a``, ``make
+signoff SIGNOFF_FLAGS=--record`` from an empty build folder, whose project
+checks ran at ``db4f8b6`` on the same layouts (see Results, Release 2.4).
+The 2.3 figures are those of the third 2.3 closing run at ``9eb0011`` (see
+Results, Release 2.3). All three 2.3 closing runs made the same tile. The first, at
 ``9bb6da3``, made a top whose pins failed the drop-in check against 2.2,
 and the second, at ``f78eba2``, a top with 2.2's pins whose power recovery
 also took the port paths, which failed the hand-off's model check. The
@@ -111,6 +116,116 @@ activity on 95% of its pins as the top must. The figures are in the
 
 Results
 -------
+
+Release 2.4
+~~~~~~~~~~~
+
+The project checks of the 2.4 closing run at ``db4f8b6`` ran the three
+workloads at SS and TT on the routed 2.4 top and tile, with results in
+``build/power/``. Every run passed the bench on the netlist from a random
+start, and every pin read its activity (1,063,702 pins in each workload,
+none unannotated). At SS, in mW, with the third 2.3 closing run beside it:
+
+============  ===================  ===============  ===============  =============
+workload      cells 2.4, 2.3       leakage          clock            ratio
+                                   2.4, 2.3         2.4, 2.3         2.4, 2.3
+============  ===================  ===============  ===============  =============
+acquisition   135.179, 134.771     2.981, 2.805     22.705, 22.721
+tracking      46.673, 46.344       3.491, 3.295     9.773, 9.770     34.5%, 34.4%
+idle          10.804, 10.611       4.038, 3.805     3.969, 3.992     8.0%, 7.9%
+============  ===================  ===============  ===============  =============
+
+Acquisition rises by 0.30%, inside the 0.5% that the specification allows
+(135.44 mW), to 108.1 pJ a symbol. The goal of 127.2 mW (101.8 pJ) stays
+missed, by 6.3%. Both ratios stay under their limits at SS. Of the
+0.408 mW added in acquisition, 0.176 mW is leakage and 0.273 mW internal
+power, while switching fell by 0.042 mW. The routed tile holds 1,813 SLVT
+cells against 1,742 in 2.3, and the top's own cells 2,994 against 2,645.
+At TT the cells draw 165.899, 54.571 and 9.097 mW (2.3: 165.641,
+54.412 and 9.116), with ratios of 32.9% and 5.5%.
+
+The tile alone, read with the activity of the busiest copy of each run, in
+mW:
+
+============  =========  =============  =============  =================
+workload      copy read  tile SS, 2.4   tile SS, 2.3   tile TT, 2.4
+============  =========  =============  =============  =================
+acquisition   tile 6     7.968          7.947          9.790
+tracking      tile 4     7.534          7.513          9.249
+idle          tile 0     0.543          0.531          0.430
+============  =========  =============  =============  =================
+
+The tile alone comes within 0.03% of the same copy in the top in every
+workload and at both corners. The sixteen copies draw 126.312 of the top's
+135.179 mW at SS in acquisition (93.4%), from 7.781 to 7.971 mW a copy. In
+idle a copy draws 0.543 mW, of which 0.227 mW is leakage (2.3: 0.531 and
+0.215 mW).
+
+The breakdown of the 2.4 closing run (``make power-breakdown``) gives the
+tile's and the top's energy a symbol in acquisition at SS by class, in pJ,
+against that of the third 2.3 closing run:
+
+==========================  =========  =========  =========  =========
+class                       tile 2.4   tile 2.3   top 2.4    top 2.3
+==========================  =========  =========  =========  =========
+tree buffers                0.299      0.299      5.559      5.513
+clock gates                 0.107      0.107      1.816      1.827
+flop clock pins             1.474      1.474      25.026     25.023
+flop internal               0.679      0.679      11.399     11.387
+combinational internal      1.251      1.241      20.338     20.170
+net switching               2.432      2.433      41.622     41.656
+leakage                     0.133      0.126      2.385      2.244
+total                       6.375      6.358      108.145    107.820
+==========================  =========  =========  =========  =========
+
+The tile's clock classes and flops are 2.3's, since its tree and registers
+are 2.3's. Its 0.017 pJ more is combinational internal power (0.010 pJ)
+and leakage (0.007 pJ), both in the cells that the 2.4 global-route stage
+changed. The top spends 0.325 pJ more, 0.272 pJ of it in the tile copies
+(101.050 against 100.778 pJ), and its own cells give the other 0.053 pJ.
+
+The toggle check passes with every count of 2.3, and the seven tiles that
+are disabled for the whole tracking window toggle none of their 240
+operand bits. The decision latency on the routed netlist is 22 cycles,
+limit 26 (``build/power/latency/run.log``).
+
+Sign-off's own power check, on the acquisition workload over the bench's
+window at SS, gave in mW:
+
+==========================  ========  ========  ===========  ===========
+figure                      2.4       2.3       2.4 limit    goal
+==========================  ========  ========  ===========  ===========
+tile, ``power_mw``          7.662     7.640     7.678        7.25
+  internal                  4.597     4.583
+  switching                 2.897     2.897
+  leakage                   0.168     0.159
+  clock network             1.225     1.226
+  sequential cells          3.126     3.127
+  combinational cells       3.311     3.287
+top, ``power_mw``           153.07    152.65    153.41       145.7
+  sixteen tiles             122.59    122.24                 116.0
+  the top's own cells       8.66      8.59                   7.8
+  SRAMs                     21.82     21.82                  21.85
+==========================  ========  ========  ===========  ===========
+
+The tile draws 0.28% more than 2.3 and the top 0.27% more, both inside
+the limit of the *Mwanza-CPR specification*, section Release 2.4 margins
+and budgets. The tile's 0.022 mW is its combinational cells (0.024 mW),
+of which leakage is 0.009 mW. The tile's energy a symbol is 6.13 pJ (2.3:
+6.11 pJ). The top's parts are read from its ``macro_power_mw`` figure,
+sixteen copies of the tile's run and the SRAMs, and the top's own cells are
+the rest. At TT the sign-off power check gave 9.408 mW for the tile and
+182.77 mW for the top, figures that are not judged.
+
+Both power goals stay missed. The tile is 5.7% over its goal of 7.25 mW,
+so the tile level ends OPEN with its goal on the pending list. The top
+misses 145.7 mW by 7.37 mW, of which the sixteen tiles give 6.59 mW
+(16 x 0.412 mW). With the tile at its goal the top would still come to
+about 146.5 mW, so the top level ends OPEN on its goal and on the tile's
+open level, both on the pending list.
+
+The timed run of the tile (``make timed-power-tile``) was not made on the
+2.4 tile, so its glitch share is not measured in 2.4.
 
 Release 2.3
 ~~~~~~~~~~~
@@ -469,5 +584,5 @@ Not covered
   the sign-off's gate-level runs can hit the same junk.
 * Unknown values. The model is two-state, and the simulator's four-state
   mode was not tried for these runs.
-* Runtimes. The closing run does not time the power runs, and no 2.3
+* Runtimes. The closing runs do not time the power runs, and no 2.3 or 2.4
   runtime was measured.
