@@ -23,9 +23,15 @@ Against 2.2, release 2.3 changed the length and polarity of scan chains 1
 and 4 (see Scan), the power (see Supply) and the mean clock arrivals (see
 Clocks).
 
-Figures are those of the third 2.3 closing run at ``9eb0011``, ``make
-signoff SIGNOFF_FLAGS=--record`` from an empty build folder, whose records
-make up release 2.3 (commit ``fe23ba2``). Two closing runs came before it.
+Figures are those of the 2.4 closing run at ``516694a``, ``make signoff
+SIGNOFF_FLAGS=--record`` from an empty build folder, whose project checks,
+drop-in check and hand-off ran at ``db4f8b6`` on the same layouts after
+the top's list of control cones out of reach was written again for the
+2.4 top (see Spare cells). Below, "the 2.4 closing run" is that run. The
+2.3 figures beside them are those of the third 2.3 closing run at
+``9eb0011``, ``make signoff SIGNOFF_FLAGS=--record`` from an empty build
+folder, whose records make up release 2.3 (commit ``fe23ba2``). Two
+closing runs came before it.
 The first, at ``9bb6da3``, placed the top's pins by the pin placer, which
 moved 156 of them, and its top failed the drop-in check against 2.2, so the
 top's pins are now placed from a table of the routed 2.2 top. The second,
@@ -76,9 +82,9 @@ All signal pins are 0.24 um deep from the die edge, one track wide (0.024
 um) and at least two tracks (0.096 um) apart. Positions are pin centres,
 along the edge (y on the west and east edges, x on the south edge). The
 hand-off's ``cpr_top_pins.txt`` gives the full list. The positions are
-read from the routed top of the 2.3 closing run (its final DEF), and every
-pin stands where the patched top of the 2.2 closing run has it, as in 2.0
-and 2.1.
+read from the routed top of the 2.4 closing run (its final DEF), and every
+pin stands where the 2.3 top and the patched top of the 2.2 closing run
+have it, as in 2.0 and 2.1.
 
 =====  =====  ===================  ====  =========  ==================
 side   layer  port                 bits  direction  position (um)
@@ -115,10 +121,12 @@ drives the two roots of its tree), and every output comes from a buffer.
 The top's pins are placed from a table of the routed 2.2 top, since the
 pin placer, which places them from the synthesized netlist, moved 156 of
 the 182 pins other than ``clk`` in the first 2.3 closing run, once the
-``jump`` flag was in the RTL. In the 2.3 closing run every pin of the
-routed top has the layer, shape and place of 2.2's, so a DSP floorplan
-routed to the 2.2 block takes the 2.3 block unchanged. The tile's LEF of
-the 2.3 closing run is byte for byte that of 2.2.
+``jump`` flag was in the RTL. In the 2.3 and 2.4 closing runs every pin of
+the routed top has the layer, shape and place of 2.2's, so a DSP floorplan
+routed to the 2.2 block takes the 2.3 and 2.4 blocks unchanged. The
+tile's and the top's LEF of the 2.4 closing run are byte for byte those of
+the 2.3 closing run, which we read with ``cmp``, and the tile's LEF of the
+2.3 closing run is byte for byte that of 2.2.
 
 ``make check-drop-in`` compares each level's LEF with that of the release
 that it replaces, rebuilt from its commit, which for 2.4 is 2.3 at
@@ -126,9 +134,12 @@ that it replaces, rebuilt from its commit, which for 2.4 is 2.3 at
 the shapes of every pin (``scripts/compare_lef.py``). ``make signoff`` runs
 it after the project checks.
 
-In the 2.3 closing run both levels passed against 2.2 on every item, and
-each level's LEF is byte for byte that of the rebuilt 2.2. In the 2.2
-closing run both levels passed against 2.1.
+In the 2.4 closing run at ``db4f8b6`` both levels passed against the
+rebuilt 2.3 on every item: the same outlines (59.13 um and 317.034 x
+253.53 um), 295 and 185 pin names in the same list order and order along
+the edges, and 315 and 268 pin shapes. In the 2.3 closing run both levels
+passed against 2.2, and each level's LEF was byte for byte that of the
+rebuilt 2.2. In the 2.2 closing run both levels passed against 2.1.
 
 
 Supply
@@ -167,29 +178,30 @@ and 6 rows (y = 15.66 + 43.2 j), VDD where i + j is even. That is 21 bumps
 of each net. Sign-off feeds each net on its own straps under each of its
 landings, at points 2 um apart (``signoff/cpr_top_bumps.toml``, written by
 ``scripts/bump_sources.py`` from the routed top). The top has 693 points
-a net, and the file that the 2.3 closing run wrote from its routed top is
-the committed file byte for byte. The DSP's
+a net, and the file that the 2.4 closing run wrote from its routed top is
+the committed file byte for byte, as in 2.3. The DSP's
 array must put at least these bumps over the block; a coarser one needs
 the top's share analysed again.
 
 The static drop budget of 3% is shared between the levels, 0.5% in the
 tile and 2.5% in the top, and both shares are judged at SS (0.63 V,
 100 C), at the power of the acquisition workload's window. TT is reported
-beside it from sign-off runs of the power and drop checks alone. The 2.3
-figures are those of the 2.3 closing run's sign-off at both corners:
+beside it from sign-off runs of the power and drop checks alone. The 2.4
+and 2.3 figures are those of each closing run's sign-off at both corners:
 
-=====  =====  ==========  ==========  ==========  ==========  ======================================
-level  share  2.3 SS      2.3 TT      2.2 SS      2.2 TT      feed
-              (judged)                (judged)
-=====  =====  ==========  ==========  ==========  ==========  ======================================
-tile   0.5%   0.254%      0.264%      0.323%      0.332%      its M5 stripes, from the top's grid
-top    2.5%   2.095%      2.086%      2.210%      2.157%      the bump array above
-sum    3%     2.350%      2.350%      2.533%      2.489%
-=====  =====  ==========  ==========  ==========  ==========  ======================================
+=====  =====  ==========  ==========  ==========  ==========  ==========  ======================================
+level  share  2.4 SS      2.4 TT      2.3 SS      2.3 TT      2.2 SS      feed
+              (judged)                (judged)                (judged)
+=====  =====  ==========  ==========  ==========  ==========  ==========  ======================================
+tile   0.5%   0.256%      0.264%      0.254%      0.264%      0.323%      its M5 stripes, from the top's grid
+top    2.5%   2.102%      2.090%      2.095%      2.086%      2.210%      the bump array above
+sum    3%     2.357%      2.354%      2.350%      2.350%      2.533%
+=====  =====  ==========  ==========  ==========  ==========  ==========  ======================================
 
-The 2.3 top's worst drop at SS is on VSS, 2.095% (13.2 mV) at (284.124,
-31.718) um over tile 12, and on VDD 1.965% (12.4 mV) at (284.316, 221.812)
-um over tile 15. In 2.1 the top's worst drop at SS is on VSS, 2.210%
+The 2.4 top's worst drop at SS is on VSS, 2.102% (13.2 mV) at (284.124,
+31.718) um over tile 12, and on VDD 1.971% (12.4 mV) at (284.316, 221.812)
+um over tile 15, the same points as in 2.3 (2.095% and 1.965%). The 2.2
+top dropped 2.157% at TT. In 2.1 the top's worst drop at SS is on VSS, 2.210%
 (13.9 mV), and on VDD 2.070% (13.0 mV), at the same two points. The 2.2
 top drops by the same figures at the same points, 2.210% at SS and 2.157%
 at TT, since the flag adds one flop's share to a block of 3,794 registers
@@ -197,18 +209,20 @@ and sixteen tiles.
 
 Sign-off counts the block's power as sixteen tiles at the tile's own run,
 each SRAM at its typical Liberty power plus the 3.75 mW of the limits, and
-the top's own cells. In the acquisition window at SS the 2.3 tile draws
-7.640 mW a copy by its own run (2.2: 8.050 mW), against its goal of
-7.25 mW, so sixteen copies take 122.2 mW (2.2: 128.8 mW). The block
-draws 152.655 mW at SS by sign-off's count in the 2.3 closing run (2.2:
-159.31 mW, 2.0: 158.8 mW), against a goal of 145.7 mW that follows from
-the tile's, and the tile's miss leaves the top's open too, as the pending
-list records. The top's own cells take 8.59 mW of it and the SRAMs
-21.82 mW. At TT the same count gives 182.50 mW (2.2: 187.34 mW), with the
-tile at 9.392 mW a copy (2.2: 9.699 mW). The netlist power runs of the 2.3
-closing run gave 134.8 mW of standard cells at SS and 165.6 mW at TT in
-the same window (2.2: 141.4 and 170.3 mW), and 10.6 mW of SRAMs by their
-typical view (*Mwanza-CPR power and netlist activity notes*).
+the top's own cells. In the acquisition window at SS the 2.4 tile draws
+7.662 mW a copy by its own run (2.3: 7.640 mW, 2.2: 8.050 mW), against its
+goal of 7.25 mW, so sixteen copies take 122.6 mW (2.3: 122.2 mW, 2.2:
+128.8 mW). The block draws 153.07 mW at SS by sign-off's count in the 2.4
+closing run (2.3: 152.655 mW, 2.2: 159.31 mW, 2.0: 158.8 mW), against a
+goal of 145.7 mW that follows from the tile's, and the tile's miss leaves
+the top's open too, as the pending list records. The top's own cells take
+8.66 mW of it and the SRAMs 21.82 mW. At TT the same count gives
+182.77 mW (2.3: 182.50 mW, 2.2: 187.34 mW), with the tile at 9.408 mW a
+copy (2.3: 9.392 mW, 2.2: 9.699 mW). The netlist power runs of the 2.4
+closing run gave 135.2 mW of standard cells at SS and 165.9 mW at TT in
+the same window (2.3: 134.8 and 165.6 mW, 2.2: 141.4 and 170.3 mW), and
+10.6 mW of SRAMs by their typical view (*Mwanza-CPR power and netlist
+activity notes*).
 
 
 Tile power
@@ -221,25 +235,26 @@ netlist run of the same workload. We take the copy with the most toggles
 in the window, so the tile's figure bounds every copy of that run. Each top
 session also gives the power of every copy, in ``tiles_SS.txt`` and
 ``tiles_TT.txt`` of ``cpr_top/power/``. The figures below are those of
-the power workloads of the 2.3 closing run, whose reports the hand-off
+the power workloads of the 2.4 closing run, whose reports the hand-off
 copies, in mW:
 
 ============  =========  ========  ========  ================  ================
 workload      copy read  tile, SS  tile, TT  copies, SS        copies, TT
 ============  =========  ========  ========  ================  ================
-acquisition   tile 6     7.947     9.775     7.759 to 7.950    9.546 to 9.778
-tracking      tile 4     7.513     9.234     0.552 to 7.515    0.461 to 9.236
-idle          tile 0     0.531     0.429     0.531 to 0.533    0.429
+acquisition   tile 6     7.968     9.790     7.781 to 7.971    9.562 to 9.793
+tracking      tile 4     7.534     9.249     0.564 to 7.537    0.464 to 9.252
+idle          tile 0     0.543     0.430     0.543 to 0.545    0.430
 ============  =========  ========  ========  ================  ================
 
-In 2.2 the tile read 8.368, 7.898 and 0.612 mW at SS. The sixteen copies
-draw 126.0 mW of the top's 134.8 mW of standard cells in the acquisition
-window at SS (93.5%), and 155.0 of 165.6 mW at TT. In the tracking window
-tiles 8 to 14 are disabled and draw 0.552 mW each at SS, about as much as
-a tile at idle, whose 0.531 mW is 0.215 mW leakage. The tile alone comes
-within 0.03% of the same copy in the top in every workload and at both
-corners. Sign-off counts 7.640 mW a copy at SS from the tile's own run,
-3.9% below the busiest copy here (2.2: 8.050 mW).
+In 2.3 the tile read 7.947, 7.513 and 0.531 mW at SS, and in 2.2 8.368,
+7.898 and 0.612 mW. The sixteen copies draw 126.3 mW of the top's
+135.2 mW of standard cells in the acquisition window at SS (93.4%), and
+155.2 of 165.9 mW at TT. In the tracking window tiles 8 to 14 are disabled
+and draw 0.564 to 0.565 mW each at SS, about as much as a tile at idle,
+whose 0.543 mW is 0.227 mW leakage. The tile alone comes within 0.03% of
+the same copy in the top in every workload and at both corners. Sign-off
+counts 7.662 mW a copy at SS from the tile's own run, 3.9% below the
+busiest copy here (2.3: 7.640 mW, 2.2: 8.050 mW).
 
 
 Clocks
@@ -254,45 +269,53 @@ insertion delay at every corner. A register of the DSP clocked at the
 
 The mean arrival is sign-off's own figure, over the block's registers on
 the port paths (``in_*`` and ``out_*`` for ``clk``, ``apb_*`` for
-``pclk``). The 2.3 top has a new register tree, bounded to 40 ps of skew,
-and its means at sign-off in the 2.3 closing run are, with 2.2's beside
-them:
+``pclk``). The register tree of the top is bounded to 40 ps of skew, and
+its means at sign-off in the 2.4 closing run are, with those of 2.3 and
+2.2 beside them:
 
-======  ==========  ==========  ===========  ===========
-corner  clk, 2.3    clk, 2.2    pclk, 2.3    pclk, 2.2
-======  ==========  ==========  ===========  ===========
-SS      393.4 ps    395.8 ps    126.0 ps     127.9 ps
-TT      290.1 ps    292.8 ps    89.6 ps      91.3 ps
-FF      232.3 ps    235.3 ps    69.8 ps      71.1 ps
-======  ==========  ==========  ===========  ===========
+======  ========  ========  ========  ========  ========  ========
+corner  clk       clk       clk       pclk      pclk      pclk
+        2.4       2.3       2.2       2.4       2.3       2.2
+======  ========  ========  ========  ========  ========  ========
+SS      384.3 ps  393.4 ps  395.8 ps  128.8 ps  126.0 ps  127.9 ps
+TT      286.0 ps  290.1 ps  292.8 ps  91.6 ps   89.6 ps   91.3 ps
+FF      231.6 ps  232.3 ps  235.3 ps  71.2 ps   69.8 ps   71.1 ps
+======  ========  ========  ========  ========  ========  ========
 
-The ``clk`` mean is 2.4 to 3.0 ps earlier than 2.2's and the ``pclk`` mean
-1.3 to 1.9 ps earlier, and the equalizer and the demapper must match the
-new figures. Sign-off found every register on a ``clk`` port path within
-13.1 ps of the mean at SS (limit 40 ps, 2.2: 20.7 ps), the farthest being
-``u_egress.g_stage[5].phase[2]``, and every ``pclk`` port register within
-1.3 ps (limit 250 ps, 2.2: 3.3 ps), the farthest being
-``u_apb_slave.request_address[9]``. In 2.0 the means were 406.5, 299.8
+The 2.4 ``clk`` mean is 0.7 to 9.1 ps earlier than 2.3's and the ``pclk``
+mean 1.4 to 2.8 ps later, so the 2.4 means do not equal 2.3's as the
+specification's drop-in asks, and the equalizer and the demapper must
+match the 2.4 figures. Sign-off found every register on a ``clk`` port
+path within 11.3 ps of the mean at SS (limit 40 ps, 2.3: 13.1 ps, 2.2:
+20.7 ps), the farthest being ``u_regs.g_grid[10].cosine[6]``, and every
+``pclk`` port register within 4.7 ps (limit 250 ps, 2.3: 1.3 ps, 2.2:
+3.3 ps), the farthest being ``u_core_reset_pclk_sync.stage1``, which
+sign-off counts among 80 ``pclk`` port registers (79 in 2.3). In 2.0 the means were 406.5, 299.8
 and 240.1 ps for ``clk`` and 104.7, 73.6 and 56.7 ps for ``pclk`` at SS,
 TT and FF.
 
 The hand-off's flat timing gives the arrival at the port registers of
 each group, in ``clock_arrival_SS.txt`` (TT, FF) of its ``checks/``, and
 its mode constraints name the reference register that the budgets count
-from. In the hand-off of the 2.3 closing run the port registers lie at
+from. In the hand-off of the 2.4 closing run the port registers lie at
 these arrivals, earliest to latest:
 
 ============  =========  =======  =================  =================  =================
 ports         registers  clock    SS                 TT                 FF
 ============  =========  =======  =================  =================  =================
-``in_*``      44         clk      385.0 to 388.9 ps  281.0 to 283.8 ps  222.7 to 225.3 ps
-``out_*``     45         clk      379.5 to 398.7 ps  279.9 to 293.3 ps  224.1 to 234.4 ps
-``apb_*``     79         pclk     125.3 to 127.4 ps  88.5 to 91.0 ps    67.9 to 71.7 ps
+``in_*``      44         clk      381.3 to 387.1 ps  284.0 to 286.3 ps  229.7 to 231.0 ps
+``out_*``     45         clk      382.8 to 393.8 ps  282.7 to 290.8 ps  227.4 to 234.0 ps
+``apb_*``     79         pclk     124.6 to 127.9 ps  88.5 to 91.3 ps    68.6 to 71.7 ps
 ============  =========  =======  =================  =================  =================
 
-The reference registers are ``u_regs.g_grid[12].sine[1]`` for ``clk`` and
-``u_core_reset_pclk_sync.stage1`` for ``pclk``. In the 2.1 hand-off they
-were ``u_spine_0.write_metric[60]`` and ``u_apb_slave.request_address[5]``.
+In the hand-off of the 2.3 closing run they lay at 385.0 to 388.9 ps
+(``in_*``), 379.5 to 398.7 ps (``out_*``) and 125.3 to 127.4 ps
+(``apb_*``) at SS. The 2.4 reference registers are
+``u_broadcast.block_set[15]`` for ``clk`` and
+``u_apb_slave.request_address[5]`` for ``pclk``. In 2.3 they were
+``u_regs.g_grid[12].sine[1]`` and ``u_core_reset_pclk_sync.stage1``, and
+in the 2.1 hand-off ``u_spine_0.write_metric[60]`` and
+``u_apb_slave.request_address[5]``.
 
 
 Port budgets
@@ -325,50 +348,54 @@ are 5% on cells and nets and 10% on the SRAMs.
 
 The slack that this block keeps at the worst port of each group under its
 functional constraints (setup at SS, hold at FF) is given below from the
-port slack that the hand-off of the 2.3 closing run wrote
+port slack that the hand-off of each closing run wrote
 (``sdc_func_project.txt`` of its work folder). The 2.2 columns come from
 the project checks on the patched 2.2 top (``flat_sdc/sdc_func.txt`` of
 ``build/cpr_top_2_2``) in the 2.2 rebuild that the 2.3 closing run's
 drop-in check read.
 
-==================================  ============  ============  ============  ============
-ports                               setup, 2.3    hold, 2.3     setup, 2.2    hold, 2.2
-==================================  ============  ============  ============  ============
-``in_*``                            111.6 ps      21.7 ps       123.9 ps      15.8 ps
-``scan_en``, ``scan_in[7:0]``       10.4 ps       56.7 ps       61.4 ps       59.0 ps
-``out_*``                           116.1 ps      61.5 ps       93.8 ps       58.6 ps
-``scan_out[7:0]``                   93.1 ps       63.2 ps       86.6 ps       48.0 ps
-``apb_*``                           1,932.2 ps    15.5 ps       2,008.7 ps    15.4 ps
-``scan_in[8]``, ``scan_out[8]``     4,390.3 ps    19.3 ps       4,368.4 ps    23.2 ps
-==================================  ============  ============  ============  ============
+==================================  ==========  ==========  ==========  ==========  ==========  ==========
+ports                               setup 2.4   hold 2.4    setup 2.3   hold 2.3    setup 2.2   hold 2.2
+==================================  ==========  ==========  ==========  ==========  ==========  ==========
+``in_*``                            110.0 ps    19.9 ps     111.6 ps    21.7 ps     123.9 ps    15.8 ps
+``scan_en``, ``scan_in[7:0]``       74.0 ps     50.9 ps     10.4 ps     56.7 ps     61.4 ps     59.0 ps
+``out_*``                           112.4 ps    49.7 ps     116.1 ps    61.5 ps     93.8 ps     58.6 ps
+``scan_out[7:0]``                   71.1 ps     49.3 ps     93.1 ps     63.2 ps     86.6 ps     48.0 ps
+``apb_*``                           1,979.6 ps  18.3 ps     1,932.2 ps  15.5 ps     2,008.7 ps  15.4 ps
+``scan_in[8]``, ``scan_out[8]``     4,383.7 ps  31.0 ps     4,390.3 ps  19.3 ps     4,368.4 ps  23.2 ps
+==================================  ==========  ==========  ==========  ==========  ==========  ==========
 
 The 2.2 figures are within 0.1 ps of the 2.1 hand-off's at the worst port
-of each group. In 2.3 the least setup slack of the core inputs is
-``scan_in[5]`` (+10.4 ps), a scan path of the functional mode into tile
-11, and the ``apb_rdata`` outputs have up to 162.6 ps less setup slack
-than in 2.2 (``apb_rdata[26]``), well inside their 2.5 ns budget.
-Sign-off, which times the top with the tile's views, puts the worst setup
-path at SS on the same ``scan_in[5]`` path into tile 11 (+1.7 ps). Its
-worst hold path at FF runs from ``u_regs.level[0]`` into the scan input of
-``u_broadcast.broadcast_tile_enable[3]`` (+12.9 ps), and at SS from
-``apb_wdata[31]`` into ``u_apb_slave.request_wdata[31]`` (+38.8 ps).
+of each group. In 2.4 the least setup slack of the core inputs is
+``in_valid`` (+110.0 ps), and ``scan_in[4]`` keeps +74.0 ps, where 2.3's
+``scan_in[5]`` path into tile 11 kept +10.4 ps. The ``apb_rdata``
+outputs keep at least +1,979.6 ps (``apb_rdata[14]``), well inside their
+2.5 ns budget. Sign-off, which times the top with the tile's views, puts
+the worst setup path at SS inside the derotator, from
+``u_derotator.work_phase_sin[1]`` into ``u_derotator.x_i_sin[14]``
+(+36.4 ps, 2.3: +1.7 ps on the ``scan_in[5]`` path). Its worst hold path
+at FF runs from ``apb_write`` into ``u_apb_slave.request_write``
+(+17.5 ps, 2.3: +12.9 ps from ``u_regs.level[0]`` into a scan input), and
+at SS keeps +44.8 ps (2.3: +38.8 ps).
 
 The same ports timed from the clock edge at the pin, as the top's Liberty
-model of the 2.3 closing run gives them (``model_SS.txt``, TT and FF, of
+model of the 2.4 closing run gives them (``model_SS.txt``, TT and FF, of
 the hand-off's work folder), with the same driver and load:
 
 ======  ==================  ==================  ================  ================
 corner  ``in_*`` setup      ``in_*`` hold       ``out_*`` latest  ``out_*`` earliest
 ======  ==================  ==================  ================  ================
-SS      -87.0 ps            300.5 ps            690.8 ps          533.3 ps
-TT      -74.6 ps            225.3 ps            490.1 ps          387.0 ps
-FF      -66.3 ps            183.8 ps            378.1 ps          302.9 ps
+SS      -78.1 ps            287.3 ps            676.3 ps          501.7 ps
+TT      -75.8 ps            218.2 ps            483.6 ps          368.4 ps
+FF      -68.1 ps            183.0 ps            384.2 ps          293.5 ps
 ======  ==================  ==================  ================  ================
 
+In 2.3 the model gave -87.0 ps, 300.5 ps, 690.8 ps and 533.3 ps at SS.
 A negative setup means that the data may arrive after the clock edge at the
 pin. Note that the data must then stay until well after that edge, which
 only a launching register with the same insertion delay gives. On these
-ports the model is within 0.83 ps of flat timing (see Checks).
+ports the model is within 0.71 ps of flat timing (0.83 ps in 2.3, see
+Checks).
 
 The Liberty models keep the 5% derates inside their setup and hold arcs,
 while their clock-to-output arcs are nominal, so the DSP's own derates
@@ -408,10 +435,10 @@ Scan
 Every flop is a scan flop, and no spare flop is on a chain. ``scan_en`` is
 1 in shift mode and 0 in functional mode, which also covers capture. Both
 clocks run at 100 MHz while shifting (10 ns, the period of the shift
-constraints). The chains of 2.3 are those of the top's chain report in the
-2.3 closing run, with the polarity that its shift test traced, and ``make
+constraints). The chains of 2.4 are those of the top's chain report in the
+2.4 closing run, with the polarity that its shift test traced, and ``make
 shift-top`` in that run shifted random bits through all nine on the
-routed netlist with no bit wrong:
+routed netlist with no bit wrong. Lengths and polarities are those of 2.3:
 
 =====  ==============  ===============  =====  =====  ==========  =============
 chain  scan in         scan out         clock  flops  own flops   polarity
@@ -438,9 +465,12 @@ Against 2.2, chains 1 and 4 change. Chain 1 holds 4,248 flops (464 of the
 top's own) and does not invert, where 2.2's held 4,249 (465) with the flag
 stitched in metal and inverted. Chain 4 holds 4,252 flops (464) and does
 not invert, where 2.2's held 4,251 (463) and inverted. The ``jump`` flag
-is now an ordinary flop of chain 2, and the order of the top's own flops
-within every chain follows the 2.3 placement. Test patterns and the scan
-description made for 2.2 must therefore be generated again for all chains.
+is now an ordinary flop of chain 2. The order of the top's own flops
+within every chain follows the placement, which in 2.4 differs from 2.3's
+(the top's chain reports of the two closing runs differ).
+Test patterns made for 2.2 or 2.3 must therefore be generated again for
+all chains, while the hand-off's scan description of 2.4 is that of 2.3
+line for line.
 The hand-off's ``cpr_top_scan.txt`` is written from the top's chain report
 and routed netlist.
 
@@ -497,49 +527,54 @@ builds the tree again. Each new tree moves a few gates anew, so the top
 repeats this up to three times. In the top the spare stage also puts one
 island on ``pclk`` among the APB slave's registers, and global routing ends
 with a last top-up after its repair, on the nearest leaf of the register
-tree. The 2.3 closing run gave these island counts, from the stage logs
+tree. The 2.4 closing run gave these island counts, from the stage logs
 and the spare lists of each level's ``reports/``:
 
-=====  ===============  ===============  ===============  ===============  ===============  ===========
-level  spare stage      end of           tree stage       global route     total            2.2
+=====  ===============  ===============  ===============  ===============  ===============  ===========  ===========
+level  spare stage      end of           tree stage       global route     total            2.3          2.2
                         placement
-=====  ===============  ===============  ===============  ===============  ===============  ===========
-tile   22 (330 cells)   2 (30)           1 (15)           none             25 (375)         22 (330)
-top    68 (1,020)       3 (45)           22 (330)         none             93 (1,395)       95 (1,425)
-=====  ===============  ===============  ===============  ===============  ===============  ===========
+=====  ===============  ===============  ===============  ===============  ===============  ===========  ===========
+tile   22 (330 cells)   2 (30)           1 (15)           none             25 (375)         25 (375)     22 (330)
+top    75 (1,125)       1 (15)           11 (165)         1 (15)           88 (1,320)       93 (1,395)   95 (1,425)
+=====  ===============  ===============  ===============  ===============  ===============  ===========  ===========
 
-The top's spare stage gave 64 islands for control cells, 3 for flops and
-1 on ``pclk`` (island 67), and its tree stage added 18, 4 and no islands
-in its three rounds. Every island of 2.3 is whole, since the ``jump`` flag is
+The top's spare stage gave 71 islands for control cells, 3 for flops and
+1 on ``pclk`` (island 74), its tree stage added 10, 1 and no islands in
+its three rounds, and global routing added one. In 2.3 the spare stage
+gave 64, 3 and 1 (island 67 on ``pclk``) and the tree stage 18, 4 and
+none. Every island of 2.3 and 2.4 is whole, since the ``jump`` flag is
 made of ordinary cells of the RTL.
 
 What integration sees of them:
 
 * Each spare is an instance ``spare_<island>_<role>`` in the netlists,
-  GDS and parasitics of its level, 16 x 375 in the tiles and 1,395 in the
+  GDS and parasitics of its level, 16 x 375 in the tiles and 1,320 in the
   top. An unused spare has its output open and its inputs tied, so it
   changes no port and no function.
 * The unused spare flops and clock gates are sinks on the tree, with no
   gate in front of them, so they draw clock power in every workload (see
-  Supply and the *Mwanza-CPR power and netlist activity notes*). Island 67
-  of the top hangs on ``pclk`` and every other island on ``clk``. No
+  Supply and the *Mwanza-CPR power and netlist activity notes*). Island 74
+  of the 2.4 top hangs on ``pclk`` and every other island on ``clk``. No
   unused spare is on a scan chain.
 * A metal-only fix changes the tile's M1 to M5 or the top's M1 to M7 and
   their vias, never a base cell or the grid on M8 and M9. Its release
   keeps the outline and the pins, so the LEF stays, while the netlists,
   parasitics, Liberty models and GDS are written again.
 * A fix in the APB slave's ``pclk`` domain takes the flops and clock gate
-  of island 67.
+  of island 74 (island 67 in 2.3).
 
 The spare checks on the routed layouts (``make check-spares-tile-final``
-and ``check-spares-top-final``) passed on both levels in the 2.3 closing
-run, read from its make log, with the 2.2 closing run's on the 2.1 layouts
-beside them:
+and ``check-spares-top-final``) passed on both levels in the 2.4 closing
+run at ``db4f8b6``, read from its make log, with the 2.3 closing run's and
+the 2.2 closing run's on the 2.1 layouts beside them:
 
 =====================  ===============  ===============  ===============
 level                  islands by       near rule        far rule
                        clock            (12 um), worst   (25 um), worst
 =====================  ===============  ===============  ===============
+2.4 tile               ``clk`` 25       8.37 um          15.21 um
+2.4 top                ``clk`` 87,      10.98 um         19.28 um
+                       ``pclk`` 1
 2.3 tile               ``clk`` 25       8.37 um          15.21 um
 2.3 top                ``clk`` 92,      10.89 um         21.65 um
                        ``pclk`` 1
@@ -548,10 +583,15 @@ level                  islands by       near rule        far rule
                        ``pclk`` 1
 =====================  ===============  ===============  ===============
 
-Seven drivers of control cones of the 2.3 top, placed by repair after the
-islands, lie 12.0 to 19.4 um from the nearest island. The check reports
-them apart from the near rule (*Mwanza-CPR top level implementation
-notes*, section Spare checks).
+Four drivers of control cones of the 2.4 top, placed by repair after the
+islands, lie 12.6 to 17.6 um from the nearest island (seven, 12.0 to
+19.4 um, in 2.3). The check reports them apart from the near rule from
+the top's list of cones out of reach (*Mwanza-CPR top level
+implementation notes*, section Spare checks). That list was written for
+the 2.3 top, and the 2.4 closing run's spare check failed on it at
+``516694a``, since the seven drivers of 2.3 lie within reach on the 2.4
+top and four others do not. The list was written again for the 2.4 top
+(``db4f8b6``), and the check then passed.
 
 Release 2.2 was the first fix that the spares carried: the ``jump`` flag
 took 15 spares of the top's islands 00, 02, 06, 33 and 93 and changed M1
@@ -565,9 +605,9 @@ Hand-off views
 
 ``make handoff`` builds every view from the repository into
 ``build/handoff/``, reusing the flow's stages whose inputs have not
-changed, and since 2.3 ``make signoff`` runs it last. In the 2.3 closing
-run it passed every check and wrote all 62 files, 54 of them expected by
-name, and ``MANIFEST.txt``. Each file has its record of the make target,
+changed, and since 2.3 ``make signoff`` runs it last. In the 2.4 closing
+run at ``db4f8b6``, as in 2.3, it passed every check and wrote all 62
+files, 54 of them expected by name, and ``MANIFEST.txt``. Each file has its record of the make target,
 source and commit under ``.made/``, from which the manifest is written
 once every file is there. When the work tree differs from its commit, the
 manifest lists the files that differ below its title, as git's status
@@ -642,8 +682,18 @@ Views of 2.4
 ~~~~~~~~~~~~
 
 Release 2.4 is a new layout of both levels, so every view that is written
-from a layout is new, and the top's Liberty models are made as above. The
-drop-in check holds both levels' LEF to 2.3's (see Pins).
+from a layout is new: the GDS, the netlists, the parasitics, the Liberty
+models, made as above, the mode constraints, with new reference registers
+(see Clocks), and the power reports of both levels. The tile's and the
+top's LEF of the 2.4 closing run are byte for byte those of 2.3 (see
+Pins), and the scan description is 2.3's line for line, so the DSP's
+floorplan keeps the 2.3 abstracts.
+
+The hand-off of the 2.4 closing run passed every check (see Checks) and
+its manifest lists every view. It names commit ``db4f8b6`` with a
+modified tree, because the run's ``--record`` had rewritten
+``runs/signoff.csv`` before the hand-off. Those records are commit
+``1cb475b``.
 
 Views of 2.3
 ~~~~~~~~~~~~
@@ -672,8 +722,8 @@ Checks
 Sign-off judges the tile's LEF and Liberty where the top places them, so
 no check of ours repeats that. The top's own views are compared with the
 layout they came from, and both levels' LEF with those of the release they
-replace. The results are those of the hand-off of the 2.3 closing run,
-with the drop-in check against 2.2:
+replace. The results are those of the hand-off of the 2.4 closing run at
+``db4f8b6``, with the drop-in check against 2.3:
 
 ==========================  ==========================================  ======================
 check                       rule                                        result
@@ -683,8 +733,9 @@ LEF against routed DEF      outline and all 185 pins equal to 1 nm,     pass
 Liberty against flat        every port's setup, hold, latest and        pass, 0 of 2,136
 timing, each corner         earliest time within 2 ps, at three         values off at each
                             driver and load points                      corner, worst
-                                                                        2.00 ps (SS,
-                                                                        ``apb_rdata[26]``)
+                                                                        1.35 / 1.15 /
+                                                                        1.23 ps at SS /
+                                                                        TT / FF
 mode constraints            each port's slack at each corner equal to   pass, both modes
                             the project's constraints, to 0.01 ps       and levels (534 of
                                                                         555 ports and
@@ -722,12 +773,22 @@ the same cells, wires and derates, and two things part them:
 We allow 2 ps, a fifth of the 10 ps hold uncertainty, which is the
 smallest margin that the constraints keep for such differences.
 
-The worst differences are on the latest falling ``apb_rdata`` outputs at
-the budget load point, with the model later than flat timing: 2.00 ps at
-SS (``apb_rdata[26]``), 1.91 ps at TT and 1.77 ps at FF. At SS the check
-passes with no room, and 34 of the 2,136 values lie above 1.9 ps, by our
-count from the flat and model reports of the hand-off's work folder.
-``scan_in[0]`` to ``[7]`` stay within 0.75 ps. On the layouts of the 2.1
+In the 2.4 closing run the worst differences are 1.35 ps at SS, on the
+latest falling ``scan_out[7]`` at the budget load point with the model
+earlier than flat timing, 1.15 ps at TT, on the latest falling
+``apb_rdata[15]`` at the budget point with the model later, and 1.23 ps
+at FF, on the rising hold of ``scan_in[8]`` at the heavy point. Every
+value lies within 1.5 ps, the specification's bound for 2.4, and 2 of
+the 2,136 values at SS lie above 1.25 ps, by our count from the flat and
+model reports of the hand-off's work folder. The ``apb_rdata`` outputs
+stay within 1.18 ps at every corner, and ``scan_in[0]`` to ``[7]`` within
+0.76 ps.
+
+In the 2.3 closing run the worst differences were on the latest falling
+``apb_rdata`` outputs at the budget load point, with the model later than
+flat timing: 2.00 ps at SS (``apb_rdata[26]``), 1.91 ps at TT and 1.77 ps
+at FF. At SS that check passed with no room, and 34 of the 2,136 values
+lay above 1.9 ps. ``scan_in[0]`` to ``[7]`` stayed within 0.75 ps. On the layouts of the 2.1
 closing run at commit ``8dd0d2f`` the check failed on ``scan_in[1]``,
 ``[5]`` and ``[7]``, by up to 2.94 ps at SS. Each tile scan input then
 drove its chain's first flop across the tile, which the tile's Liberty
@@ -808,15 +869,20 @@ Limitations
   of extraction rules.
 * The clock figures assume the block unrotated (N); a mirrored copy moves
   ``clk`` to another corner.
-* The tile misses its power goal of 7.25 mW (7.640 mW), and the top's goal
-  follows from it. Both misses stand on the pending list.
-* The top's Liberty model passes the 2 ps check against flat timing with
-  no room at SS: its worst value is 2.00 ps on ``apb_rdata[26]`` in the
-  2.3 closing run, and the second 2.3 closing run failed on 14 values, up
-  to 2.07 ps (see Checks).
-* In the flat timing of the 2.3 closing run at FF, the earliest tile
-  input (``phase_cos[6]`` of tile 7) arrives 20.3 ps ahead of the tile's
-  mean flop clock, 0.3 ps beyond the minimum input delay of -20 ps that
-  the tile's own sign-off assumes. The second 2.3 closing run had
-  -18.3 ps there. Flat hold into the tiles keeps at least +43.7 ps at FF,
-  so the tiles' hold is met in place and only the budget is exceeded.
+* The tile misses its power goal of 7.25 mW (7.662 mW in 2.4, 7.640 mW in
+  2.3), and the top's goal follows from it (153.07 mW against 145.7 mW).
+  Both misses stand on the pending list.
+* The mean ``clk`` arrival at the port registers is 9.1 ps earlier at SS
+  than 2.3's (384.3 against 393.4 ps), and the ``pclk`` mean 2.8 ps later
+  (see Clocks). The equalizer and the demapper must be clocked for the 2.4
+  figures.
+* In the 2.3 closing run the top's Liberty model passed the 2 ps check
+  against flat timing with no room at SS (2.00 ps on ``apb_rdata[26]``).
+  In 2.4 its worst value is 1.35 ps (see Checks).
+* In the flat timing of the 2.3 closing run at FF, the earliest tile input
+  (``phase_cos[6]`` of tile 7) arrived 20.3 ps ahead of the tile's mean
+  flop clock, 0.3 ps beyond the tile's minimum input delay of -20 ps. In
+  the 2.4 closing run every tile pin lies inside the tile's budgets at SS
+  and FF. The earliest data input at FF is ``phase_sin[2]`` of tile 2 at
+  -15.8 ps and the earliest scan input ``scan_in[0]`` of tile 7 at
+  -12.6 ps, and flat hold into the tiles keeps at least +40.2 ps at FF.
