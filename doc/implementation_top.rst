@@ -35,10 +35,17 @@ table of the routed 2.2 top. Release 2.4 changes these steps:
 Release 2.2's change in metal alone is history, and its section at the end
 says where it lives.
 
-Figures are those of the third 2.3 closing run at ``9eb0011``, ``make
-signoff SIGNOFF_FLAGS=--record`` from an empty build folder: both levels'
-layouts and sign-off, the spare checks and the project checks from the
-run's make log and reports. A first closing run at ``9bb6da3`` failed the
+Figures are those of the 2.4 closing run at ``516694a``, ``make signoff
+SIGNOFF_FLAGS=--record`` from an empty build folder: both levels' layouts
+and sign-off. The project checks, the spare checks, the drop-in check, the
+fix budget, the metal trial and the hand-off ran at ``db4f8b6`` on the same
+layouts, after the top's list of cones out of reach was written again for
+the 2.4 top (see Spare checks). At ``db4f8b6`` the top was laid out again
+from its clock tree stage, since a comment of the tree script had changed,
+and came out with the same DEF byte for byte. The 2.3 figures beside them
+are those of the third 2.3 closing run at ``9eb0011``, made the same way.
+Where a section still gives 2.3's figures alone, it says so. For 2.3, a
+first closing run at ``9bb6da3`` failed the
 drop-in check against 2.2, because the pin placer had moved 156 of the
 top's pins, so the top's pins are now placed from a table of the routed
 2.2 top (see Flow). The second, at ``f78eba2``, failed the hand-off's
@@ -314,8 +321,8 @@ back, which have no free rows.
 The spare flops and clock gates of the cover hang on ``clk``. A fix in the
 APB slave needs flops and a clock gate of ``pclk``, so the stage then adds
 one island on ``pclk`` at the free site nearest the mean place of the
-slave's 85 ``pclk`` registers. In the closing run that is island 67, at
-(47.58, 65.55) um, as in 2.2.
+slave's 85 ``pclk`` registers. In the 2.4 closing run that is island 74,
+at (47.59, 65.60) um (island 67 at (47.58, 65.55) um in 2.3 and 2.2).
 
 Placement (``3_2_place``) then starts from the spare stage's database. Port
 buffers, design repair, legalization, setup repair, legalization and
@@ -328,21 +335,21 @@ the end of the stage the rules are read again and islands are added where
 they fail. The timing report is taken at SS on estimated wires and an ideal
 clock, with the functional constraints.
 
-=================================  ==========================================  ===================
-spare stage and top-ups            closing run                                 2.2
-=================================  ==========================================  ===================
-control points, flops              817 sites of control cells, 3,794 flops     815, 3,793
-``3_1_spares``                     68 islands (64 for control, 3 for flops,    68 (63, 4, 1)
-                                   1 on ``pclk``), 1,020 cells
-top-up after placement             3 islands (2 for control, 1 for flops)      7
-top-up after the tree              22 islands for control, in three rounds     19 (18, 1, 0)
-                                   (18, 4 and none)
-top-up after global routing        none                                        1
-in the routed top                  93 islands, 1,395 cells (11.0% of the       95, 1,425
+=================================  ==========================================  ===================  ===================
+spare stage and top-ups            2.4 closing run                             2.3                  2.2
+=================================  ==========================================  ===================  ===================
+control points, flops              817 sites of control cells, 3,794 flops     the same             815, 3,793
+``3_1_spares``                     75 islands (71 for control, 3 for flops,    68 (64, 3, 1)        68 (63, 4, 1)
+                                   1 on ``pclk``), 1,125 cells
+top-up after placement             1 island (for control)                      3                    7
+top-up after the tree              11 islands for control, in three rounds     22 (18, 4, 0)        19 (18, 1, 0)
+                                   (10, 1 and none)
+top-up after global routing        1 island                                    none                 1
+in the routed top                  88 islands, 1,320 cells (10.4% of the       93, 1,395            95, 1,425
                                    12,673 cells from synthesis)
-=================================  ==========================================  ===================
+=================================  ==========================================  ===================  ===================
 
-The top-ups hang their islands on ``clk``, so island 67 stays the only one
+The top-ups hang their islands on ``clk``, so island 74 stays the only one
 on ``pclk``. The third round of the tree stage found no control cell out
 of reach, so the tree had stopped moving gates beyond the rules.
 
@@ -386,21 +393,24 @@ Every instance on the spare lists is left out.
   buffers from placement already, so stitching puts a second one ahead of
   them.
 
-The table is the stitching report of the closing run, with the polarity
-that the shift test traced through the routed netlists:
+The table is the stitching report of the 2.4 closing run, with the
+polarity that the shift test traced through the routed netlists. Lengths
+and polarities are those of 2.3, and the wire of every chain changed with
+the placement. The positions of chain ends given above are those of the
+2.3 top and were not read again from the 2.4 layout.
 
 =====  ==============  ===============  =====  ===================  ==========  =========  =====  ==============  =======
 chain  scan in         scan out         clock  tiles (tile chain)   tile flops  own flops  total  polarity        wire um
 =====  ==============  ===============  =====  ===================  ==========  =========  =====  ==============  =======
-0      ``scan_in[0]``  ``scan_out[0]``  clk    3, 2, 1, 0 (0)       3,788       464        4,252  non-inverting   6,186
-1      ``scan_in[1]``  ``scan_out[1]``  clk    3, 2, 1, 0 (1)       3,784       464        4,248  non-inverting   2,139
-2      ``scan_in[2]``  ``scan_out[2]``  clk    7, 6, 5, 4 (0)       3,788       464        4,252  non-inverting   2,152
-3      ``scan_in[3]``  ``scan_out[3]``  clk    7, 6, 5, 4 (1)       3,784       464        4,248  non-inverting   1,542
-4      ``scan_in[4]``  ``scan_out[4]``  clk    11, 10, 9, 8 (0)     3,788       464        4,252  non-inverting   1,852
-5      ``scan_in[5]``  ``scan_out[5]``  clk    11, 10, 9, 8 (1)     3,784       463        4,247  inverting       2,703
-6      ``scan_in[6]``  ``scan_out[6]``  clk    15, 14, 13, 12 (0)   3,788       463        4,251  inverting       4,250
-7      ``scan_in[7]``  ``scan_out[7]``  clk    15, 14, 13, 12 (1)   3,784       463        4,247  inverting       4,229
-8      ``scan_in[8]``  ``scan_out[8]``  pclk   none                 0           85         85     inverting       215
+0      ``scan_in[0]``  ``scan_out[0]``  clk    3, 2, 1, 0 (0)       3,788       464        4,252  non-inverting   7,249
+1      ``scan_in[1]``  ``scan_out[1]``  clk    3, 2, 1, 0 (1)       3,784       464        4,248  non-inverting   2,153
+2      ``scan_in[2]``  ``scan_out[2]``  clk    7, 6, 5, 4 (0)       3,788       464        4,252  non-inverting   2,113
+3      ``scan_in[3]``  ``scan_out[3]``  clk    7, 6, 5, 4 (1)       3,784       464        4,248  non-inverting   1,590
+4      ``scan_in[4]``  ``scan_out[4]``  clk    11, 10, 9, 8 (0)     3,788       464        4,252  non-inverting   1,836
+5      ``scan_in[5]``  ``scan_out[5]``  clk    11, 10, 9, 8 (1)     3,784       463        4,247  inverting       2,245
+6      ``scan_in[6]``  ``scan_out[6]``  clk    15, 14, 13, 12 (0)   3,788       463        4,251  inverting       4,472
+7      ``scan_in[7]``  ``scan_out[7]``  clk    15, 14, 13, 12 (1)   3,784       463        4,247  inverting       5,834
+8      ``scan_in[8]``  ``scan_out[8]``  pclk   none                 0           85         85     inverting       226
 =====  ==============  ===============  =====  ===================  ==========  =========  =====  ==============  =======
 
 The tiles are listed in the order the chain passes them. A tile's chain 0
@@ -421,8 +431,8 @@ run, and the wire and the order of the own flops follow this placement.
 ``make shift-top`` traces every chain through the top netlist and the
 tile's routed netlist, counting flops and inversions, and then shifts random
 bits through all nine chains in the simulator, with both clocks at the shift
-rate. At least 256 bits are compared at each ``scan_out``. In the closing
-run it passed on the routed netlist, with 256 to 261 bits compared on
+rate. At least 256 bits are compared at each ``scan_out``. In the 2.4
+closing run at ``db4f8b6`` it passed on the routed netlist, with 256 to 261 bits compared on
 chains 0 to 7 and 4,423 on chain 8, none wrong. As a check of the bench
 itself, a copy that expects chain 1 one flop longer failed in 1.0.
 
@@ -673,14 +683,23 @@ buffers, and every cell that no step changes keeps its place and its
 wires. A net on a new, resized or moved cell loses its wires and is routed
 again incrementally, and the fill and detailed route follow.
 
-In the third closing run the extracted top met setup at SS (+11.1 ps),
-where the global route had left -37.7 ps, and its hold at FF read +5.7 ps
-against the stage's margin of 20 ps. The repair resized 24 cells and added
-11 hold buffers (35 cells changed), routed 70 nets again, and the
-detailed route ended with no violations, 495,009 um of wire and 262,665
-vias. The final stage then reads +11.1 ps of setup at SS and +13.2 ps of
-hold at FF. In the second run the repair changed 57 cells and 11 hold
-buffers on 118 nets; in 2.2 it found nothing to mend.
+In the 2.4 closing run the extracted top read +24.4 ps of setup at SS and
++5.5 ps of hold at FF when the stage began. Six tile inputs were earlier
+than -10 ps, from -10.3 to -15.8 ps (``rot_sin[29]`` of tile 7), and got
+one buffer each, which left them between -4.1 and +7.5 ps. The hold trim
+found 16 hold buffers under 150 ps of setup slack and removed 9, put 1
+back and made 7 faster. The setup repair resized 23 cells, and the hold
+repair resized 251 and added 528 hold buffers, so 799 cells changed and
+1,587 nets were routed again. The detailed route ended with no violations,
+492,820 um of wire and 250,431 vias. The final stage then reads +30.9 ps
+of setup at SS and +18.8 ps of hold at FF (+18.3 ps in the shift mode),
+so the repair raised hold above its 13 ps margin.
+
+In the third 2.3 closing run, with both margins at 0, the repair resized
+24 cells and added 11 hold buffers on 70 nets and left +11.1 ps of setup
+at SS and +13.2 ps of hold at FF. In the second 2.3 run it changed 57
+cells and 11 hold buffers on 118 nets, and in 2.2 it found nothing to
+mend.
 
 
 Final layout
@@ -892,18 +911,19 @@ Placed top
 The top is placed on the tile's routed views. The figures of the first
 placement on stand-in views (1.0, *Top first placement*) are history.
 
-=============================  ==================================  ==================================
-figure                         2.3                                 2.2 (the 2.1 top)
-=============================  ==================================  ==================================
-cells after synthesis          12,673 (3,794 flops)                12,669 (3,793 flops)
-own cells after placement      17,123, of which 1,065 spare        17,030, of which 1,125 spare
-                               cells (taps and end caps aside)     cells
-SLVT share of own cells        11.1%                               11.2%
-setup WNS / TNS, placed, SS    -26.5 ps / -430.1 ps                -10.1 ps / -43.3 ps
-hold WNS, placed, SS           +19.3 ps (ideal clock)              +19.3 ps (ideal clock)
-=============================  ==================================  ==================================
+=============================  ==================================  ==================================  ==================================
+figure                         2.4                                 2.3                                 2.2 (the 2.1 top)
+=============================  ==================================  ==================================  ==================================
+cells after synthesis          12,673 (3,794 flops)                12,673 (3,794 flops)                12,669 (3,793 flops)
+own cells after placement      17,077, of which 1,140 spare        17,123, of which 1,065 spare        17,030, of which 1,125 spare
+                               cells (taps and end caps aside)     cells                               cells
+SLVT share of own cells        10.4%                               11.1%                               11.2%
+setup WNS / TNS, placed, SS    -1.4 ps / -2.1 ps                   -26.5 ps / -430.1 ps                -10.1 ps / -43.3 ps
+hold WNS, placed, SS           +20.3 ps (ideal clock)              +19.3 ps (ideal clock)              +19.3 ps (ideal clock)
+=============================  ==================================  ==================================  ==================================
 
-The SLVT share is counted from the placed DEF. 40 ends fail at placement,
+The SLVT share is counted from the placed DEF, by our count for 2.4. The
+ends that fail at the 2.4 placement were not listed again. In 2.3, 40 ends failed at placement,
 24 of them in the derotator's products, with the loop filter's
 accumulator, the minimum stage of spine 0 and four tile scan inputs among
 them. The worst path of each of the first starts:
@@ -927,77 +947,85 @@ Routed layout
 ~~~~~~~~~~~~~
 
 These figures come from the tile's routed views and the extracted top.
-The sign-off command ran on the top in the closing run and ended OPEN: 27
-checks passed, frozen, antenna, rebuilt, faults and record were not
-applicable, and two were open. The goals check failed on ``power_mw``,
-152.65 mW against the goal of 145.7 mW, and the levels check on the
-tile's own run, which is OPEN on its power goal alone. Both stand on the
-pending list (``signoff/pending``). Its DRC of the GDS ran on 167 of the
-die's 832 windows and found no violation (160,952 markers in 14 rules that
-the kit's stock blocks break too are not judged), and its trace of the GDS
-found none of the 23,212 nets open. The kit has no antenna rules. The 2.2
-column is the patched 2.2 top of the 2.2 closing run, whose layout is the
-2.1 top's.
+The sign-off command ran on the top in the 2.4 closing run at ``516694a``
+and ended OPEN: 27 checks passed, frozen, antenna, rebuilt, faults and
+record were not applicable, and two were open. The goals check failed on
+``power_mw``, 153.07 mW against the goal of 145.7 mW, and the levels check
+on the tile's own run, which is OPEN on its power goal alone. Both stand
+on the pending list (``signoff/pending``). Its DRC of the GDS found no
+violation (157,678 markers in the rules that the kit's stock blocks break
+too are not judged), and its trace of the GDS found none of the 21,789
+nets open. The kit has no antenna rules. The 2.2 column is the patched
+2.2 top of the 2.2 closing run, whose layout is the 2.1 top's.
 
-=============================  ====================================  ====================================
-figure                         2.3                                   2.2
-=============================  ====================================  ====================================
-own cells, routed              22,298, 1,395 of them spare cells     21,799, 1,425 of them spare cells
-                               (taps, fill and macros aside)
-SLVT share of own cells        11.9%                                 18.3%
-own cell area (sign-off)       3,244.6 um2                           3,249.8 um2
-utilization with macros        78.0%                                 78.0%
-global route, repaired         50 gcells over the adjusted           33 edges
+=============================  ==============================  ==============================  ==============================
+figure                         2.4                             2.3                             2.2
+=============================  ==============================  ==============================  ==============================
+own cells, routed              20,812, 1,320 of them spare     22,298, 1,395 of them spare     21,799, 1,425 of them spare
+                               cells (taps, fill and macros    cells                           cells
+                               aside)
+SLVT share of own cells        14.4%                           11.9%                           18.3%
+own cell area (sign-off)       3,146.0 um2                     3,244.6 um2                     3,249.8 um2
+utilization with macros        77.9%                           78.0%                           78.0%
+global route, repaired         27 gcells over the adjusted     50 gcells                       33 edges
                                capacity, all with free tracks
-router violations              0                                     0
-wire, vias                     495,009 um, 262,665                   487,179 um, 251,298
-setup WNS / TNS, SS, flow      +11.1 ps / 0 ps                       +20.6 ps / 0 ps
-setup WNS, SS, sign-off        +1.7 ps                               +28.0 ps
-hold WNS, FF, flow / sign-off  +13.2 ps / +12.9 ps                   +10.0 ps / +10.1 ps
-hold WNS, SS, sign-off         +38.8 ps                              +35.8 ps
-shift hold WNS, SS / FF, flow  +38.2 ps / +15.2 ps                   +36.4 ps / +10.0 ps
-sign-off clock figures         latency 393.4 ps, skew 43.1 ps,       395.8, 48.2, 20.7, 25.2 ps
-                               port skew 13.1 ps, slew 24.4 ps
-flat setup WNS, SS             +10.1 ps, ``scan_in[5]`` into tile    +16.0 ps, inside tile 15 (Jones
-                               11 (a scan input)                     product)
-flat hold WNS, FF              +8.7 ps, inside tile 9 (a scan        +9.3 ps, inside tile 13 (a scan
-                               input)                                input)
-earliest tile input, flat FF   -20.3 ps from the tile's mean clock   -16.9 ps
-flat clock, SS                 insertion 466.3 ps, skew 81.1 ps      457.7, 73.1 ps
-power at SS, bench window      152.65 mW, leakage 0.67 mW            159.31 mW, leakage 0.78 mW
-static IR drop at SS, top      2.095%                                2.210%
-=============================  ====================================  ====================================
+router violations              0                               0                               0
+wire, vias                     492,820 um, 250,431             495,009 um, 262,665             487,179 um, 251,298
+setup WNS / TNS, SS, flow      +30.9 ps / 0 ps                 +11.1 ps / 0 ps                 +20.6 ps / 0 ps
+setup WNS, SS, sign-off        +36.4 ps                        +1.7 ps                         +28.0 ps
+hold WNS, FF, flow / sign-off  +18.8 ps / +17.5 ps             +13.2 ps / +12.9 ps             +10.0 ps / +10.1 ps
+hold WNS, SS, sign-off         +44.8 ps                        +38.8 ps                        +35.8 ps
+shift hold WNS, SS / FF, flow  +46.5 ps / +18.3 ps             +38.2 ps / +15.2 ps             +36.4 ps / +10.0 ps
+sign-off clock figures         latency 384.3 ps, skew          393.4, 43.1, 13.1, 24.4 ps      395.8, 48.2, 20.7, 25.2 ps
+                               29.2 ps, port skew 11.3 ps,
+                               slew 26.8 ps
+flat setup WNS, SS             +16.7 ps, inside tile 11        +10.1 ps, ``scan_in[5]`` into   +16.0 ps, inside tile 15 (Jones
+                               (Jones product)                 tile 11 (a scan input)          product)
+flat hold WNS, FF              +10.6 ps, inside tile 2 (a      +8.7 ps, inside tile 9 (a scan  +9.3 ps, inside tile 13 (a scan
+                               scan input)                     input)                          input)
+earliest tile input, flat FF   -15.8 ps from the tile's mean   -20.3 ps                        -16.9 ps
+                               clock
+flat clock, SS                 insertion 465.1 ps, skew        466.3, 81.1 ps                  457.7, 73.1 ps
+                               91.1 ps
+power at SS, bench window      153.07 mW, leakage 0.70 mW      152.65 mW, leakage 0.67 mW      159.31 mW, leakage 0.78 mW
+static IR drop at SS, top      2.102%                          2.095%                          2.210%
+=============================  ==============================  ==============================  ==============================
 
-The project's figures of the 2.3 closing run (``make figures``) count
-11.9% SLVT among the top's own cells and 11.1% in the tile, against 35%
-each, and 3,728 of the top's 3,980 flops behind a clock gate (93.7%) and
-1,821 of the tile's 1,943 (93.7%), against a floor of 92%. The flops that
-no gate serves are the 50 spare flops of the tile and the top's 186, the
-tile's 72 port registers in ``u_ctrl``, and in the top the spines' 52,
-the synchronizers and a few registers of the strip, as in 2.2. Both levels'
-static drop passes there, 2.350% in all against 3%.
+The project's figures of the 2.4 closing run at ``db4f8b6`` (``make
+figures``) count 14.4% SLVT among the top's own cells and 11.5% in the
+tile, against 35% each (2.3: 11.9% and 11.1%), and 3,728 of the top's
+3,970 flops behind a clock gate (93.9%) and 1,821 of the tile's 1,943
+(93.7%), against a floor of 92%. The flops that no gate serves are the 50
+spare flops of the tile and the top's spare flops, the tile's 72 port
+registers in ``u_ctrl``, and in the top the spines' registers, the
+synchronizers and a few registers of the strip, as in 2.3. Both levels'
+static drop passes there, 2.357% in all against 3% (2.3: 2.350%).
 
 The SRAM figures rest on typical-only views. Sign-off's worst hold at FF
-runs from ``u_regs.level[0]`` into the scan input of
-``u_broadcast.broadcast_tile_enable[3]`` (+12.9 ps, above 2.2's
-+10.1 ps), a scan path of the top's own chain timed in the functional
-mode, and its worst hold at SS from the ``apb_wdata[31]`` port (+38.8 ps,
-above 2.2's +35.8 ps). Its worst setup at SS is +1.7 ps, 26.3 ps under
-2.2's +28.0 ps,
-which the specification allows only with the path listed. It is a scan
+runs from the ``apb_write`` port into ``u_apb_slave.request_write``
+(+17.5 ps, above 2.2's +10.1 ps), and its worst hold at SS keeps +44.8 ps
+(2.2: +35.8 ps). Its worst setup at SS is +36.4 ps, 8.4 ps above 2.2's
++28.0 ps, inside the derotator from ``u_derotator.work_phase_sin[1]``
+into ``u_derotator.x_i_sin[14]``. The ``scan_in[5]`` path that set 2.3's
+worst setup is no longer among the worst.
+
+In the third 2.3 closing run sign-off's worst hold at FF ran from
+``u_regs.level[0]`` into the scan input of
+``u_broadcast.broadcast_tile_enable[3]`` (+12.9 ps), and its worst setup
+at SS was +1.7 ps, 26.3 ps under 2.2's +28.0 ps. It was a scan
 path of the functional mode: from the ``scan_in[5]`` port, with its input
 delay of 320 ps, through the port's two buffers, two BUFx12f rebuffers and
 six INVx8 and INVx11 rebuffers, all SLVT, to ``scan_in[1]`` of tile 11, the
 northern tile of column 2. The data take 225.6 ps from the pin across the
 array, against a tile clock pin reached through the trunk, the H bar and
-the spine at 1,050.2 ps. These cells are the repair's: the recovery keeps
-the port paths. In 2.2 the worst setup path was inside the
+the spine at 1,050.2 ps. In 2.2 the worst setup path was inside the
 derotator (``u_derotator.y_q[0]`` into ``y_q_sin[15]``), and in the first
 2.3 closing run this same scan path kept +33.0 ps, and in the second
-+0.9 ps. The flow's hold at FF on the top's own paths (+13.2 ps, and
-+15.2 ps in shift mode) is under the hold margin of 20 ps, and the repair
-after routing did not raise it to the margin. Sign-off times the same
-layout at +12.9 ps.
++0.9 ps. In 2.3 the flow's hold at FF on the top's own paths (+13.2 ps)
+stayed under the hold margin of 20 ps, since the repair after routing had
+no hold margin. In 2.4 the repair after routing mends hold to 13 ps, and
+the flow reads +18.8 ps at FF (+18.3 ps in shift mode), which sign-off
+reads at +17.5 ps.
 
 Flat timing (``make flat-timing``, ``scripts/flat_timing.tcl``) reads the
 top's routed netlist and parasitics with the tile's in every copy, and
@@ -1029,10 +1057,27 @@ the earliest tile input that 2.3 gave for information.
 ``FLAT_TILE_INPUT_MIN=-15`` the func FF session of the 2.2 layouts, which
 passes at -20 ps, failed with exit 2.
 
-Flat timing passed at both corners and in both modes. Its worst setup at
-SS, +10.1 ps, and its worst hold at FF, +8.7 ps, are 5.9 and 0.6 ps under
-2.2's +16.0 and +9.3 ps, which the specification allows only with the
-paths listed:
+In the 2.4 closing run flat timing passed at both corners and in both
+modes. Its worst setup at SS is +16.7 ps, inside tile 11 from
+``g_lane[3].u_lane.phase_rotated[1]`` into ``g_lane[3].u_lane.x_i_cos[14]``,
+and its worst hold at FF +10.6 ps, inside tile 2 from
+``u_ctrl.lane_cos[30]`` into the scan input of
+``g_lane[2].u_lane.y_i_sin[3]``. Both lie above 2.2's +16.0 and +9.3 ps,
+the floors of the *Mwanza-CPR specification*, section Release 2.4 margins
+and budgets, and no path lies under the hold floor. The flat clock
+reaches 465.1 ps of insertion and 91.1 ps of skew at SS, against 595 and
+100 ps. Every tile pin of the sixteen copies lies inside the tile's
+budgets at SS and FF. The earliest data input at FF is ``phase_sin[2]``
+of tile 2 at -15.8 ps, the earliest scan input ``scan_in[0]`` of tile 7
+at -12.6 ps, and the smallest outside delay of an output 48.5 ps
+(``res_valid`` of tile 13). At SS the latest input arrives at 436.7 ps
+(``rot_sin[8]`` of tile 12) and the largest outside delay is 558.4 ps
+(``blk_metric[10]`` of tile 15). Flat hold into the tiles keeps at least
++40.2 ps at FF.
+
+In the third 2.3 closing run flat timing passed as well, with its worst
+setup at SS, +10.1 ps, and its worst hold at FF, +8.7 ps, 5.9 and 0.6 ps
+under 2.2's, on these paths:
 
 * Setup runs from the ``scan_in[5]`` port into tile 11, through its
   ``scan_in[1]`` pin to the first flop of the tile's chain 1
@@ -1048,23 +1093,20 @@ paths listed:
   first 2.3 closing run the worst hold was the ``apb_wdata[19]`` port path
   at +7.4 ps, and in the second the same path inside tile 1 at +8.7 ps.
 
-The worst hold at SS is +35.5 ps, on the same scan path inside tile 6.
-The earliest tile input at FF, ``phase_cos[6]`` of tile 7, arrives
+The 2.3 worst hold at SS was +35.5 ps, on the same scan path inside tile
+6. The earliest tile input at FF, ``phase_cos[6]`` of tile 7, arrived
 20.3 ps ahead of the tile's mean flop clock, 0.3 ps beyond the tile's
-minimum input delay of -20 ps, which the tile's own sign-off assumes (in
-the second closing run it was ``phase_sin[0]`` of tile 7 at -18.3 ps). Flat
-timing, which times those inputs into the tiles' own flops, keeps at least
-+43.7 ps of hold there at FF, so the tile's hold is met in place; the
-budget is exceeded, and this stands as a listed miss of the budget, not
-of timing.
+minimum input delay of -20 ps, with +43.7 ps of flat hold into the tile.
+In 2.4 the early tile inputs are buffered in the repair after routing, and
+the budget check passes (see above).
 
-Of the top's 152.65 mW at SS, sixteen tiles at the tile's own run take
-122.24 mW (7.640 mW each), and the SRAMs, counted at their typical Liberty
-power plus 3.75 mW each, take 21.82 mW. The top's own cells take 8.59 mW
-against 8.68 mW in 2.2 and a goal of 7.8 mW, so the top's own part fell
-by 1.0% while the tiles fell by 5.1%. Keeping the port paths out of the
-recovery (875 cells) cost 0.012 mW at sign-off against the second closing
-run.
+Of the top's 153.07 mW at SS, sixteen tiles at the tile's own run take
+122.59 mW (7.662 mW each), and the SRAMs, counted at their typical Liberty
+power plus 3.75 mW each, take 21.82 mW. The top's own cells take 8.66 mW
+against 8.59 mW in 2.3, 8.68 mW in 2.2 and a goal of 7.8 mW. Against 2.3
+the tiles add 0.35 mW and the top's own cells 0.07 mW. In 2.3 keeping the
+port paths out of the recovery (875 cells) cost 0.012 mW at sign-off
+against the second closing run.
 
 Spare checks
 ~~~~~~~~~~~~
@@ -1075,37 +1117,41 @@ tile (*Spare cell checks*). On the top it takes ``--clock-port clk
 island's flops and clock gate hang on the tree of one of them and each of
 them has an island. ``make check-spares-top-final`` runs on the routed top
 with all four lists and the cones out of reach
-(``flow/top/spares_out_of_reach.tsv``). In the 2.3 closing run it passed,
-read from the run's make log, with the 2.2 closing run's result on the
-2.1 top beside it:
+(``flow/top/spares_out_of_reach.tsv``). In the 2.4 closing run at
+``516694a`` it failed on the list written for 2.3. The seven drivers of
+that list lay 0.95 to 4.44 um from an island on the 2.4 top, and four
+other drivers lay beyond 12 um, so both the cones out of reach and the
+near rule failed. The list was written again for the 2.4 top
+(``db4f8b6``), and at ``db4f8b6`` the check passed, read from the run's
+make log, with the 2.3 and 2.1 results beside it:
 
-=======================  ===================================  ===================================
-item                     routed 2.3 top                       routed 2.1 top
-=======================  ===================================  ===================================
-islands                  93 islands, 1,395 cells, each of     95 islands, 1,425 cells
+=======================  ===================================  ===============================  ===================================
+item                     routed 2.4 top                       routed 2.3 top                   routed 2.1 top
+=======================  ===================================  ===============================  ===================================
+islands                  88 islands, 1,320 cells, each of     93 islands, 1,395 cells          95 islands, 1,425 cells
                          the 15 cells
-ties                     2,790 spare inputs on their          2,850 inputs, 190 tie nets
-                         island's tie nets or the clock,
-                         186 tie nets with only their
+ties                     2,640 spare inputs on their          2,790 spare inputs, 186 tie      2,850 inputs, 190 tie nets
+                         island's tie nets or the clock,      nets
+                         176 tie nets with only their
                          island's pins
-islands by clock         ``clk`` 92, ``pclk`` 1               ``clk`` 94, ``pclk`` 1
-scan chains              3,794 flops and 32 tile chains, no   3,793 flops, no spare
+islands by clock         ``clk`` 87, ``pclk`` 1               ``clk`` 92, ``pclk`` 1           ``clk`` 94, ``pclk`` 1
+scan chains              3,794 flops and 32 tile chains, no   the same                         3,793 flops, no spare
                          spare
-control cells            96 clock gates, 94 enable drivers,   95 clock gates, 94 enable drivers,
-                         627 registers (77 patterns), 562     627 registers (77 patterns)
+control cells            96 clock gates, 94 enable drivers,   96, 94, 627 (77), 562 drivers    95 clock gates, 94 enable drivers,
+                         627 registers (77 patterns), 565                                      627 registers (77 patterns)
                          drivers of their D cones
-cones out of reach       7 drivers of 11 listed registers,    3 cones, 13.1 to 20.3 um
-                         12.02 to 19.42 um, reported apart
-near rule (12 um)        756 cells, worst 10.89 um            816 cells, worst 7.98 um
-far rule (25 um)         3,781 flops, worst 21.65 um          3,166 flops, worst 20.79 um
-=======================  ===================================  ===================================
+cones out of reach       4 drivers of 5 listed registers,     7 drivers of 11 registers,       3 cones, 13.1 to 20.3 um
+                         12.61 to 17.56 um, reported apart    12.02 to 19.42 um
+near rule (12 um)        762 cells, worst 10.98 um            756 cells, worst 10.89 um        816 cells, worst 7.98 um
+far rule (25 um)         3,781 flops, worst 19.28 um          3,781 flops, worst 21.65 um      3,166 flops, worst 20.79 um
+=======================  ===================================  ===============================  ===================================
 
-The cones out of reach were listed again for this top, since the drivers
-that repair places lie elsewhere in each layout. Their drivers (the
-enables of both spines' tile lanes and of three tiles of spine 1, the read
-select and the settings load of both spines, and a window bit) are placed
-by repair after the islands, and the islands are sited from the registers
-by the 2.1 rules.
+The cones out of reach are listed again for each top, since the drivers
+that repair places lie elsewhere in each layout. The four drivers of 2.4
+feed ``u_spine_0.tile_en[0]``, ``u_spine_0.tile_restart[1]``,
+``tile_window[2]`` of both spines and ``u_spine_1.write_tile_spine[0]``.
+They are placed by repair after the islands, and the islands are sited
+from the registers by the 2.1 rules.
 
 The check has one weakness on the stitched top. The spare stage sites a
 clock gate at the mean of its sinks, where the tree builder will put it,
@@ -1463,18 +1509,15 @@ Not done yet
   since repair gives both the same name and its log counts nets, not
   buffers, by reason.
 * The top's power goal of 145.7 mW follows from sixteen tiles at the
-  tile's goal, which the 2.3 tile misses (7.640 mW against 7.25 mW), and
-  the miss stands on the pending list with the top's levels check.
-* The top signs off at +1.7 ps of setup at SS, 26.3 ps under 2.2's, on
-  the functional timing of the ``scan_in[5]`` path into tile 11 (see
-  Routed layout). No further closure was tried.
-* Flat timing of the 2.3 top keeps +10.1 ps of setup at SS on the same
-  ``scan_in[5]`` path and +8.7 ps of hold at FF inside tile 9, under 2.2's
-  +16.0 and +9.3 ps (see Routed layout), and the flow's own hold at FF
-  (+13.2 ps) stays under the top's hold margin of 20 ps.
-* The earliest tile input at FF (``phase_cos[6]`` of tile 7) arrives
-  0.3 ps ahead of the tile's -20 ps input budget; flat hold into the tiles
-  keeps +43.7 ps (see Routed layout).
+  tile's goal, which the 2.4 tile misses (7.662 mW against 7.25 mW), and
+  the miss stands on the pending list with the top's levels check. The
+  top signs off at 153.07 mW, 0.27% above 2.3's 152.65 mW.
+* The top's list of cones out of reach holds the drivers of one layout and
+  must be written again for every new top, as it was for 2.4 (see Spare
+  checks).
+* The mean ``clk`` arrival at the port registers at sign-off is 9.1 ps
+  earlier at SS than 2.3's (384.3 against 393.4 ps), and the ``pclk`` mean
+  2.8 ps later (*Mwanza-CPR integration notes*, section Clocks).
 * The spare check measures a clock gate where placement left it, while the
   spare stage sites it where the tree will put it, so the near rule can
   fail on the stitched top although the routed top passes (see Spare
