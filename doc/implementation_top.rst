@@ -455,13 +455,13 @@ a tree from the tree builder, delayed to meet the tiles' flops.
    so it covers every control cell within 8 um, because repair after the
    tree still moves enable drivers by a few um. Each new tree moves a few
    gates anew, so the top-up and the tree are repeated, three times at most
-   (``top_up_after_tree_rounds``). In the closing run the three rounds
-   added 18, 4 and no islands. The ``clk`` tree then has 3,985 sinks (the
-   3,709 own flops and 276 spare flops and clock gates), 405 buffers and
-   9 levels, with 302.0 to 333.3 ps from its own root (2.2: 3,987 sinks,
-   377 buffers, 9 levels). The ``pclk`` tree has 88 sinks (the 85
-   registers and island 67's flops and clock gate) and 11 buffers. The
-   spare gates and tie cells then turn dont_touch (1,116 cells).
+   (``top_up_after_tree_rounds``). In the 2.4 closing run the three rounds
+   added 10, 1 and no islands. The ``clk`` tree then has 3,967 sinks, 428
+   buffers and 9 levels, with 322.8 to 344.0 ps from its own root (2.3:
+   3,985 sinks, 405 buffers, 302.0 to 333.3 ps, 2.2: 3,987 sinks, 377
+   buffers, 9 levels). The ``pclk`` tree has 88 sinks (the 85 registers
+   and island 74's flops and clock gate) and 11 buffers. The spare gates
+   and tie cells then turn dont_touch (1,044 cells, 1,116 in 2.3).
 2. A root buffer sits at the ``clk`` pin in the southwest corner. The trunk
    climbs the strip between the SRAM column and the tiles (x = 35.8 um),
    then runs east along h12 to the crossing of c12 and h12 (183.8, 126.8),
@@ -475,9 +475,9 @@ a tree from the tree builder, delayed to meet the tiles' flops.
    of it until the mean arrival at the registers meets that of the tiles'
    flops at SS within half a buffer. The tiles' flops count as the arrival
    at the tile pin plus the mean of the shortest and longest clock tree
-   path of the tile's view, at the slew on the pin. In the closing run
-   two delay buffers left the register tree's mean 8.5 ps after the
-   tiles' (2.2: 15.6 ps), within half a buffer.
+   path of the tile's view, at the slew on the pin. In the 2.4 closing run
+   one delay buffer left the register tree's mean 0.8 ps from the tiles'
+   (2.3: two buffers and 8.5 ps, 2.2: 15.6 ps), within half a buffer.
 4. Each SRAM hangs on the net of the register tree whose sinks are nearest
    its clock pin, through a buffer of its own. Those sinks are mostly clock
    gates, and without the buffer the SRAMs were clocked 40 to 50 ps ahead
@@ -488,9 +488,9 @@ a tree from the tree builder, delayed to meet the tiles' flops.
    the buffer drives the pin's 25 fF. In 2.3 a BUFx4 stood by the nearest
    sink and drove both. In trial top3 it drove 41 um to the metric
    history's SRAM, whose clock came 106 ps after its leaf, the latest of
-   the whole tree (*Trials of release 2.4*). In the closing run the symbol
-   banks found sinks 10.2 and 16.3 um away and the history memory 28.8 um
-   away.
+   the whole tree (*Trials of release 2.4*). In the 2.4 closing run the
+   symbol banks found sinks 9.6 and 15.6 um away and the history memory
+   41.4 um away (2.3: 10.2, 16.3 and 28.8 um).
 5. The constraints are read again with the tree built, and setup and hold
    are repaired at SS and FF, with a second hold repair in shift mode.
 
@@ -504,51 +504,53 @@ route, against 17 ps with the row buffers.
 
 The tree is measured on the extracted layout in two ways. The final stage
 counts the tiles' flops by the tile's view: the arrival at the tile pin plus
-the view's shortest and longest clock tree path. By that count the
-insertion at SS is 459.1 ps and the skew on late arrivals 50.7 ps (2.2:
-452.3 and 43.6 ps), and at FF 287.1 and 51.2 ps. The same count read
-65.7 ps of skew at SS after the tree stage and 70.5 ps after global
-routing, both on estimated wires.
+the view's shortest and longest clock tree path. By that count the 2.4
+insertion at SS is 456.8 ps and the skew on late arrivals 60.7 ps (2.3:
+459.1 and 50.7 ps, 2.2: 452.3 and 43.6 ps), and at FF 285.8 and 51.9 ps.
+The same count read 53.4 ps of skew at SS after the tree stage and
+46.2 ps after global routing, both on estimated wires (2.3: 65.7 and
+70.5 ps).
 ``make clock-budget`` (``scripts/clock_budget.tcl``) reads the tile's
 routed netlist and parasitics into each copy and times everything flat, one
 corner a session, with the late derate on every arrival as the budget
 counts it. It also times the tile alone with its own constraints. The
 shares are the specification's, section Budgets.
 
-These figures are from ``make clock-budget`` on the 2.3 closing run's
-layouts, in ps:
+These figures are from ``make clock-budget`` on the 2.4 closing run's
+layouts at ``db4f8b6``, in ps:
 
 =================================  =======  =======  =======  =======  ======  ===============
-figure                             SS rise  SS fall  FF rise  FF fall  budget  2.2 SS
+figure                             SS rise  SS fall  FF rise  FF fall  budget  2.3 SS
                                                                                rise / fall
 =================================  =======  =======  =======  =======  ======  ===============
-top, root to the tile pins         283.0    301.7    186.1    195.6    320     277.4 / 296.5
-tile alone, pin to flops           198.1    201.0    111.2    112.0    230     187.9 / 199.4
-tile in place, pin to flops        183.2    186.6    104.1    105.2    230     180.3 / 191.9
-latest top register                455.7    485.8    280.7    297.4            452.3 / 479.7
-flat insertion                     466.3    488.3    290.2    300.8    595     457.7 / 488.3
-flat skew                          81.1     80.4     66.4     67.9     100     73.3 / 79.5
+top, root to the tile pins         281.6    300.4    185.2    194.6    320     283.0 / 301.7
+tile alone, pin to flops           198.5    201.1    111.3    112.0    230     198.1 / 201.0
+tile in place, pin to flops        183.5    186.6    104.1    105.2    230     183.2 / 186.6
+latest top register                427.6    447.5    263.0    279.3            455.7 / 485.8
+flat insertion                     465.1    486.8    289.3    299.7    595     466.3 / 488.3
+flat skew                          91.1     98.3     64.1     64.2     100     81.1 / 80.4
 =================================  =======  =======  =======  =======  ======  ===============
 
 The shares are judged at SS and the flat limits at both corners, and all
-pass. The top's ``clk`` registers include its 186 spare flops (3,893
-pins), and the tiles' flops their 50 spare flops each (31,088 pins). The
-latest flops are inside tile 11, on the falling edge its spare flop
-``spare_13_flop_0``, which hangs on the tree ungated. The earliest
-register at SS is ``u_regs.broken`` (385.2 ps rising), in the strip. The
-rising edge leaves 17.8 ps of the skew limit and the falling edge
-18.6 ps. Against 2.2 the rising skew is 8.9 ps larger and the falling
-skew 1.9 ps larger. The tile's rows, alone and in place, read as in the
-first 2.3 closing run. The flat timing check judges the rising edge
-only, and the clock budget judges both.
+pass. The top's ``clk`` registers number 3,883 pins and the tiles' flops,
+with their 50 spare flops each, 31,088 pins. The latest flops are inside
+tile 11 on the rising edge and, on the falling edge, the spare flop
+``spare_13_flop_0`` of tile 3, which hangs on the tree ungated. The
+earliest register at SS is the clock pin of the symbol bank 1 SRAM
+(374.0 ps rising), and the earliest flop ``u_symbol_buffer.delayed_data[23]``
+(375.2 ps). The rising edge leaves 8.9 ps of the skew limit and the
+falling edge 1.7 ps. Against 2.3 the rising skew is 10.0 ps larger and
+the falling skew 17.9 ps larger, because the earliest SRAM and top
+register arrivals come about 11 ps earlier while the tiles' flops stay. The flat timing check judges the
+rising edge only, and the clock budget judges both.
 
 
 Routing
 -------
 
-Global routing takes a layer adjustment of 0.25 on M2 to M7. In the closing
-run the first route exceeds the adjusted capacity on 48 gcell edges, by 48
-tracks in all and with free tracks left (2.2: 36).
+Global routing takes a layer adjustment of 0.25 on M2 to M7. In the 2.4
+closing run the first route exceeds the adjusted capacity on 39 gcell
+edges, by 39 tracks in all and with free tracks left (2.3: 48, 2.2: 36).
 
 The repair after global routing has three points that need care:
 
@@ -557,9 +559,9 @@ The repair after global routing has three points that need care:
   asks for this, and slew, capacitance and fanout are met without it, so
   these cures are off. The setting is the tool layer's (its placement
   hook). In 1.0 they took the top from 18,575 to 28,313 own cells (history,
-  *Top repair buffers and the M1 marker*). In the closing run the repaired
-  route exceeds the adjusted capacity on 40 gcell edges, by 40 tracks, all
-  with free tracks (2.2: 33).
+  *Top repair buffers and the M1 marker*). In the 2.4 closing run the
+  repaired route exceeds the adjusted capacity on 31 gcell edges, by 31
+  tracks, all with free tracks (2.3: 40, 2.2: 33).
 * ``scan_en`` is a constant in both modes, so repair sees no slew on its
   tree, while sign-off limits it all the same. The stage lifts the case
   analysis for one design repair ahead of the timing repair and for the
@@ -574,10 +576,13 @@ The repair after global routing has three points that need care:
   alone (``hold_repair_options``), and the routed stage mends what the
   extracted wires show (see Repair after routing).
 
-Repair on the global-route parasitics took SS setup from -62.5 ps on 124
-ends to -38.3 ps on 20 by its own count, and its hold repair after it
-added 1,509 hold buffers. In 2.2 the stage ended at -7.5 ps, with no
-recovery after the repair.
+In the 2.4 closing run the global route read -17.2 ps of setup at SS on
+2 ends. Its hold repair added 57 hold buffers, the setup repair that
+follows resized 2,894 cells and left -1.9 ps on 1 end by its own count,
+and the hold repair after it added 91 more. In 2.3 the repair took SS
+setup from -62.5 ps on 124 ends to -38.3 ps on 20, and its hold repair
+after it added 1,509 hold buffers. In 2.2 the stage ended at -7.5 ps,
+with no recovery after the repair.
 
 Power recovery
 ~~~~~~~~~~~~~~
@@ -613,13 +618,15 @@ such as the register file's loads, lie outside the cones that the recovery
 keeps whole. At 35 ps the register file's ``whole_count`` loads fell from
 119.4 to 46.2 ps.
 
-In the third closing run the recovery kept 1,810 control cone cells, 629
-clock network cells and 875 port path cells, moved 2,861 and then 1,078
-cells to a higher threshold and 2,699 to a smaller drive (second run,
-without the port paths: 2,960, 1,098 and 2,799). The design repair after
-it resized 51 cells and buffered 10 nets. The stage ended at -37.7 ps of
-setup at SS on 4 ends by the global route's estimate, and +18.9 ps of
-hold at FF.
+In the 2.4 closing run the recovery kept 1,759 control cone cells, 645
+clock network cells and 3,735 port path cells, the paths between the
+spine and the tiles among them, and moved 1,674 and then 539 cells to a
+higher threshold and 1,436 to a smaller drive. The design repair after it
+resized 50 cells and buffered 10 nets. The stage ended at +11.5 ps of
+setup at SS by the global route's estimate, and +19.8 ps of hold at FF.
+In the third 2.3 closing run the recovery kept 1,810, 629 and 875 cells,
+moved 2,861, 1,078 and 2,699 cells, and the stage ended at -37.7 ps of
+setup at SS on 4 ends and +18.9 ps of hold at FF.
 
 The stage ends with a last spare top-up after its repair
 (``top_up_after_repair`` in ``flow/common/spares.tcl``). Repair after the
@@ -630,12 +637,13 @@ again with 4 um in hand (``spare_tree_drift_um``), so it covers every
 control cell within 8 um, and lists its islands in
 ``reports/spares_route.tsv``. Their flops and clock gate hang on the leaf
 net of the register tree whose sinks lie nearest the island, since the
-tree stands by then. In the closing run it added no island, and the
-spare gates and tie cells stay dont_touch (1,116 cells).
+tree stands by then. In the 2.4 closing run it added one island (none in
+2.3), and the spare gates and tie cells stay dont_touch (1,056 cells).
 
-Filler and decap cells (63,275) go in before detailed routing, which then
-runs on M2 to M7 and ends with no violations, 494,999 um of wire and
-262,630 vias (2.2: 487,037 um and 251,117 vias). M1 carries only the
+Filler and decap cells (62,955, 63,275 in 2.3) go in before detailed
+routing, which then runs on M2 to M7 and ends with no violations,
+492,286 um of wire and 248,108 vias (2.3: 494,999 um and 262,630 vias,
+2.2: 487,037 um and 251,117 vias). M1 carries only the
 cells' pins and the router's pin access: a router segment on M1 beside a
 cell's own via broke V0.M1.AUX.3 once in 1.0 (*Top repair buffers and the
 M1 marker*). The kit has no antenna rules, so the antenna repair after
