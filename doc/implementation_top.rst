@@ -831,7 +831,9 @@ in metal alone, so against 2.2 the check takes ``DROP_IN_RELEASE=e866a6f``,
 and the reference top LEF is written in that rebuild from the patched
 layout. The check fails on a copy with one pin moved and on one with two
 pins swapped. ``make signoff`` runs it after the project checks. In the
-2.3 closing run both levels passed against 2.2, the top as follows:
+2.4 closing run at ``db4f8b6`` both levels passed against the rebuilt
+2.3, the top as follows, and in the 2.3 closing run the same lines were
+read against 2.2:
 
 .. code-block:: text
 
@@ -842,9 +844,10 @@ pins swapped. ``make signoff`` runs it after the project checks. In the
    PASS  pin order along the edges: east 45, south 106, west 34
    PASS  pin shapes: 268 shapes, every pin's layer, rectangles, direction and use the same
 
-The top's LEF of the 2.3 closing run is byte for byte that of the rebuilt
-2.2, as the tile's is (*Mwanza-CPR implementation notes*, section Hand-off
-views), which we read with ``cmp``. In the first 2.3 closing run, with the
+The top's LEF of the 2.4 closing run is byte for byte that of the 2.3
+closing run, and that in turn that of the rebuilt 2.2, as the tile's is
+(*Mwanza-CPR implementation notes*, section Hand-off views), which we read
+with ``cmp``. In the first 2.3 closing run, with the
 pins of the pin placer, the top failed on the order along the east, south
 and west edges and on the shapes of 156 pins.
 
@@ -1174,50 +1177,55 @@ views) passes, and so does the routed top.
 Cell accounting
 ---------------
 
-Synthesis gives the 2.3 top 12,673 cells of its own. The routed top of the
-third 2.3 closing run holds 28,358, or 22,298 without taps and end caps, besides
-63,266 fill and decap cells and the 19 macros (counted in its final DEF).
-``make cell-accounting`` (``scripts/cell_accounting.py``) puts every own
-cell of the final DEF in one class, so that each cell added after
-synthesis has a reason. The table is that of the 2.3 closing run, with
-the 2.2 closing run's on the 2.1 top beside it:
+Synthesis gives the top 12,673 cells of its own. The routed top of the
+2.4 closing run holds 26,872, or 20,812 without taps and end caps, besides
+62,890 fill and decap cells and the 19 macros (counted in its final DEF;
+2.3: 28,358, 22,298 and 63,266). ``make cell-accounting``
+(``scripts/cell_accounting.py``) puts every own cell of the final DEF in
+one class, so that each cell added after synthesis has a reason. The
+table is that of the 2.4 closing run at ``db4f8b6``, with those of the
+third 2.3 closing run and of the 2.2 closing run on the 2.1 top beside it:
 
-======================================  ======  =====  ===================================  ======
-class                                   cells   share  added in                             2.2
-======================================  ======  =====  ===================================  ======
-taps and end caps                       6,060   21.4%  floorplan                            6,060
-clock gates (from the RTL)              96      0.3%   synthesis                            95
-register tree buffers                   416     1.5%   clock tree                           389
-planned trunk and spine bars            18      0.1%   clock tree                           18
-register tree delay                     3       0.0%   clock tree                           3
-SRAM clock buffers                      3       0.0%   clock tree                           3
-hold buffers                            4,117   14.5%  clock tree 2,513, global route       3,697
-                                                       1,593, repair after routing 11
-input port buffers                      84      0.3%   placement                            82
-output port buffers                     79      0.3%   placement                            79
-scan port buffers                       18      0.1%   stitching                            17
-slew repair                             1,303   4.6%   placement 1,187, stitching 116       1,161
-capacitance repair                      0       0.0%                                        0
-routing margin of slew and capacitance  13      0.0%   clock tree 1, global route 12        7
-long wires                              0       0.0%                                        0
-edges of nets into or over the tiles    0       0.0%                                        0
-timing repair rebuffering               2,179   7.7%   placement 1,698, clock tree 481      2,259
-logic as synthesized                    8,676   30.6%  synthesis                            8,260
-logic resized or moved to another Vt    3,768   13.3%  synthesis                            4,199
-logic rebuilt by timing repair          130     0.5%   placement 128, clock tree 2          105
-logic cloned by timing repair           0       0.0%                                        0
-spare cells of the spare lists          1,395   4.9%   spare stage and top-ups              1,425
-own cells                               28,358  100%                                        27,859
-======================================  ======  =====  ===================================  ======
+======================================  ======  =====  ===================================  ======  ======
+class                                   cells   share  added in                             2.3     2.2
+======================================  ======  =====  ===================================  ======  ======
+taps and end caps                       6,060   22.6%  floorplan                            6,060   6,060
+clock gates (from the RTL)              96      0.4%   synthesis                            96      95
+register tree buffers                   439     1.6%   clock tree                           416     389
+planned trunk and spine bars            18      0.1%   clock tree                           18      18
+register tree delay                     2       0.0%   clock tree                           3       3
+SRAM clock buffers                      3       0.0%   clock tree                           3       3
+hold buffers                            2,821   10.5%  clock tree 2,141, global route 152,  4,117   3,697
+                                                       repair after routing 528
+hold buffers put back by the hold trim  1       0.0%   repair after routing                 none    none
+early tile input buffers                6       0.0%   repair after routing                 none    none
+input port buffers                      82      0.3%   placement                            84      82
+output port buffers                     79      0.3%   placement                            79      79
+scan port buffers                       17      0.1%   stitching                            18      17
+slew repair                             1,245   4.6%   placement 1,110, stitching 135       1,303   1,161
+capacitance repair                      0       0.0%                                        0       0
+routing margin of slew and capacitance  12      0.0%   global route 12                      13      7
+long wires                              0       0.0%                                        0       0
+edges of nets into or over the tiles    0       0.0%                                        0       0
+timing repair rebuffering               2,091   7.8%   placement 1,496, clock tree 587,     2,179   2,259
+                                                       global route 8
+logic as synthesized                    8,559   31.9%  synthesis                            8,676   8,260
+logic resized or moved to another Vt    3,907   14.5%  synthesis                            3,768   4,199
+logic rebuilt by timing repair          114     0.4%   placement 13, clock tree 69, global  130     105
+                                                       route 32
+logic cloned by timing repair           0       0.0%                                        0       0
+spare cells of the spare lists          1,320   4.9%   spare stage and top-ups              1,395   1,425
+own cells                               26,872  100%                                        28,358  27,859
+======================================  ======  =====  ===================================  ======  ======
 
 A cell is classed as follows:
 
 * A cell that stands in the layout after the scan swap, before placement,
   comes from synthesis. It counts as resized when its master has changed
-  since. Of the 12,673, 133 were taken out by later stages.
+  since. Of the 12,673, 111 were taken out by later stages (133 in 2.3).
 * A cell on the spare lists is a spare cell, whichever stage added it. The
   script checks that every listed cell is in the layout and that no other
-  cell carries a spare name (1,395 of 1,395, none more).
+  cell carries a spare name (1,320 of 1,320, none more).
 * Any other cell was added by the first stage whose saved layout holds it,
   and its name gives its class: ``clkbuf`` (register trees), ``clock_*`` (our
   trunk, delay and SRAM buffers), ``hold``, ``hold*_kept*`` (hold buffers
@@ -1229,11 +1237,11 @@ A cell is classed as follows:
 * Repair names every buffer that it adds for slew, for capacitance, for the
   routing margin of either or for the edges of nets into or over the tiles
   ``load_slew``. Such a buffer takes the reason that its stage's log found
-  on the most nets. At placement that is slew (1,202 nets), and the 451
-  capacitance violations and 147 nets within the margin found there are
-  counted with it, so the capacitance row stays empty. After global
-  routing the most are the nets within the margin (77, against 2 slew
-  violations).
+  on the most nets. At the 2.4 placement that is slew (1,187 nets), and
+  the 411 capacitance violations and 143 nets within the margin found
+  there are counted with it, so the capacitance row stays empty. After
+  global routing the most are the nets within the margin (70, against 5
+  slew violations).
 * The kept cells of each stage are checked against the number that its log
   says were inserted, and the nets that repair buffered against those for
   which its log found a reason. The script fails on a cell it cannot class,
@@ -1246,30 +1254,30 @@ saved layout held new timing-named cells and more hold-named cells than the
 hold repairs logged. The global route stage now prints the timing and
 hold-named cells that its setup repair added, and the script counts those
 that the repair's messages leave out (commit ``685606d``), where it was
-seen to fail on a log with that count edited down. On the 2.3 closing
+seen to fail on a log with that count edited down. On the 2.4 closing
 run's routed top it passes with the table above:
 
 .. code-block:: text
 
-   global route    repair buffers 12 inserted, 12 kept; hold buffers 1,593 inserted, 1,593 kept
-   repair after routing hold buffers 11 inserted, 11 kept
-   hold buffers, global route: the setup repair added 0 timing and 12 hold-named buffers
+   global route    repair buffers 12 inserted, 12 kept; timing buffers 8 inserted, 8 kept; hold buffers 155 inserted, 152 kept
+   repair after routing hold buffers 528 inserted, 528 kept
+   hold buffers, global route: the setup repair added 8 timing and 7 hold-named buffers
                    that its messages do not count, by the stage's own count of the cells it added
    cell accounting: pass
 
 The power recovery adds no cell and changes masters only, so a cell that
 it changed counts as resized unless it ended on its synthesized master.
 
-Of the 9,758 cells added after synthesis (9,245 in 2.2), 42% are hold
-buffers, 36% repair buffers (slew, margin and timing), 14% spare cells,
-5% the clock tree, 2% port buffers and 1% logic that timing repair
-rebuilt. With the cures over the tiles off (see Routing), no class is
-there without a limit that asks for it: slew and capacitance at
-placement, hold, timing and the spares. Timing repair reports 1,086
-buffers taken out at placement and 341 at the clock tree stage, and 5 of
-the 89 input buffers are gone after it. The hold buffers grew by 420
-against 2.2, 266 more in the tree stage, 143 more after global routing
-and 11 in the repair after routing.
+Of the 8,250 cells added after synthesis (9,758 in 2.3, 9,245 in 2.2),
+34% are hold buffers, 41% repair buffers (slew, margin and timing), 16%
+spare cells, 6% the clock tree, 2% port buffers and 1% logic that timing
+repair rebuilt. With the cures over the tiles off (see Routing), no class
+is there without a limit that asks for it: slew and capacitance at
+placement, hold, timing and the spares. Timing repair reports 868
+buffers taken out at placement and 518 at the clock tree stage, and 7 of
+the 89 input buffers are gone after it. The hold buffers fell by 1,296
+against 2.3: 372 fewer in the tree stage and 1,441 fewer after global
+routing, while the repair after routing added 517 more.
 
 Hold buffers by class
 ~~~~~~~~~~~~~~~~~~~~~
@@ -1305,6 +1313,29 @@ no row or a row names no buffer of the layout, and when a path fits no
 class. With the row of one buffer deleted from the 2.3 closing run's
 table, it named the buffer, gave classes that add up to one buffer fewer
 than the layout holds, and failed with exit 1.
+
+In the 2.4 closing run the 2,821 hold buffers fall in these classes
+(``make cell-accounting`` at ``db4f8b6``):
+
+======================================  ======  =====  ========
+class                                   cells   share  area um2
+======================================  ======  =====  ========
+into a tile input                       0       0.0%   0.00
+from a tile output into the spine       691     24.5%  60.49
+into SRAM pins                          255     9.0%   20.24
+from input ports                        200     7.1%   15.19
+to output ports                         0       0.0%   0.00
+into clock gate enables                 0       0.0%   0.00
+scan paths into SI                      1,468   52.0%  115.04
+between top registers, capture late     0       0.0%   0.00
+between top registers, no skew          207     7.3%   15.73
+on no timed hold path                   0       0.0%   0.00
+all classes                             2,821   100%   226.69
+======================================  ======  =====  ========
+
+Scan paths into a register's scan input take half of them, asked for by
+the repair margin in both modes. The 2.3 closing run's accounting had no
+classes by path, so there is no 2.3 column.
 
 
 Risk paths
