@@ -1355,7 +1355,13 @@ In the tables the wire column gives the share of the setup path's data
 delay in wires and in the buffers along them, against the other cells,
 clock-to-output included. The tables' figures are from the second 2.3
 closing run's layouts (``f78eba2``), in ps, with the 2.2 closing run's on
-the 2.1 top beside it. The third run's report (``9eb0011``) was read for
+the 2.1 top beside it, and were not copied again from the 2.4 run. The
+2.4 closing run's report (``db4f8b6``) was read for its least figures:
+the three risks keep 22.8 ps of setup at SS (tile input register to the
+products, in tile 1) and 21.9 ps of hold at FF (result register to the
+pair stage), every row passes, and every control group keeps the 56 ps of
+the fix budget, the least with 21.1 ps to spare (the APB register loads).
+The third 2.3 run's report (``9eb0011``) was read for
 its least figures only: the risks keep 22.4 ps of setup at SS (the same
 hop, tile input register to the products) and 18.7 ps of hold at FF
 (winner to the filter error, 18.8 ps in the second run), every row
@@ -1453,25 +1459,26 @@ update) is timed as a group of its own, and its setup slack at SS is held
 to the fix budget of 56 ps (*Mwanza-CPR specification*, section Spare cells
 for metal-only changes). The run fails on a cone below the budget that the
 specification does not list as not fixable in metal alone. Flat, none of
-the 49 cones of the third 2.3 closing run's layouts (``9eb0011``) is below
-the budget. The six tightest, and the cones that the specification names,
-with their margin over it:
+the 49 cones of the 2.4 closing run's layouts is below the budget, as
+none of the third 2.3 closing run's (``9eb0011``) was. The tightest, and
+the cones that the specification names, with their margin over it:
 
-=======================================  ========  ======  ========
-cone (flat)                              setup SS  margin  2.2
-                                                           margin
-=======================================  ========  ======  ========
-APB register loads                       +79.0     +23.0   +65.0
-spine result gate enables                +103.6    +47.6   +71.2
-tile and lane enable registers           +109.7    +53.7
-tile input valid and start               +113.7    +57.7
-tile root gate enable                    +118.6    +62.6   +94.5
-spine broadcast gate enables             +129.2    +73.2
-broadcast gate enables                   +136.8    +80.8   +71.8
-spine enable registers                   +171.9    +115.9  +33.8
-loop filter accumulator gate enable      +193.4    +137.4  +153.7
-loop filter estimate update              +252.1    +196.1  +240.4
-=======================================  ========  ======  ========
+=======================================  ========  ======  ========  ========
+cone (flat)                              setup SS  margin  2.3       2.2
+                                                           margin    margin
+=======================================  ========  ======  ========  ========
+APB register loads                       +77.1     +21.1   +23.0     +65.0
+broadcast gate enables                   +109.3    +53.3   +80.8     +71.8
+tile root gate enable                    +124.4    +68.4   +62.6     +94.5
+tile and lane enable registers           +149.7    +93.7   +53.7
+spine result gate enables                +152.2    +96.2   +47.6     +71.2
+APB register gate enables                +153.1    +97.1
+spine broadcast gate enables             +158.4    +102.4  +73.2
+tile input valid and start               +173.7    +117.7  +57.7
+spine enable registers                   +172.2    +116.2  +115.9    +33.8
+loop filter accumulator gate enable      +177.1    +121.1  +137.4    +153.7
+loop filter estimate update              +223.9    +167.9  +196.1    +240.4
+=======================================  ========  ======  ========  ========
 
 The APB register loads lie outside the cones that the recovery keeps
 whole, and they are why the top's recovery margin is 70 ps: at 35 ps the
@@ -1479,21 +1486,22 @@ loads of ``whole_count`` fell to 46.2 ps (see Power recovery). On the tile
 alone, against the tile's port budgets, the five cones that load from the
 tile's pins stay below the budget, as the specification lists them:
 
-=======================================  ========  ======  =======  ========
-cone (tile alone)                        setup SS  margin  hold FF  2.2
-                                                                    setup
-=======================================  ========  ======  =======  ========
-history load enable                      +12.6     -43.4   +12.8    +6.0
-history loaded flag                      +46.4     -9.6    +17.9    +44.7
-input valid and start                    +14.9     -41.1   +19.6    +13.8
-tile and lane enable registers           +6.0      -50.0   +20.1    +14.7
-restart request                          +10.4     -45.6   +22.9    +16.7
-=======================================  ========  ======  =======  ========
+=======================================  ========  ======  =======  ========  ========
+cone (tile alone)                        setup SS  margin  hold FF  2.3       2.2
+                                                                    setup     setup
+=======================================  ========  ======  =======  ========  ========
+history load enable                      +20.7     -35.3   +12.0    +12.6     +6.0
+history loaded flag                      +54.0     -2.0    +14.4    +46.4     +44.7
+input valid and start                    +36.1     -19.9   +10.1    +14.9     +13.8
+tile and lane enable registers           +29.9     -26.1   +12.8    +6.0      +14.7
+restart request                          +30.9     -25.1   +13.9    +10.4     +16.7
+=======================================  ========  ======  =======  ========  ========
 
-All five still miss the budget, so they stay not fixable in metal alone.
-The tile and lane enable registers lost 8.7 ps of setup and the restart
-request 6.3 ps against 2.2, and the history load enable gained 6.6 ps.
-Every other tile cone meets the budget on the tile alone.
+All five still miss the budget in 2.4, so they stay not fixable in metal
+alone, though each gained 7.6 to 23.9 ps of setup against 2.3 and every
+one lies above its 2.2 figure. Their hold at FF fell by 0.8 to 9.5 ps
+against 2.3 (2.3: +12.8, +17.9, +19.6, +20.1 and +22.9 ps). Every other
+tile cone meets the budget on the tile alone.
 
 
 IR drop and the SRAM grid
@@ -1505,18 +1513,19 @@ added. The SRAM grid (M5 at a 1.08 um pitch over the SRAMs, M6 to M8 four
 times denser and two more M9 pairs over the SRAM column) and the wider M8
 and M9 sets date from 1.0, whose first whole sign-off run read 3.06% at
 the west symbol bank (history, *Power and drop at the slow corner, fed at
-the bumps*). In the 2.3 closing run, with 2.2's beside it:
+the bumps*). In the 2.4 closing run, with 2.3's and 2.2's beside it:
 
-=============  ==========  ==========  ==========  ==========  ======
-level          2.3 SS      2.3 TT      2.2 SS      2.2 TT      share
-=============  ==========  ==========  ==========  ==========  ======
-tile           0.254%      0.264%      0.323%      0.332%      0.5%
-top            2.095%      2.086%      2.210%      2.157%      2.5%
-both levels    2.350%      2.350%      2.533%      2.489%      3%
-=============  ==========  ==========  ==========  ==========  ======
+=============  ==========  ==========  ==========  ==========  ==========  ======
+level          2.4 SS      2.4 TT      2.3 SS      2.3 TT      2.2 SS      share
+=============  ==========  ==========  ==========  ==========  ==========  ======
+tile           0.256%      0.264%      0.254%      0.264%      0.323%      0.5%
+top            2.102%      2.090%      2.095%      2.086%      2.210%      2.5%
+both levels    2.357%      2.354%      2.350%      2.350%      2.533%      3%
+=============  ==========  ==========  ==========  ==========  ==========  ======
 
-The top's worst drop at SS is 13.2 mV, on VSS (VDD 1.97%). Both levels
-drop less than in 2.2, with less power drawn. TT is reported and not
+The top's worst drop at SS is 13.2 mV, on VSS (VDD 1.97%), at the same
+points as in 2.3. Both levels drop a little more than in 2.3, with a
+little more power drawn, and less than in 2.2. TT is reported and not
 judged.
 
 Release 2.2 in metal alone
