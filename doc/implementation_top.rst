@@ -191,8 +191,9 @@ With this outline, the route from the clock pin to the crossing of c12 and
 h12 is 308 um (Manhattan), the H bar along h12 to either spine 66 um, and
 the spine bar to the farthest tile clock pin 101 um, 475 um in all, against
 the specification's estimate of about 477 um. These lengths follow from
-the clock plan that the tree stage printed (trunk at x = 35.79 um, crossing
-at 183.79, 126.77 um, spines at x = 117.69 and 249.88 um) and the tile
+the clock plan that the tree stage printed, the same in 2.3 and 2.4
+(trunk at x = 35.79 um, crossing at 183.79, 126.77 um, spines at
+x = 117.69 and 249.88 um) and the tile
 clock pins at 29.58 um up each tile's edge.
 
 
@@ -302,7 +303,8 @@ During global placement, regions hold each spine's cells in its channel and
 the egress cells in h12, so the rest of the logic stays in the strip.
 Synthesis names only registers and clock gates after their module, so each
 group also takes the logic cells that feed them, traced back to registers,
-macros and ports (1,998 and 2,002 cells in the spines, 560 in the egress).
+macros and ports (2,012 and 2,002 cells in the spines, 560 in the egress,
+in the global placement logs of the 2.3 and 2.4 closing runs).
 The regions are removed after global placement, because a buffer that is
 not a member is fenced out of a region, and the buffers on the spine nets
 belong in the channels. Global placement therefore keeps no buffers of its
@@ -810,8 +812,9 @@ table lacks. Up to the first 2.3 closing run the pin placer placed the pins
 from the synthesized netlist, and with the ``jump`` flag in the RTL it
 moved 156 of the 182 pins other than ``clk`` onto other tracks, 79 of the
 103 on the south edge, all 45 on the east edge and 32 of the 34 on the
-west edge. In the 2.3 closing run at ``f78eba2`` the floorplan log reads
-183 pins placed from the table, and all 185 pins of the routed top (the
+west edge. In the 2.3 closing run at ``f78eba2`` and in the 2.4 closing
+run the floorplan log reads 183 pins placed from the table. In 2.3 all 185
+pins of the routed top (the
 two supply pins among them) have the shapes and places of the patched 2.2
 top's, which we read by comparing the two final DEF files. The pins are
 FIXED in the 2.3 DEF, where 2.2's were PLACED.
