@@ -35,10 +35,17 @@ table of the routed 2.2 top. Release 2.4 changes these steps:
 Release 2.2's change in metal alone is history, and its section at the end
 says where it lives.
 
-Figures are those of the third 2.3 closing run at ``9eb0011``, ``make
-signoff SIGNOFF_FLAGS=--record`` from an empty build folder: both levels'
-layouts and sign-off, the spare checks and the project checks from the
-run's make log and reports. A first closing run at ``9bb6da3`` failed the
+Figures are those of the 2.4 closing run at ``516694a``, ``make signoff
+SIGNOFF_FLAGS=--record`` from an empty build folder: both levels' layouts
+and sign-off. The project checks, the spare checks, the drop-in check, the
+fix budget, the metal trial and the hand-off ran at ``db4f8b6`` on the same
+layouts, after the top's list of cones out of reach was written again for
+the 2.4 top (see Spare checks). At ``db4f8b6`` the top was laid out again
+from its clock tree stage, since a comment of the tree script had changed,
+and came out with the same DEF byte for byte. The 2.3 figures beside them
+are those of the third 2.3 closing run at ``9eb0011``, made the same way.
+Where a section still gives 2.3's figures alone, it says so. For 2.3, a
+first closing run at ``9bb6da3`` failed the
 drop-in check against 2.2, because the pin placer had moved 156 of the
 top's pins, so the top's pins are now placed from a table of the routed
 2.2 top (see Flow). The second, at ``f78eba2``, failed the hand-off's
@@ -184,8 +191,9 @@ With this outline, the route from the clock pin to the crossing of c12 and
 h12 is 308 um (Manhattan), the H bar along h12 to either spine 66 um, and
 the spine bar to the farthest tile clock pin 101 um, 475 um in all, against
 the specification's estimate of about 477 um. These lengths follow from
-the clock plan that the tree stage printed (trunk at x = 35.79 um, crossing
-at 183.79, 126.77 um, spines at x = 117.69 and 249.88 um) and the tile
+the clock plan that the tree stage printed, the same in 2.3 and 2.4
+(trunk at x = 35.79 um, crossing at 183.79, 126.77 um, spines at
+x = 117.69 and 249.88 um) and the tile
 clock pins at 29.58 um up each tile's edge.
 
 
@@ -295,7 +303,8 @@ During global placement, regions hold each spine's cells in its channel and
 the egress cells in h12, so the rest of the logic stays in the strip.
 Synthesis names only registers and clock gates after their module, so each
 group also takes the logic cells that feed them, traced back to registers,
-macros and ports (1,998 and 2,002 cells in the spines, 560 in the egress).
+macros and ports (2,012 and 2,002 cells in the spines, 560 in the egress,
+in the global placement logs of the 2.3 and 2.4 closing runs).
 The regions are removed after global placement, because a buffer that is
 not a member is fenced out of a region, and the buffers on the spine nets
 belong in the channels. Global placement therefore keeps no buffers of its
@@ -314,8 +323,8 @@ back, which have no free rows.
 The spare flops and clock gates of the cover hang on ``clk``. A fix in the
 APB slave needs flops and a clock gate of ``pclk``, so the stage then adds
 one island on ``pclk`` at the free site nearest the mean place of the
-slave's 85 ``pclk`` registers. In the closing run that is island 67, at
-(47.58, 65.55) um, as in 2.2.
+slave's 85 ``pclk`` registers. In the 2.4 closing run that is island 74,
+at (47.59, 65.60) um (island 67 at (47.58, 65.55) um in 2.3 and 2.2).
 
 Placement (``3_2_place``) then starts from the spare stage's database. Port
 buffers, design repair, legalization, setup repair, legalization and
@@ -328,21 +337,21 @@ the end of the stage the rules are read again and islands are added where
 they fail. The timing report is taken at SS on estimated wires and an ideal
 clock, with the functional constraints.
 
-=================================  ==========================================  ===================
-spare stage and top-ups            closing run                                 2.2
-=================================  ==========================================  ===================
-control points, flops              817 sites of control cells, 3,794 flops     815, 3,793
-``3_1_spares``                     68 islands (64 for control, 3 for flops,    68 (63, 4, 1)
-                                   1 on ``pclk``), 1,020 cells
-top-up after placement             3 islands (2 for control, 1 for flops)      7
-top-up after the tree              22 islands for control, in three rounds     19 (18, 1, 0)
-                                   (18, 4 and none)
-top-up after global routing        none                                        1
-in the routed top                  93 islands, 1,395 cells (11.0% of the       95, 1,425
+=================================  ==========================================  ===================  ===================
+spare stage and top-ups            2.4 closing run                             2.3                  2.2
+=================================  ==========================================  ===================  ===================
+control points, flops              817 sites of control cells, 3,794 flops     the same             815, 3,793
+``3_1_spares``                     75 islands (71 for control, 3 for flops,    68 (64, 3, 1)        68 (63, 4, 1)
+                                   1 on ``pclk``), 1,125 cells
+top-up after placement             1 island (for control)                      3                    7
+top-up after the tree              11 islands for control, in three rounds     22 (18, 4, 0)        19 (18, 1, 0)
+                                   (10, 1 and none)
+top-up after global routing        1 island                                    none                 1
+in the routed top                  88 islands, 1,320 cells (10.4% of the       93, 1,395            95, 1,425
                                    12,673 cells from synthesis)
-=================================  ==========================================  ===================
+=================================  ==========================================  ===================  ===================
 
-The top-ups hang their islands on ``clk``, so island 67 stays the only one
+The top-ups hang their islands on ``clk``, so island 74 stays the only one
 on ``pclk``. The third round of the tree stage found no control cell out
 of reach, so the tree had stopped moving gates beyond the rules.
 
@@ -386,21 +395,24 @@ Every instance on the spare lists is left out.
   buffers from placement already, so stitching puts a second one ahead of
   them.
 
-The table is the stitching report of the closing run, with the polarity
-that the shift test traced through the routed netlists:
+The table is the stitching report of the 2.4 closing run, with the
+polarity that the shift test traced through the routed netlists. Lengths
+and polarities are those of 2.3, and the wire of every chain changed with
+the placement. The positions of chain ends given above are those of the
+2.3 top and were not read again from the 2.4 layout.
 
 =====  ==============  ===============  =====  ===================  ==========  =========  =====  ==============  =======
 chain  scan in         scan out         clock  tiles (tile chain)   tile flops  own flops  total  polarity        wire um
 =====  ==============  ===============  =====  ===================  ==========  =========  =====  ==============  =======
-0      ``scan_in[0]``  ``scan_out[0]``  clk    3, 2, 1, 0 (0)       3,788       464        4,252  non-inverting   6,186
-1      ``scan_in[1]``  ``scan_out[1]``  clk    3, 2, 1, 0 (1)       3,784       464        4,248  non-inverting   2,139
-2      ``scan_in[2]``  ``scan_out[2]``  clk    7, 6, 5, 4 (0)       3,788       464        4,252  non-inverting   2,152
-3      ``scan_in[3]``  ``scan_out[3]``  clk    7, 6, 5, 4 (1)       3,784       464        4,248  non-inverting   1,542
-4      ``scan_in[4]``  ``scan_out[4]``  clk    11, 10, 9, 8 (0)     3,788       464        4,252  non-inverting   1,852
-5      ``scan_in[5]``  ``scan_out[5]``  clk    11, 10, 9, 8 (1)     3,784       463        4,247  inverting       2,703
-6      ``scan_in[6]``  ``scan_out[6]``  clk    15, 14, 13, 12 (0)   3,788       463        4,251  inverting       4,250
-7      ``scan_in[7]``  ``scan_out[7]``  clk    15, 14, 13, 12 (1)   3,784       463        4,247  inverting       4,229
-8      ``scan_in[8]``  ``scan_out[8]``  pclk   none                 0           85         85     inverting       215
+0      ``scan_in[0]``  ``scan_out[0]``  clk    3, 2, 1, 0 (0)       3,788       464        4,252  non-inverting   7,249
+1      ``scan_in[1]``  ``scan_out[1]``  clk    3, 2, 1, 0 (1)       3,784       464        4,248  non-inverting   2,153
+2      ``scan_in[2]``  ``scan_out[2]``  clk    7, 6, 5, 4 (0)       3,788       464        4,252  non-inverting   2,113
+3      ``scan_in[3]``  ``scan_out[3]``  clk    7, 6, 5, 4 (1)       3,784       464        4,248  non-inverting   1,590
+4      ``scan_in[4]``  ``scan_out[4]``  clk    11, 10, 9, 8 (0)     3,788       464        4,252  non-inverting   1,836
+5      ``scan_in[5]``  ``scan_out[5]``  clk    11, 10, 9, 8 (1)     3,784       463        4,247  inverting       2,245
+6      ``scan_in[6]``  ``scan_out[6]``  clk    15, 14, 13, 12 (0)   3,788       463        4,251  inverting       4,472
+7      ``scan_in[7]``  ``scan_out[7]``  clk    15, 14, 13, 12 (1)   3,784       463        4,247  inverting       5,834
+8      ``scan_in[8]``  ``scan_out[8]``  pclk   none                 0           85         85     inverting       226
 =====  ==============  ===============  =====  ===================  ==========  =========  =====  ==============  =======
 
 The tiles are listed in the order the chain passes them. A tile's chain 0
@@ -421,8 +433,8 @@ run, and the wire and the order of the own flops follow this placement.
 ``make shift-top`` traces every chain through the top netlist and the
 tile's routed netlist, counting flops and inversions, and then shifts random
 bits through all nine chains in the simulator, with both clocks at the shift
-rate. At least 256 bits are compared at each ``scan_out``. In the closing
-run it passed on the routed netlist, with 256 to 261 bits compared on
+rate. At least 256 bits are compared at each ``scan_out``. In the 2.4
+closing run at ``db4f8b6`` it passed on the routed netlist, with 256 to 261 bits compared on
 chains 0 to 7 and 4,423 on chain 8, none wrong. As a check of the bench
 itself, a copy that expects chain 1 one flop longer failed in 1.0.
 
@@ -445,13 +457,13 @@ a tree from the tree builder, delayed to meet the tiles' flops.
    so it covers every control cell within 8 um, because repair after the
    tree still moves enable drivers by a few um. Each new tree moves a few
    gates anew, so the top-up and the tree are repeated, three times at most
-   (``top_up_after_tree_rounds``). In the closing run the three rounds
-   added 18, 4 and no islands. The ``clk`` tree then has 3,985 sinks (the
-   3,709 own flops and 276 spare flops and clock gates), 405 buffers and
-   9 levels, with 302.0 to 333.3 ps from its own root (2.2: 3,987 sinks,
-   377 buffers, 9 levels). The ``pclk`` tree has 88 sinks (the 85
-   registers and island 67's flops and clock gate) and 11 buffers. The
-   spare gates and tie cells then turn dont_touch (1,116 cells).
+   (``top_up_after_tree_rounds``). In the 2.4 closing run the three rounds
+   added 10, 1 and no islands. The ``clk`` tree then has 3,967 sinks, 428
+   buffers and 9 levels, with 322.8 to 344.0 ps from its own root (2.3:
+   3,985 sinks, 405 buffers, 302.0 to 333.3 ps, 2.2: 3,987 sinks, 377
+   buffers, 9 levels). The ``pclk`` tree has 88 sinks (the 85 registers
+   and island 74's flops and clock gate) and 11 buffers. The spare gates
+   and tie cells then turn dont_touch (1,044 cells, 1,116 in 2.3).
 2. A root buffer sits at the ``clk`` pin in the southwest corner. The trunk
    climbs the strip between the SRAM column and the tiles (x = 35.8 um),
    then runs east along h12 to the crossing of c12 and h12 (183.8, 126.8),
@@ -465,9 +477,9 @@ a tree from the tree builder, delayed to meet the tiles' flops.
    of it until the mean arrival at the registers meets that of the tiles'
    flops at SS within half a buffer. The tiles' flops count as the arrival
    at the tile pin plus the mean of the shortest and longest clock tree
-   path of the tile's view, at the slew on the pin. In the closing run
-   two delay buffers left the register tree's mean 8.5 ps after the
-   tiles' (2.2: 15.6 ps), within half a buffer.
+   path of the tile's view, at the slew on the pin. In the 2.4 closing run
+   one delay buffer left the register tree's mean 0.8 ps from the tiles'
+   (2.3: two buffers and 8.5 ps, 2.2: 15.6 ps), within half a buffer.
 4. Each SRAM hangs on the net of the register tree whose sinks are nearest
    its clock pin, through a buffer of its own. Those sinks are mostly clock
    gates, and without the buffer the SRAMs were clocked 40 to 50 ps ahead
@@ -478,9 +490,9 @@ a tree from the tree builder, delayed to meet the tiles' flops.
    the buffer drives the pin's 25 fF. In 2.3 a BUFx4 stood by the nearest
    sink and drove both. In trial top3 it drove 41 um to the metric
    history's SRAM, whose clock came 106 ps after its leaf, the latest of
-   the whole tree (*Trials of release 2.4*). In the closing run the symbol
-   banks found sinks 10.2 and 16.3 um away and the history memory 28.8 um
-   away.
+   the whole tree (*Trials of release 2.4*). In the 2.4 closing run the
+   symbol banks found sinks 9.6 and 15.6 um away and the history memory
+   41.4 um away (2.3: 10.2, 16.3 and 28.8 um).
 5. The constraints are read again with the tree built, and setup and hold
    are repaired at SS and FF, with a second hold repair in shift mode.
 
@@ -494,51 +506,53 @@ route, against 17 ps with the row buffers.
 
 The tree is measured on the extracted layout in two ways. The final stage
 counts the tiles' flops by the tile's view: the arrival at the tile pin plus
-the view's shortest and longest clock tree path. By that count the
-insertion at SS is 459.1 ps and the skew on late arrivals 50.7 ps (2.2:
-452.3 and 43.6 ps), and at FF 287.1 and 51.2 ps. The same count read
-65.7 ps of skew at SS after the tree stage and 70.5 ps after global
-routing, both on estimated wires.
+the view's shortest and longest clock tree path. By that count the 2.4
+insertion at SS is 456.8 ps and the skew on late arrivals 60.7 ps (2.3:
+459.1 and 50.7 ps, 2.2: 452.3 and 43.6 ps), and at FF 285.8 and 51.9 ps.
+The same count read 53.4 ps of skew at SS after the tree stage and
+46.2 ps after global routing, both on estimated wires (2.3: 65.7 and
+70.5 ps).
 ``make clock-budget`` (``scripts/clock_budget.tcl``) reads the tile's
 routed netlist and parasitics into each copy and times everything flat, one
 corner a session, with the late derate on every arrival as the budget
 counts it. It also times the tile alone with its own constraints. The
 shares are the specification's, section Budgets.
 
-These figures are from ``make clock-budget`` on the 2.3 closing run's
-layouts, in ps:
+These figures are from ``make clock-budget`` on the 2.4 closing run's
+layouts at ``db4f8b6``, in ps:
 
 =================================  =======  =======  =======  =======  ======  ===============
-figure                             SS rise  SS fall  FF rise  FF fall  budget  2.2 SS
+figure                             SS rise  SS fall  FF rise  FF fall  budget  2.3 SS
                                                                                rise / fall
 =================================  =======  =======  =======  =======  ======  ===============
-top, root to the tile pins         283.0    301.7    186.1    195.6    320     277.4 / 296.5
-tile alone, pin to flops           198.1    201.0    111.2    112.0    230     187.9 / 199.4
-tile in place, pin to flops        183.2    186.6    104.1    105.2    230     180.3 / 191.9
-latest top register                455.7    485.8    280.7    297.4            452.3 / 479.7
-flat insertion                     466.3    488.3    290.2    300.8    595     457.7 / 488.3
-flat skew                          81.1     80.4     66.4     67.9     100     73.3 / 79.5
+top, root to the tile pins         281.6    300.4    185.2    194.6    320     283.0 / 301.7
+tile alone, pin to flops           198.5    201.1    111.3    112.0    230     198.1 / 201.0
+tile in place, pin to flops        183.5    186.6    104.1    105.2    230     183.2 / 186.6
+latest top register                427.6    447.5    263.0    279.3            455.7 / 485.8
+flat insertion                     465.1    486.8    289.3    299.7    595     466.3 / 488.3
+flat skew                          91.1     98.3     64.1     64.2     100     81.1 / 80.4
 =================================  =======  =======  =======  =======  ======  ===============
 
 The shares are judged at SS and the flat limits at both corners, and all
-pass. The top's ``clk`` registers include its 186 spare flops (3,893
-pins), and the tiles' flops their 50 spare flops each (31,088 pins). The
-latest flops are inside tile 11, on the falling edge its spare flop
-``spare_13_flop_0``, which hangs on the tree ungated. The earliest
-register at SS is ``u_regs.broken`` (385.2 ps rising), in the strip. The
-rising edge leaves 17.8 ps of the skew limit and the falling edge
-18.6 ps. Against 2.2 the rising skew is 8.9 ps larger and the falling
-skew 1.9 ps larger. The tile's rows, alone and in place, read as in the
-first 2.3 closing run. The flat timing check judges the rising edge
-only, and the clock budget judges both.
+pass. The top's ``clk`` registers number 3,883 pins and the tiles' flops,
+with their 50 spare flops each, 31,088 pins. The latest flops are inside
+tile 11 on the rising edge and, on the falling edge, the spare flop
+``spare_13_flop_0`` of tile 3, which hangs on the tree ungated. The
+earliest register at SS is the clock pin of the symbol bank 1 SRAM
+(374.0 ps rising), and the earliest flop ``u_symbol_buffer.delayed_data[23]``
+(375.2 ps). The rising edge leaves 8.9 ps of the skew limit and the
+falling edge 1.7 ps. Against 2.3 the rising skew is 10.0 ps larger and
+the falling skew 17.9 ps larger, because the earliest SRAM and top
+register arrivals come about 11 ps earlier while the tiles' flops stay. The flat timing check judges the
+rising edge only, and the clock budget judges both.
 
 
 Routing
 -------
 
-Global routing takes a layer adjustment of 0.25 on M2 to M7. In the closing
-run the first route exceeds the adjusted capacity on 48 gcell edges, by 48
-tracks in all and with free tracks left (2.2: 36).
+Global routing takes a layer adjustment of 0.25 on M2 to M7. In the 2.4
+closing run the first route exceeds the adjusted capacity on 39 gcell
+edges, by 39 tracks in all and with free tracks left (2.3: 48, 2.2: 36).
 
 The repair after global routing has three points that need care:
 
@@ -547,9 +561,9 @@ The repair after global routing has three points that need care:
   asks for this, and slew, capacitance and fanout are met without it, so
   these cures are off. The setting is the tool layer's (its placement
   hook). In 1.0 they took the top from 18,575 to 28,313 own cells (history,
-  *Top repair buffers and the M1 marker*). In the closing run the repaired
-  route exceeds the adjusted capacity on 40 gcell edges, by 40 tracks, all
-  with free tracks (2.2: 33).
+  *Top repair buffers and the M1 marker*). In the 2.4 closing run the
+  repaired route exceeds the adjusted capacity on 31 gcell edges, by 31
+  tracks, all with free tracks (2.3: 40, 2.2: 33).
 * ``scan_en`` is a constant in both modes, so repair sees no slew on its
   tree, while sign-off limits it all the same. The stage lifts the case
   analysis for one design repair ahead of the timing repair and for the
@@ -564,10 +578,13 @@ The repair after global routing has three points that need care:
   alone (``hold_repair_options``), and the routed stage mends what the
   extracted wires show (see Repair after routing).
 
-Repair on the global-route parasitics took SS setup from -62.5 ps on 124
-ends to -38.3 ps on 20 by its own count, and its hold repair after it
-added 1,509 hold buffers. In 2.2 the stage ended at -7.5 ps, with no
-recovery after the repair.
+In the 2.4 closing run the global route read -17.2 ps of setup at SS on
+2 ends. Its hold repair added 57 hold buffers, the setup repair that
+follows resized 2,894 cells and left -1.9 ps on 1 end by its own count,
+and the hold repair after it added 91 more. In 2.3 the repair took SS
+setup from -62.5 ps on 124 ends to -38.3 ps on 20, and its hold repair
+after it added 1,509 hold buffers. In 2.2 the stage ended at -7.5 ps,
+with no recovery after the repair.
 
 Power recovery
 ~~~~~~~~~~~~~~
@@ -603,13 +620,15 @@ such as the register file's loads, lie outside the cones that the recovery
 keeps whole. At 35 ps the register file's ``whole_count`` loads fell from
 119.4 to 46.2 ps.
 
-In the third closing run the recovery kept 1,810 control cone cells, 629
-clock network cells and 875 port path cells, moved 2,861 and then 1,078
-cells to a higher threshold and 2,699 to a smaller drive (second run,
-without the port paths: 2,960, 1,098 and 2,799). The design repair after
-it resized 51 cells and buffered 10 nets. The stage ended at -37.7 ps of
-setup at SS on 4 ends by the global route's estimate, and +18.9 ps of
-hold at FF.
+In the 2.4 closing run the recovery kept 1,759 control cone cells, 645
+clock network cells and 3,735 port path cells, the paths between the
+spine and the tiles among them, and moved 1,674 and then 539 cells to a
+higher threshold and 1,436 to a smaller drive. The design repair after it
+resized 50 cells and buffered 10 nets. The stage ended at +11.5 ps of
+setup at SS by the global route's estimate, and +19.8 ps of hold at FF.
+In the third 2.3 closing run the recovery kept 1,810, 629 and 875 cells,
+moved 2,861, 1,078 and 2,699 cells, and the stage ended at -37.7 ps of
+setup at SS on 4 ends and +18.9 ps of hold at FF.
 
 The stage ends with a last spare top-up after its repair
 (``top_up_after_repair`` in ``flow/common/spares.tcl``). Repair after the
@@ -620,12 +639,13 @@ again with 4 um in hand (``spare_tree_drift_um``), so it covers every
 control cell within 8 um, and lists its islands in
 ``reports/spares_route.tsv``. Their flops and clock gate hang on the leaf
 net of the register tree whose sinks lie nearest the island, since the
-tree stands by then. In the closing run it added no island, and the
-spare gates and tie cells stay dont_touch (1,116 cells).
+tree stands by then. In the 2.4 closing run it added one island (none in
+2.3), and the spare gates and tie cells stay dont_touch (1,056 cells).
 
-Filler and decap cells (63,275) go in before detailed routing, which then
-runs on M2 to M7 and ends with no violations, 494,999 um of wire and
-262,630 vias (2.2: 487,037 um and 251,117 vias). M1 carries only the
+Filler and decap cells (62,955, 63,275 in 2.3) go in before detailed
+routing, which then runs on M2 to M7 and ends with no violations,
+492,286 um of wire and 248,108 vias (2.3: 494,999 um and 262,630 vias,
+2.2: 487,037 um and 251,117 vias). M1 carries only the
 cells' pins and the router's pin access: a router segment on M1 beside a
 cell's own via broke V0.M1.AUX.3 once in 1.0 (*Top repair buffers and the
 M1 marker*). The kit has no antenna rules, so the antenna repair after
@@ -673,14 +693,23 @@ buffers, and every cell that no step changes keeps its place and its
 wires. A net on a new, resized or moved cell loses its wires and is routed
 again incrementally, and the fill and detailed route follow.
 
-In the third closing run the extracted top met setup at SS (+11.1 ps),
-where the global route had left -37.7 ps, and its hold at FF read +5.7 ps
-against the stage's margin of 20 ps. The repair resized 24 cells and added
-11 hold buffers (35 cells changed), routed 70 nets again, and the
-detailed route ended with no violations, 495,009 um of wire and 262,665
-vias. The final stage then reads +11.1 ps of setup at SS and +13.2 ps of
-hold at FF. In the second run the repair changed 57 cells and 11 hold
-buffers on 118 nets; in 2.2 it found nothing to mend.
+In the 2.4 closing run the extracted top read +24.4 ps of setup at SS and
++5.5 ps of hold at FF when the stage began. Six tile inputs were earlier
+than -10 ps, from -10.3 to -15.8 ps (``rot_sin[29]`` of tile 7), and got
+one buffer each, which left them between -4.1 and +7.5 ps. The hold trim
+found 16 hold buffers under 150 ps of setup slack and removed 9, put 1
+back and made 7 faster. The setup repair resized 23 cells, and the hold
+repair resized 251 and added 528 hold buffers, so 799 cells changed and
+1,587 nets were routed again. The detailed route ended with no violations,
+492,820 um of wire and 250,431 vias. The final stage then reads +30.9 ps
+of setup at SS and +18.8 ps of hold at FF (+18.3 ps in the shift mode),
+so the repair raised hold above its 13 ps margin.
+
+In the third 2.3 closing run, with both margins at 0, the repair resized
+24 cells and added 11 hold buffers on 70 nets and left +11.1 ps of setup
+at SS and +13.2 ps of hold at FF. In the second 2.3 run it changed 57
+cells and 11 hold buffers on 118 nets, and in 2.2 it found nothing to
+mend.
 
 
 Final layout
@@ -783,8 +812,9 @@ table lacks. Up to the first 2.3 closing run the pin placer placed the pins
 from the synthesized netlist, and with the ``jump`` flag in the RTL it
 moved 156 of the 182 pins other than ``clk`` onto other tracks, 79 of the
 103 on the south edge, all 45 on the east edge and 32 of the 34 on the
-west edge. In the 2.3 closing run at ``f78eba2`` the floorplan log reads
-183 pins placed from the table, and all 185 pins of the routed top (the
+west edge. In the 2.3 closing run at ``f78eba2`` and in the 2.4 closing
+run the floorplan log reads 183 pins placed from the table. In 2.3 all 185
+pins of the routed top (the
 two supply pins among them) have the shapes and places of the patched 2.2
 top's, which we read by comparing the two final DEF files. The pins are
 FIXED in the 2.3 DEF, where 2.2's were PLACED.
@@ -804,7 +834,9 @@ in metal alone, so against 2.2 the check takes ``DROP_IN_RELEASE=e866a6f``,
 and the reference top LEF is written in that rebuild from the patched
 layout. The check fails on a copy with one pin moved and on one with two
 pins swapped. ``make signoff`` runs it after the project checks. In the
-2.3 closing run both levels passed against 2.2, the top as follows:
+2.4 closing run at ``db4f8b6`` both levels passed against the rebuilt
+2.3, the top as follows, and in the 2.3 closing run the same lines were
+read against 2.2:
 
 .. code-block:: text
 
@@ -815,9 +847,10 @@ pins swapped. ``make signoff`` runs it after the project checks. In the
    PASS  pin order along the edges: east 45, south 106, west 34
    PASS  pin shapes: 268 shapes, every pin's layer, rectangles, direction and use the same
 
-The top's LEF of the 2.3 closing run is byte for byte that of the rebuilt
-2.2, as the tile's is (*Mwanza-CPR implementation notes*, section Hand-off
-views), which we read with ``cmp``. In the first 2.3 closing run, with the
+The top's LEF of the 2.4 closing run is byte for byte that of the 2.3
+closing run, and that in turn that of the rebuilt 2.2, as the tile's is
+(*Mwanza-CPR implementation notes*, section Hand-off views), which we read
+with ``cmp``. In the first 2.3 closing run, with the
 pins of the pin placer, the top failed on the order along the east, south
 and west edges and on the shapes of 156 pins.
 
@@ -892,18 +925,19 @@ Placed top
 The top is placed on the tile's routed views. The figures of the first
 placement on stand-in views (1.0, *Top first placement*) are history.
 
-=============================  ==================================  ==================================
-figure                         2.3                                 2.2 (the 2.1 top)
-=============================  ==================================  ==================================
-cells after synthesis          12,673 (3,794 flops)                12,669 (3,793 flops)
-own cells after placement      17,123, of which 1,065 spare        17,030, of which 1,125 spare
-                               cells (taps and end caps aside)     cells
-SLVT share of own cells        11.1%                               11.2%
-setup WNS / TNS, placed, SS    -26.5 ps / -430.1 ps                -10.1 ps / -43.3 ps
-hold WNS, placed, SS           +19.3 ps (ideal clock)              +19.3 ps (ideal clock)
-=============================  ==================================  ==================================
+=============================  ==================================  ==================================  ==================================
+figure                         2.4                                 2.3                                 2.2 (the 2.1 top)
+=============================  ==================================  ==================================  ==================================
+cells after synthesis          12,673 (3,794 flops)                12,673 (3,794 flops)                12,669 (3,793 flops)
+own cells after placement      17,077, of which 1,140 spare        17,123, of which 1,065 spare        17,030, of which 1,125 spare
+                               cells (taps and end caps aside)     cells                               cells
+SLVT share of own cells        10.4%                               11.1%                               11.2%
+setup WNS / TNS, placed, SS    -1.4 ps / -2.1 ps                   -26.5 ps / -430.1 ps                -10.1 ps / -43.3 ps
+hold WNS, placed, SS           +20.3 ps (ideal clock)              +19.3 ps (ideal clock)              +19.3 ps (ideal clock)
+=============================  ==================================  ==================================  ==================================
 
-The SLVT share is counted from the placed DEF. 40 ends fail at placement,
+The SLVT share is counted from the placed DEF, by our count for 2.4. The
+ends that fail at the 2.4 placement were not listed again. In 2.3, 40 ends failed at placement,
 24 of them in the derotator's products, with the loop filter's
 accumulator, the minimum stage of spine 0 and four tile scan inputs among
 them. The worst path of each of the first starts:
@@ -927,77 +961,85 @@ Routed layout
 ~~~~~~~~~~~~~
 
 These figures come from the tile's routed views and the extracted top.
-The sign-off command ran on the top in the closing run and ended OPEN: 27
-checks passed, frozen, antenna, rebuilt, faults and record were not
-applicable, and two were open. The goals check failed on ``power_mw``,
-152.65 mW against the goal of 145.7 mW, and the levels check on the
-tile's own run, which is OPEN on its power goal alone. Both stand on the
-pending list (``signoff/pending``). Its DRC of the GDS ran on 167 of the
-die's 832 windows and found no violation (160,952 markers in 14 rules that
-the kit's stock blocks break too are not judged), and its trace of the GDS
-found none of the 23,212 nets open. The kit has no antenna rules. The 2.2
-column is the patched 2.2 top of the 2.2 closing run, whose layout is the
-2.1 top's.
+The sign-off command ran on the top in the 2.4 closing run at ``516694a``
+and ended OPEN: 27 checks passed, frozen, antenna, rebuilt, faults and
+record were not applicable, and two were open. The goals check failed on
+``power_mw``, 153.07 mW against the goal of 145.7 mW, and the levels check
+on the tile's own run, which is OPEN on its power goal alone. Both stand
+on the pending list (``signoff/pending``). Its DRC of the GDS found no
+violation (157,678 markers in the rules that the kit's stock blocks break
+too are not judged), and its trace of the GDS found none of the 21,789
+nets open. The kit has no antenna rules. The 2.2 column is the patched
+2.2 top of the 2.2 closing run, whose layout is the 2.1 top's.
 
-=============================  ====================================  ====================================
-figure                         2.3                                   2.2
-=============================  ====================================  ====================================
-own cells, routed              22,298, 1,395 of them spare cells     21,799, 1,425 of them spare cells
-                               (taps, fill and macros aside)
-SLVT share of own cells        11.9%                                 18.3%
-own cell area (sign-off)       3,244.6 um2                           3,249.8 um2
-utilization with macros        78.0%                                 78.0%
-global route, repaired         50 gcells over the adjusted           33 edges
+=============================  ==============================  ==============================  ==============================
+figure                         2.4                             2.3                             2.2
+=============================  ==============================  ==============================  ==============================
+own cells, routed              20,812, 1,320 of them spare     22,298, 1,395 of them spare     21,799, 1,425 of them spare
+                               cells (taps, fill and macros    cells                           cells
+                               aside)
+SLVT share of own cells        14.4%                           11.9%                           18.3%
+own cell area (sign-off)       3,146.0 um2                     3,244.6 um2                     3,249.8 um2
+utilization with macros        77.9%                           78.0%                           78.0%
+global route, repaired         27 gcells over the adjusted     50 gcells                       33 edges
                                capacity, all with free tracks
-router violations              0                                     0
-wire, vias                     495,009 um, 262,665                   487,179 um, 251,298
-setup WNS / TNS, SS, flow      +11.1 ps / 0 ps                       +20.6 ps / 0 ps
-setup WNS, SS, sign-off        +1.7 ps                               +28.0 ps
-hold WNS, FF, flow / sign-off  +13.2 ps / +12.9 ps                   +10.0 ps / +10.1 ps
-hold WNS, SS, sign-off         +38.8 ps                              +35.8 ps
-shift hold WNS, SS / FF, flow  +38.2 ps / +15.2 ps                   +36.4 ps / +10.0 ps
-sign-off clock figures         latency 393.4 ps, skew 43.1 ps,       395.8, 48.2, 20.7, 25.2 ps
-                               port skew 13.1 ps, slew 24.4 ps
-flat setup WNS, SS             +10.1 ps, ``scan_in[5]`` into tile    +16.0 ps, inside tile 15 (Jones
-                               11 (a scan input)                     product)
-flat hold WNS, FF              +8.7 ps, inside tile 9 (a scan        +9.3 ps, inside tile 13 (a scan
-                               input)                                input)
-earliest tile input, flat FF   -20.3 ps from the tile's mean clock   -16.9 ps
-flat clock, SS                 insertion 466.3 ps, skew 81.1 ps      457.7, 73.1 ps
-power at SS, bench window      152.65 mW, leakage 0.67 mW            159.31 mW, leakage 0.78 mW
-static IR drop at SS, top      2.095%                                2.210%
-=============================  ====================================  ====================================
+router violations              0                               0                               0
+wire, vias                     492,820 um, 250,431             495,009 um, 262,665             487,179 um, 251,298
+setup WNS / TNS, SS, flow      +30.9 ps / 0 ps                 +11.1 ps / 0 ps                 +20.6 ps / 0 ps
+setup WNS, SS, sign-off        +36.4 ps                        +1.7 ps                         +28.0 ps
+hold WNS, FF, flow / sign-off  +18.8 ps / +17.5 ps             +13.2 ps / +12.9 ps             +10.0 ps / +10.1 ps
+hold WNS, SS, sign-off         +44.8 ps                        +38.8 ps                        +35.8 ps
+shift hold WNS, SS / FF, flow  +46.5 ps / +18.3 ps             +38.2 ps / +15.2 ps             +36.4 ps / +10.0 ps
+sign-off clock figures         latency 384.3 ps, skew          393.4, 43.1, 13.1, 24.4 ps      395.8, 48.2, 20.7, 25.2 ps
+                               29.2 ps, port skew 11.3 ps,
+                               slew 26.8 ps
+flat setup WNS, SS             +16.7 ps, inside tile 11        +10.1 ps, ``scan_in[5]`` into   +16.0 ps, inside tile 15 (Jones
+                               (Jones product)                 tile 11 (a scan input)          product)
+flat hold WNS, FF              +10.6 ps, inside tile 2 (a      +8.7 ps, inside tile 9 (a scan  +9.3 ps, inside tile 13 (a scan
+                               scan input)                     input)                          input)
+earliest tile input, flat FF   -15.8 ps from the tile's mean   -20.3 ps                        -16.9 ps
+                               clock
+flat clock, SS                 insertion 465.1 ps, skew        466.3, 81.1 ps                  457.7, 73.1 ps
+                               91.1 ps
+power at SS, bench window      153.07 mW, leakage 0.70 mW      152.65 mW, leakage 0.67 mW      159.31 mW, leakage 0.78 mW
+static IR drop at SS, top      2.102%                          2.095%                          2.210%
+=============================  ==============================  ==============================  ==============================
 
-The project's figures of the 2.3 closing run (``make figures``) count
-11.9% SLVT among the top's own cells and 11.1% in the tile, against 35%
-each, and 3,728 of the top's 3,980 flops behind a clock gate (93.7%) and
-1,821 of the tile's 1,943 (93.7%), against a floor of 92%. The flops that
-no gate serves are the 50 spare flops of the tile and the top's 186, the
-tile's 72 port registers in ``u_ctrl``, and in the top the spines' 52,
-the synchronizers and a few registers of the strip, as in 2.2. Both levels'
-static drop passes there, 2.350% in all against 3%.
+The project's figures of the 2.4 closing run at ``db4f8b6`` (``make
+figures``) count 14.4% SLVT among the top's own cells and 11.5% in the
+tile, against 35% each (2.3: 11.9% and 11.1%), and 3,728 of the top's
+3,970 flops behind a clock gate (93.9%) and 1,821 of the tile's 1,943
+(93.7%), against a floor of 92%. The flops that no gate serves are the 50
+spare flops of the tile and the top's spare flops, the tile's 72 port
+registers in ``u_ctrl``, and in the top the spines' registers, the
+synchronizers and a few registers of the strip, as in 2.3. Both levels'
+static drop passes there, 2.357% in all against 3% (2.3: 2.350%).
 
 The SRAM figures rest on typical-only views. Sign-off's worst hold at FF
-runs from ``u_regs.level[0]`` into the scan input of
-``u_broadcast.broadcast_tile_enable[3]`` (+12.9 ps, above 2.2's
-+10.1 ps), a scan path of the top's own chain timed in the functional
-mode, and its worst hold at SS from the ``apb_wdata[31]`` port (+38.8 ps,
-above 2.2's +35.8 ps). Its worst setup at SS is +1.7 ps, 26.3 ps under
-2.2's +28.0 ps,
-which the specification allows only with the path listed. It is a scan
+runs from the ``apb_write`` port into ``u_apb_slave.request_write``
+(+17.5 ps, above 2.2's +10.1 ps), and its worst hold at SS keeps +44.8 ps
+(2.2: +35.8 ps). Its worst setup at SS is +36.4 ps, 8.4 ps above 2.2's
++28.0 ps, inside the derotator from ``u_derotator.work_phase_sin[1]``
+into ``u_derotator.x_i_sin[14]``. The ``scan_in[5]`` path that set 2.3's
+worst setup is no longer among the worst.
+
+In the third 2.3 closing run sign-off's worst hold at FF ran from
+``u_regs.level[0]`` into the scan input of
+``u_broadcast.broadcast_tile_enable[3]`` (+12.9 ps), and its worst setup
+at SS was +1.7 ps, 26.3 ps under 2.2's +28.0 ps. It was a scan
 path of the functional mode: from the ``scan_in[5]`` port, with its input
 delay of 320 ps, through the port's two buffers, two BUFx12f rebuffers and
 six INVx8 and INVx11 rebuffers, all SLVT, to ``scan_in[1]`` of tile 11, the
 northern tile of column 2. The data take 225.6 ps from the pin across the
 array, against a tile clock pin reached through the trunk, the H bar and
-the spine at 1,050.2 ps. These cells are the repair's: the recovery keeps
-the port paths. In 2.2 the worst setup path was inside the
+the spine at 1,050.2 ps. In 2.2 the worst setup path was inside the
 derotator (``u_derotator.y_q[0]`` into ``y_q_sin[15]``), and in the first
 2.3 closing run this same scan path kept +33.0 ps, and in the second
-+0.9 ps. The flow's hold at FF on the top's own paths (+13.2 ps, and
-+15.2 ps in shift mode) is under the hold margin of 20 ps, and the repair
-after routing did not raise it to the margin. Sign-off times the same
-layout at +12.9 ps.
++0.9 ps. In 2.3 the flow's hold at FF on the top's own paths (+13.2 ps)
+stayed under the hold margin of 20 ps, since the repair after routing had
+no hold margin. In 2.4 the repair after routing mends hold to 13 ps, and
+the flow reads +18.8 ps at FF (+18.3 ps in shift mode), which sign-off
+reads at +17.5 ps.
 
 Flat timing (``make flat-timing``, ``scripts/flat_timing.tcl``) reads the
 top's routed netlist and parasitics with the tile's in every copy, and
@@ -1029,10 +1071,27 @@ the earliest tile input that 2.3 gave for information.
 ``FLAT_TILE_INPUT_MIN=-15`` the func FF session of the 2.2 layouts, which
 passes at -20 ps, failed with exit 2.
 
-Flat timing passed at both corners and in both modes. Its worst setup at
-SS, +10.1 ps, and its worst hold at FF, +8.7 ps, are 5.9 and 0.6 ps under
-2.2's +16.0 and +9.3 ps, which the specification allows only with the
-paths listed:
+In the 2.4 closing run flat timing passed at both corners and in both
+modes. Its worst setup at SS is +16.7 ps, inside tile 11 from
+``g_lane[3].u_lane.phase_rotated[1]`` into ``g_lane[3].u_lane.x_i_cos[14]``,
+and its worst hold at FF +10.6 ps, inside tile 2 from
+``u_ctrl.lane_cos[30]`` into the scan input of
+``g_lane[2].u_lane.y_i_sin[3]``. Both lie above 2.2's +16.0 and +9.3 ps,
+the floors of the *Mwanza-CPR specification*, section Release 2.4 margins
+and budgets, and no path lies under the hold floor. The flat clock
+reaches 465.1 ps of insertion and 91.1 ps of skew at SS, against 595 and
+100 ps. Every tile pin of the sixteen copies lies inside the tile's
+budgets at SS and FF. The earliest data input at FF is ``phase_sin[2]``
+of tile 2 at -15.8 ps, the earliest scan input ``scan_in[0]`` of tile 7
+at -12.6 ps, and the smallest outside delay of an output 48.5 ps
+(``res_valid`` of tile 13). At SS the latest input arrives at 436.7 ps
+(``rot_sin[8]`` of tile 12) and the largest outside delay is 558.4 ps
+(``blk_metric[10]`` of tile 15). Flat hold into the tiles keeps at least
++40.2 ps at FF.
+
+In the third 2.3 closing run flat timing passed as well, with its worst
+setup at SS, +10.1 ps, and its worst hold at FF, +8.7 ps, 5.9 and 0.6 ps
+under 2.2's, on these paths:
 
 * Setup runs from the ``scan_in[5]`` port into tile 11, through its
   ``scan_in[1]`` pin to the first flop of the tile's chain 1
@@ -1048,23 +1107,20 @@ paths listed:
   first 2.3 closing run the worst hold was the ``apb_wdata[19]`` port path
   at +7.4 ps, and in the second the same path inside tile 1 at +8.7 ps.
 
-The worst hold at SS is +35.5 ps, on the same scan path inside tile 6.
-The earliest tile input at FF, ``phase_cos[6]`` of tile 7, arrives
+The 2.3 worst hold at SS was +35.5 ps, on the same scan path inside tile
+6. The earliest tile input at FF, ``phase_cos[6]`` of tile 7, arrived
 20.3 ps ahead of the tile's mean flop clock, 0.3 ps beyond the tile's
-minimum input delay of -20 ps, which the tile's own sign-off assumes (in
-the second closing run it was ``phase_sin[0]`` of tile 7 at -18.3 ps). Flat
-timing, which times those inputs into the tiles' own flops, keeps at least
-+43.7 ps of hold there at FF, so the tile's hold is met in place; the
-budget is exceeded, and this stands as a listed miss of the budget, not
-of timing.
+minimum input delay of -20 ps, with +43.7 ps of flat hold into the tile.
+In 2.4 the early tile inputs are buffered in the repair after routing, and
+the budget check passes (see above).
 
-Of the top's 152.65 mW at SS, sixteen tiles at the tile's own run take
-122.24 mW (7.640 mW each), and the SRAMs, counted at their typical Liberty
-power plus 3.75 mW each, take 21.82 mW. The top's own cells take 8.59 mW
-against 8.68 mW in 2.2 and a goal of 7.8 mW, so the top's own part fell
-by 1.0% while the tiles fell by 5.1%. Keeping the port paths out of the
-recovery (875 cells) cost 0.012 mW at sign-off against the second closing
-run.
+Of the top's 153.07 mW at SS, sixteen tiles at the tile's own run take
+122.59 mW (7.662 mW each), and the SRAMs, counted at their typical Liberty
+power plus 3.75 mW each, take 21.82 mW. The top's own cells take 8.66 mW
+against 8.59 mW in 2.3, 8.68 mW in 2.2 and a goal of 7.8 mW. Against 2.3
+the tiles add 0.35 mW and the top's own cells 0.07 mW. In 2.3 keeping the
+port paths out of the recovery (875 cells) cost 0.012 mW at sign-off
+against the second closing run.
 
 Spare checks
 ~~~~~~~~~~~~
@@ -1075,37 +1131,41 @@ tile (*Spare cell checks*). On the top it takes ``--clock-port clk
 island's flops and clock gate hang on the tree of one of them and each of
 them has an island. ``make check-spares-top-final`` runs on the routed top
 with all four lists and the cones out of reach
-(``flow/top/spares_out_of_reach.tsv``). In the 2.3 closing run it passed,
-read from the run's make log, with the 2.2 closing run's result on the
-2.1 top beside it:
+(``flow/top/spares_out_of_reach.tsv``). In the 2.4 closing run at
+``516694a`` it failed on the list written for 2.3. The seven drivers of
+that list lay 0.95 to 4.44 um from an island on the 2.4 top, and four
+other drivers lay beyond 12 um, so both the cones out of reach and the
+near rule failed. The list was written again for the 2.4 top
+(``db4f8b6``), and at ``db4f8b6`` the check passed, read from the run's
+make log, with the 2.3 and 2.1 results beside it:
 
-=======================  ===================================  ===================================
-item                     routed 2.3 top                       routed 2.1 top
-=======================  ===================================  ===================================
-islands                  93 islands, 1,395 cells, each of     95 islands, 1,425 cells
+=======================  ===================================  ===============================  ===================================
+item                     routed 2.4 top                       routed 2.3 top                   routed 2.1 top
+=======================  ===================================  ===============================  ===================================
+islands                  88 islands, 1,320 cells, each of     93 islands, 1,395 cells          95 islands, 1,425 cells
                          the 15 cells
-ties                     2,790 spare inputs on their          2,850 inputs, 190 tie nets
-                         island's tie nets or the clock,
-                         186 tie nets with only their
+ties                     2,640 spare inputs on their          2,790 spare inputs, 186 tie      2,850 inputs, 190 tie nets
+                         island's tie nets or the clock,      nets
+                         176 tie nets with only their
                          island's pins
-islands by clock         ``clk`` 92, ``pclk`` 1               ``clk`` 94, ``pclk`` 1
-scan chains              3,794 flops and 32 tile chains, no   3,793 flops, no spare
+islands by clock         ``clk`` 87, ``pclk`` 1               ``clk`` 92, ``pclk`` 1           ``clk`` 94, ``pclk`` 1
+scan chains              3,794 flops and 32 tile chains, no   the same                         3,793 flops, no spare
                          spare
-control cells            96 clock gates, 94 enable drivers,   95 clock gates, 94 enable drivers,
-                         627 registers (77 patterns), 562     627 registers (77 patterns)
+control cells            96 clock gates, 94 enable drivers,   96, 94, 627 (77), 562 drivers    95 clock gates, 94 enable drivers,
+                         627 registers (77 patterns), 565                                      627 registers (77 patterns)
                          drivers of their D cones
-cones out of reach       7 drivers of 11 listed registers,    3 cones, 13.1 to 20.3 um
-                         12.02 to 19.42 um, reported apart
-near rule (12 um)        756 cells, worst 10.89 um            816 cells, worst 7.98 um
-far rule (25 um)         3,781 flops, worst 21.65 um          3,166 flops, worst 20.79 um
-=======================  ===================================  ===================================
+cones out of reach       4 drivers of 5 listed registers,     7 drivers of 11 registers,       3 cones, 13.1 to 20.3 um
+                         12.61 to 17.56 um, reported apart    12.02 to 19.42 um
+near rule (12 um)        762 cells, worst 10.98 um            756 cells, worst 10.89 um        816 cells, worst 7.98 um
+far rule (25 um)         3,781 flops, worst 19.28 um          3,781 flops, worst 21.65 um      3,166 flops, worst 20.79 um
+=======================  ===================================  ===============================  ===================================
 
-The cones out of reach were listed again for this top, since the drivers
-that repair places lie elsewhere in each layout. Their drivers (the
-enables of both spines' tile lanes and of three tiles of spine 1, the read
-select and the settings load of both spines, and a window bit) are placed
-by repair after the islands, and the islands are sited from the registers
-by the 2.1 rules.
+The cones out of reach are listed again for each top, since the drivers
+that repair places lie elsewhere in each layout. The four drivers of 2.4
+feed ``u_spine_0.tile_en[0]``, ``u_spine_0.tile_restart[1]``,
+``tile_window[2]`` of both spines and ``u_spine_1.write_tile_spine[0]``.
+They are placed by repair after the islands, and the islands are sited
+from the registers by the 2.1 rules.
 
 The check has one weakness on the stitched top. The spare stage sites a
 clock gate at the mean of its sinks, where the tree builder will put it,
@@ -1120,50 +1180,55 @@ views) passes, and so does the routed top.
 Cell accounting
 ---------------
 
-Synthesis gives the 2.3 top 12,673 cells of its own. The routed top of the
-third 2.3 closing run holds 28,358, or 22,298 without taps and end caps, besides
-63,266 fill and decap cells and the 19 macros (counted in its final DEF).
-``make cell-accounting`` (``scripts/cell_accounting.py``) puts every own
-cell of the final DEF in one class, so that each cell added after
-synthesis has a reason. The table is that of the 2.3 closing run, with
-the 2.2 closing run's on the 2.1 top beside it:
+Synthesis gives the top 12,673 cells of its own. The routed top of the
+2.4 closing run holds 26,872, or 20,812 without taps and end caps, besides
+62,890 fill and decap cells and the 19 macros (counted in its final DEF;
+2.3: 28,358, 22,298 and 63,266). ``make cell-accounting``
+(``scripts/cell_accounting.py``) puts every own cell of the final DEF in
+one class, so that each cell added after synthesis has a reason. The
+table is that of the 2.4 closing run at ``db4f8b6``, with those of the
+third 2.3 closing run and of the 2.2 closing run on the 2.1 top beside it:
 
-======================================  ======  =====  ===================================  ======
-class                                   cells   share  added in                             2.2
-======================================  ======  =====  ===================================  ======
-taps and end caps                       6,060   21.4%  floorplan                            6,060
-clock gates (from the RTL)              96      0.3%   synthesis                            95
-register tree buffers                   416     1.5%   clock tree                           389
-planned trunk and spine bars            18      0.1%   clock tree                           18
-register tree delay                     3       0.0%   clock tree                           3
-SRAM clock buffers                      3       0.0%   clock tree                           3
-hold buffers                            4,117   14.5%  clock tree 2,513, global route       3,697
-                                                       1,593, repair after routing 11
-input port buffers                      84      0.3%   placement                            82
-output port buffers                     79      0.3%   placement                            79
-scan port buffers                       18      0.1%   stitching                            17
-slew repair                             1,303   4.6%   placement 1,187, stitching 116       1,161
-capacitance repair                      0       0.0%                                        0
-routing margin of slew and capacitance  13      0.0%   clock tree 1, global route 12        7
-long wires                              0       0.0%                                        0
-edges of nets into or over the tiles    0       0.0%                                        0
-timing repair rebuffering               2,179   7.7%   placement 1,698, clock tree 481      2,259
-logic as synthesized                    8,676   30.6%  synthesis                            8,260
-logic resized or moved to another Vt    3,768   13.3%  synthesis                            4,199
-logic rebuilt by timing repair          130     0.5%   placement 128, clock tree 2          105
-logic cloned by timing repair           0       0.0%                                        0
-spare cells of the spare lists          1,395   4.9%   spare stage and top-ups              1,425
-own cells                               28,358  100%                                        27,859
-======================================  ======  =====  ===================================  ======
+======================================  ======  =====  ===================================  ======  ======
+class                                   cells   share  added in                             2.3     2.2
+======================================  ======  =====  ===================================  ======  ======
+taps and end caps                       6,060   22.6%  floorplan                            6,060   6,060
+clock gates (from the RTL)              96      0.4%   synthesis                            96      95
+register tree buffers                   439     1.6%   clock tree                           416     389
+planned trunk and spine bars            18      0.1%   clock tree                           18      18
+register tree delay                     2       0.0%   clock tree                           3       3
+SRAM clock buffers                      3       0.0%   clock tree                           3       3
+hold buffers                            2,821   10.5%  clock tree 2,141, global route 152,  4,117   3,697
+                                                       repair after routing 528
+hold buffers put back by the hold trim  1       0.0%   repair after routing                 none    none
+early tile input buffers                6       0.0%   repair after routing                 none    none
+input port buffers                      82      0.3%   placement                            84      82
+output port buffers                     79      0.3%   placement                            79      79
+scan port buffers                       17      0.1%   stitching                            18      17
+slew repair                             1,245   4.6%   placement 1,110, stitching 135       1,303   1,161
+capacitance repair                      0       0.0%                                        0       0
+routing margin of slew and capacitance  12      0.0%   global route 12                      13      7
+long wires                              0       0.0%                                        0       0
+edges of nets into or over the tiles    0       0.0%                                        0       0
+timing repair rebuffering               2,091   7.8%   placement 1,496, clock tree 587,     2,179   2,259
+                                                       global route 8
+logic as synthesized                    8,559   31.9%  synthesis                            8,676   8,260
+logic resized or moved to another Vt    3,907   14.5%  synthesis                            3,768   4,199
+logic rebuilt by timing repair          114     0.4%   placement 13, clock tree 69, global  130     105
+                                                       route 32
+logic cloned by timing repair           0       0.0%                                        0       0
+spare cells of the spare lists          1,320   4.9%   spare stage and top-ups              1,395   1,425
+own cells                               26,872  100%                                        28,358  27,859
+======================================  ======  =====  ===================================  ======  ======
 
 A cell is classed as follows:
 
 * A cell that stands in the layout after the scan swap, before placement,
   comes from synthesis. It counts as resized when its master has changed
-  since. Of the 12,673, 133 were taken out by later stages.
+  since. Of the 12,673, 111 were taken out by later stages (133 in 2.3).
 * A cell on the spare lists is a spare cell, whichever stage added it. The
   script checks that every listed cell is in the layout and that no other
-  cell carries a spare name (1,395 of 1,395, none more).
+  cell carries a spare name (1,320 of 1,320, none more).
 * Any other cell was added by the first stage whose saved layout holds it,
   and its name gives its class: ``clkbuf`` (register trees), ``clock_*`` (our
   trunk, delay and SRAM buffers), ``hold``, ``hold*_kept*`` (hold buffers
@@ -1175,11 +1240,11 @@ A cell is classed as follows:
 * Repair names every buffer that it adds for slew, for capacitance, for the
   routing margin of either or for the edges of nets into or over the tiles
   ``load_slew``. Such a buffer takes the reason that its stage's log found
-  on the most nets. At placement that is slew (1,202 nets), and the 451
-  capacitance violations and 147 nets within the margin found there are
-  counted with it, so the capacitance row stays empty. After global
-  routing the most are the nets within the margin (77, against 2 slew
-  violations).
+  on the most nets. At the 2.4 placement that is slew (1,187 nets), and
+  the 411 capacitance violations and 143 nets within the margin found
+  there are counted with it, so the capacitance row stays empty. After
+  global routing the most are the nets within the margin (70, against 5
+  slew violations).
 * The kept cells of each stage are checked against the number that its log
   says were inserted, and the nets that repair buffered against those for
   which its log found a reason. The script fails on a cell it cannot class,
@@ -1192,30 +1257,30 @@ saved layout held new timing-named cells and more hold-named cells than the
 hold repairs logged. The global route stage now prints the timing and
 hold-named cells that its setup repair added, and the script counts those
 that the repair's messages leave out (commit ``685606d``), where it was
-seen to fail on a log with that count edited down. On the 2.3 closing
+seen to fail on a log with that count edited down. On the 2.4 closing
 run's routed top it passes with the table above:
 
 .. code-block:: text
 
-   global route    repair buffers 12 inserted, 12 kept; hold buffers 1,593 inserted, 1,593 kept
-   repair after routing hold buffers 11 inserted, 11 kept
-   hold buffers, global route: the setup repair added 0 timing and 12 hold-named buffers
+   global route    repair buffers 12 inserted, 12 kept; timing buffers 8 inserted, 8 kept; hold buffers 155 inserted, 152 kept
+   repair after routing hold buffers 528 inserted, 528 kept
+   hold buffers, global route: the setup repair added 8 timing and 7 hold-named buffers
                    that its messages do not count, by the stage's own count of the cells it added
    cell accounting: pass
 
 The power recovery adds no cell and changes masters only, so a cell that
 it changed counts as resized unless it ended on its synthesized master.
 
-Of the 9,758 cells added after synthesis (9,245 in 2.2), 42% are hold
-buffers, 36% repair buffers (slew, margin and timing), 14% spare cells,
-5% the clock tree, 2% port buffers and 1% logic that timing repair
-rebuilt. With the cures over the tiles off (see Routing), no class is
-there without a limit that asks for it: slew and capacitance at
-placement, hold, timing and the spares. Timing repair reports 1,086
-buffers taken out at placement and 341 at the clock tree stage, and 5 of
-the 89 input buffers are gone after it. The hold buffers grew by 420
-against 2.2, 266 more in the tree stage, 143 more after global routing
-and 11 in the repair after routing.
+Of the 8,250 cells added after synthesis (9,758 in 2.3, 9,245 in 2.2),
+34% are hold buffers, 41% repair buffers (slew, margin and timing), 16%
+spare cells, 6% the clock tree, 2% port buffers and 1% logic that timing
+repair rebuilt. With the cures over the tiles off (see Routing), no class
+is there without a limit that asks for it: slew and capacitance at
+placement, hold, timing and the spares. Timing repair reports 868
+buffers taken out at placement and 518 at the clock tree stage, and 7 of
+the 89 input buffers are gone after it. The hold buffers fell by 1,296
+against 2.3: 372 fewer in the tree stage and 1,441 fewer after global
+routing, while the repair after routing added 517 more.
 
 Hold buffers by class
 ~~~~~~~~~~~~~~~~~~~~~
@@ -1252,6 +1317,29 @@ class. With the row of one buffer deleted from the 2.3 closing run's
 table, it named the buffer, gave classes that add up to one buffer fewer
 than the layout holds, and failed with exit 1.
 
+In the 2.4 closing run the 2,821 hold buffers fall in these classes
+(``make cell-accounting`` at ``db4f8b6``):
+
+======================================  ======  =====  ========
+class                                   cells   share  area um2
+======================================  ======  =====  ========
+into a tile input                       0       0.0%   0.00
+from a tile output into the spine       691     24.5%  60.49
+into SRAM pins                          255     9.0%   20.24
+from input ports                        200     7.1%   15.19
+to output ports                         0       0.0%   0.00
+into clock gate enables                 0       0.0%   0.00
+scan paths into SI                      1,468   52.0%  115.04
+between top registers, capture late     0       0.0%   0.00
+between top registers, no skew          207     7.3%   15.73
+on no timed hold path                   0       0.0%   0.00
+all classes                             2,821   100%   226.69
+======================================  ======  =====  ========
+
+Scan paths into a register's scan input take half of them, asked for by
+the repair margin in both modes. The 2.3 closing run's accounting had no
+classes by path, so there is no 2.3 column.
+
 
 Risk paths
 ----------
@@ -1270,7 +1358,13 @@ In the tables the wire column gives the share of the setup path's data
 delay in wires and in the buffers along them, against the other cells,
 clock-to-output included. The tables' figures are from the second 2.3
 closing run's layouts (``f78eba2``), in ps, with the 2.2 closing run's on
-the 2.1 top beside it. The third run's report (``9eb0011``) was read for
+the 2.1 top beside it, and were not copied again from the 2.4 run. The
+2.4 closing run's report (``db4f8b6``) was read for its least figures:
+the three risks keep 22.8 ps of setup at SS (tile input register to the
+products, in tile 1) and 21.9 ps of hold at FF (result register to the
+pair stage), every row passes, and every control group keeps the 56 ps of
+the fix budget, the least with 21.1 ps to spare (the APB register loads).
+The third 2.3 run's report (``9eb0011``) was read for
 its least figures only: the risks keep 22.4 ps of setup at SS (the same
 hop, tile input register to the products) and 18.7 ps of hold at FF
 (winner to the filter error, 18.8 ps in the second run), every row
@@ -1368,25 +1462,26 @@ update) is timed as a group of its own, and its setup slack at SS is held
 to the fix budget of 56 ps (*Mwanza-CPR specification*, section Spare cells
 for metal-only changes). The run fails on a cone below the budget that the
 specification does not list as not fixable in metal alone. Flat, none of
-the 49 cones of the third 2.3 closing run's layouts (``9eb0011``) is below
-the budget. The six tightest, and the cones that the specification names,
-with their margin over it:
+the 49 cones of the 2.4 closing run's layouts is below the budget, as
+none of the third 2.3 closing run's (``9eb0011``) was. The tightest, and
+the cones that the specification names, with their margin over it:
 
-=======================================  ========  ======  ========
-cone (flat)                              setup SS  margin  2.2
-                                                           margin
-=======================================  ========  ======  ========
-APB register loads                       +79.0     +23.0   +65.0
-spine result gate enables                +103.6    +47.6   +71.2
-tile and lane enable registers           +109.7    +53.7
-tile input valid and start               +113.7    +57.7
-tile root gate enable                    +118.6    +62.6   +94.5
-spine broadcast gate enables             +129.2    +73.2
-broadcast gate enables                   +136.8    +80.8   +71.8
-spine enable registers                   +171.9    +115.9  +33.8
-loop filter accumulator gate enable      +193.4    +137.4  +153.7
-loop filter estimate update              +252.1    +196.1  +240.4
-=======================================  ========  ======  ========
+=======================================  ========  ======  ========  ========
+cone (flat)                              setup SS  margin  2.3       2.2
+                                                           margin    margin
+=======================================  ========  ======  ========  ========
+APB register loads                       +77.1     +21.1   +23.0     +65.0
+broadcast gate enables                   +109.3    +53.3   +80.8     +71.8
+tile root gate enable                    +124.4    +68.4   +62.6     +94.5
+tile and lane enable registers           +149.7    +93.7   +53.7
+spine result gate enables                +152.2    +96.2   +47.6     +71.2
+APB register gate enables                +153.1    +97.1
+spine broadcast gate enables             +158.4    +102.4  +73.2
+tile input valid and start               +173.7    +117.7  +57.7
+spine enable registers                   +172.2    +116.2  +115.9    +33.8
+loop filter accumulator gate enable      +177.1    +121.1  +137.4    +153.7
+loop filter estimate update              +223.9    +167.9  +196.1    +240.4
+=======================================  ========  ======  ========  ========
 
 The APB register loads lie outside the cones that the recovery keeps
 whole, and they are why the top's recovery margin is 70 ps: at 35 ps the
@@ -1394,21 +1489,22 @@ loads of ``whole_count`` fell to 46.2 ps (see Power recovery). On the tile
 alone, against the tile's port budgets, the five cones that load from the
 tile's pins stay below the budget, as the specification lists them:
 
-=======================================  ========  ======  =======  ========
-cone (tile alone)                        setup SS  margin  hold FF  2.2
-                                                                    setup
-=======================================  ========  ======  =======  ========
-history load enable                      +12.6     -43.4   +12.8    +6.0
-history loaded flag                      +46.4     -9.6    +17.9    +44.7
-input valid and start                    +14.9     -41.1   +19.6    +13.8
-tile and lane enable registers           +6.0      -50.0   +20.1    +14.7
-restart request                          +10.4     -45.6   +22.9    +16.7
-=======================================  ========  ======  =======  ========
+=======================================  ========  ======  =======  ========  ========
+cone (tile alone)                        setup SS  margin  hold FF  2.3       2.2
+                                                                    setup     setup
+=======================================  ========  ======  =======  ========  ========
+history load enable                      +20.7     -35.3   +12.0    +12.6     +6.0
+history loaded flag                      +54.0     -2.0    +14.4    +46.4     +44.7
+input valid and start                    +36.1     -19.9   +10.1    +14.9     +13.8
+tile and lane enable registers           +29.9     -26.1   +12.8    +6.0      +14.7
+restart request                          +30.9     -25.1   +13.9    +10.4     +16.7
+=======================================  ========  ======  =======  ========  ========
 
-All five still miss the budget, so they stay not fixable in metal alone.
-The tile and lane enable registers lost 8.7 ps of setup and the restart
-request 6.3 ps against 2.2, and the history load enable gained 6.6 ps.
-Every other tile cone meets the budget on the tile alone.
+All five still miss the budget in 2.4, so they stay not fixable in metal
+alone, though each gained 7.6 to 23.9 ps of setup against 2.3 and every
+one lies above its 2.2 figure. Their hold at FF fell by 0.8 to 9.5 ps
+against 2.3 (2.3: +12.8, +17.9, +19.6, +20.1 and +22.9 ps). Every other
+tile cone meets the budget on the tile alone.
 
 
 IR drop and the SRAM grid
@@ -1420,18 +1516,19 @@ added. The SRAM grid (M5 at a 1.08 um pitch over the SRAMs, M6 to M8 four
 times denser and two more M9 pairs over the SRAM column) and the wider M8
 and M9 sets date from 1.0, whose first whole sign-off run read 3.06% at
 the west symbol bank (history, *Power and drop at the slow corner, fed at
-the bumps*). In the 2.3 closing run, with 2.2's beside it:
+the bumps*). In the 2.4 closing run, with 2.3's and 2.2's beside it:
 
-=============  ==========  ==========  ==========  ==========  ======
-level          2.3 SS      2.3 TT      2.2 SS      2.2 TT      share
-=============  ==========  ==========  ==========  ==========  ======
-tile           0.254%      0.264%      0.323%      0.332%      0.5%
-top            2.095%      2.086%      2.210%      2.157%      2.5%
-both levels    2.350%      2.350%      2.533%      2.489%      3%
-=============  ==========  ==========  ==========  ==========  ======
+=============  ==========  ==========  ==========  ==========  ==========  ======
+level          2.4 SS      2.4 TT      2.3 SS      2.3 TT      2.2 SS      share
+=============  ==========  ==========  ==========  ==========  ==========  ======
+tile           0.256%      0.264%      0.254%      0.264%      0.323%      0.5%
+top            2.102%      2.090%      2.095%      2.086%      2.210%      2.5%
+both levels    2.357%      2.354%      2.350%      2.350%      2.533%      3%
+=============  ==========  ==========  ==========  ==========  ==========  ======
 
-The top's worst drop at SS is 13.2 mV, on VSS (VDD 1.97%). Both levels
-drop less than in 2.2, with less power drawn. TT is reported and not
+The top's worst drop at SS is 13.2 mV, on VSS (VDD 1.97%), at the same
+points as in 2.3. Both levels drop a little more than in 2.3, with a
+little more power drawn, and less than in 2.2. TT is reported and not
 judged.
 
 Release 2.2 in metal alone
@@ -1463,18 +1560,15 @@ Not done yet
   since repair gives both the same name and its log counts nets, not
   buffers, by reason.
 * The top's power goal of 145.7 mW follows from sixteen tiles at the
-  tile's goal, which the 2.3 tile misses (7.640 mW against 7.25 mW), and
-  the miss stands on the pending list with the top's levels check.
-* The top signs off at +1.7 ps of setup at SS, 26.3 ps under 2.2's, on
-  the functional timing of the ``scan_in[5]`` path into tile 11 (see
-  Routed layout). No further closure was tried.
-* Flat timing of the 2.3 top keeps +10.1 ps of setup at SS on the same
-  ``scan_in[5]`` path and +8.7 ps of hold at FF inside tile 9, under 2.2's
-  +16.0 and +9.3 ps (see Routed layout), and the flow's own hold at FF
-  (+13.2 ps) stays under the top's hold margin of 20 ps.
-* The earliest tile input at FF (``phase_cos[6]`` of tile 7) arrives
-  0.3 ps ahead of the tile's -20 ps input budget; flat hold into the tiles
-  keeps +43.7 ps (see Routed layout).
+  tile's goal, which the 2.4 tile misses (7.662 mW against 7.25 mW), and
+  the miss stands on the pending list with the top's levels check. The
+  top signs off at 153.07 mW, 0.27% above 2.3's 152.65 mW.
+* The top's list of cones out of reach holds the drivers of one layout and
+  must be written again for every new top, as it was for 2.4 (see Spare
+  checks).
+* The mean ``clk`` arrival at the port registers at sign-off is 9.1 ps
+  earlier at SS than 2.3's (384.3 against 393.4 ps), and the ``pclk`` mean
+  2.8 ps later (*Mwanza-CPR integration notes*, section Clocks).
 * The spare check measures a clock gate where placement left it, while the
   spare stage sites it where the tree will put it, so the near rule can
   fail on the stitched top although the routed top passes (see Spare
