@@ -1949,7 +1949,7 @@ The tile of trial t5 signed off (``--only power,slack``) at +22.9 ps setup,
 +7.9 ps hold and 7.662 mW. The top of trial top8, with every fix, read
 +36.4 ps setup and +17.5 ps hold at sign-off's slack and 30.484 mW for its
 own cells and SRAMs, and in flat timing +16.7 ps setup at SS (inside tile
-6), +10.6 ps hold at FF, every tile pin inside its budgets (largest output
+11), +10.6 ps hold at FF, every tile pin inside its budgets (largest output
 outside delay 558.4 ps, earliest input -15.8 ps) and a skew of 91.1 ps. The model check on the 2.2 and 2.3 layouts
 read at most 1.21 ps. The trials ran no other sign-off check and none of
 the project's power workloads, and the mean clock arrival at the port

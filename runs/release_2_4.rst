@@ -130,7 +130,7 @@ What stays open
   routes into the northern tiles and the symbol broadcast. The ``scan_in``
   routes read +45 ps and more at the top's sign-off.
 * Flat setup at SS passes with 0.7 ps above its floor, on a path inside
-  tile 6. Flat skew rose from 81.1 to 91.1 ps, under its 100 ps.
+  tile 11. Flat skew rose from 81.1 to 91.1 ps, under its 100 ps.
 * The top's own cells take more SLVT (14.4% against 11.9%), from the routed
   stage's setup repair to 30 ps, and two top cones are short of the fix
   budget against one in 2.3.
