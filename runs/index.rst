@@ -519,3 +519,23 @@ names its record.
      - 0
      - tile 2,268.6 (sign-off)
      - *Release 2.4*
+   * - 2.4 release run (``signoff run --release`` at ``1cb475b`` on the closing run's layouts)
+     - tile, top
+     - FAIL on the pending rows alone (tile 27 passed, record 18 of 18; top 28 passed, record 19 of 19)
+     - as the closing run
+     - 0
+     - as the closing run
+     - not read
+     - 0
+     - as the closing run
+     - *Release 2.4*
+   * - 2.4 rebuild (``make rebuild-release COMMIT=1cb475b``)
+     - tile, top
+     - sign-off OPEN as the closing run; DEF, netlists, LEF, Liberty and SPEF byte for byte the closing run's; every later step passed
+     - tile +22.9, top +36.4, flat +16.7
+     - 0
+     - tile +7.9, top +17.5, flat +10.6
+     - not read
+     - 0
+     - as the closing run
+     - *Release 2.4*

@@ -60,6 +60,38 @@ ones. Every step passed:
   corner). Its manifest names ``db4f8b6`` with a modified tree and lists
   ``runs/signoff.csv``, which the record step had rewritten.
 
+Release run and rebuild
+-----------------------
+
+``signoff run --release`` on the closing run's layouts at ``1cb475b``,
+each level with its own ``--out``: SIGNOFF FAIL
+for ``cpr_tile`` (27 passed, record 18 of 18; failed: goals) and
+``cpr_top`` (28 passed, record 19 of 19; failed: levels, goals). At a
+release the pending rows count as failures; every other check passed, the
+lock among them.
+
+.. code-block:: text
+
+   SIGNOFF FAIL cpr_tile (not signed off): 27 passed; failed: goals; not applicable: frozen, macros, antenna, rebuilt, levels, faults
+   SIGNOFF FAIL cpr_top (not signed off): 28 passed; failed: levels, goals; not applicable: frozen, antenna, rebuilt, faults
+
+``make rebuild-release COMMIT=1cb475b`` built the release from an empty
+folder in one uninterrupted ``make signoff`` on cores 0 to 7 in 88 minutes:
+
+.. code-block:: text
+
+   SIGNOFF OPEN cpr_tile (not signed off): 26 passed; open: goals; not applicable: lock, frozen, macros, antenna, rebuilt, levels, faults
+   SIGNOFF OPEN cpr_top (not signed off): 27 passed; open: levels, goals; not applicable: lock, frozen, antenna, rebuilt, faults
+   manifest: 62 files in build/handoff/MANIFEST.txt, 54 of them expected by name
+   not signed off: cpr_tile is open
+
+The lock check is not applicable in a worktree. DEF, netlists, LEF,
+Liberty and parasitics of both levels are byte for byte the closing run's,
+and so is every hand-off file but the two GDS, which differ from byte 18,
+where the library's dates stand; they were not compared record by record
+this time. Every later step passed, the spare check of the top among them,
+and the hand-off's manifest names ``1cb475b`` with a clean tree.
+
 Figures
 -------
 
