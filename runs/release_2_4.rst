@@ -115,7 +115,7 @@ tracking, idle (of acquisition)                34.5%, 8.5%          34.4%, 7.9% 
 hold buffers of the top                        3,697                4,117                2,821                -
 flat clock skew at SS                          not read here        81.1 ps              91.1 ps              100 ps
 mean clock arrival, sign-off, ``clk`` at SS    395.8 ps             393.4 ps             384.3 ps             2.3's
-SLVT share, tile / top's own cells             not read here        not read here / 11.9%   11.5% / 14.4%     35%
+SLVT share, tile / top's own cells             not read here        - / 11.9%            11.5% / 14.4%        35%
 fix budget: pairs over 56 ps; cones short      -                    16 of 153; 14 + 1    16 of 167; 10 + 2    -
 =============================================  ===================  ===================  ===================  ==================
 

@@ -70,11 +70,11 @@ The top trials ran around the t5 tile, but for the first around t4.
 trial  change                                                       result
 =====  ===========================================================  ==========================================
 top2   early tile inputs buffered (guard 5 ps); hold buffers on     sign-off setup +26.2 ps (the derotator's
-       paths under 60 ps of setup trimmed to 15 ps of hold           Jones products), hold +9.3 ps
+       paths under 60 ps of setup trimmed to 15 ps of hold          Jones products), hold +9.3 ps
                                                                     (``apb_wdata[25]``)
-top3   global route's hold repair leaves ends that meet the          sign-off +35.2 / +15.4 ps; flat skew
-       margin; routed stage repairs setup to 30 and hold to 13 ps;   109.3 ps against 100 ps, the metric
-       guard 10 ps                                                   history's SRAM clock at 484.0 ps
+top3   global route's hold repair leaves ends that meet the         sign-off +35.2 / +15.4 ps; flat skew
+       margin; routed stage repairs setup to 30 and hold to 13 ps;  109.3 ps against 100 ps, the metric
+       guard 10 ps                                                  history's SRAM clock at 484.0 ps
 top4   SRAM clock buffer (BUFx4) at the SRAM's clock pin            sign-off +37.0 / +15.7 ps; flat +16.7 /
                                                                     +10.6 ps, skew 98.0 ps, tile pins inside
                                                                     their budgets (largest output outside
