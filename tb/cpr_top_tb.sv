@@ -23,6 +23,7 @@ module cpr_top_tb;
   localparam logic [3:0] REQ_RETRY = 4'd2;
   localparam logic [3:0] REQ_XFER_RESET = 4'd3;
   localparam logic [3:0] REQ_RESET_ACCESS = 4'd4;
+  localparam logic [3:0] REQ_XFER_RESET_READ = 4'd5;
 
   localparam logic [1:0] ERR_OK = 2'd0;
   localparam logic [1:0] ERR_FAIL = 2'd1;
@@ -704,6 +705,17 @@ module cpr_top_tb;
     end
   endfunction
 
+  function automatic void judge_cut(input command_t command, input logic write, input bit done, input logic error,
+                                    input logic [31:0] rdata);
+    if (!done || error !== 1'b0) return;
+    if (command.err == ERR_FAIL)
+      fail($sformatf("%s at 0x%03x cut by a reset ended OKAY, its normal outcome is PSLVERR",
+                     write ? "write" : "read", command.addr));
+    else if (!write && (rdata & command.mask) !== (command.expected & command.mask))
+      fail($sformatf("read 0x%03x cut by a reset ended OKAY with 0x%08x, expected 0x%08x (mask 0x%08x) or PSLVERR",
+                     command.addr, rdata, command.expected, command.mask));
+  endfunction
+
   task automatic wait_for_start(input command_t command);
     bit seen_low;
     int waited;
@@ -780,8 +792,10 @@ module cpr_top_tb;
           fail($sformatf("write to 0x%03x accepted while a scored block was in flight", command.addr));
       end
 
-      // A write with a reset asserted a given number of clk cycles after its setup phase began.
-      REQ_XFER_RESET: begin
+      // A write or a read with a reset asserted a given number of clk cycles after its setup phase
+      // began. It completes either normally or with PSLVERR, so an access whose normal outcome is
+      // PSLVERR never ends OKAY, and a read that ends OKAY returns the expected value.
+      REQ_XFER_RESET, REQ_XFER_RESET_READ: begin
         fork
           begin
             repeat (int'(command.count)) @(negedge clk);
@@ -791,7 +805,8 @@ module cpr_top_tb;
             set_resets(command.resets, 1'b0);
           end
           begin
-            apb_access(1'b1, command.addr, command.data, 1, done, error, rdata);
+            apb_access(command.kind == REQ_XFER_RESET, command.addr, command.data, 1, done, error, rdata);
+            judge_cut(command, command.kind == REQ_XFER_RESET, done, error, rdata);
             @(negedge pclk);
             bus_idle();
           end
