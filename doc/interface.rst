@@ -119,6 +119,11 @@ address       name          access  locked  fields
 ============  ============  ======  ======  ============================================
 
 ``CTRL.hold`` freezes the estimate. A whole scored block that started with
+``COUNT`` and ``STATUS.broken`` change at edge 2, counted from the cycle
+that ends a block (its 64th symbol, or the drop of ``in_valid`` or the
+``in_start`` that breaks it). ``DECISION``, ``STATUS.jump`` and ``EST`` take a
+block's decision at edge 21 after its last symbol.
+
 ``hold`` at 1 is decided, and ``DECISION``, ``COUNT`` and ``STATUS`` change as
 usual, but the estimate, the Jones pair at the derotator and the tracking
 centre keep their values.

@@ -197,11 +197,13 @@ with ``in_start`` high. ``in_start`` is ignored while ``in_valid`` is low.
 * A block is whole when its 64th symbol arrives.
 * A drop of ``in_valid``, or a new ``in_start``, before the 64th symbol ends
   the block as broken. A new ``in_start`` also begins the next block.
+  A symbol with ``in_start`` always begins a block, so an ``in_start`` on what
+  would be the 64th symbol leaves the block broken at 63.
 * A valid symbol that is not inside a block (after a whole or broken block and
   before the next ``in_start``) is passed to the output but never scored.
 * Blocks are numbered by a 4-bit count of whole blocks. A broken block takes
   no number, writes no metric history and leaves every window sum and fill
-  count unchanged. The next whole block therefore subtracts the same old
+  count unchanged, except that a restart at its start still clears them. The next whole block therefore subtracts the same old
   metric exactly once.
 * A broken block sets the sticky ``STATUS.broken`` bit and counts in
   ``COUNT.broken``. Its symbols leave with the held estimate.
@@ -261,7 +263,8 @@ be written at any time.
 The broadcast drains ``busy`` for 20 cycles after its own stage, so it
 falls after edge 22, the edge at which the derotator loads the last block's
 estimate and Jones pair, and a locked write reaches the core at edge 23 at
-the earliest. That is one cycle of margin (two in 1.x). A change of the
+the earliest. After a broken block ``busy`` falls at the same edge, counted
+from the cycle that broke it. That is one cycle of margin (two in 1.x). A change of the
 decision latency must move the drain with it.
 
 Enables and clock gating
@@ -594,7 +597,9 @@ Resets
 pins. Each is synchronized in its own domain by two scan flip-flops, and all
 logic uses the synchronized reset synchronously, because no ASAP7 scan
 flip-flop has an asynchronous reset. Each reset pin is also synchronized into
-the other domain. A reset needs both clocks running.
+the other domain. A reset needs both clocks running. Outside reset, ``pclk``
+may stop at any time and ``clk`` while no symbol is in flight; an APB access
+then waits for the stopped clock.
 
 Each reset must be held for at least 50 ns, with both clocks running. That is
 10 ``pclk`` cycles, which covers the synchronizers of both domains and the
