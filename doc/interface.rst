@@ -106,7 +106,8 @@ address       name          access  locked  fields
 0x018         ``TILE_EN``   RW      yes     [15:0] one bit per tile
 0x01C         ``LANE_EN``   RW      yes     [LANES-1:0] one bit per lane
 0x020         ``EST``       RW      yes     [11:0] estimate; a write sets the filter
-                                            accumulator to ``{value, 4'b0}``
+                                            accumulator to ``{value, 4'b0}`` and the
+                                            tracking centre ``k`` to ``value[9:6]``
 0x024         ``DECISION``  RO              [31] set after the first decision with a
                                             winner, [27:24] tile, [21:20] lane,
                                             [19:0] window sum of the last winner
@@ -118,21 +119,22 @@ address       name          access  locked  fields
                                             [15:8] ``sin`` (``b``)
 ============  ============  ======  ======  ============================================
 
-``CTRL.hold`` freezes the estimate. A whole scored block that started with
 ``COUNT`` and ``STATUS.broken`` change at edge 2, counted from the cycle
 that ends a block (its 64th symbol, or the drop of ``in_valid`` or the
 ``in_start`` that breaks it). ``DECISION``, ``STATUS.jump`` and ``EST`` take a
 block's decision at edge 21 after its last symbol.
 
+``CTRL.hold`` freezes the estimate. A whole scored block that started with
 ``hold`` at 1 is decided, and ``DECISION``, ``COUNT`` and ``STATUS`` change as
 usual, but the estimate, the Jones pair at the derotator and the tracking
 centre keep their values.
 
 ``EST`` reads the estimate in force (``acc[15:4]``). ``COUNT`` and
 ``STATUS.broken`` count and flag every block, scored or not. A write to
-``EST`` changes the estimate but not the Jones pair held by the derotator;
-the new estimate is used from the next block start that reaches the
-derotator.
+``EST`` changes the estimate and the tracking centre but not the Jones pair
+held by the derotator; the new estimate is used from the next block start
+that reaches the derotator, and the next block scored in tracking is scored
+around the written value.
 
 ``STATUS.jump`` is new in release 2.2, and the rest of the map is that of
 2.1. A decision with a winner sets it when its phase error lies outside
@@ -227,9 +229,10 @@ reverse                                in the reverse case leaves it.
 A broken block starts between block    Block ``n``'s decision follows the ``hold`` of
 ``n``'s end and its decision, with     block ``n``. The broken block makes no decision
 another ``hold``                       and passes no flag on.
-``EST`` written while ``hold`` is 1    The write takes effect: the accumulator and the
-and ``busy`` is 0                      derotator's estimate take the value, the Jones pair
-                                       is unchanged. Later held blocks keep it.
+``EST`` written while ``hold`` is 1    The write takes effect: the accumulator, the
+and ``busy`` is 0                      derotator's estimate and the tracking centre
+                                       (``k = value[9:6]``) take the value, the Jones
+                                       pair is unchanged. Later held blocks keep it.
 ``ROT`` written while ``hold`` is 1    The tiles score later blocks with the new value.
 and ``busy`` is 0                      The derotator keeps its Jones pair through held
                                        decisions and loads a pair of the new ``ROT``

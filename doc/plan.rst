@@ -242,11 +242,13 @@ window must never hold blocks scored with two settings.
 Tracking set
 ~~~~~~~~~~~~
 
-At the end of every whole block ``n`` the core computes
+At the end of every whole block ``n`` not held the core computes
 ``k = est[9:6]`` from the estimate in force at that moment, which is always
 the estimate after block ``n-1``, because block ``n``'s own decision is made
-22 cycles later. The set for the next block start uses this ``k``. A gap or a
-broken block between blocks changes nothing, so the set does not depend on
+22 cycles later. A write of ``EST`` also sets ``k``, from the written value
+(``k = value[9:6]``), and wins over the end of an unscored whole block in the
+same cycle. The set for the next block start uses the ``k`` in force. A gap or
+a broken block between blocks changes nothing, so the set does not depend on
 the timing of the stream. After reset ``k`` is 0.
 
 Busy and register locks
@@ -315,9 +317,11 @@ the decision stage at the end of the block, only when the block is whole. A
 broken block therefore never changes the flag of a decision still pending.
 
 ``hold`` locks nothing. ``EST`` can be written only while ``busy`` is 0, and
-such a write sets the accumulator and the derotator's estimate whatever
-``hold`` is, so the host can place the estimate during holdover. In
-tracking, every held block's set is chosen from the held ``k``.
+such a write sets the accumulator, the derotator's estimate and the tracking
+centre ``k`` whatever ``hold`` is, so the host can place the estimate during
+holdover and tracking resumes from the placed value. In tracking, every held
+block's set is chosen from the ``k`` in force, that of the last whole block
+not held or of the last ``EST`` write.
 
 Phase jump flag
 ~~~~~~~~~~~~~~~
@@ -633,7 +637,9 @@ APB crossing
 An access crosses by a request toggle and an acknowledge toggle, each through
 a ``cpr_sync``. Address, write flag and write data are held stable while the
 request crosses, and read data and the error flag while the acknowledge
-crosses. Both toggles are held at 0 while either reset is asserted, on both
+crosses. Read data and the error flag load only when the core executes an
+access and take no reset, so a core reset while the acknowledge crosses
+leaves them as they are. Both toggles are held at 0 while either reset is asserted, on both
 sides, using each domain's own copy of both resets, and no access starts
 until both sides are released. This aligns the toggles after any combination
 of resets, from any start state, so no access is replayed or completed early.

@@ -127,15 +127,18 @@ module cpr_loop_filter (
 
   // TRACKING CENTRE
 
-  // k is taken from the estimate in force at the end of each whole block,
-  // which is still the estimate after the block before. The block's hold
-  // flag is passed on here to its decision, which comes 22 cycles later,
-  // when the next block may already have sampled its own.
+  // k is taken from the estimate in force at the end of each whole block
+  // that is not held, which is still the estimate after the block before,
+  // and from the written value on a write of EST. A write is refused while
+  // a block is scored, so the only block end it can meet is that of an
+  // unscored block, and the write wins. The block's hold flag is passed on
+  // here to its decision, which comes 22 cycles later, when the next block
+  // may already have sampled its own.
   logic center_clock;
 
   cpr_clock_gate u_center_gate (
     .clk     (clk),
-    .enable  (block_whole),
+    .enable  (block_whole | estimate_write),
     .rst     (rst),
     .scan_en (scan_en),
     .gclk    (center_clock)
@@ -146,10 +149,14 @@ module cpr_loop_filter (
       track_center <= '0;
       decision_held <= 1'b0;
     end else begin
-      if (~block_held) begin
+      if (estimate_write) begin
+        track_center <= estimate_value[9:6];
+      end else if (~block_held) begin
         track_center <= estimate[9:6];
       end
-      decision_held <= block_held;
+      if (block_whole) begin
+        decision_held <= block_held;
+      end
     end
   end
 

@@ -214,25 +214,21 @@ module cpr_regs
     end
   end
 
-  // Held while the acknowledge crosses.
+  // Held while the acknowledge crosses. They load on an execute alone, so a
+  // core reset between the execute and the APB side's load leaves them as
+  // they are; the APB side's own copy is reset by presetn.
   logic response_clock;
 
-  cpr_clock_gate u_response_gate (
-    .clk     (clk),
-    .enable  (execute),
-    .rst     (rst),
-    .scan_en (scan_en),
-    .gclk    (response_clock)
+  ICGx1_ASAP7_75t_R u_response_gate (
+    .CLK  (clk),
+    .ENA  (execute),
+    .SE   (scan_en),
+    .GCLK (response_clock)
   );
 
   always_ff @(posedge response_clock) begin
-    if (rst) begin
-      response_rdata <= '0;
-      response_error <= 1'b0;
-    end else begin
-      response_rdata <= (request_write | refused) ? 32'd0 : read_data;
-      response_error <= refused;
-    end
+    response_rdata <= (request_write | refused) ? 32'd0 : read_data;
+    response_error <= refused;
   end
 
   // CONTROL
