@@ -260,7 +260,12 @@ set delay_stages 0
 set stage_delay 25.0
 set tap_net $register_net
 while {$gap > $stage_delay / 2 && $delay_stages < 30} {
-  set stages [expr {max(1, int(round($gap / $stage_delay)))}]
+  # one buffer first, to measure its delay
+  if {$delay_stages == 0} {
+    set stages 1
+  } else {
+    set stages [expr {max(1, int(round($gap / $stage_delay)))}]
+  }
   for {set i 0} {$i < $stages} {incr i} {
     set tap_net [buffer_loads $tap_net $clock_delay_buffer clock_register_delay_[incr delay_stages] \
       $clock_x $root_y]
