@@ -633,7 +633,8 @@ proc top_up_after_tree_rounds {block build_dir clock_net halo cts_args} {
 
 # Once the tree stands, a late island's flops and clock gate hang on the
 # ungated leaf net whose sinks lie nearest its site. Leaves are given as
-# pairs of net and sink centres; macros and buffers are not sinks here.
+# pairs of net and sink centres; macros, buffers and clock gates are not
+# sinks here, since a net that feeds only gates lies a gate's depth early.
 proc leaf_sinks {nets} {
   set leaves {}
   foreach net $nets {
@@ -641,7 +642,7 @@ proc leaf_sinks {nets} {
     foreach iterm [$net getITerms] {
       if {[$iterm isOutputSignal]} continue
       set master [[$iterm getInst] getMaster]
-      if {[$master isBlock] || [string match BUF* [$master getName]]} continue
+      if {[$master isBlock] || [regexp {^(BUF|ICG)} [$master getName]]} continue
       lappend points [inst_centre [$iterm getInst]]
     }
     if {[llength $points]} {
