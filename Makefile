@@ -567,7 +567,7 @@ rebuild-release:
 # names, order and shapes. Against 2.2, whose top was the routed 2.1 top
 # changed in metal alone, set DROP_IN_RELEASE=e866a6f,
 # DROP_IN_TOP=build/cpr_top_2_2 and DROP_IN_VIEWS_GOAL=views-top-2-2.
-DROP_IN_RELEASE ?= fe23ba2
+DROP_IN_RELEASE ?= 1cb475b
 DROP_IN_WORK = $(REBUILD)/$(shell git rev-parse --short=7 "$(DROP_IN_RELEASE)^{commit}")
 DROP_IN_TOP ?= build/cpr_top
 DROP_IN_VIEWS_GOAL ?= views-top
