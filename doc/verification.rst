@@ -240,10 +240,16 @@ machine. At 0.8 ns the APB waits take more cycles.
        must switch where the ``run`` sweep does. ``rst_n`` with a held
        decision pending, a ``CTRL`` read in the first ``pclk`` cycle after
        it and a write while the core is in reset, then every register at
-       its reset value and a first block that moves the estimate.
+       its reset value and a first block that moves the estimate. Last,
+       tracking on a grid of ``64t`` with ``EST`` written during holdover
+       and again with ``hold`` at 0 just before a scored block. Each write
+       sets ``k`` from the written value, so the blocks after it are scored
+       around the written estimate (after the first write, tile 15 decides
+       at -24 codes where the old ``k`` gave tile 11 at -280). Cycles and
+       time at 0.8 ns.
      - H-1 to H-6
-     - 21,633
-     - 2.78
+     - 29,895
+     - 4.08
    * - ``+test=jump +seed=2``
      - Release 2.2 alone, as an extra bench of the change's sign-off
        configuration (the bench already has twelve runs). Decisions at
@@ -354,11 +360,14 @@ the two reads of a ``run`` sweep get 70 ns before they are checked. These
 changes are in the generator, with the 2.0 decision latency of 22 cycles
 for the gap case's wrong rule.
 
-The generator replays the holdover run's model calls on six wrong models
+The generator replays the holdover run's model calls on seven wrong models
 (the flag ignored, the pair taken from a held decision, the pair reloaded
 from the last lane by a held decision, ``k`` taken at a held block's end, an
-``EST`` write refused while held, ``hold`` kept through ``rst_n``) and stops
-unless each one changes an output or a read.
+``EST`` write refused while held, ``hold`` kept through ``rst_n``, ``k`` left
+by an ``EST`` write) and stops unless each one changes an output or a read.
+It also replays each of the last phase's two ``EST`` writes, with the
+blocks that follow it, on the model that leaves ``k``, and each must change
+an output or a read on its own.
 
 Decision latency
 ----------------

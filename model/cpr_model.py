@@ -207,6 +207,7 @@ class Model:
             self.lane_en = data & ((1 << LANES) - 1)
         elif address == EST:
             self.acc = (data & 0xFFF) << 4
+            self.pending_k = (data >> 6) & 0xF
         elif GRID <= address < GRID + 4 * TILES:
             tile = (address - GRID) // 4
             self.grid[tile] = (data & 0xFFF, signed8(data >> 16), signed8(data >> 24))

@@ -1407,9 +1407,21 @@ class HoldKeptAtReset(cpr.Model):
         self.hold = hold
 
 
-def replay(journal, variant):
-    """The outputs and read values of a case's model calls on another model."""
-    state = variant()
+class CentreKeptAtEstimateWrite(cpr.Model):
+    def write(self, address, data):
+        centre = self.pending_k
+        super().write(address, data)
+        if address == cpr.EST:
+            self.pending_k = centre
+
+
+def replay(journal, variant, start=None):
+    """The outputs and read values of a case's model calls on another model, from reset or from start."""
+    if start is None:
+        state = variant()
+    else:
+        state = copy.deepcopy(start)
+        state.__class__ = variant
     outputs = []
     reads = []
     for entry in journal:
@@ -1714,13 +1726,69 @@ def case_holdover():
     case.settle()
     case.reads([cpr.EST, cpr.DECISION, cpr.CTRL, cpr.STATUS])
 
+    case.phase("EST written in holdover in tracking, and in tracking just before a block: k from the written value")
+    centre_level = 60
+
+    def carrier_block(theta):
+        case.block(channel_symbols(rng, cpr.BLOCK_LEN, centre_level, theta=theta, noise=2.0))
+
+    def centre_shows(start, journal_start, what):
+        calls = case.journal[journal_start:]
+        if replay(calls, cpr.Model, start) == replay(calls, CentreKeptAtEstimateWrite, start):
+            raise RuntimeError(f"holdover: the bench cannot tell whether {what} sets k")
+
+    case.configure(level=centre_level, qam16=0, window=1, shift=1, tile_en=0xFFFF, lane_en=0xF,
+                   grid=center_grid(0), rot=lane_rotations([0, 16, 4080, 32]))
+    case.write(cpr.EST, 584)
+    case.write(cpr.CTRL, 3)
+    for _ in range(12):
+        carrier_block(584)
+    if case.model.estimate != 576:
+        raise RuntimeError(f"holdover: the estimate settled at {case.model.estimate}, not on tile 9")
+    case.write(cpr.CTRL, 7)
+    for _ in range(3):
+        carrier_block(984)
+    case.write(cpr.CTRL, 6)
+    case.settle()
+    case.reads([cpr.STATUS, cpr.EST, cpr.DECISION])
+    case.write(cpr.STATUS, 0x4)
+    start, journal_start = detached(case.model), len(case.journal)
+    case.write(cpr.EST, 984)
+    case.write(cpr.CTRL, 7)
+    carrier_block(984)
+    case.idle(SETTLED)
+    case.reads([cpr.STATUS, cpr.EST, cpr.DECISION])
+    case.write(cpr.CTRL, 3)
+    posted = None
+    for _ in range(5):
+        carrier_block(984)
+        case.idle(40)
+        if posted is not None:
+            case.check_done(posted)
+        case.post_read(cpr.EST)
+        posted = case.posts
+    case.wait()
+    case.write(cpr.CTRL, 2)
+    case.settle()
+    case.reads([cpr.STATUS, cpr.EST, cpr.DECISION])
+    centre_shows(start, journal_start, "an EST write in holdover")
+    start, journal_start = detached(case.model), len(case.journal)
+    case.write(cpr.EST, 584)
+    case.write(cpr.CTRL, 3)
+    carrier_block(584)
+    case.write(cpr.CTRL, 0)
+    case.settle()
+    case.reads([cpr.STATUS, cpr.EST, cpr.DECISION])
+    centre_shows(start, journal_start, "an EST write just before a tracking block")
+
     # Each wrong holdover that the model can express must change what the bench sees. The variants are
     # compared with a replay of the model itself, because a STATUS read in the case adds busy to the
     # model's value.
     specified = replay(case.journal, cpr.Model)
     if specified[0] != case.expected:
         raise RuntimeError("holdover: the replay of the model calls does not give the case's outputs")
-    for variant in (HoldIgnored, HeldJones, HeldPairReloaded, HeldCentre, HeldEstimateWrite, HoldKeptAtReset):
+    for variant in (HoldIgnored, HeldJones, HeldPairReloaded, HeldCentre, HeldEstimateWrite, HoldKeptAtReset,
+                    CentreKeptAtEstimateWrite):
         if replay(case.journal, variant) == specified:
             raise RuntimeError(f"holdover: the bench cannot tell {variant.__name__} from the specification")
     return case
@@ -1764,8 +1832,8 @@ def jump_row(case, rng, ctrl, tile, error, turns=0, clear=True):
     angle = case.model.grid[tile][0]
     case.write(cpr.EST, (angle - error + 1024 * turns) % 4096)
     if ctrl & 2:
-        # k is taken at the end of a whole block, so an unscored one loads
-        # it from the written estimate.
+        # The write sets k, and the end of this unscored whole block takes
+        # the same k from the written estimate.
         case.block(channel_symbols(rng, cpr.BLOCK_LEN, LEVEL, theta=angle, noise=2.0))
         case.settle()
     case.write(cpr.CTRL, ctrl)
