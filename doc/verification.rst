@@ -201,10 +201,14 @@ machine. At 0.8 ns the APB waits take more cycles.
        ``rst_n`` the written register must read 0; after ``presetn`` a
        ``STATUS.broken`` set during the reset must survive the cut write to
        clear it. The number of accesses before each reset alternates, so the
-       toggles are at 0 and at 1.
+       toggles are at 0 and at 1. Then ``rst_n`` alone at the same offsets
+       into a read of ``ID``, a write to ``ID``, a write to the unmapped
+       0x02C and a ``SLICE`` write while ``run`` is 1. Each may end with
+       PSLVERR, but the writes must never end OKAY, and the read must return
+       the ``ID`` value when it does. Cycles and time at 0.8 ns.
      - DR-3, second review case 1
-     - 28,068
-     - 3.50
+     - 54,182
+     - 7.20
    * - ``+test=winners``
      - Acquisition with ``W`` = 1 and a filter shift of 0, where the
        generator picks each block so that one tile and lane pair wins, until

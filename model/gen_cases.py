@@ -34,6 +34,7 @@ REQ_WRITE = 1
 REQ_RETRY = 2
 REQ_XFER_RESET = 3
 REQ_RESET_ACCESS = 4
+REQ_XFER_RESET_READ = 5
 
 ERR_OK = 0
 ERR_FAIL = 1
@@ -517,6 +518,27 @@ class Case:
                 f"{offset} clk cycles into it")
         if which & RESET_CORE:
             self.forget_core()
+        self.cycles += 120
+
+    def cut_access(self, offset, addr, data=None):
+        """A read (no data) or a failing write cut by rst_n offset clk cycles after its setup phase.
+
+        The access ends either with its normal outcome or with PSLVERR, so a write never ends OKAY and
+        a read that ends OKAY returns the register's value.
+        """
+        if data is None:
+            expect, mask, err = self.expected_read(addr)
+            kind, text = REQ_XFER_RESET_READ, f"read {register_name(addr)} 0x{expect:08x}"
+        else:
+            expect, mask, err = 0, 0, self.expected_error(addr, write=True)
+            kind, text = REQ_XFER_RESET, f"write {register_name(addr)} 0x{data:08x}"
+            if err != ERR_FAIL:
+                raise RuntimeError(f"{self.name}: an OKAY write cut by rst_n may or may not take effect")
+        self.op(encode(OP_POST, kind=kind, err=err, reset=RESET_CORE, count=offset, addr=addr,
+                       data=0 if data is None else data, expect=expect, mask=mask),
+                f"{text}, rst_n low {offset} clk cycles into it, "
+                + ("PSLVERR" if err == ERR_FAIL else "that value or PSLVERR"))
+        self.forget_core()
         self.cycles += 120
 
     # FREE OUTCOMES
@@ -1297,6 +1319,26 @@ def case_handshake():
         case.wait()
         case.idle(45)
         case.reads([cpr.FILTER, cpr.LANE_EN, cpr.STATUS, cpr.COUNT, cpr.ID])
+
+    case.phase("rst_n asserted in each cycle of a read of ID and of a write to ID")
+    for offset in offsets:
+        case.cut_access(offset, cpr.ID)
+        case.wait()
+        case.idle(45)
+        case.cut_access(offset, cpr.ID, 0x5A5A5A5A)
+        case.wait()
+        case.idle(45)
+
+    case.phase("rst_n asserted in each cycle of a write to an unmapped address and of a SLICE write while running")
+    for offset in offsets:
+        case.cut_access(offset, 0x02C, 0xFFFFFFFF)
+        case.wait()
+        case.idle(45)
+        case.write(cpr.CTRL, 1)
+        case.cut_access(offset, cpr.SLICE, 0x1A5)
+        case.wait()
+        case.idle(45)
+        case.reads([cpr.SLICE, cpr.CTRL])
     return case
 
 
