@@ -266,7 +266,7 @@ machine. At 0.8 ns the APB waits take more cycles.
      - 13,626
      - 1.69
 
-All runs together take about 16 s. In 2.2 the ``apb`` run also decides at
+The times in the table add up to about 23 s. In 2.2 the ``apb`` run also decides at
 +128, +127, -128 and -129 codes, reads ``STATUS`` after each decision of its
 unwrap phase and clears the flag, so the twelve runs alone see both edges
 of the flag's range, and each ``run`` sweep of ``holdover`` clears the flag
@@ -329,9 +329,9 @@ block and cleared when set.
 In tracking the set is tiles k - 1 to k + 2 around k = ``est[9:6]``, so the
 flag can see only the upper edge (DR-20): a winner at k + 2 gives an error of
 128 + 32 - f, which sets the flag only for f at most 32, and one at k - 1
-gives 32 - f - 64, which never does. k is taken at the end of each whole
-block, so every tracking decision follows an unscored block that loads k from
-the written estimate.
+gives 32 - f - 64, which never does. Each tracking decision there follows
+an ``EST`` write, which sets k from the written value, and an unscored block,
+which loads k from the same estimate.
 
 The model does not count cycles, so the clear rows are placed against the
 stream. The list idles until just after a falling ``pclk`` edge, as for the
