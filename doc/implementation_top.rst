@@ -475,7 +475,8 @@ a tree from the tree builder, delayed to meet the tiles' flops.
    buffers.
 3. The register tree hangs on a tap of the root. Delay buffers go in ahead
    of it until the mean arrival at the registers meets that of the tiles'
-   flops at SS within half a buffer. The tiles' flops count as the arrival
+   flops at SS within half a buffer. The first goes in alone, and its
+   measured delay sets how many follow. The tiles' flops count as the arrival
    at the tile pin plus the mean of the shortest and longest clock tree
    path of the tile's view, at the slew on the pin. In the 2.4 closing run
    one delay buffer left the register tree's mean 0.8 ps from the tiles'

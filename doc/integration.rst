@@ -527,7 +527,7 @@ builds the tree again. Each new tree moves a few gates anew, so the top
 repeats this up to three times. In the top the spare stage also puts one
 island on ``pclk`` among the APB slave's registers, and global routing ends
 with a last top-up after its repair, on the nearest leaf of the register
-tree. The 2.4 closing run gave these island counts, from the stage logs
+tree that feeds flops. The 2.4 closing run gave these island counts, from the stage logs
 and the spare lists of each level's ``reports/``:
 
 =====  ===============  ===============  ===============  ===============  ===============  ===========  ===========

@@ -1214,8 +1214,9 @@ The sites are found on the placement, in three steps:
   on the first 2.1 layout). After the repair of the global routing stage,
   the last full repair, the control points are read once more, and an
   island is added wherever one lies outside 8 um. New islands hang their
-  flops and clock gate on the nearest leaf of the register tree, so the
-  tree is not built again. After the tree, control cells moved by at most
+  flops and clock gate on the nearest leaf of the register tree that feeds
+  flops, so the tree is not built again; a leaf that feeds only clock gates
+  lies a gate's depth early and is passed over. After the tree, control cells moved by at most
   2.9 um on the first 2.1 layout.
 
 Each spare cell goes into the free sites of the legalized placement
