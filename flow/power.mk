@@ -23,19 +23,32 @@ power_plusargs_acquisition := +test=workload
 power_plusargs_tracking := +test=tracking
 power_plusargs_idle := +test=idle
 
-$(POWER)/activity.stamp: FORCE
+# The toggle check's probe sits in every tile copy of the same model, and its
+# bind file names the tile netlist's operand nets. The probe is not traced,
+# so the activity files are the same with it.
+POWER_PROBE := $(POWER)/activity/operand_probe.sv
+
+$(POWER_PROBE): $(POWER_TILE_NETLIST) scripts/toggle_check.py
+	@mkdir -p $(@D)
+	$(PYTHON) scripts/toggle_check.py bind $(POWER_TILE_NETLIST) $@
+
+$(POWER)/activity.stamp: $(POWER_PROBE) FORCE
 	@$(call hash_inputs,$(POWER_TILE_NETLIST) $(POWER_TOP_NETLIST) sim/fakeram7_128x64.sv \
-	  sim/fakeram_256x64.sv $(POWER_BENCH) scripts/netlist_activity_tb.sv scripts/gate_models.py \
+	  sim/fakeram_256x64.sv $(POWER_BENCH) scripts/netlist_activity_tb.sv $(POWER_PROBE) scripts/gate_models.py \
 	  scripts/netlist_build.sh,$(VERILATE_VERSION))
 
 $(POWER)/activity/obj/Vcpr_activity_tb: $(POWER)/activity.stamp
 	$(POWER_SIM) scripts/netlist_build.sh cpr_activity_tb $(POWER)/activity $(POWER_BENCH) \
-	  scripts/netlist_activity_tb.sv
+	  scripts/netlist_activity_tb.sv $(POWER_PROBE)
 
 # The bench reads its cases from POWER_CASES, so a new case reruns the workload.
+# The tracking run also writes the operand dump for the toggle check.
+TOGGLE_WORKLOAD := tracking
+
 $(POWER)/%.saif: $(POWER)/activity/obj/Vcpr_activity_tb scripts/workload_activity.sh scripts/saif_window.py \
     scripts/saif_pins.py $(wildcard $(POWER_CASES)/*)
-	$(POWER_SIM) scripts/workload_activity.sh $* $(power_plusargs_$*) $(POWER_PLUSARGS)
+	$(if $(filter $(TOGGLE_WORKLOAD),$*),OPERAND_DUMP=$(POWER)/$*.operands) $(POWER_SIM) \
+	  scripts/workload_activity.sh $* $(power_plusargs_$*) $(POWER_PLUSARGS)
 
 # The layouts are read, never made, from here: their own flows build them.
 $(POWER)/%/analysis.stamp: FORCE
@@ -104,11 +117,25 @@ $(POWER_TILE)/%/power.pass: $(foreach workload,$(POWER_WORKLOADS),$(POWER_TILE)/
 
 .PRECIOUS: $(POWER_TILE)/%/analysis.stamp $(POWER_TILE)/%.pins.saif
 
-$(POWER)/toggles.pass: $(POWER)/tracking.saif scripts/toggle_check.py
-	$(PYTHON) scripts/toggle_check.py $(POWER)/tracking.saif $(POWER_TILE_NETLIST) --report $(POWER)/toggles.txt
+# TOGGLE CHECK
+
+# Every tile is judged over each stretch in which its tile_en is low, edge by
+# edge, against the enable that gates each operand register at that edge.
+# The rule is in the script's help.
+$(POWER)/toggles.pass: $(POWER)/$(TOGGLE_WORKLOAD).saif $(POWER_TILE_NETLIST) scripts/toggle_check.py
+	$(PYTHON) scripts/toggle_check.py judge $(POWER)/$(TOGGLE_WORKLOAD).operands $(POWER_TILE_NETLIST) \
+	  --window $(POWER)/$(TOGGLE_WORKLOAD).window --activity $(POWER)/$(TOGGLE_WORKLOAD).saif \
+	  --report $(POWER)/toggles.txt
 	@touch $@
 
-.PHONY: power-workloads toggle-check latency-netlist
+# The same check on small made-up dumps, one clean and others each with one
+# fault, which needs neither a layout nor the simulator.
+TOGGLE_CASES := build/toggle_cases
+
+toggle-check-cases:
+	$(PYTHON) scripts/toggle_check_cases.py $(TOGGLE_CASES)
+
+.PHONY: power-workloads toggle-check toggle-check-cases latency-netlist
 power-workloads: $(foreach corner,$(POWER_CORNERS),$(POWER)/$(corner)/power.pass $(POWER_TILE)/$(corner)/power.pass)
 toggle-check: $(POWER)/toggles.pass
 

@@ -37,6 +37,7 @@ step tile-rules make check-flow-tile
 step tile-floorplan make check-floorplan-tile
 step tile-spares make check-spares-tile
 step spare-faults make check-spares-faults
+step toggle-cases make toggle-check-cases
 step tile-equivalence make equivalence-tile
 step tile-early signoff run signoff/cpr_tile.toml --early build/cpr_tile/3_3_stitch.def -j 4
 step top-place make stitch-top-ci

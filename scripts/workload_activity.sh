@@ -12,7 +12,13 @@ options=(+verilator+seed+1 +verilator+rand+reset+"${START:-2}" "$@" +period_ns="
 cd "$root"
 
 # CHECKED RUN
-if ! "$model" "${options[@]}" > "$work/$name.log" 2>&1; then
+# With OPERAND_DUMP set, this run also writes the toggle check's operand dump.
+checked=("${options[@]}")
+if [ -n "${OPERAND_DUMP:-}" ]; then
+  rm -f "$OPERAND_DUMP"
+  checked+=(+operands="$OPERAND_DUMP")
+fi
+if ! "$model" "${checked[@]}" > "$work/$name.log" 2>&1; then
   echo "$name: run ended with an error"
   grep -m 5 "BENCH FAIL\|%Error\|Assertion" "$work/$name.log" || tail -n 5 "$work/$name.log"
   exit 1
@@ -30,6 +36,10 @@ if [ -z "$from" ] || [ -z "$to" ]; then
   exit 1
 fi
 echo "$name: BENCH PASS on the netlist, power window $from to $to ns"
+if [ -n "${OPERAND_DUMP:-}" ] && ! tail -n 1 "$OPERAND_DUMP" 2>/dev/null | grep -q '^end '; then
+  echo "$name: the run wrote no whole operand dump to $OPERAND_DUMP"
+  exit 1
+fi
 
 # WINDOW
 # Two runs stop at the window's ends, and the window is their difference.
