@@ -539,3 +539,23 @@ names its record.
      - 0
      - as the closing run
      - *Release 2.4*
+   * - top trials 1 to 3 of the two RTL mends (``make gds-top``)
+     - top
+     - routed, extracted
+     - -3.5 (trial 1), +38.2, +39.8 (flow's final report)
+     - -4.4, 0, 0
+     - +19.4, +19.2, +18.9
+     - not read
+     - 0
+     - not read
+     - *Top mends: tracking centre on an EST write, APB response through a core reset*
+   * - closing run of the two mends (``make signoff SIGNOFF_FLAGS=--record`` at ``0be58a0``, rest at ``09bd00f``)
+     - tile, top
+     - sign-off OPEN on the power goals alone (tile 25 passed, top 26, lock not applicable in the clone); every later step passed after the top's cones out of reach were written again
+     - tile +22.9, top +36.5, flat +16.7
+     - 0
+     - tile +7.9, top +18.7, flat +10.6
+     - not read
+     - 0
+     - top 3,217.8 (sign-off)
+     - *Top mends: tracking centre on an EST write, APB response through a core reset*

@@ -19,19 +19,19 @@ cpr_top,bench_cycles,5770
 cpr_top,bench_power_from_ns,2132
 cpr_top,bench_power_to_ns,4180
 cpr_top,bench_throughput_symbols_per_cycle,1
-cpr_top,cell_area_um2,3145.98
+cpr_top,cell_area_um2,3217.76
 cpr_top,core_area_um2,77931.5
 cpr_top,die_area_um2,80377.6
-cpr_top,excepted_endpoints,2700
+cpr_top,excepted_endpoints,2720
 cpr_top,exceptions,26
-cpr_top,hold_slack_ns,0.017484
+cpr_top,hold_slack_ns,0.01867
 cpr_top,max_delays_ns,1.8
 cpr_top,period_ns,0.8
-cpr_top,power_mw,153.07
-cpr_top,setup_slack_ns,0.036422
-cpr_top,synth_cells,12673
+cpr_top,power_mw,152.949
+cpr_top,setup_slack_ns,0.036454
+cpr_top,synth_cells,12648
 cpr_top,timed_endpoints,22416
-cpr_top,wire_length_um,492820
+cpr_top,wire_length_um,485366
 cpr_top_2_2,bench_cycles,5770
 cpr_top_2_2,bench_power_from_ns,2132
 cpr_top_2_2,bench_power_to_ns,4180
