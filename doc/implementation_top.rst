@@ -35,6 +35,16 @@ table of the routed 2.2 top. Release 2.4 changes these steps:
 Release 2.2's change in metal alone is history, and its section at the end
 says where it lives.
 
+After 2.4 the top's RTL took two mends (an ``EST`` write sets the tracking
+centre, the APB response takes no core reset), and the top was laid out
+again from RTL with the 2.4 flow and two changes of it: the register
+tree's balance measures its first delay buffer before it adds more (see
+Clock tree), and islands added after the global route hang their flops on
+a leaf of flops, never on one of clock gates. Its trials and closing run,
+with its figures beside 2.4's, are in the record *Top mends: tracking
+centre on an EST write, APB response through a core reset*; the figures
+in these notes stay those of 2.4.
+
 Figures are those of the 2.4 closing run at ``516694a``, ``make signoff
 SIGNOFF_FLAGS=--record`` from an empty build folder: both levels' layouts
 and sign-off. The project checks, the spare checks, the drop-in check, the

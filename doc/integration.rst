@@ -23,6 +23,14 @@ Against 2.2, release 2.3 changed the length and polarity of scan chains 1
 and 4 (see Scan), the power (see Supply) and the mean clock arrivals (see
 Clocks).
 
+The block as it stands is 2.4 with two mends of the top's RTL (an ``EST``
+write sets the tracking centre, and the APB response takes no core reset),
+laid out again from RTL; the tile is 2.4's byte for byte, and the ports,
+outlines and pins pass the drop-in check against 2.4. Its closing run
+signed off at ``0be58a0`` and made its hand-off at ``09bd00f``. Its clock
+arrivals at the port registers and its power differ from 2.4's and are
+given under Clocks and Supply; every other figure below is 2.4's.
+
 Figures are those of the 2.4 closing run at ``516694a``, ``make signoff
 SIGNOFF_FLAGS=--record`` from an empty build folder, whose project checks,
 drop-in check and hand-off ran at ``db4f8b6`` on the same layouts after
@@ -215,7 +223,9 @@ goal of 7.25 mW, so sixteen copies take 122.6 mW (2.3: 122.2 mW, 2.2:
 128.8 mW). The block draws 153.07 mW at SS by sign-off's count in the 2.4
 closing run (2.3: 152.655 mW, 2.2: 159.31 mW, 2.0: 158.8 mW), against a
 goal of 145.7 mW that follows from the tile's, and the tile's miss leaves
-the top's open too, as the pending list records. The top's own cells take
+the top's open too, as the pending list records. The top with the two
+mends draws 152.95 mW at SS by the same count, with the same tiles. In 2.4
+the top's own cells take
 8.66 mW of it and the SRAMs 21.82 mW. At TT the same count gives
 182.77 mW (2.3: 182.50 mW, 2.2: 187.34 mW), with the tile at 9.408 mW a
 copy (2.3: 9.392 mW, 2.2: 9.699 mW). The netlist power runs of the 2.4
@@ -316,6 +326,26 @@ In the hand-off of the 2.3 closing run they lay at 385.0 to 388.9 ps
 ``u_regs.g_grid[12].sine[1]`` and ``u_core_reset_pclk_sync.stage1``, and
 in the 2.1 hand-off ``u_spine_0.write_metric[60]`` and
 ``u_apb_slave.request_address[5]``.
+
+The top with the two mends has its own tree, and its hand-off gives these
+arrivals at the port registers, earliest, mean and latest:
+
+============  =========  =======  =======================  =======================  =======================
+ports         registers  clock    SS                       TT                       FF
+============  =========  =======  =======================  =======================  =======================
+``in_*``      44         clk      382.1, 384.6, 390.5 ps   283.4, 284.3, 286.1 ps   226.9, 228.0, 228.7 ps
+``out_*``     45         clk      377.0, 378.2, 384.6 ps   282.6, 283.6, 284.1 ps   225.3, 230.5, 231.1 ps
+``apb_*``     79         pclk     114.1, 117.7, 121.0 ps   81.4, 84.5, 87.3 ps      63.2, 66.2, 68.7 ps
+============  =========  =======  =======================  =======================  =======================
+
+Sign-off's means on that top are 390.4, 290.2 and 233.9 ps for ``clk`` and
+116.9, 84.1 and 65.8 ps for ``pclk`` at SS, TT and FF, with every ``clk``
+port register within 15.0 ps of the mean (``u_spine_1.write_metric[52]``)
+and every ``pclk`` one within 3.9 ps. Against 2.3 the ``clk`` mean is 3.0
+ps earlier at SS and the ``pclk`` mean 9.1 ps earlier, so the equalizer,
+the demapper and the APB master must be clocked for these figures. Its
+reference registers are ``u_spine_0.write_metric[59]`` for ``clk`` and
+``u_apb_slave.request_wdata[30]`` for ``pclk``.
 
 
 Port budgets
@@ -872,10 +902,12 @@ Limitations
 * The tile misses its power goal of 7.25 mW (7.662 mW in 2.4, 7.640 mW in
   2.3), and the top's goal follows from it (153.07 mW against 145.7 mW).
   Both misses stand on the pending list.
-* The mean ``clk`` arrival at the port registers is 9.1 ps earlier at SS
-  than 2.3's (384.3 against 393.4 ps), and the ``pclk`` mean 2.8 ps later
-  (see Clocks). The equalizer and the demapper must be clocked for the 2.4
-  figures.
+* On the top with the two mends the mean ``clk`` arrival at the port
+  registers is 3.0 ps earlier at SS than 2.3's (390.4 against 393.4 ps)
+  and the ``pclk`` mean 9.1 ps earlier (116.9 against 126.0 ps); in 2.4
+  they were 9.1 ps earlier and 2.8 ps later (see Clocks). The equalizer,
+  the demapper and the APB master must be clocked for the figures of the
+  block they receive.
 * In the 2.3 closing run the top's Liberty model passed the 2 ps check
   against flat timing with no room at SS (2.00 ps on ``apb_rdata[26]``).
   In 2.4 its worst value is 1.35 ps (see Checks).

@@ -117,6 +117,32 @@ activity on 95% of its pins as the top must. The figures are in the
 Results
 -------
 
+Top with the two mends
+~~~~~~~~~~~~~~~~~~~~~~
+
+The top's RTL was mended after 2.4 (an ``EST`` write sets the tracking
+centre, the APB response takes no core reset) and laid out again; the tile
+is 2.4's, byte for byte. The project checks of its closing run ran at
+``09bd00f`` (record *Top mends: tracking centre on an EST write, APB
+response through a core reset*). Every run passed the bench on the netlist,
+and every pin read its activity. The tracking case now writes ``EST`` under
+the new rule, so its blocks and tiles differ from 2.4's. At SS, in mW:
+
+===========  ===========  =======  ========  =========  =======  ======  =============
+workload     window (ns)  cells    internal  switching  leakage  clock   ratio (limit)
+===========  ===========  =======  ========  =========  =======  ======  =============
+acquisition  2132-4180    135.059  80.207    51.857     2.996    22.619
+tracking     732-2063.2   46.482   26.422    16.541     3.519    9.668   34.4% (40%)
+idle         1092-3492    11.017   4.551     2.410      4.056    4.117   8.2% (15%)
+===========  ===========  =======  ========  =========  =======  ======  =============
+
+The SRAMs add 10.59, 10.58 and 10.47 mW. At TT the cells take 165.73,
+54.31 and 9.34 mW (32.8% and 5.6%, not judged). The tile alone reads
+7.968, 7.807 and 0.543 mW at SS for the copies the top's runs name, within
+0.04% of the same copies in the top. Sign-off's own power check gives
+152.95 mW for the top (2.4: 153.07 mW) and 7.662 mW for the tile. The
+toggle check is under Toggle check below.
+
 Release 2.4
 ~~~~~~~~~~~
 
@@ -410,40 +436,72 @@ window. In the 2.1 closing run it gave 8.050 mW for the tile alone (8.063 mW in
 Toggle check
 ~~~~~~~~~~~~
 
-The check reads the tracking window's net activity
-(``build/power/tracking.saif``) and counts toggles on the outputs of the
-registers that feed the multipliers, 240 per tile: the input symbol
-register (32), the phase coefficients (16), the Jones coefficients of the
-four lanes (64) and the four lanes' copies of the rotated symbol (128). A tile
-counts as disabled when its ``tile_en`` pin is low for the whole window
-(1,331.2 ns). The counts are in ``build/power/toggles.txt``.
+The check judges every tile over every stretch in which its ``tile_en`` pin
+is low in the tracking window (1,331.2 ns), in the same routed-netlist run
+that gives the tracking activity. A probe bound into each tile copy writes
+``tile_en``, ``lane_en``, reset, scan enable and the outputs of the 240
+registers that feed the multipliers at every change
+(``build/power/tracking.operands``): the input symbol register (32), the
+phase coefficients (16), the Jones coefficients of the four lanes (64) and
+the four lanes' copies of the rotated symbol (128). The probe is not traced,
+so the activity files are the same with it.
 
-====  ==================  ======  =====  =====  =======  ================
-tile  tile_en high (ns)   symbol  phase  jones  copies   state
-====  ==================  ======  =====  =====  =======  ================
-0     51.2                1,049   3      23     4,140    enabled
-1     665.6               13,585  8      23     53,988   enabled
-2     665.6               13,585  6      23     53,792   enabled
-3     665.6               13,617  7      23     54,468   enabled
-4     1,277.2             25,806  8      23     102,776  enabled
-5     662.8               13,288  7      23     52,972   enabled
-6     662.8               13,288  7      23     53,188   enabled
-7     611.6               12,206  9      23     48,548   enabled
-8     0                   0       0      0      0        disabled, quiet
-9     0                   0       0      0      0        disabled, quiet
-10    0                   0       0      0      0        disabled, quiet
-11    0                   0       0      0      0        disabled, quiet
-12    0                   0       0      0      0        disabled, quiet
-13    0                   0       0      0      0        disabled, quiet
-14    0                   0       0      0      0        disabled, quiet
-15    51.2                1,049   3      23     4,180    enabled
-====  ==================  ======  =====  =====  =======  ================
+Each toggle is judged against the port value that gates its edge. Edge n is
+the n-th rising edge and cycle n the cycle after it:
 
-In the 2.1 closing run the check passes: the seven tiles that are
-disabled for the whole window toggle none of their 240 operand bits. Every count equals 2.0's, as the RTL
-and the bench are 2.0's. In 1.0 the check failed until the coefficient
-registers of a tile loaded only while the tile is enabled (*Disabled tile
-coefficients*).
+=========================  ==================================================
+registers                  gate closed at edge n when
+=========================  ==================================================
+symbol, phase, Jones       ``tile_en`` was low in cycle n - 2
+lane copies                ``tile_en`` was low in cycle n - 4, or the lane's
+                           ``lane_en`` in cycle n - 2
+=========================  ==================================================
+
+A stretch of cycles a to b with ``tile_en`` low therefore closes edges a + 2
+to b + 2 (a + 4 to b + 4 for the copies), and a register may load on the
+last edge its enable opens. The check passes only if some edge was judged
+and no operand bit toggles on a judged edge. It fails when reset or scan
+shift is active in the window, when the dump is cut short, names another
+netlist or misses a tile, and when its toggle counts or ``tile_en`` high
+times differ from ``build/power/tracking.saif``. The counts are in
+``build/power/toggles.txt``. The extra gating of the coefficient registers
+by the tile's busy pipeline is not judged on its own, and glitches are not
+seen (the runs have no delays).
+
+In the closing run of the top with the two mends (``make toggle-check`` at
+``09bd00f``, *Top mends: tracking centre on an EST write, APB response through
+a core reset*) the check passes: 80 stretches and 19,988 disabled edges in
+all 16 tiles, and no operand toggle. The symbol registers and the lane
+copies load on the last open edge before each of the 64 stretches that
+start inside the window and on the first open edge after each of the 68
+that end inside it, so the rule is exact to the cycle. Every lane is
+enabled wherever its tile is.
+
+====  =============  =========  ============  ======  =====  =====  ======  =======
+tile  disabled (ns)  stretches  judged edges  symbol  phase  jones  copies  verdict
+====  =============  =========  ============  ======  =====  =====  ======  =======
+0     1,331.2        1          1,664         0       0      0      0       quiet
+1     819.2          11         1,024         0       0      0      0       quiet
+2     768.0          12         960           0       0      0      0       quiet
+3     665.6          12         832           0       0      0      0       quiet
+4     2.8            1          5             0       0      0      0       quiet
+5     514.8          11         645           0       0      0      0       quiet
+6     566.0          12         709           0       0      0      0       quiet
+7     668.4          12         837           0       0      0      0       quiet
+8     1,331.2        1          1,664         0       0      0      0       quiet
+9     1,331.2        1          1,664         0       0      0      0       quiet
+10    1,331.2        1          1,664         0       0      0      0       quiet
+11    1,331.2        1          1,664         0       0      0      0       quiet
+12    1,331.2        1          1,664         0       0      0      0       quiet
+13    1,331.2        1          1,664         0       0      0      0       quiet
+14    1,331.2        1          1,664         0       0      0      0       quiet
+15    1,331.2        1          1,664         0       0      0      0       quiet
+====  =============  =========  ============  ======  =====  =====  ======  =======
+
+Up to release 2.4 the check judged only the tiles that are disabled for the
+whole window, seven of the twelve disabled at any moment. In 1.0 the check
+failed until the coefficient registers of a tile loaded only while the tile
+is enabled (*Disabled tile coefficients*).
 
 Decision latency
 ~~~~~~~~~~~~~~~~
@@ -516,7 +574,9 @@ Checks seen to fail
 
 Each check was run once on a bad input, in scratch folders under
 ``build/power/``. These runs were made on the release 1.0 build and were
-not repeated on the 2.1 layouts, so their figures are 1.0's.
+not repeated on the 2.1 layouts, so their figures are 1.0's, but for the
+toggle check's, which were made on the 2.4 rebuild's netlists with the
+present check.
 
 ==============================================  ==============================================================
 input                                           result
@@ -524,8 +584,13 @@ input                                           result
 idle report replaced by tracking's, at SS       ``idle/acquisition: 32.1%, limit 15%, FAIL``, exit 1;
                                                 the same at TT is printed as not judged, exit 0
 idle activity left as nets, not pins            ``power: FAIL, idle gives activity to 0.1% of the pins only``
-tracking dump, 4 toggles on tile 9's symbol[5]  tile 9 counts 4 symbol toggles, check fails
-acquisition dump, no tile disabled              ``FAIL, no tile is disabled for the whole window``
+operand dump of the 2.4 netlists, tile 1's      ``FAIL, 2 operand toggles on edges where the tile``
+symbol[5] flipped on the first closed edge      ``was disabled``, exit 1
+the same in tile 9, in the dump and the         the same failure
+activity file
+the same in tile 9, in the dump alone           ``the dump and the activity file disagree on 1 tiles``
+``make toggle-check-cases``: 16 made-up dumps,  each fails with its own message, and the clean one
+one fault each, and one clean                   passes (``17 passed, 0 failed``)
 latency limit 20                                ``LATENCY FAIL: 21 cycles, limit 20``, exit 1
 tile's acquisition report replaced by           ``limit 1%, FAIL in acquisition`` (-5.57%), exit 1
 tracking's, at SS
@@ -545,22 +610,24 @@ fails on its pin count instead of reporting the previous workload's power.
 Make targets
 ------------
 
-=====================  ==========================================================  ==========================
-target                 what it does                                                output
-=====================  ==========================================================  ==========================
-``power-workloads``    netlist model, three workloads, power analysis and ratios   ``build/power/SS/power.txt``
-                       at SS and TT, each tile copy's power, the tile alone        and ``TT/power.txt``,
-                                                                                   ``SS/tiles.txt``,
-                                                                                   ``tile/SS/power.txt``
-``toggle-check``       operand toggles of disabled tiles in the tracking window    ``build/power/toggles.txt``
-``latency-netlist``    decision latency bench on the netlist, limit 26             ``build/power/latency/run.log``
-``power-breakdown``    each level's power at SS in acquisition by class and by     ``build/power/breakdown/``
-                       unit (*Power breakdown of the 2.2 tile and top in
-                       acquisition*)
-``timed-power-tile``   one tile copy timed with its SDF at SS in acquisition,      ``build/timed/``
-                       against a run without delays (*Timed power of the 2.2
-                       tile in acquisition*)
-=====================  ==========================================================  ==========================
+======================  ==========================================================  ==========================
+target                  what it does                                                output
+======================  ==========================================================  ==========================
+``power-workloads``     netlist model, three workloads, power analysis and ratios   ``build/power/SS/power.txt``
+                        at SS and TT, each tile copy's power, the tile alone        and ``TT/power.txt``,
+                                                                                    ``SS/tiles.txt``,
+                                                                                    ``tile/SS/power.txt``
+``toggle-check``        operand toggles of disabled tiles in the tracking window    ``build/power/toggles.txt``
+``toggle-check-cases``  the toggle check on made-up dumps, one clean and 16 with a  ``build/toggle_cases/``
+                        fault each; no layout or simulator needed (CI)
+``latency-netlist``     decision latency bench on the netlist, limit 26             ``build/power/latency/run.log``
+``power-breakdown``     each level's power at SS in acquisition by class and by     ``build/power/breakdown/``
+                        unit (*Power breakdown of the 2.2 tile and top in
+                        acquisition*)
+``timed-power-tile``    one tile copy timed with its SDF at SS in acquisition,      ``build/timed/``
+                        against a run without delays (*Timed power of the 2.2
+                        tile in acquisition*)
+======================  ==========================================================  ==========================
 
 The netlists and SPEFs can be changed with ``POWER_TILE_NETLIST``,
 ``POWER_TOP_NETLIST``, ``POWER_TILE_SPEF_SS``, ``POWER_TILE_SPEF_TT`` and
