@@ -373,8 +373,9 @@ winner      error            range         ``jump``
 
 For example, with ``o`` = 32 and ``est`` = 360 (``k`` = 5, ``f`` = 40),
 tile 7 wins at +120 and tile 4 at -72, and ``jump`` stays 0 while the phase
-leaves the set. Held blocks in tracking are scored on the held ``k``, so
-the same bound holds in holdover in tracking. The flag is therefore
+leaves the set. Held blocks in tracking are scored on the ``k`` in force,
+taken from the held estimate or from a write of ``EST``, so the same bound
+holds in holdover in tracking. The flag is therefore
 specified for acquisition and for holdover in acquisition, and in tracking
 only to this bound. A symmetric tracking alarm would need the block's own
 centre carried to its decision, four more flops, and is not part of 2.2.

@@ -776,7 +776,8 @@ Not covered
   rewrites every slot, but on our replace-on-write models.
 * ``STATUS.jump`` in holdover in tracking (``CTRL`` = 0x7). The ``jump``
   run decides held blocks in acquisition only, and a held tracking block is
-  scored on the held ``k``, where the tracking bound holds as well.
+  scored on the ``k`` in force (held, or set by an ``EST`` write), where
+  the tracking bound holds as well.
 * The gate-level runs of 2.2, with the ``jump`` run, which wait for the
   patched layout's netlists.
 * The collision rows of ``jump`` are placed for a ``clk`` of 0.8 ns and a
