@@ -651,9 +651,12 @@ PSLVERR and no effect.
 Clock gates
 ~~~~~~~~~~~
 
-``cpr_clock_gate`` ORs the synchronized reset into its enable, so every gated
+Every clock gate is an instance of ``cpr_clock_gate``, the only module that
+names the kit's gate cell. It ORs its reset input into its enable, so a gated
 flip-flop is clocked while its reset is asserted and takes its reset value.
-Its test enable comes from ``scan_en``.
+Each instance takes its domain's synchronized reset there, but the gate of
+the core's response registers, which take no reset (section APB crossing),
+has it tied to 0. Its test enable comes from ``scan_en``.
 
 
 Clocks, modes and test

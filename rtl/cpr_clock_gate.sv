@@ -1,4 +1,4 @@
-// Integrated clock gate with the synchronized reset ORed into its enable.
+// Integrated clock gate with its reset input ORed into its enable.
 module cpr_clock_gate (
   input  logic clk,
   input  logic enable,

@@ -216,14 +216,16 @@ module cpr_regs
 
   // Held while the acknowledge crosses. They load on an execute alone, so a
   // core reset between the execute and the APB side's load leaves them as
-  // they are; the APB side's own copy is reset by presetn.
+  // they are; the APB side's own copy is reset by presetn. The gate's reset
+  // input is tied off for the same reason.
   logic response_clock;
 
-  ICGx1_ASAP7_75t_R u_response_gate (
-    .CLK  (clk),
-    .ENA  (execute),
-    .SE   (scan_en),
-    .GCLK (response_clock)
+  cpr_clock_gate u_response_gate (
+    .clk     (clk),
+    .enable  (execute),
+    .rst     (1'b0),
+    .scan_en (scan_en),
+    .gclk    (response_clock)
   );
 
   always_ff @(posedge response_clock) begin
