@@ -559,3 +559,13 @@ names its record.
      - 0
      - top 3,217.8 (sign-off)
      - *Top mends: tracking centre on an EST write, APB response through a core reset*
+   * - closing run of the response registers' gate behind its wrapper (``make signoff SIGNOFF_FLAGS=--record`` at ``44f352b``)
+     - tile, top
+     - sign-off OPEN on the power goals alone (tile 25 passed, top 26, lock not applicable in the clone); every later step passed in the same make; layouts the previous closing run's apart from the gate's name
+     - tile +22.9, top +36.5, flat +16.7
+     - 0
+     - tile +7.9, top +18.7, flat +10.6
+     - not read
+     - 0
+     - top 3,217.8 (sign-off)
+     - *Top: the APB response registers' clock gate behind its wrapper*
