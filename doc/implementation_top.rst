@@ -42,8 +42,11 @@ tree's balance measures its first delay buffer before it adds more (see
 Clock tree), and islands added after the global route hang their flops on
 a leaf of flops, never on one of clock gates. Its trials and closing run,
 with its figures beside 2.4's, are in the record *Top mends: tracking
-centre on an EST write, APB response through a core reset*; the figures
-in these notes stay those of 2.4.
+centre on an EST write, APB response through a core reset*. The response
+registers' clock gate then went back behind its wrapper, and a closing run
+of that RTL gave the same layout with the gate's new name and the same
+figures (record *Top: the APB response registers' clock gate behind its
+wrapper*). The figures in these notes stay those of 2.4.
 
 Figures are those of the 2.4 closing run at ``516694a``, ``make signoff
 SIGNOFF_FLAGS=--record`` from an empty build folder: both levels' layouts

@@ -26,8 +26,12 @@ Clocks).
 The block as it stands is 2.4 with two mends of the top's RTL (an ``EST``
 write sets the tracking centre, and the APB response takes no core reset),
 laid out again from RTL; the tile is 2.4's byte for byte, and the ports,
-outlines and pins pass the drop-in check against 2.4. Its closing run
-signed off at ``0be58a0`` and made its hand-off at ``09bd00f``. Its clock
+outlines and pins pass the drop-in check against 2.4. Its closing run at
+``44f352b`` ran sign-off and the hand-off in one make, and its hand-off's
+manifest names ``44f352b`` with a clean tree. Its figures equal those of
+the first closing run of the mends (sign-off at ``0be58a0``, hand-off at
+``09bd00f``), whose views differ only in the name of one clock gate
+inside the top (``u_regs.u_response_gate.u_icg``). Its clock
 arrivals at the port registers and its power differ from 2.4's and are
 given under Clocks and Supply; every other figure below is 2.4's.
 

@@ -122,8 +122,10 @@ Top with the two mends
 
 The top's RTL was mended after 2.4 (an ``EST`` write sets the tracking
 centre, the APB response takes no core reset) and laid out again; the tile
-is 2.4's, byte for byte. The project checks of its closing run ran at
-``09bd00f`` (record *Top mends: tracking centre on an EST write, APB
+is 2.4's, byte for byte. The figures are those of its closing run at
+``44f352b`` (record *Top: the APB response registers' clock gate behind
+its wrapper*), and equal those of the first closing run's project checks
+at ``09bd00f`` (record *Top mends: tracking centre on an EST write, APB
 response through a core reset*). Every run passed the bench on the netlist,
 and every pin read its activity. The tracking case now writes ``EST`` under
 the new rule, so its blocks and tiles differ from 2.4's. At SS, in mW:
@@ -469,8 +471,9 @@ by the tile's busy pipeline is not judged on its own, and glitches are not
 seen (the runs have no delays).
 
 In the closing run of the top with the two mends (``make toggle-check`` at
-``09bd00f``, *Top mends: tracking centre on an EST write, APB response through
-a core reset*) the check passes: 80 stretches and 19,988 disabled edges in
+``44f352b``, *Top: the APB response registers' clock gate behind its
+wrapper*; the same at ``09bd00f``, *Top mends: tracking centre on an EST
+write, APB response through a core reset*) the check passes: 80 stretches and 19,988 disabled edges in
 all 16 tiles, and no operand toggle. The symbol registers and the lane
 copies load on the last open edge before each of the 64 stretches that
 start inside the window and on the first open edge after each of the 68
